@@ -1,0 +1,16 @@
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // kit's latch-based gate with scan enable, so the gate stays glitch-free
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,20 @@
+package maloja_pkg;
+
+  // symbol flags carried with every core symbol
+  localparam int FLAG_WIDTH = 10;
+  localparam int FLAG_VALID = 0;
+  localparam int FLAG_SOF = 1;
+  localparam int FLAG_KNOWN = 2;
+  localparam int FLAG_PILOT = 3;
+  localparam int FLAG_FIELD_LAST = 4;
+  localparam int FLAG_HEADER = 5;
+  localparam int FLAG_PILOTS_ON = 6;
+  localparam int FLAG_LOCKED = 7;
+  localparam int FLAG_REF_LSB = 8;
+
+  // modulation codes of FRAME_CONFIG
+  localparam logic [1:0] MOD_QPSK = 2'd0;
+  localparam logic [1:0] MOD_8PSK = 2'd1;
+  localparam logic [1:0] MOD_16APSK = 2'd2;
+
+endpackage
