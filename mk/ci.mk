@@ -1,0 +1,4 @@
+# continuous integration, as .ci/run calls it
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
