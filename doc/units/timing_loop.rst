@@ -1,0 +1,167 @@
+Symbol-timing loop
+==================
+
+The timing loop (``timing_loop``) turns the matched-filtered stream at two samples a symbol into one symbol a slot, sampled at the symbol's centre. A 4-tap, 32-phase polyphase interpolator forms two interpolants in every slot, the on-time point and the mid-point half a symbol before it. A Gardner detector compares them, a proportional-integral loop filter smooths its output, and a timing NCO moves the sampling instant by about two samples a symbol. The NCO also decides how many input samples the slot uses (1, 2 or 3), and the feeder pops that many at the end of the slot.
+
+The slot-synchronous rule holds at both edges of the unit: ``consume`` is a register that is valid from slot phase 1, and ``tl_i``/``tl_q`` change only at the edge that ends slot phase 2. The Python class ``TimingLoop`` in ``model/timing_loop.py`` reproduces every slot bit for bit.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock, core reset (asynchronous, active low)
+   * - ``slot_phase``
+     - in
+     - 2
+     - cycle within the slot (0, 1, 2)
+   * - ``head_i0`` .. ``head_q2``
+     - in
+     - 8 each, signed
+     - the next three unconsumed samples, stable for the slot
+   * - ``cfg_kp_shift``, ``cfg_ki_shift``
+     - in
+     - 4 each
+     - applied TIMING_GAIN shifts
+   * - ``consume``
+     - out
+     - 2
+     - samples used by this slot (1, 2 or 3)
+   * - ``tl_i``, ``tl_q``
+     - out
+     - 12 each, signed
+     - on-time symbol, unit radius 256
+
+Formats
+-------
+
+Input samples have a unit symbol radius of 64. All shifts to the right are arithmetic (floor), and the interpolator rounds half up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - scale
+   * - coefficient (taps 0 and 3)
+     - signed 6
+     - 256 is unity
+   * - coefficient (taps 1 and 2)
+     - signed 9
+     - 256 is unity
+   * - interpolant (mid-point and on-time)
+     - signed 12
+     - 256 is the unit radius
+   * - detector mid-point ``m``
+     - signed 9
+     - interpolant >> 2
+   * - detector difference ``d``
+     - signed 9
+     - (on-time >> 3) less the previous symbol's (on-time >> 3)
+   * - timing error ``e``
+     - signed 18
+     - 2,048 is one unit squared
+   * - integrator
+     - signed 24
+     - 2^24 is one sample a symbol
+   * - loop word ``v``
+     - signed 17
+     - 2^16 is one sample
+   * - NCO phase ``mu``
+     - unsigned 16
+     - 2^16 is one sample
+
+Coefficient ROM
+---------------
+
+Tap ``k`` (0 to 3) multiplies the sample at offset ``k - 1`` from the basepoint, and phase ``p`` interpolates at ``(p + 0.5) / 32`` of a sample after the basepoint. Centring every phase on its interval means that selecting the phase by truncating ``mu`` carries no bias. The coefficients are the least-squares (Wiener) interpolator for a raised-cosine spectrum with rolloff 0.35 at two samples a symbol, with a noise floor of -30 dB and the constraint of unit DC gain. They are rounded to 1/256 and the residue of the rounding goes to the largest tap, so every phase sums to exactly 256. The largest sum of magnitudes is 344, below the 512 that the datapath widths assume.
+
+``model/timing_coefficients.py`` computes the table and writes ``rtl/timing_loop_coefficients.sv``. The model imports the same function, so the values are defined in one place. Phase 0 is (1, 250, 8, -3) and phase 16 is (-22, 145, 155, -22). Phase ``31 - p`` is phase ``p`` reversed.
+
+Interpolants
+------------
+
+The unit keeps the two most recently consumed samples, ``x[b-2]`` and ``x[b-1]``, and the feeder presents ``x[b]``, ``x[b+1]`` and ``x[b+2]``, where ``b`` is the basepoint of the slot. With taps ``c0`` to ``c3`` of the slot's phase and each rail on its own:
+
+.. code-block:: text
+
+   mid    = (c0 x[b-2] + c1 x[b-1] + c2 x[b]   + c3 x[b+1] + 32) >> 6
+   ontime = (c0 x[b-1] + c1 x[b]   + c2 x[b+1] + c3 x[b+2] + 32) >> 6
+
+The on-time point lies at ``b + mu`` and the mid-point one sample (half a symbol) earlier, so both use the same phase. The output ``tl_i``/``tl_q`` is the on-time interpolant. With 8-bit samples and the ROM above, every interpolant lies within +-688, so no saturation is needed.
+
+Each rail has four multipliers, one per tap. They form the mid-point in slot phase 1 and the on-time point in slot phase 2, and the only difference between the two is which window of samples they take.
+
+Gardner detector
+----------------
+
+For symbol ``k`` the detector uses the mid-point between symbols ``k-1`` and ``k``:
+
+.. code-block:: text
+
+   e = m_i d_i + m_q d_q
+   m = mid >> 2
+   d = (ontime[k] >> 3) - (ontime[k-1] >> 3)
+
+A positive error means that the interpolants are late, and the loop then shortens the step. Near lock, ``e`` grows by about 1,100 per sample of timing error (about 0.53 unit squared) for QPSK with rolloff 0.35.
+
+Loop filter and NCO
+-------------------
+
+The proportional and integral gains are powers of two taken from the TIMING_GAIN shifts (reset values 4 and 10). Both paths use the previous integrator value, so they can be computed side by side:
+
+.. code-block:: text
+
+   v          = sat17(((e << 4) >> kp_shift) + (integrator >> 8))
+   integrator = sat24(integrator + ((e << 12) >> ki_shift))
+
+``sat17`` and ``sat24`` saturate to the signed range of that width. The NCO then advances by two samples less ``v``:
+
+.. code-block:: text
+
+   acc     = 2 * 2^16 + mu - v
+   consume = acc >> 16
+   mu      = acc mod 2^16
+
+Because ``v`` lies in [-1, 1) of a sample and ``mu`` in [0, 1), ``acc`` lies in [1, 4), so ``consume`` is always 1, 2 or 3. It is 2 nominally and 1 or 3 when the fraction under- or overflows. The phase select for the coefficient ROM is ``mu[15:11]``, taken in the same cycle as the accumulate.
+
+At the defaults (shifts 4 and 10), the proportional gain is about 0.017 per symbol and the damping about 0.5. A 0.3 symbol initial offset and a 100 ppm sample clock offset settle within about 300 symbols.
+
+Slot schedule
+-------------
+
+Every register below changes only at the edge that ends the named slot phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - operations
+   * - 0
+     - Coefficients of phase ``mu[15:11]`` are loaded from the ROM. The NCO accumulates ``mu - v`` and loads ``consume`` and the new ``mu``. The detector forms ``d`` from the on-time output of the previous slot and keeps that output's ``>> 3`` for the next slot.
+   * - 1
+     - The mid-point interpolant is formed. The detector multiplies the previous slot's mid-point by ``d`` and loads ``e``.
+   * - 2
+     - The on-time interpolant is formed and loaded into ``tl_i``/``tl_q``. The loop filter loads ``v`` and the integrator. The sample history moves on by ``consume``: the new ``x[b-1]`` is ``x[b+consume-1]`` and the new ``x[b-2]`` is ``x[b+consume-2]``.
+
+The loop delay follows from this schedule. The symbol of slot ``t`` reaches the detector in slot ``t+1``, and its error sets ``v`` at the end of that slot. The NCO of slot ``t+2`` uses ``v`` and sets the phase of slot ``t+3``. The loop therefore closes in three slots (9 CCLK cycles), from the mid-point interpolant of slot ``t`` to that of slot ``t+3``. From the on-time register to the NCO phase register it takes 4 cycles.
+
+``consume`` of slot ``t`` comes from the NCO in phase 0 of that slot, so it is valid from phase 1, and the feeder pops that many samples at the edge that ends phase 2.
+
+Reset
+-----
+
+Every register resets to 0 except ``consume``, which resets to 2. The first slot after reset therefore takes phase 0 and a loop word of 0, and its mid-point uses zero history samples. Since the loop word is 0 for the first two slots, they both consume 2 samples.
+
+Unit test
+---------
+
+``tests/units/timing_loop/run.sh`` generates an RRC-shaped QPSK stream at two samples a symbol with a 0.3 symbol offset, a 100 ppm sample clock offset and noise at an Es/N0 of 12 dB. It runs the model on it, runs the RTL in the simulator with random pauses of the core clock between slots, and compares ``consume``, ``tl_i`` and ``tl_q`` in every one of 6,000 slots. It prints the mean Gardner error and the cluster spread for every 500 slots. A second run changes one expected value and must fail.
