@@ -1,0 +1,576 @@
+Maloja-SYNC interface
+=====================
+
+Maloja-SYNC takes the front end's matched-filtered samples of a DVB-S2 CCM carrier at two
+complex samples per symbol and hands the FEC decoder one corrected symbol at a time, with the
+frame start and the pilot symbols marked. It has four clock inputs that are asynchronous to each
+other, one chip reset, an APB3 register port and the scan ports. This document gives everything
+that is seen at those ports, so that the block can be verified from it. The units inside are
+described in the specification.
+
+Ports
+-----
+
+Budgets are input or output delays from the clock's mean arrival at the port registers. Every
+input is driven by ``sg13g2_buf_4`` and every output carries 20 fF. All registers use the
+rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - clock
+     - budget
+     - meaning
+   * - ``sclk``
+     - in
+     - 1
+     - west
+     -
+     - 11.111 ns
+     - sample clock, stopped by the front end in standby
+   * - ``smp_valid``
+     - in
+     - 1
+     - west
+     - SCLK
+     - input 4.4 ns
+     - a sample is offered in this cycle, no back-pressure
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 8 each
+     - west
+     - SCLK
+     - input 4.4 ns
+     - sample, two's complement
+   * - ``dclk``
+     - in
+     - 1
+     - east
+     -
+     - 8.0 ns
+     - decoder clock
+   * - ``sym_valid``
+     - out
+     - 1
+     - east
+     - DCLK
+     - output 3.6 ns
+     - a symbol is offered
+   * - ``sym_ready``
+     - in
+     - 1
+     - east
+     - DCLK
+     - input 3.6 ns
+     - the decoder takes the symbol
+   * - ``sym_i``, ``sym_q``
+     - out
+     - 10 each
+     - east
+     - DCLK
+     - output 3.6 ns
+     - symbol, two's complement
+   * - ``sym_sof``, ``sym_pilot``
+     - out
+     - 1 each
+     - east
+     - DCLK
+     - output 3.6 ns
+     - first header symbol of a frame, pilot symbol
+   * - ``cclk``
+     - in
+     - 1
+     - south
+     -
+     - 7.407 ns
+     - core clock, 135 MHz
+   * - ``pclk``
+     - in
+     - 1
+     - south
+     -
+     - 20.0 ns
+     - register clock, never stopped
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - none
+     - asynchronous
+     - chip reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - south
+     - PCLK
+     - input 10 ns
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - south
+     - PCLK
+     - input 10 ns
+     - byte address, word aligned
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - south
+     - PCLK
+     - input 10 ns
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - south
+     - PCLK
+     - output 10 ns
+     - read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - south
+     - PCLK
+     - output 10 ns
+     - always 1 and always 0 in the access phase
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1 each
+     - south
+     - SHIFT_CLK
+     - input 10 ns in shift
+     - test mode, shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - south
+     - SHIFT_CLK
+     - input 10 ns in shift
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - south
+     - SHIFT_CLK
+     - output 10 ns in shift
+     - chain outputs, held at 0 outside scan mode
+
+The port order in the module header is the order of this table.
+
+Samples
+-------
+
+A sample is taken at every rising ``sclk`` edge at which ``smp_valid`` is 1. Samples arrive at
+two per symbol, at any spacing, and nominal signal level is a radius of 64. There is no
+back-pressure, so every sample that the block cannot store is lost (see `Overflow`_). With
+``INPUT_CONFIG[0]`` set, ``smp_q`` is negated at capture (spectral inversion), and -128 becomes
+-128 again because the negation wraps in 8 bits.
+
+The front end must hold ``smp_valid`` at 0 from before it asks for an SCLK stop until the
+restart has taken effect (``CLOCK_STATUS[0]`` reads 0). Samples offered while the SCLK gate is
+closed are dropped and set ``STICKY[1]``, which is an error case that forces reacquisition.
+
+Symbols
+-------
+
+The symbol port is a valid/ready interface on DCLK. A symbol is transferred at a rising
+``dclk`` edge at which ``sym_valid`` and ``sym_ready`` are both 1. The rules are:
+
+* Once ``sym_valid`` is 1 it stays 1, and ``sym_i``, ``sym_q``, ``sym_sof`` and ``sym_pilot``
+  stay unchanged, until the symbol is transferred. This holds through a DCLK stop request too.
+* ``sym_ready`` may be 0 for any number of cycles, and it may depend on ``sym_valid``.
+  ``sym_valid`` never waits for ``sym_ready``.
+* A back-to-back transfer in every DCLK cycle is possible.
+* No output is unknown after the reset of its domain has ended.
+
+Symbols have a nominal radius of 256, so unit energy maps to 256. ``sym_sof`` marks the first of
+the 90 header symbols and ``sym_pilot`` marks each of the 36 symbols of a pilot block. With
+``OUTPUT_CONFIG[0]`` set, pilot symbols are not presented and the frame is 36 symbols shorter for
+each pilot block.
+
+Symbols reach the port only once the frame synchronizer has declared lock, starting with the
+first frame that starts after lock, and every symbol of a frame is presented in order (header,
+data and pilot symbols). A frame is cut short only by a flush, a reset or an overflow, and the
+next symbol presented after a cut is always a ``sym_sof``. The decoder can therefore treat every
+``sym_sof`` as a new frame and drop a frame whose length is short. The frame lengths at the port
+are those of the DVB-S2 physical layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - slots
+     - pilot blocks
+     - symbols with pilots
+     - symbols without pilots
+   * - QPSK normal
+     - 360
+     - 22
+     - 33,282
+     - 32,490
+   * - 8PSK normal
+     - 240
+     - 14
+     - 22,194
+     - 21,690
+   * - 16APSK normal
+     - 180
+     - 11
+     - 16,686
+     - 16,290
+   * - QPSK short
+     - 90
+     - 5
+     - 8,370
+     - 8,190
+   * - 8PSK short
+     - 60
+     - 3
+     - 5,598
+     - 5,490
+   * - 16APSK short
+     - 45
+     - 2
+     - 4,212
+     - 4,140
+
+The symbols presented are a fixed function of the samples taken and of the registers, together
+with the frame at which each CCLK setting was applied. Stalls, clock stops and back-pressure
+never change them, which is what lets the reference model check the block symbol by symbol.
+
+Rated symbol rate
+-----------------
+
+The core takes exactly three CCLK cycles for a symbol, so its capacity is CCLK/3, which is
+45.000 Msym/s at 135 MHz. The input has no back-pressure, so the rated symbol rate is at most
+CCLK/3 measured on the core clock, including the offset between the sample clock's source and
+the core clock's source. A carrier at 45 Mbaud with a sample source 100 ppm faster than the core
+clock gains 4,500 symbols a second in the input FIFO, which overflows after about 57 ms.
+
+Below the rated rate the two FIFOs absorb pauses of ``sym_ready``. The input FIFO holds 256
+symbols (one word holds two samples) and the output FIFO 256 symbols. The pilot buffer is a
+fixed delay line and adds nothing. During a pause of length P at symbol rate R the block stores
+R times P symbols, so a pause is absorbed while that fits in 512 symbols. Afterwards the backlog
+drains at the difference between CCLK/3 and R, because the symbol port can take one symbol in
+every DCLK cycle and the core is the narrower side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - symbol rate
+     - longest pause absorbed
+     - in DCLK cycles
+     - drain time of a full backlog
+   * - 45 Mbaud
+     - 11.4 us
+     - 1,422
+     - never drains
+   * - 30 Mbaud
+     - 17.1 us
+     - 2,133
+     - 34.1 us
+   * - 10 Mbaud
+     - 51.2 us
+     - 6,400
+     - 14.6 us
+
+At exactly CCLK/3 a backlog stays, so at 45 Mbaud the pauses of the whole session must add up to
+less than the table's figure. A CCLK stop leaves a backlog in the same way. The figures are upper
+bounds, because the FIFO pointers cross through two-stage synchronizers and a few words of each
+FIFO are in use in the steady state. A decoder should plan on 480 symbols.
+
+Overflow
+--------
+
+When the input FIFO is full at a sample word, the write side stops writing, sets ``STICKY[0]``
+and requests a flush of the input FIFO on both sides. Whole words are lost, never half a word.
+The frame synchronizer returns to search, and the search starts with the first word written
+after the flush. The output FIFO is not flushed, so the symbols already in it are still
+delivered. The frame that was in progress is cut short, and the next symbol after it is the
+``sym_sof`` of the first frame that starts after the new lock.
+
+Registers
+---------
+
+The register port is an APB3 slave with a 12-bit byte address and 32-bit registers. Every access
+completes with ``apb_pready`` at 1 in its access phase, so there are no wait states, and
+``apb_pslverr`` is always 0. Unmapped addresses read 0 and ignore writes. Writes to read-only
+registers have no effect. Bits that a register does not define read 0. The registers themselves
+sit in the PCLK domain and are reset by ``rst_n`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D530100
+     - block and revision
+   * - 0x004
+     - SOFT_RESET
+     - RW
+     - 0
+     - [0] SCLK domain, [1] CCLK domain, [2] DCLK domain. A 1 holds the domain in reset.
+   * - 0x008
+     - CLOCK_STOP
+     - RW
+     - 0
+     - [0] SCLK, [1] CCLK, [2] DCLK. A 1 requests the stop and a 0 the restart.
+   * - 0x00C
+     - CLOCK_STATUS
+     - RO
+     - 0
+     - [2:0] gate closed, per domain as above. [6:4] domain in reset. [8] DCLK stop pending.
+       [9] input FIFO flush pending. [10] output FIFO flush pending.
+   * - 0x010
+     - FRAME_CONFIG
+     - RW, CCLK
+     - 0
+     - [1:0] modulation (0 QPSK, 1 8PSK, 2 16APSK, 3 treated as 16APSK). [2] short frames.
+       [3] pilots on.
+   * - 0x014
+     - SCRAMBLING
+     - RW, CCLK
+     - 0
+     - [17:0] scrambling code number n, 0 to 262,141
+   * - 0x018
+     - TIMING_GAIN
+     - RW, CCLK
+     - 0x00000A04
+     - [3:0] proportional shift, [11:8] integral shift. The loop gain is 2 to the minus shift.
+   * - 0x01C
+     - CARRIER_GAIN
+     - RW, CCLK
+     - 0x00000803
+     - [3:0] proportional shift, [11:8] integral shift
+   * - 0x020
+     - SOF_THRESHOLD
+     - RW, CCLK
+     - see frame synchronizer
+     - [15:0] correlator peak threshold
+   * - 0x024
+     - SYNC_CONFIG
+     - RW, CCLK
+     - 0x00000302
+     - [3:0] verify count (0 declares lock at the first SOF found). [11:8] misses before the
+       return to search.
+   * - 0x028
+     - FREQ_AVERAGE
+     - RW, CCLK
+     - 0x00000010
+     - [7:0] pilot fields averaged by the frequency estimator, 1 to 255 (0 acts as 1)
+   * - 0x02C
+     - INPUT_CONFIG
+     - RW, SCLK
+     - 0
+     - [0] spectral inversion
+   * - 0x030
+     - OUTPUT_CONFIG
+     - RW, DCLK
+     - 0
+     - [0] skip pilot symbols at the symbol port
+   * - 0x034
+     - STATUS
+     - RO
+     - 0
+     - [1:0] frame sync state (0 search, 1 verify, 2 lock). [8] CONFIG_BUSY.
+   * - 0x038
+     - STICKY
+     - R/W1C
+     - 0
+     - [0] input FIFO overflow. [1] sample dropped while SCLK was gated.
+   * - 0x03C
+     - APPLIED_FRAME
+     - RO
+     - 0
+     - [15:0] locked-frame count at which the last CCLK configuration was applied
+   * - 0x040
+     - FRAME_COUNT
+     - RO
+     - 0
+     - [15:0] frames started since lock, wrapping
+   * - 0x044
+     - FREQUENCY
+     - RO
+     - 0
+     - carrier loop frequency word, sign-extended
+
+The reset value of SOF_THRESHOLD is given in the frame synchronizer's unit document, because it
+follows from the correlator's scaling.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The registers marked CCLK, SCLK or DCLK are configuration registers. A write updates the APB
+register at once and is posted, so the access never waits for the destination domain, even when
+that domain is stopped or in reset. A request/acknowledge handshake then carries the domain's
+whole register set into a shadow copy in that domain. The data crosses from a hold register that
+stays stable until the acknowledge returns. A write made while a transfer to the same domain is
+pending marks the set dirty, and the set is sent again after the acknowledge. The last write
+therefore always wins, and intermediate values may never reach the domain. ``STATUS[8]``
+(CONFIG_BUSY) is 1 from the write until nothing remains to be sent to any domain. A transfer to
+a stopped domain stays pending until the restart and completes then.
+
+The shadows are reset by ``rst_n`` alone. A soft reset keeps them, so a domain comes out of a
+soft reset with the programmed settings.
+
+Every CCLK setting takes effect at the next frame start, or at once while the frame synchronizer
+is searching. APPLIED_FRAME then holds the FRAME_COUNT value of the frame at which it was
+applied. The SCLK setting (spectral inversion) applies from the first sample word packed after
+it lands, and the DCLK setting (pilot skipping) from the first symbol read from the output FIFO
+after it lands.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+There is one APB master, so register accesses never collide with each other. The cases where a
+register access meets an event inside the block have these outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - two configuration writes to one domain, the second while the first is pending
+     - the last value lands, CONFIG_BUSY stays 1 until it has
+   * - writes to two domains
+     - independent transfers, the order in which they land is free
+   * - a CCLK setting that lands in the slot of a frame start
+     - whether it applies at that frame or the next is free. The model's cases write at least
+       256 symbols away from a frame start, or while searching
+   * - a write of 1 to a STICKY bit in the cycle that the flag is set again
+     - the flag stays set
+   * - a read of CLOCK_STATUS, STATUS, STICKY, FRAME_COUNT, APPLIED_FRAME or FREQUENCY while the
+       value changes
+     - the old or the new value, never a mix of bits (each is carried by a handshake)
+   * - a CLOCK_STOP restart written while a DCLK stop is still pending
+     - the stop is withdrawn, the gate never closes and the symbol stream goes on
+   * - SOFT_RESET and CLOCK_STOP set for one domain
+     - the reset acts at once, because reset assertion does not need the gated clock. The domain
+       stays stopped and leaves reset on its next clock edges after both are cleared
+   * - a flush request and a sample word written in the same SCLK cycle
+     - the word is dropped
+   * - a flush request and a slot that is ready to start
+     - the flush is applied first and the slot waits for the flushed FIFO
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and resets everything: registers, shadows, FIFOs, the core
+and the output stage. Each domain leaves reset on the second rising edge of its own clock after
+``rst_n`` rises. The first APB access may start (setup phase) in the cycle that follows that edge
+of ``pclk``.
+
+A soft reset holds one domain in reset while ``SOFT_RESET`` holds its bit at 1. The request is
+synchronized on the domain's ungated clock and is asserted and released on its edges, so it
+takes effect two or three of that clock's cycles after the write. ``CLOCK_STATUS[6:4]`` shows
+which domains are in reset. No port accepts a transfer while the logic behind it is in reset:
+``smp_valid`` is ignored, ``sym_valid`` stays 0 and ``sym_ready`` is ignored. APB accesses
+always work, because the registers are in PCLK.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what the decoder sees
+   * - ``rst_n``
+     - everything, including registers and shadows
+     - ``sym_valid`` at 0 until lock with the new settings
+   * - SCLK soft reset
+     - sample capture and packing, and the input FIFO on both sides. The frame synchronizer
+       returns to search.
+     - symbols already past the input FIFO still arrive, the frame in progress is cut short,
+       and output resumes at a ``sym_sof`` after relock
+   * - CCLK soft reset
+     - the core (loops, frame synchronizer back to search, pilot buffer contents) and both
+       FIFOs on both sides
+     - ``sym_valid`` falls, and output resumes at a ``sym_sof`` after relock. No symbol formed
+       before the reset reaches the port.
+   * - DCLK soft reset
+     - the output FIFO on both sides and the output skid buffer. ``sym_valid`` falls on a
+       ``dclk`` edge.
+     - output resumes at the next frame start that the core produces, and from that
+       ``sym_sof`` on the symbols are the same as without the reset
+
+Samples offered during an SCLK soft reset are ignored and do not set ``STICKY[1]``.
+
+Flushes
+~~~~~~~
+
+A FIFO flush is a request/acknowledge exchange with both sides of the FIFO. Both sides are
+blocked until both have cleared their pointers: the write side drops words (input FIFO) or holds
+its slots (output FIFO), and the read side presents nothing. A side whose clock is stopped
+clears its pointer on restart before any transfer, and until then the flush stays pending in
+``CLOCK_STATUS[10:9]``. No word written before a flush is ever read after it.
+
+After every input FIFO flush (SCLK or CCLK soft reset, or overflow) the frame synchronizer
+returns to search. After every output FIFO flush (CCLK or DCLK soft reset) the core discards
+output symbols until the next frame start, so the decoder never gets a frame without its start.
+
+Clock stop and restart
+----------------------
+
+The power manager stops and restarts SCLK, CCLK and DCLK independently through ``CLOCK_STOP``.
+Each domain has one root clock gate next to its clock pin, enabled through a two-stage
+synchronizer on the ungated clock, so a stopped domain can always be restarted. ``CLOCK_STATUS``
+bits [2:0] show when a gate has closed or opened. PCLK is never stopped. A stop keeps the FIFO
+pointers and every loop's state, and a restart continues without reacquisition, so the symbol
+stream is the same as without the stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - rule
+   * - SCLK
+     - may be stopped only while the front end holds ``smp_valid`` at 0 (standby). Samples
+       offered while the gate is closed are dropped and set ``STICKY[1]``.
+   * - CCLK
+     - may be stopped at any time. The input FIFO fills meanwhile at the symbol rate, so a stop
+       counts against the pause budget of `Rated symbol rate`_. After the restart write, the
+       first new symbol appears at the symbol port within 32 CCLK cycles, counted from the
+       ``pclk`` edge that completes the write, when samples are waiting, DCLK runs and
+       ``sym_ready`` is 1.
+   * - DCLK
+     - the stop is graceful. A symbol already offered stays offered with its data until it is
+       transferred, then no new symbol is offered and the gate closes. ``CLOCK_STATUS[8]`` is 1
+       while the stop waits for that transfer. After the restart the stream continues with the
+       next symbol.
+
+No gated clock phase is shorter than 45% of its period, because the gates are latch-based cells
+that switch only while the clock is low.
+
+Scan
+----
+
+The block has full scan with eight chains, each confined to one clock domain. In scan mode
+(``scan_mode`` at 1) every clock gate is open, every reset synchronizer is bypassed so that the
+reset pins follow ``rst_n``, and one shift clock of 40 ns (25 MHz) drives all four clock ports.
+``scan_en`` selects shift. Outside scan mode ``scan_out`` is held at 0 and the scan inputs are
+ignored. In functional use ``scan_mode`` and ``scan_en`` must be tied to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - CCLK 7.407 ns, SCLK 11.111 ns, DCLK 8.0 ns, PCLK 20.0 ns, asynchronous
+   * - ``shift``
+     - 1
+     - 1
+     - SHIFT_CLK 40 ns on every clock port
