@@ -1,0 +1,375 @@
+Maloja-SYNC specification
+=========================
+
+Maloja-SYNC is the carrier and symbol synchronizer of our DVB-S2 demodulator. It recovers symbol
+timing, frame position, carrier frequency and carrier phase for CCM carriers in QPSK, 8PSK and
+16APSK up to 45 Mbaud, from the front end's matched-filtered samples at two complex samples per
+symbol, and hands the FEC decoder one corrected symbol at a time. It is one flat block in IHP
+SG13G2 with about 30,000 placed cells and eight SRAM macros, closed at 135 MHz at the slow corner
+(1.08 V, 125 C). What is seen at the ports and registers is in the interface document, and each
+unit's algorithm and fixed-point format is in its own unit document (``doc/units``).
+
+Data flow
+---------
+
+Samples enter on SCLK at the west edge, two to a 32-bit word, and are written into the input
+FIFO. The core on CCLK reads them, recovers the symbols and writes them into the output FIFO,
+and the output stage on DCLK at the east edge hands them to the decoder. The core works in slots
+of three CCLK cycles, and every stage produces exactly one symbol a slot::
+
+   smp_* > capture > input FIFO > feeder > timing_loop > frame_sync > carrier_loop --+
+                                                                        ^            |
+                                                                        +-- frequency_estimator
+                                                                                     |
+   sym_* < skid < output FIFO < pilot_phase and pilot buffer <-----------------------+
+
+A slot starts only when the feeder holds at least three unconsumed samples and the output FIFO
+has room for every symbol still in flight. Otherwise the core's clock gate stays closed for the
+whole slot and every unit holds. A stall, a stop or a starved input therefore never changes the
+output, which is a fixed function of the samples and the registers. That is what lets the
+bit-exact model check the block symbol by symbol.
+
+Every signal between units is a register that changes only at the edge that ends slot phase 2,
+so a unit sees its producers' outputs of the previous slot. The one exception is the feeder,
+which presents the next three samples and pops the one, two or three that the timing loop
+consumed. Inside a unit the hardware is shared over the three cycles of a slot, and no path is a
+multicycle path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+     - estimate
+   * - symbol-timing loop
+     - ``timing_loop``
+     - 4-tap, 32-phase polyphase interpolator with a coefficient ROM, Gardner detector,
+       second-order loop filter and timing NCO, closing within 9 CCLK cycles
+     - 5,500 cells
+   * - frame synchronizer
+     - ``frame_sync``
+     - differential correlator on the 26-symbol SOF with a threshold, search, verify and lock,
+       frame, slot and pilot counters, PL descrambler
+     - 3,500 cells
+   * - carrier loop
+     - ``carrier_loop``
+     - delay-and-multiply detector over pilot fields and headers, second-order loop filter,
+       phase accumulator, pipelined CORDIC derotator
+     - 4,500 cells
+   * - fine frequency estimator
+     - ``frequency_estimator``
+     - modified Luise and Reggiannini estimator over ``LAGS`` = 16 lags, on pilots rounded to
+       8 bits, one multiplier a lag used three times a slot
+     - 11,000 cells
+   * - pilot phase estimator
+     - ``pilot_phase``
+     - phase and amplitude of each known field, unwrapping, linear interpolation across each
+       segment, CORDIC rotation and gain scaling to 10 bits
+     - 4,000 cells
+   * - infrastructure
+     - ``maloja_sync`` and others
+     - capture, FIFOs, feeder, core sequencer, APB registers, configuration crossings, clock and
+       reset control
+     - 2,000 cells
+
+The timing loop follows the interpolator and Gardner detector of "Efficient Non-Data-Aided
+Carrier and Clock Recovery for Satellite DVB at Very Low Signal-to-Noise Ratios" (section III.A,
+Clock Synchronization). The carrier loop is the delay-and-multiply feedback loop, and the fine
+estimator the modified Luise and Reggiannini estimator that averages pilot autocorrelations over
+several pilot fields, both from "Algorithms for carrier frequency recovery in DVB-S2 receivers"
+(sections "Block diagram of DVB-S2 demodulator" and "Mathematical description of studied
+algorithms"). The pilot phase estimator follows section III.C (Carrier Phase Estimation) of the
+first paper. The unit documents give the fixed-point details.
+
+With pilots off the header is the only known field. The loops then use it alone, and the pilot
+phase estimator holds the last header's phase and amplitude for the whole frame. That is an open
+weakness for long frames (see the design review, D1).
+
+Clocks and modes
+----------------
+
+The four functional clocks are asynchronous to each other, and every register uses the rising
+edge. There are no divided or generated clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - setup / hold uncertainty
+     - logic
+   * - CCLK
+     - ``cclk``
+     - 7.407 ns
+     - 0.2222 / 0.05 ns
+     - the five units, the feeder and sequencer, input FIFO read side, output FIFO write side,
+       pilot buffer
+   * - SCLK
+     - ``sclk``
+     - 11.111 ns
+     - 0.3333 / 0.05 ns
+     - sample capture and packing, input FIFO write side
+   * - DCLK
+     - ``dclk``
+     - 8.000 ns
+     - 0.24 / 0.05 ns
+     - output FIFO read side, skid buffer
+   * - PCLK
+     - ``pclk``
+     - 20.000 ns
+     - 0.6 / 0.05 ns
+     - APB slave, registers, clock-stop and soft-reset control
+   * - SHIFT_CLK
+     - all four
+     - 40.000 ns
+     - 1.2 / 0.05 ns
+     - every scan chain, in ``shift`` only
+
+``func`` holds ``scan_mode`` and ``scan_en`` at 0 by case analysis and ``shift`` holds both at
+1. SCLK, CCLK and DCLK each have one root clock gate next to the clock pin, enabled from a
+two-stage synchronizer on the ungated clock. Below the CCLK root gate a second gate forms
+``core_clk``, which runs only for whole slots. Fine-grained gates sit below the root gates in
+every domain, and scan mode opens them all.
+
+Resets
+------
+
+``rst_n`` is the one chip reset and the only reset asserted asynchronously. Each domain has its
+own ``reset_sync`` and its own buffered reset tree, deasserted on its own clock. In ``func``
+``rst_n`` reaches only the synchronizers. In ``shift`` the synchronizers are bypassed by
+``scan_mode`` and ``rst_n`` has a 10 ns input delay against SHIFT_CLK, so recovery and removal
+are timed in both modes.
+
+Soft resets of SCLK, CCLK and DCLK come from the SOFT_RESET register. Each request crosses into
+every domain and FIFO side that it affects through a two-stage synchronizer on the ungated
+clock, and is asserted there on a clock edge, never in the middle of a running cycle. A soft
+reset flushes every FIFO that its domain touches, on both sides. Configuration shadows are
+reset by ``rst_n`` alone, so a domain leaves a soft reset with the programmed settings. The
+interface document gives what each reset does at the ports.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - input and output FIFO pointers
+     - Gray-coded pointers through two-stage synchronizers both ways, data inside the two-port
+       SRAM
+   * - configuration, PCLK to SCLK, CCLK or DCLK
+     - request/acknowledge into a shadow, from a hold register stable until the acknowledge,
+       with a dirty mark for writes made meanwhile
+   * - status and sticky flags to PCLK
+     - handshake or toggle synchronizer
+   * - clock-stop requests and gate state
+     - two-stage synchronizers on the ungated destination clock, and back
+   * - soft resets and flushes
+     - two-stage synchronizers on each affected ungated clock, request/acknowledge for flushes
+   * - ``rst_n``
+     - ``reset_sync`` per domain, asynchronous assertion
+
+Every crossing has a ``set_max_delay -ignore_clock_latency`` bound with
+``set_false_path -hold``, never a clock group, and no scan chain ends on a synchronizer's first
+stage.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper (``sram_1p_256x32``, ``sram_2p_256x32``) that ties the BIST
+inputs off and the delay inputs to 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - size (um)
+     - use
+   * - input FIFO
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 1
+     - 702.83 x 136.97
+     - written on SCLK, read on CCLK, two samples a word, so 256 symbols
+   * - output FIFO
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 1
+     - 702.83 x 136.97
+     - written on CCLK, read on DCLK, one 22-bit symbol a word
+   * - pilot buffer
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 6
+     - 416.64 x 118.78
+     - 1,536 words, one derotated symbol a word (14-bit I and Q, four flags)
+
+The pilot buffer is a fixed delay line of one pilot period (1,476 symbols) plus the estimate's
+latency, at most 1,536 symbols. A data symbol is read back once the known fields on both sides of
+it have been estimated, and a header is estimated from its 26 SOF symbols alone. The longest span
+from a data symbol to the end of its closing field is 1,476 symbols (16 slots and a pilot block),
+so up to 60 symbols (180 cycles) remain for the estimate. Each slot uses one cycle for the write
+and another for the read, so a single-port strip never sees both at once. A read takes about
+5.3 ns at the slow corner, which leaves about 1.4 ns of the period, so each strip's read data is
+registered at its pins and the six-way multiplexer is the next stage. The FIFOs register their
+read data at the pins in the same way.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at the slow corner
+   * - core register to register
+     - 7.407 ns less uncertainty, 5% derate and local skew, about 6.2 ns of cells and wire,
+       which is 12 to 14 levels of simple gates
+   * - SRAM read to register
+     - about 1.4 ns, so the register is at the pins
+   * - sample input
+     - 11.111 ns less 4.4 ns and 0.333 ns, about 6.3 ns to the capture register
+   * - symbol output and ready
+     - 8.0 ns less 3.6 ns and 0.24 ns, about 4.1 ns
+   * - APB
+     - 20 ns less 10 ns and 0.6 ns, about 9.4 ns
+   * - clock trees
+     - insertion delay at most 2.7 ns, skew at most 0.6 ns in each domain
+   * - resets
+     - recovery at the slow corner, removal at the fast corner, on every asynchronous reset pin
+       in both modes
+   * - IR drop
+     - at most 3% of the supply on each rail
+
+Hold is met at the fast corner as well. An 8 by 8 multiply takes about 2.5 ns, so a 16 by 16
+multiply with an add is split over two stages.
+
+Floorplan
+---------
+
+The standard-cell area follows from the cell estimate and the kit's areas. About 5,500 of the
+30,000 cells are scan flops with reset at 63.5 um2 and the other 24,500 are logic cells at about
+11 um2, which gives 350,000 plus 270,000, about 620,000 um2. The eight SRAMs take 6 times
+49,488 plus 2 times 96,267, which is 489,464 um2. At the starting utilization of 56%, counted as
+cell and macro area over core area, the core is 1,109,464 / 0.56, about 1,981,000 um2. A 1.5:1
+outline then gives a core of about 1,725 by 1,150 um. The outline is fixed at RTL freeze from the
+synthesized area.
+
+::
+
+   +--------+----------------------------------------------+--------+
+   | input  |  pilot strip 3    pilot strip 4    strip 5   | output |
+   | FIFO   |  (pins facing south)                         | FIFO   |
+   | turned,|                                              | turned,|
+   | pins   |  timing    frame sync   frequency    pilot   | pins   |
+   | east   |  loop      carrier loop estimator    phase   | west   |
+   +--------+                                              +--------+
+   smp pins  SCLK logic                            DCLK logic  sym pins
+   | APB, registers,  |  pilot strip 0    strip 1    strip 2        |
+   | clock and reset  |  (pins facing north)                        |
+   +------------------+---------------------------------------------+
+     south pins: APB, scan, rst_n, cclk, pclk
+
+The data flows west to east. The input FIFO stands at the north part of the west edge, turned so
+that its pins face the core, with the sample pins and the SCLK logic below it, and the output
+FIFO mirrors it at the east edge with the symbol pins and the DCLK logic. Each turned FIFO takes
+137 um of width and 703 um of height. The six pilot strips form two rows of three, 3 x 417 =
+1,250 um wide, along the north and south edges with their pins facing the core, so the middle
+stays one open region for the logic and for the CCLK clock and reset trees. The south row starts
+east of the south-west corner, which holds the APB registers, the clock and reset control and the
+south pins. The units are placed in data-flow order, the timing loop near the input FIFO's read
+port and the pilot phase estimator between the pilot strips and the output FIFO's write port.
+Halos around the SRAMs and soft blockages in the channels keep logic out of places that cannot
+be routed. If global routing overflows at the strips, the first alternative is a comb of six
+turned strips in facing pairs along the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - ``sclk``, ``smp_*``
+   * - east
+     - ``dclk``, ``sym_*``
+   * - south
+     - ``cclk``, ``pclk``, ``rst_n``, ``apb_*``, ``scan_*``
+
+The power grid uses Metal5 horizontally and TopMetal1 vertically, and the block's supply pins are
+TopMetal1 straps. Each SRAM has its supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) as Metal4
+stripes across its short side, and ``VDDARRAY!`` joins VDD. On the six unturned strips the
+stripes run vertically and the Metal5 straps cross both the ``VDD!`` and the ``VDDARRAY!`` band.
+On the two turned FIFOs the stripes run horizontally, parallel to Metal5, so each FIFO has its
+own vertical TopMetal1 straps with via stacks down to its stripes, at least one for each band of
+each net, and the core's Metal5 straps stay off its footprint. Signals route on Metal1 to Metal5,
+and TopMetal2 is left to the chip.
+
+Scan
+----
+
+Every flop is a scan flop and every clock gate has a test enable. There are eight chains, each
+within one domain: five in CCLK and one each in SCLK, DCLK and PCLK, balanced within the domain
+once the flops are counted. Flops are swapped after the floorplan, and the chains are stitched
+by location after the first global placement. ``scan_out`` is gated by ``scan_mode``, so it is
+constant in ``func``.
+
+Verification
+------------
+
+The reference model (``model/``) is bit exact at the symbol port. It composes one Python class
+per unit, each stepped once a slot with its producers' outputs of the previous slot, exactly as
+the RTL is wired. Its own tests compare each unit with a floating-point version of the
+algorithm, so an error that model and RTL share still shows as a phase or frequency error. A
+generator writes DVB-S2 frames with timing offset, clock offset, frequency offset, phase noise
+and noise, and each case in ``tests/cases`` holds the samples, the register settings, the
+model's expected symbols and the transmitted reference symbols.
+
+The self-checking testbench (``tb/``) is written from the interface document alone. It drives
+the four clocks at their periods, an APB master, a sample source and a decoder model with
+``sym_ready`` patterns, compares every output symbol with the model, and runs a port monitor on
+the valid/ready rules and on unknown outputs throughout. Where a run breaks the stream on
+purpose (soft resets of SCLK and CCLK, overflow), it checks whole frames after relock against
+the hard decisions of the transmitted symbols instead. Every run has a watchdog and ends with
+``BENCH PASS`` or ``BENCH FAIL``. All runs together take less than 40 s in the simulator, and
+``make bench`` builds and runs them all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``test=workload``
+     - sustained 45 Mbaud with SCLK at 1.5 CCLK periods and a sample in every SCLK cycle, output
+       equal to the model, figure ``symbol_cycles`` (CCLK cycles per output symbol in the steady
+       state, at most 3.0), activity for power
+   * - ``test=qpsk``
+     - QPSK frames, output equal to the model
+   * - ``test=psk8_normal``
+     - an 8PSK normal frame with pilots, whose last segment runs into the next header (R1)
+   * - ``test=apsk16``
+     - 16APSK frames with pilots
+   * - ``test=pilots_off``
+     - frames without pilots
+   * - ``test=overflow``
+     - ``sym_ready`` held low until the input FIFO overflows, the sticky flag, reacquisition and
+       decisions of the frames after it
+   * - ``test=soft_reset_sclk``, ``test=soft_reset_cclk``, ``test=soft_reset_dclk``
+     - each domain's soft reset alone in mid-traffic at a random phase, with an APB access in
+       the first cycle after the reset ends. DCLK output resumes at a frame start equal to the
+       model. SCLK and CCLK give whole frames after relock with correct decisions.
+   * - ``test=registers``
+     - reset values, read and write behaviour, posted writes and the busy bit, last write wins,
+       a chip reset in mid-traffic, a configuration write during a CCLK stop applied after the
+       restart, a CCLK soft reset after lock relocking with the programmed settings, and gains
+       changed in mid-frame still matching the model
+   * - ``test=clock_stop``
+     - 200 stop and restart events under 100 cycles each across the three domains at 30 Mbaud
+       within 50,000 CCLK cycles, DCLK stops with ``sym_ready`` low, output equal to the model,
+       drop flag clear, figure ``restart_cycles`` (at most 32)
+
+The project's own scripts add a scan shift simulation through every chain, a four-state
+simulation in which no control output is unknown after reset, the clock-stop run on the routed
+netlist with a monitor that fails on any gated clock phase shorter than 45% of its period, the
+clock skew and insertion delay of each domain, and a CI check of the floorplan and scan targets.
