@@ -1,0 +1,149 @@
+Carrier loop
+============
+
+The carrier loop removes the carrier frequency offset from the descrambled symbol
+stream. A phase accumulator advances by the frequency word once a slot, and a
+pipelined CORDIC rotator turns every symbol by minus that phase. A delay and multiply
+detector measures what is left of the offset over each known field, and a
+proportional and integral loop filter updates the frequency word at the end of the
+field. The fine frequency estimator adds its correction to the same integrator. The
+detector follows "Algorithms for carrier frequency recovery in DVB-S2 receivers"
+(Laskov, Jordanova), section "Mathematical description of studied algorithms", and the
+loop follows the coarse frequency recovery loop of its section "Block diagram of
+DVB-S2 demodulator" (Fig. 2).
+
+Ports
+-----
+
+========================= ====== ======= ==================================================
+port                      dir    width   meaning
+========================= ====== ======= ==================================================
+``fs_i``, ``fs_q``        in     s12     descrambled symbol, unit radius 256
+``fs_flags``              in     10      symbol flags
+``cfg_kp_shift``          in     4       applied CARRIER_GAIN proportional shift
+``cfg_ki_shift``          in     4       applied CARRIER_GAIN integral shift
+``fe_correction``         in     s16     fine correction in frequency word units
+``fe_strobe``             in     1       correction valid in this slot
+``cl_i``, ``cl_q``        out    s14     derotated symbol, unit radius 1024
+``cl_flags``              out    10      ``fs_flags`` delayed with the symbol
+``frequency_word``        out    32      frequency word, sign-extended from 24 bits
+========================= ====== ======= ==================================================
+
+Every output is a register that changes at the edge ending slot phase 2.
+
+Number formats
+--------------
+
+========================= =========== =====================================================
+quantity                  format      unit
+========================= =========== =====================================================
+phase accumulator         u24         2^-24 cycle, wraps once a cycle
+frequency word            s24         2^-24 cycle per symbol, range +-0.5 cycle per symbol
+integrator                s32         2^-32 cycle per symbol (8 bits below the word)
+proportional term         s34         2^-32 cycle per symbol
+rotator x and y           s18         3 fraction bits below the output LSB
+rotator angle z           s17         2^-18 cycle
+detector operands         s8          unit radius 64, held to +-127
+detector sum              s22         wraps, 35 products at most for a pilot field
+========================= =========== =====================================================
+
+One unit of the frequency word is 2^-24 cycle per symbol, about 6e-8. At 45 Mbaud that
+is 2.7 Hz, so an offset of 1e-3 cycle per symbol (45 kHz) is a word of 16,777.
+
+Derotator
+---------
+
+The derotator takes the symbol of slot t and the phase word of slot t and delivers
+``cl`` in slot t+3. It works in four steps.
+
+1. Prescale. ``x = (fs_i * 19896 + 512) >> 10``, and the same for ``y``. The factor
+   19896/1024 is 8 * 4 / K within 1.3e-4, where K = 1.64676 is the gain of 12 CORDIC
+   iterations, so the output ends four times larger than the input with three fraction
+   bits. The constant is a sum of five powers of two.
+2. Quadrant. The rotation angle is ``a = -phase[23:8]`` (16 bits, 2^-16 cycle). The
+   quadrant ``q = (a + 0x2000)[15:14]`` is applied exactly as a multiplication by j^q,
+   and the residual angle ``z = 4 * (((a + 0x2000) mod 2^14) - 0x2000)`` lies within
+   +-1/8 cycle.
+3. Iterations. Twelve rotation-mode iterations i = 0 to 11: for ``z >= 0`` we set
+   ``x -= y >> i``, ``y += x >> i``, ``z -= atan_i``, and the opposite signs otherwise.
+   The shifts are arithmetic. ``atan_i`` is atan(2^-i) in 2^-18 cycle, rounded:
+   32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20.
+4. Output. ``cl = sat14((x + 4) >> 3)``.
+
+Two CORDIC blocks do the iterations. Each block has two iteration stages in series
+and is used in all three cycles of a slot, so it covers six iterations a slot. The
+prescale takes phase 0 and the quadrant phase 1 of slot t. The first block runs in
+phase 2 of slot t and phases 0 and 1 of slot t+1, the second block in phase 2 of slot
+t+1 and phases 0 and 1 of slot t+2, and the rounding in phase 2 of slot t+2. The
+residual phase error after the last iteration is below atan(2^-11), which is 0.5 LSB
+at radius 1024.
+
+Phase accumulator
+-----------------
+
+At the end of every slot the phase word advances by the frequency word of that slot,
+``phase(t+1) = phase(t) + F(t)`` modulo 2^24, and the frequency word is formed again
+from the loop filter registers, ``F(t+1) = sat24((integrator + proportional) >> 8)``.
+The accumulator runs in every slot, locked or not, so the derotation phase stays
+continuous.
+
+Detector
+--------
+
+The detector reads the loop's own ``cl`` output. In each slot it rounds the symbol to
+8 bits (``w = clamp((cl + 8) >> 4, -127, 127)``) and removes the known modulation by
+multiplying with j^-REF. The common pi/4 of the known symbols cancels in the product
+below, so it is not removed. Over a known field (KNOWN set, ending with FIELD_LAST) it
+sums
+
+``D = sum Im(w(k) * conj(w(k-1))) = sum (w_q(k) w_i(k-1) - w_i(k) w_q(k-1))``
+
+over the 25 pairs of an SOF field or the 35 pairs of a pilot field. The first symbol of
+a field is the first KNOWN symbol after a symbol that was not KNOWN or was FIELD_LAST.
+One 8 by 8 multiplier forms the two products in phases 1 and 2.
+
+At a nominal radius of 64, a pilot field gives ``D = 35 * 4096 * sin(2 pi f)``, about
+0.054 per unit of the frequency word for small f, and an SOF field 0.038.
+
+Loop filter
+-----------
+
+When the last symbol of a field has LOCKED set, the filter runs in the next slot with
+the error ``e = D << 12``:
+
+* proportional term ``P = e >> kp``, replacing the previous one;
+* integrator ``I = sat32(I + (e >> ki) + C)``, where C is a pending fine correction
+  shifted left by 8, or 0.
+
+With a pilot field the loop gain is then about 0.86 * 2^-shift of the measured error,
+per field, for either path. The reset values (3 and 8) track slowly, and the fine
+estimator does most of the correction. Pull-in from a large offset is faster with
+smaller shifts, for example 2 and 5.
+
+Before lock the detector still sums, but the loop holds its state.
+
+Fine correction
+---------------
+
+The estimator's correction is latched in the slot in which ``fe_strobe`` is seen and is
+added to the integrator at the next loop filter update, that is, in the slot after the
+next locked known field ends. The frequency word then changes at the end of that slot,
+directly after a known field, where the pilot phase estimator sees the change of slope
+at the start of a segment instead of in the middle of it. A newer correction that
+arrives before the update replaces the pending one. The estimator skips the field that
+carries the correction, as its own document describes.
+
+Latency
+-------
+
+================================================ =========
+path                                             slots
+================================================ =========
+``fs`` to ``cl``                                 3
+last field symbol at ``cl`` to loop update       1
+loop update to new ``frequency_word``            1
+new frequency word to first symbol it rotates    1 (into the phase), then 3 to ``cl``
+================================================ =========
+
+The loop delay is therefore short against the 1,476 symbols between pilot fields, and
+a field never sees a frequency change in its own symbols.

@@ -1,0 +1,126 @@
+Frequency estimator
+===================
+
+The frequency estimator is the modified Luise and Reggiannini estimator of
+"Algorithms for carrier frequency recovery in DVB-S2 receivers" (Laskov, Jordanova),
+section "Mathematical description of studied algorithms". It works on the derotated
+pilot symbols, so it measures the frequency that the carrier loop has left. For every
+lag m = 1 to LAGS it sums the autocorrelation ``R(m) = sum z(k) conj(z(k-m))`` over the
+pairs inside each pilot field and over ``cfg_fields`` pilot fields (FREQ_AVERAGE, 0 acts
+as 1). At the end of the window the argument of ``sum R(m)`` gives the correction, which
+is handed to the carrier loop with ``fe_strobe`` for one slot.
+
+Ports
+-----
+
+===================== ====== ======= ======================================================
+port                  dir    width   meaning
+===================== ====== ======= ======================================================
+``cl_i``, ``cl_q``    in     s14     derotated symbol, unit radius 1024
+``cl_flags``          in     10      symbol flags
+``cfg_fields``        in     8       applied FREQ_AVERAGE
+``fe_correction``     out    s16     frequency correction, 2^-24 cycle per symbol
+``fe_strobe``         out    1       high for one slot with a new correction
+===================== ====== ======= ======================================================
+
+Estimate
+--------
+
+A pilot symbol is one with PILOT, KNOWN and LOCKED set. All pilots carry the same
+known symbol, (1+j)/sqrt(2), so the modulation cancels in every product and the
+estimator uses the symbols as they are. Each is rounded to 8 bits at the input,
+``z = clamp((cl + 8) >> 4, -127, 127)`` for I and Q, which is radius 64.
+
+We do not divide ``R(m)`` by its number of pairs (36 - m). The angle of the sum is then
+``2 pi f mbar`` for a small offset f, with the weighted mean lag
+
+``mbar = sum m (36 - m) / sum (36 - m)``, over m = 1 to LAGS,
+
+in place of the (M+1)/2 of the paper. For 16 lags mbar is 3400/440 = 7.73, for 18 lags
+4047/477 = 8.48. The correction is ``fe = f * 2^24 = angle / (2 pi) * 2^24 / mbar``. It
+saturates at +-32767, about +-2e-3 cycle per symbol, which is the range in which the
+linear relation holds to better than 1% for 16 lags.
+
+Per lag
+-------
+
+Each lag holds one history entry and one multiplier. The history is a shift register
+of the last LAGS pilot symbols, pushed once a pilot symbol has been used. An entry
+holds ``c = z_i``, ``c - d`` and ``-(c + d)`` with ``d = z_q``, and a valid bit that the
+first symbol of a field clears in the entries behind it, so pairs never span two
+fields. With the current symbol ``a + jb`` and the entry ``c + jd``, the product
+``(a + jb)(c - jd)`` is formed from three real products, one a cycle:
+
+===== ======================= ========================
+phase product                 accumulates into
+===== ======================= ========================
+0     ``k1 = c (a + b)``      A1
+1     ``k2 = a (-(c + d))``   A2
+2     ``k3 = b (c - d)``      A3
+===== ======================= ========================
+
+so that ``Re = A1 - A3`` and ``Im = A1 + A2``. The operands ``a + b``, ``a`` and ``b`` are
+formed once and broadcast to every lag. Each product is at most 127 * 254 in size
+(s16). The three sums of a lag circulate in a ring of three s30 registers through one
+adder. At most 35 pairs a field over 255 fields gives 2.9e8, inside s30.
+
+At the end of the window the rings of all lags form one shift chain towards lag 1,
+which empties into a final ring of three s35 registers in 3 * LAGS cycles and leaves
+the chain cleared for the next window.
+
+Vectoring
+---------
+
+The final step takes 54 cycles (18 slots):
+
+1. ``Re = S1 - S3`` and ``Im = S1 + S2`` (s36).
+2. 35 cycles of normalization: both are shifted left by one while both lie in
+   [-2^34, 2^34).
+3. The upper 18 bits of each start a vectoring CORDIC. If the real part is negative
+   the vector is first turned by 90 degrees towards the right half plane.
+4. 16 iterations i = 0 to 15: for ``y >= 0`` we set ``x += y >> i``, ``y -= x >> i``,
+   ``z += c_i``, and the opposite signs otherwise.
+5. ``fe = sat16((z + 8) >> 4)``.
+
+The angle steps already carry the scale to the frequency word:
+``c_i = (T_i * W + 8 * N) div (16 * N)``, with ``T_i`` = atan(2^-i) in 2^-32 cycle
+(536870912, 316933406, 167458907, 85004756, 42667331, 21354465, 10679838, 5340245,
+2670163, 1335087, 667544, 333772, 166886, 83443, 41722, 20861), the quarter turn
+``T = 2^30``, ``W = sum (36 - m)`` and ``N = sum m (36 - m)``. The RTL forms them from
+LAGS when it is elaborated.
+
+Window and timing
+-----------------
+
+The window counts pilot fields that end with FIELD_LAST. When the count reaches
+``max(cfg_fields, 1)`` the sums of the last symbol are completed in the next slot, the
+chain is emptied in the LAGS slots after it, and the vectoring takes 18 slots. If the
+last pilot symbol of the window is at the input in slot s, ``fe_strobe`` is high in slot
+s + LAGS + 20 (slot s + 36 for 16 lags).
+
+The carrier loop adds the correction at the end of the next known field. The symbols
+of that field were rotated with the old frequency, so the estimator waits, from the
+slot in which its strobe is seen, for the end of a locked known field (SOF or pilot)
+and then starts the next window with the next pilot field. With 16 lags and pilot
+fields 1,476 symbols apart, a window of n fields gives a correction every n + 1 pilot
+fields.
+
+Special cases
+-------------
+
+* With pilots off no symbol has PILOT set, and the estimator does nothing.
+* If a symbol without LOCKED arrives while a window holds any sum, or a non-pilot
+  symbol arrives inside a pilot field, the window is discarded. The chain is emptied
+  in LAGS slots, and the estimator then waits for the next pilot field.
+* A change of ``cfg_fields`` takes effect at the next field end, so a window already
+  longer than the new value ends there.
+
+Size
+----
+
+Everything except the vectoring and the control is per lag: the 9 by 9 multiplier,
+the ring of three s30 registers with its adder, the readout multiplexer, the 26-bit
+history entry and the operand selection. That is about 650 to 700 cells a lag in the
+kit's library, so LAGS sets the size of the block. The accuracy gained by a further
+lag falls as the lag count grows, since the paper's figure 5 shows the influence of
+the number of auto-correlators to be small once many fields are averaged.

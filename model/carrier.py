@@ -1,0 +1,268 @@
+"""Bit-exact slot models of the carrier loop and the fine frequency estimator."""
+
+FLAG_VALID = 0
+FLAG_SOF = 1
+FLAG_KNOWN = 2
+FLAG_PILOT = 3
+FLAG_FIELD_LAST = 4
+FLAG_HEADER = 5
+FLAG_PILOTS_ON = 6
+FLAG_LOCKED = 7
+FLAG_REF_LSB = 8
+
+PHASE_BITS = 24
+PHASE_MASK = (1 << PHASE_BITS) - 1
+
+# prescale 19896 / 1024 = 8 * 4 / K, with K the gain of 12 iterations
+PRESCALE = 19896
+
+# atan(2^-i) in 2^-18 cycles
+ROTATOR_ATAN = [32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20]
+
+# atan(2^-i) in 2^-32 cycles
+VECTOR_ATAN = [536870912, 316933406, 167458907, 85004756, 42667331, 21354465,
+               10679838, 5340245, 2670163, 1335087, 667544, 333772, 166886,
+               83443, 41722, 20861]
+VECTOR_QUARTER = 1 << 30
+
+PILOT_FIELD = 36
+NORMALIZE_CYCLES = 35
+POST_SLOTS = 18
+
+
+def wrap(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+def bit(flags, index):
+    return (flags >> index) & 1
+
+
+def round_symbol8(value):
+    """Rounds an s14 sample at radius 1024 to s8 at radius 64, held to +-127."""
+    return max(-127, min(127, (value + 8) >> 4))
+
+
+def rotate_quadrant(i, q, turns):
+    """Multiplies i + jq by j^turns."""
+    turns &= 3
+    if turns == 1:
+        return -q, i
+    if turns == 2:
+        return -i, -q
+    if turns == 3:
+        return q, -i
+    return i, q
+
+
+def derotate(fs_i, fs_q, phase):
+    """Rotates an s12 symbol by minus the phase word, gives s14 at four times the radius."""
+    x = (fs_i * PRESCALE + 512) >> 10
+    y = (fs_q * PRESCALE + 512) >> 10
+
+    angle = (-(phase >> 8)) & 0xFFFF
+    quadrant = ((angle + 0x2000) >> 14) & 3
+    z = (((angle + 0x2000) & 0x3FFF) - 0x2000) * 4
+    x, y = rotate_quadrant(x, y, quadrant)
+
+    for i, step in enumerate(ROTATOR_ATAN):
+        if z >= 0:
+            x, y, z = x - (y >> i), y + (x >> i), z - step
+        else:
+            x, y, z = x + (y >> i), y - (x >> i), z + step
+
+    return saturate((x + 4) >> 3, 14), saturate((y + 4) >> 3, 14)
+
+
+class CarrierLoop:
+    def __init__(self, **params):
+        self.phase = 0
+        self.frequency = 0
+        self.integral = 0
+        self.proportional = 0
+        self.update = 0
+        self.detector = 0
+        self.current = (0, 0)
+        self.open = 0
+        self.correction = 0
+        self.correction_pending = 0
+        self.pipeline = [(0, 0, 0), (0, 0, 0)]
+        self.cl = (0, 0, 0)
+
+    def step(self, fs_i, fs_q, fs_flags, cfg_kp_shift, cfg_ki_shift,
+             fe_correction, fe_strobe):
+        cl_i, cl_q, cl_flags = self.cl
+
+        # loop filter, one slot after the field
+        if self.update:
+            error = self.detector << 12
+            self.proportional = error >> cfg_kp_shift
+            added = (error >> cfg_ki_shift)
+            if self.correction_pending:
+                added += self.correction << 8
+            self.integral = saturate(self.integral + added, 32)
+            self.correction_pending = 0
+
+        # delay and multiply detector on the output
+        known = bit(cl_flags, FLAG_KNOWN)
+        last = bit(cl_flags, FLAG_FIELD_LAST)
+        locked = bit(cl_flags, FLAG_LOCKED)
+        reference = (cl_flags >> FLAG_REF_LSB) & 3
+        previous = self.current
+        self.current = rotate_quadrant(round_symbol8(cl_i), round_symbol8(cl_q), -reference)
+        pair = known and self.open
+        start = known and not self.open
+        if start:
+            self.detector = 0
+        if pair:
+            product = self.current[1] * previous[0] - self.current[0] * previous[1]
+            self.detector = wrap(self.detector + product, 22)
+        self.update = int(bool(pair and last and locked))
+        self.open = int(bool(known and not last))
+
+        if fe_strobe:
+            self.correction = fe_correction
+            self.correction_pending = 1
+
+        # phase accumulator and frequency word
+        rotated = derotate(fs_i, fs_q, self.phase)
+        self.phase = (self.phase + self.frequency) & PHASE_MASK
+        self.frequency = saturate((self.integral + self.proportional) >> 8, 24)
+
+        self.cl = self.pipeline[0]
+        self.pipeline = [self.pipeline[1], (rotated[0], rotated[1], fs_flags)]
+
+        return {'cl_i': self.cl[0], 'cl_q': self.cl[1], 'cl_flags': self.cl[2],
+                'frequency_word': self.frequency}
+
+
+def lag_weights(lags):
+    """Sums of the pair counts (36 - m) and of m (36 - m) over the lags."""
+    weight = sum(PILOT_FIELD - m for m in range(1, lags + 1))
+    moment = sum(m * (PILOT_FIELD - m) for m in range(1, lags + 1))
+    return weight, moment
+
+
+def vector_constants(lags):
+    """Vectoring steps in 2^-28 frequency-word units, so z ends as 16 times the correction."""
+    weight, moment = lag_weights(lags)
+
+    def scale(turns):
+        return (turns * weight + 8 * moment) // (16 * moment)
+
+    return [scale(t) for t in VECTOR_ATAN], scale(VECTOR_QUARTER)
+
+
+def vector_angle(re, im, steps, quarter):
+    """Normalizes, rotates and vectors (re, im), returns the s16 correction."""
+    low = -(1 << 34)
+    high = 1 << 34
+    for _ in range(NORMALIZE_CYCLES):
+        if low <= re < high and low <= im < high:
+            re <<= 1
+            im <<= 1
+
+    x = re >> 18
+    y = im >> 18
+    z = 0
+    if x < 0:
+        if y >= 0:
+            x, y, z = y, -x, quarter
+        else:
+            x, y, z = -y, x, -quarter
+
+    for i, step in enumerate(steps):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + step
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - step
+
+    return saturate((z + 8) >> 4, 16)
+
+
+class FrequencyEstimator:
+    def __init__(self, lags=16, **params):
+        self.lags = lags
+        self.steps, self.quarter = vector_constants(lags)
+        self.state = 'collect'
+        self.remaining = 0
+        self.fields = 0
+        self.in_field = 0
+        self.history = []
+        self.sums = [[0, 0, 0] for _ in range(lags)]
+        self.result = 0
+        self.fe_correction = 0
+        self.fe_strobe = 0
+
+    def _accumulate(self, a, b, first):
+        if first:
+            self.history = []
+        for m, (c, difference, negated) in enumerate(self.history[:self.lags]):
+            sums = self.sums[m]
+            sums[0] += c * (a + b)
+            sums[1] += a * negated
+            sums[2] += b * difference
+        self.history.insert(0, (a, a - b, -(a + b)))
+        del self.history[self.lags:]
+
+    def _close_window(self):
+        first = sum(s[0] for s in self.sums)
+        second = sum(s[1] for s in self.sums)
+        third = sum(s[2] for s in self.sums)
+        self.result = vector_angle(first - third, first + second, self.steps, self.quarter)
+        self.sums = [[0, 0, 0] for _ in range(self.lags)]
+
+    def _clear_window(self):
+        self.sums = [[0, 0, 0] for _ in range(self.lags)]
+        self.fields = 0
+        self.in_field = 0
+
+    def step(self, cl_i, cl_q, cl_flags, cfg_fields):
+        known = bit(cl_flags, FLAG_KNOWN)
+        last = bit(cl_flags, FLAG_FIELD_LAST)
+        locked = bit(cl_flags, FLAG_LOCKED)
+        pilot = bit(cl_flags, FLAG_PILOT) and known and locked
+        self.fe_strobe = 0
+
+        if self.state == 'collect':
+            if (self.fields or self.in_field) and (not locked or (self.in_field and not pilot)):
+                self._clear_window()
+                self.state = 'flush'
+                self.remaining = self.lags
+            elif pilot:
+                self._accumulate(round_symbol8(cl_i), round_symbol8(cl_q), not self.in_field)
+                self.in_field = int(not last)
+                if last:
+                    if self.fields + 1 >= max(cfg_fields, 1):
+                        self._close_window()
+                        self.fields = 0
+                        self.state = 'busy'
+                        self.remaining = self.lags + 1 + POST_SLOTS
+                    else:
+                        self.fields += 1
+
+        elif self.state == 'busy':
+            self.remaining -= 1
+            if self.remaining == 0:
+                self.fe_correction = self.result
+                self.fe_strobe = 1
+                self.state = 'wait'
+
+        elif self.state == 'wait':
+            if known and last and locked:
+                self.state = 'collect'
+
+        elif self.state == 'flush':
+            self.remaining -= 1
+            if self.remaining == 0:
+                self.state = 'collect'
+
+        return {'fe_correction': self.fe_correction, 'fe_strobe': self.fe_strobe}
