@@ -155,7 +155,7 @@ def frame_fields(modulation, short, pilots):
 _gold_cache = {}
 
 
-def _gold_registers():
+def gold_registers():
     if "x" not in _gold_cache:
         length = GOLD_PERIOD + 18
         x = np.zeros(length, dtype=np.uint8)
@@ -172,7 +172,7 @@ def _gold_registers():
 
 def gold_sequence(n):
     """z_n(i) for i in 0..2^18-2."""
-    x, y = _gold_registers()
+    x, y = gold_registers()
     return np.roll(x, -n) ^ y
 
 
