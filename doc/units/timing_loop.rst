@@ -164,4 +164,32 @@ Every register resets to 0 except ``consume``, which resets to 2. The first slot
 Unit test
 ---------
 
-``tests/units/timing_loop/run.sh`` generates an RRC-shaped QPSK stream at two samples a symbol with a 0.3 symbol offset, a 100 ppm sample clock offset and noise at an Es/N0 of 12 dB. It runs the model on it, runs the RTL in the simulator with random pauses of the core clock between slots, and compares ``consume``, ``tl_i`` and ``tl_q`` in every one of 6,000 slots. It prints the mean Gardner error and the cluster spread for every 500 slots. A second run changes one expected value and must fail.
+``tests/units/timing_loop/run.sh`` checks the RTL against the model in the simulator, slot by slot, comparing ``consume``, ``tl_i`` and ``tl_q``. The testbench acts as the feeder and holds the core clock low between slots now and then, as the slot gate does. The script runs three cases:
+
+* 6,000 slots of RRC-shaped QPSK at two samples a symbol with a 0.3 symbol initial offset, a 100 ppm sample clock offset and an Es/N0 of 12 dB, at the reset gains. Extra arguments to the script change this stimulus (``--ppm``, ``--offset``, ``--snr``, ``--seed``, ``--kp-shift``, ``--ki-shift``, ``--slots``).
+* 2,000 slots at shifts of 0, which drive the loop word and the integrator into saturation.
+* The first case with one expected value changed, which must fail.
+
+It also regenerates the coefficient ROM and fails if ``rtl/timing_loop_coefficients.sv`` differs. The build goes to ``build/units/timing_loop/``.
+
+The first case prints the loop's convergence in blocks of 500 slots, with the Gardner error in units squared and the cluster spread as the RMS distance from the nearest QPSK point over the RMS radius. The spread expected from the noise alone is 0.251.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slots
+     - mean error
+     - RMS error
+     - cluster spread
+   * - 0 to 499
+     - 0.0016
+     - 0.483
+     - 0.282
+   * - 500 to 999
+     - -0.0033
+     - 0.424
+     - 0.245
+   * - 5,500 to 5,999
+     - 0.0001
+     - 0.424
+     - 0.254

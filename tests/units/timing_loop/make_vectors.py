@@ -43,7 +43,7 @@ def root_raised_cosine(time):
 def matched_filter_stream(count, offset_symbols, clock_ppm, snr_db, seed):
     """QPSK after the receive RRC filter at two samples a symbol, quantized to 8 bits."""
     generator = np.random.default_rng(seed)
-    symbol_count = count // 2 + 2 * PULSE_SPAN + 8
+    symbol_count = int(count * 0.5 * (1 + abs(clock_ppm) * 1e-6) + abs(offset_symbols)) + 2 * PULSE_SPAN + 8
     symbols = (generator.choice([-1, 1], symbol_count) + 1j * generator.choice([-1, 1], symbol_count)) / np.sqrt(2)
 
     # sample instants in symbols, with the sample clock running fast by clock_ppm

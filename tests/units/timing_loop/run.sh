@@ -22,6 +22,10 @@ verilator --binary --timing -Wno-fatal --top-module tb_timing_loop -Mdir "$build
 
 "$build/obj/tb_timing_loop" +vectors="$build/vectors"
 
+# full gains drive the loop word and the integrator into saturation
+python3 "$here/make_vectors.py" --output "$build/vectors_saturated" --slots 2000 --kp-shift 0 --ki-shift 0 > /dev/null
+"$build/obj/tb_timing_loop" +vectors="$build/vectors_saturated" | grep PASS
+
 # one wrong expected value must be caught
 rm -rf "$build/vectors_wrong"
 cp -r "$build/vectors" "$build/vectors_wrong"
@@ -39,4 +43,4 @@ if "$build/obj/tb_timing_loop" +vectors="$build/vectors_wrong" > "$build/wrong.l
 fi
 grep -m 1 "slot" "$build/wrong.log" | sed 's/^/wrong value caught: /'
 
-echo "2 passed, 0 failed"
+echo "3 passed, 0 failed"
