@@ -1,0 +1,187 @@
+Pilot phase estimator
+=====================
+
+The pilot phase estimator (``pilot_phase``) removes the phase error and the amplitude error that the carrier loop leaves behind. Every known field (the 26 SOF symbols of a header, or a 36-symbol pilot block) gives one estimate of phase and amplitude. Every symbol passes through the pilot buffer, a delay line of 1,536 symbols, so that by the time a symbol comes out of it the fields on both sides of it have been estimated. The phase and the gain are interpolated linearly between those two estimates, and the symbol is rotated, scaled and rounded to the 10-bit output with unit radius 256.
+
+The unit follows the slot-synchronous rule. Its inputs ``cl_i``, ``cl_q`` and ``cl_flags`` are stable for the slot, and every output changes only at the edge that ends slot phase 2. The Python class ``PilotPhase`` in ``model/pilot_phase.py`` reproduces every slot bit for bit, including the delay line, the estimator's latency and the queue of estimates.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock, core reset (asynchronous, active low)
+   * - ``slot_phase``
+     - in
+     - 2
+     - cycle within the slot (0, 1, 2)
+   * - ``cl_i``, ``cl_q``
+     - in
+     - 14 each, signed
+     - derotated symbol from the carrier loop, unit radius 1,024
+   * - ``cl_flags``
+     - in
+     - 10
+     - symbol flags of the carrier loop (see ``maloja_pkg``)
+   * - ``pp_i``, ``pp_q``
+     - out
+     - 10 each, signed
+     - corrected symbol, unit radius 256
+   * - ``pp_valid``, ``pp_sof``, ``pp_pilot``
+     - out
+     - 1 each
+     - the symbol's VALID, SOF and PILOT flags
+
+Field sums
+----------
+
+For every symbol with the KNOWN flag, the product with the conjugate of the known symbol exp(j(pi/4 + REF pi/2)) is formed without multipliers. We first multiply by (1 - j), which is sqrt(2) exp(-j pi/4)::
+
+    a = I + Q
+    b = Q - I
+
+and then turn (a, b) by -REF quarter turns: REF 0 keeps (a, b), REF 1 gives (b, -a), REF 2 gives (-a, -b) and REF 3 gives (-b, a). Both parts are signed 15 bits. They are added into two signed 22-bit sums, which wrap. The symbol with FIELD_LAST closes the field: its own term is included, the total goes to the estimator, and the sums restart from zero in the next slot. A field therefore sums sqrt(2) times the field's mean symbol, times the number of known symbols (26 or 36).
+
+Phase and amplitude
+-------------------
+
+A serial CORDIC in vectoring mode takes the field's total (X, Y). If X is negative, both are negated and the angle starts at half a turn, otherwise at zero. Sixteen micro-rotations follow, one a clock cycle, for i = 0 to 15::
+
+    if Y >= 0:  X' = X + (Y >> i),  Y' = Y - (X >> i),  Z' = Z + atan_i
+    else:       X' = X - (Y >> i),  Y' = Y + (X >> i),  Z' = Z - atan_i
+
+Shifts are arithmetic (floor) and X and Y are signed 24 bits. Angles are unsigned 16 bits, 65,536 to the turn, and wrap. The table atan_i = round(atan(2^-i) 65536 / 2pi) reads 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0. The field's phase is Z, and its magnitude M is the final X, which is K16 sqrt(2) Nf times the symbol amplitude ``A``, with K16 = 1.6467603 and Nf the number of known symbols.
+
+Gain
+----
+
+The output path multiplies by a 14-bit gain ``g`` and shifts right by 11 (see the correction below), and its rotation CORDIC adds its own factor K12 = 1.6467602. A symbol of amplitude ``A`` then leaves with radius 256 when g = 2^22 / (K12 A). With M from the vectoring step, that is g = C / M with::
+
+    C = round(2^22 sqrt(2) Nf K16 / K12)
+
+which is 154,222,688 for a header (Nf = 26) and 213,539,106 for a pilot block (Nf = 36). The field counts as a header when its FIELD_LAST symbol lies in the 90 header symbols (see the header window below). A serial restoring divider forms the quotient over 28 cycles, and g is the quotient saturated to 16,383 (a zero magnitude also gives 16,383). At the nominal amplitude of 1,024, g is 2,487. The saturation limits the gain to amplitudes above about 155.
+
+Unwrapping and segment steps
+----------------------------
+
+Phases are kept modulo one turn in 16 bits, which is all the interpolation needs, because only the difference between neighbouring fields enters it. The difference to the previous field, delta = (Z - Z_prev) modulo 2^16 read as a signed 16-bit number, is the unwrapped step across the segment and always takes the short way round (at most half a turn).
+
+The data symbols between two fields form a segment. The writer counts them as N (symbols that are neither PILOT nor inside the header window, saturating at 2,047). The per-symbol steps of phase and gain carry 10 fraction bits and are formed by the same divider, with the sign taken off before and put back after (truncation towards zero)::
+
+    step_phase = sign(delta) * floor(|delta| 2^10 / (N + 1))      26 bits, modulo 2^26
+    step_gain  = sign(dg)    * floor(|dg| 2^10 / (N + 1))         25 bits, signed
+
+where dg = g - g_prev. The field's estimate, its two steps and a tag (below) form a descriptor, which is pushed into a two-entry queue. The new Z and g become Z_prev and g_prev.
+
+The estimator is a fixed schedule of 108 cycles (36 slots) that starts at the end of the slot with FIELD_LAST: 16 CORDIC cycles, then the gain, gain-step and phase-step divisions of one load cycle and 28 iteration cycles each, and the push at the end of the 36th slot. A FIELD_LAST that arrives while the estimator is busy clears the sums and the count but starts nothing. In a locked stream this never happens, because fields end at least 386 symbols apart.
+
+Pilot buffer
+------------
+
+Every symbol is written into the pilot buffer, one 32-bit word a symbol:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 13:0
+     - I, signed 14 bits as delivered by the carrier loop
+   * - 27:14
+     - Q, signed 14 bits
+   * - 28
+     - VALID
+   * - 29
+     - SOF
+   * - 30
+     - PILOT
+   * - 31
+     - FIELD_LAST
+
+The buffer is six 256-word single-port strips (``u_strip0`` to ``u_strip5``), addressed by one pointer that counts 0 to 1,535 and advances once a slot. The top three pointer bits pick the strip and the low eight the word. Read and write share the address, so the delay is exactly D = 1,536 symbols:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot phase
+     - strip access
+     - register
+   * - 0
+     - read the old word at the pointer
+     -
+   * - 1
+     - write the slot's symbol at the pointer
+     - the read strip's data register loads at the end of the phase
+   * - 2
+     - idle
+     - the bank multiplexer's register loads, and the pointer advances
+
+The SRAM read access is about 5.3 ns at the slow corner, so only a register beside each strip can catch the data in the cycle, and the six-way multiplexer gets a cycle of its own. Until the pointer has wrapped once after reset the multiplexer's register loads zero, so the unwritten strips never reach the output.
+
+Why 1,536 words suffice
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With pilots on, a data symbol's segment is closed by the next pilot block or by the SOF of the next header. The longest distance from a data symbol to the FIELD_LAST that closes its segment is 1,475 symbols (16 slots and a pilot block, less one), after the header and after every pilot block. At the end of a frame the next SOF closes the segment. In an 8PSK normal frame with pilots (240 slots, 14 pilot blocks) the last 16 slots run straight into the next header, so the distance is 1,440 + 26 - 1 = 1,465. Had the header been estimated from all 90 symbols, it would have been 1,529, more than the buffer holds. Estimating the header from its SOF alone is what keeps the worst case at 1,475.
+
+A word written in slot t reaches the interpolator in slot t + 1,537, and a descriptor pushed at the end of slot t_f + 36 is visible from slot t_f + 37. The worst case needs 1,475 + 37 = 1,512 <= 1,537, so every segment's closing estimate exists with 25 slots to spare.
+
+The queue never needs more than two entries: a descriptor lives from slot t_f + 37 to t_f + 1,537, a window of 1,501 slots, and no two consecutive field spacings sum to less than 1,862 symbols (the shortest pair is 1,476 and 386, in a 16APSK normal frame). A push into a full queue is dropped.
+
+Interpolation and correction
+----------------------------
+
+The interpolator keeps a phase accumulator (26 bits, 10 fraction bits, modulo one turn) and a gain accumulator (24 bits, 10 fraction bits, modulo 2^24). The head of the queue is the descriptor of the next FIELD_LAST in the read stream. For each word read back:
+
+* A field symbol (PILOT, or inside the header window) loads both accumulators from the head's phase and gain, shifted up by 10, unless its field is already closed (the header symbols after the SOF's FIELD_LAST). Those, the 64 PLS symbols, keep the values of their header.
+* A data symbol adds the head's two steps.
+* A word with FIELD_LAST pops the head, but only when the head's tag matches. The tag is the pointer value of the slot after the field's FIELD_LAST was written, which is the pointer value of the slot in which that word reaches the interpolator. A field whose estimate never started therefore pops nothing, and the queue stays aligned with the stream.
+
+With an empty queue the accumulators hold. The header window is 90 symbols long, starting at a symbol with SOF. Writer and reader track it with the same rule, so both agree on N.
+
+So the k-th data symbol of a segment of N gets Z_a + k delta / (N + 1) in effect, and the next field's own symbols get Z_b exactly, which also removes the truncation error of the steps.
+
+The corrected symbol leaves through four slot stages:
+
+#. Scale: x = I or Q times the integer gain (acc_gain >> 10), (x + 1,024) >> 11, saturated to +-8,191. One multiplier serves I in phase 0 and Q in phase 1.
+#. Rotate: the phase (acc_phase >> 10) is split into a quarter turn q = ((phase + 8,192) >> 14) and a residue r = phase - q 16,384 in [-8,192, 8,191]. The symbol is turned by -q quarter turns, then 12 micro-rotations for i = 0 to 11 turn it by -r (with d = +1 when the residue is non-negative: x' = x + d (y >> i), y' = y - d (x >> i), z' = z - d atan_i). Four CORDIC stages do three micro-rotations each, one a cycle, and hand over at the end of the slot. The datapath is signed 16 bits.
+#. Round: (x + 4) >> 3, saturated to -512 .. 511, in the same cycle as the last micro-rotation.
+
+The three fraction bits carried through the CORDIC keep its truncation errors well below the output's least significant bit.
+
+Pilots off
+----------
+
+With PILOTS_ON clear the header is the only known field, and the last header's phase and gain apply to the whole frame. The writer remembers the PILOTS_ON flag of the last data symbol before each field, and when it is clear both steps are forced to zero. The header's own symbols load the accumulators, the PLS symbols keep them, and the data symbols of the frame add zero steps.
+
+Timing and latency
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - slot
+   * - symbol at the input (``cl_*`` stable)
+     - t
+   * - written into its strip
+     - t
+   * - read back, strip register, multiplexer register
+     - t + 1,536
+   * - interpolator registers
+     - t + 1,537
+   * - scaled symbol enters the first CORDIC stage
+     - t + 1,538
+   * - fourth CORDIC stage loaded
+     - t + 1,541
+   * - ``pp_*`` registers loaded
+     - t + 1,542
+
+The latency from ``cl`` to ``pp`` is 1,542 slots: the model's ``step`` for slot t + 1,542 returns the symbol given in slot t. The estimator needs 36 slots, which leaves 25 slots of the budget above unused.

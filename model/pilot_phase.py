@@ -1,0 +1,281 @@
+"""Bit-exact slot model of the pilot phase estimator, its pilot buffer and its output path."""
+
+from collections import deque
+
+FLAG_VALID = 1 << 0
+FLAG_SOF = 1 << 1
+FLAG_KNOWN = 1 << 2
+FLAG_PILOT = 1 << 3
+FLAG_FIELD_LAST = 1 << 4
+FLAG_PILOTS_ON = 1 << 6
+FLAG_REF_SHIFT = 8
+
+BUFFER_WORDS = 1536
+HEADER_SYMBOLS = 90
+ESTIMATE_SLOTS = 36
+QUEUE_DEPTH = 2
+
+SUM_BITS = 22
+VECTOR_ITERATIONS = 16
+ROTATE_ITERATIONS = 12
+ATAN = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0)
+GAIN_DIVIDEND_HEADER = 154222688
+GAIN_DIVIDEND_PILOT = 213539106
+GAIN_MAX = 16383
+COUNT_MAX = 2047
+FRACTION_BITS = 10
+PHASE_ACC_BITS = 26
+GAIN_ACC_BITS = 24
+SCALED_MAX = 8191
+OUTPUT_MAX = 511
+
+
+def wrap(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def saturate(value, limit):
+    return max(-limit, min(limit, value))
+
+
+def known_term(cl_i, cl_q, ref):
+    a = cl_i + cl_q
+    b = cl_q - cl_i
+    if ref == 0:
+        return a, b
+    if ref == 1:
+        return b, -a
+    if ref == 2:
+        return -a, -b
+    return -b, a
+
+
+def vector(x, y):
+    """Phase (16 bits a turn) and magnitude of (x, y) by the serial CORDIC."""
+    z = 0
+    if x < 0:
+        x, y, z = -x, -y, 32768
+    for i in range(VECTOR_ITERATIONS):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + ATAN[i]
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - ATAN[i]
+        x, y = wrap(x, 24), wrap(y, 24)
+    return z & 0xFFFF, x
+
+
+def divide(dividend, divisor):
+    """28-cycle restoring division; a zero divisor gives all ones."""
+    if divisor == 0:
+        return (1 << 28) - 1
+    return dividend // divisor
+
+
+def signed_step(difference, count):
+    quotient = divide(abs(difference) << FRACTION_BITS, count + 1)
+    return -quotient if difference < 0 else quotient
+
+
+def estimate(total_i, total_q, header, count, pilots, previous_phase, previous_gain, tag):
+    phase, magnitude = vector(total_i, total_q)
+    dividend = GAIN_DIVIDEND_HEADER if header else GAIN_DIVIDEND_PILOT
+    gain = min(divide(dividend, magnitude), GAIN_MAX)
+    gain_step = signed_step(gain - previous_gain, count)
+    phase_step = signed_step(wrap(phase - previous_phase, 16), count)
+    if not pilots:
+        gain_step = 0
+        phase_step = 0
+    return {
+        "phase": phase,
+        "gain": gain,
+        "phase_step": phase_step & ((1 << PHASE_ACC_BITS) - 1),
+        "gain_step": wrap(gain_step, 25),
+        "tag": tag,
+    }
+
+
+def rotate(x, y, phase):
+    """Turn (x, y) by -phase with a quarter-turn step and 12 micro-rotations."""
+    shifted = (phase + 8192) & 0xFFFF
+    quarter = shifted >> 14
+    z = (shifted & 0x3FFF) - 8192
+    if quarter == 1:
+        x, y = y, -x
+    elif quarter == 2:
+        x, y = -x, -y
+    elif quarter == 3:
+        x, y = -y, x
+    for i in range(ROTATE_ITERATIONS):
+        if z >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z - ATAN[i]
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z + ATAN[i]
+        x, y = wrap(x, 16), wrap(y, 16)
+    return x, y
+
+
+def scale(value, gain):
+    return saturate((value * gain + 1024) >> 11, SCALED_MAX)
+
+
+def round_output(value):
+    return max(-OUTPUT_MAX - 1, min(OUTPUT_MAX, (value + 4) >> 3))
+
+
+def next_header_count(count, sof):
+    if sof:
+        return 1
+    if count != 0 and count < HEADER_SYMBOLS - 1:
+        return count + 1
+    return 0
+
+
+class PilotPhase:
+    """Every attribute is a register as seen during a slot; step() returns the registers that the slot's closing edge loads."""
+
+    def __init__(self):
+        # writer
+        self.pointer = 0
+        self.primed = False
+        self.buffer = [0] * BUFFER_WORDS
+        self.sum_i = 0
+        self.sum_q = 0
+        self.write_header_count = 0
+        self.data_count = 0
+        self.segment_pilots = 0
+
+        # estimator
+        self.busy = False
+        self.done_slot = 0
+        self.pending = None
+        self.slot = 0
+        self.previous_phase = 0
+        self.previous_gain = 0
+
+        # queue and interpolator
+        self.queue = []
+        self.word = 0
+        self.read_header_count = 0
+        self.closed = False
+        self.phase_acc = 0
+        self.gain_acc = 0
+        self.reader = (0, 0, 0)
+
+        # output path
+        self.scaled = (0, 0, 0, 0)
+        self.stages = deque([(0, 0, 0, 0)] * 3)
+        self.output = {"pp_i": 0, "pp_q": 0, "pp_valid": 0, "pp_sof": 0, "pp_pilot": 0}
+
+    def _write(self, cl_i, cl_q, cl_flags, busy):
+        sof = bool(cl_flags & FLAG_SOF)
+        pilot = bool(cl_flags & FLAG_PILOT)
+        in_header = sof or self.write_header_count != 0
+        data = not in_header and not pilot
+
+        if cl_flags & FLAG_KNOWN:
+            term_i, term_q = known_term(cl_i, cl_q, (cl_flags >> FLAG_REF_SHIFT) & 3)
+        else:
+            term_i, term_q = 0, 0
+        total_i = wrap(self.sum_i + term_i, SUM_BITS)
+        total_q = wrap(self.sum_q + term_q, SUM_BITS)
+        count = min(self.data_count + int(data), COUNT_MAX)
+        pilots = int(bool(cl_flags & FLAG_PILOTS_ON)) if data else self.segment_pilots
+        next_pointer = 0 if self.pointer == BUFFER_WORDS - 1 else self.pointer + 1
+
+        start = None
+        if cl_flags & FLAG_FIELD_LAST:
+            if not busy:
+                start = (total_i, total_q, in_header, count, pilots, next_pointer)
+            self.sum_i, self.sum_q = 0, 0
+            self.data_count = 0
+        else:
+            self.sum_i, self.sum_q = total_i, total_q
+            self.data_count = count
+        self.segment_pilots = pilots
+        self.write_header_count = next_header_count(self.write_header_count, sof)
+
+        word = (cl_i & 0x3FFF) | ((cl_q & 0x3FFF) << 14)
+        word |= int(bool(cl_flags & FLAG_VALID)) << 28
+        word |= int(sof) << 29
+        word |= int(pilot) << 30
+        word |= int(bool(cl_flags & FLAG_FIELD_LAST)) << 31
+        read_word = self.buffer[self.pointer] if self.primed else 0
+        self.buffer[self.pointer] = word
+        if self.pointer == BUFFER_WORDS - 1:
+            self.primed = True
+        self.pointer = next_pointer
+        return start, read_word
+
+    def _read(self, pointer):
+        """Interpolator for the word in the multiplexer register; returns whether the head pops."""
+        word = self.word
+        word_i = wrap(word & 0x3FFF, 14)
+        word_q = wrap((word >> 14) & 0x3FFF, 14)
+        valid = (word >> 28) & 1
+        sof = (word >> 29) & 1
+        pilot = (word >> 30) & 1
+        field_last = (word >> 31) & 1
+        in_header = sof or self.read_header_count != 0
+        field = pilot or in_header
+        head = self.queue[0] if self.queue else None
+
+        if head is not None:
+            if field:
+                if sof or not self.closed:
+                    self.phase_acc = head["phase"] << FRACTION_BITS
+                    self.gain_acc = head["gain"] << FRACTION_BITS
+            else:
+                self.phase_acc = (self.phase_acc + head["phase_step"]) & ((1 << PHASE_ACC_BITS) - 1)
+                self.gain_acc = (self.gain_acc + head["gain_step"]) & ((1 << GAIN_ACC_BITS) - 1)
+
+        if field_last:
+            self.closed = True
+        elif not field or sof:
+            self.closed = False
+        self.read_header_count = next_header_count(self.read_header_count, sof)
+        self.reader = (word_i, word_q, valid | (sof << 1) | (pilot << 2))
+        return bool(field_last) and head is not None and head["tag"] == pointer
+
+    def step(self, cl_i, cl_q, cl_flags):
+        # output register from the last CORDIC stage
+        x, y, phase, flags = self.stages[-1]
+        x, y = rotate(x, y, phase)
+        self.output = {
+            "pp_i": round_output(x),
+            "pp_q": round_output(y),
+            "pp_valid": flags & 1,
+            "pp_sof": (flags >> 1) & 1,
+            "pp_pilot": (flags >> 2) & 1,
+        }
+
+        # CORDIC stages and scaling; rotate() stands for all four stages at once
+        self.stages.pop()
+        self.stages.appendleft(self.scaled)
+        word_i, word_q, flags = self.reader
+        gain = self.gain_acc >> FRACTION_BITS
+        phase = self.phase_acc >> FRACTION_BITS
+        self.scaled = (scale(word_i, gain), scale(word_q, gain), phase, flags)
+
+        # interpolator, queue and estimator push at the end of the slot
+        busy = self.busy
+        pop = self._read(self.pointer)
+        if pop:
+            self.queue.pop(0)
+        if self.busy and self.slot == self.done_slot:
+            descriptor = estimate(*self.pending[:5], self.previous_phase, self.previous_gain, self.pending[5])
+            self.previous_phase = descriptor["phase"]
+            self.previous_gain = descriptor["gain"]
+            if len(self.queue) < QUEUE_DEPTH:
+                self.queue.append(descriptor)
+            self.busy = False
+
+        # field sums and buffer
+        start, read_word = self._write(cl_i, cl_q, cl_flags, busy)
+        if start is not None:
+            self.pending = start
+            self.busy = True
+            self.done_slot = self.slot + ESTIMATE_SLOTS
+        self.word = read_word
+        self.slot += 1
+        return dict(self.output)
