@@ -25,7 +25,15 @@ module timing_loop_interpolator (
   logic signed [7:0] sample2;
   logic signed [7:0] sample3;
 
-  assign ontime_cycle = slot_phase == 2'd2;
+  // Decode phase 2 from phase 1 a cycle ahead, so the window select starts at a local
+  // flop and not at the sequencer's slot_phase, which crosses the core.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ontime_cycle <= 1'b0;
+    end else begin
+      ontime_cycle <= slot_phase == 2'd1;
+    end
+  end
 
   // sample window
   assign sample0 = ontime_cycle ? history_old : history_older;
