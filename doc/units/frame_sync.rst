@@ -1,0 +1,215 @@
+Frame synchronizer
+==================
+
+The frame synchronizer (``frame_sync``) finds the DVB-S2 physical-layer frames in the symbol stream of the timing loop and marks every symbol with its place in the frame. A differential correlator compares the last 26 symbols with the start-of-frame (SOF) field in every slot. Its cheap magnitude is held against a register threshold, and a small state machine goes from search through verify to lock. Once a frame start is accepted, counters set by the modulation, frame size and pilot mode follow the header, the slots and the pilot blocks, and the PL descrambler turns every symbol after the header back by its Gold-code rotation. The framing follows ETSI EN 302 307-1, clause 5.5 (PL framing).
+
+Because the SOF is only recognised at its last symbol, the unit delays the symbols by a fixed 28 slots before its output register. The flags of the SOF symbols can then be set once the correlator peak has been seen. The Python class ``FrameSync`` in ``model/frame_sync.py`` reproduces every output in every slot, and ``model/plframe.py`` holds the framing helpers that both the model and the vector generator use.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock, core reset (asynchronous, active low)
+   * - ``slot_phase``
+     - in
+     - 2
+     - cycle within the slot (0, 1, 2)
+   * - ``tl_i``, ``tl_q``
+     - in
+     - 12 each, signed
+     - symbol from the timing loop, unit radius 256
+   * - ``restart_search``
+     - in
+     - 1
+     - one-slot pulse after an input FIFO flush
+   * - ``cfg_modulation``, ``cfg_short``, ``cfg_pilots``
+     - in
+     - 2, 1, 1
+     - FRAME_CONFIG shadow (0 QPSK, 1 8PSK, 2 and 3 16APSK)
+   * - ``cfg_scrambling``
+     - in
+     - 18
+     - SCRAMBLING shadow, code number ``n``
+   * - ``cfg_sof_threshold``
+     - in
+     - 16
+     - SOF_THRESHOLD shadow
+   * - ``cfg_verify_count``, ``cfg_miss_limit``
+     - in
+     - 4 each
+     - SYNC_CONFIG shadow
+   * - ``fs_i``, ``fs_q``
+     - out
+     - 12 each, signed
+     - symbol, descrambled after the header
+   * - ``fs_flags``
+     - out
+     - 10
+     - symbol flags of ``maloja_pkg``
+   * - ``cfg_apply``
+     - out
+     - 1
+     - the shadow is taken over at the end of this slot
+   * - ``sync_state``
+     - out
+     - 2
+     - 0 search, 1 verify, 2 lock
+   * - ``frame_count``
+     - out
+     - 16
+     - frames started since lock, wrapping
+
+All outputs are registers that change only at the edge that ends slot phase 2.
+
+Correlator
+----------
+
+The SOF is the 26-bit word 0x18D2E82, sent first bit first in pi/2-BPSK. Symbol ``k`` of the header is ``(1 - 2 b_k) exp(j pi/4)`` when ``k`` is even and ``(1 - 2 b_k) exp(j 3 pi/4)`` when ``k`` is odd. The product of a symbol with the conjugate of the one before it is therefore ``c_m j`` for odd ``m`` and ``-c_m j`` for even ``m``, where ``c_m = 1 - 2 (b_m xor b_(m-1))``. A carrier frequency offset turns every such product by the same angle, so the magnitude of their weighted sum does not depend on it.
+
+Each incoming symbol is first cut to 6 bits a rail, ``q = sat6(tl >> 4)``, which puts the unit radius at 16. With ``a + jb`` the new symbol and ``c + jd`` the previous one, the differential product is
+
+.. code-block:: text
+
+   p_re = sat6((a c + b d) >> 4)
+   p_im = sat6((b c - a d) >> 4)
+
+so that a noiseless product has magnitude 16. The last 25 products form the window, with ``m = 1`` the oldest and ``m = 25`` the product of the newest symbol. With ``s_m = c_m`` for odd ``m`` and ``s_m = -c_m`` for even ``m``, the unit forms
+
+.. code-block:: text
+
+   P = sum of s_m p_re(m),  Q = sum of s_m p_im(m),  m = 1 .. 25
+   metric = max(|P|, |Q|) + (min(|P|, |Q|) >> 1)
+
+The weights only move products between the rails and change their signs, so the sum needs no multiplier. ``P`` and ``Q`` fit in 11 bits and the metric in 11 bits. The true correlation is ``Q + jP`` turned by a constant, and the rails are swapped here only because the magnitude does not care. All shifts are arithmetic (floor) and ``sat6`` saturates to -32 .. 31.
+
+The signs ``s_1`` to ``s_25`` are:
+
+.. code-block:: text
+
+   - - - - + + + + - + + + - + + - - + - - + - + + -
+
+A clean SOF gives a metric of about 400 to 450, depending on the angle of the frequency offset, because the cheap magnitude reads up to 12% high. Random data in the window gives a sum that is nearly Gaussian on each rail with an RMS of about 57 for QPSK, and somewhat more for 16APSK, whose outer ring is larger. The reset value of SOF_THRESHOLD is 320. With it, random QPSK data passes in about one window of 200,000, and a real SOF passes in nearly every frame at an Es/N0 of 12 dB and in five frames of six at 3 dB. The verify state rejects a false start within one frame.
+
+A window is a hit when ``metric >= threshold``, as an unsigned 16-bit compare.
+
+Synchronization states
+----------------------
+
+The state machine decides once a slot, at the slot in which the metric of a window is complete. In search every hit starts a frame. In verify and lock only the window that ends exactly one frame length after the last accepted SOF is looked at, and a hit elsewhere is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - event
+     - result
+   * - search
+     - hit (and no restart hold-off)
+     - frame starts; lock if the verify count is 0, else verify with no SOF confirmed
+   * - verify
+     - hit at the expected SOF
+     - frame starts; one more SOF confirmed, and lock once that makes the verify count
+   * - verify
+     - miss at the expected SOF
+     - search
+   * - lock
+     - hit at the expected SOF
+     - frame starts, miss count cleared
+   * - lock
+     - miss at the expected SOF
+     - miss count plus one; search if that reaches the miss limit (0 acts as 1), else the frame starts where it was expected
+   * - any
+     - ``restart_search``
+     - search at once, and a hold-off of 27 slots
+
+With the reset values (verify count 2, miss limit 3), lock is declared at the third SOF in a row and lost at the third expected SOF missed in a row. The hold-off after ``restart_search`` makes sure that a frame is only found in a window of symbols that all arrived after the restart, since the correlator window still holds symbols from before the flush. There is no hold-off after reset.
+
+``frame_count`` is cleared when lock is declared and counts every later frame start in lock. It keeps its value when lock is lost.
+
+Frame counters
+--------------
+
+A frame is a 90-symbol header, then ``S`` slots of 90 symbols, with a 36-symbol pilot block after every 16th slot except the last when pilots are on. ``S`` is 360, 240 or 180 for QPSK, 8PSK and 16APSK in normal frames, and a quarter of that in short frames. An 8PSK normal frame with pilots therefore has 240 slots, 14 pilot blocks and 22,194 symbols, and a 16APSK short frame with pilots has 4,212 symbols.
+
+The counters are a field kind (header, data or pilot), a symbol index within the field and a slot index. They describe the symbol that goes into the output register in the current slot. The expected SOF of the next frame is checked in the slot whose symbol is the last of the frame, that is the last symbol of slot ``S - 1``. With the delay of 28 slots, that is exactly the slot in which the window ending with the next frame's 26th symbol has its metric.
+
+PL descrambler
+--------------
+
+Every symbol after the header, pilots included, was turned by ``R_n(i) * 90`` degrees at the transmitter, with ``i`` counted from 0 at the first symbol after the header and restarted in every frame. The unit turns it back by ``-R_n(i) * 90`` degrees, which is a swap of the rails and a negation. Negation saturates, so -2048 becomes 2047. Header symbols are passed as received.
+
+``R_n(i) = 2 z_n(i + 131072) + z_n(i)`` comes from the Gold sequence ``z_n(i) = x(i + n) xor y(i)`` of the two 18-stage registers of clause 5.5.4 (``x`` with ``x(i+18) = x(i+7) xor x(i)`` from the state 1, 0, .., 0, and ``y`` with ``y(i+18) = y(i+10) xor y(i+7) xor y(i+5) xor y(i)`` from all ones). With ``X`` and ``Y`` the two registers holding ``x(i+n) .. x(i+n+17)`` and ``y(i) .. y(i+17)``:
+
+.. code-block:: text
+
+   z_n(i)          = X0 xor Y0
+   z_n(i + 131072) = X4 xor X6 xor X15 xor Y5 xor Y6 xor Y8 xor Y9 xor ... xor Y15
+
+The starting state of ``X`` for code ``n`` is found during the header. We compute the polynomial ``x^n mod (x^18 + x^7 + 1)`` by squaring and multiplying over the 18 bits of ``n``, one bit a slot from header symbol 1 to 18, top bit first, in the same 18-bit register that later holds ``X``. At header symbol 19 the register is mapped to the state ``x(n) .. x(n+17)`` by a fixed XOR network, and ``Y`` is set to all ones. Both registers then stay still until the header ends and move on by one in every later slot of the frame. The model takes the same state from the sequence in ``model/plframe.py`` at the end of the header, so the two methods are compared in every frame of the unit test.
+
+Flags
+-----
+
+Flags of ``maloja_pkg``, set on the symbol in the output register. A symbol that belongs to no frame (in search, or after lock is lost) has all flags at 0 and is not descrambled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag
+     - set for
+   * - VALID
+     - every symbol of a frame that starts in lock after an SOF accepted in lock (the frame at which lock is declared is not valid), until lock is lost
+   * - SOF
+     - header symbol 0
+   * - KNOWN
+     - header symbols 0 to 25 and every pilot symbol
+   * - PILOT
+     - pilot symbols
+   * - FIELD_LAST
+     - header symbol 25 and the last symbol of every pilot block
+   * - HEADER
+     - header symbols 0 to 89
+   * - PILOTS_ON
+     - every symbol of a frame with pilots
+   * - LOCKED
+     - every symbol of a frame started in lock, including the frame at which lock is declared
+   * - REF
+     - for SOF symbols the quadrant ``q`` with the symbol equal to ``exp(j (pi/4 + q pi/2))``, that is ``(k mod 2) + 2 b_k``; 0 for pilots and every other symbol
+
+A frame whose expected SOF is missed in lock, but within the miss limit, keeps its flags and VALID. A frame whose expected SOF is the one that loses lock is not marked at all, so the output never sees part of it. ``restart_search`` stops the marking at once, in the middle of a frame if need be.
+
+Configuration
+-------------
+
+The unit holds its own copy of the shadow fields. ``cfg_apply`` is high in every slot while searching and in the slot in which a frame's first symbol is in the output register. In a slot with ``cfg_apply`` high the unit works with the shadow values at its inputs, and at the end of the slot it takes them over, at the same edge at which ``config_cclk`` copies the shadow into the applied set. In every other slot it works with its own copy. A setting written in mid-frame therefore applies to the whole of the next frame, including the PILOTS_ON flag of its header, and the threshold, verify count and miss limit of the next SOF check are those of the current frame.
+
+Latency and slot schedule
+-------------------------
+
+A symbol at ``tl_i``/``tl_q`` in slot ``u`` is in ``fs_i``/``fs_q`` in slot ``u + 29``. In the model, the step that receives it returns it 28 steps later. The correlator of the SOF whose last symbol arrives in slot ``t`` decides at the edge that ends slot ``t + 2``, and the first SOF symbol enters the output register at the end of slot ``t + 3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - operations
+   * - 0
+     - The new symbol is cut to 6 bits, and the real part of its differential product is loaded. The first group of 9 window products is summed, and the accumulator completes the previous slot's sum.
+   * - 1
+     - The imaginary part of the product is loaded. The second group of 8 products is summed, the accumulator starts a new sum, and the metric of the completed sum is loaded.
+   * - 2
+     - The third group of 8 is summed. The threshold compare, the state machine, the counters, the scrambling registers, the configuration copy, the delay line, the product window and the output registers are all loaded.
+
+Reset
+-----
+
+Every register resets to 0, with the state in search, ``cfg_apply`` at 1 and the delay line, the window and the sums at 0.
