@@ -1,7 +1,8 @@
 // Symbol-timing loop: polyphase interpolator, Gardner detector, loop filter and NCO.
 // Every slot yields one on-time symbol and consumes 1, 2 or 3 samples, as the NCO decides.
 // The unit keeps the two most recently consumed samples, and the feeder presents the next
-// three. The loop closes in three slots, from one mid-point interpolant to the next it moves.
+// three. The error of one symbol moves the sampling instant of the symbol three slots
+// later, which closes the loop in 9 cycles.
 module timing_loop (
   input  logic               clk,
   input  logic               rst_n,
