@@ -4,41 +4,23 @@ import numpy as np
 
 import plframe
 
-QPSK = 0
-PSK8 = 1
-APSK16 = 2
+QPSK = plframe.QPSK
+PSK8 = plframe.EIGHT_PSK
+APSK16 = plframe.SIXTEEN_APSK
 
-BITS_PER_SYMBOL = {QPSK: 2, PSK8: 3, APSK16: 4}
-SLOT_LENGTH = 90
-HEADER_LENGTH = 90
-SOF_LENGTH = 26
-PILOT_LENGTH = 36
-PILOT_PERIOD = 16
-
-# MODCOD numbers of the header, by modulation and code rate
-MODCODS = {
-    (QPSK, "1/4"): 1, (QPSK, "1/3"): 2, (QPSK, "2/5"): 3, (QPSK, "1/2"): 4, (QPSK, "3/5"): 5,
-    (QPSK, "2/3"): 6, (QPSK, "3/4"): 7, (QPSK, "4/5"): 8, (QPSK, "5/6"): 9, (QPSK, "8/9"): 10,
-    (QPSK, "9/10"): 11,
-    (PSK8, "3/5"): 12, (PSK8, "2/3"): 13, (PSK8, "3/4"): 14, (PSK8, "5/6"): 15, (PSK8, "8/9"): 16,
-    (PSK8, "9/10"): 17,
-    (APSK16, "2/3"): 18, (APSK16, "3/4"): 19, (APSK16, "4/5"): 20, (APSK16, "5/6"): 21,
-    (APSK16, "8/9"): 22, (APSK16, "9/10"): 23,
-}
+HEADER_LENGTH = plframe.HEADER_SYMBOLS
 
 # 16APSK ring ratio by code rate (ETSI EN 302 307-1, table 9)
 RING_RATIO = {"2/3": 3.15, "3/4": 2.85, "4/5": 2.75, "5/6": 2.70, "8/9": 2.60, "9/10": 2.57}
 
-DEFAULT_RATE = {QPSK: "1/2", PSK8: "2/3", APSK16: "3/4"}
 
-
-def constellation(modulation, rate=None):
+def constellation(modulation, rate):
     """Points of unit average energy, indexed as the data generator draws them."""
     if modulation == QPSK:
         return np.exp(1j * (np.pi / 4 + np.pi / 2 * np.arange(4)))
     if modulation == PSK8:
         return np.exp(1j * np.pi / 4 * np.arange(8))
-    ratio = RING_RATIO[rate or DEFAULT_RATE[APSK16]]
+    ratio = RING_RATIO[rate]
     inner = np.sqrt(4.0 / (1.0 + 3.0 * ratio ** 2))
     outer = ratio * inner
     inner_points = inner * np.exp(1j * (np.pi / 4 + np.pi / 2 * np.arange(4)))
@@ -49,27 +31,21 @@ def constellation(modulation, rate=None):
 class FrameFormat:
     """Geometry of one PL frame for a modulation, frame size and pilot mode."""
 
-    def __init__(self, modulation, short, pilots, rate=None):
+    def __init__(self, modulation, short, pilots, modcod=None):
         self.modulation = modulation
         self.short = bool(short)
         self.pilots = bool(pilots)
-        self.rate = rate or DEFAULT_RATE[modulation]
-        self.modcod = MODCODS[(modulation, self.rate)]
-        self.slots = (16200 if short else 64800) // BITS_PER_SYMBOL[modulation] // SLOT_LENGTH
-        self.pilot_blocks = (self.slots - 1) // PILOT_PERIOD if pilots else 0
-        self.length = HEADER_LENGTH + SLOT_LENGTH * self.slots + PILOT_LENGTH * self.pilot_blocks
+        self.modcod = modcod or plframe.default_modcod(modulation)
+        if plframe.modulation_of(self.modcod) != modulation:
+            raise ValueError("MODCOD %d is not of modulation %d" % (self.modcod, modulation))
+        self.rate = plframe.MODCODS[self.modcod][1]
+        self.length = plframe.frame_symbols(modulation, self.short, self.pilots)
         self.points = constellation(modulation, self.rate)
 
     def pilot_mask(self):
         """True for pilot symbols among the symbols after the header."""
-        mask = np.zeros(self.length - HEADER_LENGTH, dtype=bool)
-        position = 0
-        for slot in range(self.slots):
-            position += SLOT_LENGTH
-            if self.pilots and (slot + 1) % PILOT_PERIOD == 0 and slot + 1 < self.slots:
-                mask[position:position + PILOT_LENGTH] = True
-                position += PILOT_LENGTH
-        return mask
+        fields = plframe.frame_fields(self.modulation, self.short, self.pilots)
+        return fields[HEADER_LENGTH:] == plframe.FIELD_PILOT
 
     def frame_config(self):
         """FRAME_CONFIG register value."""
@@ -95,7 +71,6 @@ class Stream:
         body_length = fmt.length - HEADER_LENGTH
         rotation = np.asarray([1, 1j, -1, -1j])[np.asarray(plframe.scrambling_sequence(scrambling, body_length))]
         pilot_mask = fmt.pilot_mask()
-        pilot_symbol = (1 + 1j) / np.sqrt(2)
 
         transmitted = []
         reference = []
@@ -111,7 +86,7 @@ class Stream:
         position = lead
         for _ in range(frames):
             body = fmt.points[generator.integers(0, len(fmt.points), body_length)]
-            body[pilot_mask] = pilot_symbol
+            body[pilot_mask] = plframe.PILOT_SYMBOL
             frame_starts.append(position)
             transmitted.append(header)
             transmitted.append(body * rotation)
