@@ -1,0 +1,46 @@
+#!/bin/sh
+# Carrier unit test: carrier loop and frequency estimator against the models, then a run that must fail.
+set -eu
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build="$root/build/units/carrier"
+mkdir -p "$build"
+
+verilator --binary --timing -Wno-fatal --top-module tb_carrier -Mdir "$build/obj" -o tb_carrier \
+  "$root/rtl/maloja_pkg.sv" "$root"/rtl/carrier_loop*.sv "$root"/rtl/frequency_estimator*.sv \
+  "$here/tb_carrier.sv" > "$build/verilator.log" 2>&1 \
+  || { tail -20 "$build/verilator.log"; exit 1; }
+
+# pull-in from 1e-3 cycle per symbol, with an unlocked frame in the middle
+python3 "$here/make_vectors.py" --output "$build/pull_in" --tolerance 0.15
+"$build/obj/tb_carrier" +vectors="$build/pull_in"
+
+# reset gains, single-field windows and a negative offset
+python3 "$here/make_vectors.py" --output "$build/reset_gains" --frames 4 --offset=-6e-4 \
+  --kp-shift 3 --ki-shift 8 --fields 0 --unlocked 0 --seed 2 > "$build/reset_gains.log"
+"$build/obj/tb_carrier" +vectors="$build/reset_gains"
+
+# overdriven input, large offset and full gains: every saturation on its path
+python3 "$here/make_vectors.py" --output "$build/saturated" --frames 3 --offset 0.05 --snr 3 \
+  --radius 1500 --kp-shift 0 --ki-shift 0 --fields 1 --unlocked --seed 3 > "$build/saturated.log"
+"$build/obj/tb_carrier" +vectors="$build/saturated"
+
+# one wrong expected value must be caught
+rm -rf "$build/wrong"
+cp -r "$build/pull_in" "$build/wrong"
+python3 - "$build/wrong/expected.hex" <<'PYTHON'
+import sys
+path = sys.argv[1]
+lines = open(path).read().split()
+middle = len(lines) // 2
+lines[middle] = f"{int(lines[middle], 16) ^ 1 << 17:020x}"
+open(path, "w").write("\n".join(lines) + "\n")
+PYTHON
+if "$build/obj/tb_carrier" +vectors="$build/wrong" > "$build/wrong.log" 2>&1; then
+  echo "FAIL: a wrong expected value went unnoticed"
+  exit 1
+fi
+grep -m 1 "slot" "$build/wrong.log" | sed 's/^/wrong value caught: /'
+
+echo "4 passed, 0 failed"

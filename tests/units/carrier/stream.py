@@ -1,0 +1,56 @@
+"""Symbol stream for the carrier unit test: frames with SOF, pilots, offset and noise."""
+
+import numpy as np
+
+SOF_BITS = 0x18D2E82
+SLOT = 90
+PILOT_LENGTH = 36
+PILOT_PERIOD = 16
+
+
+def frame_layout(data_slots):
+    """Returns (kind, index) per symbol: kind 0 SOF, 1 rest of header, 2 data, 3 pilot."""
+    layout = [(0, k) for k in range(26)] + [(1, k) for k in range(64)]
+    for slot in range(data_slots):
+        layout += [(2, k) for k in range(SLOT)]
+        if (slot + 1) % PILOT_PERIOD == 0 and slot + 1 < data_slots:
+            layout += [(3, k) for k in range(PILOT_LENGTH)]
+    return layout
+
+
+def make_stream(frames, data_slots, offset, snr_db, seed, locked_frames, radius=256):
+    """Returns fs_i, fs_q, fs_flags arrays, nominally at unit radius 256."""
+    rng = np.random.default_rng(seed)
+    layout = frame_layout(data_slots)
+    kinds = np.array([k for k, _ in layout] * frames)
+    index = np.array([i for _, i in layout] * frames)
+    frame = np.repeat(np.arange(frames), len(layout))
+    count = len(kinds)
+
+    reference = rng.integers(0, 4, count)
+    sof = kinds == 0
+    bits = (SOF_BITS >> (25 - index[sof])) & 1
+    reference[sof] = (2 * bits + (index[sof] & 1)) & 3
+    reference[kinds == 3] = 0
+    reference[kinds == 1] = rng.integers(0, 4, int(np.sum(kinds == 1)))
+
+    symbols = np.exp(1j * (np.pi / 4 + reference * np.pi / 2))
+    symbols *= np.exp(2j * np.pi * (offset * np.arange(count) + 0.3))
+    noise = (rng.standard_normal(count) + 1j * rng.standard_normal(count))
+    symbols += noise * np.sqrt(0.5 * 10 ** (-snr_db / 10))
+    fs_i = np.clip(np.round(symbols.real * radius), -2048, 2047).astype(int)
+    fs_q = np.clip(np.round(symbols.imag * radius), -2048, 2047).astype(int)
+
+    known = (kinds == 0) | (kinds == 3)
+    last = ((kinds == 0) & (index == 25)) | ((kinds == 3) & (index == PILOT_LENGTH - 1))
+    locked = np.isin(frame, locked_frames)
+    flags = (locked.astype(int) << 0)
+    flags |= ((kinds == 0) & (index == 0)).astype(int) << 1
+    flags |= known.astype(int) << 2
+    flags |= (kinds == 3).astype(int) << 3
+    flags |= last.astype(int) << 4
+    flags |= (kinds <= 1).astype(int) << 5
+    flags |= 1 << 6
+    flags |= locked.astype(int) << 7
+    flags |= np.where(known, reference, 0) << 8
+    return fs_i, fs_q, flags
