@@ -90,7 +90,7 @@ def estimate(total_i, total_q, header, count, pilots, previous_phase, previous_g
         "phase": phase,
         "gain": gain,
         "phase_step": phase_step & ((1 << PHASE_ACC_BITS) - 1),
-        "gain_step": wrap(gain_step, 25),
+        "gain_step": gain_step & ((1 << GAIN_ACC_BITS) - 1),
         "tag": tag,
     }
 

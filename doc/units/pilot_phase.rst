@@ -48,7 +48,7 @@ For every symbol with the KNOWN flag, the product with the conjugate of the know
     a = I + Q
     b = Q - I
 
-and then turn (a, b) by -REF quarter turns: REF 0 keeps (a, b), REF 1 gives (b, -a), REF 2 gives (-a, -b) and REF 3 gives (-b, a). Both parts are signed 15 bits. They are added into two signed 22-bit sums, which wrap. The symbol with FIELD_LAST closes the field: its own term is included, the total goes to the estimator, and the sums restart from zero in the next slot. A field therefore sums sqrt(2) times the field's mean symbol, times the number of known symbols (26 or 36).
+and then turn (a, b) by -REF quarter turns: REF 0 keeps (a, b), REF 1 gives (b, -a), REF 2 gives (-a, -b) and REF 3 gives (-b, a). Both parts are kept in signed 16 bits, so that negating -16,384 cannot overflow. They are added into two signed 22-bit sums, which wrap. The symbol with FIELD_LAST closes the field: its own term is included, the total goes to the estimator, and the sums restart from zero in the next slot. A field therefore sums sqrt(2) times the field's mean symbol, times the number of known symbols (26 or 36).
 
 Phase and amplitude
 -------------------
@@ -77,7 +77,7 @@ Phases are kept modulo one turn in 16 bits, which is all the interpolation needs
 The data symbols between two fields form a segment. The writer counts them as N (symbols that are neither PILOT nor inside the header window, saturating at 2,047). The per-symbol steps of phase and gain carry 10 fraction bits and are formed by the same divider, with the sign taken off before and put back after (truncation towards zero)::
 
     step_phase = sign(delta) * floor(|delta| 2^10 / (N + 1))      26 bits, modulo 2^26
-    step_gain  = sign(dg)    * floor(|dg| 2^10 / (N + 1))         25 bits, signed
+    step_gain  = sign(dg)    * floor(|dg| 2^10 / (N + 1))         24 bits, modulo 2^24
 
 where dg = g - g_prev. The field's estimate, its two steps and a tag (below) form a descriptor, which is pushed into a two-entry queue. The new Z and g become Z_prev and g_prev.
 

@@ -1,0 +1,227 @@
+// Field estimator of the pilot phase unit. A closed field's total goes through a serial
+// vectoring CORDIC (phase and magnitude), then one shared divider forms the gain, the
+// per-symbol gain step and the per-symbol phase step across the segment before the field.
+// The schedule is fixed at 108 cycles from the slot that closed the field, and the
+// descriptor is pushed at the end of the 36th slot. A field that closes while the
+// schedule runs is ignored.
+module pilot_phase_estimator (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic [1:0]         slot_phase,
+  input  logic               field_end,
+  input  logic signed [21:0] total_i,
+  input  logic signed [21:0] total_q,
+  input  logic               field_header,
+  input  logic [10:0]        field_count,
+  input  logic               field_pilots,
+  input  logic [10:0]        field_tag,
+  output logic               push,
+  output logic [15:0]        push_phase,
+  output logic [13:0]        push_gain,
+  output logic [25:0]        push_phase_step,
+  output logic [23:0]        push_gain_step,
+  output logic [10:0]        push_tag
+);
+
+  localparam logic [27:0] GAIN_DIVIDEND_HEADER = 28'd154222688;
+  localparam logic [27:0] GAIN_DIVIDEND_PILOT = 28'd213539106;
+
+  // schedule, in cycles after the slot that closed the field
+  localparam logic [6:0] PREROTATE = 7'd0;
+  localparam logic [6:0] VECTOR_LAST = 7'd16;
+  localparam logic [6:0] GAIN_LOAD = 7'd17;
+  localparam logic [6:0] GAIN_STORE = 7'd46;
+  localparam logic [6:0] GAIN_STEP_LOAD = 7'd47;
+  localparam logic [6:0] PHASE_STEP_LOAD = 7'd76;
+  localparam logic [6:0] PHASE_STEP_STORE = 7'd105;
+  localparam logic [6:0] FINISH = 7'd107;
+
+  logic        busy;
+  logic [6:0]  cycle;
+  logic        header;
+  logic [10:0] count;
+  logic        pilots;
+
+  logic signed [23:0] x;
+  logic signed [23:0] y;
+  logic [15:0]        z;
+
+  logic [15:0] previous_phase;
+  logic [13:0] previous_gain;
+  logic        negative;
+
+  logic        divider_load;
+  logic        divider_iterate;
+  logic [27:0] divider_dividend;
+  logic [22:0] divider_divisor;
+  logic [27:0] quotient;
+
+  // vectoring micro-rotation
+  logic [3:0]         shift;
+  logic [15:0]        angle;
+  logic signed [23:0] x_shifted;
+  logic signed [23:0] y_shifted;
+
+  assign shift = 4'(cycle - 7'd1);
+  assign x_shifted = x >>> shift;
+  assign y_shifted = y >>> shift;
+
+  always_comb begin
+    case (shift)
+      4'd0: angle = 16'd8192;
+      4'd1: angle = 16'd4836;
+      4'd2: angle = 16'd2555;
+      4'd3: angle = 16'd1297;
+      4'd4: angle = 16'd651;
+      4'd5: angle = 16'd326;
+      4'd6: angle = 16'd163;
+      4'd7: angle = 16'd81;
+      4'd8: angle = 16'd41;
+      4'd9: angle = 16'd20;
+      4'd10: angle = 16'd10;
+      4'd11: angle = 16'd5;
+      4'd12: angle = 16'd3;
+      4'd13: angle = 16'd1;
+      4'd14: angle = 16'd1;
+      default: angle = 16'd0;
+    endcase
+  end
+
+  // divider operands
+  logic [13:0] gain;
+  logic signed [14:0] gain_difference;
+  logic [14:0] gain_magnitude;
+  logic signed [15:0] phase_difference;
+  logic [15:0] phase_magnitude;
+
+  assign gain = (quotient[27:14] != '0) ? 14'h3FFF : quotient[13:0];
+  assign gain_difference = $signed({1'b0, push_gain}) - $signed({1'b0, previous_gain});
+  assign gain_magnitude = gain_difference[14] ? 15'(-gain_difference) : 15'(gain_difference);
+  assign phase_difference = $signed(z - previous_phase);
+  assign phase_magnitude = phase_difference[15] ? 16'(-phase_difference) : 16'(phase_difference);
+
+  always_comb begin
+    divider_load = 1'b0;
+    divider_dividend = '0;
+    divider_divisor = {12'd0, count} + 23'd1;
+    case (cycle)
+      GAIN_LOAD: begin
+        divider_load = busy;
+        divider_dividend = header ? GAIN_DIVIDEND_HEADER : GAIN_DIVIDEND_PILOT;
+        divider_divisor = x[22:0];
+      end
+      GAIN_STEP_LOAD: begin
+        divider_load = busy;
+        divider_dividend = {3'd0, gain_magnitude, 10'd0};
+      end
+      PHASE_STEP_LOAD: begin
+        divider_load = busy;
+        divider_dividend = {2'd0, phase_magnitude, 10'd0};
+      end
+      default: begin
+        divider_load = 1'b0;
+      end
+    endcase
+  end
+
+  assign divider_iterate = busy && !divider_load && cycle > GAIN_LOAD && cycle <= PHASE_STEP_STORE - 7'd1;
+
+  pilot_phase_divider u_divider (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .load     (divider_load),
+    .iterate  (divider_iterate),
+    .dividend (divider_dividend),
+    .divisor  (divider_divisor),
+    .quotient (quotient)
+  );
+
+  // sequencer and vectoring CORDIC
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      cycle <= '0;
+      header <= 1'b0;
+      count <= '0;
+      pilots <= 1'b0;
+      push_tag <= '0;
+      x <= '0;
+      y <= '0;
+      z <= '0;
+    end else if (!busy) begin
+      if (slot_phase == 2'd2 && field_end) begin
+        busy <= 1'b1;
+        cycle <= '0;
+        header <= field_header;
+        count <= field_count;
+        pilots <= field_pilots;
+        push_tag <= field_tag;
+        x <= 24'(total_i);
+        y <= 24'(total_q);
+      end
+    end else begin
+      cycle <= cycle + 7'd1;
+      if (cycle == FINISH) begin
+        busy <= 1'b0;
+      end
+      if (cycle == PREROTATE) begin
+        if (x < 0) begin
+          x <= -x;
+          y <= -y;
+          z <= 16'd32768;
+        end else begin
+          z <= '0;
+        end
+      end else if (cycle <= VECTOR_LAST) begin
+        if (y >= 0) begin
+          x <= x + y_shifted;
+          y <= y - x_shifted;
+          z <= z + angle;
+        end else begin
+          x <= x - y_shifted;
+          y <= y + x_shifted;
+          z <= z - angle;
+        end
+      end
+    end
+  end
+
+  // gain, steps and the push
+  assign push = busy && cycle == FINISH;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_phase <= '0;
+      push_gain <= '0;
+      push_phase_step <= '0;
+      push_gain_step <= '0;
+      previous_phase <= '0;
+      previous_gain <= '0;
+      negative <= 1'b0;
+    end else if (busy) begin
+      case (cycle)
+        GAIN_STORE: begin
+          push_gain <= gain;
+        end
+        GAIN_STEP_LOAD: begin
+          negative <= gain_difference[14];
+        end
+        PHASE_STEP_LOAD: begin
+          push_gain_step <= !pilots ? '0 : negative ? 24'(-quotient) : quotient[23:0];
+          negative <= phase_difference[15];
+        end
+        PHASE_STEP_STORE: begin
+          push_phase_step <= !pilots ? '0 : negative ? 26'(-quotient) : quotient[25:0];
+          push_phase <= z;
+        end
+        FINISH: begin
+          previous_phase <= push_phase;
+          previous_gain <= push_gain;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,172 @@
+// Interpolator of the pilot phase unit. Field descriptors wait in a two-entry queue whose
+// head belongs to the next FIELD_LAST in the read stream. A field symbol loads the phase
+// and gain accumulators from the head, a data symbol adds the head's steps, and the
+// FIELD_LAST word pops the head when the head's tag matches the pointer.
+module pilot_phase_interpolator (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [1:0]  slot_phase,
+  input  logic [31:0] word,
+  input  logic [10:0] pointer,
+  input  logic        push,
+  input  logic [15:0] push_phase,
+  input  logic [13:0] push_gain,
+  input  logic [25:0] push_phase_step,
+  input  logic [23:0] push_gain_step,
+  input  logic [10:0] push_tag,
+  output logic signed [13:0] symbol_i,
+  output logic signed [13:0] symbol_q,
+  output logic [2:0]  symbol_flags,
+  output logic [15:0] phase,
+  output logic [13:0] gain
+);
+
+  localparam logic [6:0] HEADER_LAST = 7'd89;
+
+  // descriptor queue
+  logic        head_valid;
+  logic [15:0] head_phase;
+  logic [13:0] head_gain;
+  logic [25:0] head_phase_step;
+  logic [23:0] head_gain_step;
+  logic [10:0] head_tag;
+
+  logic        next_valid;
+  logic [15:0] next_phase;
+  logic [13:0] next_gain;
+  logic [25:0] next_phase_step;
+  logic [23:0] next_gain_step;
+  logic [10:0] next_tag;
+
+  // word fields
+  logic valid;
+  logic sof;
+  logic pilot;
+  logic field_last;
+
+  assign valid = word[28];
+  assign sof = word[29];
+  assign pilot = word[30];
+  assign field_last = word[31];
+
+  logic [6:0] header_count;
+  logic       closed;
+  logic       field;
+  logic       pop;
+
+  assign field = pilot || sof || header_count != 7'd0;
+  assign pop = field_last && head_valid && head_tag == pointer;
+
+  logic [25:0] phase_accumulator;
+  logic [23:0] gain_accumulator;
+
+  assign phase = phase_accumulator[25:10];
+  assign gain = gain_accumulator[23:10];
+
+  // accumulators and symbol
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_accumulator <= '0;
+      gain_accumulator <= '0;
+      closed <= 1'b0;
+      header_count <= '0;
+      symbol_i <= '0;
+      symbol_q <= '0;
+      symbol_flags <= '0;
+    end else if (slot_phase == 2'd2) begin
+      if (head_valid) begin
+        if (field) begin
+          if (sof || !closed) begin
+            phase_accumulator <= {head_phase, 10'd0};
+            gain_accumulator <= {head_gain, 10'd0};
+          end
+        end else begin
+          phase_accumulator <= phase_accumulator + head_phase_step;
+          gain_accumulator <= gain_accumulator + head_gain_step;
+        end
+      end
+
+      if (field_last) begin
+        closed <= 1'b1;
+      end else if (!field || sof) begin
+        closed <= 1'b0;
+      end
+
+      if (sof) begin
+        header_count <= 7'd1;
+      end else if (header_count != 7'd0 && header_count != HEADER_LAST) begin
+        header_count <= header_count + 7'd1;
+      end else begin
+        header_count <= '0;
+      end
+
+      symbol_i <= word[13:0];
+      symbol_q <= word[27:14];
+      symbol_flags <= {pilot, sof, valid};
+    end
+  end
+
+  // Pop and push share the slot's last edge. A push into a full queue is dropped, which
+  // never happens in a locked stream.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_phase <= '0;
+      head_gain <= '0;
+      head_phase_step <= '0;
+      head_gain_step <= '0;
+      head_tag <= '0;
+      next_valid <= 1'b0;
+      next_phase <= '0;
+      next_gain <= '0;
+      next_phase_step <= '0;
+      next_gain_step <= '0;
+      next_tag <= '0;
+    end else if (slot_phase == 2'd2) begin
+      if (pop) begin
+        if (push && !next_valid) begin
+          head_valid <= 1'b1;
+          head_phase <= push_phase;
+          head_gain <= push_gain;
+          head_phase_step <= push_phase_step;
+          head_gain_step <= push_gain_step;
+          head_tag <= push_tag;
+        end else begin
+          head_valid <= next_valid;
+          head_phase <= next_phase;
+          head_gain <= next_gain;
+          head_phase_step <= next_phase_step;
+          head_gain_step <= next_gain_step;
+          head_tag <= next_tag;
+        end
+        if (push && next_valid) begin
+          next_valid <= 1'b1;
+          next_phase <= push_phase;
+          next_gain <= push_gain;
+          next_phase_step <= push_phase_step;
+          next_gain_step <= push_gain_step;
+          next_tag <= push_tag;
+        end else begin
+          next_valid <= 1'b0;
+        end
+      end else if (push) begin
+        if (!head_valid) begin
+          head_valid <= 1'b1;
+          head_phase <= push_phase;
+          head_gain <= push_gain;
+          head_phase_step <= push_phase_step;
+          head_gain_step <= push_gain_step;
+          head_tag <= push_tag;
+        end else if (!next_valid) begin
+          next_valid <= 1'b1;
+          next_phase <= push_phase;
+          next_gain <= push_gain;
+          next_phase_step <= push_phase_step;
+          next_gain_step <= push_gain_step;
+          next_tag <= push_tag;
+        end
+      end
+    end
+  end
+
+endmodule
