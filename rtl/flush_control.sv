@@ -1,0 +1,93 @@
+// Flush sequencing of one dual-clock FIFO, in PCLK
+//
+// A flush runs in two steps so that neither side ever sees the other's pointer jump while it
+// still transfers: first both sides block and acknowledge, then both clear their pointers and
+// acknowledge, then both requests fall together. A soft reset of either side's domain holds
+// the flush in the clear step until the reset bit is released.
+module flush_control (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic soft_reset,
+  input  logic overflow_event,
+  input  logic write_block_acknowledge,
+  input  logic write_clear_acknowledge,
+  input  logic read_block_acknowledge,
+  input  logic read_clear_acknowledge,
+  output logic block_request,
+  output logic clear_request,
+  output logic pending
+);
+
+  logic releasing;
+  logic cause;
+  logic write_block_seen;
+  logic write_clear_seen;
+  logic read_block_seen;
+  logic read_clear_seen;
+  logic cleared;
+  logic released;
+
+  sync_bit u_write_block_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (write_block_acknowledge),
+    .data_out (write_block_seen)
+  );
+
+  sync_bit u_write_clear_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (write_clear_acknowledge),
+    .data_out (write_clear_seen)
+  );
+
+  sync_bit u_read_block_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (read_block_acknowledge),
+    .data_out (read_block_seen)
+  );
+
+  sync_bit u_read_clear_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (read_clear_acknowledge),
+    .data_out (read_clear_seen)
+  );
+
+  assign cleared = clear_request & write_clear_seen & read_clear_seen & ~soft_reset;
+  assign released = ~write_block_seen & ~read_block_seen & ~write_clear_seen & ~read_clear_seen;
+
+  // Both requests are registers because each crosses into two other domains.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_request <= 1'b0;
+      clear_request <= 1'b0;
+      releasing <= 1'b0;
+      cause <= 1'b0;
+    end else begin
+      cause <= (cause & ~cleared) | soft_reset | overflow_event;
+
+      if (~block_request & ~releasing & cause) begin
+        block_request <= 1'b1;
+      end else if (cleared) begin
+        block_request <= 1'b0;
+      end
+
+      if (block_request & ~clear_request & write_block_seen & read_block_seen) begin
+        clear_request <= 1'b1;
+      end else if (cleared) begin
+        clear_request <= 1'b0;
+      end
+
+      if (cleared) begin
+        releasing <= 1'b1;
+      end else if (released) begin
+        releasing <= 1'b0;
+      end
+    end
+  end
+
+  assign pending = cause | block_request | releasing;
+
+endmodule

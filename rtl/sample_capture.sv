@@ -1,0 +1,90 @@
+// Sample capture, spectral inversion and packing into input FIFO words
+//
+// The pins are registered on the ungated SCLK, so a sample offered while the root gate is
+// closed is still seen and reported as dropped. On the gated clock, Q is negated when spectral
+// inversion is set, and two samples are paired into one word {q1, i1, q0, i0}. A word that
+// meets a full FIFO starts an overflow: writing stops until the flush reaches this side.
+module sample_capture (
+  input  logic        clk,
+  input  logic        gated_clk,
+  input  logic        rst_n,
+  input  logic        gate_enable,
+
+  input  logic        smp_valid,
+  input  logic [7:0]  smp_i,
+  input  logic [7:0]  smp_q,
+  input  logic        invert,
+
+  input  logic        write_full,
+  input  logic        write_blocked,
+  output logic        write_enable,
+  output logic [31:0] write_data,
+  output logic        overflow_event,
+  output logic        drop_event
+);
+
+  logic       valid_pin;
+  logic [7:0] in_phase_pin;
+  logic [7:0] quadrature_pin;
+  logic [7:0] quadrature;
+  logic       second;
+  logic [15:0] first_sample;
+  logic       word_valid;
+  logic       overflow_hold;
+
+  // pin registers and drop detector on the ungated clock
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_pin <= 1'b0;
+      in_phase_pin <= '0;
+      quadrature_pin <= '0;
+      drop_event <= 1'b0;
+    end else begin
+      valid_pin <= smp_valid;
+      in_phase_pin <= smp_i;
+      quadrature_pin <= smp_q;
+      drop_event <= valid_pin & ~gate_enable;
+    end
+  end
+
+  // negation wraps, so -128 stays -128
+  assign quadrature = invert ? (8'd0 - quadrature_pin) : quadrature_pin;
+
+  // pairing
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second <= 1'b0;
+      first_sample <= '0;
+      word_valid <= 1'b0;
+      write_data <= '0;
+    end else begin
+      word_valid <= 1'b0;
+      if (write_blocked) begin
+        second <= 1'b0;
+      end else if (valid_pin) begin
+        second <= ~second;
+        if (second) begin
+          write_data <= {quadrature, in_phase_pin, first_sample};
+          word_valid <= 1'b1;
+        end else begin
+          first_sample <= {quadrature, in_phase_pin};
+        end
+      end
+    end
+  end
+
+  // overflow
+  assign write_enable = word_valid & ~overflow_hold;
+  assign overflow_event = write_enable & write_full & ~write_blocked;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_hold <= 1'b0;
+    end else if (write_blocked) begin
+      overflow_hold <= 1'b0;
+    end else if (overflow_event) begin
+      overflow_hold <= 1'b1;
+    end
+  end
+
+endmodule
