@@ -209,6 +209,7 @@ module frequency_estimator
     .rst_n         (rst_n),
     .slot_phase    (slot_phase),
     .chain         (chain[1]),
+    .readout       (readout),
     .readout_first (state == READOUT && slots == 5'd0),
     .post          (state == POST),
     .fe_correction (fe_correction),

@@ -1,7 +1,8 @@
 // Final sum and argument of the frequency estimator.
-// During readout a ring of three sums collects the lag chain. The 54 cycles after it form
-// the real and imaginary parts, normalize them, turn the vector into the right half plane
-// and run 16 vectoring iterations whose angle steps are already in frequency-word units.
+// During readout the real and imaginary parts collect the lag chain, which delivers the sums
+// A1, A2 and A3 of every lag in turn. The 54 cycles after it normalize them, turn the vector
+// into the right half plane and run 16 vectoring iterations whose angle steps are already in
+// frequency-word units.
 module frequency_estimator_vectoring #(
   parameter int LAGS = 16
 ) (
@@ -9,6 +10,7 @@ module frequency_estimator_vectoring #(
   input  logic               rst_n,
   input  logic [1:0]         slot_phase,
   input  logic signed [29:0] chain,
+  input  logic               readout,
   input  logic               readout_first,
   input  logic               post,
   output logic signed [15:0] fe_correction,
@@ -31,23 +33,6 @@ module frequency_estimator_vectoring #(
     scaled(64'd166886), scaled(64'd83443), scaled(64'd41722), scaled(64'd20861)
   };
 
-  // final ring, cleared by the first three readout cycles
-  logic signed [34:0] final0;
-  logic signed [34:0] final1;
-  logic signed [34:0] final2;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      final0 <= '0;
-      final1 <= '0;
-      final2 <= '0;
-    end else begin
-      final0 <= (readout_first ? 35'sd0 : final2) + 35'(chain);
-      final1 <= final0;
-      final2 <= final1;
-    end
-  end
-
   // step counter over the 54 cycles
   logic [5:0] cycle;
 
@@ -61,34 +46,40 @@ module frequency_estimator_vectoring #(
     end
   end
 
-  logic combine;
   logic normalize;
   logic start;
   logic iterate;
   logic finish;
   logic [3:0] iteration;
 
-  assign combine = post && cycle == 6'd0;
-  assign normalize = post && cycle >= 6'd1 && cycle <= 6'd35;
+  assign normalize = post && cycle <= 6'd35;
   assign start = post && cycle == 6'd36;
   assign iterate = post && cycle >= 6'd37 && cycle <= 6'd52;
   assign finish = post && cycle == 6'd53;
   assign iteration = 4'(cycle - 6'd37);
 
-  // real and imaginary parts, then normalization
+  // real part A1 - A3 and imaginary part A1 + A2 collected from the chain, then normalized
   logic signed [35:0] real_part;
   logic signed [35:0] imaginary_part;
+  logic signed [35:0] chain_wide;
   logic               within_range;
 
+  assign chain_wide = 36'(chain);
   assign within_range = (real_part[35] == real_part[34]) && (imaginary_part[35] == imaginary_part[34]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       real_part <= '0;
       imaginary_part <= '0;
-    end else if (combine) begin
-      real_part <= 36'(final2) - 36'(final0);
-      imaginary_part <= 36'(final2) + 36'(final1);
+    end else if (readout) begin
+      case (slot_phase)
+        2'd0: begin
+          real_part <= (readout_first ? 36'sd0 : real_part) + chain_wide;
+          imaginary_part <= (readout_first ? 36'sd0 : imaginary_part) + chain_wide;
+        end
+        2'd1: imaginary_part <= imaginary_part + chain_wide;
+        default: real_part <= real_part - chain_wide;
+      endcase
     end else if (normalize && within_range) begin
       real_part <= real_part <<< 1;
       imaginary_part <= imaginary_part <<< 1;

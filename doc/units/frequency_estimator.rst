@@ -64,23 +64,23 @@ formed once and broadcast to every lag. Each product is at most 127 * 254 in siz
 (s16). The three sums of a lag circulate in a ring of three s30 registers through one
 adder. At most 35 pairs a field over 255 fields gives 2.9e8, inside s30.
 
-At the end of the window the rings of all lags form one shift chain towards lag 1,
-which empties into a final ring of three s35 registers in 3 * LAGS cycles and leaves
-the chain cleared for the next window.
+At the end of the window the rings of all lags form one shift chain towards lag 1.
+In 3 * LAGS cycles it empties into the two s36 registers of the vectoring stage (A1 is
+added to both, A2 to the imaginary part, and A3 is subtracted from the real part) and
+is left cleared for the next window.
 
 Vectoring
 ---------
 
 The final step takes 54 cycles (18 slots):
 
-1. ``Re = S1 - S3`` and ``Im = S1 + S2`` (s36).
-2. 35 cycles of normalization: both are shifted left by one while both lie in
-   [-2^34, 2^34).
-3. The upper 18 bits of each start a vectoring CORDIC. If the real part is negative
+1. 36 cycles of normalization: ``Re`` and ``Im`` are shifted left by one while both lie
+   in [-2^34, 2^34).
+2. The upper 18 bits of each start a vectoring CORDIC. If the real part is negative
    the vector is first turned by 90 degrees towards the right half plane.
-4. 16 iterations i = 0 to 15: for ``y >= 0`` we set ``x += y >> i``, ``y -= x >> i``,
+3. 16 iterations i = 0 to 15: for ``y >= 0`` we set ``x += y >> i``, ``y -= x >> i``,
    ``z += c_i``, and the opposite signs otherwise.
-5. ``fe = sat16((z + 8) >> 4)``.
+4. ``fe = sat16((z + 8) >> 4)``.
 
 The angle steps already carry the scale to the frequency word:
 ``c_i = (T_i * W + 8 * N) div (16 * N)``, with ``T_i`` = atan(2^-i) in 2^-32 cycle
@@ -120,7 +120,16 @@ Size
 
 Everything except the vectoring and the control is per lag: the 9 by 9 multiplier,
 the ring of three s30 registers with its adder, the readout multiplexer, the 26-bit
-history entry and the operand selection. That is about 650 to 700 cells a lag in the
-kit's library, so LAGS sets the size of the block. The accuracy gained by a further
+history entry and the operand selection. Synthesis against the slow library at 7.407 ns gives
+about 700 cells a lag, so LAGS sets the size of the block:
+
+============ ============ ===========
+lags         cells        registers
+============ ============ ===========
+16           13,942       2,068
+18           15,342       2,300
+============ ============ ===========
+
+The vectoring stage and the control take about 2,700 of these at any lag count. The accuracy gained by a further
 lag falls as the lag count grows, since the paper's figure 5 shows the influence of
 the number of auto-correlators to be small once many fields are averaged.
