@@ -1,0 +1,182 @@
+"""Stimulus and expected outputs of the frame synchronizer unit test."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
+
+import plframe
+from frame_sync import FLAG_KNOWN, FLAG_REF_SHIFT, FLAG_SOF, SYMBOL_DELAY, FrameSync
+
+RADIUS = 256
+FREQUENCY = 0.0031
+SNR_DB = 12.0
+
+# config tuple: modulation, short, pilots, scrambling code, threshold, verify count, miss limit
+FIRST = (plframe.SIXTEEN_APSK, 1, 1, 17, 320, 1, 2)
+SECOND = (plframe.QPSK, 1, 0, 200001, 320, 0, 1)
+
+
+def random_payload(generator, modulation, short):
+    length = plframe.payload_symbols(modulation, short)
+    order = {plframe.QPSK: 4, plframe.EIGHT_PSK: 8, plframe.SIXTEEN_APSK: 16}[modulation]
+    if modulation == plframe.SIXTEEN_APSK:
+        inner = np.sqrt(4.0 / (1.0 + 3.0 * 3.15 ** 2))
+        points = np.concatenate([inner * np.exp(1j * (np.pi / 4 + np.pi / 2 * np.arange(4))),
+                                 3.15 * inner * np.exp(1j * (np.pi / 12 + np.pi / 6 * np.arange(12)))])
+    else:
+        points = np.exp(1j * (np.pi / order + 2 * np.pi / order * np.arange(order)))
+    return points[generator.integers(0, order, length)]
+
+
+def frames(generator, config, count):
+    """Transmitted symbols of `count` frames and the same symbols before scrambling."""
+    modulation, short, pilots, code = config[:4]
+    modcod = plframe.default_modcod(modulation)
+    sent = []
+    known = []
+    for _ in range(count):
+        payload = random_payload(generator, modulation, short)
+        sent.append(plframe.build_frame(payload, modcod, short, pilots, code))
+        body = plframe.insert_pilots(payload, modulation, short, pilots)
+        known.append(np.concatenate([plframe.header_symbols(modcod, short, pilots), body]))
+    return np.concatenate(sent), np.concatenate(known)
+
+
+def noise_symbols(generator, count):
+    symbols = np.exp(2j * np.pi * generator.random(count))
+    return symbols, np.zeros(count, dtype=complex)
+
+
+def build(seed):
+    """Received symbols, restart pulses, per-slot settings and the reference symbols of the run.
+
+    The run locks on FIRST, loses lock in a gap of random symbols, locks again, gets a
+    restart in mid-frame, locks once more, and then follows a change to SECOND that is
+    written in mid-frame. A second restart under SECOND relocks at the first SOF.
+    """
+    generator = np.random.default_rng(seed)
+    sent = []
+    known = []
+    frame_starts = []
+    events = {}
+
+    def append(pair, starts=()):
+        base = sum(len(piece) for piece in sent)
+        frame_starts.extend(base + start for start in starts)
+        sent.append(pair[0])
+        known.append(pair[1])
+        return base
+
+    first_length = plframe.frame_symbols(*FIRST[:3])
+    second_length = plframe.frame_symbols(*SECOND[:3])
+    append(noise_symbols(generator, 300))
+    append(frames(generator, FIRST, 4), range(0, 4 * first_length, first_length))
+    append(noise_symbols(generator, 5000))
+    base = append(frames(generator, FIRST, 3), range(0, 3 * first_length, first_length))
+    events["restart_first"] = base + 2 * first_length + 1000
+    base = append(frames(generator, FIRST, 2), range(0, 2 * first_length, first_length))
+    events["change"] = base + first_length + first_length // 2
+    base = append(frames(generator, SECOND, 4), range(0, 4 * second_length, second_length))
+    events["restart_second"] = base + 2 * second_length + 3000
+    symbols = np.concatenate(sent)
+    reference = np.concatenate(known)
+
+    count = len(symbols)
+    index = np.arange(count)
+    noise = (generator.standard_normal(count) + 1j * generator.standard_normal(count)) * np.sqrt(0.5 * 10 ** (-SNR_DB / 10))
+    rotation = np.exp(1j * (0.7 + 2 * np.pi * FREQUENCY * index))
+    received = (symbols + noise) * rotation * RADIUS
+    tl_i = np.clip(np.round(received.real), -2048, 2047).astype(int)
+    tl_q = np.clip(np.round(received.imag), -2048, 2047).astype(int)
+
+    configs = [FIRST] * events["change"] + [SECOND] * (count - events["change"])
+    restart = np.zeros(count, dtype=int)
+    restart[events["restart_first"]] = 1
+    restart[events["restart_second"]] = 1
+    return tl_i, tl_q, restart, configs, reference, rotation, frame_starts
+
+
+def run_model(tl_i, tl_q, restart, configs, corrupt=None):
+    model = FrameSync()
+    outputs = []
+    for slot in range(len(tl_i)):
+        modulation, short, pilots, code, threshold, verify_count, miss_limit = configs[slot]
+        result = model.step(tl_i=int(tl_i[slot]), tl_q=int(tl_q[slot]), restart_search=int(restart[slot]),
+                            cfg_modulation=modulation, cfg_short=short, cfg_pilots=pilots,
+                            cfg_scrambling=code, cfg_sof_threshold=threshold,
+                            cfg_verify_count=verify_count, cfg_miss_limit=miss_limit)
+        outputs.append(result)
+    if corrupt is not None:
+        outputs[corrupt]["fs_i"] ^= 1
+    return outputs
+
+
+def check_model(outputs, reference, rotation, frame_starts):
+    """Hold the model to the transmitted frames: SOF positions, known-symbol quadrants and descrambling.
+
+    The inner 16APSK ring is left out of the phase count because noise alone turns many of its symbols by 0.6 rad.
+    """
+    starts = set(frame_starts)
+    compared = 0
+    wrong = 0
+    for slot, result in enumerate(outputs):
+        flags = result["fs_flags"]
+        symbol = slot - SYMBOL_DELAY
+        if not flags or reference[symbol] == 0:
+            continue
+        if bool(flags & FLAG_SOF) != (symbol in starts):
+            raise SystemExit(f"model check: SOF flag {flags & FLAG_SOF} at symbol {symbol}")
+        if flags & FLAG_KNOWN:
+            quadrant = (flags >> FLAG_REF_SHIFT) & 3
+            known = np.exp(1j * (np.pi / 4 + quadrant * np.pi / 2))
+            if abs(known - reference[symbol]) > 1e-9:
+                raise SystemExit(f"model check: quadrant {quadrant} at symbol {symbol}")
+        if abs(reference[symbol]) < 0.9:
+            continue
+        value = complex(result["fs_i"], result["fs_q"])
+        expected = reference[symbol] * rotation[symbol]
+        compared += 1
+        if abs(np.angle(value * np.conj(expected))) > 0.6:
+            wrong += 1
+    if compared < 40000 or wrong > compared // 200:
+        raise SystemExit(f"model check: {wrong} of {compared} framed symbols off by more than 0.6 rad")
+    return compared, wrong
+
+
+def write(folder, tl_i, tl_q, restart, configs, outputs):
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "stimulus.hex"), "w") as handle:
+        for slot in range(len(tl_i)):
+            modulation, short, pilots, code, threshold, verify_count, miss_limit = configs[slot]
+            word = ((int(tl_i[slot]) & 0xFFF) | (int(tl_q[slot]) & 0xFFF) << 12 | int(restart[slot]) << 24
+                    | modulation << 25 | short << 27 | pilots << 28 | code << 29
+                    | threshold << 47 | verify_count << 63 | miss_limit << 67)
+            handle.write(f"{word:018x}\n")
+    with open(os.path.join(folder, "expected.hex"), "w") as handle:
+        for result in outputs:
+            word = ((result["fs_i"] & 0xFFF) | (result["fs_q"] & 0xFFF) << 12 | result["fs_flags"] << 24
+                    | result["cfg_apply"] << 34 | result["sync_state"] << 35 | result["frame_count"] << 37)
+            handle.write(f"{word:014x}\n")
+    with open(os.path.join(folder, "length.hex"), "w") as handle:
+        handle.write(f"{len(tl_i):x}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder")
+    parser.add_argument("--seed", type=int, default=5)
+    parser.add_argument("--corrupt", type=int, help="flip one model output bit at this slot")
+    arguments = parser.parse_args()
+    tl_i, tl_q, restart, configs, reference, rotation, frame_starts = build(arguments.seed)
+    outputs = run_model(tl_i, tl_q, restart, configs, arguments.corrupt)
+    compared, wrong = check_model(outputs, reference, rotation, frame_starts)
+    print(f"model check: {compared} framed symbols, {wrong} beyond 0.6 rad")
+    write(arguments.folder, tl_i, tl_q, restart, configs, outputs)
+
+
+if __name__ == "__main__":
+    main()
