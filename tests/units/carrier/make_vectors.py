@@ -22,7 +22,7 @@ def main():
     parser.add_argument("--snr", type=float, default=20.0, help="Es/N0 in dB")
     parser.add_argument("--kp-shift", type=int, default=2)
     parser.add_argument("--ki-shift", type=int, default=5)
-    parser.add_argument("--fields", type=int, default=4)
+    parser.add_argument("--fields", type=int, default=6)
     parser.add_argument("--lags", type=int, default=16)
     parser.add_argument("--unlocked", type=int, nargs="*", default=[0, 4],
                         help="frames without LOCKED")

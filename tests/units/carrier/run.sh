@@ -12,11 +12,11 @@ verilator --binary --timing -Wno-fatal --top-module tb_carrier -Mdir "$build/obj
   "$here/tb_carrier.sv" > "$build/verilator.log" 2>&1 \
   || { tail -20 "$build/verilator.log"; exit 1; }
 
-# pull-in from 1e-3 cycle per symbol, with an unlocked frame in the middle
+# pull-in from 1e-3 cycle per symbol; the unlocked frame 4 discards a window in progress
 python3 "$here/make_vectors.py" --output "$build/pull_in" --tolerance 0.15
 "$build/obj/tb_carrier" +vectors="$build/pull_in"
 
-# reset gains, single-field windows and a negative offset
+# reset gains, single-field windows that wait for an SOF, and a negative offset
 python3 "$here/make_vectors.py" --output "$build/reset_gains" --frames 4 --offset=-6e-4 \
   --kp-shift 3 --ki-shift 8 --fields 0 --unlocked 0 --seed 2 > "$build/reset_gains.log"
 "$build/obj/tb_carrier" +vectors="$build/reset_gains"
