@@ -1,0 +1,65 @@
+# the placed design must be fully constrained, its macros legal and every supply pin connected
+set block_checks 0
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set flow_dir build/flow
+
+# Every query of the constraints must find something: the queries are wrapped while the
+# constraints are read, and an empty answer is counted.
+set unmatched {}
+foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+    rename $query ${query}_unchecked
+    proc $query {args} [string map [list QUERY $query] {
+        set found [QUERY_unchecked {*}$args]
+        if {![llength $found] && "-quiet" ni $args} { lappend ::unmatched "QUERY $args" }
+        return $found
+    }]
+}
+set previous_stage 05_place
+source flow/setup.tcl
+foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+    rename $query {}
+    rename ${query}_unchecked $query
+}
+set failures {}
+foreach query $unmatched { lappend failures "constraint matches nothing: $query" }
+
+# unconstrained endpoints and unclocked registers
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock -no_output_delay -generated_clocks -loops }
+foreach line [split [string trim $unconstrained] "\n"] { if {$line ne ""} { lappend failures "timing: $line" } }
+
+# macros inside the core, on the manufacturing grid, apart from each other, and placed
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend failures "macro [$inst getName] is not fixed" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend failures "macro [$inst getName] lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend failures "macro [$inst getName] is off the manufacturing grid" }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set next [$other getBBox]
+        if {[$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+            lappend failures "macro [$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+
+# every supply pin on its net, and each supply net one connected grid
+foreach inst [$block getInsts] {
+    foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+            lappend failures "supply pin [$inst getName]/[[$pin getMTerm] getName] is unconnected"
+        }
+    }
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} { lappend failures "grid $net: $message" }
+}
+
+foreach failure $failures { puts "CHECK FAIL $failure" }
+if {[llength $failures]} { error "[llength $failures] flow checks failed" }
+puts "flow checks passed"

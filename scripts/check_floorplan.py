@@ -1,0 +1,410 @@
+#!/usr/bin/env python3
+"""Hold a placed or routed DEF of maloja_sync, and the flow's settings, to the floorplan and scan targets."""
+
+import argparse
+import os
+import re
+import sys
+
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+TECH_LEF = os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_tech.lef")
+CELL_LEF = os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")
+SRAM_LEF = os.path.join(KIT, "sg13g2_sram", "lef")
+STRIP = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+FIFO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+UTILIZATION = 56.0
+UTILIZATION_TOLERANCE = 4.0
+HALO_UM = 10.0
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SUPPLY_PINS = ("VDD!", "VDDARRAY!", "VSS!")
+CHAINS = 8
+
+
+def read_lef_macros(paths):
+    """Size, supply port rectangles and signal pin centres of each macro in the LEF files."""
+    macros = {}
+    for path in paths:
+        name = pin = None
+        use = ""
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                macros[name] = {"size": None, "supply": {}, "signals": []}
+            elif name is None:
+                continue
+            elif words[0] == "SIZE" and pin is None:
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin, use, layer = words[1], "", None
+            elif words[0] == "USE" and pin:
+                use = words[1]
+            elif words[0] == "LAYER" and pin:
+                layer = words[1]
+            elif words[0] == "RECT" and pin:
+                box = tuple(float(value) for value in words[1:5])
+                if use in ("POWER", "GROUND"):
+                    macros[name]["supply"].setdefault(pin, []).append((layer, box))
+                elif use != "" or pin:
+                    macros[name]["signals"].append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == name:
+                    name = None
+    return macros
+
+
+def read_via_layers(path):
+    """Layers of each via that the technology LEF defines."""
+    layers = {}
+    name = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "VIA":
+            name = words[1]
+            layers[name] = []
+        elif name and words[:1] == ["LAYER"]:
+            layers[name].append(words[1])
+        elif name and words[:1] == ["END"] and words[1:2] == [name]:
+            name = None
+    return layers
+
+
+def section(text, name):
+    match = re.search(r"^%s\b.*?^END %s" % (name, name), text, re.S | re.M)
+    return match.group(0) if match else ""
+
+
+def read_def(text):
+    """The parts of a DEF that the checks need, in microns."""
+    design = {}
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    design["units"] = units
+    die = [float(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design["die"] = die
+
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, _, step, _ = (float(value) for value in match.groups())
+        rows.append((x / units, y / units, (x + count * step) / units))
+    design["rows"] = rows
+
+    components = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section(text, "COMPONENTS"), re.M | re.S):
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
+        if place:
+            components[match.group(1)] = (match.group(2), float(place.group(1)) / units, float(place.group(2)) / units, place.group(3))
+        else:
+            components[match.group(1)] = (match.group(2), None, None, None)
+    design["components"] = components
+
+    pins = {}
+    for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);", section(text, "PINS"), re.M | re.S):
+        body = match.group(3)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", body)
+        layers = re.findall(r"\+ LAYER (\S+)", body)
+        special = "+ SPECIAL" in body or "USE POWER" in body or "USE GROUND" in body
+        position = (float(place.group(1)) / units, float(place.group(2)) / units) if place else None
+        pins[match.group(1)] = {"position": position, "layers": layers, "supply": special}
+    design["pins"] = pins
+
+    blockages = []
+    for match in re.finditer(r"- PLACEMENT(.*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section(text, "BLOCKAGES")):
+        blockages.append(("SOFT" in match.group(1),) + tuple(float(value) / units for value in match.groups()[1:]))
+    design["blockages"] = blockages
+
+    via_layers = {}
+    for match in re.finditer(r"^\s*- (\S+) .*?\+ LAYERS (\S+) (\S+) (\S+)", section(text, "VIAS"), re.M):
+        via_layers[match.group(1)] = [match.group(2), match.group(3), match.group(4)]
+    design["via_layers"] = via_layers
+
+    special = {}
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", section(text, "SPECIALNETS"), re.M | re.S):
+        shapes = []
+        for route in re.finditer(r"(?:ROUTED|NEW) (\S+) (\d+)(.*?)(?=\n\s*(?:NEW|\+|$)|;|$)", match.group(2), re.S):
+            points = re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", route.group(3))
+            tail = route.group(3).split(")")[-1].split()
+            via = tail[0] if tail else None
+            shapes.append((route.group(1), int(route.group(2)), points, via))
+        special[match.group(1)] = shapes
+    design["special"] = special
+
+    routed_layers = set()
+    for match in re.finditer(r"(?:ROUTED|NEW) (\w+)", section(text, "NETS")):
+        routed_layers.add(match.group(1))
+    design["signal_route_layers"] = routed_layers
+
+    nets = {}
+    for match in re.finditer(r"^\s*- (\S+)((?:\s*\( \S+ \S+ \))*)", section(text, "NETS"), re.M):
+        nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+    design["nets"] = nets
+    return design
+
+
+def transform(orient, size, origin, x, y):
+    """A point of a macro's LEF in die coordinates, for the DEF orientation."""
+    width, height = size
+    ox, oy = origin
+    table = {
+        "N": (x, y), "S": (width - x, height - y),
+        "W": (height - y, x), "E": (y, width - x),
+        "FN": (width - x, y), "FS": (x, height - y),
+        "FW": (y, x), "FE": (height - y, width - x),
+    }
+    dx, dy = table[orient]
+    return ox + dx, oy + dy
+
+
+def placed_box(orient, size, origin, box):
+    x1, y1 = transform(orient, size, origin, box[0], box[1])
+    x2, y2 = transform(orient, size, origin, box[2], box[3])
+    return min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)
+
+
+def macro_outline(orient, size, origin):
+    return placed_box(orient, size, origin, (0.0, 0.0, size[0], size[1]))
+
+
+def check(design, settings_text, lef_macros, cell_sizes, tech_vias):
+    failures = []
+    notes = []
+    units = design["units"]
+    components = design["components"]
+
+    # core from the rows, utilization of cells and macros over the core
+    rows = design["rows"]
+    core = (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[1] for row in rows) + 3.78)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cell_area = 0.0
+    macro_area = 0.0
+    macros = {}
+    for name, (master, x, y, orient) in components.items():
+        if master in lef_macros:
+            size = lef_macros[master]["size"]
+            macro_area += size[0] * size[1]
+            if x is None:
+                failures.append("macro %s is not placed" % name)
+                continue
+            macros[name] = (master, (x, y), orient, macro_outline(orient, size, (x, y)))
+        elif master in cell_sizes:
+            cell_area += cell_sizes[master][0] * cell_sizes[master][1]
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    notes.append("utilization %.1f %% (cells %.0f um2, macros %.0f um2, core %.0f x %.0f um)" % (
+        utilization, cell_area, macro_area, core[2] - core[0], core[3] - core[1]))
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        failures.append("utilization %.1f %% is not within %.0f points of %.0f %%" % (utilization, UTILIZATION_TOLERANCE, UTILIZATION))
+    width, height = design["die"][2] - design["die"][0], design["die"][3] - design["die"][1]
+    if not 1.35 <= width / height <= 1.65:
+        failures.append("outline %.0f x %.0f um is not about 1.5 times wider than tall" % (width, height))
+
+    # eight SRAMs: the FIFOs turned at the west and east edges, strips in a north and a south row
+    strips = {name: macro for name, macro in macros.items() if macro[0] == STRIP}
+    fifos = {name: macro for name, macro in macros.items() if macro[0] == FIFO}
+    if len(strips) != 6 or len(fifos) != 2:
+        failures.append("expected 6 strips and 2 FIFOs, found %d and %d" % (len(strips), len(fifos)))
+    middle_x = (core[0] + core[2]) / 2
+    middle_y = (core[1] + core[3]) / 2
+    for name, (master, origin, orient, outline) in macros.items():
+        signals = lef_macros[master]["signals"]
+        centre_x = sum(transform(orient, lef_macros[master]["size"], origin, x, y)[0] for x, y in signals) / len(signals)
+        centre_y = sum(transform(orient, lef_macros[master]["size"], origin, x, y)[1] for x, y in signals) / len(signals)
+        box_x = (outline[0] + outline[2]) / 2
+        box_y = (outline[1] + outline[3]) / 2
+        if master == FIFO:
+            west = box_x < middle_x
+            if orient not in ("W", "E", "FW", "FE"):
+                failures.append("FIFO %s is not turned (%s)" % (name, orient))
+            if box_y < middle_y:
+                failures.append("FIFO %s is not in the north part of its edge" % name)
+            if (centre_x > box_x) != west:
+                failures.append("FIFO %s has its pins away from the core" % name)
+        else:
+            north = box_y > middle_y
+            if orient not in ("N", "S", "FN", "FS"):
+                failures.append("strip %s is turned (%s)" % (name, orient))
+            if (centre_y < box_y) != north:
+                failures.append("strip %s has its pins away from the core" % name)
+    north_row = [macro for macro in strips.values() if (macro[3][1] + macro[3][3]) / 2 > middle_y]
+    if len(north_row) != 3:
+        failures.append("the north row holds %d strips, not 3" % len(north_row))
+    south_row = [macro for macro in strips.values() if (macro[3][1] + macro[3][3]) / 2 <= middle_y]
+    if south_row and min(macro[3][0] for macro in south_row) < core[0] + 150:
+        failures.append("the south row leaves no corner for the register bus, clock and reset logic")
+
+    # halos: a hard blockage covers every macro and its halo, and no cell lies in it
+    hard = [blockage[1:] for blockage in design["blockages"] if not blockage[0]]
+    for name, (_, _, _, outline) in macros.items():
+        wanted = (max(outline[0] - HALO_UM, core[0]), max(outline[1] - HALO_UM, core[1]),
+                  min(outline[2] + HALO_UM, core[2]), min(outline[3] + HALO_UM, core[3]))
+        if not any(box[0] <= wanted[0] + 0.01 and box[1] <= wanted[1] + 0.01 and
+                   box[2] >= wanted[2] - 0.01 and box[3] >= wanted[3] - 0.01 for box in hard):
+            failures.append("macro %s has no %.0f um halo" % (name, HALO_UM))
+    boxes = [macro[3] for macro in macros.values()]
+    intruders = 0
+    for name, (master, x, y, orient) in components.items():
+        if master not in cell_sizes or x is None:
+            continue
+        size = cell_sizes[master]
+        if orient in ("W", "E", "FW", "FE"):
+            size = (size[1], size[0])
+        for box in boxes:
+            if (x < box[2] + HALO_UM and x + size[0] > box[0] - HALO_UM and
+                    y < box[3] + HALO_UM and y + size[1] > box[1] - HALO_UM):
+                intruders += 1
+                break
+    if intruders:
+        failures.append("%d cells lie within the halo of a macro" % intruders)
+
+    # pin sides: samples west, symbols east, the rest south; signals on Metal1 to Metal5
+    die = design["die"]
+    for name, pin in design["pins"].items():
+        if pin["supply"]:
+            if any(layer != "TopMetal1" for layer in pin["layers"]):
+                failures.append("supply pin %s is not on TopMetal1 alone" % name)
+            continue
+        if pin["position"] is None:
+            failures.append("pin %s is not placed" % name)
+            continue
+        x, y = pin["position"]
+        base = name.split("[")[0]
+        if base.startswith("smp_") or base == "sclk":
+            side, ok = "west", x <= die[0] + 1.0
+        elif base.startswith("sym_") or base == "dclk":
+            side, ok = "east", x >= die[2] - 1.0
+        else:
+            side, ok = "south", y <= die[1] + 1.0
+        if not ok:
+            failures.append("pin %s is not on the %s edge" % (name, side))
+        if any(layer not in SIGNAL_LAYERS for layer in pin["layers"]):
+            failures.append("pin %s lies above Metal5" % name)
+
+    # routing layers: signals on Metal1 to Metal5, TopMetal2 left to the chip
+    above = design["signal_route_layers"] - set(SIGNAL_LAYERS)
+    if above:
+        failures.append("signal wires on %s" % ", ".join(sorted(above)))
+    for net, shapes in design["special"].items():
+        if any(layer == "TopMetal2" for layer, _, _, _ in shapes):
+            failures.append("supply net %s uses TopMetal2" % net)
+    match = re.search(r"set_routing_layers\s+-signal\s+(\w+)-(\w+)", settings_text)
+    if not match:
+        failures.append("the flow sets no signal routing layers")
+    elif match.group(2) not in SIGNAL_LAYERS or match.group(1) not in SIGNAL_LAYERS:
+        failures.append("the flow routes signals on %s-%s" % match.groups())
+
+    # scan: every flop is a scan flop, and once stitched the chains run from scan_in to scan_out
+    flops = [name for name, (master, _, _, _) in components.items() if re.match(r"sg13g2_s?df", master)]
+    plain = [name for name in flops if not components[name][0].startswith("sg13g2_sdf")]
+    if plain:
+        failures.append("%d of %d flops are not scan flops, such as %s" % (len(plain), len(flops), plain[0]))
+    driver = {}
+    readers = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                continue
+            if pin in ("Q", "X", "Y"):
+                driver[net] = instance
+            if pin == "SCD":
+                readers.setdefault(net, []).append(instance)
+    own = sum(1 for net, names in readers.items() for name in names if driver.get(net) == name)
+    if flops and own == len(flops):
+        notes.append("chains not stitched yet: every scan input reads its own flop")
+    elif flops:
+        starts = [net for net, connections in design["nets"].items()
+                  if any(instance == "PIN" and pin.startswith("scan_in") for instance, pin in connections)]
+        if len(starts) != CHAINS:
+            failures.append("%d scan inputs drive chains, not %d" % (len(starts), CHAINS))
+
+    # every port rectangle of every macro supply pin takes at least one via from the grid
+    via_layers = dict(tech_vias)
+    via_layers.update(design["via_layers"])
+    landings = {}
+    for net, shapes in design["special"].items():
+        for layer, _, points, via in shapes:
+            if via and "Metal4" in via_layers.get(via, []) and points and "*" not in points[-1]:
+                landings.setdefault(net, []).append((float(points[-1][0]) / units, float(points[-1][1]) / units))
+    least = None
+    for name, (master, origin, orient, _) in macros.items():
+        for pin, ports in lef_macros[master]["supply"].items():
+            net = "VSS" if pin == "VSS!" else "VDD"
+            for layer, box in ports:
+                if layer != "Metal4":
+                    continue
+                x1, y1, x2, y2 = placed_box(orient, lef_macros[master]["size"], origin, box)
+                count = sum(1 for x, y in landings.get(net, []) if x1 <= x <= x2 and y1 <= y <= y2)
+                least = count if least is None else min(least, count)
+                if count == 0:
+                    failures.append("%s/%s stripe at (%.1f, %.1f) has no via from the grid" % (name, pin, x1, y1))
+    notes.append("fewest vias on a macro supply stripe: %s" % least)
+    return failures, notes
+
+
+def load_inputs():
+    lef_macros = read_lef_macros([os.path.join(SRAM_LEF, STRIP + ".lef"), os.path.join(SRAM_LEF, FIFO + ".lef")])
+    cell_sizes = {name: macro["size"] for name, macro in read_lef_macros([CELL_LEF]).items()}
+    return lef_macros, cell_sizes, read_via_layers(TECH_LEF)
+
+
+def self_test(text, settings_text, inputs):
+    """Each bad edit of a good layout must be caught."""
+    def turn_first(kind, orient):
+        def edit(source):
+            return re.sub(r"(%s \+ (?:PLACED|FIXED|FIRM) \( -?\d+ -?\d+ \) )\S+" % kind, r"\g<1>" + orient, source, count=1)
+        return edit
+
+    edits = {
+        "FIFO not turned": turn_first(FIFO, "N"),
+        "strip pins away from the core": lambda source: re.sub(
+            r"(%s \+ (?:PLACED|FIXED|FIRM) \( -?\d+ )(-?\d+)( \) )FS" % STRIP, r"\g<1>\g<2>\g<3>N", source, count=1),
+        "plain flop": lambda source: re.sub(r" sg13g2_sdfrbpq_1 ", " sg13g2_dfrbpq_1 ", source, count=1),
+        "sample pin on the south edge": lambda source: re.sub(
+            r"(- smp_valid \+ NET smp_valid.*?\+ PLACED \( )-?\d+ -?\d+", r"\g<1>300000 0", source, count=1, flags=re.S),
+        "grid misses the macros": lambda source: re.sub(r"(NEW Metal4 \d+ \+ SHAPE STRIPE \( -?\d+ -?\d+ \) )via4\S*", r"\g<1>", source),
+        "halo blockages gone": lambda source: re.sub(r"- PLACEMENT \+ COMPONENT .*?;\n", "", source),
+        "signals on TopMetal1": lambda source: source,
+    }
+    failed = 0
+    for label, edit in edits.items():
+        settings = settings_text
+        if label == "signals on TopMetal1":
+            settings = settings_text.replace("Metal2-Metal5", "Metal2-TopMetal1", 1)
+        failures, _ = check(read_def(edit(text)), settings, *inputs)
+        caught = bool(failures)
+        print("self-test %-32s %s%s" % (label, "caught" if caught else "MISSED", ": " + failures[0] if caught else ""))
+        failed += not caught
+    return failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--settings", default="flow/place.tcl")
+    parser.add_argument("--self-test", action="store_true", help="check that bad edits of the layout fail")
+    arguments = parser.parse_args()
+    text = open(arguments.def_file).read()
+    settings_text = open(arguments.settings).read()
+    inputs = load_inputs()
+    if arguments.self_test:
+        clean, _ = check(read_def(text), settings_text, *inputs)
+        if clean:
+            print("self-test needs a layout that passes: %s" % clean[0])
+            return 1
+        missed = self_test(text, settings_text, inputs)
+        print("%d passed, %d failed" % (7 - missed, missed))
+        return 1 if missed else 0
+    failures, notes = check(read_def(text), settings_text, *inputs)
+    for note in notes:
+        print("note: " + note)
+    for failure in failures:
+        print("FAIL " + failure)
+    print("floorplan check %s" % ("failed" if failures else "passed"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
