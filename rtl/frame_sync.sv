@@ -28,7 +28,8 @@ module frame_sync
 
   localparam int DELAY = 28;
   localparam logic [4:0] RESTART_HOLDOFF = 5'd27;
-  localparam logic [25:0] SOF_WORD = 26'h18D2E82;
+  // SOF bits 0x18D2E82, first transmitted bit in bit 0
+  localparam logic [31:0] SOF_BITS = 32'h0105D2C6;
 
   localparam logic [1:0] SEARCH = 2'd0;
   localparam logic [1:0] VERIFY = 2'd1;
@@ -385,7 +386,7 @@ module frame_sync
       flags[FLAG_LOCKED] = frame_locked;
       if (sof_field) begin
         flags[FLAG_REF_LSB] = symbol[0];
-        flags[FLAG_REF_LSB + 1] = SOF_WORD[5'd25 - symbol[4:0]];
+        flags[FLAG_REF_LSB + 1] = SOF_BITS[symbol[4:0]];
       end
     end
   end

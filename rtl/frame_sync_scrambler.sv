@@ -54,8 +54,10 @@ module frame_sync_scrambler (
   logic [17:0] gold_x;
   logic [17:0] gold_y;
   logic [4:0]  bit_index;
+  logic [31:0] code_bits;
 
   assign bit_index = 5'(7'd18 - header_symbol);
+  assign code_bits = {14'd0, code};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -68,7 +70,7 @@ module frame_sync_scrambler (
       end else if (header_symbol == 7'd0) begin
         gold_x <= 18'd1;
       end else if (header_symbol <= 7'd18) begin
-        gold_x <= square_step(gold_x, code[bit_index]);
+        gold_x <= square_step(gold_x, code_bits[bit_index]);
       end else if (header_symbol == 7'd19) begin
         gold_x <= expand(gold_x);
         gold_y <= '1;

@@ -3,7 +3,7 @@ module tb_frame_sync;
 
   import maloja_pkg::*;
 
-  localparam int MAX_SLOTS = 131072;
+  localparam int MAX_SLOTS = 262144;
 
   logic [71:0] stimulus [MAX_SLOTS];
   logic [55:0] expected [MAX_SLOTS];

@@ -17,7 +17,8 @@ SNR_DB = 12.0
 
 # config tuple: modulation, short, pilots, scrambling code, threshold, verify count, miss limit
 FIRST = (plframe.SIXTEEN_APSK, 1, 1, 17, 320, 1, 2)
-SECOND = (plframe.QPSK, 1, 0, 200001, 320, 0, 1)
+SECOND = (plframe.QPSK, 1, 0, 200001, 300, 0, 1)
+THIRD = (plframe.EIGHT_PSK, 0, 1, 262141, 340, 2, 3)
 
 
 def random_payload(generator, modulation, short):
@@ -56,7 +57,8 @@ def build(seed):
 
     The run locks on FIRST, loses lock in a gap of random symbols, locks again, gets a
     restart in mid-frame, locks once more, and then follows a change to SECOND that is
-    written in mid-frame. A second restart under SECOND relocks at the first SOF.
+    written in mid-frame. A second restart under SECOND relocks at the first SOF, and a
+    change to THIRD (8PSK normal frames with pilots) follows without losing lock.
     """
     generator = np.random.default_rng(seed)
     sent = []
@@ -82,6 +84,9 @@ def build(seed):
     events["change"] = base + first_length + first_length // 2
     base = append(frames(generator, SECOND, 4), range(0, 4 * second_length, second_length))
     events["restart_second"] = base + 2 * second_length + 3000
+    events["change_third"] = base + 3 * second_length + second_length // 2
+    third_length = plframe.frame_symbols(*THIRD[:3])
+    append(frames(generator, THIRD, 3), range(0, 3 * third_length, third_length))
     symbols = np.concatenate(sent)
     reference = np.concatenate(known)
 
@@ -93,7 +98,8 @@ def build(seed):
     tl_i = np.clip(np.round(received.real), -2048, 2047).astype(int)
     tl_q = np.clip(np.round(received.imag), -2048, 2047).astype(int)
 
-    configs = [FIRST] * events["change"] + [SECOND] * (count - events["change"])
+    configs = ([FIRST] * events["change"] + [SECOND] * (events["change_third"] - events["change"])
+               + [THIRD] * (count - events["change_third"]))
     restart = np.zeros(count, dtype=int)
     restart[events["restart_first"]] = 1
     restart[events["restart_second"]] = 1
@@ -142,7 +148,7 @@ def check_model(outputs, reference, rotation, frame_starts):
         compared += 1
         if abs(np.angle(value * np.conj(expected))) > 0.6:
             wrong += 1
-    if compared < 40000 or wrong > compared // 200:
+    if compared < 100000 or wrong > compared // 200:
         raise SystemExit(f"model check: {wrong} of {compared} framed symbols off by more than 0.6 rad")
     return compared, wrong
 
