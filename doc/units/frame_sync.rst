@@ -213,3 +213,37 @@ Reset
 -----
 
 Every register resets to 0, with the state in search, ``cfg_apply`` at 1 and the delay line, the window and the sums at 0.
+
+Size
+----
+
+The unit holds 1,219 flip-flops, of which the symbol delay line takes 672 and the product window 300. Synthesized against the slow library it comes to about 5,700 cells. Most flip-flops load once a slot, so when synthesis turns those enables into clock gates (about 200 gates) the unit comes to about 3,400 cells. The clock of 7.407 ns is met by synthesis's own estimate of the layout, and the longest paths run from the configuration select and from the phase decode.
+
+Unit test
+---------
+
+``tests/units/frame_sync/run.sh`` builds the testbench in ``build/units/frame_sync/`` and compares every output of the RTL with the model in every slot, with the core clock held low between slots now and then as the slot gate does. The stimulus is built with ``model/plframe.py`` at radius 256, with an Es/N0 of 12 dB, a carrier offset of 0.0031 cycles a symbol and 142,550 slots in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - settings
+     - what it shows
+   * - 300 random symbols, then four 16APSK short frames with pilots
+     - code 17, threshold 320, verify 1, miss limit 2
+     - search, verify and lock
+   * - 5,000 random symbols
+     - same
+     - one missed SOF that keeps the frame, a second that loses lock
+   * - three frames with ``restart_search`` in the third, then two frames
+     - same
+     - relock, restart in mid-frame, relock
+   * - four QPSK short frames without pilots
+     - code 200001, threshold 300, verify 0, miss limit 1, written in mid-frame
+     - a change of modulation, pilot mode and code at the frame start, and lock at the first SOF after a restart in the third frame
+   * - three 8PSK normal frames with pilots
+     - code 262141, threshold 340, verify 2, miss limit 3, written in mid-frame
+     - 14 pilot blocks a frame while lock is kept
+
+Before the simulation the script also holds the model to the transmitted frames. The SOF flag must fall on every frame start, the REF of every known symbol must give the transmitted symbol, and the descrambled symbols of unit radius or more must lie within 0.6 rad of the transmitted ones turned by the carrier. A second run with one model value changed must fail. Extra arguments (``--seed``) go to the vector generator.
