@@ -13,7 +13,6 @@ FLAG_REF_SHIFT = 8
 BUFFER_WORDS = 1536
 HEADER_SYMBOLS = 90
 ESTIMATE_SLOTS = 36
-QUEUE_DEPTH = 2
 
 SUM_BITS = 22
 VECTOR_ITERATIONS = 16
@@ -149,12 +148,13 @@ class PilotPhase:
         self.busy = False
         self.done_slot = 0
         self.pending = None
+        self.result = None
         self.slot = 0
         self.previous_phase = 0
         self.previous_gain = 0
 
-        # queue and interpolator
-        self.queue = []
+        # interpolator
+        self.head = None
         self.word = 0
         self.read_header_count = 0
         self.closed = False
@@ -218,7 +218,7 @@ class PilotPhase:
         field_last = (word >> 31) & 1
         in_header = sof or self.read_header_count != 0
         field = pilot or in_header
-        head = self.queue[0] if self.queue else None
+        head = self.head
 
         if head is not None:
             if field:
@@ -257,18 +257,18 @@ class PilotPhase:
         phase = self.phase_acc >> FRACTION_BITS
         self.scaled = (scale(word_i, gain), scale(word_q, gain), phase, flags)
 
-        # interpolator, queue and estimator push at the end of the slot
-        busy = self.busy
-        pop = self._read(self.pointer)
-        if pop:
-            self.queue.pop(0)
+        # interpolator, then the estimator's result moves into a free head
+        busy = self.busy or self.result is not None
+        if self._read(self.pointer):
+            self.head = None
         if self.busy and self.slot == self.done_slot:
-            descriptor = estimate(*self.pending[:5], self.previous_phase, self.previous_gain, self.pending[5])
-            self.previous_phase = descriptor["phase"]
-            self.previous_gain = descriptor["gain"]
-            if len(self.queue) < QUEUE_DEPTH:
-                self.queue.append(descriptor)
+            self.result = estimate(*self.pending[:5], self.previous_phase, self.previous_gain, self.pending[5])
+            self.previous_phase = self.result["phase"]
+            self.previous_gain = self.result["gain"]
             self.busy = False
+        if self.result is not None and self.head is None:
+            self.head = self.result
+            self.result = None
 
         # field sums and buffer
         start, read_word = self._write(cl_i, cl_q, cl_flags, busy)

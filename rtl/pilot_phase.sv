@@ -60,30 +60,32 @@ module pilot_phase
     .field_pilots (field_pilots)
   );
 
-  logic        push;
-  logic [15:0] push_phase;
-  logic [13:0] push_gain;
-  logic [25:0] push_phase_step;
-  logic [23:0] push_gain_step;
-  logic [10:0] push_tag;
+  logic        result_valid;
+  logic        take;
+  logic [15:0] result_phase;
+  logic [13:0] result_gain;
+  logic [25:0] result_phase_step;
+  logic [23:0] result_gain_step;
+  logic [10:0] result_tag;
 
   pilot_phase_estimator u_estimator (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .slot_phase      (slot_phase),
-    .field_end       (field_end),
-    .total_i         (total_i),
-    .total_q         (total_q),
-    .field_header    (field_header),
-    .field_count     (field_count),
-    .field_pilots    (field_pilots),
-    .field_tag       (pointer_next),
-    .push            (push),
-    .push_phase      (push_phase),
-    .push_gain       (push_gain),
-    .push_phase_step (push_phase_step),
-    .push_gain_step  (push_gain_step),
-    .push_tag        (push_tag)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .slot_phase        (slot_phase),
+    .field_end         (field_end),
+    .total_i           (total_i),
+    .total_q           (total_q),
+    .field_header      (field_header),
+    .field_count       (field_count),
+    .field_pilots      (field_pilots),
+    .field_tag         (pointer_next),
+    .take              (take),
+    .result_valid      (result_valid),
+    .result_phase      (result_phase),
+    .result_gain       (result_gain),
+    .result_phase_step (result_phase_step),
+    .result_gain_step  (result_gain_step),
+    .result_tag        (result_tag)
   );
 
   // interpolation
@@ -94,22 +96,23 @@ module pilot_phase
   logic [13:0]        gain;
 
   pilot_phase_interpolator u_interpolator (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .slot_phase      (slot_phase),
-    .word            (read_word),
-    .pointer         (pointer),
-    .push            (push),
-    .push_phase      (push_phase),
-    .push_gain       (push_gain),
-    .push_phase_step (push_phase_step),
-    .push_gain_step  (push_gain_step),
-    .push_tag        (push_tag),
-    .symbol_i        (symbol_i),
-    .symbol_q        (symbol_q),
-    .symbol_flags    (symbol_flags),
-    .phase           (phase),
-    .gain            (gain)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .slot_phase        (slot_phase),
+    .word              (read_word),
+    .pointer           (pointer),
+    .result_valid      (result_valid),
+    .result_phase      (result_phase),
+    .result_gain       (result_gain),
+    .result_phase_step (result_phase_step),
+    .result_gain_step  (result_gain_step),
+    .result_tag        (result_tag),
+    .take              (take),
+    .symbol_i          (symbol_i),
+    .symbol_q          (symbol_q),
+    .symbol_flags      (symbol_flags),
+    .phase             (phase),
+    .gain              (gain)
   );
 
   // scaling and rotation

@@ -2,8 +2,9 @@
 // vectoring CORDIC (phase and magnitude), then one shared divider forms the gain, the
 // per-symbol gain step and the per-symbol phase step across the segment before the field.
 // The schedule is fixed at 108 cycles from the slot that closed the field, and the
-// descriptor is pushed at the end of the 36th slot. A field that closes while the
-// schedule runs is ignored.
+// descriptor is offered from the end of the 36th slot. The result registers are the
+// second entry of the interpolator's queue, so a field that closes while the schedule
+// runs, or while the last result still waits for the interpolator, is ignored.
 module pilot_phase_estimator (
   input  logic               clk,
   input  logic               rst_n,
@@ -15,28 +16,32 @@ module pilot_phase_estimator (
   input  logic [10:0]        field_count,
   input  logic               field_pilots,
   input  logic [10:0]        field_tag,
-  output logic               push,
-  output logic [15:0]        push_phase,
-  output logic [13:0]        push_gain,
-  output logic [25:0]        push_phase_step,
-  output logic [23:0]        push_gain_step,
-  output logic [10:0]        push_tag
+  input  logic               take,
+  output logic               result_valid,
+  output logic [15:0]        result_phase,
+  output logic [13:0]        result_gain,
+  output logic [25:0]        result_phase_step,
+  output logic [23:0]        result_gain_step,
+  output logic [10:0]        result_tag
 );
 
   localparam logic [27:0] GAIN_DIVIDEND_HEADER = 28'd154222688;
   localparam logic [27:0] GAIN_DIVIDEND_PILOT = 28'd213539106;
 
-  // schedule, in cycles after the slot that closed the field
-  localparam logic [6:0] PREROTATE = 7'd0;
-  localparam logic [6:0] VECTOR_LAST = 7'd16;
-  localparam logic [6:0] GAIN_LOAD = 7'd17;
-  localparam logic [6:0] GAIN_STORE = 7'd46;
-  localparam logic [6:0] GAIN_STEP_LOAD = 7'd47;
-  localparam logic [6:0] PHASE_STEP_LOAD = 7'd76;
-  localparam logic [6:0] PHASE_STEP_STORE = 7'd105;
-  localparam logic [6:0] FINISH = 7'd107;
+  // Schedule. The count starts at -1 for the quarter-turn step, so that the count of the
+  // sixteen micro-rotations is their shift.
+  localparam logic [6:0] PREROTATE = 7'h7F;
+  localparam logic [6:0] VECTOR_LAST = 7'd15;
+  localparam logic [6:0] GAIN_LOAD = 7'd16;
+  localparam logic [6:0] GAIN_STORE = 7'd45;
+  localparam logic [6:0] GAIN_STEP_LOAD = 7'd46;
+  localparam logic [6:0] PHASE_STEP_LOAD = 7'd75;
+  localparam logic [6:0] PHASE_STEP_STORE = 7'd104;
+  localparam logic [6:0] FINISH = 7'd106;
 
   logic        busy;
+  logic        ready;
+  logic        finish;
   logic [6:0]  cycle;
   logic        header;
   logic [10:0] count;
@@ -62,7 +67,7 @@ module pilot_phase_estimator (
   logic signed [23:0] x_shifted;
   logic signed [23:0] y_shifted;
 
-  assign shift = 4'(cycle - 7'd1);
+  assign shift = cycle[3:0];
   assign x_shifted = x >>> shift;
   assign y_shifted = y >>> shift;
 
@@ -95,7 +100,7 @@ module pilot_phase_estimator (
   logic [15:0] phase_magnitude;
 
   assign gain = (quotient[27:14] != '0) ? 14'h3FFF : quotient[13:0];
-  assign gain_difference = $signed({1'b0, push_gain}) - $signed({1'b0, previous_gain});
+  assign gain_difference = $signed({1'b0, result_gain}) - $signed({1'b0, previous_gain});
   assign gain_magnitude = gain_difference[14] ? 15'(-gain_difference) : 15'(gain_difference);
   assign phase_difference = $signed(z - previous_phase);
   assign phase_magnitude = phase_difference[15] ? 16'(-phase_difference) : 16'(phase_difference);
@@ -124,7 +129,7 @@ module pilot_phase_estimator (
     endcase
   end
 
-  assign divider_iterate = busy && !divider_load && cycle > GAIN_LOAD && cycle <= PHASE_STEP_STORE - 7'd1;
+  assign divider_iterate = busy && !divider_load && cycle > GAIN_LOAD && cycle < PHASE_STEP_STORE;
 
   pilot_phase_divider u_divider (
     .clk      (clk),
@@ -144,18 +149,18 @@ module pilot_phase_estimator (
       header <= 1'b0;
       count <= '0;
       pilots <= 1'b0;
-      push_tag <= '0;
+      result_tag <= '0;
       x <= '0;
       y <= '0;
       z <= '0;
     end else if (!busy) begin
-      if (slot_phase == 2'd2 && field_end) begin
+      if (slot_phase == 2'd2 && field_end && !ready) begin
         busy <= 1'b1;
-        cycle <= '0;
+        cycle <= PREROTATE;
         header <= field_header;
         count <= field_count;
         pilots <= field_pilots;
-        push_tag <= field_tag;
+        result_tag <= field_tag;
         x <= 24'(total_i);
         y <= 24'(total_q);
       end
@@ -186,37 +191,46 @@ module pilot_phase_estimator (
     end
   end
 
-  // gain, steps and the push
-  assign push = busy && cycle == FINISH;
+  // gain, steps and the hand-over
+  assign finish = busy && cycle == FINISH;
+  assign result_valid = ready || finish;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      push_phase <= '0;
-      push_gain <= '0;
-      push_phase_step <= '0;
-      push_gain_step <= '0;
+      ready <= 1'b0;
+    end else if (slot_phase == 2'd2) begin
+      ready <= result_valid && !take;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_phase <= '0;
+      result_gain <= '0;
+      result_phase_step <= '0;
+      result_gain_step <= '0;
       previous_phase <= '0;
       previous_gain <= '0;
       negative <= 1'b0;
     end else if (busy) begin
       case (cycle)
         GAIN_STORE: begin
-          push_gain <= gain;
+          result_gain <= gain;
         end
         GAIN_STEP_LOAD: begin
           negative <= gain_difference[14];
         end
         PHASE_STEP_LOAD: begin
-          push_gain_step <= !pilots ? '0 : negative ? 24'(-quotient) : quotient[23:0];
+          result_gain_step <= !pilots ? '0 : negative ? 24'(-quotient) : quotient[23:0];
           negative <= phase_difference[15];
         end
         PHASE_STEP_STORE: begin
-          push_phase_step <= !pilots ? '0 : negative ? 26'(-quotient) : quotient[25:0];
-          push_phase <= z;
+          result_phase_step <= !pilots ? '0 : negative ? 26'(-quotient) : quotient[25:0];
+          result_phase <= z;
         end
         FINISH: begin
-          previous_phase <= push_phase;
-          previous_gain <= push_gain;
+          previous_phase <= result_phase;
+          previous_gain <= result_gain;
         end
         default: begin
         end

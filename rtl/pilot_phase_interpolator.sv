@@ -1,5 +1,5 @@
-// Interpolator of the pilot phase unit. Field descriptors wait in a two-entry queue whose
-// head belongs to the next FIELD_LAST in the read stream. A field symbol loads the phase
+// Interpolator of the pilot phase unit. The head descriptor belongs to the next FIELD_LAST
+// in the read stream. A field symbol loads the phase
 // and gain accumulators from the head, a data symbol adds the head's steps, and the
 // FIELD_LAST word pops the head when the head's tag matches the pointer.
 module pilot_phase_interpolator (
@@ -8,12 +8,13 @@ module pilot_phase_interpolator (
   input  logic [1:0]  slot_phase,
   input  logic [31:0] word,
   input  logic [10:0] pointer,
-  input  logic        push,
-  input  logic [15:0] push_phase,
-  input  logic [13:0] push_gain,
-  input  logic [25:0] push_phase_step,
-  input  logic [23:0] push_gain_step,
-  input  logic [10:0] push_tag,
+  input  logic        result_valid,
+  input  logic [15:0] result_phase,
+  input  logic [13:0] result_gain,
+  input  logic [25:0] result_phase_step,
+  input  logic [23:0] result_gain_step,
+  input  logic [10:0] result_tag,
+  output logic        take,
   output logic signed [13:0] symbol_i,
   output logic signed [13:0] symbol_q,
   output logic [2:0]  symbol_flags,
@@ -23,20 +24,13 @@ module pilot_phase_interpolator (
 
   localparam logic [6:0] HEADER_LAST = 7'd89;
 
-  // descriptor queue
+  // head descriptor
   logic        head_valid;
   logic [15:0] head_phase;
   logic [13:0] head_gain;
   logic [25:0] head_phase_step;
   logic [23:0] head_gain_step;
   logic [10:0] head_tag;
-
-  logic        next_valid;
-  logic [15:0] next_phase;
-  logic [13:0] next_gain;
-  logic [25:0] next_phase_step;
-  logic [23:0] next_gain_step;
-  logic [10:0] next_tag;
 
   // word fields
   logic valid;
@@ -106,8 +100,10 @@ module pilot_phase_interpolator (
     end
   end
 
-  // Pop and push share the slot's last edge. A push into a full queue is dropped, which
-  // never happens in a locked stream.
+  // The estimator's result registers are the queue's second entry. A result moves into
+  // the head when the head is empty or pops in the same slot.
+  assign take = slot_phase == 2'd2 && result_valid && (!head_valid || pop);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
@@ -116,56 +112,15 @@ module pilot_phase_interpolator (
       head_phase_step <= '0;
       head_gain_step <= '0;
       head_tag <= '0;
-      next_valid <= 1'b0;
-      next_phase <= '0;
-      next_gain <= '0;
-      next_phase_step <= '0;
-      next_gain_step <= '0;
-      next_tag <= '0;
-    end else if (slot_phase == 2'd2) begin
-      if (pop) begin
-        if (push && !next_valid) begin
-          head_valid <= 1'b1;
-          head_phase <= push_phase;
-          head_gain <= push_gain;
-          head_phase_step <= push_phase_step;
-          head_gain_step <= push_gain_step;
-          head_tag <= push_tag;
-        end else begin
-          head_valid <= next_valid;
-          head_phase <= next_phase;
-          head_gain <= next_gain;
-          head_phase_step <= next_phase_step;
-          head_gain_step <= next_gain_step;
-          head_tag <= next_tag;
-        end
-        if (push && next_valid) begin
-          next_valid <= 1'b1;
-          next_phase <= push_phase;
-          next_gain <= push_gain;
-          next_phase_step <= push_phase_step;
-          next_gain_step <= push_gain_step;
-          next_tag <= push_tag;
-        end else begin
-          next_valid <= 1'b0;
-        end
-      end else if (push) begin
-        if (!head_valid) begin
-          head_valid <= 1'b1;
-          head_phase <= push_phase;
-          head_gain <= push_gain;
-          head_phase_step <= push_phase_step;
-          head_gain_step <= push_gain_step;
-          head_tag <= push_tag;
-        end else if (!next_valid) begin
-          next_valid <= 1'b1;
-          next_phase <= push_phase;
-          next_gain <= push_gain;
-          next_phase_step <= push_phase_step;
-          next_gain_step <= push_gain_step;
-          next_tag <= push_tag;
-        end
-      end
+    end else if (take) begin
+      head_valid <= 1'b1;
+      head_phase <= result_phase;
+      head_gain <= result_gain;
+      head_phase_step <= result_phase_step;
+      head_gain_step <= result_gain_step;
+      head_tag <= result_tag;
+    end else if (slot_phase == 2'd2 && pop) begin
+      head_valid <= 1'b0;
     end
   end
 

@@ -3,7 +3,7 @@ Pilot phase estimator
 
 The pilot phase estimator (``pilot_phase``) removes the phase error and the amplitude error that the carrier loop leaves behind. Every known field (the 26 SOF symbols of a header, or a 36-symbol pilot block) gives one estimate of phase and amplitude. Every symbol passes through the pilot buffer, a delay line of 1,536 symbols, so that by the time a symbol comes out of it the fields on both sides of it have been estimated. The phase and the gain are interpolated linearly between those two estimates, and the symbol is rotated, scaled and rounded to the 10-bit output with unit radius 256.
 
-The unit follows the slot-synchronous rule. Its inputs ``cl_i``, ``cl_q`` and ``cl_flags`` are stable for the slot, and every output changes only at the edge that ends slot phase 2. The Python class ``PilotPhase`` in ``model/pilot_phase.py`` reproduces every slot bit for bit, including the delay line, the estimator's latency and the queue of estimates.
+The unit follows the slot-synchronous rule. Its inputs ``cl_i``, ``cl_q`` and ``cl_flags`` are stable for the slot, and every output changes only at the edge that ends slot phase 2. The Python class ``PilotPhase`` in ``model/pilot_phase.py`` reproduces every slot bit for bit, including the delay line, the estimator's latency and the hand-over of estimates.
 
 Ports
 -----
@@ -79,9 +79,9 @@ The data symbols between two fields form a segment. The writer counts them as N 
     step_phase = sign(delta) * floor(|delta| 2^10 / (N + 1))      26 bits, modulo 2^26
     step_gain  = sign(dg)    * floor(|dg| 2^10 / (N + 1))         24 bits, modulo 2^24
 
-where dg = g - g_prev. The field's estimate, its two steps and a tag (below) form a descriptor, which is pushed into a two-entry queue. The new Z and g become Z_prev and g_prev.
+where dg = g - g_prev. The field's estimate, its two steps and a tag (below) form a descriptor. It stays in the estimator's result registers until the interpolator's head register is free, so the two registers act as a queue of two. The new Z and g become Z_prev and g_prev.
 
-The estimator is a fixed schedule of 108 cycles (36 slots) that starts at the end of the slot with FIELD_LAST: 16 CORDIC cycles, then the gain, gain-step and phase-step divisions of one load cycle and 28 iteration cycles each, and the push at the end of the 36th slot. A FIELD_LAST that arrives while the estimator is busy clears the sums and the count but starts nothing. In a locked stream this never happens, because fields end at least 386 symbols apart.
+The estimator is a fixed schedule of 108 cycles (36 slots) that starts at the end of the slot with FIELD_LAST: 16 CORDIC cycles, then the gain, gain-step and phase-step divisions of one load cycle and 28 iteration cycles each, and the result is offered at the end of the 36th slot. A FIELD_LAST that arrives while the estimator is busy, or while its last result still waits for the head, clears the sums and the count but starts nothing. In a locked stream this never happens (see below).
 
 Pilot buffer
 ------------
@@ -131,20 +131,20 @@ Why 1,536 words suffice
 
 With pilots on, a data symbol's segment is closed by the next pilot block or by the SOF of the next header. The longest distance from a data symbol to the FIELD_LAST that closes its segment is 1,475 symbols (16 slots and a pilot block, less one), after the header and after every pilot block. At the end of a frame the next SOF closes the segment. In an 8PSK normal frame with pilots (240 slots, 14 pilot blocks) the last 16 slots run straight into the next header, so the distance is 1,440 + 26 - 1 = 1,465. Had the header been estimated from all 90 symbols, it would have been 1,529, more than the buffer holds. Estimating the header from its SOF alone is what keeps the worst case at 1,475.
 
-A word written in slot t reaches the interpolator in slot t + 1,537, and a descriptor pushed at the end of slot t_f + 36 is visible from slot t_f + 37. The worst case needs 1,475 + 37 = 1,512 <= 1,537, so every segment's closing estimate exists with 25 slots to spare.
+A word written in slot t reaches the interpolator in slot t + 1,537, and a descriptor offered at the end of slot t_f + 36 (for a FIELD_LAST written in slot t_f) can be in the head from slot t_f + 37. The worst case needs 1,475 + 37 = 1,512 <= 1,537, so every segment's closing estimate exists with 25 slots to spare.
 
-The queue never needs more than two entries: a descriptor lives from slot t_f + 37 to t_f + 1,537, a window of 1,501 slots, and no two consecutive field spacings sum to less than 1,862 symbols (the shortest pair is 1,476 and 386, in a 16APSK normal frame). A push into a full queue is dropped.
+A queue of two is enough. A field's descriptor leaves the head when its FIELD_LAST word reaches the interpolator in slot t_f + 1,537, and the next descriptor, already waiting, moves in at the same edge. The field after that ends at least 1,862 symbols after t_f, because no two consecutive field spacings sum to less (the shortest pair is 1,476 and 386, in a 16APSK normal frame), so the result registers are always free when it closes.
 
 Interpolation and correction
 ----------------------------
 
-The interpolator keeps a phase accumulator (26 bits, 10 fraction bits, modulo one turn) and a gain accumulator (24 bits, 10 fraction bits, modulo 2^24). The head of the queue is the descriptor of the next FIELD_LAST in the read stream. For each word read back:
+The interpolator keeps a phase accumulator (26 bits, 10 fraction bits, modulo one turn) and a gain accumulator (24 bits, 10 fraction bits, modulo 2^24). The head is the descriptor of the next FIELD_LAST in the read stream. For each word read back:
 
 * A field symbol (PILOT, or inside the header window) loads both accumulators from the head's phase and gain, shifted up by 10, unless its field is already closed (the header symbols after the SOF's FIELD_LAST). Those, the 64 PLS symbols, keep the values of their header.
 * A data symbol adds the head's two steps.
-* A word with FIELD_LAST pops the head, but only when the head's tag matches. The tag is the pointer value of the slot after the field's FIELD_LAST was written, which is the pointer value of the slot in which that word reaches the interpolator. A field whose estimate never started therefore pops nothing, and the queue stays aligned with the stream.
+* A word with FIELD_LAST pops the head, but only when the head's tag matches. The tag is the pointer value of the slot after the field's FIELD_LAST was written, which is the pointer value of the slot in which that word reaches the interpolator. A field whose estimate never started therefore pops nothing, and the descriptors stay aligned with the stream.
 
-With an empty queue the accumulators hold. The header window is 90 symbols long, starting at a symbol with SOF. Writer and reader track it with the same rule, so both agree on N.
+With an empty head the accumulators hold. The header window is 90 symbols long, starting at a symbol with SOF. Writer and reader track it with the same rule, so both agree on N.
 
 So the k-th data symbol of a segment of N gets Z_a + k delta / (N + 1) in effect, and the next field's own symbols get Z_b exactly, which also removes the truncation error of the steps.
 
