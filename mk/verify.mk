@@ -1,0 +1,37 @@
+# scan shift, four-state reset, clock-stop gate and clock-tree checks
+include tools/simulation.mk
+
+SCAN_DIR := build/scan
+VERIFY_DIR := build/verify
+CELL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS := +define+FUNCTIONAL $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(SRAM_VERILOG)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+CELL_MODELS := $(SCAN_DIR)/cells.v tb/scan/clock_gate_cells.v
+NETLIST_MODELS := $(CELL_MODELS) $(SRAM_MODELS)
+VERIFY_RTL ?= $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+
+# the stitched netlist and chain order of the placed design
+SCAN_NETLIST ?= build/flow/placed.v
+SCAN_CHAINS ?= build/flow/scan_chains.txt
+
+.PHONY: scan-shift scan-stitch reset-sim clock-stop-gates clock-tree-report
+
+$(SCAN_DIR)/cells.v: tb/scan/cell_models.py
+	mkdir -p $(SCAN_DIR)
+	python3 tb/scan/cell_models.py $(CELL_LIBERTY) -o $@
+
+shift_chains = python3 scripts/scan_shift.py --self-test --netlist $(1) --chains $(2) \
+	--cells $(NETLIST_MODELS) --simulator "$(SIMULATE_NETLIST)" --out $(SCAN_DIR)/shift
+
+scan-shift: $(SCAN_DIR)/cells.v
+	$(call shift_chains,$(SCAN_NETLIST),$(SCAN_CHAINS))
+
+# stitch a copy of a placed database outside the flow, then shift through its chains
+SCAN_DB ?= build/flow/05_place.odb
+scan-stitch: $(SCAN_DIR)/cells.v
+	SCAN_DB=$(SCAN_DB) SCAN_DIR=$(SCAN_DIR) $(call layout,tb/scan/stitch.tcl) > $(SCAN_DIR)/stitch.log 2>&1 \
+		|| { tail -20 $(SCAN_DIR)/stitch.log; exit 1; }
+	grep "^scan:" $(SCAN_DIR)/stitch.log
+	$(call shift_chains,$(SCAN_DIR)/stitched.v,$(SCAN_DIR)/scan_chains.txt)
