@@ -1,5 +1,10 @@
 # libraries, design and wire values shared by every stage
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# The technology and cell views are the flow platform's, which sign-off reads as well. Its
+# via rule names and TopMetal1 pitch differ from the kit's copy, and a DEF made with one
+# can't be read with the other.
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set flow_dir build/flow
 set top maloja_sync
 set strap_pitch 75.0
@@ -12,8 +17,8 @@ foreach master $sram_masters { read_liberty $kit/sg13g2_sram/lib/${master}_slow_
 if {[info exists previous_stage]} {
     read_db $flow_dir/$previous_stage.odb
 } else {
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $platform_lef/sg13g2_tech.lef
+    read_lef $platform_lef/sg13g2_stdcell.lef
     foreach master $sram_masters { read_lef $kit/sg13g2_sram/lef/$master.lef }
     read_verilog $flow_dir/synth.v
     link_design $top

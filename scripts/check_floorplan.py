@@ -7,8 +7,9 @@ import re
 import sys
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-TECH_LEF = os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_tech.lef")
-CELL_LEF = os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")
+PLATFORM_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
+TECH_LEF = os.path.join(PLATFORM_LEF, "sg13g2_tech.lef")
+CELL_LEF = os.path.join(PLATFORM_LEF, "sg13g2_stdcell.lef")
 SRAM_LEF = os.path.join(KIT, "sg13g2_sram", "lef")
 STRIP = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 FIFO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
