@@ -185,3 +185,47 @@ Timing and latency
      - t + 1,542
 
 The latency from ``cl`` to ``pp`` is 1,542 slots: the model's ``step`` for slot t + 1,542 returns the symbol given in slot t. The estimator needs 36 slots, which leaves 25 slots of the budget above unused.
+
+Size and timing
+---------------
+
+Synthesis against the slow corner (1.08 V, 125 C) with a 7.407 ns clock gives the figures below. They are estimates before layout, with the SRAM timing taken from the kit's slow Liberty model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - cells
+     - of them registers
+   * - ``pilot_buffer`` (without the six macros)
+     - 959
+     - 243
+   * - ``pilot_phase_field``
+     - 693
+     - 62
+   * - ``pilot_phase_estimator`` (with ``pilot_phase_divider``)
+     - 2,107
+     - 282
+   * - ``pilot_phase_interpolator``
+     - 843
+     - 181
+   * - ``pilot_phase_scaler``
+     - 1,121
+     - 28
+   * - ``pilot_phase_rotator`` (four of them)
+     - 4 x 508
+     - 4 x 50
+   * - ``pilot_phase`` as a whole
+     - 7,772
+     - 1,018
+
+The unit is about twice the 4,000 cells that the plan set aside. The strip and multiplexer registers, the 14 by 15 multiplier and the four CORDIC stages account for most of the difference. Nearly every register loads once a slot through an enable multiplexer, because the kit has no enable flop. Clock gates that open for the loading phase would remove about 1,200 of these cells (6,585 when synthesis inserts them), but the unit's ports carry no test enable for them.
+
+Every path meets the clock. The longest ones (about 6.9 ns of 6.96 ns available) are the vectoring CORDIC's step and the interpolator's phase accumulator. The SRAM read path, from the clock at the macro through its 5.13 ns access to the strip register, has 1.6 ns of slack.
+
+Verification
+------------
+
+The unit test in ``tests/units/pilot_phase`` (``run.sh``) builds a stream of five frames with the flags that the frame synchronizer gives them: a 16APSK short frame with pilots that is not yet valid, two more of them, an 8PSK normal frame with pilots and a QPSK short frame with pilots off. The symbols carry a slowly drifting phase with a random walk, an amplitude of 0.78 with a 5% ripple, and noise. The RTL runs with the kit's SRAM model and is compared with the slot model in every slot, 45,272 slots in all. The script then flips one bit of one expected output and must see the testbench fail.
+
+The generator also checks the model itself: over the frames with pilots, the correction applied to each valid symbol is compared with the channel's own phase and amplitude. It fails above 0.03 rad rms or a 2% radius error (measured 0.011 rad and 0.2%). The frame with pilots off is left out of that check, because its drift across the frame is not corrected by design. The same testbench also passes in four-state simulation, so no output is unknown after reset.
