@@ -140,7 +140,7 @@ Interpolation and correction
 
 The interpolator keeps a phase accumulator (26 bits, 10 fraction bits, modulo one turn) and a gain accumulator (24 bits, 10 fraction bits, modulo 2^24). The head is the descriptor of the next FIELD_LAST in the read stream. For each word read back:
 
-* A field symbol (PILOT, or inside the header window) loads both accumulators from the head's phase and gain, shifted up by 10, unless its field is already closed (the header symbols after the SOF's FIELD_LAST). Those, the 64 PLS symbols, keep the values of their header.
+* A field symbol (PILOT, or inside the header window) loads both accumulators from the head's phase and gain, shifted up by 10, unless its field is already closed. A field counts as closed from the word after a FIELD_LAST until the next data symbol or SOF, which makes the 64 PLS symbols keep the values of their header.
 * A data symbol adds the head's two steps.
 * A word with FIELD_LAST pops the head, but only when the head's tag matches. The tag is the pointer value of the slot after the field's FIELD_LAST was written, which is the pointer value of the slot in which that word reaches the interpolator. A field whose estimate never started therefore pops nothing, and the descriptors stay aligned with the stream.
 
@@ -148,7 +148,7 @@ With an empty head the accumulators hold. The header window is 90 symbols long, 
 
 So the k-th data symbol of a segment of N gets Z_a + k delta / (N + 1) in effect, and the next field's own symbols get Z_b exactly, which also removes the truncation error of the steps.
 
-The corrected symbol leaves through four slot stages:
+The corrected symbol then leaves in three steps, over five slots (see the latency table):
 
 #. Scale: x = I or Q times the integer gain (acc_gain >> 10), (x + 1,024) >> 11, saturated to +-8,191. One multiplier serves I in phase 0 and Q in phase 1.
 #. Rotate: the phase (acc_phase >> 10) is split into a quarter turn q = ((phase + 8,192) >> 14) and a residue r = phase - q 16,384 in [-8,192, 8,191]. The symbol is turned by -q quarter turns, then 12 micro-rotations for i = 0 to 11 turn it by -r (with d = +1 when the residue is non-negative: x' = x + d (y >> i), y' = y - d (x >> i), z' = z - d atan_i). Four CORDIC stages do three micro-rotations each, one a cycle, and hand over at the end of the slot. The datapath is signed 16 bits.
