@@ -86,6 +86,23 @@ foreach cell [get_cells -hierarchical *.stage1*] {
 set_max_delay $crossing_bound -ignore_clock_latency -to $synchronizer_inputs
 set_false_path -hold -to $synchronizer_inputs
 
+# A module that owns such a synchronizer and holds a word (hold, captured) keeps it still
+# from the request until the acknowledge returns, and the far side loads it (shadow, value)
+# only after the request has passed the synchronizer. Its wires get the same bound.
+set crossing_modules {}
+foreach owner [dict keys $synchronizer_owners] {
+    dict set crossing_modules [string range $owner 0 [string last . $owner]-1] 1
+}
+set held_words {}
+set landed_words {}
+foreach cell [get_cells -hierarchical {*.hold* *.captured* *.shadow* *.value*}] {
+    if {![regexp {^(.*)\.(hold|captured|shadow|value)(\\?\[|\$|$)} [get_full_name $cell] -> module word]} continue
+    if {![dict exists $crossing_modules $module]} continue
+    if {$word in {hold captured}} { lappend held_words $cell } else { lappend landed_words $cell }
+}
+set_max_delay $crossing_bound -ignore_clock_latency -from $held_words -to $landed_words
+set_false_path -hold -from $held_words -to $landed_words
+
 # The chip reset is asynchronous and reaches only the reset synchronizers here, whose
 # two stages absorb a release near a clock edge. Bound its wire like a crossing.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
