@@ -50,3 +50,16 @@ clock-stop-gates: $(SCAN_DIR)/cells.v
 	python3 scripts/clock_stop_gates.py --simulator-rtl "$(SIMULATE_RTL)" --simulator-netlist "$(SIMULATE_NETLIST)" \
 		--rtl $(VERIFY_RTL) --macros $(SRAM_MODELS) --netlist $(CLOCK_STOP_NETLIST) \
 		--cells $(SCAN_DIR)/cells.v $(SRAM_MODELS) --out $(VERIFY_DIR)/clock_stop
+
+# insertion delay and skew per domain at both corners, on the database after the clock tree
+CLOCK_TREE_DB ?= build/flow/06_cts.odb
+CLOCK_TREE_SPEF ?=
+clock-tree-report:
+	@test -f $(CLOCK_TREE_DB) || { echo "clock tree: FAIL, no database $(CLOCK_TREE_DB)"; exit 1; }
+	mkdir -p $(VERIFY_DIR)
+	status=0; for corner in slow fast; do rm -f $(VERIFY_DIR)/clock_tree_$$corner.txt; \
+		CLOCK_TREE_CORNER=$$corner CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) \
+		CLOCK_TREE_REPORT=$(VERIFY_DIR)/clock_tree_$$corner.txt \
+		$(call layout,scripts/clock_tree_report.tcl) > $(VERIFY_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
+		cat $(VERIFY_DIR)/clock_tree_$$corner.txt 2>/dev/null || tail -5 $(VERIFY_DIR)/clock_tree_$$corner.log; \
+	done; exit $$status
