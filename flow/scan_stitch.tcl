@@ -223,20 +223,22 @@ proc driven_from {net target} {
     return [expr {$net eq $target}]
 }
 
-# The RTL ties scan_out low. Its driver and any buffers on the way are removed once they
-# drive nothing else.
-proc free_output {block name} {
-    set bterm [$block findBTerm $name]
-    set net [$bterm getNet]
-    if {$net eq "NULL"} return
-    $bterm disconnect
-    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+# Cells left driving nothing once the scan pins are rewired are removed: the tie behind
+# scan_out and any buffers or inverters that fed only an old scan input or scan_out.
+proc sweep_net {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]] && [llength [$net getITerms]] <= 1} {
         set driver [net_driver $net]
-        if {$driver eq "NULL" || [llength [$net getITerms]] > 1} break
+        if {$driver eq "NULL"} {
+            if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+            return
+        }
         set inst [$driver getInst]
         set inputs [signal_inputs $inst]
-        if {[llength [$inst getITerms]] - [llength $inputs] > 3} break
-        set next [expr {[llength $inputs] == 1 ? [[lindex $inputs 0] getNet] : "NULL"}]
+        set outputs [lmap iterm [$inst getITerms] {
+            expr {[[$iterm getMTerm] getIoType] eq "OUTPUT" ? $iterm : [continue]}
+        }]
+        if {[llength $inputs] > 1 || [llength $outputs] != 1 || [[$inst getMaster] isBlock]} return
+        set next [expr {[llength $inputs] ? [[lindex $inputs 0] getNet] : "NULL"}]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
         set net $next
@@ -256,11 +258,14 @@ set and_master [$db findMaster sg13g2_and2_1]
 set core [$block getCoreArea]
 set report {}
 set enable_fixes 0
+set old_nets {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign [lindex $chains $chain] domain mean_x flops span
     set index [lindex $pin_order $chain 0]
     set previous [port_net $block "scan_in\[$index\]"]
     foreach inst $flops {
+        set old [pin_net $inst SCD]
+        if {$old ne "NULL"} { lappend old_nets [$old getName] }
         [$inst findITerm SCD] disconnect
         [$inst findITerm SCD] connect $previous
         if {![driven_from [pin_net $inst SCE] $scan_enable]} {
@@ -273,7 +278,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
     # scan_out held low outside scan mode by an AND next to its pin
     set name "scan_out\[$index\]"
-    free_output $block $name
+    set old [[$block findBTerm $name] getNet]
+    if {$old ne "NULL"} {
+        [$block findBTerm $name] disconnect
+        lappend old_nets [$old getName]
+    }
     set gate [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_mode
@@ -289,6 +298,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     dict set report $index [list $domain $flops $span]
 }
 puts "scan: $enable_fixes scan enables tied to scan_en"
+
+set cells [llength [$block getInsts]]
+foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { sweep_net $net }
+}
+puts "scan: [expr {$cells - [llength [$block getInsts]]}] cells that drove only the old scan pins removed"
 
 # chain order for the shift simulation
 file mkdir [file dirname $scan_chain_file]
