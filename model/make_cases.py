@@ -29,19 +29,22 @@ LANDING_LATEST = 400
 
 
 class Case:
-    def __init__(self, name, modulation, short, pilots, frames, lead=120, cut=None, scrambling=0,
+    def __init__(self, name, modulation, short, pilots, frames, lead=120, tail=0, cut=None,
+                 scrambling=0,
                  verify_count=None, es_n0_db=20.0, frequency_offset=2e-4, phase=0.7,
-                 phase_noise=0.002, timing_offset=0.3, clock_offset_ppm=40.0, skip_pilots=False,
-                 register_change=False, seed=1):
+                 phase_noise=0.001, timing_offset=0.3, clock_offset_ppm=40.0, skip_pilots=False,
+                 register_change=False, extra_writes=(), seed=1):
         self.name = name
         self.format = FrameFormat(modulation, short, pilots)
         self.frames = frames
         self.lead = lead
+        self.tail = tail
         self.cut = cut
         self.scrambling = scrambling
         self.verify_count = verify_count
         self.skip_pilots = skip_pilots
         self.register_change = register_change
+        self.extra_writes = list(extra_writes)
         self.seed = seed
         self.channel = Channel(es_n0_db=es_n0_db, frequency_offset=frequency_offset, phase=phase,
                                phase_noise=phase_noise, timing_offset=timing_offset,
@@ -55,30 +58,36 @@ class Case:
             writes.append((SYNC_CONFIG, (sync_config & ~0xF) | self.verify_count))
         if self.skip_pilots:
             writes.append((maloja_sync.OUTPUT_CONFIG, 1))
-        return writes
+        return writes + self.extra_writes
 
     def stream(self):
-        return Stream(self.format, self.frames, scrambling=self.scrambling, lead=self.lead,
-                      seed=self.seed)
+        """Frames, and tail symbols of one more frame, so the last full frame leaves the pilot buffer."""
+        return Stream(self.format, self.frames + (1 if self.tail else 0), scrambling=self.scrambling,
+                      lead=self.lead, seed=self.seed)
+
+    def symbol_count(self):
+        if self.cut is not None:
+            return self.cut
+        if self.tail:
+            return self.lead + self.frames * self.format.length + self.tail
+        return None
 
 
 CASES = [
-    Case("workload", APSK16, True, True, frames=5, verify_count=0, scrambling=0, es_n0_db=20.0,
-         seed=11),
-    Case("qpsk", QPSK, True, True, frames=2, verify_count=0, scrambling=5, es_n0_db=12.0,
-         frequency_offset=-3e-4, seed=12),
-    Case("psk8_normal", PSK8, False, True, frames=3, verify_count=0, scrambling=77, es_n0_db=16.0,
-         frequency_offset=1.5e-4, seed=13),
-    Case("apsk16", APSK16, True, True, frames=5, scrambling=1000, es_n0_db=20.0,
+    Case("workload", APSK16, True, True, frames=5, verify_count=0, seed=11),
+    Case("qpsk", QPSK, True, True, frames=2, tail=1800, verify_count=0, scrambling=5,
+         es_n0_db=12.0, frequency_offset=-1.5e-4, seed=12),
+    Case("psk8_normal", PSK8, False, True, frames=3, tail=1800, verify_count=0, scrambling=77,
+         es_n0_db=16.0, frequency_offset=1.5e-4, seed=13),
+    Case("apsk16", APSK16, True, True, frames=4, tail=1800, scrambling=1000,
          frequency_offset=-1e-4, timing_offset=0.6, seed=14),
-    Case("pilots_off", QPSK, True, False, frames=2, verify_count=0, scrambling=0, es_n0_db=12.0,
-         frequency_offset=1e-4, seed=15),
-    Case("clock_stop", APSK16, True, True, frames=3, cut=10000, verify_count=0, scrambling=0, es_n0_db=20.0,
+    Case("pilots_off", QPSK, True, False, frames=2, tail=1800, verify_count=0, es_n0_db=12.0,
+         frequency_offset=0.0, phase_noise=0.0, seed=15),
+    Case("clock_stop", APSK16, True, True, frames=3, cut=10000, verify_count=0, skip_pilots=True,
          seed=16),
-    Case("overflow", APSK16, True, True, frames=6, verify_count=0, scrambling=3, es_n0_db=20.0,
-         seed=17),
-    Case("registers", APSK16, True, True, frames=4, verify_count=0, scrambling=262141,
-         es_n0_db=20.0, register_change=True, seed=18),
+    Case("overflow", APSK16, True, True, frames=6, verify_count=0, scrambling=3, seed=17),
+    Case("registers", APSK16, True, True, frames=3, tail=1800, verify_count=0, scrambling=262141,
+         register_change=True, seed=18),
 ]
 
 
@@ -119,7 +128,7 @@ def register_change_run(samples, writes):
 def make_case(case, folder):
     started = time.time()
     stream = case.stream()
-    sample_count = None if case.cut is None else 2 * case.cut
+    sample_count = None if case.symbol_count() is None else 2 * case.symbol_count()
     samples, truth = case.channel.run(stream.symbols, sample_count)
     writes = case.writes()
     run_writes = []

@@ -100,7 +100,8 @@ class MalojaSync:
         """Return the list of (i, q, sof, pilot) at the symbol port for the sample list.
 
         samples holds (i, q) pairs. With trace, every slot's unit outputs are kept in
-        self.trace as a list of (tl, fs, cl, fe, pp) tuples.
+        self.trace as a list of (tl, fs, cl, fe, pp, head) tuples, where head is the index
+        of the slot's first head sample.
         """
         timing = TimingLoop()
         frame = FrameSync()
@@ -169,7 +170,7 @@ class MalojaSync:
                 output_slots.append(slot)
 
             if trace:
-                slots.append((tl, fs, cl, fe, pp))
+                slots.append((tl, fs, cl, fe, pp, head - tl["consume"]))
 
             tl_i = tl["tl_i"]
             tl_q = tl["tl_q"]

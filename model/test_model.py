@@ -1,0 +1,307 @@
+#!/usr/bin/env python3
+"""Checks the block model against the floating-point chain and against the channel's own truth."""
+
+import argparse
+import sys
+import time
+
+import numpy as np
+
+import channel
+import float_reference
+import maloja_sync
+import make_cases
+import plframe
+
+FREQUENCY_WORD_UNIT = 2.0 ** -24
+
+# Limits. The frequency limit is the rms frequency error that "Algorithms for carrier frequency
+# recovery in DVB-S2 receivers" (Laskov, Jordanova), section on D&M and L&R, asks of carrier
+# recovery. A segment's mean phase error carries about 0.7 degrees rms of the Wiener phase
+# noise that linear interpolation cannot follow. With pilots off a whole frame of 8,190
+# symbols is held at its header's phase, so a frequency error of 5e-6 cycles a symbol
+# already turns its last symbols by 15 degrees.
+SEGMENT_PHASE_LIMIT = 5.0
+SEGMENT_PHASE_LIMIT_PILOTS_OFF = 20.0
+RMS_PHASE_MARGIN = 2.0
+MER_MARGIN = 1.5
+MER_LOSS_LIMIT = 4.0
+FREQUENCY_LIMIT = 5.3e-5
+TIMING_LIMIT = 0.05
+SETTLE_SYMBOLS = 3000
+TIMING_BLOCK = 1000
+
+FAULTS = ("last-segment", "frequency", "timing")
+
+# Model-only run beside the testbench cases. The fine estimator averages 8 fields, so it
+# corrects the loop every fourth 16APSK short frame. With 2 fields its estimate has an rms
+# error near 1.2e-4 at 20 dB, and one bad correction can turn the phase between two pilot
+# fields past half a cycle, which the pilot phase estimator cannot unwrap.
+EXTRA_CASES = [
+    make_cases.Case("fine_frequency", make_cases.APSK16, True, True, frames=14, verify_count=0,
+                    frequency_offset=2e-4, extra_writes=[(maloja_sync.FREQ_AVERAGE, 8)], seed=21),
+]
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, value, limit, ok, unit=""):
+        state = "ok" if ok else "FAIL"
+        print("  %-44s %12s  limit %-12s %s" % (name, format_value(value, unit), limit, state))
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+        return ok
+
+
+def format_value(value, unit):
+    if isinstance(value, float):
+        if abs(value) < 1e-2 and value != 0.0:
+            return "%.2e%s" % (value, unit)
+        return "%.2f%s" % (value, unit)
+    return "%s%s" % (value, unit)
+
+
+def segments(fields):
+    """Header and every data run of a frame, as (label, first, end)."""
+    runs = [("header", 0, plframe.HEADER_SYMBOLS)]
+    data = (fields == plframe.FIELD_DATA).astype(np.int8)
+    edges = np.diff(np.concatenate([[0], data, [0]]))
+    starts = np.flatnonzero(edges == 1)
+    ends = np.flatnonzero(edges == -1)
+    for number, (first, end) in enumerate(zip(starts, ends)):
+        label = "last" if number == len(starts) - 1 else "data %d" % (number + 1)
+        runs.append((label, first, end))
+    return runs
+
+
+def segment_statistics(symbols, reference, fields):
+    """Mean and rms phase error (degrees) and MER (dB) of every segment."""
+    table = []
+    for label, first, end in segments(fields):
+        y = symbols[first:end]
+        x = reference[first:end]
+        angle = np.angle(y * np.conj(x))
+        mean = np.degrees(np.angle(np.sum(y * np.conj(x))))
+        rms = np.degrees(np.sqrt(np.mean(angle ** 2)))
+        mer = 10.0 * np.log10(np.sum(np.abs(x) ** 2) / np.sum(np.abs(y - x) ** 2))
+        table.append((label, mean, rms, mer))
+    return table
+
+
+def data_mer(symbols, reference, fields):
+    data = fields == plframe.FIELD_DATA
+    error = symbols[data] - reference[data]
+    return 10.0 * np.log10(np.sum(np.abs(reference[data]) ** 2) / np.sum(np.abs(error) ** 2))
+
+
+def match_frame(symbols, stream):
+    """Index of the stream frame whose data the output frame carries."""
+    length = stream.format.length
+    window = slice(plframe.HEADER_SYMBOLS, min(length, plframe.HEADER_SYMBOLS + 2000))
+    scores = []
+    for start in stream.frame_starts:
+        reference = stream.reference[start:start + length]
+        scores.append(np.abs(np.sum(symbols[window] * np.conj(reference[window]))))
+    return int(np.argmax(scores))
+
+
+def fixed_frames(symbols, stream):
+    """Complete output frames at unit radius, with their stream frame index."""
+    length = stream.format.length
+    values = np.array([complex(i, q) for i, q, _, _ in symbols]) / 256.0
+    starts = [index for index, symbol in enumerate(symbols) if symbol[2]]
+    frames = []
+    for start in starts:
+        if start + length <= len(values):
+            frame = values[start:start + length]
+            frames.append((match_frame(frame, stream), frame))
+    return frames
+
+
+def fixed_timing_errors(trace, samples_truth, stream, rolloff):
+    """Least-squares timing error (symbols) of the timing loop's output, per block.
+
+    Each block fits r = A a(k) + B s'(k) to the output after the true carrier phase is
+    taken off, where s' is the slope of the noise-free matched-filter output at symbol k.
+    The timing error is then Re(B / A).
+    """
+    output = np.array([complex(slot[0]["tl_i"], slot[0]["tl_q"]) for slot in trace]) / 256.0
+    times = samples_truth["times"]
+    symbols = stream.symbols
+    step = 1e-3
+    span = np.arange(len(symbols), dtype=np.float64)
+    slope = (channel.shaped_samples(symbols, span + step, rolloff)
+             - channel.shaped_samples(symbols, span - step, rolloff)) / (2.0 * step)
+    phase = np.interp(span, times, samples_truth["carrier_phase"])
+
+    # one symbol a slot, so output n is symbol n + shift for the whole run unless the loop slips
+    head = trace[SETTLE_SYMBOLS][5]
+    guess = int(np.round(times[head])) - SETTLE_SYMBOLS
+    window = np.arange(SETTLE_SYMBOLS, min(len(output), SETTLE_SYMBOLS + 2000))
+    scores = []
+    for shift in range(guess - 4, guess + 5):
+        index = window + shift
+        derotated = output[window] * np.exp(-1j * phase[index])
+        scores.append((np.abs(np.sum(derotated * np.conj(symbols[index]))), shift))
+    shift = max(scores)[1]
+
+    errors = []
+    for first in range(SETTLE_SYMBOLS, len(output) - TIMING_BLOCK, TIMING_BLOCK):
+        block = np.arange(first, first + TIMING_BLOCK)
+        index = block + shift
+        if index[-1] >= len(symbols) or index[0] < 0:
+            break
+        r = output[block] * np.exp(-1j * phase[index])
+        basis = np.stack([symbols[index], slope[index]], axis=1)
+        solution, *_ = np.linalg.lstsq(basis, r, rcond=None)
+        errors.append((solution[1] / solution[0]).real)
+    return np.array(errors)
+
+
+def print_segments(title, fixed_table, float_table):
+    print("  %s" % title)
+    print("    %-8s %10s %10s %8s %10s %10s %8s" % ("segment", "mean", "rms", "MER", "float mean", "float rms", "MER"))
+    for row, other in zip(fixed_table, float_table or [None] * len(fixed_table)):
+        line = "    %-8s %9.2f° %9.2f° %7.2f" % row
+        if other is not None:
+            line += "  %9.2f° %9.2f° %7.2f" % other[1:]
+        print(line)
+
+
+def inject(fault, symbols, stream_frames, fields):
+    """Spoil the model's output the way a shared error would, to show that the checks see it."""
+    if fault != "last-segment":
+        return symbols
+    symbols = list(symbols)
+    starts = [index for index, symbol in enumerate(symbols) if symbol[2]]
+    last = segments(fields)[-1]
+    turn = np.exp(1j * np.radians(10.0))
+    for start in starts:
+        for index in range(start + last[1], min(start + last[2], len(symbols))):
+            i, q, sof, pilot = symbols[index]
+            value = complex(i, q) * turn
+            symbols[index] = (int(round(value.real)), int(round(value.imag)), sof, pilot)
+    return symbols
+
+
+def run_case(case, report, fault=None, verbose=False):
+    started = time.time()
+    stream = case.stream()
+    sample_count = None if case.symbol_count() is None else 2 * case.symbol_count()
+    samples, truth = case.channel.run(stream.symbols, sample_count)
+    fmt = case.format
+    fields = plframe.frame_fields(fmt.modulation, fmt.short, fmt.pilots)
+    length = fmt.length
+    es_n0 = case.channel.es_n0_db
+
+    symbols, model = maloja_sync.run(samples, case.writes(), trace=True)
+    symbols = inject(fault, symbols, stream.frame_starts, fields)
+    fixed = fixed_frames(symbols, stream)
+
+    chain = float_reference.Chain(fmt.modulation, fmt.short, fmt.pilots, case.scrambling, fmt.modcod)
+    float_frames = chain.run(samples)
+    float_by_frame = {}
+    if chain.frame_starts:
+        first_time = float_reference.sample_time(chain.positions[chain.frame_starts[0]], truth["times"])
+        first = int(np.argmin(np.abs(np.array(stream.frame_starts) - first_time)))
+        for number, frame in enumerate(float_frames):
+            float_by_frame[first + number] = frame
+
+    print("%s: %d samples, %d output symbols, %d complete frames, %.1f s" % (
+        case.name, len(samples), len(symbols), len(fixed), time.time() - started))
+    report.check("complete output frames", len(fixed), ">= 1", len(fixed) >= 1)
+
+    true_frequency = case.channel.frequency_offset
+    if fault == "frequency":
+        true_frequency += 1e-4
+
+    # per frame and segment
+    phase_limit = SEGMENT_PHASE_LIMIT if fmt.pilots else SEGMENT_PHASE_LIMIT_PILOTS_OFF
+    for number, (index, frame) in enumerate(fixed):
+        reference = stream.reference[stream.frame_starts[index]:stream.frame_starts[index] + length]
+        table = segment_statistics(frame, reference, fields)
+        float_frame = float_by_frame.get(index)
+        float_table = None if float_frame is None else segment_statistics(float_frame, reference, fields)
+        if verbose or number == len(fixed) - 1:
+            print_segments("frame %d of the stream, model against float chain" % index, table, float_table)
+
+        worst = max(table[1:], key=lambda row: abs(row[1]))
+        report.check("frame %d worst segment mean phase (%s)" % (index, worst[0]), worst[1],
+                     "%.1f°" % phase_limit, abs(worst[1]) <= phase_limit, "°")
+        last_mean = table[-1][1]
+        report.check("frame %d last segment mean phase" % index, last_mean, "%.1f°" % phase_limit,
+                     abs(last_mean) <= phase_limit, "°")
+        mer = data_mer(frame, reference, fields)
+        floor = es_n0 - MER_LOSS_LIMIT
+        report.check("frame %d data MER" % index, mer, ">= %.1f dB" % floor, mer >= floor, " dB")
+        if float_frame is None:
+            continue
+        float_mer = data_mer(float_frame, reference, fields)
+        if float_mer < floor:
+            print("  frame %d: float chain not settled (MER %.2f dB), no comparison" % (index, float_mer))
+            continue
+        report.check("frame %d MER against float chain" % index, mer - float_mer,
+                     ">= -%.1f dB" % MER_MARGIN, mer - float_mer >= -MER_MARGIN, " dB")
+        rms = np.sqrt(np.mean([row[2] ** 2 for row in table[1:]]))
+        float_rms = np.sqrt(np.mean([row[2] ** 2 for row in float_table[1:]]))
+        report.check("frame %d rms phase over float chain" % index, rms - float_rms,
+                     "%.1f°" % RMS_PHASE_MARGIN, rms - float_rms <= RMS_PHASE_MARGIN, "°")
+
+    # frequency once the fine estimator has corrected the loop twice
+    strobes = [slot for slot, step in enumerate(model.trace) if step[3]["fe_strobe"]]
+    words = np.array([step[2]["frequency_word"] for step in model.trace])
+    if len(strobes) >= 2:
+        settled = words[strobes[1]:] * FREQUENCY_WORD_UNIT
+        error = float(np.mean(settled)) - true_frequency
+        report.check("model frequency error (mean, %d corrections)" % len(strobes), error,
+                     "%.1e" % FREQUENCY_LIMIT, abs(error) <= FREQUENCY_LIMIT)
+        print("  model frequency jitter %.2e rms" % float(np.std(settled)))
+    else:
+        after = words[model.output_slots[0]:] if model.output_slots else words
+        print("  model frequency error %.2e, jitter %.2e, not checked: %d fine corrections" % (
+            float(np.mean(after)) * FREQUENCY_WORD_UNIT - true_frequency,
+            float(np.std(after)) * FREQUENCY_WORD_UNIT, len(strobes)))
+    if chain.frequency:
+        print("  float chain frequency error %.2e" % (chain.frequency[-1][1] - true_frequency))
+
+    # timing
+    errors = fixed_timing_errors(model.trace, truth, stream, case.channel.rolloff)
+    if fault == "timing":
+        errors = errors + 0.25
+    if len(errors):
+        mean = float(np.mean(errors))
+        report.check("model timing error (mean of blocks)", mean, "%.2f" % TIMING_LIMIT, abs(mean) <= TIMING_LIMIT)
+        spread = float(np.max(np.abs(errors)))
+        report.check("model timing error (worst block)", spread, "%.2f" % TIMING_LIMIT, spread <= TIMING_LIMIT)
+    float_times = float_reference.sample_time(chain.positions, truth["times"])
+    float_errors = (float_times - np.round(float_times))[SETTLE_SYMBOLS:]
+    report.check("float timing error (mean)", float(np.mean(float_errors)), "%.2f" % TIMING_LIMIT,
+                 abs(np.mean(float_errors)) <= TIMING_LIMIT)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--fault", choices=FAULTS, help="spoil the model's output or the truth, which must fail")
+    parser.add_argument("--verbose", action="store_true", help="segment table of every frame")
+    parser.add_argument("cases", nargs="*", help="case names (all but the register and overflow runs by default)")
+    arguments = parser.parse_args()
+
+    skipped = {"overflow", "registers", "clock_stop"}
+    cases = make_cases.CASES + EXTRA_CASES
+    names = arguments.cases or [case.name for case in cases if case.name not in skipped]
+    report = Report()
+    for case in cases:
+        if case.name in names:
+            run_case(case, report, arguments.fault, arguments.verbose)
+
+    print("%d passed, %d failed" % (report.passed, report.failed))
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
