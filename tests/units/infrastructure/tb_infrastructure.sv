@@ -1,0 +1,670 @@
+// Infrastructure test of maloja_sync with stub core units
+`timescale 1ps / 1ps
+
+module tb_infrastructure;
+
+  localparam logic [11:0] ID            = 12'h000;
+  localparam logic [11:0] SOFT_RESET    = 12'h004;
+  localparam logic [11:0] CLOCK_STOP    = 12'h008;
+  localparam logic [11:0] CLOCK_STATUS  = 12'h00C;
+  localparam logic [11:0] FRAME_CONFIG  = 12'h010;
+  localparam logic [11:0] SCRAMBLING    = 12'h014;
+  localparam logic [11:0] TIMING_GAIN   = 12'h018;
+  localparam logic [11:0] CARRIER_GAIN  = 12'h01C;
+  localparam logic [11:0] SOF_THRESHOLD = 12'h020;
+  localparam logic [11:0] SYNC_CONFIG   = 12'h024;
+  localparam logic [11:0] FREQ_AVERAGE  = 12'h028;
+  localparam logic [11:0] INPUT_CONFIG  = 12'h02C;
+  localparam logic [11:0] OUTPUT_CONFIG = 12'h030;
+  localparam logic [11:0] STATUS        = 12'h034;
+  localparam logic [11:0] STICKY        = 12'h038;
+  localparam logic [11:0] APPLIED_FRAME = 12'h03C;
+  localparam logic [11:0] FRAME_COUNT   = 12'h040;
+  localparam logic [11:0] FREQUENCY     = 12'h044;
+
+  // clocks, half periods in ps
+  int sclk_half = 5556;
+  int cclk_half = 3704;
+  int dclk_half = 4000;
+  int pclk_half = 10000;
+  logic sclk = 1'b0;
+  logic cclk = 1'b0;
+  logic dclk = 1'b0;
+  logic pclk = 1'b0;
+
+  always #(sclk_half) sclk = ~sclk;
+  always #(cclk_half) cclk = ~cclk;
+  always #(dclk_half) dclk = ~dclk;
+  always #(pclk_half) pclk = ~pclk;
+
+  logic        rst_n = 1'b0;
+  logic        smp_valid = 1'b0;
+  logic [7:0]  smp_i = '0;
+  logic [7:0]  smp_q = '0;
+  logic        sym_valid;
+  logic        sym_ready = 1'b1;
+  logic [9:0]  sym_i;
+  logic [9:0]  sym_q;
+  logic        sym_sof;
+  logic        sym_pilot;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic [7:0]  scan_out;
+
+  maloja_sync dut (
+    .sclk        (sclk),
+    .smp_valid   (smp_valid),
+    .smp_i       (smp_i),
+    .smp_q       (smp_q),
+    .dclk        (dclk),
+    .sym_valid   (sym_valid),
+    .sym_ready   (sym_ready),
+    .sym_i       (sym_i),
+    .sym_q       (sym_q),
+    .sym_sof     (sym_sof),
+    .sym_pilot   (sym_pilot),
+    .cclk        (cclk),
+    .pclk        (pclk),
+    .rst_n       (rst_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (8'd0),
+    .scan_out    (scan_out)
+  );
+
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR at %0t ps: %s", $realtime, message);
+  endfunction
+
+  // APB master
+
+  realtime write_done;
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    @(posedge pclk);
+    write_done = $realtime;
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) fail("write not completed at once");
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = address;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    @(posedge pclk);
+    data = apb_prdata;
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) fail("read not completed at once");
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] mask,
+                             input logic [31:0] expected);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("read 0x%03h gave 0x%08h, expected 0x%08h under mask 0x%08h", address, data,
+                     expected, mask));
+    end
+  endtask
+
+  task automatic wait_status(input logic [11:0] address, input logic [31:0] mask,
+                             input logic [31:0] expected, input int limit);
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    do begin
+      apb_read(address, data);
+      tries++;
+    end while ((data & mask) !== expected && tries < limit);
+    if ((data & mask) !== expected) begin
+      fail($sformatf("0x%03h stayed 0x%08h, waited for 0x%08h under 0x%08h", address, data,
+                     expected, mask));
+    end
+  endtask
+
+  // sample source: sample n carries n[7:0] in I and n[15:8] in Q
+
+  bit samples_on = 1'b0;
+  int sample_duty = 60;
+  int sample_index = 0;
+
+  always @(negedge sclk) begin
+    if (samples_on && $urandom_range(99) < sample_duty) begin
+      smp_valid <= 1'b1;
+      smp_i <= sample_index[7:0];
+      smp_q <= sample_index[15:8];
+      sample_index <= sample_index + 1;
+    end else begin
+      smp_valid <= 1'b0;
+    end
+  end
+
+  // symbol sink
+
+  int ready_percent = 100;
+  bit ready_forced_low = 1'b0;
+
+  always @(negedge dclk) begin
+    sym_ready <= ~ready_forced_low & ($urandom_range(99) < ready_percent);
+  end
+
+  // Checker. In strict mode every symbol must be the next one of the stub chain: symbol m
+  // carries sample s(m), s(0) = 0 and s(m + 1) = s(m) + 2, 1, 3, 2 in turn, a frame start every
+  // 32 symbols and pilots at positions 20 to 23. After the first flush only the frame
+  // structure is checked, because a flush cuts a frame and drops samples.
+
+  bit strict = 1'b1;
+  bit checking = 1'b1;
+  bit inject_error = 1'b0;
+  int invert_state = 0;
+  int skip_state = 0;
+  int expected_symbol = 0;
+  int expected_sample = 0;
+  int received = 0;
+  int frame_position = 0;
+  int last_in_phase = 0;
+  bit have_last = 1'b0;
+  bit expect_start = 1'b0;
+
+  function automatic int consume_of(int symbol);
+    int pattern [4] = '{2, 1, 3, 2};
+    if (inject_error && symbol % 4 == 1) return 2;
+    return pattern[symbol % 4];
+  endfunction
+
+  function automatic bit is_pilot(int position);
+    return position >= 20 && position <= 23;
+  endfunction
+
+  function automatic logic [9:0] widen(logic [7:0] value);
+    return {{2{value[7]}}, value};
+  endfunction
+
+  task automatic check_strict(logic [9:0] in_phase, logic [9:0] quadrature, logic sof,
+                              logic pilot);
+    logic [7:0] expected_q;
+    // pilots may disappear once skipping is set
+    while (skip_state != 0 && is_pilot(expected_symbol % 32)
+           && in_phase !== widen(expected_sample[7:0])) begin
+      skip_state = 2;
+      expected_sample += consume_of(expected_symbol);
+      expected_symbol++;
+    end
+    if (skip_state == 2 && pilot) fail("pilot symbol presented while skipping");
+    expected_q = expected_sample[15:8];
+    if (invert_state == 1 && expected_q != 8'd0 && expected_q != 8'h80
+        && quadrature === widen(8'd0 - expected_q)) begin
+      invert_state = 2;
+    end
+    if (invert_state == 2) expected_q = 8'd0 - expected_q;
+    if (in_phase !== widen(expected_sample[7:0]) || quadrature !== widen(expected_q)
+        || sof !== (expected_symbol % 32 == 0) || pilot !== is_pilot(expected_symbol % 32)) begin
+      fail($sformatf("symbol %0d: got i %0h q %0h sof %0b pilot %0b, expected sample %0h",
+                     expected_symbol, in_phase, quadrature, sof, pilot, expected_sample));
+    end
+    expected_sample += consume_of(expected_symbol);
+    expected_symbol++;
+  endtask
+
+  task automatic check_frames(logic [9:0] in_phase, logic sof, logic pilot);
+    int step;
+    if (expect_start && !sof) fail("first symbol after the flush is not a frame start");
+    expect_start = 1'b0;
+    if (sof) begin
+      frame_position = 0;
+    end else begin
+      frame_position++;
+      while (skip_state != 0 && is_pilot(frame_position)) frame_position++;
+      if (frame_position >= 32) fail($sformatf("frame start missing, i %0h", in_phase));
+      step = (int'(in_phase[7:0]) - last_in_phase + 256) % 256;
+      if (have_last && (step < 1 || step > 15)) begin
+        fail($sformatf("sample step %0d inside a frame", step));
+      end
+    end
+    if (pilot !== is_pilot(frame_position)) fail("pilot flag at the wrong position");
+    last_in_phase = int'(in_phase[7:0]);
+    have_last = 1'b1;
+  endtask
+
+  // protocol monitor and capture
+  logic       previous_stall = 1'b0;
+  logic [21:0] previous_symbol;
+
+  always @(posedge dclk) begin
+    if (previous_stall && dut.dclk_rst_n) begin
+      if (sym_valid !== 1'b1 || {sym_pilot, sym_sof, sym_q, sym_i} !== previous_symbol) begin
+        fail("offered symbol changed before it was taken");
+      end
+    end
+    previous_stall = sym_valid & ~sym_ready;
+    previous_symbol = {sym_pilot, sym_sof, sym_q, sym_i};
+    if (sym_valid === 1'bx) fail("sym_valid unknown");
+    if (sym_valid && sym_ready) begin
+      received++;
+      if (checking) begin
+        if (strict) begin
+          check_strict(sym_i, sym_q, sym_sof, sym_pilot);
+        end else begin
+          check_frames(sym_i, sym_sof, sym_pilot);
+        end
+      end
+    end
+  end
+
+  // Gated clock monitor: every gated phase must last at least 45% of the source period.
+  realtime source_rise [4];
+  realtime source_fall [4];
+  realtime source_period [4];
+  realtime gated_rise [4];
+  realtime gated_fall [4];
+  int gated_pulses [4];
+
+  realtime clock_change = 0;
+
+  function automatic void gated_edge(int index, bit rising);
+    realtime width;
+    bit settled;
+    settled = $realtime - clock_change > 100000.0;
+    if (rising) begin
+      width = $realtime - gated_fall[index];
+      if (settled && gated_pulses[index] > 0 && source_period[index] > 0
+          && width < 0.45 * source_period[index]) begin
+        fail($sformatf("gated clock %0d low for %0t ps only", index, width));
+      end
+      gated_rise[index] = $realtime;
+      gated_pulses[index]++;
+    end else begin
+      width = $realtime - gated_rise[index];
+      if (settled && source_period[index] > 0 && width < 0.45 * source_period[index]) begin
+        fail($sformatf("gated clock %0d high for %0t ps only", index, width));
+      end
+      gated_fall[index] = $realtime;
+    end
+  endfunction
+
+  function automatic void source_edge(int index);
+    if (source_rise[index] > 0) source_period[index] = $realtime - source_rise[index];
+    source_rise[index] = $realtime;
+  endfunction
+
+  initial begin
+    for (int index = 0; index < 4; index++) begin
+      source_period[index] = 0;
+      gated_pulses[index] = 0;
+    end
+  end
+
+  always @(posedge sclk) source_edge(0);
+  always @(posedge cclk) source_edge(1);
+  always @(posedge dclk) source_edge(2);
+  always @(posedge cclk) source_edge(3);
+  always @(posedge dut.sclk_gated) gated_edge(0, 1'b1);
+  always @(negedge dut.sclk_gated) gated_edge(0, 1'b0);
+  always @(posedge dut.cclk_gated) gated_edge(1, 1'b1);
+  always @(negedge dut.cclk_gated) gated_edge(1, 1'b0);
+  always @(posedge dut.dclk_gated) gated_edge(2, 1'b1);
+  always @(negedge dut.dclk_gated) gated_edge(2, 1'b0);
+  always @(posedge dut.core_clk) gated_edge(3, 1'b1);
+  always @(negedge dut.core_clk) gated_edge(3, 1'b0);
+
+  // helpers
+
+  task automatic wait_symbols(input int count, input int limit_ns);
+    int target;
+    realtime start;
+    target = received + count;
+    start = $realtime;
+    while (received < target && $realtime - start < limit_ns * 1000.0) begin
+      @(posedge dclk);
+    end
+    if (received < target) fail($sformatf("only %0d of %0d symbols arrived", received - target + count,
+                                          count));
+  endtask
+
+  task automatic set_clocks(input int sclk_ps, input int cclk_ps, input int dclk_ps,
+                            input int pclk_ps);
+    sclk_half = sclk_ps / 2;
+    cclk_half = cclk_ps / 2;
+    dclk_half = dclk_ps / 2;
+    pclk_half = pclk_ps / 2;
+    clock_change = $realtime;
+  endtask
+
+  // restart latency: CCLK cycles from the PCLK edge of the restart write to sym_valid
+  int restart_worst = 0;
+
+  task automatic measure_restart();
+    int cycles;
+    realtime restart_time;
+    apb_write(CLOCK_STOP, 32'h2);
+    repeat (60) @(posedge cclk);
+    while (sym_valid) @(posedge dclk);
+    repeat (20) @(posedge dclk);
+    if (sym_valid) fail("symbol offered while CCLK was stopped and the FIFO drained");
+    apb_write(CLOCK_STOP, 32'h0);
+    restart_time = write_done;
+    cycles = 0;
+    while (!sym_valid && cycles < 200) begin
+      @(posedge cclk);
+      cycles++;
+    end
+    // count the last partial cycle up to the sampling edge
+    if (cycles > restart_worst) restart_worst = cycles;
+    if (cycles > 32) fail($sformatf("restart took %0d CCLK cycles", cycles));
+  endtask
+
+  // clock stop event with the front end in standby for SCLK
+  task automatic stop_event(input int domain, input int length);
+    logic [31:0] bits;
+    bits = 32'(1 << domain);
+    if (domain == 0) begin
+      samples_on = 1'b0;
+      repeat (3) @(posedge sclk);
+    end
+    apb_write(CLOCK_STOP, bits);
+    wait_status(CLOCK_STATUS, bits, bits, 20);
+    case (domain)
+      0: repeat (length) @(posedge sclk);
+      1: repeat (length) @(posedge cclk);
+      default: repeat (length) @(posedge dclk);
+    endcase
+    apb_write(CLOCK_STOP, 32'h0);
+    wait_status(CLOCK_STATUS, 32'h7, 32'h0, 20);
+    samples_on = 1'b1;
+  endtask
+
+  // Test sequence
+
+  logic [31:0] data;
+  logic [31:0] applied_before;
+
+  initial begin
+    if ($test$plusargs("inject_error")) inject_error = 1'b1;
+
+    repeat (3) @(posedge pclk);
+    rst_n = 1'b1;
+    repeat (4) @(posedge pclk);
+
+    // register reset values, masks, read-only and unmapped addresses
+    $display("registers");
+    expect_read(ID, '1, 32'h4D530100);
+    expect_read(SOFT_RESET, '1, 0);
+    expect_read(CLOCK_STOP, '1, 0);
+    expect_read(CLOCK_STATUS, '1, 0);
+    expect_read(FRAME_CONFIG, '1, 0);
+    expect_read(SCRAMBLING, '1, 0);
+    expect_read(TIMING_GAIN, '1, 32'hA04);
+    expect_read(CARRIER_GAIN, '1, 32'h803);
+    expect_read(SOF_THRESHOLD, '1, 32'd4096);
+    expect_read(SYNC_CONFIG, '1, 32'h302);
+    expect_read(FREQ_AVERAGE, '1, 32'h10);
+    expect_read(INPUT_CONFIG, '1, 0);
+    expect_read(OUTPUT_CONFIG, '1, 0);
+    expect_read(STICKY, '1, 0);
+    expect_read(STATUS, 32'h100, 0);
+
+    apb_write(FRAME_CONFIG, '1);
+    apb_write(SCRAMBLING, '1);
+    apb_write(TIMING_GAIN, '1);
+    apb_write(CARRIER_GAIN, '1);
+    apb_write(SOF_THRESHOLD, '1);
+    apb_write(SYNC_CONFIG, '1);
+    apb_write(FREQ_AVERAGE, '1);
+    apb_write(INPUT_CONFIG, '1);
+    apb_write(OUTPUT_CONFIG, '1);
+    expect_read(FRAME_CONFIG, '1, 32'hF);
+    expect_read(SCRAMBLING, '1, 32'h3FFFF);
+    expect_read(TIMING_GAIN, '1, 32'hF0F);
+    expect_read(CARRIER_GAIN, '1, 32'hF0F);
+    expect_read(SOF_THRESHOLD, '1, 32'hFFFF);
+    expect_read(SYNC_CONFIG, '1, 32'hF0F);
+    expect_read(FREQ_AVERAGE, '1, 32'hFF);
+    expect_read(INPUT_CONFIG, '1, 32'h1);
+    expect_read(OUTPUT_CONFIG, '1, 32'h1);
+
+    apb_write(ID, '1);
+    apb_write(CLOCK_STATUS, '1);
+    apb_write(STATUS, '1);
+    apb_write(APPLIED_FRAME, '1);
+    apb_write(FRAME_COUNT, '1);
+    apb_write(FREQUENCY, '1);
+    apb_write(12'h048, '1);
+    apb_write(12'hFFC, '1);
+    expect_read(ID, '1, 32'h4D530100);
+    expect_read(CLOCK_STATUS, '1, 0);
+    expect_read(APPLIED_FRAME, '1, 0);
+    expect_read(FRAME_COUNT, '1, 0);
+    expect_read(12'h048, '1, 0);
+    expect_read(12'hFFC, '1, 0);
+    expect_read(12'h100, '1, 0);
+
+    apb_write(FRAME_CONFIG, 0);
+    apb_write(SCRAMBLING, 0);
+    apb_write(TIMING_GAIN, 32'hA04);
+    apb_write(CARRIER_GAIN, 32'h803);
+    apb_write(SOF_THRESHOLD, 32'd4096);
+    apb_write(SYNC_CONFIG, 32'h302);
+    apb_write(FREQ_AVERAGE, 32'h10);
+    apb_write(INPUT_CONFIG, 0);
+    apb_write(OUTPUT_CONFIG, 0);
+    wait_status(STATUS, 32'h100, 0, 40);
+
+    // soft reset and clock stop of every domain while idle
+    apb_write(SOFT_RESET, 32'h7);
+    expect_read(SOFT_RESET, '1, 32'h7);
+    wait_status(CLOCK_STATUS, 32'h670, 32'h670, 20);
+    apb_write(CLOCK_STOP, 32'h7);
+    expect_read(CLOCK_STOP, '1, 32'h7);
+    wait_status(CLOCK_STATUS, 32'h7, 32'h7, 20);
+    apb_write(CLOCK_STOP, 32'h0);
+    apb_write(SOFT_RESET, 32'h0);
+    wait_status(CLOCK_STATUS, '1, 0, 40);
+
+    // traffic at the nominal clocks
+    $display("traffic");
+    samples_on = 1'b1;
+    wait_symbols(1500, 200000);
+    expect_read(STATUS, 32'h3, 32'h2);
+    apb_read(FRAME_COUNT, data);
+    if (data == 0) fail("frame count did not move");
+    apb_read(FREQUENCY, data);
+    if (data[23:16] !== 8'h83) fail("frequency word does not show the applied gains");
+
+    // clock ratios with stalls at the symbol port
+    $display("clock ratios");
+    sample_duty = 30;
+    set_clocks(24000, 7408, 8000, 20000);
+    wait_symbols(800, 400000);
+    set_clocks(11112, 12000, 8000, 20000);
+    wait_symbols(800, 400000);
+    set_clocks(8000, 7408, 8000, 20000);
+    ready_percent = 50;
+    wait_symbols(800, 400000);
+    set_clocks(11112, 7408, 20000, 30000);
+    ready_percent = 70;
+    wait_symbols(800, 400000);
+    set_clocks(11112, 7408, 5000, 7000);
+    ready_percent = 20;
+    wait_symbols(500, 400000);
+    set_clocks(11112, 7408, 8000, 20000);
+    ready_percent = 100;
+    sample_duty = 60;
+    wait_symbols(300, 100000);
+
+    // clock stops and restarts in random order
+    $display("clock stops");
+    for (int event_index = 0; event_index < 24; event_index++) begin
+      stop_event($urandom_range(2), $urandom_range(10, 90));
+      wait_symbols(20, 100000);
+    end
+    expect_read(STICKY, '1, 0);
+
+    // graceful DCLK stop under sym_ready low
+    $display("graceful stop");
+    ready_forced_low = 1'b1;
+    while (!sym_valid) @(posedge dclk);
+    apb_write(CLOCK_STOP, 32'h4);
+    repeat (10) @(posedge pclk);
+    expect_read(CLOCK_STATUS, 32'h104, 32'h100);
+    if (!sym_valid) fail("offered symbol withdrawn by the stop");
+    ready_forced_low = 1'b0;
+    wait_status(CLOCK_STATUS, 32'h104, 32'h004, 20);
+    if (sym_valid) fail("symbol offered with DCLK stopped");
+    if (gated_pulses[2] == 0) fail("no gated DCLK pulses seen");
+    data = 32'(gated_pulses[2]);
+    repeat (50) @(posedge dclk);
+    if (gated_pulses[2] != int'(data)) fail("gated DCLK ran while closed");
+    apb_write(CLOCK_STOP, 32'h0);
+    wait_symbols(100, 100000);
+
+    // a restart written while the stop is pending withdraws it
+    ready_forced_low = 1'b1;
+    while (!sym_valid) @(posedge dclk);
+    apb_write(CLOCK_STOP, 32'h4);
+    repeat (10) @(posedge pclk);
+    apb_write(CLOCK_STOP, 32'h0);
+    repeat (10) @(posedge pclk);
+    expect_read(CLOCK_STATUS, 32'h104, 32'h000);
+    ready_forced_low = 1'b0;
+    wait_symbols(100, 100000);
+
+    // restart latency
+    $display("restart latency");
+    for (int trial = 0; trial < 8; trial++) begin
+      measure_restart();
+      wait_symbols(50, 100000);
+    end
+
+    // posted writes while CCLK is stopped, the last one wins
+    $display("posted writes");
+    apb_read(APPLIED_FRAME, applied_before);
+    apb_write(CLOCK_STOP, 32'h2);
+    wait_status(CLOCK_STATUS, 32'h2, 32'h2, 20);
+    apb_write(CARRIER_GAIN, 32'h105);
+    apb_write(CARRIER_GAIN, 32'h206);
+    apb_write(CARRIER_GAIN, 32'h307);
+    expect_read(STATUS, 32'h100, 32'h100);
+    expect_read(CARRIER_GAIN, '1, 32'h307);
+    repeat (20) @(posedge pclk);
+    expect_read(STATUS, 32'h100, 32'h100);
+    apb_write(CLOCK_STOP, 32'h0);
+    wait_status(STATUS, 32'h100, 0, 40);
+    wait_symbols(80, 100000);
+    expect_read(FREQUENCY, 32'hFF0000, 32'h370000);
+    apb_read(APPLIED_FRAME, data);
+    if (data == applied_before) fail("APPLIED_FRAME did not move");
+
+    // spectral inversion and pilot skipping
+    $display("inversion and skipping");
+    invert_state = 1;
+    apb_write(INPUT_CONFIG, 1);
+    skip_state = 1;
+    apb_write(OUTPUT_CONFIG, 1);
+    wait_symbols(600, 200000);
+    if (invert_state != 2) fail("spectral inversion never seen");
+    if (skip_state != 2) fail("pilot skipping never seen");
+
+    // From here flushes cut frames.
+    strict = 1'b0;
+    have_last = 1'b0;
+    frame_position = (expected_symbol + 31) % 32;
+
+    // each soft reset alone in mid-traffic, with an access right after it ends
+    $display("soft resets");
+    for (int domain = 0; domain < 3; domain++) begin
+      $display("soft reset %0d at %0t ps", domain, $realtime);
+      apb_write(SOFT_RESET, 32'(1 << domain));
+      wait_status(CLOCK_STATUS, 32'(16 << domain), 32'(16 << domain), 20);
+      if (domain == 2) begin
+        repeat (3) @(posedge dclk);
+        if (sym_valid) fail("sym_valid high during DCLK reset");
+      end
+      repeat (40) @(posedge pclk);
+      expect_read(CLOCK_STATUS, 32'(domain == 2 ? 32'h400 : 32'h200),
+                  32'(domain == 2 ? 32'h400 : 32'h200));
+      apb_write(SOFT_RESET, 0);
+      expect_read(ID, '1, 32'h4D530100);
+      wait_status(CLOCK_STATUS, 32'h670, 0, 40);
+      if (domain != 0) expect_start = 1'b1;
+      wait_symbols(300, 200000);
+    end
+    expect_read(STICKY, '1, 0);
+
+    // overflow while CCLK is stopped: the flush waits for the restart
+    $display("overflow");
+    apb_write(CLOCK_STOP, 32'h2);
+    sample_duty = 100;
+    repeat (700) @(posedge sclk);
+    expect_read(STICKY, 32'h1, 32'h1);
+    expect_read(CLOCK_STATUS, 32'h200, 32'h200);
+    sample_duty = 60;
+    apb_write(CLOCK_STOP, 32'h0);
+    wait_status(CLOCK_STATUS, 32'h200, 0, 40);
+    wait_symbols(300, 200000);
+    apb_write(STICKY, 32'h1);
+    expect_read(STICKY, '1, 0);
+
+    // samples offered while the SCLK gate is closed
+    $display("dropped samples");
+    checking = 1'b0;
+    apb_write(CLOCK_STOP, 32'h1);
+    wait_status(CLOCK_STATUS, 32'h1, 32'h1, 20);
+    repeat (20) @(posedge sclk);
+    expect_read(STICKY, 32'h2, 32'h2);
+    apb_write(CLOCK_STOP, 0);
+    wait_status(CLOCK_STATUS, 32'h1, 32'h0, 20);
+    repeat (10) @(posedge pclk);
+    apb_write(STICKY, 32'h2);
+    expect_read(STICKY, '1, 0);
+
+    $display("FIGURE restart_cycles %0d", restart_worst);
+    $display("symbols received %0d", received);
+    if (errors != 0) begin
+      $display("FAIL: %0d errors", errors);
+      $fatal(1, "infrastructure test failed");
+    end
+    $display("PASS");
+    $finish;
+  end
+
+  initial begin
+    #(64'd20_000_000_000);
+    $display("FAIL: timeout");
+    $fatal(1, "timeout");
+  end
+
+endmodule
