@@ -36,13 +36,13 @@ scan-stitch: $(SCAN_DIR)/cells.v
 	grep "^scan:" $(SCAN_DIR)/stitch.log
 	$(call shift_chains,$(SCAN_DIR)/stitched.v,$(SCAN_DIR)/scan_chains.txt)
 
-# four-state reset: the RTL with its control registers, then the netlist at its ports
+# four-state reset: the RTL with its control registers, then the netlist with every flop
 RESET_NETLIST ?= build/flow/placed.v
 reset-sim: $(SCAN_DIR)/cells.v
 	scripts/reset_sim.sh --control --self-test rtl/reset_sync.sv $(VERIFY_DIR)/reset_rtl "$(SIMULATE_RTL)" \
 		$(VERIFY_RTL) tb/scan/clock_gate_cells.v $(SRAM_MODELS)
 	@test -f $(RESET_NETLIST) || { echo "reset: FAIL, no netlist $(RESET_NETLIST)"; exit 1; }
-	scripts/reset_sim.sh $(VERIFY_DIR)/reset_netlist "$(SIMULATE_NETLIST)" $(NETLIST_MODELS) $(RESET_NETLIST)
+	scripts/reset_sim.sh --flops $(VERIFY_DIR)/reset_netlist "$(SIMULATE_NETLIST)" $(NETLIST_MODELS) $(RESET_NETLIST)
 
 # the bench's clock-stop run with a phase monitor on each root gate, on RTL and netlist
 CLOCK_STOP_NETLIST ?= build/flow/placed.v

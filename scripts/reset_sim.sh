@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # four-state reset simulation of the RTL or a netlist
-# usage: reset_sim.sh [--control] [--self-test FILE] OUT_DIR "SIMULATOR" SOURCES...
+# usage: reset_sim.sh [--control] [--flops] [--self-test FILE] OUT_DIR "SIMULATOR" SOURCES...
 set -euo pipefail
 
 defines=()
@@ -8,6 +8,7 @@ broken_file=""
 while [[ $# -gt 0 && $1 == --* ]]; do
     case $1 in
         --control) defines+=("+define+CONTROL_STATE"); shift ;;
+        --flops) defines+=("+define+FLOP_STATE" tb/reset/flop_state_check.sv); shift ;;
         --self-test) broken_file=$2; shift 2 ;;
         *) echo "reset: unknown option $1" >&2; exit 2 ;;
     esac

@@ -122,6 +122,20 @@ module reset_tb;
   end
 `endif
 
+`ifdef FLOP_STATE
+  // every flop of the netlist
+  task automatic check_flops();
+    int counted;
+    counted = flop_check_pkg::unknown_flops;
+    -> flop_check_pkg::check;
+    #0.1;
+    if (flop_check_pkg::unknown_flops > counted) begin
+      $display("unknown after reset: %0d flops", flop_check_pkg::unknown_flops - counted);
+      errors++;
+    end
+  endtask
+`endif
+
   // one APB read, data taken at the end of the access phase
   task automatic apb_read(input logic [11:0] address);
     @(posedge pclk);
@@ -156,6 +170,9 @@ module reset_tb;
     check_control();
     clocks_watched = 1'b1;
 `endif
+`ifdef FLOP_STATE
+    check_flops();
+`endif
 
     // every mapped register, then one unmapped address
     for (int address = 'h000; address <= 'h044; address += 4) apb_read(address);
@@ -164,6 +181,9 @@ module reset_tb;
     check_ports("after the reads:");
 `ifdef CONTROL_STATE
     check_control();
+`endif
+`ifdef FLOP_STATE
+    check_flops();
 `endif
 
     if (errors) $fatal(1, "reset: %0d unknown values", errors);
