@@ -7,7 +7,7 @@ if {![info exists scan_chain_file]} {
 }
 set chains_per_domain {CCLK 5 SCLK 1 DCLK 1 PCLK 1}
 set clock_ports {cclk CCLK sclk SCLK dclk DCLK pclk PCLK}
-set chain_count 8
+set chain_count [tcl::mathop::+ {*}[dict values $chains_per_domain]]
 
 proc pin_net {inst pin} {
     set iterm [$inst findITerm $pin]
