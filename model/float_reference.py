@@ -67,9 +67,8 @@ def sof_metric(symbols):
     power = np.abs(products)
     correlation = np.convolve(products, pattern[::-1], mode="valid")
     energy = np.convolve(power, np.ones(len(pattern)), mode="valid")
-    metric = np.abs(correlation) / np.maximum(energy, 1e-12)
-    # metric[n] covers symbols n .. n + 25, so pad to index by the SOF start
-    return metric
+    # metric[n] covers symbols n to n + 25, so n is the candidate SOF start
+    return np.abs(correlation) / np.maximum(energy, 1e-12)
 
 
 def find_frames(symbols, frame_length, threshold=0.7):

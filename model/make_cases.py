@@ -15,8 +15,8 @@ from maloja_sync import (CARRIER_GAIN, FRAME_CONFIG, SCRAMBLING, SOF_THRESHOLD, 
 END_OF_WRITES = "fff00000000"
 END_OF_RUN_WRITES = "fffffffff00000000"
 
-# Every case sets the correlator threshold, well above the false peaks of random data at the
-# cases' noise levels and below the true SOF peak.
+# The correlator threshold is written although it equals the reset value, so the expected
+# output does not rest on the reset value.
 THRESHOLD = 320
 
 # CARRIER_GAIN and TIMING_GAIN written in the registers case
@@ -30,8 +30,7 @@ LANDING_LATEST = 400
 
 class Case:
     def __init__(self, name, modulation, short, pilots, frames, lead=120, tail=0, cut=None,
-                 scrambling=0,
-                 verify_count=None, es_n0_db=20.0, frequency_offset=2e-4, phase=0.7,
+                 scrambling=0, verify_count=None, es_n0_db=20.0, frequency_offset=2e-4, phase=0.7,
                  phase_noise=0.001, timing_offset=0.3, clock_offset_ppm=40.0, skip_pilots=False,
                  register_change=False, extra_writes=(), seed=1):
         self.name = name
@@ -62,8 +61,8 @@ class Case:
 
     def stream(self):
         """Frames, and tail symbols of one more frame, so the last full frame leaves the pilot buffer."""
-        return Stream(self.format, self.frames + (1 if self.tail else 0), scrambling=self.scrambling,
-                      lead=self.lead, seed=self.seed)
+        return Stream(self.format, self.frames + (1 if self.tail else 0),
+                      scrambling=self.scrambling, lead=self.lead, seed=self.seed)
 
     def symbol_count(self):
         if self.cut is not None:
