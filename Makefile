@@ -1,8 +1,6 @@
 # maloja_sync build: synthesis, floorplan, power grid, scan and placement, with checks
 include tools/tools.mk
--include mk/model.mk
--include mk/bench.mk
--include mk/ci.mk
+-include $(filter-out mk/flow.mk,$(wildcard mk/*.mk))
 
 FLOW_DIR := build/flow
 STAMP_DIR := $(FLOW_DIR)/stamps
