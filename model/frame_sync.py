@@ -26,8 +26,8 @@ FLAG_LOCKED = 1 << 7
 FLAG_REF_SHIFT = 8
 
 # slots from a symbol at tl to its load into the fs register
-SYMBOL_DELAY = 28
-RESTART_HOLDOFF = 27
+SYMBOL_DELAY = 30
+RESTART_HOLDOFF = 29
 WINDOW = plframe.SOF_SYMBOLS - 1
 
 X_Q_TAPS = (4, 6, 15)
@@ -84,9 +84,11 @@ class FrameSync:
     """
 
     def __init__(self):
+        self.newest = (0, 0)
         self.previous = (0, 0)
         self.window = deque([(0, 0)] * WINDOW, maxlen=WINDOW)
         self.sums = (0, 0)
+        self.metric = 0
         self.delay = deque([(0, 0)] * SYMBOL_DELAY, maxlen=SYMBOL_DELAY)
 
         self.state = SEARCH
@@ -110,9 +112,10 @@ class FrameSync:
     # correlator front: one differential product a slot
 
     def _product(self, tl_i, tl_q):
-        a, b = quantize(tl_i), quantize(tl_q)
+        a, b = self.newest
         c, d = self.previous
-        self.previous = (a, b)
+        self.previous = self.newest
+        self.newest = (quantize(tl_i), quantize(tl_q))
         real = saturate((a * c + b * d) >> 4, 6)
         imag = saturate((b * c - a * d) >> 4, 6)
         return real, imag
@@ -125,7 +128,7 @@ class FrameSync:
             total_imag += sign * imag
         return total_real, total_imag
 
-    def _metric(self):
+    def _magnitude(self):
         a, b = abs(self.sums[0]), abs(self.sums[1])
         return max(a, b) + (min(a, b) >> 1)
 
@@ -188,7 +191,8 @@ class FrameSync:
                 flags |= SOF_QUADRANTS[self.symbol] << FLAG_REF_SHIFT
 
         # correlator pipeline
-        hit = self._metric() >= threshold
+        hit = self.metric >= threshold
+        metric = self._magnitude()
         sums = self._correlate()
         product = self._product(tl_i, tl_q)
 
@@ -280,6 +284,7 @@ class FrameSync:
             self.frame_locked = False
 
         # registers loaded by the closing edge
+        self.metric = metric
         self.sums = sums
         self.window.append(product)
         self.delay.append((tl_i, tl_q))

@@ -1,6 +1,6 @@
 // Frame synchronizer: finds the DVB-S2 SOF with a differential correlator, goes from search
 // through verify to lock, follows header, slots and pilot blocks with counters, and descrambles
-// every symbol after the header. Symbols are delayed by 28 slots before the output register so
+// every symbol after the header. Symbols are delayed by 30 slots before the output register so
 // that the SOF symbols can be flagged once the correlator has seen the end of the SOF.
 module frame_sync
   import maloja_pkg::*;
@@ -26,8 +26,8 @@ module frame_sync
   output logic [15:0]           frame_count
 );
 
-  localparam int DELAY = 28;
-  localparam logic [4:0] RESTART_HOLDOFF = 5'd27;
+  localparam int DELAY = 30;
+  localparam logic [4:0] RESTART_HOLDOFF = 5'd29;
   // SOF bits 0x18D2E82, first transmitted bit in bit 0
   localparam logic [31:0] SOF_BITS = 32'h0105D2C6;
 
@@ -108,15 +108,21 @@ module frame_sync
   logic        hit;
 
   frame_sync_correlator u_correlator (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .phase  (phase),
-    .tl_i   (tl_i),
-    .tl_q   (tl_q),
-    .metric (metric)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .slot_phase (slot_phase),
+    .tl_i       (tl_i),
+    .tl_q       (tl_q),
+    .metric     (metric)
   );
 
-  assign hit = {5'd0, metric} >= threshold;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit <= 1'b0;
+    end else if (phase[0]) begin
+      hit <= {5'd0, metric} >= threshold;
+    end
+  end
 
   // symbol delay line
   logic signed [11:0] delay_i [DELAY];
@@ -148,13 +154,10 @@ module frame_sync
   logic       frame_end;
 
   always_comb begin
-    case ({modulation, short_frames})
-      3'b000: last_slot = 9'd359;
-      3'b001: last_slot = 9'd89;
-      3'b010: last_slot = 9'd239;
-      3'b011: last_slot = 9'd59;
-      3'b100, 3'b110: last_slot = 9'd179;
-      default: last_slot = 9'd44;
+    case (modulation)
+      MOD_QPSK: last_slot = short_frames ? 9'd89 : 9'd359;
+      MOD_8PSK: last_slot = short_frames ? 9'd59 : 9'd239;
+      default: last_slot = short_frames ? 9'd44 : 9'd179;
     endcase
   end
 
@@ -224,6 +227,30 @@ module frame_sync
     end
   end
 
+  // The decision is formed in phase 1 and applied at the end of the slot, which keeps the
+  // threshold compare, the state logic and the counter updates in separate cycles.
+  logic [1:0] decided_state;
+  logic       decided_tracking;
+  logic [3:0] decided_verified;
+  logic [3:0] decided_missed;
+  logic       decided_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decided_state <= SEARCH;
+      decided_tracking <= 1'b0;
+      decided_verified <= '0;
+      decided_missed <= '0;
+      decided_start <= 1'b0;
+    end else if (phase[1]) begin
+      decided_state <= next_state;
+      decided_tracking <= next_tracking;
+      decided_verified <= next_verified;
+      decided_missed <= next_missed;
+      decided_start <= start;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SEARCH;
@@ -236,11 +263,11 @@ module frame_sync
       frame_count <= '0;
       cfg_apply <= 1'b1;
     end else if (slot_end) begin
-      state <= next_state;
-      tracking <= next_tracking;
-      verified <= next_verified;
-      missed <= next_missed;
-      cfg_apply <= next_state == SEARCH || start;
+      state <= decided_state;
+      tracking <= decided_tracking;
+      verified <= decided_verified;
+      missed <= decided_missed;
+      cfg_apply <= decided_state == SEARCH || decided_start;
 
       if (restart_search) begin
         holdoff <= RESTART_HOLDOFF;
@@ -248,15 +275,15 @@ module frame_sync
         holdoff <= holdoff - 5'd1;
       end
 
-      if (start) begin
-        frame_locked <= next_state == LOCK;
-        frame_valid <= state == LOCK && next_state == LOCK;
-        if (state == LOCK && next_state == LOCK) begin
+      if (decided_start) begin
+        frame_locked <= decided_state == LOCK;
+        frame_valid <= state == LOCK && decided_state == LOCK;
+        if (state == LOCK && decided_state == LOCK) begin
           frame_count <= frame_count + 16'd1;
-        end else if (next_state == LOCK) begin
+        end else if (decided_state == LOCK) begin
           frame_count <= '0;
         end
-      end else if (!next_tracking) begin
+      end else if (!decided_tracking) begin
         frame_locked <= 1'b0;
         frame_valid <= 1'b0;
       end
@@ -272,11 +299,11 @@ module frame_sync
       symbol <= '0;
       slot <= '0;
     end else if (slot_end) begin
-      if (start) begin
+      if (decided_start) begin
         field <= FIELD_HEADER;
         symbol <= '0;
         slot <= '0;
-      end else if (next_tracking) begin
+      end else if (decided_tracking) begin
         case (field)
           FIELD_HEADER: begin
             if (symbol == 7'd89) begin

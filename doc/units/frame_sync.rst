@@ -3,7 +3,7 @@ Frame synchronizer
 
 The frame synchronizer (``frame_sync``) finds the DVB-S2 physical-layer frames in the symbol stream of the timing loop and marks every symbol with its place in the frame. A differential correlator compares the last 26 symbols with the start-of-frame (SOF) field in every slot. Its cheap magnitude is held against a register threshold, and a small state machine goes from search through verify to lock. Once a frame start is accepted, counters set by the modulation, frame size and pilot mode follow the header, the slots and the pilot blocks, and the PL descrambler turns every symbol after the header back by its Gold-code rotation. The framing follows ETSI EN 302 307-1, clause 5.5 (PL framing).
 
-Because the SOF is only recognised at its last symbol, the unit delays the symbols by a fixed 28 slots before its output register. The flags of the SOF symbols can then be set once the correlator peak has been seen. The Python class ``FrameSync`` in ``model/frame_sync.py`` reproduces every output in every slot, and ``model/plframe.py`` holds the framing helpers that both the model and the vector generator use.
+Because the SOF is only recognised at its last symbol, the unit delays the symbols by a fixed 30 slots before its output register. The flags of the SOF symbols can then be set once the correlator peak has been seen. The Python class ``FrameSync`` in ``model/frame_sync.py`` reproduces every output in every slot, and ``model/plframe.py`` holds the framing helpers that both the model and the vector generator use.
 
 Ports
 -----
@@ -104,7 +104,7 @@ A window is a hit when ``metric >= threshold``, as an unsigned 16-bit compare.
 Synchronization states
 ----------------------
 
-The state machine decides once a slot, at the slot in which the metric of a window is complete. In search every hit starts a frame. In verify and lock only the window that ends exactly one frame length after the last accepted SOF is looked at, and a hit elsewhere is ignored.
+The state machine decides once a slot, on the window whose metric was completed in the slot before. In search every hit starts a frame. In verify and lock only the window that ends exactly one frame length after the last accepted SOF is looked at, and a hit elsewhere is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +129,7 @@ The state machine decides once a slot, at the slot in which the metric of a wind
      - miss count plus one; search if that reaches the miss limit (0 acts as 1), else the frame starts where it was expected
    * - any
      - ``restart_search``
-     - search at once, and a hold-off of 27 slots
+     - search at once, and a hold-off of 29 slots
 
 With the reset values (verify count 2, miss limit 3), lock is declared at the third SOF in a row and lost at the third expected SOF missed in a row. The hold-off after ``restart_search`` makes sure that a frame is only found in a window of symbols that all arrived after the restart, since the correlator window still holds symbols from before the flush. There is no hold-off after reset.
 
@@ -140,7 +140,7 @@ Frame counters
 
 A frame is a 90-symbol header, then ``S`` slots of 90 symbols, with a 36-symbol pilot block after every 16th slot except the last when pilots are on. ``S`` is 360, 240 or 180 for QPSK, 8PSK and 16APSK in normal frames, and a quarter of that in short frames. An 8PSK normal frame with pilots therefore has 240 slots, 14 pilot blocks and 22,194 symbols, and a 16APSK short frame with pilots has 4,212 symbols.
 
-The counters are a field kind (header, data or pilot), a symbol index within the field and a slot index. They describe the symbol that goes into the output register in the current slot. The expected SOF of the next frame is checked in the slot whose symbol is the last of the frame, that is the last symbol of slot ``S - 1``. With the delay of 28 slots, that is exactly the slot in which the window ending with the next frame's 26th symbol has its metric.
+The counters are a field kind (header, data or pilot), a symbol index within the field and a slot index. They describe the symbol that goes into the output register in the current slot. The expected SOF of the next frame is checked in the slot whose symbol is the last of the frame, that is the last symbol of slot ``S - 1``. With the delay of 30 slots, that is exactly the slot in which the decision on the window ending with the next frame's 26th symbol is made.
 
 PL descrambler
 --------------
@@ -195,29 +195,41 @@ The unit holds its own copy of the shadow fields. ``cfg_apply`` is high in every
 Latency and slot schedule
 -------------------------
 
-A symbol at ``tl_i``/``tl_q`` in slot ``u`` is in ``fs_i``/``fs_q`` in slot ``u + 29``. In the model, the step that receives it returns it 28 steps later. The correlator of the SOF whose last symbol arrives in slot ``t`` decides at the edge that ends slot ``t + 2``, and the first SOF symbol enters the output register at the end of slot ``t + 3``.
+A symbol at ``tl_i``/``tl_q`` in slot ``u`` is in ``fs_i``/``fs_q`` in slot ``u + 31``. In the model, the step that receives it returns it 30 steps later. The correlator works on the SOF whose last symbol arrives in slot ``t`` as follows, and the first SOF symbol then enters the output register at the end of slot ``t + 5``.
 
 .. list-table::
    :header-rows: 1
 
-   * - phase
+   * - slot
+     - phase
      - operations
-   * - 0
-     - The new symbol is cut to 6 bits, and the real part of its differential product is loaded. The first group of 9 window products is summed, and the accumulator completes the previous slot's sum.
-   * - 1
-     - The imaginary part of the product is loaded. The second group of 8 products is summed, the accumulator starts a new sum, and the metric of the completed sum is loaded.
-   * - 2
-     - The third group of 8 is summed. The threshold compare, the state machine, the counters, the scrambling registers, the configuration copy, the delay line, the product window and the output registers are all loaded.
+   * - ``t``
+     - 2
+     - The symbol is cut to 6 bits, and the one before it moves on.
+   * - ``t + 1``
+     - 0, 1, 2
+     - The real partial products are formed in phase 0, added and cut in phase 1, while the imaginary ones are formed. Those are subtracted and cut in phase 2, and the product enters the window.
+   * - ``t + 2``
+     - 0, 1, 2
+     - One group of the window is summed in each phase, products 1 to 9, 10 to 18 and 19 to 25, each in two registered halves.
+   * - ``t + 3``
+     - 0, 1, 2
+     - The accumulator completes the sum in phase 0. The absolute values are loaded in phase 1 and the metric in phase 2.
+   * - ``t + 4``
+     - 0, 1, 2
+     - The threshold compare is loaded in phase 0 and the decision in phase 1. The state, the counters, the scrambling registers, the configuration copy, the delay line and the output registers are loaded in phase 2.
+
+The window is kept in 27 places that move by 9 places in every cycle, so that the adders always read the same nine places and need no multiplexer. In phase 0 the places 0 to 24 hold products 1 to 25 and the last two places hold zeros.
 
 Reset
 -----
 
-Every register resets to 0, with the state in search, ``cfg_apply`` at 1 and the delay line, the window and the sums at 0.
+Every register resets to 0, except ``cfg_apply``, which resets to 1, and the local copies of the slot phase, which reset to phase 0. The unit therefore starts in search with the delay line, the window and the sums at 0.
 
 Size
 ----
 
-The unit holds 1,219 flip-flops, of which the symbol delay line takes 672 and the product window 300. Synthesized against the slow library it comes to about 5,700 cells. Most flip-flops load once a slot, so when synthesis turns those enables into clock gates (about 200 gates) the unit comes to about 3,400 cells. The clock of 7.407 ns is met by synthesis's own estimate of the layout, and the longest paths run from the configuration select and from the phase decode.
+The unit holds 1,372 flip-flops, of which the symbol delay line takes 720 and the product window 324. Synthesized against the slow library it comes to about 5,900 cells. About 950 flip-flops load once a slot, so when synthesis turns those enables into clock gates (about 160 gates) the unit comes to about 4,000 cells. The clock of 7.407 ns is met by synthesis's own estimate of the layout. Built for speed, the longest path (a group sum of the correlator) takes about 2.9 ns.
 
 Unit test
 ---------
