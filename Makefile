@@ -5,7 +5,11 @@ include tools/tools.mk
 FLOW_DIR := build/flow
 STAMP_DIR := $(FLOW_DIR)/stamps
 EQ_DIR := $(FLOW_DIR)/equivalence
+# RTL from the design description; while that names no top, every file in rtl/, packages first
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(filter rtl/maloja_sync.sv,$(RTL_FILES)),)
+RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+endif
 FUNC_SDC := constraints/func.sdc
 STAGE_SETUP := flow/setup.tcl $(FUNC_SDC)
 

@@ -12,8 +12,10 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.3
 # period, and routability because the strips close Metal1 to Metal4 along both long edges.
 global_placement -timing_driven -routability_driven -density 0.65
 
-# buffer trees for the scan enable and resets, fan-out at most 8, slew and load limits
+# a buffer at every signal port, buffer trees for the scan enable and resets, fan-out at
+# most 8, slew and load limits
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 check_placement
