@@ -448,7 +448,9 @@ module maloja_sync
   sample_feeder u_sample_feeder (
     .clk            (cclk_gated),
     .rst_n          (cclk_rst_n),
+    .slot_phase     (slot_phase),
     .slot_end       (slot_end),
+    .slot_idle      (slot_idle),
     .consume        (consume),
     .clear          (input_read_clear),
     .read_available (input_read_available),

@@ -3,8 +3,8 @@ Infrastructure
 
 The infrastructure is everything around the five core units: sample capture, the two FIFOs, the
 sample feeder and core sequencer, the output stage, the APB register file, the configuration and
-status crossings, and the clock and reset control. It is about 2,000 cells and sits in four
-clock domains.
+status crossings, and the clock and reset control. It sits in four clock domains and
+synthesizes to about 4,100 cells, 1,100 of them registers, with the two FIFO macros.
 
 Data path
 ---------
@@ -15,10 +15,12 @@ pairs two samples into one word ``{q1, i1, q0, i0}`` and registers it for the in
 port. The word is written one cycle later. A full FIFO at a word starts an overflow (see below).
 
 On CCLK the sample feeder reads words from the input FIFO's port B. The read data is registered
-at the macro's pins in the cycle after the read, and the feeder unpacks it into a queue of six
-samples whose first three entries are ``head_i0`` to ``head_q2``. The feeder reads ahead only
-while the queue and the reads in flight fit, and pops ``consume`` samples at the edge that ends
-slot phase 2.
+at the macro's pins in the cycle after the read, and the feeder stores it in a ring of four
+words (eight samples). The heads ``head_i0`` to ``head_q2`` are registers, loaded at the edge
+that ends slot phase 2 and at every edge between slots, either from the ring or straight from
+a word that lands at that edge. The feeder reads ahead only while the ring has room for the
+reads in flight, and pops ``consume`` samples at the edge that ends slot phase 2. It takes
+``consume`` in phase 1, so the pop starts at a local register.
 
 The core sequencer opens the core clock gate (``u_core_gate``, below the CCLK root gate) for
 whole slots. A slot starts in a phase-0 cycle only when all of these hold:
@@ -34,8 +36,11 @@ the new ``pp_i``, ``pp_q``, ``pp_sof`` and ``pp_pilot`` as ``{pilot, sof, q, i}`
 
 On DCLK the output stage reads port B, registers the read data at the macro's pins and moves it
 through a skid register into the ``sym_*`` output registers. Pilot symbols are dropped there when
-``OUTPUT_CONFIG[0]`` is set. ``sym_ready`` reaches only the output stage's control and its two
-data registers, never the FIFO read logic. A symbol can be transferred in every DCLK cycle.
+``OUTPUT_CONFIG[0]`` is set. ``sym_ready`` reaches only the output stage's valid registers and
+the load enables of the port and skid registers, never the FIFO read logic. A read is issued
+only while the pin register, the skid register and the read in flight hold at most one symbol,
+so the stage sustains two symbols in three DCLK cycles (83 Msym/s at 125 MHz), well above the
+core's 45 Msym/s, and a symbol can still be transferred in any DCLK cycle.
 
 Crossings
 ---------
@@ -132,4 +137,6 @@ stopped anywhere in a slot.
    * - total
      - about 15
 
-This leaves about half of the specification's limit of 32 cycles as margin.
+This leaves about half of the specification's limit of 32 cycles as margin. The unit test
+measures the count over eight restarts per run, at the nominal clocks, and saw 9 to 16 cycles
+over 20 seeds.
