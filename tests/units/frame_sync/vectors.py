@@ -77,7 +77,7 @@ def build(seed):
     second_length = plframe.frame_symbols(*SECOND[:3])
     append(noise_symbols(generator, 300))
     append(frames(generator, FIRST, 4), range(0, 4 * first_length, first_length))
-    append(noise_symbols(generator, 5000))
+    gap = append(noise_symbols(generator, 5000))
     base = append(frames(generator, FIRST, 3), range(0, 3 * first_length, first_length))
     events["restart_first"] = base + 2 * first_length + 1000
     base = append(frames(generator, FIRST, 2), range(0, 2 * first_length, first_length))
@@ -94,7 +94,11 @@ def build(seed):
     index = np.arange(count)
     noise = (generator.standard_normal(count) + 1j * generator.standard_normal(count)) * np.sqrt(0.5 * 10 ** (-SNR_DB / 10))
     rotation = np.exp(1j * (0.7 + 2 * np.pi * FREQUENCY * index))
-    received = (symbols + noise) * rotation * RADIUS
+    # The start of the gap, which is still descrambled as a missed frame, is sent at full scale,
+    # so that the clipped input, the saturating quantizer and the saturating negation are used.
+    level = np.full(count, float(RADIUS))
+    level[gap:gap + 1000] *= 8.2
+    received = (symbols + noise) * rotation * level
     tl_i = np.clip(np.round(received.real), -2048, 2047).astype(int)
     tl_q = np.clip(np.round(received.imag), -2048, 2047).astype(int)
 
