@@ -97,7 +97,7 @@ The signs ``s_1`` to ``s_25`` are:
 
    - - - - + + + + - + + + - + + - - + - - + - + + -
 
-A clean SOF gives a metric of about 400 to 450, depending on the angle of the frequency offset, because the cheap magnitude reads up to 12% high. Random data in the window gives a sum that is nearly Gaussian on each rail with an RMS of about 57 for QPSK, and somewhat more for 16APSK, whose outer ring is larger. The reset value of SOF_THRESHOLD is 320. With it, random QPSK data passes in about one window of 200,000, and a real SOF passes in nearly every frame at an Es/N0 of 12 dB and in five frames of six at 3 dB. The verify state rejects a false start within one frame. Note that the threshold is absolute and the metric grows with the square of the level, so it relies on the front end's level control. At twice the nominal radius the products saturate, and random data passes a threshold of 320 in about one window of ten.
+A clean SOF gives a metric of about 400 to 450, depending on the angle of the frequency offset, because the cheap magnitude reads up to 12% high. Random data in the window gives a sum that is nearly Gaussian on each rail with an RMS of about 57 for QPSK, and somewhat more for 16APSK, whose outer ring is larger. The reset value of SOF_THRESHOLD is 320. With it, random QPSK data passes in about one window of 200,000, and a real SOF passes in nearly every frame at an Es/N0 of 12 dB and in five frames of six at 3 dB. The verify state rejects a false start within one frame. Note that the threshold is absolute and the metric grows with the square of the level, so it relies on the front end's level control. At twice the nominal radius the products saturate, and random QPSK data passes a threshold of 320 in about three windows of a hundred.
 
 A window is a hit when ``metric >= threshold``, as an unsigned 16-bit compare.
 
