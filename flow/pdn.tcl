@@ -1,4 +1,4 @@
-# power grid: Metal1 rails, Metal5 and TopMetal1 straps, macro grids on the SRAMs
+# power grid: Metal1 rails, TopMetal1 straps, Metal5 straps over the strips
 set previous_stage 03_scan
 source flow/setup.tcl
 set block [ord::get_db_block]
@@ -26,7 +26,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core grid; its TopMetal1 straps are the block's supply pins. The floorplan put both
+# Core grid; its TopMetal1 straps are the block's supply pins. The cell rails run parallel
+# to Metal5 and reach TopMetal1 by via stacks, so Metal5 carries straps only over the
+# strips and stays free for signals elsewhere. The floorplan put both
 # FIFOs on one phase of the strap pitch, and VDD straps 31 um and 106 um into a FIFO cross
 # its VDD! band and its VDDARRAY! band in either turn.
 set core_left [expr {[[ord::get_db_core] xMin] / double([$block getDbUnitsPerMicron])}]
