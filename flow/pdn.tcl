@@ -28,9 +28,9 @@ foreach inst [$block getInsts] {
 
 # Core grid; its TopMetal1 straps are the block's supply pins. The cell rails run parallel
 # to Metal5 and reach TopMetal1 by via stacks, so Metal5 carries straps only over the
-# strips and stays free for signals elsewhere. The floorplan put both
-# FIFOs on one phase of the strap pitch, and VDD straps 31 um and 106 um into a FIFO cross
-# its VDD! band and its VDDARRAY! band in either turn.
+# strips and stays free for signals elsewhere. The floorplan put both FIFOs on one phase
+# of the strap pitch, and VDD straps 31 um and 106 um into a FIFO cross its VDD! band and
+# its VDDARRAY! band in either turn.
 set core_left [expr {[[ord::get_db_core] xMin] / double([$block getDbUnitsPerMicron])}]
 set strap_width 4.0
 set strap_offset [expr {fmod($fifo_left + 31.0 - $strap_width / 2 - $core_left, $strap_pitch)}]
