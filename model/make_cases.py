@@ -99,31 +99,6 @@ def write_lines(path, lines):
     path.write_text(header + "".join(line + "\n" for line in lines))
 
 
-def register_change_run(samples, writes):
-    """Model output with REGISTER_CHANGES written after REGISTER_CHANGE_AFTER output symbols.
-
-    The result must not depend on where in the landing range the write arrives, and it
-    must differ from the run without the write.
-    """
-    plain, model = maloja_sync.run(samples, writes)
-    if len(plain) <= REGISTER_CHANGE_AFTER:
-        raise RuntimeError("registers case: only %d output symbols" % len(plain))
-    slot = model.output_slots[REGISTER_CHANGE_AFTER]
-    results = []
-    for landing in (slot + LANDING_EARLIEST, slot + LANDING_LATEST):
-        changes = [(landing, address, data) for address, data in REGISTER_CHANGES]
-        symbols, _ = maloja_sync.run(samples, writes, changes)
-        results.append(symbols)
-    if results[0] != results[1]:
-        raise RuntimeError("registers case: the output depends on the landing slot")
-    if results[0] == plain:
-        raise RuntimeError("registers case: the gain change leaves the output unchanged")
-    first = next(index for index, (a, b) in enumerate(zip(plain, results[0])) if a != b)
-    if first <= REGISTER_CHANGE_AFTER:
-        raise RuntimeError("registers case: output differs before the write")
-    return results[0], first
-
-
 def make_case(case, folder):
     started = time.time()
     stream = case.stream()
@@ -133,7 +108,8 @@ def make_case(case, folder):
     run_writes = []
     note = ""
     if case.register_change:
-        symbols, first = register_change_run(samples, writes)
+        symbols, first = maloja_sync.run_with_writes_after(
+            samples, writes, REGISTER_CHANGE_AFTER, REGISTER_CHANGES, LANDING_EARLIEST, LANDING_LATEST)
         run_writes = [(REGISTER_CHANGE_AFTER, address, data) for address, data in REGISTER_CHANGES]
         note = ", change from output symbol %d" % first
     else:

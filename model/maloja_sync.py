@@ -196,3 +196,31 @@ def run(samples, writes=(), changes=(), trace=False):
     model = MalojaSync(writes, changes)
     symbols = model.run(samples, trace)
     return symbols, model
+
+
+def run_with_writes_after(samples, writes, count, run_writes, earliest=2, latest=400):
+    """Output when run_writes are made once count symbols have left the symbol port.
+
+    A CCLK setting applies at the next frame start, so the output must be the same for
+    every landing slot from earliest to latest slots after the one that produced symbol
+    count. Both ends of that range are run and compared. Returns the symbols and the
+    index of the first symbol that differs from the run without the writes.
+    """
+    plain, model = run(samples, writes)
+    if len(plain) <= count:
+        raise ValueError("only %d output symbols, the writes follow symbol %d" % (len(plain), count))
+    slot = model.output_slots[count]
+    results = []
+    for landing in (slot + earliest, slot + latest):
+        changes = [(landing, address, data) for address, data in run_writes]
+        symbols, _ = run(samples, writes, changes)
+        results.append(symbols)
+    if results[0] != results[1]:
+        raise ValueError("the output depends on the slot at which the writes land")
+    changed = [index for index, (a, b) in enumerate(zip(plain, results[0])) if a != b]
+    if not changed and len(plain) == len(results[0]):
+        raise ValueError("the writes leave the output unchanged")
+    first = changed[0] if changed else min(len(plain), len(results[0]))
+    if first <= count:
+        raise ValueError("the output changes before the writes are made")
+    return results[0], first
