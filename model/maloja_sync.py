@@ -42,6 +42,9 @@ CCLK_REGISTERS = (FRAME_CONFIG, SCRAMBLING, TIMING_GAIN, CARRIER_GAIN, SOF_THRES
 
 SYMBOL_WIDTH = 10
 
+# must equal the LAGS parameter that the top level gives the frequency estimator
+LAGS = 16
+
 
 def frame_fields(shadow):
     frame_config = shadow[FRAME_CONFIG]
@@ -84,7 +87,7 @@ class MalojaSync:
     as when a posted write lands there.
     """
 
-    def __init__(self, writes=(), changes=(), lags=16):
+    def __init__(self, writes=(), changes=(), lags=LAGS):
         self.registers = dict(RESET_VALUES)
         for address, data in writes:
             if address in self.registers:
