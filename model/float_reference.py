@@ -115,7 +115,9 @@ class CarrierLoop:
     corrects the loop's integrator by arg(sum) / (pi * (lags + 1)).
     """
 
-    def __init__(self, proportional=0.1, integral=0.004, lags=16, fields=16):
+    # The gains are those of the reset CARRIER_GAIN shifts (3 and 8) on a pilot field, about
+    # 0.86 * 2^-shift of the measured error, so the float loop shows what those gains allow.
+    def __init__(self, proportional=0.86 / 8, integral=0.86 / 256, lags=16, fields=16):
         self.proportional = proportional
         self.integral = integral
         self.lags = lags
