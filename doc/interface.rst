@@ -494,8 +494,8 @@ always work, because the registers are in PCLK.
    * - CCLK soft reset
      - the core (loops, frame synchronizer back to search, pilot buffer contents) and both
        FIFOs on both sides
-     - ``sym_valid`` falls, and output resumes at a ``sym_sof`` after relock. No symbol formed
-       before the reset reaches the port.
+     - a symbol already offered stays until it is taken. Output then resumes at a ``sym_sof``
+       after relock, and no other symbol formed before the reset reaches the port.
    * - DCLK soft reset
      - the output FIFO on both sides and the output skid buffer. ``sym_valid`` falls on a
        ``dclk`` edge.
