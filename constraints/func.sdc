@@ -58,11 +58,24 @@ set_input_delay {*}[at_mean_arrival PCLK] -min 0.0 $bus_inputs
 set_output_delay {*}[at_mean_arrival PCLK] -max 10.0 $bus_outputs
 set_output_delay {*}[at_mean_arrival PCLK] -min 0.0 $bus_outputs
 
-# scan ports, idle in this mode, at a quarter of the core period
-set scan_inputs [get_ports {scan_mode scan_en scan_in[*]}]
+# scan ports, idle in this mode, at a quarter of the period
+# Each scan input enters one chain, which stays within one domain, so its budget counts
+# against the clock of the flop that it reaches. Before the chains are stitched the
+# inputs reach nothing and count against CCLK.
+set scan_controls [get_ports {scan_mode scan_en}]
 set scan_budget [expr {0.25 * $cclk_period}]
-set_input_delay {*}[at_mean_arrival CCLK] -max $scan_budget $scan_inputs
-set_input_delay {*}[at_mean_arrival CCLK] -min 0.0 $scan_inputs
+set_input_delay {*}[at_mean_arrival CCLK] -max $scan_budget $scan_controls
+set_input_delay {*}[at_mean_arrival CCLK] -min 0.0 $scan_controls
+foreach port [get_ports {scan_in[*]}] {
+    set chain_clock CCLK
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
+        foreach clock [get_property $clock_pin clocks] { set chain_clock [get_name $clock] }
+    }
+    set chain_budget [expr {0.25 * [get_property [get_clocks $chain_clock] period]}]
+    set_input_delay {*}[at_mean_arrival $chain_clock] -max $chain_budget $port
+    set_input_delay {*}[at_mean_arrival $chain_clock] -min 0.0 $port
+}
 set_output_delay {*}[at_mean_arrival CCLK] -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival CCLK] -min 0.0 [get_ports {scan_out[*]}]
 
@@ -98,7 +111,11 @@ set landed_words {}
 foreach cell [get_cells -hierarchical {*.hold* *.captured* *.shadow* *.value*}] {
     if {![regexp {^(.*)\.(hold|captured|shadow|value)(\\?\[|\$|$)} [get_full_name $cell] -> module word]} continue
     if {![dict exists $crossing_modules $module]} continue
-    if {$word in {hold captured}} { lappend held_words $cell } else { lappend landed_words $cell }
+    if {$word in {hold captured}} {
+        lappend held_words $cell
+    } else {
+        lappend landed_words [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    }
 }
 set_max_delay $crossing_bound -ignore_clock_latency -from $held_words -to $landed_words
 set_false_path -hold -from $held_words -to $landed_words
