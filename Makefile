@@ -33,6 +33,8 @@ $(STAMP_DIR)/04_pdn.sha: $(STAMP_DIR)/03_scan.sha FORCE
 	@$(call content_stamp,$(STAMP_DIR)/03_scan.sha $(STAGE_SETUP) flow/pdn.tcl)
 $(STAMP_DIR)/05_place.sha: $(STAMP_DIR)/04_pdn.sha FORCE
 	@$(call content_stamp,$(STAMP_DIR)/04_pdn.sha $(STAGE_SETUP) flow/place.tcl)
+$(STAMP_DIR)/06_stitch.sha: $(STAMP_DIR)/05_place.sha FORCE
+	@$(call content_stamp,$(STAMP_DIR)/05_place.sha $(STAGE_SETUP) flow/stitch.tcl flow/scan_stitch.tcl)
 
 # synthesis
 synth: $(FLOW_DIR)/synth.v
@@ -53,17 +55,19 @@ $(FLOW_DIR)/02_pins.odb: $(FLOW_DIR)/01_floorplan.odb
 $(FLOW_DIR)/03_scan.odb: $(FLOW_DIR)/02_pins.odb
 $(FLOW_DIR)/04_pdn.odb: $(FLOW_DIR)/03_scan.odb
 $(FLOW_DIR)/05_place.odb: $(FLOW_DIR)/04_pdn.odb
-$(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v: $(FLOW_DIR)/05_place.odb
+$(FLOW_DIR)/06_stitch.odb: $(FLOW_DIR)/05_place.odb
+$(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/06_stitch.odb
 
 floorplan: $(FLOW_DIR)/04_pdn.odb
 place: $(FLOW_DIR)/placed.def
 
 # slack per clock and utilization of the placed design
 report: $(FLOW_DIR)/report.txt
-$(FLOW_DIR)/report.txt: $(FLOW_DIR)/05_place.odb flow/report.tcl
+$(FLOW_DIR)/report.txt: $(FLOW_DIR)/06_stitch.odb flow/report.tcl
 	$(call layout,flow/report.tcl) > $(FLOW_DIR)/report.log 2>&1 || { tail -20 $(FLOW_DIR)/report.log; exit 1; }
 
-# CI: synthesis through placement, then the flow's own checks and the floorplan check
+# CI: synthesis through placement and the scan stitch, then the flow's own checks and the
+# floorplan check
 ci-flow: $(FLOW_DIR)/placed.def $(FLOW_DIR)/report.txt
 	$(call layout,flow/check.tcl) > $(FLOW_DIR)/check.log 2>&1 || { grep -h "CHECK FAIL\|Error" $(FLOW_DIR)/check.log; exit 1; }
 	$(MAKE) floorplan-check

@@ -14,7 +14,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
         return $found
     }]
 }
-set previous_stage 05_place
+set previous_stage 06_stitch
 source flow/setup.tcl
 foreach query {get_ports get_pins get_cells get_nets get_clocks} {
     rename $query {}

@@ -21,5 +21,3 @@ detailed_placement
 check_placement
 
 write_db $flow_dir/05_place.odb
-write_def $flow_dir/placed.def
-write_verilog $flow_dir/placed.v

@@ -1,5 +1,5 @@
 # slack per clock at the slow corner, and the area of the placed design
-set previous_stage 05_place
+set previous_stage 06_stitch
 source flow/setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

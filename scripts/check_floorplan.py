@@ -316,6 +316,8 @@ def check(design, settings_text, lef_macros, cell_sizes, tech_vias):
     if flops and own == len(flops):
         notes.append("chains not stitched yet: every scan input reads its own flop")
     elif flops:
+        if own:
+            failures.append("%d scan inputs still read their own flop after stitching" % own)
         starts = [net for net, connections in design["nets"].items()
                   if any(instance == "PIN" and pin.startswith("scan_in") for instance, pin in connections)]
         if len(starts) != CHAINS:
