@@ -17,7 +17,7 @@ layout = laypnr -no_splash -threads 8 -exit $(1)
 SIMULATOR := poppy sim
 
 # Equivalence of the placed netlist with the RTL. The reference is the RTL without the scan
-# outputs, which the chains will drive, and the netlist copy turns them into inner wires.
+# outputs, which only the chains drive, and the netlist copy turns them into inner wires.
 # The tool refuses inputs in its working folder and paths through links, so it runs in
 # the real folder with its inputs one level below.
 define check_equivalence
