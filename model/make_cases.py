@@ -82,7 +82,7 @@ CASES = [
          frequency_offset=-1e-4, timing_offset=0.6, seed=14),
     Case("pilots_off", QPSK, True, False, frames=2, tail=1800, verify_count=0, es_n0_db=12.0,
          frequency_offset=0.0, phase_noise=0.0, seed=15),
-    Case("clock_stop", APSK16, True, True, frames=3, cut=10000, verify_count=0, skip_pilots=True,
+    Case("clock_stop", APSK16, True, True, frames=3, cut=8400, verify_count=0, skip_pilots=True,
          seed=16),
     Case("overflow", APSK16, True, True, frames=6, verify_count=0, scrambling=3, seed=17),
     Case("registers", APSK16, True, True, frames=3, tail=1800, verify_count=0, scrambling=262141,
