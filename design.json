@@ -1,21 +1,126 @@
 {
   "top": "maloja_sync",
-  "files": ["rtl/maloja_pkg.sv"],
+  "files": [
+    "rtl/maloja_pkg.sv",
+    "rtl/register_map_pkg.sv",
+    "rtl/apb_registers.sv",
+    "rtl/carrier_loop.sv",
+    "rtl/carrier_loop_cordic.sv",
+    "rtl/carrier_loop_derotator.sv",
+    "rtl/carrier_loop_detector.sv",
+    "rtl/carrier_loop_filter.sv",
+    "rtl/clock_gate.sv",
+    "rtl/config_cclk.sv",
+    "rtl/config_transfer.sv",
+    "rtl/core_sequencer.sv",
+    "rtl/domain_reset.sv",
+    "rtl/dual_clock_fifo.sv",
+    "rtl/event_transfer.sv",
+    "rtl/flush_control.sv",
+    "rtl/frame_sync.sv",
+    "rtl/frame_sync_correlator.sv",
+    "rtl/frame_sync_scrambler.sv",
+    "rtl/frequency_estimator.sv",
+    "rtl/frequency_estimator_lag.sv",
+    "rtl/frequency_estimator_vectoring.sv",
+    "rtl/maloja_sync.sv",
+    "rtl/output_stage.sv",
+    "rtl/pilot_buffer.sv",
+    "rtl/pilot_phase.sv",
+    "rtl/pilot_phase_divider.sv",
+    "rtl/pilot_phase_estimator.sv",
+    "rtl/pilot_phase_field.sv",
+    "rtl/pilot_phase_interpolator.sv",
+    "rtl/pilot_phase_rotator.sv",
+    "rtl/pilot_phase_scaler.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sample_capture.sv",
+    "rtl/sample_feeder.sv",
+    "rtl/sram_1p_256x32.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/status_snapshot.sv",
+    "rtl/symbol_writer.sv",
+    "rtl/sync_bit.sv",
+    "rtl/timing_loop.sv",
+    "rtl/timing_loop_coefficients.sv",
+    "rtl/timing_loop_detector.sv",
+    "rtl/timing_loop_filter.sv",
+    "rtl/timing_loop_interpolator.sv",
+    "rtl/timing_loop_nco.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "cclk", "period_ns": 7.407, "target_ns": 7.407},
-    {"port": "sclk", "period_ns": 11.111, "target_ns": 11.111},
-    {"port": "dclk", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "cclk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    },
+    {
+      "port": "sclk",
+      "period_ns": 11.111,
+      "target_ns": 11.111
+    },
+    {
+      "port": "dclk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": {"top": "maloja_sync_tb", "files": ["tb/maloja_sync_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
-            "plusargs": ["+test=workload"]},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "maloja_sync_tb",
+    "files": [
+      "tb/maloja_sync_tb.sv"
+    ],
+    "inc": [
+      "."
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=qpsk",
+      "+test=psk8_normal",
+      "+test=apsk16",
+      "+test=pilots_off",
+      "+test=overflow",
+      "+test=soft_reset_sclk",
+      "+test=soft_reset_cclk",
+      "+test=soft_reset_dclk",
+      "+test=registers",
+      "+test=clock_stop"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/maloja_sync.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
