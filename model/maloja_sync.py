@@ -29,7 +29,7 @@ RESET_VALUES = {
     FRAME_CONFIG: 0,
     SCRAMBLING: 0,
     TIMING_GAIN: 0x00A04,
-    CARRIER_GAIN: 0x00803,
+    CARRIER_GAIN: 0x00A06,
     SOF_THRESHOLD: 320,
     SYNC_CONFIG: 0x00302,
     FREQ_AVERAGE: 16,
@@ -43,7 +43,7 @@ CCLK_REGISTERS = (FRAME_CONFIG, SCRAMBLING, TIMING_GAIN, CARRIER_GAIN, SOF_THRES
 SYMBOL_WIDTH = 10
 
 # must equal the LAGS parameter that the top level gives the frequency estimator
-LAGS = 16
+LAGS = 8
 
 
 def frame_fields(shadow):

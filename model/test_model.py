@@ -42,7 +42,7 @@ EXTRA_CASES = [
                     frequency_offset=2e-4, extra_writes=[(maloja_sync.FREQ_AVERAGE, 8)], seed=21),
 ]
 
-# QPSK well above its threshold at the reset carrier gains, run on request (--margin)
+# QPSK at low Es/N0 with a carrier offset, at the reset carrier gains
 MARGIN_CASES = [
     make_cases.Case("qpsk_12db", make_cases.QPSK, True, True, frames=3, tail=1800, verify_count=0,
                     es_n0_db=12.0, frequency_offset=-1e-4, seed=31),
@@ -296,14 +296,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--fault", choices=FAULTS, help="spoil the model's output or the truth, which must fail")
     parser.add_argument("--verbose", action="store_true", help="segment table of every frame")
-    parser.add_argument("--margin", action="store_true", help="add the low Es/N0 QPSK runs")
     parser.add_argument("cases", nargs="*", help="case names (all but the register and overflow runs by default)")
     arguments = parser.parse_args()
 
     skipped = {"overflow", "registers", "clock_stop"}
     cases = make_cases.CASES + EXTRA_CASES + MARGIN_CASES
-    names = arguments.cases or [case.name for case in cases if case.name not in skipped
-                                and (arguments.margin or case not in MARGIN_CASES)]
+    names = arguments.cases or [case.name for case in cases if case.name not in skipped]
     report = Report()
     for case in cases:
         if case.name in names:

@@ -31,6 +31,10 @@ module maloja_sync
   output logic [7:0]  scan_out
 );
 
+  // Eight lags keep the block nearest its planned size; the lag count trades
+  // only the fine estimator's accuracy, never throughput.
+  localparam int ESTIMATOR_LAGS = 8;
+
   // clocks and resets
   logic sclk_gated;
   logic cclk_gated;
@@ -569,7 +573,9 @@ module maloja_sync
     .frequency_word (frequency_word)
   );
 
-  frequency_estimator u_frequency_estimator (
+  frequency_estimator #(
+    .LAGS (ESTIMATOR_LAGS)
+  ) u_frequency_estimator (
     .clk           (core_clk),
     .rst_n         (cclk_rst_n),
     .slot_phase    (slot_phase),

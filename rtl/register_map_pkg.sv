@@ -4,7 +4,7 @@ package register_map_pkg;
   localparam logic [3:0]  CFG_FRAME_CONFIG_RESET = 4'd0;
   localparam logic [17:0] CFG_SCRAMBLING_RESET = 18'd0;
   localparam logic [7:0]  CFG_TIMING_GAIN_RESET = {4'd10, 4'd4};
-  localparam logic [7:0]  CFG_CARRIER_GAIN_RESET = {4'd8, 4'd3};
+  localparam logic [7:0]  CFG_CARRIER_GAIN_RESET = {4'd10, 4'd6};
   localparam logic [15:0] CFG_SOF_THRESHOLD_RESET = 16'd320;
   localparam logic [7:0]  CFG_SYNC_CONFIG_RESET = {4'd3, 4'd2};
   localparam logic [7:0]  CFG_FREQ_AVERAGE_RESET = 8'd16;
