@@ -6,6 +6,30 @@ source flow/setup.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 
+# root clock gates fixed in the first free row at their clock pins
+set block [ord::get_db_block]
+set core [ord::get_db_core]
+set dbu [$block getDbUnitsPerMicron]
+foreach {gate port} {u_cclk_gate.u_cell cclk u_sclk_gate.u_cell sclk u_dclk_gate.u_cell dclk} {
+    set inst [$block findInst $gate]
+    set pin [[$block findBTerm $port] getBBox]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set nearest {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+        set distance [expr {abs([$box yMin] + [$box dy] / 2 - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $row] }
+    }
+    set row [lindex $nearest 1]
+    set site [[$row getSite] getWidth]
+    set x [expr {[[$row getBBox] xMin] + ($x - [[$row getBBox] xMin]) / $site * $site}]
+    place_inst -name $gate -location [list [expr {double($x) / $dbu}] [expr {double([[$row getBBox] yMin]) / $dbu}]] \
+        -orientation [$row getOrient] -status FIRM
+}
+
 # The cells fill about 45 % of the room that macros and halos leave. A target density of
 # 0.65 keeps each unit's logic together and still leaves room for the clock trees and
 # repair buffers. Timing drives the placement because core paths use most of the 7.4 ns

@@ -10,8 +10,23 @@ set top maloja_sync
 set strap_pitch 75.0
 set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach master $sram_masters { read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }
+# Stages up to placement time the slow corner alone. From the clock tree on, a stage sets
+# timing_corners to {slow fast} so that hold is repaired at the fast corner.
+set corner_libraries {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+if {[info exists timing_corners]} {
+    define_corners {*}$timing_corners
+    foreach corner $timing_corners {
+        lassign [dict get $corner_libraries $corner] cells srams
+        read_liberty -corner $corner $kit/sg13g2_stdcell/lib/$cells.lib
+        foreach master $sram_masters { read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$srams.lib }
+    }
+} else {
+    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    foreach master $sram_masters { read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }
+}
 
 # the first stage starts from the netlist, every later one from the database before it
 if {[info exists previous_stage]} {
@@ -23,7 +38,9 @@ if {[info exists previous_stage]} {
     read_verilog $flow_dir/synth.v
     link_design $top
 }
-read_sdc constraints/func.sdc
+if {![info exists constraints_file]} { set constraints_file constraints/func.sdc }
+read_sdc $constraints_file
+if {[info exists clock_tree_built] && $clock_tree_built} { set_propagated_clock [all_clocks] }
 
 # wire values of the kit's routing layers, for estimates before extraction
 set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04

@@ -1,0 +1,42 @@
+# global route, antenna repair and the timing on global routes
+set previous_stage 07_cts
+set timing_corners {slow fast}
+set clock_tree_built 1
+source flow/setup.tcl
+
+# Signals and clocks route on Metal2 to Metal5 and reach cell pins on Metal1. TopMetal1
+# holds only the grid, and TopMetal2 is left to the chip.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Metal2 carries most pin access under the rows, so the router sees a third of it; Metal3
+# keeps half and the upper layers nearly all.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+global_route -congestion_report_file $flow_dir/congestion.rpt -verbose
+
+# Diodes go on every net over the antenna ratios, with 30 % margin for the detailed routes.
+repair_antennas sg13g2_antennanp -ratio_margin 30
+global_connect
+check_placement
+check_antennas
+
+# Hold repair on the global routes' wires, which differ from the placement's estimates most
+# on short nets. The routes follow the new cells incrementally.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_guides $flow_dir/08_groute.guide
+write_db $flow_dir/08_groute.odb
