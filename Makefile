@@ -13,7 +13,7 @@ endif
 FUNC_SDC := constraints/func.sdc
 STAGE_SETUP := flow/setup.tcl $(FUNC_SDC)
 
-.PHONY: synth floorplan place report ci-flow eqcheck early picture floorplan-check clean-flow FORCE
+.PHONY: synth floorplan place cts groute route gds final-report signoff report ci-flow eqcheck early picture floorplan-check clean-flow FORCE
 
 # A stage runs again only when the content of its inputs changes. Each stamp holds the
 # checksums of a stage's inputs, the stamp of the stage before it among them, and is
@@ -35,6 +35,12 @@ $(STAMP_DIR)/05_place.sha: $(STAMP_DIR)/04_pdn.sha FORCE
 	@$(call content_stamp,$(STAMP_DIR)/04_pdn.sha $(STAGE_SETUP) flow/place.tcl)
 $(STAMP_DIR)/06_stitch.sha: $(STAMP_DIR)/05_place.sha FORCE
 	@$(call content_stamp,$(STAMP_DIR)/05_place.sha $(STAGE_SETUP) flow/stitch.tcl flow/scan_stitch.tcl)
+$(STAMP_DIR)/07_cts.sha: $(STAMP_DIR)/06_stitch.sha FORCE
+	@$(call content_stamp,$(STAMP_DIR)/06_stitch.sha $(STAGE_SETUP) flow/cts.tcl)
+$(STAMP_DIR)/08_groute.sha: $(STAMP_DIR)/07_cts.sha FORCE
+	@$(call content_stamp,$(STAMP_DIR)/07_cts.sha $(STAGE_SETUP) flow/groute.tcl)
+$(STAMP_DIR)/09_droute.sha: $(STAMP_DIR)/08_groute.sha FORCE
+	@$(call content_stamp,$(STAMP_DIR)/08_groute.sha $(STAGE_SETUP) flow/droute.tcl)
 
 # synthesis
 synth: $(FLOW_DIR)/synth.v
@@ -57,9 +63,16 @@ $(FLOW_DIR)/04_pdn.odb: $(FLOW_DIR)/03_scan.odb
 $(FLOW_DIR)/05_place.odb: $(FLOW_DIR)/04_pdn.odb
 $(FLOW_DIR)/06_stitch.odb: $(FLOW_DIR)/05_place.odb
 $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/06_stitch.odb
+$(FLOW_DIR)/07_cts.odb: $(FLOW_DIR)/06_stitch.odb
+$(FLOW_DIR)/08_groute.odb: $(FLOW_DIR)/07_cts.odb
+$(FLOW_DIR)/09_droute.odb: $(FLOW_DIR)/08_groute.odb
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/09_droute.odb
 
 floorplan: $(FLOW_DIR)/04_pdn.odb
 place: $(FLOW_DIR)/placed.def
+cts: $(FLOW_DIR)/07_cts.odb
+groute: $(FLOW_DIR)/08_groute.odb
+route: $(FLOW_DIR)/final.def
 
 # slack per clock and utilization of the placed design
 report: $(FLOW_DIR)/report.txt
@@ -85,11 +98,52 @@ eqcheck: $(FLOW_DIR)/placed.v
 early: $(FLOW_DIR)/placed.def
 	signoff run signoff/maloja_sync.toml --early $(FLOW_DIR)/placed.def
 
-# layout picture
-picture: $(FLOW_DIR)/placed.def
+# GDS of the routed design, with the layouts of the kit's cells and SRAMs
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_MASTERS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef)
+GDS_LAYOUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	$(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(master).gds)
+# the SRAM layouts hold empty placeholder cells of their bit-cell kit
+GDS_ALLOW_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+gds: $(FLOW_DIR)/final.gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd design=$< -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+		-rd output=$(FLOW_DIR)/final.new.gds > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	mv $(FLOW_DIR)/final.new.gds $@
+
+# parasitics and the routed timing of both modes at the slow and fast corners
+$(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef: $(FLOW_DIR)/final.spef
+$(FLOW_DIR)/final.spef: $(FLOW_DIR)/09_droute.odb flow/extract.tcl
+	$(call layout,flow/extract.tcl) > $(FLOW_DIR)/extract.log 2>&1 || { tail -20 $(FLOW_DIR)/extract.log; exit 1; }
+$(FLOW_DIR)/final_report_%.txt: $(FLOW_DIR)/final.spef flow/final_report.tcl constraints/%.sdc
+	FINAL_MODE=$* $(call layout,flow/final_report.tcl) > $(FLOW_DIR)/final_report_$*.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/final_report_$*.log; exit 1; }
+final-report: $(FLOW_DIR)/final_report_func.txt $(FLOW_DIR)/final_report_shift.txt
+	cat $^
+
+# picture of the routed layout
+picture: $(FLOW_DIR)/final.def
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+	convert $(FLOW_DIR)/layout.png -colors 32 -define png:compression-level=9 runs/layout.png
+
+# The whole build to GDS, the sign-off command, and the project's own checks on the routed
+# netlist. Every part runs, and the target fails if any of them failed.
+SIGNOFF_DIR := build/signoff/full
+ROUTED_CHECKS := SCAN_NETLIST=$(FLOW_DIR)/final.v RESET_NETLIST=$(FLOW_DIR)/final.v \
+	CLOCK_STOP_NETLIST=$(FLOW_DIR)/final.v CLOCK_TREE_DB=$(FLOW_DIR)/09_droute.odb \
+	CLOCK_TREE_SPEF=$(FLOW_DIR)/final.spef
+signoff: $(FLOW_DIR)/final.gds final-report
+	status=0; \
+	signoff run signoff/maloja_sync.toml -j 8 --out $(SIGNOFF_DIR) || status=1; \
+	for check in scan-shift reset-sim clock-stop-gates clock-tree-report; do \
+		$(MAKE) --no-print-directory $$check $(ROUTED_CHECKS) || status=1; \
+	done; exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

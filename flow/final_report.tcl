@@ -1,0 +1,37 @@
+# timing of the routed design on extracted wires, at the slow and fast corners of one mode
+set mode [expr {[info exists ::env(FINAL_MODE)] ? $::env(FINAL_MODE) : "func"}]
+set constraints_file constraints/$mode.sdc
+set previous_stage 09_droute
+set timing_corners {slow fast}
+set clock_tree_built 1
+source flow/setup.tcl
+
+foreach corner $timing_corners { read_spef -corner $corner $flow_dir/final_$corner.spef }
+
+# worst and total slack by path group and corner, setup and hold
+set report [open $flow_dir/final_report_$mode.txt w]
+puts $report [format "%-6s %-14s %-6s %-5s %9s %10s %8s" mode group corner check "WNS (ns)" "TNS (ns)" failing]
+foreach corner $timing_corners {
+    foreach group [lmap group [sta::path_group_names] { set group }] {
+        foreach {check delay} {setup max hold min} {
+            set worst [find_timing_paths -path_delay $delay -corner $corner -path_group [list $group] -group_path_count 1]
+            if {![llength $worst]} continue
+            set failing [find_timing_paths -path_delay $delay -corner $corner -path_group [list $group] \
+                -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+            set total 0.0
+            foreach path $failing { set total [expr {$total + [get_property $path slack]}] }
+            puts $report [format "%-6s %-14s %-6s %-5s %9.3f %10.3f %8d" $mode [string map {" " _} $group] $corner \
+                $check [get_property [lindex $worst 0] slack] $total [llength $failing]]
+        }
+    }
+}
+close $report
+puts [string trim [read [set channel [open $flow_dir/final_report_$mode.txt]]]]
+close $channel
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_latency
+foreach corner $timing_corners {
+    report_checks -path_delay max -corner $corner -group_path_count 1 -format full_clock_expanded
+    report_checks -path_delay min -corner $corner -group_path_count 1
+}
