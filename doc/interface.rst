@@ -350,7 +350,7 @@ sit in the PCLK domain and are reset by ``rst_n`` alone.
    * - 0x01C
      - CARRIER_GAIN
      - RW, CCLK
-     - 0x00000803
+     - 0x00000A06
      - [3:0] proportional shift, [11:8] integral shift
    * - 0x020
      - SOF_THRESHOLD

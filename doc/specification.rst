@@ -59,9 +59,9 @@ multicycle path.
      - 4,500 cells
    * - fine frequency estimator
      - ``frequency_estimator``
-     - modified Luise and Reggiannini estimator over ``LAGS`` = 16 lags, on pilots rounded to
-       8 bits, one multiplier a lag used three times a slot
-     - 11,000 cells
+     - modified Luise and Reggiannini estimator over ``LAGS`` lags (8 in the block), on pilots
+       rounded to 8 bits, one multiplier a lag used three times a slot
+     - 11,000 cells at 16 lags
    * - pilot phase estimator
      - ``pilot_phase``
      - phase and amplitude of each known field, unwrapping, linear interpolation across each
@@ -254,8 +254,10 @@ The standard-cell area follows from the cell estimate and the kit's areas. About
 11 um2, which gives 350,000 plus 270,000, about 620,000 um2. The eight SRAMs take 6 times
 49,488 plus 2 times 96,267, which is 489,464 um2. At the starting utilization of 56%, counted as
 cell and macro area over core area, the core is 1,109,464 / 0.56, about 1,981,000 um2. A 1.5:1
-outline then gives a core of about 1,725 by 1,150 um. The outline is fixed at RTL freeze from the
-synthesized area.
+outline then gives a core of about 1,725 by 1,150 um. The first synthesis came out well above the
+estimate (43,800 cells at 16 lags), so ``LAGS`` was set to 8, which costs only fine-estimator
+accuracy. The floorplan stage therefore derives the outline from the synthesized area at 56%
+rather than from this estimate, and the outline is fixed at RTL freeze.
 
 ::
 
