@@ -36,7 +36,7 @@ signoff_step() {
 mkdir -p build/ci
 
 step function signoff_step build/ci/function.log signoff/maloja_sync.toml -j "$jobs" \
-  --out build/signoff/ci-function --only "${CI_FUNCTION_CHECKS:-lock,design,bench}"
+  --out build/signoff/ci-function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 step model make -s model-test
 step flow make -s ci-flow
 step equivalence make -s eqcheck
