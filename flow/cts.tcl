@@ -10,6 +10,7 @@ estimate_parasitics -placement
 # The core gate drives most of the core clock's registers and all six pilot strips. It
 # moves to the middle of its loads, so that no branch below it is longer than needed.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set core_gate [$block findInst u_core_gate.u_cell]
 set sum_x 0.0
 set sum_y 0.0
@@ -26,9 +27,43 @@ detailed_placement
 
 # One tree for each clock port, from the root gate next to it. The kit's fanout limit of 8
 # holds on clock nets too, so leaf clusters take at most 8 sinks. The skew bound keeps the
-# builder from spending skew on data paths, and with it the insertion delay.
+# builder from spending skew on data paths, and with it the insertion delay. No buffer
+# distance is given: at 160 um the builder made the core tree 27 levels deep (3.4 ns).
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3
 report_cts
+
+# In shift mode one tester clock drives all four trees, and paths between the domains are
+# timed. The register bus, sample and decoder trees are shallower than the core tree, so a
+# chain of buffers after each of their clock ports brings their mean arrival at the slow
+# corner to within half a buffer of the core tree's.
+proc mean_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set core_arrival [mean_arrival CCLK]
+set chain_step 0.08
+foreach {clock port} {SCLK sclk DCLK dclk PCLK pclk} {
+    set pin [[$block findBTerm $port] getBBox]
+    set location [list [expr {double([$pin xCenter]) / $dbu}] [expr {double([$pin yCenter]) / $dbu}]]
+    set before [mean_arrival $clock]
+    set links 0
+    while {$core_arrival - [mean_arrival $clock] > $chain_step / 2} {
+        set link [insert_buffer -net $port -buffer_cell sg13g2_buf_2 -buffer_name ${port}_delay -net_name ${port}_delay \
+            -location $location]
+        set_dont_touch $link
+        estimate_parasitics -placement
+        incr links
+    }
+    puts [format "clock chain: %s %d buffers, mean arrival %.3f ns before, %.3f ns after, core tree %.3f ns" \
+        $clock $links $before [mean_arrival $clock] $core_arrival]
+}
 
 # port budgets now count from the mean arrival of each tree
 set ::clock_tree_built 1
@@ -39,6 +74,15 @@ estimate_parasitics -placement
 # Hold is repaired with 0.1 ns in hand, which the SRAM inputs need at the fast corner.
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+
+# Shift mode times the paths between domains, the scan ports and the chip reset against
+# the one tester clock. Its hold is repaired with its own constraints, which replace the
+# functional ones until these are read again.
+read_sdc -mode shift constraints/shift.sdc
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 0.05
+read_sdc -mode func constraints/func.sdc
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement
 

@@ -27,6 +27,11 @@ check_antennas
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.1
+read_sdc -mode shift constraints/shift.sdc
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 0.05
+read_sdc -mode func constraints/func.sdc
+set_propagated_clock [all_clocks]
 detailed_placement
 global_route -end_incremental
 global_connect
