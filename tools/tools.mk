@@ -10,8 +10,10 @@ SLOW_LIBERTY := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
 TOOL_FILES := tools/tools.mk tools/synth.tcl tools/eqcheck/job.yaml
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4)
 
-# layout: laypnr runs one OpenROAD stage script, eight threads
-layout = laypnr -no_splash -threads 8 -exit $(1)
+# layout: laypnr runs one OpenROAD stage script, eight threads, with the options of its own
+# in the hook file
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+layout = LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -no_splash -threads 8 -exit $(1)
 
 # simulation
 SIMULATOR := poppy sim
