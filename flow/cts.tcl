@@ -26,10 +26,9 @@ $core_gate setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $lo
 detailed_placement
 
 # One tree for each clock port, from the root gate next to it. The kit's fanout limit of 8
-# holds on clock nets too, so leaf clusters take at most 8 sinks. The skew bound keeps the
-# builder from spending skew on data paths, and with it the insertion delay. No buffer
-# distance is given: at 160 um the builder made the core tree 27 levels deep (3.4 ns).
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3
+# holds on clock nets too, so leaf clusters take at most 8 sinks. No buffer distance is
+# given: at 160 um the builder made the core tree 27 levels deep (3.4 ns).
+clock_tree_synthesis -sink_clustering_size 8 {*}$clock_tree_options
 report_cts
 
 # In shift mode one tester clock drives all four trees, and paths between the domains are
@@ -74,20 +73,19 @@ estimate_parasitics -placement
 # Hold is repaired with 0.1 ns in hand, which the SRAM inputs need at the fast corner.
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+report_worst_slack -max
+report_worst_slack -min
 
 # Shift mode times the paths between domains, the scan ports and the chip reset against
-# the one tester clock. Its hold is repaired with its own constraints, which replace the
-# functional ones until these are read again.
+# the one tester clock. Its hold is repaired last, under its own constraints, which replace
+# the functional ones for the rest of the session.
 read_sdc -mode shift constraints/shift.sdc
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 0.05
-read_sdc -mode func constraints/func.sdc
-set_propagated_clock [all_clocks]
-detailed_placement
-check_placement
-
-report_worst_slack -max
 report_worst_slack -min
 report_clock_latency
+
+detailed_placement
+check_placement
 
 write_db $flow_dir/07_cts.odb

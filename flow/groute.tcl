@@ -23,25 +23,26 @@ check_placement
 check_antennas
 
 # Hold repair on the global routes' wires, which differ from the placement's estimates most
-# on short nets. The routes follow the new cells incrementally.
+# on short nets, first in the functional mode and then in shift mode, whose constraints
+# stay for the rest of the session. The routes follow the new cells incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.1
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
 read_sdc -mode shift constraints/shift.sdc
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 0.05
-read_sdc -mode func constraints/func.sdc
-set_propagated_clock [all_clocks]
 detailed_placement
 global_route -end_incremental
 global_connect
 
 estimate_parasitics -global_routing
 report_worst_slack -max
-report_tns -max
 report_worst_slack -min
-report_tns -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_guides $flow_dir/08_groute.guide
 write_db $flow_dir/08_groute.odb

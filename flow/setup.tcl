@@ -10,6 +10,10 @@ set top maloja_sync
 set strap_pitch 75.0
 set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
+# options that only the layout tool knows come from its hook file
+set clock_tree_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+
 # Stages up to placement time the slow corner alone. From the clock tree on, a stage sets
 # timing_corners to {slow fast} so that hold is repaired at the fast corner.
 set corner_libraries {
