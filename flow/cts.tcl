@@ -7,24 +7,6 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 estimate_parasitics -placement
 
-# The core gate drives most of the core clock's registers and all six pilot strips. It
-# moves to the middle of its loads, so that no branch below it is longer than needed.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core_gate [$block findInst u_core_gate.u_cell]
-set sum_x 0.0
-set sum_y 0.0
-set loads 0
-foreach pin [[[$core_gate findITerm GCLK] getNet] getITerms] {
-    if {[$pin isOutputSignal]} continue
-    set location [$pin getAvgXY]
-    set sum_x [expr {$sum_x + [lindex $location 1]}]
-    set sum_y [expr {$sum_y + [lindex $location 2]}]
-    incr loads
-}
-$core_gate setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
-detailed_placement
-
 # One tree for each clock port, from the root gate next to it. The kit's fanout limit of 8
 # holds on clock nets too, so leaf clusters take at most 8 sinks. No buffer distance is
 # given: at 160 um the builder made the core tree 27 levels deep (3.4 ns).
@@ -35,6 +17,8 @@ report_cts
 # timed. The register bus, sample and decoder trees are shallower than the core tree, so a
 # chain of buffers after each of their clock ports brings their mean arrival at the slow
 # corner to within half a buffer of the core tree's.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 proc mean_arrival {clock} {
     set total 0.0
     set count 0
