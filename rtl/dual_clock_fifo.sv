@@ -3,11 +3,14 @@
 // Port A writes on the write clock and port B reads on the read clock. Each side keeps a binary
 // and a Gray pointer of 9 bits and sees the other's Gray pointer through one sync_bit a bit.
 // Read data is registered at the macro's pins in the cycle after the read. A flush blocks both
-// sides first and clears the pointers in a second step, as flush_control requests.
+// sides first and clears the pointers in a second step, as flush_control requests. Every
+// synchronizer runs on its side's ungated clock, so a side that restarts after a stop acts on
+// the current flush request and pointer from its first gated edge.
 module dual_clock_fifo #(
   parameter int WIDTH = 32
 ) (
   input  logic             write_clk,
+  input  logic             write_ungated_clk,
   input  logic             write_rst_n,
   input  logic             write_enable,
   input  logic [WIDTH-1:0] write_data,
@@ -19,6 +22,7 @@ module dual_clock_fifo #(
   output logic             write_clear_acknowledge,
 
   input  logic             read_clk,
+  input  logic             read_ungated_clk,
   input  logic             read_rst_n,
   input  logic             read_clear_enable,
   input  logic             read_enable,
@@ -59,14 +63,14 @@ module dual_clock_fifo #(
 
   // write side
   sync_bit u_write_block_sync (
-    .clk      (write_clk),
+    .clk      (write_ungated_clk),
     .rst_n    (write_rst_n),
     .data_in  (block_request),
     .data_out (write_block_seen)
   );
 
   sync_bit u_write_clear_sync (
-    .clk      (write_clk),
+    .clk      (write_ungated_clk),
     .rst_n    (write_rst_n),
     .data_in  (clear_request),
     .data_out (write_clear_seen)
@@ -74,7 +78,7 @@ module dual_clock_fifo #(
 
   for (genvar bit_index = 0; bit_index < 9; bit_index++) begin : g_read_pointer_sync
     sync_bit u_sync (
-      .clk      (write_clk),
+      .clk      (write_ungated_clk),
       .rst_n    (write_rst_n),
       .data_in  (read_gray[bit_index]),
       .data_out (read_gray_seen[bit_index])
@@ -119,14 +123,14 @@ module dual_clock_fifo #(
 
   // read side
   sync_bit u_read_block_sync (
-    .clk      (read_clk),
+    .clk      (read_ungated_clk),
     .rst_n    (read_rst_n),
     .data_in  (block_request),
     .data_out (read_block_seen)
   );
 
   sync_bit u_read_clear_sync (
-    .clk      (read_clk),
+    .clk      (read_ungated_clk),
     .rst_n    (read_rst_n),
     .data_in  (clear_request),
     .data_out (read_clear_seen)
@@ -134,7 +138,7 @@ module dual_clock_fifo #(
 
   for (genvar bit_index = 0; bit_index < 9; bit_index++) begin : g_write_pointer_sync
     sync_bit u_sync (
-      .clk      (read_clk),
+      .clk      (read_ungated_clk),
       .rst_n    (read_rst_n),
       .data_in  (write_gray[bit_index]),
       .data_out (write_gray_seen[bit_index])

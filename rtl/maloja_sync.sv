@@ -147,6 +147,7 @@ module maloja_sync
   logic [8:0] output_write_level;
   logic output_write_blocked;
   logic output_write_clear;
+  logic output_read_blocked;
   logic output_block_request;
   logic output_clear_request;
   logic output_write_block_acknowledge;
@@ -422,6 +423,7 @@ module maloja_sync
     .WIDTH (32)
   ) u_input_fifo (
     .write_clk               (sclk_gated),
+    .write_ungated_clk       (sclk),
     .write_rst_n             (sclk_chip_rst_n),
     .write_enable            (input_write_enable),
     .write_data              (input_write_data),
@@ -432,6 +434,7 @@ module maloja_sync
     .write_block_acknowledge (input_write_block_acknowledge),
     .write_clear_acknowledge (input_write_clear_acknowledge),
     .read_clk                (cclk_gated),
+    .read_ungated_clk        (cclk),
     .read_rst_n              (cclk_chip_rst_n),
     .read_clear_enable       (slot_idle),
     .read_enable             (input_read_enable),
@@ -623,6 +626,7 @@ module maloja_sync
     .WIDTH (22)
   ) u_output_fifo (
     .write_clk               (cclk_gated),
+    .write_ungated_clk       (cclk),
     .write_rst_n             (cclk_chip_rst_n),
     .write_enable            (output_write_enable),
     .write_data              (output_write_data),
@@ -633,6 +637,7 @@ module maloja_sync
     .write_block_acknowledge (output_write_block_acknowledge),
     .write_clear_acknowledge (output_write_clear_acknowledge),
     .read_clk                (dclk_gated),
+    .read_ungated_clk        (dclk),
     .read_rst_n              (dclk_chip_rst_n),
     .read_clear_enable       (1'b1),
     .read_enable             (output_read_enable),
@@ -640,7 +645,7 @@ module maloja_sync
     .read_pending            (output_read_pending),
     .read_strobe             (),
     .read_data               (output_read_data),
-    .read_blocked            (),
+    .read_blocked            (output_read_blocked),
     .read_clear              (output_read_clear),
     .read_block_acknowledge  (output_read_block_acknowledge),
     .read_clear_acknowledge  (output_read_clear_acknowledge),
@@ -657,6 +662,7 @@ module maloja_sync
     .skip_pilots    (skip_pilots),
     .read_available (output_read_available),
     .read_pending   (output_read_pending),
+    .read_blocked   (output_read_blocked),
     .read_clear     (output_read_clear),
     .read_data      (output_read_data),
     .read_enable    (output_read_enable),

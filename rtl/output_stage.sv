@@ -5,6 +5,8 @@
 // registers load from the skid register first, then from the pin register. A DCLK stop request
 // stops reads and new offers; the gate enable falls once the offered symbol has been taken and
 // no read is in flight. Pilot symbols are dropped at the pin register when skipping is set.
+// While a flush blocks the FIFO's read side, nothing moves from the pin or skid register to the
+// port, so a word read before a stop never leaves after a flush that the stop held up.
 module output_stage (
   input  logic        clk,
   input  logic        gated_clk,
@@ -15,6 +17,7 @@ module output_stage (
 
   input  logic        read_available,
   input  logic        read_pending,
+  input  logic        read_blocked,
   input  logic        read_clear,
   input  logic [21:0] read_data,
   output logic        read_enable,
@@ -87,10 +90,10 @@ module output_stage (
       sym_pilot <= 1'b0;
     end else if (~sym_valid | sym_ready) begin
       sym_valid <= 1'b0;
-      if (~stop_seen & skid_valid & ~read_clear) begin
+      if (~stop_seen & skid_valid & ~read_blocked) begin
         sym_valid <= 1'b1;
         {sym_pilot, sym_sof, sym_q, sym_i} <= skid_data;
-      end else if (~stop_seen & pin_ready & ~read_clear) begin
+      end else if (~stop_seen & pin_ready & ~read_blocked) begin
         sym_valid <= 1'b1;
         {sym_pilot, sym_sof, sym_q, sym_i} <= read_data;
       end
