@@ -17,7 +17,6 @@ module dual_clock_fifo #(
   output logic             write_full,
   output logic [8:0]       write_level,
   output logic             write_blocked,
-  output logic             write_clear,
   output logic             write_block_acknowledge,
   output logic             write_clear_acknowledge,
 
@@ -48,6 +47,7 @@ module dual_clock_fifo #(
   logic write_block_seen;
   logic write_clear_seen;
   logic write_do;
+  logic write_clear;
 
   logic [8:0] read_binary;
   logic [8:0] read_gray;

@@ -146,7 +146,6 @@ module maloja_sync
   logic [21:0] output_write_data;
   logic [8:0] output_write_level;
   logic output_write_blocked;
-  logic output_write_clear;
   logic output_read_blocked;
   logic output_block_request;
   logic output_clear_request;
@@ -430,7 +429,6 @@ module maloja_sync
     .write_full              (input_write_full),
     .write_level             (),
     .write_blocked           (input_write_blocked),
-    .write_clear             (),
     .write_block_acknowledge (input_write_block_acknowledge),
     .write_clear_acknowledge (input_write_clear_acknowledge),
     .read_clk                (cclk_gated),
@@ -616,8 +614,8 @@ module maloja_sync
     .pp_valid      (pp_valid),
     .pp_sof        (pp_sof),
     .pp_pilot      (pp_pilot),
+    .input_blocked (input_read_blocked),
     .write_blocked (output_write_blocked),
-    .write_clear   (output_write_clear),
     .write_enable  (output_write_enable),
     .write_data    (output_write_data)
   );
@@ -633,7 +631,6 @@ module maloja_sync
     .write_full              (),
     .write_level             (output_write_level),
     .write_blocked           (output_write_blocked),
-    .write_clear             (output_write_clear),
     .write_block_acknowledge (output_write_block_acknowledge),
     .write_clear_acknowledge (output_write_clear_acknowledge),
     .read_clk                (dclk_gated),

@@ -1,8 +1,10 @@
 // Output FIFO write side: one word per valid pilot-phase symbol
 //
 // The pilot-phase outputs change at the edge that ends slot phase 2, so the word is registered
-// in the next cycle and written one cycle later. After an output FIFO flush, symbols are
-// discarded up to the next frame start so that the decoder never sees a frame without its start.
+// in the next cycle and written one cycle later. Symbols are discarded from the moment either
+// FIFO's flush reaches this side up to the next frame start, so the first word written after a
+// flush is always a frame start. After an input FIFO flush the discard also waits for a symbol
+// without VALID, because the pipeline may still hold the start of the frame that was cut.
 module symbol_writer (
   input  logic              clk,
   input  logic              rst_n,
@@ -15,17 +17,20 @@ module symbol_writer (
   input  logic              pp_sof,
   input  logic              pp_pilot,
 
+  input  logic              input_blocked,
   input  logic              write_blocked,
-  input  logic              write_clear,
   output logic              write_enable,
   output logic [21:0]       write_data
 );
 
   logic fresh;
   logic discard;
+  logic await_gap;
+  logic frame_start;
   logic take;
 
-  assign take = fresh & pp_valid & (~discard | pp_sof) & ~write_blocked;
+  assign frame_start = pp_sof & ~await_gap;
+  assign take = fresh & pp_valid & (~discard | frame_start) & ~write_blocked & ~input_blocked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -41,14 +46,23 @@ module symbol_writer (
     end
   end
 
-  // Kept on the chip reset: a flush during a CCLK soft reset must still set it.
+  // Kept on the chip reset: a flush during a CCLK soft reset must still set them.
   always_ff @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       discard <= 1'b0;
-    end else if (write_clear) begin
-      discard <= 1'b1;
-    end else if (take & pp_sof) begin
-      discard <= 1'b0;
+      await_gap <= 1'b0;
+    end else begin
+      if (write_blocked | input_blocked) begin
+        discard <= 1'b1;
+      end else if (take & pp_sof) begin
+        discard <= 1'b0;
+      end
+
+      if (input_blocked) begin
+        await_gap <= 1'b1;
+      end else if (fresh & ~pp_valid) begin
+        await_gap <= 1'b0;
+      end
     end
   end
 
