@@ -2,8 +2,10 @@
 //
 // The core clock gate opens for whole slots of three cycles. A slot starts in a phase-0 cycle
 // only when the feeder holds three samples, the output FIFO has room for every symbol still in
-// flight behind the pilot buffer, and neither FIFO is being flushed. After an input FIFO flush
-// restart_search is 1 for exactly the first slot that follows.
+// flight behind the pilot buffer, and neither FIFO is being flushed. Once the output FIFO's write
+// side has cleared, slots run again while its flush waits for the read side, because the symbol
+// writer discards their symbols anyway. After an input FIFO flush restart_search is 1 for exactly
+// the first slot that follows.
 module core_sequencer (
   input  logic       clk,
   input  logic       core_clk,
@@ -12,6 +14,7 @@ module core_sequencer (
   input  logic [8:0] output_level,
   input  logic       input_blocked,
   input  logic       output_blocked,
+  input  logic       output_cleared,
   input  logic       input_cleared,
   output logic [1:0] slot_phase,
   output logic       core_enable,
@@ -25,9 +28,11 @@ module core_sequencer (
   localparam int OUTPUT_ROOM = 16;
 
   logic start;
+  logic output_open;
 
-  assign start = (slot_phase == 2'd0) & (sample_count >= 4'd3)
-               & (output_level <= 9'(256 - OUTPUT_ROOM)) & ~input_blocked & ~output_blocked;
+  // The level means nothing while the write side is cleared and the read side is not.
+  assign output_open = output_cleared | (~output_blocked & (output_level <= 9'(256 - OUTPUT_ROOM)));
+  assign start = (slot_phase == 2'd0) & (sample_count >= 4'd3) & output_open & ~input_blocked;
   assign core_enable = (slot_phase != 2'd0) | start;
   assign slot_end = (slot_phase == 2'd2);
   assign slot_idle = (slot_phase == 2'd0) & ~start;

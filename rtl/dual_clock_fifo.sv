@@ -17,6 +17,7 @@ module dual_clock_fifo #(
   output logic             write_full,
   output logic [8:0]       write_level,
   output logic             write_blocked,
+  output logic             write_cleared,
   output logic             write_block_acknowledge,
   output logic             write_clear_acknowledge,
 
@@ -105,11 +106,13 @@ module dual_clock_fifo #(
       write_level <= '0;
       write_block_acknowledge <= 1'b0;
       write_clear_acknowledge <= 1'b0;
+      write_cleared <= 1'b0;
     end else begin
       read_binary_seen_q <= read_binary_seen;
       write_level <= write_binary - read_binary_seen_q;
       write_block_acknowledge <= write_block_seen;
       write_clear_acknowledge <= write_clear;
+      write_cleared <= write_block_seen & (write_cleared | write_clear);
 
       if (write_clear) begin
         write_binary <= '0;

@@ -146,6 +146,7 @@ module maloja_sync
   logic [21:0] output_write_data;
   logic [8:0] output_write_level;
   logic output_write_blocked;
+  logic output_write_cleared;
   logic output_read_blocked;
   logic output_block_request;
   logic output_clear_request;
@@ -429,6 +430,7 @@ module maloja_sync
     .write_full              (input_write_full),
     .write_level             (),
     .write_blocked           (input_write_blocked),
+    .write_cleared           (),
     .write_block_acknowledge (input_write_block_acknowledge),
     .write_clear_acknowledge (input_write_clear_acknowledge),
     .read_clk                (cclk_gated),
@@ -479,6 +481,7 @@ module maloja_sync
     .output_level   (output_write_level),
     .input_blocked  (input_read_blocked),
     .output_blocked (output_write_blocked),
+    .output_cleared (output_write_cleared),
     .input_cleared  (input_read_clear),
     .slot_phase     (slot_phase),
     .core_enable    (core_enable),
@@ -631,6 +634,7 @@ module maloja_sync
     .write_full              (),
     .write_level             (output_write_level),
     .write_blocked           (output_write_blocked),
+    .write_cleared           (output_write_cleared),
     .write_block_acknowledge (output_write_block_acknowledge),
     .write_clear_acknowledge (output_write_clear_acknowledge),
     .read_clk                (dclk_gated),
