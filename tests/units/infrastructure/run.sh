@@ -1,11 +1,14 @@
 #!/bin/sh
-# Infrastructure test: the top with stub core units, then a run that must fail.
+# Infrastructure test: the top with stub core units, the directed flush cases, then a run that
+# must fail. RTL_DIR points the test at another copy of the RTL.
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build="$root/build/units/infrastructure"
+rtl_dir="${RTL_DIR:-$root/rtl}"
+build="${BUILD_DIR:-$root/build/units/infrastructure}"
 sram="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+cases="stopped_reader held_word long_output_reset closing_window cut_frame"
 mkdir -p "$build"
 
 rtl="maloja_pkg register_map_pkg sync_bit reset_sync clock_gate sram_2p_256x32 domain_reset
@@ -13,7 +16,7 @@ rtl="maloja_pkg register_map_pkg sync_bit reset_sync clock_gate sram_2p_256x32 d
      sample_feeder core_sequencer symbol_writer output_stage apb_registers config_cclk maloja_sync"
 files=""
 for name in $rtl; do
-  files="$files $root/rtl/$name.sv"
+  files="$files $rtl_dir/$name.sv"
 done
 
 # the kit's SRAM model is read in place
@@ -23,14 +26,40 @@ verilator --binary --timing -Wno-fatal -DFUNCTIONAL --top-module tb_infrastructu
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   > "$build/verilator.log" 2>&1 || { tail -30 "$build/verilator.log"; exit 1; }
 
-"$build/obj/tb_infrastructure" +verilator+seed+1 | tee "$build/run.log"
-grep -q '^PASS' "$build/run.log"
+passed=0
+failed=0
+
+"$build/obj/tb_infrastructure" +verilator+seed+1 > "$build/run.log" 2>&1 || true
+if grep -q '^PASS' "$build/run.log"; then
+  passed=$((passed + 1))
+  grep '^FIGURE' "$build/run.log"
+  echo "main sequence: PASS"
+else
+  failed=$((failed + 1))
+  grep -m 5 -e ERROR -e FAIL "$build/run.log" || true
+  echo "main sequence: FAIL"
+fi
+
+for name in $cases; do
+  "$build/obj/tb_infrastructure" +verilator+seed+1 +case=$name > "$build/$name.log" 2>&1 || true
+  if grep -q '^PASS' "$build/$name.log"; then
+    passed=$((passed + 1))
+    echo "$name: PASS"
+  else
+    failed=$((failed + 1))
+    grep -m 3 -e ERROR -e FAIL "$build/$name.log" || true
+    echo "$name: FAIL"
+  fi
+done
 
 # a wrong expected stream must be caught
 if "$build/obj/tb_infrastructure" +inject_error > "$build/wrong.log" 2>&1; then
+  failed=$((failed + 1))
   echo "FAIL: a wrong expected symbol went unnoticed"
-  exit 1
+else
+  passed=$((passed + 1))
+  grep -m 1 "ERROR" "$build/wrong.log" | sed 's/^/wrong stream caught: /'
 fi
-grep -m 1 "ERROR" "$build/wrong.log" | sed 's/^/wrong stream caught: /'
 
-echo "2 passed, 0 failed"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

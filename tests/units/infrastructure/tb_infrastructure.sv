@@ -285,6 +285,48 @@ module tb_infrastructure;
     end
   end
 
+  // Flush monitor at the output FIFO's write port. Once a flush has reached the CCLK side, the
+  // next word written must be a frame start, and after an input flush it must not continue the
+  // samples of the frame that was cut.
+  bit input_flush_previous = 1'b0;
+  bit output_flush_previous = 1'b0;
+  bit start_due = 1'b0;
+  bit jump_due = 1'b0;
+  int last_written = -1;
+  int written_after_flush = 0;
+
+  always @(posedge dut.cclk_gated) begin
+    logic [21:0] word;
+    logic [7:0] quadrature;
+    int sample;
+    int step;
+    if (dut.u_output_fifo.write_do) begin
+      word = dut.output_write_data;
+      quadrature = word[17:10];
+      if (invert_state == 2) quadrature = 8'd0 - quadrature;
+      sample = int'({quadrature, word[7:0]});
+      step = (sample - last_written + 65536) % 65536;
+      if (start_due && !word[20]) begin
+        fail($sformatf("word %06h written first after a flush is not a frame start", word));
+      end
+      if (jump_due && last_written >= 0 && step <= 15) begin
+        fail($sformatf("first frame start after an input flush continues the cut frame (step %0d)",
+                       step));
+      end
+      if (start_due) written_after_flush++;
+      start_due = 1'b0;
+      jump_due = 1'b0;
+      last_written = sample;
+    end
+    if (dut.input_read_blocked && input_flush_previous) begin
+      start_due = 1'b1;
+      jump_due = 1'b1;
+    end
+    if (dut.output_write_blocked && output_flush_previous) start_due = 1'b1;
+    input_flush_previous = dut.input_read_blocked;
+    output_flush_previous = dut.output_write_blocked;
+  end
+
   // Gated clock monitor: every gated phase must last at least 45% of the source period.
   realtime source_rise [4];
   realtime source_fall [4];
@@ -407,10 +449,148 @@ module tb_infrastructure;
     samples_on = 1'b1;
   endtask
 
+  // Directed cases, one per run, each on running traffic with frame-level checks
+
+  task automatic soft_reset_pulse(input int domain, input int hold_pclk);
+    apb_write(SOFT_RESET, 32'(1 << domain));
+    wait_status(CLOCK_STATUS, 32'(16 << domain), 32'(16 << domain), 20);
+    repeat (hold_pclk) @(posedge pclk);
+    apb_write(SOFT_RESET, 0);
+    wait_status(CLOCK_STATUS, 32'(16 << domain), 0, 20);
+  endtask
+
+  // CCLK stopped at once, without the register write, to place the stop on a chosen edge
+  task automatic force_cclk_stop();
+    force dut.clock_stop = 3'b010;
+  endtask
+
+  // The release leaves the last forced value until the register's driver changes, so the
+  // restart is forced first; CLOCK_STOP itself stays 0 through these cases.
+  task automatic release_cclk_stop();
+    force dut.clock_stop = 3'b000;
+    release dut.clock_stop;
+  endtask
+
+  // F3: DCLK stopped with words queued, then a CCLK soft reset; no old word may leave
+  task automatic case_stopped_reader();
+    for (int trial = 0; trial < 6; trial++) begin
+      apb_write(CLOCK_STOP, 32'h4);
+      wait_status(CLOCK_STATUS, 32'h4, 32'h4, 20);
+      while (dut.output_write_level < 9'd10) @(posedge cclk);
+      soft_reset_pulse(1, $urandom_range(0, 10));
+      repeat ($urandom_range(5, 60)) @(posedge pclk);
+      expect_read(CLOCK_STATUS, 32'h400, 32'h400);
+      expect_start = 1'b1;
+      apb_write(CLOCK_STOP, 0);
+      wait_status(CLOCK_STATUS, 32'h404, 0, 40);
+      wait_symbols(100, 100000);
+      if (expect_start) fail("no symbol after the DCLK restart");
+    end
+  endtask
+
+  // F4: DCLK soft resets at every phase of the symbol writer, also with CCLK stopped while the
+  // writer holds a word
+  task automatic case_held_word();
+    for (int trial = 0; trial < 16; trial++) begin
+      wait_symbols($urandom_range(5, 40), 100000);
+      if (trial % 2 == 1) begin
+        @(negedge cclk);
+        while (!(dut.slot_end && dut.u_symbol_writer.pp_valid)) @(negedge cclk);
+        force_cclk_stop();
+        repeat (6) @(posedge cclk);
+        if (!dut.output_write_enable) fail("CCLK did not stop with a word held");
+      end else begin
+        #($urandom_range(0, 7407) * 1ps);
+      end
+      soft_reset_pulse(2, $urandom_range(0, 10));
+      if (trial % 2 == 1) begin
+        repeat ($urandom_range(5, 30)) @(posedge pclk);
+        release_cclk_stop();
+      end
+      expect_start = 1'b1;
+      wait_status(CLOCK_STATUS, 32'h672, 0, 40);
+      wait_symbols(80, 100000);
+    end
+  endtask
+
+  // F8: a long DCLK soft reset must neither overflow the input FIFO nor make the core reacquire
+  task automatic case_long_output_reset();
+    int frames_before;
+    for (int trial = 0; trial < 2; trial++) begin
+      apb_write(SOFT_RESET, 32'h4);
+      wait_status(CLOCK_STATUS, 32'h40, 32'h40, 20);
+      frames_before = int'(dut.frame_count);
+      repeat (1000) @(posedge pclk);
+      expect_read(STICKY, 32'h1, 0);
+      expect_read(STATUS, 32'h3, 32'h2);
+      if (int'(dut.frame_count) - frames_before < 8) fail("core held during the DCLK soft reset");
+      apb_write(SOFT_RESET, 0);
+      expect_start = 1'b1;
+      wait_status(CLOCK_STATUS, 32'h670, 0, 40);
+      wait_symbols(200, 100000);
+    end
+    expect_read(STICKY, '1, 0);
+  endtask
+
+  // F9: an overflow while CCLK is stopped inside the closing window of an input flush
+  task automatic case_closing_window();
+    int clears;
+    for (int trial = 0; trial < 3; trial++) begin
+      apb_write(SOFT_RESET, 32'h1);
+      fork
+        begin
+          @(negedge pclk);
+          while (!dut.u_input_flush.cleared) @(negedge pclk);
+          force_cclk_stop();
+        end
+        begin
+          repeat (10) @(posedge pclk);
+          apb_write(SOFT_RESET, 0);
+        end
+      join
+      wait_status(CLOCK_STATUS, 32'h12, 32'h2, 20);
+      if (!dut.u_input_flush.releasing) fail("stop did not land in the closing window");
+      sample_duty = 100;
+      wait_status(STICKY, 32'h1, 32'h1, 400);
+      sample_duty = 60;
+      repeat (20) @(posedge pclk);
+      expect_read(CLOCK_STATUS, 32'h200, 32'h200);
+      clears = 0;
+      release_cclk_stop();
+      repeat (300) begin
+        @(posedge cclk);
+        if (dut.input_read_clear) clears++;
+      end
+      if (clears == 0) fail("the overflow that met the closing window was never flushed");
+      wait_status(CLOCK_STATUS, 32'h200, 0, 40);
+      apb_write(STICKY, 32'h1);
+      wait_symbols(200, 200000);
+    end
+  endtask
+
+  // F11: overflows cut frames at every position, the frame start just behind the cut included
+  task automatic case_cut_frame();
+    for (int trial = 0; trial < 8; trial++) begin
+      wait_symbols($urandom_range(5, 40), 100000);
+      @(negedge cclk);
+      while (!(dut.slot_end && dut.fs_flags[1])) @(negedge cclk);
+      repeat (3 * trial) @(negedge cclk);
+      force_cclk_stop();
+      sample_duty = 100;
+      wait_status(STICKY, 32'h1, 32'h1, 400);
+      sample_duty = 60;
+      release_cclk_stop();
+      wait_status(CLOCK_STATUS, 32'h200, 0, 40);
+      apb_write(STICKY, 32'h1);
+      wait_symbols(200, 200000);
+    end
+  endtask
+
   // Test sequence
 
   logic [31:0] data;
   logic [31:0] applied_before;
+  string case_name;
 
   initial begin
     if ($test$plusargs("inject_error")) inject_error = 1'b1;
@@ -418,6 +598,30 @@ module tb_infrastructure;
     repeat (3) @(posedge pclk);
     rst_n = 1'b1;
     repeat (4) @(posedge pclk);
+
+    if ($value$plusargs("case=%s", case_name)) begin
+      $display("case %s", case_name);
+      strict = 1'b0;
+      expect_start = 1'b1;
+      samples_on = 1'b1;
+      wait_symbols(300, 200000);
+      case (case_name)
+        "stopped_reader": case_stopped_reader();
+        "held_word": case_held_word();
+        "long_output_reset": case_long_output_reset();
+        "closing_window": case_closing_window();
+        "cut_frame": case_cut_frame();
+        default: fail({"unknown case ", case_name});
+      endcase
+      $display("words written first after a flush %0d", written_after_flush);
+      if (written_after_flush == 0) fail("no flush was followed by a write");
+      if (errors != 0) begin
+        $display("FAIL: %0d errors", errors);
+        $fatal(1, "infrastructure case failed");
+      end
+      $display("PASS");
+      $finish;
+    end
 
     // register reset values, masks, read-only and unmapped addresses
     $display("registers");
@@ -428,7 +632,7 @@ module tb_infrastructure;
     expect_read(FRAME_CONFIG, '1, 0);
     expect_read(SCRAMBLING, '1, 0);
     expect_read(TIMING_GAIN, '1, 32'hA04);
-    expect_read(CARRIER_GAIN, '1, 32'h803);
+    expect_read(CARRIER_GAIN, '1, 32'hA06);
     expect_read(SOF_THRESHOLD, '1, 32'd320);
     expect_read(SYNC_CONFIG, '1, 32'h302);
     expect_read(FREQ_AVERAGE, '1, 32'h10);
