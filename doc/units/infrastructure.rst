@@ -27,12 +27,14 @@ whole slots. A slot starts in a phase-0 cycle only when all of these hold:
 
 * the feeder holds at least 3 samples,
 * the output FIFO has at least 16 free words, which covers every symbol still in flight behind
-  the pilot buffer,
-* neither FIFO has a flush in progress.
+  the pilot buffer, or its write side has already cleared for a flush (see below),
+* no flush of either FIFO has blocked that FIFO's CCLK side, apart from that cleared output
+  write side.
 
 The symbol writer watches for the edge that ends slot phase 2. In the next cycle it registers
 the new ``pp_i``, ``pp_q``, ``pp_sof`` and ``pp_pilot`` as ``{pilot, sof, q, i}`` when
-``pp_valid`` is 1, and the word is written into the output FIFO's port A in the cycle after.
+``pp_valid`` is 1 and no discard is set, and the word is written into the output FIFO's port A
+in the cycle after.
 
 On DCLK the output stage reads port B, registers the read data at the macro's pins and moves it
 through a skid register into the ``sym_*`` output registers. Pilot symbols are dropped there when
@@ -46,7 +48,9 @@ Crossings
 ---------
 
 Every crossing goes through a ``sync_bit`` or ``reset_sync`` instance, so the first stage of each
-synchronizer is a known register for the timing exceptions.
+synchronizer is a known register for the timing exceptions. The FIFO synchronizers (pointers,
+flush requests) run on the ungated clock of their side, so a side that restarts after a stop
+sees the current pointer and flush state at its first gated edge.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +67,7 @@ synchronizer is a known register for the timing exceptions.
    * - overflow and dropped-sample events
      - level flag in SCLK, held until PCLK's acknowledge returns (four-phase)
    * - soft resets, clock stops, flush requests
-     - levels from PCLK, one ``sync_bit`` on each destination clock
+     - levels from PCLK, one ``sync_bit`` on each destination's ungated clock
    * - gate state, domain in reset, flush acknowledges
      - levels back to PCLK, one ``sync_bit`` each
 
@@ -84,19 +88,38 @@ the write. In scan mode the domain reset follows ``rst_n``.
 Flush
 -----
 
-A flush controller in PCLK serves each FIFO. It raises a request level when a soft reset of
-either side's domain is set, or when an overflow event arrives, provided that both acknowledges
-are low. Each side sees the request through a ``sync_bit`` on its root-gated clock, blocks its
-transfers, clears its pointers and raises its acknowledge. The request falls once both
-acknowledges are high and no soft reset of the two domains is set, and each side unblocks when it
-sees the request fall. A side whose clock is stopped acknowledges only after its restart, and
-``CLOCK_STATUS[10:9]`` stays 1 until then.
+A flush controller in PCLK serves each FIFO. A soft reset of either side's domain or an
+overflow event sets its cause, which stays set until a flush takes it, so an event that arrives
+while the previous flush is still closing (its acknowledges not yet low, for example because
+CCLK stopped inside that window) starts a new flush once they are. The flush runs in two steps.
+First the block request rises, each side sees it through a ``sync_bit`` on its ungated clock,
+stops its transfers and acknowledges. Then the clear request rises, and each side clears its
+pointers and acknowledges again. Both requests fall once both sides have cleared and no soft
+reset of the two domains is set, and each side unblocks when it sees the block request fall.
+
+Pointers change only through this exchange, never through a soft reset, so neither side ever
+reads or writes against a pointer that the other has cleared. A side whose clock is stopped
+acknowledges only after its restart, and ``CLOCK_STATUS[10:9]`` stays 1 until then. Because its
+synchronizer kept running, that side is already blocked at its first gated edge, and it clears
+before it transfers anything.
 
 The CCLK side of the input FIFO clears only between slots, together with the feeder's queue,
-and sets ``restart_search`` for the first slot after the flush. The CCLK side of the output FIFO
-sets a discard flag that drops ``pp`` symbols until the next ``pp_sof``. On DCLK the pin-side
-read register and the skid register are emptied, but a symbol already offered on ``sym_*`` stays
-until it is accepted.
+and sets ``restart_search`` for the first slot after the flush. On DCLK the pin-side read
+register and the skid register stop feeding the port as soon as the block is seen and are
+emptied by the clear, but a symbol already offered on ``sym_*`` stays until it is accepted.
+
+The symbol writer sets a discard flag whenever either FIFO's flush blocks its CCLK side, and
+writes nothing while the output FIFO's write side is blocked. The flag is released by the next
+``pp_sof``, so the first word written after a flush is always a frame start. After an input
+flush the pipeline may still hold the start of the frame that was cut (the pilot buffer alone
+holds up to 1,536 symbols), so there the discard also waits for a ``pp`` symbol without
+``pp_valid``. Such a gap always comes, because the frame synchronizer searches again and marks
+no symbol valid before the first frame that starts after the new lock.
+
+Once the output FIFO's write side has cleared, the core runs slots again with their symbols
+discarded, even while the read side has not yet cleared (DCLK stopped or held in soft reset). A
+long DCLK soft reset therefore does not overflow the input FIFO or make the frame synchronizer
+reacquire, and the output resumes at the first frame start after the flush ends.
 
 An overflow holds the SCLK write side until its flush request arrives. Words offered in between
 are lost, so the search starts with the first word written after the flush.
@@ -140,3 +163,35 @@ stopped anywhere in a slot.
 This leaves about half of the specification's limit of 32 cycles as margin. The unit test
 measures the count over eight restarts per run, at the nominal clocks, and saw 9 to 16 cycles
 over 20 seeds.
+
+Unit test
+---------
+
+``tests/units/infrastructure/run.sh`` builds the top with stub core units that pass head sample
+0 through as the symbol, so every symbol carries its sample index, and runs a main sequence and
+five directed flush cases. A monitor at the output FIFO's write port checks in every run that the
+first word written after each flush is a frame start, and after an input flush one that does not
+continue the cut frame's samples. A run with a wrong expected stream must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - main sequence
+     - registers, traffic at five clock ratios with port stalls, clock stops, graceful DCLK stop,
+       restart latency, posted writes, each soft reset, overflow and dropped samples
+   * - ``stopped_reader``
+     - DCLK stopped with at least 10 words queued, then a CCLK soft reset. The first symbol after
+       the DCLK restart is a frame start.
+   * - ``held_word``
+     - DCLK soft resets at random phases, half of them with CCLK stopped while the symbol writer
+       holds a word
+   * - ``long_output_reset``
+     - DCLK soft reset held for 20 us at about 27 Mbaud. The core keeps running, with no
+       overflow and no reacquisition.
+   * - ``closing_window``
+     - CCLK stopped in the cycle that ends an input flush, then an overflow. The overflow's
+       flush runs after the CCLK restart.
+   * - ``cut_frame``
+     - overflows that cut a frame just after its start, at eight positions
