@@ -185,7 +185,8 @@ The symbol port is a valid/ready interface on DCLK. A symbol is transferred at a
 * ``sym_ready`` may be 0 for any number of cycles, and it may depend on ``sym_valid``.
   ``sym_valid`` never waits for ``sym_ready``.
 * A back-to-back transfer in every DCLK cycle is possible.
-* No output is unknown after the reset of its domain has ended.
+* No output is unknown after the reset of its domain has ended. After ``rst_n``, ``sym_valid``,
+  ``sym_i``, ``sym_q``, ``sym_sof`` and ``sym_pilot`` are 0 until the first symbol is offered.
 
 Symbols have a nominal radius of 256, so unit energy maps to 256. ``sym_sof`` marks the first of
 the 90 header symbols and ``sym_pilot`` marks each of the 36 symbols of a pilot block. With
