@@ -62,11 +62,11 @@ $(FLOW_DIR)/03_scan.odb: $(FLOW_DIR)/02_pins.odb
 $(FLOW_DIR)/04_pdn.odb: $(FLOW_DIR)/03_scan.odb
 $(FLOW_DIR)/05_place.odb: $(FLOW_DIR)/04_pdn.odb
 $(FLOW_DIR)/06_stitch.odb: $(FLOW_DIR)/05_place.odb
-$(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/06_stitch.odb
+$(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/06_stitch.odb ;
 $(FLOW_DIR)/07_cts.odb: $(FLOW_DIR)/06_stitch.odb
 $(FLOW_DIR)/08_groute.odb: $(FLOW_DIR)/07_cts.odb
 $(FLOW_DIR)/09_droute.odb: $(FLOW_DIR)/08_groute.odb
-$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/09_droute.odb
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/09_droute.odb ;
 
 floorplan: $(FLOW_DIR)/04_pdn.odb
 place: $(FLOW_DIR)/placed.def
@@ -140,7 +140,7 @@ ROUTED_CHECKS := SCAN_NETLIST=$(FLOW_DIR)/final.v RESET_NETLIST=$(FLOW_DIR)/fina
 	CLOCK_TREE_SPEF=$(FLOW_DIR)/final.spef
 signoff: $(FLOW_DIR)/final.gds final-report
 	status=0; \
-	signoff run signoff/maloja_sync.toml -j 8 --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/maloja_sync.toml -j 8 --out $(SIGNOFF_DIR) --record || status=1; \
 	for check in scan-shift reset-sim clock-stop-gates clock-tree-report; do \
 		$(MAKE) --no-print-directory $$check $(ROUTED_CHECKS) || status=1; \
 	done; exit $$status
