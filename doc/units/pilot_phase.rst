@@ -31,6 +31,14 @@ Ports
      - in
      - 10
      - symbol flags of the carrier loop (see ``maloja_pkg``)
+   * - ``cfg_modulation``
+     - in
+     - 2
+     - FRAME_CONFIG modulation, the landed shadow value that the frame synchronizer also gets
+   * - ``cfg_apply``
+     - in
+     - 1
+     - the frame synchronizer's apply strobe, which copies ``cfg_modulation`` at the end of the slot
    * - ``pp_i``, ``pp_q``
      - out
      - 10 each, signed
@@ -159,7 +167,75 @@ The three fraction bits carried through the CORDIC keep its truncation errors we
 Pilots off
 ----------
 
-With PILOTS_ON clear the header is the only known field, and the last header's phase and gain apply to the whole frame. The writer remembers the PILOTS_ON flag of the last data symbol before each field, and when it is clear both steps are forced to zero. The header's own symbols load the accumulators, the PLS symbols keep them, and the data symbols of the frame add zero steps.
+With PILOTS_ON clear the header is the only known field. The writer remembers the PILOTS_ON flag of the last data symbol before each field, and when it is clear both steps are forced to zero, so the data symbols of the frame keep the phase and gain of their header. A frequency residual, or the oscillator's phase noise, would then turn the symbols further and further through the frame. A QPSK normal frame (32,490 symbols) at a residual of 2e-5 cycles a symbol turns by 0.65 of a cycle, and its decisions fail from about 45 degrees, some 6,000 symbols in. A decision-directed tracker therefore follows the phase of the data symbols after the header. It starts from the header's estimate at every frame and acts only on data symbols of frames without pilots, so frames with pilots leave the unit exactly as before.
+
+Frame mode
+~~~~~~~~~~
+
+The unit keeps its own applied copy of ``cfg_modulation``, loaded at the end of every slot with ``cfg_apply``, so it changes exactly when the frame synchronizer takes a new setting. At every FIELD_LAST the writer forms a 2-bit mode from that copy and the symbol's PILOTS_ON flag, and the mode travels with the field's descriptor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - frame
+     - decision angles within a quarter turn (phase units)
+   * - 0
+     - pilots on
+     - none, the tracker is off
+   * - 1
+     - QPSK, pilots off
+     - 8,192 (45 degrees)
+   * - 2
+     - 8PSK, pilots off
+     - 0 and 8,192
+   * - 3
+     - 16APSK (modulation 2 or 3), pilots off
+     - 2,731, 8,192 and 13,653 on the outer ring, inner ring not used
+
+The header's FIELD_LAST comes 26 symbols after its SOF, long after the apply strobe of that frame start has passed the carrier loop, so the header's descriptor always carries its own frame's mode. On the read side, the symbols that load the accumulators from the head also load the frame mode from it. Every data symbol leaves the interpolator with the frame mode, and every header or pilot symbol with mode 0. The mode travels with the symbol through the scaler and the rotation stages to the output register.
+
+Phase detector
+~~~~~~~~~~~~~~
+
+The detector measures the angle of every output symbol (``pp_i``, ``pp_q``) in phase units and reduces it modulo a quarter turn, which all three constellations allow because each is symmetric under a quarter turn. The symbol is first turned by a whole number of quarter turns into the first quadrant (x, y >= 0), chosen by the two sign bits alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signs of (I, Q)
+     - (x, y)
+   * - I >= 0, Q >= 0
+     - (I, Q)
+   * - I < 0, Q >= 0
+     - (Q, -I)
+   * - I < 0, Q < 0
+     - (-I, -Q)
+   * - I >= 0, Q < 0
+     - (-Q, I)
+
+A vectoring CORDIC with two fraction bits then measures the angle. Its first micro-rotation is always by -45 degrees, because y >= 0, so it starts from X = 4 (x + y), Y = 4 (y - x) and Z = 8,192. Six more follow for i = 1 to 6 with the vectoring rule and atan table of the estimator, X and Y in signed 14 bits and Z in 14 bits modulo 16,384. The final Z is the symbol's angle modulo a quarter turn, within 163 units (0.9 degrees).
+
+The phase error e is Z less the nearest decision angle of the mode, in the range of a signed 14-bit number:
+
+* Mode 1: e = Z - 8,192.
+* Mode 2: e is the low 13 bits of Z read as a signed number.
+* Mode 3: e = Z - 2,731 below 5,461, e = Z - 8,192 below 10,923, and e = Z - 13,653 above. A symbol whose final X is below 1,265 (radius 192, with the CORDIC gain of 1.6467 and the two fraction bits) lies on the inner ring and gives e = 0, because its angle is about three times noisier than the outer ring's. The threshold lies between the rings at every code rate (inner radius 92 to 112, outer near 290 at the output's scale), so no ring ratio needs to be set.
+* Mode 0: e = 0.
+
+Loop
+~~~~
+
+The tracker is a first-order loop. Its phase register T has 21 bits, 5 of them fraction bits, and at the end of every slot it becomes::
+
+    T' = 0          when the symbol in the interpolator register has mode 0
+    T' = T + e      otherwise (modulo 2^21)
+
+which is a loop gain of 2^-5. The scaler turns a symbol of mode other than 0 by its interpolated phase plus T >> 5, and a symbol of mode 0 by the interpolated phase alone. T therefore starts from zero at the first data symbol after every header, and any error still in the detector when a header arrives is dropped, because the header's 90 symbols are longer than the loop's delay.
+
+The detector spends two slots on each symbol. In the slot after the symbol reaches the output register, phase 0 turns it into the first quadrant and makes the first micro-rotation, and phases 1 and 2 make two micro-rotations each. In the next slot, phase 0 makes the last two micro-rotations and phase 2 adds e to T. An error therefore reaches the rotation of the symbol seven places behind its own symbol: with symbol n in the interpolator register in slot u, its error is in T from slot u + 7 on, and the symbol in the interpolator register then is n + 7.
+
+With a gain of 2^-5 and a delay of seven symbols the loop is well damped (gain times delay 0.22). At 10 dB Es/N0 the QPSK angle noise of about 13 degrees rms leaves about 1.6 degrees rms in T. A residual frequency f (cycles a symbol) leaves a steady lag of 32 f turns, 0.23 degrees at 2e-5. The tracker can slip by a multiple of the decision spacing if the noise is strong enough, as every decision-directed loop can. The next header then starts the frame after it afresh.
 
 Timing and latency
 ------------------
