@@ -160,7 +160,8 @@ class MalojaSync:
             cl = carrier.step(fs_i=fs_i, fs_q=fs_q, fs_flags=fs_flags,
                               fe_correction=fe_correction, fe_strobe=fe_strobe, **carrier_config)
             fe = estimator.step(cl_i=cl_i, cl_q=cl_q, cl_flags=cl_flags, cfg_fields=fields)
-            pp = pilot.step(cl_i=cl_i, cl_q=cl_q, cl_flags=cl_flags)
+            pp = pilot.step(cl_i=cl_i, cl_q=cl_q, cl_flags=cl_flags,
+                            cfg_modulation=shadow_frame["cfg_modulation"], cfg_apply=cfg_apply)
 
             if cfg_apply:
                 applied = dict(shadow)

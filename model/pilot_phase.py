@@ -28,6 +28,17 @@ GAIN_ACC_BITS = 24
 SCALED_MAX = 8191
 OUTPUT_MAX = 511
 
+# tracker for frames without pilots
+MODE_OFF = 0
+MODE_QPSK = 1
+MODE_8PSK = 2
+MODE_16APSK = 3
+DETECT_BITS = 14
+QUARTER_BITS = 14
+TRACK_BITS = 21
+TRACK_FRACTION = 5
+RING_THRESHOLD = 1265
+
 
 def wrap(value, bits):
     value &= (1 << bits) - 1
@@ -76,7 +87,7 @@ def signed_step(difference, count):
     return -quotient if difference < 0 else quotient
 
 
-def estimate(total_i, total_q, header, count, pilots, previous_phase, previous_gain, tag):
+def estimate(total_i, total_q, header, count, pilots, tag, mode, previous_phase, previous_gain):
     phase, magnitude = vector(total_i, total_q)
     dividend = GAIN_DIVIDEND_HEADER if header else GAIN_DIVIDEND_PILOT
     gain = min(divide(dividend, magnitude), GAIN_MAX)
@@ -91,6 +102,7 @@ def estimate(total_i, total_q, header, count, pilots, previous_phase, previous_g
         "phase_step": phase_step & ((1 << PHASE_ACC_BITS) - 1),
         "gain_step": gain_step & ((1 << GAIN_ACC_BITS) - 1),
         "tag": tag,
+        "mode": mode,
     }
 
 
@@ -122,6 +134,59 @@ def round_output(value):
     return max(-OUTPUT_MAX - 1, min(OUTPUT_MAX, (value + 4) >> 3))
 
 
+def field_mode(modulation, pilots_on):
+    if pilots_on:
+        return MODE_OFF
+    if modulation == 0:
+        return MODE_QPSK
+    if modulation == 1:
+        return MODE_8PSK
+    return MODE_16APSK
+
+
+def micro_rotation(x, y, z, shift):
+    if y >= 0:
+        x, y, z = x + (y >> shift), y - (x >> shift), z + ATAN[shift]
+    else:
+        x, y, z = x - (y >> shift), y + (x >> shift), z - ATAN[shift]
+    return wrap(x, DETECT_BITS), wrap(y, DETECT_BITS), z & ((1 << QUARTER_BITS) - 1)
+
+
+def detect_first(i, q, mode):
+    """First detector slot: quarter turns into the first quadrant, then micro-rotations 0 to 4."""
+    if i >= 0 and q >= 0:
+        x, y = i, q
+    elif q >= 0:
+        x, y = q, -i
+    elif i < 0:
+        x, y = -i, -q
+    else:
+        x, y = -q, i
+    x, y, z = 4 * (x + y), 4 * (y - x), 8192
+    for shift in range(1, 5):
+        x, y, z = micro_rotation(x, y, z, shift)
+    return x, y, z, mode
+
+
+def phase_error(x, y, z, mode):
+    """Second detector slot: micro-rotations 5 and 6, then the distance to the nearest decision angle."""
+    for shift in (5, 6):
+        x, y, z = micro_rotation(x, y, z, shift)
+    if mode == MODE_QPSK:
+        return wrap(z - 8192, QUARTER_BITS)
+    if mode == MODE_8PSK:
+        return wrap(z, QUARTER_BITS - 1)
+    if mode == MODE_16APSK:
+        if x < RING_THRESHOLD:
+            return 0
+        if z < 5461:
+            return z - 2731
+        if z < 10923:
+            return z - 8192
+        return z - 13653
+    return 0
+
+
 def next_header_count(count, sof):
     if sof:
         return 1
@@ -143,6 +208,7 @@ class PilotPhase:
         self.write_header_count = 0
         self.data_count = 0
         self.segment_pilots = 0
+        self.modulation = 0
 
         # estimator
         self.busy = False
@@ -160,12 +226,18 @@ class PilotPhase:
         self.closed = False
         self.phase_acc = 0
         self.gain_acc = 0
-        self.reader = (0, 0, 0)
+        self.frame_mode = MODE_OFF
+        self.reader = (0, 0, 0, MODE_OFF)
 
         # output path
-        self.scaled = (0, 0, 0, 0)
-        self.stages = deque([(0, 0, 0, 0)] * 3)
+        self.scaled = (0, 0, 0, 0, MODE_OFF)
+        self.stages = deque([(0, 0, 0, 0, MODE_OFF)] * 3)
         self.output = {"pp_i": 0, "pp_q": 0, "pp_valid": 0, "pp_sof": 0, "pp_pilot": 0}
+        self.output_mode = MODE_OFF
+
+        # tracker
+        self.detect = (0, 0, 0, MODE_OFF)
+        self.track = 0
 
     def _write(self, cl_i, cl_q, cl_flags, busy):
         sof = bool(cl_flags & FLAG_SOF)
@@ -186,7 +258,8 @@ class PilotPhase:
         start = None
         if cl_flags & FLAG_FIELD_LAST:
             if not busy:
-                start = (total_i, total_q, in_header, count, pilots, next_pointer)
+                mode = field_mode(self.modulation, cl_flags & FLAG_PILOTS_ON)
+                start = (total_i, total_q, in_header, count, pilots, next_pointer, mode)
             self.sum_i, self.sum_q = 0, 0
             self.data_count = 0
         else:
@@ -220,11 +293,13 @@ class PilotPhase:
         field = pilot or in_header
         head = self.head
 
+        mode = MODE_OFF if field else self.frame_mode
         if head is not None:
             if field:
                 if sof or not self.closed:
                     self.phase_acc = head["phase"] << FRACTION_BITS
                     self.gain_acc = head["gain"] << FRACTION_BITS
+                    self.frame_mode = head["mode"]
             else:
                 self.phase_acc = (self.phase_acc + head["phase_step"]) & ((1 << PHASE_ACC_BITS) - 1)
                 self.gain_acc = (self.gain_acc + head["gain_step"]) & ((1 << GAIN_ACC_BITS) - 1)
@@ -234,13 +309,18 @@ class PilotPhase:
         elif not field or sof:
             self.closed = False
         self.read_header_count = next_header_count(self.read_header_count, sof)
-        self.reader = (word_i, word_q, valid | (sof << 1) | (pilot << 2))
+        self.reader = (word_i, word_q, valid | (sof << 1) | (pilot << 2), mode)
         return bool(field_last) and head is not None and head["tag"] == pointer
 
-    def step(self, cl_i, cl_q, cl_flags):
+    def step(self, cl_i, cl_q, cl_flags, cfg_modulation, cfg_apply):
+        # tracker error from the detector's second slot, and its first slot on the output register
+        error = phase_error(*self.detect)
+        self.detect = detect_first(self.output["pp_i"], self.output["pp_q"], self.output_mode)
+
         # output register from the last CORDIC stage
-        x, y, phase, flags = self.stages[-1]
+        x, y, phase, flags, mode = self.stages[-1]
         x, y = rotate(x, y, phase)
+        self.output_mode = mode
         self.output = {
             "pp_i": round_output(x),
             "pp_q": round_output(y),
@@ -252,17 +332,23 @@ class PilotPhase:
         # CORDIC stages and scaling; rotate() stands for all four stages at once
         self.stages.pop()
         self.stages.appendleft(self.scaled)
-        word_i, word_q, flags = self.reader
+        word_i, word_q, flags, mode = self.reader
         gain = self.gain_acc >> FRACTION_BITS
         phase = self.phase_acc >> FRACTION_BITS
-        self.scaled = (scale(word_i, gain), scale(word_q, gain), phase, flags)
+        if mode != MODE_OFF:
+            phase = (phase + (self.track >> TRACK_FRACTION)) & 0xFFFF
+        self.scaled = (scale(word_i, gain), scale(word_q, gain), phase, flags, mode)
+        if mode == MODE_OFF:
+            self.track = 0
+        else:
+            self.track = (self.track + error) & ((1 << TRACK_BITS) - 1)
 
         # interpolator, then the estimator's result moves into a free head
         busy = self.busy or self.result is not None
         if self._read(self.pointer):
             self.head = None
         if self.busy and self.slot == self.done_slot:
-            self.result = estimate(*self.pending[:5], self.previous_phase, self.previous_gain, self.pending[5])
+            self.result = estimate(*self.pending, self.previous_phase, self.previous_gain)
             self.previous_phase = self.result["phase"]
             self.previous_gain = self.result["gain"]
             self.busy = False
@@ -277,5 +363,7 @@ class PilotPhase:
             self.busy = True
             self.done_slot = self.slot + ESTIMATE_SLOTS
         self.word = read_word
+        if cfg_apply:
+            self.modulation = cfg_modulation
         self.slot += 1
         return dict(self.output)
