@@ -1,7 +1,8 @@
 // Feedforward pilot phase estimator. Every symbol enters a 1,536-symbol delay line while
 // each known field's phase and amplitude are estimated. When a symbol leaves the delay
 // line, phase and gain are interpolated between the fields on both sides of it, and the
-// symbol is scaled, rotated and rounded to the 10-bit output.
+// symbol is scaled, rotated and rounded to the 10-bit output. In frames without pilots a
+// decision-directed tracker adds its own phase to the rotation of every data symbol.
 module pilot_phase
   import maloja_pkg::*;
 (
@@ -11,6 +12,8 @@ module pilot_phase
   input  logic signed [13:0]    cl_i,
   input  logic signed [13:0]    cl_q,
   input  logic [FLAG_WIDTH-1:0] cl_flags,
+  input  logic [1:0]            cfg_modulation,
+  input  logic                  cfg_apply,
   output logic signed [9:0]     pp_i,
   output logic signed [9:0]     pp_q,
   output logic                  pp_valid,
@@ -44,20 +47,24 @@ module pilot_phase
   logic               field_header;
   logic [10:0]        field_count;
   logic               field_pilots;
+  logic [1:0]         field_mode;
 
   pilot_phase_field u_field (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .slot_phase   (slot_phase),
-    .cl_i         (cl_i),
-    .cl_q         (cl_q),
-    .cl_flags     (cl_flags),
-    .field_end    (field_end),
-    .total_i      (total_i),
-    .total_q      (total_q),
-    .field_header (field_header),
-    .field_count  (field_count),
-    .field_pilots (field_pilots)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .slot_phase     (slot_phase),
+    .cl_i           (cl_i),
+    .cl_q           (cl_q),
+    .cl_flags       (cl_flags),
+    .cfg_modulation (cfg_modulation),
+    .cfg_apply      (cfg_apply),
+    .field_end      (field_end),
+    .total_i        (total_i),
+    .total_q        (total_q),
+    .field_header   (field_header),
+    .field_count    (field_count),
+    .field_pilots   (field_pilots),
+    .field_mode     (field_mode)
   );
 
   logic        result_valid;
@@ -67,6 +74,7 @@ module pilot_phase
   logic [25:0] result_phase_step;
   logic [23:0] result_gain_step;
   logic [10:0] result_tag;
+  logic [1:0]  result_mode;
 
   pilot_phase_estimator u_estimator (
     .clk               (clk),
@@ -79,19 +87,22 @@ module pilot_phase
     .field_count       (field_count),
     .field_pilots      (field_pilots),
     .field_tag         (pointer_next),
+    .field_mode        (field_mode),
     .take              (take),
     .result_valid      (result_valid),
     .result_phase      (result_phase),
     .result_gain       (result_gain),
     .result_phase_step (result_phase_step),
     .result_gain_step  (result_gain_step),
-    .result_tag        (result_tag)
+    .result_tag        (result_tag),
+    .result_mode       (result_mode)
   );
 
   // interpolation
   logic signed [13:0] symbol_i;
   logic signed [13:0] symbol_q;
   logic [2:0]         symbol_flags;
+  logic [1:0]         symbol_mode;
   logic [15:0]        phase;
   logic [13:0]        gain;
 
@@ -107,19 +118,27 @@ module pilot_phase
     .result_phase_step (result_phase_step),
     .result_gain_step  (result_gain_step),
     .result_tag        (result_tag),
+    .result_mode       (result_mode),
     .take              (take),
     .symbol_i          (symbol_i),
     .symbol_q          (symbol_q),
     .symbol_flags      (symbol_flags),
+    .symbol_mode       (symbol_mode),
     .phase             (phase),
     .gain              (gain)
   );
+
+  // tracking phase on data symbols of frames without pilots
+  logic [15:0] track;
+  logic [15:0] rotation_phase;
+
+  assign rotation_phase = (symbol_mode != 2'd0) ? phase + track : phase;
 
   // scaling and rotation
   logic signed [15:0] stage_i [5];
   logic signed [15:0] stage_q [5];
   logic signed [14:0] stage_residue [5];
-  logic [2:0]         stage_flags [5];
+  logic [4:0]         stage_flags [5];
 
   pilot_phase_scaler u_scaler (
     .clk        (clk),
@@ -128,13 +147,13 @@ module pilot_phase
     .symbol_i   (symbol_i),
     .symbol_q   (symbol_q),
     .gain       (gain),
-    .phase      (phase),
+    .phase      (rotation_phase),
     .turned_i   (stage_i[0]),
     .turned_q   (stage_q[0]),
     .residue    (stage_residue[0])
   );
 
-  assign stage_flags[0] = symbol_flags;
+  assign stage_flags[0] = {symbol_mode, symbol_flags};
 
   for (genvar stage = 0; stage < 4; stage++) begin : gen_rotation
     pilot_phase_rotator #(
@@ -167,6 +186,8 @@ module pilot_phase
     end
   endfunction
 
+  logic [1:0] output_mode;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pp_i <= '0;
@@ -174,13 +195,200 @@ module pilot_phase
       pp_valid <= 1'b0;
       pp_sof <= 1'b0;
       pp_pilot <= 1'b0;
+      output_mode <= '0;
     end else if (slot_phase == 2'd2) begin
       pp_i <= round_output(stage_i[4]);
       pp_q <= round_output(stage_q[4]);
       pp_valid <= stage_flags[4][0];
       pp_sof <= stage_flags[4][1];
       pp_pilot <= stage_flags[4][2];
+      output_mode <= stage_flags[4][4:3];
     end
   end
+
+  // Decision-directed tracker. A vectoring CORDIC measures each output symbol's angle modulo
+  // a quarter turn over two slots, and the distance to the nearest decision angle of the
+  // symbol's mode is added to the tracking phase, which restarts from zero whenever the
+  // interpolator holds a symbol of mode 0.
+  localparam logic signed [13:0] RING_THRESHOLD = 14'sd1265;
+
+  function automatic logic signed [13:0] turn_x(input logic signed [13:0] x, input logic signed [13:0] y,
+                                                 input logic [2:0] shift);
+    return y[13] ? x - (y >>> shift) : x + (y >>> shift);
+  endfunction
+
+  function automatic logic signed [13:0] turn_y(input logic signed [13:0] x, input logic signed [13:0] y,
+                                                 input logic [2:0] shift);
+    return y[13] ? y + (x >>> shift) : y - (x >>> shift);
+  endfunction
+
+  function automatic logic [13:0] turn_z(input logic signed [13:0] y, input logic [13:0] z,
+                                         input logic [13:0] angle);
+    return y[13] ? z - angle : z + angle;
+  endfunction
+
+  // quarter turns into the first quadrant
+  logic signed [10:0] first_x;
+  logic signed [10:0] first_y;
+
+  always_comb begin
+    case ({pp_i[9], pp_q[9]})
+      2'b00: begin
+        first_x = 11'(pp_i);
+        first_y = 11'(pp_q);
+      end
+      2'b10: begin
+        first_x = 11'(pp_q);
+        first_y = -11'(pp_i);
+      end
+      2'b11: begin
+        first_x = -11'(pp_i);
+        first_y = -11'(pp_q);
+      end
+      default: begin
+        first_x = -11'(pp_q);
+        first_y = 11'(pp_i);
+      end
+    endcase
+  end
+
+  // minus 45 degrees, with two fraction bits
+  logic signed [13:0] start_x;
+  logic signed [13:0] start_y;
+
+  assign start_x = (14'(first_x) + 14'(first_y)) <<< 2;
+  assign start_y = (14'(first_y) - 14'(first_x)) <<< 2;
+
+  // first slot: shifts 1 and 2 in phase 1, 3 and 4 in phase 2
+  logic signed [13:0] first_stage_x;
+  logic signed [13:0] first_stage_y;
+  logic [13:0]        first_stage_z;
+  logic [1:0]         first_stage_mode;
+
+  logic               late;
+  logic [2:0]         shift_a;
+  logic [2:0]         shift_b;
+  logic [13:0]        angle_a;
+  logic [13:0]        angle_b;
+  logic signed [13:0] a_x;
+  logic signed [13:0] a_y;
+  logic [13:0]        a_z;
+  logic signed [13:0] b_x;
+  logic signed [13:0] b_y;
+  logic [13:0]        b_z;
+
+  assign late = slot_phase[1];
+  assign shift_a = late ? 3'd3 : 3'd1;
+  assign shift_b = late ? 3'd4 : 3'd2;
+  assign angle_a = late ? 14'd1297 : 14'd4836;
+  assign angle_b = late ? 14'd651 : 14'd2555;
+
+  assign a_x = turn_x(first_stage_x, first_stage_y, shift_a);
+  assign a_y = turn_y(first_stage_x, first_stage_y, shift_a);
+  assign a_z = turn_z(first_stage_y, first_stage_z, angle_a);
+  assign b_x = turn_x(a_x, a_y, shift_b);
+  assign b_y = turn_y(a_x, a_y, shift_b);
+  assign b_z = turn_z(a_y, a_z, angle_b);
+
+  // second slot: shifts 5 and 6 in phase 0
+  logic signed [13:0] second_stage_x;
+  logic signed [13:0] second_stage_y;
+  logic [13:0]        second_stage_z;
+  logic [1:0]         second_stage_mode;
+
+  logic signed [13:0] c_x;
+  logic signed [13:0] c_y;
+  logic [13:0]        c_z;
+  logic signed [13:0] d_x;
+  logic [13:0]        d_z;
+
+  assign c_x = turn_x(second_stage_x, second_stage_y, 3'd5);
+  assign c_y = turn_y(second_stage_x, second_stage_y, 3'd5);
+  assign c_z = turn_z(second_stage_y, second_stage_z, 14'd326);
+  assign d_x = turn_x(c_x, c_y, 3'd6);
+  assign d_z = turn_z(c_y, c_z, 14'd163);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_stage_x <= '0;
+      first_stage_y <= '0;
+      first_stage_z <= '0;
+      first_stage_mode <= '0;
+      second_stage_x <= '0;
+      second_stage_y <= '0;
+      second_stage_z <= '0;
+      second_stage_mode <= '0;
+    end else begin
+      case (slot_phase)
+        2'd0: begin
+          first_stage_x <= start_x;
+          first_stage_y <= start_y;
+          first_stage_z <= 14'd8192;
+          first_stage_mode <= output_mode;
+          second_stage_x <= d_x;
+          second_stage_z <= d_z;
+        end
+        2'd1: begin
+          first_stage_x <= b_x;
+          first_stage_y <= b_y;
+          first_stage_z <= b_z;
+        end
+        default: begin
+          second_stage_x <= b_x;
+          second_stage_y <= b_y;
+          second_stage_z <= b_z;
+          second_stage_mode <= first_stage_mode;
+        end
+      endcase
+    end
+  end
+
+  // distance to the nearest decision angle
+  logic signed [14:0] outer_z;
+  logic signed [13:0] error;
+
+  assign outer_z = $signed({1'b0, second_stage_z});
+
+  always_comb begin
+    case (second_stage_mode)
+      2'd1: begin
+        error = $signed({~second_stage_z[13], second_stage_z[12:0]});
+      end
+      2'd2: begin
+        error = $signed({second_stage_z[12], second_stage_z[12:0]});
+      end
+      2'd3: begin
+        if (second_stage_x < RING_THRESHOLD) begin
+          error = '0;
+        end else if (second_stage_z < 14'd5461) begin
+          error = 14'(outer_z - 15'sd2731);
+        end else if (second_stage_z < 14'd10923) begin
+          error = 14'(outer_z - 15'sd8192);
+        end else begin
+          error = 14'(outer_z - 15'sd13653);
+        end
+      end
+      default: begin
+        error = '0;
+      end
+    endcase
+  end
+
+  // first-order loop, gain 2^-5
+  logic [20:0] track_phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_phase <= '0;
+    end else if (slot_phase == 2'd2) begin
+      if (symbol_mode == 2'd0) begin
+        track_phase <= '0;
+      end else begin
+        track_phase <= track_phase + 21'(error);
+      end
+    end
+  end
+
+  assign track = track_phase[20:5];
 
 endmodule

@@ -16,13 +16,15 @@ module pilot_phase_estimator (
   input  logic [10:0]        field_count,
   input  logic               field_pilots,
   input  logic [10:0]        field_tag,
+  input  logic [1:0]         field_mode,
   input  logic               take,
   output logic               result_valid,
   output logic [15:0]        result_phase,
   output logic [13:0]        result_gain,
   output logic [25:0]        result_phase_step,
   output logic [23:0]        result_gain_step,
-  output logic [10:0]        result_tag
+  output logic [10:0]        result_tag,
+  output logic [1:0]         result_mode
 );
 
   localparam logic [27:0] GAIN_DIVIDEND_HEADER = 28'd154222688;
@@ -150,6 +152,7 @@ module pilot_phase_estimator (
       count <= '0;
       pilots <= 1'b0;
       result_tag <= '0;
+      result_mode <= '0;
       x <= '0;
       y <= '0;
       z <= '0;
@@ -161,6 +164,7 @@ module pilot_phase_estimator (
         count <= field_count;
         pilots <= field_pilots;
         result_tag <= field_tag;
+        result_mode <= field_mode;
         x <= 24'(total_i);
         y <= 24'(total_q);
       end

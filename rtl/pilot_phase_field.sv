@@ -3,6 +3,7 @@
 // summed. The FIELD_LAST symbol closes the field: the total including its own term is
 // offered to the estimator for that slot, and the sums restart. The unit also counts the
 // data symbols of the segment and keeps the header window that the interpolator mirrors.
+// The field's tracker mode comes from the unit's applied copy of the modulation.
 module pilot_phase_field
   import maloja_pkg::*;
 (
@@ -12,12 +13,15 @@ module pilot_phase_field
   input  logic signed [13:0]        cl_i,
   input  logic signed [13:0]        cl_q,
   input  logic [FLAG_WIDTH-1:0]     cl_flags,
+  input  logic [1:0]                cfg_modulation,
+  input  logic                      cfg_apply,
   output logic                      field_end,
   output logic signed [21:0]        total_i,
   output logic signed [21:0]        total_q,
   output logic                      field_header,
   output logic [10:0]               field_count,
-  output logic                      field_pilots
+  output logic                      field_pilots,
+  output logic [1:0]                field_mode
 );
 
   localparam logic [6:0] HEADER_LAST = 7'd89;
@@ -28,6 +32,7 @@ module pilot_phase_field
   logic [6:0]         header_count;
   logic [10:0]        data_count;
   logic               segment_pilots;
+  logic [1:0]         modulation;
 
   logic sof;
   logic known;
@@ -84,6 +89,19 @@ module pilot_phase_field
   assign field_count = (data && data_count != COUNT_MAX) ? data_count + 11'd1 : data_count;
   assign field_pilots = data ? cl_flags[FLAG_PILOTS_ON] : segment_pilots;
 
+  // tracker mode: 0 off, 1 QPSK, 2 8PSK, 3 16APSK
+  always_comb begin
+    if (cl_flags[FLAG_PILOTS_ON]) begin
+      field_mode = 2'd0;
+    end else if (modulation == MOD_QPSK) begin
+      field_mode = 2'd1;
+    end else if (modulation == MOD_8PSK) begin
+      field_mode = 2'd2;
+    end else begin
+      field_mode = 2'd3;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_i <= '0;
@@ -91,7 +109,11 @@ module pilot_phase_field
       data_count <= '0;
       segment_pilots <= 1'b0;
       header_count <= '0;
+      modulation <= MOD_QPSK;
     end else if (slot_phase == 2'd2) begin
+      if (cfg_apply) begin
+        modulation <= cfg_modulation;
+      end
       if (field_end) begin
         sum_i <= '0;
         sum_q <= '0;

@@ -1,7 +1,8 @@
 // Interpolator of the pilot phase unit. The head descriptor belongs to the next FIELD_LAST
 // in the read stream. A field symbol loads the phase
 // and gain accumulators from the head, a data symbol adds the head's steps, and the
-// FIELD_LAST word pops the head when the head's tag matches the pointer.
+// FIELD_LAST word pops the head when the head's tag matches the pointer. The field symbols
+// that load the accumulators also load the frame's tracker mode, which data symbols carry on.
 module pilot_phase_interpolator (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,10 +15,12 @@ module pilot_phase_interpolator (
   input  logic [25:0] result_phase_step,
   input  logic [23:0] result_gain_step,
   input  logic [10:0] result_tag,
+  input  logic [1:0]  result_mode,
   output logic        take,
   output logic signed [13:0] symbol_i,
   output logic signed [13:0] symbol_q,
   output logic [2:0]  symbol_flags,
+  output logic [1:0]  symbol_mode,
   output logic [15:0] phase,
   output logic [13:0] gain
 );
@@ -31,6 +34,7 @@ module pilot_phase_interpolator (
   logic [25:0] head_phase_step;
   logic [23:0] head_gain_step;
   logic [10:0] head_tag;
+  logic [1:0]  head_mode;
 
   // word fields
   logic valid;
@@ -53,6 +57,7 @@ module pilot_phase_interpolator (
 
   logic [25:0] phase_accumulator;
   logic [23:0] gain_accumulator;
+  logic [1:0]  frame_mode;
 
   assign phase = phase_accumulator[25:10];
   assign gain = gain_accumulator[23:10];
@@ -67,12 +72,15 @@ module pilot_phase_interpolator (
       symbol_i <= '0;
       symbol_q <= '0;
       symbol_flags <= '0;
+      symbol_mode <= '0;
+      frame_mode <= '0;
     end else if (slot_phase == 2'd2) begin
       if (head_valid) begin
         if (field) begin
           if (sof || !closed) begin
             phase_accumulator <= {head_phase, 10'd0};
             gain_accumulator <= {head_gain, 10'd0};
+            frame_mode <= head_mode;
           end
         end else begin
           phase_accumulator <= phase_accumulator + head_phase_step;
@@ -97,6 +105,7 @@ module pilot_phase_interpolator (
       symbol_i <= word[13:0];
       symbol_q <= word[27:14];
       symbol_flags <= {pilot, sof, valid};
+      symbol_mode <= field ? 2'd0 : frame_mode;
     end
   end
 
@@ -112,6 +121,7 @@ module pilot_phase_interpolator (
       head_phase_step <= '0;
       head_gain_step <= '0;
       head_tag <= '0;
+      head_mode <= '0;
     end else if (take) begin
       head_valid <= 1'b1;
       head_phase <= result_phase;
@@ -119,6 +129,7 @@ module pilot_phase_interpolator (
       head_phase_step <= result_phase_step;
       head_gain_step <= result_gain_step;
       head_tag <= result_tag;
+      head_mode <= result_mode;
     end else if (slot_phase == 2'd2 && pop) begin
       head_valid <= 1'b0;
     end

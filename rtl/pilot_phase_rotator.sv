@@ -10,11 +10,11 @@ module pilot_phase_rotator #(
   input  logic signed [15:0] in_i,
   input  logic signed [15:0] in_q,
   input  logic signed [14:0] in_residue,
-  input  logic [2:0]         in_flags,
+  input  logic [4:0]         in_flags,
   output logic signed [15:0] out_i,
   output logic signed [15:0] out_q,
   output logic signed [14:0] out_residue,
-  output logic [2:0]         out_flags
+  output logic [4:0]         out_flags
 );
 
   logic signed [15:0] stage_i;

@@ -18,13 +18,24 @@ FLAG_LOCKED = 1 << 7
 UNIT_RADIUS = 1024
 LATENCY = 1542
 
-# (modulation, short, pilots, valid) of each frame in the run
+# FRAME_CONFIG modulation of 16APSK, and the reserved code that acts as 16APSK
+APSK = 2
+RESERVED = 3
+
+# the apply strobe leads the SOF at the unit's input, and the shadow moves on to the
+# next frame's value before the header closes, so only the applied copy can be right
+APPLY_LEAD = 5
+SHADOW_CHANGE = 10
+
+# (modulation, short, pilots, valid, FRAME_CONFIG modulation) of each frame in the run
 FRAMES = (
-    (plframe.SIXTEEN_APSK, True, True, False),
-    (plframe.SIXTEEN_APSK, True, True, True),
-    (plframe.EIGHT_PSK, False, True, True),
-    (plframe.QPSK, True, False, True),
-    (plframe.SIXTEEN_APSK, True, True, True),
+    (plframe.SIXTEEN_APSK, True, True, False, APSK),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK),
+    (plframe.EIGHT_PSK, False, True, True, 1),
+    (plframe.QPSK, True, False, True, 0),
+    (plframe.EIGHT_PSK, True, False, True, 1),
+    (plframe.SIXTEEN_APSK, True, False, True, RESERVED),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK),
 )
 
 
@@ -71,25 +82,41 @@ def frame(modulation, short, pilots, valid, generator):
     return symbols, flags
 
 
+def configuration(starts, count):
+    """Landed modulation and apply strobe in every slot, as the frame synchronizer and the shadow give them."""
+    modulation = np.full(count, FRAMES[0][4], dtype=np.int64)
+    apply = np.zeros(count, dtype=np.int64)
+    apply[:starts[0] - APPLY_LEAD + 1] = 1
+    for number, start in enumerate(starts):
+        following = FRAMES[(number + 1) % len(FRAMES)][4]
+        modulation[start + SHADOW_CHANGE:] = following
+        if number + 1 < len(starts):
+            apply[starts[number + 1] - APPLY_LEAD] = 1
+    return modulation, apply
+
+
 def stream(seed):
     generator = np.random.default_rng(seed)
     lead = 700
     parts = [(np.exp(2j * np.pi * generator.random(lead)), np.zeros(lead, dtype=np.int64))]
-    for modulation, short, pilots, valid in FRAMES:
+    starts = []
+    for modulation, short, pilots, valid, _ in FRAMES:
+        starts.append(sum(len(part[0]) for part in parts))
         parts.append(frame(modulation, short, pilots, valid, generator))
     parts.append((np.zeros(LATENCY + 10, dtype=complex), np.zeros(LATENCY + 10, dtype=np.int64)))
     symbols = np.concatenate([part[0] for part in parts])
     flags = np.concatenate([part[1] for part in parts])
 
-    # slow phase drift with a random walk, amplitude off unity, noise
+    # carrier offset of 2e-5 cycles a symbol with Wiener phase noise, amplitude off unity, noise
     count = len(symbols)
-    phase = 0.7 + 3e-5 * np.arange(count) + np.cumsum(generator.normal(0, 5e-4, count))
+    phase = 0.7 + 2 * np.pi * 2e-5 * np.arange(count) + np.cumsum(generator.normal(0, 7e-4, count))
     amplitude = 0.78 * (1 + 0.05 * np.sin(2 * np.pi * np.arange(count) / 9000))
     noise = generator.normal(0, 0.04, count) + 1j * generator.normal(0, 0.04, count)
     received = (symbols * amplitude + noise) * np.exp(1j * phase) * UNIT_RADIUS
     cl_i = np.clip(np.round(received.real), -8192, 8191).astype(int)
     cl_q = np.clip(np.round(received.imag), -8192, 8191).astype(int)
-    return symbols, flags, cl_i, cl_q, phase, amplitude
+    cfg_modulation, cfg_apply = configuration(starts, count)
+    return flags, cl_i, cl_q, cfg_modulation, cfg_apply, phase, amplitude
 
 
 def main():
@@ -100,15 +127,20 @@ def main():
     output = pathlib.Path(arguments.output)
     output.mkdir(parents=True, exist_ok=True)
 
-    symbols, flags, cl_i, cl_q, phase, amplitude = stream(arguments.seed)
+    flags, cl_i, cl_q, cfg_modulation, cfg_apply, phase, amplitude = stream(arguments.seed)
     model = PilotPhase()
     stimulus = []
     expected = []
     errors = []
     radii = []
-    for slot, (i, q, flag) in enumerate(zip(cl_i, cl_q, flags)):
-        out = model.step(cl_i=int(i), cl_q=int(q), cl_flags=int(flag))
-        stimulus.append(f"{(int(flag) << 28) | ((int(q) & 0x3FFF) << 14) | (int(i) & 0x3FFF):010x}")
+    tracked_errors = []
+    tracked_slots = []
+    for slot, (i, q, flag, modulation, apply) in enumerate(zip(cl_i, cl_q, flags, cfg_modulation, cfg_apply)):
+        out = model.step(cl_i=int(i), cl_q=int(q), cl_flags=int(flag), cfg_modulation=int(modulation),
+                         cfg_apply=int(apply))
+        word = (int(apply) << 40) | (int(modulation) << 38) | (int(flag) << 28) | ((int(q) & 0x3FFF) << 14) \
+            | (int(i) & 0x3FFF)
+        stimulus.append(f"{word:011x}")
         word = (out["pp_i"] & 0x3FF) | (out["pp_q"] & 0x3FF) << 10 | out["pp_valid"] << 20 \
             | out["pp_sof"] << 21 | out["pp_pilot"] << 22
         expected.append(f"{word:06x}")
@@ -117,20 +149,31 @@ def main():
             # the correction that was applied, against the channel's own phase and amplitude
             value = complex(out["pp_i"], out["pp_q"]) / 256
             received = complex(cl_i[source], cl_q[source]) / UNIT_RADIUS
+            error = np.angle(value / received * np.exp(1j * phase[source]))
             if abs(received) > 0.5 and flags[source] & FLAG_PILOTS_ON:
-                errors.append(np.angle(value / received * np.exp(1j * phase[source])))
+                errors.append(error)
                 radii.append(abs(value) / abs(received) * amplitude[source])
+            elif abs(received) > 0.5 and not flags[source] & (FLAG_PILOT | FLAG_HEADER):
+                tracked_errors.append(error)
+                tracked_slots.append(slot)
 
     (output / "stimulus.hex").write_text("\n".join(stimulus) + "\n")
     (output / "expected.hex").write_text("\n".join(expected) + "\n")
     (output / "slots.hex").write_text(f"{len(stimulus):08x}\n")
+    (output / "tracked_slot.txt").write_text(f"{tracked_slots[-1]}\n")
 
     errors = np.array(errors)
     radii = np.array(radii)
+    tracked_errors = np.array(tracked_errors)
     print(f"{len(stimulus)} slots, {len(errors)} valid symbols of frames with pilots checked, correction error rms {np.sqrt(np.mean(errors ** 2)):.4f} rad,"
           f" mean {np.mean(errors):+.4f} rad, radius mean {np.mean(radii):.4f}")
+    print(f"{len(tracked_errors)} valid data symbols of frames without pilots checked, correction error rms"
+          f" {np.sqrt(np.mean(tracked_errors ** 2)):.4f} rad, worst {np.max(np.abs(tracked_errors)):.4f} rad")
     if len(errors) == 0 or np.sqrt(np.mean(errors ** 2)) > 0.03 or abs(np.mean(radii) - 1) > 0.02:
         print("FAIL: the model's corrected symbols are off the ideal ones")
+        sys.exit(1)
+    if len(tracked_errors) == 0 or np.sqrt(np.mean(tracked_errors ** 2)) > 0.05:
+        print("FAIL: the model's tracker does not follow the phase of frames without pilots")
         sys.exit(1)
 
 

@@ -19,22 +19,27 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL --top-mo
 
 "$build/obj/tb_pilot_phase" +vectors="$build/vectors"
 
-# one wrong expected value must be caught
-rm -rf "$build/vectors_wrong"
-cp -r "$build/vectors" "$build/vectors_wrong"
-python3 - "$build/vectors_wrong/expected.hex" <<'PYTHON'
+# one wrong expected value must be caught, in the middle of the run and on a tracked symbol
+for where in middle tracked; do
+  rm -rf "$build/vectors_wrong"
+  cp -r "$build/vectors" "$build/vectors_wrong"
+  python3 - "$build/vectors_wrong" "$where" <<'PYTHON'
 import sys
-path = sys.argv[1]
-lines = open(path).read().split()
-valid = [index for index, line in enumerate(lines) if int(line, 16) >> 20 & 1]
-middle = valid[len(valid) // 2]
-lines[middle] = f"{int(lines[middle], 16) ^ 1:06x}"
-open(path, "w").write("\n".join(lines) + "\n")
+folder, where = sys.argv[1], sys.argv[2]
+lines = open(folder + "/expected.hex").read().split()
+if where == "middle":
+    valid = [index for index, line in enumerate(lines) if int(line, 16) >> 20 & 1]
+    slot = valid[len(valid) // 2]
+else:
+    slot = int(open(folder + "/tracked_slot.txt").read())
+lines[slot] = f"{int(lines[slot], 16) ^ 1:06x}"
+open(folder + "/expected.hex", "w").write("\n".join(lines) + "\n")
 PYTHON
-if "$build/obj/tb_pilot_phase" +vectors="$build/vectors_wrong" > "$build/wrong.log" 2>&1; then
-  echo "FAIL: a wrong expected value went unnoticed"
-  exit 1
-fi
-grep -m 1 "slot" "$build/wrong.log" | sed 's/^/wrong value caught: /'
+  if "$build/obj/tb_pilot_phase" +vectors="$build/vectors_wrong" > "$build/wrong.log" 2>&1; then
+    echo "FAIL: a wrong expected value went unnoticed ($where)"
+    exit 1
+  fi
+  grep -m 1 "slot" "$build/wrong.log" | sed "s/^/wrong value caught ($where): /"
+done
 
-echo "2 passed, 0 failed"
+echo "3 passed, 0 failed"

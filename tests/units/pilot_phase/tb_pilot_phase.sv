@@ -3,7 +3,7 @@ module tb_pilot_phase;
 
   localparam int MAX_SLOTS = 65536;
 
-  logic [37:0] stimulus [MAX_SLOTS];
+  logic [40:0] stimulus [MAX_SLOTS];
   logic [22:0] expected [MAX_SLOTS];
   logic [31:0] slot_count [1];
 
@@ -13,6 +13,8 @@ module tb_pilot_phase;
   logic signed [13:0] cl_i;
   logic signed [13:0] cl_q;
   logic [9:0]         cl_flags;
+  logic [1:0]         cfg_modulation;
+  logic               cfg_apply;
   logic signed [9:0]  pp_i;
   logic signed [9:0]  pp_q;
   logic               pp_valid;
@@ -26,17 +28,19 @@ module tb_pilot_phase;
   string vectors;
 
   pilot_phase dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .slot_phase (slot_phase),
-    .cl_i       (cl_i),
-    .cl_q       (cl_q),
-    .cl_flags   (cl_flags),
-    .pp_i       (pp_i),
-    .pp_q       (pp_q),
-    .pp_valid   (pp_valid),
-    .pp_sof     (pp_sof),
-    .pp_pilot   (pp_pilot)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .slot_phase     (slot_phase),
+    .cl_i           (cl_i),
+    .cl_q           (cl_q),
+    .cl_flags       (cl_flags),
+    .cfg_modulation (cfg_modulation),
+    .cfg_apply      (cfg_apply),
+    .pp_i           (pp_i),
+    .pp_q           (pp_q),
+    .pp_valid       (pp_valid),
+    .pp_sof         (pp_sof),
+    .pp_pilot       (pp_pilot)
   );
 
   initial begin
@@ -59,7 +63,7 @@ module tb_pilot_phase;
 
     rst_n = 1'b0;
     slot_phase = 2'd0;
-    {cl_flags, cl_q, cl_i} = '0;
+    {cfg_apply, cfg_modulation, cl_flags, cl_q, cl_i} = '0;
     repeat (3) @(posedge clk);
     #1 rst_n = 1'b1;
 
@@ -67,7 +71,7 @@ module tb_pilot_phase;
     valid_slots = 0;
     for (slot = 0; slot < slots; slot++) begin
       // the producer's registers change with the edge that ends the previous slot
-      {cl_flags, cl_q, cl_i} = stimulus[slot];
+      {cfg_apply, cfg_modulation, cl_flags, cl_q, cl_i} = stimulus[slot];
       for (int cycle = 0; cycle < 3; cycle++) begin
         @(posedge clk);
         #1 slot_phase = (cycle == 2) ? 2'd0 : 2'(cycle + 1);
