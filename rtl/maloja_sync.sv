@@ -592,17 +592,19 @@ module maloja_sync
   );
 
   pilot_phase u_pilot_phase (
-    .clk        (core_clk),
-    .rst_n      (cclk_rst_n),
-    .slot_phase (slot_phase),
-    .cl_i       (cl_i),
-    .cl_q       (cl_q),
-    .cl_flags   (cl_flags),
-    .pp_i       (pp_i),
-    .pp_q       (pp_q),
-    .pp_valid   (pp_valid),
-    .pp_sof     (pp_sof),
-    .pp_pilot   (pp_pilot)
+    .clk            (core_clk),
+    .rst_n          (cclk_rst_n),
+    .slot_phase     (slot_phase),
+    .cl_i           (cl_i),
+    .cl_q           (cl_q),
+    .cl_flags       (cl_flags),
+    .cfg_modulation (cfg_modulation),
+    .cfg_apply      (cfg_apply),
+    .pp_i           (pp_i),
+    .pp_q           (pp_q),
+    .pp_valid       (pp_valid),
+    .pp_sof         (pp_sof),
+    .pp_pilot       (pp_pilot)
   );
 
   // Output side
