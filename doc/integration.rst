@@ -3,10 +3,8 @@ Integration notes
 
 Maloja-SYNC goes into the chip as one hard block, ``maloja_sync``, 1,756.32 by 1,179.36 um.
 The sample pins are on the west edge, the symbol pins on the east edge, and the register bus,
-clocks, reset and scan pins on the south edge. This note gives what the block needs from the
-chip for its clocks, reset, scan and supply, how it leaves reset and restarts a stopped clock,
-and the views that come with it. What happens at the ports and registers is specified in the
-interface specification (sections "Resets" and "Clock stop and restart").
+clocks, reset and scan pins on the south edge. What happens at the ports and registers is
+specified in the interface specification (sections "Resets" and "Clock stop and restart").
 
 Unless stated otherwise, the figures are from the routed build of commit a39dda0 and the full
 sign-off run on it. Sign-off extracts its own parasitics, so its slacks differ slightly from
@@ -34,17 +32,17 @@ is part of the arcs of the timing models.
      - CCLK
      - 7.407 ns
      - 0.2222 / 0.05 ns
-     - yes, through CLOCK_STOP or at the source
+     - through CLOCK_STOP, then at the source
    * - ``sclk``
      - SCLK
      - 11.111 ns
      - 0.3333 / 0.05 ns
-     - yes, only while ``smp_valid`` is held at 0
+     - through CLOCK_STOP while ``smp_valid`` is held at 0, then at the source
    * - ``dclk``
      - DCLK
      - 8.0 ns
      - 0.24 / 0.05 ns
-     - yes, through CLOCK_STOP or at the source
+     - through CLOCK_STOP, then at the source
    * - ``pclk``
      - PCLK
      - 20.0 ns
@@ -52,10 +50,10 @@ is part of the arcs of the timing models.
      - never
 
 PCLK runs the register file and every stop, soft reset and status crossing, so it must run
-whenever the block is used. A clock stopped at its source rather than through CLOCK_STOP
-freezes its domain where it stands. Every request to that domain (soft reset, flush,
-configuration, stop) then waits in its synchronizer until the clock returns, and CONFIG_BUSY
-and CLOCK_STATUS show it pending.
+whenever the block is used. A source should stop only after the block's own gate has closed
+(see below), and without a short pulse. While a source is stopped, every request to its domain
+(soft reset, flush, configuration, restart) waits in its synchronizer until the clock returns,
+and CONFIG_BUSY and CLOCK_STATUS show it pending.
 
 In shift mode one tester clock of 40 ns drives all four clock pins. Every scan chain stays
 within one domain, so the four pins need not be balanced against each other.
@@ -71,8 +69,8 @@ PCLK period (20 ns) at the pin to cover the reset trees.
 
 The release is synchronized in each domain. SCLK, CCLK, DCLK and PCLK each have a two-stage
 reset synchronizer on their own ungated clock, which drives that domain's buffered reset
-tree. Inside the block ``rst_n`` reaches only these four
-synchronizers, on wires bounded at 5 ns. A domain leaves reset on the second rising edge of
+tree. Inside the block ``rst_n`` reaches only these four synchronizers, on wires bounded at
+5 ns. A domain leaves reset on the second rising edge of
 its own clock after ``rst_n`` rises, or on the third when the release falls inside the first
 edge's recovery window. So a domain whose clock is not running stays in reset until it has
 seen two edges, and the domains leave reset in no fixed order. The first APB access may start
