@@ -2,6 +2,8 @@
 """Checks the block model against the floating-point chain and against the channel's own truth."""
 
 import argparse
+import contextlib
+import math
 import sys
 import time
 
@@ -11,6 +13,7 @@ import channel
 import float_reference
 import maloja_sync
 import make_cases
+import pilot_phase
 import plframe
 
 FREQUENCY_WORD_UNIT = 2.0 ** -24
@@ -18,11 +21,13 @@ FREQUENCY_WORD_UNIT = 2.0 ** -24
 # Limits. The frequency limit is the rms frequency error that "Algorithms for carrier frequency
 # recovery in DVB-S2 receivers" (Laskov, Jordanova), section on D&M and L&R, asks of carrier
 # recovery. A segment's mean phase error carries about 0.7 degrees rms of the Wiener phase
-# noise that linear interpolation cannot follow. With pilots off a whole frame of 8,190
-# symbols is held at its header's phase, so a frequency error of 5e-6 cycles a symbol
-# already turns its last symbols by 15 degrees.
+# noise that linear interpolation cannot follow. With pilots off the decision-directed
+# tracker holds every block of 1,000 data symbols within the block limit, and the symbol
+# error rate within a factor of the AWGN figure for the Es/N0.
 SEGMENT_PHASE_LIMIT = 5.0
-SEGMENT_PHASE_LIMIT_PILOTS_OFF = 20.0
+BLOCK_SYMBOLS = 1000
+BLOCK_PHASE_LIMIT = 3.0
+SYMBOL_ERROR_FACTOR = 2.0
 RMS_PHASE_MARGIN = 2.0
 MER_MARGIN = 1.5
 MER_LOSS_LIMIT = 4.0
@@ -48,6 +53,13 @@ MARGIN_CASES = [
                     es_n0_db=12.0, frequency_offset=-1e-4, seed=31),
     make_cases.Case("qpsk_6db", make_cases.QPSK, True, True, frames=3, tail=1800, verify_count=0,
                     es_n0_db=6.0, frequency_offset=-1e-4, seed=32),
+]
+
+# A QPSK normal frame without pilots (32,490 symbols) at 10 dB with a carrier offset and
+# phase noise. Held at its header's phase, the frame turns by tens of degrees before its end.
+TRACKING_CASES = [
+    make_cases.Case("qpsk_normal_pilots_off", make_cases.QPSK, False, False, frames=2, tail=1800,
+                    verify_count=0, es_n0_db=10.0, frequency_offset=2e-5, phase_noise=0.001, seed=41),
 ]
 
 
@@ -197,6 +209,58 @@ def inject(fault, symbols, stream_frames, fields):
     return symbols
 
 
+def qpsk_symbol_error_rate(es_n0_db):
+    """AWGN symbol error rate of Gray-coded QPSK."""
+    tail = 0.5 * math.erfc(math.sqrt(10.0 ** (es_n0_db / 10.0) / 2.0))
+    return 2.0 * tail - tail * tail
+
+
+def block_statistics(frame, reference, fields):
+    """Worst mean phase error (degrees) of the blocks of data symbols, and the QPSK symbol error rate."""
+    data = fields == plframe.FIELD_DATA
+    y = frame[data]
+    x = reference[data]
+    means = [np.degrees(np.angle(np.sum(y[first:first + BLOCK_SYMBOLS] * np.conj(x[first:first + BLOCK_SYMBOLS]))))
+             for first in range(0, len(y) - BLOCK_SYMBOLS + 1, BLOCK_SYMBOLS)]
+    decisions = (np.sign(y.real) + 1j * np.sign(y.imag)) / np.sqrt(2.0)
+    errors = float(np.mean(np.abs(decisions - x) > 1e-6))
+    return max(means, key=abs), errors
+
+
+@contextlib.contextmanager
+def tracker_held():
+    """The rule before the tracker: every data symbol keeps its header's phase."""
+    error = pilot_phase.phase_error
+    pilot_phase.phase_error = lambda *detector: 0
+    try:
+        yield
+    finally:
+        pilot_phase.phase_error = error
+
+
+def check_tracking(case, samples, stream, fields, report):
+    length = case.format.length
+    expected = qpsk_symbol_error_rate(case.channel.es_n0_db)
+    ser_limit = SYMBOL_ERROR_FACTOR * expected
+    for label, held in (("tracker", False), ("header phase held", True)):
+        with tracker_held() if held else contextlib.nullcontext():
+            symbols, _ = maloja_sync.run(samples, case.writes())
+        frames = fixed_frames(symbols, stream)
+        passed = bool(frames)
+        for index, frame in frames:
+            reference = stream.reference[stream.frame_starts[index]:stream.frame_starts[index] + length]
+            worst, errors = block_statistics(frame, reference, fields)
+            print("  %s, frame %d: worst mean phase of a %d-symbol block %.2f°, symbol error rate %.2e"
+                  " (AWGN %.2e)" % (label, index, BLOCK_SYMBOLS, worst, errors, expected))
+            passed = passed and abs(worst) <= BLOCK_PHASE_LIMIT and errors <= ser_limit
+        if held:
+            report.check("header phase held fails the block checks", "fails" if not passed else "passes",
+                         "fails", not passed)
+        else:
+            report.check("tracked frames within %.1f° a block and SER limit" % BLOCK_PHASE_LIMIT,
+                         "pass" if passed else "fail", "%.2e" % ser_limit, passed)
+
+
 def run_case(case, report, fault=None, verbose=False):
     started = time.time()
     stream = case.stream()
@@ -229,7 +293,7 @@ def run_case(case, report, fault=None, verbose=False):
         true_frequency += 1e-4
 
     # per frame and segment
-    phase_limit = SEGMENT_PHASE_LIMIT if fmt.pilots else SEGMENT_PHASE_LIMIT_PILOTS_OFF
+    phase_limit = SEGMENT_PHASE_LIMIT
     for number, (index, frame) in enumerate(fixed):
         reference = stream.reference[stream.frame_starts[index]:stream.frame_starts[index] + length]
         table = segment_statistics(frame, reference, fields)
@@ -259,6 +323,9 @@ def run_case(case, report, fault=None, verbose=False):
         float_rms = np.sqrt(np.mean([row[2] ** 2 for row in float_table[1:]]))
         report.check("frame %d rms phase over float chain" % index, rms - float_rms,
                      "%.1f°" % RMS_PHASE_MARGIN, rms - float_rms <= RMS_PHASE_MARGIN, "°")
+
+    if case in TRACKING_CASES:
+        check_tracking(case, samples, stream, fields, report)
 
     # frequency once the fine estimator has corrected the loop twice
     strobes = [slot for slot, step in enumerate(model.trace) if step[3]["fe_strobe"]]
@@ -300,7 +367,7 @@ def main():
     arguments = parser.parse_args()
 
     skipped = {"overflow", "registers", "clock_stop"}
-    cases = make_cases.CASES + EXTRA_CASES + MARGIN_CASES
+    cases = make_cases.CASES + EXTRA_CASES + MARGIN_CASES + TRACKING_CASES
     names = arguments.cases or [case.name for case in cases if case.name not in skipped]
     report = Report()
     for case in cases:
