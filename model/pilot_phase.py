@@ -37,7 +37,7 @@ DETECT_BITS = 14
 QUARTER_BITS = 14
 TRACK_BITS = 21
 TRACK_FRACTION = 5
-RING_THRESHOLD = 1265
+RING_THRESHOLD = 1264
 
 
 def wrap(value, bits):
@@ -169,7 +169,11 @@ def detect_first(i, q, mode):
 
 
 def phase_error(x, y, z, mode):
-    """Second detector slot: micro-rotations 5 and 6, then the distance to the nearest decision angle."""
+    """Second detector slot: micro-rotations 5 and 6, then the distance to the nearest decision angle.
+
+    The ring test takes X from before micro-rotation 5, which is all but final.
+    """
+    radius = x
     for shift in (5, 6):
         x, y, z = micro_rotation(x, y, z, shift)
     if mode == MODE_QPSK:
@@ -177,7 +181,7 @@ def phase_error(x, y, z, mode):
     if mode == MODE_8PSK:
         return wrap(z, QUARTER_BITS - 1)
     if mode == MODE_16APSK:
-        if x < RING_THRESHOLD:
+        if radius < RING_THRESHOLD:
             return 0
         if z < 5461:
             return z - 2731

@@ -210,7 +210,7 @@ module pilot_phase
   // a quarter turn over two slots, and the distance to the nearest decision angle of the
   // symbol's mode is added to the tracking phase, which restarts from zero whenever the
   // interpolator holds a symbol of mode 0.
-  localparam logic signed [13:0] RING_THRESHOLD = 14'sd1265;
+  localparam logic signed [13:0] RING_THRESHOLD = 14'sd1264;
 
   function automatic logic signed [13:0] turn_x(input logic signed [13:0] x, input logic signed [13:0] y,
                                                  input logic [2:0] shift);
@@ -290,22 +290,19 @@ module pilot_phase
   assign b_y = turn_y(a_x, a_y, shift_b);
   assign b_z = turn_z(a_y, a_z, angle_b);
 
-  // second slot: shifts 5 and 6 in phase 0
+  // Second slot: shifts 5 and 6 in phase 0. Only the angle moves on, because X is all but
+  // final for the ring test and Y is not needed after the last step.
   logic signed [13:0] second_stage_x;
   logic signed [13:0] second_stage_y;
   logic [13:0]        second_stage_z;
   logic [1:0]         second_stage_mode;
 
-  logic signed [13:0] c_x;
   logic signed [13:0] c_y;
   logic [13:0]        c_z;
-  logic signed [13:0] d_x;
   logic [13:0]        d_z;
 
-  assign c_x = turn_x(second_stage_x, second_stage_y, 3'd5);
   assign c_y = turn_y(second_stage_x, second_stage_y, 3'd5);
   assign c_z = turn_z(second_stage_y, second_stage_z, 14'd326);
-  assign d_x = turn_x(c_x, c_y, 3'd6);
   assign d_z = turn_z(c_y, c_z, 14'd163);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -325,7 +322,6 @@ module pilot_phase
           first_stage_y <= start_y;
           first_stage_z <= 14'd8192;
           first_stage_mode <= output_mode;
-          second_stage_x <= d_x;
           second_stage_z <= d_z;
         end
         2'd1: begin
