@@ -220,7 +220,7 @@ The phase error e is Z less the nearest decision angle of the mode, in the range
 
 * Mode 1: e = Z - 8,192.
 * Mode 2: e is the low 13 bits of Z read as a signed number.
-* Mode 3: e = Z - 2,731 below 5,461, e = Z - 8,192 below 10,923, and e = Z - 13,653 above. A symbol whose final X is below 1,265 (radius 192, with the CORDIC gain of 1.6467 and the two fraction bits) lies on the inner ring and gives e = 0, because its angle is about three times noisier than the outer ring's. The threshold lies between the rings at every code rate (inner radius 92 to 112, outer near 290 at the output's scale), so no ring ratio needs to be set.
+* Mode 3: e = Z - 2,731 below 5,461, e = Z - 8,192 below 10,923, and e = Z - 13,653 above. A symbol whose X before micro-rotation 5 is below 1,264 (radius 192, with the CORDIC gain of 1.6457 at that point and the two fraction bits) lies on the inner ring and gives e = 0, because its angle is about three times noisier than the outer ring's. The last two micro-rotations move X by less than 0.2%, so the second slot only turns the angle. The threshold lies between the rings at every code rate (inner radius 92 to 112, outer near 290 at the output's scale), so no ring ratio needs to be set.
 * Mode 0: e = 0.
 
 Loop
@@ -277,31 +277,49 @@ Synthesis against the slow corner (1.08 V, 125 C) with a 7.407 ns clock gives th
      - 959
      - 243
    * - ``pilot_phase_field``
-     - 693
-     - 62
+     - 692
+     - 64
    * - ``pilot_phase_estimator`` (with ``pilot_phase_divider``)
-     - 2,107
-     - 282
+     - 2,145
+     - 284
    * - ``pilot_phase_interpolator``
-     - 843
-     - 181
+     - 851
+     - 187
    * - ``pilot_phase_scaler``
      - 1,121
      - 28
    * - ``pilot_phase_rotator`` (four of them)
-     - 4 x 508
-     - 4 x 50
+     - 4 x 503
+     - 4 x 52
+   * - tracker and output register (in ``pilot_phase`` itself)
+     - 1,482
+     - 129
    * - ``pilot_phase`` as a whole
-     - 7,772
-     - 1,018
+     - 9,262
+     - 1,143
 
-The unit is about twice the 4,000 cells that the plan set aside. The strip and multiplexer registers, the 14 by 15 multiplier and the four CORDIC stages account for most of the difference. Nearly every register loads once a slot through an enable multiplexer, because the kit has no enable flop. Clock gates that open for the loading phase would remove about 1,200 of these cells (6,585 when synthesis inserts them), but the unit's ports carry no test enable for them.
+The unit is more than twice the 4,000 cells that the plan set aside. The strip and multiplexer registers, the 14 by 15 multiplier and the four CORDIC stages account for most of the difference, and the tracker adds about 1,470 cells (7,772 before it), of which 107 are its own registers and the rest its six micro-rotations, the quarter-turn fold, the error and the two phase adders. Nearly every register loads once a slot through an enable multiplexer, because the kit has no enable flop. Clock gates that open for the loading phase would remove about 1,200 of these cells (6,585 when synthesis inserts them), but the unit's ports carry no test enable for them.
 
-Every path meets the clock. The longest ones (about 6.9 ns of 6.96 ns available) are the vectoring CORDIC's step and the interpolator's phase accumulator. The SRAM read path, from the clock at the macro through its 5.13 ns access to the strip register, has 1.6 ns of slack.
+Every path meets the clock, with 0.14 ns to spare. The longest ones (about 6.8 ns of 6.96 ns available) are the vectoring CORDIC's step, the tracker's two chained micro-rotations in its first slot and the interpolator's phase accumulator. The SRAM read path, from the clock at the macro through its 5.13 ns access to the strip register, has 1.6 ns of slack.
 
 Verification
 ------------
 
-The unit test in ``tests/units/pilot_phase`` (``run.sh``) builds a stream of five frames with the flags that the frame synchronizer gives them: a 16APSK short frame with pilots that is not yet valid, two more of them, an 8PSK normal frame with pilots and a QPSK short frame with pilots off. The symbols carry a slowly drifting phase with a random walk, an amplitude of 0.78 with a 5% ripple, and noise. The RTL runs with the kit's SRAM model and is compared with the slot model in every slot, 45,272 slots in all. The script then flips one bit of one expected output and must see the testbench fail.
+The unit test in ``tests/units/pilot_phase`` (``run.sh``) builds a stream of seven frames with the flags that the frame synchronizer gives them: a 16APSK short frame with pilots that is not yet valid, two more of them, an 8PSK normal frame with pilots, then QPSK, 8PSK and 16APSK short frames without pilots, and a last 16APSK short frame with pilots. The 16APSK frame without pilots is set with the reserved modulation code 3. The symbols carry a carrier offset of 2e-5 cycles a symbol with Wiener phase noise (7e-4 rad a symbol), an amplitude of 0.78 with a 5% ripple, and noise. The apply strobe comes five slots before each SOF, and the landed modulation already moves on to the next frame's value ten slots after the SOF, before the header closes, so only a correct applied copy gives the right mode. The RTL runs with the kit's SRAM model and is compared with the slot model in every slot, 54,902 slots in all. The script then flips one bit of one expected output, once in the middle of the run and once on the last tracked symbol, and must see the testbench fail both times.
 
-The generator also checks the model itself: over the frames with pilots, the correction applied to each valid symbol is compared with the channel's own phase and amplitude. It fails above 0.03 rad rms or a 2% radius error (measured 0.011 rad and 0.2%). The frame with pilots off is left out of that check, because its drift across the frame is not corrected by design. The same testbench also passes in four-state simulation, so no output is unknown after reset.
+The generator also checks the model itself. Over the frames with pilots, the correction applied to each valid symbol is compared with the channel's own phase and amplitude, and it fails above 0.03 rad rms or a 2% radius error (measured 0.019 rad and 0.2%). Over the data symbols of the frames without pilots the phase alone is checked, and it fails above 0.05 rad rms (measured 0.009 rad). With the tracker's error held at zero these frames reach 0.46 rad rms, and the RTL then differs from that model in 17,457 slots. The same testbench also passes in four-state simulation, so no output is unknown after reset.
+
+The block model's own test (``model/test_model.py``) runs a QPSK normal frame without pilots (32,490 symbols) at 10 dB Es/N0 with a carrier offset of 2e-5 cycles a symbol and Wiener phase noise of 0.001 rad a symbol. It checks the mean phase error of every block of 1,000 data symbols (at most 3 degrees) and the symbol error rate (at most twice the AWGN figure), and checks that the same frame fails both with the tracker's error held at zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - worst block mean phase
+     - symbol error rate
+   * - header phase held for the frame
+     - 42.4 degrees
+     - 0.118
+   * - tracker
+     - 0.4 degrees
+     - 2.1e-3 (AWGN 1.6e-3)
