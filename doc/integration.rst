@@ -213,8 +213,8 @@ over the whole block. Metal1 to Metal5 are blocked over the block, so no chip wi
 it below TopMetal2.
 
 The block meets the specification's 3% static IR drop on its own grid fed at its TopMetal1
-pins. Sign-off reads 0.08% on VDD (0.9 mV worst, 1.20 V typical supply, power of the
-sustained workload). The chip's grid drop, from its pads to these pins, comes on top of the
+pins. Sign-off reads 0.08% on VDD and 0.07% on VSS (0.90 and 0.87 mV worst, at the typical
+1.20 V supply with the power of the sustained workload). The chip's grid drop, from its pads to these pins, comes on top of the
 block's and is the chip's to budget, because the drops of the two levels add.
 
 Hand-off views
