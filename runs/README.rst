@@ -1,0 +1,29 @@
+Runs
+====
+
+Each row is one build of the layout, from synthesis to the stage it reached. Slacks are
+the flow's own figures on extracted parasitics after routing (``make final-report``), or
+on the placement's estimates where routing was not reached: WNS and TNS are the worst and
+total setup slack over the functional clocks at the slow corner, and hold is the worst
+hold slack over both modes and both corners. Overflow is the global router's, in tracks.
+DRC gives the router's violations and the sign-off deck's markers. Area is the standard
+cell area and the utilization of the core with the SRAMs.
+
+===  =======  ==================  ========  ========  =========  ========  =====  ===================
+run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC    area
+===  =======  ==================  ========  ========  =========  ========  =====  ===================
+1    197065b  clock tree, placed  +0.64     0         +0.10      n/a       n/a    n/a, 59.0 %
+2    d8a9493  GDS, sign-off FAIL  +0.596    0         -0.698     0         0 / 0  690,660 um2, 58.8 %
+3    a39dda0  GDS, sign-off OPEN  +0.668    0         +0.029     0         0 / 0  692,631 um2, 58.9 %
+===  =======  ==================  ========  ========  =========  ========  =====  ===================
+
+Records of the runs that decided something:
+
+- ``clock_tree_depth.rst``: run 1, the core clock tree made 27 levels deep by a buffer
+  distance.
+- ``first_signoff.rst``: run 2, shift-mode hold between trees of different depth, and
+  scan ports without buffers.
+- ``signoff_after_balance.rst``: run 3, the sign-off run after the trees were balanced.
+
+``layout.png`` shows the routed block of the last run without Metal1 to Metal3 and the
+fill cells. ``signoff.csv`` holds the figures of the last recorded sign-off run.
