@@ -7,8 +7,9 @@ clocks, reset and scan pins on the south edge. What happens at the ports and reg
 specified in the interface specification (sections "Resets" and "Clock stop and restart").
 
 Unless stated otherwise, the figures are from the routed build of commit a39dda0 and the full
-sign-off run on it. Sign-off extracts its own parasitics, so its slacks differ slightly from
-those of the flow's own routed reports.
+sign-off run on it. That run passes every layout, timing, power and simulation check, and stays
+open only for the testbench's mutant score. Sign-off extracts its own parasitics, so its slacks
+differ slightly from those of the flow's own routed reports.
 
 Clocks
 ------
