@@ -1,5 +1,5 @@
-# gatesyn script: gatesyn tools/synth.tcl FILELIST SDC NETLIST STAGES
-lassign $argv file_list sdc_file netlist stages_dir
+# gatesyn script: gatesyn tools/synth.tcl FILELIST "SDC.." NETLIST STAGES
+lassign $argv file_list sdc_files netlist stages_dir
 
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set top maloja_sync
@@ -18,6 +18,12 @@ foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} 
 # cells left to later steps: scan flops come in by swap, delay cells with hold repair
 set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
+# Enables shared by four register bits or more become clock gates, below the root gates.
+# The kit's library marks the gate with test enable don't-use, and naming it here is what
+# frees it. Its test enable comes out tied low until the scan stitch joins it to scan_en.
+# An enable is gated only where the registers' asynchronous clear is timed to their clock.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
+
 # registers pair with the RTL by name and polarity, for the sign-off rtl check
 set_design_rules -same_polarity
 set_register_policy keep
@@ -33,7 +39,7 @@ close $channel
 read_rtl -top $top {*}$sources
 link_design $top
 
-read_sdc -read_dir /opt/signoff $sdc_file
+foreach sdc_file $sdc_files { read_sdc -read_dir /opt/signoff $sdc_file }
 
 synthesize -effort medium -stages $stages_dir
 

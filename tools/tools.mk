@@ -6,9 +6,9 @@ SLOW_LIBERTY := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
 	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-# synthesis: gatesyn with the script, file list, constraints, netlist and stage folder
+# synthesis: gatesyn with the script, file list, constraint files, netlist and stage folder
 TOOL_FILES := tools/tools.mk tools/synth.tcl tools/eqcheck/job.yaml
-synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4)
+synthesize = gatesyn tools/synth.tcl $(1) "$(2)" $(3) $(4)
 
 # layout: laypnr runs one OpenROAD stage script, eight threads, with the options of its own
 # in the hook file
