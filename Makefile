@@ -11,6 +11,7 @@ ifeq ($(filter rtl/maloja_sync.sv,$(RTL_FILES)),)
 RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 endif
 FUNC_SDC := constraints/func.sdc
+SYNTH_SDC := $(FUNC_SDC) constraints/synthesis.sdc
 STAGE_SETUP := flow/setup.tcl $(FUNC_SDC)
 
 .PHONY: synth floorplan place cts groute route gds final-report signoff report ci-flow eqcheck early picture floorplan-check clean-flow FORCE
@@ -22,7 +23,7 @@ content_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMP_DIR)/synth.sha: FORCE
-	@$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) $(TOOL_FILES))
+	@$(call content_stamp,$(RTL_FILES) $(SYNTH_SDC) $(TOOL_FILES))
 $(STAMP_DIR)/01_floorplan.sha: $(STAMP_DIR)/synth.sha FORCE
 	@$(call content_stamp,$(STAMP_DIR)/synth.sha $(STAGE_SETUP) flow/floorplan.tcl)
 $(STAMP_DIR)/02_pins.sha: $(STAMP_DIR)/01_floorplan.sha FORCE
@@ -47,7 +48,7 @@ synth: $(FLOW_DIR)/synth.v
 $(FLOW_DIR)/synth.v: $(STAMP_DIR)/synth.sha
 	printf '%s\n' $(RTL_FILES) > $(FLOW_DIR)/rtl.f
 	rm -rf $(FLOW_DIR)/stages
-	$(call synthesize,$(FLOW_DIR)/rtl.f,$(FUNC_SDC),$@.new,$(FLOW_DIR)/stages) > $(FLOW_DIR)/synth.log 2>&1 \
+	$(call synthesize,$(FLOW_DIR)/rtl.f,$(SYNTH_SDC),$@.new,$(FLOW_DIR)/stages) > $(FLOW_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/synth.log; exit 1; }
 	mv $@.new $@
 

@@ -48,6 +48,36 @@ foreach inst $macros {
     }
 }
 
+# Every clock gate's test enable is driven once the chains are in, so shift opens every
+# gate. A tie cell, through buffers or not, or a floating pin fails.
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm GCLK] eq "NULL"} continue
+    set pin [$inst findITerm SCE]
+    if {$pin eq "NULL"} {
+        lappend failures "clock gate [$inst getName] ([$master getName]) has no test enable"
+        continue
+    }
+    set net [$pin getNet]
+    set source "floating"
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { set source ""; break }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} break
+        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} { set source "tied off by [$driver getName]"; break }
+        set inputs [lmap iterm [$driver getITerms] {
+            set mterm [$iterm getMTerm]
+            expr {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" ? $iterm : [continue]}
+        }]
+        if {[llength $inputs] != 1} { set source ""; break }
+        set net [[lindex $inputs 0] getNet]
+    }
+    if {$source ne ""} { lappend failures "clock gate [$inst getName] has its test enable $source" }
+}
+
 # every supply pin on its net, and each supply net one connected grid
 foreach inst [$block getInsts] {
     foreach pin [$inst getITerms] {

@@ -299,6 +299,76 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 puts "scan: $enable_fixes scan enables tied to scan_en"
 
+# The test enable of a clock gate that synthesis inferred comes out tied off. Each such gate
+# takes the nearest branch of the scan_en buffer tree that still has room below the fanout
+# limit of 8, so that every gate is open while the chains shift. Gates whose test enable
+# the RTL wires keep it.
+proc tied_off {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return 0 }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return 1 }
+        set inst [$driver getInst]
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} { return 1 }
+        set inputs [signal_inputs $inst]
+        if {[llength $inputs] != 1} { return 0 }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return 1
+}
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT"} { incr count }
+    }
+    return $count
+}
+set branches {}
+foreach chain $chains {
+    foreach inst [lindex $chain 2] {
+        set net [pin_net $inst SCE]
+        if {[dict exists $branches $net] || ![driven_from $net $scan_enable]} continue
+        set x 0
+        set y 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            set box [[$iterm getInst] getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr loads
+        }
+        dict set branches $net [list [expr {$x / max(1, $loads)}] [expr {$y / max(1, $loads)}] [load_count $net]]
+    }
+}
+set gate_fixes 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![is_clock_gate $master] || [$master findMTerm SCE] eq "NULL"} continue
+    set net [pin_net $inst SCE]
+    if {![tied_off $net]} continue
+    if {$net ne "NULL"} { lappend tie_nets [$net getName] }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best NULL
+    set best_distance 0
+    dict for {branch place} $branches {
+        lassign $place branch_x branch_y loads
+        if {$loads >= 8} continue
+        set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} { set best $branch; set best_distance $distance }
+    }
+    if {$best eq "NULL"} { error "scan: no scan_en branch has room for the clock gate [$inst getName]" }
+    [$inst findITerm SCE] disconnect
+    [$inst findITerm SCE] connect $best
+    dict set branches $best [lreplace [dict get $branches $best] 2 2 [load_count $best]]
+    incr gate_fixes
+}
+puts "scan: $gate_fixes clock gate test enables joined to scan_en"
+lappend old_nets {*}$tie_nets
+
 set cells [llength [$block getInsts]]
 foreach name [lsort -unique $old_nets] {
     set net [$block findNet $name]

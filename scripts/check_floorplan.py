@@ -20,6 +20,9 @@ HALO_UM = 10.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_PINS = ("VDD!", "VDDARRAY!", "VSS!")
 CHAINS = 8
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_")
+BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate)")
+OUTPUT_PINS = ("Q", "X", "Y", "GCLK", "L_LO", "L_HI")
 
 
 def read_lef_macros(paths):
@@ -168,6 +171,40 @@ def placed_box(orient, size, origin, box):
 
 def macro_outline(orient, size, origin):
     return placed_box(orient, size, origin, (0.0, 0.0, size[0], size[1]))
+
+
+def tied_test_enables(design):
+    """Clock gates whose test enable is floating or comes from a tie cell, through buffers or not."""
+    components = design["components"]
+    pin_net = {}
+    net_driver = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                net_driver[net] = "PIN"
+                continue
+            pin_net[(instance, pin)] = net
+            if pin in OUTPUT_PINS:
+                net_driver[net] = instance
+    failures = []
+    for name, (master, _, _, _) in components.items():
+        if not CLOCK_GATE.match(master):
+            continue
+        net = pin_net.get((name, "SCE"))
+        while net is not None:
+            driver = net_driver.get(net)
+            if driver is None or driver == "PIN":
+                break
+            driver_master = components[driver][0]
+            if driver_master.startswith("sg13g2_tie") or not BUFFER.match(driver_master):
+                break
+            net = pin_net.get((driver, "A"))
+        driver = net_driver.get(net) if net is not None else None
+        if net is None or driver is None:
+            failures.append("clock gate %s has a floating test enable" % name)
+        elif driver != "PIN" and components[driver][0].startswith("sg13g2_tie"):
+            failures.append("clock gate %s has its test enable tied off by %s" % (name, driver))
+    return failures
 
 
 def check(design, settings_text, lef_macros, cell_sizes, tech_vias):
@@ -322,6 +359,7 @@ def check(design, settings_text, lef_macros, cell_sizes, tech_vias):
                   if any(instance == "PIN" and pin.startswith("scan_in") for instance, pin in connections)]
         if len(starts) != CHAINS:
             failures.append("%d scan inputs drive chains, not %d" % (len(starts), CHAINS))
+        failures.extend(tied_test_enables(design))
 
     # every port rectangle of every macro supply pin takes at least one via from the grid
     via_layers = dict(tech_vias)
@@ -353,6 +391,18 @@ def load_inputs():
     return lef_macros, cell_sizes, read_via_layers(TECH_LEF)
 
 
+def tie_first_test_enable(source):
+    """Move the test enable of the first inferred clock gate onto a tie cell's net."""
+    gate = re.search(r"^\s*- (clockgate\S*) sg13g2_slgcp_", source, re.M)
+    tie = re.search(r"^(\s*- \S+)((?:\s*\( \S+ \S+ \))*?\s*\( \S+ L_(?:LO|HI) \))", source, re.M)
+    if not gate or not tie:
+        return source
+    pin = "( %s SCE )" % gate.group(1)
+    source = source.replace(" " + pin, "", 1)
+    tie = re.search(r"^(\s*- \S+)((?:\s*\( \S+ \S+ \))*?\s*\( \S+ L_(?:LO|HI) \))", source, re.M)
+    return source[:tie.end(1)] + " " + pin + source[tie.end(1):]
+
+
 def self_test(text, settings_text, inputs):
     """Each bad edit of a good layout must be caught."""
     def turn_first(kind, orient):
@@ -370,6 +420,7 @@ def self_test(text, settings_text, inputs):
         "grid misses the macros": lambda source: re.sub(r"(NEW Metal4 \d+ \+ SHAPE STRIPE \( -?\d+ -?\d+ \) )via4\S*", r"\g<1>", source),
         "halo blockages gone": lambda source: re.sub(r"- PLACEMENT \+ COMPONENT .*?;\n", "", source),
         "signals on TopMetal1": lambda source: source,
+        "clock gate test enable tied off": tie_first_test_enable,
     }
     failed = 0
     for label, edit in edits.items():
@@ -380,7 +431,7 @@ def self_test(text, settings_text, inputs):
         caught = bool(failures)
         print("self-test %-32s %s%s" % (label, "caught" if caught else "MISSED", ": " + failures[0] if caught else ""))
         failed += not caught
-    return failed
+    return failed, len(edits)
 
 
 def main():
@@ -397,8 +448,8 @@ def main():
         if clean:
             print("self-test needs a layout that passes: %s" % clean[0])
             return 1
-        missed = self_test(text, settings_text, inputs)
-        print("%d passed, %d failed" % (7 - missed, missed))
+        missed, total = self_test(text, settings_text, inputs)
+        print("%d passed, %d failed" % (total - missed, missed))
         return 1 if missed else 0
     failures, notes = check(read_def(text), settings_text, *inputs)
     for note in notes:
