@@ -22,7 +22,10 @@ set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_*
 # The kit's library marks the gate with test enable don't-use, and naming it here is what
 # frees it. Its test enable comes out tied low until the scan stitch joins it to scan_en.
 # An enable is gated only where the registers' asynchronous clear is timed to their clock.
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
+# A gate drives at most 8 flops, the kit's fanout limit, so it takes the place of a leaf
+# buffer of the clock tree. Left to itself synthesis stopped at 6, and the core tree
+# needed half again as many buffers to balance the extra gates.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
 
 # registers pair with the RTL by name and polarity, for the sign-off rtl check
 set_design_rules -same_polarity
