@@ -38,18 +38,18 @@ gate). The stitch log reads:
 .. code-block:: text
 
    scan: 0 scan enables tied to scan_en
-   scan: 548 clock gate test enables joined to scan_en
+   scan: 408 clock gate test enables joined to scan_en
 
 The flow check (``flow/check.tcl``) and the floorplan check
 (``scripts/check_floorplan.py``) both fail on a clock gate whose test enable is floating
 or comes from a tie cell, through buffers or not. On the placed database before the
-stitch the flow check fails all 548 inferred gates, and the floorplan check's self-test
+stitch the flow check fails all 408 inferred gates, and the floorplan check's self-test
 moves one gate's test enable onto the tie net and catches it:
 
 .. code-block:: text
 
-   CHECK FAIL clock gate clockgate$_1 has its test enable tied off by _53180_
-   self-test clock gate test enable tied off  caught: clock gate clockgate$_1 has its test enable tied off by _53180_
+   CHECK FAIL clock gate clockgate$_1 has its test enable tied off by _52928_
+   self-test clock gate test enable tied off  caught: clock gate clockgate$_1 has its test enable tied off by _52928_
 
 With the inferred gates' test enables put back on the tie net, the scan shift
 simulation of the placed netlist fails with 620 mismatches, and it passes on the stitched
@@ -58,52 +58,67 @@ netlist.
 Results
 -------
 
-The build before the change is commit 16a1515, rebuilt in the same way. Slacks are the
-flow's own reports: the placed design (``make report``) and the routed design on
-extracted parasitics (``make final-report``). Skew and insertion come from the clock tree
-report on the routed database at the slow corner. Power is the sign-off power check on
-the bench's workload run.
+The build before the change is commit 16a1515, rebuilt in the same way. Left to itself,
+synthesis put at most six flops behind a gate, so the 3,136 gated bits, which hang on
+only 67 distinct enables, needed 548 gates, and the core clock tree doubled its buffers
+to balance them. We then capped a gate at eight flops, the kit's fanout limit, so that a
+gate drives a leaf cluster of the tree itself. That build is the one committed.
 
-=========================================  ===================  ===================
-figure                                     before               after
-=========================================  ===================  ===================
-synthesized cells                          37,421               32,005
-synthesized cell area, SRAMs aside (um2)   558,384              523,621
-registers                                  5,307                5,307
-inferred gates CCLK / SCLK / DCLK / PCLK   0 / 0 / 0 / 0        527 / 0 / 0 / 21
-register bits behind an inferred gate      0                    3,034 + 102
-placed cells                               41,735               36,276
-placed cell area (um2)                     666,206              632,924
-die (um)                                   1756.32 x 1179.36    1728.96 x 1160.46
-utilization                                57.5 %               57.7 %
-placed setup WNS CCLK / DCLK (ns)          +0.498 / +1.443      +0.536 / +1.112
-routed setup WNS CCLK / DCLK, slow (ns)    +0.719 / +0.811      +0.615 / +1.333
-routed hold WNS, both modes and corners    +0.010               +0.034
-routed cells, fill and diodes aside        43,045               38,662
-CCLK tree buffers, levels                  767, 13              1,561, 15
-skew CCLK / SCLK / DCLK / PCLK (ns)        0.112 / 0.046 /      0.131 / 0.053 /
-                                           0.036 / 0.025        0.107 / 0.043
-largest insertion delay (ns)               1.747 (DCLK)         2.057 (SCLK)
-power (mW)                                 61.06                45.46
-=========================================  ===================  ===================
+Slacks are the flow's own reports: the placed design (``make report``) and the routed
+design on extracted parasitics (``make final-report``). Skew and insertion come from the
+clock tree report on the routed database at the slow corner. Power is the sign-off power
+check on the bench's workload run.
 
-Every clock meets setup and hold in both modes at both corners after routing. The
-outline shrank with the synthesized area, since the floorplan derives it from the cell
-area at 56 % utilization. The gates split each enable into sets of at most six flops, so
-the 3,136 gated bits behind 67 distinct enables need 548 gates, and the core clock tree
-doubled its buffers to balance them. Skew and insertion stay well inside 0.6 ns and
-2.7 ns.
+=========================================  =================  =================  =================
+figure                                     before             up to 6 flops      up to 8 flops
+=========================================  =================  =================  =================
+synthesized cells                          37,421             32,005             31,809
+synthesized cell area, SRAMs aside (um2)   558,384            523,620            520,355
+registers                                  5,307              5,307              5,307
+inferred gates CCLK / SCLK / DCLK / PCLK   0 / 0 / 0 / 0      527 / 0 / 0 / 21   394 / 0 / 0 / 14
+register bits behind an inferred gate      0                  3,136              3,136
+placed cells                               41,735             36,276             36,141
+placed cell area (um2)                     666,206            632,924            629,034
+die (um)                                   1756.32 x 1179.36  1728.96 x 1160.46  1726.56 x 1160.46
+utilization                                57.5 %             57.7 %             57.6 %
+placed setup WNS CCLK / DCLK (ns)          +0.498 / +1.443    +0.536 / +1.112    +0.644 / +0.966
+routed setup WNS CCLK / DCLK, slow (ns)    +0.719 / +0.811    +0.615 / +1.333    +0.746 / +1.255
+routed hold WNS, both modes and corners    +0.010             +0.034             +0.021
+routed cells, fill and diodes aside        43,045             38,662             37,768
+CCLK tree buffers, levels                  767, 13            1,561, 15          1,070, 14
+skew CCLK / SCLK (ns)                      0.112 / 0.046      0.131 / 0.053      0.102 / 0.052
+skew DCLK / PCLK (ns)                      0.036 / 0.025      0.107 / 0.043      0.024 / 0.062
+largest insertion delay (ns)               1.747 (DCLK)       2.057 (SCLK)       2.038 (SCLK)
+power (mW)                                 61.06              45.46              45.64
+=========================================  =================  =================  =================
 
-Power fell by a quarter. By the check's per-instance figures the flops went from 31.8
-to 21.2 mW, the clock buffers from 13.8 to 8.3 mW and the logic from 11.4 to 9.7 mW,
-against 2.1 mW in the new gates. The SRAMs stayed at 4.1 mW.
+The gated bits are 3,034 in CCLK and 102 in PCLK. Every clock meets setup and hold in
+both modes at both corners after routing, and skew and insertion stay well inside 0.6 ns
+and 2.7 ns. The outline shrank with the synthesized area, since the floorplan derives it
+from the cell area at 56 % utilization.
 
-Checks run on the new build, all passing: the flow check and the floorplan check with its
-self-test (8 of 8), the equivalence check of the placed netlist with the RTL, the scan
-shift simulation on the placed and the routed netlist, the four-state reset simulation
-and the clock-stop gate check on the routed netlist, and the sign-off checks gatesim,
-equiv, rtl, crossings, structure and power. In rtl, 391 of 17,522 compare points rest on
-random cycles rather than a proof.
+Power fell by a quarter, and the cap on the gates changed it by less than 0.2 mW. Split
+by the check's per-instance figures (clock buffers are the cells whose name holds
+``clk``):
+
+======================  ======  =============  =============
+power (mW)              before  up to 6 flops  up to 8 flops
+======================  ======  =============  =============
+flops                   31.79   21.20          21.28
+clock buffers           11.55   7.64           8.41
+clock gates             0.02    2.12           1.64
+other logic             13.58   10.39          10.21
+SRAMs                   4.10    4.11           4.11
+======================  ======  =============  =============
+
+Both builds with gates passed the same checks: the flow check and the floorplan check
+with its self-test (8 of 8), the equivalence check of the placed netlist with the RTL,
+the scan shift simulation on the placed and the routed netlist, the four-state reset
+simulation and the clock-stop gate check on the routed netlist, and the sign-off checks
+gatesim, equiv, rtl, crossings, structure and power. The committed build also passed the
+early sign-off checks on the placed DEF. In rtl, 388 of 17,522 compare points rest on
+random cycles rather than a proof, the products and sums of the frequency estimator's
+lags, the correlator, the loops' detectors and the interpolators among them.
 
 Open
 ----
