@@ -2,6 +2,7 @@
 module pilot_phase (
   input  logic clk, input logic rst_n, input logic [1:0] slot_phase,
   input  logic signed [13:0] cl_i, cl_q, input logic [9:0] cl_flags,
+  input  logic [1:0] cfg_modulation, input logic cfg_apply,
   output logic signed [9:0] pp_i, pp_q,
   output logic pp_valid, pp_sof, pp_pilot
 );
