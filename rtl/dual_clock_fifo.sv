@@ -2,7 +2,8 @@
 //
 // Port A writes on the write clock and port B reads on the read clock. Each side keeps a binary
 // and a Gray pointer of 9 bits and sees the other's Gray pointer through one sync_bit a bit.
-// Read data is registered at the macro's pins in the cycle after the read. A flush blocks both
+// Read data is registered at the macro's pins in the cycle after the read. Both pointers of a
+// side and the read data load through clock gates below the side's clock. A flush blocks both
 // sides first and clears the pointers in a second step, as flush_control requests. Every
 // synchronizer runs on its side's ungated clock, so a side that restarts after a stop acts on
 // the current flush request and pointer from its first gated edge.
@@ -36,7 +37,8 @@ module dual_clock_fifo #(
   output logic             read_clear_acknowledge,
 
   input  logic             block_request,
-  input  logic             clear_request
+  input  logic             clear_request,
+  input  logic             scan_en
 );
 
   logic [8:0] write_binary;
@@ -49,6 +51,9 @@ module dual_clock_fifo #(
   logic write_clear_seen;
   logic write_do;
   logic write_clear;
+  logic write_step;
+  logic write_binary_clk;
+  logic write_gray_clk;
 
   logic [8:0] read_binary;
   logic [8:0] read_gray;
@@ -59,6 +64,10 @@ module dual_clock_fifo #(
   logic read_empty;
   logic read_do;
   logic read_issued;
+  logic read_step;
+  logic read_binary_clk;
+  logic read_gray_clk;
+  logic read_data_clk;
   logic [31:0] macro_read_data;
   logic [31:0] macro_write_data;
 
@@ -100,8 +109,6 @@ module dual_clock_fifo #(
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-      write_binary <= '0;
-      write_gray <= '0;
       read_binary_seen_q <= '0;
       write_level <= '0;
       write_block_acknowledge <= 1'b0;
@@ -113,14 +120,43 @@ module dual_clock_fifo #(
       write_block_acknowledge <= write_block_seen;
       write_clear_acknowledge <= write_clear;
       write_cleared <= write_block_seen & (write_cleared | write_clear);
+    end
+  end
 
-      if (write_clear) begin
-        write_binary <= '0;
-        write_gray <= '0;
-      end else if (write_do) begin
-        write_binary <= write_binary_next;
-        write_gray <= write_binary_next ^ (write_binary_next >> 1);
-      end
+  // write pointer gates, open in scan shift
+  assign write_step = write_clear | write_do;
+
+  clock_gate u_write_binary_gate (
+    .clk         (write_clk),
+    .enable      (write_step),
+    .test_enable (scan_en),
+    .gated_clk   (write_binary_clk)
+  );
+
+  clock_gate u_write_gray_gate (
+    .clk         (write_clk),
+    .enable      (write_step),
+    .test_enable (scan_en),
+    .gated_clk   (write_gray_clk)
+  );
+
+  always_ff @(posedge write_binary_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_binary <= '0;
+    end else if (write_clear) begin
+      write_binary <= '0;
+    end else begin
+      write_binary <= write_binary_next;
+    end
+  end
+
+  always_ff @(posedge write_gray_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_gray <= '0;
+    end else if (write_clear) begin
+      write_gray <= '0;
+    end else begin
+      write_gray <= write_binary_next ^ (write_binary_next >> 1);
     end
   end
 
@@ -158,8 +194,6 @@ module dual_clock_fifo #(
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      read_binary <= '0;
-      read_gray <= '0;
       read_issued <= 1'b0;
       read_strobe <= 1'b0;
       read_block_acknowledge <= 1'b0;
@@ -169,27 +203,66 @@ module dual_clock_fifo #(
       read_clear_acknowledge <= read_clear;
 
       if (read_clear) begin
-        read_binary <= '0;
-        read_gray <= '0;
         read_issued <= 1'b0;
         read_strobe <= 1'b0;
       end else begin
         read_issued <= read_do;
         read_strobe <= read_issued;
-        if (read_do) begin
-          read_binary <= read_binary_next;
-          read_gray <= read_binary_next ^ (read_binary_next >> 1);
-        end
       end
     end
   end
 
+  // read pointer gates, open in scan shift
+  assign read_step = read_clear | read_do;
+
+  clock_gate u_read_binary_gate (
+    .clk         (read_clk),
+    .enable      (read_step),
+    .test_enable (scan_en),
+    .gated_clk   (read_binary_clk)
+  );
+
+  clock_gate u_read_gray_gate (
+    .clk         (read_clk),
+    .enable      (read_step),
+    .test_enable (scan_en),
+    .gated_clk   (read_gray_clk)
+  );
+
+  always_ff @(posedge read_binary_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_binary <= '0;
+    end else if (read_clear) begin
+      read_binary <= '0;
+    end else begin
+      read_binary <= read_binary_next;
+    end
+  end
+
+  always_ff @(posedge read_gray_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_gray <= '0;
+    end else if (read_clear) begin
+      read_gray <= '0;
+    end else begin
+      read_gray <= read_binary_next ^ (read_binary_next >> 1);
+    end
+  end
+
   // Read data is registered right at the macro because its access leaves about 1.4 ns of the
-  // period; no logic may sit between the macro's output and this register.
-  always_ff @(posedge read_clk or negedge read_rst_n) begin
+  // period; no logic may sit between the macro's output and this register, so its load
+  // enable is a clock gate.
+  clock_gate u_read_data_gate (
+    .clk         (read_clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_data <= '0;
-    end else if (read_issued) begin
+    end else begin
       read_data <= macro_read_data[WIDTH-1:0];
     end
   end

@@ -407,6 +407,7 @@ module maloja_sync
     .gated_clk      (sclk_gated),
     .rst_n          (sclk_rst_n),
     .gate_enable    (~sclk_stop_seen),
+    .scan_en        (scan_en),
     .smp_valid      (smp_valid),
     .smp_i          (smp_i),
     .smp_q          (smp_q),
@@ -447,7 +448,8 @@ module maloja_sync
     .read_block_acknowledge  (input_read_block_acknowledge),
     .read_clear_acknowledge  (input_read_clear_acknowledge),
     .block_request           (input_block_request),
-    .clear_request           (input_clear_request)
+    .clear_request           (input_clear_request),
+    .scan_en                 (scan_en)
   );
 
   // CCLK side
@@ -653,7 +655,8 @@ module maloja_sync
     .read_block_acknowledge  (output_read_block_acknowledge),
     .read_clear_acknowledge  (output_read_clear_acknowledge),
     .block_request           (output_block_request),
-    .clear_request           (output_clear_request)
+    .clear_request           (output_clear_request),
+    .scan_en                 (scan_en)
   );
 
   output_stage u_output_stage (
@@ -663,6 +666,7 @@ module maloja_sync
     .chip_rst_n     (dclk_chip_rst_n),
     .stop_request   (clock_stop[2]),
     .skip_pilots    (skip_pilots),
+    .scan_en        (scan_en),
     .read_available (output_read_available),
     .read_pending   (output_read_pending),
     .read_blocked   (output_read_blocked),

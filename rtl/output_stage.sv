@@ -14,6 +14,7 @@ module output_stage (
   input  logic        chip_rst_n,
   input  logic        stop_request,
   input  logic        skip_pilots,
+  input  logic        scan_en,
 
   input  logic        read_available,
   input  logic        read_pending,
@@ -40,6 +41,17 @@ module output_stage (
   logic        pin_moves;
   logic        advance;
   logic [1:0]  held;
+  logic        skid_refill;
+  logic        skid_fill;
+  logic        skid_load;
+  logic        skid_clk;
+  logic        port_accept;
+  logic        port_offer;
+  logic        port_load;
+  logic [21:0] port_word;
+  logic        port_i_clk;
+  logic        port_q_clk;
+  logic        port_flag_clk;
 
   sync_bit u_stop_sync (
     .clk      (clk),
@@ -50,7 +62,8 @@ module output_stage (
 
   assign pin_ready = pin_valid & ~(skip_pilots & read_data[21]);
   assign pin_drop = pin_valid & skip_pilots & read_data[21];
-  assign advance = (~sym_valid | sym_ready) & ~stop_seen;
+  assign port_accept = ~sym_valid | sym_ready;
+  assign advance = port_accept & ~stop_seen;
   assign pin_moves = pin_ready & (advance | ~skid_valid);
 
   // read ahead
@@ -61,7 +74,6 @@ module output_stage (
     if (!rst_n) begin
       pin_valid <= 1'b0;
       skid_valid <= 1'b0;
-      skid_data <= '0;
     end else if (read_clear) begin
       pin_valid <= 1'b0;
       skid_valid <= 1'b0;
@@ -71,32 +83,91 @@ module output_stage (
       if (advance) begin
         if (skid_valid) begin
           skid_valid <= pin_ready;
-          skid_data <= read_data;
         end
       end else if (~skid_valid & pin_ready) begin
         skid_valid <= 1'b1;
-        skid_data <= read_data;
       end
     end
   end
 
+  // Skid and port registers load through clock gates. sym_ready comes late from the pin, so
+  // it enters each enable in the last gate or two before the gate cell.
+  assign skid_refill = ~read_clear & skid_valid;
+  assign skid_fill = ~read_clear & ~skid_valid & pin_ready;
+  assign skid_load = advance ? skid_refill : skid_fill;
+
+  clock_gate u_skid_gate (
+    .clk         (gated_clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data <= '0;
+    end else begin
+      skid_data <= read_data;
+    end
+  end
+
   // port registers; an offered symbol stays through a flush until it is taken
+  assign port_offer = ~stop_seen & ~read_blocked & (skid_valid | pin_ready);
+  assign port_load = port_accept & port_offer;
+  assign port_word = skid_valid ? skid_data : read_data;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       sym_valid <= 1'b0;
+    end else if (port_accept) begin
+      sym_valid <= port_offer;
+    end
+  end
+
+  clock_gate u_port_i_gate (
+    .clk         (gated_clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_i_clk)
+  );
+
+  clock_gate u_port_q_gate (
+    .clk         (gated_clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_q_clk)
+  );
+
+  clock_gate u_port_flag_gate (
+    .clk         (gated_clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_flag_clk)
+  );
+
+  always_ff @(posedge port_i_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sym_i <= '0;
+    end else begin
+      sym_i <= port_word[9:0];
+    end
+  end
+
+  always_ff @(posedge port_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sym_q <= '0;
+    end else begin
+      sym_q <= port_word[19:10];
+    end
+  end
+
+  always_ff @(posedge port_flag_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sym_sof <= 1'b0;
       sym_pilot <= 1'b0;
-    end else if (~sym_valid | sym_ready) begin
-      sym_valid <= 1'b0;
-      if (~stop_seen & skid_valid & ~read_blocked) begin
-        sym_valid <= 1'b1;
-        {sym_pilot, sym_sof, sym_q, sym_i} <= skid_data;
-      end else if (~stop_seen & pin_ready & ~read_blocked) begin
-        sym_valid <= 1'b1;
-        {sym_pilot, sym_sof, sym_q, sym_i} <= read_data;
-      end
+    end else begin
+      sym_sof <= port_word[20];
+      sym_pilot <= port_word[21];
     end
   end
 

@@ -2,13 +2,16 @@
 //
 // The pins are registered on the ungated SCLK, so a sample offered while the root gate is
 // closed is still seen and reported as dropped. On the gated clock, Q is negated when spectral
-// inversion is set, and two samples are paired into one word {q1, i1, q0, i0}. A word that
-// meets a full FIFO starts an overflow: writing stops until the flush reaches this side.
+// inversion is set, and two samples are paired into one word {q1, i1, q0, i0}. The first sample
+// and the word sit behind their own clock gates, which open only for a sample or a whole pair.
+// A word that meets a full FIFO starts an overflow: writing stops until the flush reaches this
+// side.
 module sample_capture (
   input  logic        clk,
   input  logic        gated_clk,
   input  logic        rst_n,
   input  logic        gate_enable,
+  input  logic        scan_en,
 
   input  logic        smp_valid,
   input  logic [7:0]  smp_i,
@@ -31,6 +34,10 @@ module sample_capture (
   logic [15:0] first_sample;
   logic       word_valid;
   logic       overflow_hold;
+  logic       first_load;
+  logic       word_load;
+  logic       first_clk;
+  logic       word_clk;
 
   // pin registers and drop detector on the ungated clock
   always_ff @(posedge clk or negedge rst_n) begin
@@ -51,25 +58,51 @@ module sample_capture (
   assign quadrature = invert ? (8'd0 - quadrature_pin) : quadrature_pin;
 
   // pairing
+  assign first_load = ~write_blocked & valid_pin & ~second;
+  assign word_load = ~write_blocked & valid_pin & second;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       second <= 1'b0;
-      first_sample <= '0;
       word_valid <= 1'b0;
-      write_data <= '0;
     end else begin
-      word_valid <= 1'b0;
+      word_valid <= word_load;
       if (write_blocked) begin
         second <= 1'b0;
       end else if (valid_pin) begin
         second <= ~second;
-        if (second) begin
-          write_data <= {quadrature, in_phase_pin, first_sample};
-          word_valid <= 1'b1;
-        end else begin
-          first_sample <= {quadrature, in_phase_pin};
-        end
       end
+    end
+  end
+
+  // word gates, open in scan shift
+  clock_gate u_first_gate (
+    .clk         (gated_clk),
+    .enable      (first_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  clock_gate u_word_gate (
+    .clk         (gated_clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_sample <= '0;
+    end else begin
+      first_sample <= {quadrature, in_phase_pin};
+    end
+  end
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= '0;
+    end else begin
+      write_data <= {quadrature, in_phase_pin, first_sample};
     end
   end
 

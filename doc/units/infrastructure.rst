@@ -39,7 +39,7 @@ in the cycle after.
 On DCLK the output stage reads port B, registers the read data at the macro's pins and moves it
 through a skid register into the ``sym_*`` output registers. Pilot symbols are dropped there when
 ``OUTPUT_CONFIG[0]`` is set. ``sym_ready`` reaches only the output stage's valid registers and
-the load enables of the port and skid registers, never the FIFO read logic. A read is issued
+the enables of the port and skid clock gates, never the FIFO read logic. A read is issued
 only while the pin register, the skid register and the read in flight hold at most one symbol,
 so the stage sustains two symbols in three DCLK cycles (83 Msym/s at 125 MHz), well above the
 core's 45 Msym/s, and a symbol can still be transferred in any DCLK cycle.
@@ -134,6 +134,62 @@ falls once ``sym_valid`` is 0 and no read is in flight. ``CLOCK_STATUS[8]`` is t
 while the gate is still open. A restart written meanwhile withdraws the stop. Samples that arrive
 at the pins while the SCLK gate is closed are detected on the ungated SCLK and set
 ``STICKY[1]``.
+
+Clock gates
+-----------
+
+Synthesis turns the register enables of CCLK and PCLK into clock gates, but it can do so only
+where the chip reset is timed to the registers' clock, and it can be timed to one clock only.
+The SCLK and DCLK registers that load on an enable therefore sit behind ``clock_gate``
+instances in the RTL, below their domain's root gate. Each register is loaded with its new
+value on every edge of its gated clock, so it keeps no hold multiplexer. The FIFO gates are in
+``dual_clock_fifo`` and so also serve the CCLK sides of both FIFOs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - gate
+     - registers (flops)
+     - enable
+   * - SCLK
+     - ``u_sample_capture.u_first_gate``
+     - ``first_sample`` (16)
+     - first sample of a pair arrives
+   * - SCLK
+     - ``u_sample_capture.u_word_gate``
+     - ``write_data`` (32)
+     - second sample of a pair arrives
+   * - SCLK, CCLK
+     - ``u_write_binary_gate``, ``u_write_gray_gate``
+     - ``write_binary``, ``write_gray`` (9 each)
+     - FIFO write or pointer clear
+   * - DCLK, CCLK
+     - ``u_read_binary_gate``, ``u_read_gray_gate``
+     - ``read_binary``, ``read_gray`` (9 each)
+     - FIFO read or pointer clear
+   * - DCLK, CCLK
+     - ``u_read_data_gate``
+     - ``read_data`` (22 in DCLK, 32 in CCLK)
+     - read in flight
+   * - DCLK
+     - ``u_output_stage.u_skid_gate``
+     - ``skid_data`` (22)
+     - skid register fills or refills
+   * - DCLK
+     - ``u_port_i_gate``, ``u_port_q_gate``, ``u_port_flag_gate``
+     - ``sym_i``, ``sym_q`` (10 each), ``sym_sof`` and ``sym_pilot``
+     - port accepts and a symbol is offered
+
+Every fine gate takes ``scan_en`` as its test enable, so it is open while the chains shift. The
+root gates keep ``scan_mode``. Synchronizers and the registers on the ungated clocks stay off
+the fine gates. ``sym_ready`` passes through two or three simple gates to the port and skid gate
+enables, and synthesis estimates 3.1 ns of slack there with ideal clocks. Single-bit registers
+with an enable (``second``, ``overflow_hold``, ``skid_valid``, ``sym_valid``, ``gate_closed``
+and the configuration shadows with their acknowledges) keep their multiplexers.
+
+With these gates, 4 of the 127 SCLK flops and 5 of the 123 DCLK flops keep an enable
+multiplexer, down from 70 and 89, and the synthesized block has 356 cells fewer.
 
 Restart latency
 ---------------
