@@ -3,8 +3,10 @@ Maloja-SYNC design review
 
 The plan was reviewed against the requirements before design work began, by working concrete
 cases through it. Findings R1 to R9 came from that review, and D1 to D6 were found while the
-interface was written from the plan. Each row gives the failing case, its severity, the fix now
-in the plan, and the check that covers it. Bench runs are named by their plusargs.
+interface was written from the plan. The plan was changed for the two-step flush, the discard
+rules and the restart conditions, and a second independent review of the changed plan gave F1 to
+F15. Each row gives the failing case, its severity, the fix now in the plan or the reason for
+none, and the check that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +137,120 @@ in the plan, and the check that covers it. Bench runs are named by their plusarg
      - Valid and data are held until the symbol is accepted, and only then does the gate close.
      - bench ``test=clock_stop`` (DCLK stops with ``sym_ready`` low) and the port monitor in
        every run
+   * - F1
+     - A DCLK stop is requested while ``sym_valid`` is 1 and the decoder holds ``sym_ready`` at
+       0. The graceful stop waits for the transfer, so it never completes, and a clock-stop run
+       that counts the request as an event counts a stop that never happened.
+     - high
+     - The stop completes after the offered symbol is accepted, and ``CLOCK_STATUS[8]`` shows it
+       pending meanwhile. A power manager that stops DCLK must let the decoder take the symbol or
+       withdraw the stop.
+     - bench ``test=clock_stop``: DCLK stops requested with ``sym_ready`` low complete once it
+       rises, and only stops whose closed gate ``CLOCK_STATUS`` shows count as events
+   * - F2
+     - A flush that clears both pointers in one step lets the side that is still running see the
+       other pointer jump, and read or overwrite words that are not there.
+     - medium
+     - Two-step flush: both sides block and acknowledge, then clear and acknowledge. A soft
+       reset never resets a pointer.
+     - bench ``test=soft_reset_sclk``, ``test=soft_reset_cclk``, ``test=soft_reset_dclk``, and
+       the infrastructure unit test
+   * - F3
+     - A side that restarts after a stop acts on its stale pointer in the cycles before the
+       flush request has passed its synchronizer, and sends a word queued before the flush.
+     - medium
+     - Flush and pointer synchronizers run on the ungated clock, so the side is blocked from its
+       first gated edge, and the output stage loads nothing while the flush blocks the read side.
+     - bench ``test=soft_reset_cclk`` (CCLK soft reset with DCLK stopped and words queued, the
+       first symbol after the DCLK restart is a ``sym_sof``), and the unit test's
+       ``stopped_reader``
+   * - F4
+     - A DCLK soft reset arrives while the symbol writer holds a word. The word is written after
+       the pointers are cleared, so the first word after the flush is not a frame start.
+     - medium
+     - The writer discards from the moment a flush blocks its side, so the first word after any
+       flush is a frame start.
+     - bench ``test=soft_reset_dclk`` (output resumes at a frame start equal to the model), and
+       the unit test's ``held_word``
+   * - F5
+     - The CCLK soft reset row said that no symbol formed before the reset reaches the port,
+       while the valid rule keeps an offered symbol until it is accepted.
+     - medium
+     - An offered symbol stays until accepted. Words read before a DCLK stop are dropped if a
+       flush is pending at the restart. Nothing else formed before the reset reaches the port.
+     - bench ``test=soft_reset_cclk`` and the port monitor in every run
+   * - F6
+     - With pilot symbols skipped at the port, or while the frame synchronizer searches, no
+       symbol may reach the port for 36 slots or more after a CCLK restart, so the 32-cycle
+       bound cannot hold.
+     - medium
+     - The bound is stated for a locked block with no discard pending, whose next symbol is one
+       that the port presents, with DCLK running, ``sym_ready`` high and samples waiting.
+     - bench ``test=clock_stop`` counts only such restarts (figure ``restart_cycles``)
+   * - F7
+     - The restart latency estimate left out the feeder's reads and a whole slot when the core
+       was starved at the stop, so its margin of half the limit was too high.
+     - low
+     - Estimate corrected to about 25 CCLK cycles in the worst case, a margin of about 7.
+     - bench ``test=clock_stop`` measures 13 cycles
+   * - F8
+     - A DCLK soft reset held for long stalls the core behind the full output FIFO until the
+       input FIFO overflows and the frame synchronizer searches again.
+     - medium
+     - Once the CCLK side has cleared, the core runs slots and discards while the output flush
+       waits, and output resumes at the first frame start after the flush ends.
+     - bench ``test=soft_reset_dclk`` (DCLK soft reset held 20 us at 30 Mbaud, ``STICKY[0]``
+       clear, still locked, output equal to the model from the next frame start)
+   * - F9
+     - An overflow or soft reset that arrives while the flush controller cannot raise a new
+       request, because the last flush is still closing, could be lost.
+     - medium
+     - None needed. The controller keeps the event pending and starts a new flush once the last
+       one has closed.
+     - the unit test's ``closing_window``, and bench ``test=soft_reset_sclk`` (an SCLK soft
+       reset while an input flush cannot close with CCLK stopped)
+   * - F10
+     - Two CCLK registers written on either side of a frame start apply as a mixed set for one
+       frame.
+     - medium
+     - None in the RTL. Each set applies at the next frame start after it lands. Writes that
+       must act together are made while the frame synchronizer searches, or checked with
+       APPLIED_FRAME, as the interface states among the requests that meet.
+     - bench ``test=registers`` (APPLIED_FRAME after writes in mid-frame)
+   * - F11
+     - An input overflow in the middle of a segment leaves up to 1,536 symbols of the cut frame
+       in the pilot buffer, which reach the port without their closing field.
+     - medium
+     - Every input flush also sets the output discard. Only words already in the output FIFO
+       follow the flush, and output resumes at the ``sym_sof`` of the first frame after relock.
+     - bench ``test=overflow`` (overflow within the first pilot period of a frame, at most 259
+       symbols before the next ``sym_sof``), and the unit test's ``cut_frame``
+   * - F12
+     - Five register behaviours were open: CLOCK_STATUS[6:4] for a stopped domain, bits 8 and 2
+       read apart, STATUS[8] while CCLK is stopped, FRAME_COUNT and APPLIED_FRAME during search,
+       and the reset value of SOF_THRESHOLD.
+     - low
+     - Each is defined in the interface.
+     - bench ``test=registers`` (reset values), ``test=apsk16`` (FRAME_COUNT through a loss of
+       lock), ``test=clock_stop`` (bits 8 and 2)
+   * - F13
+     - Port budgets counted from the clock pins rather than from the mean clock arrival leave
+       the port paths short by the insertion delay.
+     - low
+     - None needed. The plan and the locked limits count port budgets from the mean clock
+       arrival at the registers, and sign-off checks them that way.
+     - sign-off port budgets
+   * - F14
+     - The block takes the whole 3% IR-drop limit, while the chip's grid above it drops in
+       series.
+     - low
+     - The block meets 3% on its own grid, fed at its TopMetal1 pins. The chip's share above the
+       block is the chip's and is planned by the top-level owner, as the integration notes state.
+     - sign-off IR drop of the block
+   * - F15
+     - The requirements take MODCOD from registers, while FRAME_CONFIG holds only the
+       modulation, frame size and pilot mode.
+     - low
+     - None needed. The synchronizer uses only the modulation part of the MODCOD, since the code
+       rate changes nothing that it computes, as the interface states.
+     - none

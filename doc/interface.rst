@@ -290,9 +290,14 @@ Overflow
 When the input FIFO is full at a sample word, the write side stops writing, sets ``STICKY[0]``
 and requests a flush of the input FIFO on both sides. Whole words are lost, never half a word.
 The frame synchronizer returns to search, and the search starts with the first word written
-after the flush. The output FIFO is not flushed, so the symbols already in it are still
-delivered. The frame that was in progress is cut short, and the next symbol after it is the
-``sym_sof`` of the first frame that starts after the new lock.
+after the flush.
+
+The output FIFO is not flushed, so the words already in it are still delivered, but the core
+discards every symbol it forms from the moment the flush reaches it up to the first frame that
+starts after the new lock. The frame that was in progress is therefore cut short, even where the
+pilot buffer still held up to 1,536 of its symbols. At most 259 symbols follow the overflow (the
+256 words of the output FIFO and three symbols in the output stage), and the next symbol after
+them is the ``sym_sof`` of the first frame after relock. The same holds after an SCLK soft reset.
 
 Registers
 ---------
@@ -356,7 +361,7 @@ sit in the PCLK domain and are reset by ``rst_n`` alone.
    * - 0x020
      - SOF_THRESHOLD
      - RW, CCLK
-     - see frame synchronizer
+     - 0x00000140
      - [15:0] correlator peak threshold
    * - 0x024
      - SYNC_CONFIG
@@ -405,8 +410,30 @@ sit in the PCLK domain and are reset by ``rst_n`` alone.
      - 0
      - carrier loop frequency word, sign-extended
 
-The reset value of SOF_THRESHOLD is given in the frame synchronizer's unit document, because it
-follows from the correlator's scaling.
+The requirements ask for MODCOD and pilot mode from registers. FRAME_CONFIG holds the modulation
+part of the MODCOD with the frame size and the pilot mode. The code rate changes nothing that the
+synchronizer computes, so it has no field.
+
+Status bits read as follows:
+
+* ``CLOCK_STATUS[8]`` is 1 from a DCLK stop write until the closed gate is seen, and
+  ``CLOCK_STATUS[2]`` is 1 from then until the gate has opened again after the restart write.
+  The two are never 1 together. A restart written while the stop waits clears bit 8 at once.
+  Bits 0 and 1 are 1 while the SCLK or CCLK gate is closed.
+* ``CLOCK_STATUS[6:4]`` show a domain's reset as seen on its ungated clock, so a soft reset of a
+  stopped domain shows there too, as long as its clock pin toggles.
+* ``CLOCK_STATUS[10:9]`` are 1 from the flush request until both sides have cleared and have
+  seen the flush end. A flush that involves a stopped side, or that ends while one side is
+  stopped, reads 1 until that side restarts.
+* STATUS[1:0], FRAME_COUNT, APPLIED_FRAME and FREQUENCY are sampled on CCLK, so while CCLK is
+  stopped they hold the values from before the stop. ``STATUS[8]`` stays 1 while a write to a
+  stopped domain waits to land.
+* FRAME_COUNT is 0 after ``rst_n`` or a CCLK soft reset. It is set to 0 when lock is declared
+  and counts every frame start while locked, so the first frame presented reads 1. Through
+  verify and search it holds its last value until the next lock.
+* APPLIED_FRAME is reset by ``rst_n`` alone. While the frame synchronizer searches, a set
+  applies at once and APPLIED_FRAME records the FRAME_COUNT held at that time, so it is
+  meaningful only for sets applied while locked.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -448,13 +475,23 @@ register access meets an event inside the block have these outcomes:
    * - a CCLK setting that lands in the slot of a frame start
      - whether it applies at that frame or the next is free. The model's cases write at least
        256 symbols away from a frame start, or while searching
+   * - writes to two CCLK registers made on either side of a frame start
+     - each set applies at the next frame start after it lands, so one frame may run with the
+       first write applied and the second not. Writes that must take effect together are made
+       while the frame synchronizer searches (for example with ``SOFT_RESET[1]`` held), or
+       checked with APPLIED_FRAME
    * - a write of 1 to a STICKY bit in the cycle that the flag is set again
      - the flag stays set
    * - a read of CLOCK_STATUS, STATUS, STICKY, FRAME_COUNT, APPLIED_FRAME or FREQUENCY while the
        value changes
      - the old or the new value, never a mix of bits (each is carried by a handshake)
+   * - a DCLK stop requested while ``sym_valid`` is 1 and ``sym_ready`` is held 0
+     - the stop waits with ``CLOCK_STATUS[8]`` at 1 and completes after the symbol is accepted.
+       It never completes while ``sym_ready`` stays 0
    * - a CLOCK_STOP restart written while a DCLK stop is still pending
      - the stop is withdrawn, the gate never closes and the symbol stream goes on
+   * - an overflow or a soft reset while a flush of the same FIFO is still closing
+     - the event is kept, and a new flush starts once the previous one has closed
    * - SOFT_RESET and CLOCK_STOP set for one domain
      - the reset acts at once, because reset assertion does not need the gated clock. The domain
        stays stopped and leaves reset on its next clock edges after both are cleared
@@ -490,33 +527,48 @@ always work, because the registers are in PCLK.
    * - SCLK soft reset
      - sample capture and packing, and the input FIFO on both sides. The frame synchronizer
        returns to search.
-     - symbols already past the input FIFO still arrive, the frame in progress is cut short,
-       and output resumes at a ``sym_sof`` after relock
+     - at most 259 symbols already in the output FIFO and the output stage still arrive, and
+       output resumes at a ``sym_sof`` after relock
    * - CCLK soft reset
      - the core (loops, frame synchronizer back to search, pilot buffer contents) and both
        FIFOs on both sides
-     - a symbol already offered stays until it is taken. Output then resumes at a ``sym_sof``
-       after relock, and no other symbol formed before the reset reaches the port.
+     - a symbol already offered on ``sym_*`` stays until it is accepted. Words read from the
+       output FIFO before a DCLK stop are dropped if the flush is still pending at the DCLK
+       restart. Nothing else formed before the reset reaches the port, and output resumes at a
+       ``sym_sof`` after relock.
    * - DCLK soft reset
      - the output FIFO on both sides and the output skid buffer. ``sym_valid`` falls on a
        ``dclk`` edge.
-     - output resumes at the next frame start that the core produces, and from that
-       ``sym_sof`` on the symbols are the same as without the reset
+     - output resumes at the first frame start that the core forms after the flush has ended,
+       and from that ``sym_sof`` on the symbols are the same as without the reset. The core keeps
+       running meanwhile, so a long DCLK soft reset neither overflows the input FIFO nor makes
+       the frame synchronizer search again
 
 Samples offered during an SCLK soft reset are ignored and do not set ``STICKY[1]``.
 
 Flushes
 ~~~~~~~
 
-A FIFO flush is a request/acknowledge exchange with both sides of the FIFO. Both sides are
-blocked until both have cleared their pointers: the write side drops words (input FIFO) or holds
-its slots (output FIFO), and the read side presents nothing. A side whose clock is stopped
-clears its pointer on restart before any transfer, and until then the flush stays pending in
-``CLOCK_STATUS[10:9]``. No word written before a flush is ever read after it.
+A FIFO flush is a request/acknowledge exchange with both sides of the FIFO, in two steps. First
+both sides block and acknowledge: the write side drops words (input FIFO) or discards symbols
+(output FIFO), and the read side presents nothing new. Then both sides clear their pointers and
+acknowledge again, and both are released together. Neither side therefore sees the other's
+pointer jump while it still transfers. Pointers change only through a flush or ``rst_n``, never
+through a soft reset.
+
+The flush and pointer synchronizers run on each side's ungated clock. A side whose clock is
+stopped is blocked from its first gated edge after the restart, clears its pointer before any
+transfer, and until then the flush stays pending in ``CLOCK_STATUS[10:9]``. No word written
+before a flush is ever read after it. An overflow or soft reset that arrives while a flush is
+still closing is kept, and starts a new flush once that one has closed.
 
 After every input FIFO flush (SCLK or CCLK soft reset, or overflow) the frame synchronizer
-returns to search. After every output FIFO flush (CCLK or DCLK soft reset) the core discards
-output symbols until the next frame start, so the decoder never gets a frame without its start.
+returns to search. The core discards its symbols from the moment a flush of either FIFO blocks
+its side, up to the next frame start, and after an input flush up to the first frame that starts
+after the new lock. The first word written after any flush is therefore a frame start, and the
+decoder never gets a frame without its start. Once the output FIFO's write side has cleared,
+the core runs and discards even while the DCLK side has not yet cleared, and output resumes at
+the first frame start after the flush ends.
 
 Clock stop and restart
 ----------------------
@@ -540,13 +592,16 @@ stream is the same as without the stop.
      - may be stopped at any time. The input FIFO fills meanwhile at the symbol rate, so a stop
        counts against the pause budget of `Rated symbol rate`_. After the restart write, the
        first new symbol appears at the symbol port within 32 CCLK cycles, counted from the
-       ``pclk`` edge that completes the write, when samples are waiting, DCLK runs and
-       ``sym_ready`` is 1.
+       ``pclk`` edge that completes the write, when all of these hold: the frame synchronizer is
+       locked, no discard is pending, the next symbol that the core forms is one that the port
+       presents (not a skipped pilot symbol), DCLK runs, ``sym_ready`` is 1 and samples are
+       waiting.
    * - DCLK
      - the stop is graceful. A symbol already offered stays offered with its data until it is
-       transferred, then no new symbol is offered and the gate closes. ``CLOCK_STATUS[8]`` is 1
-       while the stop waits for that transfer. After the restart the stream continues with the
-       next symbol.
+       accepted, then no new symbol is offered and the gate closes. ``CLOCK_STATUS[8]`` is 1
+       while the stop waits for that transfer. The stop completes only after the offered symbol
+       is accepted, so a power manager that stops DCLK must let the decoder take it, or withdraw
+       the stop. After the restart the stream continues with the next symbol.
 
 No gated clock phase is shorter than 45% of its period, because the gates are latch-based cells
 that switch only while the clock is low.

@@ -149,6 +149,50 @@ reset flushes every FIFO that its domain touches, on both sides. Configuration s
 reset by ``rst_n`` alone, so a domain leaves a soft reset with the programmed settings. The
 interface document gives what each reset does at the ports.
 
+A flush runs in two steps, so that neither side sees the other's pointer jump while it still
+transfers: both sides block and acknowledge, then both clear their pointers and acknowledge, and
+then both are released. A soft reset never resets a pointer. The flush and pointer synchronizers
+run on the ungated clocks, so a side that restarts after a stop is blocked from its first gated
+edge. The symbol writer discards from the moment a flush blocks its side up to the next frame
+start (after an input flush, up to the first frame after the new lock), so the first word after
+any flush is a frame start and no symbol of a cut frame reaches the port after the flush. Once
+the output FIFO's write side has cleared, the core runs and discards while the DCLK side has not,
+so a long DCLK soft reset neither overflows the input FIFO nor forces reacquisition.
+
+Restart latency
+~~~~~~~~~~~~~~~
+
+The requirements allow 32 CCLK cycles from a CCLK restart to the first new symbol at the port.
+The worst case is a core that was starved when it stopped, because the feeder must then read
+before a slot can start. The steps below are upper bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - CCLK cycles
+   * - stop synchronizer (two stages, up to one cycle of phase) and root gate
+     - 4
+   * - feeder refill after a starved stop (up to two word reads, pin register, heads)
+     - 5
+   * - slot start and a whole slot, new symbol from the pilot phase estimator
+     - 4
+   * - symbol register, FIFO write and Gray pointer
+     - 3
+   * - pointer synchronizer on DCLK (two stages and phase, 8 ns each)
+     - 3.3
+   * - read, pin register and port register (three DCLK cycles)
+     - 3.3
+   * - phase of the APB write and of DCLK at the port
+     - 2
+   * - total
+     - about 25
+
+That leaves a margin of about 7 cycles. The bound holds only while the block is locked, no
+discard is pending, the next symbol the core forms is one that the port presents, DCLK runs,
+``sym_ready`` is 1 and samples are waiting. With pilot symbols skipped at the port, a restart
+just before a pilot block shows nothing for 36 slots. The clock-stop run measures 13 cycles.
+
 Crossings
 ---------
 
@@ -168,7 +212,8 @@ Crossings
    * - clock-stop requests and gate state
      - two-stage synchronizers on the ungated destination clock, and back
    * - soft resets and flushes
-     - two-stage synchronizers on each affected ungated clock, request/acknowledge for flushes
+     - two-stage synchronizers on each affected ungated clock, a two-step request/acknowledge
+       for flushes
    * - ``rst_n``
      - ``reset_sync`` per domain, asynchronous assertion
 
@@ -244,7 +289,8 @@ Timing budgets
      - at most 3% of the supply on each rail
 
 Hold is met at the fast corner as well. An 8 by 8 multiply takes about 2.5 ns, so a 16 by 16
-multiply with an add is split over two stages.
+multiply with an add is split over two stages. Port budgets count from the mean clock arrival at
+the port registers, which is how the locked limits and sign-off take them.
 
 Floorplan
 ---------
@@ -331,7 +377,8 @@ model's expected symbols and the transmitted reference symbols.
 The self-checking testbench (``tb/``) is written from the interface document alone. It drives
 the four clocks at their periods, an APB master, a sample source and a decoder model with
 ``sym_ready`` patterns, compares every output symbol with the model, and runs a port monitor on
-the valid/ready rules and on unknown outputs throughout. Where a run breaks the stream on
+the valid/ready rules and on unknown outputs throughout. After every chip reset the monitor also
+checks that the symbol outputs stay at 0 in every cycle until the first symbol is offered. Where a run breaks the stream on
 purpose (soft resets of SCLK and CCLK, overflow), it checks whole frames after relock against
 the hard decisions of the transmitted symbols instead. Every run has a watchdog and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. All runs together take less than 40 s in the simulator, and
@@ -351,16 +398,24 @@ the hard decisions of the transmitted symbols instead. Every run has a watchdog 
    * - ``test=psk8_normal``
      - an 8PSK normal frame with pilots, whose last segment runs into the next header (R1)
    * - ``test=apsk16``
-     - 16APSK frames with pilots
+     - 16APSK frames with pilots and the verify state, then after a chip reset the ``lock_loss``
+       case: a faded SOF still found, two lost SOFs bridged, three lost SOFs in a row sending the
+       frame synchronizer back to search, FRAME_COUNT held through the search, output equal to
+       the model
    * - ``test=pilots_off``
      - frames without pilots
    * - ``test=overflow``
-     - ``sym_ready`` held low until the input FIFO overflows, the sticky flag, reacquisition and
+     - ``sym_ready`` held low until the input FIFO overflows within the first pilot period of a
+       frame, the sticky flag, at most 259 symbols before the next ``sym_sof``, reacquisition and
        decisions of the frames after it
    * - ``test=soft_reset_sclk``, ``test=soft_reset_cclk``, ``test=soft_reset_dclk``
      - each domain's soft reset alone in mid-traffic at a random phase, with an APB access in
        the first cycle after the reset ends. DCLK output resumes at a frame start equal to the
-       model. SCLK and CCLK give whole frames after relock with correct decisions.
+       model. SCLK and CCLK give whole frames after relock with correct decisions. Each run adds
+       a directed case: an input flush that ends while CCLK is stopped stays pending until the
+       restart, with a second SCLK soft reset meanwhile (SCLK); a CCLK soft reset with DCLK
+       stopped and words queued, after which the first symbol is a ``sym_sof`` (CCLK); a DCLK
+       soft reset held 20 us at 30 Mbaud with no overflow and no loss of lock (DCLK).
    * - ``test=registers``
      - reset values, read and write behaviour, posted writes and the busy bit, last write wins,
        a chip reset in mid-traffic, a configuration write during a CCLK stop applied after the
@@ -368,8 +423,10 @@ the hard decisions of the transmitted symbols instead. Every run has a watchdog 
        changed in mid-frame still matching the model
    * - ``test=clock_stop``
      - 200 stop and restart events under 100 cycles each across the three domains at 30 Mbaud
-       within 50,000 CCLK cycles, DCLK stops with ``sym_ready`` low, output equal to the model,
-       drop flag clear, figure ``restart_cycles`` (at most 32)
+       within 50,000 CCLK cycles, output equal to the model, drop flag clear. A DCLK stop counts
+       only once CLOCK_STATUS shows its gate closed, and stops requested while a symbol waits
+       with ``sym_ready`` low must complete once it rises. Figure ``restart_cycles`` (at most 32)
+       counts the restarts for which the bound is stated.
 
 The project's own scripts add a scan shift simulation through every chain, a four-state
 simulation in which no control output is unknown after reset, the clock-stop run on the routed
