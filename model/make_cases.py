@@ -6,7 +6,10 @@ import pathlib
 import sys
 import time
 
+import numpy as np
+
 import maloja_sync
+import plframe
 from channel import Channel
 from generator import QPSK, PSK8, APSK16, FrameFormat, Stream
 from maloja_sync import (CARRIER_GAIN, FRAME_CONFIG, SCRAMBLING, SOF_THRESHOLD, SYNC_CONFIG,
@@ -32,7 +35,8 @@ class Case:
     def __init__(self, name, modulation, short, pilots, frames, lead=120, tail=0, cut=None,
                  scrambling=0, verify_count=None, es_n0_db=20.0, frequency_offset=2e-4, phase=0.7,
                  phase_noise=0.001, timing_offset=0.3, clock_offset_ppm=40.0, skip_pilots=False,
-                 register_change=False, extra_writes=(), seed=1):
+                 register_change=False, extra_writes=(), lost_sofs=(), faded_sofs=(), fade=1.0,
+                 seed=1):
         self.name = name
         self.format = FrameFormat(modulation, short, pilots)
         self.frames = frames
@@ -44,6 +48,9 @@ class Case:
         self.skip_pilots = skip_pilots
         self.register_change = register_change
         self.extra_writes = list(extra_writes)
+        self.lost_sofs = tuple(lost_sofs)
+        self.faded_sofs = tuple(faded_sofs)
+        self.fade = fade
         self.seed = seed
         self.channel = Channel(es_n0_db=es_n0_db, frequency_offset=frequency_offset, phase=phase,
                                phase_noise=phase_noise, timing_offset=timing_offset,
@@ -61,8 +68,27 @@ class Case:
 
     def stream(self):
         """Frames, and tail symbols of one more frame, so the last full frame leaves the pilot buffer."""
-        return Stream(self.format, self.frames + (1 if self.tail else 0),
-                      scrambling=self.scrambling, lead=self.lead, seed=self.seed)
+        stream = Stream(self.format, self.frames + (1 if self.tail else 0),
+                        scrambling=self.scrambling, lead=self.lead, seed=self.seed)
+        self.damage_sofs(stream)
+        return stream
+
+    def damage_sofs(self, stream):
+        """Turns the SOF symbols of lost frames by random quarter turns and scales faded SOFs.
+
+        A lost SOF no longer correlates, so the frame synchronizer counts a miss there. The
+        reference keeps the header symbols as sent.
+        """
+        generator = np.random.default_rng(self.seed + 500)
+        length = plframe.SOF_SYMBOLS
+        for frame in self.lost_sofs:
+            start = stream.frame_starts[frame]
+            turns = np.asarray([1, 1j, -1, -1j])[generator.integers(0, 4, length)]
+            stream.symbols[start:start + length] *= turns
+            stream.reference[start:start + length] *= turns
+        for frame in self.faded_sofs:
+            start = stream.frame_starts[frame]
+            stream.symbols[start:start + length] *= self.fade
 
     def symbol_count(self):
         if self.cut is not None:
@@ -87,6 +113,8 @@ CASES = [
     Case("overflow", APSK16, True, True, frames=6, verify_count=0, scrambling=3, seed=17),
     Case("registers", APSK16, True, True, frames=3, tail=1800, verify_count=0, scrambling=262141,
          register_change=True, seed=18),
+    Case("lock_loss", APSK16, True, True, frames=12, tail=1800, verify_count=0, scrambling=7,
+         frequency_offset=-1.5e-4, lost_sofs=(2, 3, 7, 8, 9), faded_sofs=(1,), fade=0.93, seed=19),
 ]
 
 
