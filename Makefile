@@ -134,17 +134,19 @@ picture: $(FLOW_DIR)/final.def
 	convert $(FLOW_DIR)/layout.png -colors 32 -define png:compression-level=9 runs/layout.png
 
 # The whole build to GDS, the sign-off command, and the project's own checks on the routed
-# netlist. Every part runs, and the target fails if any of them failed.
+# netlist. Every part runs, and the target fails if any of them failed. The sign-off run
+# stands on a line of its own, so that make -n only prints it.
 SIGNOFF_DIR := build/signoff/full
 ROUTED_CHECKS := SCAN_NETLIST=$(FLOW_DIR)/final.v RESET_NETLIST=$(FLOW_DIR)/final.v \
 	CLOCK_STOP_NETLIST=$(FLOW_DIR)/final.v CLOCK_TREE_DB=$(FLOW_DIR)/09_droute.odb \
 	CLOCK_TREE_SPEF=$(FLOW_DIR)/final.spef
 signoff: $(FLOW_DIR)/final.gds final-report
-	status=0; \
-	signoff run signoff/maloja_sync.toml -j 8 --out $(SIGNOFF_DIR) --record || status=1; \
+	rm -f $(SIGNOFF_DIR).failed
+	signoff run signoff/maloja_sync.toml -j 8 --out $(SIGNOFF_DIR) --record || touch $(SIGNOFF_DIR).failed
 	for check in scan-shift reset-sim clock-stop-gates clock-tree-report; do \
-		$(MAKE) --no-print-directory $$check $(ROUTED_CHECKS) || status=1; \
-	done; exit $$status
+		$(MAKE) --no-print-directory $$check $(ROUTED_CHECKS) || touch $(SIGNOFF_DIR).failed; \
+	done
+	test ! -e $(SIGNOFF_DIR).failed
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
