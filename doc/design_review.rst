@@ -231,8 +231,9 @@ none, and the check that covers it. Bench runs are named by their plusargs.
        and the reset value of SOF_THRESHOLD.
      - low
      - Each is defined in the interface.
-     - bench ``test=registers`` (reset values), ``test=apsk16`` (FRAME_COUNT through a loss of
-       lock), ``test=clock_stop`` (bits 8 and 2)
+     - bench ``test=registers`` (reset values, CLOCK_STATUS[6:4] of stopped domains, STATUS
+       through a CCLK stop), ``test=apsk16`` (FRAME_COUNT through a loss of lock),
+       ``test=clock_stop`` (bits 8 and 2)
    * - F13
      - Port budgets counted from the clock pins rather than from the mean clock arrival leave
        the port paths short by the insertion delay.
