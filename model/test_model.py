@@ -366,7 +366,9 @@ def main():
     parser.add_argument("cases", nargs="*", help="case names (all but the register and overflow runs by default)")
     arguments = parser.parse_args()
 
-    skipped = {"overflow", "registers", "clock_stop"}
+    # These cases break the stream on purpose (an overflow, a chip reset, clock stops, lost
+    # SOFs), so their frames are checked by the testbench and not against the channel here.
+    skipped = {"overflow", "registers", "clock_stop", "lock_loss"}
     cases = make_cases.CASES + EXTRA_CASES + MARGIN_CASES + TRACKING_CASES
     names = arguments.cases or [case.name for case in cases if case.name not in skipped]
     report = Report()
