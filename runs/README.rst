@@ -9,13 +9,18 @@ hold slack over both modes and both corners. Overflow is the global router's, in
 DRC gives the router's violations and the sign-off deck's markers. Area is the standard
 cell area and the utilization of the core with the SRAMs.
 
-===  =======  ==================  ========  ========  =========  ========  =====  ===================
-run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC    area
-===  =======  ==================  ========  ========  =========  ========  =====  ===================
-1    197065b  clock tree, placed  +0.64     0         +0.10      n/a       n/a    n/a, 59.0 %
-2    d8a9493  GDS, sign-off FAIL  +0.596    0         -0.698     0         0 / 0  690,660 um2, 58.8 %
-3    a39dda0  GDS, sign-off OPEN  +0.668    0         +0.029     0         0 / 0  692,631 um2, 58.9 %
-===  =======  ==================  ========  ========  =========  ========  =====  ===================
+===  =======  ==================  ========  ========  =========  =========  =====  ===================
+run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC    area
+===  =======  ==================  ========  ========  =========  =========  =====  ===================
+1    197065b  clock tree, placed  +0.64     0         +0.10      n/a        n/a    n/a, 59.0 %
+2    d8a9493  GDS, sign-off FAIL  +0.596    0         -0.698     0          0 / 0  690,660 um2, 58.8 %
+3    a39dda0  GDS, sign-off OPEN  +0.668    0         +0.029     0          0 / 0  692,631 um2, 58.9 %
+4    e6eab88  GDS, sign-off OPEN  +0.613    0         +0.025     1 (first)  0 / 0  675,075 um2, 59.1 %
+===  =======  ==================  ========  ========  =========  =========  =====  ===================
+
+In run 4 the first global route left one Metal2 edge in the timing loop's phase
+accumulator one track over its derated capacity (5 of 15 tracks), with the real tracks
+free; the incremental route after hold repair left none, and detailed routing ended clean.
 
 Records of the runs that decided something:
 
@@ -24,6 +29,8 @@ Records of the runs that decided something:
 - ``first_signoff.rst``: run 2, shift-mode hold between trees of different depth, and
   scan ports without buffers.
 - ``signoff_after_balance.rst``: run 3, the sign-off run after the trees were balanced.
+- ``inferred_clock_gates.rst``: run 4, the same flow on the netlist with inferred clock
+  gates.
 
 ``layout.png`` shows the routed block of the last run without Metal1 to Metal3 and the
 fill cells. ``signoff.csv`` holds the figures of the last recorded sign-off run.
