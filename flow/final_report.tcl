@@ -25,6 +25,24 @@ foreach corner $timing_corners {
         }
     }
 }
+
+# The SRAM clock pins are sinks of their domain's tree. Their arrival at the slow corner
+# is listed against the mean of the domain's registers.
+if {$mode eq "func"} {
+    set register_means {}
+    foreach clock {CCLK SCLK DCLK PCLK} {
+        set arrivals [lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+            if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+            get_property $pin arrival_max_rise
+        }]
+        dict set register_means $clock [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+    foreach pin [get_pins -hierarchical {*.u_macro/A_CLK *.u_macro/B_CLK}] {
+        set clock [get_name [lindex [get_property $pin clocks] 0]]
+        puts $report [format "sram clock %-46s %-5s arrival %6.3f ns  register mean %6.3f ns" \
+            [get_full_name $pin] $clock [get_property $pin arrival_max_rise] [dict get $register_means $clock]]
+    }
+}
 close $report
 puts [string trim [read [set channel [open $flow_dir/final_report_$mode.txt]]]]
 close $channel
