@@ -170,7 +170,8 @@ class FrameSync:
                     symbol_i, symbol_q = negate(symbol_i), negate(symbol_q)
                 elif rotation == 3:
                     symbol_i, symbol_q = negate(symbol_q), symbol_i
-            sof_field = header and self.symbol < plframe.SOF_SYMBOLS
+            # a frame started on a bridged miss has no known SOF
+            sof_field = header and self.symbol < plframe.SOF_SYMBOLS and self.missed == 0
             if self.frame_valid:
                 flags |= FLAG_VALID
             if header and self.symbol == 0:
@@ -179,7 +180,7 @@ class FrameSync:
                 flags |= FLAG_KNOWN
             if pilot:
                 flags |= FLAG_PILOT
-            if (header and self.symbol == plframe.SOF_SYMBOLS - 1) or (pilot and self.symbol == plframe.PILOT_BLOCK_SYMBOLS - 1):
+            if (sof_field and self.symbol == plframe.SOF_SYMBOLS - 1) or (pilot and self.symbol == plframe.PILOT_BLOCK_SYMBOLS - 1):
                 flags |= FLAG_FIELD_LAST
             if header:
                 flags |= FLAG_HEADER

@@ -369,6 +369,7 @@ module frame_sync
   logic               header;
   logic               pilot;
   logic               sof_field;
+  logic               known_sof;
   logic [FLAG_WIDTH-1:0] flags;
 
   assign tap_i = delay_i[DELAY - 1];
@@ -376,6 +377,10 @@ module frame_sync
   assign header = field == FIELD_HEADER;
   assign pilot = field == FIELD_PILOT;
   assign sof_field = header && symbol < 7'd26;
+
+  // The miss count is nonzero exactly in a frame started on a bridged miss, whose SOF
+  // symbols are not what was sent, so they are not flagged as known.
+  assign known_sof = sof_field && missed == 4'd0;
 
   always_comb begin
     turned_i = tap_i;
@@ -405,13 +410,13 @@ module frame_sync
     if (tracking) begin
       flags[FLAG_VALID] = frame_valid;
       flags[FLAG_SOF] = header && symbol == 7'd0;
-      flags[FLAG_KNOWN] = sof_field || pilot;
+      flags[FLAG_KNOWN] = known_sof || pilot;
       flags[FLAG_PILOT] = pilot;
-      flags[FLAG_FIELD_LAST] = (header && symbol == 7'd25) || (pilot && symbol == 7'd35);
+      flags[FLAG_FIELD_LAST] = (known_sof && symbol == 7'd25) || (pilot && symbol == 7'd35);
       flags[FLAG_HEADER] = header;
       flags[FLAG_PILOTS_ON] = pilots;
       flags[FLAG_LOCKED] = frame_locked;
-      if (sof_field) begin
+      if (known_sof) begin
         flags[FLAG_REF_LSB] = symbol[0];
         flags[FLAG_REF_LSB + 1] = SOF_BITS[symbol[4:0]];
       end

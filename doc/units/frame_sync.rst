@@ -171,11 +171,11 @@ Flags of ``maloja_pkg``, set on the symbol in the output register. A symbol that
    * - SOF
      - header symbol 0
    * - KNOWN
-     - header symbols 0 to 25 and every pilot symbol
+     - header symbols 0 to 25 of a frame whose SOF was found, and every pilot symbol
    * - PILOT
      - pilot symbols
    * - FIELD_LAST
-     - header symbol 25 and the last symbol of every pilot block
+     - header symbol 25 of a frame whose SOF was found, and the last symbol of every pilot block
    * - HEADER
      - header symbols 0 to 89
    * - PILOTS_ON
@@ -183,9 +183,9 @@ Flags of ``maloja_pkg``, set on the symbol in the output register. A symbol that
    * - LOCKED
      - every symbol of a frame started in lock, including the frame at which lock is declared
    * - REF
-     - for SOF symbols the quadrant ``q`` with the symbol equal to ``exp(j (pi/4 + q pi/2))``, that is ``(k mod 2) + 2 b_k``; 0 for pilots and every other symbol
+     - for known SOF symbols the quadrant ``q`` with the symbol equal to ``exp(j (pi/4 + q pi/2))``, that is ``(k mod 2) + 2 b_k``; 0 for pilots and every other symbol
 
-A frame whose expected SOF is missed in lock, but within the miss limit, keeps its flags and VALID. A frame whose expected SOF is the one that loses lock is not marked at all, so the output never sees part of it. ``restart_search`` stops the marking at once, in the middle of a frame if need be.
+A frame whose expected SOF is missed in lock, but within the miss limit, keeps its framing, VALID, SOF and HEADER, so the output is the same as for a found SOF. Its SOF symbols are not what was sent, though, so they carry no KNOWN, FIELD_LAST or REF, and the carrier loop and the pilot phase estimator take no estimate from that header. The unit tells such a frame by its miss count, which is nonzero from the first header symbol to the last symbol of exactly the frames that started on a bridged miss. A frame whose expected SOF is the one that loses lock is not marked at all, so the output never sees part of it. ``restart_search`` stops the marking at once, in the middle of a frame if need be.
 
 Configuration
 -------------
@@ -258,4 +258,4 @@ Unit test
      - code 262141, threshold 340, verify 2, miss limit 3, written in mid-frame
      - 14 pilot blocks a frame while lock is kept
 
-Before the simulation the script also holds the model to the transmitted frames. The SOF flag must fall on every frame start, the REF of every known symbol must give the transmitted symbol, and the descrambled symbols of unit radius or more must lie within 0.6 rad of the transmitted ones turned by the carrier. A second run with one model value changed must fail. Extra arguments (``--seed``) go to the vector generator.
+Before the simulation the script also holds the model to the transmitted frames. The SOF flag must fall on every frame start, a header bridged over a missed SOF (one in the random symbols) must carry no KNOWN or FIELD_LAST and at least one must occur, the REF of every known symbol must give the transmitted symbol, and the descrambled symbols of unit radius or more must lie within 0.6 rad of the transmitted ones turned by the carrier. A second run with one model value changed must fail. Extra arguments (``--seed``) go to the vector generator.

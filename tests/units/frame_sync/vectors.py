@@ -9,7 +9,7 @@ import numpy as np
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
 
 import plframe
-from frame_sync import FLAG_KNOWN, FLAG_REF_SHIFT, FLAG_SOF, SYMBOL_DELAY, FrameSync
+from frame_sync import FLAG_FIELD_LAST, FLAG_HEADER, FLAG_KNOWN, FLAG_REF_SHIFT, FLAG_SOF, SYMBOL_DELAY, FrameSync
 
 RADIUS = 256
 FREQUENCY = 0.0031
@@ -128,14 +128,23 @@ def run_model(tl_i, tl_q, restart, configs, corrupt=None):
 def check_model(outputs, reference, rotation, frame_starts):
     """Hold the model to the transmitted frames: SOF positions, known-symbol quadrants and descrambling.
 
-    The inner 16APSK ring is left out of the phase count because noise alone turns many of its symbols by 0.6 rad.
+    A header that starts where no frame was sent is a bridged miss and must carry no known
+    symbol. The inner 16APSK ring is left out of the phase count because noise alone turns
+    many of its symbols by 0.6 rad.
     """
     starts = set(frame_starts)
     compared = 0
     wrong = 0
+    bridged = 0
+    header_sent = False
     for slot, result in enumerate(outputs):
         flags = result["fs_flags"]
         symbol = slot - SYMBOL_DELAY
+        if flags & FLAG_SOF:
+            header_sent = symbol in starts
+            bridged += not header_sent
+        if flags & FLAG_HEADER and not header_sent and flags & (FLAG_KNOWN | FLAG_FIELD_LAST):
+            raise SystemExit(f"model check: known symbol in the bridged header at symbol {symbol}")
         if not flags or reference[symbol] == 0:
             continue
         if bool(flags & FLAG_SOF) != (symbol in starts):
@@ -154,7 +163,9 @@ def check_model(outputs, reference, rotation, frame_starts):
             wrong += 1
     if compared < 100000 or wrong > compared // 200:
         raise SystemExit(f"model check: {wrong} of {compared} framed symbols off by more than 0.6 rad")
-    return compared, wrong
+    if bridged == 0:
+        raise SystemExit("model check: no bridged miss in the run")
+    return compared, wrong, bridged
 
 
 def write(folder, tl_i, tl_q, restart, configs, outputs):
@@ -183,8 +194,8 @@ def main():
     arguments = parser.parse_args()
     tl_i, tl_q, restart, configs, reference, rotation, frame_starts = build(arguments.seed)
     outputs = run_model(tl_i, tl_q, restart, configs, arguments.corrupt)
-    compared, wrong = check_model(outputs, reference, rotation, frame_starts)
-    print(f"model check: {compared} framed symbols, {wrong} beyond 0.6 rad")
+    compared, wrong, bridged = check_model(outputs, reference, rotation, frame_starts)
+    print(f"model check: {compared} framed symbols, {wrong} beyond 0.6 rad, {bridged} bridged headers without known symbols")
     write(arguments.folder, tl_i, tl_q, restart, configs, outputs)
 
 
