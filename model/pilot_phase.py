@@ -87,7 +87,7 @@ def signed_step(difference, count):
     return -quotient if difference < 0 else quotient
 
 
-def estimate(total_i, total_q, header, count, pilots, tag, mode, previous_phase, previous_gain):
+def estimate(total_i, total_q, header, count, pilots, tag, mode, late, previous_phase, previous_gain):
     phase, magnitude = vector(total_i, total_q)
     dividend = GAIN_DIVIDEND_HEADER if header else GAIN_DIVIDEND_PILOT
     gain = min(divide(dividend, magnitude), GAIN_MAX)
@@ -103,6 +103,7 @@ def estimate(total_i, total_q, header, count, pilots, tag, mode, previous_phase,
         "gain_step": gain_step & ((1 << GAIN_ACC_BITS) - 1),
         "tag": tag,
         "mode": mode,
+        "late": late,
     }
 
 
@@ -212,6 +213,7 @@ class PilotPhase:
         self.write_header_count = 0
         self.data_count = 0
         self.segment_pilots = 0
+        self.segment_late = False
         self.modulation = 0
 
         # estimator
@@ -225,8 +227,11 @@ class PilotPhase:
 
         # interpolator
         self.head = None
+        self.step_phase = 0
+        self.step_gain = 0
         self.word = 0
         self.read_header_count = 0
+        self.missed_header = False
         self.closed = False
         self.phase_acc = 0
         self.gain_acc = 0
@@ -246,6 +251,7 @@ class PilotPhase:
     def _write(self, cl_i, cl_q, cl_flags, busy):
         sof = bool(cl_flags & FLAG_SOF)
         pilot = bool(cl_flags & FLAG_PILOT)
+        missed_sof = sof and not cl_flags & FLAG_KNOWN
         in_header = sof or self.write_header_count != 0
         data = not in_header and not pilot
 
@@ -263,19 +269,23 @@ class PilotPhase:
         if cl_flags & FLAG_FIELD_LAST:
             if not busy:
                 mode = field_mode(self.modulation, cl_flags & FLAG_PILOTS_ON)
-                start = (total_i, total_q, in_header, count, pilots, next_pointer, mode)
+                start = (total_i, total_q, in_header, count, pilots, next_pointer, mode, self.segment_late)
             self.sum_i, self.sum_q = 0, 0
             self.data_count = 0
+            self.segment_late = False
         else:
             self.sum_i, self.sum_q = total_i, total_q
             self.data_count = count
+            if missed_sof:
+                self.segment_late = True
         self.segment_pilots = pilots
         self.write_header_count = next_header_count(self.write_header_count, sof)
 
         word = (cl_i & 0x3FFF) | ((cl_q & 0x3FFF) << 14)
         word |= int(bool(cl_flags & FLAG_VALID)) << 28
         word |= int(sof) << 29
-        word |= int(pilot) << 30
+        # PILOT never comes with SOF, so the pair marks a missed SOF
+        word |= int(pilot or missed_sof) << 30
         word |= int(bool(cl_flags & FLAG_FIELD_LAST)) << 31
         read_word = self.buffer[self.pointer] if self.primed else 0
         self.buffer[self.pointer] = word
@@ -291,28 +301,31 @@ class PilotPhase:
         word_q = wrap((word >> 14) & 0x3FFF, 14)
         valid = (word >> 28) & 1
         sof = (word >> 29) & 1
-        pilot = (word >> 30) & 1
+        pilot = (word >> 30) & 1 and not sof
+        missed_sof = (word >> 30) & 1 and sof
         field_last = (word >> 31) & 1
         in_header = sof or self.read_header_count != 0
-        field = pilot or in_header
+        missed = missed_sof if sof else self.missed_header
+        field = pilot or (in_header and not missed)
         head = self.head
 
         mode = MODE_OFF if field else self.frame_mode
-        if head is not None:
-            if field:
-                if sof or not self.closed:
-                    self.phase_acc = head["phase"] << FRACTION_BITS
-                    self.gain_acc = head["gain"] << FRACTION_BITS
-                    self.frame_mode = head["mode"]
-            else:
-                self.phase_acc = (self.phase_acc + head["phase_step"]) & ((1 << PHASE_ACC_BITS) - 1)
-                self.gain_acc = (self.gain_acc + head["gain_step"]) & ((1 << GAIN_ACC_BITS) - 1)
+        if field:
+            if head is not None and (sof or not self.closed):
+                self.phase_acc = head["phase"] << FRACTION_BITS
+                self.gain_acc = head["gain"] << FRACTION_BITS
+                self.frame_mode = head["mode"]
+        else:
+            self.phase_acc = (self.phase_acc + self.step_phase) & ((1 << PHASE_ACC_BITS) - 1)
+            self.gain_acc = (self.gain_acc + self.step_gain) & ((1 << GAIN_ACC_BITS) - 1)
 
         if field_last:
             self.closed = True
         elif not field or sof:
             self.closed = False
         self.read_header_count = next_header_count(self.read_header_count, sof)
+        if sof:
+            self.missed_header = missed_sof
         self.reader = (word_i, word_q, valid | (sof << 1) | (pilot << 2), mode)
         return bool(field_last) and head is not None and head["tag"] == pointer
 
@@ -351,6 +364,7 @@ class PilotPhase:
         busy = self.busy or self.result is not None
         if self._read(self.pointer):
             self.head = None
+            self.step_gain = 0
         if self.busy and self.slot == self.done_slot:
             self.result = estimate(*self.pending, self.previous_phase, self.previous_gain)
             self.previous_phase = self.result["phase"]
@@ -359,6 +373,10 @@ class PilotPhase:
         if self.result is not None and self.head is None:
             self.head = self.result
             self.result = None
+            # a late descriptor keeps the last phase step and holds the gain
+            if not self.head["late"]:
+                self.step_phase = self.head["phase_step"]
+            self.step_gain = 0 if self.head["late"] else self.head["gain_step"]
 
         # field sums and buffer
         start, read_word = self._write(cl_i, cl_q, cl_flags, busy)

@@ -27,7 +27,11 @@ module pilot_phase
   logic [10:0] pointer;
   logic [10:0] pointer_next;
 
-  assign write_word = {cl_flags[FLAG_FIELD_LAST], cl_flags[FLAG_PILOT], cl_flags[FLAG_SOF],
+  // PILOT never comes with SOF, so the pair of bits marks the SOF of a missed header
+  logic missed_sof;
+
+  assign missed_sof = cl_flags[FLAG_SOF] && !cl_flags[FLAG_KNOWN];
+  assign write_word = {cl_flags[FLAG_FIELD_LAST], cl_flags[FLAG_PILOT] || missed_sof, cl_flags[FLAG_SOF],
                        cl_flags[FLAG_VALID], cl_q, cl_i};
 
   pilot_buffer u_buffer (
@@ -48,6 +52,7 @@ module pilot_phase
   logic [10:0]        field_count;
   logic               field_pilots;
   logic [1:0]         field_mode;
+  logic               field_late;
 
   pilot_phase_field u_field (
     .clk            (clk),
@@ -64,7 +69,8 @@ module pilot_phase
     .field_header   (field_header),
     .field_count    (field_count),
     .field_pilots   (field_pilots),
-    .field_mode     (field_mode)
+    .field_mode     (field_mode),
+    .field_late     (field_late)
   );
 
   logic        result_valid;
@@ -75,6 +81,7 @@ module pilot_phase
   logic [23:0] result_gain_step;
   logic [10:0] result_tag;
   logic [1:0]  result_mode;
+  logic        result_late;
 
   pilot_phase_estimator u_estimator (
     .clk               (clk),
@@ -88,6 +95,7 @@ module pilot_phase
     .field_pilots      (field_pilots),
     .field_tag         (pointer_next),
     .field_mode        (field_mode),
+    .field_late        (field_late),
     .take              (take),
     .result_valid      (result_valid),
     .result_phase      (result_phase),
@@ -95,7 +103,8 @@ module pilot_phase
     .result_phase_step (result_phase_step),
     .result_gain_step  (result_gain_step),
     .result_tag        (result_tag),
-    .result_mode       (result_mode)
+    .result_mode       (result_mode),
+    .result_late       (result_late)
   );
 
   // interpolation
@@ -119,6 +128,7 @@ module pilot_phase
     .result_gain_step  (result_gain_step),
     .result_tag        (result_tag),
     .result_mode       (result_mode),
+    .result_late       (result_late),
     .take              (take),
     .symbol_i          (symbol_i),
     .symbol_q          (symbol_q),

@@ -17,6 +17,7 @@ module pilot_phase_estimator (
   input  logic               field_pilots,
   input  logic [10:0]        field_tag,
   input  logic [1:0]         field_mode,
+  input  logic               field_late,
   input  logic               take,
   output logic               result_valid,
   output logic [15:0]        result_phase,
@@ -24,7 +25,8 @@ module pilot_phase_estimator (
   output logic [25:0]        result_phase_step,
   output logic [23:0]        result_gain_step,
   output logic [10:0]        result_tag,
-  output logic [1:0]         result_mode
+  output logic [1:0]         result_mode,
+  output logic               result_late
 );
 
   localparam logic [27:0] GAIN_DIVIDEND_HEADER = 28'd154222688;
@@ -153,6 +155,7 @@ module pilot_phase_estimator (
       pilots <= 1'b0;
       result_tag <= '0;
       result_mode <= '0;
+      result_late <= 1'b0;
       x <= '0;
       y <= '0;
       z <= '0;
@@ -165,6 +168,7 @@ module pilot_phase_estimator (
         pilots <= field_pilots;
         result_tag <= field_tag;
         result_mode <= field_mode;
+        result_late <= field_late;
         x <= 24'(total_i);
         y <= 24'(total_q);
       end

@@ -3,7 +3,8 @@
 // summed. The FIELD_LAST symbol closes the field: the total including its own term is
 // offered to the estimator for that slot, and the sums restart. The unit also counts the
 // data symbols of the segment and keeps the header window that the interpolator mirrors.
-// The field's tracker mode comes from the unit's applied copy of the modulation.
+// The field's tracker mode comes from the unit's applied copy of the modulation. A segment
+// that runs over a missed SOF (SOF without KNOWN) is marked late.
 module pilot_phase_field
   import maloja_pkg::*;
 (
@@ -21,7 +22,8 @@ module pilot_phase_field
   output logic                      field_header,
   output logic [10:0]               field_count,
   output logic                      field_pilots,
-  output logic [1:0]                field_mode
+  output logic [1:0]                field_mode,
+  output logic                      field_late
 );
 
   localparam logic [6:0] HEADER_LAST = 7'd89;
@@ -32,6 +34,7 @@ module pilot_phase_field
   logic [6:0]         header_count;
   logic [10:0]        data_count;
   logic               segment_pilots;
+  logic               segment_late;
   logic [1:0]         modulation;
 
   logic sof;
@@ -47,6 +50,7 @@ module pilot_phase_field
   assign field_header = sof || header_count != 7'd0;
   assign data = !field_header && !pilot;
   assign field_end = cl_flags[FLAG_FIELD_LAST];
+  assign field_late = segment_late;
 
   // product with the conjugate known symbol
   logic signed [15:0] sum_iq;
@@ -108,6 +112,7 @@ module pilot_phase_field
       sum_q <= '0;
       data_count <= '0;
       segment_pilots <= 1'b0;
+      segment_late <= 1'b0;
       header_count <= '0;
       modulation <= MOD_QPSK;
     end else if (slot_phase == 2'd2) begin
@@ -118,10 +123,14 @@ module pilot_phase_field
         sum_i <= '0;
         sum_q <= '0;
         data_count <= '0;
+        segment_late <= 1'b0;
       end else begin
         sum_i <= total_i;
         sum_q <= total_q;
         data_count <= field_count;
+        if (sof && !known) begin
+          segment_late <= 1'b1;
+        end
       end
       segment_pilots <= field_pilots;
       if (sof) begin

@@ -1,8 +1,9 @@
 // Interpolator of the pilot phase unit. The head descriptor belongs to the next FIELD_LAST
-// in the read stream. A field symbol loads the phase
-// and gain accumulators from the head, a data symbol adds the head's steps, and the
-// FIELD_LAST word pops the head when the head's tag matches the pointer. The field symbols
-// that load the accumulators also load the frame's tracker mode, which data symbols carry on.
+// in the read stream. A field symbol loads the phase and gain accumulators from the head, a
+// data symbol adds the step registers, and the FIELD_LAST word pops the head when the head's
+// tag matches the pointer. The field symbols that load the accumulators also load the
+// frame's tracker mode, which data symbols carry on. Across a missed SOF, whose header is
+// read as data, the phase goes on with the last segment's step and the gain holds.
 module pilot_phase_interpolator (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,6 +17,7 @@ module pilot_phase_interpolator (
   input  logic [23:0] result_gain_step,
   input  logic [10:0] result_tag,
   input  logic [1:0]  result_mode,
+  input  logic        result_late,
   output logic        take,
   output logic signed [13:0] symbol_i,
   output logic signed [13:0] symbol_q,
@@ -36,7 +38,7 @@ module pilot_phase_interpolator (
   logic [10:0] head_tag;
   logic [1:0]  head_mode;
 
-  // word fields
+  // word fields; SOF with the PILOT bit is the SOF of a missed header
   logic valid;
   logic sof;
   logic pilot;
@@ -44,15 +46,18 @@ module pilot_phase_interpolator (
 
   assign valid = word[28];
   assign sof = word[29];
-  assign pilot = word[30];
+  assign pilot = word[30] && !word[29];
   assign field_last = word[31];
 
   logic [6:0] header_count;
+  logic       missed_header;
+  logic       missed;
   logic       closed;
   logic       field;
   logic       pop;
 
-  assign field = pilot || sof || header_count != 7'd0;
+  assign missed = sof ? word[30] : missed_header;
+  assign field = pilot || ((sof || header_count != 7'd0) && !missed);
   assign pop = field_last && head_valid && head_tag == pointer;
 
   logic [25:0] phase_accumulator;
@@ -69,23 +74,20 @@ module pilot_phase_interpolator (
       gain_accumulator <= '0;
       closed <= 1'b0;
       header_count <= '0;
+      missed_header <= 1'b0;
       symbol_i <= '0;
       symbol_q <= '0;
       symbol_flags <= '0;
       symbol_mode <= '0;
       frame_mode <= '0;
     end else if (slot_phase == 2'd2) begin
-      if (head_valid) begin
-        if (field) begin
-          if (sof || !closed) begin
-            phase_accumulator <= {head_phase, 10'd0};
-            gain_accumulator <= {head_gain, 10'd0};
-            frame_mode <= head_mode;
-          end
-        end else begin
-          phase_accumulator <= phase_accumulator + head_phase_step;
-          gain_accumulator <= gain_accumulator + head_gain_step;
-        end
+      if (!field) begin
+        phase_accumulator <= phase_accumulator + head_phase_step;
+        gain_accumulator <= gain_accumulator + head_gain_step;
+      end else if (head_valid && (sof || !closed)) begin
+        phase_accumulator <= {head_phase, 10'd0};
+        gain_accumulator <= {head_gain, 10'd0};
+        frame_mode <= head_mode;
       end
 
       if (field_last) begin
@@ -101,6 +103,9 @@ module pilot_phase_interpolator (
       end else begin
         header_count <= '0;
       end
+      if (sof) begin
+        missed_header <= word[30];
+      end
 
       symbol_i <= word[13:0];
       symbol_q <= word[27:14];
@@ -110,7 +115,9 @@ module pilot_phase_interpolator (
   end
 
   // The estimator's result registers are the queue's second entry. A result moves into
-  // the head when the head is empty or pops in the same slot.
+  // the head when the head is empty or pops in the same slot. The step registers outlive
+  // the head: a late descriptor, whose segment runs over a missed SOF, keeps the phase step
+  // and clears the gain step, and a pop with no result waiting clears the gain step.
   assign take = slot_phase == 2'd2 && result_valid && (!head_valid || pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -126,12 +133,15 @@ module pilot_phase_interpolator (
       head_valid <= 1'b1;
       head_phase <= result_phase;
       head_gain <= result_gain;
-      head_phase_step <= result_phase_step;
-      head_gain_step <= result_gain_step;
       head_tag <= result_tag;
       head_mode <= result_mode;
+      if (!result_late) begin
+        head_phase_step <= result_phase_step;
+      end
+      head_gain_step <= result_late ? '0 : result_gain_step;
     end else if (slot_phase == 2'd2 && pop) begin
       head_valid <= 1'b0;
+      head_gain_step <= '0;
     end
   end
 

@@ -120,7 +120,10 @@ per field, for either path. The reset values (3 and 8) track slowly, and the fin
 estimator does most of the correction. Pull-in from a large offset is faster with
 smaller shifts, for example 2 and 5.
 
-Before lock the detector still sums, but the loop holds its state.
+Before lock the detector still sums, but the loop holds its state. A header whose SOF was
+missed and bridged by the frame synchronizer carries no KNOWN flag, so the detector does not
+sum over it and the loop takes no step there. The next pilot field, or the next header that
+was found, gives the next update.
 
 Fine correction
 ---------------

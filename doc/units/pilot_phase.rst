@@ -110,7 +110,7 @@ Every symbol is written into the pilot buffer, one 32-bit word a symbol:
    * - 29
      - SOF
    * - 30
-     - PILOT
+     - PILOT, or with bit 29 the SOF of a missed header (see below)
    * - 31
      - FIELD_LAST
 
@@ -137,7 +137,7 @@ The SRAM read access is about 5.3 ns at the slow corner, so only a register besi
 Why 1,536 words suffice
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-With pilots on, a data symbol's segment is closed by the next pilot block or by the SOF of the next header. The longest distance from a data symbol to the FIELD_LAST that closes its segment is 1,475 symbols (16 slots and a pilot block, less one), after the header and after every pilot block. At the end of a frame the next SOF closes the segment. In an 8PSK normal frame with pilots (240 slots, 14 pilot blocks) the last 16 slots run straight into the next header, so the distance is 1,440 + 26 - 1 = 1,465. Had the header been estimated from all 90 symbols, it would have been 1,529, more than the buffer holds. Estimating the header from its SOF alone is what keeps the worst case at 1,475.
+With pilots on, a data symbol's segment is closed by the next pilot block or by the SOF of the next header. The longest distance from a data symbol to the FIELD_LAST that closes its segment is 1,475 symbols (16 slots and a pilot block, less one), after the header and after every pilot block. At the end of a frame the next SOF closes the segment. In an 8PSK normal frame with pilots (240 slots, 14 pilot blocks) the last 16 slots run straight into the next header, so the distance is 1,440 + 26 - 1 = 1,465. Had the header been estimated from all 90 symbols, it would have been 1,529, more than the buffer holds. Estimating the header from its SOF alone is what keeps the worst case at 1,475. A missed SOF breaks this bound, and the section on missed SOFs below gives the rule for it.
 
 A word written in slot t reaches the interpolator in slot t + 1,537, and a descriptor offered at the end of slot t_f + 36 (for a FIELD_LAST written in slot t_f) can be in the head from slot t_f + 37. The worst case needs 1,475 + 37 = 1,512 <= 1,537, so every segment's closing estimate exists with 25 slots to spare.
 
@@ -149,10 +149,10 @@ Interpolation and correction
 The interpolator keeps a phase accumulator (26 bits, 10 fraction bits, modulo one turn) and a gain accumulator (24 bits, 10 fraction bits, modulo 2^24). The head is the descriptor of the next FIELD_LAST in the read stream. For each word read back:
 
 * A field symbol (PILOT, or inside the header window) loads both accumulators from the head's phase and gain, shifted up by 10, unless its field is already closed. A field counts as closed from the word after a FIELD_LAST until the next data symbol or SOF, which makes the 64 PLS symbols keep the values of their header.
-* A data symbol adds the head's two steps.
+* A data symbol adds the two step registers. These are loaded with the head's steps when a descriptor moves into the head, so in a locked stream they are always the head's steps (the next descriptor always waits when the head pops). A pop with no descriptor waiting clears the gain step and keeps the phase step.
 * A word with FIELD_LAST pops the head, but only when the head's tag matches. The tag is the pointer value of the slot after the field's FIELD_LAST was written, which is the pointer value of the slot in which that word reaches the interpolator. A field whose estimate never started therefore pops nothing, and the descriptors stay aligned with the stream.
 
-With an empty head the accumulators hold. The header window is 90 symbols long, starting at a symbol with SOF. Writer and reader track it with the same rule, so both agree on N.
+With an empty head, field symbols leave the accumulators as they are. The header window is 90 symbols long, starting at a symbol with SOF. Writer and reader track it with the same rule, so both agree on N.
 
 So the k-th data symbol of a segment of N gets Z_a + k delta / (N + 1) in effect, and the next field's own symbols get Z_b exactly, which also removes the truncation error of the steps.
 
@@ -163,6 +163,22 @@ The corrected symbol then leaves in three steps, over five slots (see the latenc
 #. Round: (x + 4) >> 3, saturated to -512 .. 511, in the same cycle as the last micro-rotation.
 
 The three fraction bits carried through the CORDIC keep its truncation errors well below the output's least significant bit.
+
+Missed SOF
+----------
+
+When the frame synchronizer bridges a missed SOF in lock, the frame keeps its SOF, HEADER and VALID flags, but its SOF symbols are noise and carry no KNOWN or FIELD_LAST, so the header gives no estimate. The segment that it would have closed then runs on to the next frame's first pilot block. That can be 1,440 + 90 + 1,440 = 2,970 symbols in 8PSK normal frames, and the closing estimate cannot exist when the early symbols of such a segment leave the buffer. We therefore extrapolate the phase across the whole stretch, from the last field before the missed SOF to the first field after it, and hold the gain:
+
+* The writer stores the SOF symbol of a missed header (SOF without KNOWN) with both bit 29 and bit 30 set. PILOT never comes with SOF, so the reader takes PILOT as bit 30 without bit 29.
+* From that symbol until its next FIELD_LAST the writer marks the segment as late, and the late bit travels with the field's descriptor.
+* A late descriptor that moves into the head keeps the phase step register as it was and clears the gain step.
+* The reader takes all 90 symbols of a missed header as data symbols. They add the step registers, carry the frame mode and neither load nor close anything.
+
+Data symbols read before the late descriptor arrives find the head empty, so they too go on with the phase step of the last interpolated segment and the gain of the last field. Every symbol of the stretch therefore gets the last field's phase plus k times that segment's step, with k counted over the data and missed header symbols since the field, and the last field's gain. The first field after the missed SOF loads both accumulators from its own estimate as usual, and the segments after it are interpolated again.
+
+For example, with 16APSK short frames and the SOF of frame 2 missed, the 1,170 data symbols after the second pilot block of frame 1, the 90 header symbols of frame 2 and its first 1,440 data symbols continue the slope between the two pilot blocks of frame 1. Holding the phase instead would be much worse, because the carrier loop leaves a frequency error of about 1e-4 cycles a symbol for the pilot interpolation to remove, which turns the phase by about 100 degrees over such a stretch. The extrapolation is not exact either, because the carrier loop changes its frequency word after every pilot field, so the slope of the last segment is not quite the slope of the stretch.
+
+With pilots off, the steps are zero, so a missed header keeps the phase and gain of the previous header. Its symbols carry the frame mode, so the tracker does not restart there and goes on through the missed header and the frame after it, until the next header that was found.
 
 Pilots off
 ----------
@@ -305,9 +321,9 @@ Every path meets the clock, with 0.14 ns to spare. The longest ones (about 6.8 n
 Verification
 ------------
 
-The unit test in ``tests/units/pilot_phase`` (``run.sh``) builds a stream of seven frames with the flags that the frame synchronizer gives them: a 16APSK short frame with pilots that is not yet valid, two more of them, an 8PSK normal frame with pilots, then QPSK, 8PSK and 16APSK short frames without pilots, and a last 16APSK short frame with pilots. The 16APSK frame without pilots is set with the reserved modulation code 3. The symbols carry a carrier offset of 2e-5 cycles a symbol with Wiener phase noise (7e-4 rad a symbol), an amplitude of 0.78 with a 5% ripple, and noise. The apply strobe comes five slots before each SOF, and the landed modulation already moves on to the next frame's value ten slots after the SOF, before the header closes, so only a correct applied copy gives the right mode. The RTL runs with the kit's SRAM model and is compared with the slot model in every slot, 54,902 slots in all. The script then flips one bit of one expected output, once in the middle of the run and once on the last tracked symbol, and must see the testbench fail both times.
+The unit test in ``tests/units/pilot_phase`` (``run.sh``) builds a stream of nine frames with the flags that the frame synchronizer gives them: a 16APSK short frame with pilots that is not yet valid, another one, two 8PSK normal frames with pilots, the second with a missed SOF, then QPSK, QPSK with a missed SOF, 8PSK and 16APSK short frames without pilots, and a last 16APSK short frame with pilots. The missed SOFs carry random symbols and no KNOWN, FIELD_LAST or REF. The 16APSK frame without pilots is set with the reserved modulation code 3. The symbols carry a carrier offset of 2e-5 cycles a symbol with Wiener phase noise (7e-4 rad a symbol), an amplitude of 0.78 with a 5% ripple, and noise. The apply strobe comes five slots before each SOF, and the landed modulation already moves on to the next frame's value ten slots after the SOF, before the header closes, so only a correct applied copy gives the right mode. The RTL runs with the kit's SRAM model and is compared with the slot model in every slot, 85,286 slots in all. The RTL from before the rule for missed SOFs differs from the model in 23,762 of them. The script then flips one bit of one expected output, once in the middle of the run and once on the last tracked symbol, and must see the testbench fail both times.
 
-The generator also checks the model itself. Over the frames with pilots, the correction applied to each valid symbol is compared with the channel's own phase and amplitude, and it fails above 0.03 rad rms or a 2% radius error (measured 0.019 rad and 0.2%). Over the data symbols of the frames without pilots the phase alone is checked, and it fails above 0.05 rad rms (measured 0.009 rad). With the tracker's error held at zero these frames reach 0.46 rad rms, and the RTL then differs from that model in 17,457 slots. The same testbench also passes in four-state simulation, so no output is unknown after reset.
+The generator also checks the model itself. Over the frames with pilots, the correction applied to each valid symbol is compared with the channel's own phase and amplitude, and it fails above 0.03 rad rms or a 2% radius error (measured 0.014 rad and 0.1%). The symbols extrapolated across the missed SOF of the 8PSK frame are checked apart, and they fail above 0.06 rad rms, which is about one and a half times what the phase noise alone gives over that stretch (measured 0.015 rad, and 0.15 rad with the phase held at the last field). Over the data symbols of the frames without pilots the phase alone is checked, and it fails above 0.05 rad rms (measured 0.008 rad, and 0.90 rad when the tracker restarts at the missed header). With the tracker's error held at zero these frames reach 0.28 rad rms, and the RTL then differs from that model in 25,510 slots. The same testbench also passes in four-state simulation, so no output is unknown after reset.
 
 The block model's own test (``model/test_model.py``) runs a QPSK normal frame without pilots (32,490 symbols) at 10 dB Es/N0 with a carrier offset of 2e-5 cycles a symbol and Wiener phase noise of 0.001 rad a symbol. It checks the mean phase error of every block of 1,000 data symbols (at most 3 degrees) and the symbol error rate (at most twice the AWGN figure), and checks that the same frame fails both with the tracker's error held at zero:
 
@@ -323,3 +339,5 @@ The block model's own test (``model/test_model.py``) runs a QPSK normal frame wi
    * - tracker
      - 0.4 degrees
      - 2.1e-3 (AWGN 1.6e-3)
+
+The same test runs the lock_loss case, 16APSK short frames at 20 dB in which one SOF is faded, two pairs of SOFs are lost and bridged, and a third loss in a row sends the frame synchronizer back to search. The test learns from the frame synchronizer's flags which SOFs were lost. A segment next to a lost SOF (the first data segment of a frame whose SOF was lost, and the last segment before a lost SOF or a loss of lock) is extrapolated and is held to a mean phase of 20 degrees. Every other segment, and every frame after the losses, keeps the normal limits of 5 degrees and a data MER within 4 dB of the Es/N0, where a frame with an extrapolated segment has its MER taken over its other data segments. Over six seeds the 54 extrapolated segments had an rms mean phase of 5 degrees and a worst of 16 degrees. With the committed seed the worst is 7.9 degrees, and all 35 checks pass, against 16 failures (up to 162 degrees) when the lost header still acts as a known field.

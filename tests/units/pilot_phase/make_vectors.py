@@ -27,16 +27,25 @@ RESERVED = 3
 APPLY_LEAD = 5
 SHADOW_CHANGE = 10
 
-# (modulation, short, pilots, valid, FRAME_CONFIG modulation) of each frame in the run
+# (modulation, short, pilots, valid, FRAME_CONFIG modulation, SOF missed) of each frame in
+# the run. A missed SOF is bridged as the frame synchronizer does it: the header keeps SOF,
+# HEADER and VALID, but its SOF symbols are noise and carry no KNOWN, FIELD_LAST or REF.
 FRAMES = (
-    (plframe.SIXTEEN_APSK, True, True, False, APSK),
-    (plframe.SIXTEEN_APSK, True, True, True, APSK),
-    (plframe.EIGHT_PSK, False, True, True, 1),
-    (plframe.QPSK, True, False, True, 0),
-    (plframe.EIGHT_PSK, True, False, True, 1),
-    (plframe.SIXTEEN_APSK, True, False, True, RESERVED),
-    (plframe.SIXTEEN_APSK, True, True, True, APSK),
+    (plframe.SIXTEEN_APSK, True, True, False, APSK, False),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, False),
+    (plframe.EIGHT_PSK, False, True, True, 1, False),
+    (plframe.EIGHT_PSK, False, True, True, 1, True),
+    (plframe.QPSK, True, False, True, 0, False),
+    (plframe.QPSK, True, False, True, 0, True),
+    (plframe.EIGHT_PSK, True, False, True, 1, False),
+    (plframe.SIXTEEN_APSK, True, False, True, RESERVED, False),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, False),
 )
+
+# Rms correction error allowed where the phase is extrapolated over a missed SOF. The phase
+# noise alone gives about 0.04 rad over the 2,970 symbols of the 8PSK bridge, and a phase held
+# at the last field gives 0.15 rad.
+BRIDGE_LIMIT = 0.06
 
 
 def constellation(modulation):
@@ -50,7 +59,7 @@ def constellation(modulation):
     return points / np.sqrt(np.mean(np.abs(points) ** 2))
 
 
-def frame(modulation, short, pilots, valid, generator):
+def frame(modulation, short, pilots, valid, missed, generator):
     """Ideal symbols and the flags that the frame synchronizer gives them."""
     fields = plframe.frame_fields(modulation, short, pilots)
     header_quadrants = plframe.header_quadrants(plframe.default_modcod(modulation), short, pilots)
@@ -66,9 +75,11 @@ def frame(modulation, short, pilots, valid, generator):
             value |= FLAG_HEADER
             if index == 0:
                 value |= FLAG_SOF
-            if index < plframe.SOF_SYMBOLS:
+            if index < plframe.SOF_SYMBOLS and missed:
+                symbols[index] = np.exp(2j * np.pi * generator.random())
+            elif index < plframe.SOF_SYMBOLS:
                 value |= FLAG_KNOWN | quadrant << FLAG_REF_SHIFT
-            if index == plframe.SOF_SYMBOLS - 1:
+            if index == plframe.SOF_SYMBOLS - 1 and not missed:
                 value |= FLAG_FIELD_LAST
         elif field == plframe.FIELD_PILOT:
             symbols[index] = plframe.PILOT_SYMBOL
@@ -100,9 +111,9 @@ def stream(seed):
     lead = 700
     parts = [(np.exp(2j * np.pi * generator.random(lead)), np.zeros(lead, dtype=np.int64))]
     starts = []
-    for modulation, short, pilots, valid, _ in FRAMES:
+    for modulation, short, pilots, valid, _, missed in FRAMES:
         starts.append(sum(len(part[0]) for part in parts))
-        parts.append(frame(modulation, short, pilots, valid, generator))
+        parts.append(frame(modulation, short, pilots, valid, missed, generator))
     parts.append((np.zeros(LATENCY + 10, dtype=complex), np.zeros(LATENCY + 10, dtype=np.int64)))
     symbols = np.concatenate([part[0] for part in parts])
     flags = np.concatenate([part[1] for part in parts])
@@ -119,6 +130,21 @@ def stream(seed):
     return flags, cl_i, cl_q, cfg_modulation, cfg_apply, phase, amplitude
 
 
+def bridged_symbols(flags):
+    """Symbols of frames with pilots from the last field before a missed SOF to the next field after it."""
+    bridged = np.zeros(len(flags), dtype=bool)
+    opening = 0
+    for index, value in enumerate(flags):
+        if value & FLAG_SOF and not value & FLAG_KNOWN and value & FLAG_PILOTS_ON:
+            closing = index
+            while not flags[closing] & FLAG_FIELD_LAST:
+                closing += 1
+            bridged[opening:closing] = True
+        if value & FLAG_FIELD_LAST:
+            opening = index + 1
+    return bridged
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", required=True)
@@ -128,11 +154,13 @@ def main():
     output.mkdir(parents=True, exist_ok=True)
 
     flags, cl_i, cl_q, cfg_modulation, cfg_apply, phase, amplitude = stream(arguments.seed)
+    bridged = bridged_symbols(flags)
     model = PilotPhase()
     stimulus = []
     expected = []
     errors = []
     radii = []
+    bridge_errors = []
     tracked_errors = []
     tracked_slots = []
     for slot, (i, q, flag, modulation, apply) in enumerate(zip(cl_i, cl_q, flags, cfg_modulation, cfg_apply)):
@@ -150,7 +178,9 @@ def main():
             value = complex(out["pp_i"], out["pp_q"]) / 256
             received = complex(cl_i[source], cl_q[source]) / UNIT_RADIUS
             error = np.angle(value / received * np.exp(1j * phase[source]))
-            if abs(received) > 0.5 and flags[source] & FLAG_PILOTS_ON:
+            if abs(received) > 0.5 and bridged[source]:
+                bridge_errors.append(error)
+            elif abs(received) > 0.5 and flags[source] & FLAG_PILOTS_ON:
                 errors.append(error)
                 radii.append(abs(value) / abs(received) * amplitude[source])
             elif abs(received) > 0.5 and not flags[source] & (FLAG_PILOT | FLAG_HEADER):
@@ -165,10 +195,16 @@ def main():
     errors = np.array(errors)
     radii = np.array(radii)
     tracked_errors = np.array(tracked_errors)
+    bridge_errors = np.array(bridge_errors)
     print(f"{len(stimulus)} slots, {len(errors)} valid symbols of frames with pilots checked, correction error rms {np.sqrt(np.mean(errors ** 2)):.4f} rad,"
           f" mean {np.mean(errors):+.4f} rad, radius mean {np.mean(radii):.4f}")
     print(f"{len(tracked_errors)} valid data symbols of frames without pilots checked, correction error rms"
           f" {np.sqrt(np.mean(tracked_errors ** 2)):.4f} rad, worst {np.max(np.abs(tracked_errors)):.4f} rad")
+    print(f"{len(bridge_errors)} valid symbols extrapolated over a missed SOF checked, correction error rms"
+          f" {np.sqrt(np.mean(bridge_errors ** 2)):.4f} rad, mean {np.mean(bridge_errors):+.4f} rad")
+    if len(bridge_errors) == 0 or np.sqrt(np.mean(bridge_errors ** 2)) > BRIDGE_LIMIT:
+        print("FAIL: the model's phase across a missed SOF is off the channel's")
+        sys.exit(1)
     if len(errors) == 0 or np.sqrt(np.mean(errors ** 2)) > 0.03 or abs(np.mean(radii) - 1) > 0.02:
         print("FAIL: the model's corrected symbols are off the ideal ones")
         sys.exit(1)

@@ -1,7 +1,7 @@
 // Unit testbench: drives the pilot phase unit slot by slot and checks every slot's outputs.
 module tb_pilot_phase;
 
-  localparam int MAX_SLOTS = 65536;
+  localparam int MAX_SLOTS = 131072;
 
   logic [40:0] stimulus [MAX_SLOTS];
   logic [22:0] expected [MAX_SLOTS];
