@@ -26,6 +26,8 @@ def main():
     parser.add_argument("--lags", type=int, default=16)
     parser.add_argument("--unlocked", type=int, nargs="*", default=[0, 4],
                         help="frames without LOCKED")
+    parser.add_argument("--missed", type=int, nargs="*", default=[],
+                        help="frames whose SOF is missed and bridged")
     parser.add_argument("--radius", type=float, default=256.0)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tolerance", type=float, default=0.0,
@@ -35,7 +37,7 @@ def main():
 
     locked = [f for f in range(args.frames) if f not in args.unlocked]
     fs_i, fs_q, flags = make_stream(args.frames, args.data_slots, args.offset, args.snr,
-                                    args.seed, locked, args.radius)
+                                    args.seed, locked, args.radius, args.missed)
     slots = len(fs_i)
     frame_length = slots // args.frames
 
@@ -85,6 +87,18 @@ def main():
     for slot, correction, word in strobes:
         print(f"slot {slot:6d}: correction {correction:6d}, word {word:6d}")
     print(f"{slots} slots, {len(strobes)} corrections")
+
+    # The loop takes no step from a bridged header: the word set after the last pilot field of
+    # the frame before holds until the first pilot field of the missed frame has updated it.
+    # A field whose last symbol is at fs in slot t changes the word that slot t + 4 returns.
+    for frame in args.missed:
+        start = frame * frame_length
+        first_pilot_last = start + 90 + 16 * 90 + 35
+        held = words[start:first_pilot_last + 4]
+        if len(set(held)) != 1:
+            print(f"FAIL: the frequency word moves across the bridged header of frame {frame}")
+            sys.exit(1)
+        print(f"frame {frame}: bridged header, word held at {held[0]} for {len(held)} slots")
 
     if args.tolerance > 0:
         final = float(np.mean(words[-frame_length:]))

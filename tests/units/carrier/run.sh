@@ -16,9 +16,9 @@ verilator --binary --timing -Wno-fatal --top-module tb_carrier -Mdir "$build/obj
 python3 "$here/make_vectors.py" --output "$build/pull_in" --tolerance 0.15
 "$build/obj/tb_carrier" +vectors="$build/pull_in"
 
-# reset gains, single-field windows that wait for an SOF, and a negative offset
+# reset gains, single-field windows that wait for an SOF, a negative offset and a bridged SOF
 python3 "$here/make_vectors.py" --output "$build/reset_gains" --frames 4 --offset=-6e-4 \
-  --kp-shift 3 --ki-shift 8 --fields 0 --unlocked 0 --seed 2 > "$build/reset_gains.log"
+  --kp-shift 3 --ki-shift 8 --fields 0 --unlocked 0 --missed 2 --seed 2 > "$build/reset_gains.log"
 "$build/obj/tb_carrier" +vectors="$build/reset_gains"
 
 # overdriven input, large offset and full gains: every saturation on its path

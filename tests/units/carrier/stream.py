@@ -18,8 +18,12 @@ def frame_layout(data_slots):
     return layout
 
 
-def make_stream(frames, data_slots, offset, snr_db, seed, locked_frames, radius=256):
-    """Returns fs_i, fs_q, fs_flags arrays, nominally at unit radius 256."""
+def make_stream(frames, data_slots, offset, snr_db, seed, locked_frames, radius=256, missed_frames=()):
+    """Returns fs_i, fs_q, fs_flags arrays, nominally at unit radius 256.
+
+    The SOF of a missed frame is noise, and its header carries no KNOWN, FIELD_LAST or REF,
+    as the frame synchronizer flags a bridged miss.
+    """
     rng = np.random.default_rng(seed)
     layout = frame_layout(data_slots)
     kinds = np.array([k for k, _ in layout] * frames)
@@ -33,6 +37,8 @@ def make_stream(frames, data_slots, offset, snr_db, seed, locked_frames, radius=
     reference[sof] = (2 * bits + (index[sof] & 1)) & 3
     reference[kinds == 3] = 0
     reference[kinds == 1] = rng.integers(0, 4, int(np.sum(kinds == 1)))
+    missed = np.isin(frame, missed_frames) & sof
+    reference[missed] = rng.integers(0, 4, int(np.sum(missed)))
 
     symbols = np.exp(1j * (np.pi / 4 + reference * np.pi / 2))
     symbols *= np.exp(2j * np.pi * (offset * np.arange(count) + 0.3))
@@ -41,8 +47,8 @@ def make_stream(frames, data_slots, offset, snr_db, seed, locked_frames, radius=
     fs_i = np.clip(np.round(symbols.real * radius), -2048, 2047).astype(int)
     fs_q = np.clip(np.round(symbols.imag * radius), -2048, 2047).astype(int)
 
-    known = (kinds == 0) | (kinds == 3)
-    last = ((kinds == 0) & (index == 25)) | ((kinds == 3) & (index == PILOT_LENGTH - 1))
+    known = ((kinds == 0) & ~missed) | (kinds == 3)
+    last = ((kinds == 0) & (index == 25) & ~missed) | ((kinds == 3) & (index == PILOT_LENGTH - 1))
     locked = np.isin(frame, locked_frames)
     flags = (locked.astype(int) << 0)
     flags |= ((kinds == 0) & (index == 0)).astype(int) << 1
