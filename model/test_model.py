@@ -25,6 +25,7 @@ FREQUENCY_WORD_UNIT = 2.0 ** -24
 # tracker holds every block of 1,000 data symbols within the block limit, and the symbol
 # error rate within a factor of the AWGN figure for the Es/N0.
 SEGMENT_PHASE_LIMIT = 5.0
+BRIDGE_PHASE_LIMIT = 20.0
 BLOCK_SYMBOLS = 1000
 BLOCK_PHASE_LIMIT = 3.0
 SYMBOL_ERROR_FACTOR = 2.0
@@ -37,6 +38,13 @@ SETTLE_SYMBOLS = 3000
 TIMING_BLOCK = 1000
 
 FAULTS = ("last-segment", "frequency", "timing")
+
+# A segment next to a lost SOF has no estimate at its far end within the pilot buffer's reach,
+# so its phase is extrapolated from the slope of the segment before, over up to 2,700 symbols
+# in 16APSK short frames. The carrier loop changes its frequency word after every pilot field,
+# so that slope is not exactly the slope of the bridged stretch. Over six seeds of the lock_loss
+# case the mean phase of such segments (54 of them) had an rms of 5 degrees and a worst of 16, and
+# they are held to the bridge limit. Every other segment keeps the normal limits.
 
 # Model-only run beside the testbench cases. The fine estimator averages 8 fields, so it
 # corrects the loop every fourth 16APSK short frame. With 2 fields its estimate has an rms
@@ -130,17 +138,40 @@ def match_frame(symbols, stream):
     return int(np.argmax(scores))
 
 
-def fixed_frames(symbols, stream):
-    """Complete output frames at unit radius, with their stream frame index."""
+def fixed_frames(symbols, stream, ordinals=False):
+    """Complete output frames at unit radius, with their stream frame index.
+
+    With ordinals, each frame also comes with its place among the output frames.
+    """
     length = stream.format.length
     values = np.array([complex(i, q) for i, q, _, _ in symbols]) / 256.0
     starts = [index for index, symbol in enumerate(symbols) if symbol[2]]
     frames = []
-    for start in starts:
+    for ordinal, start in enumerate(starts):
         if start + length <= len(values):
             frame = values[start:start + length]
-            frames.append((match_frame(frame, stream), frame))
+            entry = (match_frame(frame, stream), frame)
+            frames.append((ordinal,) + entry if ordinals else entry)
     return frames
+
+
+def sof_outcomes(trace, length):
+    """For every output frame in order, whether its own SOF was lost and whether the next one was.
+
+    A next SOF counts as lost unless the frame synchronizer flags a known SOF exactly one
+    frame later, so a frame whose successor lost lock counts too.
+    """
+    starts = {}
+    for slot, step in enumerate(trace):
+        flags = step[1]["fs_flags"]
+        if flags & pilot_phase.FLAG_SOF:
+            starts[slot] = flags
+    outcomes = []
+    for slot, flags in sorted(starts.items()):
+        if flags & pilot_phase.FLAG_VALID:
+            following = starts.get(slot + length, 0)
+            outcomes.append((not flags & pilot_phase.FLAG_KNOWN, not following & pilot_phase.FLAG_KNOWN))
+    return outcomes
 
 
 def fixed_timing_errors(trace, samples_truth, stream, rolloff):
@@ -273,7 +304,8 @@ def run_case(case, report, fault=None, verbose=False):
 
     symbols, model = maloja_sync.run(samples, case.writes(), trace=True)
     symbols = inject(fault, symbols, stream.frame_starts, fields)
-    fixed = fixed_frames(symbols, stream)
+    fixed = fixed_frames(symbols, stream, ordinals=True)
+    outcomes = sof_outcomes(model.trace, fmt.length)
 
     chain = float_reference.Chain(fmt.modulation, fmt.short, fmt.pilots, case.scrambling, fmt.modcod)
     float_frames = chain.run(samples)
@@ -292,26 +324,44 @@ def run_case(case, report, fault=None, verbose=False):
     if fault == "frequency":
         true_frequency += 1e-4
 
-    # per frame and segment
-    phase_limit = SEGMENT_PHASE_LIMIT
-    for number, (index, frame) in enumerate(fixed):
+    # per frame and segment; segments next to a lost SOF are extrapolated
+    runs = segments(fields)
+    for number, (ordinal, index, frame) in enumerate(fixed):
         reference = stream.reference[stream.frame_starts[index]:stream.frame_starts[index] + length]
         table = segment_statistics(frame, reference, fields)
         float_frame = float_by_frame.get(index)
         float_table = None if float_frame is None else segment_statistics(float_frame, reference, fields)
-        if verbose or number == len(fixed) - 1:
-            print_segments("frame %d of the stream, model against float chain" % index, table, float_table)
+        own_lost, next_lost = outcomes[ordinal]
+        bridged = {1} if own_lost else set()
+        if next_lost:
+            bridged.add(len(table) - 1)
+        title = "frame %d%s" % (index, ", SOF lost" if own_lost else "")
+        if verbose or number == len(fixed) - 1 or bridged:
+            print_segments("%s of the stream, model against float chain" % title, table, float_table)
 
-        worst = max(table[1:], key=lambda row: abs(row[1]))
-        report.check("frame %d worst segment mean phase (%s)" % (index, worst[0]), worst[1],
-                     "%.1f°" % phase_limit, abs(worst[1]) <= phase_limit, "°")
-        last_mean = table[-1][1]
-        report.check("frame %d last segment mean phase" % index, last_mean, "%.1f°" % phase_limit,
-                     abs(last_mean) <= phase_limit, "°")
-        mer = data_mer(frame, reference, fields)
+        interpolated = [row for place, row in enumerate(table) if place and place not in bridged]
+        if interpolated:
+            worst = max(interpolated, key=lambda row: abs(row[1]))
+            report.check("%s worst segment mean phase (%s)" % (title, worst[0]), worst[1],
+                         "%.1f°" % SEGMENT_PHASE_LIMIT, abs(worst[1]) <= SEGMENT_PHASE_LIMIT, "°")
+        for row_number in sorted(bridged):
+            row = table[row_number]
+            report.check("%s extrapolated segment mean phase (%s)" % (title, row[0]), row[1],
+                         "%.1f°" % BRIDGE_PHASE_LIMIT, abs(row[1]) <= BRIDGE_PHASE_LIMIT, "°")
+        if len(table) - 1 not in bridged:
+            last_mean = table[-1][1]
+            report.check("%s last segment mean phase" % title, last_mean, "%.1f°" % SEGMENT_PHASE_LIMIT,
+                         abs(last_mean) <= SEGMENT_PHASE_LIMIT, "°")
+        mask = fields.copy()
+        for row_number in bridged:
+            _, first, end = runs[row_number]
+            mask[first:end] = plframe.FIELD_HEADER
         floor = es_n0 - MER_LOSS_LIMIT
-        report.check("frame %d data MER" % index, mer, ">= %.1f dB" % floor, mer >= floor, " dB")
-        if float_frame is None:
+        if (mask == plframe.FIELD_DATA).any():
+            mer = data_mer(frame, reference, mask)
+            report.check("%s data MER%s" % (title, " (interpolated)" if bridged else ""), mer,
+                         ">= %.1f dB" % floor, mer >= floor, " dB")
+        if float_frame is None or bridged:
             continue
         float_mer = data_mer(float_frame, reference, fields)
         if float_mer < floor:
@@ -366,9 +416,9 @@ def main():
     parser.add_argument("cases", nargs="*", help="case names (all but the register and overflow runs by default)")
     arguments = parser.parse_args()
 
-    # These cases break the stream on purpose (an overflow, a chip reset, clock stops, lost
-    # SOFs), so their frames are checked by the testbench and not against the channel here.
-    skipped = {"overflow", "registers", "clock_stop", "lock_loss"}
+    # These cases break the stream on purpose (an overflow, a chip reset, clock stops), so
+    # their frames are checked by the testbench and not against the channel here.
+    skipped = {"overflow", "registers", "clock_stop"}
     cases = make_cases.CASES + EXTRA_CASES + MARGIN_CASES + TRACKING_CASES
     names = arguments.cases or [case.name for case in cases if case.name not in skipped]
     report = Report()
