@@ -192,7 +192,7 @@ none, and the check that covers it. Bench runs are named by their plusargs.
        was starved at the stop, so its margin of half the limit was too high.
      - low
      - Estimate corrected to about 25 CCLK cycles in the worst case, a margin of about 7.
-     - bench ``test=clock_stop`` measures 13 cycles
+     - bench ``test=clock_stop`` measures 12 to 13 cycles
    * - F8
      - A DCLK soft reset held for long stalls the core behind the full output FIFO until the
        input FIFO overflows and the frame synchronizer searches again.
