@@ -191,7 +191,8 @@ before a slot can start. The steps below are upper bounds.
 That leaves a margin of about 7 cycles. The bound holds only while the block is locked, no
 discard is pending, the next symbol the core forms is one that the port presents, DCLK runs,
 ``sym_ready`` is 1 and samples are waiting. With pilot symbols skipped at the port, a restart
-just before a pilot block shows nothing for 36 slots. The clock-stop run measures 12 to 13 cycles over its seeds.
+just before a pilot block shows nothing for 36 slots. The clock-stop run measures 12 to 13
+cycles over its seeds.
 
 Crossings
 ---------
