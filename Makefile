@@ -1,4 +1,9 @@
 # maloja_sync build: synthesis, floorplan, power grid, scan and placement, with checks
+
+# everything the block hands over: routed GDS, its reports and the hand-off views
+.DEFAULT_GOAL := all
+.PHONY: all
+all: gds final-report handoff
 include tools/tools.mk
 -include $(filter-out mk/flow.mk,$(wildcard mk/*.mk))
 

@@ -18,14 +18,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# core at 56 % of standard cells and macros, 1.5 times wider than tall
-set utilization 0.56
-set aspect 1.5
-set row_height 3.78
-set site_width 0.48
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+# The outline was fixed at RTL freeze: 56 % of the scan netlist's cells and macros,
+# 1.5 times wider than tall, measured on the routed run of commit e6eab88 (run 4).
+set core_width 1719.84
+set core_height 1145.34
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 # Margins are whole numbers of sites and rows, so rows start on the tracks laid below.
 set margin_x 10.08
@@ -35,7 +32,7 @@ set core_top [expr {$margin_y + $core_height}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 [expr {$core_right + $margin_x}] [expr {$core_top + $margin_y}]] \
     -core_area [list $margin_x $margin_y $core_right $core_top]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f %%" $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}]]
 
 # The kit's default tracks miss the cells' pin grid, so lay them at the cell pitches.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
