@@ -5,9 +5,9 @@ Maloja-SYNC is the carrier and symbol synchronizer of our DVB-S2 demodulator. It
 timing, frame position, carrier frequency and carrier phase for CCM carriers in QPSK, 8PSK and
 16APSK up to 45 Mbaud, from the front end's matched-filtered samples at two complex samples per
 symbol, and hands the FEC decoder one corrected symbol at a time. It is one flat block in IHP
-SG13G2 with about 30,000 placed cells and eight SRAM macros, closed at 135 MHz at the slow corner
-(1.08 V, 125 C). What is seen at the ports and registers is in the interface document, and each
-unit's algorithm and fixed-point format is in its own unit document (``doc/units``).
+SG13G2 with about 33,000 synthesized cells and eight SRAM macros, closed at 135 MHz at the slow
+corner (1.08 V, 125 C). What is seen at the ports and registers is in the interface document,
+and each unit's algorithm and fixed-point format is in its own unit document (``doc/units``).
 
 Data flow
 ---------
@@ -41,7 +41,7 @@ multicycle path.
    * - unit
      - module
      - contents
-     - estimate
+     - plan estimate
    * - symbol-timing loop
      - ``timing_loop``
      - 4-tap, 32-phase polyphase interpolator with a coefficient ROM, Gardner detector,
@@ -59,13 +59,14 @@ multicycle path.
      - 4,500 cells
    * - fine frequency estimator
      - ``frequency_estimator``
-     - modified Luise and Reggiannini estimator over ``LAGS`` lags (8 in the block), on pilots
-       rounded to 8 bits, one multiplier a lag used three times a slot
+     - modified Luise and Reggiannini estimator over ``LAGS`` lags, on pilots rounded to 8 bits,
+       one multiplier a lag used three times a slot
      - 11,000 cells at 16 lags
    * - pilot phase estimator
      - ``pilot_phase``
      - phase and amplitude of each known field, unwrapping, linear interpolation across each
-       segment, CORDIC rotation and gain scaling to 10 bits
+       segment, decision-directed phase tracker for frames without pilots, CORDIC rotation and
+       gain scaling to 10 bits
      - 4,000 cells
    * - infrastructure
      - ``maloja_sync`` and others
@@ -82,9 +83,62 @@ several pilot fields, both from "Algorithms for carrier frequency recovery in DV
 algorithms"). The pilot phase estimator follows section III.C (Carrier Phase Estimation) of the
 first paper. The unit documents give the fixed-point details.
 
+The plan set ``LAGS`` to 16. With the 8-bit operands that review R9 called for, the estimator
+still costs about 700 cells a lag, and the first synthesis of the block came to 43,800 cells at
+16 lags. Eight lags bring the block nearest the planned 30,000 cells and cost only some accuracy
+of the fine estimate, so the block instantiates the estimator with ``LAGS`` = 8.
+
+Every signal between units is listed below. The configuration inputs are the applied copies that
+``config_cclk`` holds, except for the frame synchronizer's, which are the landed shadows, and
+``cfg_modulation`` of the pilot phase estimator, which keeps its own applied copy by
+``cfg_apply``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - inputs
+     - outputs
+   * - ``timing_loop``
+     - ``head_i0`` .. ``head_q2``, ``cfg_kp_shift``, ``cfg_ki_shift`` (TIMING_GAIN)
+     - ``consume``, ``tl_i``, ``tl_q``
+   * - ``frame_sync``
+     - ``tl_i``, ``tl_q``, ``restart_search``, ``cfg_modulation``, ``cfg_short``,
+       ``cfg_pilots``, ``cfg_scrambling``, ``cfg_sof_threshold``, ``cfg_verify_count``,
+       ``cfg_miss_limit``
+     - ``fs_i``, ``fs_q``, ``fs_flags``, ``cfg_apply``, ``sync_state``, ``frame_count``
+   * - ``carrier_loop``
+     - ``fs_i``, ``fs_q``, ``fs_flags``, ``cfg_kp_shift``, ``cfg_ki_shift`` (CARRIER_GAIN),
+       ``fe_correction``, ``fe_strobe``
+     - ``cl_i``, ``cl_q``, ``cl_flags``, ``frequency_word``
+   * - ``frequency_estimator``
+     - ``cl_i``, ``cl_q``, ``cl_flags``, ``cfg_fields`` (FREQ_AVERAGE)
+     - ``fe_correction``, ``fe_strobe``
+   * - ``pilot_phase``
+     - ``cl_i``, ``cl_q``, ``cl_flags``, ``cfg_modulation`` (landed FRAME_CONFIG modulation),
+       ``cfg_apply``
+     - ``pp_i``, ``pp_q``, ``pp_valid``, ``pp_sof``, ``pp_pilot``
+
+Known fields
+~~~~~~~~~~~~
+
+The carrier loop, the fine estimator and the pilot phase estimator learn only from known fields:
+the 26 SOF symbols of a header and the 36-symbol pilot blocks. The frame synchronizer marks their
+symbols KNOWN, the last one FIELD_LAST, and gives each the quadrant REF of its known symbol.
+
 With pilots off the header is the only known field. The loops then use it alone, and the pilot
-phase estimator holds the last header's phase and amplitude for the whole frame. That is an open
-weakness for long frames (see the design review, D1).
+phase estimator starts every frame from its header's estimate and follows the phase of the data
+symbols with a first-order decision-directed tracker, which keeps long frames free of the drift
+that a held phase would show (design review D1).
+
+A header bridged over a missed SOF in lock keeps its framing and its SOF, HEADER and VALID
+flags, so the frame reaches the port as usual. Its SOF symbols are noise, though, so they never
+carry KNOWN, FIELD_LAST or REF, and no unit takes an estimate from them. The carrier loop takes
+no step there.
+The pilot phase estimator cannot interpolate across such a header, because the field that closes
+the stretch can lie further ahead than its buffer reaches (up to 2,970 symbols in 8PSK normal
+frames). It extrapolates the phase with the step of the last segment before the missed SOF and
+holds the gain until the next field that was found (design review T1).
 
 Clocks and modes
 ----------------
@@ -130,8 +184,20 @@ edge. There are no divided or generated clocks.
 ``func`` holds ``scan_mode`` and ``scan_en`` at 0 by case analysis and ``shift`` holds both at
 1. SCLK, CCLK and DCLK each have one root clock gate next to the clock pin, enabled from a
 two-stage synchronizer on the ungated clock. Below the CCLK root gate a second gate forms
-``core_clk``, which runs only for whole slots. Fine-grained gates sit below the root gates in
-every domain, and scan mode opens them all.
+``core_clk``, which runs only for whole slots.
+
+Fine-grained gates sit below the root gates and hold every register that loads on an enable.
+In the CCLK and PCLK domains synthesis infers them, one gate for each enable shared by four
+register bits or more, with at most eight flops a gate. Synthesis gates an enable only where the
+registers' asynchronous clear is timed to their clock, and the chip reset can be timed to one
+clock only. The SCLK and DCLK domains therefore have ``clock_gate`` instances in the RTL below
+their root gates, on the sample capture, the FIFO pointers and read data, the skid register and
+the symbol port registers, which the infrastructure document lists.
+
+Every gate is the kit's latch-based gate with a test enable. The root gates take ``scan_mode``,
+the core gate ``scan_en`` or ``scan_mode``, and every fine gate ``scan_en``: the instantiated
+ones in the RTL, and the inferred ones at the scan stitch, which joins each to the nearest branch
+of the ``scan_en`` tree. Every gate is therefore open while the chains shift.
 
 Resets
 ------
@@ -296,15 +362,30 @@ the port registers, which is how the locked limits and sign-off take them.
 Floorplan
 ---------
 
-The standard-cell area follows from the cell estimate and the kit's areas. About 5,500 of the
+The plan derived the outline from the cell estimate and the kit's areas. About 5,500 of the
 30,000 cells are scan flops with reset at 63.5 um2 and the other 24,500 are logic cells at about
 11 um2, which gives 350,000 plus 270,000, about 620,000 um2. The eight SRAMs take 6 times
 49,488 plus 2 times 96,267, which is 489,464 um2. At the starting utilization of 56%, counted as
 cell and macro area over core area, the core is 1,109,464 / 0.56, about 1,981,000 um2. A 1.5:1
-outline then gives a core of about 1,725 by 1,150 um. The first synthesis came out well above the
-estimate (43,800 cells at 16 lags), so ``LAGS`` was set to 8, which costs only fine-estimator
-accuracy. The floorplan stage therefore derives the outline from the synthesized area at 56%
-rather than from this estimate, and the outline is fixed at RTL freeze.
+outline then gives a core of about 1,725 by 1,150 um.
+
+Until RTL freeze the floorplan stage applied the same rule to the synthesized netlist in place of
+the estimate. The RTL was frozen at commit e32c5de, and the outline with it, at which the final
+scan netlist's cells and the SRAMs fill 56.0% of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline at RTL freeze
+     - size (um)
+   * - core
+     - 1,719.84 x 1,145.34
+   * - die
+     - 1,740.00 x 1,168.02
+
+The core is a whole number of sites (0.48 um) wide and of rows (3.78 um) high, and the margins to
+the die edge are whole sites and rows. From the freeze on, the outline no longer follows the
+netlist, and an RTL change needs a reason from a report, a review or a failing test.
 
 ::
 
@@ -331,8 +412,8 @@ east of the south-west corner, which holds the APB registers, the clock and rese
 south pins. The units are placed in data-flow order, the timing loop near the input FIFO's read
 port and the pilot phase estimator between the pilot strips and the output FIFO's write port.
 Halos around the SRAMs and soft blockages in the channels keep logic out of places that cannot
-be routed. If global routing overflows at the strips, the first alternative is a comb of six
-turned strips in facing pairs along the south edge.
+be routed. If global routing overflowed at the strips, the first alternative would be a comb of
+six turned strips in facing pairs along the south edge. No routed run has needed it.
 
 .. list-table::
    :header-rows: 1
@@ -379,11 +460,11 @@ The self-checking testbench (``tb/``) is written from the interface document alo
 the four clocks at their periods, an APB master, a sample source and a decoder model with
 ``sym_ready`` patterns, compares every output symbol with the model, and runs a port monitor on
 the valid/ready rules and on unknown outputs throughout. After every chip reset the monitor also
-checks that the symbol outputs stay at 0 in every cycle until the first symbol is offered. Where a run breaks the stream on
-purpose (soft resets of SCLK and CCLK, overflow), it checks whole frames after relock against
-the hard decisions of the transmitted symbols instead. Every run has a watchdog and ends with
-``BENCH PASS`` or ``BENCH FAIL``. All runs together take less than 40 s in the simulator, and
-``make bench`` builds and runs them all.
+checks that the symbol outputs stay at 0 in every cycle until the first symbol is offered. Where
+a run breaks the stream on purpose (soft resets of SCLK and CCLK, overflow), it checks whole
+frames after relock against the hard decisions of the transmitted symbols instead. Every run has
+a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take less than 40 s
+in the simulator, and ``make bench`` builds and runs them all.
 
 .. list-table::
    :header-rows: 1
