@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before design work began, by work
 cases through it. Findings R1 to R9 came from that review, and D1 to D6 were found while the
 interface was written from the plan. The plan was changed for the two-step flush, the discard
 rules and the restart conditions, and a second independent review of the changed plan gave F1 to
-F15. Each row gives the failing case, its severity, the fix now in the plan or the reason for
-none, and the check that covers it. Bench runs are named by their plusargs.
+F15. T1 was not found by a reviewer but by a failing check of the reference model's own test.
+The fixes of D1 and T1 came after the second review and have not been reviewed themselves. Each
+row gives the failing case, its severity, the fix now in the plan or the reason for none, and the
+check that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -90,17 +92,24 @@ none, and the check that covers it. Bench runs are named by their plusargs.
        4,200 cells, and the block would reach about 47,000 cells.
      - medium
      - Pilot symbols are rounded to 8 bits at the estimator input and each lag forms its complex
-       product as three real products over the slot. The estimator is synthesized alone at 16
-       and 18 lags before ``LAGS`` is set.
-     - first synthesis cell count by unit, in the run records
+       product as three real products over the slot. Synthesized alone, the estimator still
+       took about 700 cells a lag, and the block came to 43,800 cells at 16 lags, so ``LAGS``
+       was set to 8.
+     - the estimator's synthesis at 16 and 18 lags (frequency estimator document, section
+       Size), and the block's synthesized cell count in the run records
    * - D1
      - With pilots off, the phase of one header is held for a whole 32,490-symbol QPSK frame.
        The header-only carrier loop leaves enough residual frequency error for the phase to
        drift by about a full turn by the frame's end, which takes only 3e-5 cycles a symbol
        (1.4 kHz at 45 Mbaud).
      - high
-     - A decision-directed phase tracker for pilots off. Open, not yet in the plan.
-     - none yet. ``test=pilots_off`` runs a short frame only and checks the model's output.
+     - Fixed. In frames without pilots a decision-directed tracker in the pilot phase estimator
+       follows the phase of the data symbols, starting from each header's estimate.
+     - the pilot phase unit test (frames without pilots with carrier offset and phase noise),
+       and the model's own test: a 32,490-symbol QPSK frame without pilots at 10 dB keeps its
+       worst 1,000-symbol block within 0.4 degrees (42 degrees with the header's phase held),
+       with a symbol error rate of 2.1e-3 against 1.6e-3 for AWGN. ``test=pilots_off`` checks
+       a short frame against the model.
    * - D2
      - A FIFO flush is sent while the other side's clock is stopped. That side never sees it,
        and after the restart it reads stale words and sends them as symbols.
@@ -255,3 +264,16 @@ none, and the check that covers it. Bench runs are named by their plusargs.
      - None needed. The synchronizer uses only the modulation part of the MODCOD, since the code
        rate changes nothing that it computes, as the interface states.
      - none
+   * - T1
+     - The model's test on the ``lock_loss`` case: a header bridged over a missed SOF still
+       flagged its SOF symbols KNOWN, FIELD_LAST and REF. The carrier loop took a step from
+       noise, and the pilot phase estimator used the noise as a field estimate. 16 checks of
+       the test failed, with segment phase errors up to 162 degrees.
+     - high
+     - Such a header no longer flags KNOWN, FIELD_LAST or REF. The pilot phase estimator
+       extrapolates across it with the last segment's phase step and holds the gain, because
+       the field that closes the stretch can lie beyond the pilot buffer.
+     - the model's test on ``lock_loss`` (all 35 checks pass), the unit tests of the frame
+       synchronizer (bridged header) and pilot phase estimator (bridged misses with and without
+       pilots), which both fail on the RTL from before the fix, the carrier unit test, which
+       fails when the bridged header is flagged as known, and ``test=apsk16``
