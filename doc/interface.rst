@@ -610,10 +610,11 @@ Scan
 ----
 
 The block has full scan with eight chains, each confined to one clock domain. In scan mode
-(``scan_mode`` at 1) every clock gate is open, every reset synchronizer is bypassed so that the
-reset pins follow ``rst_n``, and one shift clock of 40 ns (25 MHz) drives all four clock ports.
-``scan_en`` selects shift. Outside scan mode ``scan_out`` is held at 0 and the scan inputs are
-ignored. In functional use ``scan_mode`` and ``scan_en`` must be tied to 0.
+(``scan_mode`` at 1) the root clock gates are open, every reset synchronizer is bypassed so that
+the reset pins follow ``rst_n``, and one shift clock of 40 ns (25 MHz) drives all four clock
+ports. ``scan_en`` selects shift and opens every other clock gate, so every gate is open while
+the chains shift. Outside scan mode ``scan_out`` is held at 0 and the scan inputs are ignored. In
+functional use ``scan_mode`` and ``scan_en`` must be tied to 0.
 
 .. list-table::
    :header-rows: 1
