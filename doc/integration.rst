@@ -1,15 +1,17 @@
 Integration notes
 =================
 
-Maloja-SYNC goes into the chip as one hard block, ``maloja_sync``, 1,756.32 by 1,179.36 um.
+Maloja-SYNC goes into the chip as one hard block, ``maloja_sync``, 1,740.00 by 1,168.02 um, the
+outline fixed at RTL freeze.
 The sample pins are on the west edge, the symbol pins on the east edge, and the register bus,
 clocks, reset and scan pins on the south edge. What happens at the ports and registers is
 specified in the interface specification (sections "Resets" and "Clock stop and restart").
 
-Unless stated otherwise, the figures are from the routed build of commit a39dda0 and the full
-sign-off run on it. That run passes every layout, timing, power and simulation check, and stays
-open only for the testbench's mutant score. Sign-off extracts its own parasitics, so its slacks
-differ slightly from those of the flow's own routed reports.
+Unless stated otherwise, the figures are from the routed build of commit a39dda0 (run 3) and
+the full sign-off run on it. That run passes every layout, timing, power and simulation check,
+and stays open only for the testbench's mutant score. Its outline was 1,756.32 by 1,179.36 um,
+and the figures have not been measured again on the frozen outline. Sign-off extracts its own
+parasitics, so its slacks differ slightly from those of the flow's own routed reports.
 
 Clocks
 ------
@@ -71,10 +73,10 @@ PCLK period (20 ns) at the pin to cover the reset trees.
 The release is synchronized in each domain. SCLK, CCLK, DCLK and PCLK each have a two-stage
 reset synchronizer on their own ungated clock, which drives that domain's buffered reset
 tree. Inside the block ``rst_n`` reaches only these four synchronizers, on wires bounded at
-5 ns. A domain leaves reset on the second rising edge of
-its own clock after ``rst_n`` rises, or on the third when the release falls inside the first
-edge's recovery window. So a domain whose clock is not running stays in reset until it has
-seen two edges, and the domains leave reset in no fixed order. The first APB access may start
+5 ns. A domain leaves reset on the second rising edge of its own clock after ``rst_n`` rises,
+or on the third when the release falls inside the first edge's recovery window. So a domain
+whose clock is not running stays in reset until it has seen two edges, and the domains leave
+reset in no fixed order. The first APB access may start
 in the PCLK cycle after PCLK's second edge. Until its domain has left reset, no port accepts a
 transfer (``smp_valid`` and ``sym_ready`` are ignored and ``sym_valid`` is 0).
 
@@ -166,20 +168,16 @@ restart continues without reacquisition. The sequence and its latencies are as f
 
 The 32-cycle restart bound holds when samples are waiting in the input FIFO, DCLK runs and
 ``sym_ready`` is 1. Otherwise the first symbol also waits for whichever of these is missing,
-and for a pending output FIFO flush. The estimate behind it is 3 cycles of stop synchronizer,
-3 for the rest of the interrupted slot, 2 for the output FIFO write and pointer, and about 6.4
-for the pointer synchronizer and the output registers on DCLK, about 15 cycles in all. The
-sign-off run's clock-stop test measured 13 cycles as the worst of its CCLK restarts
-(``FIGURE restart_cycles 13``), and the infrastructure unit test saw 9 to 16 cycles over 20
-seeds. Both are RTL simulations.
+and for a pending output FIFO flush. The interface gives the full conditions, and the
+specification (section "Restart latency") derives the worst case step by step and gives the
+latency that the clock-stop run measures.
 
 A soft reset and a stop on one domain can be combined. The reset acts at once, because reset
 assertion needs no clock, and the domain stays stopped. A restart written while a DCLK stop is
 still pending withdraws the stop, and the gate never closes. No gated clock phase is shorter
 than 45% of its period. The project's gate monitor checks this on RTL and on a netlist during
-the clock-stop stimulus. Its last run, on an early placed netlist, saw no CCLK phase under
-3.703 ns and no DCLK phase under 4.000 ns, and it has not yet run on the routed netlist of this
-build.
+the clock-stop stimulus. On an early placed netlist it saw no CCLK phase under 3.703 ns and no
+DCLK phase under 4.000 ns, and it passed on the routed netlists of runs 3 and 4.
 
 Scan
 ----
@@ -194,10 +192,10 @@ The block has eight scan chains, each within one clock domain, shifted at 40 ns.
      - shift mode
    * - ``scan_mode``
      - tie to 0
-     - 1, opens every clock gate and bypasses every reset synchronizer
+     - 1, opens the root clock gates and bypasses every reset synchronizer
    * - ``scan_en``
      - tie to 0
-     - 1 to shift
+     - 1 to shift, opens every other clock gate
    * - ``scan_in[7:0]``
      - ignored
      - chain inputs, 10 ns input budget against SHIFT_CLK
@@ -215,8 +213,9 @@ it below TopMetal2.
 
 The block meets the specification's 3% static IR drop on its own grid fed at its TopMetal1
 pins. Sign-off reads 0.08% on VDD and 0.07% on VSS (0.90 and 0.87 mV worst, at the typical
-1.20 V supply with the power of the sustained workload). The chip's grid drop, from its pads to these pins, comes on top of the
-block's and is the chip's to budget, because the drops of the two levels add.
+1.20 V supply with the power of the sustained workload). The chip's grid drop, from its pads to
+these pins, comes on top of the block's and is the chip's to budget, because the drops of the
+two levels add.
 
 Hand-off views
 --------------
