@@ -194,31 +194,16 @@ multiplexer, down from 70 and 89, and the synthesized block has 356 cells fewer.
 Restart latency
 ---------------
 
-The table counts the CCLK cycles from the ``pclk`` edge that writes the restart to the first
-``sym_valid``, with samples waiting, DCLK running and ``sym_ready`` at 1. The core may have
-stopped anywhere in a slot.
+After a CCLK restart the first new symbol passes the stop synchronizer and the root gate, the
+feeder, one whole slot, the symbol writer and the output FIFO, the pointer synchronizer on DCLK
+and the output stage. When the core was starved at the stop, the feeder must first read up to
+two words and load its heads before a slot can start. The specification (section "Restart
+latency") bounds each of these steps, including the feeder refill, which an earlier estimate of
+about 15 cycles left out (design review F7).
 
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - CCLK cycles
-   * - stop synchronizer (two stages, up to one cycle of phase)
-     - 3
-   * - rest of the slot, new ``pp`` symbol
-     - 3
-   * - symbol register, FIFO write and Gray pointer
-     - 2
-   * - pointer synchronizer on DCLK (two stages and phase, 8 ns each)
-     - 3.2
-   * - read, pin register, output register (three DCLK cycles)
-     - 3.2
-   * - total
-     - about 15
-
-This leaves about half of the specification's limit of 32 cycles as margin. The unit test
-measures the count over eight restarts per run, at the nominal clocks, and saw 9 to 16 cycles
-over 20 seeds.
+The unit test measures the count over eight restarts per run at the nominal clocks, from the
+``pclk`` edge that writes the restart to the first ``sym_valid``, with samples waiting, DCLK
+running and ``sym_ready`` at 1, and saw 9 to 16 cycles over 20 seeds.
 
 Unit test
 ---------
