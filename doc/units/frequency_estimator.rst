@@ -36,10 +36,10 @@ We do not divide ``R(m)`` by its number of pairs (36 - m). The angle of the sum 
 
 ``mbar = sum m (36 - m) / sum (36 - m)``, over m = 1 to LAGS,
 
-in place of the (M+1)/2 of the paper. For 16 lags mbar is 3400/440 = 7.73, for 18 lags
-4047/477 = 8.48. The correction is ``fe = f * 2^24 = angle / (2 pi) * 2^24 / mbar``. It
-saturates at +-32767, about +-2e-3 cycle per symbol, which is the range in which the
-linear relation holds to better than 1% for 16 lags.
+in place of the (M+1)/2 of the paper. For 8 lags mbar is 1092/252 = 4.33, and for 16
+lags 3400/440 = 7.73. The correction is ``fe = f * 2^24 = angle / (2 pi) * 2^24 / mbar``. It
+saturates at +-32767, about +-2e-3 cycle per symbol, and over that range the linear relation
+holds to better than 1% at either lag count.
 
 Per lag
 -------
@@ -96,14 +96,13 @@ The window counts pilot fields that end with FIELD_LAST. When the count reaches
 ``max(cfg_fields, 1)`` the sums of the last symbol are completed in the next slot, the
 chain is emptied in the LAGS slots after it, and the vectoring takes 18 slots. If the
 last pilot symbol of the window is at the input in slot s, ``fe_strobe`` is high in slot
-s + LAGS + 20 (slot s + 36 for 16 lags).
+s + LAGS + 20 (slot s + 28 in the block).
 
 The carrier loop adds the correction at the end of the next known field. The symbols
 of that field were rotated with the old frequency, so the estimator waits, from the
 slot in which its strobe is seen, for the end of a locked known field (SOF or pilot)
-and then starts the next window with the next pilot field. With 16 lags and pilot
-fields 1,476 symbols apart, a window of n fields gives a correction every n + 1 pilot
-fields.
+and then starts the next window with the next pilot field. With pilot fields 1,476
+symbols apart, a window of n fields gives a correction every n + 1 pilot fields.
 
 Special cases
 -------------
@@ -121,7 +120,8 @@ Size
 Everything except the vectoring and the control is per lag: the 9 by 9 multiplier,
 the ring of three s30 registers with its adder, the readout multiplexer, the 26-bit
 history entry and the operand selection. Synthesis against the slow library at 7.407 ns gives
-about 700 cells a lag, so LAGS sets the size of the block:
+about 700 cells a lag, so LAGS sets the size of the unit. It was synthesized alone at the
+planned 16 lags and at 18:
 
 ============ ============ ===========
 lags         cells        registers
@@ -130,6 +130,8 @@ lags         cells        registers
 18           15,342       2,300
 ============ ============ ===========
 
-The vectoring stage and the control take about 2,700 of these at any lag count. The accuracy gained by a further
-lag falls as the lag count grows, since the paper's figure 5 shows the influence of
-the number of auto-correlators to be small once many fields are averaged.
+The vectoring stage and the control take about 2,700 of these at any lag count. The
+accuracy gained by a further lag falls as the lag count grows, since the paper's figure 5
+shows the influence of the number of auto-correlators to be small once many fields are
+averaged. The block uses 8 lags, about 5,600 cells fewer than 16, which brings it nearest
+the planned 30,000 cells (review R9, and the specification's section "Data flow").
