@@ -116,9 +116,10 @@ the error ``e = D << 12``:
   shifted left by 8, or 0.
 
 With a pilot field the loop gain is then about 0.86 * 2^-shift of the measured error,
-per field, for either path. The reset values (3 and 8) track slowly, and the fine
-estimator does most of the correction. Pull-in from a large offset is faster with
-smaller shifts, for example 2 and 5.
+per field, for either path. The reset values (6 and 10) track slowly, and the fine
+estimator does most of the correction. At shifts of 3 and 8 the loop's noise let QPSK at
+12 dB Es/N0 slip half a cycle between pilot fields. Pull-in from a large offset is faster
+with smaller shifts, for example 2 and 5.
 
 Before lock the detector still sums, but the loop holds its state. A header whose SOF was
 missed and bridged by the frame synchronizer carries no KNOWN flag, so the detector does not

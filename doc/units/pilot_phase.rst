@@ -314,7 +314,7 @@ Synthesis against the slow corner (1.08 V, 125 C) with a 7.407 ns clock gives th
      - 9,262
      - 1,143
 
-The unit is more than twice the 4,000 cells that the plan set aside. The strip and multiplexer registers, the 14 by 15 multiplier and the four CORDIC stages account for most of the difference, and the tracker adds about 1,470 cells (7,772 before it), of which 107 are its own registers and the rest its six micro-rotations, the quarter-turn fold, the error and the two phase adders. Nearly every register loads once a slot through an enable multiplexer, because the kit has no enable flop. Clock gates that open for the loading phase would remove about 1,200 of these cells (6,585 when synthesis inserts them), but the unit's ports carry no test enable for them.
+The unit is more than twice the 4,000 cells that the plan set aside. The strip and multiplexer registers, the 14 by 15 multiplier and the four CORDIC stages account for most of the difference, and the tracker adds about 1,470 cells (7,772 before it), of which 107 are its own registers and the rest its six micro-rotations, the quarter-turn fold, the error and the two phase adders. Nearly every register loads once a slot on an enable, which the unit synthesized alone builds as a multiplexer, because the kit has no enable flop. In the block synthesis turns these enables into clock gates whose test enables are joined to ``scan_en`` at the scan stitch. Synthesized alone before the tracker was added, the unit came to 6,585 cells with such gates against 7,772 without.
 
 Every path meets the clock, with 0.14 ns to spare. The longest ones (about 6.8 ns of 6.96 ns available) are the vectoring CORDIC's step, the tracker's two chained micro-rotations in its first slot and the interpolator's phase accumulator. The SRAM read path, from the clock at the macro through its 5.13 ns access to the strip register, has 1.6 ns of slack.
 
