@@ -200,8 +200,9 @@ check that covers it. Bench runs are named by their plusargs.
      - The restart latency estimate left out the feeder's reads and a whole slot when the core
        was starved at the stop, so its margin of half the limit was too high.
      - low
-     - Estimate corrected to about 25 CCLK cycles in the worst case, a margin of about 7.
-     - bench ``test=clock_stop`` measures 12 to 13 cycles
+     - The estimate now counts the feeder's refill and a whole slot, as the specification's
+       section "Restart latency" gives it, and still stays within the bound.
+     - bench ``test=clock_stop`` (figure ``restart_cycles``)
    * - F8
      - A DCLK soft reset held for long stalls the core behind the full output FIFO until the
        input FIFO overflows and the frame synchronizer searches again.
