@@ -363,6 +363,9 @@ class PilotPhase:
         # interpolator, then the estimator's result moves into a free head
         busy = self.busy or self.result is not None
         if self._read(self.pointer):
+            # the header of a frame without pilots ends the slope of the segment before it
+            if self.head["mode"] != MODE_OFF:
+                self.step_phase = 0
             self.head = None
             self.step_gain = 0
         if self.busy and self.slot == self.done_slot:

@@ -117,8 +117,13 @@ module pilot_phase_interpolator (
   // The estimator's result registers are the queue's second entry. A result moves into
   // the head when the head is empty or pops in the same slot. The step registers outlive
   // the head: a late descriptor, whose segment runs over a missed SOF, keeps the phase step
-  // and clears the gain step, and a pop with no result waiting clears the gain step.
+  // and clears the gain step, and a pop with no result waiting clears the gain step. The pop
+  // of a header of a frame without pilots (mode other than 0) also clears the phase step, so
+  // the frame's data keep their header's phase.
+  logic flatten;
+
   assign take = slot_phase == 2'd2 && result_valid && (!head_valid || pop);
+  assign flatten = pop && head_mode != 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -137,11 +142,16 @@ module pilot_phase_interpolator (
       head_mode <= result_mode;
       if (!result_late) begin
         head_phase_step <= result_phase_step;
+      end else if (flatten) begin
+        head_phase_step <= '0;
       end
       head_gain_step <= result_late ? '0 : result_gain_step;
     end else if (slot_phase == 2'd2 && pop) begin
       head_valid <= 1'b0;
       head_gain_step <= '0;
+      if (flatten) begin
+        head_phase_step <= '0;
+      end
     end
   end
 

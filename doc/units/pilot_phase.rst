@@ -149,7 +149,7 @@ Interpolation and correction
 The interpolator keeps a phase accumulator (26 bits, 10 fraction bits, modulo one turn) and a gain accumulator (24 bits, 10 fraction bits, modulo 2^24). The head is the descriptor of the next FIELD_LAST in the read stream. For each word read back:
 
 * A field symbol (PILOT, or inside the header window) loads both accumulators from the head's phase and gain, shifted up by 10, unless its field is already closed. A field counts as closed from the word after a FIELD_LAST until the next data symbol or SOF, which makes the 64 PLS symbols keep the values of their header.
-* A data symbol adds the two step registers. These are loaded with the head's steps when a descriptor moves into the head, so in a locked stream they are always the head's steps (the next descriptor always waits when the head pops). A pop with no descriptor waiting clears the gain step and keeps the phase step.
+* A data symbol adds the two step registers. These are loaded with the head's steps when a descriptor moves into the head, so in a locked stream with pilots they are always the head's steps (the next descriptor always waits when the head pops). A pop clears the gain step, and it clears the phase step too when the popped head is the header of a frame without pilots (see the section on pilots off). Otherwise a pop with no descriptor waiting keeps the phase step.
 * A word with FIELD_LAST pops the head, but only when the head's tag matches. The tag is the pointer value of the slot after the field's FIELD_LAST was written, which is the pointer value of the slot in which that word reaches the interpolator. A field whose estimate never started therefore pops nothing, and the descriptors stay aligned with the stream.
 
 With an empty head, field symbols leave the accumulators as they are. The header window is 90 symbols long, starting at a symbol with SOF. Writer and reader track it with the same rule, so both agree on N.
@@ -183,7 +183,7 @@ With pilots off, the steps are zero, so a missed header keeps the phase and gain
 Pilots off
 ----------
 
-With PILOTS_ON clear the header is the only known field. The writer remembers the PILOTS_ON flag of the last data symbol before each field, and when it is clear both steps are forced to zero, so the data symbols of the frame keep the phase and gain of their header. A frequency residual, or the oscillator's phase noise, would then turn the symbols further and further through the frame. A QPSK normal frame (32,490 symbols) at a residual of 2e-5 cycles a symbol turns by 0.65 of a cycle, and its decisions fail from about 45 degrees, some 6,000 symbols in. A decision-directed tracker therefore follows the phase of the data symbols after the header. It starts from the header's estimate at every frame and acts only on data symbols of frames without pilots, so frames with pilots leave the unit exactly as before.
+With PILOTS_ON clear the header is the only known field. The data symbols of such a frame keep the phase and gain of their header, and two rules make the steps zero for them. The writer remembers the PILOTS_ON flag of the last data symbol before each field, and when it is clear both steps of the field's descriptor are forced to zero. The header's own descriptor, though, closes the segment before it, which belongs to the frame before and can be sloped if that frame had pilots. Its steps are not meant for the data after it, and the next descriptor (the next header, a whole frame later) is usually not waiting when the header pops. The pop of a head whose mode is not 0 (see the frame mode below), which is exactly the header of a frame without pilots, therefore clears the phase step as well as the gain step. Before this rule, a frame without pilots after one with pilots went on with the last pilot segment's slope until the next header's descriptor arrived, and then stopped turning in mid-frame. A frequency residual, or the oscillator's phase noise, would then turn the symbols further and further through the frame. A QPSK normal frame (32,490 symbols) at a residual of 2e-5 cycles a symbol turns by 0.65 of a cycle, and its decisions fail from about 45 degrees, some 6,000 symbols in. A decision-directed tracker therefore follows the phase of the data symbols after the header. It starts from the header's estimate at every frame and acts only on data symbols of frames without pilots, so frames with pilots leave the unit exactly as before.
 
 Frame mode
 ~~~~~~~~~~
@@ -323,7 +323,7 @@ Verification
 
 The unit test in ``tests/units/pilot_phase`` (``run.sh``) builds a stream of nine frames with the flags that the frame synchronizer gives them: a 16APSK short frame with pilots that is not yet valid, another one, two 8PSK normal frames with pilots, the second with a missed SOF, then QPSK, QPSK with a missed SOF, 8PSK and 16APSK short frames without pilots, and a last 16APSK short frame with pilots. The missed SOFs carry random symbols and no KNOWN, FIELD_LAST or REF. The 16APSK frame without pilots is set with the reserved modulation code 3. The symbols carry a carrier offset of 2e-5 cycles a symbol with Wiener phase noise (7e-4 rad a symbol), an amplitude of 0.78 with a 5% ripple, and noise. The apply strobe comes five slots before each SOF, and the landed modulation already moves on to the next frame's value ten slots after the SOF, before the header closes, so only a correct applied copy gives the right mode. The RTL runs with the kit's SRAM model and is compared with the slot model in every slot, 85,286 slots in all. The RTL from before the rule for missed SOFs differs from the model in 23,762 of them. The script then flips one bit of one expected output, once in the middle of the run and once on the last tracked symbol, and must see the testbench fail both times.
 
-The generator also checks the model itself. Over the frames with pilots, the correction applied to each valid symbol is compared with the channel's own phase and amplitude, and it fails above 0.03 rad rms or a 2% radius error (measured 0.014 rad and 0.1%). The symbols extrapolated across the missed SOF of the 8PSK frame are checked apart, and they fail above 0.06 rad rms, which is about one and a half times what the phase noise alone gives over that stretch (measured 0.015 rad, and 0.15 rad with the phase held at the last field). Over the data symbols of the frames without pilots the phase alone is checked, and it fails above 0.05 rad rms (measured 0.008 rad, and 0.90 rad when the tracker restarts at the missed header). With the tracker's error held at zero these frames reach 0.28 rad rms, and the RTL then differs from that model in 25,510 slots. The same testbench also passes in four-state simulation, so no output is unknown after reset.
+The generator also checks the model itself. Over the frames with pilots, the correction applied to each valid symbol is compared with the channel's own phase and amplitude, and it fails above 0.03 rad rms or a 2% radius error (measured 0.014 rad and 0.1%). The symbols extrapolated across the missed SOF of the 8PSK frame are checked apart, and they fail above 0.06 rad rms, which is about one and a half times what the phase noise alone gives over that stretch (measured 0.015 rad, and 0.15 rad with the phase held at the last field). Over the data symbols of the frames without pilots the phase alone is checked, and it fails above 0.05 rad rms (measured 0.008 rad, and 0.90 rad when the tracker restarts at the missed header). With the tracker's error held at zero these frames reach 0.28 rad rms, and the RTL then differs from that model in 25,510 slots. The QPSK frame follows an 8PSK frame with pilots on a channel that turns by 2e-5 cycles a symbol, so its header closes a sloped segment. In every frame without pilots whose header was found, the interpolated phase of the data symbols (before the tracker) must stay at the header's phase. Two frames failed this before the phase step was cleared at the pop of such a header, and that RTL differs from the model in 19,177 slots. The same testbench also passes in four-state simulation, so no output is unknown after reset.
 
 The block model's own test (``model/test_model.py``) runs a QPSK normal frame without pilots (32,490 symbols) at 10 dB Es/N0 with a carrier offset of 2e-5 cycles a symbol and Wiener phase noise of 0.001 rad a symbol. It checks the mean phase error of every block of 1,000 data symbols (at most 3 degrees) and the symbol error rate (at most twice the AWGN figure), and checks that the same frame fails both with the tracker's error held at zero:
 

@@ -145,6 +145,18 @@ def bridged_symbols(flags):
     return bridged
 
 
+def flat_frames(flags):
+    """Frame number of every data symbol of a frame without pilots whose header was found, else -1."""
+    number = np.cumsum((flags & FLAG_SOF) != 0) - 1
+    found = np.zeros(len(flags), dtype=bool)
+    starts = np.flatnonzero(flags & FLAG_SOF)
+    found[starts] = (flags[starts] & FLAG_KNOWN) != 0
+    found = found[starts][np.maximum(number, 0)]
+    data = (flags & (FLAG_HEADER | FLAG_PILOT)) == 0
+    flat = (number >= 0) & found & data & ((flags & FLAG_VALID) != 0) & ((flags & FLAG_PILOTS_ON) == 0)
+    return np.where(flat, number, -1)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", required=True)
@@ -155,6 +167,8 @@ def main():
 
     flags, cl_i, cl_q, cfg_modulation, cfg_apply, phase, amplitude = stream(arguments.seed)
     bridged = bridged_symbols(flags)
+    flat = flat_frames(flags)
+    flat_phases = {}
     model = PilotPhase()
     stimulus = []
     expected = []
@@ -172,6 +186,10 @@ def main():
         word = (out["pp_i"] & 0x3FF) | (out["pp_q"] & 0x3FF) << 10 | out["pp_valid"] << 20 \
             | out["pp_sof"] << 21 | out["pp_pilot"] << 22
         expected.append(f"{word:06x}")
+        # interpolated phase of the symbol that has just reached the interpolator register
+        source = slot - LATENCY + 6
+        if source >= 0 and flat[source] >= 0:
+            flat_phases.setdefault(int(flat[source]), set()).add(model.phase_acc >> 10)
         source = slot - LATENCY
         if out["pp_valid"] and source >= 0:
             # the correction that was applied, against the channel's own phase and amplitude
@@ -202,6 +220,12 @@ def main():
           f" {np.sqrt(np.mean(tracked_errors ** 2)):.4f} rad, worst {np.max(np.abs(tracked_errors)):.4f} rad")
     print(f"{len(bridge_errors)} valid symbols extrapolated over a missed SOF checked, correction error rms"
           f" {np.sqrt(np.mean(bridge_errors ** 2)):.4f} rad, mean {np.mean(bridge_errors):+.4f} rad")
+    sloped = [number for number, phases in flat_phases.items() if len(phases) > 1]
+    print(f"{len(flat_phases)} frames without pilots after a found header checked for a flat interpolated phase,"
+          f" {len(sloped)} sloped")
+    if not flat_phases or sloped:
+        print("FAIL: the data of a frame without pilots do not keep their header's phase")
+        sys.exit(1)
     if len(bridge_errors) == 0 or np.sqrt(np.mean(bridge_errors ** 2)) > BRIDGE_LIMIT:
         print("FAIL: the model's phase across a missed SOF is off the channel's")
         sys.exit(1)
