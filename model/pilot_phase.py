@@ -215,6 +215,7 @@ class PilotPhase:
         self.segment_pilots = 0
         self.segment_late = False
         self.modulation = 0
+        self.bridge_mode = MODE_OFF
 
         # estimator
         self.busy = False
@@ -278,6 +279,9 @@ class PilotPhase:
             self.data_count = count
             if missed_sof:
                 self.segment_late = True
+        if missed_sof:
+            # after a frame without pilots the tracker runs on to the bridged frame's first field
+            self.bridge_mode = field_mode(self.modulation, cl_flags & FLAG_PILOTS_ON and self.segment_pilots)
         self.segment_pilots = pilots
         self.write_header_count = next_header_count(self.write_header_count, sof)
 
@@ -310,6 +314,9 @@ class PilotPhase:
         head = self.head
 
         mode = MODE_OFF if field else self.frame_mode
+        if missed_sof:
+            mode = self.bridge_mode
+            self.frame_mode = self.bridge_mode
         if field:
             if head is not None and (sof or not self.closed):
                 self.phase_acc = head["phase"] << FRACTION_BITS

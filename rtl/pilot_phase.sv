@@ -53,6 +53,7 @@ module pilot_phase
   logic               field_pilots;
   logic [1:0]         field_mode;
   logic               field_late;
+  logic [1:0]         bridge_mode;
 
   pilot_phase_field u_field (
     .clk            (clk),
@@ -70,7 +71,8 @@ module pilot_phase
     .field_count    (field_count),
     .field_pilots   (field_pilots),
     .field_mode     (field_mode),
-    .field_late     (field_late)
+    .field_late     (field_late),
+    .bridge_mode    (bridge_mode)
   );
 
   logic        result_valid;
@@ -129,6 +131,7 @@ module pilot_phase
     .result_tag        (result_tag),
     .result_mode       (result_mode),
     .result_late       (result_late),
+    .bridge_mode       (bridge_mode),
     .take              (take),
     .symbol_i          (symbol_i),
     .symbol_q          (symbol_q),

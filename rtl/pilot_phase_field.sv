@@ -4,7 +4,8 @@
 // offered to the estimator for that slot, and the sums restart. The unit also counts the
 // data symbols of the segment and keeps the header window that the interpolator mirrors.
 // The field's tracker mode comes from the unit's applied copy of the modulation. A segment
-// that runs over a missed SOF (SOF without KNOWN) is marked late.
+// that runs over a missed SOF (SOF without KNOWN) is marked late, and the mode of the bridged
+// frame is kept for the interpolator, which reads it 1,537 slots later.
 module pilot_phase_field
   import maloja_pkg::*;
 (
@@ -23,7 +24,8 @@ module pilot_phase_field
   output logic [10:0]               field_count,
   output logic                      field_pilots,
   output logic [1:0]                field_mode,
-  output logic                      field_late
+  output logic                      field_late,
+  output logic [1:0]                bridge_mode
 );
 
   localparam logic [6:0] HEADER_LAST = 7'd89;
@@ -94,15 +96,28 @@ module pilot_phase_field
   assign field_pilots = data ? cl_flags[FLAG_PILOTS_ON] : segment_pilots;
 
   // tracker mode: 0 off, 1 QPSK, 2 8PSK, 3 16APSK
+  logic [1:0] modulation_mode;
+
   always_comb begin
-    if (cl_flags[FLAG_PILOTS_ON]) begin
-      field_mode = 2'd0;
-    end else if (modulation == MOD_QPSK) begin
-      field_mode = 2'd1;
+    if (modulation == MOD_QPSK) begin
+      modulation_mode = 2'd1;
     end else if (modulation == MOD_8PSK) begin
-      field_mode = 2'd2;
+      modulation_mode = 2'd2;
     end else begin
-      field_mode = 2'd3;
+      modulation_mode = 2'd3;
+    end
+  end
+
+  assign field_mode = cl_flags[FLAG_PILOTS_ON] ? 2'd0 : modulation_mode;
+
+  // Mode of a frame bridged over a missed SOF. After a frame without pilots the tracker runs
+  // on to the bridged frame's first field, because it holds the only phase reference there.
+  // Missed SOFs are at least a frame apart, longer than the buffer, so one register will do.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bridge_mode <= '0;
+    end else if (slot_phase == 2'd2 && sof && !known) begin
+      bridge_mode <= (cl_flags[FLAG_PILOTS_ON] && segment_pilots) ? 2'd0 : modulation_mode;
     end
   end
 

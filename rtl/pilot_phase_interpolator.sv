@@ -3,7 +3,8 @@
 // data symbol adds the step registers, and the FIELD_LAST word pops the head when the head's
 // tag matches the pointer. The field symbols that load the accumulators also load the
 // frame's tracker mode, which data symbols carry on. Across a missed SOF, whose header is
-// read as data, the phase goes on with the last segment's step and the gain holds.
+// read as data, the phase goes on with the last segment's step and the gain holds, and the
+// missed SOF loads the bridged frame's mode.
 module pilot_phase_interpolator (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,6 +19,7 @@ module pilot_phase_interpolator (
   input  logic [10:0] result_tag,
   input  logic [1:0]  result_mode,
   input  logic        result_late,
+  input  logic [1:0]  bridge_mode,
   output logic        take,
   output logic signed [13:0] symbol_i,
   output logic signed [13:0] symbol_q,
@@ -106,11 +108,18 @@ module pilot_phase_interpolator (
       if (sof) begin
         missed_header <= word[30];
       end
+      if (sof && word[30]) begin
+        frame_mode <= bridge_mode;
+      end
 
       symbol_i <= word[13:0];
       symbol_q <= word[27:14];
       symbol_flags <= {pilot, sof, valid};
-      symbol_mode <= field ? 2'd0 : frame_mode;
+      if (sof && word[30]) begin
+        symbol_mode <= bridge_mode;
+      end else begin
+        symbol_mode <= field ? 2'd0 : frame_mode;
+      end
     end
   end
 

@@ -172,13 +172,16 @@ When the frame synchronizer bridges a missed SOF in lock, the frame keeps its SO
 * The writer stores the SOF symbol of a missed header (SOF without KNOWN) with both bit 29 and bit 30 set. PILOT never comes with SOF, so the reader takes PILOT as bit 30 without bit 29.
 * From that symbol until its next FIELD_LAST the writer marks the segment as late, and the late bit travels with the field's descriptor.
 * A late descriptor that moves into the head keeps the phase step register as it was and clears the gain step.
-* The reader takes all 90 symbols of a missed header as data symbols. They add the step registers, carry the frame mode and neither load nor close anything.
+* The reader takes all 90 symbols of a missed header as data symbols. They add the step registers and neither load nor close anything.
+* The frame mode of the bridged frame cannot come with a descriptor, because its header gives none. At the missed SOF the writer therefore forms the mode from its applied modulation and the SOF symbol's PILOTS_ON flag, as for a header, and keeps it in a register of its own. The reader loads its frame mode from that register at the missed SOF, so the 90 symbols of a missed header and the data after it carry the mode of their own frame. Missed SOFs are at least a frame (4,140 symbols) apart, more than the buffer holds, so the register is never overwritten before it is read.
 
 Data symbols read before the late descriptor arrives find the head empty, so they too go on with the phase step of the last interpolated segment and the gain of the last field. Every symbol of the stretch therefore gets the last field's phase plus k times that segment's step, with k counted over the data and missed header symbols since the field, and the last field's gain. The first field after the missed SOF loads both accumulators from its own estimate as usual, and the segments after it are interpolated again.
 
 For example, with 16APSK short frames and the SOF of frame 2 missed, the 1,170 data symbols after the second pilot block of frame 1, the 90 header symbols of frame 2 and its first 1,440 data symbols continue the slope between the two pilot blocks of frame 1. Holding the phase instead would be much worse, because the carrier loop leaves a frequency error of about 1e-4 cycles a symbol for the pilot interpolation to remove, which turns the phase by about 100 degrees over such a stretch. The extrapolation is not exact either, because the carrier loop changes its frequency word after every pilot field, so the slope of the last segment is not quite the slope of the stretch.
 
-With pilots off, the steps are zero, so a missed header keeps the phase and gain of the previous header. Its symbols carry the frame mode, so the tracker does not restart there and goes on through the missed header and the frame after it, until the next header that was found.
+With pilots off, the steps are zero, so a missed header keeps the phase and gain of the previous header. Its symbols carry a mode other than 0, so the tracker does not restart there and goes on through the missed header and the frame after it, until the next header that was found. It only changes its decisions when the modulation changes at the missed SOF. Keeping the tracker's phase is right here, because it holds all the drift since the last header, and restarting from the header's estimate would lose it.
+
+A bridged frame without pilots gets its modulation's mode. After a frame with pilots the tracker therefore starts from zero at the missed SOF, on top of the extrapolated phase. A bridged frame with pilots gets mode 0, as every frame with pilots does, except after a frame without pilots. There it gets its modulation's mode too, because the tracker holds the only phase reference, and the tracker runs on to the frame's first pilot block, whose descriptor brings mode 0. For example, with 8PSK frames with pilots followed by a missed QPSK frame without pilots, the QPSK frame goes on with the slope of the last 8PSK segment, and the tracker follows it with QPSK decisions from the missed SOF on.
 
 Pilots off
 ----------
@@ -209,7 +212,7 @@ The unit keeps its own applied copy of ``cfg_modulation``, loaded at the end of 
      - 16APSK (modulation 2 or 3), pilots off
      - 2,731, 8,192 and 13,653 on the outer ring, inner ring not used
 
-The header's FIELD_LAST comes 26 symbols after its SOF, long after the apply strobe of that frame start has passed the carrier loop, so the header's descriptor always carries its own frame's mode. On the read side, the symbols that load the accumulators from the head also load the frame mode from it. Every data symbol leaves the interpolator with the frame mode, and every header or pilot symbol with mode 0. The mode travels with the symbol through the scaler and the rotation stages to the output register.
+The header's FIELD_LAST comes 26 symbols after its SOF, long after the apply strobe of that frame start has passed the carrier loop, so the header's descriptor always carries its own frame's mode. On the read side, the symbols that load the accumulators from the head also load the frame mode from it. A missed SOF loads it from the writer's register instead (see the section on missed SOFs). Every data symbol leaves the interpolator with the frame mode, and every header or pilot symbol with mode 0. The mode travels with the symbol through the scaler and the rotation stages to the output register.
 
 Phase detector
 ~~~~~~~~~~~~~~
@@ -321,9 +324,72 @@ Every path meets the clock, with 0.14 ns to spare. The longest ones (about 6.8 n
 Verification
 ------------
 
-The unit test in ``tests/units/pilot_phase`` (``run.sh``) builds a stream of nine frames with the flags that the frame synchronizer gives them: a 16APSK short frame with pilots that is not yet valid, another one, two 8PSK normal frames with pilots, the second with a missed SOF, then QPSK, QPSK with a missed SOF, 8PSK and 16APSK short frames without pilots, and a last 16APSK short frame with pilots. The missed SOFs carry random symbols and no KNOWN, FIELD_LAST or REF. The 16APSK frame without pilots is set with the reserved modulation code 3. The symbols carry a carrier offset of 2e-5 cycles a symbol with Wiener phase noise (7e-4 rad a symbol), an amplitude of 0.78 with a 5% ripple, and noise. The apply strobe comes five slots before each SOF, and the landed modulation already moves on to the next frame's value ten slots after the SOF, before the header closes, so only a correct applied copy gives the right mode. The RTL runs with the kit's SRAM model and is compared with the slot model in every slot, 85,286 slots in all. The RTL from before the rule for missed SOFs differs from the model in 23,762 of them. The script then flips one bit of one expected output, once in the middle of the run and once on the last tracked symbol, and must see the testbench fail both times.
+The unit test in ``tests/units/pilot_phase`` (``run.sh``) builds a stream of eleven frames with the flags that the frame synchronizer gives them:
 
-The generator also checks the model itself. Over the frames with pilots, the correction applied to each valid symbol is compared with the channel's own phase and amplitude, and it fails above 0.03 rad rms or a 2% radius error (measured 0.014 rad and 0.1%). The symbols extrapolated across the missed SOF of the 8PSK frame are checked apart, and they fail above 0.06 rad rms, which is about one and a half times what the phase noise alone gives over that stretch (measured 0.015 rad, and 0.15 rad with the phase held at the last field). Over the data symbols of the frames without pilots the phase alone is checked, and it fails above 0.05 rad rms (measured 0.008 rad, and 0.90 rad when the tracker restarts at the missed header). With the tracker's error held at zero these frames reach 0.28 rad rms, and the RTL then differs from that model in 25,510 slots. The QPSK frame follows an 8PSK frame with pilots on a channel that turns by 2e-5 cycles a symbol, so its header closes a sloped segment. In every frame without pilots whose header was found, the interpolated phase of the data symbols (before the tracker) must stay at the header's phase. Two frames failed this before the phase step was cleared at the pop of such a header, and that RTL differs from the model in 19,177 slots. The same testbench also passes in four-state simulation, so no output is unknown after reset.
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - modulation and length
+     - pilots
+     - SOF
+   * - 0, 1
+     - 16APSK short (frame 0 not yet valid)
+     - on
+     - found
+   * - 2, 3
+     - 8PSK normal
+     - on
+     - found, then missed
+   * - 4
+     - QPSK short
+     - off
+     - found
+   * - 5
+     - 8PSK short
+     - off
+     - missed
+   * - 6
+     - 16APSK short, reserved code 3
+     - off
+     - found
+   * - 7
+     - 16APSK short
+     - on
+     - found
+   * - 8
+     - QPSK short
+     - off
+     - missed
+   * - 9
+     - 8PSK short
+     - off
+     - found
+   * - 10
+     - 16APSK short
+     - on
+     - found
+
+Frame 4 follows a frame with pilots, the modulation changes at the missed SOF of frame 5, and the pilots go off at the missed SOF of frame 8. The missed SOFs carry random symbols and no KNOWN, FIELD_LAST or REF. The symbols carry a carrier offset of 2e-5 cycles a symbol with Wiener phase noise (7e-4 rad a symbol), an amplitude of 0.78 with a 5% ripple, and noise. The apply strobe comes five slots before each SOF, and the landed modulation already moves on to the next frame's value ten slots after the SOF, before the header closes, so only a correct applied copy gives the right mode. The RTL runs with the kit's SRAM model and is compared with the slot model in every slot, 94,988 slots in all. The script then flips one bit of one expected output, once in the middle of the run and once on the last tracked symbol, and must see the testbench fail both times.
+
+The generator also checks the model itself. Over the frames with pilots, the correction applied to each valid symbol is compared with the channel's own phase and amplitude, and it fails above 0.03 rad rms or a 2% radius error (measured 0.014 rad and 0.1%). The symbols extrapolated across the missed SOF of the 8PSK frame are checked apart, and they fail above 0.06 rad rms (measured 0.022 rad). That limit is about one and a half times what the phase noise typically gives over the stretch, but the noise varies from one seed to the next: over seeds 1 to 6 the figure ranged from 0.017 to 0.105 rad, and seeds 5 and 6 exceed the limit. Over the data symbols of every frame without pilots the phase alone is checked, and it fails above 0.05 rad rms in any frame (measured 0.008 to 0.010 rad). With the tracker's error held at zero the worst frame reaches 1.43 rad, and the RTL then differs from that model in 31,163 slots. In every frame without pilots whose header was found, the interpolated phase of the data symbols (before the tracker) must also stay at the header's phase.
+
+The checks caught each of the three faults below in the model, and the RTL from before each fix differs from the fixed model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - model before the fix
+     - RTL slots that differ
+   * - the pop of a header of a frame without pilots clears the phase step
+     - frames 4, 6 and 9 sloped
+     - 26,482 (before this and the next rule)
+   * - a missed SOF loads the bridged frame's mode
+     - 0.40 rad in frame 5, 0.11 rad in frame 8
+     - 13,660
+
+The same testbench also passes in four-state simulation, so no output is unknown after reset.
 
 The block model's own test (``model/test_model.py``) runs a QPSK normal frame without pilots (32,490 symbols) at 10 dB Es/N0 with a carrier offset of 2e-5 cycles a symbol and Wiener phase noise of 0.001 rad a symbol. It checks the mean phase error of every block of 1,000 data symbols (at most 3 degrees) and the symbol error rate (at most twice the AWGN figure), and checks that the same frame fails both with the tracker's error held at zero:
 

@@ -30,15 +30,18 @@ SHADOW_CHANGE = 10
 # (modulation, short, pilots, valid, FRAME_CONFIG modulation, SOF missed) of each frame in
 # the run. A missed SOF is bridged as the frame synchronizer does it: the header keeps SOF,
 # HEADER and VALID, but its SOF symbols are noise and carry no KNOWN, FIELD_LAST or REF.
+# The modulation changes at the bridged SOF of frame 5, and the pilots go off at that of frame 8.
 FRAMES = (
     (plframe.SIXTEEN_APSK, True, True, False, APSK, False),
     (plframe.SIXTEEN_APSK, True, True, True, APSK, False),
     (plframe.EIGHT_PSK, False, True, True, 1, False),
     (plframe.EIGHT_PSK, False, True, True, 1, True),
     (plframe.QPSK, True, False, True, 0, False),
+    (plframe.EIGHT_PSK, True, False, True, 1, True),
+    (plframe.SIXTEEN_APSK, True, False, True, RESERVED, False),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, False),
     (plframe.QPSK, True, False, True, 0, True),
     (plframe.EIGHT_PSK, True, False, True, 1, False),
-    (plframe.SIXTEEN_APSK, True, False, True, RESERVED, False),
     (plframe.SIXTEEN_APSK, True, True, True, APSK, False),
 )
 
@@ -160,7 +163,7 @@ def flat_frames(flags):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", required=True)
-    parser.add_argument("--seed", type=int, default=5)
+    parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     output = pathlib.Path(arguments.output)
     output.mkdir(parents=True, exist_ok=True)
@@ -176,7 +179,9 @@ def main():
     radii = []
     bridge_errors = []
     tracked_errors = []
+    tracked_frames = []
     tracked_slots = []
+    number = np.cumsum((flags & FLAG_SOF) != 0) - 1
     for slot, (i, q, flag, modulation, apply) in enumerate(zip(cl_i, cl_q, flags, cfg_modulation, cfg_apply)):
         out = model.step(cl_i=int(i), cl_q=int(q), cl_flags=int(flag), cfg_modulation=int(modulation),
                          cfg_apply=int(apply))
@@ -203,6 +208,7 @@ def main():
                 radii.append(abs(value) / abs(received) * amplitude[source])
             elif abs(received) > 0.5 and not flags[source] & (FLAG_PILOT | FLAG_HEADER):
                 tracked_errors.append(error)
+                tracked_frames.append(number[source])
                 tracked_slots.append(slot)
 
     (output / "stimulus.hex").write_text("\n".join(stimulus) + "\n")
@@ -213,11 +219,15 @@ def main():
     errors = np.array(errors)
     radii = np.array(radii)
     tracked_errors = np.array(tracked_errors)
+    tracked_frames = np.array(tracked_frames)
+    frame_rms = {int(frame): float(np.sqrt(np.mean(tracked_errors[tracked_frames == frame] ** 2)))
+                 for frame in np.unique(tracked_frames)}
     bridge_errors = np.array(bridge_errors)
     print(f"{len(stimulus)} slots, {len(errors)} valid symbols of frames with pilots checked, correction error rms {np.sqrt(np.mean(errors ** 2)):.4f} rad,"
           f" mean {np.mean(errors):+.4f} rad, radius mean {np.mean(radii):.4f}")
     print(f"{len(tracked_errors)} valid data symbols of frames without pilots checked, correction error rms"
-          f" {np.sqrt(np.mean(tracked_errors ** 2)):.4f} rad, worst {np.max(np.abs(tracked_errors)):.4f} rad")
+          f" {np.sqrt(np.mean(tracked_errors ** 2)):.4f} rad, worst {np.max(np.abs(tracked_errors)):.4f} rad,"
+          f" rms by frame " + ", ".join(f"{frame}: {rms:.4f}" for frame, rms in frame_rms.items()))
     print(f"{len(bridge_errors)} valid symbols extrapolated over a missed SOF checked, correction error rms"
           f" {np.sqrt(np.mean(bridge_errors ** 2)):.4f} rad, mean {np.mean(bridge_errors):+.4f} rad")
     sloped = [number for number, phases in flat_phases.items() if len(phases) > 1]
@@ -232,7 +242,7 @@ def main():
     if len(errors) == 0 or np.sqrt(np.mean(errors ** 2)) > 0.03 or abs(np.mean(radii) - 1) > 0.02:
         print("FAIL: the model's corrected symbols are off the ideal ones")
         sys.exit(1)
-    if len(tracked_errors) == 0 or np.sqrt(np.mean(tracked_errors ** 2)) > 0.05:
+    if len(tracked_errors) == 0 or max(frame_rms.values()) > 0.05:
         print("FAIL: the model's tracker does not follow the phase of frames without pilots")
         sys.exit(1)
 
