@@ -39,6 +39,14 @@ TRACK_BITS = 21
 TRACK_FRACTION = 5
 RING_THRESHOLD = 1264
 
+# 16APSK wrong-lock check: window of detected symbols, least sine sum, slip of 30 degrees, and
+# 7 cos and 7 sin of four times the angle at the middle of each 1/32 of a quarter turn
+CHECK_SYMBOLS = 1024
+CHECK_MARGIN = 250
+SLIP = 174763
+CHECK_COS = (7, 7, 6, 5, 4, 3, 2, 1, -1, -2, -3, -4, -5, -6, -7, -7, -7, -7, -6, -5, -4, -3, -2, -1, 1, 2, 3, 4, 5, 6, 7, 7)
+CHECK_SIN = (1, 2, 3, 4, 5, 6, 7, 7, 7, 7, 6, 5, 4, 3, 2, 1, -1, -2, -3, -4, -5, -6, -7, -7, -7, -7, -6, -5, -4, -3, -2, -1)
+
 
 def wrap(value, bits):
     value &= (1 << bits) - 1
@@ -192,6 +200,23 @@ def phase_error(x, y, z, mode):
     return 0
 
 
+def inner_terms(x, y, z, mode):
+    """Cosine and sine of four times the angle of a 16APSK inner-ring symbol, zero for every other symbol."""
+    if mode != MODE_16APSK or x >= RING_THRESHOLD:
+        return 0, 0
+    for shift in (5, 6):
+        x, y, z = micro_rotation(x, y, z, shift)
+    return CHECK_COS[z >> 9], CHECK_SIN[z >> 9]
+
+
+def slip(cosines, sines):
+    """Tracker correction at the end of a check window: 30 degrees when four times the inner ring's
+    mean angle lies more than 60 degrees from its place and the sine sum is clearly not noise."""
+    if abs(sines) > CHECK_MARGIN and 4 * abs(sines) > -7 * cosines:
+        return SLIP if sines < 0 else -SLIP
+    return 0
+
+
 def next_header_count(count, sof):
     if sof:
         return 1
@@ -248,6 +273,9 @@ class PilotPhase:
         # tracker
         self.detect = (0, 0, 0, MODE_OFF)
         self.track = 0
+        self.check_count = 0
+        self.check_cosines = 0
+        self.check_sines = 0
 
     def _write(self, cl_i, cl_q, cl_flags, busy):
         sof = bool(cl_flags & FLAG_SOF)
@@ -339,6 +367,8 @@ class PilotPhase:
     def step(self, cl_i, cl_q, cl_flags, cfg_modulation, cfg_apply):
         # tracker error from the detector's second slot, and its first slot on the output register
         error = phase_error(*self.detect)
+        cosine, sine = inner_terms(*self.detect)
+        detect_mode = self.detect[3]
         self.detect = detect_first(self.output["pp_i"], self.output["pp_q"], self.output_mode)
 
         # output register from the last CORDIC stage
@@ -362,10 +392,22 @@ class PilotPhase:
         if mode != MODE_OFF:
             phase = (phase + (self.track >> TRACK_FRACTION)) & 0xFFFF
         self.scaled = (scale(word_i, gain), scale(word_q, gain), phase, flags, mode)
+        self.check_cosines += cosine
+        self.check_sines += sine
         if mode == MODE_OFF:
             self.track = 0
+            self.check_count = 0
+            self.check_cosines = 0
+            self.check_sines = 0
         else:
-            self.track = (self.track + error) & ((1 << TRACK_BITS) - 1)
+            correction = 0
+            if detect_mode == MODE_16APSK:
+                if self.check_count == CHECK_SYMBOLS - 1:
+                    correction = slip(self.check_cosines, self.check_sines)
+                    self.check_cosines = 0
+                    self.check_sines = 0
+                self.check_count = (self.check_count + 1) % CHECK_SYMBOLS
+            self.track = (self.track + error + correction) & ((1 << TRACK_BITS) - 1)
 
         # interpolator, then the estimator's result moves into a free head
         busy = self.busy or self.result is not None

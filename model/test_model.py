@@ -11,6 +11,7 @@ import numpy as np
 
 import channel
 import float_reference
+import generator
 import maloja_sync
 import make_cases
 import pilot_phase
@@ -62,6 +63,17 @@ MARGIN_CASES = [
     make_cases.Case("qpsk_6db", make_cases.QPSK, True, True, frames=3, tail=1800, verify_count=0,
                     es_n0_db=6.0, frequency_offset=-1e-4, seed=32),
 ]
+
+# A 16APSK short frame without pilots at 9 dB whose data arrive 30 degrees off its header's
+# phase, where the outer ring alone holds the tracker. The wrong-lock check must bring every
+# block of data symbols back within the limit after two of its windows.
+WRONG_LOCK_ES_N0 = 13.0
+WRONG_LOCK_TURN = 30.0
+WRONG_LOCK_SETTLE = 2048
+WRONG_LOCK_BLOCK = 256
+WRONG_LOCK_LIMIT = 5.0
+WRONG_LOCK_LATENCY = 1542
+WRONG_LOCK_TAIL = 1600
 
 # A QPSK normal frame without pilots (32,490 symbols) at 10 dB with a carrier offset and
 # phase noise. Held at its header's phase, the frame turns by tens of degrees before its end.
@@ -292,6 +304,77 @@ def check_tracking(case, samples, stream, fields, report):
                          "pass" if passed else "fail", "%.2e" % ser_limit, passed)
 
 
+@contextlib.contextmanager
+def wrong_lock_unchecked():
+    """The tracker before the 16APSK wrong-lock check."""
+    slip = pilot_phase.slip
+    pilot_phase.slip = lambda cosines, sines: 0
+    try:
+        yield
+    finally:
+        pilot_phase.slip = slip
+
+
+def wrong_lock_blocks(seed=51):
+    """Mean phase error (degrees) of every block of data symbols of a 16APSK frame without pilots
+    whose data arrive 30 degrees off its header, through the pilot phase model alone."""
+    rng = np.random.default_rng(seed)
+    fields = plframe.frame_fields(plframe.SIXTEEN_APSK, True, False)
+    quadrants = plframe.header_quadrants(plframe.default_modcod(plframe.SIXTEEN_APSK), True, False)
+    points = generator.constellation(generator.APSK16, "3/4")
+    lead = 700
+    length = len(fields)
+    count = lead + length + WRONG_LOCK_TAIL
+    sent = np.exp(2j * np.pi * rng.random(count))
+    flags = np.zeros(count, dtype=np.int64)
+    data = np.zeros(count, dtype=bool)
+    for index, field in enumerate(fields):
+        slot = lead + index
+        flags[slot] = pilot_phase.FLAG_VALID | 1 << 5 | 1 << 7
+        if field == plframe.FIELD_HEADER:
+            sent[slot] = np.exp(1j * (np.pi / 4 + np.pi / 2 * quadrants[index]))
+            if index < plframe.SOF_SYMBOLS:
+                flags[slot] |= pilot_phase.FLAG_KNOWN | int(quadrants[index]) << pilot_phase.FLAG_REF_SHIFT
+            flags[slot] |= pilot_phase.FLAG_SOF if index == 0 else 0
+            flags[slot] |= pilot_phase.FLAG_FIELD_LAST if index == plframe.SOF_SYMBOLS - 1 else 0
+        else:
+            flags[slot] &= ~(1 << 5)
+            sent[slot] = points[rng.integers(len(points))]
+            data[slot] = True
+    turn = np.where(data, np.radians(WRONG_LOCK_TURN), 0.0)
+    sigma = math.sqrt(0.5 * 10.0 ** (-WRONG_LOCK_ES_N0 / 10.0))
+    received = (sent * np.exp(1j * (turn + 0.4)) + sigma * (rng.normal(size=count) + 1j * rng.normal(size=count))) * 1024
+    model = pilot_phase.PilotPhase()
+    output = np.zeros(count, dtype=complex)
+    for slot in range(count):
+        out = model.step(cl_i=int(np.clip(np.round(received[slot].real), -8192, 8191)),
+                         cl_q=int(np.clip(np.round(received[slot].imag), -8192, 8191)),
+                         cl_flags=int(flags[slot]), cfg_modulation=2, cfg_apply=int(slot == 0))
+        source = slot - WRONG_LOCK_LATENCY
+        if source >= 0:
+            output[source] = complex(out["pp_i"], out["pp_q"])
+    products = (output * np.conj(sent))[data]
+    return [np.degrees(np.angle(np.sum(products[first:first + WRONG_LOCK_BLOCK])))
+            for first in range(0, len(products) - WRONG_LOCK_BLOCK + 1, WRONG_LOCK_BLOCK)]
+
+
+def check_wrong_lock(report):
+    settled = WRONG_LOCK_SETTLE // WRONG_LOCK_BLOCK
+    for label, unchecked in (("wrong-lock check", False), ("no wrong-lock check", True)):
+        with wrong_lock_unchecked() if unchecked else contextlib.nullcontext():
+            blocks = wrong_lock_blocks()
+        worst = max(blocks[settled:], key=abs)
+        print("  %s: mean phase of %d-symbol blocks %s" % (label, WRONG_LOCK_BLOCK,
+                                                         " ".join("%.1f" % block for block in blocks)))
+        passed = abs(worst) <= WRONG_LOCK_LIMIT
+        if unchecked:
+            report.check("16APSK 30° off without the check fails", "fails" if not passed else "passes",
+                         "fails", not passed)
+        else:
+            report.check("16APSK 30° off, worst block after %d symbols" % WRONG_LOCK_SETTLE, float(worst),
+                         "%.1f°" % WRONG_LOCK_LIMIT, passed, "°")
+
+
 def run_case(case, report, fault=None, verbose=False):
     started = time.time()
     stream = case.stream()
@@ -425,6 +508,9 @@ def main():
     for case in cases:
         if case.name in names:
             run_case(case, report, arguments.fault, arguments.verbose)
+    if not arguments.cases or "apsk_wrong_lock" in names:
+        print("apsk_wrong_lock")
+        check_wrong_lock(report)
 
     print("%d passed, %d failed" % (report.passed, report.failed))
     return 1 if report.failed else 0

@@ -383,6 +383,196 @@ module pilot_phase
     endcase
   end
 
+  // Wrong-lock check for 16APSK. The outer ring repeats every 30 degrees, so the loop can
+  // settle 30 or 60 degrees off, and only the inner ring tells. Over every 1,024 detected
+  // symbols we sum the cosine and sine of four times each inner-ring angle (7 units, 1/32 of a
+  // quarter turn a step), which point to 180 degrees in a correct lock and to 180 -+ 120 degrees
+  // in a slip. When the sine sum stands out of the noise and the angle of the sums is more than
+  // 60 degrees from 180, the tracking phase moves by 30 degrees.
+  localparam logic [9:0] CHECK_LAST = 10'd1023;
+  localparam logic signed [13:0] CHECK_MARGIN = 14'sd250;
+  localparam logic [20:0] SLIP = 21'd174763;
+
+  logic              inner;
+  logic signed [3:0] inner_cos;
+  logic signed [3:0] inner_sin;
+
+  assign inner = second_stage_mode == 2'd3 && second_stage_x < RING_THRESHOLD;
+
+  always_comb begin
+    case (second_stage_z[13:9])
+      5'd0: begin
+        inner_cos = 4'sd7;
+        inner_sin = 4'sd1;
+      end
+      5'd1: begin
+        inner_cos = 4'sd7;
+        inner_sin = 4'sd2;
+      end
+      5'd2: begin
+        inner_cos = 4'sd6;
+        inner_sin = 4'sd3;
+      end
+      5'd3: begin
+        inner_cos = 4'sd5;
+        inner_sin = 4'sd4;
+      end
+      5'd4: begin
+        inner_cos = 4'sd4;
+        inner_sin = 4'sd5;
+      end
+      5'd5: begin
+        inner_cos = 4'sd3;
+        inner_sin = 4'sd6;
+      end
+      5'd6: begin
+        inner_cos = 4'sd2;
+        inner_sin = 4'sd7;
+      end
+      5'd7: begin
+        inner_cos = 4'sd1;
+        inner_sin = 4'sd7;
+      end
+      5'd8: begin
+        inner_cos = -4'sd1;
+        inner_sin = 4'sd7;
+      end
+      5'd9: begin
+        inner_cos = -4'sd2;
+        inner_sin = 4'sd7;
+      end
+      5'd10: begin
+        inner_cos = -4'sd3;
+        inner_sin = 4'sd6;
+      end
+      5'd11: begin
+        inner_cos = -4'sd4;
+        inner_sin = 4'sd5;
+      end
+      5'd12: begin
+        inner_cos = -4'sd5;
+        inner_sin = 4'sd4;
+      end
+      5'd13: begin
+        inner_cos = -4'sd6;
+        inner_sin = 4'sd3;
+      end
+      5'd14: begin
+        inner_cos = -4'sd7;
+        inner_sin = 4'sd2;
+      end
+      5'd15: begin
+        inner_cos = -4'sd7;
+        inner_sin = 4'sd1;
+      end
+      5'd16: begin
+        inner_cos = -4'sd7;
+        inner_sin = -4'sd1;
+      end
+      5'd17: begin
+        inner_cos = -4'sd7;
+        inner_sin = -4'sd2;
+      end
+      5'd18: begin
+        inner_cos = -4'sd6;
+        inner_sin = -4'sd3;
+      end
+      5'd19: begin
+        inner_cos = -4'sd5;
+        inner_sin = -4'sd4;
+      end
+      5'd20: begin
+        inner_cos = -4'sd4;
+        inner_sin = -4'sd5;
+      end
+      5'd21: begin
+        inner_cos = -4'sd3;
+        inner_sin = -4'sd6;
+      end
+      5'd22: begin
+        inner_cos = -4'sd2;
+        inner_sin = -4'sd7;
+      end
+      5'd23: begin
+        inner_cos = -4'sd1;
+        inner_sin = -4'sd7;
+      end
+      5'd24: begin
+        inner_cos = 4'sd1;
+        inner_sin = -4'sd7;
+      end
+      5'd25: begin
+        inner_cos = 4'sd2;
+        inner_sin = -4'sd7;
+      end
+      5'd26: begin
+        inner_cos = 4'sd3;
+        inner_sin = -4'sd6;
+      end
+      5'd27: begin
+        inner_cos = 4'sd4;
+        inner_sin = -4'sd5;
+      end
+      5'd28: begin
+        inner_cos = 4'sd5;
+        inner_sin = -4'sd4;
+      end
+      5'd29: begin
+        inner_cos = 4'sd6;
+        inner_sin = -4'sd3;
+      end
+      5'd30: begin
+        inner_cos = 4'sd7;
+        inner_sin = -4'sd2;
+      end
+      default: begin
+        inner_cos = 4'sd7;
+        inner_sin = -4'sd1;
+      end
+    endcase
+  end
+
+  logic signed [13:0] check_cosines;
+  logic signed [13:0] check_sines;
+  logic [9:0]         check_count;
+  logic               window_end;
+  logic signed [13:0] sines_magnitude;
+  logic signed [16:0] sines_scaled;
+  logic signed [16:0] cosines_scaled;
+  logic               slipped;
+  logic [20:0]        correction;
+
+  assign window_end = second_stage_mode == 2'd3 && check_count == CHECK_LAST;
+  assign sines_magnitude = check_sines[13] ? -check_sines : check_sines;
+  assign sines_scaled = 17'(sines_magnitude) <<< 2;
+  assign cosines_scaled = 17'(check_cosines) - (17'(check_cosines) <<< 3);
+  assign slipped = window_end && sines_magnitude > CHECK_MARGIN && sines_scaled > cosines_scaled;
+  assign correction = !slipped ? 21'd0 : check_sines[13] ? SLIP : -SLIP;
+
+  // sums load in phase 1, once the detector's angle is final
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_cosines <= '0;
+      check_sines <= '0;
+      check_count <= '0;
+    end else if (slot_phase == 2'd1) begin
+      if (inner) begin
+        check_cosines <= check_cosines + 14'(inner_cos);
+        check_sines <= check_sines + 14'(inner_sin);
+      end
+    end else if (slot_phase == 2'd2) begin
+      if (symbol_mode == 2'd0 || window_end) begin
+        check_cosines <= '0;
+        check_sines <= '0;
+      end
+      if (symbol_mode == 2'd0) begin
+        check_count <= '0;
+      end else if (second_stage_mode == 2'd3) begin
+        check_count <= check_count + 10'd1;
+      end
+    end
+  end
+
   // first-order loop, gain 2^-5
   logic [20:0] track_phase;
 
@@ -393,7 +583,7 @@ module pilot_phase
       if (symbol_mode == 2'd0) begin
         track_phase <= '0;
       end else begin
-        track_phase <= track_phase + 21'(error);
+        track_phase <= track_phase + 21'(error) + correction;
       end
     end
   end

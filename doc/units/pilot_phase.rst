@@ -239,7 +239,7 @@ The phase error e is Z less the nearest decision angle of the mode, in the range
 
 * Mode 1: e = Z - 8,192.
 * Mode 2: e is the low 13 bits of Z read as a signed number.
-* Mode 3: e = Z - 2,731 below 5,461, e = Z - 8,192 below 10,923, and e = Z - 13,653 above. A symbol whose X before micro-rotation 5 is below 1,264 (radius 192, with the CORDIC gain of 1.6457 at that point and the two fraction bits) lies on the inner ring and gives e = 0, because its angle is about three times noisier than the outer ring's. The last two micro-rotations move X by less than 0.2%, so the second slot only turns the angle. The threshold lies between the rings at every code rate (inner radius 92 to 112, outer near 290 at the output's scale), so no ring ratio needs to be set.
+* Mode 3: e = Z - 2,731 below 5,461, e = Z - 8,192 below 10,923, and e = Z - 13,653 above. A symbol whose X before micro-rotation 5 is below 1,264 (radius 192, with the CORDIC gain of 1.6457 at that point and the two fraction bits) lies on the inner ring and gives e = 0, because its angle is about three times noisier than the outer ring's. The inner ring serves the wrong-lock check instead (see below). The last two micro-rotations move X by less than 0.2%, so the second slot only turns the angle. The threshold lies between the rings at every code rate (inner radius 92 to 112, outer near 290 at the output's scale), so no ring ratio needs to be set.
 * Mode 0: e = 0.
 
 Loop
@@ -248,13 +248,52 @@ Loop
 The tracker is a first-order loop. Its phase register T has 21 bits, 5 of them fraction bits, and at the end of every slot it becomes::
 
     T' = 0          when the symbol in the interpolator register has mode 0
-    T' = T + e      otherwise (modulo 2^21)
+    T' = T + e + c  otherwise (modulo 2^21)
 
-which is a loop gain of 2^-5. The scaler turns a symbol of mode other than 0 by its interpolated phase plus T >> 5, and a symbol of mode 0 by the interpolated phase alone. T therefore starts from zero at the first data symbol after every header, and any error still in the detector when a header arrives is dropped, because the header's 90 symbols are longer than the loop's delay.
+which is a loop gain of 2^-5. The correction c is 0 except at the end of a window of the 16APSK wrong-lock check (below). The scaler turns a symbol of mode other than 0 by its interpolated phase plus T >> 5, and a symbol of mode 0 by the interpolated phase alone. T therefore starts from zero at the first data symbol after every header, and any error still in the detector when a header arrives is dropped, because the header's 90 symbols are longer than the loop's delay.
 
 The detector spends two slots on each symbol. In the slot after the symbol reaches the output register, phase 0 turns it into the first quadrant and makes the first micro-rotation, and phases 1 and 2 make two micro-rotations each. In the next slot, phase 0 makes the last two micro-rotations and phase 2 adds e to T. An error therefore reaches the rotation of the symbol seven places behind its own symbol: with symbol n in the interpolator register in slot u, its error is in T from slot u + 7 on, and the symbol in the interpolator register then is n + 7.
 
-With a gain of 2^-5 and a delay of seven symbols the loop is well damped (gain times delay 0.22). At 10 dB Es/N0 the QPSK angle noise of about 13 degrees rms leaves about 1.6 degrees rms in T. A residual frequency f (cycles a symbol) leaves a steady lag of 32 f turns, 0.23 degrees at 2e-5. The tracker can slip by a multiple of the decision spacing if the noise is strong enough, as every decision-directed loop can. The next header then starts the frame after it afresh.
+With a gain of 2^-5 and a delay of seven symbols the loop is well damped (gain times delay 0.22). At 10 dB Es/N0 the QPSK angle noise of about 13 degrees rms leaves about 1.6 degrees rms in T. A residual frequency f (cycles a symbol) leaves a steady lag of 32 f turns, 0.23 degrees at 2e-5. The tracker can slip by a multiple of the decision spacing if the noise is strong enough, as every decision-directed loop can. The next header then starts the frame after it afresh. In QPSK and 8PSK the decision spacing equals the constellation's own symmetry, so a slip only turns the symbols by a quarter turn, or an eighth in 8PSK, which the next header settles. In 16APSK it does not, and the next section deals with it.
+
+Wrong lock in 16APSK
+~~~~~~~~~~~~~~~~~~~~
+
+The outer ring's decisions lie every 30 degrees, but the constellation repeats only every 90 degrees, and the inner ring gives no error. A tracker that has slipped by 30 or 60 degrees therefore sits as still as a correct one, and every symbol after it is wrong. Only the inner ring tells the two apart. Its four points lie at 45 degrees within the quarter turn in a correct lock, and at 15 or 75 degrees after a slip.
+
+The inner ring is noisy, though. At 9 dB Es/N0 its angle noise is about 36 degrees rms, and folded into the quarter turn the mean angle error moves by only about 1.3 degrees for a 30-degree slip, against 1.6 degrees rms of noise in a window of 1,024 symbols. We therefore take the circular mean of four times the angle, which makes the four inner points one and keeps more of the signal. For every inner-ring symbol (mode 3, X below the ring threshold) the final detector angle Z picks one of 32 entries of a table of round(7 cos(2 pi (k + 0.5) / 32)) and round(7 sin(2 pi (k + 0.5) / 32)), with k the top five bits of Z, and the two values are added into a cosine sum C and a sine sum S (signed 14 bits, which cannot overflow in a window). A correct lock points (C, S) to 180 degrees, and a slip of +30 or -30 degrees to 60 or 300 degrees.
+
+The window is 1,024 symbols of mode 3 in the detector's second slot. At the end of the window, 30 degrees (174,763 units of T) are added to the tracker's update when::
+
+    |S| > 250   and   4 |S| > -7 C
+
+with the sign of the correction opposite to the sign of S. The first condition asks that the sine sum stand clear of the noise (its rms is about 80 over the roughly 256 inner symbols of a window), and the second that the angle of (C, S) lie more than 60 degrees from 180, which is a slip of more than 15 degrees. Both sums restart at every window, and the window, like T, restarts at every symbol of mode 0. The sums load in phase 1, once the detector's angle is final, and the decision goes into T's update in phase 2.
+
+Simulated on exact angles and radii with random 16APSK data (ring ratio 2.85), 3,000 windows per point, the rule gives the following rates per window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Es/N0
+     - correction in a correct lock
+     - correction after a 30-degree slip
+   * - 9 dB
+     - 0.1%
+     - 2%
+   * - 11 dB
+     - 0.03%
+     - 32%
+   * - 12 dB
+     - 0
+     - 76%
+   * - 13 dB
+     - 0
+     - 98%
+   * - 14 dB
+     - 0
+     - 100%
+
+The check is meant for the operating range of 16APSK, above about 11 dB. Below it the inner ring carries too little phase information to decide within 1,024 symbols, and the margin keeps the check from moving a correct lock instead.
 
 Timing and latency
 ------------------
@@ -319,7 +358,9 @@ Synthesis against the slow corner (1.08 V, 125 C) with a 7.407 ns clock gives th
 
 The unit is more than twice the 4,000 cells that the plan set aside. The strip and multiplexer registers, the 14 by 15 multiplier and the four CORDIC stages account for most of the difference, and the tracker adds about 1,470 cells (7,772 before it), of which 107 are its own registers and the rest its six micro-rotations, the quarter-turn fold, the error and the two phase adders. Nearly every register loads once a slot on an enable, which the unit synthesized alone builds as a multiplexer, because the kit has no enable flop. In the block synthesis turns these enables into clock gates whose test enables are joined to ``scan_en`` at the scan stitch. Synthesized alone before the tracker was added, the unit came to 6,585 cells with such gates against 7,772 without.
 
-Every path meets the clock, with 0.14 ns to spare. The longest ones (about 6.8 ns of 6.96 ns available) are the vectoring CORDIC's step, the tracker's two chained micro-rotations in its first slot and the interpolator's phase accumulator. The SRAM read path, from the clock at the macro through its 5.13 ns access to the strip register, has 1.6 ns of slack.
+The rules for frames without pilots that came later (the phase step cleared at the pop of their header, the mode of a bridged frame and the 16APSK wrong-lock check) add about 600 cells: the unit synthesized alone with registers kept by name came to 9,430 cells (1,148 registers) before them and 10,030 (1,188 registers) after, most of the difference being the check's two sums, table and window count. The check's decision into the tracker's update is then the latest path, at 6.84 ns with 0.11 ns to spare, next to the estimator's divider and the interpolator's accumulators (6.82 to 6.83 ns).
+
+Before those rules, every path met the clock with 0.14 ns to spare. The longest ones (about 6.8 ns of 6.96 ns available) are the vectoring CORDIC's step, the tracker's two chained micro-rotations in its first slot and the interpolator's phase accumulator. The SRAM read path, from the clock at the macro through its 5.13 ns access to the strip register, has 1.6 ns of slack.
 
 Verification
 ------------
@@ -350,7 +391,7 @@ The unit test in ``tests/units/pilot_phase`` (``run.sh``) builds a stream of ele
      - off
      - missed
    * - 6
-     - 16APSK short, reserved code 3
+     - 16APSK short, reserved code 3, data 30 degrees off the header
      - off
      - found
    * - 7
@@ -370,9 +411,9 @@ The unit test in ``tests/units/pilot_phase`` (``run.sh``) builds a stream of ele
      - on
      - found
 
-Frame 4 follows a frame with pilots, the modulation changes at the missed SOF of frame 5, and the pilots go off at the missed SOF of frame 8. The missed SOFs carry random symbols and no KNOWN, FIELD_LAST or REF. The symbols carry a carrier offset of 2e-5 cycles a symbol with Wiener phase noise (7e-4 rad a symbol), an amplitude of 0.78 with a 5% ripple, and noise. The apply strobe comes five slots before each SOF, and the landed modulation already moves on to the next frame's value ten slots after the SOF, before the header closes, so only a correct applied copy gives the right mode. The RTL runs with the kit's SRAM model and is compared with the slot model in every slot, 94,988 slots in all. The script then flips one bit of one expected output, once in the middle of the run and once on the last tracked symbol, and must see the testbench fail both times.
+Frame 4 follows a frame with pilots, the modulation changes at the missed SOF of frame 5, and the pilots go off at the missed SOF of frame 8. The data of frame 6 are sent turned by 30 degrees against its header, so its tracker starts in a wrong lock. The missed SOFs carry random symbols and no KNOWN, FIELD_LAST or REF. The symbols carry a carrier offset of 2e-5 cycles a symbol with Wiener phase noise (7e-4 rad a symbol), an amplitude of 0.78 with a 5% ripple, and noise. The apply strobe comes five slots before each SOF, and the landed modulation already moves on to the next frame's value ten slots after the SOF, before the header closes, so only a correct applied copy gives the right mode. The RTL runs with the kit's SRAM model and is compared with the slot model in every slot, 94,988 slots in all. The script then flips one bit of one expected output, once in the middle of the run and once on the last tracked symbol, and must see the testbench fail both times.
 
-The generator also checks the model itself. Over the frames with pilots, the correction applied to each valid symbol is compared with the channel's own phase and amplitude, and it fails above 0.03 rad rms or a 2% radius error (measured 0.014 rad and 0.1%). The symbols extrapolated across the missed SOF of the 8PSK frame are checked apart, and they fail above 0.06 rad rms (measured 0.022 rad). That limit is about one and a half times what the phase noise typically gives over the stretch, but the noise varies from one seed to the next: over seeds 1 to 6 the figure ranged from 0.017 to 0.105 rad, and seeds 5 and 6 exceed the limit. Over the data symbols of every frame without pilots the phase alone is checked, and it fails above 0.05 rad rms in any frame (measured 0.008 to 0.010 rad). With the tracker's error held at zero the worst frame reaches 1.43 rad, and the RTL then differs from that model in 31,163 slots. In every frame without pilots whose header was found, the interpolated phase of the data symbols (before the tracker) must also stay at the header's phase.
+The generator also checks the model itself. Over the frames with pilots, the correction applied to each valid symbol is compared with the channel's own phase and amplitude, and it fails above 0.03 rad rms or a 2% radius error (measured 0.014 rad and 0.1%). The symbols extrapolated across the missed SOF of the 8PSK frame are checked apart, and they fail above 0.06 rad rms (measured 0.022 rad). That limit is about one and a half times what the phase noise typically gives over the stretch, but the noise varies from one seed to the next: over seeds 1 to 6 the figure ranged from 0.017 to 0.105 rad, and seeds 5 and 6 exceed the limit. Over the data symbols of every frame without pilots the phase alone is checked, and it fails above 0.05 rad rms in any frame (measured 0.008 to 0.010 rad). With the tracker's error held at zero the worst frame reaches 1.43 rad, and the RTL then differs from that model in 31,163 slots. In every frame without pilots whose header was found, the interpolated phase of the data symbols (before the tracker) must also stay at the header's phase. In frame 6, from its 2,049th data symbol on, the correction less the 30-degree turn must have a mean within 5 degrees and an rms of at most 0.05 rad (measured +0.25 degrees).
 
 The checks caught each of the three faults below in the model, and the RTL from before each fix differs from the fixed model:
 
@@ -388,6 +429,9 @@ The checks caught each of the three faults below in the model, and the RTL from 
    * - a missed SOF loads the bridged frame's mode
      - 0.40 rad in frame 5, 0.11 rad in frame 8
      - 13,660
+   * - the 16APSK wrong-lock check
+     - frame 6 stays 30.3 degrees off
+     - 3,020
 
 The same testbench also passes in four-state simulation, so no output is unknown after reset.
 
@@ -405,5 +449,7 @@ The block model's own test (``model/test_model.py``) runs a QPSK normal frame wi
    * - tracker
      - 0.4 degrees
      - 2.1e-3 (AWGN 1.6e-3)
+
+The test also runs ``apsk_wrong_lock``, a 16APSK short frame without pilots through the pilot phase model alone, at 13 dB Es/N0, whose data arrive 30 degrees off its header's phase. Every block of 256 data symbols from the 2,049th on must have a mean phase error within 5 degrees (worst measured 1.6 degrees, and 1.3 to 2.2 degrees over four other seeds), and the same frame must fail without the wrong-lock check (30 degrees in every block). At 12 dB the first window still catches the slip for the committed seed, but only in about three windows of four, and at 9 dB the check does not act (see the section on wrong lock in 16APSK).
 
 The same test runs the lock_loss case, 16APSK short frames at 20 dB in which one SOF is faded, two pairs of SOFs are lost and bridged, and a third loss in a row sends the frame synchronizer back to search. The test learns from the frame synchronizer's flags which SOFs were lost. A segment next to a lost SOF (the first data segment of a frame whose SOF was lost, and the last segment before a lost SOF or a loss of lock) is extrapolated and is held to a mean phase of 20 degrees. Every other segment, and every frame after the losses, keeps the normal limits of 5 degrees and a data MER within 4 dB of the Es/N0, where a frame with an extrapolated segment has its MER taken over its other data segments. Over six seeds the 54 extrapolated segments had an rms mean phase of 5 degrees and a worst of 16 degrees. With the committed seed the worst is 7.9 degrees, and all 35 checks pass, against 16 failures (up to 162 degrees) when the lost header still acts as a known field.

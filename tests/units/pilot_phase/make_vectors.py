@@ -45,6 +45,13 @@ FRAMES = (
     (plframe.SIXTEEN_APSK, True, True, True, APSK, False),
 )
 
+# The data of the 16APSK frame without pilots arrive 30 degrees off its header, where only the
+# wrong-lock check brings the tracker back. Its first 2,048 data symbols are left out of the
+# phase check.
+TURNED_FRAME = 6
+TURN = np.radians(30.0)
+SETTLE_SYMBOLS = 2048
+
 # Rms correction error allowed where the phase is extrapolated over a missed SOF. The phase
 # noise alone gives about 0.04 rad over the 2,970 symbols of the 8PSK bridge, and a phase held
 # at the last field gives 0.15 rad.
@@ -114,9 +121,12 @@ def stream(seed):
     lead = 700
     parts = [(np.exp(2j * np.pi * generator.random(lead)), np.zeros(lead, dtype=np.int64))]
     starts = []
-    for modulation, short, pilots, valid, _, missed in FRAMES:
+    for number, (modulation, short, pilots, valid, _, missed) in enumerate(FRAMES):
         starts.append(sum(len(part[0]) for part in parts))
-        parts.append(frame(modulation, short, pilots, valid, missed, generator))
+        symbols, flags = frame(modulation, short, pilots, valid, missed, generator)
+        if number == TURNED_FRAME:
+            symbols = np.where(flags & FLAG_HEADER, symbols, symbols * np.exp(1j * TURN))
+        parts.append((symbols, flags))
     parts.append((np.zeros(LATENCY + 10, dtype=complex), np.zeros(LATENCY + 10, dtype=np.int64)))
     symbols = np.concatenate([part[0] for part in parts])
     flags = np.concatenate([part[1] for part in parts])
@@ -151,6 +161,10 @@ def bridged_symbols(flags):
 def flat_frames(flags):
     """Frame number of every data symbol of a frame without pilots whose header was found, else -1."""
     number = np.cumsum((flags & FLAG_SOF) != 0) - 1
+    data = (flags & (FLAG_HEADER | FLAG_PILOT)) == 0
+    turned = np.flatnonzero((number == TURNED_FRAME) & data)
+    settled = turned[SETTLE_SYMBOLS]
+    turn_errors = []
     found = np.zeros(len(flags), dtype=bool)
     starts = np.flatnonzero(flags & FLAG_SOF)
     found[starts] = (flags[starts] & FLAG_KNOWN) != 0
@@ -182,6 +196,10 @@ def main():
     tracked_frames = []
     tracked_slots = []
     number = np.cumsum((flags & FLAG_SOF) != 0) - 1
+    data = (flags & (FLAG_HEADER | FLAG_PILOT)) == 0
+    turned = np.flatnonzero((number == TURNED_FRAME) & data)
+    settled = turned[SETTLE_SYMBOLS]
+    turn_errors = []
     for slot, (i, q, flag, modulation, apply) in enumerate(zip(cl_i, cl_q, flags, cfg_modulation, cfg_apply)):
         out = model.step(cl_i=int(i), cl_q=int(q), cl_flags=int(flag), cfg_modulation=int(modulation),
                          cfg_apply=int(apply))
@@ -206,6 +224,10 @@ def main():
             elif abs(received) > 0.5 and flags[source] & FLAG_PILOTS_ON:
                 errors.append(error)
                 radii.append(abs(value) / abs(received) * amplitude[source])
+            elif abs(received) > 0.5 and number[source] == TURNED_FRAME and data[source]:
+                error = np.angle(np.exp(1j * (error + TURN)))
+                if source >= settled:
+                    turn_errors.append(error)
             elif abs(received) > 0.5 and not flags[source] & (FLAG_PILOT | FLAG_HEADER):
                 tracked_errors.append(error)
                 tracked_frames.append(number[source])
@@ -230,6 +252,14 @@ def main():
           f" rms by frame " + ", ".join(f"{frame}: {rms:.4f}" for frame, rms in frame_rms.items()))
     print(f"{len(bridge_errors)} valid symbols extrapolated over a missed SOF checked, correction error rms"
           f" {np.sqrt(np.mean(bridge_errors ** 2)):.4f} rad, mean {np.mean(bridge_errors):+.4f} rad")
+    turn_errors = np.array(turn_errors)
+    print(f"{len(turn_errors)} valid data symbols of the frame turned by 30 degrees checked after the first"
+          f" {SETTLE_SYMBOLS}, mean {np.degrees(np.mean(turn_errors)):+.2f} degrees,"
+          f" worst {np.degrees(np.max(np.abs(turn_errors))):.2f} degrees")
+    if len(turn_errors) == 0 or abs(np.degrees(np.mean(turn_errors))) > 5 \
+            or np.sqrt(np.mean(turn_errors ** 2)) > 0.05:
+        print("FAIL: the tracker stays in a wrong lock of the 16APSK frame")
+        sys.exit(1)
     sloped = [number for number, phases in flat_phases.items() if len(phases) > 1]
     print(f"{len(flat_phases)} frames without pilots after a found header checked for a flat interpolated phase,"
           f" {len(sloped)} sloped")
