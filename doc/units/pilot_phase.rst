@@ -360,7 +360,7 @@ The unit is more than twice the 4,000 cells that the plan set aside. The strip a
 
 The rules for frames without pilots that came later (the phase step cleared at the pop of their header, the mode of a bridged frame and the 16APSK wrong-lock check) add about 600 cells: the unit synthesized alone with registers kept by name came to 9,430 cells (1,148 registers) before them and 10,030 (1,188 registers) after, most of the difference being the check's two sums, table and window count. The check's decision into the tracker's update is then the latest path, at 6.84 ns with 0.11 ns to spare, next to the estimator's divider and the interpolator's accumulators (6.82 to 6.83 ns).
 
-Before those rules, every path met the clock with 0.14 ns to spare. The longest ones (about 6.8 ns of 6.96 ns available) are the vectoring CORDIC's step, the tracker's two chained micro-rotations in its first slot and the interpolator's phase accumulator. The SRAM read path, from the clock at the macro through its 5.13 ns access to the strip register, has 1.6 ns of slack.
+Before those rules, every path met the clock with 0.14 ns to spare. The longest ones (about 6.8 ns of 6.96 ns available) were the vectoring CORDIC's step, the tracker's two chained micro-rotations in its first slot and the interpolator's phase accumulator. The SRAM read path, from the clock at the macro through its 5.13 ns access to the strip register, has 1.6 ns of slack.
 
 Verification
 ------------
@@ -415,20 +415,20 @@ Frame 4 follows a frame with pilots, the modulation changes at the missed SOF of
 
 The generator also checks the model itself. Over the frames with pilots, the correction applied to each valid symbol is compared with the channel's own phase and amplitude, and it fails above 0.03 rad rms or a 2% radius error (measured 0.014 rad and 0.1%). The symbols extrapolated across the missed SOF of the 8PSK frame are checked apart, and they fail above 0.06 rad rms (measured 0.022 rad). That limit is about one and a half times what the phase noise typically gives over the stretch, but the noise varies from one seed to the next: over seeds 1 to 6 the figure ranged from 0.017 to 0.105 rad, and seeds 5 and 6 exceed the limit. Over the data symbols of every frame without pilots the phase alone is checked, and it fails above 0.05 rad rms in any frame (measured 0.008 to 0.010 rad). With the tracker's error held at zero the worst frame reaches 1.43 rad, and the RTL then differs from that model in 31,163 slots. In every frame without pilots whose header was found, the interpolated phase of the data symbols (before the tracker) must also stay at the header's phase. In frame 6, from its 2,049th data symbol on, the correction less the 30-degree turn must have a mean within 5 degrees and an rms of at most 0.05 rad (measured +0.25 degrees).
 
-The checks caught each of the three faults below in the model, and the RTL from before each fix differs from the fixed model:
+The generator's checks fail the model without each of the three rules for frames without pilots, and the RTL from before each rule (with the rules above it in the table) differs from the model:
 
 .. list-table::
    :header-rows: 1
 
    * - rule
-     - model before the fix
+     - model without the rule
      - RTL slots that differ
    * - the pop of a header of a frame without pilots clears the phase step
      - frames 4, 6 and 9 sloped
-     - 26,482 (before this and the next rule)
+     - 27,903
    * - a missed SOF loads the bridged frame's mode
      - 0.40 rad in frame 5, 0.11 rad in frame 8
-     - 13,660
+     - 16,680
    * - the 16APSK wrong-lock check
      - frame 6 stays 30.3 degrees off
      - 3,020
