@@ -177,7 +177,7 @@ def flat_frames(flags):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", required=True)
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seed", type=int, default=5)
     arguments = parser.parse_args()
     output = pathlib.Path(arguments.output)
     output.mkdir(parents=True, exist_ok=True)
