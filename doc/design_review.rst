@@ -6,7 +6,8 @@ cases through it. Findings R1 to R9 came from that review, and D1 to D6 were fou
 interface was written from the plan. The plan was changed for the two-step flush, the discard
 rules and the restart conditions, and a second independent review of the changed plan gave F1 to
 F15. T1 was not found by a reviewer but by a failing check of the reference model's own test.
-The fixes of D1 and T1 came after the second review and have not been reviewed themselves. Each
+A third independent review, of the tracker for frames without pilots, the T1 fix and the clock
+gating, gave G1 to G9. Each
 row gives the failing case, its severity, the fix now in the plan or the reason for none, and the
 check that covers it. Bench runs are named by their plusargs.
 
@@ -278,3 +279,71 @@ check that covers it. Bench runs are named by their plusargs.
        synchronizer (bridged header) and pilot phase estimator (bridged misses with and without
        pilots), which both fail on the RTL from before the fix, the carrier unit test, which
        fails when the bridged header is flagged as known, and ``test=apsk16``
+   * - G1
+     - The tracker for frames without pilots was checked only for QPSK at 10 dB. A
+       floating-point estimate over 200 normal frames a point slipped almost every frame at each
+       modulation's lowest DVB-S2 threshold (QPSK at -2.35 dB, 8PSK at 5.5 dB, 16APSK at 9 dB),
+       and a slip spoils the rest of the frame.
+     - high
+     - Hard decisions are the limit, not the loop gain. The specification states the points
+       above which frames without pilots are supported, and that lower carriers need pilots.
+     - none in the project's own tests below 10 dB; open
+   * - G2
+     - In 16APSK the tracker judged the outer ring, which repeats every 30 degrees, while the
+       inner ring gave no error, so a tracker 30 or 60 degrees off stayed there (82 of 300
+       frames at 9 dB in the reviewer's estimate).
+     - high
+     - A wrong-lock check sums the cosine and sine of four times each inner-ring angle over
+       1,024 data symbols and turns the tracker by 30 degrees when the sums point to a slip. It
+       catches 76% of slips a window at 12 dB and 98% at 13 dB, but only 2% at 9 dB.
+     - the model's ``apsk_wrong_lock`` case at 13 dB (worst block 1.6 degrees after 2,048
+       symbols, 30 degrees without the check), and the pilot phase unit test; below 12 dB open
+   * - G3
+     - Across a bridged SOF one segment's slope is repeated for up to 2,970 symbols. Estimate
+       noise and the carrier loop's later frequency steps then leave 8 to 13 degrees rms at low
+       Es/N0, more than 16APSK's outer ring allows, and the model test's 20-degree limit passes it.
+     - high
+     - None yet. Correcting the step by the carrier loop's change of frequency word, or fitting
+       the slope over several segments, would need new unit ports.
+     - the pilot phase unit test's bridge check, which misses its 0.06 rad limit at its default
+       seed (0.105 rad); open and listed
+   * - G4
+     - A frame without pilots after a frame with pilots kept the slope of the last pilot
+       segment until the next header's descriptor arrived, then dropped it in mid-frame.
+     - medium
+     - The pop of a header of a frame without pilots clears the phase step.
+     - pilot phase unit test (flat phase in every such frame; the RTL before the fix differs in
+       19,177 slots)
+   * - G5
+     - A change of modulation or pilot mode at a bridged SOF left the next frame with the old
+       frame's tracker mode, so QPSK decisions were taken on 8PSK symbols, or the tracker stayed
+       off after the pilots went off.
+     - medium
+     - The estimator's writer keeps the bridged frame's own mode at the missed SOF, and the
+       reader loads it there.
+     - pilot phase unit test (both changes at bridged SOFs, every frame within 0.05 rad against
+       0.40 and 0.11 rad before)
+   * - G6
+     - The frozen outline's 56.0% might leave out the tracker's cells.
+     - medium
+     - None needed. The tracker was in the netlist from which the outline was measured, and the
+       floorplan reports 56.0% on the frozen RTL.
+     - the flow's floorplan report and the CI floorplan check
+   * - G7
+     - The plan gave a wrong reason for the sample and decoder domains' gates and called every
+       enable gated, while single-bit enables there keep their multiplexers.
+     - low
+     - The specification names the gates instantiated in those domains and the single-bit
+       registers that keep a multiplexer.
+     - none
+   * - G8
+     - "The core gate opens with scan_en or scan_mode" reads two ways in capture.
+     - low
+     - Root gates open on ``scan_mode``, every other gate on ``scan_en``, as the interface
+       states.
+     - the scan shift simulation
+   * - G9
+     - Which frame's mode a bridged header's symbols carry was left open.
+     - low
+     - They carry their own frame's mode (G5).
+     - pilot phase unit test

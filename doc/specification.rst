@@ -129,7 +129,14 @@ symbols KNOWN, the last one FIELD_LAST, and gives each the quadrant REF of its k
 With pilots off the header is the only known field. The loops then use it alone, and the pilot
 phase estimator starts every frame from its header's estimate and follows the phase of the data
 symbols with a first-order decision-directed tracker, which keeps long frames free of the drift
-that a held phase would show (design review D1).
+that a held phase would show (design review D1). In 16APSK the outer ring repeats every 30
+degrees, so a wrong-lock check over each 1,024 data symbols looks at the inner ring, which
+repeats every 90 degrees, and turns the tracker back by 30 degrees when it has slipped
+(design review G2). Hard decisions limit the tracker at low Es/N0. A floating-point estimate of
+the tracker over 200 normal frames a point (not the bit-exact model) slipped 1.5% of QPSK frames
+at 2.2 dB, 13% of 8PSK frames at 7.9 dB and 1.5% of 16APSK frames at 11.6 dB, and almost every
+frame at each modulation's lowest DVB-S2 threshold. Carriers below those points need pilots, and
+a slip carries on across a bridged header (design review G1).
 
 A header bridged over a missed SOF in lock keeps its framing and its SOF, HEADER and VALID
 flags, so the frame reaches the port as usual. Its SOF symbols are noise, though, so they never
@@ -138,7 +145,9 @@ no step there.
 The pilot phase estimator cannot interpolate across such a header, because the field that closes
 the stretch can lie further ahead than its buffer reaches (up to 2,970 symbols in 8PSK normal
 frames). It extrapolates the phase with the step of the last segment before the missed SOF and
-holds the gain until the next field that was found (design review T1).
+holds the gain until the next field that was found (design review T1). The bridged frame's
+symbols carry its own modulation and pilot mode for the tracker, kept by the estimator's writer
+at the missed SOF (design review G5).
 
 Clocks and modes
 ----------------
@@ -186,16 +195,17 @@ edge. There are no divided or generated clocks.
 two-stage synchronizer on the ungated clock. Below the CCLK root gate a second gate forms
 ``core_clk``, which runs only for whole slots.
 
-Fine-grained gates sit below the root gates and hold every register that loads on an enable.
-In the CCLK and PCLK domains synthesis infers them, one gate for each enable shared by four
-register bits or more, with at most eight flops a gate. Synthesis gates an enable only where the
-registers' asynchronous clear is timed to their clock, and the chip reset can be timed to one
-clock only. The SCLK and DCLK domains therefore have ``clock_gate`` instances in the RTL below
-their root gates, on the sample capture, the FIFO pointers and read data, the skid register and
-the symbol port registers, which the infrastructure document lists.
+Fine-grained gates sit below the root gates. In the CCLK and PCLK domains synthesis infers them,
+one gate for each enable shared by four register bits or more, with at most eight flops a gate.
+Synthesis gates an enable only where it can time the registers' asynchronous clear to their
+clock, and the synthesis constraints time the chip reset to CCLK, so it infers none in the
+SCLK and DCLK domains. Those have ``clock_gate`` instances in the RTL below their root gates, on
+the sample capture, the FIFO pointers and read data, the skid register and the symbol port
+registers, which the infrastructure document lists. Nine single-bit registers there (such as
+``sym_valid`` and the configuration shadows with their acknowledges) keep an enable multiplexer.
 
 Every gate is the kit's latch-based gate with a test enable. The root gates take ``scan_mode``,
-the core gate ``scan_en`` or ``scan_mode``, and every fine gate ``scan_en``: the instantiated
+the core gate the OR of ``scan_en`` and ``scan_mode``, and every fine gate ``scan_en``: the instantiated
 ones in the RTL, and the inferred ones at the scan stitch, which joins each to the nearest branch
 of the ``scan_en`` tree. Every gate is therefore open while the chains shift.
 
