@@ -339,8 +339,8 @@ check that covers it. Bench runs are named by their plusargs.
    * - G8
      - "The core gate opens with scan_en or scan_mode" reads two ways in capture.
      - low
-     - Root gates open on ``scan_mode``, every other gate on ``scan_en``, as the interface
-       states.
+     - Root gates open on ``scan_mode``, the core gate on the OR of ``scan_en`` and
+       ``scan_mode``, and every other gate on ``scan_en``, as the specification states.
      - the scan shift simulation
    * - G9
      - Which frame's mode a bridged header's symbols carry was left open.
