@@ -16,6 +16,8 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 2    d8a9493  GDS, sign-off FAIL  +0.596    0         -0.698     0          0 / 0  690,660 um2, 58.8 %
 3    a39dda0  GDS, sign-off OPEN  +0.668    0         +0.029     0          0 / 0  692,631 um2, 58.9 %
 4    e6eab88  GDS, sign-off OPEN  +0.613    0         +0.025     1 (first)  0 / 0  675,075 um2, 59.1 %
+5    e32c5de  GDS, sign-off OPEN  +0.464    0         +0.059 *   0          0 / 0  673,493 um2, 59.0 %
+6    3484df0  GDS, sign-off OPEN  +0.617    0         +0.033     0          0 / 0  681,300 um2, 59.4 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -31,6 +33,11 @@ Records of the runs that decided something:
 - ``signoff_after_balance.rst``: run 3, the sign-off run after the trees were balanced.
 - ``inferred_clock_gates.rst``: run 4, the same flow on the netlist with inferred clock
   gates.
+- ``frozen_outline.rst``: runs 5 and 6, the outline fixed at RTL freeze and the sign-off runs
+  on the frozen RTL and on the review fixes that followed it.
+
+The hold figure marked * is sign-off's, since the flow's report of run 5 was overwritten by
+run 6 before it was copied.
 
 ``layout.png`` shows the routed block of the last run without Metal1 to Metal3 and the
 fill cells. ``signoff.csv`` holds the figures of the last recorded sign-off run.
