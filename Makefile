@@ -19,7 +19,7 @@ FUNC_SDC := constraints/func.sdc
 SYNTH_SDC := $(FUNC_SDC) constraints/synthesis.sdc
 STAGE_SETUP := flow/setup.tcl $(FUNC_SDC)
 
-.PHONY: synth floorplan place cts groute route gds final-report signoff report ci-flow eqcheck early picture floorplan-check clean-flow FORCE
+.PHONY: synth floorplan place cts groute route gds final-report signoff report ci-flow equivalence early picture floorplan-check clean-flow FORCE
 
 # A stage runs again only when the content of its inputs changes. Each stamp holds the
 # checksums of a stage's inputs, the stamp of the stage before it among them, and is
@@ -97,7 +97,7 @@ floorplan-check: $(FLOW_DIR)/placed.def
 	python3 scripts/check_floorplan.py --self-test $(FLOW_DIR)/placed.def
 
 # equivalence of the placed netlist with the RTL
-eqcheck: $(FLOW_DIR)/placed.v
+equivalence: $(FLOW_DIR)/placed.v
 	$(call check_equivalence,$(FLOW_DIR)/placed.v)
 
 # sign-off constraints and taps on the placed design

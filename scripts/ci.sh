@@ -39,7 +39,7 @@ step function signoff_step build/ci/function.log signoff/maloja_sync.toml -j "$j
   --out build/signoff/ci-function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 step model make -s model-test
 step flow make -s ci-flow
-step equivalence make -s eqcheck
+step equivalence make -s equivalence
 step early signoff_step build/ci/early.log signoff/maloja_sync.toml -j "$jobs" --early build/flow/placed.def
 step floorplan make -s floorplan-check
 
