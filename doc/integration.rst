@@ -7,11 +7,10 @@ The sample pins are on the west edge, the symbol pins on the east edge, and the 
 clocks, reset and scan pins on the south edge. What happens at the ports and registers is
 specified in the interface specification (sections "Resets" and "Clock stop and restart").
 
-Unless stated otherwise, the figures are from the routed build of commit a39dda0 (run 3) and
-the full sign-off run on it. That run passes every layout, timing, power and simulation check,
-and stays open only for the testbench's mutant score. Its outline was 1,756.32 by 1,179.36 um,
-and the figures have not been measured again on the frozen outline. Sign-off extracts its own
-parasitics, so its slacks differ slightly from those of the flow's own routed reports.
+The figures below are from run 6, the routed build of commit 3484df0 on this outline, and the
+full sign-off run on it. That run passes every layout, timing, power and simulation check,
+and stays open only for the testbench's mutant score. Sign-off extracts its own parasitics,
+so its slacks differ slightly from those of the flow's own routed reports.
 
 Clocks
 ------
@@ -61,6 +60,47 @@ and CONFIG_BUSY and CLOCK_STATUS show it pending.
 In shift mode one tester clock of 40 ns drives all four clock pins. Every scan chain stays
 within one domain, so the four pins need not be balanced against each other.
 
+The clock tree report measures each domain's tree on the routed database. Insertion is the
+mean arrival at the domain's flops, and skew is the spread from the earliest to the latest flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - flops
+     - insertion, slow
+     - skew, slow
+     - insertion, fast
+     - skew, fast
+   * - CCLK
+     - 4,915
+     - 1.807 ns
+     - 0.142 ns
+     - 0.819 ns
+     - 0.097 ns
+   * - SCLK
+     - 127
+     - 1.909 ns
+     - 0.020 ns
+     - 0.829 ns
+     - 0.011 ns
+   * - DCLK
+     - 123
+     - 1.871 ns
+     - 0.079 ns
+     - 0.818 ns
+     - 0.028 ns
+   * - PCLK
+     - 312
+     - 1.941 ns
+     - 0.050 ns
+     - 0.843 ns
+     - 0.018 ns
+
+The latest flop of any domain sees its clock 1.968 ns after the pin at the slow corner (PCLK).
+Sign-off finds every port register within 0.03 ns of its domain's mean arrival in the
+functional mode.
+
 Reset
 -----
 
@@ -81,7 +121,9 @@ in the PCLK cycle after PCLK's second edge. Until its domain has left reset, no 
 transfer (``smp_valid`` and ``sym_ready`` are ignored and ``sym_valid`` is 0).
 
 The reset trees close recovery at the slow corner and removal at the fast corner in both
-modes. The table gives the worst reset pin of each tree.
+modes. The table gives the worst reset pin of each domain from the sign-off timer's
+per-endpoint report, over the pins that the synchronizer drives directly and those it drives
+together with the soft reset.
 
 .. list-table::
    :header-rows: 1
@@ -92,34 +134,34 @@ modes. The table gives the worst reset pin of each tree.
      - removal slack, fast
    * - CCLK synchronizer to the CCLK tree
      - func
-     - 1.636 ns
-     - 0.237 ns
+     - 1.810 ns
+     - 0.257 ns
    * - SCLK synchronizer to the SCLK tree
      - func
-     - 6.434 ns
-     - 0.301 ns
+     - 5.982 ns
+     - 0.190 ns
    * - DCLK synchronizer to the DCLK tree
      - func
-     - 4.554 ns
-     - 0.245 ns
+     - 3.196 ns
+     - 0.286 ns
    * - PCLK synchronizer to the PCLK tree
      - func
-     - 15.398 ns
-     - 0.363 ns
+     - 16.368 ns
+     - 0.257 ns
    * - ``rst_n`` to the synchronizers (5 ns bound)
      - func
-     - 3.213 ns
+     - 3.420 ns
      - not checked, the synchronizers absorb the release
    * - ``rst_n`` through the bypass to every tree
      - shift
-     - 23.773 ns
-     - 0.159 ns
+     - 23.102 ns
+     - 0.140 ns
 
 The CCLK tree reaches most flops of the block, so it sets the recovery figure. For the whole
-asynchronous path group the flow's own routed report reads 1.473 ns of recovery at the slow
-corner and 0.207 ns of removal at the fast corner. In shift mode ``scan_mode`` bypasses the
-synchronizers, so the tester must drive ``rst_n`` against SHIFT_CLK within the same 10 ns input
-budget as the other test pins.
+asynchronous path group the flow's own routed report reads 1.672 ns of recovery at the slow
+corner and 0.173 ns of removal at the fast corner in func mode, and 22.936 and 0.112 ns in
+shift mode. In shift mode ``scan_mode`` bypasses the synchronizers, so the tester must drive
+``rst_n`` against SHIFT_CLK within the same 10 ns input budget as the other test pins.
 
 Soft resets
 ~~~~~~~~~~~
@@ -169,15 +211,16 @@ restart continues without reacquisition. The sequence and its latencies are as f
 The 32-cycle restart bound holds when samples are waiting in the input FIFO, DCLK runs and
 ``sym_ready`` is 1. Otherwise the first symbol also waits for whichever of these is missing,
 and for a pending output FIFO flush. The interface gives the full conditions, and the
-specification (section "Restart latency") derives the worst case step by step and gives the
-latency that the clock-stop run measures.
+specification (section "Restart latency") derives the worst case step by step. Over all its
+restarts the clock-stop run measures at most 12 CCLK cycles from the write to the first new
+symbol, both on the RTL and on the routed netlist.
 
 A soft reset and a stop on one domain can be combined. The reset acts at once, because reset
 assertion needs no clock, and the domain stays stopped. A restart written while a DCLK stop is
 still pending withdraws the stop, and the gate never closes. No gated clock phase is shorter
 than 45% of its period. The project's gate monitor checks this on RTL and on a netlist during
-the clock-stop stimulus. On an early placed netlist it saw no CCLK phase under 3.703 ns and no
-DCLK phase under 4.000 ns, and it passed on the routed netlists of runs 3 and 4.
+the clock-stop stimulus. On the routed netlist it saw no phase shorter than half the period
+(SCLK 5.555 ns, CCLK 3.703 ns, DCLK 4.000 ns).
 
 Scan
 ----
@@ -211,11 +254,14 @@ of the core. The chip's grid joins them from TopMetal2 with vias only, and TopMe
 over the whole block. Metal1 to Metal5 are blocked over the block, so no chip wiring crosses
 it below TopMetal2.
 
-The block meets the specification's 3% static IR drop on its own grid fed at its TopMetal1
-pins. Sign-off reads 0.08% on VDD and 0.07% on VSS (0.90 and 0.87 mV worst, at the typical
-1.20 V supply with the power of the sustained workload). The chip's grid drop, from its pads to
-these pins, comes on top of the block's and is the chip's to budget, because the drops of the
-two levels add.
+The block meets the specification's 3% static IR drop on its own grid. Because the chip's
+grid is not known yet, the analysis assumes chip TopMetal2 straps at a 250 um pitch and feeds
+each net at the 115 points where they cross the block's TopMetal1 straps. Sign-off then reads
+0.064% on VDD and 0.075% on VSS (0.76 and 0.90 mV worst, at the typical 1.20 V supply with the
+46.4 mW of the sustained workload). A chip grid with a wider TopMetal2 pitch feeds the block
+at fewer points, and the drop should then be checked again with the chip's own crossings. The
+chip's grid drop, from its pads to these straps, comes on top of the block's and is the chip's
+to budget, because the drops of the two levels add.
 
 Hand-off views
 --------------
@@ -260,7 +306,7 @@ lies nearest the domain's mean, as in sign-off.
 The check compares the LEF's size and every port (direction, edge, layer) with the routed DEF,
 and requires Metal1 to Metal5 blocked and TopMetal2 free. It finds every signal port in each
 Liberty model and requires the clock-to-output of ``sym_valid`` to fall from slow to typical to
-fast (2.832, 1.758 and 1.175 ns on this build). It links the netlist, reads both parasitic files
+fast (2.672, 1.657 and 1.093 ns on this build). It links the netlist, reads both parasitic files
 and each mode's constraints, and fails on a net with loads but no parasitics or a constraint
 that matches nothing. ``build/handoff/check.txt`` lists the results and the checksums of the
 views.
