@@ -36,6 +36,6 @@ static drop, worst rail (%)       n/a             0.075
 
 The project's own checks passed on run 6's routed netlist: the scan shift through all eight
 chains (5,477 flops), the four-state reset simulation, the clock-stop gate phases (no phase
-under 50 % of its period) and the clock tree report. The clock trees read at most 1.87 ns of
-insertion and 0.14 ns of skew at the slow corner (CCLK), and 0.85 ns and 0.10 ns at the fast
-corner. Run 5's static drop was not copied before run 6 replaced it.
+under 50 % of its period) and the clock tree report. The latest flop of any domain sees 1.97 ns
+of insertion at the slow corner (PCLK) and 0.85 ns at the fast one, and the largest skew is
+CCLK's, 0.14 ns slow and 0.10 ns fast. Run 5's static drop was not copied before run 6 replaced it.

@@ -30,7 +30,7 @@ commit `e32c5de`; later RTL changes come with a reason from a review or a failin
 | setup of SCLK, DCLK, PCLK and of scan shift | met | met, shift +23.1 ns | run 6, sign-off |
 | hold, every mode and corner | at least 0 | +0.052 ns (fast corner) | run 6, sign-off |
 | recovery (slow) and removal (fast) on every reset pin, both modes | at least 0 | met | run 6, sign-off |
-| clock insertion delay per domain | at most 2.7 ns | 1.87 ns slow, 0.85 ns fast (CCLK) | run 6, clock tree report |
+| clock insertion delay per domain | at most 2.7 ns | 1.97 ns slow, 0.85 ns fast (latest flop, PCLK) | run 6, clock tree report |
 | clock skew per domain | at most 0.6 ns | 0.14 ns slow, 0.10 ns fast (CCLK) | run 6, clock tree report |
 | symbol rate | 3.0 CCLK cycles a symbol at most | 3.000 (`FIGURE symbol_cycles`) | run 6, bench `test=workload` |
 | restart after a CCLK stop | 32 CCLK cycles at most | 12 (`FIGURE restart_cycles`) | run 6, bench `test=clock_stop` and routed netlist |
