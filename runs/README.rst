@@ -18,6 +18,7 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 4    e6eab88  GDS, sign-off OPEN  +0.613    0         +0.025     1 (first)  0 / 0  675,075 um2, 59.1 %
 5    e32c5de  GDS, sign-off OPEN  +0.464    0         +0.059 *   0          0 / 0  673,493 um2, 59.0 %
 6    3484df0  GDS, sign-off OPEN  +0.617    0         +0.033     0          0 / 0  681,300 um2, 59.4 %
+7    8f7b51b  GDS, sign-off OPEN  +0.617    0         +0.033     0          0 / 0  681,300 um2, 59.4 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -35,6 +36,10 @@ Records of the runs that decided something:
   gates.
 - ``frozen_outline.rst``: runs 5 and 6, the outline fixed at RTL freeze and the sign-off runs
   on the frozen RTL and on the review fixes that followed it.
+
+Run 7 was ``make signoff`` in a fresh clone with an empty build folder. It rebuilt the same
+layout as run 6 and gave the same sign-off figures and verdict (open on the mutant score), and
+the project's own checks passed again.
 
 The hold figure marked * is sign-off's, since the flow's report of run 5 was overwritten by
 run 6 before it was copied.

@@ -16,8 +16,9 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The block is **not signed off**. The last whole sign-off run (run 6, layout of commit `3484df0`,
-`make signoff`) ended `SIGNOFF OPEN`: every layout, timing, power,
+The block is **not signed off**. The last whole sign-off runs (run 6, layout of commit `3484df0`,
+`make signoff`, and run 7, the same in a fresh clone with an empty build folder, which gave the
+same figures) ended `SIGNOFF OPEN`: every layout, timing, power,
 logic and deck check passed at the slow, typical and fast corners in both modes, and the one
 open item is the testbench's mutant score, 25 of 30 mutants caught where 26 are needed. The
 project's own checks passed on the routed netlist of the same run. The RTL was frozen at
