@@ -17,9 +17,9 @@ RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)
 endif
 FUNC_SDC := constraints/func.sdc
 SYNTH_SDC := $(FUNC_SDC) constraints/synthesis.sdc
-STAGE_SETUP := flow/setup.tcl $(FUNC_SDC)
+STAGE_SETUP := flow/setup.tcl $(FUNC_SDC) constraints/shift.sdc
 
-.PHONY: synth floorplan place cts groute route gds final-report signoff report ci-flow equivalence early picture floorplan-check clean-flow FORCE
+.PHONY: synth floorplan place cts groute droute route eco gds final-report signoff report ci-flow equivalence early picture floorplan-check clean-flow FORCE
 
 # A stage runs again only when the content of its inputs changes. Each stamp holds the
 # checksums of a stage's inputs, the stamp of the stage before it among them, and is
@@ -47,6 +47,8 @@ $(STAMP_DIR)/08_groute.sha: $(STAMP_DIR)/07_cts.sha FORCE
 	@$(call content_stamp,$(STAMP_DIR)/07_cts.sha $(STAGE_SETUP) flow/groute.tcl)
 $(STAMP_DIR)/09_droute.sha: $(STAMP_DIR)/08_groute.sha FORCE
 	@$(call content_stamp,$(STAMP_DIR)/08_groute.sha $(STAGE_SETUP) flow/droute.tcl)
+$(STAMP_DIR)/10_eco.sha: $(STAMP_DIR)/09_droute.sha FORCE
+	@$(call content_stamp,$(STAMP_DIR)/09_droute.sha $(STAGE_SETUP) flow/eco.tcl flow/parasitics.tcl)
 
 # synthesis
 synth: $(FLOW_DIR)/synth.v
@@ -72,13 +74,15 @@ $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v $(FLOW_DIR)/scan_chains.txt: $(FLOW_
 $(FLOW_DIR)/07_cts.odb: $(FLOW_DIR)/06_stitch.odb
 $(FLOW_DIR)/08_groute.odb: $(FLOW_DIR)/07_cts.odb
 $(FLOW_DIR)/09_droute.odb: $(FLOW_DIR)/08_groute.odb
-$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/09_droute.odb ;
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/09_droute.odb
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/10_eco.odb ;
 
 floorplan: $(FLOW_DIR)/04_pdn.odb
 place: $(FLOW_DIR)/placed.def
 cts: $(FLOW_DIR)/07_cts.odb
 groute: $(FLOW_DIR)/08_groute.odb
-route: $(FLOW_DIR)/final.def
+droute: $(FLOW_DIR)/09_droute.odb
+route eco: $(FLOW_DIR)/final.def
 
 # slack per clock and utilization of the placed design
 report: $(FLOW_DIR)/report.txt
@@ -123,7 +127,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 
 # parasitics and the routed timing of both modes at the slow and fast corners
 $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef: $(FLOW_DIR)/final.spef
-$(FLOW_DIR)/final.spef: $(FLOW_DIR)/09_droute.odb flow/extract.tcl
+$(FLOW_DIR)/final.spef: $(FLOW_DIR)/10_eco.odb flow/extract.tcl flow/parasitics.tcl
 	$(call layout,flow/extract.tcl) > $(FLOW_DIR)/extract.log 2>&1 || { tail -20 $(FLOW_DIR)/extract.log; exit 1; }
 $(FLOW_DIR)/final_report_%.txt: $(FLOW_DIR)/final.spef flow/final_report.tcl constraints/%.sdc
 	FINAL_MODE=$* $(call layout,flow/final_report.tcl) > $(FLOW_DIR)/final_report_$*.log 2>&1 \
@@ -143,7 +147,7 @@ picture: $(FLOW_DIR)/final.def
 # stands on a line of its own, so that make -n only prints it.
 SIGNOFF_DIR := build/signoff/full
 ROUTED_CHECKS := SCAN_NETLIST=$(FLOW_DIR)/final.v RESET_NETLIST=$(FLOW_DIR)/final.v \
-	CLOCK_STOP_NETLIST=$(FLOW_DIR)/final.v CLOCK_TREE_DB=$(FLOW_DIR)/09_droute.odb \
+	CLOCK_STOP_NETLIST=$(FLOW_DIR)/final.v CLOCK_TREE_DB=$(FLOW_DIR)/10_eco.odb \
 	CLOCK_TREE_SPEF=$(FLOW_DIR)/final.spef
 signoff: $(FLOW_DIR)/final.gds final-report
 	rm -f $(SIGNOFF_DIR).failed

@@ -1,7 +1,7 @@
 # timing of the routed design on extracted wires, at the slow and fast corners of one mode
 set mode [expr {[info exists ::env(FINAL_MODE)] ? $::env(FINAL_MODE) : "func"}]
 set constraints_file constraints/$mode.sdc
-set previous_stage 09_droute
+set previous_stage 10_eco
 set timing_corners {slow fast}
 set clock_tree_built 1
 source flow/setup.tcl

@@ -1,4 +1,8 @@
 # libraries, design and wire values shared by every stage
+
+# Placement, repair, routing and extraction run on eight threads whatever the machine has,
+# because the placer's and router's results depend on the thread count.
+set_thread_count 8
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # The technology and cell views are the flow platform's, which sign-off reads as well. Its
