@@ -7,6 +7,7 @@ full-height TopMetal1 strap of the same net that they cross, and feed the static
 analysis at those crossings instead of along the whole strap.
 """
 import argparse
+import pathlib
 import re
 import sys
 
@@ -36,9 +37,10 @@ def full_height_straps(def_path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("def_path")
-    parser.add_argument("--pitch", type=float, default=250.0)
+    parser.add_argument("--pitch", type=float, default=250.0, help="TopMetal2 strap pitch in um")
+    parser.add_argument("--update", metavar="CONFIG", help="replace the [power.sources] table of this configuration")
     arguments = parser.parse_args()
 
     straps = full_height_straps(arguments.def_path)
@@ -53,12 +55,27 @@ def main():
         rows.append(round(y, 2))
         y += arguments.pitch
 
-    print(f"# feed points written by scripts/power_sources.py, TopMetal2 pitch {arguments.pitch:g} um")
-    print("[power.sources]")
+    lines = ["[power.sources]",
+             f"# written by scripts/power_sources.py, TopMetal2 pitch {arguments.pitch:g} um"]
     for net in ("VDD", "VSS"):
         points = [f'["TopMetal1", {x:.2f}, {row:.2f}]' for x, y1, y2 in sorted(straps[net])
                   for row in rows if y1 <= row <= y2 and (y2 - y1) > 0.9 * (top - bottom)]
-        print(f"{net} = [" + ", ".join(points) + "]")
+        if not points:
+            sys.exit(f"no {net} strap crosses a TopMetal2 row at a {arguments.pitch:g} um pitch")
+        lines.append(f"{net} = [" + ", ".join(points) + "]")
+    block = "\n".join(lines) + "\n"
+
+    # The table is replaced in place, with whatever comment lines open it.
+    if arguments.update:
+        path = pathlib.Path(arguments.update)
+        text = path.read_text()
+        pattern = re.compile(r"^\[power\.sources\]\n(?:#.*\n)*(?:(?:VDD|VSS) = .*\n)+", re.M)
+        if len(pattern.findall(text)) != 1:
+            sys.exit(f"no single [power.sources] table of VDD and VSS in {path}")
+        path.write_text(pattern.sub(lambda match: block, text))
+        print(f"{path}: {len(lines) - 2} nets, {sum(line.count('TopMetal1') for line in lines[2:])} feed points")
+    else:
+        sys.stdout.write(block)
 
 
 if __name__ == "__main__":
