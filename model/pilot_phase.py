@@ -240,6 +240,7 @@ class PilotPhase:
         self.segment_pilots = 0
         self.segment_late = False
         self.modulation = 0
+        self.segment_mode = MODE_OFF
         self.bridge_mode = MODE_OFF
 
         # estimator
@@ -296,6 +297,7 @@ class PilotPhase:
 
         start = None
         if cl_flags & FLAG_FIELD_LAST:
+            self.segment_mode = field_mode(self.modulation, False)
             if not busy:
                 mode = field_mode(self.modulation, cl_flags & FLAG_PILOTS_ON)
                 start = (total_i, total_q, in_header, count, pilots, next_pointer, mode, self.segment_late)
@@ -308,8 +310,7 @@ class PilotPhase:
             if missed_sof:
                 self.segment_late = True
         if missed_sof:
-            # after a frame without pilots the tracker runs on to the bridged frame's first field
-            self.bridge_mode = field_mode(self.modulation, cl_flags & FLAG_PILOTS_ON and self.segment_pilots)
+            self.bridge_mode = field_mode(self.modulation, False)
         self.segment_pilots = pilots
         self.write_header_count = next_header_count(self.write_header_count, sof)
 
@@ -411,7 +412,9 @@ class PilotPhase:
 
         # interpolator, then the estimator's result moves into a free head
         busy = self.busy or self.result is not None
-        if self._read(self.pointer):
+        pilot = (self.word >> 30) & 1 and not (self.word >> 29) & 1
+        popped = self._read(self.pointer)
+        if popped:
             # the header of a frame without pilots ends the slope of the segment before it
             if self.head["mode"] != MODE_OFF:
                 self.step_phase = 0
@@ -429,6 +432,11 @@ class PilotPhase:
             if not self.head["late"]:
                 self.step_phase = self.head["phase_step"]
             self.step_gain = 0 if self.head["late"] else self.head["gain_step"]
+        elif popped and pilot:
+            # No estimate lies within the buffer's reach after this pilot field, so a missed SOF
+            # or a loss of lock follows. The phase is extrapolated with the last step and the
+            # tracker follows the data on top of it, in the mode of the frame's modulation.
+            self.frame_mode = self.segment_mode
 
         # field sums and buffer
         start, read_word = self._write(cl_i, cl_q, cl_flags, busy)

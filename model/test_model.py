@@ -26,7 +26,6 @@ FREQUENCY_WORD_UNIT = 2.0 ** -24
 # tracker holds every block of 1,000 data symbols within the block limit, and the symbol
 # error rate within a factor of the AWGN figure for the Es/N0.
 SEGMENT_PHASE_LIMIT = 5.0
-BRIDGE_PHASE_LIMIT = 20.0
 BLOCK_SYMBOLS = 1000
 BLOCK_PHASE_LIMIT = 3.0
 SYMBOL_ERROR_FACTOR = 2.0
@@ -40,12 +39,10 @@ TIMING_BLOCK = 1000
 
 FAULTS = ("last-segment", "frequency", "timing")
 
-# A segment next to a lost SOF has no estimate at its far end within the pilot buffer's reach,
-# so its phase is extrapolated from the slope of the segment before, over up to 2,700 symbols
-# in 16APSK short frames. The carrier loop changes its frequency word after every pilot field,
-# so that slope is not exactly the slope of the bridged stretch. Over six seeds of the lock_loss
-# case the mean phase of such segments (54 of them) had an rms of 5 degrees and a worst of 16, and
-# they are held to the bridge limit. Every other segment keeps the normal limits.
+# A segment next to a lost SOF has no estimate at its far end within the pilot buffer's reach.
+# Its phase goes on with the slope of the segment before, and the decision-directed tracker
+# follows the data on top of it, so such segments keep the segment limit. In the lock_loss case
+# their worst mean phase is 0.23 degrees, against 7.9 degrees with the slope alone.
 
 # Model-only run beside the testbench cases. The fine estimator averages 8 fields, so it
 # corrects the loop every fourth 16APSK short frame. With 2 fields its estimate has an rms
@@ -407,7 +404,7 @@ def run_case(case, report, fault=None, verbose=False):
     if fault == "frequency":
         true_frequency += 1e-4
 
-    # per frame and segment; segments next to a lost SOF are extrapolated
+    # per frame and segment; segments next to a lost SOF are bridged
     runs = segments(fields)
     for number, (ordinal, index, frame) in enumerate(fixed):
         reference = stream.reference[stream.frame_starts[index]:stream.frame_starts[index] + length]
@@ -429,8 +426,8 @@ def run_case(case, report, fault=None, verbose=False):
                          "%.1f°" % SEGMENT_PHASE_LIMIT, abs(worst[1]) <= SEGMENT_PHASE_LIMIT, "°")
         for row_number in sorted(bridged):
             row = table[row_number]
-            report.check("%s extrapolated segment mean phase (%s)" % (title, row[0]), row[1],
-                         "%.1f°" % BRIDGE_PHASE_LIMIT, abs(row[1]) <= BRIDGE_PHASE_LIMIT, "°")
+            report.check("%s bridged segment mean phase (%s)" % (title, row[0]), row[1],
+                         "%.1f°" % SEGMENT_PHASE_LIMIT, abs(row[1]) <= SEGMENT_PHASE_LIMIT, "°")
         if len(table) - 1 not in bridged:
             last_mean = table[-1][1]
             report.check("%s last segment mean phase" % title, last_mean, "%.1f°" % SEGMENT_PHASE_LIMIT,

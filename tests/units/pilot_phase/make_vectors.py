@@ -52,9 +52,9 @@ TURNED_FRAME = 6
 TURN = np.radians(30.0)
 SETTLE_SYMBOLS = 2048
 
-# Rms correction error allowed where the phase is extrapolated over a missed SOF. The phase
-# noise alone gives about 0.04 rad over the 2,970 symbols of the 8PSK bridge, and a phase held
-# at the last field gives 0.15 rad.
+# Rms correction error allowed over the 2,970 symbols of the 8PSK bridge, from the last field
+# before the missed SOF to the first one after it. The last segment's slope alone gave 0.017 to
+# 0.105 rad over seeds 1 to 6, and a phase held at the last field gives 0.15 rad.
 BRIDGE_LIMIT = 0.06
 
 
@@ -250,7 +250,7 @@ def main():
     print(f"{len(tracked_errors)} valid data symbols of frames without pilots checked, correction error rms"
           f" {np.sqrt(np.mean(tracked_errors ** 2)):.4f} rad, worst {np.max(np.abs(tracked_errors)):.4f} rad,"
           f" rms by frame " + ", ".join(f"{frame}: {rms:.4f}" for frame, rms in frame_rms.items()))
-    print(f"{len(bridge_errors)} valid symbols extrapolated over a missed SOF checked, correction error rms"
+    print(f"{len(bridge_errors)} valid symbols bridged over a missed SOF checked, correction error rms"
           f" {np.sqrt(np.mean(bridge_errors ** 2)):.4f} rad, mean {np.mean(bridge_errors):+.4f} rad")
     turn_errors = np.array(turn_errors)
     print(f"{len(turn_errors)} valid data symbols of the frame turned by 30 degrees checked after the first"
