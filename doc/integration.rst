@@ -5,12 +5,15 @@ Maloja-SYNC goes into the chip as one hard block, ``maloja_sync``, 1,740.00 by 1
 outline fixed at RTL freeze.
 The sample pins are on the west edge, the symbol pins on the east edge, and the register bus,
 clocks, reset and scan pins on the south edge. What happens at the ports and registers is
-specified in the interface specification (sections "Resets" and "Clock stop and restart").
+specified in the interface specification. What the chip must give the reset and how it stops
+and restarts the clocks are summarized, with their figures, in the note "Reset and clock stop
+at the chip level".
 
-The figures below are from run 6, the routed build of commit 3484df0 on this outline, and the
-full sign-off run on it. That run passes every layout, timing, power and simulation check,
-and stays open only for the testbench's mutant score. Sign-off extracts its own parasitics,
-so its slacks differ slightly from those of the flow's own routed reports.
+Unless a section names another build, the figures below are from run 6, the routed build of
+commit 3484df0 on this outline, and the full sign-off run on it. That run passes every layout,
+timing, power and simulation check, and stays open only for the testbench's mutant score.
+Sign-off extracts its own parasitics, so its slacks differ slightly from those of the flow's
+own routed reports.
 
 Clocks
 ------
@@ -52,10 +55,8 @@ is part of the arcs of the timing models.
      - never
 
 PCLK runs the register file and every stop, soft reset and status crossing, so it must run
-whenever the block is used. A source should stop only after the block's own gate has closed
-(see below), and without a short pulse. While a source is stopped, every request to its domain
-(soft reset, flush, configuration, restart) waits in its synchronizer until the clock returns,
-and CONFIG_BUSY and CLOCK_STATUS show it pending.
+whenever the block is used. A source may stop only after the block's own gate has closed, as
+the note on reset and clock stop describes.
 
 In shift mode one tester clock of 40 ns drives all four clock pins. Every scan chain stays
 within one domain, so the four pins need not be balanced against each other.
@@ -101,126 +102,18 @@ The latest flop of any domain sees its clock 1.968 ns after the pin at the slow 
 Sign-off finds every port register within 0.03 ns of its domain's mean arrival in the
 functional mode.
 
-Reset
------
+Reset and clock stop
+--------------------
 
-``rst_n`` is the one chip reset. It is active low, asserted asynchronously, and must be free of
-glitches. In functional use it needs no timing relation to any clock. Its falling edge resets
-every register of the block at once, clocks or not. The kit's flops need a reset pulse of
-0.18 to 0.85 ns at the slow corner (reset slew 0.02 to 0.5 ns), and we ask for at least one
-PCLK period (20 ns) at the pin to cover the reset trees.
-
-The release is synchronized in each domain. SCLK, CCLK, DCLK and PCLK each have a two-stage
-reset synchronizer on their own ungated clock, which drives that domain's buffered reset
-tree. Inside the block ``rst_n`` reaches only these four synchronizers, on wires bounded at
-5 ns. A domain leaves reset on the second rising edge of its own clock after ``rst_n`` rises,
-or on the third when the release falls inside the first edge's recovery window. So a domain
-whose clock is not running stays in reset until it has seen two edges, and the domains leave
-reset in no fixed order. The first APB access may start
-in the PCLK cycle after PCLK's second edge. Until its domain has left reset, no port accepts a
-transfer (``smp_valid`` and ``sym_ready`` are ignored and ``sym_valid`` is 0).
-
-The reset trees close recovery at the slow corner and removal at the fast corner in both
-modes. The table gives the worst reset pin of each domain from the sign-off timer's
-per-endpoint report, over the pins that the synchronizer drives directly and those it drives
-together with the soft reset.
-
-.. list-table::
-   :header-rows: 1
-
-   * - reset path
-     - mode
-     - recovery slack, slow
-     - removal slack, fast
-   * - CCLK synchronizer to the CCLK tree
-     - func
-     - 1.810 ns
-     - 0.257 ns
-   * - SCLK synchronizer to the SCLK tree
-     - func
-     - 5.982 ns
-     - 0.190 ns
-   * - DCLK synchronizer to the DCLK tree
-     - func
-     - 3.196 ns
-     - 0.286 ns
-   * - PCLK synchronizer to the PCLK tree
-     - func
-     - 16.368 ns
-     - 0.257 ns
-   * - ``rst_n`` to the synchronizers (5 ns bound)
-     - func
-     - 3.420 ns
-     - not checked, the synchronizers absorb the release
-   * - ``rst_n`` through the bypass to every tree
-     - shift
-     - 23.102 ns
-     - 0.140 ns
-
-The CCLK tree reaches most flops of the block, so it sets the recovery figure. For the whole
-asynchronous path group the flow's own routed report reads 1.672 ns of recovery at the slow
-corner and 0.173 ns of removal at the fast corner in func mode, and 22.936 and 0.112 ns in
-shift mode. In shift mode ``scan_mode`` bypasses the synchronizers, so the tester must drive
-``rst_n`` against SHIFT_CLK within the same 10 ns input budget as the other test pins.
-
-Soft resets
-~~~~~~~~~~~
-
-SOFT_RESET bits 0 to 2 hold the SCLK, CCLK or DCLK domain in reset for as long as they are 1.
-Each bit crosses into its domain through a two-stage synchronizer on the ungated clock, so the
-domain reset is asserted and released on that clock's edges, two to three of its cycles after
-the APB write. A soft reset therefore needs the domain's clock to run. It also flushes every
-FIFO that the domain touches, and the flush stays pending in ``CLOCK_STATUS[10:9]`` while the
-other side's clock is stopped. ``CLOCK_STATUS[6:4]`` shows the domains in reset. Configuration
-shadows are reset by ``rst_n`` alone, so a domain leaves a soft reset with its settings. PCLK
-has no soft reset.
-
-Clock stop and restart
-----------------------
-
-The power manager stops and restarts SCLK, CCLK and DCLK independently through the CLOCK_STOP
-register. Each domain has one root clock gate next to its clock pin, enabled from a two-stage
-synchronizer on the ungated clock. A stop keeps every register and both FIFO pointers, and a
-restart continues without reacquisition. The sequence and its latencies are as follows
-(cycles of the domain's own clock unless stated):
-
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - latency
-   * - SCLK only: the front end holds ``smp_valid`` at 0 before the write and until the
-       restart has taken effect
-     -
-   * - APB write of 1 to the domain's CLOCK_STOP bit
-     - 0
-   * - SCLK and CCLK: the root gate closes
-     - 2 to 3 cycles after the write
-   * - DCLK: the symbol on ``sym_*`` is accepted, ``sym_valid`` falls, then the gate closes.
-       ``CLOCK_STATUS[8]`` is 1 meanwhile
-     - 2 to 3 cycles after the write at the earliest, no bound while ``sym_ready`` stays 0
-   * - ``CLOCK_STATUS[2:0]`` shows the gate closed, and the chip may stop the source
-     - 2 to 3 PCLK cycles after the gate closes
-   * - the source runs again (if it was stopped), then APB write of 0 to the bit
-     - 0
-   * - the root gate opens
-     - 2 to 3 cycles after the write, counted from the clock's first edge if it starts later
-   * - CCLK: first new symbol at the symbol port
-     - at most 32 CCLK cycles from the ``pclk`` edge that completes the write
-
-The 32-cycle restart bound holds when samples are waiting in the input FIFO, DCLK runs and
-``sym_ready`` is 1. Otherwise the first symbol also waits for whichever of these is missing,
-and for a pending output FIFO flush. The interface gives the full conditions, and the
-specification (section "Restart latency") derives the worst case step by step. Over all its
-restarts the clock-stop run measures at most 12 CCLK cycles from the write to the first new
-symbol, both on the RTL and on the routed netlist.
-
-A soft reset and a stop on one domain can be combined. The reset acts at once, because reset
-assertion needs no clock, and the domain stays stopped. A restart written while a DCLK stop is
-still pending withdraws the stop, and the gate never closes. No gated clock phase is shorter
-than 45% of its period. The project's gate monitor checks this on RTL and on a netlist during
-the clock-stop stimulus. On the routed netlist it saw no phase shorter than half the period
-(SCLK 5.555 ns, CCLK 3.703 ns, DCLK 4.000 ns).
+``rst_n`` is the one chip reset. It is active low, asserted asynchronously, free of glitches and
+at least 20 ns long, and in functional use it needs no timing relation to any clock. Each
+domain releases it through a two-stage synchronizer on its own clock, and SOFT_RESET holds the
+SCLK, CCLK or DCLK domain in reset on its own. CLOCK_STOP stops those three domains at their
+root gates, and a CCLK restart shows its first symbol within 32 CCLK cycles. The note "Reset and
+clock stop at the chip level" gives the release latencies, the recovery and removal slack of
+each reset tree in both modes, what each soft reset flushes, the stop and restart sequence with
+the CLOCK_STATUS bits to poll, and the restart latency and gate phases measured on the RTL and
+the routed netlist.
 
 Scan
 ----
@@ -245,6 +138,245 @@ The block has eight scan chains, each within one clock domain, shifted at 40 ns.
    * - ``scan_out[7:0]``
      - held at 0
      - chain outputs, 10 ns output budget against SHIFT_CLK
+   * - ``rst_n``
+     - chip reset
+     - bypasses the synchronizers, 10 ns input budget against SHIFT_CLK
+
+Port timing
+-----------
+
+The tables below are read from the hand-off timing models of the routed build of commit
+7983741, with the ECO stage, at a 0.1 ns edge on the data and clock pins and the 20 fF load of
+the constraints. Setup, hold and clock-to-output count from the block's clock pin and include
+its clock insertion, which the third table gives. The last column is what the chip has left of
+each budget when its own clock tree is balanced to the block's registers. For an input that is
+the period less the setup uncertainty, the budget, the model's setup and the latest insertion,
+and for an output the same with the clock-to-output less the earliest insertion. Hold is read
+against the minimum budget of 0 ns and the hold uncertainty, with the insertion taken the other
+way. Scan ports are tied in functional use, and ``apb_pready`` and ``apb_pslverr`` are
+constant, so they have no functional arcs. The shift-mode models leave ``scan_en`` and
+``scan_mode`` free (see `Hand-off views`_), so the arcs of the other ports there are the worse
+of the shift and the capture cycle at the tester clock. ``scan_mode`` changes only between
+tests, so its narrow hold margin matters only at that change.
+
+.. port timing tables
+
+.. Generated by scripts/port_timing_table.py from the timing models in build/handoff.
+   Make the hand-off views and run the script again instead of editing these tables.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - ports
+     - clock pin
+     - arc
+     - slow (ns)
+     - typ (ns)
+     - fast (ns)
+     - budget (ns)
+     - left to the chip (ns)
+   * - ``smp_i``, ``smp_q``, ``smp_valid``
+     - ``sclk``
+     - setup
+     - -0.562
+     - -0.360
+     - -0.261
+     - input 4.4 of 11.111
+     - 4.966 (slow)
+   * - ``smp_i``, ``smp_q``, ``smp_valid``
+     - ``sclk``
+     - hold
+     - 1.204
+     - 0.752
+     - 0.515
+     - input min 0
+     - 0.196 (fast)
+   * - ``sym_ready``
+     - ``dclk``
+     - setup
+     - 0.096
+     - 0.049
+     - 0.007
+     - input 3.6 of 8
+     - 2.088 (slow)
+   * - ``sym_ready``
+     - ``dclk``
+     - hold
+     - 1.108
+     - 0.716
+     - 0.496
+     - input min 0
+     - 0.192 (fast)
+   * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
+     - ``dclk``
+     - clock to output
+     - 3.444
+     - 2.091
+     - 1.323
+     - output 3.6 of 8
+     - 2.457 (slow)
+   * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
+     - ``dclk``
+     - clock to output, min
+     - 2.725
+     - 1.718
+     - 1.140
+     - output min 0
+     - 0.240 (fast)
+   * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
+     - ``pclk``
+     - setup
+     - 1.665
+     - 0.988
+     - 0.622
+     - input 10 of 20
+     - 5.709 (slow)
+   * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
+     - ``pclk``
+     - hold
+     - 1.141
+     - 0.720
+     - 0.501
+     - input min 0
+     - 0.279 (fast)
+   * - ``apb_prdata``
+     - ``pclk``
+     - clock to output
+     - 2.908
+     - 1.818
+     - 1.208
+     - output 10 of 20
+     - 8.431 (slow)
+   * - ``apb_prdata``
+     - ``pclk``
+     - clock to output, min
+     - 2.688
+     - 1.681
+     - 1.120
+     - output min 0
+     - 0.200 (fast)
+
+.. list-table:: Shift mode
+   :header-rows: 1
+
+   * - ports
+     - clock pin
+     - arc
+     - slow (ns)
+     - typ (ns)
+     - fast (ns)
+     - budget (ns)
+     - left to the chip (ns)
+   * - ``scan_in``
+     - ``cclk``, ``dclk``, ``pclk``, ``sclk``
+     - setup
+     - -0.158
+     - -0.183
+     - -0.188
+     - input 10 of 40
+     - 27.018 (slow)
+   * - ``scan_in``
+     - ``cclk``, ``dclk``, ``pclk``, ``sclk``
+     - hold
+     - 1.266
+     - 0.819
+     - 0.577
+     - input min 0
+     - 0.134 (fast)
+   * - ``scan_en``
+     - ``cclk``, ``dclk``, ``pclk``, ``sclk``
+     - setup
+     - 4.122
+     - 2.567
+     - 1.631
+     - input 10 of 40
+     - 22.719 (slow)
+   * - ``scan_en``
+     - ``cclk``, ``dclk``, ``pclk``, ``sclk``
+     - hold
+     - 1.532
+     - 0.968
+     - 0.658
+     - input min 0
+     - 0.121 (fast)
+   * - ``scan_mode``
+     - ``cclk``, ``dclk``, ``pclk``, ``sclk``
+     - setup
+     - 4.098
+     - 2.427
+     - 1.448
+     - input 10 of 40
+     - 22.762 (slow)
+   * - ``scan_mode``
+     - ``cclk``, ``dclk``, ``pclk``, ``sclk``
+     - hold
+     - 1.531
+     - 0.968
+     - 0.656
+     - input min 0
+     - 0.055 (fast)
+   * - ``rst_n``
+     - ``cclk``, ``dclk``, ``pclk``, ``sclk``
+     - setup
+     - 3.948
+     - 2.417
+     - 1.511
+     - input 10 of 40
+     - 22.911 (slow)
+   * - ``rst_n``
+     - ``cclk``, ``dclk``, ``pclk``, ``sclk``
+     - hold
+     - 1.179
+     - 0.748
+     - 0.514
+     - input min 0
+     - 0.118 (fast)
+   * - ``scan_out``
+     - ``cclk``, ``dclk``, ``pclk``, ``sclk``
+     - clock to output
+     - 3.644
+     - 2.244
+     - 1.473
+     - output 10 of 40
+     - 26.849 (slow)
+   * - ``scan_out``
+     - ``cclk``, ``dclk``, ``pclk``, ``sclk``
+     - clock to output, min
+     - 2.510
+     - 1.579
+     - 1.047
+     - output min 0
+     - 0.155 (fast)
+
+.. list-table:: Clock insertion, earliest to latest register
+   :header-rows: 1
+
+   * - clock pin
+     - slow (ns)
+     - typ (ns)
+     - fast (ns)
+   * - ``cclk``
+     - 1.592 to 1.940
+     - 1.014 to 1.238
+     - 0.682 to 0.842
+   * - ``sclk``
+     - 1.751 to 1.973
+     - 1.111 to 1.254
+     - 0.761 to 0.858
+   * - ``dclk``
+     - 1.741 to 1.976
+     - 1.098 to 1.261
+     - 0.738 to 0.850
+   * - ``pclk``
+     - 1.939 to 2.026
+     - 1.226 to 1.284
+     - 0.830 to 0.870
+
+.. end of port timing tables
+
+After ``make handoff`` the tables are rewritten by
+``python3 scripts/port_timing_table.py --handoff build/handoff --update doc/integration.rst``,
+which fails if a margin is negative.
 
 Supply and IR drop
 ------------------
@@ -254,14 +386,53 @@ of the core. The chip's grid joins them from TopMetal2 with vias only, and TopMe
 over the whole block. Metal1 to Metal5 are blocked over the block, so no chip wiring crosses
 it below TopMetal2.
 
-The block meets the specification's 3% static IR drop on its own grid. Because the chip's
-grid is not known yet, the analysis assumes chip TopMetal2 straps at a 250 um pitch and feeds
-each net at the 115 points where they cross the block's TopMetal1 straps. Sign-off then reads
-0.064% on VDD and 0.075% on VSS (0.76 and 0.90 mV worst, at the typical 1.20 V supply with the
-46.4 mW of the sustained workload). A chip grid with a wider TopMetal2 pitch feeds the block
-at fewer points, and the drop should then be checked again with the chip's own crossings. The
-chip's grid drop, from its pads to these straps, comes on top of the block's and is the chip's
-to budget, because the drops of the two levels add.
+The specification allows 3% of the supply as static drop on each rail. Counted from the chip's
+pads to the block's cells, the drops of the chip's grid and of the block's grid add, so the two
+share it. The block takes 0.2% (2.4 mV at the typical 1.20 V), about twice its worst figure
+below, to leave room for a busier workload and the final netlist. That leaves 2.8% (33.6 mV) to
+the chip's grid from its pads to the block's TopMetal1 straps, as long as the chip's TopMetal2
+straps cross the block at a pitch of 500 um or less.
+
+The chip's grid is not known yet, so the analysis feeds each net where assumed chip TopMetal2
+straps cross the block's TopMetal1 straps. The sign-off configuration assumes a 250 um pitch
+(115 points a net). A second configuration, ``signoff/maloja_sync_feed500.toml``, repeats the
+analysis at a 500 um pitch (46 points a net, in two rows at y = 260.7 and 760.7 um), which we
+take as an estimate of a sparser chip grid. Every run uses the sustained workload at the
+typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chip TopMetal2 pitch
+     - build
+     - power
+     - VDD drop
+     - VSS drop
+   * - 250 um
+     - run 6, commit 3484df0
+     - 46.4 mW
+     - 0.064% (0.76 mV)
+     - 0.075% (0.90 mV)
+   * - 250 um
+     - commit 7983741
+     - 46.5 mW
+     - 0.073% (0.88 mV)
+     - 0.075% (0.90 mV)
+   * - 500 um, estimate
+     - commit 7983741
+     - 46.5 mW
+     - 0.093% (1.11 mV)
+     - 0.085% (1.02 mV)
+
+At the wider pitch the worst VDD point moves to the middle between the two feed rows. The worst
+VSS point stays at the west edge of the core, 65 um from the first VSS strap, so it depends
+little on the feed. With the chip's own crossings known, ``scripts/power_sources.py`` writes
+the feed points of any pitch into a configuration (``python3 scripts/power_sources.py
+build/flow/final.def --pitch 500 --update signoff/maloja_sync_feed500.toml`` for this one), and
+``signoff run
+signoff/maloja_sync_feed500.toml --only ir --out build/signoff/feed500 -j 4`` repeats the
+estimate, with ``-D flow=DIR`` for another routed build. The 250 um figure comes from the
+sign-off run, or alone from ``signoff run signoff/maloja_sync.toml --only ir --out DIR``.
 
 Hand-off views
 --------------
@@ -269,7 +440,8 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff`` from the routed database, then reads
 each one back in a fresh session and fails on any fault. It builds the routed layout first only
 if it is missing, and never remakes an existing one. Each session runs again only when the
-content of its inputs changes.
+content of its inputs changes. ``ROUTED_DIR``, ``ROUTED_DB`` and ``HANDOFF_DIR`` on the make
+command line take another routed build and write into another folder.
 
 .. list-table::
    :header-rows: 1
@@ -284,6 +456,8 @@ content of its inputs changes.
    * - ``maloja_sync_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model of the functional mode, one per corner (slow 1.08 V 125 C, typical
        1.20 V 25 C, fast 1.32 V -40 C)
+   * - ``maloja_sync_shift_slow.lib``, ``_shift_typ.lib``, ``_shift_fast.lib``
+     - timing model of shift mode, one per corner, with arcs to each of the four clock pins
    * - ``maloja_sync_func.sdc``, ``maloja_sync_shift.sdc``
      - the block's constraints of each mode, resolved and self-contained
    * - ``maloja_sync.v``
@@ -293,20 +467,47 @@ content of its inputs changes.
 
 Each timing model comes from a session that holds only its own corner's libraries and
 parasitics, because with several corners loaded every model takes the slow clock-to-output and
-hides hold misses at the chip. The models are written without the constraints' input driver,
-which would otherwise be counted into every arc from an input, and they carry the block's own
-5% derate. They leave out the exceptions given with ``-to``, all of which end at synchronizer
-first stages and landing registers that no port reaches directly. The models have no scan arcs,
-because the functional mode holds ``scan_en`` and ``scan_mode`` at 0, so the chip times shift
-mode on the netlist and parasitics with ``maloja_sync_shift.sdc``. The constraint files are the
-mode constraints as the timer resolved them on the routed design, in the block's own context.
-They need no helper script, and their port budgets refer to the register whose clock arrival
-lies nearest the domain's mean, as in sign-off.
+hides hold misses at the chip. The models are written without an input driver, which would
+otherwise be counted into every arc from an input, and they carry the block's own 5% derate.
+The functional models leave out the exceptions given with ``-to``, all of which end at
+synchronizer first stages and landing registers that no port reaches directly.
+
+The shift-mode models have constraints of their own (``constraints/shift_model.sdc``). A model
+written with the one tester clock on four pins relates every arc to the first of them, so
+these constraints give each clock pin a clock of its own, all alike and in phase, and the chip
+brings its tester clock to the four pins through its own tree. ``scan_en`` and ``scan_mode``
+are left free, so the models carry their setup and hold to every clock pin, and each other
+port's arc is the worse of the shift and the capture cycle. The recovery and removal of
+``rst_n`` appear as setup and hold arcs. Case analysis at the chip can't separate the two
+cycles inside a model, so the chip's shift and capture modes both use these models.
+
+The constraint files are the mode constraints as the timer resolved them on the routed design,
+in the block's own context. They need no helper script, and their port budgets refer to the
+register whose clock arrival lies nearest the domain's mean, as in sign-off.
 
 The check compares the LEF's size and every port (direction, edge, layer) with the routed DEF,
-and requires Metal1 to Metal5 blocked and TopMetal2 free. It finds every signal port in each
-Liberty model and requires the clock-to-output of ``sym_valid`` to fall from slow to typical to
-fast (2.672, 1.657 and 1.093 ns on this build). It links the netlist, reads both parasitic files
-and each mode's constraints, and fails on a net with loads but no parasitics or a constraint
-that matches nothing. ``build/handoff/check.txt`` lists the results and the checksums of the
-views.
+and requires Metal1 to Metal5 blocked and TopMetal2 free. In each of the six models it finds
+every signal port with its direction, an insertion arc on every clock pin, and the arcs that
+the chip times. In the functional models those are setup and hold of every input and
+clock-to-output of every output against its domain's clock pin, except the constant outputs and
+the write-data bits that no register stores. In the shift-mode models they are setup and hold
+of ``scan_en``, ``scan_mode`` and ``rst_n`` to all four clock pins, of each ``scan_in`` to its
+chain's pin, and the clock-to-output of each ``scan_out``. Clock-to-output must fall from slow
+to typical to fast, for ``sym_valid`` in the functional models (2.741, 1.708 and 1.133 ns on
+the build of commit 7983741) and for ``scan_out[0]`` in the shift-mode ones (2.707, 1.689 and
+1.134 ns). The check then links the netlist, reads both parasitic files, the constraints of
+each mode and those that each kind of model was written from, and fails on a net with loads
+but no parasitics or a constraint that matches nothing. ``build/handoff/check.txt`` lists the
+results and the checksums of the views.
+
+``make handoff-self-test`` shows that the check fails. It copies the views into
+``build/handoff/broken``, replaces the fast shift-mode model by the slow one, moves the
+typical one's ``sclk`` arcs to ``cclk``, and adds a false path to a pin that does not exist to
+the shift-mode model constraints. On the builds of commits 7afc67f and 7983741 the check failed
+on each as it must, with these lines among others:
+
+.. code-block:: text
+
+   handoff: FAIL maloja_sync_shift_typ.lib has no setup_rising arc of rst_n to sclk
+   handoff: FAIL shift corner views are not ordered slow > typ > fast
+   handoff: FAIL model_shift constraints match nothing: get_pins u_no_such_cell/D
