@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Port timing of the hand-off models against the interface budgets, as reStructuredText tables.
-
-Each margin is what the chip has left of a port's budget when its clock tree is balanced
-to the block's registers. An input leaves T - U - B - (S + L) for setup, with S the model's
-setup at the pin and L the latest clock insertion, and B_min + L_early - H - U_hold for hold.
-An output leaves T - U - B - (C - L_early) for setup and C_early - L + B_min - U_hold for hold.
-"""
+"""Port timing of the hand-off models against the interface budgets, as reStructuredText tables."""
 import argparse
 import fnmatch
 import pathlib
@@ -166,7 +160,7 @@ def clock_limits(limits, mode, pin):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--limits", default="signoff/maloja_sync.limits.toml")
     parser.add_argument("--update", help="document whose generated block is replaced")
@@ -227,6 +221,9 @@ def main():
                             pin = arc["related"]
                             period, (hold_uncertainty, setup_uncertainty) = clock_limits(limits, mode, pin)
                             lowest, highest = binding(ports, name, mode, f"{direction}_ns")
+                            # What the chip has left when its tree is balanced to the block's
+                            # registers. The model's arcs count from the clock pin, so the
+                            # insertion is added back, the latest or earliest as is worse.
                             earliest = insertion[mode, corner, pin, "min"]
                             latest = insertion[mode, corner, pin, "max"]
                             if direction == "input" and not early:

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Recovery and removal slack of each reset tree, from the sign-off timer's per-endpoint slacks.
-
-A reset pin belongs to the tree of the functional clock of its register. Recovery is read at
-the slow corner and removal at the fast one, in each mode. The chip reset's own paths into
-the four synchronizers are listed apart.
-"""
+"""Recovery and removal slack of each reset tree, from the sign-off timer's per-endpoint slacks."""
 import argparse
 import collections
 import pathlib
@@ -35,7 +30,7 @@ def instance(pin):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("signoff_out", help="output folder of a sign-off run that timed both modes")
     parser.add_argument("--update", help="document whose generated table is replaced")
     arguments = parser.parse_args()
@@ -55,7 +50,9 @@ def main():
     if not synchronizers:
         sys.exit("reset slack: the chip reset reaches no register in the functional timing")
 
-    # worst slack and pin count per tree, mode and check
+    # Worst slack and pin count per tree, mode and check. A reset pin belongs to the tree of
+    # its register's functional clock, also in shift mode, where the chip reset drives every
+    # tree through the bypass.
     worst = {}
     counts = collections.Counter()
     for mode in MODES:
