@@ -53,6 +53,7 @@ module pilot_phase
   logic               field_pilots;
   logic [1:0]         field_mode;
   logic               field_late;
+  logic [1:0]         segment_mode;
   logic [1:0]         bridge_mode;
 
   pilot_phase_field u_field (
@@ -72,6 +73,7 @@ module pilot_phase
     .field_pilots   (field_pilots),
     .field_mode     (field_mode),
     .field_late     (field_late),
+    .segment_mode   (segment_mode),
     .bridge_mode    (bridge_mode)
   );
 
@@ -131,6 +133,7 @@ module pilot_phase
     .result_tag        (result_tag),
     .result_mode       (result_mode),
     .result_late       (result_late),
+    .segment_mode      (segment_mode),
     .bridge_mode       (bridge_mode),
     .take              (take),
     .symbol_i          (symbol_i),

@@ -5,7 +5,8 @@
 // data symbols of the segment and keeps the header window that the interpolator mirrors.
 // The field's tracker mode comes from the unit's applied copy of the modulation. A segment
 // that runs over a missed SOF (SOF without KNOWN) is marked late, and the mode of the bridged
-// frame is kept for the interpolator, which reads it 1,537 slots later.
+// frame is kept for the interpolator, which reads it 1,537 slots later. The modulation's mode
+// at the last field end is kept as well, for a tracker started after a frame's last pilots.
 module pilot_phase_field
   import maloja_pkg::*;
 (
@@ -25,6 +26,7 @@ module pilot_phase_field
   output logic                      field_pilots,
   output logic [1:0]                field_mode,
   output logic                      field_late,
+  output logic [1:0]                segment_mode,
   output logic [1:0]                bridge_mode
 );
 
@@ -110,14 +112,23 @@ module pilot_phase_field
 
   assign field_mode = cl_flags[FLAG_PILOTS_ON] ? 2'd0 : modulation_mode;
 
-  // Mode of a frame bridged over a missed SOF. After a frame without pilots the tracker runs
-  // on to the bridged frame's first field, because it holds the only phase reference there.
-  // Missed SOFs are at least a frame apart, longer than the buffer, so one register will do.
+  // Mode of a frame bridged over a missed SOF. The tracker runs there with or without pilots,
+  // because the data hold the only phase reference. Missed SOFs are at least a frame apart,
+  // longer than the buffer, so one register will do.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bridge_mode <= '0;
     end else if (slot_phase == 2'd2 && sof && !known) begin
-      bridge_mode <= (cl_flags[FLAG_PILOTS_ON] && segment_pilots) ? 2'd0 : modulation_mode;
+      bridge_mode <= modulation_mode;
+    end
+  end
+
+  // mode at the last field end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_mode <= '0;
+    end else if (slot_phase == 2'd2 && field_end) begin
+      segment_mode <= modulation_mode;
     end
   end
 

@@ -2,9 +2,10 @@
 // in the read stream. A field symbol loads the phase and gain accumulators from the head, a
 // data symbol adds the step registers, and the FIELD_LAST word pops the head when the head's
 // tag matches the pointer. The field symbols that load the accumulators also load the
-// frame's tracker mode, which data symbols carry on. Across a missed SOF, whose header is
-// read as data, the phase goes on with the last segment's step and the gain holds, and the
-// missed SOF loads the bridged frame's mode.
+// frame's tracker mode, which data symbols carry on. A pilot field whose pop finds no result
+// waiting is the last one before a missed SOF or a loss of lock. From there the phase goes on
+// with the last segment's step, the gain holds, and the tracker runs in the mode of the
+// frame's modulation. A missed SOF, whose header is read as data, loads the bridged frame's mode.
 module pilot_phase_interpolator (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,6 +20,7 @@ module pilot_phase_interpolator (
   input  logic [10:0] result_tag,
   input  logic [1:0]  result_mode,
   input  logic        result_late,
+  input  logic [1:0]  segment_mode,
   input  logic [1:0]  bridge_mode,
   output logic        take,
   output logic signed [13:0] symbol_i,
@@ -110,6 +112,9 @@ module pilot_phase_interpolator (
       end
       if (sof && word[30]) begin
         frame_mode <= bridge_mode;
+      end
+      if (pop && pilot && !take) begin
+        frame_mode <= segment_mode;
       end
 
       symbol_i <= word[13:0];
