@@ -65,8 +65,8 @@ multicycle path.
    * - pilot phase estimator
      - ``pilot_phase``
      - phase and amplitude of each known field, unwrapping, linear interpolation across each
-       segment, decision-directed phase tracker for frames without pilots, CORDIC rotation and
-       gain scaling to 10 bits
+       segment, decision-directed phase tracker for frames without pilots and bridged SOFs,
+       CORDIC rotation and gain scaling to 10 bits
      - 4,000 cells
    * - infrastructure
      - ``maloja_sync`` and others
@@ -144,10 +144,16 @@ carry KNOWN, FIELD_LAST or REF, and no unit takes an estimate from them. The car
 no step there.
 The pilot phase estimator cannot interpolate across such a header, because the field that closes
 the stretch can lie further ahead than its buffer reaches (up to 2,970 symbols in 8PSK normal
-frames). It extrapolates the phase with the step of the last segment before the missed SOF and
-holds the gain until the next field that was found (design review T1). The bridged frame's
-symbols carry its own modulation and pilot mode for the tracker, kept by the estimator's writer
-at the missed SOF (design review G5).
+frames). From the last field before the missed SOF to the next field that was found, it carries
+the phase on with the step of the last segment and holds the gain (design review T1), and the
+decision-directed tracker follows the data on top of that phase, in frames with pilots too
+(design review G3). No slope taken before the missed SOF can know the carrier loop's frequency
+steps after it, and inside the stretch the data are the only phase reference. The tracker
+decides with the modulation of the frame before the missed SOF up to it, and with the bridged
+frame's own modulation after it, which the estimator's writer keeps at the missed SOF (design
+review G5). The last pilot field before a loss of lock starts the tracker in the same way. Below
+the points of design review G1 the tracker can slip inside such a stretch, and the slip lasts
+until the next field.
 
 Clocks and modes
 ----------------
