@@ -303,10 +303,20 @@ check that covers it. Bench runs are named by their plusargs.
        noise and the carrier loop's later frequency steps then leave 8 to 13 degrees rms at low
        Es/N0, more than 16APSK's outer ring allows, and the model test's 20-degree limit passes it.
      - high
-     - None yet. Correcting the step by the carrier loop's change of frequency word, or fitting
-       the slope over several segments, would need new unit ports.
-     - the pilot phase unit test's bridge check, which misses its 0.06 rad limit at its default
-       seed (0.105 rad); open and listed
+     - Fixed. The decision-directed tracker now runs across the stretch in frames with pilots
+       too, on top of the last segment's step, from the last pilot field (whose pop finds no
+       estimate waiting) to the next field, in the mode of each frame's modulation. A slope
+       filtered over several segments was tried in the model first. It passed the unit test
+       (0.010 to 0.045 rad over seeds 1 to 6), but in a model run of the lock_loss case at 20 dB
+       over seeds 19 to 24 the bridged segments got worse (9 to 15 degrees rms against 3 to 7),
+       because the carrier loop's frequency word moves from segment to segment. With the tracker
+       the same run gave 0.1 to 0.2 degrees rms at 20 dB, and 1.6 to 12 degrees at 12 dB against
+       8 to 25 with the slope alone.
+     - the pilot phase unit test's bridge check: 0.0088 rad rms at its default seed 5 and 0.0079
+       to 0.0090 rad over seeds 1 to 6, against 0.105 and 0.017 to 0.105 rad before (seeds 5 and
+       6 failed), and the RTL from before differs in 5,806 slots. ``make model-test`` holds the
+       lock_loss case's bridged segments to the normal 5-degree limit (worst 0.23 degrees, 7.9
+       before). Closed.
    * - G4
      - A frame without pilots after a frame with pilots kept the slope of the last pilot
        segment until the next header's descriptor arrived, then dropped it in mid-frame.
