@@ -7,7 +7,9 @@ all: gds final-report handoff
 include tools/tools.mk
 -include $(filter-out mk/flow.mk,$(wildcard mk/*.mk))
 
+# the layout scripts take the build folder from the environment
 FLOW_DIR := build/flow
+export FLOW_DIR
 STAMP_DIR := $(FLOW_DIR)/stamps
 EQ_DIR := $(FLOW_DIR)/equivalence
 # RTL from the design description; while that names no top, every file in rtl/, packages first

@@ -1,7 +1,7 @@
 # the placed design must be fully constrained, its macros legal and every supply pin connected
 set block_checks 0
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set flow_dir build/flow
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 
 # Every query of the constraints must find something: the queries are wrapped while the
 # constraints are read, and an empty answer is counted.

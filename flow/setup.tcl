@@ -9,7 +9,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 # via rule names and TopMetal1 pitch differ from the kit's copy, and a DEF made with one
 # can't be read with the other.
 set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
-set flow_dir build/flow
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set top maloja_sync
 set strap_pitch 75.0
 set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
