@@ -167,26 +167,31 @@ The three fraction bits carried through the CORDIC keep its truncation errors we
 Missed SOF
 ----------
 
-When the frame synchronizer bridges a missed SOF in lock, the frame keeps its SOF, HEADER and VALID flags, but its SOF symbols are noise and carry no KNOWN or FIELD_LAST, so the header gives no estimate. The segment that it would have closed then runs on to the next frame's first pilot block. That can be 1,440 + 90 + 1,440 = 2,970 symbols in 8PSK normal frames, and the closing estimate cannot exist when the early symbols of such a segment leave the buffer. We therefore extrapolate the phase across the whole stretch, from the last field before the missed SOF to the first field after it, and hold the gain:
+When the frame synchronizer bridges a missed SOF in lock, the frame keeps its SOF, HEADER and VALID flags, but its SOF symbols are noise and carry no KNOWN or FIELD_LAST, so the header gives no estimate. The segment that it would have closed then runs on to the next frame's first pilot block. That can be 1,440 + 90 + 1,440 = 2,970 symbols in 8PSK normal frames, and the closing estimate cannot exist when the early symbols of such a segment leave the buffer. We therefore extrapolate the phase across the whole stretch, from the last field before the missed SOF to the first field after it, hold the gain, and let the tracker follow the data on top of the extrapolated phase:
 
 * The writer stores the SOF symbol of a missed header (SOF without KNOWN) with both bit 29 and bit 30 set. PILOT never comes with SOF, so the reader takes PILOT as bit 30 without bit 29.
 * From that symbol until its next FIELD_LAST the writer marks the segment as late, and the late bit travels with the field's descriptor.
 * A late descriptor that moves into the head keeps the phase step register as it was and clears the gain step.
 * The reader takes all 90 symbols of a missed header as data symbols. They add the step registers and neither load nor close anything.
-* The frame mode of the bridged frame cannot come with a descriptor, because its header gives none. At the missed SOF the writer therefore forms the mode from its applied modulation and the SOF symbol's PILOTS_ON flag, as for a header, and keeps it in a register of its own. The reader loads its frame mode from that register at the missed SOF, so the 90 symbols of a missed header and the data after it carry the mode of their own frame. Missed SOFs are at least a frame (4,140 symbols) apart, more than the buffer holds, so the register is never overwritten before it is read.
+* The frame mode of the bridged frame cannot come with a descriptor, because its header gives none. At the missed SOF the writer therefore forms the mode from its applied modulation alone, whatever the PILOTS_ON flag, and keeps it in a register of its own. The reader loads its frame mode from that register at the missed SOF, so the 90 symbols of a missed header and the data after it carry the mode of their own frame. Missed SOFs are at least a frame (4,140 symbols) apart, more than the buffer holds, so the register is never overwritten before it is read.
+* At every FIELD_LAST the writer also keeps the mode of its applied modulation, whatever the PILOTS_ON flag, in a second register (the segment mode). When the pop of a pilot field finds no result waiting, the reader loads its frame mode from that register, so the tracker runs from the first data symbol after that field.
 
-Data symbols read before the late descriptor arrives find the head empty, so they too go on with the phase step of the last interpolated segment and the gain of the last field. Every symbol of the stretch therefore gets the last field's phase plus k times that segment's step, with k counted over the data and missed header symbols since the field, and the last field's gain. The first field after the missed SOF loads both accumulators from its own estimate as usual, and the segments after it are interpolated again.
+Data symbols read before the late descriptor arrives find the head empty, so they too go on with the phase step of the last interpolated segment and the gain of the last field. The interpolated phase of the stretch is therefore the last field's phase plus k times that segment's step, with k counted over the data and missed header symbols since the field, and the gain is the last field's. The first field after the missed SOF loads both accumulators from its own estimate as usual, its mode 0 stops the tracker, and the segments after it are interpolated again.
 
-For example, with 16APSK short frames and the SOF of frame 2 missed, the 1,170 data symbols after the second pilot block of frame 1, the 90 header symbols of frame 2 and its first 1,440 data symbols continue the slope between the two pilot blocks of frame 1. Holding the phase instead would be much worse, because the carrier loop leaves a frequency error of about 1e-4 cycles a symbol for the pilot interpolation to remove, which turns the phase by about 100 degrees over such a stretch. The extrapolation is not exact either, because the carrier loop changes its frequency word after every pilot field, so the slope of the last segment is not quite the slope of the stretch.
+A pilot field is closed by the next pilot block at most 1,476 symbols later, or by the SOF of the next header at most 1,466 symbols later, so in a stream in lock its successor's descriptor always waits when it pops (the buffer's 1,536 slots less the estimator's 36). A pop of a pilot field that finds no result therefore means that no field follows within the buffer's reach, which is a missed SOF or a loss of lock. The header of a frame with pilots does pop without a result, because its first pilot block closes 1,540 symbols after the SOF field, which is why the rule is kept to pilot fields.
+
+For example, with 16APSK short frames and the SOF of frame 2 missed, the 1,170 data symbols after the second pilot block of frame 1, the 90 header symbols of frame 2 and its first 1,440 data symbols continue the slope between the two pilot blocks of frame 1, and the tracker follows them with 16APSK decisions. Holding the phase instead would be much worse, because the carrier loop leaves a frequency error of about 1e-4 cycles a symbol for the pilot interpolation to remove, which turns the phase by about 100 degrees over such a stretch. The slope alone is not good enough either. The carrier loop changes its frequency word at every pilot field, the last one included, so the slope of the last segment is not the slope of the stretch, and one segment's slope also carries its two estimates' noise over up to 2,970 symbols. In the model test's lock_loss case the slope alone left bridged segments up to 7.9 degrees off, and the tracker brings them within 0.23 degrees (design review G3). A slope filtered over several segments does not help, because the loop's frequency word moves from segment to segment.
 
 With pilots off, the steps are zero, so a missed header keeps the phase and gain of the previous header. Its symbols carry a mode other than 0, so the tracker does not restart there and goes on through the missed header and the frame after it, until the next header that was found. It only changes its decisions when the modulation changes at the missed SOF. Keeping the tracker's phase is right here, because it holds all the drift since the last header, and restarting from the header's estimate would lose it.
 
-A bridged frame without pilots gets its modulation's mode. After a frame with pilots the tracker therefore starts from zero at the missed SOF, on top of the extrapolated phase. A bridged frame with pilots gets mode 0, as every frame with pilots does, except after a frame without pilots. There it gets its modulation's mode too, because the tracker holds the only phase reference, and the tracker runs on to the frame's first pilot block, whose descriptor brings mode 0. For example, with 8PSK frames with pilots followed by a missed QPSK frame without pilots, the QPSK frame goes on with the slope of the last 8PSK segment, and the tracker follows it with QPSK decisions from the missed SOF on.
+A bridged frame gets its modulation's mode, with or without pilots, and the tracker runs on to the frame's first field that was found, whose descriptor brings mode 0 for a pilot block. For example, with 8PSK frames with pilots followed by a missed QPSK frame without pilots, the end of the last 8PSK frame is tracked with 8PSK decisions from its last pilot block, and the QPSK frame goes on with the slope of the last 8PSK segment and QPSK decisions from the missed SOF on. The tracker keeps its phase at the missed SOF and only changes its decisions.
+
+The last pilot field before a loss of lock starts the tracker in the same way, so the symbols of the frame's tail that still reach the port are tracked too. Below the Es/N0 points of the specification's section on known fields the tracker can slip inside a bridged stretch, and the slip lasts until the next field. In a model run of the lock_loss case at 12 dB over six seeds, the bridged segments still came to 1.6 to 12 degrees rms against 8 to 25 with the slope alone.
 
 Pilots off
 ----------
 
-With PILOTS_ON clear the header is the only known field. The data symbols of such a frame keep the phase and gain of their header, and two rules make the steps zero for them. The writer remembers the PILOTS_ON flag of the last data symbol before each field, and when it is clear both steps of the field's descriptor are forced to zero. The header's own descriptor, though, closes the segment before it, which belongs to the frame before and can be sloped if that frame had pilots. Its steps are not meant for the data after it, and the next descriptor (the next header, a whole frame later) is usually not waiting when the header pops. The pop of a head whose mode is not 0 (see the frame mode below), which is exactly the header of a frame without pilots, therefore clears the phase step as well as the gain step. Before this rule, a frame without pilots after one with pilots went on with the last pilot segment's slope until the next header's descriptor arrived, and then stopped turning in mid-frame. A frequency residual, or the oscillator's phase noise, would then turn the symbols further and further through the frame. A QPSK normal frame (32,490 symbols) at a residual of 2e-5 cycles a symbol turns by 0.65 of a cycle, and its decisions fail from about 45 degrees, some 6,000 symbols in. A decision-directed tracker therefore follows the phase of the data symbols after the header. It starts from the header's estimate at every frame and acts only on data symbols of frames without pilots, so frames with pilots leave the unit exactly as before.
+With PILOTS_ON clear the header is the only known field. The data symbols of such a frame keep the phase and gain of their header, and two rules make the steps zero for them. The writer remembers the PILOTS_ON flag of the last data symbol before each field, and when it is clear both steps of the field's descriptor are forced to zero. The header's own descriptor, though, closes the segment before it, which belongs to the frame before and can be sloped if that frame had pilots. Its steps are not meant for the data after it, and the next descriptor (the next header, a whole frame later) is usually not waiting when the header pops. The pop of a head whose mode is not 0 (see the frame mode below), which is exactly the header of a frame without pilots, therefore clears the phase step as well as the gain step. Before this rule, a frame without pilots after one with pilots went on with the last pilot segment's slope until the next header's descriptor arrived, and then stopped turning in mid-frame. A frequency residual, or the oscillator's phase noise, would then turn the symbols further and further through the frame. A QPSK normal frame (32,490 symbols) at a residual of 2e-5 cycles a symbol turns by 0.65 of a cycle, and its decisions fail from about 45 degrees, some 6,000 symbols in. A decision-directed tracker therefore follows the phase of the data symbols after the header. It starts from the header's estimate at every frame and acts on the data symbols of frames without pilots. In frames with pilots it acts only across a missed SOF or after the last field before a loss of lock (see the section on missed SOFs).
 
 Frame mode
 ~~~~~~~~~~
@@ -212,7 +217,7 @@ The unit keeps its own applied copy of ``cfg_modulation``, loaded at the end of 
      - 16APSK (modulation 2 or 3), pilots off
      - 2,731, 8,192 and 13,653 on the outer ring, inner ring not used
 
-The header's FIELD_LAST comes 26 symbols after its SOF, long after the apply strobe of that frame start has passed the carrier loop, so the header's descriptor always carries its own frame's mode. On the read side, the symbols that load the accumulators from the head also load the frame mode from it. A missed SOF loads it from the writer's register instead (see the section on missed SOFs). Every data symbol leaves the interpolator with the frame mode, and every header or pilot symbol with mode 0. The mode travels with the symbol through the scaler and the rotation stages to the output register.
+The header's FIELD_LAST comes 26 symbols after its SOF, long after the apply strobe of that frame start has passed the carrier loop, so the header's descriptor always carries its own frame's mode. On the read side, the symbols that load the accumulators from the head also load the frame mode from it. A missed SOF loads it from the writer's register instead, and the pop of a pilot field with no result waiting from the writer's segment mode (see the section on missed SOFs). Every data symbol leaves the interpolator with the frame mode, and every header or pilot symbol with mode 0. The mode travels with the symbol through the scaler and the rotation stages to the output register.
 
 Phase detector
 ~~~~~~~~~~~~~~
@@ -360,6 +365,8 @@ The unit is more than twice the 4,000 cells that the plan set aside. The strip a
 
 The rules for frames without pilots that came later (the phase step cleared at the pop of their header, the mode of a bridged frame and the 16APSK wrong-lock check) add about 600 cells: the unit synthesized alone with registers kept by name came to 9,430 cells (1,148 registers) before them and 10,030 (1,188 registers) after, most of the difference being the check's two sums, table and window count. The check's decision into the tracker's update is then the latest path, at 6.84 ns with 0.11 ns to spare, next to the estimator's divider and the interpolator's accumulators (6.82 to 6.83 ns).
 
+The tracker across a bridged SOF adds two registers (the segment mode) and the condition that loads them into the frame mode, while the mode of a bridged frame no longer looks at PILOTS_ON. The block synthesized to 33,604 cells (5,479 registers) with it and 33,649 (5,477 registers) before, and after global route the worst CCLK setup slack was +0.661 ns against +0.656 ns before (``make synth groute`` on both RTL versions).
+
 Before those rules, every path met the clock with 0.14 ns to spare. The longest ones (about 6.8 ns of 6.96 ns available) were the vectoring CORDIC's step, the tracker's two chained micro-rotations in its first slot and the interpolator's phase accumulator. The SRAM read path, from the clock at the macro through its 5.13 ns access to the strip register, has 1.6 ns of slack.
 
 Verification
@@ -413,9 +420,9 @@ The unit test in ``tests/units/pilot_phase`` (``run.sh``) builds a stream of ele
 
 Frame 4 follows a frame with pilots, the modulation changes at the missed SOF of frame 5, and the pilots go off at the missed SOF of frame 8. The data of frame 6 are sent turned by 30 degrees against its header, so its tracker starts in a wrong lock. The missed SOFs carry random symbols and no KNOWN, FIELD_LAST or REF. The symbols carry a carrier offset of 2e-5 cycles a symbol with Wiener phase noise (7e-4 rad a symbol), an amplitude of 0.78 with a 5% ripple, and noise. The apply strobe comes five slots before each SOF, and the landed modulation already moves on to the next frame's value ten slots after the SOF, before the header closes, so only a correct applied copy gives the right mode. The RTL runs with the kit's SRAM model and is compared with the slot model in every slot, 94,988 slots in all. The script then flips one bit of one expected output, once in the middle of the run and once on the last tracked symbol, and must see the testbench fail both times.
 
-The generator also checks the model itself. Over the frames with pilots, the correction applied to each valid symbol is compared with the channel's own phase and amplitude, and it fails above 0.03 rad rms or a 2% radius error (measured 0.014 rad and 0.1%). The symbols extrapolated across the missed SOF of the 8PSK frame are checked apart, and they fail above 0.06 rad rms (measured 0.022 rad). That limit is about one and a half times what the phase noise typically gives over the stretch, but the noise varies from one seed to the next: over seeds 1 to 6 the figure ranged from 0.017 to 0.105 rad, and seeds 5 and 6 exceed the limit. Over the data symbols of every frame without pilots the phase alone is checked, and it fails above 0.05 rad rms in any frame (measured 0.008 to 0.010 rad). With the tracker's error held at zero the worst frame reaches 1.43 rad, and the RTL then differs from that model in 31,163 slots. In every frame without pilots whose header was found, the interpolated phase of the data symbols (before the tracker) must also stay at the header's phase. In frame 6, from its 2,049th data symbol on, the correction less the 30-degree turn must have a mean within 5 degrees and an rms of at most 0.05 rad (measured +0.25 degrees).
+The generator also checks the model itself. Over the frames with pilots, the correction applied to each valid symbol is compared with the channel's own phase and amplitude, and it fails above 0.03 rad rms or a 2% radius error (measured 0.012 rad and 0.01% at the default seed 5). The symbols bridged across the missed SOF of the 8PSK frame are checked apart, and they fail above 0.06 rad rms (measured 0.0088 rad, and 0.0079 to 0.0090 rad over seeds 1 to 6). With the last segment's slope alone, before the tracker ran across the stretch, the figure ranged from 0.017 to 0.105 rad over the same seeds, and seeds 5 and 6 exceeded the limit. Over the data symbols of every frame without pilots the phase alone is checked, and it fails above 0.05 rad rms in any frame (measured 0.008 to 0.010 rad). With the tracker's error held at zero the worst frame reaches 1.43 rad, and the RTL then differs from that model in 31,163 slots. In every frame without pilots whose header was found, the interpolated phase of the data symbols (before the tracker) must also stay at the header's phase. In frame 6, from its 2,049th data symbol on, the correction less the 30-degree turn must have a mean within 5 degrees and an rms of at most 0.05 rad (measured +0.08 degrees).
 
-The generator's checks fail the model without each of the three rules for frames without pilots, and the RTL from before each rule (with the rules above it in the table) differs from the model:
+The generator's checks fail the model without each of the rules below, and the RTL from before each rule (with the rules above it in the table) differs from the model:
 
 .. list-table::
    :header-rows: 1
@@ -432,6 +439,9 @@ The generator's checks fail the model without each of the three rules for frames
    * - the 16APSK wrong-lock check
      - frame 6 stays 30.3 degrees off
      - 3,020
+   * - the tracker across a bridged SOF in frames with pilots
+     - 0.105 rad across the missed SOF of frame 3
+     - 5,806
 
 The same testbench also passes in four-state simulation, so no output is unknown after reset.
 
@@ -452,4 +462,4 @@ The block model's own test (``model/test_model.py``) runs a QPSK normal frame wi
 
 The test also runs ``apsk_wrong_lock``, a 16APSK short frame without pilots through the pilot phase model alone, at 13 dB Es/N0, whose data arrive 30 degrees off its header's phase. Every block of 256 data symbols from the 2,049th on must have a mean phase error within 5 degrees (worst measured 1.6 degrees, and 1.3 to 2.2 degrees over four other seeds), and the same frame must fail without the wrong-lock check (30 degrees in every block). At 12 dB the first window still catches the slip for the committed seed, but only in about three windows of four, and at 9 dB the check does not act (see the section on wrong lock in 16APSK).
 
-The same test runs the lock_loss case, 16APSK short frames at 20 dB in which one SOF is faded, two pairs of SOFs are lost and bridged, and a third loss in a row sends the frame synchronizer back to search. The test learns from the frame synchronizer's flags which SOFs were lost. A segment next to a lost SOF (the first data segment of a frame whose SOF was lost, and the last segment before a lost SOF or a loss of lock) is extrapolated and is held to a mean phase of 20 degrees. Every other segment, and every frame after the losses, keeps the normal limits of 5 degrees and a data MER within 4 dB of the Es/N0, where a frame with an extrapolated segment has its MER taken over its other data segments. Over six seeds the 54 extrapolated segments had an rms mean phase of 5 degrees and a worst of 16 degrees. With the committed seed the worst is 7.9 degrees, and all 35 checks pass, against 16 failures (up to 162 degrees) when the lost header still acts as a known field.
+The same test runs the lock_loss case, 16APSK short frames at 20 dB in which one SOF is faded, two pairs of SOFs are lost and bridged, and a third loss in a row sends the frame synchronizer back to search. The test learns from the frame synchronizer's flags which SOFs were lost. A segment next to a lost SOF (the first data segment of a frame whose SOF was lost, and the last segment before a lost SOF or a loss of lock) is bridged, and like every other segment it is held to a mean phase of 5 degrees. Every frame keeps a data MER within 4 dB of the Es/N0, where a frame with a bridged segment has its MER taken over its other data segments. With the committed seed the worst bridged segment is 0.23 degrees and all 35 checks pass, while the model with the slope alone fails one (7.9 degrees). With the slope alone, six seeds had given the 54 bridged segments an rms mean phase of 5 degrees and a worst of 16 degrees, which the test then allowed with a limit of 20 degrees. Under that limit the model from before design review T1, whose lost header still acted as a known field, failed 16 checks with errors up to 162 degrees.
