@@ -19,6 +19,8 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 5    e32c5de  GDS, sign-off OPEN  +0.464    0         +0.059 *   0          0 / 0  673,493 um2, 59.0 %
 6    3484df0  GDS, sign-off OPEN  +0.617    0         +0.033     0          0 / 0  681,300 um2, 59.4 %
 7    8f7b51b  GDS, sign-off OPEN  +0.617    0         +0.033     0          0 / 0  681,300 um2, 59.4 %
+8    7983741  GDS, sign-off OPEN  +0.609    0         +0.088     not kept   0 / 0  688,882 um2, 59.8 %
+9    a1e7c39  GDS, sign-off OPEN  +0.633    0         +0.113     1 (first)  0 / 0  689,109 um2, 59.8 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -36,10 +38,19 @@ Records of the runs that decided something:
   gates.
 - ``frozen_outline.rst``: runs 5 and 6, the outline fixed at RTL freeze and the sign-off runs
   on the frozen RTL and on the review fixes that followed it.
+- ``decaps_and_eco.rst``: runs 8 and 9, decoupling cells placed before detailed routing and
+  the post-route ECO stage, and the sign-off run after the pilot phase fix (review G3).
+- ``worst_paths.rst``: the worst setup and hold paths of run 9 from the sign-off timer, with
+  what limits each.
 
 Run 7 was ``make signoff`` in a fresh clone with an empty build folder. It rebuilt the same
 layout as run 6 and gave the same sign-off figures and verdict (open on the mutant score), and
 the project's own checks passed again.
+
+From run 8 on, the slacks are those of the ECO stage's result. Run 8's global route log was
+overwritten by run 9 before its overflow was copied. In run 9 the first global route again
+left one edge one track over its derated capacity, with the real tracks free, and detailed
+routing ended clean.
 
 The hold figure marked * is sign-off's, since the flow's report of run 5 was overwritten by
 run 6 before it was copied.
