@@ -453,7 +453,11 @@ soft reset with the programmed settings.
 
 Every CCLK setting takes effect at the next frame start, or at once while the frame synchronizer
 is searching. APPLIED_FRAME then holds the FRAME_COUNT value of the frame at which it was
-applied. The SCLK setting (spectral inversion) applies from the first sample word packed after
+applied. The core works in slots of three CCLK cycles, and a CCLK set lands only between them:
+at the edge that ends a slot, or at once while no slot runs. A set that arrives during a slot
+therefore lands at its end, and every slot runs wholly on the old or wholly on the new set. While
+the frame synchronizer searches, the slot in which it finds an SOF uses the threshold and the
+verify count of the set that had landed before that slot began. The SCLK setting (spectral inversion) applies from the first sample word packed after
 it lands, and the DCLK setting (pilot skipping) from the first symbol read from the output FIFO
 after it lands.
 
@@ -472,14 +476,16 @@ register access meets an event inside the block have these outcomes:
      - the last value lands, CONFIG_BUSY stays 1 until it has
    * - writes to two domains
      - independent transfers, the order in which they land is free
-   * - a CCLK setting that lands in the slot of a frame start
-     - whether it applies at that frame or the next is free. The model's cases write at least
-       256 symbols away from a frame start, or while searching
+   * - a CCLK setting that arrives during the slot of a frame start
+     - it lands at the end of that slot and applies at the next frame start. The slot cannot be
+       seen at the ports, so the model's cases write at least 256 symbols away from a frame
+       start, or while searching
    * - writes to two CCLK registers made on either side of a frame start
      - each set applies at the next frame start after it lands, so one frame may run with the
        first write applied and the second not. Writes that must take effect together are made
        while the frame synchronizer searches (for example with ``SOFT_RESET[1]`` held), or
-       checked with APPLIED_FRAME
+       checked with APPLIED_FRAME. During a CCLK stop, writes made after a first one land as one
+       set after the restart, because the first transfer stays pending until then
    * - a write of 1 to a STICKY bit in the cycle that the flag is set again
      - the flag stays set
    * - a read of CLOCK_STATUS, STATUS, STICKY, FRAME_COUNT, APPLIED_FRAME or FREQUENCY while the
@@ -545,6 +551,18 @@ always work, because the registers are in PCLK.
        the frame synchronizer search again
 
 Samples offered during an SCLK soft reset are ignored and do not set ``STICKY[1]``.
+
+The outputs show the following in every cycle, valid or not, through and after any reset:
+
+* While ``rst_n`` is low, ``sym_valid``, ``sym_i``, ``sym_q``, ``sym_sof``, ``sym_pilot`` and
+  ``apb_prdata`` are 0. A DCLK soft reset clears the symbol outputs on the ``dclk`` edge at which
+  it acts, and they stay 0 while it lasts.
+* ``sym_i``, ``sym_q``, ``sym_sof`` and ``sym_pilot`` change only when a symbol is offered. While
+  ``sym_valid`` is 0 they show the last symbol offered, or 0 when none has been offered since the
+  last reset of the DCLK domain.
+* ``apb_prdata`` changes only at the ``pclk`` edge that starts the access phase of a read, and
+  holds the data read until the next read.
+* ``apb_pready`` is 1, ``apb_pslverr`` 0 and ``scan_out`` 0 throughout.
 
 Flushes
 ~~~~~~~
