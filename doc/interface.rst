@@ -457,9 +457,9 @@ applied. The core works in slots of three CCLK cycles, and a CCLK set lands only
 at the edge that ends a slot, or at once while no slot runs. A set that arrives during a slot
 therefore lands at its end, and every slot runs wholly on the old or wholly on the new set. While
 the frame synchronizer searches, the slot in which it finds an SOF uses the threshold and the
-verify count of the set that had landed before that slot began. The SCLK setting (spectral inversion) applies from the first sample word packed after
-it lands, and the DCLK setting (pilot skipping) from the first symbol read from the output FIFO
-after it lands.
+verify count of the set that had landed before that slot began. The SCLK setting (spectral
+inversion) applies from the first sample word packed after it lands, and the DCLK setting (pilot
+skipping) from the first symbol read from the output FIFO after it lands.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
