@@ -9,9 +9,10 @@ specified in the interface specification. What the chip must give the reset and 
 and restarts the clocks are summarized, with their figures, in the note "Reset and clock stop
 at the chip level".
 
-Unless a section names another build, the figures below are from run 6, the routed build of
-commit 3484df0 on this outline, and the full sign-off run on it. That run passes every layout,
-timing, power and simulation check, and stays open only for the testbench's mutant score.
+Unless a section names another build, the figures below are from run 9, the routed build of
+commit a1e7c39 on this outline with the ECO stage, and the full sign-off run on it. That run
+passes every layout, timing, power and simulation check, and stays open only for the
+testbench's mutant score.
 Sign-off extracts its own parasitics, so its slacks differ slightly from those of the flow's
 own routed reports.
 
@@ -74,32 +75,32 @@ mean arrival at the domain's flops, and skew is the spread from the earliest to 
      - insertion, fast
      - skew, fast
    * - CCLK
-     - 4,915
-     - 1.807 ns
-     - 0.142 ns
-     - 0.819 ns
-     - 0.097 ns
+     - 4,917
+     - 1.821 ns
+     - 0.128 ns
+     - 0.824 ns
+     - 0.065 ns
    * - SCLK
      - 127
-     - 1.909 ns
+     - 1.942 ns
+     - 0.042 ns
+     - 0.840 ns
      - 0.020 ns
-     - 0.829 ns
-     - 0.011 ns
    * - DCLK
      - 123
-     - 1.871 ns
-     - 0.079 ns
-     - 0.818 ns
-     - 0.028 ns
+     - 1.930 ns
+     - 0.071 ns
+     - 0.838 ns
+     - 0.038 ns
    * - PCLK
      - 312
-     - 1.941 ns
-     - 0.050 ns
-     - 0.843 ns
-     - 0.018 ns
+     - 2.006 ns
+     - 0.062 ns
+     - 0.869 ns
+     - 0.026 ns
 
-The latest flop of any domain sees its clock 1.968 ns after the pin at the slow corner (PCLK).
-Sign-off finds every port register within 0.03 ns of its domain's mean arrival in the
+The latest flop of any domain sees its clock 2.048 ns after the pin at the slow corner (PCLK).
+Sign-off finds every port register within 0.041 ns of its domain's mean arrival in the
 functional mode.
 
 Reset and clock stop
@@ -145,8 +146,7 @@ The block has eight scan chains, each within one clock domain, shifted at 40 ns.
 Port timing
 -----------
 
-The tables below are read from the hand-off timing models of the routed build of commit
-7983741, with the ECO stage, at a 0.1 ns edge on the data and clock pins and the 20 fF load of
+The tables below are read from the hand-off timing models of run 9 (commit a1e7c39), at a 0.1 ns edge on the data and clock pins and the 20 fF load of
 the constraints. Setup, hold and clock-to-output count from the block's clock pin and include
 its clock insertion, which the third table gives. The last column is what the chip has left of
 each budget when its own clock tree is balanced to the block's registers. For an input that is
@@ -178,83 +178,83 @@ tests, so its narrow hold margin matters only at that change.
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - setup
-     - -0.562
-     - -0.360
-     - -0.261
+     - -0.621
+     - -0.387
+     - -0.274
      - input 4.4 of 11.111
-     - 4.966 (slow)
+     - 4.974 (slow)
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - hold
-     - 1.204
-     - 0.752
-     - 0.515
+     - 1.137
+     - 0.706
+     - 0.486
      - input min 0
-     - 0.196 (fast)
+     - 0.238 (fast)
    * - ``sym_ready``
      - ``dclk``
      - setup
-     - 0.096
-     - 0.049
-     - 0.007
+     - 0.073
+     - 0.025
+     - -0.007
      - input 3.6 of 8
-     - 2.088 (slow)
+     - 2.054 (slow)
    * - ``sym_ready``
      - ``dclk``
      - hold
-     - 1.108
-     - 0.716
-     - 0.496
+     - 1.129
+     - 0.702
+     - 0.480
      - input min 0
-     - 0.192 (fast)
+     - 0.224 (fast)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output
-     - 3.444
-     - 2.091
-     - 1.323
+     - 3.108
+     - 1.956
+     - 1.313
      - output 3.6 of 8
-     - 2.457 (slow)
+     - 2.816 (slow)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output, min
-     - 2.725
-     - 1.718
-     - 1.140
+     - 2.702
+     - 1.694
+     - 1.135
      - output min 0
-     - 0.240 (fast)
+     - 0.217 (fast)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - setup
-     - 1.665
-     - 0.988
-     - 0.622
+     - 1.910
+     - 1.083
+     - 0.645
      - input 10 of 20
-     - 5.709 (slow)
+     - 5.376 (slow)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - hold
-     - 1.141
-     - 0.720
-     - 0.501
+     - 1.112
+     - 0.715
+     - 0.491
      - input min 0
-     - 0.279 (fast)
+     - 0.311 (fast)
    * - ``apb_prdata``
      - ``pclk``
      - clock to output
-     - 2.908
-     - 1.818
-     - 1.208
+     - 2.888
+     - 1.804
+     - 1.202
      - output 10 of 20
-     - 8.431 (slow)
+     - 8.524 (slow)
    * - ``apb_prdata``
      - ``pclk``
      - clock to output, min
-     - 2.688
-     - 1.681
-     - 1.120
+     - 2.703
+     - 1.688
+     - 1.125
      - output min 0
-     - 0.200 (fast)
+     - 0.178 (fast)
 
 .. list-table:: Shift mode
    :header-rows: 1
@@ -270,83 +270,83 @@ tests, so its narrow hold margin matters only at that change.
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - -0.158
-     - -0.183
-     - -0.188
+     - -0.235
+     - -0.197
+     - -0.175
      - input 10 of 40
-     - 27.018 (slow)
+     - 27.002 (slow)
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.266
-     - 0.819
-     - 0.577
+     - 1.082
+     - 0.684
+     - 0.473
      - input min 0
-     - 0.134 (fast)
+     - 0.165 (fast)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 4.122
-     - 2.567
-     - 1.631
+     - 6.808
+     - 4.096
+     - 2.548
      - input 10 of 40
-     - 22.719 (slow)
+     - 20.064 (slow)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.532
-     - 0.968
-     - 0.658
+     - 1.590
+     - 1.010
+     - 0.685
      - input min 0
-     - 0.121 (fast)
+     - 0.116 (fast)
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 4.098
-     - 2.427
-     - 1.448
+     - 4.108
+     - 2.441
+     - 1.481
      - input 10 of 40
-     - 22.762 (slow)
+     - 22.667 (slow)
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.531
-     - 0.968
-     - 0.656
+     - 1.707
+     - 1.074
+     - 0.720
      - input min 0
-     - 0.055 (fast)
+     - 0.081 (fast)
    * - ``rst_n``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 3.948
-     - 2.417
-     - 1.511
+     - 4.889
+     - 2.977
+     - 1.878
      - input 10 of 40
-     - 22.911 (slow)
+     - 21.982 (slow)
    * - ``rst_n``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.179
-     - 0.748
-     - 0.514
+     - 1.126
+     - 0.724
+     - 0.503
      - input min 0
-     - 0.118 (fast)
+     - 0.221 (fast)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output
-     - 3.644
-     - 2.244
-     - 1.473
+     - 3.576
+     - 2.254
+     - 1.495
      - output 10 of 40
-     - 26.849 (slow)
+     - 26.838 (slow)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output, min
-     - 2.510
-     - 1.579
-     - 1.047
+     - 2.599
+     - 1.630
+     - 1.080
      - output min 0
-     - 0.155 (fast)
+     - 0.193 (fast)
 
 .. list-table:: Clock insertion, earliest to latest register
    :header-rows: 1
@@ -356,21 +356,21 @@ tests, so its narrow hold margin matters only at that change.
      - typ (ns)
      - fast (ns)
    * - ``cclk``
-     - 1.592 to 1.940
-     - 1.014 to 1.238
-     - 0.682 to 0.842
+     - 1.614 to 1.929
+     - 1.025 to 1.237
+     - 0.687 to 0.838
    * - ``sclk``
-     - 1.751 to 1.973
-     - 1.111 to 1.254
-     - 0.761 to 0.858
+     - 1.808 to 2.025
+     - 1.140 to 1.280
+     - 0.774 to 0.870
    * - ``dclk``
-     - 1.741 to 1.976
-     - 1.098 to 1.261
-     - 0.738 to 0.850
+     - 1.764 to 2.033
+     - 1.116 to 1.282
+     - 0.754 to 0.867
    * - ``pclk``
-     - 1.939 to 2.026
-     - 1.226 to 1.284
-     - 0.830 to 0.870
+     - 2.012 to 2.114
+     - 1.266 to 1.333
+     - 0.852 to 0.897
 
 .. end of port timing tables
 
@@ -414,15 +414,15 @@ typical corner.
      - 0.064% (0.76 mV)
      - 0.075% (0.90 mV)
    * - 250 um
-     - commit 7983741
-     - 46.5 mW
-     - 0.073% (0.88 mV)
-     - 0.075% (0.90 mV)
+     - run 9, commit a1e7c39
+     - 46.4 mW
+     - 0.071% (0.86 mV)
+     - 0.066% (0.79 mV)
    * - 500 um, estimate
-     - commit 7983741
-     - 46.5 mW
-     - 0.093% (1.11 mV)
-     - 0.085% (1.02 mV)
+     - run 9, commit a1e7c39
+     - 46.4 mW
+     - 0.096% (1.15 mV)
+     - 0.081% (0.97 mV)
 
 At the wider pitch the worst VDD point moves to the middle between the two feed rows. The worst
 VSS point stays at the west edge of the core, 65 um from the first VSS strap, so it depends
@@ -493,9 +493,8 @@ clock-to-output of every output against its domain's clock pin, except the const
 the write-data bits that no register stores. In the shift-mode models they are setup and hold
 of ``scan_en``, ``scan_mode`` and ``rst_n`` to all four clock pins, of each ``scan_in`` to its
 chain's pin, and the clock-to-output of each ``scan_out``. Clock-to-output must fall from slow
-to typical to fast, for ``sym_valid`` in the functional models (2.741, 1.708 and 1.133 ns on
-the build of commit 7983741) and for ``scan_out[0]`` in the shift-mode ones (2.707, 1.689 and
-1.134 ns). The check then links the netlist, reads both parasitic files, the constraints of
+to typical to fast, for ``sym_valid`` in the functional models (2.728, 1.684 and 1.112 ns in
+run 9) and for ``scan_out[0]`` in the shift-mode ones (2.883, 1.789 and 1.193 ns). The check then links the netlist, reads both parasitic files, the constraints of
 each mode and those that each kind of model was written from, and fails on a net with loads
 but no parasitics or a constraint that matches nothing. ``build/handoff/check.txt`` lists the
 results and the checksums of the views.
@@ -503,8 +502,8 @@ results and the checksums of the views.
 ``make handoff-self-test`` shows that the check fails. It copies the views into
 ``build/handoff/broken``, replaces the fast shift-mode model by the slow one, moves the
 typical one's ``sclk`` arcs to ``cclk``, and adds a false path to a pin that does not exist to
-the shift-mode model constraints. On the builds of commits 7afc67f and 7983741 the check failed
-on each as it must, with these lines among others:
+the shift-mode model constraints. On the builds of commits 7afc67f, 7983741 and a1e7c39 (run 9)
+the check failed on each as it must, with these lines among others:
 
 .. code-block:: text
 
