@@ -8,12 +8,14 @@ import time
 
 import numpy as np
 
+import carrier
+import frame_sync
 import maloja_sync
 import plframe
 from channel import Channel
 from generator import QPSK, PSK8, APSK16, FrameFormat, Stream
-from maloja_sync import (CARRIER_GAIN, FRAME_CONFIG, SCRAMBLING, SOF_THRESHOLD, SYNC_CONFIG,
-                         TIMING_GAIN)
+from maloja_sync import (CARRIER_GAIN, FRAME_CONFIG, FREQ_AVERAGE, SCRAMBLING, SOF_THRESHOLD,
+                         SYNC_CONFIG, TIMING_GAIN)
 
 END_OF_WRITES = "fff00000000"
 END_OF_RUN_WRITES = "fffffffff00000000"
@@ -30,13 +32,21 @@ REGISTER_CHANGE_AFTER = 300
 LANDING_EARLIEST = 2
 LANDING_LATEST = 400
 
+# The resets case searches again after each chip reset with the verify count at 1, and a set that
+# makes lock impossible and skips the verify state is written during a CCLK stop. The set lands
+# whole in one slot, so the slot in which the SOF is found runs on the old or on the new set.
+SWEEP_BEFORE = ((SYNC_CONFIG, 0x00301),)
+SWEEP_SET = ((SYNC_CONFIG, 0x00300), (SOF_THRESHOLD, 0x0FFFF))
+# after a chip reset in mid-traffic the resets case writes its settings while the samples flow
+LATE_LANDING_SLOT = 120
+
 
 class Case:
     def __init__(self, name, modulation, short, pilots, frames, lead=120, tail=0, cut=None,
                  scrambling=0, verify_count=None, es_n0_db=20.0, frequency_offset=2e-4, phase=0.7,
                  phase_noise=0.001, timing_offset=0.3, clock_offset_ppm=40.0, skip_pilots=False,
                  register_change=False, extra_writes=(), lost_sofs=(), faded_sofs=(), fade=1.0,
-                 seed=1):
+                 sweep=False, left_half_plane=False, seed=1):
         self.name = name
         self.format = FrameFormat(modulation, short, pilots)
         self.frames = frames
@@ -51,6 +61,8 @@ class Case:
         self.lost_sofs = tuple(lost_sofs)
         self.faded_sofs = tuple(faded_sofs)
         self.fade = fade
+        self.sweep = sweep
+        self.left_half_plane = left_half_plane
         self.seed = seed
         self.channel = Channel(es_n0_db=es_n0_db, frequency_offset=frequency_offset, phase=phase,
                                phase_noise=phase_noise, timing_offset=timing_offset,
@@ -115,7 +127,103 @@ CASES = [
          register_change=True, seed=18),
     Case("lock_loss", APSK16, True, True, frames=12, tail=1800, verify_count=0, scrambling=7,
          frequency_offset=-1.5e-4, lost_sofs=(2, 3, 7, 8, 9), faded_sofs=(1,), fade=0.93, seed=19),
+    Case("resets", APSK16, True, True, frames=4, tail=3600, verify_count=0, scrambling=11,
+         sweep=True, seed=22),
+    Case("left_half_plane", QPSK, True, True, frames=2, tail=1800, verify_count=0, scrambling=9,
+         frequency_offset=0.1, extra_writes=((FREQ_AVERAGE, 1),), left_half_plane=True, seed=21),
 ]
+
+
+def sync_states(samples, writes, changes):
+    """Frame synchronizer state in every slot, with each change of state listed once."""
+    _, model = maloja_sync.run(samples, writes, changes, trace=True)
+    states = [entry[1]["sync_state"] for entry in model.trace]
+    sequence = states[:1]
+    for state in states[1:]:
+        if state != sequence[-1]:
+            sequence.append(state)
+    return states, sequence
+
+
+def check_sweep(samples, writes, symbols, stream):
+    """Facts about the resets case that its testbench run rests on.
+
+    The correlator reaches the threshold only at the SOFs, so a search that starts anywhere in
+    the stream finds the next SOF. The settings may land up to LATE_LANDING_SLOT, together or one
+    register at a time, without changing the output. With SWEEP_BEFORE added, the SOF is found in
+    slot P; the set of SWEEP_SET landing in P or earlier keeps the search going throughout,
+    landing in P + 1 gives verify and then search again, and landing later gives verify and then
+    lock. Returns P and the highest metric away from the SOFs.
+    """
+    with MetricRecorder() as recorder:
+        maloja_sync.run(samples, writes)
+    peaks = {start + frame_sync.SYMBOL_DELAY for start in stream.frame_starts}
+    others = [metric for slot, metric in enumerate(recorder.metrics) if slot not in peaks]
+    if max(others) >= THRESHOLD:
+        raise ValueError("the correlator reaches %d away from the SOFs" % max(others))
+
+    late = [(LATE_LANDING_SLOT, address, data) for address, data in writes
+            if address in maloja_sync.CCLK_REGISTERS]
+    trials = [late] + [[change] for change in late]
+    for changes in trials:
+        early = [(address, data) for address, data in writes
+                 if address not in {address for _, address, _ in changes}]
+        landed, _ = maloja_sync.run(samples, early, changes)
+        if landed != symbols:
+            raise ValueError("the output depends on when the settings land before slot %d"
+                             % LATE_LANDING_SLOT)
+
+    before = list(writes) + list(SWEEP_BEFORE)
+    states, _ = sync_states(samples, before, ())
+    found = next(slot for slot, state in enumerate(states) if state != 0)
+    outcomes = {found - 40: [0], found: [0], found + 1: [0, 1, 0], found + 2: [0, 1, 2]}
+    for landing, wanted in outcomes.items():
+        changes = [(landing, address, data) for address, data in SWEEP_SET]
+        _, sequence = sync_states(samples, before, changes)
+        if sequence[:len(wanted)] != wanted or (wanted == [0] and len(sequence) > 1):
+            raise ValueError("the set landing in slot %d gives states %s" % (landing, sequence))
+    return found, max(others)
+
+
+class MetricRecorder:
+    """Records the correlator metric that the frame synchronizer compares in each slot."""
+
+    def __init__(self):
+        self.metrics = []
+        self.original = frame_sync.FrameSync.step
+
+    def __enter__(self):
+        original = self.original
+        metrics = self.metrics
+
+        def recorded(synchronizer, *arguments, **settings):
+            metrics.append(synchronizer.metric)
+            return original(synchronizer, *arguments, **settings)
+        frame_sync.FrameSync.step = recorded
+        return self
+
+    def __exit__(self, *exception):
+        frame_sync.FrameSync.step = self.original
+
+
+class VectorRecorder:
+    """Records the vector that the frequency estimator turns into each correction, and the
+    correction."""
+
+    def __init__(self):
+        self.vectors = []
+        self.original = carrier.vector_angle
+
+    def __enter__(self):
+        def recorded(re, im, steps, quarter):
+            correction = self.original(re, im, steps, quarter)
+            self.vectors.append((re, im, correction))
+            return correction
+        carrier.vector_angle = recorded
+        return self
+
+    def __exit__(self, *exception):
+        carrier.vector_angle = self.original
 
 
 def sample_words(samples):
@@ -140,8 +248,21 @@ def make_case(case, folder):
             samples, writes, REGISTER_CHANGE_AFTER, REGISTER_CHANGES, LANDING_EARLIEST, LANDING_LATEST)
         run_writes = [(REGISTER_CHANGE_AFTER, address, data) for address, data in REGISTER_CHANGES]
         note = ", change from output symbol %d" % first
+    elif case.left_half_plane:
+        with VectorRecorder() as recorder:
+            symbols, _ = maloja_sync.run(samples, writes)
+        if not recorder.vectors or any(re >= 0 for re, _, _ in recorder.vectors):
+            raise ValueError("an estimate of the left_half_plane case lies in the right half plane")
+        if any(correction != (32767 if im >= 0 else -32768) for _, im, correction in recorder.vectors):
+            raise ValueError("an estimate from the left half plane is not at the limit")
+        note = ", %d estimates in the left half plane" % len(recorder.vectors)
     else:
         symbols, _ = maloja_sync.run(samples, writes)
+    if case.sweep:
+        found, highest = check_sweep(samples, writes, symbols, stream)
+        run_writes = [(0, address, data) for address, data in SWEEP_BEFORE]
+        run_writes += [(1, address, data) for address, data in SWEEP_SET]
+        note = ", SOF found in slot %d, correlator at most %d away from the SOFs" % (found, highest)
 
     folder.mkdir(parents=True, exist_ok=True)
     write_lines(folder / "samples.hex", sample_words(samples))
