@@ -99,7 +99,8 @@
       "+test=soft_reset_cclk",
       "+test=soft_reset_dclk",
       "+test=registers",
-      "+test=clock_stop"
+      "+test=clock_stop",
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",

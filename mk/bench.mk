@@ -2,7 +2,7 @@
 BENCH_DIR := build/bench
 BENCH_BINARY := $(BENCH_DIR)/obj/Vmaloja_sync_tb
 BENCH_RUNS := workload qpsk psk8_normal apsk16 pilots_off overflow \
-	soft_reset_sclk soft_reset_cclk soft_reset_dclk registers clock_stop
+	soft_reset_sclk soft_reset_cclk soft_reset_dclk registers clock_stop resets
 BENCH_PERIOD_NS := 7.407
 BENCH_RTL := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 BENCH_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
