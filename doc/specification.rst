@@ -88,10 +88,20 @@ still costs about 700 cells a lag, and the first synthesis of the block came to 
 16 lags. Eight lags bring the block nearest the planned 30,000 cells and cost only some accuracy
 of the fine estimate, so the block instantiates the estimator with ``LAGS`` = 8.
 
+The fine estimate is a signed 16-bit correction in 2^-24 cycle per symbol, and it saturates
+at +32,767 and -32,768, about 2e-3 cycle per symbol either way. The estimator turns a summed
+autocorrelation with a negative real part by a quarter turn before the vectoring, so the angle
+of such a sum is beyond a quarter turn, which is about 30 times the limit. A sum in the left half
+plane therefore always gives the limit itself, which is +32,767 when its imaginary part is 0 or
+more and -32,768 when it is negative. A residual frequency beyond 1/(4 mbar) either way puts the
+sum there, which is 0.058 cycle per symbol at 8 lags (the frequency estimator document derives
+the mean lag mbar = 4.33).
+
 Every signal between units is listed below. The configuration inputs are the applied copies that
 ``config_cclk`` holds, except for the frame synchronizer's, which are the landed shadows, and
 ``cfg_modulation`` of the pilot phase estimator, which keeps its own applied copy by
-``cfg_apply``.
+``cfg_apply``. A CCLK set lands in the shadows only at the edge that ends slot phase 2, or while
+no slot runs, so no unit sees it change within a slot.
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +486,9 @@ The self-checking testbench (``tb/``) is written from the interface document alo
 the four clocks at their periods, an APB master, a sample source and a decoder model with
 ``sym_ready`` patterns, compares every output symbol with the model, and runs a port monitor on
 the valid/ready rules and on unknown outputs throughout. After every chip reset the monitor also
-checks that the symbol outputs stay at 0 in every cycle until the first symbol is offered. Where
+checks that the symbol outputs stay at 0 in every cycle until the first symbol is offered, and a
+second checker follows every output in every cycle, valid or not, through and after resets, as
+the interface document states it. Where
 a run breaks the stream on purpose (soft resets of SCLK and CCLK, overflow), it checks whole
 frames after relock against the hard decisions of the transmitted symbols instead. Every run has
 a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take less than 40 s
@@ -492,7 +504,9 @@ in the simulator, and ``make bench`` builds and runs them all.
        equal to the model, figure ``symbol_cycles`` (CCLK cycles per output symbol in the steady
        state, at most 3.0), activity for power
    * - ``test=qpsk``
-     - QPSK frames, output equal to the model
+     - QPSK frames, output equal to the model, then after a chip reset the ``left_half_plane``
+       case, whose fine estimates all come from the left half plane and saturate, output equal
+       to the model
    * - ``test=psk8_normal``
      - an 8PSK normal frame with pilots, whose last segment runs into the next header (R1)
    * - ``test=apsk16``
@@ -525,6 +539,18 @@ in the simulator, and ``make bench`` builds and runs them all.
        only once CLOCK_STATUS shows its gate closed, and stops requested while a symbol waits
        with ``sym_ready`` low must complete once it rises. Figure ``restart_cycles`` (at most 32)
        counts the restarts for which the bound is stated.
+   * - ``test=resets``
+     - the chip reset and each soft reset in mid-traffic with every clock running, and a CCLK
+       soft reset made and released while CCLK is stopped, each with a register access in the
+       first PCLK cycle after it, and after the chip reset the first sample in the first SCLK
+       cycle. After the CCLK soft resets and the chip reset the output equals the model from
+       reset, after the DCLK one it resumes at a frame start equal to the model, and after the
+       SCLK one at most 259 queued symbols come before whole frames with correct decisions.
+       Then about 15 searches, each after a chip reset and all but the first with CCLK stopped,
+       sweep a set of the SOF threshold and the verify count, written during a CCLK stop, across
+       the slot in which the SOF is found, and that slot never runs on the old threshold with the
+       new verify count. SCLK has the CCLK period and PCLK 2.7 of it in this run, so every search
+       repeats the same slots
 
 The project's own scripts add a scan shift simulation through every chain, a four-state
 simulation in which no control output is unknown after reset, the clock-stop run on the routed
