@@ -69,6 +69,7 @@ module apb_registers
   logic        write_access;
   logic        read_setup;
   logic [31:0] read_value;
+  logic        config_written;
 
   assign write_access = apb_psel & apb_penable & apb_pwrite;
   assign read_setup = apb_psel & ~apb_penable & ~apb_pwrite;
@@ -162,6 +163,10 @@ module apb_registers
   assign cclk_config = {freq_average, sync_config, sof_threshold, carrier_gain, timing_gain,
                         scrambling, frame_config};
 
+  // A configuration write marks its transfer dirty one cycle after the access phase, so a
+  // read of STATUS set up in that cycle takes the write strobe as busy.
+  assign config_written = cclk_config_write | input_config_write | output_config_write;
+
   // read data
   always_comb begin
     read_value = '0;
@@ -181,7 +186,7 @@ module apb_registers
       ADDRESS_FREQ_AVERAGE:  read_value = {24'd0, freq_average};
       ADDRESS_INPUT_CONFIG:  read_value = {31'd0, input_config};
       ADDRESS_OUTPUT_CONFIG: read_value = {31'd0, output_config};
-      ADDRESS_STATUS:        read_value = {23'd0, config_busy, 6'd0, sync_state};
+      ADDRESS_STATUS:        read_value = {23'd0, config_busy | config_written, 6'd0, sync_state};
       ADDRESS_STICKY:        read_value = {30'd0, sticky};
       ADDRESS_APPLIED_FRAME: read_value = {16'd0, applied_frame};
       ADDRESS_FRAME_COUNT:   read_value = {16'd0, frame_count};
