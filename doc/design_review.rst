@@ -7,7 +7,8 @@ interface was written from the plan. The plan was changed for the two-step flush
 rules and the restart conditions, and a second independent review of the changed plan gave F1 to
 F15. T1 was not found by a reviewer but by a failing check of the reference model's own test.
 A third independent review, of the tracker for frames without pilots, the T1 fix and the clock
-gating, gave G1 to G9. Each
+gating, gave G1 to G9. V1 and V2 were found while the testbench was extended for the mutant check.
+Each
 row gives the failing case, its severity, the fix now in the plan or the reason for none, and the
 check that covers it. Bench runs are named by their plusargs.
 
@@ -357,3 +358,23 @@ check that covers it. Bench runs are named by their plusargs.
      - low
      - They carry their own frame's mode (G5).
      - pilot phase unit test
+   * - V1
+     - A read of STATUS whose setup phase follows a configuration write's access phase
+       directly read CONFIG_BUSY as 0. The register file sends its write strobe a cycle after
+       the access phase, and the transfer turned dirty only in the cycle after that, while the
+       interface specification has the bit at 1 from the write.
+     - medium
+     - STATUS's busy bit also takes the three write strobes.
+     - bench ``test=registers`` (a write and a read back to back, which fails on the RTL
+       before the fix)
+   * - V2
+     - With a verify count of 0 and the reset threshold of 320, 16APSK data reaches the
+       threshold away from the SOFs in 3 of 12 seeds of the resets case's generator, so a
+       search after an SCLK soft reset can lock at a false SOF and pass a frame of saturated
+       symbols to the port. With the reset verify count of 2 such a hit ends in verify. The
+       ``soft_reset_sclk`` and ``overflow`` runs have not been checked for such hits at other
+       seeds.
+     - medium
+     - Open. The resets case uses a seed without false hits, and its generator checks for
+       them.
+     - case generator of ``test=resets``

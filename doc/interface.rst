@@ -367,8 +367,8 @@ sit in the PCLK domain and are reset by ``rst_n`` alone.
      - SYNC_CONFIG
      - RW, CCLK
      - 0x00000302
-     - [3:0] verify count (0 declares lock at the first SOF found). [11:8] misses before the
-       return to search.
+     - [3:0] verify count (0 declares lock at the first SOF found, which in 16APSK at the
+       reset threshold can be a false one). [11:8] misses before the return to search.
    * - 0x028
      - FREQ_AVERAGE
      - RW, CCLK
