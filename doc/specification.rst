@@ -462,6 +462,20 @@ own vertical TopMetal1 straps with via stacks down to its stripes, at least one 
 each net, and the core's Metal5 straps stay off its footprint. Signals route on Metal1 to Metal5,
 and TopMetal2 is left to the chip.
 
+Decoupling cells fill part of the free rows before detailed routing. The block draws about
+46 mW at 1.2 V, so about 240 pF switch in a CCLK cycle (P / V^2 f at 135 MHz). We place 1 nF,
+about four times that, counting each ``sg13g2_decap_8`` as 48 fF and each ``sg13g2_decap_4`` as
+24 fF, the gate oxide of their transistors from the kit's models. That takes about 268,000 um2,
+a third of the free row area, and leaves the rest for the hold buffers of the ECO stage and for
+fill. Placed before the router, the cells are routed around and stay clean against the Metal1
+spacing rule, which they break when added later as fill.
+
+After detailed routing an ECO stage times the extracted routes at the slow and fast corners,
+repairs setup, then hold with 0.1 ns of margin in the functional mode and 0.05 ns in shift
+mode, the margins of the clock tree and global route stages, and routes the touched nets again.
+Global routing underestimates short nets, and the tightest hold endpoints on the extracted
+routes are the SRAM inputs, which need 0.32 ns of hold at the fast corner.
+
 Scan
 ----
 
