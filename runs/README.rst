@@ -21,6 +21,7 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 7    8f7b51b  GDS, sign-off OPEN  +0.617    0         +0.033     0          0 / 0  681,300 um2, 59.4 %
 8    7983741  GDS, sign-off OPEN  +0.609    0         +0.088     not kept   0 / 0  688,882 um2, 59.8 %
 9    a1e7c39  GDS, sign-off OPEN  +0.633    0         +0.113     1 (first)  0 / 0  689,109 um2, 59.8 %
+10   3b3d6c3  GDS, sign-off PASS  +0.873    0         +0.102     0          0 / 0  691,083 um2, 59.9 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -40,7 +41,9 @@ Records of the runs that decided something:
   on the frozen RTL and on the review fixes that followed it.
 - ``decaps_and_eco.rst``: runs 8 and 9, decoupling cells placed before detailed routing and
   the post-route ECO stage, and the sign-off run after the pilot phase fix (review G3).
-- ``worst_paths.rst``: the worst setup and hold paths of run 9 from the sign-off timer, with
+- ``release.rst``: runs 10 and 11, ``make signoff`` in a fresh clone of the release build
+  and the sign-off command's release run on it.
+- ``worst_paths.rst``: the worst setup and hold paths of run 10 from the sign-off timer, with
   what limits each.
 
 Run 7 was ``make signoff`` in a fresh clone with an empty build folder. It rebuilt the same
