@@ -9,10 +9,9 @@ specified in the interface specification. What the chip must give the reset and 
 and restarts the clocks are summarized, with their figures, in the note "Reset and clock stop
 at the chip level".
 
-Unless a section names another build, the figures below are from run 9, the routed build of
-commit a1e7c39 on this outline with the ECO stage, and the full sign-off run on it. That run
-passes every layout, timing, power and simulation check, and stays open only for the
-testbench's mutant score.
+Unless a section names another build, the figures below are from run 10, ``make signoff``
+in a fresh clone of commit 3b3d6c3 on this outline, and the full sign-off run in it, which
+ended ``SIGNOFF PASS``.
 Sign-off extracts its own parasitics, so its slacks differ slightly from those of the flow's
 own routed reports.
 
@@ -99,8 +98,8 @@ mean arrival at the domain's flops, and skew is the spread from the earliest to 
      - 0.869 ns
      - 0.026 ns
 
-The latest flop of any domain sees its clock 2.048 ns after the pin at the slow corner (PCLK).
-Sign-off finds every port register within 0.041 ns of its domain's mean arrival in the
+The latest flop of any domain sees its clock 2.060 ns after the pin at the slow corner (DCLK).
+Sign-off finds every port register within 0.052 ns of its domain's mean arrival in the
 functional mode.
 
 Reset and clock stop
@@ -146,7 +145,7 @@ The block has eight scan chains, each within one clock domain, shifted at 40 ns.
 Port timing
 -----------
 
-The tables below are read from the hand-off timing models of run 9 (commit a1e7c39), at a 0.1 ns edge on the data and clock pins and the 20 fF load of
+The tables below are read from the hand-off timing models of run 10 (commit 3b3d6c3), at a 0.1 ns edge on the data and clock pins and the 20 fF load of
 the constraints. Setup, hold and clock-to-output count from the block's clock pin and include
 its clock insertion, which the third table gives. The last column is what the chip has left of
 each budget when its own clock tree is balanced to the block's registers. For an input that is
@@ -158,6 +157,15 @@ constant, so they have no functional arcs. The shift-mode models leave ``scan_en
 ``scan_mode`` free (see `Hand-off views`_), so the arcs of the other ports there are the worse
 of the shift and the capture cycle at the tester clock. ``scan_mode`` changes only between
 tests, so its narrow hold margin matters only at that change.
+
+Sign-off holds ``scan_en`` constant in both modes, so only the shift-mode models time its
+change, and no layout stage has repaired hold on it. In run 10 the fast model asks for 0.73 ns
+of hold on ``scan_en`` against ``cclk``. Counted from CCLK's mean arrival at the fast corner
+(0.874 ns), as the specification's budgets are, that leaves about 0.09 ns. Counted from the
+earliest register, as the table does, it misses by 0.112 ns, so a chip that launches
+``scan_en`` from a flop balanced to the block's earliest registers must add about 0.12 ns of
+delay to it. ``scripts/port_timing_table.py`` fails on this row, and we list it as open. In run
+9 the same row had 0.116 ns to spare.
 
 .. port timing tables
 
@@ -178,83 +186,83 @@ tests, so its narrow hold margin matters only at that change.
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - setup
-     - -0.621
-     - -0.387
-     - -0.274
+     - -0.705
+     - -0.440
+     - -0.312
      - input 4.4 of 11.111
-     - 4.974 (slow)
+     - 5.018 (slow)
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - hold
-     - 1.137
-     - 0.706
-     - 0.486
+     - 1.194
+     - 0.744
+     - 0.512
      - input min 0
-     - 0.238 (fast)
+     - 0.236 (fast)
    * - ``sym_ready``
      - ``dclk``
      - setup
-     - 0.073
-     - 0.025
-     - -0.007
+     - -0.176
+     - -0.123
+     - -0.095
      - input 3.6 of 8
-     - 2.054 (slow)
+     - 2.214 (slow)
    * - ``sym_ready``
      - ``dclk``
      - hold
-     - 1.129
-     - 0.702
-     - 0.480
+     - 1.204
+     - 0.750
+     - 0.513
      - input min 0
-     - 0.224 (fast)
+     - 0.234 (fast)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output
-     - 3.108
-     - 1.956
-     - 1.313
+     - 3.263
+     - 2.051
+     - 1.377
      - output 3.6 of 8
-     - 2.816 (slow)
+     - 2.792 (slow)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output, min
-     - 2.702
-     - 1.694
-     - 1.135
+     - 3.067
+     - 1.927
+     - 1.298
      - output min 0
-     - 0.217 (fast)
+     - 0.346 (fast)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - setup
-     - 1.910
-     - 1.083
-     - 0.645
+     - 2.312
+     - 1.350
+     - 0.823
      - input 10 of 20
-     - 5.376 (slow)
+     - 5.012 (slow)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - hold
-     - 1.112
-     - 0.715
-     - 0.491
+     - 1.196
+     - 0.766
+     - 0.530
      - input min 0
-     - 0.311 (fast)
+     - 0.259 (fast)
    * - ``apb_prdata``
      - ``pclk``
      - clock to output
-     - 2.888
-     - 1.804
-     - 1.202
+     - 3.203
+     - 2.008
+     - 1.348
      - output 10 of 20
-     - 8.524 (slow)
+     - 8.125 (slow)
    * - ``apb_prdata``
      - ``pclk``
      - clock to output, min
-     - 2.703
-     - 1.688
-     - 1.125
+     - 2.845
+     - 1.782
+     - 1.189
      - output min 0
-     - 0.178 (fast)
+     - 0.257 (fast)
 
 .. list-table:: Shift mode
    :header-rows: 1
@@ -270,83 +278,83 @@ tests, so its narrow hold margin matters only at that change.
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - -0.235
-     - -0.197
-     - -0.175
+     - -0.259
+     - -0.251
+     - -0.229
      - input 10 of 40
-     - 27.002 (slow)
+     - 27.095 (slow)
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.082
-     - 0.684
-     - 0.473
+     - 1.130
+     - 0.721
+     - 0.505
      - input min 0
-     - 0.165 (fast)
+     - 0.125 (fast)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 6.808
-     - 4.096
-     - 2.548
+     - 4.833
+     - 2.996
+     - 1.907
      - input 10 of 40
-     - 20.064 (slow)
+     - 22.003 (slow)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.590
-     - 1.010
-     - 0.685
+     - 1.664
+     - 1.084
+     - 0.743
      - input min 0
-     - 0.116 (fast)
+     - -0.112 (fast)
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 4.108
-     - 2.441
-     - 1.481
+     - 5.725
+     - 3.379
+     - 2.032
      - input 10 of 40
-     - 22.667 (slow)
+     - 21.111 (slow)
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.707
-     - 1.074
-     - 0.720
+     - 1.143
+     - 0.736
+     - 0.515
      - input min 0
-     - 0.081 (fast)
+     - 0.156 (fast)
    * - ``rst_n``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 4.889
-     - 2.977
-     - 1.878
+     - 4.083
+     - 2.466
+     - 1.551
      - input 10 of 40
-     - 21.982 (slow)
+     - 22.753 (slow)
    * - ``rst_n``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.126
-     - 0.724
-     - 0.503
+     - 1.189
+     - 0.758
+     - 0.533
      - input min 0
-     - 0.221 (fast)
+     - 0.139 (fast)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output
-     - 3.576
-     - 2.254
-     - 1.495
+     - 4.311
+     - 2.612
+     - 1.682
      - output 10 of 40
-     - 26.838 (slow)
+     - 26.384 (slow)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output, min
-     - 2.599
-     - 1.630
-     - 1.080
+     - 2.512
+     - 1.594
+     - 1.066
      - output min 0
-     - 0.193 (fast)
+     - 0.133 (fast)
 
 .. list-table:: Clock insertion, earliest to latest register
    :header-rows: 1
@@ -356,21 +364,21 @@ tests, so its narrow hold margin matters only at that change.
      - typ (ns)
      - fast (ns)
    * - ``cclk``
-     - 1.614 to 1.929
-     - 1.025 to 1.237
-     - 0.687 to 0.838
+     - 1.615 to 1.964
+     - 1.026 to 1.278
+     - 0.681 to 0.883
    * - ``sclk``
-     - 1.808 to 2.025
-     - 1.140 to 1.280
-     - 0.774 to 0.870
+     - 1.872 to 2.065
+     - 1.179 to 1.310
+     - 0.798 to 0.887
    * - ``dclk``
-     - 1.764 to 2.033
-     - 1.116 to 1.282
-     - 0.754 to 0.867
+     - 1.895 to 2.122
+     - 1.187 to 1.341
+     - 0.797 to 0.902
    * - ``pclk``
-     - 2.012 to 2.114
-     - 1.266 to 1.333
-     - 0.852 to 0.897
+     - 1.927 to 2.077
+     - 1.229 to 1.307
+     - 0.839 to 0.882
 
 .. end of port timing tables
 
@@ -423,10 +431,20 @@ typical corner.
      - 46.4 mW
      - 0.096% (1.15 mV)
      - 0.081% (0.97 mV)
+   * - 250 um
+     - run 10, commit 3b3d6c3
+     - 46.7 mW
+     - 0.067% (0.81 mV)
+     - 0.070% (0.84 mV)
+   * - 500 um, estimate
+     - layout of run 10
+     - 46.7 mW
+     - 0.088% (1.06 mV)
+     - 0.086% (1.03 mV)
 
-At the wider pitch the worst VDD point moves to the middle between the two feed rows. The worst
-VSS point stays at the west edge of the core, 65 um from the first VSS strap, so it depends
-little on the feed. With the chip's own crossings known, ``scripts/power_sources.py`` writes
+At the wider pitch the worst points move to the middle between the two feed rows. In run 9 the
+worst VSS point stayed at the west edge of the core, 65 um from the first VSS strap, and in run
+10 it lies in the middle of the core like the VDD point. With the chip's own crossings known, ``scripts/power_sources.py`` writes
 the feed points of any pitch into a configuration (``python3 scripts/power_sources.py
 build/flow/final.def --pitch 500 --update signoff/maloja_sync_feed500.toml`` for this one), and
 ``signoff run
@@ -493,8 +511,8 @@ clock-to-output of every output against its domain's clock pin, except the const
 the write-data bits that no register stores. In the shift-mode models they are setup and hold
 of ``scan_en``, ``scan_mode`` and ``rst_n`` to all four clock pins, of each ``scan_in`` to its
 chain's pin, and the clock-to-output of each ``scan_out``. Clock-to-output must fall from slow
-to typical to fast, for ``sym_valid`` in the functional models (2.728, 1.684 and 1.112 ns in
-run 9) and for ``scan_out[0]`` in the shift-mode ones (2.883, 1.789 and 1.193 ns). The check then links the netlist, reads both parasitic files, the constraints of
+to typical to fast, for ``sym_valid`` in the functional models (3.112, 1.935 and 1.291 ns in
+run 10) and for ``scan_out[0]`` in the shift-mode ones (3.057, 1.887 and 1.254 ns). The check then links the netlist, reads both parasitic files, the constraints of
 each mode and those that each kind of model was written from, and fails on a net with loads
 but no parasitics or a constraint that matches nothing. ``build/handoff/check.txt`` lists the
 results and the checksums of the views.
@@ -502,7 +520,7 @@ results and the checksums of the views.
 ``make handoff-self-test`` shows that the check fails. It copies the views into
 ``build/handoff/broken``, replaces the fast shift-mode model by the slow one, moves the
 typical one's ``sclk`` arcs to ``cclk``, and adds a false path to a pin that does not exist to
-the shift-mode model constraints. On the builds of commits 7afc67f, 7983741 and a1e7c39 (run 9)
+the shift-mode model constraints. On the builds of commits 7afc67f, 7983741, a1e7c39 (run 9) and 3b3d6c3 (run 10)
 the check failed on each as it must, with these lines among others:
 
 .. code-block:: text
