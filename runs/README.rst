@@ -50,6 +50,9 @@ Run 7 was ``make signoff`` in a fresh clone with an empty build folder. It rebui
 layout as run 6 and gave the same sign-off figures and verdict (open on the mutant score), and
 the project's own checks passed again.
 
+Run 10 is the release build, ``make signoff`` in a fresh clone with an empty build folder, and
+run 11 the sign-off command's release run (``--release``) on it. Both ended ``SIGNOFF PASS``.
+
 From run 8 on, the slacks are those of the ECO stage's result. Run 8's global route log was
 overwritten by run 9 before its overflow was copied. In run 9 the first global route again
 left one edge one track over its derated capacity, with the real tracks free, and detailed
