@@ -78,7 +78,7 @@ runs again only when the content of its inputs changes.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`, with the views of run 10 (built from commit `3b3d6c3`; the
+Release 1.0 is commit `4204f0a`, tagged `v1.0`, with the views of run 10 (built from commit `3b3d6c3`; the
 release commit adds only documents and run records). The sign-off command's release run on
 that build (run 11, `--release`) ended `SIGNOFF PASS`. [doc/release_notes.rst](doc/release_notes.rst) lists what the release
 contains, the checksums of the views and the known limitations. The chip's top-level owner
