@@ -7,9 +7,9 @@ Release 1.0
 Release 1.0 is the block as it goes to chip integration: the RTL, its testbench and reference
 model, the constraints of both modes, the layout flow from synthesis to a routed and filled GDS
 with its ECO stage, the sign-off configuration, and the hand-off views. The release commit is
-4204f0a, tagged ``v1.0``. The views below were built by ``make signoff`` and ``make handoff`` in a fresh
-clone of commit 3b3d6c3 with an empty build folder (run 10). The release commit adds only
-the documents and run records of that build.
+4204f0a, tagged ``v1.0``. The views below were built by ``make signoff`` and ``make handoff`` in
+a fresh clone of commit 3b3d6c3 with an empty build folder (run 10). The release commit adds
+only the documents and run records of that build.
 
 The sign-off command's verdict on that build was ``SIGNOFF PASS`` with the project's own
 bars, and ``SIGNOFF PASS`` with the release bars (``--release``, run 11, 30 checks passed).
