@@ -570,3 +570,14 @@ The project's own scripts add a scan shift simulation through every chain, a fou
 simulation in which no control output is unknown after reset, the clock-stop run on the routed
 netlist with a monitor that fails on any gated clock phase shorter than 45% of its period, the
 clock skew and insertion delay of each domain, and a CI check of the floorplan and scan targets.
+
+The sign-off command's mutant check plants 30 mutants over all modules and 20 in control logic,
+and the testbench catches 26 and 19 of them. Four of the remaining five cannot change an
+output. The lost resets of the symbol writer's ``fresh`` and of the output FIFO's
+``read_binary_seen_q`` are rewritten at the first core clock edge before anything reads them,
+and the lost reset of the second CORDIC stage's ``out_z`` only rotates the vector (0, 0), which
+the same reset clears, before z is reloaded. An inverted bit 13 in the fine estimator's
+left-half-plane branch cannot change the sign of y, so the estimate saturates with or without
+it (the ``left_half_plane`` case reaches the branch, and offsets up to 0.45 cycle per symbol
+gave the same output in the model). The fifth, the pilot phase divider's iterate condition held
+at 1, is in control logic and has no test yet.
