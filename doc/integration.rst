@@ -115,6 +115,12 @@ each reset tree in both modes, what each soft reset flushes, the stop and restar
 the CLOCK_STATUS bits to poll, and the restart latency and gate phases measured on the RTL and
 the routed netlist.
 
+The note's reset slack table is rewritten from the per-endpoint slacks of a sign-off run (or of
+``signoff run signoff/maloja_sync.toml --only slack --out DIR``) by ``python3
+scripts/reset_slack.py DIR --update doc/reset_and_clock_stop.rst``. Its other figures come from
+``make clock-stop-gates CLOCK_STOP_NETLIST=build/flow/final.v``, ``make reset-sim
+RESET_NETLIST=build/flow/final.v`` and the port timing tables below.
+
 Scan
 ----
 
