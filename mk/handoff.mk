@@ -1,7 +1,7 @@
-# hand-off views for chip integration, from the routed database
+# hand-off views for chip integration, from the routed database after the first ECO
 HANDOFF_DIR := build/handoff
 HANDOFF_STAMPS := $(HANDOFF_DIR)/stamps
-ROUTED_DIR := build/flow
+ROUTED_DIR := build/eco1
 ROUTED_DB := $(ROUTED_DIR)/10_eco.odb
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
@@ -14,7 +14,7 @@ HANDOFF_CHECKS := views $(HANDOFF_MODES) $(HANDOFF_MODES:%=model_%)
 ROUTED_FILES := $(ROUTED_DB) $(addprefix $(ROUTED_DIR)/,final.def final.gds final.v final.spef)
 ROUTED_MISSING := $(filter-out $(wildcard $(ROUTED_FILES)),$(ROUTED_FILES))
 
-.PHONY: handoff handoff-self-test
+.PHONY: handoff handoff-self-test port-timing
 
 handoff: $(HANDOFF_DIR)/check.txt
 	cat $<
@@ -107,3 +107,9 @@ handoff-self-test: $(HANDOFF_DIR)/check.txt
 	grep "handoff: FAIL model_shift constraints match nothing: get_pins u_no_such_cell/D" \
 		$(HANDOFF_BROKEN)/check_model_shift.log
 	@echo "handoff self-test: every broken copy fails as it must"
+
+# every row of the port timing tables against the specification's budgets
+port-timing: $(HANDOFF_DIR)/check.txt
+	python3 scripts/port_timing_table.py --handoff $(HANDOFF_DIR) --limits signoff/maloja_sync_eco1.limits.toml \
+		> $(HANDOFF_DIR)/port_timing.rst
+	@echo "port timing: every row within its budget"
