@@ -445,6 +445,8 @@ The generator's checks fail the model without each of the rules below, and the R
 
 The same testbench also passes in four-state simulation, so no output is unknown after reset.
 
+A second testbench in the same script checks the estimator's divider alone. It makes 4,000 divisions of random operands, among them short divisors as in the segment steps and now and then a zero divisor (which gives all ones). About one iteration in four waits one to three idle cycles, up to five idle cycles follow the last one, and the operand inputs change in every cycle without a load. The quotient must equal the dividend divided by the divisor, and it must not move in a cycle with neither load nor iterate. The estimator itself never reads the quotient after such a cycle (see the specification, section Verification), so a divider whose quotient shifts on while idle passes the slot test without a mismatch. It fails the divider test with 66,991 errors.
+
 The block model's own test (``model/test_model.py``) runs a QPSK normal frame without pilots (32,490 symbols) at 10 dB Es/N0 with a carrier offset of 2e-5 cycles a symbol and Wiener phase noise of 0.001 rad a symbol. It checks the mean phase error of every block of 1,000 data symbols (at most 3 degrees) and the symbol error rate (at most twice the AWGN figure), and checks that the same frame fails both with the tracker's error held at zero:
 
 .. list-table::

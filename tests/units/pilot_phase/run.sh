@@ -19,6 +19,12 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL --top-mo
 
 "$build/obj/tb_pilot_phase" +vectors="$build/vectors"
 
+# the divider alone, with idle cycles among its iterations
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_pilot_phase_divider -Mdir "$build/divider_obj" \
+  -o tb_pilot_phase_divider "$root/rtl/pilot_phase_divider.sv" "$here/tb_pilot_phase_divider.sv" > "$build/divider_verilator.log" 2>&1 \
+  || { tail -30 "$build/divider_verilator.log"; exit 1; }
+"$build/divider_obj/tb_pilot_phase_divider"
+
 # one wrong expected value must be caught, in the middle of the run and on a tracked symbol
 for where in middle tracked; do
   rm -rf "$build/vectors_wrong"
@@ -42,4 +48,4 @@ PYTHON
   grep -m 1 "slot" "$build/wrong.log" | sed "s/^/wrong value caught ($where): /"
 done
 
-echo "3 passed, 0 failed"
+echo "4 passed, 0 failed"
