@@ -579,5 +579,18 @@ and the lost reset of the second CORDIC stage's ``out_z`` only rotates the vecto
 the same reset clears, before z is reloaded. An inverted bit 13 in the fine estimator's
 left-half-plane branch cannot change the sign of y, so the estimate saturates with or without
 it (the ``left_half_plane`` case reaches the branch, and offsets up to 0.45 cycle per symbol
-gave the same output in the model). The fifth, the pilot phase divider's iterate condition held
-at 1, is in control logic and has no test yet.
+gave the same output in the model).
+
+The fifth survivor is in control logic. It holds the pilot phase divider's quotient update at 1,
+so the quotient shifts on in every cycle in which the divider neither loads nor iterates, while
+its remainder holds. The field estimator never reads the quotient after such a cycle. Counted
+from the first cycle after the quarter-turn step as cycle 0, its schedule loads the divider in
+cycles 16, 46 and 75, iterates in every cycle from 17 to 103 but those two later loads, and
+reads the quotient in cycles 45, 75 and 104, each time right after the 28th iteration since the
+load (the iteration in cycle 45 is overwritten by the load in 46). The cycles without load or
+iteration (the quarter-turn step, the 16 CORDIC cycles, cycles 104 to 106 and every idle cycle)
+are always followed by a load before the next read, and a CCLK stop or soft reset stops or
+clears the estimator and its divider together. No output can change, and every bench run gives
+the same log with this mutant. The divider test in the pilot phase unit test, which leaves idle
+cycles among and after the iterations, fails on it, but the mutant check runs only the bench, so
+it stays a survivor there.
