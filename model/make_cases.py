@@ -46,7 +46,7 @@ class Case:
                  scrambling=0, verify_count=None, es_n0_db=20.0, frequency_offset=2e-4, phase=0.7,
                  phase_noise=0.001, timing_offset=0.3, clock_offset_ppm=40.0, skip_pilots=False,
                  register_change=False, extra_writes=(), lost_sofs=(), faded_sofs=(), fade=1.0,
-                 sweep=False, left_half_plane=False, seed=1):
+                 sweep=False, left_half_plane=False, search_anywhere=False, seed=1):
         self.name = name
         self.format = FrameFormat(modulation, short, pilots)
         self.frames = frames
@@ -63,6 +63,7 @@ class Case:
         self.fade = fade
         self.sweep = sweep
         self.left_half_plane = left_half_plane
+        self.search_anywhere = search_anywhere
         self.seed = seed
         self.channel = Channel(es_n0_db=es_n0_db, frequency_offset=frequency_offset, phase=phase,
                                phase_noise=phase_noise, timing_offset=timing_offset,
@@ -122,13 +123,14 @@ CASES = [
          frequency_offset=0.0, phase_noise=0.0, seed=15),
     Case("clock_stop", APSK16, True, True, frames=3, cut=8400, verify_count=0, skip_pilots=True,
          seed=16),
-    Case("overflow", APSK16, True, True, frames=6, verify_count=0, scrambling=3, seed=17),
+    Case("overflow", APSK16, True, True, frames=6, verify_count=0, scrambling=3,
+         search_anywhere=True, seed=17),
     Case("registers", APSK16, True, True, frames=3, tail=1800, verify_count=0, scrambling=262141,
          register_change=True, seed=18),
     Case("lock_loss", APSK16, True, True, frames=12, tail=1800, verify_count=0, scrambling=7,
          frequency_offset=-1.5e-4, lost_sofs=(2, 3, 7, 8, 9), faded_sofs=(1,), fade=0.93, seed=19),
     Case("resets", APSK16, True, True, frames=4, tail=3600, verify_count=0, scrambling=11,
-         sweep=True, seed=22),
+         sweep=True, search_anywhere=True, seed=22),
     Case("left_half_plane", QPSK, True, True, frames=2, tail=1800, verify_count=0, scrambling=9,
          frequency_offset=0.1, extra_writes=((FREQ_AVERAGE, 1),), left_half_plane=True, seed=21),
 ]
@@ -145,23 +147,29 @@ def sync_states(samples, writes, changes):
     return states, sequence
 
 
-def check_sweep(samples, writes, symbols, stream):
-    """Facts about the resets case that its testbench run rests on.
-
-    The correlator reaches the threshold only at the SOFs, so a search that starts anywhere in
-    the stream finds the next SOF. The settings may land up to LATE_LANDING_SLOT, together or one
-    register at a time, without changing the output. With SWEEP_BEFORE added, the SOF is found in
-    slot P; the set of SWEEP_SET landing in P or earlier keeps the search going throughout,
-    landing in P + 1 gives verify and then search again, and landing later gives verify and then
-    lock. Returns P and the highest metric away from the SOFs.
-    """
+def check_false_sofs(samples, writes, stream):
+    """The correlator reaches the threshold only at the SOFs, so a search that starts anywhere in
+    the stream finds the next SOF. Returns the highest metric away from the SOFs."""
     with MetricRecorder() as recorder:
         maloja_sync.run(samples, writes)
     peaks = {start + frame_sync.SYMBOL_DELAY for start in stream.frame_starts}
-    others = [metric for slot, metric in enumerate(recorder.metrics) if slot not in peaks]
-    if max(others) >= THRESHOLD:
-        raise ValueError("the correlator reaches %d away from the SOFs" % max(others))
+    others = {slot: metric for slot, metric in enumerate(recorder.metrics) if slot not in peaks}
+    highest = max(others.values())
+    hits = [slot for slot, metric in others.items() if metric >= THRESHOLD]
+    if hits:
+        raise ValueError("the correlator reaches the threshold away from the SOFs in %d slot(s), "
+                         "first in slot %d, at most %d" % (len(hits), hits[0], highest))
+    return highest
 
+
+def check_sweep(samples, writes, symbols):
+    """Facts about the resets case that its testbench run rests on.
+
+    The settings may land up to LATE_LANDING_SLOT, together or one register at a time, without
+    changing the output. With SWEEP_BEFORE added, the SOF is found in slot P; the set of
+    SWEEP_SET landing in P or earlier keeps the search going throughout, landing in P + 1 gives
+    verify and then search again, and landing later gives verify and then lock. Returns P.
+    """
     late = [(LATE_LANDING_SLOT, address, data) for address, data in writes
             if address in maloja_sync.CCLK_REGISTERS]
     trials = [late] + [[change] for change in late]
@@ -182,7 +190,7 @@ def check_sweep(samples, writes, symbols, stream):
         _, sequence = sync_states(samples, before, changes)
         if sequence[:len(wanted)] != wanted or (wanted == [0] and len(sequence) > 1):
             raise ValueError("the set landing in slot %d gives states %s" % (landing, sequence))
-    return found, max(others)
+    return found
 
 
 class MetricRecorder:
@@ -259,10 +267,12 @@ def make_case(case, folder):
     else:
         symbols, _ = maloja_sync.run(samples, writes)
     if case.sweep:
-        found, highest = check_sweep(samples, writes, symbols, stream)
+        found = check_sweep(samples, writes, symbols)
         run_writes = [(0, address, data) for address, data in SWEEP_BEFORE]
         run_writes += [(1, address, data) for address, data in SWEEP_SET]
-        note = ", SOF found in slot %d, correlator at most %d away from the SOFs" % (found, highest)
+        note = ", SOF found in slot %d" % found
+    if case.search_anywhere:
+        note += ", correlator at most %d away from the SOFs" % check_false_sofs(samples, writes, stream)
 
     folder.mkdir(parents=True, exist_ok=True)
     write_lines(folder / "samples.hex", sample_words(samples))
