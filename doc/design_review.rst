@@ -369,12 +369,24 @@ check that covers it. Bench runs are named by their plusargs.
        before the fix)
    * - V2
      - With a verify count of 0 and the reset threshold of 320, 16APSK data reaches the
-       threshold away from the SOFs in 3 of 12 seeds of the resets case's generator, so a
-       search after an SCLK soft reset can lock at a false SOF and pass a frame of saturated
-       symbols to the port. With the reset verify count of 2 such a hit ends in verify. The
-       ``soft_reset_sclk`` and ``overflow`` runs have not been checked for such hits at other
-       seeds.
+       threshold away from the SOFs in 3 of 12 seeds of the resets case's generator (17, 20 and
+       21 of seeds 11 to 22), so a search after an SCLK soft reset can lock at a false SOF and
+       pass a frame of saturated symbols to the port. With the reset verify count of 2 such a
+       hit ends in verify. The overflow case, which the ``overflow`` and soft reset runs use,
+       was checked the same way. It has such a hit at seeds 4 and 11 of seeds 1 to 12, and at
+       4, 11, 14 and 56 of seeds 1 to 64, each in one slot (661, 24,684, 22,329 and 8,964) at
+       324 to 328. At its committed seed 17 it stays at 293 or below.
      - medium
-     - Open. The resets case uses a seed without false hits, and its generator checks for
-       them.
-     - case generator of ``test=resets``
+     - Open in the design. The resets and overflow cases use seeds without false hits, and
+       the generator checks both for them.
+     - case generator of ``test=resets``, ``test=overflow`` and the soft reset runs, which stops
+       on the overflow case at seed 4 (slot 661). Generated without the check at seeds 4, 11, 14
+       and 56, the overflow case passes the ``overflow``, ``soft_reset_sclk`` and
+       ``soft_reset_cclk`` runs at the bench's default seed, because their searches lie
+       elsewhere in the stream. Over bench seeds 1 to 204 the ``overflow`` run on the case at
+       seed 56 failed once, at bench seed 45 ("frame at output symbol 2747 matches no
+       transmitted frame"). There the overflow came 2,502 symbols into a frame, and the search
+       began just before slot 8,964 and locked there at 324. On the committed case the same run
+       passes at bench seeds 13 to 204. The check uses a model run from reset, while a search
+       after a break sees the metric a few counts apart (324 against 326 at that slot), and it
+       keeps no margin below the threshold.

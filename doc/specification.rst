@@ -504,8 +504,12 @@ checks that the symbol outputs stay at 0 in every cycle until the first symbol i
 second checker follows every output in every cycle, valid or not, through and after resets, as
 the interface document states it. Where
 a run breaks the stream on purpose (soft resets of SCLK and CCLK, overflow), it checks whole
-frames after relock against the hard decisions of the transmitted symbols instead. Every run has
-a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take less than 40 s
+frames after relock against the hard decisions of the transmitted symbols instead. These runs
+and the resets run search again in mid-stream with a verify count of 0, which locks at the first
+slot that reaches the SOF threshold, so the correlator of their cases must reach it only at the
+SOFs. The case generator checks this on a model run from reset, and the design review (finding
+V2) gives the seeds that fail it and a bench run that fails on such a seed. Every run has a
+watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take less than 40 s
 in the simulator, and ``make bench`` builds and runs them all.
 
 .. list-table::
