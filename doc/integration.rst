@@ -9,9 +9,10 @@ specified in the interface specification. What the chip must give the reset and 
 and restarts the clocks are summarized, with their figures, in the note "Reset and clock stop
 at the chip level".
 
-Unless a section names another build, the figures below are from run 10, ``make signoff``
-in a fresh clone of commit 3b3d6c3 on this outline, and the full sign-off run in it, which
-ended ``SIGNOFF PASS``.
+Unless a section names another build, the figures below are those of release 1.1: run 12, the
+sign-off of the layout after the first ECO (``signoff/maloja_sync_eco1.toml``), which ended
+``SIGNOFF PASS``, and the project's own checks on the same layout. Release 1.0's layout (run
+10) differs from it by one delay cell on ``scan_en``.
 Sign-off extracts its own parasitics, so its slacks differ slightly from those of the flow's
 own routed reports.
 
@@ -75,28 +76,28 @@ mean arrival at the domain's flops, and skew is the spread from the earliest to 
      - skew, fast
    * - CCLK
      - 4,917
-     - 1.821 ns
-     - 0.128 ns
-     - 0.824 ns
-     - 0.065 ns
+     - 1.879 ns
+     - 0.164 ns
+     - 0.874 ns
+     - 0.108 ns
    * - SCLK
      - 127
-     - 1.942 ns
-     - 0.042 ns
-     - 0.840 ns
-     - 0.020 ns
+     - 1.982 ns
+     - 0.063 ns
+     - 0.858 ns
+     - 0.033 ns
    * - DCLK
      - 123
-     - 1.930 ns
-     - 0.071 ns
-     - 0.838 ns
-     - 0.038 ns
+     - 2.025 ns
+     - 0.072 ns
+     - 0.878 ns
+     - 0.030 ns
    * - PCLK
      - 312
-     - 2.006 ns
-     - 0.062 ns
-     - 0.869 ns
-     - 0.026 ns
+     - 1.973 ns
+     - 0.119 ns
+     - 0.858 ns
+     - 0.017 ns
 
 The latest flop of any domain sees its clock 2.060 ns after the pin at the slow corner (DCLK).
 Sign-off finds every port register within 0.052 ns of its domain's mean arrival in the
@@ -106,20 +107,107 @@ Reset and clock stop
 --------------------
 
 ``rst_n`` is the one chip reset. It is active low, asserted asynchronously, free of glitches and
-at least 20 ns long, and in functional use it needs no timing relation to any clock. Each
-domain releases it through a two-stage synchronizer on its own clock, and SOFT_RESET holds the
-SCLK, CCLK or DCLK domain in reset on its own. CLOCK_STOP stops those three domains at their
-root gates, and a CCLK restart shows its first symbol within 32 CCLK cycles. The note "Reset and
-clock stop at the chip level" gives the release latencies, the recovery and removal slack of
-each reset tree in both modes, what each soft reset flushes, the stop and restart sequence with
-the CLOCK_STATUS bits to poll, and the restart latency and gate phases measured on the RTL and
-the routed netlist.
+at least 20 ns long, and in functional use it needs no timing relation to any clock. The kit's
+reset flops need 0.18 to 0.85 ns of pulse at the slow corner, and the 20 ns let the reset
+trees settle. Each domain releases it through a two-stage synchronizer on its own clock, on the
+second rising edge after ``rst_n`` rises (the third when the release falls in the first edge's
+recovery window), and SOFT_RESET holds the SCLK, CCLK or DCLK domain in reset on its own.
+CLOCK_STOP stops those three domains at their root gates, and a CCLK restart shows its first
+symbol within 32 CCLK cycles. The note "Reset and clock stop at the chip level" is the page
+that the chip's top-level owner needs: the release latencies, what each soft reset flushes, the
+stop and restart sequence with the CLOCK_STATUS bits to poll, and the restart latency. This
+section adds the detail behind it.
 
-The note's reset slack table is rewritten from the per-endpoint slacks of a sign-off run (or of
-``signoff run signoff/maloja_sync.toml --only slack --out DIR``) by ``python3
-scripts/reset_slack.py DIR --update doc/reset_and_clock_stop.rst``. Its other figures come from
-``make clock-stop-gates CLOCK_STOP_NETLIST=build/flow/final.v``, ``make reset-sim
-RESET_NETLIST=build/flow/final.v`` and the port timing tables below.
+An SCLK or CCLK soft reset sends the frame synchronizer back to search, and output resumes at a
+``sym_sof`` after relock. A DCLK soft reset drops ``sym_valid`` and resumes at the next frame
+start. The flush of a FIFO stays pending, with its CLOCK_STATUS bit at 1 (bit 9 for the input
+FIFO, bit 10 for the output FIFO), while either side of the FIFO is stopped, and that side
+clears its pointer before its first transfer after the restart. A DCLK stop waits until an
+offered symbol has been taken, with ``CLOCK_STATUS[8]`` at 1 meanwhile, and a restart written
+meanwhile withdraws the stop. Requests to a stopped domain wait in its synchronizers and show
+in CONFIG_BUSY and ``CLOCK_STATUS``.
+
+The 32-cycle restart bound holds while the frame synchronizer is locked, no discard is pending,
+the next symbol is one that the port presents, DCLK runs, ``sym_ready`` is 1 and samples are
+waiting. It counts from the ``pclk`` edge that completes the write of 0 to ``CLOCK_STOP[1]``.
+
+The recovery and removal slack of each reset tree, from the sign-off timer's per-endpoint
+slacks, is below.
+
+.. reset slack table
+
+.. Generated by scripts/reset_slack.py from build/signoff/full.
+   Run the sign-off timing and the script again instead of editing this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset path
+     - reset pins
+     - func recovery, slow (ns)
+     - func removal, fast (ns)
+     - shift recovery, slow (ns)
+     - shift removal, fast (ns)
+   * - CCLK synchronizer to the CCLK tree
+     - 4,915
+     - 1.603
+     - 0.313
+     - 22.928
+     - 0.388
+   * - SCLK synchronizer to the SCLK tree
+     - 125
+     - 5.432
+     - 0.304
+     - 24.436
+     - 0.214
+   * - DCLK synchronizer to the DCLK tree
+     - 121
+     - 3.681
+     - 0.372
+     - 23.789
+     - 0.605
+   * - PCLK synchronizer to the PCLK tree
+     - 310
+     - 15.717
+     - 0.330
+     - 25.027
+     - 0.257
+   * - ``rst_n`` into the four synchronizers
+     - 8
+     - 3.603
+     - not timed
+     - 27.329
+     - 0.224
+
+.. end of reset slack table
+
+The clock-stop run of the bench (200 stops and restarts under traffic) gives the restart
+latency, and ``make clock-stop-gates`` repeats it on the RTL and on the routed netlist with a
+monitor on each root gate that fails on any gated phase shorter than 45% of its period. The
+netlist runs without cell delays, so its phases show the gates' logic only. ``make
+reset-sim`` runs the four-state reset simulation on the same netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RTL
+     - routed netlist
+   * - first symbol after a CCLK restart write, worst case
+     - 12 cycles
+     - 12 cycles
+   * - shortest gated phase, SCLK / CCLK / DCLK (ns)
+     - 5.555 / 3.703 / 4.000
+     - 5.555 / 3.703 / 4.000
+   * - unknown values after reset, four-state simulation
+     - none
+     - none
+
+The reset slack table is rewritten from a sign-off run's output folder (or from ``signoff run
+signoff/maloja_sync_eco1.toml --only slack --out DIR``) by ``python3 scripts/reset_slack.py DIR
+--update doc/integration.rst``. The other figures come from ``make clock-stop-gates
+CLOCK_STOP_NETLIST=build/eco1/final.v``, ``make reset-sim RESET_NETLIST=build/eco1/final.v``
+and the port timing tables below.
 
 Scan
 ----
@@ -151,8 +239,8 @@ The block has eight scan chains, each within one clock domain, shifted at 40 ns.
 Port timing
 -----------
 
-The tables below are read from the hand-off timing models of run 10 (commit 3b3d6c3), at a 0.1 ns edge on the data and clock pins and the 20 fF load of
-the constraints. Setup, hold and clock-to-output count from the block's clock pin and include
+The tables below are read from the hand-off timing models of release 1.1, at a 0.1 ns edge on
+the data and clock pins and the 20 fF load of the constraints. Setup, hold and clock-to-output count from the block's clock pin and include
 its clock insertion, which the third table gives. The last column is what the chip has left of
 each budget when its own clock tree is balanced to the block's registers. For an input that is
 the period less the setup uncertainty, the budget, the model's setup and the latest insertion,
@@ -165,13 +253,13 @@ of the shift and the capture cycle at the tester clock. ``scan_mode`` changes on
 tests, so its narrow hold margin matters only at that change.
 
 Sign-off holds ``scan_en`` constant in both modes, so only the shift-mode models time its
-change, and no layout stage has repaired hold on it. In run 10 the fast model asks for 0.73 ns
-of hold on ``scan_en`` against ``cclk``. Counted from CCLK's mean arrival at the fast corner
-(0.874 ns), as the specification's budgets are, that leaves about 0.09 ns. Counted from the
-earliest register, as the table does, it misses by 0.112 ns, so a chip that launches
-``scan_en`` from a flop balanced to the block's earliest registers must add about 0.12 ns of
-delay to it. ``scripts/port_timing_table.py`` fails on this row, and we list it as open. In run
-9 the same row had 0.116 ns to spare.
+change. In release 1.0 the fast model asked for 0.743 ns of hold on ``scan_en``, and the row
+missed by 0.112 ns, because the port net drove two scan flops and two small buffers a few
+microns from the pin. The first ECO puts one delay cell between the pin and every branch (see
+the specification, section Changes after release). The fast model now asks for 0.401 ns, and
+the row has 0.230 ns to spare against the 0.1 ns that the specification asks for. The pin's
+load fell from 47 fF to 6 fF. Every row of the tables passes, and ``make port-timing`` fails
+on any row that misses its budget.
 
 .. port timing tables
 
@@ -240,8 +328,8 @@ delay to it. ``scripts/port_timing_table.py`` fails on this row, and we list it 
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - setup
-     - 2.312
-     - 1.350
+     - 2.311
+     - 1.349
      - 0.823
      - input 10 of 20
      - 5.012 (slow)
@@ -265,7 +353,7 @@ delay to it. ``scripts/port_timing_table.py`` fails on this row, and we list it 
      - ``pclk``
      - clock to output, min
      - 2.845
-     - 1.782
+     - 1.783
      - 1.189
      - output min 0
      - 0.257 (fast)
@@ -300,19 +388,19 @@ delay to it. ``scripts/port_timing_table.py`` fails on this row, and we list it 
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 4.833
-     - 2.996
-     - 1.907
+     - 5.828
+     - 3.611
+     - 2.308
      - input 10 of 40
-     - 22.003 (slow)
+     - 21.008 (slow)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.664
-     - 1.084
-     - 0.743
+     - 0.841
+     - 0.571
+     - 0.401
      - input min 0
-     - -0.112 (fast)
+     - 0.230 (fast)
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
@@ -324,7 +412,7 @@ delay to it. ``scripts/port_timing_table.py`` fails on this row, and we list it 
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.143
+     - 1.144
      - 0.736
      - 0.515
      - input min 0
@@ -356,11 +444,11 @@ delay to it. ``scripts/port_timing_table.py`` fails on this row, and we list it 
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output, min
-     - 2.512
-     - 1.594
-     - 1.066
+     - 2.515
+     - 1.597
+     - 1.068
      - output min 0
-     - 0.133 (fast)
+     - 0.135 (fast)
 
 .. list-table:: Clock insertion, earliest to latest register
    :header-rows: 1
@@ -461,8 +549,8 @@ sign-off run, or alone from ``signoff run signoff/maloja_sync.toml --only ir --o
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the routed database, then reads
-each one back in a fresh session and fails on any fault. It builds the routed layout first only
+``make handoff`` writes the views into ``build/handoff`` from the routed database after the
+first ECO (``build/eco1``), then reads each one back in a fresh session and fails on any fault. It builds the routed layout first only
 if it is missing, and never remakes an existing one. Each session runs again only when the
 content of its inputs changes. ``ROUTED_DIR``, ``ROUTED_DB`` and ``HANDOFF_DIR`` on the make
 command line take another routed build and write into another folder.

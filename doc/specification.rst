@@ -485,6 +485,32 @@ once the flops are counted. Flops are swapped after the floorplan, and the chain
 by location after the first global placement. ``scan_out`` is gated by ``scan_mode``, so it is
 constant in ``func``.
 
+Changes after release
+---------------------
+
+Release 1.0 is frozen. Its RTL, constraints and flow scripts stay as they are, so ``make``
+still rebuilds its routed database byte for byte, and a change after release is an ECO script
+under ``eco/`` that runs on a copy of that database in a build folder of its own. Each ECO has
+its own sign-off configuration with the release's limits and a ``[frozen]`` table that holds
+the ports, pins and their order, the outline, the logic (buffers and sizes only), the clock
+tree and the placement of every cell of the 1.0 layout.
+
+The first ECO fixes the hold of ``scan_en`` at the block's port. Sign-off holds ``scan_en``
+constant in both modes, so no layout stage timed or repaired its change. The port timing tables
+of the integration notes count a port from a chip register balanced to the block's earliest
+register, and on that rule ``scan_en`` missed its hold at the fast corner by 0.112 ns. The port
+net drove two scan flops and two small buffers within a few microns of the south-edge pin, so
+those branches saw almost no delay from the port while their clocks arrived up to 0.15 ns after
+the earliest register. One ``sg13g2_dlygate4sd3_1`` now sits between the pin and every branch,
+about 23 um from the pin, and delays them all alike.
+
+We ask for 0.1 ns of hold on ``scan_en`` in the tables beyond the 0.05 ns hold uncertainty at
+every corner. That is 0.05 ns, the shift-mode hold margin that the layout's repair leaves every
+internal path, plus 0.05 ns for the difference between the ECO's own timing and the hand-off
+models, which read the arcs at a 0.1 ns edge. On the 1.0 layout that difference was 0.026 ns
+(-0.086 ns in the ECO's timing against -0.112 ns in the table). Setup on ``scan_en`` had 22 ns
+to spare, so the delay cell costs nothing that matters.
+
 Verification
 ------------
 

@@ -22,6 +22,7 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 8    7983741  GDS, sign-off OPEN  +0.609    0         +0.088     not kept   0 / 0  688,882 um2, 59.8 %
 9    a1e7c39  GDS, sign-off OPEN  +0.633    0         +0.113     1 (first)  0 / 0  689,109 um2, 59.8 %
 10   3b3d6c3  GDS, sign-off PASS  +0.873    0         +0.102     0          0 / 0  691,083 um2, 59.9 %
+12   8a63bc4  ECO, sign-off PASS  +0.873    0         +0.102     0          0 / 0  691,100 um2, 59.9 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -45,6 +46,8 @@ Records of the runs that decided something:
   and the sign-off command's release run on it.
 - ``worst_paths.rst``: the worst setup and hold paths of run 10 from the sign-off timer, with
   what limits each.
+- ``eco1_scan_en.rst``: run 12, the first ECO on release 1.0, a delay cell at the root of
+  ``scan_en``'s tree for its hold at the port, and its sign-off with the frozen check.
 
 Run 7 was ``make signoff`` in a fresh clone with an empty build folder. It rebuilt the same
 layout as run 6 and gave the same sign-off figures and verdict (open on the mutant score), and
@@ -61,5 +64,9 @@ routing ended clean.
 The hold figure marked * is sign-off's, since the flow's report of run 5 was overwritten by
 run 6 before it was copied.
 
+Run 12 starts from run 10's routed database and changes one cell and two nets, so its global
+route is incremental and its overflow that of the two nets.
+
 ``layout.png`` shows the routed block of the last run without Metal1 to Metal3 and the
-fill cells. ``signoff.csv`` holds the figures of the last recorded sign-off run.
+fill cells. ``signoff.csv`` holds the figures of the last recorded sign-off run of each
+configuration: ``maloja_sync`` from run 10 and ``maloja_sync_eco1`` from run 12.
