@@ -535,6 +535,11 @@ typical corner.
      - 46.7 mW
      - 0.088% (1.06 mV)
      - 0.086% (1.03 mV)
+   * - 250 um
+     - run 13, release 1.1
+     - 46.7 mW
+     - 0.067% (0.81 mV)
+     - 0.070% (0.84 mV)
 
 At the wider pitch the worst points move to the middle between the two feed rows. In run 9 the
 worst VSS point stayed at the west edge of the core, 65 um from the first VSS strap, and in run
@@ -606,16 +611,17 @@ the write-data bits that no register stores. In the shift-mode models they are s
 of ``scan_en``, ``scan_mode`` and ``rst_n`` to all four clock pins, of each ``scan_in`` to its
 chain's pin, and the clock-to-output of each ``scan_out``. Clock-to-output must fall from slow
 to typical to fast, for ``sym_valid`` in the functional models (3.112, 1.935 and 1.291 ns in
-run 10) and for ``scan_out[0]`` in the shift-mode ones (3.057, 1.887 and 1.254 ns). The check then links the netlist, reads both parasitic files, the constraints of
-each mode and those that each kind of model was written from, and fails on a net with loads
+runs 10 and 13) and for ``scan_out[0]`` in the shift-mode ones (3.057, 1.887 and 1.254 ns).
+The check then links the netlist, reads both parasitic files, the constraints of each mode and
+those that each kind of model was written from, and fails on a net with loads
 but no parasitics or a constraint that matches nothing. ``build/handoff/check.txt`` lists the
 results and the checksums of the views.
 
 ``make handoff-self-test`` shows that the check fails. It copies the views into
 ``build/handoff/broken``, replaces the fast shift-mode model by the slow one, moves the
 typical one's ``sclk`` arcs to ``cclk``, and adds a false path to a pin that does not exist to
-the shift-mode model constraints. On the builds of commits 7afc67f, 7983741, a1e7c39 (run 9) and 3b3d6c3 (run 10)
-the check failed on each as it must, with these lines among others:
+the shift-mode model constraints. On the builds of commits 7afc67f, 7983741, a1e7c39 (run 9),
+3b3d6c3 (run 10) and the ECO's layout of 8d4bd8a the check failed on each as it must, with these lines among others:
 
 .. code-block:: text
 
