@@ -9,10 +9,10 @@ specified in the interface specification. What the chip must give the reset and 
 and restarts the clocks are summarized, with their figures, in the note "Reset and clock stop
 at the chip level".
 
-Unless a section names another build, the figures below are those of release 1.1: run 12, the
-sign-off of the layout after the first ECO (``signoff/maloja_sync_eco1.toml``), which ended
-``SIGNOFF PASS``, and the project's own checks on the same layout. Release 1.0's layout (run
-10) differs from it by one delay cell on ``scan_en``.
+Unless a section names another build, the figures below are those of release 1.1: run 13,
+``make signoff`` in a fresh clone of commit 8d4bd8a, which signed off the layout after the
+first ECO (``signoff/maloja_sync_eco1.toml``) with ``SIGNOFF PASS`` and ran the project's own
+checks on it. Release 1.0's layout (run 10) differs from it by one delay cell on ``scan_en``.
 Sign-off extracts its own parasitics, so its slacks differ slightly from those of the flow's
 own routed reports.
 

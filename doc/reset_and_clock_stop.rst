@@ -3,7 +3,8 @@ Reset and clock stop at the chip level
 
 Maloja-SYNC has one chip reset, ``rst_n``, and four asynchronous clocks. PCLK runs the
 registers and every stop, soft reset and status crossing, so it must run whenever the block is
-used. The figures are those of release 1.1 (run 12, on the layout after the first ECO), and the integration notes add detail.
+used. The figures are those of release 1.1 (run 13, the layout after the first ECO), and the
+integration notes add detail.
 
 Resets
 ------

@@ -23,6 +23,7 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 9    a1e7c39  GDS, sign-off OPEN  +0.633    0         +0.113     1 (first)  0 / 0  689,109 um2, 59.8 %
 10   3b3d6c3  GDS, sign-off PASS  +0.873    0         +0.102     0          0 / 0  691,083 um2, 59.9 %
 12   8a63bc4  ECO, sign-off PASS  +0.873    0         +0.102     0          0 / 0  691,100 um2, 59.9 %
+13   8d4bd8a  ECO, sign-off PASS  +0.873    0         +0.102     0          0 / 0  691,100 um2, 59.9 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -46,8 +47,9 @@ Records of the runs that decided something:
   and the sign-off command's release run on it.
 - ``worst_paths.rst``: the worst setup and hold paths of run 10 from the sign-off timer, with
   what limits each.
-- ``eco1_scan_en.rst``: run 12, the first ECO on release 1.0, a delay cell at the root of
-  ``scan_en``'s tree for its hold at the port, and its sign-off with the frozen check.
+- ``eco1_scan_en.rst``: runs 12 to 14, the first ECO on release 1.0, a delay cell at the root
+  of ``scan_en``'s tree for its hold at the port, its sign-off with the frozen check, and the
+  release 1.1 build in a fresh clone with the sign-off command's release run on it.
 
 Run 7 was ``make signoff`` in a fresh clone with an empty build folder. It rebuilt the same
 layout as run 6 and gave the same sign-off figures and verdict (open on the mutant score), and
@@ -65,7 +67,9 @@ The hold figure marked * is sign-off's, since the flow's report of run 5 was ove
 run 6 before it was copied.
 
 Run 12 starts from run 10's routed database and changes one cell and two nets, so its global
-route is incremental and its overflow that of the two nets.
+route is incremental and its overflow that of the two nets. Run 13 is the release 1.1 build,
+``make signoff`` in a fresh clone with an empty build folder, which rebuilt run 10's layout
+byte for byte before the ECO, and run 14 the sign-off command's release run on it.
 
 ``layout.png`` shows the routed block of the last run without Metal1 to Metal3 and the
 fill cells. ``signoff.csv`` holds the figures of the last recorded sign-off run of each
