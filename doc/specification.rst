@@ -602,8 +602,8 @@ netlist with a monitor that fails on any gated clock phase shorter than 45% of i
 clock skew and insertion delay of each domain, and a CI check of the floorplan and scan targets.
 
 The sign-off command's mutant check plants 30 mutants over all modules and 20 in control logic,
-and the testbench catches 26 and 19 of them. Four of the remaining five cannot change an
-output. The lost resets of the symbol writer's ``fresh`` and of the output FIFO's
+and the testbench catches 26 and 19 of them. None of the remaining five can change an output.
+The lost resets of the symbol writer's ``fresh`` and of the output FIFO's
 ``read_binary_seen_q`` are rewritten at the first core clock edge before anything reads them,
 and the lost reset of the second CORDIC stage's ``out_z`` only rotates the vector (0, 0), which
 the same reset clears, before z is reloaded. An inverted bit 13 in the fine estimator's
