@@ -1,6 +1,92 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed layout with one ECO. A delay cell now sits between the
+``scan_en`` pin and its buffer tree, so that every row of the hand-off port timing tables
+passes, ``scan_en``'s hold included. The RTL, the constraints and the block's behaviour are
+those of release 1.0. The release commit is tagged ``v1.1``. The views below were built by
+``make signoff`` in a fresh clone of commit 8d4bd8a with an empty build folder (run 13). The
+commits after it add documents, run records and a CI step that reads the ECO's configuration,
+and change nothing that the build makes.
+
+The sign-off command's verdict on that build was ``SIGNOFF PASS`` with the ECO's configuration
+(``signoff/maloja_sync_eco1.toml``), its frozen check included, and ``SIGNOFF PASS`` with the
+release bars (``--release``, run 14). The project's own checks passed on the ECO's routed netlist and
+views: scan shift through all eight chains, the four-state reset, the clock-stop gate phases,
+the clock tree report and the port timing tables.
+
+Changes against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``scan_en``: one ``sg13g2_dlygate4sd3_1`` at (303.36, 22.68) um, 23 um from the pin, drives
+  the five loads that the pin drove before. At the fast corner the hold arc of ``scan_en`` in
+  the shift-mode models falls from 0.743 to 0.401 ns, and the chip has 0.230 ns of hold left
+  where it missed by 0.112 ns. Setup left to the chip falls from 22.003 to 21.008 ns. The pin's
+  load falls from 47 fF to 6 fF.
+- Layout: 40,879 placed cells (one more), 691,100 um2 of cells (16.3 um2 more), two nets
+  rerouted, two fill cells replaced. Ports, pins, outline, clock tree and the placement of
+  every other cell are those of 1.0, as the frozen check confirms.
+- Sign-off figures other than those are unchanged (setup +1.007 ns, hold +0.111 ns, 46.7 mW,
+  static drop 0.070 %, DRC 0, LVS clean).
+- Testbench: the pilot phase unit test has a divider test that catches the surviving control
+  mutant, and the case generator checks the overflow case, which the overflow and soft reset
+  runs use, for false SOF hits. The design is unchanged by both.
+- Documents: the reset and clock-stop note holds to one page, and the detail moved to the
+  integration notes.
+
+Views
+~~~~~
+
+The checksums are those of ``build/handoff/check.txt`` of run 13. The GDS holds the time of
+its merge in its headers, so its checksum changes with every build. Its geometry compared equal
+with that of the working tree's build of the ECO (and unequal with release 1.0's), and every
+other view came out byte for byte the same in both builds. The functional and shift-mode
+constraint files equal release 1.0's.
+
+.. code-block:: text
+
+   clock to sym_valid, func models: slow 3.112 ns, typ 1.935 ns, fast 1.291 ns
+   clock to scan_out[0], shift models: slow 3.057 ns, typ 1.887 ns, fast 1.254 ns
+   handoff: PASS views
+   handoff: PASS func
+   handoff: PASS shift
+   handoff: PASS model_func
+   handoff: PASS model_shift
+   28b12288a873bace2865e63029b3718b51473ebd2307205e72dbe3cce30cbdad  maloja_sync.gds
+   828af470ec8bc3cb675aedddbce95f9c4aa6148f2735cd11c7b676033907aff0  maloja_sync.lef
+   697be25f05512532645d8bfc962965f20a5872d808baf756d14801091b72d355  maloja_sync.v
+   33ef5d315ccc35bc302e44b39456b4a129600f0158bb5740fbd6a514396bc750  maloja_sync_slow.spef
+   4d215acc3ee82058f5e37041c70a76abb1edd04fdf5a309ddd2c8e0289eadab1  maloja_sync_fast.spef
+   10dccef18eb3b0f10b9e07722f16da4af6ca46051e361cf6504ec194f86b9794  maloja_sync_slow.lib
+   82dcda1f749382d96c19ec4a3085493f8feab438ad3c2548c439e55716a460a5  maloja_sync_typ.lib
+   53bd7b85d33bd6ef96d2187234a7ab1bff8db30ac726cdabdfee668e281cef9e  maloja_sync_fast.lib
+   e049d2112dcebeb1d588a2c9e32f5b71ed3f954ad15e75a7af2e5554ef7700aa  maloja_sync_shift_slow.lib
+   bb6231b8d43b094d89a8c954a820e1c58a04c4e058e7efde50dacbbd000ffe48  maloja_sync_shift_typ.lib
+   cb864bf6368115af892cecb02ac2cba5c58f5f5d1cf7a7fef4cd776b42eb1c00  maloja_sync_shift_fast.lib
+   4d25f33af17577c97a8f8381446692deb15333f40c96bfa5664a393a53feaa99  maloja_sync_func.sdc
+   82f0eb5147ab7f64e3a7ff542e26accbc23062b5cb2fa5b39f95a01a6eebde9d  maloja_sync_shift.sdc
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Frames without pilots rely on a decision-directed tracker, which slips at low Es/N0, so
+  carriers below the points of release 1.0's list need pilots (design review G1).
+- With a verify count of 0, 16APSK data at the reset SOF threshold can reach the threshold away
+  from the SOFs, so a search can lock at a false SOF (design review V2). The reset verify count
+  of 2 ends such a hit in verify. The overflow case, on which the overflow and soft reset runs
+  search again in mid-stream, has such a hit at 4 of 64 seeds (not at its committed seed), and
+  the overflow run fails at one bench seed on one of them. The case generator now rejects such
+  seeds.
+- Four of the mutant check's 30 mutants and one of its 20 in control logic survive, each unable
+  to change an output (release 1.0's list, and the specification's section Verification). The
+  control survivor, the pilot phase divider's quotient update held at 1, is caught by the pilot
+  phase unit test, which the mutant check does not run.
+- The static drop figures assume a chip TopMetal2 grid crossing the block's straps at 250 um.
+- The netlist simulations (scan shift, reset, clock stop) run without cell delays.
+
 Release 1.0
 -----------
 

@@ -129,3 +129,28 @@ The mean PCLK arrival at the slow corner moved by 0.3 ps, from the coupling of t
 net. The project's own checks passed on the ECO's routed netlist: scan shift through all eight
 chains (5,479 flops), the four-state reset simulation, the clock-stop gate phases with a
 12-cycle restart, the clock tree report, and the port timing tables (``make port-timing``).
+
+Release build
+-------------
+
+Run 13 was ``make signoff`` in a fresh clone of commit 8d4bd8a with an empty build folder. It
+rebuilt release 1.0's layout first, and its synthesized netlist, routed DEF and routed netlist
+came out byte for byte equal to run 10's, so release 1.0's layout still builds from the
+committed files. The ECO on it gave the same DEF and netlist as run 12, and every hand-off view
+but the GDS, whose headers hold the time of the merge, was byte for byte that of the working
+tree. The GDS's geometry compared equal with the working tree's and unequal with release 1.0's.
+
+.. code-block:: text
+
+   83d65242...  build/flow/synth.v     (run 10: 83d65242...)
+   e34e326f...  build/flow/final.def   (run 10: e34e326f...)
+   3a3a452e...  build/flow/final.v     (run 10: 3a3a452e...)
+   SIGNOFF PASS maloja_sync_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   scan shift: PASS, 8 chains, 5479 flops
+   port timing: every row within its budget
+
+Its sign-off figures equal run 12's, and its record check passed against them. The whole target
+took 66 minutes. The deck check was the longest part of the sign-off run, 3,677 s against
+2,308 s in run 12. Run 14 was the sign-off
+command's release run (``--release``) on run 13's build. It ended ``SIGNOFF PASS``, with 31
+checks passed and the record check within its bounds.
