@@ -7,7 +7,7 @@ Release 1.1
 Release 1.1 is release 1.0's routed layout with one ECO. A delay cell now sits between the
 ``scan_en`` pin and its buffer tree, so that every row of the hand-off port timing tables
 passes, ``scan_en``'s hold included. The RTL, the constraints and the block's behaviour are
-those of release 1.0. The release commit is tagged ``v1.1``. The views below were built by
+those of release 1.0. The release commit is 63e0197, tagged ``v1.1``. The views below were built by
 ``make signoff`` in a fresh clone of commit 8d4bd8a with an empty build folder (run 13). The
 commits after it add documents, run records and a CI step that reads the ECO's configuration,
 and change nothing that the build makes.

@@ -88,7 +88,7 @@ runs again only when the content of its inputs changes.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`, with the views of run 13 (built from
+Release 1.1 is commit `63e0197`, tagged `v1.1`, with the views of run 13 (built from
 commit `8d4bd8a`; the later commits add documents, run records and a CI step, and change
 nothing that the build makes). It changes one cell
 and two nets of release 1.0: a delay cell between the `scan_en` pin and its buffer tree, which
