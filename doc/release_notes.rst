@@ -14,7 +14,8 @@ and change nothing that the build makes.
 
 The sign-off command's verdict on that build was ``SIGNOFF PASS`` with the ECO's configuration
 (``signoff/maloja_sync_eco1.toml``), its frozen check included, and ``SIGNOFF PASS`` with the
-release bars (``--release``, run 14). The project's own checks passed on the ECO's routed netlist and
+release bars (``--release``, run 14). Release 1.0's configuration on the rebuilt 1.0 layout
+of the same clone also ended ``SIGNOFF PASS`` (run 15). The project's own checks passed on the ECO's routed netlist and
 views: scan shift through all eight chains, the four-state reset, the clock-stop gate phases,
 the clock tree report and the port timing tables.
 

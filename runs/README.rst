@@ -47,7 +47,7 @@ Records of the runs that decided something:
   and the sign-off command's release run on it.
 - ``worst_paths.rst``: the worst setup and hold paths of run 10 from the sign-off timer, with
   what limits each.
-- ``eco1_scan_en.rst``: runs 12 to 14, the first ECO on release 1.0, a delay cell at the root
+- ``eco1_scan_en.rst``: runs 12 to 15, the first ECO on release 1.0, a delay cell at the root
   of ``scan_en``'s tree for its hold at the port, its sign-off with the frozen check, and the
   release 1.1 build in a fresh clone with the sign-off command's release run on it.
 
@@ -69,7 +69,8 @@ run 6 before it was copied.
 Run 12 starts from run 10's routed database and changes one cell and two nets, so its global
 route is incremental and its overflow that of the two nets. Run 13 is the release 1.1 build,
 ``make signoff`` in a fresh clone with an empty build folder, which rebuilt run 10's layout
-byte for byte before the ECO, and run 14 the sign-off command's release run on it.
+byte for byte before the ECO, and run 14 the sign-off command's release run on it. Run 15
+ran release 1.0's configuration on run 13's rebuilt 1.0 layout, which ended ``SIGNOFF PASS``.
 
 ``layout.png`` shows the routed block of the last run without Metal1 to Metal3 and the
 fill cells. ``signoff.csv`` holds the figures of the last recorded sign-off run of each

@@ -154,3 +154,7 @@ took 66 minutes. The deck check was the longest part of the sign-off run, 3,677 
 2,308 s in run 12. Run 14 was the sign-off
 command's release run (``--release``) on run 13's build. It ended ``SIGNOFF PASS``, with 31
 checks passed and the record check within its bounds.
+
+Run 15 was ``make signoff-release-1.0`` in the same clone, release 1.0's configuration on the
+rebuilt 1.0 layout. It ended ``SIGNOFF PASS`` (30 checks passed, the record check against run
+10's figures included), so release 1.0 still builds and signs off from the committed files.

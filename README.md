@@ -106,7 +106,8 @@ release commit adds only documents and run records). The sign-off command's rele
 that build (run 11, `--release`) ended `SIGNOFF PASS`. [doc/release_notes.rst](doc/release_notes.rst) lists what the release
 contains, the checksums of the views and the known limitations. Its layout still builds: run
 13 rebuilt its synthesized netlist, routed DEF and routed netlist byte for byte equal to run
-10's, and `make signoff-release-1.0` runs its configuration on them.
+10's, and `make signoff-release-1.0` in the same clone (run 15) ran release 1.0's configuration
+on them to `SIGNOFF PASS`, with the record equal to run 10's.
 
 ## Open items
 
