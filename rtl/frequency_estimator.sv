@@ -3,7 +3,8 @@
 // inside each field and over the programmed number of fields. The window's sums then run down
 // the lag chain into the vectoring stage, whose angle is the correction. After the strobe the
 // unit waits for the end of the known field that carries the correction before it collects
-// again.
+// again. The lags run on a clock of their own, which passes only the slots that add a product
+// or shift the readout; in any other slot a ring would only turn once round to where it was.
 module frequency_estimator
   import maloja_pkg::*;
 #(
@@ -11,6 +12,7 @@ module frequency_estimator
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic [1:0]            slot_phase,
   input  logic signed [13:0]    cl_i,
   input  logic signed [13:0]    cl_q,
@@ -182,9 +184,19 @@ module frequency_estimator
   assign chain[LAGS + 1] = '0;
   assign readout = state == READOUT || state == FLUSH;
 
+  // lag clock, open for whole slots: both terms change only at the end of phase 2
+  logic lag_clk;
+
+  clock_gate u_lag_gate (
+    .clk         (clk),
+    .enable      (readout || current_push),
+    .test_enable (test_enable),
+    .gated_clk   (lag_clk)
+  );
+
   for (genvar lag = 1; lag <= LAGS; lag++) begin : g_lag
     frequency_estimator_lag u_lag (
-      .clk                 (clk),
+      .clk                 (lag_clk),
       .rst_n               (rst_n),
       .slot_phase          (slot_phase),
       .operand             (operand),

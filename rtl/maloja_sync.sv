@@ -584,6 +584,7 @@ module maloja_sync
   ) u_frequency_estimator (
     .clk           (core_clk),
     .rst_n         (cclk_rst_n),
+    .test_enable   (scan_en),
     .slot_phase    (slot_phase),
     .cl_i          (cl_i),
     .cl_q          (cl_q),

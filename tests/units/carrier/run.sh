@@ -9,7 +9,7 @@ mkdir -p "$build"
 
 verilator --binary --timing -Wno-fatal --top-module tb_carrier -Mdir "$build/obj" -o tb_carrier \
   "$root/rtl/maloja_pkg.sv" "$root"/rtl/carrier_loop*.sv "$root"/rtl/frequency_estimator*.sv \
-  "$here/tb_carrier.sv" > "$build/verilator.log" 2>&1 \
+  "$root/rtl/clock_gate.sv" "$root/tb/scan/clock_gate_cells.v" "$here/tb_carrier.sv" > "$build/verilator.log" 2>&1 \
   || { tail -20 "$build/verilator.log"; exit 1; }
 
 # pull-in from 1e-3 cycle per symbol; the unlocked frame 4 discards a window in progress

@@ -44,6 +44,7 @@ module tb_carrier;
   frequency_estimator #(.LAGS(16)) u_estimator (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (1'b0),
     .slot_phase    (slot_phase),
     .cl_i          (cl_i),
     .cl_q          (cl_q),
