@@ -98,35 +98,23 @@ module frame_sync_correlator (
     end
   end
 
-  // Product window, turned by 9 of its 27 places in every cycle so that the adders always
-  // read places 0 to 8. Places 25 and 26 hold zeros when the window is aligned in phase 0.
-  localparam int PLACES = 27;
-
-  logic signed [5:0] window_re [PLACES];
-  logic signed [5:0] window_im [PLACES];
+  // Product window, shifted once a slot. Each slot phase's adders read nine places of it.
+  logic signed [5:0] window_re [TERMS];
+  logic signed [5:0] window_im [TERMS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < PLACES; k++) begin
+      for (int k = 0; k < TERMS; k++) begin
         window_re[k] <= '0;
         window_im[k] <= '0;
       end
     end else if (phase[2]) begin
       for (int k = 0; k < TERMS - 1; k++) begin
-        window_re[k] <= window_re[(k + 10) % PLACES];
-        window_im[k] <= window_im[(k + 10) % PLACES];
+        window_re[k] <= window_re[k + 1];
+        window_im[k] <= window_im[k + 1];
       end
       window_re[TERMS - 1] <= product_re;
       window_im[TERMS - 1] <= product_cut;
-      for (int k = TERMS; k < PLACES; k++) begin
-        window_re[k] <= '0;
-        window_im[k] <= '0;
-      end
-    end else begin
-      for (int k = 0; k < PLACES; k++) begin
-        window_re[k] <= window_re[(k + 9) % PLACES];
-        window_im[k] <= window_im[(k + 9) % PLACES];
-      end
     end
   end
 
@@ -143,17 +131,29 @@ module frame_sync_correlator (
     upper_im = '0;
     for (int j = 0; j < 9; j++) begin
       logic negative;
+      logic signed [5:0] value_re;
+      logic signed [5:0] value_im;
       logic signed [9:0] term_re;
       logic signed [9:0] term_im;
       if (phase[0]) begin
         negative = NEGATIVE[j];
+        value_re = window_re[j];
+        value_im = window_im[j];
       end else if (phase[1]) begin
         negative = NEGATIVE[9 + j];
+        value_re = window_re[9 + j];
+        value_im = window_im[9 + j];
+      end else if (18 + j < TERMS) begin
+        negative = NEGATIVE[(18 + j) % TERMS];
+        value_re = window_re[(18 + j) % TERMS];
+        value_im = window_im[(18 + j) % TERMS];
       end else begin
-        negative = (18 + j < TERMS) ? NEGATIVE[(18 + j) % TERMS] : 1'b0;
+        negative = 1'b0;
+        value_re = '0;
+        value_im = '0;
       end
-      term_re = negative ? -10'(window_re[j]) : 10'(window_re[j]);
-      term_im = negative ? -10'(window_im[j]) : 10'(window_im[j]);
+      term_re = negative ? -10'(value_re) : 10'(value_re);
+      term_im = negative ? -10'(value_im) : 10'(value_im);
       if (j < 5) begin
         lower_re = lower_re + term_re;
         lower_im = lower_im + term_im;
