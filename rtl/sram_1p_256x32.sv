@@ -7,12 +7,14 @@ module sram_1p_256x32 (
   output logic [31:0] read_data
 );
 
-  // BIST port tied off, A_DLY tied high as the datasheet asks
+  // BIST port tied off, A_DLY tied high as the datasheet asks. The read and write enables
+  // stay low while the memory is not selected, since the macro draws clock energy whenever
+  // either is high.
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
-    .A_WEN       (write),
-    .A_REN       (~write),
+    .A_WEN       (enable & write),
+    .A_REN       (enable & ~write),
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
