@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run the clock-stop stimulus with a phase monitor on every root clock gate, on RTL and netlist."""
+"""Run the clock-stop stimulus with a phase monitor on every clock gate, on RTL and netlist."""
 import argparse
 import json
 import pathlib
@@ -61,7 +61,7 @@ def main():
     bench_files = [*[f"+incdir+{folder}" for folder in bench.get("inc", [])], *bench["files"]]
     missing = [path for path in bench["files"] if not pathlib.Path(path).is_file()]
     gate_model = [] if defines_gate(bench["files"]) else [GATE_MODEL]
-    plusargs = [f"+test={arguments.test}"]
+    plusargs = [f"+test={arguments.test}", "+require_all_gates"]
     failures = []
 
     # the bench's clock-stop run on the RTL, then on the netlist
