@@ -219,7 +219,7 @@ A symbol at ``tl_i``/``tl_q`` in slot ``u`` is in ``fs_i``/``fs_q`` in slot ``u 
      - 0, 1, 2
      - The threshold compare is loaded in phase 0 and the decision in phase 1. The state, the counters, the scrambling registers, the configuration copy, the delay line and the output registers are loaded in phase 2.
 
-The window is kept in 27 places that move by 9 places in every cycle, so that the adders always read the same nine places and need no multiplexer. In phase 0 the places 0 to 24 hold products 1 to 25 and the last two places hold zeros.
+The window is kept in 25 places that shift by one at the end of phase 2, when the newest product enters place 24. Places 0 to 24 hold products 1 to 25, and in each phase the adders read their nine places through a multiplexer (places 0 to 8, 9 to 17 and 18 to 24 with two zeros). Until release 1.1 the window had 27 places that turned by 9 in every cycle, so that the adders needed no multiplexer. That cost two clock edges a slot on all 324 flops for no change of their contents, and the power analysis of release 1.1 put the window at 2.9 mW.
 
 Reset
 -----
@@ -229,7 +229,7 @@ Every register resets to 0, except ``cfg_apply``, which resets to 1, and the loc
 Size
 ----
 
-The unit holds 1,372 flip-flops, of which the symbol delay line takes 720 and the product window 324. Synthesized against the slow library it comes to about 5,900 cells. About 950 flip-flops load once a slot, so when synthesis turns those enables into clock gates (about 160 gates) the unit comes to about 4,000 cells. The clock of 7.407 ns is met by synthesis's own estimate of the layout. Built for speed, the longest path (a group sum of the correlator) takes about 2.9 ns.
+The unit holds 1,348 flip-flops, of which the symbol delay line takes 720 and the product window 300. Synthesized against the slow library it comes to about 5,900 cells. About 950 flip-flops load once a slot, so when synthesis turns those enables into clock gates (about 160 gates) the unit comes to about 4,000 cells. The clock of 7.407 ns is met by synthesis's own estimate of the layout. Built for speed, the longest path (a group sum of the correlator) takes about 2.9 ns.
 
 Unit test
 ---------

@@ -64,6 +64,14 @@ formed once and broadcast to every lag. Each product is at most 127 * 254 in siz
 (s16). The three sums of a lag circulate in a ring of three s30 registers through one
 adder. At most 35 pairs a field over 255 fields gives 2.9e8, inside s30.
 
+The lags run on a clock of their own, behind a gate that opens only for the slots that add
+products (a pilot accepted in the slot before) or shift the readout. In any other slot all
+three operands are zero, so a ring would turn once round and end where it began. Both terms
+of the gate's enable are registers that change at the end of phase 2, so the gate passes or
+stops whole slots, and every sum is the same at the end of each slot as if the ring had
+turned. On the workload the lags' clock runs in about 2% of the core's cycles. The gate's
+test enable is ``scan_en``.
+
 At the end of the window the rings of all lags form one shift chain towards lag 1.
 In 3 * LAGS cycles it empties into the two s36 registers of the vectoring stage (A1 is
 added to both, A2 to the imaginary part, and A3 is subtracted from the real part) and
