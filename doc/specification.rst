@@ -485,6 +485,55 @@ once the flops are counted. Flops are swapped after the floorplan, and the chain
 by location after the first global placement. ``scan_out`` is gated by ``scan_mode``, so it is
 constant in ``func``.
 
+Power
+-----
+
+Release 1.1 draws 46.65 mW at the typical corner on the bench's workload run, and release 2.0
+must draw at most 37.3 mW on the same run, 20% less, with every other target kept. The
+workload keeps the core busy: the core gate is open in 91% of the CCLK cycles, and the pipeline
+moves one symbol every three of them.
+
+The analysis of release 1.1 (the power record in ``runs/``) splits the 46.65 mW into
+15.1 mW of flops clocked in every core cycle, 6.5 mW of gated flops, 8.9 mW of clock buffers,
+1.8 mW of clock gates, 10.3 mW of combinational logic and 4.1 mW of SRAMs. Of the flops'
+power, half comes from their clock pins. The gates that synthesis infers are leaves of the
+clock tree, so the buffers above them toggle at the core's rate whatever the enables do. The
+9.35 mW to recover therefore lie where whole groups of flops are clocked in every cycle although
+their value changes far less often:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.1
+     - measure
+     - expected saving
+   * - frequency estimator lags: 720 ring flops, their adders and clock buffers
+     - 6.55 mW flops, 2.67 mW logic, about 1.6 mW clock
+     - the lags get a clock gate of their own, open only in slots that add a pilot product
+       or shift the readout
+     - 10.5 mW
+   * - frame sync correlator window: 324 flops
+     - 2.87 mW flops
+     - the window shifts once a slot and is read by slot phase
+     - 2.0 mW
+   * - idle pilot buffer strips
+     - about 0.2 mW
+     - read and write enables low while a strip is not selected
+     - 0.2 mW
+
+The estimate adds up to about 12.7 mW, which leaves 3 mW of margin on the 9.35 mW. A ring of
+the estimator turns once round in a slot without products and ends where it began, and both
+terms of the lag gate's enable change only at the end of phase 2, so the gate stops whole
+slots and every sum is the same at each slot's end as before. The correlator's adders read the
+same nine products in each phase as before. Both changes leave the ports bit-exact, which the
+locked testbench and the equivalence of the netlist with the RTL show.
+
+The CORDIC stages of the carrier loop and pilot phase unit iterate in every cycle and have no
+enable to give. The configuration and status transfers (1.0 mW), a gate above the pilot phase
+estimator and gates in the SCLK and DCLK domains were weighed and left out, as the power record
+explains.
+
 Changes after release
 ---------------------
 
