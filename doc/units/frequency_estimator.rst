@@ -69,7 +69,7 @@ products (a pilot accepted in the slot before) or shift the readout. In any othe
 three operands are zero, so a ring would turn once round and end where it began. Both terms
 of the gate's enable are registers that change at the end of phase 2, so the gate passes or
 stops whole slots, and every sum is the same at the end of each slot as if the ring had
-turned. On the workload the lags' clock runs in about 2% of the core's cycles. The gate's
+turned. On the workload the lags' clock runs in 1.7% of the core's cycles. The gate's
 test enable is ``scan_en``.
 
 At the end of the window the rings of all lags form one shift chain towards lag 1.
