@@ -1,10 +1,9 @@
 # maloja_sync build: synthesis, floorplan, power grid, scan and placement, with checks
 
-# everything the block hands over: the routed GDS of release 1.0, the ECO on it, their
-# reports and the hand-off views, which come from the ECO's layout
+# everything the block hands over: the routed GDS, its timing reports and the hand-off views
 .DEFAULT_GOAL := all
 .PHONY: all
-all: gds final-report eco1-gds eco1-report handoff
+all: gds final-report handoff
 include tools/tools.mk
 
 # the layout scripts take the build folder from the environment
@@ -21,10 +20,10 @@ FUNC_SDC := constraints/func.sdc
 SYNTH_SDC := $(FUNC_SDC) constraints/synthesis.sdc
 STAGE_SETUP := flow/setup.tcl $(FUNC_SDC) constraints/shift.sdc
 
-# the bench, checks, ECO and hand-off, which use the folders above
+# the bench, checks and hand-off, which use the folders above
 -include $(filter-out mk/flow.mk,$(wildcard mk/*.mk))
 
-.PHONY: synth floorplan place cts groute droute route eco gds final-report signoff signoff-release-1.0 report ci-flow equivalence early picture floorplan-check clean-flow FORCE
+.PHONY: synth floorplan place cts groute droute route eco gds final-report signoff report ci-flow equivalence early picture floorplan-check clean-flow FORCE
 
 # A stage runs again only when the content of its inputs changes. Each stamp holds the
 # checksums of a stage's inputs, the stamp of the stage before it among them, and is
@@ -147,27 +146,22 @@ picture: $(FLOW_DIR)/final.def
 		|| { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 	convert $(FLOW_DIR)/layout.png -colors 32 -define png:compression-level=9 runs/layout.png
 
-# The whole build to the ECO's GDS, the sign-off command on it, and the project's own checks
-# on the ECO's routed netlist and hand-off models. Every part runs, and the target fails if
-# any of them failed. The sign-off run stands on a line of its own, so that make -n only
-# prints it. It records nothing: runs/signoff.csv is renewed by hand, with the run that
-# moved the figures.
+# The whole build to the routed GDS, the sign-off command on it, and the project's own checks
+# on the routed netlist and hand-off models. Every part runs, and the target fails if any of
+# them failed. The sign-off run stands on a line of its own, so that make -n only prints it.
+# It records nothing: runs/signoff.csv is renewed by hand, with the run that moved the
+# figures.
 SIGNOFF_DIR := build/signoff/full
-ROUTED_CHECKS := SCAN_NETLIST=$(ECO_DIR)/final.v RESET_NETLIST=$(ECO_DIR)/final.v \
-	CLOCK_STOP_NETLIST=$(ECO_DIR)/final.v CLOCK_TREE_DB=$(ECO_DIR)/10_eco.odb \
-	CLOCK_TREE_SPEF=$(ECO_DIR)/final.spef
-signoff: $(ECO_DIR)/final.gds eco1-report handoff
+ROUTED_CHECKS := SCAN_NETLIST=$(FLOW_DIR)/final.v RESET_NETLIST=$(FLOW_DIR)/final.v \
+	CLOCK_STOP_NETLIST=$(FLOW_DIR)/final.v CLOCK_TREE_DB=$(FLOW_DIR)/10_eco.odb \
+	CLOCK_TREE_SPEF=$(FLOW_DIR)/final.spef
+signoff: $(FLOW_DIR)/final.gds final-report handoff
 	rm -f $(SIGNOFF_DIR).failed
-	signoff run signoff/maloja_sync_eco1.toml -j 8 --out $(SIGNOFF_DIR) || touch $(SIGNOFF_DIR).failed
+	signoff run signoff/maloja_sync.toml -j 8 --out $(SIGNOFF_DIR) || touch $(SIGNOFF_DIR).failed
 	for check in scan-shift reset-sim clock-stop-gates clock-tree-report port-timing; do \
 		$(MAKE) --no-print-directory $$check $(ROUTED_CHECKS) || touch $(SIGNOFF_DIR).failed; \
 	done
 	test ! -e $(SIGNOFF_DIR).failed
-
-# release 1.0's configuration on the layout before the ECO
-RELEASE_SIGNOFF_DIR := build/signoff/release-1.0
-signoff-release-1.0: $(FLOW_DIR)/final.gds final-report
-	signoff run signoff/maloja_sync.toml -j 8 --out $(RELEASE_SIGNOFF_DIR)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

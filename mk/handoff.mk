@@ -1,7 +1,7 @@
-# hand-off views for chip integration, from the routed database after the first ECO
+# hand-off views for chip integration, from the routed database
 HANDOFF_DIR := build/handoff
 HANDOFF_STAMPS := $(HANDOFF_DIR)/stamps
-ROUTED_DIR := build/eco1
+ROUTED_DIR := build/flow
 ROUTED_DB := $(ROUTED_DIR)/10_eco.odb
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
@@ -110,6 +110,6 @@ handoff-self-test: $(HANDOFF_DIR)/check.txt
 
 # every row of the port timing tables against the specification's budgets
 port-timing: $(HANDOFF_DIR)/check.txt
-	python3 scripts/port_timing_table.py --handoff $(HANDOFF_DIR) --limits signoff/maloja_sync_eco1.limits.toml \
+	python3 scripts/port_timing_table.py --handoff $(HANDOFF_DIR) --limits signoff/maloja_sync.limits.toml \
 		> $(HANDOFF_DIR)/port_timing.rst
 	@echo "port timing: every row within its budget"

@@ -37,7 +37,6 @@ mkdir -p build/ci
 
 step function signoff_step build/ci/function.log signoff/maloja_sync.toml -j "$jobs" \
   --out build/signoff/ci-function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
-step eco-config signoff validate signoff/maloja_sync_eco1.toml
 step model make -s model-test
 step flow make -s ci-flow
 step equivalence make -s equivalence
