@@ -31,6 +31,11 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [power]
 workload = "test=workload"
 
+# 20% below release 1.1's 46.65 mW on the bench's workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 37.3
+
 # structure
 [[allow]]
 what = "constant_output"
