@@ -26,6 +26,9 @@ GROUPS = (
     ("shift", "scan_out", ("scan_out[*",), CLOCK_PINS),
 )
 
+# margin that a row must leave the chip at every corner (ns)
+REQUIRED = {("scan_en", "hold"): 0.1}
+
 
 # Liberty reader: groups, simple and complex attributes
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[A-Za-z0-9_.\-+\[\]!\']+|[(){}:;,]')
@@ -246,8 +249,12 @@ def main():
                     values[corner] = worst
                     margins[corner] = margin
                 tightest = min(CORNERS, key=lambda corner: margins[corner])
+                required = REQUIRED.get((label, check), 0.0)
                 if margins[tightest] < 0:
                     failures.append(f"{label} {check} misses its budget by {-margins[tightest]:.3f} ns at {tightest}")
+                elif margins[tightest] < required:
+                    failures.append(f"{label} {check} leaves {margins[tightest]:.3f} ns at {tightest}, "
+                                    f"under the {required:g} ns it needs")
                 timed = sorted({re.sub(r"\[\d+\]$", "", name) for name in group for arc in models[mode, "slow"][name]["arcs"]
                                 if arc["type"] == timing_type and arc["related"] in clock_pins})
                 pins = sorted({arc["related"] for name in group for arc in models[mode, "slow"][name]["arcs"]
