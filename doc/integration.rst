@@ -204,9 +204,9 @@ reset-sim`` runs the four-state reset simulation on the same netlist.
      - none
 
 The reset slack table is rewritten from a sign-off run's output folder (or from ``signoff run
-signoff/maloja_sync_eco1.toml --only slack --out DIR``) by ``python3 scripts/reset_slack.py DIR
+signoff/maloja_sync.toml --only slack --out DIR``) by ``python3 scripts/reset_slack.py DIR
 --update doc/integration.rst``. The other figures come from ``make clock-stop-gates
-CLOCK_STOP_NETLIST=build/eco1/final.v``, ``make reset-sim RESET_NETLIST=build/eco1/final.v``
+CLOCK_STOP_NETLIST=build/flow/final.v``, ``make reset-sim RESET_NETLIST=build/flow/final.v``
 and the port timing tables below.
 
 Scan
@@ -554,8 +554,8 @@ sign-off run, or alone from ``signoff run signoff/maloja_sync.toml --only ir --o
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the routed database after the
-first ECO (``build/eco1``), then reads each one back in a fresh session and fails on any fault. It builds the routed layout first only
+``make handoff`` writes the views into ``build/handoff`` from the routed database in
+``build/flow``, then reads each one back in a fresh session and fails on any fault. It builds the routed layout first only
 if it is missing, and never remakes an existing one. Each session runs again only when the
 content of its inputs changes. ``ROUTED_DIR``, ``ROUTED_DB`` and ``HANDOFF_DIR`` on the make
 command line take another routed build and write into another folder.

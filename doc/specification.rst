@@ -488,21 +488,21 @@ constant in ``func``.
 Changes after release
 ---------------------
 
-Release 1.0 is frozen. Its RTL, constraints and flow scripts stay as they are, so ``make``
-still rebuilds its routed database byte for byte, and a change after release is an ECO script
-under ``eco/`` that runs on a copy of that database in a build folder of its own. Each ECO has
-its own sign-off configuration with the release's limits and a ``[frozen]`` table that holds
-the ports, pins and their order, the outline, the logic (buffers and sizes only), the clock
-tree and the placement of every cell of the 1.0 layout.
+Release 1.1 is release 1.0's routed layout with one ECO, and it still builds from its tag.
+Release 2.0 is built from the RTL with the whole flow, so the ECO's fix now comes from the flow
+stage where its cause lies, and the ECO script and its configuration are gone.
 
-The first ECO fixes the hold of ``scan_en`` at the block's port. Sign-off holds ``scan_en``
+The first ECO fixed the hold of ``scan_en`` at the block's port. Sign-off holds ``scan_en``
 constant in both modes, so no layout stage timed or repaired its change. The port timing tables
 of the integration notes count a port from a chip register balanced to the block's earliest
 register, and on that rule ``scan_en`` missed its hold at the fast corner by 0.112 ns. The port
 net drove two scan flops and two small buffers within a few microns of the south-edge pin, so
 those branches saw almost no delay from the port while their clocks arrived up to 0.15 ns after
-the earliest register. One ``sg13g2_dlygate4sd3_1`` now sits between the pin and every branch,
-about 23 um from the pin, and delays them all alike.
+the earliest register. The ECO put one ``sg13g2_dlygate4sd3_1`` between the pin and every
+branch, about 23 um from the pin, which delays them all alike. Those loads come onto the port
+net in the clock tree stage's setup repair, so that stage now inserts the same cell right after
+its setup repair and before hold repair, next to the pin, and keeps the cell and the port net
+from every later repair.
 
 We ask for 0.1 ns of hold on ``scan_en`` in the tables beyond the 0.05 ns hold uncertainty at
 every corner. That is 0.05 ns, the shift-mode hold margin that the layout's repair leaves every

@@ -72,19 +72,17 @@ PDK under `$PDK_ROOT`. `build/` holds every result and is never committed.
 | `make bench` | the top-level testbench, every run with its verdict and figures |
 | `make model-test`, `make cases` | the reference model's own test, and the test cases it generates |
 | `make ci-flow` | synthesis, floorplan, pins, scan flops, power grid, placement and scan chains, with the flow's checks |
-| `make route` | release 1.0's layout to the ECO stage's routed database, `build/flow/final.def` and `final.v`; `make gds` adds the merged GDS and `make final-report` the routed timing of both modes |
-| `make eco1` | the first ECO on a copy of release 1.0's routed database, in `build/eco1`; `make eco1-gds` and `make eco1-report` add its GDS and routed timing |
-| `make signoff` | the whole flow to release 1.0's layout, the ECO to its routed, filled GDS, the full sign-off run of the ECO's configuration and the project's own checks on the ECO's netlist and views (scan shift, four-state reset, clock-stop gate phases, clock tree, port timing tables) |
-| `make signoff-release-1.0` | release 1.0's sign-off configuration on the layout before the ECO |
-| `make handoff` | the hand-off views of the ECO's layout, read back by their check: GDS, LEF, netlist, parasitics, constraints of both modes, and Liberty models of both modes at the slow, typical and fast corners |
-| `make port-timing` | the port timing tables from the hand-off models, failing on any row outside its budget |
+| `make route` | the layout to the routed database of its last stage, the post-route repair, `build/flow/final.def` and `final.v`; `make gds` adds the merged GDS and `make final-report` the routed timing of both modes |
+| `make signoff` | the whole flow to the routed, filled GDS, the full sign-off run of `signoff/maloja_sync.toml` and the project's own checks on the routed netlist and views (scan shift, four-state reset, clock-stop gate phases, clock tree, port timing tables) |
+| `make handoff` | the hand-off views of the routed layout, read back by their check: GDS, LEF, netlist, parasitics, constraints of both modes, and Liberty models of both modes at the slow, typical and fast corners |
+| `make port-timing` | the port timing tables from the hand-off models, failing on any row outside its budget and on a `scan_en` hold below its margin |
 | `make handoff-self-test` | the hand-off check on three broken copies of the views, each of which must fail |
 
-`make` alone builds release 1.0's GDS and routed reports, the ECO's GDS and reports, and the
-hand-off views. `make signoff` runs the sign-off command without `--record`, so its record
-check compares the build with `runs/signoff.csv`. The layout stages run
-on eight threads whatever the machine has, so a rebuild repeats the same layout, and each stage
-runs again only when the content of its inputs changes.
+`make` alone builds the GDS, the routed reports and the hand-off views. `make signoff` runs the
+sign-off command without `--record`, so its record check compares the build with
+`runs/signoff.csv`. The layout stages run on eight threads whatever the machine has, so a
+rebuild repeats the same layout, and each stage runs again only when the content of its inputs
+changes.
 
 ## Release 1.1
 
