@@ -52,7 +52,7 @@ clock-stop-gates: $(SCAN_DIR)/cells.v
 		--cells $(SCAN_DIR)/cells.v $(SRAM_MODELS) --out $(VERIFY_DIR)/clock_stop
 
 # insertion delay and skew per domain at both corners, on the database after the clock tree
-CLOCK_TREE_DB ?= build/flow/06_cts.odb
+CLOCK_TREE_DB ?= build/flow/10_eco.odb
 CLOCK_TREE_SPEF ?=
 clock-tree-report:
 	@test -f $(CLOCK_TREE_DB) || { echo "clock tree: FAIL, no database $(CLOCK_TREE_DB)"; exit 1; }
