@@ -23,6 +23,7 @@ CHAINS = 8
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_")
 BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate)")
 OUTPUT_PINS = ("Q", "X", "Y", "GCLK", "L_LO", "L_HI")
+PIN_TABLE = "flow/pin_positions.tcl"
 
 
 def read_lef_macros(paths):
@@ -60,6 +61,23 @@ def read_lef_macros(paths):
                 elif words[1] == name:
                     name = None
     return macros
+
+
+def read_pin_table(path):
+    """Layer and centre of every signal pin from the flow's place_pin commands."""
+    table = {}
+    pattern = re.compile(r"^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{\S+ \S+\}$")
+    for line in open(path):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        match = pattern.match(line)
+        if not match:
+            raise ValueError("%s: cannot read %s" % (path, line))
+        table[match.group(1)] = (match.group(2), float(match.group(3)), float(match.group(4)))
+    if not table:
+        raise ValueError("%s holds no pins" % path)
+    return table
 
 
 def read_via_layers(path):
@@ -207,7 +225,7 @@ def tied_test_enables(design):
     return failures
 
 
-def check(design, settings_text, lef_macros, cell_sizes, tech_vias):
+def check(design, settings_text, lef_macros, cell_sizes, tech_vias, pin_table):
     failures = []
     notes = []
     units = design["units"]
@@ -320,6 +338,16 @@ def check(design, settings_text, lef_macros, cell_sizes, tech_vias):
             failures.append("pin %s is not on the %s edge" % (name, side))
         if any(layer not in SIGNAL_LAYERS for layer in pin["layers"]):
             failures.append("pin %s lies above Metal5" % name)
+        if name not in pin_table:
+            failures.append("pin %s is not in %s" % (name, PIN_TABLE))
+        else:
+            layer, table_x, table_y = pin_table[name]
+            if abs(x - table_x) > 0.001 or abs(y - table_y) > 0.001 or pin["layers"] != [layer]:
+                failures.append("pin %s at (%.3f, %.3f) on %s, released at (%.3f, %.3f) on %s" % (
+                    name, x, y, "/".join(pin["layers"]), table_x, table_y, layer))
+    missing = sorted(set(pin_table) - set(name for name, pin in design["pins"].items() if not pin["supply"]))
+    if missing:
+        failures.append("%d released pins are missing, such as %s" % (len(missing), missing[0]))
 
     # routing layers: signals on Metal1 to Metal5, TopMetal2 left to the chip
     above = design["signal_route_layers"] - set(SIGNAL_LAYERS)
@@ -388,7 +416,7 @@ def check(design, settings_text, lef_macros, cell_sizes, tech_vias):
 def load_inputs():
     lef_macros = read_lef_macros([os.path.join(SRAM_LEF, STRIP + ".lef"), os.path.join(SRAM_LEF, FIFO + ".lef")])
     cell_sizes = {name: macro["size"] for name, macro in read_lef_macros([CELL_LEF]).items()}
-    return lef_macros, cell_sizes, read_via_layers(TECH_LEF)
+    return lef_macros, cell_sizes, read_via_layers(TECH_LEF), read_pin_table(PIN_TABLE)
 
 
 def tie_first_test_enable(source):
@@ -415,8 +443,11 @@ def self_test(text, settings_text, inputs):
         "strip pins away from the core": lambda source: re.sub(
             r"(%s \+ (?:PLACED|FIXED|FIRM) \( -?\d+ )(-?\d+)( \) )FS" % STRIP, r"\g<1>\g<2>\g<3>N", source, count=1),
         "plain flop": lambda source: re.sub(r" sg13g2_sdfrbpq_1 ", " sg13g2_dfrbpq_1 ", source, count=1),
+        "symbol pin moved along its edge": lambda source: re.sub(
+            r"(- sym_i\[0\] \+ NET sym_i\[0\].*?\+ (?:PLACED|FIXED) \( -?\d+ )(-?\d+)",
+            lambda match: match.group(1) + str(int(match.group(2)) + 7560), source, count=1, flags=re.S),
         "sample pin on the south edge": lambda source: re.sub(
-            r"(- smp_valid \+ NET smp_valid.*?\+ PLACED \( )-?\d+ -?\d+", r"\g<1>300000 0", source, count=1, flags=re.S),
+            r"(- smp_valid \+ NET smp_valid.*?\+ (?:PLACED|FIXED) \( )-?\d+ -?\d+", r"\g<1>300000 0", source, count=1, flags=re.S),
         "grid misses the macros": lambda source: re.sub(r"(NEW Metal4 \d+ \+ SHAPE STRIPE \( -?\d+ -?\d+ \) )via4\S*", r"\g<1>", source),
         "halo blockages gone": lambda source: re.sub(r"- PLACEMENT \+ COMPONENT .*?;\n", "", source),
         "signals on TopMetal1": lambda source: source,
