@@ -551,7 +551,9 @@ the earliest register. The ECO put one ``sg13g2_dlygate4sd3_1`` between the pin 
 branch, about 23 um from the pin, which delays them all alike. Those loads come onto the port
 net in the clock tree stage's setup repair, so that stage now inserts the same cell right after
 its setup repair and before hold repair, next to the pin, and keeps the cell and the port net
-from every later repair.
+from every later repair. ``scan_mode`` has the same cause, since both modes hold it constant
+too. On the first layout of release 2.0 its row missed its hold by 0.018 ns at the fast corner
+(it had 0.156 ns in release 1.1), so it gets the same cell.
 
 We ask for 0.1 ns of hold on ``scan_en`` in the tables beyond the 0.05 ns hold uncertainty at
 every corner. That is 0.05 ns, the shift-mode hold margin that the layout's repair leaves every

@@ -56,17 +56,21 @@ estimate_parasitics -placement
 
 repair_timing -setup
 
-# Both modes hold scan_en constant, so no repair times its change, and the setup repair
-# above leaves scan flops and small buffers on the port net a few microns from the pin.
-# A delay cell between the pin and the whole tree gives scan_en the hold that the chip
-# needs. It and the port net are kept from later repairs, which would otherwise hang
-# loads on the pin again.
-set scan_en_pin [[$block findBTerm scan_en] getBBox]
-set scan_en_delay [insert_buffer -net [get_nets -of_objects [get_ports scan_en]] \
-    -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name scan_en_delay -net_name scan_en_delayed \
-    -location [list [expr {double([$scan_en_pin xCenter]) / $dbu}] [expr {double([$scan_en_pin yCenter]) / $dbu}]]]
-set_dont_touch $scan_en_delay
-set_dont_touch [get_nets -of_objects [get_ports scan_en]]
+# Both modes hold scan_en and scan_mode constant, so no repair times their change, and the
+# setup repair above leaves scan flops, muxes and small buffers on the port nets a few microns
+# from the pins. A delay cell between each pin and its whole tree gives the port the hold that
+# the chip needs. The cells and the port nets are kept from later repairs, which would
+# otherwise hang loads on the pins again.
+set test_port_delays {}
+foreach port {scan_en scan_mode} {
+    set pin [[$block findBTerm $port] getBBox]
+    set delay [insert_buffer -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name ${port}_delay -net_name ${port}_delayed \
+        -location [list [expr {double([$pin xCenter]) / $dbu}] [expr {double([$pin yCenter]) / $dbu}]]]
+    set_dont_touch $delay
+    set_dont_touch [get_nets -of_objects [get_ports $port]]
+    lappend test_port_delays $port [get_full_name $delay]
+}
 estimate_parasitics -placement
 
 # Hold is repaired with 0.1 ns in hand, which the SRAM inputs need at the fast corner.
@@ -86,11 +90,13 @@ report_clock_latency
 detailed_placement
 check_placement
 
-set scan_en_delay [$block findInst [get_full_name $scan_en_delay]]
-lassign [$scan_en_delay getLocation] delay_x delay_y
-puts [format "scan_en: %s at (%.2f, %.2f) um, %d cell pins on the port net, %d behind the cell" \
-    [$scan_en_delay getName] [expr {double($delay_x) / $dbu}] [expr {double($delay_y) / $dbu}] \
-    [llength [[[$block findBTerm scan_en] getNet] getITerms]] \
-    [expr {[llength [[[$scan_en_delay findITerm X] getNet] getITerms]] - 1}]]
+foreach {port name} $test_port_delays {
+    set delay [$block findInst $name]
+    lassign [$delay getLocation] delay_x delay_y
+    puts [format "%s: %s at (%.2f, %.2f) um, %d cell pins on the port net, %d behind the cell" $port \
+        [$delay getName] [expr {double($delay_x) / $dbu}] [expr {double($delay_y) / $dbu}] \
+        [llength [[[$block findBTerm $port] getNet] getITerms]] \
+        [expr {[llength [[[$delay findITerm X] getNet] getITerms]] - 1}]]
+}
 
 write_db $flow_dir/07_cts.odb
