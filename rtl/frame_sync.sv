@@ -124,9 +124,14 @@ module frame_sync
     end
   end
 
-  // symbol delay line
+  // Symbol delay line as a ring of 30 words: the word at the pointer was written 30 slots ago,
+  // and is read in phase 0 before it is overwritten at the end of the slot. Only one word
+  // loads in a slot, where a shift register would clock all of them.
   logic signed [11:0] delay_i [DELAY];
   logic signed [11:0] delay_q [DELAY];
+  logic [4:0]         delay_pointer;
+  logic signed [11:0] tap_i;
+  logic signed [11:0] tap_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,13 +139,21 @@ module frame_sync
         delay_i[k] <= '0;
         delay_q[k] <= '0;
       end
+      delay_pointer <= '0;
     end else if (slot_end) begin
-      delay_i[0] <= tl_i;
-      delay_q[0] <= tl_q;
-      for (int k = 1; k < DELAY; k++) begin
-        delay_i[k] <= delay_i[k - 1];
-        delay_q[k] <= delay_q[k - 1];
-      end
+      delay_i[delay_pointer] <= tl_i;
+      delay_q[delay_pointer] <= tl_q;
+      delay_pointer <= (delay_pointer == 5'(DELAY - 1)) ? 5'd0 : delay_pointer + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_i <= '0;
+      tap_q <= '0;
+    end else if (phase[0]) begin
+      tap_i <= delay_i[delay_pointer];
+      tap_q <= delay_q[delay_pointer];
     end
   end
 
@@ -362,8 +375,6 @@ module frame_sync
     end
   endfunction
 
-  logic signed [11:0] tap_i;
-  logic signed [11:0] tap_q;
   logic signed [11:0] turned_i;
   logic signed [11:0] turned_q;
   logic               header;
@@ -372,8 +383,6 @@ module frame_sync
   logic               known_sof;
   logic [FLAG_WIDTH-1:0] flags;
 
-  assign tap_i = delay_i[DELAY - 1];
-  assign tap_q = delay_q[DELAY - 1];
   assign header = field == FIELD_HEADER;
   assign pilot = field == FIELD_PILOT;
   assign sof_field = header && symbol < 7'd26;
