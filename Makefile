@@ -158,10 +158,17 @@ ROUTED_CHECKS := SCAN_NETLIST=$(FLOW_DIR)/final.v RESET_NETLIST=$(FLOW_DIR)/fina
 signoff: $(FLOW_DIR)/final.gds final-report handoff
 	rm -f $(SIGNOFF_DIR).failed
 	signoff run signoff/maloja_sync.toml -j 8 --out $(SIGNOFF_DIR) || touch $(SIGNOFF_DIR).failed
-	for check in scan-shift reset-sim clock-stop-gates clock-tree-report port-timing; do \
+	for check in scan-shift reset-sim clock-stop-gates clock-tree-report port-timing sram-power; do \
 		$(MAKE) --no-print-directory $$check $(ROUTED_CHECKS) || touch $(SIGNOFF_DIR).failed; \
 	done
 	test ! -e $(SIGNOFF_DIR).failed
+
+# The power check weighs the macros' enable states as if independent. This counts their clock
+# energy from the same run's activity and holds the corrected total to the power goal.
+SRAM_LIBERTY := $(foreach ports,1P 2P,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(ports)_256x32_c2_bm_bist_typ_1p20V_25C.lib)
+.PHONY: sram-power
+sram-power:
+	python3 scripts/sram_power.py $(SIGNOFF_DIR) --liberty $(SRAM_LIBERTY) --config signoff/maloja_sync.toml
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
