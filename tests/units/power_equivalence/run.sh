@@ -1,0 +1,123 @@
+#!/bin/sh
+# Frequency estimator of release 2.0 against release 1.1: simulations and proofs, then broken variants that must fail.
+set -eu
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build="$root/build/units/power_equivalence"
+reference="$here/reference"
+rm -rf "$build/broken" "$build/formal"
+mkdir -p "$build/broken" "$build/formal"
+
+# Broken variants, one edit each of the current RTL. The formal task reads the products
+# variant from this path.
+variant() {
+  sed "s/$3/$4/" "$root/rtl/$2.sv" > "$build/broken/$1.sv"
+  if cmp -s "$root/rtl/$2.sv" "$build/broken/$1.sv"; then
+    echo "FAIL: variant $1 not made, rtl/$2.sv no longer holds the line it edits"
+    exit 1
+  fi
+}
+variant frequency_estimator_products frequency_estimator \
+  '\.enable      (readout || current_push),' '.enable      (readout || current_products),'
+variant frequency_estimator_readout frequency_estimator \
+  '\.enable      (readout || current_push),' '.enable      (readout),'
+
+# simulator builds, all at once
+estimator_files="$root/rtl/maloja_pkg.sv $root/rtl/frequency_estimator_lag.sv $root/rtl/frequency_estimator_vectoring.sv
+  $root/rtl/clock_gate.sv $root/tb/scan/clock_gate_cells.v $reference/frequency_estimator_release_1_1.sv
+  $reference/frequency_estimator_lag_release_1_1.sv $here/tb_estimator.sv"
+
+compile() {
+  name=$1
+  top=$2
+  shift 2
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL --top-module "$top" \
+    -Mdir "$build/$name" -o "$top" "$@" > "$build/$name.log" 2>&1 \
+    || { tail -20 "$build/$name.log"; return 1; }
+}
+
+pids=""
+compile estimator tb_estimator $estimator_files "$root/rtl/frequency_estimator.sv" & pids="$pids $!"
+compile estimator_products tb_estimator $estimator_files "$build/broken/frequency_estimator_products.sv" & pids="$pids $!"
+compile estimator_readout tb_estimator $estimator_files "$build/broken/frequency_estimator_readout.sv" & pids="$pids $!"
+built=1
+for pid in $pids; do
+  wait "$pid" || built=0
+done
+if [ "$built" -eq 0 ]; then
+  echo "FAIL: a simulator build failed"
+  exit 1
+fi
+
+passed=0
+failed=0
+
+# the proofs read their files relative to their own folder
+proof() {
+  (cd "$here/formal" && sby -f -d "$build/formal/$1_$2" "$1.sby" "$2") > "$build/formal/$1_$2.log" 2>&1
+}
+
+# a run passes only when its last line is a PASS
+simulate() {
+  name=$1
+  shift
+  "$build/$name/tb_$name" "$@" > "$build/$name.run.log" 2>&1 || true
+  grep -e '^seed' -e '^LAGS' "$build/$name.run.log" | sed "s/^/$name: /"
+  if grep -v '^- ' "$build/$name.run.log" | tail -1 | grep -q ' PASS$'; then
+    passed=$((passed + 1))
+    echo "$name $*: PASS"
+  else
+    failed=$((failed + 1))
+    grep -m 3 MISMATCH "$build/$name.run.log" || true
+    echo "$name $*: FAIL"
+  fi
+}
+
+for seed in 1 2 3; do
+  simulate estimator +seed=$seed
+done
+
+# the lag gate opens and closes only at slot edges, and a closed slot leaves every lag as it was
+for lags in 8 16; do
+  if proof estimator_lag_gate lags_$lags; then
+    passed=$((passed + 1))
+    echo "lag gate proof, $lags lags: PASS"
+  else
+    failed=$((failed + 1))
+    grep -m 3 -e 'failed assertion' -e ERROR "$build/formal/estimator_lag_gate_lags_$lags.log" || true
+    echo "lag gate proof, $lags lags: FAIL"
+  fi
+done
+
+# every broken variant must be caught with a mismatch
+caught() {
+  name=$1
+  shift
+  "$build/$name/tb_${name%%_*}" "$@" > "$build/$name.run.log" 2>&1 || true
+  if grep -q MISMATCH "$build/$name.run.log" && ! grep -v '^- ' "$build/$name.run.log" | tail -1 | grep -q ' PASS$'; then
+    passed=$((passed + 1))
+    grep -m 1 MISMATCH "$build/$name.run.log" | sed "s/^/$name caught: /"
+  else
+    failed=$((failed + 1))
+    echo "FAIL: $name went unnoticed"
+  fi
+}
+
+caught estimator_products +seed=1 +cycles=100000
+caught estimator_readout +seed=1 +cycles=100000
+
+# and the proof must fail on the broken lag gate
+for check in estimator_lag_gate; do
+  proof $check broken || true
+  if grep -q 'failed assertion' "$build/formal/${check}_broken.log"; then
+    passed=$((passed + 1))
+    grep -m 1 'failed assertion' "$build/formal/${check}_broken.log" | sed "s/.*summary: */$check broken variant caught: /"
+  else
+    failed=$((failed + 1))
+    echo "FAIL: the broken variant of $check went unnoticed"
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
