@@ -1,5 +1,5 @@
 #!/bin/sh
-# Frequency estimator of release 2.0 against release 1.1: simulations and proofs, then broken variants that must fail.
+# Estimator and correlator of release 2.0 against release 1.1: simulations and proofs, then broken variants that must fail.
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -9,8 +9,8 @@ reference="$here/reference"
 rm -rf "$build/broken" "$build/formal"
 mkdir -p "$build/broken" "$build/formal"
 
-# Broken variants, one edit each of the current RTL. The formal task reads the products
-# variant from this path.
+# Broken variants, one edit each of the current RTL. The formal tasks read the products
+# variant of the estimator and the correlator variant from these paths.
 variant() {
   sed "s/$3/$4/" "$root/rtl/$2.sv" > "$build/broken/$1.sv"
   if cmp -s "$root/rtl/$2.sv" "$build/broken/$1.sv"; then
@@ -22,11 +22,13 @@ variant frequency_estimator_products frequency_estimator \
   '\.enable      (readout || current_push),' '.enable      (readout || current_products),'
 variant frequency_estimator_readout frequency_estimator \
   '\.enable      (readout || current_push),' '.enable      (readout),'
+variant frame_sync_correlator frame_sync_correlator 'value_re = window_re\[9 + j\];' 'value_re = window_re[8 + j];'
 
 # simulator builds, all at once
 estimator_files="$root/rtl/maloja_pkg.sv $root/rtl/frequency_estimator_lag.sv $root/rtl/frequency_estimator_vectoring.sv
   $root/rtl/clock_gate.sv $root/tb/scan/clock_gate_cells.v $reference/frequency_estimator_release_1_1.sv
   $reference/frequency_estimator_lag_release_1_1.sv $here/tb_estimator.sv"
+correlator_files="$root/tb/scan/clock_gate_cells.v $reference/frame_sync_correlator_release_1_1.sv $here/tb_correlator.sv"
 
 compile() {
   name=$1
@@ -41,6 +43,8 @@ pids=""
 compile estimator tb_estimator $estimator_files "$root/rtl/frequency_estimator.sv" & pids="$pids $!"
 compile estimator_products tb_estimator $estimator_files "$build/broken/frequency_estimator_products.sv" & pids="$pids $!"
 compile estimator_readout tb_estimator $estimator_files "$build/broken/frequency_estimator_readout.sv" & pids="$pids $!"
+compile correlator tb_correlator $correlator_files "$root/rtl/frame_sync_correlator.sv" & pids="$pids $!"
+compile correlator_broken tb_correlator $correlator_files "$build/broken/frame_sync_correlator.sv" & pids="$pids $!"
 built=1
 for pid in $pids; do
   wait "$pid" || built=0
@@ -53,17 +57,19 @@ fi
 passed=0
 failed=0
 
-# the proofs read their files relative to their own folder
+# The proofs read their files relative to their own folder. The correlator proof takes the
+# longest, so it runs beside the simulations.
 proof() {
   (cd "$here/formal" && sby -f -d "$build/formal/$1_$2" "$1.sby" "$2") > "$build/formal/$1_$2.log" 2>&1
 }
+proof correlator_window prove & correlator_proof=$!
 
 # a run passes only when its last line is a PASS
 simulate() {
   name=$1
   shift
   "$build/$name/tb_$name" "$@" > "$build/$name.run.log" 2>&1 || true
-  grep -e '^seed' -e '^LAGS' "$build/$name.run.log" | sed "s/^/$name: /"
+  grep -e '^seed' -e '^LAGS' -e 'slots with' "$build/$name.run.log" | sed "s/^/$name: /"
   if grep -v '^- ' "$build/$name.run.log" | tail -1 | grep -q ' PASS$'; then
     passed=$((passed + 1))
     echo "$name $*: PASS"
@@ -77,6 +83,9 @@ simulate() {
 for seed in 1 2 3; do
   simulate estimator +seed=$seed
 done
+for seed in 1 2; do
+  simulate correlator +seed=$seed
+done
 
 # the lag gate opens and closes only at slot edges, and a closed slot leaves every lag as it was
 for lags in 8 16; do
@@ -89,6 +98,16 @@ for lags in 8 16; do
     echo "lag gate proof, $lags lags: FAIL"
   fi
 done
+
+if wait "$correlator_proof"; then
+  passed=$((passed + 1))
+  grep -m 1 'successful proof' "$build/formal/correlator_window_prove.log" | sed 's/.*summary: /correlator window: /'
+  echo "correlator window proof: PASS"
+else
+  failed=$((failed + 1))
+  grep -m 3 -e 'failed assertion' -e ERROR "$build/formal/correlator_window_prove.log" || true
+  echo "correlator window proof: FAIL"
+fi
 
 # every broken variant must be caught with a mismatch
 caught() {
@@ -106,9 +125,10 @@ caught() {
 
 caught estimator_products +seed=1 +cycles=100000
 caught estimator_readout +seed=1 +cycles=100000
+caught correlator_broken +seed=1 +cycles=100000
 
-# and the proof must fail on the broken lag gate
-for check in estimator_lag_gate; do
+# and the proofs must fail on the broken lag gate and window read
+for check in estimator_lag_gate correlator_window; do
   proof $check broken || true
   if grep -q 'failed assertion' "$build/formal/${check}_broken.log"; then
     passed=$((passed + 1))
