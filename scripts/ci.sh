@@ -38,6 +38,7 @@ mkdir -p build/ci
 step function signoff_step build/ci/function.log signoff/maloja_sync.toml -j "$jobs" \
   --out build/signoff/ci-function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 step model make -s model-test
+step power-equivalence sh tests/units/power_equivalence/run.sh
 step flow make -s ci-flow
 step equivalence make -s equivalence
 step early signoff_step build/ci/early.log signoff/maloja_sync.toml -j "$jobs" --early build/flow/placed.def
