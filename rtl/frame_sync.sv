@@ -126,7 +126,9 @@ module frame_sync
 
   // Symbol delay line as a ring of 30 words: the word at the pointer was written 30 slots ago,
   // and is read in phase 0 before it is overwritten at the end of the slot. Only one word
-  // loads in a slot, where a shift register would clock all of them.
+  // loads in a slot, where a shift register would clock all of them. The pointer never
+  // passes 29, but the read is given a value there, so that the netlist and the RTL agree in
+  // every state and the equivalence check needs no proof of the pointer's range.
   logic signed [11:0] delay_i [DELAY];
   logic signed [11:0] delay_q [DELAY];
   logic [4:0]         delay_pointer;
@@ -152,8 +154,8 @@ module frame_sync
       tap_i <= '0;
       tap_q <= '0;
     end else if (phase[0]) begin
-      tap_i <= delay_i[delay_pointer];
-      tap_q <= delay_q[delay_pointer];
+      tap_i <= (delay_pointer < 5'(DELAY)) ? delay_i[delay_pointer] : '0;
+      tap_q <= (delay_pointer < 5'(DELAY)) ? delay_q[delay_pointer] : '0;
     end
   end
 
