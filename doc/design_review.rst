@@ -8,6 +8,9 @@ rules and the restart conditions, and a second independent review of the changed
 F15. T1 was not found by a reviewer but by a failing check of the reference model's own test.
 A third independent review, of the tracker for frames without pilots, the T1 fix and the clock
 gating, gave G1 to G9. V1 and V2 were found while the testbench was extended for the mutant check.
+A fourth independent review, of release 2.0's power changes to the RTL (the estimator's lag
+gate, the correlator window and the SRAM enables), gave P1 to P10. P11 is the delay line ring,
+which came after that review.
 Each
 row gives the failing case, its severity, the fix now in the plan or the reason for none, and the
 check that covers it. Bench runs are named by their plusargs.
@@ -390,3 +393,88 @@ check that covers it. Bench runs are named by their plusargs.
        passes at bench seeds 13 to 204. The check uses a model run from reset, while a search
        after a break sees the metric a few counts apart (324 against 326 at that slot), and it
        keeps no margin below the threshold.
+   * - P1
+     - The estimator's lags now run on a gate of their own, open in slots with a pilot product or
+       a readout shift. A ring that is stopped for a whole slot must end it in the state that the
+       turning ring reached with three zero products.
+     - none
+     - Holds. The enable changes only at the end of phase 2, and while it is 0 the operand, the
+       product and push flags and the readout are all 0 (a proof of both properties at 8 and 16
+       lags, which fails on a broken enable). Release 1.1's estimator against release 2.0's
+       under random CCLK stops, core gate stalls, resets and FLUSH states matched in every cycle
+       and at every slot end, over three seeds of a million cycles at 8 and 16 lags.
+     - old-against-new check in ``tests/units/power_equivalence``, the carrier unit test
+   * - P2
+     - The correlator window shifts once a slot and is read by phase, where it turned by nine
+       places in every cycle.
+     - none
+     - Holds. In phase p the old window equals the new one turned by 9p places, with places 25
+       and 26 at zero (a k-induction proof at depth 3, which fails on a misindexed read).
+     - old-against-new check in ``tests/units/power_equivalence``, the frame sync unit test
+   * - P3
+     - The pilot buffer strips hold their read and write enables low while not selected.
+     - none
+     - Holds. The kit's model acts only with the memory enable high, and with it high the
+       enables are those of release 1.1. The Liberty gives an idle edge 0.30 to 0.50 pJ with
+       one enable high and none with both low, and the enables' checks apply only with the
+       memory enable high.
+     - old-against-new check in ``tests/units/power_equivalence``, the bench
+   * - P4
+     - The locked testbench barely sees the lag gate: with the enable cut to the readout alone,
+       or to the readout and the product flag, 10 of the 12 runs passed, and ``psk8_normal`` and
+       ``apsk16`` failed with one symbol error each. In the clock-stop run the lag clock passes
+       444 edges in about 40,751 cycles, so few stops land in an open lag slot.
+     - medium
+     - The testbench is locked. The old-against-new check drives the estimator through stops,
+       stalls, resets and FLUSH states and fails on both of these enables.
+     - old-against-new check in ``tests/units/power_equivalence``
+   * - P5
+     - The specification said that the locked testbench and the equivalence check show the
+       changes bit-exact, but the equivalence check compares the netlist with release 2.0's
+       RTL, not with release 1.1's.
+     - low
+     - The specification now names the old-against-new checks.
+     - specification, section Power
+   * - P6
+     - The lag gate's enable must be stable while its latch is open.
+     - none
+     - Holds. The gate is the kit's latch gate (precontrol on the rising edge), and both enable
+       terms are registers that change after a rising edge. A reset during a high clock phase
+       leaves the latch closed, so no short pulse reaches the lags.
+     - clock-stop gate check, which judges the lag gate on RTL and the routed netlist
+   * - P7
+     - Scan through the new gate.
+     - none
+     - Holds. The lag gate takes ``scan_en`` like every fine gate (G8), and its 936 flops sit on
+       the CCLK chains.
+     - scan shift simulation, floorplan check
+   * - P8
+     - Clock tree, domains and restart with a third gate level in CCLK.
+     - none
+     - Holds. No domain or crossing is added, CCLK's skew and insertion stay within the limits,
+       and a CCLK restart still shows its first symbol after 12 cycles.
+     - clock tree report, bench ``test=clock_stop``
+   * - P9
+     - The sign-off power figure is low: it weighs the SRAMs' enable states as if independent,
+       and after P3 the strips read 2.3 mW low. A later change could then meet the check's goal
+       while missing the real one.
+     - medium
+     - ``scripts/sram_power.py`` counts each access from its enable's duty, corrects the total
+       and holds it to the goal. It also showed the FIFOs 2.8 mW low, in release 1.1 as well.
+     - ``make signoff``
+   * - P10
+     - The specification's clock section named only the core gate below the CCLK root, and this
+       document had no rows for release 2.0.
+     - low
+     - Both updated.
+     - specification, section Clocks and modes
+   * - P11
+     - The frame synchronizer's delay line is a ring of 30 words with a pointer, read into a tap
+       register in phase 0, where a 30-stage shift register moved every word at the end of each
+       slot. The word at the pointer must be the one that the shift register's last stage held.
+     - none
+     - Holds. After n slot ends the pointer is n mod 30, and its word was last written at slot
+       end n - 30, or is still the reset value, as the last stage of the shift register holds.
+       The output register reads the tap only at the slot's end.
+     - bench (all 12 runs), frame sync unit test, old-against-new check in
+       ``tests/units/power_equivalence``

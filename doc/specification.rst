@@ -209,7 +209,10 @@ edge. There are no divided or generated clocks.
 ``func`` holds ``scan_mode`` and ``scan_en`` at 0 by case analysis and ``shift`` holds both at
 1. SCLK, CCLK and DCLK each have one root clock gate next to the clock pin, enabled from a
 two-stage synchronizer on the ungated clock. Below the CCLK root gate a second gate forms
-``core_clk``, which runs only for whole slots.
+``core_clk``, which runs only for whole slots. Below the core gate a third gate in the
+frequency estimator forms the lags' clock, which runs only for the slots that add a pilot
+product or shift the readout (about 2% of the core's cycles on the workload), since the lags
+hold their sums in every other slot.
 
 Fine-grained gates sit below the root gates. In the CCLK and PCLK domains synthesis infers them,
 one gate for each enable shared by four register bits or more, with at most eight flops a gate.
@@ -221,7 +224,7 @@ registers, which the infrastructure document lists. Nine single-bit registers th
 ``sym_valid`` and the configuration shadows with their acknowledges) keep an enable multiplexer.
 
 Every gate is the kit's latch-based gate with a test enable. The root gates take ``scan_mode``,
-the core gate the OR of ``scan_en`` and ``scan_mode``, and every fine gate ``scan_en``: the instantiated
+the core gate the OR of ``scan_en`` and ``scan_mode``, and the lag gate and every fine gate ``scan_en``: the instantiated
 ones in the RTL, and the inferred ones at the scan stitch, which joins each to the nearest branch
 of the ``scan_en`` tree. Every gate is therefore open while the chains shift.
 
@@ -462,9 +465,9 @@ own vertical TopMetal1 straps with via stacks down to its stripes, at least one 
 each net, and the core's Metal5 straps stay off its footprint. Signals route on Metal1 to Metal5,
 and TopMetal2 is left to the chip.
 
-Decoupling cells fill part of the free rows before detailed routing. The block draws about
-46 mW at 1.2 V, so about 240 pF switch in a CCLK cycle (P / V^2 f at 135 MHz). We place 1 nF,
-about four times that, counting each ``sg13g2_decap_8`` as 48 fF and each ``sg13g2_decap_4`` as
+Decoupling cells fill part of the free rows before detailed routing. Release 1.1 drew about
+50 mW at 1.2 V with the SRAMs counted in full, so about 260 pF switched in a CCLK cycle
+(P / V^2 f at 135 MHz). We place 1 nF, about four times that, counting each ``sg13g2_decap_8`` as 48 fF and each ``sg13g2_decap_4`` as
 24 fF, the gate oxide of their transistors from the kit's models. That takes about 268,000 um2,
 a third of the free row area, and leaves the rest for the hold buffers of the ECO stage and for
 fill. Placed before the router, the cells are routed around and stay clean against the Metal1
@@ -493,13 +496,13 @@ must draw at most 37.3 mW on the same run, 20% less, with every other target kep
 workload keeps the core busy: the core gate is open in 91% of the CCLK cycles, and the pipeline
 moves one symbol every three of them.
 
-The analysis of release 1.1 (the power record in ``runs/``) splits the 46.65 mW into
+The analysis of release 1.1 (the power records in ``runs/``) splits the 46.65 mW into
 15.1 mW of flops clocked in every core cycle, 6.5 mW of gated flops, 8.9 mW of clock buffers,
 1.8 mW of clock gates, 10.3 mW of combinational logic and 4.1 mW of SRAMs. Of the flops'
 power, half comes from their clock pins. The gates that synthesis infers are leaves of the
 clock tree, so the buffers above them toggle at the core's rate whatever the enables do. The
-9.35 mW to recover therefore lie where whole groups of flops are clocked in every cycle although
-their value changes far less often:
+9.35 mW to recover therefore lie where whole groups of flops are clocked far more often than
+their value changes:
 
 .. list-table::
    :header-rows: 1
@@ -507,32 +510,53 @@ their value changes far less often:
    * - group
      - release 1.1
      - measure
-     - expected saving
+     - expected
+     - measured
    * - frequency estimator lags: 720 ring flops, their adders and clock buffers
      - 6.55 mW flops, 2.67 mW logic, about 1.6 mW clock
      - the lags get a clock gate of their own, open only in slots that add a pilot product
        or shift the readout
      - 10.5 mW
+     - 9.45 mW
    * - frame sync correlator window: 324 flops
      - 2.87 mW flops
      - the window shifts once a slot and is read by slot phase
      - 2.0 mW
+     - 2.49 mW
    * - idle pilot buffer strips
      - about 0.2 mW
      - read and write enables low while a strip is not selected
      - 0.2 mW
+     - about 0.2 mW
+   * - frame sync delay line: 720 flops
+     - 2.13 mW flops
+     - a ring of 30 words with a pointer instead of a shift register
+     - 1.4 mW
+     - 1.51 mW
 
-The estimate adds up to about 12.7 mW, which leaves 3 mW of margin on the 9.35 mW. A ring of
-the estimator turns once round in a slot without products and ends where it began, and both
-terms of the lag gate's enable change only at the end of phase 2, so the gate stops whole
-slots and every sum is the same at each slot's end as before. The correlator's adders read the
-same nine products in each phase as before. Both changes leave the ports bit-exact, which the
-locked testbench and the equivalence of the netlist with the RTL show.
+A ring of the estimator turns once round in a slot without products and ends where it began,
+and both terms of the lag gate's enable change only at the end of phase 2, so the gate stops
+whole slots and every sum is the same at each slot's end as before. The correlator's adders
+read the same nine products in each phase as before, and the delay line's tap register holds
+the word written 30 slots before, as the end of the shift register did. The locked testbench
+passes on every change, and release 1.1's units are checked against release 2.0's in
+simulation and, for the correlator window, by a proof (the design review, findings P1 to P4).
+
+The sign-off power check weighs each enable state of an SRAM by the product of the enables'
+duties, as if they were independent. Our enables are correlated, so the check reads the macros
+low: the FIFOs by 2.8 mW in both releases, and the pilot buffer strips by 2.3 mW once their
+enables are low outside an access. ``scripts/sram_power.py`` counts each access from the duty
+of its enable instead, corrects the check's total and holds it to the goal. With the four
+measures the check reads 31.3 mW and the corrected total is 36.3 mW, against 49.9 mW for
+release 1.1 counted the same way.
 
 The CORDIC stages of the carrier loop and pilot phase unit iterate in every cycle and have no
 enable to give. The configuration and status transfers (1.0 mW), a gate above the pilot phase
-estimator and gates in the SCLK and DCLK domains were weighed and left out, as the power record
-explains.
+estimator, smaller clock buffers and gates in the SCLK and DCLK domains were weighed and left
+out, as the power records explain.
+
+Decoupling cells take 1 nF, as in release 1.1. At 36 mW about 190 pF switch in a CCLK cycle,
+so 1 nF is about five times that, and it still covers release 1.1's 50 mW.
 
 Changes after release
 ---------------------

@@ -48,15 +48,33 @@ by less than expected (1.12 of 2.67 mW), because its history multiplexers still 
 slot phase in every cycle.
 
 The SRAM figure fell by far more than the idle edges cost. The check takes the macro's
-energy per edge from the state of its enables, and it weighs each state by the product of
-the enables' duties, as if they were independent. Until release 1.1 the read enable was the
-inverse of the write enable, and those products came out near the truth by chance (0.40 mW a
-strip, against 0.38 mW from the accesses). With both enables now low outside an access, the
-products put almost no weight on the access states. Counted from the activity instead, each
-strip makes 6.4 million reads and as many writes a second, at 26.0 and 33.4 pJ, which is
-2.29 mW for the six strips where the check reads 0.63 mW. The block's power is therefore
-about 34.4 mW, 12.2 mW below release 1.1 and still 2.9 mW below the goal. The idle edges
-that the change removes were worth about 0.2 mW, as estimated.
+energy per clock edge from the state of its three enables, and it weighs each state by the
+product of the enables' duties, as if they were independent. Our enables are not: the FIFO
+macros' memory and write enables are one net, and from this change on a strip's read or write
+enable is high only in an access. ``scripts/sram_power.py`` repeats the check's weighting to
+find what it counted, counts each access from the duty of its enable, and corrects the check's
+total by the difference. On release 1.1 it refuses, because the strips' read enable was high
+outside an access there. By hand, with the strips' one read and one write a slot, the check
+read release 1.1's strips 0.4 mW low and its FIFOs 2.8 mW low, so release 1.1 drew about
+49.9 mW. On run 16's layout the macros draw 7.11 mW, where the check reads 2.13 mW (the input
+FIFO 2.44 against 1.04, the output FIFO 1.76 against 0.45, the strips 2.91 against 0.63). The
+block was therefore at about 37.8 mW, 0.5 mW over the goal, although the check's own figure met
+it with 4.5 mW to spare. The idle edges that the change removes were worth about 0.2 mW, as
+estimated.
+
+A fourth measure
+----------------
+
+The largest group of flops left was the frame synchronizer's symbol delay line: 720 flops that
+shifted at the end of every slot (2.13 mW), although one word enters and one leaves. It is now
+a ring of 30 words with a pointer. Only the word at the pointer loads in a slot, and in phase 0
+a tap register takes the word that was written 30 slots before, which the output register
+takes at the end of the slot exactly as it took the end of the shift register. On a layout of
+its own (run 19, commit ``5b2be4a``, power check only) the check read 31.29 mW, 1.51 mW less
+(frame sync -1.85 mW: gated flops -1.37, gates -0.31, clock buffers -0.27, logic +0.09), and
+36.27 mW with the SRAM clock edges counted, 1.03 mW under the goal. ``make signoff`` now runs
+``scripts/sram_power.py`` on the sign-off run and fails when the corrected total exceeds the
+goal. The locked bench passed all 12 runs and the frame sync unit test passed on the ring.
 
 The other units moved by less than 0.15 mW each, through the new clock tree. Setup at the
 slow corner was +0.554 ns in the flow's report of the routed layout, against +0.873 ns in
