@@ -39,7 +39,7 @@ compile() {
   top=$2
   shift 2
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL --top-module "$top" \
-    -Mdir "$build/$name" -o "$top" "$@" > "$build/$name.log" 2>&1 \
+    -Mdir "$build/$name" -o tb "$@" > "$build/$name.log" 2>&1 \
     || { tail -20 "$build/$name.log"; return 1; }
 }
 
@@ -74,7 +74,7 @@ proof correlator_window prove & correlator_proof=$!
 simulate() {
   name=$1
   shift
-  "$build/$name/tb_$name" "$@" > "$build/$name.run.log" 2>&1 || true
+  "$build/$name/tb" "$@" > "$build/$name.run.log" 2>&1 || true
   grep -e '^seed' -e '^LAGS' -e 'slots with' "$build/$name.run.log" | sed "s/^/$name: /"
   if grep -v '^- ' "$build/$name.run.log" | tail -1 | grep -q ' PASS$'; then
     passed=$((passed + 1))
@@ -120,7 +120,7 @@ fi
 caught() {
   name=$1
   shift
-  "$build/$name/tb_${name%%_*}" "$@" > "$build/$name.run.log" 2>&1 || true
+  "$build/$name/tb" "$@" > "$build/$name.run.log" 2>&1 || true
   if grep -q MISMATCH "$build/$name.run.log" && ! grep -v '^- ' "$build/$name.run.log" | tail -1 | grep -q ' PASS$'; then
     passed=$((passed + 1))
     grep -m 1 MISMATCH "$build/$name.run.log" | sed "s/^/$name caught: /"
