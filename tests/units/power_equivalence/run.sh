@@ -25,12 +25,15 @@ variant frequency_estimator_readout frequency_estimator \
   '\.enable      (readout || current_push),' '.enable      (readout),'
 variant frame_sync_correlator frame_sync_correlator 'value_re = window_re\[9 + j\];' 'value_re = window_re[8 + j];'
 variant sram_1p_256x32 sram_1p_256x32 '\.A_REN       (enable & ~write),' '.A_REN       (enable \& write),'
+variant frame_sync frame_sync 'tap_i <= delay_i\[delay_pointer\];' 'tap_i <= delay_i[(delay_pointer + 1) % DELAY];'
 
 # simulator builds, all at once
 estimator_files="$root/rtl/maloja_pkg.sv $root/rtl/frequency_estimator_lag.sv $root/rtl/frequency_estimator_vectoring.sv
   $root/rtl/clock_gate.sv $root/tb/scan/clock_gate_cells.v $reference/frequency_estimator_release_1_1.sv
   $reference/frequency_estimator_lag_release_1_1.sv $here/tb_estimator.sv"
 correlator_files="$root/tb/scan/clock_gate_cells.v $reference/frame_sync_correlator_release_1_1.sv $here/tb_correlator.sv"
+frame_sync_files="$root/rtl/maloja_pkg.sv $root/rtl/frame_sync_correlator.sv $root/rtl/frame_sync_scrambler.sv
+  $root/tb/scan/clock_gate_cells.v $reference/frame_sync_release_1_1.sv $here/tb_frame_sync.sv"
 sram_files="$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v
   $reference/sram_1p_256x32_release_1_1.sv $here/tb_sram.sv"
 
@@ -49,6 +52,8 @@ compile estimator_products tb_estimator $estimator_files "$build/broken/frequenc
 compile estimator_readout tb_estimator $estimator_files "$build/broken/frequency_estimator_readout.sv" & pids="$pids $!"
 compile correlator tb_correlator $correlator_files "$root/rtl/frame_sync_correlator.sv" & pids="$pids $!"
 compile correlator_broken tb_correlator $correlator_files "$build/broken/frame_sync_correlator.sv" & pids="$pids $!"
+compile frame_sync tb_frame_sync $frame_sync_files "$root/rtl/frame_sync.sv" & pids="$pids $!"
+compile frame_sync_broken tb_frame_sync $frame_sync_files "$build/broken/frame_sync.sv" & pids="$pids $!"
 compile sram tb_sram $sram_files "$root/rtl/sram_1p_256x32.sv" & pids="$pids $!"
 compile sram_broken tb_sram $sram_files "$build/broken/sram_1p_256x32.sv" & pids="$pids $!"
 built=1
@@ -93,6 +98,9 @@ for seed in 1 2; do
   simulate correlator +seed=$seed
 done
 simulate sram +seed=1
+for seed in 1 2; do
+  simulate frame_sync +seed=$seed
+done
 
 # the lag gate opens and closes only at slot edges, and a closed slot leaves every lag as it was
 for lags in 8 16; do
@@ -134,6 +142,7 @@ caught estimator_products +seed=1 +cycles=100000
 caught estimator_readout +seed=1 +cycles=100000
 caught correlator_broken +seed=1 +cycles=100000
 caught sram_broken +seed=1 +cycles=10000
+caught frame_sync_broken +seed=1 +cycles=100000
 
 # and the proofs must fail on the broken lag gate and window read
 for check in estimator_lag_gate correlator_window; do
