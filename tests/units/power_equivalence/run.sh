@@ -25,7 +25,7 @@ variant frequency_estimator_readout frequency_estimator \
   '\.enable      (readout || current_push),' '.enable      (readout),'
 variant frame_sync_correlator frame_sync_correlator 'value_re = window_re\[9 + j\];' 'value_re = window_re[8 + j];'
 variant sram_1p_256x32 sram_1p_256x32 '\.A_REN       (enable & ~write),' '.A_REN       (enable \& write),'
-variant frame_sync frame_sync 'tap_i <= delay_i\[delay_pointer\];' 'tap_i <= delay_i[(delay_pointer + 1) % DELAY];'
+variant frame_sync frame_sync '? delay_i\[delay_pointer\] :' '? delay_i[(delay_pointer + 1) % DELAY] :'
 
 # simulator builds, all at once
 estimator_files="$root/rtl/maloja_pkg.sv $root/rtl/frequency_estimator_lag.sv $root/rtl/frequency_estimator_vectoring.sv
