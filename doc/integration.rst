@@ -9,10 +9,10 @@ specified in the interface specification. What the chip must give the reset and 
 and restarts the clocks are summarized, with their figures, in the note "Reset and clock stop
 at the chip level".
 
-Unless a section names another build, the figures below are those of release 1.1: run 13,
-``make signoff`` in a fresh clone of commit 8d4bd8a, which signed off the layout after the
-first ECO (``signoff/maloja_sync_eco1.toml``) with ``SIGNOFF PASS`` and ran the project's own
-checks on it. Release 1.0's layout (run 10) differs from it by one delay cell on ``scan_en``.
+Unless a section names another build, the figures below are those of release 2.0, whose
+layout the whole flow builds from the RTL: run 20, the sign-off run that recorded the figures
+on the working tree of commit 814b976, with the project's own checks on the same build.
+Release 2.0 keeps the outline, pin positions and macro placement of releases 1.0 and 1.1.
 Sign-off extracts its own parasitics, so its slacks differ slightly from those of the flow's
 own routed reports.
 
@@ -75,31 +75,34 @@ mean arrival at the domain's flops, and skew is the spread from the earliest to 
      - insertion, fast
      - skew, fast
    * - CCLK
-     - 4,917
-     - 1.879 ns
-     - 0.164 ns
-     - 0.874 ns
-     - 0.108 ns
+     - 4,922
+     - 1.945 ns
+     - 0.130 ns
+     - 0.910 ns
+     - 0.106 ns
    * - SCLK
      - 127
-     - 1.982 ns
-     - 0.063 ns
-     - 0.858 ns
-     - 0.033 ns
+     - 2.146 ns
+     - 0.040 ns
+     - 0.931 ns
+     - 0.019 ns
    * - DCLK
      - 123
-     - 2.025 ns
-     - 0.072 ns
-     - 0.878 ns
-     - 0.030 ns
+     - 2.047 ns
+     - 0.055 ns
+     - 0.889 ns
+     - 0.035 ns
    * - PCLK
      - 312
-     - 1.973 ns
-     - 0.119 ns
-     - 0.858 ns
-     - 0.017 ns
+     - 2.039 ns
+     - 0.085 ns
+     - 0.883 ns
+     - 0.027 ns
 
-The latest flop of any domain sees its clock 2.060 ns after the pin at the slow corner (DCLK).
+The latest flop of any domain sees its clock 2.172 ns after the pin at the slow corner (SCLK).
+The frequency estimator's lags sit behind a gate of their own below the core gate, and the
+tree builder balances that branch with the others. The core tree keeps 10 to 13 levels, as in
+release 1.1, and the chains after the other three clock pins follow its mean arrival.
 Sign-off finds every port register within 0.052 ns of its domain's mean arrival in the
 functional mode.
 
@@ -149,41 +152,43 @@ slacks, is below.
      - shift recovery, slow (ns)
      - shift removal, fast (ns)
    * - CCLK synchronizer to the CCLK tree
-     - 4,915
-     - 1.603
-     - 0.313
-     - 22.928
-     - 0.388
+     - 4,920
+     - 1.687
+     - 0.311
+     - 23.225
+     - 0.539
    * - SCLK synchronizer to the SCLK tree
      - 125
-     - 5.432
-     - 0.304
-     - 24.436
-     - 0.214
+     - 6.007
+     - 0.268
+     - 24.596
+     - 0.260
    * - DCLK synchronizer to the DCLK tree
      - 121
-     - 3.681
-     - 0.372
-     - 23.789
-     - 0.605
+     - 3.190
+     - 0.502
+     - 23.955
+     - 0.869
    * - PCLK synchronizer to the PCLK tree
      - 310
-     - 15.717
-     - 0.330
-     - 25.027
-     - 0.257
+     - 15.900
+     - 0.376
+     - 25.073
+     - 0.359
    * - ``rst_n`` into the four synchronizers
      - 8
-     - 3.603
+     - 3.154
      - not timed
-     - 27.329
-     - 0.224
+     - 26.866
+     - 0.165
 
 .. end of reset slack table
 
 The clock-stop run of the bench (200 stops and restarts under traffic) gives the restart
 latency, and ``make clock-stop-gates`` repeats it on the RTL and on the routed netlist with a
-monitor on each root gate that fails on any gated phase shorter than 45% of its period. The
+monitor on every clock gate that fails on any gated phase shorter than 45% of its period. A
+gate below a root gate is judged against the shortest period at its own input, and the run
+fails if the lag gate or the fine gates never pulse. The
 netlist runs without cell delays, so its phases show the gates' logic only. ``make
 reset-sim`` runs the four-state reset simulation on the same netlist.
 
@@ -196,9 +201,12 @@ reset-sim`` runs the four-state reset simulation on the same netlist.
    * - first symbol after a CCLK restart write, worst case
      - 12 cycles
      - 12 cycles
-   * - shortest gated phase, SCLK / CCLK / DCLK (ns)
+   * - shortest gated phase, SCLK / CCLK / DCLK root gates (ns)
      - 5.555 / 3.703 / 4.000
      - 5.555 / 3.703 / 4.000
+   * - shortest gated phase, lag gate / fine gates (ns)
+     - 3.703 / 3.703
+     - 3.703 / 3.703
    * - unknown values after reset, four-state simulation
      - none
      - none
@@ -239,7 +247,7 @@ The block has eight scan chains, each within one clock domain, shifted at 40 ns.
 Port timing
 -----------
 
-The tables below are read from the hand-off timing models of release 1.1, at a 0.1 ns edge on
+The tables below are read from the hand-off timing models of release 2.0, at a 0.1 ns edge on
 the data and clock pins and the 20 fF load of the constraints. Setup, hold and clock-to-output count from the block's clock pin and include
 its clock insertion, which the third table gives. The last column is what the chip has left of
 each budget when its own clock tree is balanced to the block's registers. For an input that is
@@ -255,10 +263,12 @@ tests, so its narrow hold margin matters only at that change.
 Sign-off holds ``scan_en`` constant in both modes, so only the shift-mode models time its
 change. In release 1.0 the fast model asked for 0.743 ns of hold on ``scan_en``, and the row
 missed by 0.112 ns, because the port net drove two scan flops and two small buffers a few
-microns from the pin. The first ECO puts one delay cell between the pin and every branch (see
-the specification, section Changes after release). The fast model now asks for 0.401 ns, and
-the row has 0.230 ns to spare against the 0.1 ns that the specification asks for. The pin's
-load fell from 47 fF to 6 fF. Every row of the tables passes, and ``make port-timing`` fails
+microns from the pin. Release 1.1 put one delay cell between the pin and every branch by an
+ECO, and from release 2.0 the clock tree stage of the flow inserts it (see the specification,
+section Changes after release). The fast model asks for 0.438 ns, and the row has 0.334 ns to
+spare against the 0.1 ns that the specification asks for. The pin's load is 5.1 fF.
+``scan_mode`` has the same cause and gets the same cell, since its row missed by 0.018 ns on
+the first layout of release 2.0. It now has 0.646 ns to spare. Every row of the tables passes, and ``make port-timing`` fails
 on any row that misses its budget.
 
 .. port timing tables
@@ -280,83 +290,83 @@ on any row that misses its budget.
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - setup
-     - -0.705
-     - -0.440
-     - -0.312
+     - -0.731
+     - -0.454
+     - -0.319
      - input 4.4 of 11.111
-     - 5.018 (slow)
+     - 4.886 (slow)
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - hold
-     - 1.194
-     - 0.744
-     - 0.512
+     - 1.278
+     - 0.795
+     - 0.548
      - input min 0
-     - 0.236 (fast)
+     - 0.268 (fast)
    * - ``sym_ready``
      - ``dclk``
      - setup
-     - -0.176
-     - -0.123
-     - -0.095
+     - -0.096
+     - -0.081
+     - -0.076
      - input 3.6 of 8
-     - 2.214 (slow)
+     - 2.124 (slow)
    * - ``sym_ready``
      - ``dclk``
      - hold
-     - 1.204
-     - 0.750
-     - 0.513
+     - 1.258
+     - 0.793
+     - 0.537
      - input min 0
-     - 0.234 (fast)
+     - 0.214 (fast)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output
-     - 3.263
-     - 2.051
-     - 1.377
+     - 3.279
+     - 2.064
+     - 1.386
      - output 3.6 of 8
-     - 2.792 (slow)
+     - 2.786 (slow)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output, min
-     - 3.067
-     - 1.927
-     - 1.298
+     - 3.085
+     - 1.939
+     - 1.305
      - output min 0
-     - 0.346 (fast)
+     - 0.338 (fast)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - setup
-     - 2.311
-     - 1.349
-     - 0.823
+     - 1.601
+     - 0.951
+     - 0.584
      - input 10 of 20
-     - 5.012 (slow)
+     - 5.679 (slow)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - hold
-     - 1.196
-     - 0.766
-     - 0.530
+     - 1.292
+     - 0.808
+     - 0.556
      - input min 0
-     - 0.259 (fast)
+     - 0.264 (fast)
    * - ``apb_prdata``
      - ``pclk``
      - clock to output
-     - 3.203
-     - 2.008
-     - 1.348
+     - 3.299
+     - 2.067
+     - 1.387
      - output 10 of 20
-     - 8.125 (slow)
+     - 8.112 (slow)
    * - ``apb_prdata``
      - ``pclk``
      - clock to output, min
-     - 2.845
-     - 1.783
-     - 1.189
+     - 2.939
+     - 1.838
+     - 1.226
      - output min 0
-     - 0.257 (fast)
+     - 0.262 (fast)
 
 .. list-table:: Shift mode
    :header-rows: 1
@@ -372,83 +382,83 @@ on any row that misses its budget.
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - -0.259
-     - -0.251
-     - -0.229
+     - -0.316
+     - -0.282
+     - -0.250
      - input 10 of 40
-     - 27.095 (slow)
+     - 27.057 (slow)
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.130
-     - 0.721
-     - 0.505
+     - 1.217
+     - 0.783
+     - 0.569
      - input min 0
-     - 0.125 (fast)
+     - 0.170 (fast)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 5.828
-     - 3.611
-     - 2.308
+     - 4.377
+     - 2.657
+     - 1.689
      - input 10 of 40
-     - 21.008 (slow)
+     - 22.364 (slow)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 0.841
-     - 0.571
-     - 0.401
+     - 1.041
+     - 0.645
+     - 0.438
      - input min 0
-     - 0.230 (fast)
+     - 0.334 (fast)
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 5.725
-     - 3.379
-     - 2.032
+     - 5.840
+     - 3.487
+     - 2.094
      - input 10 of 40
-     - 21.111 (slow)
+     - 20.738 (slow)
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.144
-     - 0.736
-     - 0.515
+     - 0.137
+     - 0.149
+     - 0.170
      - input min 0
-     - 0.156 (fast)
+     - 0.646 (fast)
    * - ``rst_n``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 4.083
-     - 2.466
-     - 1.551
+     - 4.185
+     - 2.526
+     - 1.569
      - input 10 of 40
-     - 22.753 (slow)
+     - 22.556 (slow)
    * - ``rst_n``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.189
-     - 0.758
-     - 0.533
+     - 1.400
+     - 0.895
+     - 0.615
      - input min 0
-     - 0.139 (fast)
+     - 0.204 (fast)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output
-     - 4.311
-     - 2.612
-     - 1.682
+     - 3.522
+     - 2.188
+     - 1.435
      - output 10 of 40
-     - 26.384 (slow)
+     - 27.183 (slow)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output, min
-     - 2.515
-     - 1.597
-     - 1.068
+     - 2.634
+     - 1.663
+     - 1.107
      - output min 0
-     - 0.135 (fast)
+     - 0.132 (fast)
 
 .. list-table:: Clock insertion, earliest to latest register
    :header-rows: 1
@@ -458,21 +468,21 @@ on any row that misses its budget.
      - typ (ns)
      - fast (ns)
    * - ``cclk``
-     - 1.615 to 1.964
-     - 1.026 to 1.278
-     - 0.681 to 0.883
+     - 1.701 to 2.059
+     - 1.093 to 1.343
+     - 0.730 to 0.925
    * - ``sclk``
-     - 1.872 to 2.065
-     - 1.179 to 1.310
-     - 0.798 to 0.887
+     - 2.006 to 2.222
+     - 1.270 to 1.409
+     - 0.866 to 0.960
    * - ``dclk``
-     - 1.895 to 2.122
-     - 1.187 to 1.341
-     - 0.797 to 0.902
+     - 1.905 to 2.132
+     - 1.193 to 1.352
+     - 0.801 to 0.917
    * - ``pclk``
-     - 1.927 to 2.077
-     - 1.229 to 1.307
-     - 0.839 to 0.882
+     - 2.011 to 2.120
+     - 1.279 to 1.341
+     - 0.869 to 0.914
 
 .. end of port timing tables
 
@@ -540,6 +550,11 @@ typical corner.
      - 46.7 mW
      - 0.067% (0.81 mV)
      - 0.070% (0.84 mV)
+   * - 250 um
+     - run 20, release 2.0
+     - 30.8 mW
+     - 0.063% (0.75 mV)
+     - 0.062% (0.75 mV)
 
 At the wider pitch the worst points move to the middle between the two feed rows. In run 9 the
 worst VSS point stayed at the west edge of the core, 65 um from the first VSS strap, and in run
@@ -550,6 +565,57 @@ build/flow/final.def --pitch 500 --update signoff/maloja_sync_feed500.toml`` for
 signoff/maloja_sync_feed500.toml --only ir --out build/signoff/feed500 -j 4`` repeats the
 estimate, with ``-D flow=DIR`` for another routed build. The 250 um figure comes from the
 sign-off run, or alone from ``signoff run signoff/maloja_sync.toml --only ir --out DIR``.
+
+The drop follows the power check's figure, which reads the SRAMs low (see Power below). With
+the corrected 35.8 mW it would be about a sixth higher, still far inside the block's 0.2%.
+The 500 um estimate was not repeated on release 2.0's layout.
+
+Power
+-----
+
+On the bench's sustained workload at 45 Mbaud, at the typical corner (1.20 V, 25 C), the block
+draws 30.8 mW by the sign-off power check of run 20. The check weighs each SRAM's enable states
+as if the enables were independent, which reads our macros low, so ``make signoff`` also counts
+their clock energy from the same activity (``scripts/sram_power.py``). Corrected that way the
+block draws 35.8 mW. The chip's power budget should use the corrected figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.1 (run 13)
+     - release 2.0 (run 20)
+   * - flops clocked in every core cycle
+     - 15.08 mW (2,032 flops)
+     - 5.60 mW (987 flops)
+   * - gated flops
+     - 6.50 mW (3,447 flops)
+     - 6.09 mW (4,497 flops)
+   * - clock gates
+     - 1.80 mW (443)
+     - 1.67 mW (486)
+   * - clock buffers
+     - 8.87 mW (1,287)
+     - 6.42 mW (1,238)
+   * - combinational logic
+     - 10.29 mW
+     - 8.87 mW
+   * - SRAMs, as the check reads them
+     - 4.11 mW
+     - 2.13 mW
+   * - total, as the check reads it
+     - 46.65 mW
+     - 30.78 mW
+   * - SRAMs with their accesses counted
+     - about 7.3 mW
+     - 7.11 mW
+   * - total with the SRAMs counted
+     - about 49.9 mW
+     - 35.77 mW
+
+The classes come from ``scripts/power_analysis.py`` on the check's per-instance power. Leakage
+is 0.03 mW at this corner. The decoupling cells (1 nF, 22,530 cells) are sized in the
+specification, section Floorplan.
 
 Hand-off views
 --------------
@@ -610,8 +676,8 @@ clock-to-output of every output against its domain's clock pin, except the const
 the write-data bits that no register stores. In the shift-mode models they are setup and hold
 of ``scan_en``, ``scan_mode`` and ``rst_n`` to all four clock pins, of each ``scan_in`` to its
 chain's pin, and the clock-to-output of each ``scan_out``. Clock-to-output must fall from slow
-to typical to fast, for ``sym_valid`` in the functional models (3.112, 1.935 and 1.291 ns in
-runs 10 and 13) and for ``scan_out[0]`` in the shift-mode ones (3.057, 1.887 and 1.254 ns).
+to typical to fast, for ``sym_valid`` in the functional models (3.083, 1.920 and 1.280 ns in
+run 20) and for ``scan_out[0]`` in the shift-mode ones (2.937, 1.824 and 1.221 ns).
 The check then links the netlist, reads both parasitic files, the constraints of each mode and
 those that each kind of model was written from, and fails on a net with loads
 but no parasitics or a constraint that matches nothing. ``build/handoff/check.txt`` lists the
@@ -621,7 +687,8 @@ results and the checksums of the views.
 ``build/handoff/broken``, replaces the fast shift-mode model by the slow one, moves the
 typical one's ``sclk`` arcs to ``cclk``, and adds a false path to a pin that does not exist to
 the shift-mode model constraints. On the builds of commits 7afc67f, 7983741, a1e7c39 (run 9),
-3b3d6c3 (run 10) and the ECO's layout of 8d4bd8a the check failed on each as it must, with these lines among others:
+3b3d6c3 (run 10), the ECO's layout of 8d4bd8a and release 2.0's layout of 814b976 the check
+failed on each as it must, with these lines among others:
 
 .. code-block:: text
 

@@ -3,8 +3,8 @@ Reset and clock stop at the chip level
 
 Maloja-SYNC has one chip reset, ``rst_n``, and four asynchronous clocks. PCLK runs the
 registers and every stop, soft reset and status crossing, so it must run whenever the block is
-used. The figures are those of release 1.1 (run 13, the layout after the first ECO), and the
-integration notes add detail.
+used. The figures are those of release 2.0 (run 20, the layout that the flow builds from the
+RTL), and the integration notes add detail.
 
 Resets
 ------
@@ -49,9 +49,9 @@ reset keeps the configuration and flushes the domain's FIFOs, and output resumes
      -
 
 Every reset tree meets recovery (slow corner) and removal (fast corner) in both modes, with
-at least 0.214 ns to spare. In shift mode the synchronizers are bypassed, and ``rst_n`` is a
-test input at most 10 ns after the tester clock's edge (recovery 4.083 ns at the slow corner,
-removal 0.533 ns at the fast one).
+at least 0.260 ns to spare. In shift mode the synchronizers are bypassed, and ``rst_n`` is a
+test input at most 10 ns after the tester clock's edge (recovery 4.185 ns at the slow corner,
+removal 0.615 ns at the fast one).
 
 Clock stop and restart
 ----------------------
@@ -80,4 +80,5 @@ The gates keep the source's duty cycle, which must be at least 45%.
      - at most 32 from the write, while locked
 
 In 200 stops and restarts under traffic, on the RTL and the routed netlist, the worst restart
-took 12 cycles and no gated phase was shorter than the source's.
+took 12 cycles, and no gated phase at a root gate or at any gate below one was shorter than
+the source's.
