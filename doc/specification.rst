@@ -547,15 +547,15 @@ duties, as if they were independent. Our enables are correlated, so the check re
 low: the FIFOs by 2.8 mW in both releases, and the pilot buffer strips by 2.3 mW once their
 enables are low outside an access. ``scripts/sram_power.py`` counts each access from the duty
 of its enable instead, corrects the check's total and holds it to the goal. With the four
-measures the check reads 31.3 mW and the corrected total is 36.3 mW, against 49.9 mW for
-release 1.1 counted the same way.
+measures the check reads 30.8 mW and the corrected total is 35.8 mW (run 20), against 49.9 mW
+for release 1.1 counted the same way.
 
 The CORDIC stages of the carrier loop and pilot phase unit iterate in every cycle and have no
 enable to give. The configuration and status transfers (1.0 mW), a gate above the pilot phase
 estimator, smaller clock buffers and gates in the SCLK and DCLK domains were weighed and left
 out, as the power records explain.
 
-Decoupling cells take 1 nF, as in release 1.1. At 36 mW about 190 pF switch in a CCLK cycle,
+Decoupling cells take 1 nF, as in release 1.1. At 36 mW about 185 pF switch in a CCLK cycle,
 so 1 nF is about five times that, and it still covers release 1.1's 50 mW.
 
 Changes after release
