@@ -82,3 +82,15 @@ release 1.1, and hold +0.102 ns at the fast corner. The placed netlist is equiva
 (``make equivalence``, 34 s), and
 the locked bench, coverage and mutant checks passed on the RTL (``--only
 lock,design,bench,coverage,mutants``, the same five survivors as in release 1.1).
+
+Not taken
+---------
+
+The clock buffers are the largest class left (6.42 mW in run 20). The 300 ``sg13g2_buf_8`` of
+the trees draw half of it, and about half of every buffer's power is its own internal power.
+Smaller buffers would save part of that but need more levels and longer insertion, and the
+kit's fanout limit of 8 already sets the leaf clusters. Every inferred gate drives at most eight
+flops, so it is a leaf of the tree and is placed beside its flops. The lag gate stops the only
+subtree that idles for long stretches. With 1.5 mW of margin on the corrected total, the trees
+were left as the flow builds them. The other measures that the analysis weighed and left out
+are listed there.
