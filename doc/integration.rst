@@ -555,6 +555,11 @@ typical corner.
      - 30.8 mW
      - 0.063% (0.75 mV)
      - 0.062% (0.75 mV)
+   * - 500 um, estimate
+     - layout of run 20
+     - 30.8 mW
+     - 0.083% (1.00 mV)
+     - 0.082% (0.98 mV)
 
 At the wider pitch the worst points move to the middle between the two feed rows. In run 9 the
 worst VSS point stayed at the west edge of the core, 65 um from the first VSS strap, and in run
@@ -568,7 +573,6 @@ sign-off run, or alone from ``signoff run signoff/maloja_sync.toml --only ir --o
 
 The drop follows the power check's figure, which reads the SRAMs low (see Power below). With
 the corrected 35.8 mW it would be about a sixth higher, still far inside the block's 0.2%.
-The 500 um estimate was not repeated on release 2.0's layout.
 
 Power
 -----
