@@ -1,6 +1,146 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the same block at lower power: bit-exact at its ports, on the same die with the
+same pin positions and macro placement, so that the chip's floorplan takes it in place of
+release 1.1. Four RTL changes stop clock edges on registers whose value does not change, and
+the layout is rebuilt from the RTL with the whole flow. On the bench's workload the sign-off
+power check reads 30.8 mW, against 46.65 mW for release 1.1 and a goal of 37.3 mW, and 35.8 mW
+with the SRAMs' accesses counted in full, against about 49.9 mW for release 1.1 counted the
+same way. The RTL was frozen at commit 814b976. The release commit is tagged
+``v2.0``. The views below were built by ``make signoff`` in a fresh clone of commit b105115
+with an empty build folder (run 21).
+
+The sign-off command's verdict on that build was ``SIGNOFF PASS`` with its record check
+against run 20, and ``SIGNOFF PASS`` with the release bars (``--release``, run 22). The
+project's own checks passed on the routed netlist and views: scan shift through all eight
+chains, the four-state reset, the clock-stop gate phases at every gate, the clock tree report,
+the port timing tables and the SRAM power count.
+
+Changes against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Frequency estimator: the lags run on a clock gate of their own below the core gate, open only
+  in slots that add a pilot product or shift the readout, 1.7% of the core's cycles on the
+  workload.
+- Frame sync correlator: the product window shifts once a slot and is read by slot phase.
+- Frame sync delay line: a ring of 30 words with a pointer in place of a 30-stage shift register.
+- Pilot buffer: an idle strip's read and write enables stay low.
+- Layout: every signal pin is placed at its release 1.1 position, and the floorplan check holds
+  it there. The clock tree stage puts a delay cell between the ``scan_en`` pin and its tree, as
+  the first ECO did, and one between ``scan_mode`` and its tree.
+- Checks: the clock-stop gate check judges every gate, ``make signoff`` counts the SRAMs'
+  clock energy and holds the corrected total to the goal, and a unit test checks each RTL
+  change against release 1.1's module (``make unit-tests``, also in CI).
+- Release 1.1's ECO script and configuration are no longer on the main line; the tag ``v1.1``
+  (commit 63e0197) rebuilds release 1.1 with ``make signoff`` in a fresh clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run 13)
+     - release 2.0 (run 20)
+   * - power, sign-off check
+     - 46.65 mW
+     - 30.78 mW
+   * - power, SRAMs counted in full
+     - about 49.9 mW
+     - 35.77 mW
+   * - flops clocked in every core cycle
+     - 2,032 (15.08 mW)
+     - 987 (5.60 mW)
+   * - gated flops
+     - 3,447 (6.50 mW)
+     - 4,497 (6.09 mW)
+   * - clock gates
+     - 443 (1.80 mW)
+     - 486 (1.67 mW)
+   * - clock buffers
+     - 1,287 (8.87 mW)
+     - 1,238 (6.42 mW)
+   * - combinational logic
+     - 10.29 mW
+     - 8.87 mW
+   * - SRAMs, as the check reads them
+     - 4.11 mW
+     - 2.13 mW
+   * - synthesized cells
+     - 33,618
+     - 33,742
+   * - placed cells (without fill and decoupling cells)
+     - 40,879
+     - 40,708
+   * - cell area
+     - 691,100 um2
+     - 690,820 um2
+   * - flops
+     - 5,479
+     - 5,484
+   * - setup slack, core clock, slow corner
+     - +1.007 ns
+     - +0.887 ns
+   * - hold slack, fast corner
+     - +0.111 ns
+     - +0.119 ns
+   * - ``scan_en`` hold left to the chip, fast
+     - +0.230 ns
+     - +0.334 ns
+   * - static drop, worst rail (250 um feed)
+     - 0.070%
+     - 0.063%
+
+Views
+~~~~~
+
+The checksums are those of ``build/handoff/check.txt`` of run 21. The GDS holds the time of
+its merge in its headers, so its checksum changes with every build. Its geometry compared equal
+with that of the working tree's build (run 20), and every other view came out byte for byte the
+same in both builds. The constraint files of both modes are new, since the flow's delay cells
+and pins changed the resolved design.
+
+.. code-block:: text
+
+   clock to sym_valid, func models: slow 3.083 ns, typ 1.920 ns, fast 1.280 ns
+   clock to scan_out[0], shift models: slow 2.937 ns, typ 1.824 ns, fast 1.221 ns
+   handoff: PASS views
+   handoff: PASS func
+   handoff: PASS shift
+   handoff: PASS model_func
+   handoff: PASS model_shift
+   606e7379aa856f0fecf2e59f4de676c2c23a9816410ff59504529ba780818688  maloja_sync.gds
+   22e3e94311bfa718a595a3d517e89a6a820d0bbef2302072f5504f86fd9cf8fe  maloja_sync.lef
+   8c17d981e1ee354023a60a7e3d6fc0249b89a0449d434bda2ecc9658c31f94f8  maloja_sync.v
+   ae0d9dceeb7a9aef04c80c67849fc203e294d05e7863d869e1034e519a3236ec  maloja_sync_slow.spef
+   146349682d81a1dd03219056988155b5605de3ceabe9d4a11f027c21841d3415  maloja_sync_fast.spef
+   5aa0f1e4054321dc879208285ecf34236dec336506a92a2cce6d4d7e05b1113a  maloja_sync_slow.lib
+   fa20e8eca90288b4500dc7f4d949829675325fb3a968064ff0923d0c9682a385  maloja_sync_typ.lib
+   a9f29bcf606752caaaecd291a2b086911960078ebd934db8877e05c7d5a71d13  maloja_sync_fast.lib
+   9fe4985f83e1e939053172f7fd392c3538278986c36e822814a6baf62d610385  maloja_sync_shift_slow.lib
+   45820845f6d3594af0ea81c3c7f10f459d19f81320f9124eb75318c71484f933  maloja_sync_shift_typ.lib
+   81c24c4e8727f3756789c9693b09eb3969c538c7e2466383bc6188bb3c5cdcb1  maloja_sync_shift_fast.lib
+   6d834603677db3808832317ae8b3a81d814772120b4a6db6a783fc0db7987278  maloja_sync_func.sdc
+   abc31b95f0d6909992dd3137cd972fa0443edeb35d84eeb3d1948565b6ca11f3  maloja_sync_shift.sdc
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The sign-off power check weighs the SRAMs' enable states as if independent, which reads the
+  FIFO macros 2.8 mW low and the pilot buffer strips 2.3 mW low. ``make signoff`` corrects the
+  total from the activity and holds it to the goal; the chip's budget should use 35.8 mW.
+- Frames without pilots rely on a decision-directed tracker, which slips at low Es/N0, so
+  carriers below the points of release 1.0's list need pilots (design review G1).
+- With a verify count of 0, 16APSK data at the reset SOF threshold can reach the threshold away
+  from the SOFs, so a search can lock at a false SOF (design review V2).
+- Four of the mutant check's 30 mutants and one of its 20 in control logic survive, each unable
+  to change an output, as in release 1.1. The pilot phase unit test catches the control one.
+- The static drop figures assume a chip TopMetal2 grid crossing the block's straps at 250 um
+  (0.063%), with an estimate at 500 um (0.083%).
+- The netlist simulations (scan shift, reset, clock stop) run without cell delays.
+
 Release 1.1
 -----------
 
@@ -13,7 +153,7 @@ commits after it add documents, run records and a CI step that reads the ECO's c
 and change nothing that the build makes.
 
 The sign-off command's verdict on that build was ``SIGNOFF PASS`` with the ECO's configuration
-(``signoff/maloja_sync_eco1.toml``), its frozen check included, and ``SIGNOFF PASS`` with the
+(``signoff/maloja_sync_eco1.toml`` at the tag ``v1.1``), its frozen check included, and ``SIGNOFF PASS`` with the
 release bars (``--release``, run 14). Release 1.0's configuration on the rebuilt 1.0 layout
 of the same clone also ended ``SIGNOFF PASS`` (run 15). The project's own checks passed on the ECO's routed netlist and
 views: scan shift through all eight chains, the four-state reset, the clock-stop gate phases,

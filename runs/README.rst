@@ -24,6 +24,13 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 10   3b3d6c3  GDS, sign-off PASS  +0.873    0         +0.102     0          0 / 0  691,083 um2, 59.9 %
 12   8a63bc4  ECO, sign-off PASS  +0.873    0         +0.102     0          0 / 0  691,100 um2, 59.9 %
 13   8d4bd8a  ECO, sign-off PASS  +0.873    0         +0.102     0          0 / 0  691,100 um2, 59.9 %
+16   1fcc155  ECO stage, power    +0.554    0         +0.102     not kept   0 / -  not kept
+17   a7640e8  GDS, sign-off stop  +0.557    0         +0.102     1 (first)  0 / -  not kept
+18   cb7928a  GDS, sign-off stop  +0.583    0         +0.092     not kept   0 / -  not kept
+19   5b2be4a  ECO stage, power    +0.577    0         +0.107     1 (first)  0 / -  not kept
+20   814b976  GDS, sign-off PASS  +0.526    0         +0.105     7 (first)  0 / 0  690,820 um2, 59.9 %
+21   b105115  GDS, sign-off PASS  +0.526    0         +0.105     7 (first)  0 / 0  690,820 um2, 59.9 %
+22   b105115  release, PASS       +0.526    0         +0.105     7 (first)  0 / 0  690,820 um2, 59.9 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -50,6 +57,11 @@ Records of the runs that decided something:
 - ``eco1_scan_en.rst``: runs 12 to 15, the first ECO on release 1.0, a delay cell at the root
   of ``scan_en``'s tree for its hold at the port, its sign-off with the frozen check, and the
   release 1.1 build in a fresh clone with the sign-off command's release run on it.
+- ``power_analysis.rst``: the power of release 1.1 on the workload by unit and class, and the
+  measures that it leads to.
+- ``power_measures.rst``: runs 16 and 19, the measures on the layout, the SRAM power count and
+  the delay line ring.
+- ``release2.rst``: runs 17 to 22, the stopped sign-off runs and the release 2.0 build.
 
 Run 7 was ``make signoff`` in a fresh clone with an empty build folder. It rebuilt the same
 layout as run 6 and gave the same sign-off figures and verdict (open on the mutant score), and
@@ -72,6 +84,14 @@ route is incremental and its overflow that of the two nets. Run 13 is the releas
 byte for byte before the ECO, and run 14 the sign-off command's release run on it. Run 15
 ran release 1.0's configuration on run 13's rebuilt 1.0 layout, which ended ``SIGNOFF PASS``.
 
-``layout.png`` shows the routed block of the last run without Metal1 to Metal3 and the
-fill cells. ``signoff.csv`` holds the figures of the last recorded sign-off run of each
-configuration: ``maloja_sync`` from run 10 and ``maloja_sync_eco1`` from run 12.
+Runs 16 to 22 build release 2.0 from the RTL with the whole flow. Runs 16 and 19 ran the
+sign-off power check alone on layouts of the power measures (``power_measures.rst``). Runs 17
+and 18 were whole sign-off runs that were stopped, because the pins had moved (17) and because
+the SRAM power count showed the goal missed (18). Run 20 renewed the record, run 21 is the
+release 2.0 build in a fresh clone, and run 22 the sign-off command's release run on it
+(``release2.rst``). In runs 17, 19 and 20 the first global route left edges over their derated
+capacity with the real tracks free, and detailed routing ended clean in every run.
+
+``layout.png`` shows the routed block of run 20 without Metal1 to Metal3 and the fill cells.
+``signoff.csv`` holds the figures of the last recorded sign-off run, run 20. Release 1.1's
+record of the first ECO's configuration is at the tag ``v1.1``.
