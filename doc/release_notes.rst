@@ -10,7 +10,7 @@ release 1.1. Four RTL changes stop clock edges on registers whose value does not
 the layout is rebuilt from the RTL with the whole flow. On the bench's workload the sign-off
 power check reads 30.8 mW, against 46.65 mW for release 1.1 and a goal of 37.3 mW, and 35.8 mW
 with the SRAMs' accesses counted in full, against about 49.9 mW for release 1.1 counted the
-same way. The RTL was frozen at commit 814b976. The release commit is tagged
+same way. The RTL was frozen at commit 814b976. The release commit is 2ceac21, tagged
 ``v2.0``. The views below were built by ``make signoff`` in a fresh clone of commit b105115
 with an empty build folder (run 21).
 

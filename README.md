@@ -90,7 +90,7 @@ changes.
 
 ## Release 2.0
 
-Release 2.0 is the commit tagged `v2.0`, with the views of run 21 (built from commit
+Release 2.0 is commit `2ceac21`, tagged `v2.0`, with the views of run 21 (built from commit
 `b105115`; the later commits add documents and run records and change nothing that the build
 makes). The sign-off command's release run on run 21's build (run 22, `--release`) ended
 `SIGNOFF PASS`. [doc/release_notes.rst](doc/release_notes.rst) lists the changes against
