@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--cells", nargs="*", default=[], help="cell and macro models for the netlist")
     parser.add_argument("--macros", nargs="*", default=[], help="macro models for the RTL")
     parser.add_argument("--test", default="clock_stop")
+    parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs of the bench run, such as clock periods")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     out = pathlib.Path(arguments.out)
@@ -61,7 +62,7 @@ def main():
     bench_files = [*[f"+incdir+{folder}" for folder in bench.get("inc", [])], *bench["files"]]
     missing = [path for path in bench["files"] if not pathlib.Path(path).is_file()]
     gate_model = [] if defines_gate(bench["files"]) else [GATE_MODEL]
-    plusargs = [f"+test={arguments.test}", "+require_all_gates"]
+    plusargs = [f"+test={arguments.test}", "+require_all_gates", *arguments.plusargs]
     failures = []
 
     # the bench's clock-stop run on the RTL, then on the netlist

@@ -155,11 +155,20 @@ def binding(entries, port, mode, key):
     raise ValueError(f"no {key} in the limits for {port} in {mode}")
 
 
-def clock_limits(limits, mode, pin):
+def clock_limits(limits, mode, pin, periods):
     for entry in limits["timing"]["clock"]:
         if mode in entry.get("modes", [mode]) and any(fnmatch.fnmatchcase(pin.upper(), name) for name in entry["name"]):
-            return entry["period_ns"], entry["uncertainty_ns"]
+            # a functional clock may run faster than the limit's longest period
+            period = periods.get(pin, entry["period_ns"]) if mode == "func" else entry["period_ns"]
+            return period, entry["uncertainty_ns"]
     raise ValueError(f"no clock in the limits for {pin} in {mode}")
+
+
+def period_setting(text):
+    pin, _, value = text.partition("=")
+    if pin not in CLOCK_PINS or not value:
+        raise argparse.ArgumentTypeError(f"{text}: not PIN=NS with PIN one of {', '.join(CLOCK_PINS)}")
+    return pin, float(value)
 
 
 def main():
@@ -167,7 +176,10 @@ def main():
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--limits", default="signoff/maloja_sync.limits.toml")
     parser.add_argument("--update", help="document whose generated block is replaced")
+    parser.add_argument("--period", type=period_setting, action="append", default=[],
+                        help="PIN=NS: a functional clock's period, shorter than the limit's")
     arguments = parser.parse_args()
+    periods = dict(arguments.period)
 
     limits = tomllib.loads(pathlib.Path(arguments.limits).read_text())
     ports = limits["timing"]["port"]
@@ -222,7 +234,7 @@ def main():
                                 continue
                             value = min(tables) if early else max(tables)
                             pin = arc["related"]
-                            period, (hold_uncertainty, setup_uncertainty) = clock_limits(limits, mode, pin)
+                            period, (hold_uncertainty, setup_uncertainty) = clock_limits(limits, mode, pin, periods)
                             lowest, highest = binding(ports, name, mode, f"{direction}_ns")
                             # What the chip has left when its tree is balanced to the block's
                             # registers. The model's arcs count from the clock pin, so the
