@@ -558,6 +558,200 @@ out, as the power records explain.
 Decoupling cells take 1 nF, as in release 1.1. At 36 mW about 185 pF switch in a CCLK cycle,
 so 1 nF is about five times that, and it still covers release 1.1's 50 mW.
 
+150 MHz speed grade
+-------------------
+
+The next release is a faster speed grade of the same block: CCLK at 150 MHz and SCLK at
+100 MHz, so 50 Mbaud at three core cycles a symbol, with DCLK, PCLK and scan shift as they
+are. It keeps release 2.0's die, pins and macro placement, so that the chip can take it in
+place of release 2.0, and every release 2.0 target. A block signed off at 150 MHz serves the
+135 MHz grade too. This section plans the grade before anything is changed for it; until the
+grade is built, the block is release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup / hold uncertainty
+     - setup uncertainty of the period
+   * - CCLK
+     - 6.667 ns (150 MHz)
+     - 0.2222 / 0.05 ns
+     - 3.3%
+   * - SCLK
+     - 10.000 ns (100 MHz)
+     - 0.3333 / 0.05 ns
+     - 3.3%
+   * - DCLK
+     - 8.000 ns, as before
+     - 0.24 / 0.05 ns
+     - 3%
+   * - PCLK
+     - 20.000 ns, as before
+     - 0.6 / 0.05 ns
+     - 3%
+   * - SHIFT_CLK
+     - 40.000 ns, as before
+     - 1.2 / 0.05 ns
+     - 3%
+
+The locked limits give each functional clock its longest period and its least uncertainty, so
+the grade's constraints keep release 2.0's uncertainty in nanoseconds, which is more than 3% of
+the new periods. Port budgets stay in nanoseconds as well: 4.4 ns of input delay on the sample
+port, 3.6 ns on the symbol port, 10 ns on the register bus, and on the scan ports in the
+functional mode a quarter of release 2.0's period of their clock (1.852 ns on CCLK), which is
+more than the quarter of the new period that the limits ask at least. The crossings keep their
+5 ns bound, under the shortest period. At the grade a core path has 6.667 ns less 0.222 ns of
+uncertainty, the launching flop's clock-to-output and the capture flop's setup (about 0.4 and
+0.35 ns at the slow corner) and the 5% derate, about 5.4 ns of cells and wire, or about 30 of
+the cells that the core's paths use. An SRAM read leaves about 0.6 ns after the macro's
+clock-to-output (5.4 to 5.6 ns), and the sample input 10.0 ns less 4.4 ns and 0.333 ns, about
+5.3 ns.
+
+Release 2.0 at the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's routed layout, timed at the grade's clocks by the sign-off command's timing checks
+(run 23, the speed grade record in ``runs/``), passes every timing check in both modes at every
+corner: setup +0.147 ns at the slow corner, hold +0.119 ns at the fast corner in both modes,
+recovery +0.947 ns at the slow corner and removal +0.268 ns at the fast corner (functional
+mode; +0.165 ns in shift mode), and every port table row within its budget at the new periods, with 3.775 ns of the sample
+port's setup left to the chip. The bench's workload gives ``symbol_cycles`` 3.000 at the
+grade's clocks, and its clock-stop run restarts within 14 cycles with every gated phase at 50%
+of its period, on the RTL and on the routed netlist. The margin is thin, though: 18 classes of
+setup paths, from one unit to another, have less than 0.3 ns. Three causes lie behind them:
+
+- The pilot buffer reads. The macro's clock-to-output is 5.42 ns at the slow corner, and its
+  output drives the capture register through a one-drive buffer (0.37 ns), whose slow edge
+  asks 0.43 ns of setup. The macro's clock arrives 0.06 ns after the register's.
+- Core logic of 24 to 43 cells, mostly 0.1 to 0.3 ns each: the serial CORDIC iterations of the
+  fine frequency and pilot phase estimators, the carrier derotator's stages behind the slot
+  phase select, the pilot phase interpolator's accumulators, the lag rings' adders, the timing
+  loop's phase select into the interpolator and the loop filter's gain. Seven of these classes
+  start at the slot phase register, whose fan-out tree adds 0.1 to 1.4 ns of buffers, and on
+  three the hold repair's delay cells (0.4 to 0.5 ns) sit on a net shared with a setup path.
+- The flow times with the kit's own Liberty views (revision 0.1.4) and sign-off with the flow
+  platform's (0.1.3). On these paths the flow's figure is 0.2 to 0.4 ns worse, and release
+  2.0's repair, aimed at 7.407 ns, stopped where sign-off reads 0.887 ns of slack, which is
+  0.147 ns at 6.667 ns. The difference is margin that the flow keeps, and every figure here is
+  sign-off's.
+
+The correlator (+0.978 ns), the NCO into the interpolator (+0.377 ns), the input FIFO read on
+CCLK (+0.462 ns), the output FIFO read on DCLK (+1.90 ns), the sample input on SCLK (+3.78 ns)
+and the register bus (+5.82 ns) have room.
+
+Measures
+~~~~~~~~
+
+The first measure is to build the block at the grade's constraints, so that synthesis maps and
+the flow repairs for 6.667 ns. A trial from the RTL through routing with only the clocks
+changed (run 24) passed every timing check, with setup +0.542 ns and hold +0.113 ns, and each of
+the 18 classes gained 0.42 to 1.09 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class, from launch to capture
+     - release 2.0 at 6.667 ns
+     - trial
+   * - pilot buffer SRAM read to its capture register
+     - +0.147 ns, 1 buffer
+     - +0.593 ns
+   * - timing loop interpolator (I) phase select to its on-time sum
+     - +0.156 ns, 28 levels
+     - +0.920 ns
+   * - slot phase to the carrier derotator's first stage
+     - +0.184 ns, 35 levels
+     - +0.813 ns
+   * - carrier derotator to the pilot phase estimator
+     - +0.191 ns, 35 levels
+     - +0.711 ns
+   * - carrier derotator to the pilot field sums
+     - +0.215 ns, 34 levels
+     - +0.766 ns
+   * - frequency estimator operand to its vectoring CORDIC
+     - +0.229 ns, 31 levels
+     - +1.318 ns
+   * - pilot phase tracker check to its phase
+     - +0.234 ns, 32 levels
+     - +0.749 ns
+   * - slot phase to the estimator's lag rings
+     - +0.238 ns, 34 levels
+     - +0.795 ns
+   * - slot phase to the pilot phase scaler
+     - +0.257 ns, 34 levels
+     - +0.801 ns
+   * - fine frequency vectoring CORDIC iteration
+     - +0.262 ns, 39 levels
+     - +0.814 ns
+   * - pilot phase interpolator's gain accumulator
+     - +0.262 ns, 43 levels
+     - +0.759 ns
+   * - timing gain to the timing loop filter
+     - +0.267 ns, 33 levels
+     - +0.828 ns
+   * - slot phase to the carrier phase detector
+     - +0.268 ns, 33 levels
+     - +0.852 ns
+   * - slot phase to the pilot phase rotators
+     - +0.269 ns, 35 levels
+     - +0.707 ns
+   * - carrier derotator to the frequency estimator operand
+     - +0.271 ns, 24 levels
+     - +0.695 ns
+   * - pilot phase interpolator to the scaler
+     - +0.274 ns, 29 levels
+     - +0.838 ns
+   * - slot phase to the carrier loop filter
+     - +0.286 ns, 35 levels
+     - +0.754 ns
+   * - slot phase to the pilot phase products
+     - +0.292 ns, 33 levels
+     - +0.748 ns
+
+At the SRAM reads the repair put an eight-drive buffer at the macro's output (0.13 ns for
+0.37 ns), whose sharper edge also takes 0.12 ns off the register's setup. In the core the
+repair sized the slot phase trees and the logic for the shorter period. The trial cost 397
+synthesized cells (34,147 against 33,750) and 603 placed ones, and 0.2 mW.
+
+We expect the grade's build to come out as the trial did, since it is the same flow on the same
+RTL with the same constraints. The measures below are kept in reserve, each at its cause, for a
+class that comes out under 0.3 ns in a later build:
+
+- SRAM reads: the capture registers placed at the macros' output pins, with the buffer sized by
+  the repair as in the trial (expected 0.25 ns), and the macros' clock taken from an earlier
+  point of the tree, within the 0.6 ns skew limit, with hold at the macros' inputs repaired as
+  it is now (0.2 to 0.3 ns). Such useful skew is written in the clock tree stage as a script
+  that names each macro's clock pin and the reason, never as a blanket setting.
+- Serial CORDIC iterations: the shift count registered one cycle ahead as a one-hot select, so
+  that the barrel shifter's select comes from flops rather than from the iteration counter's
+  decode (about three levels, 0.5 ns), and a carry-select split of the 20- to 24-bit adder
+  (about 0.6 ns).
+- Slot phase fan-out: a copy of the slot phase register in each unit, kept from merging in
+  synthesis, which takes the 0.4 to 1.4 ns of buffer trees off the paths.
+- Hold cells on shared nets: hold repair at the short path's own endpoint.
+
+None of them adds a pipeline stage or moves latency, so none changes the architecture: the
+timing loop stays within 9 CCLK cycles and the NCO with the phase select within one, as in
+release 2.0. A measure that would add a stage or move latency goes first to one fresh reviewer,
+who reads the requirements and the plan, and each finding goes into the design review with the
+test or run that covers it.
+
+Power
+~~~~~
+
+The grade's power target is at most 41.4 mW on the workload at 150 MHz, release 2.0's 37.3 mW
+at 45 Mbaud scaled to 50 Mbaud, by the sign-off power check and by the SRAM count. Release
+2.0's layout draws 34.06 mW on the workload at the grade's clocks by the check and 39.57 mW with
+the SRAMs counted (run 23), and the trial 34.26 mW and 39.78 mW (run 24). Both meet the target,
+with 1.6 mW left on the counted figure.
+
+The grade's sign-off configuration will hold ``period_ns`` (CCLK's) to at most 6.667 ns and
+``power_mw`` to at most 41.4 mW as goals of its own, and run the power workload with SCLK at
+10.0 ns. The bench sets each clock's period per run (``+period_ns`` for CCLK, ``+sclk_ns``,
+``+dclk_ns`` and ``+pclk_ns``), and its runs at today's periods are unchanged.
+
 Changes after release
 ---------------------
 

@@ -31,6 +31,7 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 20   814b976  GDS, sign-off PASS  +0.526    0         +0.105     7 (first)  0 / 0  690,820 um2, 59.9 %
 21   b105115  GDS, sign-off PASS  +0.526    0         +0.105     7 (first)  0 / 0  690,820 um2, 59.9 %
 22   b105115  release, PASS       +0.526    0         +0.105     7 (first)  0 / 0  690,820 um2, 59.9 %
+24   129115a  routed, 150 MHz     +0.352    0         +0.105     1 (first)  0 / -  665,339 um2, 58.6 % placed
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -62,6 +63,9 @@ Records of the runs that decided something:
 - ``power_measures.rst``: runs 16 and 19, the measures on the layout, the SRAM power count and
   the delay line ring.
 - ``release2.rst``: runs 17 to 22, the stopped sign-off runs and the release 2.0 build.
+- ``speed_grade.rst``: runs 23 and 24, release 2.0's layout timed and measured at the 150 MHz
+  grade's clocks, the trial of the flow at the grade's constraints, and the bench at the
+  grade's clocks.
 
 Run 7 was ``make signoff`` in a fresh clone with an empty build folder. It rebuilt the same
 layout as run 6 and gave the same sign-off figures and verdict (open on the mutant score), and
@@ -91,6 +95,12 @@ the SRAM power count showed the goal missed (18). Run 20 renewed the record, run
 release 2.0 build in a fresh clone, and run 22 the sign-off command's release run on it
 (``release2.rst``). In runs 17, 19 and 20 the first global route left edges over their derated
 capacity with the real tracks free, and detailed routing ended clean in every run.
+
+Runs 23 and 24 are ``make grade`` in a fresh clone of commit ``129115a``, which first rebuilt
+release 2.0's layout byte for byte. Run 23 is not a build: it ran the sign-off command's timing
+and power checks on release 2.0's routed layout at the 150 MHz grade's clocks. Run 24 is the
+flow from the RTL at the grade's constraints, through routing and the routed reports, judged by
+the same two checks; its row gives the flow's own figures at 6.667 ns, and no deck ran on it.
 
 ``layout.png`` shows the routed block of run 20 without Metal1 to Metal3 and the fill cells.
 ``signoff.csv`` holds the figures of the last recorded sign-off run, run 20. Release 1.1's

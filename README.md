@@ -59,6 +59,23 @@ records of the runs that decided something are in [runs/](runs/README.rst), amon
 power analysis of release 1.1, the measures and the release 2.0 builds. The estimator runs at
 `LAGS` = 8, which brings the block nearest its planned size (review finding R9).
 
+## 150 MHz speed grade
+
+A faster grade of the same block is under way: CCLK at 150 MHz (6.667 ns) and SCLK at 100 MHz
+(10.0 ns), so 50 Mbaud at three core cycles a symbol, on release 2.0's die, pins and macro
+placement and with every release 2.0 target. Main is release 2.0 until the grade is built: so
+far only the bench's clocks became run-time settings and the analysis is done, and no RTL,
+constraint or layout of the block has changed for it. The specification's speed grade section
+plans it, and [runs/speed_grade.rst](runs/speed_grade.rst) records the analysis (runs 23 and
+24, `make grade` in a fresh clone of commit `129115a`):
+
+| figure at the grade's clocks | target | release 2.0's layout (run 23) | trial at the grade's constraints (run 24) |
+|---|---|---|---|
+| setup at the slow corner | at least 0 | +0.147 ns, 18 classes under 0.3 ns | +0.542 ns, none under 0.3 ns |
+| hold, both modes, fast corner | at least 0 | +0.119 ns | +0.113 ns |
+| power on the 50 Mbaud workload, typical corner | at most 41.4 mW | 34.06 mW by the check, 39.57 mW with the SRAMs counted | 34.26 mW, 39.78 mW |
+| symbol rate, restart, gated phases | 3.0 cycles, 32 cycles, 45% | 3.000, 14 cycles, 50% (bench and clock-stop gate check) | same RTL |
+
 ## Building and testing
 
 The project needs the `signoff` command installed on the machine, which is the project's
@@ -80,6 +97,7 @@ pictures and hand-off checks, KLayout for the GDS, and the IHP SG13G2 PDK under 
 | `make handoff` | the hand-off views of the routed layout, read back by their check: GDS, LEF, netlist, parasitics, constraints of both modes, and Liberty models of both modes at the slow, typical and fast corners |
 | `make port-timing` | the port timing tables from the hand-off models, failing on any row outside its budget and on a `scan_en` hold below its margin |
 | `make handoff-self-test` | the hand-off check on three broken copies of the views, each of which must fail |
+| `make grade` | the 150 MHz grade's analysis in copies of the project with the grade's clocks: release 2.0's routed layout by the sign-off command's timing and power checks, its setup paths by class, the SRAM power count and the port tables (`grade-release`); the flow from the RTL at the grade's constraints, judged the same way (`grade-trial`); the bench's workload and clock-stop runs and the clock-stop gate check at the grade's clocks (`grade-bench`) |
 | `make sram-power` | the SRAMs' clock energy counted from the sign-off run's activity, and the power check's total corrected by it and held to the power goal |
 
 `make` alone builds the GDS, the routed reports and the hand-off views. `make signoff` runs the
@@ -116,6 +134,9 @@ Release 1.0 is commit `4204f0a`, tagged `v1.0`, with the views of run 10 (built 
 configuration on the same rebuilt layout (run 15).
 
 ## Open items
+
+Main is release 2.0. The 150 MHz speed grade is under way (see above): its analysis is done,
+and the block itself has not changed for it yet.
 
 [signoff/pending](signoff/pending) is empty. Design review findings G1 (the tracker for frames
 without pilots slips at low Es/N0, so carriers below the points that the specification gives
