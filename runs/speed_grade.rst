@@ -92,8 +92,26 @@ u_carrier_loop.u_filter            u_carrier_loop.u_filter            29        
 u_input_fifo.u_sram                u_input_fifo                       32         0          1       +0.462
 =================================  =================================  =========  =========  ======  ==========
 
-The correlator's worst path has +0.978 ns. What each near class is made of, read from its worst
-path:
+The classes that the plan named, with the worst path of each (levels count every cell after
+the launch, buffers and hold delay cells included; the last three come from sign-off's own
+setup reports):
+
+=======================================================  ==========  ======
+class                                                    worst (ns)  levels
+=======================================================  ==========  ======
+pilot buffer reads                                       +0.147      1
+timing loop interpolator (I), phase select to on-time    +0.156      28
+fine frequency estimator, vectoring CORDIC iteration     +0.262      39
+pilot phase estimator, CORDIC iteration                  +0.328      37
+NCO to the interpolator, Q and I rails                   +0.377      32
+                                                         +0.931      22
+correlator                                               +0.978      24
+output FIFO read on DCLK                                 +1.908      0
+sample input on SCLK (``smp_q[5]`` to its capture flop)  +3.777      22
+register bus on PCLK                                     +5.823      30
+=======================================================  ==========  ======
+
+What each near class is made of, read from its worst path:
 
 - Pilot buffer reads: the macro clock at 2.009 ns, clock-to-output 5.422 ns, one
   ``sg13g2_buf_1`` of 0.369 ns to the capture flop, whose setup at that slow edge is 0.432 ns;
