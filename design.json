@@ -52,13 +52,13 @@
   "clocks": [
     {
       "port": "cclk",
-      "period_ns": 7.407,
-      "target_ns": 7.407
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "sclk",
-      "period_ns": 11.111,
-      "target_ns": 11.111
+      "period_ns": 10.0,
+      "target_ns": 10.0
     },
     {
       "port": "dclk",
@@ -90,18 +90,19 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=qpsk",
-      "+test=psk8_normal",
-      "+test=apsk16",
-      "+test=pilots_off",
-      "+test=overflow",
-      "+test=soft_reset_sclk",
-      "+test=soft_reset_cclk",
-      "+test=soft_reset_dclk",
-      "+test=registers",
-      "+test=clock_stop",
+      "+test=qpsk +sclk_ns=10.0",
+      "+test=psk8_normal +sclk_ns=10.0",
+      "+test=apsk16 +sclk_ns=10.0",
+      "+test=pilots_off +sclk_ns=10.0",
+      "+test=overflow +sclk_ns=10.0",
+      "+test=soft_reset_sclk +sclk_ns=10.0",
+      "+test=soft_reset_cclk +sclk_ns=10.0",
+      "+test=soft_reset_dclk +sclk_ns=10.0",
+      "+test=registers +sclk_ns=10.0",
+      "+test=clock_stop +sclk_ns=10.0",
       "+test=resets"
-    ]
+    ],
+    "plusargs_note": "Each run gets CCLK's period from +period_ns (6.667 ns) and SCLK's from +sclk_ns=10.0, the 150 MHz grade's clocks; DCLK and PCLK keep the bench's 8.0 and 20.0 ns. Two runs derive SCLK from CCLK themselves and take no +sclk_ns: the workload sets SCLK to 1.5 CCLK periods (10.0005 ns), so that samples come at exactly one symbol per three core cycles, and the resets run sets SCLK to CCLK's period and PCLK to 2.7 of them, so that its reset releases and clock stops fall at fixed phases of CCLK, which its watchdog counts on."
   },
   "spec": "doc/interface.rst",
   "model": "model/maloja_sync.py",

@@ -1,14 +1,14 @@
 # maloja_sync functional mode
 source /opt/signoff/sdc.tcl
 
-# core clock
-set cclk_period 7.407
+# core clock, 150 MHz
+set cclk_period 6.667
 create_clock -name CCLK -period $cclk_period [get_ports cclk]
 set_clock_uncertainty -setup 0.2222 [get_clocks CCLK]
 set_clock_uncertainty -hold 0.05 [get_clocks CCLK]
 
-# sample clock
-set sclk_period 11.111
+# sample clock, 100 MHz
+set sclk_period 10.0
 create_clock -name SCLK -period $sclk_period [get_ports sclk]
 set_clock_uncertainty -setup 0.3333 [get_clocks SCLK]
 set_clock_uncertainty -hold 0.05 [get_clocks SCLK]
@@ -58,12 +58,16 @@ set_input_delay {*}[at_mean_arrival PCLK] -min 0.0 $bus_inputs
 set_output_delay {*}[at_mean_arrival PCLK] -max 10.0 $bus_outputs
 set_output_delay {*}[at_mean_arrival PCLK] -min 0.0 $bus_outputs
 
-# scan ports, idle in this mode, at a quarter of the period
+# scan ports, idle in this mode, at a quarter of the 135 MHz grade's period of their clock
 # Each scan input enters one chain, which stays within one domain, so its budget counts
 # against the clock of the flop that it reaches. Before the chains are stitched the
 # inputs reach nothing and count against CCLK.
 set scan_controls [get_ports {scan_mode scan_en}]
-set scan_budget [expr {0.25 * $cclk_period}]
+# Their budgets stay in nanoseconds when the grade shortens CCLK and SCLK: a quarter of
+# 7.407 ns on CCLK and of 11.111 ns on SCLK, more than the quarter of the new periods that
+# the limits ask at least (specification, section 150 MHz speed grade).
+set scan_budgets {CCLK 1.85175 SCLK 2.77775 DCLK 2.0 PCLK 5.0}
+set scan_budget [dict get $scan_budgets CCLK]
 set_input_delay {*}[at_mean_arrival CCLK] -max $scan_budget $scan_controls
 set_input_delay {*}[at_mean_arrival CCLK] -min 0.0 $scan_controls
 foreach port [get_ports {scan_in[*]}] {
@@ -72,7 +76,7 @@ foreach port [get_ports {scan_in[*]}] {
         set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
         foreach clock [get_property $clock_pin clocks] { set chain_clock [get_name $clock] }
     }
-    set chain_budget [expr {0.25 * [get_property [get_clocks $chain_clock] period]}]
+    set chain_budget [dict get $scan_budgets $chain_clock]
     set_input_delay {*}[at_mean_arrival $chain_clock] -max $chain_budget $port
     set_input_delay {*}[at_mean_arrival $chain_clock] -min 0.0 $port
 }

@@ -32,7 +32,7 @@ foreach {gate port} {u_cclk_gate.u_cell cclk u_sclk_gate.u_cell sclk u_dclk_gate
 
 # The cells fill about 45 % of the room that macros and halos leave. A target density of
 # 0.65 keeps each unit's logic together and still leaves room for the clock trees and
-# repair buffers. Timing drives the placement because core paths use most of the 7.4 ns
+# repair buffers. Timing drives the placement because core paths use most of the 6.7 ns
 # period, and routability because the strips close Metal1 to Metal4 along both long edges.
 global_placement -timing_driven -routability_driven -density 0.65
 

@@ -44,10 +44,10 @@ reset-sim: $(SCAN_DIR)/cells.v
 	@test -f $(RESET_NETLIST) || { echo "reset: FAIL, no netlist $(RESET_NETLIST)"; exit 1; }
 	scripts/reset_sim.sh --flops $(VERIFY_DIR)/reset_netlist "$(SIMULATE_NETLIST)" $(NETLIST_MODELS) $(RESET_NETLIST)
 
-# the bench's clock-stop run with a phase monitor on each gate, on RTL and netlist; more
-# plusargs (clock periods) and another output folder may be given
+# the bench's clock-stop run with a phase monitor on each gate, on RTL and netlist, at
+# design.json's clock periods; other plusargs and another output folder may be given
 CLOCK_STOP_NETLIST ?= build/flow/placed.v
-CLOCK_STOP_PLUSARGS ?=
+CLOCK_STOP_PLUSARGS ?= $(BENCH_CLOCKS)
 CLOCK_STOP_OUT ?= $(VERIFY_DIR)/clock_stop
 clock-stop-gates: $(SCAN_DIR)/cells.v
 	python3 scripts/clock_stop_gates.py --simulator-rtl "$(SIMULATE_RTL)" --simulator-netlist "$(SIMULATE_NETLIST)" \

@@ -2,6 +2,7 @@
 """Port timing of the hand-off models against the interface budgets, as reStructuredText tables."""
 import argparse
 import fnmatch
+import json
 import pathlib
 import re
 import sys
@@ -176,10 +177,19 @@ def main():
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--limits", default="signoff/maloja_sync.limits.toml")
     parser.add_argument("--update", help="document whose generated block is replaced")
+    parser.add_argument("--design", default="design.json",
+                        help="design description whose clock periods the functional tables use")
     parser.add_argument("--period", type=period_setting, action="append", default=[],
-                        help="PIN=NS: a functional clock's period, shorter than the limit's")
+                        help="PIN=NS: a functional clock's period, in place of the design description's")
     arguments = parser.parse_args()
-    periods = dict(arguments.period)
+    try:
+        design = json.loads(pathlib.Path(arguments.design).read_text())
+        periods = {clock["port"]: float(clock["period_ns"]) for clock in design["clocks"]}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit(f"port timing: FAIL, no clock periods in {arguments.design} ({error})")
+    if sorted(periods) != sorted(CLOCK_PINS):
+        sys.exit(f"port timing: FAIL, {arguments.design} has clocks {', '.join(sorted(periods))}")
+    periods.update(arguments.period)
 
     limits = tomllib.loads(pathlib.Path(arguments.limits).read_text())
     ports = limits["timing"]["port"]

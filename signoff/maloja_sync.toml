@@ -28,13 +28,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# the workload at the 150 MHz grade's clocks: CCLK 6.667 ns, SCLK 1.5 CCLK periods
 [power]
 workload = "test=workload"
 
-# 20% below release 1.1's 46.65 mW on the bench's workload at the typical corner
+# the 150 MHz grade: CCLK at 6.667 ns at most
+[[goal]]
+figure = "period_ns"
+max = 6.667
+
+# release 2.0's 37.3 mW at 45 Mbaud scaled to the grade's 50 Mbaud, on the bench's workload at
+# the typical corner; the project's SRAM count holds its corrected total to the same bound
 [[goal]]
 figure = "power_mw"
-max = 37.3
+max = 41.4
 
 # structure
 [[allow]]
