@@ -15,3 +15,5 @@ timed_delays = $(foreach file,$(3),-sdf $(1):$(2)=$(file)) -tchk_report $(4)
 # the log line of an SDF file annotated in full, and the timing check report's columns (ps)
 TIMED_ANNOTATED := ^\[sdf\] .*cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\).*, 0 unresolved\).* parse errors 0;
 TIMED_CHECK_COLUMNS := time instance cell check reference event limit short
+# a self-test run that is meant to fail ends at its 100th error
+TIMED_STOP_EARLY := --stop-after-errors 100
