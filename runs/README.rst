@@ -66,6 +66,9 @@ Records of the runs that decided something:
 - ``speed_grade.rst``: runs 23 and 24, release 2.0's layout timed and measured at the 150 MHz
   grade's clocks, the trial of the flow at the grade's constraints, and the bench at the
   grade's clocks.
+- ``timed_simulation.rst``: the clock-stop run on the routed netlist of the grade's trial
+  layout with the delays of the slow and fast corners, and the input timing that the bench
+  needs for it.
 
 Run 7 was ``make signoff`` in a fresh clone with an empty build folder. It rebuilt the same
 layout as run 6 and gave the same sign-off figures and verdict (open on the mutant score), and
