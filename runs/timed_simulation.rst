@@ -106,13 +106,15 @@ bench                           FAIL at 0.4 us  FAIL            PASS            
 shortest gated phase            46.9%           48.9%           46.9%           48.9%
 gate phases                     PASS            PASS            PASS            PASS
 timing check violations         22              267             459             277
-runtime                         3 s             359 s           304 s           287 s
+runtime                         3 s             359 s           319 s           296 s
 ==============================  ==============  ==============  ==============  ==============
 
 The netlist without delays gives ``restart_cycles`` 14 and 50% at every gate (``make
 clock-stop-gates`` on the same ``final.v``). The restart differs by a cycle at the slow corner
 because the stops fall at other phases. The corners ran side by side on one core each, and the
-whole target, with both SDF files, took 5 minutes 31 seconds, so it stays outside CI.
+whole target, with both SDF files, took 5 minutes 40 seconds, so it stays outside CI. The target
+ran twice on the same layout, the second time from the committed scripts, with the same figures
+and violations (the first run's corners took 304 s and 287 s).
 
 The gated clocks lose high phase by the difference between the rising and the falling delay
 of the tree above each gate and of the gate itself. The shortest phases are at fine gates:
@@ -165,7 +167,7 @@ other but does not fail the target.
 Self-test
 ---------
 
-``make timed-sim-self-test`` must fail twice, and it does (35 s):
+``make timed-sim-self-test`` must fail twice, and it does (24 s):
 
 - the last run, judged against a restart bound of 1: ``failed: restart_cycles 13 over 1`` at
   the slow corner and 14 at the fast one;

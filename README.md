@@ -98,7 +98,7 @@ pictures and hand-off checks, KLayout for the GDS, and the IHP SG13G2 PDK under 
 | `make port-timing` | the port timing tables from the hand-off models, failing on any row outside its budget and on a `scan_en` hold below its margin |
 | `make handoff-self-test` | the hand-off check on three broken copies of the views, each of which must fail |
 | `make grade` | the 150 MHz grade's analysis in copies of the project with the grade's clocks: release 2.0's routed layout by the sign-off command's timing and power checks, its setup paths by class, the SRAM power count and the port tables (`grade-release`); the flow from the RTL at the grade's constraints, judged the same way (`grade-trial`); the bench's workload and clock-stop runs and the clock-stop gate check at the grade's clocks (`grade-bench`) |
-| `make timed-sim` | the bench's clock-stop run on the routed netlist with the cells' and wires' delays at the slow and fast corners, each data input at its clock's mean arrival, judged like the clock-stop gate check, with the timing check violations by class (about 5 minutes, outside CI); `make timed-sim-self-test` judges it against a restart bound of 1 and runs the slow corner with doubled delays, and both must fail |
+| `make timed-sim` | the bench's clock-stop run on the routed netlist with the cells' and wires' delays at the slow and fast corners, each data input at its clock's mean arrival, judged like the clock-stop gate check, with the timing check violations by class (about 6 minutes, outside CI); `make timed-sim-self-test` judges it against a restart bound of 1 and runs the slow corner with doubled delays, and both must fail |
 | `make sram-power` | the SRAMs' clock energy counted from the sign-off run's activity, and the power check's total corrected by it and held to the power goal |
 
 `make` alone builds the GDS, the routed reports and the hand-off views. `make signoff` runs the
