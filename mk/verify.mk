@@ -66,3 +66,11 @@ clock-tree-report:
 		$(call layout,scripts/clock_tree_report.tcl) > $(VERIFY_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
 		cat $(VERIFY_DIR)/clock_tree_$$corner.txt 2>/dev/null || tail -5 $(VERIFY_DIR)/clock_tree_$$corner.log; \
 	done; exit $$status
+
+# the die, pins and macro placements of the routed layout against another release's routed
+# DEF, which a fresh clone of that release's tag builds
+FLOORPLAN_REFERENCE ?=
+.PHONY: compare-floorplan
+compare-floorplan:
+	@test -n "$(FLOORPLAN_REFERENCE)" || { echo "floorplan comparison: FAIL, give FLOORPLAN_REFERENCE=DEF"; exit 1; }
+	python3 scripts/compare_floorplan.py --self-test $(FLOORPLAN_REFERENCE) $(FLOW_DIR)/final.def
