@@ -41,8 +41,9 @@ timed-sim: timed-sim-sdf
 		$(call timed_corner,slow,max,$(call timed_files,slow)) \
 		$(call timed_corner,fast,min,$(call timed_files,fast))
 
-# Bad inputs that must fail: the last run judged against a restart bound of 1, and the slow
-# corner with every delay doubled, the input ports' too. The gated clocks then lose twice as
+# Bad inputs that must fail: the last run judged against a restart bound of 1, its slow
+# corner's last synchronizer violation moved to an ordinary register, and the slow corner
+# with every delay doubled, the input ports' too. The gated clocks then lose twice as
 # much of their high phase, and the fine gates' shortest, 3.126 ns, falls under 45% of
 # CCLK's period. That run ends at its 100th error, which comes within 30 ns.
 TIMED_SELF_TEST_DIR := $(TIMED_SIM_DIR)/self_test
@@ -55,3 +56,11 @@ timed-sim-self-test: timed-sim-sdf
 	done
 	$(timed_sim_run) --out $(TIMED_SELF_TEST_DIR) --expect-fail \
 		$(call timed_corner,slow_doubled,max,$(addprefix $(TIMED_SELF_TEST_DIR)/,$(notdir $(call timed_files,slow))),$(TIMED_STOP_EARLY))
+	rm -rf $(TIMED_SELF_TEST_DIR)/other && mkdir -p $(TIMED_SELF_TEST_DIR)/other/slow
+	cp $(TIMED_SIM_DIR)/slow/run.log $(TIMED_SIM_DIR)/slow/status.json $(TIMED_SELF_TEST_DIR)/other/slow/
+	tail -1 $(TIMED_SIM_DIR)/slow/timing_checks.txt | grep -q 'u_status_snapshot.u_request_sync.stage1' \
+		|| { echo "timed simulation self-test: FAIL, the slow run's last violation is not the one expected"; exit 1; }
+	sed '$$s/u_status_snapshot.u_request_sync.stage1/u_status_snapshot.captured[3]/' $(TIMED_SIM_DIR)/slow/timing_checks.txt \
+		> $(TIMED_SELF_TEST_DIR)/other/slow/timing_checks.txt
+	$(timed_sim_run) --out $(TIMED_SELF_TEST_DIR)/other --evaluate-only --expect-fail \
+		$(call timed_corner,slow,max,$(call timed_files,slow))

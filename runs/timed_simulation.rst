@@ -19,11 +19,13 @@ Both corners pass, once the data inputs reach the block at their clock's mean ar
 What was run
 ------------
 
-The layout is the speed grade analysis's trial (``make grade-trial``): the flow from the current
-RTL through routing and the ECO stage at the grade's constraints. Its ``final.v`` (sha256
-``d837c3170d74...``), ``10_eco.odb`` and corner parasitics were copied into ``build/flow``. The
-corner parasitics are the nominal extraction with the capacitance taken 1.12 times (slow) and
-0.88 times (fast).
+The first runs took the speed grade analysis's trial layout (run 24): the flow from the
+current RTL through routing and the ECO stage at the grade's constraints, copied into
+``build/flow``. Release 3.0's build (run 25) came out byte for byte the same (``final.v`` sha256
+``d837c3170d74...``, ``10_eco.odb`` and the corner parasitics), and ``make timed-sim`` ran once
+more on that build in the working tree, with the same figures and violations (slow 328 s, fast
+291 s, 5 minutes 50 seconds in all). The corner parasitics are the flow's nominal extraction
+with the capacitance taken 1.12 times (slow) and 0.88 times (fast).
 
 .. code-block:: sh
 
@@ -161,16 +163,19 @@ stages of ``u_cclk_stop_sync`` and ``u_cclk_reset.u_soft_reset_sync``, the statu
 ``captured`` word and the frame synchronizer's held settings. The same reset clears each of
 them, so whatever it took at that edge is lost. ``scripts/timed_sim.py`` sorts the violations
 into these classes, from the times of ``rst_n`` that ``tb/timed/chip_reset_probe.sv`` writes to
-the log, and lists each class by place. A violation outside the first two classes is listed as
-other but does not fail the target.
+the log, and lists each class by place. A violation outside the first two classes fails the
+target.
 
 Self-test
 ---------
 
-``make timed-sim-self-test`` must fail twice, and it does (24 s):
+``make timed-sim-self-test`` must fail three times, and it does (57 s):
 
 - the last run, judged against a restart bound of 1: ``failed: restart_cycles 13 over 1`` at
   the slow corner and 14 at the fast one;
+- the last run's slow corner again, with its last synchronizer violation moved to an ordinary
+  register (``u_status_snapshot.captured[3]``): ``failed: 1 timing check violations away from
+  the crossings and the reset's assertion``;
 - the slow corner with every cell and wire delay doubled, the input ports' too: the gates'
   phases lose twice as much, the first 100 errors come within 26 ns (``FINE gated clock: high
   phase of 2.994 ns``, limit 3.000 ns), the run ends there, and the target reports ``gate

@@ -168,6 +168,8 @@ def evaluate(name, log_path, checks_path, returncode, runtime, arguments, plusar
         broken.append(f"no timing check report {checks_path}")
         rows = []
     classes = classify(rows, reset_edges)
+    if classes["other"]:
+        failures.append(f"{len(classes['other'])} timing check violations away from the crossings and the reset's assertion")
 
     verdict = "BROKEN" if broken else "FAIL" if failures else "PASS"
     report = [f"{name}: {verdict} ({log_path})"]
