@@ -9,10 +9,12 @@ specified in the interface specification. What the chip must give the reset and 
 and restarts the clocks are summarized, with their figures, in the note "Reset and clock stop
 at the chip level".
 
-Unless a section names another build, the figures below are those of release 2.0, whose
-layout the whole flow builds from the RTL: run 20, the sign-off run that recorded the figures
-on the working tree of commit 814b976, with the project's own checks on the same build.
-Release 2.0 keeps the outline, pin positions and macro placement of releases 1.0 and 1.1.
+Unless a section names another build, the figures below are those of release 3.0, the 150 MHz
+speed grade, whose layout the whole flow builds from release 2.0's RTL at the grade's clocks:
+run 25, the sign-off run that recorded the figures on the working tree of commit 3c621a0, with
+the project's own checks on the same build. Release 3.0 keeps the outline, pin positions and
+macro placement of releases 1.0 to 2.0, so the chip takes it in place of any of them, and a
+chip that runs CCLK at 135 MHz and SCLK at 90 MHz can use it as it used release 2.0.
 Sign-off extracts its own parasitics, so its slacks differ slightly from those of the flow's
 own routed reports.
 
@@ -36,12 +38,12 @@ is part of the arcs of the timing models.
      - may be stopped
    * - ``cclk``
      - CCLK
-     - 7.407 ns
+     - 6.667 ns (150 MHz)
      - 0.2222 / 0.05 ns
      - through CLOCK_STOP, then at the source
    * - ``sclk``
      - SCLK
-     - 11.111 ns
+     - 10.0 ns (100 MHz)
      - 0.3333 / 0.05 ns
      - through CLOCK_STOP while ``smp_valid`` is held at 0, then at the source
    * - ``dclk``
@@ -76,34 +78,34 @@ mean arrival at the domain's flops, and skew is the spread from the earliest to 
      - skew, fast
    * - CCLK
      - 4,922
-     - 1.945 ns
-     - 0.130 ns
-     - 0.910 ns
-     - 0.106 ns
+     - 2.111 ns
+     - 0.187 ns
+     - 0.958 ns
+     - 0.107 ns
    * - SCLK
      - 127
-     - 2.146 ns
-     - 0.040 ns
-     - 0.931 ns
-     - 0.019 ns
+     - 2.240 ns
+     - 0.048 ns
+     - 0.964 ns
+     - 0.036 ns
    * - DCLK
      - 123
-     - 2.047 ns
-     - 0.055 ns
-     - 0.889 ns
-     - 0.035 ns
+     - 2.189 ns
+     - 0.053 ns
+     - 0.952 ns
+     - 0.031 ns
    * - PCLK
      - 312
-     - 2.039 ns
-     - 0.085 ns
-     - 0.883 ns
-     - 0.027 ns
+     - 2.242 ns
+     - 0.065 ns
+     - 0.982 ns
+     - 0.020 ns
 
-The latest flop of any domain sees its clock 2.172 ns after the pin at the slow corner (SCLK).
+The latest flop of any domain sees its clock 2.272 ns after the pin at the slow corner (PCLK).
 The frequency estimator's lags sit behind a gate of their own below the core gate, and the
 tree builder balances that branch with the others. The core tree keeps 10 to 13 levels, as in
 release 1.1, and the chains after the other three clock pins follow its mean arrival.
-Sign-off finds every port register within 0.052 ns of its domain's mean arrival in the
+Sign-off finds every port register within 0.044 ns of its domain's mean arrival in the
 functional mode.
 
 Reset and clock stop
@@ -153,34 +155,34 @@ slacks, is below.
      - shift removal, fast (ns)
    * - CCLK synchronizer to the CCLK tree
      - 4,920
-     - 1.687
-     - 0.311
-     - 23.225
-     - 0.539
+     - 1.476
+     - 0.272
+     - 23.643
+     - 0.376
    * - SCLK synchronizer to the SCLK tree
      - 125
-     - 6.007
-     - 0.268
-     - 24.596
-     - 0.260
+     - 5.770
+     - 0.306
+     - 24.715
+     - 0.345
    * - DCLK synchronizer to the DCLK tree
      - 121
-     - 3.190
-     - 0.502
-     - 23.955
-     - 0.869
+     - 3.437
+     - 0.322
+     - 23.886
+     - 0.479
    * - PCLK synchronizer to the PCLK tree
      - 310
-     - 15.900
-     - 0.376
-     - 25.073
-     - 0.359
+     - 15.299
+     - 0.288
+     - 24.139
+     - 0.357
    * - ``rst_n`` into the four synchronizers
      - 8
-     - 3.154
+     - 3.825
      - not timed
-     - 26.866
-     - 0.165
+     - 27.495
+     - 0.216
 
 .. end of reset slack table
 
@@ -188,8 +190,13 @@ The clock-stop run of the bench (200 stops and restarts under traffic) gives the
 latency, and ``make clock-stop-gates`` repeats it on the RTL and on the routed netlist with a
 monitor on every clock gate that fails on any gated phase shorter than 45% of its period. A
 gate below a root gate is judged against the shortest period at its own input, and the run
-fails if the lag gate or the fine gates never pulse. The
-netlist runs without cell delays, so its phases show the gates' logic only. ``make
+fails if the lag gate or the fine gates never pulse. That netlist runs without cell delays, so
+its phases show the gates' logic only. ``make timed-sim`` runs the same clock-stop run on the
+routed netlist with the slow and the fast corner's delays. With 50% sources it restarts within
+13 and 14 cycles and the shortest gated phase is 46.9% of the period at the slow corner and
+48.9% at the fast one, because the trees and gates rise and fall at different speeds and take
+up to 0.21 ns off a fine gate's high phase. A source at 45% would leave about 42% there. The
+cells' minimum pulse widths, which sign-off checks, still leave 2.7 ns at the slow corner. ``make
 reset-sim`` runs the four-state reset simulation on the same netlist.
 
 .. list-table::
@@ -247,7 +254,7 @@ The block has eight scan chains, each within one clock domain, shifted at 40 ns.
 Port timing
 -----------
 
-The tables below are read from the hand-off timing models of release 2.0, at a 0.1 ns edge on
+The tables below are read from the hand-off timing models of release 3.0, at a 0.1 ns edge on
 the data and clock pins and the 20 fF load of the constraints. Setup, hold and clock-to-output count from the block's clock pin and include
 its clock insertion, which the third table gives. The last column is what the chip has left of
 each budget when its own clock tree is balanced to the block's registers. For an input that is
@@ -265,10 +272,10 @@ change. In release 1.0 the fast model asked for 0.743 ns of hold on ``scan_en``,
 missed by 0.112 ns, because the port net drove two scan flops and two small buffers a few
 microns from the pin. Release 1.1 put one delay cell between the pin and every branch by an
 ECO, and from release 2.0 the clock tree stage of the flow inserts it (see the specification,
-section Changes after release). The fast model asks for 0.438 ns, and the row has 0.334 ns to
-spare against the 0.1 ns that the specification asks for. The pin's load is 5.1 fF.
-``scan_mode`` has the same cause and gets the same cell, since its row missed by 0.018 ns on
-the first layout of release 2.0. It now has 0.646 ns to spare. Every row of the tables passes, and ``make port-timing`` fails
+section Changes after release). In release 3.0 the fast model asks for 0.560 ns, and the row
+has 0.279 ns to spare against the 0.1 ns that the specification asks for. ``scan_mode`` has the
+same cause and gets the same cell, since its row missed by 0.018 ns on the first layout of
+release 2.0. It now has 0.398 ns to spare. Every row of the tables passes, and ``make port-timing`` fails
 on any row that misses its budget.
 
 .. port timing tables
@@ -290,83 +297,83 @@ on any row that misses its budget.
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - setup
-     - -0.731
-     - -0.454
-     - -0.319
-     - input 4.4 of 11.111
-     - 4.886 (slow)
+     - -0.855
+     - -0.529
+     - -0.364
+     - input 4.4 of 10
+     - 3.815 (slow)
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - hold
-     - 1.278
-     - 0.795
-     - 0.548
+     - 1.391
+     - 0.865
+     - 0.589
      - input min 0
-     - 0.268 (fast)
+     - 0.257 (fast)
    * - ``sym_ready``
      - ``dclk``
      - setup
-     - -0.096
-     - -0.081
-     - -0.076
+     - 0.100
+     - 0.037
+     - -0.021
      - input 3.6 of 8
-     - 2.124 (slow)
+     - 1.788 (slow)
    * - ``sym_ready``
      - ``dclk``
      - hold
-     - 1.258
-     - 0.793
-     - 0.537
+     - 1.319
+     - 0.835
+     - 0.588
      - input min 0
-     - 0.214 (fast)
+     - 0.238 (fast)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output
-     - 3.279
-     - 2.064
-     - 1.386
+     - 3.457
+     - 2.153
+     - 1.444
      - output 3.6 of 8
-     - 2.786 (slow)
+     - 2.747 (slow)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output, min
-     - 3.085
-     - 1.939
-     - 1.305
+     - 3.219
+     - 2.029
+     - 1.376
      - output min 0
-     - 0.338 (fast)
+     - 0.342 (fast)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - setup
-     - 1.601
-     - 0.951
-     - 0.584
+     - 1.672
+     - 0.961
+     - 0.574
      - input 10 of 20
-     - 5.679 (slow)
+     - 5.385 (slow)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - hold
-     - 1.292
-     - 0.808
-     - 0.556
+     - 1.377
+     - 0.892
+     - 0.633
      - input min 0
-     - 0.264 (fast)
+     - 0.276 (fast)
    * - ``apb_prdata``
      - ``pclk``
      - clock to output
-     - 3.299
-     - 2.067
-     - 1.387
+     - 3.447
+     - 2.167
+     - 1.460
      - output 10 of 20
-     - 8.112 (slow)
+     - 8.199 (slow)
    * - ``apb_prdata``
      - ``pclk``
      - clock to output, min
-     - 2.939
-     - 1.838
-     - 1.226
+     - 3.031
+     - 1.901
+     - 1.277
      - output min 0
-     - 0.262 (fast)
+     - 0.223 (fast)
 
 .. list-table:: Shift mode
    :header-rows: 1
@@ -382,83 +389,83 @@ on any row that misses its budget.
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - -0.316
-     - -0.282
-     - -0.250
+     - -0.476
+     - -0.377
+     - -0.291
      - input 10 of 40
-     - 27.057 (slow)
+     - 27.061 (slow)
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.217
-     - 0.783
-     - 0.569
+     - 1.325
+     - 0.868
+     - 0.596
      - input min 0
-     - 0.170 (fast)
+     - 0.146 (fast)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 4.377
-     - 2.657
-     - 1.689
+     - 5.122
+     - 3.225
+     - 2.064
      - input 10 of 40
-     - 22.364 (slow)
+     - 21.463 (slow)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.041
-     - 0.645
-     - 0.438
+     - 1.299
+     - 0.816
+     - 0.560
      - input min 0
-     - 0.334 (fast)
+     - 0.279 (fast)
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 5.840
-     - 3.487
-     - 2.094
+     - 4.170
+     - 2.489
+     - 1.519
      - input 10 of 40
-     - 20.738 (slow)
+     - 22.416 (slow)
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 0.137
-     - 0.149
-     - 0.170
+     - 0.967
+     - 0.632
+     - 0.447
      - input min 0
-     - 0.646 (fast)
+     - 0.398 (fast)
    * - ``rst_n``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 4.185
-     - 2.526
-     - 1.569
+     - 3.062
+     - 1.900
+     - 1.197
      - input 10 of 40
-     - 22.556 (slow)
+     - 23.523 (slow)
    * - ``rst_n``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
      - 1.400
-     - 0.895
-     - 0.615
+     - 0.888
+     - 0.600
      - input min 0
-     - 0.204 (fast)
+     - 0.144 (fast)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output
-     - 3.522
-     - 2.188
-     - 1.435
+     - 4.679
+     - 2.866
+     - 1.821
      - output 10 of 40
-     - 27.183 (slow)
+     - 25.994 (slow)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output, min
-     - 2.634
-     - 1.663
-     - 1.107
+     - 2.874
+     - 1.801
+     - 1.184
      - output min 0
-     - 0.132 (fast)
+     - 0.162 (fast)
 
 .. list-table:: Clock insertion, earliest to latest register
    :header-rows: 1
@@ -468,21 +475,21 @@ on any row that misses its budget.
      - typ (ns)
      - fast (ns)
    * - ``cclk``
-     - 1.701 to 2.059
-     - 1.093 to 1.343
-     - 0.730 to 0.925
+     - 1.873 to 2.215
+     - 1.201 to 1.437
+     - 0.792 to 0.972
    * - ``sclk``
-     - 2.006 to 2.222
-     - 1.270 to 1.409
-     - 0.866 to 0.960
+     - 2.102 to 2.307
+     - 1.320 to 1.457
+     - 0.896 to 0.992
    * - ``dclk``
-     - 1.905 to 2.132
-     - 1.193 to 1.352
-     - 0.801 to 0.917
+     - 2.043 to 2.271
+     - 1.289 to 1.443
+     - 0.877 to 0.984
    * - ``pclk``
-     - 2.011 to 2.120
-     - 1.279 to 1.341
-     - 0.869 to 0.914
+     - 2.245 to 2.343
+     - 1.416 to 1.480
+     - 0.960 to 1.004
 
 .. end of port timing tables
 
@@ -500,8 +507,9 @@ it below TopMetal2.
 
 The specification allows 3% of the supply as static drop on each rail. Counted from the chip's
 pads to the block's cells, the drops of the chip's grid and of the block's grid add, so the two
-share it. The block takes 0.2% (2.4 mV at the typical 1.20 V), about twice its worst figure
-below, to leave room for a busier workload and the final netlist. That leaves 2.8% (33.6 mV) to
+share it. The block takes 0.2% (2.4 mV at the typical 1.20 V), about one and a half times its
+worst figure below (release 3.0 at the 500 um estimate), to leave room for a busier workload.
+With the SRAMs' corrected 39.8 mW that figure would be about 0.15%, still inside the share. That leaves 2.8% (33.6 mV) to
 the chip's grid from its pads to the block's TopMetal1 straps, as long as the chip's TopMetal2
 straps cross the block at a pitch of 500 um or less.
 
@@ -560,6 +568,16 @@ typical corner.
      - 30.8 mW
      - 0.083% (1.00 mV)
      - 0.082% (0.98 mV)
+   * - 250 um
+     - run 25, release 3.0
+     - 34.3 mW
+     - 0.100% (1.20 mV)
+     - 0.059% (0.71 mV)
+   * - 500 um, estimate
+     - layout of run 25
+     - 34.3 mW
+     - 0.126% (1.51 mV)
+     - 0.081% (0.97 mV)
 
 At the wider pitch the worst points move to the middle between the two feed rows. In run 9 the
 worst VSS point stayed at the west edge of the core, 65 um from the first VSS strap, and in run
@@ -572,53 +590,55 @@ estimate, with ``-D flow=DIR`` for another routed build. The 250 um figure comes
 sign-off run, or alone from ``signoff run signoff/maloja_sync.toml --only ir --out DIR``.
 
 The drop follows the power check's figure, which reads the SRAMs low (see Power below). With
-the corrected 35.8 mW it would be about a sixth higher, still far inside the block's 0.2%.
+the corrected 39.8 mW it would be about a sixth higher, still far inside the block's 0.2%.
 
 Power
 -----
 
-On the bench's sustained workload at 45 Mbaud, at the typical corner (1.20 V, 25 C), the block
-draws 30.8 mW by the sign-off power check of run 20. The check weighs each SRAM's enable states
-as if the enables were independent, which reads our macros low, so ``make signoff`` also counts
-their clock energy from the same activity (``scripts/sram_power.py``). Corrected that way the
-block draws 35.8 mW. The chip's power budget should use the corrected figure.
+On the bench's sustained workload at 50 Mbaud (CCLK 6.667 ns, SCLK at 1.5 CCLK periods), at the
+typical corner (1.20 V, 25 C), the block draws 34.3 mW by the sign-off power check of run 25.
+The check weighs each SRAM's enable states as if the enables were independent, which reads our
+macros low, so ``make signoff`` also counts their clock energy from the same activity
+(``scripts/sram_power.py``). Corrected that way the block draws 39.8 mW. The chip's power budget
+should use the corrected figure. A chip that runs the block at 135 MHz and 45 Mbaud can take
+release 2.0's 35.8 mW, since the switching scales with the clock.
 
 .. list-table::
    :header-rows: 1
 
    * - class
-     - release 1.1 (run 13)
-     - release 2.0 (run 20)
+     - release 2.0 (run 20), 135 MHz
+     - release 3.0 (run 25), 150 MHz
    * - flops clocked in every core cycle
-     - 15.08 mW (2,032 flops)
      - 5.60 mW (987 flops)
+     - 6.17 mW (987 flops)
    * - gated flops
-     - 6.50 mW (3,447 flops)
      - 6.09 mW (4,497 flops)
+     - 6.79 mW (4,497 flops)
    * - clock gates
-     - 1.80 mW (443)
      - 1.67 mW (486)
+     - 1.85 mW (486)
    * - clock buffers
-     - 8.87 mW (1,287)
      - 6.42 mW (1,238)
+     - 6.83 mW (1,159)
    * - combinational logic
-     - 10.29 mW
      - 8.87 mW
+     - 10.23 mW
    * - SRAMs, as the check reads them
-     - 4.11 mW
      - 2.13 mW
+     - 2.38 mW
    * - total, as the check reads it
-     - 46.65 mW
      - 30.78 mW
+     - 34.26 mW
    * - SRAMs with their accesses counted
-     - about 7.3 mW
      - 7.11 mW
+     - 7.89 mW
    * - total with the SRAMs counted
-     - about 49.9 mW
      - 35.77 mW
+     - 39.78 mW
 
 The classes come from ``scripts/power_analysis.py`` on the check's per-instance power. Leakage
-is 0.03 mW at this corner. The decoupling cells (1 nF, 22,530 cells) are sized in the
+is 0.03 mW at this corner. The decoupling cells (1 nF, 22,500 cells) are sized in the
 specification, section Floorplan.
 
 Hand-off views
@@ -680,8 +700,8 @@ clock-to-output of every output against its domain's clock pin, except the const
 the write-data bits that no register stores. In the shift-mode models they are setup and hold
 of ``scan_en``, ``scan_mode`` and ``rst_n`` to all four clock pins, of each ``scan_in`` to its
 chain's pin, and the clock-to-output of each ``scan_out``. Clock-to-output must fall from slow
-to typical to fast, for ``sym_valid`` in the functional models (3.083, 1.920 and 1.280 ns in
-run 20) and for ``scan_out[0]`` in the shift-mode ones (2.937, 1.824 and 1.221 ns).
+to typical to fast, for ``sym_valid`` in the functional models (3.258, 2.036 and 1.373 ns in
+run 25) and for ``scan_out[0]`` in the shift-mode ones (3.188, 1.979 and 1.318 ns).
 The check then links the netlist, reads both parasitic files, the constraints of each mode and
 those that each kind of model was written from, and fails on a net with loads
 but no parasitics or a constraint that matches nothing. ``build/handoff/check.txt`` lists the

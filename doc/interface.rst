@@ -30,7 +30,7 @@ rising edge.
      - 1
      - west
      -
-     - 11.111 ns
+     - 10.0 ns
      - sample clock, stopped by the front end in standby
    * - ``smp_valid``
      - in
@@ -86,8 +86,8 @@ rising edge.
      - 1
      - south
      -
-     - 7.407 ns
-     - core clock, 135 MHz
+     - 6.667 ns
+     - core clock, 150 MHz
    * - ``pclk``
      - in
      - 1
@@ -247,17 +247,18 @@ Rated symbol rate
 -----------------
 
 The core takes exactly three CCLK cycles for a symbol, so its capacity is CCLK/3, which is
-45.000 Msym/s at 135 MHz. The input has no back-pressure, so the rated symbol rate is at most
-CCLK/3 measured on the core clock, including the offset between the sample clock's source and
-the core clock's source. A carrier at 45 Mbaud with a sample source 100 ppm faster than the core
-clock gains 4,500 symbols a second in the input FIFO, which overflows after about 57 ms.
+50.000 Msym/s at 150 MHz (45.000 Msym/s on a chip that runs CCLK at 135 MHz). The input has no
+back-pressure, so the rated symbol rate is at most CCLK/3 measured on the core clock, including
+the offset between the sample clock's source and the core clock's source. A carrier at 50 Mbaud
+with a sample source 100 ppm faster than the core clock gains 5,000 symbols a second in the
+input FIFO, which overflows after about 51 ms.
 
 Below the rated rate the two FIFOs absorb pauses of ``sym_ready``. The input FIFO holds 256
 symbols (one word holds two samples) and the output FIFO 256 symbols. The pilot buffer is a
 fixed delay line and adds nothing. During a pause of length P at symbol rate R the block stores
 R times P symbols, so a pause is absorbed while that fits in 512 symbols. Afterwards the backlog
 drains at the difference between CCLK/3 and R, because the symbol port can take one symbol in
-every DCLK cycle and the core is the narrower side.
+every DCLK cycle and the core is the narrower side. The table is for CCLK at 150 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -266,20 +267,24 @@ every DCLK cycle and the core is the narrower side.
      - longest pause absorbed
      - in DCLK cycles
      - drain time of a full backlog
+   * - 50 Mbaud
+     - 10.2 us
+     - 1,280
+     - never drains
    * - 45 Mbaud
      - 11.4 us
      - 1,422
-     - never drains
+     - 102.4 us
    * - 30 Mbaud
      - 17.1 us
      - 2,133
-     - 34.1 us
+     - 25.6 us
    * - 10 Mbaud
      - 51.2 us
      - 6,400
-     - 14.6 us
+     - 12.8 us
 
-At exactly CCLK/3 a backlog stays, so at 45 Mbaud the pauses of the whole session must add up to
+At exactly CCLK/3 a backlog stays, so at 50 Mbaud the pauses of the whole session must add up to
 less than the table's figure. A CCLK stop leaves a backlog in the same way. The figures are upper
 bounds, because the FIFO pointers cross through two-stage synchronizers and a few words of each
 FIFO are in use in the steady state. A decoder should plan on 480 symbols.
@@ -644,7 +649,7 @@ functional use ``scan_mode`` and ``scan_en`` must be tied to 0.
    * - ``func``
      - 0
      - 0
-     - CCLK 7.407 ns, SCLK 11.111 ns, DCLK 8.0 ns, PCLK 20.0 ns, asynchronous
+     - CCLK 6.667 ns, SCLK 10.0 ns, DCLK 8.0 ns, PCLK 20.0 ns, asynchronous
    * - ``shift``
      - 1
      - 1

@@ -3,8 +3,8 @@ Reset and clock stop at the chip level
 
 Maloja-SYNC has one chip reset, ``rst_n``, and four asynchronous clocks. PCLK runs the
 registers and every stop, soft reset and status crossing, so it must run whenever the block is
-used. The figures are those of release 2.0 (run 20, the layout that the flow builds from the
-RTL), and the integration notes add detail.
+used. The figures are those of release 3.0 (run 25) at the 150 MHz grade's clocks, CCLK at
+6.667 ns and SCLK at 10.0 ns, and the integration notes add detail.
 
 Resets
 ------
@@ -28,12 +28,12 @@ reset keeps the configuration and flushes the domain's FIFOs, and output resumes
      - flushes
      - flush pending
    * - SCLK
-     - 22.2 to 33.3 ns
+     - 20.0 to 30.0 ns
      - SOFT_RESET[0]
      - input FIFO
      - ``CLOCK_STATUS[9]``
    * - CCLK
-     - 14.8 to 22.2 ns
+     - 13.3 to 20.0 ns
      - SOFT_RESET[1]
      - input and output FIFO
      - ``CLOCK_STATUS[10:9]``
@@ -49,9 +49,9 @@ reset keeps the configuration and flushes the domain's FIFOs, and output resumes
      -
 
 Every reset tree meets recovery (slow corner) and removal (fast corner) in both modes, with
-at least 0.260 ns to spare. In shift mode the synchronizers are bypassed, and ``rst_n`` is a
-test input at most 10 ns after the tester clock's edge (recovery 4.185 ns at the slow corner,
-removal 0.615 ns at the fast one).
+at least 0.216 ns to spare. In shift mode the synchronizers are bypassed, and ``rst_n`` is a
+test input at most 10 ns after the tester clock's edge (recovery 3.062 ns at the slow corner,
+removal 0.600 ns at the fast one, as the hand-off models give them).
 
 Clock stop and restart
 ----------------------
@@ -80,5 +80,8 @@ The gates keep the source's duty cycle, which must be at least 45%.
      - at most 32 from the write, while locked
 
 In 200 stops and restarts under traffic, on the RTL and the routed netlist, the worst restart
-took 12 cycles, and no gated phase at a root gate or at any gate below one was shorter than
-the source's.
+took 14 cycles, and no gated phase at a root gate or at any gate below one was shorter than
+the source's. With the routed layout's delays the same run restarts within 13 cycles at the
+slow corner and 14 at the fast one, and the trees and gates take up to 0.21 ns off a fine
+gate's high phase at the slow corner (46.9% of the period from a 50% source), so a source
+close to 45% leaves less at the fine gates.

@@ -3,10 +3,11 @@ Maloja-SYNC specification
 
 Maloja-SYNC is the carrier and symbol synchronizer of our DVB-S2 demodulator. It recovers symbol
 timing, frame position, carrier frequency and carrier phase for CCM carriers in QPSK, 8PSK and
-16APSK up to 45 Mbaud, from the front end's matched-filtered samples at two complex samples per
+16APSK up to 50 Mbaud, from the front end's matched-filtered samples at two complex samples per
 symbol, and hands the FEC decoder one corrected symbol at a time. It is one flat block in IHP
-SG13G2 with about 33,000 synthesized cells and eight SRAM macros, closed at 135 MHz at the slow
-corner (1.08 V, 125 C). What is seen at the ports and registers is in the interface document,
+SG13G2 with about 34,000 synthesized cells and eight SRAM macros, closed at 150 MHz at the slow
+corner (1.08 V, 125 C). Releases 1.0 to 2.0 were closed at 135 MHz (45 Mbaud), and a block
+closed at 150 MHz serves that grade too. What is seen at the ports and registers is in the interface document,
 and each unit's algorithm and fixed-point format is in its own unit document (``doc/units``).
 
 Data flow
@@ -181,13 +182,13 @@ edge. There are no divided or generated clocks.
      - logic
    * - CCLK
      - ``cclk``
-     - 7.407 ns
+     - 6.667 ns
      - 0.2222 / 0.05 ns
      - the five units, the feeder and sequencer, input FIFO read side, output FIFO write side,
        pilot buffer
    * - SCLK
      - ``sclk``
-     - 11.111 ns
+     - 10.000 ns
      - 0.3333 / 0.05 ns
      - sample capture and packing, input FIFO write side
    * - DCLK
@@ -353,8 +354,8 @@ it have been estimated, and a header is estimated from its 26 SOF symbols alone.
 from a data symbol to the end of its closing field is 1,476 symbols (16 slots and a pilot block),
 so up to 60 symbols (180 cycles) remain for the estimate. Each slot uses one cycle for the write
 and another for the read, so a single-port strip never sees both at once. A read takes about
-5.3 ns at the slow corner, which leaves about 1.4 ns of the period, so each strip's read data is
-registered at its pins and the six-way multiplexer is the next stage. The FIFOs register their
+5.4 ns at the slow corner, which leaves about 0.6 ns of the 6.667 ns period, so each strip's read
+data is registered at its pins and the six-way multiplexer is the next stage. The FIFOs register their
 read data at the pins in the same way.
 
 Timing budgets
@@ -366,12 +367,12 @@ Timing budgets
    * - path
      - budget at the slow corner
    * - core register to register
-     - 7.407 ns less uncertainty, 5% derate and local skew, about 6.2 ns of cells and wire,
-       which is 12 to 14 levels of simple gates
+     - 6.667 ns less uncertainty, the flops' own delays and the 5% derate, about 5.4 ns of
+       cells and wire
    * - SRAM read to register
-     - about 1.4 ns, so the register is at the pins
+     - about 0.6 ns after the macro's 5.4 to 5.6 ns, so the register is at the pins
    * - sample input
-     - 11.111 ns less 4.4 ns and 0.333 ns, about 6.3 ns to the capture register
+     - 10.0 ns less 4.4 ns and 0.333 ns, about 5.3 ns to the capture register
    * - symbol output and ready
      - 8.0 ns less 3.6 ns and 0.24 ns, about 4.1 ns
    * - APB
@@ -561,12 +562,12 @@ so 1 nF is about five times that, and it still covers release 1.1's 50 mW.
 150 MHz speed grade
 -------------------
 
-The next release is a faster speed grade of the same block: CCLK at 150 MHz and SCLK at
-100 MHz, so 50 Mbaud at three core cycles a symbol, with DCLK, PCLK and scan shift as they
-are. It keeps release 2.0's die, pins and macro placement, so that the chip can take it in
-place of release 2.0, and every release 2.0 target. A block signed off at 150 MHz serves the
-135 MHz grade too. This section plans the grade before anything is changed for it; until the
-grade is built, the block is release 2.0.
+Release 3.0 is a faster speed grade of the same block: CCLK at 150 MHz and SCLK at 100 MHz,
+so 50 Mbaud at three core cycles a symbol, with DCLK, PCLK and scan shift as they are. It keeps
+release 2.0's RTL, die, pins and macro placement, so that the chip can take it in place of
+release 2.0, and every release 2.0 target. A block signed off at 150 MHz serves the 135 MHz
+grade too. This section was written to plan the grade before anything was changed for it, and
+the build that followed is described at its end.
 
 .. list-table::
    :header-rows: 1
@@ -738,6 +739,33 @@ release 2.0. A measure that would add a stage or move latency goes first to one 
 who reads the requirements and the plan, and each finding goes into the design review with the
 test or run that covers it.
 
+The grade's build
+~~~~~~~~~~~~~~~~~
+
+Release 3.0 is the first measure alone. The functional constraints run CCLK at 6.667 ns and
+SCLK at 10.0 ns, and nothing else changed: the RTL is release 2.0's (frozen at 814b976), and
+the floorplan, pins, macro placement, clock tree settings and every flow setting are as they
+were. The build's synthesized netlist, routed DEF, routed netlist and parasitics came out byte
+for byte equal to the trial's (run 24), so no reserve measure was needed and the design review
+has no new finding. The sign-off run on the build (run 25) passed every check: setup +0.542 ns
+at the slow corner, hold +0.113 ns at the fast corner, 34.26 mW by the power check and
+39.78 mW with the SRAMs counted.
+
+No class is under 0.54 ns. The nearest are the SRAM reads, the input FIFO's (+0.540 ns) and the
+pilot buffer's (+0.593 ns), where the macro's 5.4 ns clock-to-output leaves one buffer and the
+capture register's setup. Next come the core classes of 22 to 35 levels, from +0.695 ns (the
+carrier derotator into the frequency estimator's operand) to +0.85 ns, seven of them from the
+slot phase register. The reserve measures above stay at hand for a faster grade. The path
+classes are read with sign-off's parasitics and the flow platform's Liberty views, the views
+that sign-off reads.
+
+The figures rest on two revisions of the cells' Liberty views. Sign-off's timing, the path
+classes and the power check read the flow platform's views (revision 0.1.3). The flow's own
+timing and repair, the hand-off timing models, the port timing tables that are read from them,
+the clock tree report and the timed simulation's delays read the kit's views (revision 0.1.4),
+which time the core's paths 0.2 to 0.4 ns slower. The SRAMs' views are the kit's in every case.
+The flow's own worst setup slack is +0.352 ns where sign-off reads +0.542 ns.
+
 Power
 ~~~~~
 
@@ -747,17 +775,26 @@ at 45 Mbaud scaled to 50 Mbaud, by the sign-off power check and by the SRAM coun
 the SRAMs counted (run 23), and the trial 34.26 mW and 39.78 mW (run 24). Both meet the target,
 with 1.6 mW left on the counted figure.
 
-The grade's sign-off configuration will hold ``period_ns`` (CCLK's) to at most 6.667 ns and
-``power_mw`` to at most 41.4 mW as goals of its own, and run the power workload with SCLK at
-10.0 ns. The bench sets each clock's period per run (``+period_ns`` for CCLK, ``+sclk_ns``,
-``+dclk_ns`` and ``+pclk_ns``), and its runs at today's periods are unchanged.
+The grade's sign-off configuration holds ``period_ns`` (CCLK's) to at most 6.667 ns and
+``power_mw`` to at most 41.4 mW as goals of its own, and ``make signoff`` holds the total with
+the SRAMs counted to 41.4 mW as well. The bench sets each clock's period per run (``+period_ns``
+for CCLK, ``+sclk_ns``, ``+dclk_ns`` and ``+pclk_ns``). Every run in the design description
+gives SCLK 10.0 ns, apart from two that derive it from CCLK: the workload runs SCLK at 1.5 CCLK
+periods (10.0005 ns), so that a sample comes in every SCLK cycle at exactly one symbol per three
+core cycles, and the resets run runs SCLK at CCLK's period and PCLK at 2.7 of them, so that its
+releases and stops fall at fixed phases of CCLK, which its watchdog counts on. The power
+workload is the workload run as it stands, so its SCLK is 0.0005 ns longer than the 10.0 ns of
+runs 23 and 24. Release 3.0 draws 34.26 mW by the check and 39.78 mW with the SRAMs counted
+(run 25), the trial's figures to the hundredth of a milliwatt.
 
 Changes after release
 ---------------------
 
 Release 1.1 is release 1.0's routed layout with one ECO, and it still builds from its tag.
 Release 2.0 is built from the RTL with the whole flow, so the ECO's fix now comes from the flow
-stage where its cause lies, and the ECO script and its configuration are gone.
+stage where its cause lies, and the ECO script and its configuration are gone. Release 3.0 is
+release 2.0's RTL built at the 150 MHz grade's constraints, and release 2.0 builds from its
+tag with its own configuration.
 
 The first ECO fixed the hold of ``scan_en`` at the block's port. Sign-off holds ``scan_en``
 constant in both modes, so no layout stage timed or repaired its change. The port timing tables
@@ -813,7 +850,7 @@ in the simulator, and ``make bench`` builds and runs them all.
    * - run
      - what it checks
    * - ``test=workload``
-     - sustained 45 Mbaud with SCLK at 1.5 CCLK periods and a sample in every SCLK cycle, output
+     - sustained 50 Mbaud with SCLK at 1.5 CCLK periods and a sample in every SCLK cycle, output
        equal to the model, figure ``symbol_cycles`` (CCLK cycles per output symbol in the steady
        state, at most 3.0), activity for power
    * - ``test=qpsk``

@@ -5,7 +5,9 @@ The grade runs CCLK at 6.667 ns and SCLK at 10.0 ns, with DCLK, PCLK and scan sh
 This record holds the analysis made before any change for the grade: release 2.0's routed
 layout timed and measured at the grade's clocks (run 23), a trial of the flow from the RTL at the
 grade's constraints (run 24), and the bench at the grade's clocks. The specification's speed
-grade section draws the plan from it.
+grade section draws the plan from it. Once the grade became the main line (release 3.0,
+``release3.rst``), its targets had nothing left to copy, so ``make grade`` and
+``scripts/speed_grade.py`` were retired; they still run at commit ``129115a``.
 
 What was run
 ------------
