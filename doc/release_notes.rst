@@ -1,6 +1,160 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 is the 150 MHz speed grade of the block: CCLK at 6.667 ns and SCLK at 10.0 ns, so
+50 Mbaud at three core cycles a symbol, with DCLK, PCLK and scan shift as before. It is
+release 2.0's RTL, bit-exact at its ports, on the same die with the same pins and macro
+placement, built by the whole flow at the grade's constraints, so the chip takes it in place
+of release 2.0 and can run it at either grade. The RTL is release 2.0's, frozen at commit
+814b976. The release commit is tagged ``v3.0``. The views below were built by
+``make signoff`` in a fresh clone of commit ce819fa with an empty build folder (run 26).
+
+The sign-off command's verdict on that build was ``SIGNOFF PASS`` with its record check
+against run 25, and ``SIGNOFF PASS`` with the release bars (``--release``, run 27). The
+project's own checks passed on the routed netlist and views: scan shift through all eight
+chains, the four-state reset, the clock-stop gate phases at every gate at the grade's clocks,
+the clock tree report, the port timing tables at the new periods and the SRAM power count
+against the 41.4 mW goal.
+
+Changes against release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Constraints: CCLK at 6.667 ns and SCLK at 10.0 ns, with release 2.0's uncertainty in
+  nanoseconds (0.2222 and 0.3333 ns for setup, 0.05 ns for hold). The port budgets stay in
+  nanoseconds, the scan ports' at a quarter of release 2.0's periods.
+- Sign-off configuration: goals ``period_ns`` at most 6.667 and ``power_mw`` at most 41.4 (release
+  2.0's 37.3 mW scaled to 50 Mbaud), which ``make signoff`` also holds the SRAM-counted total
+  to. Every bench run gives SCLK 10.0 ns, apart from the workload and the resets run, which
+  derive it from CCLK.
+- Layout: the same flow and settings. Synthesis mapped and the repair sized the logic for the
+  shorter period, which took 397 more synthesized cells and 603 more placed ones.
+- Checks: ``make timed-sim`` runs the bench's clock-stop run on the routed netlist with the
+  slow and fast corners' delays; ``make path-classes`` groups the setup paths by unit;
+  ``make compare-floorplan`` compares the die, pins and macros with another release's DEF.
+  ``make bench``, the clock-stop gate check and the port tables take their periods from the
+  design description.
+- The speed grade analysis targets of the first part of the work are retired; their record
+  stays in the run records. Release 2.0's configuration builds from its tag ``v2.0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (run 20)
+     - release 3.0 (run 25)
+   * - core clock
+     - 7.407 ns (135 MHz)
+     - 6.667 ns (150 MHz)
+   * - setup slack, CCLK, slow corner
+     - +0.887 ns
+     - +0.542 ns
+   * - setup slack, SCLK / DCLK / PCLK, slow corner
+     - +4.889 / +1.901 / +5.823 ns
+     - +3.804 / +1.852 / +5.512 ns
+   * - nearest path classes, slow corner
+     - pilot buffer SRAM read; at the grade's clocks 18 classes under 0.3 ns (run 23)
+     - input FIFO SRAM read +0.540 ns, pilot buffer SRAM read +0.593 ns, core from +0.695 ns
+   * - hold slack, fast corner, both modes
+     - +0.119 ns
+     - +0.113 ns
+   * - recovery, slow corner
+     - +1.687 ns
+     - +1.476 ns
+   * - removal, fast corner, func / shift
+     - +0.268 / +0.165 ns
+     - +0.272 / +0.216 ns
+   * - power, sign-off check
+     - 30.78 mW at 45 Mbaud
+     - 34.26 mW at 50 Mbaud
+   * - power, SRAMs counted in full
+     - 35.77 mW
+     - 39.78 mW
+   * - synthesized cells
+     - 33,742
+     - 34,139
+   * - placed cells (without fill and decoupling cells)
+     - 40,708
+     - 41,311
+   * - clock buffers
+     - 1,238
+     - 1,159
+   * - cell area
+     - 690,820 um2
+     - 696,915 um2
+   * - utilization of the core with the SRAMs, routed
+     - 59.9%
+     - 60.2%
+   * - clock insertion, slow / fast (latest domain mean)
+     - 2.15 / 0.93 ns
+     - 2.24 / 0.98 ns
+   * - clock skew, slow / fast (worst domain)
+     - 0.13 / 0.11 ns
+     - 0.19 / 0.11 ns
+   * - ``scan_en`` hold left to the chip, fast
+     - +0.334 ns
+     - +0.279 ns
+   * - sample port setup left to the chip, slow
+     - 4.886 ns of 11.111
+     - 3.815 ns of 10.0
+   * - static drop, worst rail (250 um feed)
+     - 0.063%
+     - 0.100%
+
+The setup slacks of SCLK, DCLK and PCLK are the worst path of each clock in the path class
+report on sign-off's parasitics, and the clock figures come from the clock tree report.
+
+Views
+~~~~~
+
+The checksums are those of ``build/handoff/check.txt`` of run 26. The GDS holds the time of
+its merge in its headers, so its checksum changes with every build. Its geometry compared equal with that of the working tree's build
+(run 25), and every other view came out byte for byte the same in both builds. The constraint
+files of both modes and every timing model are new, since the clocks changed.
+
+.. code-block:: text
+
+   clock to sym_valid, func models: slow 3.258 ns, typ 2.036 ns, fast 1.373 ns
+   clock to scan_out[0], shift models: slow 3.188 ns, typ 1.979 ns, fast 1.318 ns
+   handoff: PASS views
+   handoff: PASS func
+   handoff: PASS shift
+   handoff: PASS model_func
+   handoff: PASS model_shift
+   7b37730842570059702f1c406f7274254a8e5c27d348d8dc9d720b79e6c55f25  maloja_sync.gds
+   8ba08374a927791e0574c9cc78b973b640d2bbfbf2a6a86ee237338f460f9898  maloja_sync.lef
+   d837c3170d74098ad95d7af60e09dc92c015905110a08ca2c96488c26653f0d0  maloja_sync.v
+   796619d41a8b6c3f6503d1007303f41d7bec3fb02640d79568083bb69c8e0725  maloja_sync_slow.spef
+   b126544a4f0f7f84bd81f57f1b13df0469d0e8f546f5be44a8249867fe1bff7f  maloja_sync_fast.spef
+   54c53d7d0d7e21b70bd9a5e12f1d3c5735221991557f2b4167131088a191edc3  maloja_sync_slow.lib
+   7f1739836b35d1c8ef80a2ffd7402cf7761973fbad2be649b6cb0ceeeb486818  maloja_sync_typ.lib
+   ed54394dfaf670d8c3f511aa7bdab0a148fb0022d8253ec13f9007b9ab1e6fe4  maloja_sync_fast.lib
+   f5366bc2e49ef93cca7ace5ad8fbc8a8c07d26d08b251f644b88869139a1cb85  maloja_sync_shift_slow.lib
+   7853f6962da93f4b1ec33f5a0332a086a5c4592d28d11b700a69b0d61776fa4d  maloja_sync_shift_typ.lib
+   7c1b7fa7bfc3b20332fb1cb632c7600bf1776c24ee2f7748ca17af72ff661974  maloja_sync_shift_fast.lib
+   f8bb6d4d3a1ae0d5df415d23fd566220c10f4a9da5873677d25a2f37ff370156  maloja_sync_func.sdc
+   efa112eb272a2d6ba9c7defbb223f6973521a7c21c5b538bb6c670b30b662ba9  maloja_sync_shift.sdc
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The sign-off power check weighs the SRAMs' enable states as if independent, which reads the
+  macros 5.5 mW low on the workload. ``make signoff`` corrects the total from the activity and
+  holds it to the goal; the chip's budget should use 39.8 mW at 150 MHz.
+- Frames without pilots rely on a decision-directed tracker, which slips at low Es/N0, so
+  carriers below the points of release 1.0's list need pilots (design review G1).
+- With a verify count of 0, 16APSK data at the reset SOF threshold can reach the threshold away
+  from the SOFs, so a search can lock at a false SOF (design review V2).
+- Four of the mutant check's 30 mutants and one of its 20 in control logic survive, each unable
+  to change an output, as in release 2.0. The pilot phase unit test catches the control one.
+- Only the clock-stop run was simulated with the routed delays, and only with each data input
+  at its clock's mean arrival. With 50% sources the shortest gated phase is 46.9% of the period
+  at the slow corner, so a source near the 45% that the integration notes allow leaves less.
+- The static drop figures assume a chip TopMetal2 grid crossing the block's straps at 250 um
+  (and 500 um as an estimate); the chip's real grid is not known yet.
+
 Release 2.0
 -----------
 

@@ -32,6 +32,9 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 21   b105115  GDS, sign-off PASS  +0.526    0         +0.105     7 (first)  0 / 0  690,820 um2, 59.9 %
 22   b105115  release, PASS       +0.526    0         +0.105     7 (first)  0 / 0  690,820 um2, 59.9 %
 24   129115a  routed, 150 MHz     +0.352    0         +0.105     1 (first)  0 / -  665,339 um2, 58.6 % placed
+25   3c621a0  GDS, sign-off PASS  +0.352    0         +0.105     1 (first)  0 / 0  696,915 um2, 60.2 %
+26   ce819fa  GDS, sign-off PASS  +0.352    0         +0.105     1 (first)  0 / 0  696,915 um2, 60.2 %
+27   ce819fa  release, PASS       +0.352    0         +0.105     1 (first)  0 / 0  696,915 um2, 60.2 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -66,9 +69,11 @@ Records of the runs that decided something:
 - ``speed_grade.rst``: runs 23 and 24, release 2.0's layout timed and measured at the 150 MHz
   grade's clocks, the trial of the flow at the grade's constraints, and the bench at the
   grade's clocks.
-- ``timed_simulation.rst``: the clock-stop run on the routed netlist of the grade's trial
-  layout with the delays of the slow and fast corners, and the input timing that the bench
-  needs for it.
+- ``timed_simulation.rst``: the clock-stop run on the routed netlist of the grade's layout
+  (run 24's, and release 3.0's, which is the same) with the delays of the slow and fast
+  corners, and the input timing that the bench needs for it.
+- ``release3.rst``: runs 25 to 27, release 3.0 at the 150 MHz grade, its path classes against
+  runs 23 and 24, and the release build.
 
 Run 7 was ``make signoff`` in a fresh clone with an empty build folder. It rebuilt the same
 layout as run 6 and gave the same sign-off figures and verdict (open on the mutant score), and
@@ -105,6 +110,13 @@ and power checks on release 2.0's routed layout at the 150 MHz grade's clocks. R
 flow from the RTL at the grade's constraints, through routing and the routed reports, judged by
 the same two checks; its row gives the flow's own figures at 6.667 ns, and no deck ran on it.
 
-``layout.png`` shows the routed block of run 20 without Metal1 to Metal3 and the fill cells.
-``signoff.csv`` holds the figures of the last recorded sign-off run, run 20. Release 1.1's
+Runs 25 to 27 build release 3.0, the 150 MHz grade, from the RTL with the whole flow at the
+grade's constraints. Run 25 renewed the record in the working tree, run 26 is the release 3.0
+build in a fresh clone, and run 27 the sign-off command's release run on it
+(``release3.rst``). All three layouts are byte for byte run 24's, so the flow's figures in
+their rows are run 24's; in each the first global route left one edge one track over its
+derated capacity with the real tracks free, and detailed routing ended clean.
+
+``layout.png`` shows the routed block of run 25 without Metal1 to Metal3 and the fill cells.
+``signoff.csv`` holds the figures of the last recorded sign-off run, run 25. Release 1.1's
 record of the first ECO's configuration is at the tag ``v1.1``.
