@@ -9,7 +9,7 @@ Release 3.0 is the 150 MHz speed grade of the block: CCLK at 6.667 ns and SCLK a
 release 2.0's RTL, bit-exact at its ports, on the same die with the same pins and macro
 placement, built by the whole flow at the grade's constraints, so the chip takes it in place
 of release 2.0 and can run it at either grade. The RTL is release 2.0's, frozen at commit
-814b976. The release commit is tagged ``v3.0``. The views below were built by
+814b976. The release commit is e39141c, tagged ``v3.0``. The views below were built by
 ``make signoff`` in a fresh clone of commit ce819fa with an empty build folder (run 26).
 
 The sign-off command's verdict on that build was ``SIGNOFF PASS`` with its record check
