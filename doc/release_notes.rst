@@ -36,8 +36,9 @@ Changes against release 2.0
   ``make compare-floorplan`` compares the die, pins and macros with another release's DEF.
   ``make bench``, the clock-stop gate check and the port tables take their periods from the
   design description.
-- The speed grade analysis targets of the first part of the work are retired; their record
-  stays in the run records. Release 2.0's configuration builds from its tag ``v2.0``.
+- The speed grade's analysis targets (``make grade``) are retired, since the main line is now
+  the grade; their record stays in the run records. Release 2.0's configuration builds from
+  its tag ``v2.0``.
 
 .. list-table::
    :header-rows: 1
