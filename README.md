@@ -110,8 +110,8 @@ changes.
 ## Release 3.0
 
 Release 3.0, the 150 MHz speed grade, is commit `e39141c`, tagged `v3.0`, with the views
-of run 26 (built from commit `ce819fa`; the later commits add documents and run records and
-change nothing that the build makes). The sign-off command's release run on run 26's build
+of run 26 (built from commit `ce819fa`; the later commits add the timed simulation, the
+floorplan comparison, documents and run records, and change nothing that the build makes). The sign-off command's release run on run 26's build
 (run 27, `--release`) ended `SIGNOFF PASS`. [doc/release_notes.rst](doc/release_notes.rst)
 lists the changes against release 2.0 with a table of figures, the checksums of the views and
 the known limitations. The chip's top-level owner finds the reset and clock-stop timing in
