@@ -35,6 +35,7 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 25   3c621a0  GDS, sign-off PASS  +0.352    0         +0.105     1 (first)  0 / 0  696,915 um2, 60.2 %
 26   ce819fa  GDS, sign-off PASS  +0.352    0         +0.105     1 (first)  0 / 0  696,915 um2, 60.2 %
 27   ce819fa  release, PASS       +0.352    0         +0.105     1 (first)  0 / 0  696,915 um2, 60.2 %
+28   2ceac21  GDS, sign-off FAIL  +0.526    0         +0.105     7 (first)  0 / 0  690,820 um2, 59.9 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -116,6 +117,12 @@ build in a fresh clone, and run 27 the sign-off command's release run on it
 (``release3.rst``). All three layouts are byte for byte run 24's, so the flow's figures in
 their rows are run 24's; in each the first global route left one edge one track over its
 derated capacity with the real tracks free, and detailed routing ended clean.
+
+Run 28 was ``make signoff`` in a fresh clone of the tag ``v2.0`` with an empty build folder,
+to show that release 2.0 still builds. Its routed DEF and netlist came out byte for byte run
+21's, so its flow figures are run 21's, and 29 checks passed with the record equal to run 20's.
+The lock check failed on ``tb/maloja_sync_tb.sv``, because the locked testbench is now release
+3.0's, and the verdict was ``SIGNOFF FAIL`` on that check alone (``release3.rst``).
 
 ``layout.png`` shows the routed block of run 25 without Metal1 to Metal3 and the fill cells.
 ``signoff.csv`` holds the figures of the last recorded sign-off run, run 25. Release 1.1's

@@ -141,6 +141,27 @@ equal to run 25's:
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS maloja_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+Run 28: release 2.0 rebuilt
+---------------------------
+
+Run 28 was ``make signoff`` in a fresh clone of the tag ``v2.0`` (commit ``2ceac21``) with an
+empty build folder, to show that release 2.0 still builds from its commit with its own
+configuration. It took 50 minutes. The routed DEF (``367e3a61...``) and netlist
+(``8c17d981...``) came out byte for byte run 21's, and the project's own checks passed. The
+sign-off run failed on one check:
+
+.. code-block:: text
+
+   FAIL  lock         2 of 3 items passed, 1 s
+           fail files: 1 of 74 locked files are missing or changed: tb/maloja_sync_tb.sv
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL maloja_sync (not signed off): 29 passed; failed: lock; not applicable: frozen, rebuilt, levels, faults
+
+The locked testbench is now release 3.0's, which takes each clock's period as a run-time
+setting, and the lock check compares a project with the lock of today. Every other check
+passed, with the record equal to run 20's, so release 2.0's build and figures stand as
+released.
+
 What was not run
 ----------------
 

@@ -125,7 +125,11 @@ Release 2.0 is commit `2ceac21`, tagged `v2.0`, with the views of run 21 (built 
 `SIGNOFF PASS`. Its configuration, at CCLK 7.407 ns and SCLK 11.111 ns with a power goal of
 37.3 mW, is not on the main line any more. To rebuild it, check out the tag (or the commit) in
 a fresh clone with an empty build folder and run `make signoff`, which builds release 2.0's
-layout from the RTL and signs it off with its own configuration (run 21 took 72 minutes).
+layout from the RTL and signs it off with its own configuration. Run 28 did so at the tag in 50
+minutes: the routed DEF and netlist came out byte for byte run 21's, and every check but one
+passed with the record equal to run 20's. The lock check fails there, since the locked
+testbench is now release 3.0's, whose clock periods are run-time settings, so such a rebuild
+ends `SIGNOFF FAIL` on that check alone.
 
 ## Release 1.1
 
