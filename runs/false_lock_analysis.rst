@@ -25,8 +25,9 @@ timing loop model at the reset gains turns the samples into the symbols that the
   270 symbols of data, and the metrics of the window that ends at each SOF.
 * Search runs: both releases' frame synchronizer models (release 3.0's ``model/`` and the
   patched copy's) on the same symbols, with the search restarted at fixed intervals, on a million
-  or more slots of data a point (3.5 million for QPSK at -2.35 dB and 1.3 million for 8PSK at
-  5.5 dB, so that release 3.1 spends at least a million slots in search), and on 300 short frames
+  or more slots of data a point (3.5 million for QPSK at -2.35 dB, 1.3 million for 8PSK at 5.5 dB
+  and 1.1 million for 16APSK at 9 dB, so that release 3.1 spends at least a million slots in
+  search), and on 300 short frames
   with pilots a point. A lock counts as false when its frame did not start within two slots of
   an SOF's, which is how closely the timing loop's sample positions place each SOF.
 
@@ -83,7 +84,7 @@ The 7 to 9 SOFs of 3,000 below 320 at 20 dB read metrics of 2 to 53, which point
 measurement's slot alignment at a slip of the timing loop rather than to the correlator. They
 were not examined further and count as missed for both releases alike. At the low points noise lifts the data's metric and, through the 6-bit cut of the symbols and
 products, lowers the SOF's. In search runs on data with a verify count of 0, release 3.0 locked
-falsely 73 times in 266,000 search slots of 8PSK at 5.5 dB, 33 times in 655,000 search slots of
+falsely 73 times in 266,000 search slots of 8PSK at 5.5 dB, 36 times in 700,000 search slots of
 16APSK at 9 dB, once in about a million slots at 20 dB in 8PSK and in
 16APSK, and 173 times in 16,800 search slots of QPSK at -2.35 dB. Each false lock passed one or
 two bridged frames flagged VALID. With a verify count of 1 or more, release 3.0 locked falsely
@@ -230,16 +231,15 @@ data windows do not contain.
      - 0 in 1,000,135
    * - 16APSK 9 dB
      - 0
-     - 33 in 654,821
-     - 0 in 997,191
+     - 36 in 699,775
+     - 0 in 1,096,807
    * - 16APSK 9 dB
      - 1, 2
-     - 0 in 842,592
-     - 0 in 997,191
+     - 0 in 917,992
+     - 0 in 1,096,807
 
-The 16APSK 9 dB run of release 3.1 spent 997,191 of its million slots in search, just short of a
-million. Release 3.0 spends far fewer slots in search, because each false start holds it in
-lock or verify.
+Release 3.0 spends fewer slots in search than release 3.1 on the same symbols, because each false
+start holds it in lock or verify.
 
 .. list-table:: Search runs on 300 short frames a point: true locks of all searches, false locks, mean slots from the restart to a true lock
    :header-rows: 1
