@@ -10,7 +10,9 @@ A third independent review, of the tracker for frames without pilots, the T1 fix
 gating, gave G1 to G9. V1 and V2 were found while the testbench was extended for the mutant check.
 A fourth independent review, of release 2.0's power changes to the RTL (the estimator's lag
 gate, the correlator window and the SRAM enables), gave P1 to P10. P11 is the delay line ring,
-which came after that review.
+which came after that review. A fifth independent review, of release 3.1's header check in the
+frame synchronizer (the fix plan with its RTL and model change, against the requirements and
+the specification), gave H1 to H7.
 Each
 row gives the failing case, its severity, the fix now in the plan or the reason for none, and the
 check that covers it. Bench runs are named by their plusargs.
@@ -380,8 +382,11 @@ check that covers it. Bench runs are named by their plusargs.
        4, 11, 14 and 56 of seeds 1 to 64, each in one slot (661, 24,684, 22,329 and 8,964) at
        324 to 328. At its committed seed 17 it stays at 293 or below.
      - medium
-     - Open in the design. The resets and overflow cases use seeds without false hits, and
-       the generator checks both for them.
+     - Open in release 3.0. Release 3.1 checks every SOF found in search or verify against the
+       pair structure of the PLS code before it acts on it (specification, frame synchronizer
+       unit, section Header check). The false-lock analysis found no false lock at any verify
+       count in a million or more search slots at every point but QPSK -2.35 dB, where a verify
+       count of 0 still locks falsely (108 in 834,158 search slots) and 1 or more is needed.
      - case generator of ``test=resets``, ``test=overflow`` and the soft reset runs, which stops
        on the overflow case at seed 4 (slot 661). Generated without the check at seeds 4, 11, 14
        and 56, the overflow case passes the ``overflow``, ``soft_reset_sclk`` and
@@ -392,7 +397,9 @@ check that covers it. Bench runs are named by their plusargs.
        began just before slot 8,964 and locked there at 324. On the committed case the same run
        passes at bench seeds 13 to 204. The check uses a model run from reset, while a search
        after a break sees the metric a few counts apart (324 against 326 at that slot), and it
-       keeps no margin below the threshold.
+       keeps no margin below the threshold. Release 3.1: the ECO's bench runs on these cases,
+       made without the screen, which fail on release 3.0's RTL and pass on release 3.1's RTL
+       and routed netlist, the frame synchronizer unit test, and the false-lock analysis.
    * - P1
      - The estimator's lags now run on a gate of their own, open in slots with a pilot product or
        a readout shift. A ring that is stopped for a whole slot must end it in the state that the
@@ -478,3 +485,65 @@ check that covers it. Bench runs are named by their plusargs.
        The output register reads the tap only at the slot's end.
      - bench (all 12 runs), frame sync unit test, old-against-new check in
        ``tests/units/power_equivalence``
+   * - H1
+     - The frame synchronizer unit test never failed a header check: its seven checks all passed,
+       the smallest pair metric being 476 against bounds of 337 to 382. RTL mutants that never
+       reject, that turn one pair's sign, or that drop the pilot bit passed it.
+     - high
+     - The unit test gains 20,000 random symbols at 1.2 times the radius under a verify count of
+       0 with a restart every 157 slots (40 false SOFs dropped by a failed check or a restart),
+       and a header with four PLS pairs inverted whose threshold puts the check's bound exactly
+       at its pair metric. The never-reject, one-sign and greater-than mutants now fail it.
+     - frame synchronizer unit test of release 3.1
+   * - H2
+     - The resets run's landing sweep took the first state other than search as the outcome. A
+       set landing with the old threshold and the new verify count of 0 used to show lock at
+       once, but now shows verify for the 64 slots of the check and lock only after it, so the
+       sweep would have accepted it. The case generator's sweep check could not tell either.
+     - medium
+     - The sweep reads the state on for 100 slots after it leaves search and keeps the highest,
+       and the generator requires lock to come more than 126 slots after verify.
+     - bench ``test=resets`` and the case generator in release 3.1's copy
+   * - H3
+     - A frame whose check has lock as its target is marked LOCKED from its first symbol, so
+       with a verify count of 0 the carrier loop takes a step from the SOF of every candidate
+       that the check then rejects. At QPSK -2.35 dB a candidate comes about every 140 slots,
+       which by the carrier loop's equations walks the integrator by about 7e-4 cycle a symbol
+       over an acquisition (derived, not simulated).
+     - medium
+     - Kept, so that the output for a true SOF stays exactly release 3.0's. Release 3.0 took the
+       same step at every false lock. Candidates are that frequent only where a verify count of
+       0 is not safe anyway, and the interface specification asks for 1 or more there.
+     - not covered by a test
+   * - H4
+     - The figures hold at the nominal input level only. At 1.5 times the level 16APSK data at
+       20 dB passed SOF and check together in 4e-4 of windows (an AWGN stand-in without the
+       timing loop), so a search with a verify count of 0 can lock falsely again.
+     - medium
+     - The interface specification and the analysis record state the level range over which the
+       figures hold, and ask for a verify count of 1 or more where the level control is not
+       sure.
+     - false-lock analysis, section Input level
+   * - H5
+     - The plan changed only RTL and model. The frame synchronizer document, the interface
+       specification (SYNC_CONFIG, STATUS, FRAME_COUNT, APPLIED_FRAME), this table and the
+       release notes still described release 3.0.
+     - medium
+     - All written for release 3.1, each saying what release 3.0 did.
+     - this table, the specification and the interface specification
+   * - H6
+     - The pilot bit turns all 32 pair signs alike, which leaves the magnitude of the sum as it
+       is, so the planned XOR with the pilot setting did nothing and would give an equivalent
+       mutant.
+     - low
+     - Dropped. The check needs no setting.
+     - frame synchronizer unit test (pilots on and off)
+   * - H7
+     - Some figures of the plan were stated more firmly than the sample allows: a count of 0 in
+       a million windows bounds a rate only below about 3e-6, the rates below that rest on the
+       independence of the SOF and pair windows, and the detection at QPSK -2.35 dB ignored the
+       64 slots after each candidate in which the search is blind.
+     - low
+     - The analysis record states the bounds, marks the estimates and gives the search runs'
+       true locks with the blind time in them.
+     - false-lock analysis

@@ -193,8 +193,9 @@ the 90 header symbols and ``sym_pilot`` marks each of the 36 symbols of a pilot 
 ``OUTPUT_CONFIG[0]`` set, pilot symbols are not presented and the frame is 36 symbols shorter for
 each pilot block.
 
-Symbols reach the port only once the frame synchronizer has declared lock, starting with the
-first frame that starts after lock, and every symbol of a frame is presented in order (header,
+Symbols reach the port only once the frame synchronizer has declared lock (see `Frame
+synchronization`_), starting with the first frame that starts after lock, and every symbol of
+a frame is presented in order (header,
 data and pilot symbols). A frame is cut short only by a flush, a reset or an overflow, and the
 next symbol presented after a cut is always a ``sym_sof``. The decoder can therefore treat every
 ``sym_sof`` as a new frame and drop a frame whose length is short. The frame lengths at the port
@@ -242,6 +243,40 @@ are those of the DVB-S2 physical layer:
 The symbols presented are a fixed function of the samples taken and of the registers, together
 with the frame at which each CCLK setting was applied. Stalls, clock stops and back-pressure
 never change them, which is what lets the reference model check the block symbol by symbol.
+
+Frame synchronization
+---------------------
+
+The frame synchronizer searches the symbol stream for the 26-symbol SOF with a correlator, and a
+slot whose correlator metric reaches SOF_THRESHOLD starts a frame. Every SOF that starts a frame
+in search, and every SOF that confirms one at the expected place in verify, must then pass a
+header check on the 64 PLS symbols that follow it. The PLS code sends each of its 32 bits twice,
+the second time inverted when pilots are on, so after the PLS scrambling the product of each
+pair of symbols has a sign that is the same for every MODCOD and frame size. The check sums the
+32 pair products and passes when the sum's magnitude reaches SOF_THRESHOLD plus an eighth of
+it, taken at the SOF. It needs no setting, and a wrong pilot setting does not change it.
+
+While the check runs, for 64 symbols, STATUS[1:0] reads 1 (verify). A failed check sends the
+frame synchronizer back to search at once. A passed one declares lock if the verify count has
+been reached, that is at the first SOF with a verify count of 0 and at the last confirming SOF
+otherwise, and else verify goes on. A verify count of 0 therefore declares lock 64 symbols
+after the SOF, where release 3.0 declared it at the SOF and checked nothing. The first frame
+after lock is never presented at the symbol port, so no symbol of a frame whose check fails
+reaches it. In lock, SOFs are not checked, and misses are bridged as before.
+
+The reference model gives these figures at the nominal input level (sample radius 64 for unit
+symbol energy), SOF_THRESHOLD at its reset value and random data. At every verify count,
+including 0, no false lock was seen in a million or more search slots at 20 dB Es/N0 in each
+modulation, at 5.5 dB in 8PSK and at 9 dB in 16APSK, where release 3.0 at a verify count of 0
+locked falsely 73 times in 266,000 search slots of 8PSK at 5.5 dB. A false lock with a verify
+count of 0 becomes possible again (estimated at more than one in 10 million search slots) with a
+threshold below about 250 at 20 dB, 290 for 16APSK at 9 dB and 320 for 8PSK at 5.5 dB, and
+already at 1.2 times the nominal level (+1.6 dB), where data passes SOF and check together in 1
+to 40 windows in a million. The figures therefore rest on the front end's level control. Near
+QPSK's lowest DVB-S2 point (-2.35 dB) no threshold makes a verify count of 0 safe, since the
+data reaches the SOF threshold in about one slot of a hundred there. That needs a verify count
+of at least 1, which gave no false lock in 1.27 million search slots. The run record of the
+false-lock analysis has the tables.
 
 Rated symbol rate
 -----------------
@@ -372,8 +407,8 @@ sit in the PCLK domain and are reset by ``rst_n`` alone.
      - SYNC_CONFIG
      - RW, CCLK
      - 0x00000302
-     - [3:0] verify count (0 declares lock at the first SOF found, which in 16APSK at the
-       reset threshold can be a false one). [11:8] misses before the return to search.
+     - [3:0] verify count, the SOFs confirmed one frame apart after the first before lock is
+       declared (see `Frame synchronization`_). [11:8] misses before the return to search.
    * - 0x028
      - FREQ_AVERAGE
      - RW, CCLK
@@ -393,7 +428,7 @@ sit in the PCLK domain and are reset by ``rst_n`` alone.
      - STATUS
      - RO
      - 0
-     - [1:0] frame sync state (0 search, 1 verify, 2 lock). [8] CONFIG_BUSY.
+     - [1:0] frame sync state (0 search, 1 verify or header check, 2 lock). [8] CONFIG_BUSY.
    * - 0x038
      - STICKY
      - R/W1C
@@ -433,12 +468,14 @@ Status bits read as follows:
 * STATUS[1:0], FRAME_COUNT, APPLIED_FRAME and FREQUENCY are sampled on CCLK, so while CCLK is
   stopped they hold the values from before the stop. ``STATUS[8]`` stays 1 while a write to a
   stopped domain waits to land.
-* FRAME_COUNT is 0 after ``rst_n`` or a CCLK soft reset. It is set to 0 when lock is declared
-  and counts every frame start while locked, so the first frame presented reads 1. Through
-  verify and search it holds its last value until the next lock.
+* FRAME_COUNT is 0 after ``rst_n`` or a CCLK soft reset. It is set to 0 when lock is declared,
+  at the end of the header check of the frame that locks, and counts every frame start while
+  locked, so the first frame presented reads 1. Through verify and search it holds its last
+  value until the next lock. Release 3.0 set it to 0 at the first symbol of that frame.
 * APPLIED_FRAME is reset by ``rst_n`` alone. While the frame synchronizer searches, a set
   applies at once and APPLIED_FRAME records the FRAME_COUNT held at that time, so it is
-  meaningful only for sets applied while locked.
+  meaningful only for sets applied while locked. A set that applies at the start of the frame
+  that locks records the count held from before the lock (release 3.0 recorded 0 there).
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~

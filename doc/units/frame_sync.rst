@@ -1,7 +1,7 @@
 Frame synchronizer
 ==================
 
-The frame synchronizer (``frame_sync``) finds the DVB-S2 physical-layer frames in the symbol stream of the timing loop and marks every symbol with its place in the frame. A differential correlator compares the last 26 symbols with the start-of-frame (SOF) field in every slot. Its cheap magnitude is held against a register threshold, and a small state machine goes from search through verify to lock. Once a frame start is accepted, counters set by the modulation, frame size and pilot mode follow the header, the slots and the pilot blocks, and the PL descrambler turns every symbol after the header back by its Gold-code rotation. The framing follows ETSI EN 302 307-1, clause 5.5 (PL framing).
+The frame synchronizer (``frame_sync``) finds the DVB-S2 physical-layer frames in the symbol stream of the timing loop and marks every symbol with its place in the frame. A differential correlator compares the last 26 symbols with the start-of-frame (SOF) field in every slot. Its cheap magnitude is held against a register threshold, and a small state machine goes from search through verify to lock. From release 3.1 every SOF found in search or verify must also pass a header check on the PLS code before the state machine acts on it. Once a frame start is accepted, counters set by the modulation, frame size and pilot mode follow the header, the slots and the pilot blocks, and the PL descrambler turns every symbol after the header back by its Gold-code rotation. The framing follows ETSI EN 302 307-1, clause 5.5 (PL framing).
 
 Because the SOF is only recognised at its last symbol, the unit delays the symbols by a fixed 30 slots before its output register. The flags of the SOF symbols can then be set once the correlator peak has been seen. The Python class ``FrameSync`` in ``model/frame_sync.py`` reproduces every output in every slot, and ``model/plframe.py`` holds the framing helpers that both the model and the vector generator use.
 
@@ -97,14 +97,30 @@ The signs ``s_1`` to ``s_25`` are:
 
    - - - - + + + + - + + + - + + - - + - - + - + + -
 
-A clean SOF gives a metric of about 400 to 450, depending on the angle of the frequency offset, because the cheap magnitude reads up to 12% high. Random data in the window gives a sum that is nearly Gaussian on each rail with an RMS of about 57 for QPSK, and somewhat more for 16APSK, whose outer ring is larger. The reset value of SOF_THRESHOLD is 320. With it, random QPSK data passes in about one window of 200,000, and a real SOF passes in nearly every frame at an Es/N0 of 12 dB and in five frames of six at 3 dB. The verify state rejects a false start within one frame. Note that the threshold is absolute and the metric grows with the square of the level, so it relies on the front end's level control. At twice the nominal radius the products saturate, and random QPSK data passes a threshold of 320 in about three windows of a hundred.
+A clean SOF gives a metric of about 400 to 450, depending on the angle of the frequency offset, because the cheap magnitude reads up to 12% high. Random data in the window gives a sum that is nearly Gaussian on each rail with an RMS of about 57 for QPSK, and somewhat more for 16APSK, whose outer ring is larger. The reset value of SOF_THRESHOLD is 320. With it, random QPSK data passes in about one window of 200,000, and a real SOF passes in nearly every frame at an Es/N0 of 12 dB and in five frames of six at 3 dB. In release 3.0 the verify state rejected a false start within one frame, and a verify count of 0 locked at it. From release 3.1 the header check below rejects it 64 slots after the start. Note that the threshold is absolute and the metric grows with the square of the level, so it relies on the front end's level control. At twice the nominal radius the products saturate, and random QPSK data passes a threshold of 320 in about three windows of a hundred.
 
 A window is a hit when ``metric >= threshold``, as an unsigned 16-bit compare.
+
+Header check
+------------
+
+The 64 PLS bits after the SOF are the 32 bits of the (32,6) code word of MODCOD and frame size, each sent twice, the copy inverted when pilots are on, and then XORed with a fixed scrambling sequence (EN 302 307-1, clause 5.5.2.4). For pair ``i`` the two bits are header bits ``26 + 2i`` and ``27 + 2i``, and they differ by the pilot bit XOR ``z_2i`` XOR ``z_2i+1``, with ``z`` the PLS scrambling sequence. The product of those two header symbols has an odd index ``m = 27 + 2i``, so by the rule above it is ``c j`` with ``c = 1 - 2 (pilot xor z_2i xor z_2i+1)``. Without the pilot bit these signs are known for every MODCOD, and the pilot bit turns all 32 of them alike, which leaves the magnitude of their sum unchanged. The check therefore needs neither the code rate, for which the block has no register, nor the pilot setting.
+
+After a frame start decided in search or in verify, the unit sums the 32 pair products with those signs. It takes them from the correlator's window, where in slot ``k`` of the check (``k = 0`` in the slot after the start) place 23 holds the product of header symbols ``26 + k`` and ``27 + k``, and adds it for even ``k``:
+
+.. code-block:: text
+
+   A = sum of t_i p_re(27 + 2i),  B = sum of t_i p_im(27 + 2i),  i = 0 .. 31
+   pair metric = max(|A|, |B|) + (min(|A|, |B|) >> 1)
+
+with ``t_i = -1`` where bit ``i`` of 0xCA93C1B9 is set and ``+1`` elsewhere. ``A`` and ``B`` fit in 12 bits. The check passes when the pair metric reaches ``threshold + (threshold >> 3)``, a 17-bit bound formed from the threshold of the slot that started the frame and kept from then on, so that a set applied at that start changes neither the SOF's decision nor its check. A clean header gives a pair metric of about 520, against about 400 for the SOF. The pair sum has 32 terms where the SOF has 25, so the bound is an eighth above the SOF's threshold.
+
+The check's sums are complete after slot 62 of the check. The pass bit is loaded in phase 0 of slot 63 and decided on in phase 1, and the state changes at the end of that slot, at the edge at which the output register takes header symbol 63, so no data symbol of the frame has left the unit. A frame whose check has lock as its target carries LOCKED from its first symbol, as in release 3.0, so that for a true SOF every output stays as it was. With a verify count of 0 the carrier loop therefore takes one step from the SOF of every frame whose check then fails (design review H3). The run record of the false-lock analysis gives the rates of false hits and passes on data and of missed SOFs at each modulation's 20 dB point and lowest DVB-S2 point.
 
 Synchronization states
 ----------------------
 
-The state machine decides once a slot, on the window whose metric was completed in the slot before. In search every hit starts a frame. In verify and lock only the window that ends exactly one frame length after the last accepted SOF is looked at, and a hit elsewhere is ignored.
+The state machine decides once a slot, on the window whose metric was completed in the slot before. In search every hit starts a frame. In verify and lock only the window that ends exactly one frame length after the last accepted SOF is looked at, and a hit elsewhere is ignored. A frame started in search or verify is in its header check for the next 64 slots, and the state is verify meanwhile.
 
 .. list-table::
    :header-rows: 1
@@ -114,10 +130,16 @@ The state machine decides once a slot, on the window whose metric was completed 
      - result
    * - search
      - hit (and no restart hold-off)
-     - frame starts; lock if the verify count is 0, else verify with no SOF confirmed
+     - frame starts, header check with lock as its target if the verify count is 0 (release 3.0 locked here at once)
    * - verify
      - hit at the expected SOF
-     - frame starts; one more SOF confirmed, and lock once that makes the verify count
+     - frame starts, header check; one more SOF confirmed, with lock as the check's target once that makes the verify count (release 3.0 locked here at once)
+   * - header check
+     - check passes, 64 slots after the start
+     - lock if that was the target, else verify goes on
+   * - header check
+     - check fails
+     - search at once, the frame's marking stops
    * - verify
      - miss at the expected SOF
      - search
@@ -131,9 +153,9 @@ The state machine decides once a slot, on the window whose metric was completed 
      - ``restart_search``
      - search at once, and a hold-off of 29 slots
 
-With the reset values (verify count 2, miss limit 3), lock is declared at the third SOF in a row and lost at the third expected SOF missed in a row. The hold-off after ``restart_search`` makes sure that a frame is only found in a window of symbols that all arrived after the restart, since the correlator window still holds symbols from before the flush. There is no hold-off after reset.
+With the reset values (verify count 2, miss limit 3), lock is declared 64 slots after the third SOF in a row, once its header check has passed, and lost at the third expected SOF missed in a row. The hold-off after ``restart_search`` makes sure that a frame is only found in a window of symbols that all arrived after the restart, since the correlator window still holds symbols from before the flush. There is no hold-off after reset.
 
-``frame_count`` is cleared when lock is declared and counts every later frame start in lock. It keeps its value when lock is lost.
+``frame_count`` is cleared when lock is declared, at the end of the header check (release 3.0 cleared it at the frame start), and counts every later frame start in lock. It keeps its value when lock is lost. A ``restart_search`` during a check ends the check.
 
 Frame counters
 --------------
@@ -181,7 +203,7 @@ Flags of ``maloja_pkg``, set on the symbol in the output register. A symbol that
    * - PILOTS_ON
      - every symbol of a frame with pilots
    * - LOCKED
-     - every symbol of a frame started in lock, including the frame at which lock is declared
+     - every symbol of a frame started in lock, and of a frame whose header check has lock as its target, from its first symbol, as release 3.0 marked the frame at which lock was declared
    * - REF
      - for known SOF symbols the quadrant ``q`` with the symbol equal to ``exp(j (pi/4 + q pi/2))``, that is ``(k mod 2) + 2 b_k``; 0 for pilots and every other symbol
 
@@ -257,5 +279,11 @@ Unit test
    * - three 8PSK normal frames with pilots
      - code 262141, threshold 340, verify 2, miss limit 3, written in mid-frame
      - 14 pilot blocks a frame while lock is kept
+   * - 20,000 random symbols at 1.2 times the radius with a restart every 157 slots, then two QPSK short frames without pilots
+     - code 5, threshold 320, verify 0, miss limit 1
+     - header checks that fail and checks ended by a restart, then lock at the first SOF (release 3.1)
+   * - two QPSK short frames with pilots, the first with four PLS pairs inverted
+     - code 9, threshold chosen so that the check's bound equals that header's pair metric, verify 0, miss limit 1
+     - a check that passes at exactly its bound (release 3.1)
 
-Before the simulation the script also holds the model to the transmitted frames. The SOF flag must fall on every frame start, a header bridged over a missed SOF (one in the random symbols) must carry no KNOWN or FIELD_LAST and at least one must occur, the REF of every known symbol must give the transmitted symbol, and the descrambled symbols of unit radius or more must lie within 0.6 rad of the transmitted ones turned by the carrier. A second run with one model value changed must fail. Extra arguments (``--seed``) go to the vector generator.
+Before the simulation the script also holds the model to the transmitted frames. The SOF flag must fall on every frame start, a frame started at a false SOF must lose its marking before header symbol 65, a header bridged over a missed SOF (one in the random symbols) must carry no KNOWN or FIELD_LAST and at least one must occur, the REF of every known symbol must give the transmitted symbol, and the descrambled symbols of unit radius or more must lie within 0.6 rad of the transmitted ones turned by the carrier. A second run with one model value changed must fail. Extra arguments (``--seed``) go to the vector generator.

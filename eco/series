@@ -1,0 +1,3 @@
+frame_sync.patch
+unit_test.patch
+bench_landing.patch
