@@ -32,6 +32,9 @@ POINTS = [(QPSK, 20.0), (QPSK, -2.35), (PSK8, 20.0), (PSK8, 5.5), (APSK16, 20.0)
 THRESHOLD = 320
 PAIR_THRESHOLDS = (160, 240, 320)
 
+# slots by which a frame start may miss the predicted slot of its SOF
+ALIGNMENT = 2
+
 # data spacing between headers in the header-rich streams
 HEADER_GAP = 270
 
@@ -254,7 +257,10 @@ def search_runs(model_dir, modulation, verify_count, tl_i, tl_q, true_starts, re
     """
     module = load_frame_sync(model_dir)
     synchronizer = module.FrameSync()
-    true_starts = set(int(slot) for slot in true_starts)
+    # the slots are aligned to the symbols through the timing loop's head positions, which is
+    # exact to one slot, so a start within ALIGNMENT slots of an SOF's is counted as that SOF's
+    true_starts = set(int(slot) + offset for slot in true_starts
+                      for offset in range(-ALIGNMENT, ALIGNMENT + 1))
     settings = {"cfg_modulation": modulation, "cfg_short": 1, "cfg_pilots": 1, "cfg_scrambling": 0,
                 "cfg_sof_threshold": THRESHOLD, "cfg_verify_count": verify_count,
                 "cfg_miss_limit": miss_limit}
@@ -291,6 +297,9 @@ def search_runs(model_dir, modulation, verify_count, tl_i, tl_q, true_starts, re
             else:
                 counts["false_locks"] += 1
                 false_lock = True
+                if true_starts:
+                    nearest = min(true_starts, key=lambda start: abs(start - start_slot))
+                    counts.setdefault("false_lock_offsets", []).append(int(start_slot - nearest))
             searching = False
         if state != 2:
             false_lock = False
@@ -362,6 +371,8 @@ def main():
                         help="search runs of the state machines instead of the metric statistics")
     parser.add_argument("--release", action="append", default=[],
                         help="NAME=MODEL_FOLDER of a release's model, for --machine")
+    parser.add_argument("--points", default="",
+                        help="comma list of point indices into POINTS (all by default)")
     parser.add_argument("--frames", type=int, default=0,
                         help="for --machine: streams of this many short frames in place of data")
     args = parser.parse_args()
@@ -371,6 +382,8 @@ def main():
         jobs = []
         for level in [int(value) for value in args.levels.split(",")]:
             for index, (modulation, es_n0_db) in enumerate(POINTS):
+                if args.points and str(index) not in args.points.split(","):
+                    continue
                 for verify_count in (0, 1, 2):
                     seed = 1000 * (index + 1) + level + 300
                     jobs.append((model_dirs, modulation, es_n0_db, verify_count, args.windows, level,
@@ -383,6 +396,7 @@ def main():
             for release in model_dirs:
                 counts = dict(line[release])
                 waits = counts.pop("slots_to_true_lock")
+                counts["false_lock_offsets"] = counts.get("false_lock_offsets", [])[:12]
                 counts["mean_slots_to_true_lock"] = round(float(np.mean(waits)), 1) if waits else None
                 line[release] = counts
             print(json.dumps(line))
