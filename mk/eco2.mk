@@ -1,0 +1,52 @@
+# Second ECO: release 3.1's RTL fix on release 3.0's routed database. The patched sources are
+# synthesized with release 3.0's script and constraints, and the layout stages each read the
+# database of the stage before from build/eco2, starting from a copy of build/flow/10_eco.odb.
+# The last stage keeps the flow's name 10_eco, so that the flow's extraction, reports and
+# hand-off scripts read it with FLOW_DIR set to build/eco2.
+ECO2_DIR := build/eco2
+ECO2_STAMPS := $(ECO2_DIR)/stamps
+ECO2_SERIES ?= eco/series
+ECO2_PATCHES = $(addprefix $(dir $(ECO2_SERIES)),$(shell sed -e 's/#.*//' $(ECO2_SERIES) 2>/dev/null))
+ECO2_TRACKED := $(shell git ls-files 2>/dev/null)
+
+.PHONY: eco2-source eco2-synth eco2
+
+# patched copy of the tracked files
+$(ECO2_STAMPS)/source.sha: FORCE
+	@test -f $(ECO2_SERIES) || { echo "eco2: FAIL, no patch series $(ECO2_SERIES)"; exit 1; }
+	@test -n "$(strip $(ECO2_PATCHES))" || { echo "eco2: FAIL, $(ECO2_SERIES) names no patch"; exit 1; }
+	@test -n "$(ECO2_TRACKED)" || { echo "eco2: FAIL, git lists no tracked file"; exit 1; }
+	@$(call content_stamp,$(ECO2_TRACKED) $(ECO2_SERIES) $(ECO2_PATCHES))
+
+# Patches must apply exactly, without fuzz, so that no hunk lands in the wrong place.
+$(ECO2_DIR)/source/design.json: $(ECO2_STAMPS)/source.sha
+	rm -rf $(ECO2_DIR)/source $(ECO2_DIR)/source.new
+	mkdir -p $(ECO2_DIR)/source.new
+	git ls-files -z | xargs -0 cp --parents -t $(ECO2_DIR)/source.new
+	for patch in $(ECO2_PATCHES); do \
+		echo "eco2: applying $$patch"; \
+		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO2_DIR)/source.new \
+			-i $(CURDIR)/$$patch || { echo "eco2: FAIL, $$patch does not apply"; exit 1; }; \
+	done
+	test -z "$$(find $(ECO2_DIR)/source.new -name '*.rej' -o -name '*.orig')"
+	mv $(ECO2_DIR)/source.new $(ECO2_DIR)/source
+	touch $@
+
+eco2-source: $(ECO2_DIR)/source/design.json
+
+# Synthesis of the patched RTL with release 3.0's script and constraints. The file list is
+# the patched design description's, and only the content of those files, the constraints and
+# the synthesis script make it run again.
+ECO2_RTL_LIST = python3 -c 'import json, sys; [print(sys.argv[1] + "/" + f) for f in json.load(open(sys.argv[1] + "/design.json"))["files"]]' \
+	$(ECO2_DIR)/source
+$(ECO2_STAMPS)/synth.sha: $(ECO2_DIR)/source/design.json FORCE
+	@$(call content_stamp,$(ECO2_DIR)/source/design.json $$($(ECO2_RTL_LIST)) $(SYNTH_SDC) $(TOOL_FILES))
+
+$(ECO2_DIR)/synth.v: $(ECO2_STAMPS)/synth.sha
+	$(ECO2_RTL_LIST) > $(ECO2_DIR)/rtl.f
+	rm -rf $(ECO2_DIR)/stages
+	$(call synthesize,$(ECO2_DIR)/rtl.f,$(SYNTH_SDC),$@.new,$(ECO2_DIR)/stages) > $(ECO2_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(ECO2_DIR)/synth.log; exit 1; }
+	mv $@.new $@
+
+eco2-synth: $(ECO2_DIR)/synth.v
