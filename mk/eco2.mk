@@ -50,3 +50,24 @@ $(ECO2_DIR)/synth.v: $(ECO2_STAMPS)/synth.sha
 	mv $@.new $@
 
 eco2-synth: $(ECO2_DIR)/synth.v
+
+# Layout stages. Each stamp holds its inputs' checksums with the stamp before it, and the first
+# stands on the release's own last stage.
+ECO2_SETUP := $(STAGE_SETUP) flow/parasitics.tcl
+eco2_stage = FLOW_DIR=$(ECO2_DIR) $(call layout,eco/$(1).tcl) >> $(ECO2_DIR)/$(1).log 2>&1 \
+	|| { tail -20 $(ECO2_DIR)/$(1).log; exit 1; }; grep "^eco2: $(1)," $(ECO2_DIR)/$(1).log
+
+$(ECO2_STAMPS)/patch.sha: $(ECO2_STAMPS)/synth.sha $(STAMP_DIR)/10_eco.sha FORCE
+	@$(call content_stamp,$(ECO2_STAMPS)/synth.sha $(STAMP_DIR)/10_eco.sha $(ECO2_SETUP) \
+		scripts/functional_eco.py eco/patch.tcl)
+
+# functional patch: the edit list from both netlists and the routed one, applied to a copy of
+# the release's database
+$(ECO2_DIR)/patch.odb: $(ECO2_STAMPS)/patch.sha $(ECO2_DIR)/synth.v $(FLOW_DIR)/synth.v $(FLOW_DIR)/final.def \
+		$(FLOW_DIR)/scan_chains.txt
+	cp $(FLOW_DIR)/10_eco.odb $(ECO2_DIR)/start.odb
+	python3 scripts/functional_eco.py --before $(FLOW_DIR)/synth.v --after $(ECO2_DIR)/synth.v \
+		--routed $(FLOW_DIR)/final.v --routed-def $(FLOW_DIR)/final.def --chains $(FLOW_DIR)/scan_chains.txt \
+		--liberty $(SLOW_LIBERTY) --edits $(ECO2_DIR)/patch_edits.tcl --chains-out $(ECO2_DIR)/scan_chains.txt \
+		--report $(ECO2_DIR)/patch_report.txt > $(ECO2_DIR)/patch.log 2>&1 || { tail -20 $(ECO2_DIR)/patch.log; exit 1; }
+	$(call eco2_stage,patch)
