@@ -60,6 +60,8 @@ eco2_stage = FLOW_DIR=$(ECO2_DIR) $(call layout,eco/$(1).tcl) >> $(ECO2_DIR)/$(1
 $(ECO2_STAMPS)/patch.sha: $(ECO2_STAMPS)/synth.sha $(STAMP_DIR)/10_eco.sha FORCE
 	@$(call content_stamp,$(ECO2_STAMPS)/synth.sha $(STAMP_DIR)/10_eco.sha $(ECO2_SETUP) \
 		scripts/functional_eco.py eco/patch.tcl)
+$(ECO2_STAMPS)/place.sha: $(ECO2_STAMPS)/patch.sha FORCE
+	@$(call content_stamp,$(ECO2_STAMPS)/patch.sha $(ECO2_SETUP) eco/layout_edit.tcl eco/place.tcl)
 
 # functional patch: the edit list from both netlists and the routed one, applied to a copy of
 # the release's database
@@ -71,3 +73,7 @@ $(ECO2_DIR)/patch.odb: $(ECO2_STAMPS)/patch.sha $(ECO2_DIR)/synth.v $(FLOW_DIR)/
 		--liberty $(SLOW_LIBERTY) --edits $(ECO2_DIR)/patch_edits.tcl --chains-out $(ECO2_DIR)/scan_chains.txt \
 		--report $(ECO2_DIR)/patch_report.txt > $(ECO2_DIR)/patch.log 2>&1 || { tail -20 $(ECO2_DIR)/patch.log; exit 1; }
 	$(call eco2_stage,patch)
+
+$(ECO2_DIR)/place.odb: $(ECO2_STAMPS)/place.sha $(ECO2_DIR)/patch.odb
+	rm -f $(ECO2_DIR)/place.log
+	$(call eco2_stage,place)
