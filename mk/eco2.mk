@@ -62,6 +62,8 @@ $(ECO2_STAMPS)/patch.sha: $(ECO2_STAMPS)/synth.sha $(STAMP_DIR)/10_eco.sha FORCE
 		scripts/functional_eco.py eco/patch.tcl)
 $(ECO2_STAMPS)/place.sha: $(ECO2_STAMPS)/patch.sha FORCE
 	@$(call content_stamp,$(ECO2_STAMPS)/patch.sha $(ECO2_SETUP) eco/layout_edit.tcl eco/place.tcl)
+$(ECO2_STAMPS)/route.sha: $(ECO2_STAMPS)/place.sha FORCE
+	@$(call content_stamp,$(ECO2_STAMPS)/place.sha $(ECO2_SETUP) eco/layout_edit.tcl eco/route.tcl)
 
 # functional patch: the edit list from both netlists and the routed one, applied to a copy of
 # the release's database
@@ -77,3 +79,7 @@ $(ECO2_DIR)/patch.odb: $(ECO2_STAMPS)/patch.sha $(ECO2_DIR)/synth.v $(FLOW_DIR)/
 $(ECO2_DIR)/place.odb: $(ECO2_STAMPS)/place.sha $(ECO2_DIR)/patch.odb
 	rm -f $(ECO2_DIR)/place.log
 	$(call eco2_stage,place)
+
+$(ECO2_DIR)/route.odb: $(ECO2_STAMPS)/route.sha $(ECO2_DIR)/place.odb
+	rm -f $(ECO2_DIR)/route.log
+	$(call eco2_stage,route)
