@@ -64,6 +64,8 @@ $(ECO2_STAMPS)/place.sha: $(ECO2_STAMPS)/patch.sha FORCE
 	@$(call content_stamp,$(ECO2_STAMPS)/patch.sha $(ECO2_SETUP) eco/layout_edit.tcl eco/place.tcl)
 $(ECO2_STAMPS)/route.sha: $(ECO2_STAMPS)/place.sha FORCE
 	@$(call content_stamp,$(ECO2_STAMPS)/place.sha $(ECO2_SETUP) eco/layout_edit.tcl eco/route.tcl)
+$(ECO2_STAMPS)/repair.sha: $(ECO2_STAMPS)/route.sha FORCE
+	@$(call content_stamp,$(ECO2_STAMPS)/route.sha $(ECO2_SETUP) eco/layout_edit.tcl eco/repair.tcl)
 
 # functional patch: the edit list from both netlists and the routed one, applied to a copy of
 # the release's database
@@ -83,3 +85,32 @@ $(ECO2_DIR)/place.odb: $(ECO2_STAMPS)/place.sha $(ECO2_DIR)/patch.odb
 $(ECO2_DIR)/route.odb: $(ECO2_STAMPS)/route.sha $(ECO2_DIR)/place.odb
 	rm -f $(ECO2_DIR)/route.log
 	$(call eco2_stage,route)
+
+$(ECO2_DIR)/10_eco.odb: $(ECO2_STAMPS)/repair.sha $(ECO2_DIR)/route.odb
+	rm -f $(ECO2_DIR)/repair.log
+	$(call eco2_stage,repair)
+$(addprefix $(ECO2_DIR)/,final.def final.v): $(ECO2_DIR)/10_eco.odb ;
+
+# parasitics, GDS and the routed timing of both modes, as for the release
+$(ECO2_DIR)/final_slow.spef $(ECO2_DIR)/final_fast.spef: $(ECO2_DIR)/final.spef
+$(ECO2_DIR)/final.spef: $(ECO2_DIR)/10_eco.odb flow/extract.tcl flow/parasitics.tcl
+	FLOW_DIR=$(ECO2_DIR) $(call layout,flow/extract.tcl) > $(ECO2_DIR)/extract.log 2>&1 \
+		|| { tail -20 $(ECO2_DIR)/extract.log; exit 1; }
+
+$(ECO2_DIR)/final.gds: $(ECO2_DIR)/final.def scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd design=$< -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+		-rd output=$(ECO2_DIR)/final.new.gds > $(ECO2_DIR)/gds.log 2>&1 || { tail -20 $(ECO2_DIR)/gds.log; exit 1; }
+	mv $(ECO2_DIR)/final.new.gds $@
+
+$(ECO2_DIR)/final_report_%.txt: $(ECO2_DIR)/final.spef flow/final_report.tcl constraints/%.sdc
+	FINAL_MODE=$* FLOW_DIR=$(ECO2_DIR) $(call layout,flow/final_report.tcl) > $(ECO2_DIR)/final_report_$*.log 2>&1 \
+		|| { tail -20 $(ECO2_DIR)/final_report_$*.log; exit 1; }
+
+# cells and nets against the release, and the cells that the patch needs
+$(ECO2_DIR)/eco_size.txt: $(ECO2_DIR)/final.def scripts/eco_size.py
+	python3 scripts/eco_size.py $(FLOW_DIR)/final.def $< --patch-report $(ECO2_DIR)/patch_report.txt --out $@
+
+eco2: $(ECO2_DIR)/final.gds $(ECO2_DIR)/eco_size.txt $(ECO2_DIR)/final_report_func.txt $(ECO2_DIR)/final_report_shift.txt
+	@grep -h "^func   CCLK  *slow   setup\|^func   CCLK  *fast   hold\|^shift  SHIFT_CLK *fast   hold" \
+		$(ECO2_DIR)/final_report_func.txt $(ECO2_DIR)/final_report_shift.txt
