@@ -114,3 +114,25 @@ $(ECO2_DIR)/eco_size.txt: $(ECO2_DIR)/final.def scripts/eco_size.py
 eco2: $(ECO2_DIR)/final.gds $(ECO2_DIR)/eco_size.txt $(ECO2_DIR)/final_report_func.txt $(ECO2_DIR)/final_report_shift.txt
 	@grep -h "^func   CCLK  *slow   setup\|^func   CCLK  *fast   hold\|^shift  SHIFT_CLK *fast   hold" \
 		$(ECO2_DIR)/final_report_func.txt $(ECO2_DIR)/final_report_shift.txt
+
+# Bad inputs that must fail: a series whose last patch was applied already, the patch stage's
+# edit list on the ECO's own database instead of the release's, and two equal netlists.
+ECO2_SELF_TEST := $(ECO2_DIR)/self_test
+.PHONY: eco2-self-test
+eco2-self-test: $(ECO2_DIR)/10_eco.odb
+	rm -rf $(ECO2_SELF_TEST) && mkdir -p $(ECO2_SELF_TEST)
+	cp $(ECO2_PATCHES) $(ECO2_SELF_TEST)
+	{ cat $(ECO2_SERIES); tail -1 $(ECO2_SERIES); } > $(ECO2_SELF_TEST)/series
+	! $(MAKE) --no-print-directory eco2-source ECO2_DIR=$(ECO2_SELF_TEST) ECO2_SERIES=$(ECO2_SELF_TEST)/series \
+		> $(ECO2_SELF_TEST)/source.log 2>&1
+	grep "eco2: FAIL, .* does not apply" $(ECO2_SELF_TEST)/source.log
+	cp $(ECO2_DIR)/10_eco.odb $(ECO2_SELF_TEST)/start.odb
+	cp $(ECO2_DIR)/patch_edits.tcl $(ECO2_SELF_TEST)/patch_edits.tcl
+	! FLOW_DIR=$(ECO2_SELF_TEST) $(call layout,eco/patch.tcl) > $(ECO2_SELF_TEST)/patch.log 2>&1
+	grep "eco2: .* exists already\|eco2: .* is not on" $(ECO2_SELF_TEST)/patch.log
+	! python3 scripts/functional_eco.py --before $(FLOW_DIR)/synth.v --after $(FLOW_DIR)/synth.v \
+		--routed $(FLOW_DIR)/final.v --routed-def $(FLOW_DIR)/final.def --chains $(FLOW_DIR)/scan_chains.txt \
+		--liberty $(SLOW_LIBERTY) --edits $(ECO2_SELF_TEST)/edits.tcl --chains-out $(ECO2_SELF_TEST)/scan_chains.txt \
+		--report $(ECO2_SELF_TEST)/report.txt > $(ECO2_SELF_TEST)/equal.log 2>&1
+	grep "eco: FAIL, the patched netlist changes no register" $(ECO2_SELF_TEST)/equal.log
+	@echo "eco2 self-test: every bad input fails as it must"

@@ -7,6 +7,8 @@ import pathlib
 import re
 
 FILL = re.compile(r"sg13g2_(fill|decap)_")
+# flops, clock gates and the buffers behind new gates, which join the clock tree
+CLOCK_CELLS = r"sg13g2_(s?dfrbp|slgcp)"
 
 
 def read_def(path):
@@ -60,12 +62,16 @@ def main():
     counts = collections.Counter()
     added_types = collections.Counter()
     removed_types = collections.Counter()
+    removed_names = []
+    clock_names = []
     for name, (cell, x, y, orientation) in after.items():
         kind = "fill" if FILL.match(cell) else "logic"
         if name not in before:
             counts[f"{kind} added"] += 1
             if kind == "logic":
                 added_types[cell] += 1
+                if re.match(CLOCK_CELLS, cell) or name.startswith("eco2_clkbuf"):
+                    clock_names.append(name)
             continue
         old_cell, old_x, old_y, old_orientation = before[name]
         if old_cell != cell:
@@ -78,6 +84,7 @@ def main():
             counts[f"{kind} removed"] += 1
             if kind == "logic":
                 removed_types[cell] += 1
+                removed_names.append(name)
     rerouted = sum(1 for name, digest in after_nets.items() if before_nets.get(name) != digest)
     gone = sum(1 for name in before_nets if name not in after_nets)
 
@@ -104,6 +111,10 @@ def main():
     lines += [f"  {cell} {count}" for cell, count in sorted(added_types.items())]
     lines += ["", "logic cells removed, by type:"]
     lines += [f"  {cell} {count}" for cell, count in sorted(removed_types.items())]
+    lines += ["", "logic cells removed, by name:"]
+    lines += [f"  {name}" for name in sorted(removed_names)]
+    lines += ["", "cells added to the clock tree, by name:"]
+    lines += [f"  {name}" for name in sorted(clock_names)]
     pathlib.Path(arguments.out).write_text("\n".join(lines) + "\n")
     print(f"eco2: size, {counts['logic added']} cells added, {counts['logic removed']} removed, "
           f"{counts['logic resized']} resized, {counts['logic moved']} moved, {rerouted} nets with new pins or wires, "

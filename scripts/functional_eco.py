@@ -898,6 +898,8 @@ def compare(before, after, solver, layout):
                     raise SystemExit(f"eco: FAIL, the clock of macro pin {name}/{pin} changes")
             elif not solver.equal(before, net, after, new_pins[pin]):
                 changes["macro"].append((name, pin, new_pins[pin]))
+    if not any(changes.values()):
+        raise SystemExit("eco: FAIL, the patched netlist changes no register, clock gate or macro input")
     return changes
 
 
