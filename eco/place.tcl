@@ -132,6 +132,30 @@ foreach inst $new_cells {
 }
 set held [hold_release_cells $block $release]
 global_placement -incremental -timing_driven
+
+# A new clock gate and the buffer behind it go to the middle of the flops they clock, which
+# keeps the branch's wires and its clock slew short. The placers leave them wherever the
+# flops' data pulls, at one end of a branch that can span 400 um.
+foreach name $new_names {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL" || [[$gate getMaster] findMTerm GCLK] eq "NULL"} continue
+    set buffer [lindex [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        expr {[$iterm getInst] eq $gate ? [continue] : [$iterm getInst]}
+    }] 0]
+    set x 0
+    set y 0
+    set flops 0
+    foreach iterm [[[lindex [$buffer getITerms] [lsearch -exact [lmap term [$buffer getITerms] { [$term getMTerm] getIoType }] OUTPUT]] getNet] getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        lassign [center [$iterm getInst]] flop_x flop_y
+        set x [expr {$x + $flop_x}]
+        set y [expr {$y + $flop_y}]
+        incr flops
+    }
+    if {!$flops} continue
+    $buffer setLocation [expr {round($x / $flops)}] [expr {round($y / $flops)}]
+    $gate setLocation [expr {round($x / $flops)}] [expr {round($y / $flops)}]
+}
 detailed_placement
 set distance 0.0
 set placed 0

@@ -15,7 +15,7 @@ import tempfile
 FANOUT_LIMIT = 8
 # A clock gate drives its flops through one buffer, as the clock tree builder left the
 # release's gates, so that the weak gate does not drive the flops' clock wires itself.
-CLOCK_BUFFER = "sg13g2_buf_4"
+CLOCK_BUFFER = "sg13g2_buf_8"
 PREFIX = "eco2_"
 SIMULATION_BITS = 512
 
