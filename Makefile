@@ -147,10 +147,10 @@ picture: $(FLOW_DIR)/final.def
 	convert $(FLOW_DIR)/layout.png -colors 32 -define png:compression-level=9 runs/layout.png
 
 # The whole build to the routed GDS, the sign-off command on it, and the project's own checks
-# on the routed netlist and hand-off models. Every part runs, and the target fails if any of
-# them failed. The sign-off run stands on a line of its own, so that make -n only prints it.
-# It records nothing: runs/signoff.csv is renewed by hand, with the run that moved the
-# figures.
+# on the routed netlist and hand-off models, for release 3.0 and then for release 3.1's ECO
+# on it. Every part runs, and the target fails if any of them failed. The sign-off runs stand
+# on lines of their own, so that make -n only prints them. They record nothing: the records
+# in runs/ are renewed by hand, with the run that moved the figures.
 SIGNOFF_DIR := build/signoff/full
 ROUTED_CHECKS := SCAN_NETLIST=$(FLOW_DIR)/final.v RESET_NETLIST=$(FLOW_DIR)/final.v \
 	CLOCK_STOP_NETLIST=$(FLOW_DIR)/final.v CLOCK_TREE_DB=$(FLOW_DIR)/10_eco.odb \
@@ -161,14 +161,16 @@ signoff: $(FLOW_DIR)/final.gds final-report handoff
 	for check in scan-shift reset-sim clock-stop-gates clock-tree-report port-timing sram-power; do \
 		$(MAKE) --no-print-directory $$check $(ROUTED_CHECKS) || touch $(SIGNOFF_DIR).failed; \
 	done
+	$(MAKE) --no-print-directory signoff-eco2 || touch $(SIGNOFF_DIR).failed
 	test ! -e $(SIGNOFF_DIR).failed
 
 # The power check weighs the macros' enable states as if independent. This counts their clock
 # energy from the same run's activity and holds the corrected total to the power goal.
 SRAM_LIBERTY := $(foreach ports,1P 2P,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(ports)_256x32_c2_bm_bist_typ_1p20V_25C.lib)
+SRAM_POWER_CONFIG ?= signoff/maloja_sync.toml
 .PHONY: sram-power
 sram-power:
-	python3 scripts/sram_power.py $(SIGNOFF_DIR) --liberty $(SRAM_LIBERTY) --config signoff/maloja_sync.toml
+	python3 scripts/sram_power.py $(SIGNOFF_DIR) --liberty $(SRAM_LIBERTY) --config $(SRAM_POWER_CONFIG)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -40,7 +40,7 @@ eco2-source: $(ECO2_DIR)/source/design.json
 ECO2_RTL_LIST = python3 -c 'import json, sys; [print(sys.argv[1] + "/" + f) for f in json.load(open(sys.argv[1] + "/design.json"))["files"]]' \
 	$(ECO2_DIR)/source
 $(ECO2_STAMPS)/synth.sha: $(ECO2_DIR)/source/design.json FORCE
-	@$(call content_stamp,$(ECO2_DIR)/source/design.json $$($(ECO2_RTL_LIST)) $(SYNTH_SDC) $(TOOL_FILES))
+	@$(call content_stamp,$$($(ECO2_RTL_LIST)) $(SYNTH_SDC) $(TOOL_FILES))
 
 $(ECO2_DIR)/synth.v: $(ECO2_STAMPS)/synth.sha
 	$(ECO2_RTL_LIST) > $(ECO2_DIR)/rtl.f
@@ -57,8 +57,10 @@ ECO2_SETUP := $(STAGE_SETUP) flow/parasitics.tcl
 eco2_stage = FLOW_DIR=$(ECO2_DIR) $(call layout,eco/$(1).tcl) >> $(ECO2_DIR)/$(1).log 2>&1 \
 	|| { tail -20 $(ECO2_DIR)/$(1).log; exit 1; }; grep "^eco2: $(1)," $(ECO2_DIR)/$(1).log
 
-$(ECO2_STAMPS)/patch.sha: $(ECO2_STAMPS)/synth.sha $(STAMP_DIR)/10_eco.sha FORCE
-	@$(call content_stamp,$(ECO2_STAMPS)/synth.sha $(STAMP_DIR)/10_eco.sha $(ECO2_SETUP) \
+# The patch stage stands on the patched netlist itself, so that a change of the copy that
+# leaves the netlist as it was, such as a new bench run, starts no layout stage.
+$(ECO2_STAMPS)/patch.sha: $(ECO2_DIR)/synth.v $(STAMP_DIR)/10_eco.sha FORCE
+	@$(call content_stamp,$(ECO2_DIR)/synth.v $(STAMP_DIR)/10_eco.sha $(ECO2_SETUP) \
 		scripts/functional_eco.py eco/patch.tcl)
 $(ECO2_STAMPS)/place.sha: $(ECO2_STAMPS)/patch.sha FORCE
 	@$(call content_stamp,$(ECO2_STAMPS)/patch.sha $(ECO2_SETUP) eco/layout_edit.tcl eco/place.tcl)
