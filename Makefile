@@ -152,12 +152,13 @@ picture: $(FLOW_DIR)/final.def
 # on lines of their own, so that make -n only prints them. They record nothing: the records
 # in runs/ are renewed by hand, with the run that moved the figures.
 SIGNOFF_DIR := build/signoff/full
+SIGNOFF_JOBS ?= 8
 ROUTED_CHECKS := SCAN_NETLIST=$(FLOW_DIR)/final.v RESET_NETLIST=$(FLOW_DIR)/final.v \
 	CLOCK_STOP_NETLIST=$(FLOW_DIR)/final.v CLOCK_TREE_DB=$(FLOW_DIR)/10_eco.odb \
 	CLOCK_TREE_SPEF=$(FLOW_DIR)/final.spef
 signoff: $(FLOW_DIR)/final.gds final-report handoff
 	rm -f $(SIGNOFF_DIR).failed
-	signoff run signoff/maloja_sync.toml -j 8 --out $(SIGNOFF_DIR) || touch $(SIGNOFF_DIR).failed
+	signoff run signoff/maloja_sync.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) || touch $(SIGNOFF_DIR).failed
 	for check in scan-shift reset-sim clock-stop-gates clock-tree-report port-timing sram-power; do \
 		$(MAKE) --no-print-directory $$check $(ROUTED_CHECKS) || touch $(SIGNOFF_DIR).failed; \
 	done

@@ -50,8 +50,9 @@ multicycle path.
      - 5,500 cells
    * - frame synchronizer
      - ``frame_sync``
-     - differential correlator on the 26-symbol SOF with a threshold, search, verify and lock,
-       frame, slot and pilot counters, PL descrambler
+     - differential correlator on the 26-symbol SOF with a threshold, header check on the PLS
+       code's symbol pairs (release 3.1), search, verify and lock, frame, slot and pilot
+       counters, PL descrambler
      - 3,500 cells
    * - carrier loop
      - ``carrier_loop``
@@ -796,6 +797,20 @@ stage where its cause lies, and the ECO script and its configuration are gone. R
 release 2.0's RTL built at the 150 MHz grade's constraints, and release 2.0 builds from its
 tag with its own configuration.
 
+Release 3.1 is release 3.0's routed layout with a functional ECO in the frame synchronizer,
+which closes design review V2. Every SOF that the unit finds in search or verify must pass a
+header check on the PLS code's symbol pairs before the state machine acts on it, so that data
+that reaches the SOF threshold no longer locks the unit at a verify count of 0 (frame
+synchronizer unit, section Header check, and the interface specification, section Frame
+synchronization). The main branch holds release 3.0's RTL, constraints and flow, which ``make``
+still builds byte for byte. The RTL, model, unit test, bench and case changes of release 3.1
+are patches in ``eco/`` that ``make`` applies, in the order of ``eco/series``, to a copy of the
+project in ``build/eco2/source``. The copy's RTL is synthesized with release 3.0's script and
+constraints, the changed registers' fan-in cones are taken into release 3.0's routed database
+in place of the old ones, and incremental routing, repair and fill follow as stages of their
+own. ``signoff/maloja_sync_eco2.toml`` signs the result off against the copy's design
+description, and release 3.0 keeps ``signoff/maloja_sync.toml``.
+
 The first ECO fixed the hold of ``scan_en`` at the block's port. Sign-off holds ``scan_en``
 constant in both modes, so no layout stage timed or repaired its change. The port timing tables
 of the integration notes count a port from a chip register balanced to the block's earliest
@@ -837,10 +852,15 @@ second checker follows every output in every cycle, valid or not, through and af
 the interface document states it. Where
 a run breaks the stream on purpose (soft resets of SCLK and CCLK, overflow), it checks whole
 frames after relock against the hard decisions of the transmitted symbols instead. These runs
-and the resets run search again in mid-stream with a verify count of 0, which locks at the first
-slot that reaches the SOF threshold, so the correlator of their cases must reach it only at the
-SOFs. The case generator checks this on a model run from reset, and the design review (finding
-V2) gives the seeds that fail it and a bench run that fails on such a seed. Every run has a
+and the resets run search again in mid-stream with a verify count of 0, which in release 3.0
+locks at the first slot that reaches the SOF threshold, so the correlator of their cases must
+reach it only at the SOFs. The case generator checks this on a model run from reset, and the
+design review (finding V2) gives the seeds that fail it and a bench run that fails on such a
+seed. In release 3.1's copy the overflow run and the SCLK and CCLK soft reset runs go on, each
+after a chip reset, to the V2 cases made without that screen (the overflow case at generator
+seeds 4, 11, 14 and 56 and the resets case at 17, 20 and 21), with the break placed so that the
+search after it meets the slot where the data reaches the threshold (``+then``). They fail on
+release 3.0's RTL at a false frame and pass on release 3.1's. Every run has a
 watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take less than 40 s
 in the simulator, and ``make bench`` builds and runs them all.
 

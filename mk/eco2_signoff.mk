@@ -27,7 +27,7 @@ handoff-eco2: $(ECO2_DIR)/final.gds $(ECO2_DIR)/final.spef
 # The sign-off run and every own check run, and the target fails if any of them failed.
 signoff-eco2: $(ECO2_DIR)/final.gds $(ECO2_DIR)/final.spef $(ECO2_DESIGN) eco2-cases handoff-eco2
 	rm -f $(ECO2_SIGNOFF_DIR).failed
-	signoff run signoff/maloja_sync_eco2.toml -j 8 --out $(ECO2_SIGNOFF_DIR) || touch $(ECO2_SIGNOFF_DIR).failed
+	signoff run signoff/maloja_sync_eco2.toml -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_DIR) || touch $(ECO2_SIGNOFF_DIR).failed
 	for check in scan-shift reset-sim clock-stop-gates clock-tree-report port-timing sram-power eco2-unit-test; do \
 		$(MAKE) --no-print-directory $$check $(ECO2_CHECKS) || touch $(ECO2_SIGNOFF_DIR).failed; \
 	done

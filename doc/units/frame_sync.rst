@@ -251,7 +251,7 @@ Every register resets to 0, except ``cfg_apply``, which resets to 1, and the loc
 Size
 ----
 
-The unit holds 1,348 flip-flops, of which the symbol delay line takes 720 and the product window 300. Synthesized against the slow library it comes to about 5,900 cells. About 950 flip-flops load once a slot, so when synthesis turns those enables into clock gates (about 160 gates) the unit comes to about 4,000 cells. The clock of 7.407 ns is met by synthesis's own estimate of the layout. Built for speed, the longest path (a group sum of the correlator) takes about 2.9 ns.
+The unit holds 1,348 flip-flops, of which the symbol delay line takes 720 and the product window 300. Synthesized against the slow library it comes to about 5,900 cells. About 950 flip-flops load once a slot, so when synthesis turns those enables into clock gates (about 160 gates) the unit comes to about 4,000 cells. The clock of 7.407 ns is met by synthesis's own estimate of the layout. Built for speed, the longest path (a group sum of the correlator) takes about 2.9 ns. Release 3.1's header check adds 52 flip-flops (the two 12-bit pair sums, the 17-bit bound, the 6-bit slot count and seven single bits) and about 800 gates: synthesized with the block, release 3.1's copy comes to 34,987 cells against release 3.0's 34,147, and the ECO on release 3.0's layout adds 940 cells and removes 83 (the release 3.1 record has the ECO's size).
 
 Unit test
 ---------
