@@ -18,6 +18,7 @@ ECO2_CHECKS = SCAN_DIR=build/scan_eco2 VERIFY_DIR=build/verify_eco2 VERIFY_RTL="
 # the patched copy's design description, with its paths from the project's root
 eco2-design: $(ECO2_DESIGN)
 $(ECO2_DESIGN): $(ECO2_SOURCE)/design.json $(ECO2_DIR)/cases.txt scripts/eco_design.py
+	cp -r $(ECO2_DIR)/new_cases/. $(ECO2_SOURCE)/tests/cases/
 	python3 scripts/eco_design.py $(ECO2_SOURCE) $@
 
 # hand-off views of the ECO's layout, written and read back as release 3.0's are
@@ -38,15 +39,18 @@ eco2-timed-sim: $(ECO2_DIR)/final.spef
 	$(MAKE) --no-print-directory timed-sim TIMED_SIM_DB=$(ECO2_DB) TIMED_SIM_NETLIST=$(ECO2_DIR)/final.v \
 		TIMED_SIM_SPEF=$(ECO2_DIR)/final.spef TIMED_SIM_DIR=build/timed_sim_eco2
 
-# The copy's new cases, made there by the patched model: those that the project's own
-# tests/cases lacks. The others stay the project's, which the patched model reproduces.
+# The copy's new cases, made by its patched model: those that the project's own tests/cases
+# lacks. The others stay the project's, which the patched model reproduces. They are kept
+# beside the copy, which each change of a tracked file makes afresh, and put into its cases
+# folder with its design description.
 ECO2_CASES_STAMP := $(ECO2_DIR)/stamps/cases.sha
 $(ECO2_CASES_STAMP): $(ECO2_DIR)/source/design.json FORCE
 	@$(call content_stamp,$(ECO2_DIR)/source/model/*.py)
 $(ECO2_DIR)/cases.txt: $(ECO2_CASES_STAMP)
+	rm -rf $(ECO2_DIR)/new_cases
 	cd $(ECO2_DIR)/source/model && names=$$(python3 -c 'import os, make_cases; \
 		print(" ".join(case.name for case in make_cases.CASES if not os.path.isdir("$(CURDIR)/tests/cases/" + case.name)))') \
-		&& test -n "$$names" && python3 make_cases.py --output ../tests/cases $$names > $(CURDIR)/$@.new
+		&& test -n "$$names" && python3 make_cases.py --output $(CURDIR)/$(ECO2_DIR)/new_cases $$names > $(CURDIR)/$@.new
 	mv $@.new $@
 eco2-cases: $(ECO2_DIR)/cases.txt
 	cat $<
