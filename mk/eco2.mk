@@ -7,7 +7,10 @@ ECO2_DIR := build/eco2
 ECO2_STAMPS := $(ECO2_DIR)/stamps
 ECO2_SERIES ?= eco/series
 ECO2_PATCHES = $(addprefix $(dir $(ECO2_SERIES)),$(shell sed -e 's/#.*//' $(ECO2_SERIES) 2>/dev/null))
-ECO2_TRACKED := $(shell git ls-files 2>/dev/null)
+# The copy holds every tracked file, but is made afresh only when a file that the patches, the
+# copy's design description or its bench and cases read changes, so that a change of a
+# document or a script leaves it, and its generated cases, alone.
+ECO2_TRACKED := $(shell git ls-files rtl tb model tests constraints eco design.json doc/interface.rst 2>/dev/null)
 
 .PHONY: eco2-source eco2-synth eco2
 

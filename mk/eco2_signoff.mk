@@ -26,13 +26,20 @@ handoff-eco2: $(ECO2_DIR)/final.gds $(ECO2_DIR)/final.spef
 	$(MAKE) --no-print-directory handoff $(ECO2_CHECKS)
 
 # The sign-off run and every own check run, and the target fails if any of them failed.
-signoff-eco2: $(ECO2_DIR)/final.gds $(ECO2_DIR)/final.spef $(ECO2_DESIGN) eco2-cases handoff-eco2
+signoff-eco2: $(ECO2_DIR)/final.gds $(ECO2_DIR)/final.spef $(ECO2_DESIGN) handoff-eco2
 	rm -f $(ECO2_SIGNOFF_DIR).failed
 	signoff run signoff/maloja_sync_eco2.toml -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_DIR) || touch $(ECO2_SIGNOFF_DIR).failed
-	for check in scan-shift reset-sim clock-stop-gates clock-tree-report port-timing sram-power eco2-unit-test; do \
-		$(MAKE) --no-print-directory $$check $(ECO2_CHECKS) || touch $(ECO2_SIGNOFF_DIR).failed; \
-	done
+	$(MAKE) --no-print-directory eco2-own-checks || touch $(ECO2_SIGNOFF_DIR).failed
 	test ! -e $(ECO2_SIGNOFF_DIR).failed
+
+# the project's own checks on the ECO, the SRAM count on the sign-off run in ECO2_SIGNOFF_DIR
+.PHONY: eco2-own-checks
+eco2-own-checks: $(ECO2_DIR)/final.spef $(ECO2_DESIGN) handoff-eco2
+	rm -f $(ECO2_DIR)/own_checks.failed
+	for check in scan-shift reset-sim clock-stop-gates clock-tree-report port-timing sram-power eco2-unit-test; do \
+		$(MAKE) --no-print-directory $$check $(ECO2_CHECKS) || { echo "own check $$check: FAIL"; touch $(ECO2_DIR)/own_checks.failed; }; \
+	done
+	test ! -e $(ECO2_DIR)/own_checks.failed
 
 # the clock-stop run on the ECO's routed netlist with delays at both corners
 eco2-timed-sim: $(ECO2_DIR)/final.spef
