@@ -111,10 +111,10 @@ def main():
     lines += [f"  {cell} {count}" for cell, count in sorted(added_types.items())]
     lines += ["", "logic cells removed, by type:"]
     lines += [f"  {cell} {count}" for cell, count in sorted(removed_types.items())]
-    lines += ["", "logic cells removed, by name:"]
-    lines += [f"  {name}" for name in sorted(removed_names)]
-    lines += ["", "cells added to the clock tree, by name:"]
-    lines += [f"  {name}" for name in sorted(clock_names)]
+    lines += ["", "logic cells removed, by name as sign-off prints it:"]
+    lines += [f"  {name}" for name in sorted(name.replace("\\", "") for name in removed_names)]
+    lines += ["", "cells added to the clock tree, by name as sign-off prints it:"]
+    lines += [f"  {name}" for name in sorted(name.replace("\\", "") for name in clock_names)]
     pathlib.Path(arguments.out).write_text("\n".join(lines) + "\n")
     print(f"eco2: size, {counts['logic added']} cells added, {counts['logic removed']} removed, "
           f"{counts['logic resized']} resized, {counts['logic moved']} moved, {rerouted} nets with new pins or wires, "
