@@ -7,6 +7,7 @@ ECO2_SIGNOFF_DIR := build/signoff/eco2
 ECO2_HANDOFF_DIR := build/handoff_eco2
 ECO2_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_DESIGN)"))["files"]))')
 ECO2_CHECKS = SCAN_DIR=build/scan_eco2 VERIFY_DIR=build/verify_eco2 VERIFY_RTL="$(ECO2_RTL)" \
+	RESET_SELF_TEST_RTL=$(ECO2_SOURCE)/rtl/reset_sync.sv \
 	SCAN_NETLIST=$(ECO2_DIR)/final.v SCAN_CHAINS=$(ECO2_DIR)/scan_chains.txt \
 	RESET_NETLIST=$(ECO2_DIR)/final.v CLOCK_STOP_NETLIST=$(ECO2_DIR)/final.v \
 	CLOCK_TREE_DB=$(ECO2_DB) CLOCK_TREE_SPEF=$(ECO2_DIR)/final.spef \

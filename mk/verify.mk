@@ -38,8 +38,10 @@ scan-stitch: $(SCAN_DIR)/cells.v
 
 # four-state reset: the RTL with its control registers, then the netlist with every flop
 RESET_NETLIST ?= build/flow/placed.v
+# the file of VERIFY_RTL that the self-test takes the reset from
+RESET_SELF_TEST_RTL ?= rtl/reset_sync.sv
 reset-sim: $(SCAN_DIR)/cells.v
-	scripts/reset_sim.sh --control --self-test rtl/reset_sync.sv $(VERIFY_DIR)/reset_rtl "$(SIMULATE_RTL)" \
+	scripts/reset_sim.sh --control --self-test $(RESET_SELF_TEST_RTL) $(VERIFY_DIR)/reset_rtl "$(SIMULATE_RTL)" \
 		$(VERIFY_RTL) tb/scan/clock_gate_cells.v $(SRAM_MODELS)
 	@test -f $(RESET_NETLIST) || { echo "reset: FAIL, no netlist $(RESET_NETLIST)"; exit 1; }
 	scripts/reset_sim.sh --flops $(VERIFY_DIR)/reset_netlist "$(SIMULATE_NETLIST)" $(NETLIST_MODELS) $(RESET_NETLIST)
