@@ -399,7 +399,10 @@ check that covers it. Bench runs are named by their plusargs.
        after a break sees the metric a few counts apart (324 against 326 at that slot), and it
        keeps no margin below the threshold. Release 3.1: the ECO's bench runs on these cases,
        made without the screen, which fail on release 3.0's RTL and pass on release 3.1's RTL
-       and routed netlist, the frame synchronizer unit test, and the false-lock analysis.
+       and routed netlist, the frame synchronizer unit test, and the false-lock analysis. At
+       the 150 MHz grade's clocks the ``overflow`` run on the case of seed 56 at bench seed 45
+       passes on release 3.0 too, since its search falls elsewhere; it fails only at release
+       2.0's clocks, so the ECO's run places its break instead.
    * - P1
      - The estimator's lags now run on a gate of their own, open in slots with a pilot product or
        a readout shift. A ring that is stopped for a whole slot must end it in the state that the

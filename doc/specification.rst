@@ -862,7 +862,8 @@ seeds 4, 11, 14 and 56 and the resets case at 17, 20 and 21), with the break pla
 search after it meets the slot where the data reaches the threshold (``+then``). They fail on
 release 3.0's RTL at a false frame and pass on release 3.1's. Every run has a
 watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take less than 40 s
-in the simulator, and ``make bench`` builds and runs them all.
+in the simulator (about 42 s in release 3.1's copy, whose three runs go on to the V2 cases),
+and ``make bench`` builds and runs them all.
 
 .. list-table::
    :header-rows: 1

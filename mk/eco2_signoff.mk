@@ -66,3 +66,11 @@ eco2-cases: $(ECO2_DIR)/cases.txt
 # the frame synchronizer's unit test of the patched copy, model against RTL slot by slot
 eco2-unit-test: $(ECO2_DIR)/source/design.json
 	sh $(ECO2_DIR)/source/tests/units/frame_sync/run.sh
+
+# picture of the ECO's routed layout for the README
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_DIR)/final.def
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit eco/picture.tcl > $(ECO2_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(ECO2_DIR)/picture.log; exit 1; }
+	convert $(ECO2_DIR)/layout.png -colors 32 -define png:compression-level=9 runs/layout.png
