@@ -1,6 +1,165 @@
 Release notes
 =============
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with one functional fix, made as an ECO on release 3.0's routed
+database: the frame synchronizer's header check, which closes design review V2. Its ports,
+pins, outline, clocks, timing budgets and register map are release 3.0's, so the chip takes it
+in place of release 3.0. Release 3.1 is tagged ``v3.1``. Its views are those of run 31, ``make
+signoff`` in a fresh clone of commit ``b6f452e`` with an empty build folder, which ended ``SIGNOFF
+PASS`` for both release 3.0's and release 3.1's configurations, and the sign-off command's release
+run on that build (run 32) ended ``SIGNOFF PASS``.
+
+Functional change
+~~~~~~~~~~~~~~~~~
+
+At a verify count of 0 release 3.0 declared lock at the first slot whose SOF correlator metric
+reached SOF_THRESHOLD. In the reference model data reaches the reset threshold away from the
+SOFs in 2 of a million windows at 20 dB in 8PSK and 16APSK, in 5 and 28 of 100,000 at 16APSK
+9 dB and 8PSK 5.5 dB, and in 1.2% of windows at QPSK -2.35 dB. After such a lock the unit
+bridged the missed SOFs with frames flagged VALID, so the decoder got frames of wrong symbols. In release 3.1 every SOF that the unit finds in
+search or verify must pass a header check on the PLS code that follows it before the state
+machine acts on it. The PLS code sends each code bit twice, the copy inverted when pilots are
+on, so the products of its 32 symbol pairs have the same signs for every MODCOD up to one sign
+common to all, and the check passes when the magnitude of their sum reaches SOF_THRESHOLD plus
+an eighth of it.
+
+As software sees it:
+
+- No register or field is new, and every reset value is release 3.0's.
+- STATUS[1:0] reads 1 (verify) for the 64 symbols of each check. A verify count of 0 now
+  declares lock 64 symbols after the SOF, at the end of its check, and every other count at the
+  end of the last confirming SOF's check, where release 3.0 declared lock at the SOF itself.
+- FRAME_COUNT is set to 0 at the end of the check that declares lock, not at that frame's first
+  symbol. A set applied at the start of the frame that locks records the count held from before
+  the lock in APPLIED_FRAME, where release 3.0 recorded 0.
+- A failed check returns to search at once, and no symbol of its frame reaches the symbol port.
+- The symbol port's output for a stream whose SOFs are all true is release 3.0's, bit for bit.
+  Every existing bench case and expected output is unchanged.
+- In the reference model, at the nominal input level and the reset threshold, no false lock was
+  seen at any verify count in a million or more search slots at every modulation's 20 dB point,
+  at 8PSK 5.5 dB and at 16APSK 9 dB. QPSK near -2.35 dB still needs a verify count of at least 1,
+  and the figures hold at the nominal level only (interface specification, section Frame
+  synchronization).
+
+ECO
+~~~
+
+The patched RTL is synthesized with release 3.0's script and constraints, and its changed
+registers' fan-in cones are taken into release 3.0's routed database in place of the old ones
+(``make eco2``, ``runs/release31.rst``). The ports, pins, pin order, outline, placement of every
+release cell and the clock tree are release 3.0's, which the sign-off command's frozen check
+holds, with the replaced gates and the new cells excepted by name. The ECO adds 940 cells
+(52 scan flops, 7 clock gates with a buffer each, 544 gates of the patch and 140 hold buffers
+and other repair cells), removes 83, and resizes and moves none. 1,517 nets have new pins or
+wires. The patch alone needs 52 ``sg13g2_sdfrbpq_1``, 7 ``sg13g2_slgcp_1``, 7 ``sg13g2_buf_8``
+and 544 gates, chiefly ``inv_1``, ``o21ai_1``, ``nor2_1``, ``xnor2_1``, ``a21oi_1``,
+``nand2_1`` and ``a22oi_1``, which sizes a spare cell set for a change of this kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0 (run 25)
+     - release 3.1 (run 29)
+   * - setup slack, CCLK, slow corner
+     - +0.542 ns
+     - +0.541 ns
+   * - hold slack, fast corner, both modes
+     - +0.113 ns
+     - +0.127 ns
+   * - recovery, slow corner / removal, fast, func and shift
+     - +1.476 / +0.272 / +0.216 ns
+     - +1.217 / +0.276 / +0.212 ns
+   * - power, sign-off check / SRAMs counted (goal 41.4 mW)
+     - 34.26 / 39.78 mW
+     - 34.44 / 39.96 mW
+   * - synthesized / placed cells
+     - 34,139 / 41,311
+     - 34,979 / 42,168
+   * - cell area, utilization routed
+     - 696,915 um2, 60.2%
+     - 707,591 um2, 60.8%
+   * - clock skew, slow / fast (worst domain, CCLK)
+     - 0.19 / 0.11 ns
+     - 0.21 / 0.13 ns
+   * - clock insertion, slow (latest domain mean)
+     - 2.24 ns
+     - 2.25 ns
+   * - ``scan_en`` hold left / sample port setup left
+     - 0.279 / 3.815 ns
+     - 0.276 / 3.806 ns
+   * - static drop, worst rail
+     - 0.100%
+     - 0.101%
+   * - coverage, lines / branches
+     - 97.5 / 96.9%
+     - 97.6 / 97.0%
+   * - mutants, all / control
+     - 86.7 / 95%
+     - 90 / 90% (run 31; run 29: 86.7 / 90%)
+   * - scan flops in 8 chains
+     - 5,484
+     - 5,536
+   * - timed clock-stop run, slow / fast: restart, shortest gated phase
+     - 13, 46.9% / 14, 48.9%
+     - 13, 46.9% / 14, 48.9%
+
+Views
+~~~~~
+
+The checksums are those of ``build/handoff_eco2/check.txt`` of run 31. The GDS holds the time of
+its merge in its headers, so its checksum changes with every build. Its geometry compared equal
+with that of run 30's build (KLayout's layout comparison), and every other view came out byte for
+byte the same in both builds. The LEF is release 3.0's, since the ECO keeps the outline, pins and
+blockages. The netlist, parasitics, constraint files and timing models are new.
+
+.. code-block:: text
+
+   clock to sym_valid, func models: slow 3.258 ns, typ 2.037 ns, fast 1.373 ns
+   clock to scan_out[0], shift models: slow 3.200 ns, typ 1.986 ns, fast 1.323 ns
+   handoff: PASS views
+   handoff: PASS func
+   handoff: PASS shift
+   handoff: PASS model_func
+   handoff: PASS model_shift
+   9bbee09bfb709b284c98c75cfdfd454ac88a74808a53839a9eba90d9d81e2318  maloja_sync.gds
+   8ba08374a927791e0574c9cc78b973b640d2bbfbf2a6a86ee237338f460f9898  maloja_sync.lef
+   99c9ad7ad06618ca07f02453f82e55693fcd2e976c6f32f67a4215ba83e26e6a  maloja_sync.v
+   d63f60483f481f857a161146b0ea8decd7aca797de4a35d3bf9e7f4ae5e45e21  maloja_sync_slow.spef
+   a3db23f0a373dc0ab91d4bc0d0beac8455f83a284f891a77f97a4ab16680f11c  maloja_sync_fast.spef
+   51dd706e7cba36026af8f0a8eef00229e249a091f27d7ec8354ea96f34a2625a  maloja_sync_slow.lib
+   5af5195783d4b56a5e61ff6f38e41054b1eab0c37a959ffe6c2dd00459df9149  maloja_sync_typ.lib
+   7565330e0034bc6f1da196c56fffe27c55522b629d8d91262fc035de52aaabbb  maloja_sync_fast.lib
+   1829b4eb47eac075e9061a711c76285f231b5e5925b4058a0ffd28a9be0fd82c  maloja_sync_shift_slow.lib
+   9b2393353d33e2e106e30e5823f8ef8bdd050e2018f486d5840117e9b049fc3e  maloja_sync_shift_typ.lib
+   e450796fed560acc19fcf79c91a77e6c23f61b55809d71db92823a8dd5d4ff06  maloja_sync_shift_fast.lib
+   ec82202e4d488d0a575c24e075c38c34f5511506783e9b93918bddf073b56f0d  maloja_sync_func.sdc
+   ca35eeed866bd5334670188885ffe524b4b9ab69a98fe6bb19d0dc416f959c30  maloja_sync_shift.sdc
+
+Known limitations of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The header check's figures rest on the reference model at the nominal input level. At 1.2
+  times the level data passes SOF and check together in 1 to 40 windows in a million.
+- At QPSK -2.35 dB a verify count of 0 still locks falsely (108 times in 834,158 search slots of
+  the model) and needs to be 1 or more, and the check takes fewer true SOFs there than release
+  3.0's correlator alone (342 of 3,000 against 774).
+- With a verify count of 0 the carrier loop takes a step from the SOF of each frame whose check
+  fails, before the check rejects it (design review H3).
+- The control mutant score is 90% (18 of 20) against release 3.0's 95%, on a draw that changed
+  with the RTL. No survivor is in the new logic. The new survivor inverts the pilot phase output
+  register's slot-phase condition in the logic of ``pp_valid``, which no output can show
+  (reasoned from the RTL in the specification's verification section; not proved by the
+  sign-off command). The whole draw catches 27 of 30 (90%) since the resets run's landing sweep
+  also fails when the state goes back to search within a header check.
+- The V2 runs' false hits are marginal, and no check fails if a placed search stops meeting its
+  false slot. The bench's twelve runs took about 42 s on the machine of run 29, over the 40 s
+  that the specification gives, and 29 s on that of runs 30 to 32.
+- The known limitations of release 3.0 below still hold, apart from V2.
+
 Release 3.0
 -----------
 

@@ -951,3 +951,18 @@ clears the estimator and its divider together. No output can change, and every b
 the same log with this mutant. The divider test in the pilot phase unit test, which leaves idle
 cycles among and after the iterations, fails on it, but the mutant check runs only the bench, so
 it stays a survivor there.
+
+Release 3.1's RTL changes the draw. On release 3.1's bench the check catches 27 of the 30 and 18
+of the 20 (run 31). The survivors are the lost resets of ``read_binary_seen_q`` and ``out_z``,
+the fine estimator's bit 13 and the divider's quotient update above, and one new mutant in
+control logic, which inverts the pilot phase output register's slot-phase condition in the logic
+of ``pp_valid``. The flag then loads at the edges that end slot phases 0 and 1 and holds through
+phase 2, where release 3.0's loads at the edge that ends phase 2. The last rotator's flags change
+only at the edge that ends phase 2, so each load takes the flag of the same symbol, and the
+symbol writer, the flag's only reader, reads it only in the cycle after the slot's end, when both
+hold that value. A reset clears both, and a clock stop only takes edges away, so the phases keep
+their order. No output can change; this is reasoned from the RTL, the sign-off command did not
+prove it, and the mutant stays a survivor. Run 29's draw also kept the CCLK configuration
+transfer's landing enable held at 1, which lets a set land between a slot's SOF decision and the
+edge that stores the header check's bound; the resets run's landing sweep now fails when the
+state goes back to search within the check, and catches it.

@@ -36,6 +36,10 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 26   ce819fa  GDS, sign-off PASS  +0.352    0         +0.105     1 (first)  0 / 0  696,915 um2, 60.2 %
 27   ce819fa  release, PASS       +0.352    0         +0.105     1 (first)  0 / 0  696,915 um2, 60.2 %
 28   2ceac21  GDS, sign-off FAIL  +0.526    0         +0.105     7 (first)  0 / 0  690,820 um2, 59.9 %
+29   522e4b8  ECO, sign-off PASS  +0.350    0         +0.105     6 (incr.)  0 / 0  707,591 um2, 60.8 %
+30   17b7659  ECO, sign-off PASS  +0.350    0         +0.105     6 (incr.)  0 / 0  707,591 um2, 60.8 %
+31   b6f452e  ECO, sign-off PASS  +0.350    0         +0.105     6 (incr.)  0 / 0  707,591 um2, 60.8 %
+32   b6f452e  release, PASS       +0.350    0         +0.105     6 (incr.)  0 / 0  707,591 um2, 60.8 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -75,6 +79,11 @@ Records of the runs that decided something:
   corners, and the input timing that the bench needs for it.
 - ``release3.rst``: runs 25 to 27, release 3.0 at the 150 MHz grade, its path classes against
   runs 23 and 24, and the release build.
+- ``false_lock_analysis.rst``: the reference model's false hits and missed SOFs at each
+  modulation's 20 dB and lowest point, the candidate fixes for design review V2 and the header
+  check chosen, with search runs of both releases' models.
+- ``release31.rst``: runs 29 to 32, release 3.1's ECO on release 3.0's routed database, its
+  size, V2's failing cases on both releases, and its sign-off.
 
 Run 7 was ``make signoff`` in a fresh clone with an empty build folder. It rebuilt the same
 layout as run 6 and gave the same sign-off figures and verdict (open on the mutant score), and
@@ -124,6 +133,19 @@ to show that release 2.0 still builds. Its routed DEF and netlist came out byte 
 The lock check failed on ``tb/maloja_sync_tb.sv``, because the locked testbench is now release
 3.0's, and the verdict was ``SIGNOFF FAIL`` on that check alone (``release3.rst``).
 
-``layout.png`` shows the routed block of run 25 without Metal1 to Metal3 and the fill cells.
-``signoff.csv`` holds the figures of the last recorded sign-off run, run 25. Release 1.1's
+Runs 29 to 32 are release 3.1, the ECO on release 3.0's routed database (``release31.rst``).
+Their rows give the ECO's own figures after its repair stage; the overflow is that of the
+incremental global route before its reroute passes, and the route stage's log reports that the
+final incremental route stored no congestion marker. Run 29 renewed the ECO configuration's
+record in the working tree. Runs 30 and 31 are ``make signoff`` in fresh clones with empty build
+folders, before and after the landing sweep's new check; each rebuilt release 3.0's layout byte
+for byte as run 26 and an ECO whose routed DEF, netlist and parasitics are byte for byte the same
+in both, and ended ``SIGNOFF PASS`` for both configurations. Run 32
+is the sign-off command's release run on run 31's ECO build. A first start of run 30 was cut off
+by a machine stop during release 3.0's sign-off run and is not counted.
+
+``layout.png`` shows the routed block of run 29, release 3.1 after the ECO, without Metal1 to
+Metal3 and the fill cells (``make eco2-picture``). ``signoff.csv`` holds the figures of the last
+recorded sign-off run of each configuration: run 25 for release 3.0 (``maloja_sync``) and run 29
+for release 3.1 (``maloja_sync_eco2``). Release 1.1's
 record of the first ECO's configuration is at the tag ``v1.1``.

@@ -16,42 +16,53 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The block is **signed off** as release 3.0, the 150 MHz speed grade: run 26 below, `make
-signoff` in a fresh clone of commit `ce819fa` with an empty build folder, ended `SIGNOFF PASS`
-with nothing pending, and the project's own checks passed on its routed netlist and hand-off
-models. Release 3.0 is release 2.0's RTL (frozen at commit `814b976`) built by the whole flow at
-the grade's constraints, CCLK at 6.667 ns and SCLK at 10.0 ns, on release 2.0's die, pins and
-macro placement, so the chip takes it in place of release 2.0. Every layout, timing, power,
-logic, deck and testbench check passed at the slow, typical and fast corners in both modes. The
-figures below are those of run 25, the sign-off run on the working tree that renewed the record,
-which run 26 matched. Timing figures are sign-off's, which reads the flow platform's Liberty
-views; the port tables, the clock tree report and the timed simulation read the kit's newer
-views, as the specification's speed grade section explains.
+The block is released as 3.1: release 3.0, the 150 MHz speed grade, with one functional fix
+taken into its routed database by an ECO, the frame synchronizer's header check, which closes
+design review V2 (a verify count of 0 could lock at a false SOF and pass frames of wrong symbols
+to the decoder). It is **signed off**: run 31, `make signoff` in a fresh clone of commit
+`b6f452e` with an empty build folder, ended `SIGNOFF PASS` for both configurations, release 3.0's
+and release 3.1's, with nothing pending, the project's own checks passed on both routed netlists
+and their hand-off views, and the sign-off command's release run on run 31's ECO build (run 32)
+ended `SIGNOFF PASS`. The main branch holds release 3.0's RTL (frozen at commit
+`814b976`), constraints and flow, and `make` still builds release 3.0's layout byte for byte.
+Release 3.1's RTL, model, unit test, bench and case changes are the patches of
+[eco/series](eco/series), which `make` applies to a copy of the project in `build/eco2/source`,
+and the ECO's stages ([mk/eco2.mk](mk/eco2.mk), [eco/](eco/)) take the change into a copy of
+release 3.0's routed database. The figures below are release 3.1's from run 29, the sign-off run
+of `signoff/maloja_sync_eco2.toml` that recorded them, and the project's own checks on the same
+build, with release 3.0's (run 25) beside them; runs 30 and 31 rebuilt the same layout and gave
+the same figures, and the mutant row is run 31's. Timing figures are sign-off's, which reads the
+flow platform's Liberty views; the port tables, the clock tree report and the timed simulation
+read the kit's newer views, as the specification's speed grade section explains.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| power on the 50 Mbaud workload, typical corner | at most 41.4 mW (release 2.0's 37.3 mW scaled to 50 Mbaud), by the check and with the SRAMs counted | 34.26 mW by the sign-off check; 39.78 mW with the SRAMs' accesses counted in full | run 25, sign-off and SRAM power count |
-| core clock, setup at the slow corner (1.08 V, 125 C) | 6.667 ns, slack at least 0 | +0.542 ns | run 25, sign-off |
-| setup of SCLK, DCLK, PCLK and of scan shift | met | SCLK +3.80 ns, DCLK +1.85 ns, PCLK +5.51 ns, shift +25.0 ns | run 25, sign-off; per clock from the path class report on its parasitics |
-| hold, every mode and corner | at least 0 | +0.113 ns (fast corner, both modes) | run 25, sign-off |
-| recovery (slow) and removal (fast) on every reset pin, both modes | at least 0 | recovery +1.476 ns; removal +0.272 ns (func), +0.216 ns (shift) | run 25, sign-off |
-| hand-off port timing, every row at the new periods | within its budget; `scan_en` hold at least 0.1 ns | every row passes; `scan_en` hold +0.279 ns (fast); 3.815 ns of the sample port's setup left to the chip | run 25 build, port timing tables |
-| pins, die and macros | release 2.0's, so that the chip takes 3.0 in place | every pin, the die and all eight macros equal to release 2.0's | floorplan check and floorplan comparison with release 2.0's routed DEF |
-| clock insertion delay per domain | at most 2.7 ns | 2.24 ns slow (mean, PCLK; latest flop 2.27 ns), 0.98 ns fast | run 25 build, clock tree report |
-| clock skew per domain | at most 0.6 ns | 0.19 ns slow, 0.11 ns fast (CCLK) | run 25 build, clock tree report |
-| symbol rate | 3.0 CCLK cycles a symbol at most | 3.000 (`FIGURE symbol_cycles`) | run 25, bench `test=workload` |
-| restart after a CCLK stop | 32 CCLK cycles at most | 14 (`FIGURE restart_cycles`) | run 25, bench `test=clock_stop` and routed netlist |
-| gated clock phases in the clock-stop run | at least 45% of the period | 50% at every gate, root, lag and fine, RTL and routed netlist without delays; 46.9% (slow) and 48.9% (fast) with the routed delays | run 25 build, clock-stop gate check and timed simulation |
-| static IR drop per rail | at most 3% | 0.100% (115 feed points a net, assumed chip grid) | run 25, sign-off |
-| utilization at the floorplan | 56% | 57.9% at placement (frozen outline), 60.2% routed | run 25 |
-| outline | about 1.5:1, fixed at RTL freeze | die 1,740.00 x 1,168.02 um, core 1,719.84 x 1,145.34 um | frozen at `e32c5de` |
-| size | about 30,000 cells (bar 60,000) | 34,139 synthesized, 41,311 placed, 696,915 um2 of cells | run 25, sign-off |
-| SRAM macros | 489,000 um2 at least | 489,464 um2, eight macros | run 25, sign-off |
-| DRC and LVS | no violation | 0 markers, LVS clean | run 25, sign-off |
-| routing | no violation, signals on Metal1 to Metal5 | 0 router violations, no signal above Metal5 | run 25, sign-off |
-| coverage | 90% of lines and branches | 97.5% lines, 96.9% branches | run 25, sign-off |
-| mutants | 85% of all, 70% in control logic | 86.7% (26 of 30), control 95% (19 of 20) | run 25, sign-off |
-| scan | full scan, eight chains within their domains | 5,484 flops in 8 chains, shift passes | run 25 build, scan shift simulation |
+| target | specification | release 3.1 | release 3.0 | run |
+|---|---|---|---|---|
+| no false lock at any verify count, reset threshold, 1e6 search slots of data a point | none | none at every modulation's 20 dB point, 8PSK 5.5 dB and 16APSK 9 dB; QPSK -2.35 dB: none at verify count 1 or 2, 108 in 834,158 search slots at 0 | 1 to 73 at verify count 0 at five of the six points | false-lock analysis (reference model) |
+| true SOFs found, per point | not measurably below release 3.0's | the same within the sample at every point but QPSK -2.35 dB (342 of 3,000 against 774) | | false-lock analysis (reference model) |
+| V2's failing cases | fail on 3.0, pass on 3.1 | all seven pass on the RTL and on the routed netlist (gate simulation) | all seven fail at a false frame | run 29 bench and gate simulation; bench on release 3.0's RTL |
+| power on the 50 Mbaud workload, typical corner | at most 41.4 mW, by the check and with the SRAMs counted | 34.44 mW by the check; 39.96 mW with the SRAMs counted | 34.26 / 39.78 mW | run 29, sign-off and SRAM power count |
+| core clock, setup at the slow corner | 6.667 ns; slack at least +0.3 ns | +0.541 ns | +0.542 ns | run 29, sign-off |
+| setup of SCLK, DCLK, PCLK and of scan shift | met | met at every clock by the slack check; shift +23.4 ns | SCLK +3.80, DCLK +1.85, PCLK +5.51, shift +25.0 ns | run 29, sign-off (release 3.0's per clock from its path class report) |
+| hold, every mode and corner | at least 0 | +0.127 ns (fast corner, both modes) | +0.113 ns | run 29, sign-off |
+| recovery (slow) and removal (fast) on every reset pin, both modes | at least 0 | recovery +1.217 ns; removal +0.276 ns (func), +0.212 ns (shift) | +1.476; +0.272, +0.216 ns | run 29, sign-off |
+| hand-off port timing, every row | within its budget; `scan_en` hold at least 0.1 ns | every row passes; `scan_en` hold +0.276 ns (fast); 3.806 ns of the sample port's setup left to the chip | every row; +0.279 ns; 3.815 ns | run 29 build, port timing tables |
+| ports, pins, outline, placement and clock tree of release 3.0 | kept, except the ECO's cells by name | frozen check passes: 940 cells added, 83 removed, 0 resized, 0 moved; 66 clock tree cells added (the check's 52 flops, 7 gates, 7 buffers) | | run 29, sign-off frozen check |
+| clock insertion delay per domain | at most 2.7 ns | 2.25 ns slow (mean, PCLK) | 2.24 ns | run 29 build, clock tree report |
+| clock skew per domain | at most 0.6 ns | 0.21 ns slow (CCLK), 0.13 ns fast | 0.19 / 0.11 ns | run 29 build, clock tree report |
+| symbol rate | 3.0 CCLK cycles a symbol at most | 3.000 | 3.000 | run 29, bench `test=workload` |
+| restart after a CCLK stop | 32 CCLK cycles at most | 14 | 14 | run 29, bench `test=clock_stop` |
+| gated clock phases in the clock-stop run | at least 45% of the period | 50% at every gate on the patched RTL and the ECO's netlist; 46.9% (slow) and 48.9% (fast) with the routed delays, restart 13 and 14 | the same | run 29 build, clock-stop gate check and timed simulation |
+| static IR drop per rail | at most 3% | 0.101% | 0.100% | run 29, sign-off |
+| DRC and LVS | no violation | 0 markers, LVS clean | the same | run 29, sign-off |
+| routing | no violation, signals on Metal1 to Metal5 | 0 router violations, no signal above Metal5 | the same | run 29, sign-off |
+| equivalence | the ECO's netlist against the patched RTL's synthesized netlist | passes | | run 29, sign-off |
+| coverage | not below release 3.0's | 97.6% lines, 97.0% branches | 97.5 / 96.9% | run 29, sign-off |
+| mutants | not below release 3.0's, no survivor in the new logic | 90% (27 of 30), control 90% (18 of 20), missed; no survivor in the frame synchronizer | 86.7%, control 95% | run 31, sign-off (run 29: 26 of 30, before the landing sweep's new check) |
+| scan | every chain shifts | 5,536 flops in 8 chains, shift passes | 5,484 flops | run 29 build, scan shift simulation |
+| four-state reset | no control output unknown after reset | passes on the patched RTL and the ECO's netlist | passes | run 29 build |
+| size | about 30,000 cells (bar 60,000) | 34,979 synthesized, 42,168 placed, 707,591 um2 of cells | 34,139 / 41,311 / 696,915 | run 29, sign-off |
+| utilization | 56% at the floorplan | 60.8% routed | 57.9% placed, 60.2% routed | run 29 |
+| outline and SRAM macros | release 3.0's die, core and eight macros (489,000 um2 at least) | die 1,740.00 x 1,168.02 um, eight macros of 489,464 um2, all in release 3.0's place | the same | run 29, sign-off frozen check |
 
 The sign-off power check weighs each SRAM's enable states as if the enables were independent,
 which reads our macros low, so `make signoff` also runs `scripts/sram_power.py`, which counts
@@ -92,7 +103,9 @@ pictures and hand-off checks, KLayout for the GDS, and the IHP SG13G2 PDK under 
 | `make unit-tests` | every unit test in `tests/units`, each with a broken input that must fail; `power_equivalence` checks release 2.0's estimator, correlator, SRAM wrapper and delay line of the frame synchronizer against release 1.1 in simulation and in proofs |
 | `make ci-flow` | synthesis, floorplan, pins, scan flops, power grid, placement and scan chains, with the flow's checks |
 | `make route` | the layout to the routed database of its last stage, the post-route repair, `build/flow/final.def` and `final.v`; `make gds` adds the merged GDS and `make final-report` the routed timing of both modes |
-| `make signoff` | the whole flow to the routed, filled GDS, the full sign-off run of `signoff/maloja_sync.toml` and the project's own checks on the routed netlist and views (scan shift, four-state reset, clock-stop gate phases, clock tree, port timing tables, SRAM power count) |
+| `make signoff` | release 3.0's whole flow to the routed, filled GDS, the full sign-off run of `signoff/maloja_sync.toml` and the project's own checks on the routed netlist and views (scan shift, four-state reset, clock-stop gate phases, clock tree, port timing tables, SRAM power count); then the same for release 3.1 (`make signoff-eco2`): the ECO, the sign-off run of `signoff/maloja_sync_eco2.toml`, and the own checks on the ECO's netlist and views, the patched RTL and the frame synchronizer unit test (`make eco2-own-checks`). `SIGNOFF_JOBS` sets the sign-off command's jobs (8) |
+| `make eco2` | release 3.1's ECO: the patched copy (`eco2-source`), its synthesis (`eco2-synth`), the functional patch on a copy of release 3.0's routed database, placement, incremental routing, repair and fill, the merged GDS, parasitics, the routed reports and the ECO's size in `build/eco2/eco_size.txt`; `make eco2-self-test` feeds it three bad inputs that must fail |
+| `make eco2-design`, `make handoff-eco2`, `make eco2-timed-sim` | the patched copy's design description with its new cases, the hand-off views of the ECO's layout, and the timed clock-stop run on the ECO's netlist |
 | `make handoff` | the hand-off views of the routed layout, read back by their check: GDS, LEF, netlist, parasitics, constraints of both modes, and Liberty models of both modes at the slow, typical and fast corners |
 | `make port-timing` | the port timing tables from the hand-off models, failing on any row outside its budget and on a `scan_en` hold below its margin |
 | `make handoff-self-test` | the hand-off check on three broken copies of the views, each of which must fail |
@@ -101,11 +114,29 @@ pictures and hand-off checks, KLayout for the GDS, and the IHP SG13G2 PDK under 
 | `make timed-sim` | the bench's clock-stop run on the routed netlist with the cells' and wires' delays at the slow and fast corners, each data input at its clock's mean arrival, judged like the clock-stop gate check, with the timing check violations by class (about 6 minutes, outside CI); `make timed-sim-self-test` judges it against a restart bound of 1, with one synchronizer violation moved to an ordinary register, and runs the slow corner with doubled delays, and all three must fail |
 | `make sram-power` | the SRAMs' clock energy counted from the sign-off run's activity, and the power check's total corrected by it and held to the power goal |
 
-`make` alone builds the GDS, the routed reports and the hand-off views. `make signoff` runs the
+`make` alone builds release 3.0's GDS, routed reports and hand-off views. `make signoff` runs the
 sign-off command without `--record`, so its record check compares the build with
 `runs/signoff.csv`. The layout stages run on eight threads whatever the machine has, so a
 rebuild repeats the same layout, and each stage runs again only when the content of its inputs
 changes.
+
+## Release 3.1
+
+Release 3.1 is tagged `v3.1`, with the views of run 31 (built from commit `b6f452e`; the tagged
+commit adds documents and run records only). Run 31 was `make signoff` in a fresh clone with an
+empty build folder: it built release 3.0's layout, byte for byte that of run 26, and the ECO on
+it, and ended `SIGNOFF PASS` for `signoff/maloja_sync.toml` (30 checks) and
+`signoff/maloja_sync_eco2.toml` (31 checks, the record check included), with every own check
+passing on both netlists. The sign-off command's release run on run 31's ECO build (run 32,
+`--release`) ended `SIGNOFF PASS`. Run 30, the same in a fresh clone of commit `17b7659`,
+before the landing sweep's new check, also passed both, with the same layouts.
+[doc/release_notes.rst](doc/release_notes.rst) gives the functional change as software sees
+it, the ECO's size, a table of figures against release 3.0, the views' checksums and the known
+limitations; [runs/release31.rst](runs/release31.rst) records the ECO, V2's failing cases on
+both releases and the sign-off runs, and [runs/false_lock_analysis.rst](runs/false_lock_analysis.rst)
+the analysis that chose the fix. Release 3.0 is rebuilt and signed off on the same commit:
+`make signoff` does both, `make` alone builds release 3.0's layout, and `signoff run
+signoff/maloja_sync.toml` signs it off.
 
 ## Release 3.0
 
@@ -149,13 +180,41 @@ configuration on the same rebuilt layout (run 15).
 
 ## Open items
 
-[signoff/pending](signoff/pending) is empty. Design review findings G1 (the tracker for frames
+[signoff/pending](signoff/pending) is empty. Design review finding G1 (the tracker for frames
 without pilots slips at low Es/N0, so carriers below the points that the specification gives
-need pilots) and V2 (a verify count of 0 can lock at a false SOF in 16APSK; the overflow case
-has such hits at 4 of 64 seeds, and a bench run fails on one of them) remain open in the design.
-Five mutants survive the testbench, four of the 30 and one of the 20 in control logic, each
-unable to change an output for the reason that the specification gives; the pilot phase unit
-test catches the control one. The sign-off power check reads the SRAMs low (see above).
+need pilots) remains open in the design. V2 is closed by release 3.1 within the limits that the
+interface specification states: at QPSK -2.35 dB a verify count of 0 still locks falsely (108
+times in 834,158 search slots of the reference model, against 173 in 16,798 for release 3.0), so
+a verify count of at least 1 is needed there, and at that point the header check takes 342 of
+3,000 true SOFs where release 3.0's correlator took 774, which is measurably below release
+3.0. The figures hold at the nominal input level only. With a verify count of 0 the carrier loop
+takes a step from every rejected SOF (design review H3), which no run measures.
+
+Release 3.1's mutant draw differs from release 3.0's, since the RTL changed. In run 31 its whole
+draw catches 27 of 30 (90%, against 86.7% for release 3.0), but its control draw catches 18 of 20
+(90%, against 95%), which misses the target of not falling below release 3.0. No survivor is in
+the new logic. The control survivor that release 3.0's draw lacks inverts the pilot phase output
+register's slot-phase condition in the logic of `pp_valid`, so the flag loads in slot phases 0
+and 1 rather than 2; its only reader, the symbol writer, reads it in the cycle after a slot's
+end, when it holds the same symbol's flag either way, so no output can show it (reasoned from the
+RTL in the specification's verification section; the sign-off command did not prove it). Run
+29's draw also kept the configuration transfer's landing enable held at 1, which the resets
+run's landing sweep now catches. The other survivors are release 3.0's, each unable to change an
+output for the reason that the specification gives. The sign-off power check reads the SRAMs low
+(see above).
+
+The ECO's place stage fails when the new cells connect to no placed cell and its route stage
+when a net has no wires, but neither check was seen to fail on a bad input. The route and repair
+stages only count the router's violations (0 in every run), which the sign-off command's routing
+check holds to zero, and no script holds the incremental global route's overflow to zero (the
+router's log of the route stage reports that it stored no congestion marker). CI took 22
+minutes on a busy machine with the ECO configuration's step beside its others.
+
+The V2 runs' false hits are marginal (metrics of 320 to 337), and no check fails if a placed
+search stops meeting its false slot; the release 3.1 record lists this and the other
+weaknesses of those runs. The bench's twelve runs took about 42 s on a quiet machine in
+release 3.1's copy, over the 40 s that the specification gives for them; on the machine of runs
+30 to 32 they take 29 s (`make bench` in the copy), so the figure depends on the machine.
 
 The netlist simulations run without cell delays, except the clock-stop run, which `make
 timed-sim` runs on the routed netlist with the slow and fast corners' delays. It passes at both
