@@ -10,7 +10,10 @@ pins, outline, clocks, timing budgets and register map are release 3.0's, so the
 in place of release 3.0. Release 3.1 is tagged ``v3.1``. Its views are those of run 31, ``make
 signoff`` in a fresh clone of commit ``b6f452e`` with an empty build folder, which ended ``SIGNOFF
 PASS`` for both release 3.0's and release 3.1's configurations, and the sign-off command's release
-run on that build (run 32) ended ``SIGNOFF PASS``.
+run on that build (run 32) ended ``SIGNOFF PASS``. Release 3.1 is nevertheless not signed off:
+three of its own targets are missed, the false lock at a verify count of 0 and the SOF detection
+at QPSK -2.35 dB, and the control mutant score, and stand in ``signoff/pending`` with their best
+figures and causes (known limitations below).
 
 Functional change
 ~~~~~~~~~~~~~~~~~

@@ -325,9 +325,15 @@ record equal to run 29's::
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS maloja_sync_eco2: 31 passed; not applicable: rebuilt, levels, faults
 
-The release run's deck check left out the kit's extra rules, as its note says, which run 31's
-deck check ran (1,692 s, 0 markers). The sign-off command checked density in no run of
+The release run's deck check left out the kit's extra rules, as its note says; run 31's deck
+check gave no such note (1,692 s, 0 markers). The sign-off command checked density in no run of
 either release, as its note says.
+
+Three of release 3.1's own targets are missed: at QPSK -2.35 dB a verify count of 0 still locks
+falsely and the header check takes fewer true SOFs than release 3.0's correlator (the false-lock
+analysis record), and the control mutant score is below release 3.0's (above). They stand in
+``signoff/pending`` with their best figures and causes, as rows of the project's own, which the
+sign-off command does not judge, and release 3.1 is not signed off for them. RUN33
 
 ``make eco2-timed-sim`` on run 31's ECO build, beside run 32, passed at both corners, with the
 same figures as on run 29's build::

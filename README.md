@@ -19,11 +19,15 @@ integration in [doc/integration.rst](doc/integration.rst).
 The block is released as 3.1: release 3.0, the 150 MHz speed grade, with one functional fix
 taken into its routed database by an ECO, the frame synchronizer's header check, which closes
 design review V2 (a verify count of 0 could lock at a false SOF and pass frames of wrong symbols
-to the decoder). It is **signed off**: run 31, `make signoff` in a fresh clone of commit
-`b6f452e` with an empty build folder, ended `SIGNOFF PASS` for both configurations, release 3.0's
-and release 3.1's, with nothing pending, the project's own checks passed on both routed netlists
-and their hand-off views, and the sign-off command's release run on run 31's ECO build (run 32)
-ended `SIGNOFF PASS`. The main branch holds release 3.0's RTL (frozen at commit
+to the decoder). Release 3.1 is **not signed off**: three of its targets are missed and
+stand in [signoff/pending](signoff/pending) with their best figures and causes, at
+QPSK -2.35 dB a false lock at a verify count of 0 and SOF detection below release 3.0's, and
+the control mutant score below release 3.0's (see Open items). Every check that the sign-off
+command makes passed: run 31, `make signoff` in a fresh clone of commit `b6f452e` with an empty
+build folder, ended `SIGNOFF PASS` for both configurations, release 3.0's and release 3.1's, the
+project's own checks passed on both routed netlists and their hand-off views, and the sign-off
+command's release run on run 31's ECO build (run 32) ended `SIGNOFF PASS`. Release 3.0 stays
+signed off. The main branch holds release 3.0's RTL (frozen at commit
 `814b976`), constraints and flow, and `make` still builds release 3.0's layout byte for byte.
 Release 3.1's RTL, model, unit test, bench and case changes are the patches of
 [eco/series](eco/series), which `make` applies to a copy of the project in `build/eco2/source`,
@@ -123,7 +127,7 @@ changes.
 ## Release 3.1
 
 Release 3.1 is tagged `v3.1`, with the views of run 31 (built from commit `b6f452e`; the tagged
-commit adds documents and run records only). Run 31 was `make signoff` in a fresh clone with an
+commit adds documents, run records and the pending rows of the missed targets only). Run 31 was `make signoff` in a fresh clone with an
 empty build folder: it built release 3.0's layout, byte for byte that of run 26, and the ECO on
 it, and ended `SIGNOFF PASS` for `signoff/maloja_sync.toml` (30 checks) and
 `signoff/maloja_sync_eco2.toml` (31 checks, the record check included), with every own check
@@ -180,7 +184,9 @@ configuration on the same rebuilt layout (run 15).
 
 ## Open items
 
-[signoff/pending](signoff/pending) is empty. Design review finding G1 (the tracker for frames
+[signoff/pending](signoff/pending) holds release 3.1's three missed targets, rows that the
+sign-off command does not judge: the false lock and the SOF detection at QPSK -2.35 dB, and the
+control mutant score, each with its best figure and cause, as below. Design review finding G1 (the tracker for frames
 without pilots slips at low Es/N0, so carriers below the points that the specification gives
 need pilots) remains open in the design. V2 is closed by release 3.1 within the limits that the
 interface specification states: at QPSK -2.35 dB a verify count of 0 still locks falsely (108
