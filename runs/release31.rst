@@ -333,7 +333,9 @@ Three of release 3.1's own targets are missed: at QPSK -2.35 dB a verify count o
 falsely and the header check takes fewer true SOFs than release 3.0's correlator (the false-lock
 analysis record), and the control mutant score is below release 3.0's (above). They stand in
 ``signoff/pending`` with their best figures and causes, as rows of the project's own, which the
-sign-off command does not judge, and release 3.1 is not signed off for them. RUN33
+sign-off command does not judge, and release 3.1 is not signed off for them. Run 33 is the release run again on run 31's ECO build, from the commit that adds those rows:
+it took 18 minutes and ended ``SIGNOFF PASS maloja_sync_eco2: 31 passed; not applicable:
+rebuilt, levels, faults``, the same as run 32.
 
 ``make eco2-timed-sim`` on run 31's ECO build, beside run 32, passed at both corners, with the
 same figures as on run 29's build::

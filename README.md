@@ -26,8 +26,8 @@ the control mutant score below release 3.0's (see Open items). Every check that 
 command makes passed: run 31, `make signoff` in a fresh clone of commit `b6f452e` with an empty
 build folder, ended `SIGNOFF PASS` for both configurations, release 3.0's and release 3.1's, the
 project's own checks passed on both routed netlists and their hand-off views, and the sign-off
-command's release run on run 31's ECO build (run 32) ended `SIGNOFF PASS`. Release 3.0 stays
-signed off. The main branch holds release 3.0's RTL (frozen at commit
+command's release run on run 31's ECO build (run 32) ended `SIGNOFF PASS`, as did run 33, the
+same with the pending rows in place. Release 3.0 stays signed off. The main branch holds release 3.0's RTL (frozen at commit
 `814b976`), constraints and flow, and `make` still builds release 3.0's layout byte for byte.
 Release 3.1's RTL, model, unit test, bench and case changes are the patches of
 [eco/series](eco/series), which `make` applies to a copy of the project in `build/eco2/source`,
