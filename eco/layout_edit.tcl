@@ -1,4 +1,4 @@
-# procedures shared by the ECO's placement and repair stages
+# procedures shared by the ECO's placement, route and repair stages
 
 # Cells of the release, as the patch stage left them. Only these are held in place.
 proc read_release_cells {flow_dir} {
@@ -83,4 +83,30 @@ proc worst_slacks {label} {
     puts [format "eco2: %s: setup %.3f ns slow, %.3f ns fast; hold %.3f ns slow, %.3f ns fast" $label \
         [dict get $slacks setup slow] [dict get $slacks setup fast] [dict get $slacks hold slow] [dict get $slacks hold fast]]
     return $slacks
+}
+
+# Signal nets of two pins or more that have no wires.
+proc unrouted_nets {block} {
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+    }
+    return $unrouted
+}
+
+# A routed stage ends with every signal net wired and no violation in the detailed router's
+# report. Returns the number of violations, which is then 0.
+proc require_clean_route {block report stage} {
+    set unrouted [unrouted_nets $block]
+    if {[llength $unrouted]} {
+        error "eco2: $stage, [llength $unrouted] nets have no wires, such as [lindex $unrouted 0]"
+    }
+    if {![file exists $report]} { error "eco2: $stage, no router report $report" }
+    set channel [open $report]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    if {$violations} { error "eco2: $stage, $violations router violations in $report" }
+    return $violations
 }

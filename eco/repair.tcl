@@ -98,9 +98,7 @@ filler_placement -prefix ECO2_FILL_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 s
 global_connect
 check_placement
 
-set channel [open $flow_dir/repair_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
+set violations [require_clean_route $block $flow_dir/repair_drc.rpt repair]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 puts [format "eco2: repair, %d cells added, %d resized, %d removed, %d nets routed again, %d router violations, %d fill cells removed; setup %.3f ns (slow), hold %.3f ns (fast, functional), %.3f ns (fast, shift) before the route" \

@@ -41,18 +41,8 @@ global_route -end_incremental -congestion_report_file $flow_dir/route_congestion
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
     -output_drc $flow_dir/route_drc.rpt -verbose 1
 
-# every signal net of two pins or more has its wires
-set unrouted {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
-}
-if {[llength $unrouted]} { error "eco2: [llength $unrouted] nets have no wires, such as [lindex $unrouted 0]" }
-
-set channel [open $flow_dir/route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
+# every signal net of two pins or more has its wires, and the router left no violation
+set violations [require_clean_route $block $flow_dir/route_drc.rpt route]
 puts "eco2: route, $rerouted nets routed again, $violations router violations"
 
 write_db $flow_dir/route.odb

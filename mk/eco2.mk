@@ -121,7 +121,9 @@ eco2: $(ECO2_DIR)/final.gds $(ECO2_DIR)/eco_size.txt $(ECO2_DIR)/final_report_fu
 		$(ECO2_DIR)/final_report_func.txt $(ECO2_DIR)/final_report_shift.txt
 
 # Bad inputs that must fail: a series whose last patch was applied already, the patch stage's
-# edit list on the ECO's own database instead of the release's, and two equal netlists.
+# edit list on the ECO's own database instead of the release's, two equal netlists, a routed
+# database with one net's wires taken away, a router report with one violation, and new cells
+# that connect to no placed cell at the place stage.
 ECO2_SELF_TEST := $(ECO2_DIR)/self_test
 .PHONY: eco2-self-test
 eco2-self-test: $(ECO2_DIR)/10_eco.odb
@@ -140,4 +142,13 @@ eco2-self-test: $(ECO2_DIR)/10_eco.odb
 		--liberty $(SLOW_LIBERTY) --edits $(ECO2_SELF_TEST)/edits.tcl --chains-out $(ECO2_SELF_TEST)/scan_chains.txt \
 		--report $(ECO2_SELF_TEST)/report.txt > $(ECO2_SELF_TEST)/equal.log 2>&1
 	grep "eco: FAIL, the patched netlist changes no register" $(ECO2_SELF_TEST)/equal.log
+	cp $(ECO2_DIR)/route.odb $(ECO2_DIR)/route_drc.rpt $(ECO2_DIR)/patch.odb $(ECO2_SELF_TEST)
+	! ECO2_STAGE_CASE=wires FLOW_DIR=$(ECO2_SELF_TEST) $(call layout,eco/stage_self_test.tcl) > $(ECO2_SELF_TEST)/wires.log 2>&1
+	grep "eco2: route, 1 nets have no wires" $(ECO2_SELF_TEST)/wires.log
+	! ECO2_STAGE_CASE=report FLOW_DIR=$(ECO2_SELF_TEST) $(call layout,eco/stage_self_test.tcl) > $(ECO2_SELF_TEST)/report.log 2>&1
+	grep "eco2: route, 1 router violations" $(ECO2_SELF_TEST)/report.log
+	ECO2_STAGE_CASE=place FLOW_DIR=$(ECO2_SELF_TEST) $(call layout,eco/stage_self_test.tcl) > $(ECO2_SELF_TEST)/cut.log 2>&1 \
+		|| { tail -20 $(ECO2_SELF_TEST)/cut.log; exit 1; }
+	! FLOW_DIR=$(ECO2_SELF_TEST) $(call layout,eco/place.tcl) > $(ECO2_SELF_TEST)/place.log 2>&1
+	grep "eco2: the new cells connect to no placed cell" $(ECO2_SELF_TEST)/place.log
 	@echo "eco2 self-test: every bad input fails as it must"

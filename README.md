@@ -108,7 +108,7 @@ pictures and hand-off checks, KLayout for the GDS, and the IHP SG13G2 PDK under 
 | `make ci-flow` | synthesis, floorplan, pins, scan flops, power grid, placement and scan chains, with the flow's checks |
 | `make route` | the layout to the routed database of its last stage, the post-route repair, `build/flow/final.def` and `final.v`; `make gds` adds the merged GDS and `make final-report` the routed timing of both modes |
 | `make signoff` | release 3.0's whole flow to the routed, filled GDS, the full sign-off run of `signoff/maloja_sync.toml` and the project's own checks on the routed netlist and views (scan shift, four-state reset, clock-stop gate phases, clock tree, port timing tables, SRAM power count); then the same for release 3.1 (`make signoff-eco2`): the ECO, the sign-off run of `signoff/maloja_sync_eco2.toml`, and the own checks on the ECO's netlist and views, the patched RTL and the frame synchronizer unit test (`make eco2-own-checks`). `SIGNOFF_JOBS` sets the sign-off command's jobs (8) |
-| `make eco2` | release 3.1's ECO: the patched copy (`eco2-source`), its synthesis (`eco2-synth`), the functional patch on a copy of release 3.0's routed database, placement, incremental routing, repair and fill, the merged GDS, parasitics, the routed reports and the ECO's size in `build/eco2/eco_size.txt`; `make eco2-self-test` feeds it three bad inputs that must fail |
+| `make eco2` | release 3.1's ECO: the patched copy (`eco2-source`), its synthesis (`eco2-synth`), the functional patch on a copy of release 3.0's routed database, placement, incremental routing, repair and fill, the merged GDS, parasitics, the routed reports and the ECO's size in `build/eco2/eco_size.txt`; `make eco2-self-test` feeds it six bad inputs that must fail (a patch series that does not apply, the edit list on the wrong database, equal netlists, a routed net without wires, a router report with a violation, new cells cut from their nets) |
 | `make eco2-design`, `make handoff-eco2`, `make eco2-timed-sim` | the patched copy's design description with its new cases, the hand-off views of the ECO's layout, and the timed clock-stop run on the ECO's netlist |
 | `make handoff` | the hand-off views of the routed layout, read back by their check: GDS, LEF, netlist, parasitics, constraints of both modes, and Liberty models of both modes at the slow, typical and fast corners |
 | `make port-timing` | the port timing tables from the hand-off models, failing on any row outside its budget and on a `scan_en` hold below its margin |
@@ -209,11 +209,13 @@ run's landing sweep now catches. The other survivors are release 3.0's, each una
 output for the reason that the specification gives. The sign-off power check reads the SRAMs low
 (see above).
 
-The ECO's place stage fails when the new cells connect to no placed cell and its route stage
-when a net has no wires, but neither check was seen to fail on a bad input. The route and repair
-stages only count the router's violations (0 in every run), which the sign-off command's routing
-check holds to zero, and no script holds the incremental global route's overflow to zero (the
-router's log of the route stage reports that it stored no congestion marker). CI took 22
+The ECO's place stage fails when the new cells connect to no placed cell, and its route and
+repair stages fail on a signal net without wires and on any violation in the router's report;
+`make eco2-self-test` shows each of the three failing on a bad input. At release 3.1's tag the
+repair stage only counted the violations and none of these checks had been seen to fail; the
+ECO rebuilt with the new checks is byte for byte the tag's (routed database, DEF, netlist and
+parasitics). No script holds the incremental global route's overflow to zero (the route stage's
+router log reports that its last pass stored no congestion marker). CI took 22
 minutes on a busy machine with the ECO configuration's step beside its others.
 
 The V2 runs' false hits are marginal (metrics of 320 to 337), and no check fails if a placed
