@@ -356,9 +356,13 @@ Weaknesses and what was not checked
   locks there on release 3.0 depends on timing: run alone over bench seeds 1 to 12, five
   placements catch the fault at every seed, resets_17 at 11 and overflow_56 at 9. Release 3.1
   passed all 84 runs.
-- The placements are tuned to today's bench and cases, and no check fails if a placed search
-  stops meeting its false slot. A sign-off fault that plants release 3.0's frame synchronizer
-  into the copy and expects the bench to fail would cover that. It was not added.
+- The placements are tuned to today's bench and cases. At release 3.1's tag no check failed if a
+  placed search stopped meeting its false slot. Since then the ECO configuration has three
+  faults that plant release 3.0's frame synchronizer into the copy
+  (``tests/faults/release30_frame_sync.patch``) and expect the overflow, SCLK soft reset and
+  CCLK soft reset runs to fail; run alone (``--only faults``) the check caught all three, with
+  every one of the seven cases at a false frame, and run 34 is the whole sign-off with them. A
+  run with two or three of the cases fails when any of them does, so the guard is per run.
 - resets_20's first frame after relock on release 3.1 has 9 wrong decisions of 4,212, close to
   the bench's allowance; without its second break it fails at about half the bench seeds. This
   comes from the loops settling after a relock, not from the fix.

@@ -77,6 +77,25 @@ max = 6.667
 figure = "power_mw"
 max = 41.4
 
+# Design review V2's runs must keep failing on release 3.0's frame synchronizer: each fault plants
+# it in the patched copy, and the run that carries V2's cases must then fail, so that a placed
+# search that no longer meets its false slot leaves a fault uncaught. A run with two or three of
+# the cases fails when any of them does.
+[[fault]]
+name = "release30_frame_sync_overflow"
+patch = "tests/faults/release30_frame_sync.patch"
+fails = "bench:run/test=overflow,sclk_ns=10.0,then=overflow_56_16550_0,overflow_11_44000_30000,cases=cases"
+
+[[fault]]
+name = "release30_frame_sync_soft_reset_sclk"
+patch = "tests/faults/release30_frame_sync.patch"
+fails = "bench:run/test=soft_reset_sclk,sclk_ns=10.0,then=overflow_14_43000_30000,resets_17_34200_30000,resets_20_11000"
+
+[[fault]]
+name = "release30_frame_sync_soft_reset_cclk"
+patch = "tests/faults/release30_frame_sync.patch"
+fails = "bench:run/test=soft_reset_cclk,sclk_ns=10.0,then=overflow_4_350_0,resets_21_21000_0,cases=cases"
+
 # structure
 [[allow]]
 what = "constant_output"

@@ -216,11 +216,15 @@ repair stage only counted the violations and none of these checks had been seen 
 ECO rebuilt with the new checks is byte for byte the tag's (routed database, DEF, netlist and
 parasitics). No script holds the incremental global route's overflow to zero (the route stage's
 router log reports that its last pass stored no congestion marker). CI took 22
-minutes on a busy machine with the ECO configuration's step beside its others.
+minutes on the machine of run 29, busy, with the ECO configuration's step beside its others,
+and 8 minutes on the machine of runs 30 to 33 (a clean clone of commit `ae19475`).
 
-The V2 runs' false hits are marginal (metrics of 320 to 337), and no check fails if a placed
-search stops meeting its false slot; the release 3.1 record lists this and the other
-weaknesses of those runs. The bench's twelve runs took about 42 s on a quiet machine in
+The V2 runs' false hits are marginal (metrics of 320 to 337). Since release 3.1's tag the ECO
+configuration has three faults that plant release 3.0's frame synchronizer in the patched copy
+(`tests/faults/release30_frame_sync.patch`), and each run that carries V2's cases must then fail,
+so a placed search that stops meeting its false slot fails the sign-off's fault check; a run
+with two or three of the cases still fails when only one of them does, so that guard is per
+run, not per case. The release 3.1 record lists the other weaknesses of those runs. The bench's twelve runs took about 42 s on a quiet machine in
 release 3.1's copy, over the 40 s that the specification gives for them; on the machine of runs
 30 to 32 they take 29 s (`make bench` in the copy), so the figure depends on the machine.
 
