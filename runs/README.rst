@@ -41,6 +41,7 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 31   b6f452e  ECO, sign-off PASS  +0.350    0         +0.105     6 (incr.)  0 / 0  707,591 um2, 60.8 %
 32   b6f452e  release, PASS       +0.350    0         +0.105     6 (incr.)  0 / 0  707,591 um2, 60.8 %
 33   a2bd1c3  release, PASS       +0.350    0         +0.105     6 (incr.)  0 / 0  707,591 um2, 60.8 %
+34   bb4863e  ECO, sign-off PASS  +0.350    0         +0.105     6 (incr.)  0 / 0  707,591 um2, 60.8 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -83,7 +84,7 @@ Records of the runs that decided something:
 - ``false_lock_analysis.rst``: the reference model's false hits and missed SOFs at each
   modulation's 20 dB and lowest point, the candidate fixes for design review V2 and the header
   check chosen, with search runs of both releases' models.
-- ``release31.rst``: runs 29 to 33, release 3.1's ECO on release 3.0's routed database, its
+- ``release31.rst``: runs 29 to 34, release 3.1's ECO on release 3.0's routed database, its
   size, V2's failing cases on both releases, and its sign-off.
 
 Run 7 was ``make signoff`` in a fresh clone with an empty build folder. It rebuilt the same
@@ -143,7 +144,9 @@ folders, before and after the landing sweep's new check; each rebuilt release 3.
 for byte as run 26 and an ECO whose routed DEF, netlist and parasitics are byte for byte the same
 in both, and ended ``SIGNOFF PASS`` for both configurations. Run 32
 is the sign-off command's release run on run 31's ECO build, and run 33 the same from the commit
-that lists release 3.1's missed targets in ``signoff/pending``. A first start of run 30 was cut off
+that lists release 3.1's missed targets in ``signoff/pending``. Run 34 is ``make signoff-eco2``
+in the working tree of commit ``bb4863e``, after the tag, with the ECO stages' new checks and the
+ECO configuration's three faults, on an ECO rebuilt byte for byte as run 31's. A first start of run 30 was cut off
 by a machine stop during release 3.0's sign-off run and is not counted.
 
 ``layout.png`` shows the routed block of run 29, release 3.1 after the ECO, without Metal1 to

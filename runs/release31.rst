@@ -361,7 +361,9 @@ Weaknesses and what was not checked
   faults that plant release 3.0's frame synchronizer into the copy
   (``tests/faults/release30_frame_sync.patch``) and expect the overflow, SCLK soft reset and
   CCLK soft reset runs to fail; run alone (``--only faults``) the check caught all three, with
-  every one of the seven cases at a false frame, and run 34 is the whole sign-off with them. A
+  every one of the seven cases at a false frame, and in run 34, ``make signoff-eco2`` on commit ``bb4863e``, the whole ECO
+  configuration ended ``SIGNOFF PASS maloja_sync_eco2: 32 passed; not applicable: rebuilt,
+  levels`` with ``PASS faults 3 of 3 items passed``, and every own check passed. A
   run with two or three of the cases fails when any of them does, so the guard is per run.
 - resets_20's first frame after relock on release 3.1 has 9 wrong decisions of 4,212, close to
   the bench's allowance; without its second break it fails at about half the bench seeds. This

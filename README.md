@@ -222,7 +222,9 @@ and 8 minutes on the machine of runs 30 to 33 (a clean clone of commit `ae19475`
 The V2 runs' false hits are marginal (metrics of 320 to 337). Since release 3.1's tag the ECO
 configuration has three faults that plant release 3.0's frame synchronizer in the patched copy
 (`tests/faults/release30_frame_sync.patch`), and each run that carries V2's cases must then fail,
-so a placed search that stops meeting its false slot fails the sign-off's fault check; a run
+so a placed search that stops meeting its false slot fails the sign-off's fault check (run
+34, `make signoff-eco2` on commit `bb4863e`, ended `SIGNOFF PASS` with 32 checks and every own
+check passing); a run
 with two or three of the cases still fails when only one of them does, so that guard is per
 run, not per case. The release 3.1 record lists the other weaknesses of those runs. The bench's twelve runs took about 42 s on a quiet machine in
 release 3.1's copy, over the 40 s that the specification gives for them; on the machine of runs
