@@ -1,165 +1,0 @@
-# Maloja-SYNC release 3.1: the header check in the frame synchronizer as an ECO on release
-# 3.0's routed database; the limits come from the specification
-include = "signoff/maloja_sync_eco2.limits.toml"
-# the patched copy's design description, with its paths from the project's root
-design = "build/eco2/design.json"
-
-[files]
-synth = "build/eco2/synth.v"
-def = "build/eco2/final.def"
-gds = "build/eco2/final.gds"
-
-# Release 3.0's routed layout is frozen. The ECO replaces the frame synchronizer's changed
-# next-state logic, adds the check's flip-flops beside the unit and takes out the fill cells
-# where the new cells stand.
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 3.0 is signed off; the ECO removes the frame synchronizer's old next-state gates, which the patched logic replaces, and adds the header check's 52 flip-flops with the seven clock gates and seven clock buffers that clock them from the unit's own gated branch"
-except = [
-    # the old next-state gates of the 29 registers whose next state changed (by name, from
-    # build/eco2/eco_size.txt)
-    "_31006_", "_31224_", "_31226_", "_31230_", "_31232_", "_31233_",
-    "_31241_", "_31243_", "_31244_", "_31245_", "_31247_", "_31249_",
-    "_31250_", "_31251_", "_31252_", "_31256_", "_31257_", "_31259_",
-    "_31260_", "_31282_", "_31304_", "_31305_", "_31306_", "_31310_",
-    "_31311_", "_31312_", "_31313_", "_31314_", "_31315_", "_31316_",
-    "_31317_", "_31318_", "_31319_", "_31320_", "_31321_", "_32642_",
-    "_42586_", "_43126_", "_43127_", "_43128_", "_43129_", "_43130_",
-    "_43131_", "_43132_", "_43133_", "_43134_", "_43135_", "_43136_",
-    "_43137_", "_43138_", "_43139_", "_43140_", "_43141_", "_43142_",
-    "_44271_", "_44272_", "_44572_", "_44573_", "_44574_", "_44575_",
-    "_44760_", "_44763_", "_44766_", "_44768_", "_44770_", "_44771_",
-    "_44772_", "_44774_", "_44776_", "_44777_", "_44780_", "_44783_",
-    "_44786_", "_44789_", "_44792_", "_44793_", "_44795_", "_44798_",
-    "_44801_", "_44804_", "_44806_", "rebuffer3079", "rebuffer3080",
-    # the header check's flip-flops
-    "u_frame_sync.checking*", "u_frame_sync.lock_target*", "u_frame_sync.check_count*",
-    "u_frame_sync.check_threshold*", "u_frame_sync.pair_re*", "u_frame_sync.pair_im*",
-    "u_frame_sync.pair_pass*", "u_frame_sync.decided_checking*", "u_frame_sync.decided_lock_target*",
-    # their clock gates, each on the clock of a frame synchronizer gate, and the buffer after each
-    "eco2_clockgate*", "eco2_clkbuf_*",
-]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# scan chains are stitched after the first global placement
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
-
-# the workload at the 150 MHz grade's clocks: CCLK 6.667 ns, SCLK 1.5 CCLK periods
-[power]
-workload = "test=workload"
-
-# the 150 MHz grade: CCLK at 6.667 ns at most
-[[goal]]
-figure = "period_ns"
-max = 6.667
-
-# release 2.0's 37.3 mW at 45 Mbaud scaled to the grade's 50 Mbaud, on the bench's workload at
-# the typical corner; the project's SRAM count holds its corrected total to the same bound
-[[goal]]
-figure = "power_mw"
-max = 41.4
-
-# Design review V2's runs must keep failing on release 3.0's frame synchronizer: each fault plants
-# it in the patched copy, and the run that carries V2's cases must then fail, so that a placed
-# search that no longer meets its false slot leaves a fault uncaught. A run with two or three of
-# the cases fails when any of them does.
-[[fault]]
-name = "release30_frame_sync_overflow"
-patch = "tests/faults/release30_frame_sync.patch"
-fails = "bench:run/test=overflow,sclk_ns=10.0,then=overflow_56_16550_0,overflow_11_44000_30000,cases=cases"
-
-[[fault]]
-name = "release30_frame_sync_soft_reset_sclk"
-patch = "tests/faults/release30_frame_sync.patch"
-fails = "bench:run/test=soft_reset_sclk,sclk_ns=10.0,then=overflow_14_43000_30000,resets_17_34200_30000,resets_20_11000"
-
-[[fault]]
-name = "release30_frame_sync_soft_reset_cclk"
-patch = "tests/faults/release30_frame_sync.patch"
-fails = "bench:run/test=soft_reset_cclk,sclk_ns=10.0,then=overflow_4_350_0,resets_21_21000_0,cases=cases"
-
-# structure
-[[allow]]
-what = "constant_output"
-names = ["apb_pready", "apb_pslverr"]
-reason = "the register bus has no wait states and no error response"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no register is wider than 18 bits, so the top write-data bits are never stored"
-
-# clock-domain crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "the chip reset is asserted asynchronously and released through each domain's own reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_input_fifo.write_gray", "u_input_fifo.read_gray", "u_output_fifo.write_gray", "u_output_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, one bit changes at each step"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_cclk.u_transfer.request", "u_config_cclk.u_transfer.acknowledge",
-        "u_input_config_transfer.request", "u_input_config_transfer.acknowledge",
-        "u_output_config_transfer.request", "u_output_config_transfer.acknowledge",
-        "u_status_snapshot.request", "u_status_snapshot.acknowledge",
-        "u_overflow_transfer.flag", "u_overflow_transfer.acknowledge",
-        "u_drop_transfer.flag", "u_drop_transfer.acknowledge"]
-reason = "request and acknowledge levels of four-phase handshakes, each held until the other side answers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_input_flush.block_request", "u_input_flush.clear_request",
-        "u_output_flush.block_request", "u_output_flush.clear_request",
-        "u_input_fifo.write_block_acknowledge", "u_input_fifo.write_clear_acknowledge",
-        "u_input_fifo.read_block_acknowledge", "u_input_fifo.read_clear_acknowledge",
-        "u_output_fifo.write_block_acknowledge", "u_output_fifo.write_clear_acknowledge",
-        "u_output_fifo.read_block_acknowledge", "u_output_fifo.read_clear_acknowledge"]
-reason = "flush requests and acknowledges, levels held until every side has answered"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_registers.clock_stop", "u_apb_registers.soft_reset",
-        "u_sclk_stop_sync.data_out", "u_cclk_stop_sync.data_out", "u_output_stage.gate_closed",
-        "u_sclk_reset.u_soft_reset_sync.data_out", "u_cclk_reset.u_soft_reset_sync.data_out",
-        "u_dclk_reset.u_soft_reset_sync.data_out"]
-reason = "clock-stop and soft-reset request levels from the register bus, and the gate and reset states reported back"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_cclk.u_transfer.hold", "u_input_config_transfer.hold", "u_output_config_transfer.hold"]
-to = ["u_config_cclk.u_transfer.shadow", "u_input_config_transfer.shadow", "u_output_config_transfer.shadow"]
-reason = "configuration words held stable from the request until the acknowledge, loaded only by the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_status_snapshot.captured"]
-to = ["u_status_snapshot.value"]
-reason = "status word held stable from the capture until the acknowledge, loaded only by the synchronized acknowledge"
-
-# static drop fed where an assumed chip TopMetal2 grid crosses the block's TopMetal1 straps
-[power.sources]
-VDD = [["TopMetal1", 39.08, 135.71], ["TopMetal1", 39.08, 385.71], ["TopMetal1", 39.08, 635.71], ["TopMetal1", 39.08, 885.71], ["TopMetal1", 39.08, 1135.71], ["TopMetal1", 114.08, 135.71], ["TopMetal1", 114.08, 385.71], ["TopMetal1", 114.08, 635.71], ["TopMetal1", 114.08, 885.71], ["TopMetal1", 114.08, 1135.71], ["TopMetal1", 189.08, 135.71], ["TopMetal1", 189.08, 385.71], ["TopMetal1", 189.08, 635.71], ["TopMetal1", 189.08, 885.71], ["TopMetal1", 189.08, 1135.71], ["TopMetal1", 264.08, 135.71], ["TopMetal1", 264.08, 385.71], ["TopMetal1", 264.08, 635.71], ["TopMetal1", 264.08, 885.71], ["TopMetal1", 264.08, 1135.71], ["TopMetal1", 339.08, 135.71], ["TopMetal1", 339.08, 385.71], ["TopMetal1", 339.08, 635.71], ["TopMetal1", 339.08, 885.71], ["TopMetal1", 339.08, 1135.71], ["TopMetal1", 414.08, 135.71], ["TopMetal1", 414.08, 385.71], ["TopMetal1", 414.08, 635.71], ["TopMetal1", 414.08, 885.71], ["TopMetal1", 414.08, 1135.71], ["TopMetal1", 489.08, 135.71], ["TopMetal1", 489.08, 385.71], ["TopMetal1", 489.08, 635.71], ["TopMetal1", 489.08, 885.71], ["TopMetal1", 489.08, 1135.71], ["TopMetal1", 564.08, 135.71], ["TopMetal1", 564.08, 385.71], ["TopMetal1", 564.08, 635.71], ["TopMetal1", 564.08, 885.71], ["TopMetal1", 564.08, 1135.71], ["TopMetal1", 639.08, 135.71], ["TopMetal1", 639.08, 385.71], ["TopMetal1", 639.08, 635.71], ["TopMetal1", 639.08, 885.71], ["TopMetal1", 639.08, 1135.71], ["TopMetal1", 714.08, 135.71], ["TopMetal1", 714.08, 385.71], ["TopMetal1", 714.08, 635.71], ["TopMetal1", 714.08, 885.71], ["TopMetal1", 714.08, 1135.71], ["TopMetal1", 789.08, 135.71], ["TopMetal1", 789.08, 385.71], ["TopMetal1", 789.08, 635.71], ["TopMetal1", 789.08, 885.71], ["TopMetal1", 789.08, 1135.71], ["TopMetal1", 864.08, 135.71], ["TopMetal1", 864.08, 385.71], ["TopMetal1", 864.08, 635.71], ["TopMetal1", 864.08, 885.71], ["TopMetal1", 864.08, 1135.71], ["TopMetal1", 939.08, 135.71], ["TopMetal1", 939.08, 385.71], ["TopMetal1", 939.08, 635.71], ["TopMetal1", 939.08, 885.71], ["TopMetal1", 939.08, 1135.71], ["TopMetal1", 1014.08, 135.71], ["TopMetal1", 1014.08, 385.71], ["TopMetal1", 1014.08, 635.71], ["TopMetal1", 1014.08, 885.71], ["TopMetal1", 1014.08, 1135.71], ["TopMetal1", 1089.08, 135.71], ["TopMetal1", 1089.08, 385.71], ["TopMetal1", 1089.08, 635.71], ["TopMetal1", 1089.08, 885.71], ["TopMetal1", 1089.08, 1135.71], ["TopMetal1", 1164.08, 135.71], ["TopMetal1", 1164.08, 385.71], ["TopMetal1", 1164.08, 635.71], ["TopMetal1", 1164.08, 885.71], ["TopMetal1", 1164.08, 1135.71], ["TopMetal1", 1239.08, 135.71], ["TopMetal1", 1239.08, 385.71], ["TopMetal1", 1239.08, 635.71], ["TopMetal1", 1239.08, 885.71], ["TopMetal1", 1239.08, 1135.71], ["TopMetal1", 1314.08, 135.71], ["TopMetal1", 1314.08, 385.71], ["TopMetal1", 1314.08, 635.71], ["TopMetal1", 1314.08, 885.71], ["TopMetal1", 1314.08, 1135.71], ["TopMetal1", 1389.08, 135.71], ["TopMetal1", 1389.08, 385.71], ["TopMetal1", 1389.08, 635.71], ["TopMetal1", 1389.08, 885.71], ["TopMetal1", 1389.08, 1135.71], ["TopMetal1", 1464.08, 135.71], ["TopMetal1", 1464.08, 385.71], ["TopMetal1", 1464.08, 635.71], ["TopMetal1", 1464.08, 885.71], ["TopMetal1", 1464.08, 1135.71], ["TopMetal1", 1539.08, 135.71], ["TopMetal1", 1539.08, 385.71], ["TopMetal1", 1539.08, 635.71], ["TopMetal1", 1539.08, 885.71], ["TopMetal1", 1539.08, 1135.71], ["TopMetal1", 1614.08, 135.71], ["TopMetal1", 1614.08, 385.71], ["TopMetal1", 1614.08, 635.71], ["TopMetal1", 1614.08, 885.71], ["TopMetal1", 1614.08, 1135.71], ["TopMetal1", 1689.08, 135.71], ["TopMetal1", 1689.08, 385.71], ["TopMetal1", 1689.08, 635.71], ["TopMetal1", 1689.08, 885.71], ["TopMetal1", 1689.08, 1135.71]]
-VSS = [["TopMetal1", 76.58, 135.71], ["TopMetal1", 76.58, 385.71], ["TopMetal1", 76.58, 635.71], ["TopMetal1", 76.58, 885.71], ["TopMetal1", 76.58, 1135.71], ["TopMetal1", 151.58, 135.71], ["TopMetal1", 151.58, 385.71], ["TopMetal1", 151.58, 635.71], ["TopMetal1", 151.58, 885.71], ["TopMetal1", 151.58, 1135.71], ["TopMetal1", 226.58, 135.71], ["TopMetal1", 226.58, 385.71], ["TopMetal1", 226.58, 635.71], ["TopMetal1", 226.58, 885.71], ["TopMetal1", 226.58, 1135.71], ["TopMetal1", 301.58, 135.71], ["TopMetal1", 301.58, 385.71], ["TopMetal1", 301.58, 635.71], ["TopMetal1", 301.58, 885.71], ["TopMetal1", 301.58, 1135.71], ["TopMetal1", 376.58, 135.71], ["TopMetal1", 376.58, 385.71], ["TopMetal1", 376.58, 635.71], ["TopMetal1", 376.58, 885.71], ["TopMetal1", 376.58, 1135.71], ["TopMetal1", 451.58, 135.71], ["TopMetal1", 451.58, 385.71], ["TopMetal1", 451.58, 635.71], ["TopMetal1", 451.58, 885.71], ["TopMetal1", 451.58, 1135.71], ["TopMetal1", 526.58, 135.71], ["TopMetal1", 526.58, 385.71], ["TopMetal1", 526.58, 635.71], ["TopMetal1", 526.58, 885.71], ["TopMetal1", 526.58, 1135.71], ["TopMetal1", 601.58, 135.71], ["TopMetal1", 601.58, 385.71], ["TopMetal1", 601.58, 635.71], ["TopMetal1", 601.58, 885.71], ["TopMetal1", 601.58, 1135.71], ["TopMetal1", 676.58, 135.71], ["TopMetal1", 676.58, 385.71], ["TopMetal1", 676.58, 635.71], ["TopMetal1", 676.58, 885.71], ["TopMetal1", 676.58, 1135.71], ["TopMetal1", 751.58, 135.71], ["TopMetal1", 751.58, 385.71], ["TopMetal1", 751.58, 635.71], ["TopMetal1", 751.58, 885.71], ["TopMetal1", 751.58, 1135.71], ["TopMetal1", 826.58, 135.71], ["TopMetal1", 826.58, 385.71], ["TopMetal1", 826.58, 635.71], ["TopMetal1", 826.58, 885.71], ["TopMetal1", 826.58, 1135.71], ["TopMetal1", 901.58, 135.71], ["TopMetal1", 901.58, 385.71], ["TopMetal1", 901.58, 635.71], ["TopMetal1", 901.58, 885.71], ["TopMetal1", 901.58, 1135.71], ["TopMetal1", 976.58, 135.71], ["TopMetal1", 976.58, 385.71], ["TopMetal1", 976.58, 635.71], ["TopMetal1", 976.58, 885.71], ["TopMetal1", 976.58, 1135.71], ["TopMetal1", 1051.58, 135.71], ["TopMetal1", 1051.58, 385.71], ["TopMetal1", 1051.58, 635.71], ["TopMetal1", 1051.58, 885.71], ["TopMetal1", 1051.58, 1135.71], ["TopMetal1", 1126.58, 135.71], ["TopMetal1", 1126.58, 385.71], ["TopMetal1", 1126.58, 635.71], ["TopMetal1", 1126.58, 885.71], ["TopMetal1", 1126.58, 1135.71], ["TopMetal1", 1201.58, 135.71], ["TopMetal1", 1201.58, 385.71], ["TopMetal1", 1201.58, 635.71], ["TopMetal1", 1201.58, 885.71], ["TopMetal1", 1201.58, 1135.71], ["TopMetal1", 1276.58, 135.71], ["TopMetal1", 1276.58, 385.71], ["TopMetal1", 1276.58, 635.71], ["TopMetal1", 1276.58, 885.71], ["TopMetal1", 1276.58, 1135.71], ["TopMetal1", 1351.58, 135.71], ["TopMetal1", 1351.58, 385.71], ["TopMetal1", 1351.58, 635.71], ["TopMetal1", 1351.58, 885.71], ["TopMetal1", 1351.58, 1135.71], ["TopMetal1", 1426.58, 135.71], ["TopMetal1", 1426.58, 385.71], ["TopMetal1", 1426.58, 635.71], ["TopMetal1", 1426.58, 885.71], ["TopMetal1", 1426.58, 1135.71], ["TopMetal1", 1501.58, 135.71], ["TopMetal1", 1501.58, 385.71], ["TopMetal1", 1501.58, 635.71], ["TopMetal1", 1501.58, 885.71], ["TopMetal1", 1501.58, 1135.71], ["TopMetal1", 1576.58, 135.71], ["TopMetal1", 1576.58, 385.71], ["TopMetal1", 1576.58, 635.71], ["TopMetal1", 1576.58, 885.71], ["TopMetal1", 1576.58, 1135.71], ["TopMetal1", 1651.58, 135.71], ["TopMetal1", 1651.58, 385.71], ["TopMetal1", 1651.58, 635.71], ["TopMetal1", 1651.58, 885.71], ["TopMetal1", 1651.58, 1135.71], ["TopMetal1", 1726.58, 135.71], ["TopMetal1", 1726.58, 385.71], ["TopMetal1", 1726.58, 635.71], ["TopMetal1", 1726.58, 885.71], ["TopMetal1", 1726.58, 1135.71]]
