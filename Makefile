@@ -147,9 +147,8 @@ picture: $(FLOW_DIR)/final.def
 	convert $(FLOW_DIR)/layout.png -colors 32 -define png:compression-level=9 runs/layout.png
 
 # The whole build to the routed GDS, the sign-off command on it, and the project's own checks
-# on the routed netlist and hand-off models, for release 3.0 and then for release 3.1's ECO
-# on it. Every part runs, and the target fails if any of them failed. The sign-off runs stand
-# on lines of their own, so that make -n only prints them. They record nothing: the records
+# on the routed netlist and hand-off models. Every part runs, and the target fails if any of
+# them failed. The sign-off run stands on a line of its own, so that make -n only prints it. They record nothing: the records
 # in runs/ are renewed by hand, with the run that moved the figures.
 SIGNOFF_DIR := build/signoff/full
 SIGNOFF_JOBS ?= 8
@@ -162,7 +161,6 @@ signoff: $(FLOW_DIR)/final.gds final-report handoff
 	for check in scan-shift reset-sim clock-stop-gates clock-tree-report port-timing sram-power; do \
 		$(MAKE) --no-print-directory $$check $(ROUTED_CHECKS) || touch $(SIGNOFF_DIR).failed; \
 	done
-	$(MAKE) --no-print-directory signoff-eco2 || touch $(SIGNOFF_DIR).failed
 	test ! -e $(SIGNOFF_DIR).failed
 
 # The power check weighs the macros' enable states as if independent. This counts their clock

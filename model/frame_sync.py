@@ -36,6 +36,10 @@ Y_Q_TAPS = (5, 6, 8, 9, 10, 11, 12, 13, 14, 15)
 SOF_BITS = plframe.sof_bits()
 SOF_QUADRANTS = plframe.sof_quadrants()
 
+# header check: slots in a check, and the sign of each PLS pair product without the pilot bit
+CHECK_LAST = 63
+PLS_PAIRS = 32
+
 
 def correlator_signs():
     """Sign of each differential product m = 1..25 in the correlation sum."""
@@ -47,6 +51,21 @@ def correlator_signs():
 
 
 SIGNS = correlator_signs()
+
+
+def pair_negatives():
+    """1 where the product of PLS symbols 2i and 2i+1 enters the pair sum negated.
+
+    The two bits of a pair differ by the pilot bit and by the PLS scrambling, and the product of
+    two header symbols at an odd product index keeps the sign that the correlator gives it. The
+    signs here are those of a header without pilots. With pilots every sign turns, which leaves
+    the magnitude of the sum as it is, so the check needs no setting.
+    """
+    scrambling = [(plframe.PLS_SCRAMBLING >> (63 - k)) & 1 for k in range(64)]
+    return [scrambling[2 * pair] ^ scrambling[2 * pair + 1] for pair in range(PLS_PAIRS)]
+
+
+PAIR_NEGATIVES = pair_negatives()
 
 
 def saturate(value, width):
@@ -92,6 +111,12 @@ class FrameSync:
         self.delay = deque([(0, 0)] * SYMBOL_DELAY, maxlen=SYMBOL_DELAY)
 
         self.state = SEARCH
+        self.checking = False
+        self.lock_target = False
+        self.check_count = 0
+        self.pair = (0, 0)
+        self.pair_pass = False
+        self.check_threshold = 0
         self.tracking = False
         self.holdoff = 0
         self.verified = 0
@@ -130,6 +155,10 @@ class FrameSync:
 
     def _magnitude(self):
         a, b = abs(self.sums[0]), abs(self.sums[1])
+        return max(a, b) + (min(a, b) >> 1)
+
+    def _pair_magnitude(self):
+        a, b = abs(self.pair[0]), abs(self.pair[1])
         return max(a, b) + (min(a, b) >> 1)
 
     # scrambling code of the frame
@@ -191,8 +220,10 @@ class FrameSync:
             if sof_field:
                 flags |= SOF_QUADRANTS[self.symbol] << FLAG_REF_SHIFT
 
-        # correlator pipeline
+        # correlator pipeline and header check
         hit = self.metric >= threshold
+        self.pair_pass = self._pair_magnitude() >= self.check_threshold
+        lagged = self.window[-2]
         metric = self._magnitude()
         sums = self._correlate()
         product = self._product(tl_i, tl_q)
@@ -204,24 +235,37 @@ class FrameSync:
 
         # synchronization state
         old_state = self.state
+        old_checking = self.checking
+        old_count = self.check_count
         start = False
         if restart_search:
             self.state = SEARCH
             self.tracking = False
+            self.checking = False
             self.holdoff = RESTART_HOLDOFF
+        elif self.checking:
+            if self.check_count == CHECK_LAST:
+                self.checking = False
+                if not self.pair_pass:
+                    self.state = SEARCH
+                    self.tracking = False
+                elif self.lock_target:
+                    self.state = LOCK
         elif self.state == SEARCH:
             if self.holdoff == 0 and hit:
                 start = True
-                self.state = LOCK if verify_count == 0 else VERIFY
+                self.state = VERIFY
+                self.checking = True
+                self.lock_target = verify_count == 0
             if self.holdoff:
                 self.holdoff -= 1
         elif frame_end:
             if self.state == VERIFY:
                 if hit:
                     start = True
-                    if self.verified + 1 >= verify_count:
-                        self.state = LOCK
-                    else:
+                    self.checking = True
+                    self.lock_target = self.verified + 1 >= verify_count
+                    if not self.lock_target:
                         self.verified += 1
                 else:
                     self.state = SEARCH
@@ -243,17 +287,16 @@ class FrameSync:
             self.missed = 0
 
         # frame counters and scrambling registers
+        # a frame that locks once its check passes is marked locked from its start
         if start:
             self.tracking = True
             self.field = FIELD_HEADER
             self.symbol = 0
             self.slot = 0
-            self.frame_locked = self.state == LOCK
+            self.frame_locked = self.state == LOCK or (self.checking and self.lock_target)
             self.frame_valid = old_state == LOCK and self.state == LOCK
             if self.frame_valid:
                 self.frame_count = (self.frame_count + 1) & 0xFFFF
-            elif self.state == LOCK:
-                self.frame_count = 0
         elif self.tracking:
             if self.field == FIELD_HEADER:
                 if self.symbol == plframe.HEADER_SYMBOLS - 2:
@@ -283,6 +326,19 @@ class FrameSync:
         if not self.tracking:
             self.frame_valid = False
             self.frame_locked = False
+        if old_state != LOCK and self.state == LOCK:
+            self.frame_count = 0
+
+        # check progress and pair sums
+        if start:
+            self.check_count = 0
+            self.check_threshold = threshold + (threshold >> 3)
+            self.pair = (0, 0)
+        elif old_checking:
+            if old_count % 2 == 0:
+                sign = -1 if PAIR_NEGATIVES[old_count // 2] else 1
+                self.pair = (self.pair[0] + sign * lagged[0], self.pair[1] + sign * lagged[1])
+            self.check_count = (old_count + 1) % 64
 
         # registers loaded by the closing edge
         self.metric = metric

@@ -1,13 +1,16 @@
 // Differential SOF correlator: one product of consecutive symbols a slot into a 25-deep window,
 // and the signed sum of the window against the SOF's differential pattern in three groups, one
 // group a cycle. The cheap magnitude of the sum is ready four slots after the symbol arrived.
+// The next-to-newest product also goes out to the header check.
 module frame_sync_correlator (
   input  logic               clk,
   input  logic               rst_n,
   input  logic [1:0]         slot_phase,
   input  logic signed [11:0] tl_i,
   input  logic signed [11:0] tl_q,
-  output logic [10:0]        metric
+  output logic [10:0]        metric,
+  output logic signed [5:0]  lagged_re,
+  output logic signed [5:0]  lagged_im
 );
 
   localparam int TERMS = 25;
@@ -117,6 +120,9 @@ module frame_sync_correlator (
       window_im[TERMS - 1] <= product_cut;
     end
   end
+
+  assign lagged_re = window_re[TERMS - 2];
+  assign lagged_im = window_im[TERMS - 2];
 
   // group sums in two halves: products 1 to 9 in phase 0, 10 to 18 in phase 1, 19 to 25 in phase 2
   logic signed [9:0] lower_re;

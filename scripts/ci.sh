@@ -35,36 +35,14 @@ signoff_step() {
 
 mkdir -p build/ci
 
-# Release 3.1's patched copy: its cases, then the ECO configuration's lock, design and bench
-# checks, on four threads beside the steps below. Its verdict is counted after them.
-eco2_checks() {
-  make -s eco2-design && signoff_step build/ci/eco2.log signoff/maloja_sync_eco2.toml -j 4 \
-    --out build/signoff/ci-eco2 --only lock,design,bench
-}
-
 step function signoff_step build/ci/function.log signoff/maloja_sync.toml -j "$jobs" \
   --out build/signoff/ci-function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
-eco2_start=$SECONDS
-( eco2_checks > build/ci/eco2_step.log 2>&1 ) &
-eco2_pid=$!
 step model make -s model-test
 step power-equivalence sh tests/units/power_equivalence/run.sh
 step flow make -s ci-flow
 step equivalence make -s equivalence
 step early signoff_step build/ci/early.log signoff/maloja_sync.toml -j "$jobs" --early build/flow/placed.def
 step floorplan make -s floorplan-check
-
-echo "=== eco2: release 3.1's copy, lock, design and bench (log build/ci/eco2_step.log)"
-if wait "$eco2_pid"; then
-  passed=$((passed + 1))
-  tail -n 3 build/ci/eco2_step.log
-  echo "=== eco2: pass ($((SECONDS - eco2_start)) s)"
-else
-  failed=$((failed + 1))
-  failures="$failures eco2"
-  tail -n 30 build/ci/eco2_step.log
-  echo "=== eco2: FAIL ($((SECONDS - eco2_start)) s)"
-fi
 
 echo "ci:${failures:- none failed}"
 echo "$passed passed, $failed failed"

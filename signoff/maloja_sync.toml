@@ -106,6 +106,25 @@ from = ["u_status_snapshot.captured"]
 to = ["u_status_snapshot.value"]
 reason = "status word held stable from the capture until the acknowledge, loaded only by the synchronized acknowledge"
 
+# Design review V2's runs must keep failing on release 3.0's frame synchronizer: each fault plants
+# it, and the run that carries V2's cases must then fail, so that a placed search that no longer
+# meets its false slot leaves a fault uncaught. A run with two or three of the cases fails when
+# any of them does.
+[[fault]]
+name = "release30_frame_sync_overflow"
+patch = "tests/faults/release30_frame_sync.patch"
+fails = "bench:run/test=overflow,sclk_ns=10.0,then=overflow_56_16550_0,overflow_11_44000_30000"
+
+[[fault]]
+name = "release30_frame_sync_soft_reset_sclk"
+patch = "tests/faults/release30_frame_sync.patch"
+fails = "bench:run/test=soft_reset_sclk,sclk_ns=10.0,then=overflow_14_43000_30000,resets_17_34200_30000,resets_20_11000"
+
+[[fault]]
+name = "release30_frame_sync_soft_reset_cclk"
+patch = "tests/faults/release30_frame_sync.patch"
+fails = "bench:run/test=soft_reset_cclk,sclk_ns=10.0,then=overflow_4_350_0,resets_21_21000_0"
+
 # static drop fed where an assumed chip TopMetal2 grid crosses the block's TopMetal1 straps
 [power.sources]
 VDD = [["TopMetal1", 39.08, 135.71], ["TopMetal1", 39.08, 385.71], ["TopMetal1", 39.08, 635.71], ["TopMetal1", 39.08, 885.71], ["TopMetal1", 39.08, 1135.71], ["TopMetal1", 114.08, 135.71], ["TopMetal1", 114.08, 385.71], ["TopMetal1", 114.08, 635.71], ["TopMetal1", 114.08, 885.71], ["TopMetal1", 114.08, 1135.71], ["TopMetal1", 189.08, 135.71], ["TopMetal1", 189.08, 385.71], ["TopMetal1", 189.08, 635.71], ["TopMetal1", 189.08, 885.71], ["TopMetal1", 189.08, 1135.71], ["TopMetal1", 264.08, 135.71], ["TopMetal1", 264.08, 385.71], ["TopMetal1", 264.08, 635.71], ["TopMetal1", 264.08, 885.71], ["TopMetal1", 264.08, 1135.71], ["TopMetal1", 339.08, 135.71], ["TopMetal1", 339.08, 385.71], ["TopMetal1", 339.08, 635.71], ["TopMetal1", 339.08, 885.71], ["TopMetal1", 339.08, 1135.71], ["TopMetal1", 414.08, 135.71], ["TopMetal1", 414.08, 385.71], ["TopMetal1", 414.08, 635.71], ["TopMetal1", 414.08, 885.71], ["TopMetal1", 414.08, 1135.71], ["TopMetal1", 489.08, 135.71], ["TopMetal1", 489.08, 385.71], ["TopMetal1", 489.08, 635.71], ["TopMetal1", 489.08, 885.71], ["TopMetal1", 489.08, 1135.71], ["TopMetal1", 564.08, 135.71], ["TopMetal1", 564.08, 385.71], ["TopMetal1", 564.08, 635.71], ["TopMetal1", 564.08, 885.71], ["TopMetal1", 564.08, 1135.71], ["TopMetal1", 639.08, 135.71], ["TopMetal1", 639.08, 385.71], ["TopMetal1", 639.08, 635.71], ["TopMetal1", 639.08, 885.71], ["TopMetal1", 639.08, 1135.71], ["TopMetal1", 714.08, 135.71], ["TopMetal1", 714.08, 385.71], ["TopMetal1", 714.08, 635.71], ["TopMetal1", 714.08, 885.71], ["TopMetal1", 714.08, 1135.71], ["TopMetal1", 789.08, 135.71], ["TopMetal1", 789.08, 385.71], ["TopMetal1", 789.08, 635.71], ["TopMetal1", 789.08, 885.71], ["TopMetal1", 789.08, 1135.71], ["TopMetal1", 864.08, 135.71], ["TopMetal1", 864.08, 385.71], ["TopMetal1", 864.08, 635.71], ["TopMetal1", 864.08, 885.71], ["TopMetal1", 864.08, 1135.71], ["TopMetal1", 939.08, 135.71], ["TopMetal1", 939.08, 385.71], ["TopMetal1", 939.08, 635.71], ["TopMetal1", 939.08, 885.71], ["TopMetal1", 939.08, 1135.71], ["TopMetal1", 1014.08, 135.71], ["TopMetal1", 1014.08, 385.71], ["TopMetal1", 1014.08, 635.71], ["TopMetal1", 1014.08, 885.71], ["TopMetal1", 1014.08, 1135.71], ["TopMetal1", 1089.08, 135.71], ["TopMetal1", 1089.08, 385.71], ["TopMetal1", 1089.08, 635.71], ["TopMetal1", 1089.08, 885.71], ["TopMetal1", 1089.08, 1135.71], ["TopMetal1", 1164.08, 135.71], ["TopMetal1", 1164.08, 385.71], ["TopMetal1", 1164.08, 635.71], ["TopMetal1", 1164.08, 885.71], ["TopMetal1", 1164.08, 1135.71], ["TopMetal1", 1239.08, 135.71], ["TopMetal1", 1239.08, 385.71], ["TopMetal1", 1239.08, 635.71], ["TopMetal1", 1239.08, 885.71], ["TopMetal1", 1239.08, 1135.71], ["TopMetal1", 1314.08, 135.71], ["TopMetal1", 1314.08, 385.71], ["TopMetal1", 1314.08, 635.71], ["TopMetal1", 1314.08, 885.71], ["TopMetal1", 1314.08, 1135.71], ["TopMetal1", 1389.08, 135.71], ["TopMetal1", 1389.08, 385.71], ["TopMetal1", 1389.08, 635.71], ["TopMetal1", 1389.08, 885.71], ["TopMetal1", 1389.08, 1135.71], ["TopMetal1", 1464.08, 135.71], ["TopMetal1", 1464.08, 385.71], ["TopMetal1", 1464.08, 635.71], ["TopMetal1", 1464.08, 885.71], ["TopMetal1", 1464.08, 1135.71], ["TopMetal1", 1539.08, 135.71], ["TopMetal1", 1539.08, 385.71], ["TopMetal1", 1539.08, 635.71], ["TopMetal1", 1539.08, 885.71], ["TopMetal1", 1539.08, 1135.71], ["TopMetal1", 1614.08, 135.71], ["TopMetal1", 1614.08, 385.71], ["TopMetal1", 1614.08, 635.71], ["TopMetal1", 1614.08, 885.71], ["TopMetal1", 1614.08, 1135.71], ["TopMetal1", 1689.08, 135.71], ["TopMetal1", 1689.08, 385.71], ["TopMetal1", 1689.08, 635.71], ["TopMetal1", 1689.08, 885.71], ["TopMetal1", 1689.08, 1135.71]]

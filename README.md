@@ -27,12 +27,17 @@ command makes passed: run 31, `make signoff` in a fresh clone of commit `b6f452e
 build folder, ended `SIGNOFF PASS` for both configurations, release 3.0's and release 3.1's, the
 project's own checks passed on both routed netlists and their hand-off views, and the sign-off
 command's release run on run 31's ECO build (run 32) ended `SIGNOFF PASS`, as did run 33, the
-same with the pending rows in place. Release 3.0 stays signed off. The main branch holds release 3.0's RTL (frozen at commit
-`814b976`), constraints and flow, and `make` still builds release 3.0's layout byte for byte.
-Release 3.1's RTL, model, unit test, bench and case changes are the patches of
-[eco/series](eco/series), which `make` applies to a copy of the project in `build/eco2/source`,
-and the ECO's stages ([mk/eco2.mk](mk/eco2.mk), [eco/](eco/)) take the change into a copy of
-release 3.0's routed database. The figures below are release 3.1's from run 29, the sign-off run
+same with the pending rows in place. Release 3.0 stays signed off.
+
+The main branch now holds release 3.1's function in the RTL: the patches of release 3.1's ECO
+(frame synchronizer, its unit test's vectors, the bench, the case generator and the design
+description) are applied to the project's own files, the seven cases of design review V2 are
+committed with the generator that makes them, and `signoff/maloja_sync.toml` runs the bench with
+them and plants release 3.0's frame synchronizer as three faults. This is the RTL freeze of the
+compact derivative, which is planned for a die of at most 1,750,000 um2 at the 150 MHz grade;
+its layout has not been built yet, so `make` builds the folded RTL on release 3.0's floorplan,
+which the derivative's die limit fails. Releases 3.1 and 3.0 are rebuilt from their tags (see
+below). The figures below are release 3.1's from run 29, the sign-off run
 of `signoff/maloja_sync_eco2.toml` that recorded them, and the project's own checks on the same
 build, with release 3.0's (run 25) beside them; runs 30 and 31 rebuilt the same layout and gave
 the same figures, and the mutant row is run 31's. Timing figures are sign-off's, which reads the
@@ -107,9 +112,7 @@ pictures and hand-off checks, KLayout for the GDS, and the IHP SG13G2 PDK under 
 | `make unit-tests` | every unit test in `tests/units`, each with a broken input that must fail; `power_equivalence` checks release 2.0's estimator, correlator, SRAM wrapper and delay line of the frame synchronizer against release 1.1 in simulation and in proofs |
 | `make ci-flow` | synthesis, floorplan, pins, scan flops, power grid, placement and scan chains, with the flow's checks |
 | `make route` | the layout to the routed database of its last stage, the post-route repair, `build/flow/final.def` and `final.v`; `make gds` adds the merged GDS and `make final-report` the routed timing of both modes |
-| `make signoff` | release 3.0's whole flow to the routed, filled GDS, the full sign-off run of `signoff/maloja_sync.toml` and the project's own checks on the routed netlist and views (scan shift, four-state reset, clock-stop gate phases, clock tree, port timing tables, SRAM power count); then the same for release 3.1 (`make signoff-eco2`): the ECO, the sign-off run of `signoff/maloja_sync_eco2.toml`, and the own checks on the ECO's netlist and views, the patched RTL and the frame synchronizer unit test (`make eco2-own-checks`). `SIGNOFF_JOBS` sets the sign-off command's jobs (8) |
-| `make eco2` | release 3.1's ECO: the patched copy (`eco2-source`), its synthesis (`eco2-synth`), the functional patch on a copy of release 3.0's routed database, placement, incremental routing, repair and fill, the merged GDS, parasitics, the routed reports and the ECO's size in `build/eco2/eco_size.txt`; `make eco2-self-test` feeds it six bad inputs that must fail (a patch series that does not apply, the edit list on the wrong database, equal netlists, a routed net without wires, a router report with a violation, new cells cut from their nets) |
-| `make eco2-design`, `make handoff-eco2`, `make eco2-timed-sim` | the patched copy's design description with its new cases, the hand-off views of the ECO's layout, and the timed clock-stop run on the ECO's netlist |
+| `make signoff` | the whole flow to the routed, filled GDS, the full sign-off run of `signoff/maloja_sync.toml` and the project's own checks on the routed netlist and views (scan shift, four-state reset, clock-stop gate phases, clock tree, port timing tables, SRAM power count). `SIGNOFF_JOBS` sets the sign-off command's jobs (8) |
 | `make handoff` | the hand-off views of the routed layout, read back by their check: GDS, LEF, netlist, parasitics, constraints of both modes, and Liberty models of both modes at the slow, typical and fast corners |
 | `make port-timing` | the port timing tables from the hand-off models, failing on any row outside its budget and on a `scan_en` hold below its margin |
 | `make handoff-self-test` | the hand-off check on three broken copies of the views, each of which must fail |
@@ -118,7 +121,7 @@ pictures and hand-off checks, KLayout for the GDS, and the IHP SG13G2 PDK under 
 | `make timed-sim` | the bench's clock-stop run on the routed netlist with the cells' and wires' delays at the slow and fast corners, each data input at its clock's mean arrival, judged like the clock-stop gate check, with the timing check violations by class (about 6 minutes, outside CI); `make timed-sim-self-test` judges it against a restart bound of 1, with one synchronizer violation moved to an ordinary register, and runs the slow corner with doubled delays, and all three must fail |
 | `make sram-power` | the SRAMs' clock energy counted from the sign-off run's activity, and the power check's total corrected by it and held to the power goal |
 
-`make` alone builds release 3.0's GDS, routed reports and hand-off views. `make signoff` runs the
+`make` alone builds the GDS, routed reports and hand-off views. `make signoff` runs the
 sign-off command without `--record`, so its record check compares the build with
 `runs/signoff.csv`. The layout stages run on eight threads whatever the machine has, so a
 rebuild repeats the same layout, and each stage runs again only when the content of its inputs
@@ -127,20 +130,16 @@ changes.
 ## Release 3.1
 
 Release 3.1 is tagged `v3.1`, with the views of run 31 (built from commit `b6f452e`; the tagged
-commit adds documents, run records and the pending rows of the missed targets only). Run 31 was `make signoff` in a fresh clone with an
-empty build folder: it built release 3.0's layout, byte for byte that of run 26, and the ECO on
-it, and ended `SIGNOFF PASS` for `signoff/maloja_sync.toml` (30 checks) and
-`signoff/maloja_sync_eco2.toml` (31 checks, the record check included), with every own check
-passing on both netlists. The sign-off command's release run on run 31's ECO build (run 32,
-`--release`) ended `SIGNOFF PASS`. Run 30, the same in a fresh clone of commit `17b7659`,
-before the landing sweep's new check, also passed both, with the same layouts.
-[doc/release_notes.rst](doc/release_notes.rst) gives the functional change as software sees
-it, the ECO's size, a table of figures against release 3.0, the views' checksums and the known
-limitations; [runs/release31.rst](runs/release31.rst) records the ECO, V2's failing cases on
-both releases and the sign-off runs, and [runs/false_lock_analysis.rst](runs/false_lock_analysis.rst)
-the analysis that chose the fix. Release 3.0 is rebuilt and signed off on the same commit:
-`make signoff` does both, `make` alone builds release 3.0's layout, and `signoff run
-signoff/maloja_sync.toml` signs it off.
+commit adds documents, run records and the pending rows of the missed targets only). Its ECO
+stages and configuration are not on the main line any more. To rebuild it, check out the tag in
+a fresh clone with an empty build folder and run `make signoff`, which builds release 3.0's
+layout, the ECO on it, and signs off both configurations (run 31 did so in 68 minutes). The lock
+check fails there now, since the lock holds the derivative's limits and release 3.1's bench, so
+such a rebuild ends `SIGNOFF FAIL` on that check alone. [doc/release_notes.rst](doc/release_notes.rst)
+gives the functional change as software sees it, the ECO's size, a table of figures against
+release 3.0, the views' checksums and the known limitations; [runs/release31.rst](runs/release31.rst)
+records the ECO, V2's failing cases on both releases and the sign-off runs, and
+[runs/false_lock_analysis.rst](runs/false_lock_analysis.rst) the analysis that chose the fix.
 
 ## Release 3.0
 
@@ -151,7 +150,9 @@ floorplan comparison, documents and run records, and change nothing that the bui
 lists the changes against release 2.0 with a table of figures, the checksums of the views and
 the known limitations. The chip's top-level owner finds the reset and clock-stop timing in
 [doc/reset_and_clock_stop.rst](doc/reset_and_clock_stop.rst) and the power by class in the
-integration notes.
+integration notes. To rebuild release 3.0, check out the tag in a fresh clone with an empty
+build folder and run `make signoff`, or `make` and `signoff run signoff/maloja_sync.toml` for
+release 3.0 alone; its lock check now fails, as for release 3.1.
 
 ## Release 2.0
 
@@ -209,25 +210,17 @@ run's landing sweep now catches. The other survivors are release 3.0's, each una
 output for the reason that the specification gives. The sign-off power check reads the SRAMs low
 (see above).
 
-The ECO's place stage fails when the new cells connect to no placed cell, and its route and
-repair stages fail on a signal net without wires and on any violation in the router's report;
-`make eco2-self-test` shows each of the three failing on a bad input. At release 3.1's tag the
-repair stage only counted the violations and none of these checks had been seen to fail; the
-ECO rebuilt with the new checks is byte for byte the tag's (routed database, DEF, netlist and
-parasitics). No script holds the incremental global route's overflow to zero (the route stage's
-router log reports that its last pass stored no congestion marker). CI took 22
-minutes on the machine of run 29, busy, with the ECO configuration's step beside its others,
-and 8 minutes on the machine of runs 30 to 33 (a clean clone of commit `ae19475`).
+At release 3.1's tag, no script holds the ECO's incremental global route's overflow to zero (the
+route stage's router log reports that its last pass stored no congestion marker). CI took 22
+minutes on the machine of run 29, busy, and 8 minutes on the machine of runs 30 to 33.
 
-The V2 runs' false hits are marginal (metrics of 320 to 337). Since release 3.1's tag the ECO
-configuration has three faults that plant release 3.0's frame synchronizer in the patched copy
-(`tests/faults/release30_frame_sync.patch`), and each run that carries V2's cases must then fail,
-so a placed search that stops meeting its false slot fails the sign-off's fault check (run
-34, `make signoff-eco2` on commit `bb4863e`, ended `SIGNOFF PASS` with 32 checks and every own
-check passing); a run
-with two or three of the cases still fails when only one of them does, so that guard is per
+The V2 runs' false hits are marginal (metrics of 320 to 337). The sign-off configuration has
+three faults that plant release 3.0's frame synchronizer (`tests/faults/release30_frame_sync.patch`),
+and each run that carries V2's cases must then fail, so a placed search that stops meeting its
+false slot fails the sign-off's fault check (run 34 did so on release 3.1's ECO configuration); a
+run with two or three of the cases still fails when only one of them does, so that guard is per
 run, not per case. The release 3.1 record lists the other weaknesses of those runs. The bench's twelve runs took about 42 s on a quiet machine in
-release 3.1's copy, over the 40 s that the specification gives for them; on the machine of runs
+release 3.1's patched copy, over the 40 s that the specification gives for them; on the machine of runs
 30 to 32 they take 29 s (`make bench` in the copy), so the figure depends on the machine.
 
 The netlist simulations run without cell delays, except the clock-stop run, which `make
