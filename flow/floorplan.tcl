@@ -18,10 +18,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# The outline was fixed at RTL freeze: 56 % of the scan netlist's cells and macros,
-# 1.5 times wider than tall, measured on the routed run of commit e6eab88 (run 4).
-set core_width 1719.84
-set core_height 1145.34
+# The derivative's outline, derived in the specification's floorplan section from the frozen
+# scan netlist, the spare set and the SRAMs. The width gives the north row its channels and
+# puts the output FIFO on the input FIFO's phase of the supply strap pitch.
+set core_width 1637.28
+set core_height 1031.94
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 # Margins are whole numbers of sites and rows, so rows start on the tracks laid below.
@@ -71,15 +72,19 @@ set input_fifo_x [expr {$margin_x + $edge_gap}]
 set output_fifo_x [format %.2f [expr {$output_fifo_x - fmod($output_fifo_x - $input_fifo_x, $strap_pitch)}]]
 place_macro -macro_name [$output_fifo getName] -orientation R270 -exact -location [list $output_fifo_x $fifo_y]
 
-# north row of three strips between the FIFOs, pins facing south
+# North row of three strips between the FIFOs, pins facing south. The strips stand 10 um
+# apart, which their halos fill, because no wire needs to pass between them, and the rest of
+# the row goes to the channels beside the FIFOs, whose top pins leave through them.
 set north_left [expr {$margin_x + $edge_gap + $fifo_width}]
 set north_right $output_fifo_x
-set north_space [expr {($north_right - $north_left - 3 * $strip_width) / 4}]
+set strip_gap 10.0
+set north_channel [expr {($north_right - $north_left - 3 * $strip_width - 2 * $strip_gap) / 2}]
 set north_y [format %.2f [expr {$core_top - $edge_gap - $strip_height}]]
 foreach inst [lrange $strips 3 5] column {0 1 2} {
-    set x [expr {$north_left + $north_space + $column * ($strip_width + $north_space)}]
+    set x [expr {$north_left + $north_channel + $column * ($strip_width + $strip_gap)}]
     place_macro -macro_name [$inst getName] -orientation R0 -exact -location [list [format %.2f $x] $north_y]
 }
+puts [format "floorplan: north channels %.2f um beside the FIFOs" $north_channel]
 
 # south row of three strips against the east edge, pins facing north; the south-west
 # corner stays free for the register bus, clock and reset logic and the south pins

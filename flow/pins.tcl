@@ -1,9 +1,10 @@
-# block pins at the positions of the released layouts
+# block pins at the released sides and order
 set previous_stage 01_floorplan
 source flow/setup.tcl
-# Every signal pin stays where releases 1.0 and 1.1 had it (samples west, symbols east,
-# everything else south), so that the chip's floorplan takes any later release in place.
-# The positions come from release 1.1's routed DEF; the floorplan check holds the layout to them.
+# Every signal pin keeps its side, order and spacing from release 3.1 (samples west, symbols
+# east, everything else south). The side pins sit the same distance below the turned FIFOs
+# as before, and the south pins move with the south row's west end; the floorplan check holds
+# the layout to the table.
 source flow/pin_positions.tcl
 
 write_db $flow_dir/02_pins.odb
