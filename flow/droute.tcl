@@ -10,13 +10,13 @@ read_guides $flow_dir/08_groute.guide
 # Decoupling cells go in before the router, which then routes around their Metal1; placed
 # after routing, as fill, they break the Metal1 spacing rule (M1.b). Their capacitance is
 # the gate oxide of their two transistors, from the oxide thickness of the kit's models
-# (about 15 and 17 fF per um2). The 1 nF target is about four times the capacitance that
-# switches in one CCLK cycle (46 mW at 1.2 V and 135 MHz), and takes about a third of the
-# free row area, which leaves room for the ECO stage's cells.
+# (about 15 and 17 fF per um2). The 750 pF target is about four times the capacitance that
+# switches in one CCLK cycle (40 mW at 1.2 V and 150 MHz), and leaves the denser rows of the
+# compact outline room for the ECO stage's cells.
 set_pdnsim_net_voltage -net VDD -voltage 1.08
 set_pdnsim_net_voltage -net VSS -voltage 0
 analyze_power_grid -net VDD -corner slow
-insert_decap -target_cap 1000 -cells {sg13g2_decap_8 0.048 sg13g2_decap_4 0.024} -net VDD
+insert_decap -target_cap 750 -cells {sg13g2_decap_8 0.048 sg13g2_decap_4 0.024} -net VDD
 global_connect
 check_placement
 

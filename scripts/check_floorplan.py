@@ -14,8 +14,9 @@ SRAM_LEF = os.path.join(KIT, "sg13g2_sram", "lef")
 STRIP = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 FIFO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-UTILIZATION = 56.0
+UTILIZATION = 67.5
 UTILIZATION_TOLERANCE = 4.0
+DIE_AREA_UM2 = 1750000.0
 HALO_UM = 10.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_PINS = ("VDD!", "VDDARRAY!", "VSS!")
@@ -257,6 +258,9 @@ def check(design, settings_text, lef_macros, cell_sizes, tech_vias, pin_table):
     width, height = design["die"][2] - design["die"][0], design["die"][3] - design["die"][1]
     if not 1.35 <= width / height <= 1.65:
         failures.append("outline %.0f x %.0f um is not about 1.5 times wider than tall" % (width, height))
+    if width * height > DIE_AREA_UM2:
+        failures.append("die of %.0f um2 is over %.0f um2" % (width * height, DIE_AREA_UM2))
+    notes.append("die %.2f x %.2f um, %.0f um2" % (width, height, width * height))
 
     # eight SRAMs: the FIFOs turned at the west and east edges, strips in a north and a south row
     strips = {name: macro for name, macro in macros.items() if macro[0] == STRIP}

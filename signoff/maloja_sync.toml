@@ -127,5 +127,6 @@ fails = "bench:run/test=soft_reset_cclk,sclk_ns=10.0,then=overflow_4_350_0,reset
 
 # static drop fed where an assumed chip TopMetal2 grid crosses the block's TopMetal1 straps
 [power.sources]
-VDD = [["TopMetal1", 39.08, 135.71], ["TopMetal1", 39.08, 385.71], ["TopMetal1", 39.08, 635.71], ["TopMetal1", 39.08, 885.71], ["TopMetal1", 39.08, 1135.71], ["TopMetal1", 114.08, 135.71], ["TopMetal1", 114.08, 385.71], ["TopMetal1", 114.08, 635.71], ["TopMetal1", 114.08, 885.71], ["TopMetal1", 114.08, 1135.71], ["TopMetal1", 189.08, 135.71], ["TopMetal1", 189.08, 385.71], ["TopMetal1", 189.08, 635.71], ["TopMetal1", 189.08, 885.71], ["TopMetal1", 189.08, 1135.71], ["TopMetal1", 264.08, 135.71], ["TopMetal1", 264.08, 385.71], ["TopMetal1", 264.08, 635.71], ["TopMetal1", 264.08, 885.71], ["TopMetal1", 264.08, 1135.71], ["TopMetal1", 339.08, 135.71], ["TopMetal1", 339.08, 385.71], ["TopMetal1", 339.08, 635.71], ["TopMetal1", 339.08, 885.71], ["TopMetal1", 339.08, 1135.71], ["TopMetal1", 414.08, 135.71], ["TopMetal1", 414.08, 385.71], ["TopMetal1", 414.08, 635.71], ["TopMetal1", 414.08, 885.71], ["TopMetal1", 414.08, 1135.71], ["TopMetal1", 489.08, 135.71], ["TopMetal1", 489.08, 385.71], ["TopMetal1", 489.08, 635.71], ["TopMetal1", 489.08, 885.71], ["TopMetal1", 489.08, 1135.71], ["TopMetal1", 564.08, 135.71], ["TopMetal1", 564.08, 385.71], ["TopMetal1", 564.08, 635.71], ["TopMetal1", 564.08, 885.71], ["TopMetal1", 564.08, 1135.71], ["TopMetal1", 639.08, 135.71], ["TopMetal1", 639.08, 385.71], ["TopMetal1", 639.08, 635.71], ["TopMetal1", 639.08, 885.71], ["TopMetal1", 639.08, 1135.71], ["TopMetal1", 714.08, 135.71], ["TopMetal1", 714.08, 385.71], ["TopMetal1", 714.08, 635.71], ["TopMetal1", 714.08, 885.71], ["TopMetal1", 714.08, 1135.71], ["TopMetal1", 789.08, 135.71], ["TopMetal1", 789.08, 385.71], ["TopMetal1", 789.08, 635.71], ["TopMetal1", 789.08, 885.71], ["TopMetal1", 789.08, 1135.71], ["TopMetal1", 864.08, 135.71], ["TopMetal1", 864.08, 385.71], ["TopMetal1", 864.08, 635.71], ["TopMetal1", 864.08, 885.71], ["TopMetal1", 864.08, 1135.71], ["TopMetal1", 939.08, 135.71], ["TopMetal1", 939.08, 385.71], ["TopMetal1", 939.08, 635.71], ["TopMetal1", 939.08, 885.71], ["TopMetal1", 939.08, 1135.71], ["TopMetal1", 1014.08, 135.71], ["TopMetal1", 1014.08, 385.71], ["TopMetal1", 1014.08, 635.71], ["TopMetal1", 1014.08, 885.71], ["TopMetal1", 1014.08, 1135.71], ["TopMetal1", 1089.08, 135.71], ["TopMetal1", 1089.08, 385.71], ["TopMetal1", 1089.08, 635.71], ["TopMetal1", 1089.08, 885.71], ["TopMetal1", 1089.08, 1135.71], ["TopMetal1", 1164.08, 135.71], ["TopMetal1", 1164.08, 385.71], ["TopMetal1", 1164.08, 635.71], ["TopMetal1", 1164.08, 885.71], ["TopMetal1", 1164.08, 1135.71], ["TopMetal1", 1239.08, 135.71], ["TopMetal1", 1239.08, 385.71], ["TopMetal1", 1239.08, 635.71], ["TopMetal1", 1239.08, 885.71], ["TopMetal1", 1239.08, 1135.71], ["TopMetal1", 1314.08, 135.71], ["TopMetal1", 1314.08, 385.71], ["TopMetal1", 1314.08, 635.71], ["TopMetal1", 1314.08, 885.71], ["TopMetal1", 1314.08, 1135.71], ["TopMetal1", 1389.08, 135.71], ["TopMetal1", 1389.08, 385.71], ["TopMetal1", 1389.08, 635.71], ["TopMetal1", 1389.08, 885.71], ["TopMetal1", 1389.08, 1135.71], ["TopMetal1", 1464.08, 135.71], ["TopMetal1", 1464.08, 385.71], ["TopMetal1", 1464.08, 635.71], ["TopMetal1", 1464.08, 885.71], ["TopMetal1", 1464.08, 1135.71], ["TopMetal1", 1539.08, 135.71], ["TopMetal1", 1539.08, 385.71], ["TopMetal1", 1539.08, 635.71], ["TopMetal1", 1539.08, 885.71], ["TopMetal1", 1539.08, 1135.71], ["TopMetal1", 1614.08, 135.71], ["TopMetal1", 1614.08, 385.71], ["TopMetal1", 1614.08, 635.71], ["TopMetal1", 1614.08, 885.71], ["TopMetal1", 1614.08, 1135.71], ["TopMetal1", 1689.08, 135.71], ["TopMetal1", 1689.08, 385.71], ["TopMetal1", 1689.08, 635.71], ["TopMetal1", 1689.08, 885.71], ["TopMetal1", 1689.08, 1135.71]]
-VSS = [["TopMetal1", 76.58, 135.71], ["TopMetal1", 76.58, 385.71], ["TopMetal1", 76.58, 635.71], ["TopMetal1", 76.58, 885.71], ["TopMetal1", 76.58, 1135.71], ["TopMetal1", 151.58, 135.71], ["TopMetal1", 151.58, 385.71], ["TopMetal1", 151.58, 635.71], ["TopMetal1", 151.58, 885.71], ["TopMetal1", 151.58, 1135.71], ["TopMetal1", 226.58, 135.71], ["TopMetal1", 226.58, 385.71], ["TopMetal1", 226.58, 635.71], ["TopMetal1", 226.58, 885.71], ["TopMetal1", 226.58, 1135.71], ["TopMetal1", 301.58, 135.71], ["TopMetal1", 301.58, 385.71], ["TopMetal1", 301.58, 635.71], ["TopMetal1", 301.58, 885.71], ["TopMetal1", 301.58, 1135.71], ["TopMetal1", 376.58, 135.71], ["TopMetal1", 376.58, 385.71], ["TopMetal1", 376.58, 635.71], ["TopMetal1", 376.58, 885.71], ["TopMetal1", 376.58, 1135.71], ["TopMetal1", 451.58, 135.71], ["TopMetal1", 451.58, 385.71], ["TopMetal1", 451.58, 635.71], ["TopMetal1", 451.58, 885.71], ["TopMetal1", 451.58, 1135.71], ["TopMetal1", 526.58, 135.71], ["TopMetal1", 526.58, 385.71], ["TopMetal1", 526.58, 635.71], ["TopMetal1", 526.58, 885.71], ["TopMetal1", 526.58, 1135.71], ["TopMetal1", 601.58, 135.71], ["TopMetal1", 601.58, 385.71], ["TopMetal1", 601.58, 635.71], ["TopMetal1", 601.58, 885.71], ["TopMetal1", 601.58, 1135.71], ["TopMetal1", 676.58, 135.71], ["TopMetal1", 676.58, 385.71], ["TopMetal1", 676.58, 635.71], ["TopMetal1", 676.58, 885.71], ["TopMetal1", 676.58, 1135.71], ["TopMetal1", 751.58, 135.71], ["TopMetal1", 751.58, 385.71], ["TopMetal1", 751.58, 635.71], ["TopMetal1", 751.58, 885.71], ["TopMetal1", 751.58, 1135.71], ["TopMetal1", 826.58, 135.71], ["TopMetal1", 826.58, 385.71], ["TopMetal1", 826.58, 635.71], ["TopMetal1", 826.58, 885.71], ["TopMetal1", 826.58, 1135.71], ["TopMetal1", 901.58, 135.71], ["TopMetal1", 901.58, 385.71], ["TopMetal1", 901.58, 635.71], ["TopMetal1", 901.58, 885.71], ["TopMetal1", 901.58, 1135.71], ["TopMetal1", 976.58, 135.71], ["TopMetal1", 976.58, 385.71], ["TopMetal1", 976.58, 635.71], ["TopMetal1", 976.58, 885.71], ["TopMetal1", 976.58, 1135.71], ["TopMetal1", 1051.58, 135.71], ["TopMetal1", 1051.58, 385.71], ["TopMetal1", 1051.58, 635.71], ["TopMetal1", 1051.58, 885.71], ["TopMetal1", 1051.58, 1135.71], ["TopMetal1", 1126.58, 135.71], ["TopMetal1", 1126.58, 385.71], ["TopMetal1", 1126.58, 635.71], ["TopMetal1", 1126.58, 885.71], ["TopMetal1", 1126.58, 1135.71], ["TopMetal1", 1201.58, 135.71], ["TopMetal1", 1201.58, 385.71], ["TopMetal1", 1201.58, 635.71], ["TopMetal1", 1201.58, 885.71], ["TopMetal1", 1201.58, 1135.71], ["TopMetal1", 1276.58, 135.71], ["TopMetal1", 1276.58, 385.71], ["TopMetal1", 1276.58, 635.71], ["TopMetal1", 1276.58, 885.71], ["TopMetal1", 1276.58, 1135.71], ["TopMetal1", 1351.58, 135.71], ["TopMetal1", 1351.58, 385.71], ["TopMetal1", 1351.58, 635.71], ["TopMetal1", 1351.58, 885.71], ["TopMetal1", 1351.58, 1135.71], ["TopMetal1", 1426.58, 135.71], ["TopMetal1", 1426.58, 385.71], ["TopMetal1", 1426.58, 635.71], ["TopMetal1", 1426.58, 885.71], ["TopMetal1", 1426.58, 1135.71], ["TopMetal1", 1501.58, 135.71], ["TopMetal1", 1501.58, 385.71], ["TopMetal1", 1501.58, 635.71], ["TopMetal1", 1501.58, 885.71], ["TopMetal1", 1501.58, 1135.71], ["TopMetal1", 1576.58, 135.71], ["TopMetal1", 1576.58, 385.71], ["TopMetal1", 1576.58, 635.71], ["TopMetal1", 1576.58, 885.71], ["TopMetal1", 1576.58, 1135.71], ["TopMetal1", 1651.58, 135.71], ["TopMetal1", 1651.58, 385.71], ["TopMetal1", 1651.58, 635.71], ["TopMetal1", 1651.58, 885.71], ["TopMetal1", 1651.58, 1135.71], ["TopMetal1", 1726.58, 135.71], ["TopMetal1", 1726.58, 385.71], ["TopMetal1", 1726.58, 635.71], ["TopMetal1", 1726.58, 885.71], ["TopMetal1", 1726.58, 1135.71]]
+# written by scripts/power_sources.py, TopMetal2 pitch 250 um
+VDD = [["TopMetal1", 39.08, 135.71], ["TopMetal1", 39.08, 385.71], ["TopMetal1", 39.08, 635.71], ["TopMetal1", 39.08, 885.71], ["TopMetal1", 114.08, 135.71], ["TopMetal1", 114.08, 385.71], ["TopMetal1", 114.08, 635.71], ["TopMetal1", 114.08, 885.71], ["TopMetal1", 189.08, 135.71], ["TopMetal1", 189.08, 385.71], ["TopMetal1", 189.08, 635.71], ["TopMetal1", 189.08, 885.71], ["TopMetal1", 264.08, 135.71], ["TopMetal1", 264.08, 385.71], ["TopMetal1", 264.08, 635.71], ["TopMetal1", 264.08, 885.71], ["TopMetal1", 339.08, 135.71], ["TopMetal1", 339.08, 385.71], ["TopMetal1", 339.08, 635.71], ["TopMetal1", 339.08, 885.71], ["TopMetal1", 414.08, 135.71], ["TopMetal1", 414.08, 385.71], ["TopMetal1", 414.08, 635.71], ["TopMetal1", 414.08, 885.71], ["TopMetal1", 489.08, 135.71], ["TopMetal1", 489.08, 385.71], ["TopMetal1", 489.08, 635.71], ["TopMetal1", 489.08, 885.71], ["TopMetal1", 564.08, 135.71], ["TopMetal1", 564.08, 385.71], ["TopMetal1", 564.08, 635.71], ["TopMetal1", 564.08, 885.71], ["TopMetal1", 639.08, 135.71], ["TopMetal1", 639.08, 385.71], ["TopMetal1", 639.08, 635.71], ["TopMetal1", 639.08, 885.71], ["TopMetal1", 714.08, 135.71], ["TopMetal1", 714.08, 385.71], ["TopMetal1", 714.08, 635.71], ["TopMetal1", 714.08, 885.71], ["TopMetal1", 789.08, 135.71], ["TopMetal1", 789.08, 385.71], ["TopMetal1", 789.08, 635.71], ["TopMetal1", 789.08, 885.71], ["TopMetal1", 864.08, 135.71], ["TopMetal1", 864.08, 385.71], ["TopMetal1", 864.08, 635.71], ["TopMetal1", 864.08, 885.71], ["TopMetal1", 939.08, 135.71], ["TopMetal1", 939.08, 385.71], ["TopMetal1", 939.08, 635.71], ["TopMetal1", 939.08, 885.71], ["TopMetal1", 1014.08, 135.71], ["TopMetal1", 1014.08, 385.71], ["TopMetal1", 1014.08, 635.71], ["TopMetal1", 1014.08, 885.71], ["TopMetal1", 1089.08, 135.71], ["TopMetal1", 1089.08, 385.71], ["TopMetal1", 1089.08, 635.71], ["TopMetal1", 1089.08, 885.71], ["TopMetal1", 1164.08, 135.71], ["TopMetal1", 1164.08, 385.71], ["TopMetal1", 1164.08, 635.71], ["TopMetal1", 1164.08, 885.71], ["TopMetal1", 1239.08, 135.71], ["TopMetal1", 1239.08, 385.71], ["TopMetal1", 1239.08, 635.71], ["TopMetal1", 1239.08, 885.71], ["TopMetal1", 1314.08, 135.71], ["TopMetal1", 1314.08, 385.71], ["TopMetal1", 1314.08, 635.71], ["TopMetal1", 1314.08, 885.71], ["TopMetal1", 1389.08, 135.71], ["TopMetal1", 1389.08, 385.71], ["TopMetal1", 1389.08, 635.71], ["TopMetal1", 1389.08, 885.71], ["TopMetal1", 1464.08, 135.71], ["TopMetal1", 1464.08, 385.71], ["TopMetal1", 1464.08, 635.71], ["TopMetal1", 1464.08, 885.71], ["TopMetal1", 1539.08, 135.71], ["TopMetal1", 1539.08, 385.71], ["TopMetal1", 1539.08, 635.71], ["TopMetal1", 1539.08, 885.71], ["TopMetal1", 1614.08, 135.71], ["TopMetal1", 1614.08, 385.71], ["TopMetal1", 1614.08, 635.71], ["TopMetal1", 1614.08, 885.71]]
+VSS = [["TopMetal1", 76.58, 135.71], ["TopMetal1", 76.58, 385.71], ["TopMetal1", 76.58, 635.71], ["TopMetal1", 76.58, 885.71], ["TopMetal1", 151.58, 135.71], ["TopMetal1", 151.58, 385.71], ["TopMetal1", 151.58, 635.71], ["TopMetal1", 151.58, 885.71], ["TopMetal1", 226.58, 135.71], ["TopMetal1", 226.58, 385.71], ["TopMetal1", 226.58, 635.71], ["TopMetal1", 226.58, 885.71], ["TopMetal1", 301.58, 135.71], ["TopMetal1", 301.58, 385.71], ["TopMetal1", 301.58, 635.71], ["TopMetal1", 301.58, 885.71], ["TopMetal1", 376.58, 135.71], ["TopMetal1", 376.58, 385.71], ["TopMetal1", 376.58, 635.71], ["TopMetal1", 376.58, 885.71], ["TopMetal1", 451.58, 135.71], ["TopMetal1", 451.58, 385.71], ["TopMetal1", 451.58, 635.71], ["TopMetal1", 451.58, 885.71], ["TopMetal1", 526.58, 135.71], ["TopMetal1", 526.58, 385.71], ["TopMetal1", 526.58, 635.71], ["TopMetal1", 526.58, 885.71], ["TopMetal1", 601.58, 135.71], ["TopMetal1", 601.58, 385.71], ["TopMetal1", 601.58, 635.71], ["TopMetal1", 601.58, 885.71], ["TopMetal1", 676.58, 135.71], ["TopMetal1", 676.58, 385.71], ["TopMetal1", 676.58, 635.71], ["TopMetal1", 676.58, 885.71], ["TopMetal1", 751.58, 135.71], ["TopMetal1", 751.58, 385.71], ["TopMetal1", 751.58, 635.71], ["TopMetal1", 751.58, 885.71], ["TopMetal1", 826.58, 135.71], ["TopMetal1", 826.58, 385.71], ["TopMetal1", 826.58, 635.71], ["TopMetal1", 826.58, 885.71], ["TopMetal1", 901.58, 135.71], ["TopMetal1", 901.58, 385.71], ["TopMetal1", 901.58, 635.71], ["TopMetal1", 901.58, 885.71], ["TopMetal1", 976.58, 135.71], ["TopMetal1", 976.58, 385.71], ["TopMetal1", 976.58, 635.71], ["TopMetal1", 976.58, 885.71], ["TopMetal1", 1051.58, 135.71], ["TopMetal1", 1051.58, 385.71], ["TopMetal1", 1051.58, 635.71], ["TopMetal1", 1051.58, 885.71], ["TopMetal1", 1126.58, 135.71], ["TopMetal1", 1126.58, 385.71], ["TopMetal1", 1126.58, 635.71], ["TopMetal1", 1126.58, 885.71], ["TopMetal1", 1201.58, 135.71], ["TopMetal1", 1201.58, 385.71], ["TopMetal1", 1201.58, 635.71], ["TopMetal1", 1201.58, 885.71], ["TopMetal1", 1276.58, 135.71], ["TopMetal1", 1276.58, 385.71], ["TopMetal1", 1276.58, 635.71], ["TopMetal1", 1276.58, 885.71], ["TopMetal1", 1351.58, 135.71], ["TopMetal1", 1351.58, 385.71], ["TopMetal1", 1351.58, 635.71], ["TopMetal1", 1351.58, 885.71], ["TopMetal1", 1426.58, 135.71], ["TopMetal1", 1426.58, 385.71], ["TopMetal1", 1426.58, 635.71], ["TopMetal1", 1426.58, 885.71], ["TopMetal1", 1501.58, 135.71], ["TopMetal1", 1501.58, 385.71], ["TopMetal1", 1501.58, 635.71], ["TopMetal1", 1501.58, 885.71], ["TopMetal1", 1576.58, 135.71], ["TopMetal1", 1576.58, 385.71], ["TopMetal1", 1576.58, 635.71], ["TopMetal1", 1576.58, 885.71]]

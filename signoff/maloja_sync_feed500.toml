@@ -39,5 +39,5 @@ workload = "test=workload"
 # static drop fed where an assumed chip TopMetal2 grid crosses the block's TopMetal1 straps
 [power.sources]
 # written by scripts/power_sources.py, TopMetal2 pitch 500 um
-VDD = [["TopMetal1", 39.08, 260.71], ["TopMetal1", 39.08, 760.71], ["TopMetal1", 114.08, 260.71], ["TopMetal1", 114.08, 760.71], ["TopMetal1", 189.08, 260.71], ["TopMetal1", 189.08, 760.71], ["TopMetal1", 264.08, 260.71], ["TopMetal1", 264.08, 760.71], ["TopMetal1", 339.08, 260.71], ["TopMetal1", 339.08, 760.71], ["TopMetal1", 414.08, 260.71], ["TopMetal1", 414.08, 760.71], ["TopMetal1", 489.08, 260.71], ["TopMetal1", 489.08, 760.71], ["TopMetal1", 564.08, 260.71], ["TopMetal1", 564.08, 760.71], ["TopMetal1", 639.08, 260.71], ["TopMetal1", 639.08, 760.71], ["TopMetal1", 714.08, 260.71], ["TopMetal1", 714.08, 760.71], ["TopMetal1", 789.08, 260.71], ["TopMetal1", 789.08, 760.71], ["TopMetal1", 864.08, 260.71], ["TopMetal1", 864.08, 760.71], ["TopMetal1", 939.08, 260.71], ["TopMetal1", 939.08, 760.71], ["TopMetal1", 1014.08, 260.71], ["TopMetal1", 1014.08, 760.71], ["TopMetal1", 1089.08, 260.71], ["TopMetal1", 1089.08, 760.71], ["TopMetal1", 1164.08, 260.71], ["TopMetal1", 1164.08, 760.71], ["TopMetal1", 1239.08, 260.71], ["TopMetal1", 1239.08, 760.71], ["TopMetal1", 1314.08, 260.71], ["TopMetal1", 1314.08, 760.71], ["TopMetal1", 1389.08, 260.71], ["TopMetal1", 1389.08, 760.71], ["TopMetal1", 1464.08, 260.71], ["TopMetal1", 1464.08, 760.71], ["TopMetal1", 1539.08, 260.71], ["TopMetal1", 1539.08, 760.71], ["TopMetal1", 1614.08, 260.71], ["TopMetal1", 1614.08, 760.71], ["TopMetal1", 1689.08, 260.71], ["TopMetal1", 1689.08, 760.71]]
-VSS = [["TopMetal1", 76.58, 260.71], ["TopMetal1", 76.58, 760.71], ["TopMetal1", 151.58, 260.71], ["TopMetal1", 151.58, 760.71], ["TopMetal1", 226.58, 260.71], ["TopMetal1", 226.58, 760.71], ["TopMetal1", 301.58, 260.71], ["TopMetal1", 301.58, 760.71], ["TopMetal1", 376.58, 260.71], ["TopMetal1", 376.58, 760.71], ["TopMetal1", 451.58, 260.71], ["TopMetal1", 451.58, 760.71], ["TopMetal1", 526.58, 260.71], ["TopMetal1", 526.58, 760.71], ["TopMetal1", 601.58, 260.71], ["TopMetal1", 601.58, 760.71], ["TopMetal1", 676.58, 260.71], ["TopMetal1", 676.58, 760.71], ["TopMetal1", 751.58, 260.71], ["TopMetal1", 751.58, 760.71], ["TopMetal1", 826.58, 260.71], ["TopMetal1", 826.58, 760.71], ["TopMetal1", 901.58, 260.71], ["TopMetal1", 901.58, 760.71], ["TopMetal1", 976.58, 260.71], ["TopMetal1", 976.58, 760.71], ["TopMetal1", 1051.58, 260.71], ["TopMetal1", 1051.58, 760.71], ["TopMetal1", 1126.58, 260.71], ["TopMetal1", 1126.58, 760.71], ["TopMetal1", 1201.58, 260.71], ["TopMetal1", 1201.58, 760.71], ["TopMetal1", 1276.58, 260.71], ["TopMetal1", 1276.58, 760.71], ["TopMetal1", 1351.58, 260.71], ["TopMetal1", 1351.58, 760.71], ["TopMetal1", 1426.58, 260.71], ["TopMetal1", 1426.58, 760.71], ["TopMetal1", 1501.58, 260.71], ["TopMetal1", 1501.58, 760.71], ["TopMetal1", 1576.58, 260.71], ["TopMetal1", 1576.58, 760.71], ["TopMetal1", 1651.58, 260.71], ["TopMetal1", 1651.58, 760.71], ["TopMetal1", 1726.58, 260.71], ["TopMetal1", 1726.58, 760.71]]
+VDD = [["TopMetal1", 39.08, 260.71], ["TopMetal1", 39.08, 760.71], ["TopMetal1", 114.08, 260.71], ["TopMetal1", 114.08, 760.71], ["TopMetal1", 189.08, 260.71], ["TopMetal1", 189.08, 760.71], ["TopMetal1", 264.08, 260.71], ["TopMetal1", 264.08, 760.71], ["TopMetal1", 339.08, 260.71], ["TopMetal1", 339.08, 760.71], ["TopMetal1", 414.08, 260.71], ["TopMetal1", 414.08, 760.71], ["TopMetal1", 489.08, 260.71], ["TopMetal1", 489.08, 760.71], ["TopMetal1", 564.08, 260.71], ["TopMetal1", 564.08, 760.71], ["TopMetal1", 639.08, 260.71], ["TopMetal1", 639.08, 760.71], ["TopMetal1", 714.08, 260.71], ["TopMetal1", 714.08, 760.71], ["TopMetal1", 789.08, 260.71], ["TopMetal1", 789.08, 760.71], ["TopMetal1", 864.08, 260.71], ["TopMetal1", 864.08, 760.71], ["TopMetal1", 939.08, 260.71], ["TopMetal1", 939.08, 760.71], ["TopMetal1", 1014.08, 260.71], ["TopMetal1", 1014.08, 760.71], ["TopMetal1", 1089.08, 260.71], ["TopMetal1", 1089.08, 760.71], ["TopMetal1", 1164.08, 260.71], ["TopMetal1", 1164.08, 760.71], ["TopMetal1", 1239.08, 260.71], ["TopMetal1", 1239.08, 760.71], ["TopMetal1", 1314.08, 260.71], ["TopMetal1", 1314.08, 760.71], ["TopMetal1", 1389.08, 260.71], ["TopMetal1", 1389.08, 760.71], ["TopMetal1", 1464.08, 260.71], ["TopMetal1", 1464.08, 760.71], ["TopMetal1", 1539.08, 260.71], ["TopMetal1", 1539.08, 760.71], ["TopMetal1", 1614.08, 260.71], ["TopMetal1", 1614.08, 760.71]]
+VSS = [["TopMetal1", 76.58, 260.71], ["TopMetal1", 76.58, 760.71], ["TopMetal1", 151.58, 260.71], ["TopMetal1", 151.58, 760.71], ["TopMetal1", 226.58, 260.71], ["TopMetal1", 226.58, 760.71], ["TopMetal1", 301.58, 260.71], ["TopMetal1", 301.58, 760.71], ["TopMetal1", 376.58, 260.71], ["TopMetal1", 376.58, 760.71], ["TopMetal1", 451.58, 260.71], ["TopMetal1", 451.58, 760.71], ["TopMetal1", 526.58, 260.71], ["TopMetal1", 526.58, 760.71], ["TopMetal1", 601.58, 260.71], ["TopMetal1", 601.58, 760.71], ["TopMetal1", 676.58, 260.71], ["TopMetal1", 676.58, 760.71], ["TopMetal1", 751.58, 260.71], ["TopMetal1", 751.58, 760.71], ["TopMetal1", 826.58, 260.71], ["TopMetal1", 826.58, 760.71], ["TopMetal1", 901.58, 260.71], ["TopMetal1", 901.58, 760.71], ["TopMetal1", 976.58, 260.71], ["TopMetal1", 976.58, 760.71], ["TopMetal1", 1051.58, 260.71], ["TopMetal1", 1051.58, 760.71], ["TopMetal1", 1126.58, 260.71], ["TopMetal1", 1126.58, 760.71], ["TopMetal1", 1201.58, 260.71], ["TopMetal1", 1201.58, 760.71], ["TopMetal1", 1276.58, 260.71], ["TopMetal1", 1276.58, 760.71], ["TopMetal1", 1351.58, 260.71], ["TopMetal1", 1351.58, 760.71], ["TopMetal1", 1426.58, 260.71], ["TopMetal1", 1426.58, 760.71], ["TopMetal1", 1501.58, 260.71], ["TopMetal1", 1501.58, 760.71], ["TopMetal1", 1576.58, 260.71], ["TopMetal1", 1576.58, 760.71]]
