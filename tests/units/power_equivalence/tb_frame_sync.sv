@@ -6,6 +6,10 @@ module tb_frame_sync;
 
   localparam int TERMS = 25;
   localparam logic [TERMS-1:0] NEGATIVE = 25'h12D910F;
+  // PLS pairs whose product is negative, pair 0 first, from the reference model's scrambling
+  localparam logic [31:0] PAIR_NEGATIVE = 32'hCA93C1B9;
+  localparam int PLS_FIRST = TERMS + 1;
+  localparam int PLS_LAST = TERMS + 64;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -87,14 +91,16 @@ module tb_frame_sync;
   endfunction
 
   // Every frame starts with the SOF's differential pattern on a QPSK point, as the correlator's
-  // bench sends it, and goes on with random QPSK points or now and then a random word over the
-  // full range. A frame's length follows the configuration at its start. One SOF in 16 is left
-  // out, so that lock is held over misses or lost.
+  // bench sends it, then a PLS code whose pairs have the signs that the header check expects,
+  // turned alike by a random pilot bit, and goes on with random QPSK points or now and then a
+  // random word over the full range. A frame's length follows the configuration at its start.
+  // One SOF in 16 is left out, so that lock is held over misses or lost.
   logic signed [11:0] tl_i = '0;
   logic signed [11:0] tl_q = '0;
   int                 position = 0;
   int                 length = 4140;
   logic               sof_sent = 1'b1;
+  logic               pilot_bit = 1'b0;
   longint             frames_sent = 0;
   longint             sofs_left_out = 0;
 
@@ -105,10 +111,19 @@ module tb_frame_sync;
         tl_q <= ($urandom % 2 == 0) ? 12'sd480 : -12'sd480;
         length = frame_slots(cfg_modulation, cfg_short, cfg_pilots);
         sof_sent = $urandom % 16 != 0;
+        pilot_bit = 1'($urandom);
         frames_sent++;
         sofs_left_out += sof_sent ? 0 : 1;
       end else if (position <= TERMS && sof_sent) begin
         if (NEGATIVE[position - 1]) begin
+          tl_i <= -tl_i;
+          tl_q <= -tl_q;
+        end
+      end else if (position >= PLS_FIRST && position <= PLS_LAST && sof_sent) begin
+        if ((position - PLS_FIRST) % 2 == 0) begin
+          tl_i <= ($urandom % 2 == 0) ? 12'sd480 : -12'sd480;
+          tl_q <= ($urandom % 2 == 0) ? 12'sd480 : -12'sd480;
+        end else if (PAIR_NEGATIVE[(position - PLS_FIRST) / 2] ^ pilot_bit) begin
           tl_i <= -tl_i;
           tl_q <= -tl_q;
         end

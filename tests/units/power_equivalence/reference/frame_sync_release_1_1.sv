@@ -1,4 +1,5 @@
-// frame_sync of release 1.1 (63e0197), kept as the reference of this check
+// frame_sync of release 1.1 (63e0197) with design review V2's header check added, kept as the
+// reference of this check
 // Frame synchronizer: finds the DVB-S2 SOF with a differential correlator, goes from search
 // through verify to lock, follows header, slots and pilot blocks with counters, and descrambles
 // every symbol after the header. Symbols are delayed by 30 slots before the output register so
@@ -105,8 +106,10 @@ module frame_sync_release_1_1
   end
 
   // correlator
-  logic [10:0] metric;
-  logic        hit;
+  logic [10:0]       metric;
+  logic              hit;
+  logic signed [5:0] lagged_re;
+  logic signed [5:0] lagged_im;
 
   frame_sync_correlator u_correlator (
     .clk        (clk),
@@ -114,7 +117,9 @@ module frame_sync_release_1_1
     .slot_phase (slot_phase),
     .tl_i       (tl_i),
     .tl_q       (tl_q),
-    .metric     (metric)
+    .metric     (metric),
+    .lagged_re  (lagged_re),
+    .lagged_im  (lagged_im)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -122,6 +127,46 @@ module frame_sync_release_1_1
       hit <= 1'b0;
     end else if (phase[0]) begin
       hit <= {5'd0, metric} >= threshold;
+    end
+  end
+
+  // Header check. In slot k of the check the correlator's next-to-newest product is that of
+  // header symbols 26 + k and 27 + k. For even k these are the two symbols of one PLS pair,
+  // whose bits differ only by the pilot bit and the PLS scrambling, so the sign of their
+  // product is known up to the pilot bit, which turns all 32 signs alike and leaves the
+  // magnitude of their sum unchanged. The check passes when that magnitude reaches the SOF
+  // threshold plus an eighth. The threshold is the one that found the SOF, kept from the frame
+  // start, so that a set applied at that start changes neither the SOF decision nor its check.
+  localparam logic [31:0] PAIR_NEGATIVE = 32'hCA93C1B9;
+  localparam logic [5:0]  CHECK_LAST = 6'd63;
+
+  logic               checking;
+  logic               lock_target;
+  logic [5:0]         check_count;
+  logic signed [11:0] pair_re;
+  logic signed [11:0] pair_im;
+  logic               pair_negative;
+  logic signed [11:0] pair_term_re;
+  logic signed [11:0] pair_term_im;
+  logic [10:0]        pair_abs_re;
+  logic [10:0]        pair_abs_im;
+  logic [11:0]        pair_magnitude;
+  logic [16:0]        check_threshold;
+  logic               pair_pass;
+
+  assign pair_negative = PAIR_NEGATIVE[check_count[5:1]];
+  assign pair_term_re = pair_negative ? -12'(lagged_re) : 12'(lagged_re);
+  assign pair_term_im = pair_negative ? -12'(lagged_im) : 12'(lagged_im);
+
+  assign pair_abs_re = pair_re[11] ? 11'(-pair_re) : pair_re[10:0];
+  assign pair_abs_im = pair_im[11] ? 11'(-pair_im) : pair_im[10:0];
+  assign pair_magnitude = (pair_abs_re > pair_abs_im) ? 12'(pair_abs_re) + 12'(pair_abs_im >> 1)
+                                                      : 12'(pair_abs_im) + 12'(pair_abs_re >> 1);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_pass <= 1'b0;
+    end else if (phase[0]) begin
+      pair_pass <= {5'd0, pair_magnitude} >= check_threshold;
     end
   end
 
@@ -174,32 +219,51 @@ module frame_sync_release_1_1
   logic        next_tracking;
   logic [3:0]  next_verified;
   logic [3:0]  next_missed;
+  logic        next_checking;
+  logic        next_lock_target;
+  logic        confirmed;
   logic        start;
   logic [3:0]  miss_bound;
 
   assign miss_bound = (miss_limit == 4'd0) ? 4'd1 : miss_limit;
+  assign confirmed = verified + 4'd1 >= verify_count;
 
   always_comb begin
     next_state = state;
     next_tracking = tracking;
     next_verified = verified;
     next_missed = missed;
+    next_checking = checking;
+    next_lock_target = lock_target;
     start = 1'b0;
     if (restart_search) begin
       next_state = SEARCH;
       next_tracking = 1'b0;
+      next_checking = 1'b0;
+    end else if (checking) begin
+      if (check_count == CHECK_LAST) begin
+        next_checking = 1'b0;
+        if (!pair_pass) begin
+          next_state = SEARCH;
+          next_tracking = 1'b0;
+        end else if (lock_target) begin
+          next_state = LOCK;
+        end
+      end
     end else if (state == SEARCH) begin
       if (holdoff == 5'd0 && hit) begin
         start = 1'b1;
-        next_state = (verify_count == 4'd0) ? LOCK : VERIFY;
+        next_state = VERIFY;
+        next_checking = 1'b1;
+        next_lock_target = verify_count == 4'd0;
       end
     end else if (frame_end) begin
       if (state == VERIFY) begin
         if (hit) begin
           start = 1'b1;
-          if (verified + 4'd1 >= verify_count) begin
-            next_state = LOCK;
-          end else begin
+          next_checking = 1'b1;
+          next_lock_target = confirmed;
+          if (!confirmed) begin
             next_verified = verified + 4'd1;
           end
         end else begin
@@ -235,6 +299,8 @@ module frame_sync_release_1_1
   logic [3:0] decided_verified;
   logic [3:0] decided_missed;
   logic       decided_start;
+  logic       decided_checking;
+  logic       decided_lock_target;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -243,12 +309,43 @@ module frame_sync_release_1_1
       decided_verified <= '0;
       decided_missed <= '0;
       decided_start <= 1'b0;
+      decided_checking <= 1'b0;
+      decided_lock_target <= 1'b0;
     end else if (phase[1]) begin
       decided_state <= next_state;
       decided_tracking <= next_tracking;
       decided_verified <= next_verified;
       decided_missed <= next_missed;
       decided_start <= start;
+      decided_checking <= next_checking;
+      decided_lock_target <= next_lock_target;
+    end
+  end
+
+  // check progress and pair sums
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+      lock_target <= 1'b0;
+      check_count <= '0;
+      check_threshold <= '0;
+      pair_re <= '0;
+      pair_im <= '0;
+    end else if (slot_end) begin
+      checking <= decided_checking;
+      lock_target <= decided_lock_target;
+      if (decided_start) begin
+        check_count <= '0;
+        check_threshold <= 17'(threshold) + 17'(threshold[15:3]);
+        pair_re <= '0;
+        pair_im <= '0;
+      end else if (checking) begin
+        check_count <= check_count + 6'd1;
+        if (!check_count[0]) begin
+          pair_re <= pair_re + pair_term_re;
+          pair_im <= pair_im + pair_term_im;
+        end
+      end
     end
   end
 
@@ -276,17 +373,19 @@ module frame_sync_release_1_1
         holdoff <= holdoff - 5'd1;
       end
 
+      // A frame that will lock once its check passes is marked locked from its start, so the
+      // loops take its SOF as they did before the check existed.
       if (decided_start) begin
-        frame_locked <= decided_state == LOCK;
+        frame_locked <= decided_state == LOCK || (decided_checking && decided_lock_target);
         frame_valid <= state == LOCK && decided_state == LOCK;
-        if (state == LOCK && decided_state == LOCK) begin
-          frame_count <= frame_count + 16'd1;
-        end else if (decided_state == LOCK) begin
-          frame_count <= '0;
-        end
       end else if (!decided_tracking) begin
         frame_locked <= 1'b0;
         frame_valid <= 1'b0;
+      end
+      if (decided_start && state == LOCK && decided_state == LOCK) begin
+        frame_count <= frame_count + 16'd1;
+      end else if (state != LOCK && decided_state == LOCK) begin
+        frame_count <= '0;
       end
     end
   end
