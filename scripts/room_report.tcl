@@ -1,4 +1,4 @@
-# room left in a routed layout: cell density, global route congestion and wire share of the worst setup paths
+# room left in a routed layout: cell density, congestion and the wire share of the worst paths
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set database [expr {[info exists ::env(ROOM_DB)] ? $::env(ROOM_DB) : "10_eco"}]
 set spef_file [expr {[info exists ::env(ROOM_SPEF)] ? $::env(ROOM_SPEF) : "$flow_dir/final_slow.spef"}]
@@ -6,10 +6,10 @@ set path_count [expr {[info exists ::env(ROOM_PATHS)] ? $::env(ROOM_PATHS) : 50}
 set report_file $flow_dir/room_report.txt
 set congestion_file $flow_dir/room_congestion.rpt
 set map_file $flow_dir/room_congestion_map.txt
+file delete $report_file $congestion_file $map_file
 foreach file [list $flow_dir/$database.odb $spef_file] {
     if {![file exists $file]} { error "room report: FAIL, no $file" }
 }
-file delete $report_file $congestion_file $map_file
 
 set previous_stage $database
 set timing_corners {slow}
@@ -32,7 +32,7 @@ proc overlap {box window} {
     expr {$width > 0 && $height > 0 ? $width * $height : 0.0}
 }
 
-# area of a window that any of the boxes covers, counted once where they overlap
+# window area under any box, overlaps counted once
 proc covered_area {window boxes} {
     lassign $window left bottom right top
     set clipped {}
@@ -78,7 +78,7 @@ lassign [microns [$block getCoreArea]] core_left core_bottom core_right core_top
 set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 
-# macros, and the hard placement blockages of the floorplan, which are their halos
+# macros and their halos, the floorplan's hard blockages
 set macro_boxes {}
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -95,7 +95,7 @@ foreach blockage [$block getBlockages] {
 }
 set blocked_boxes [concat $macro_boxes $halo_boxes]
 
-# Fine bins find the empty stretches, and every coarse bin is exactly five by five of them.
+# fine bins, five by five to a coarse bin
 set columns 8
 set rows 5
 set fine_per_bin 5
@@ -113,19 +113,26 @@ for {set column 0} {$column < $fine_columns} {incr column} {
     }
 }
 
-# Standard cells by their outline, split over the bins they cross. Fill and decoupling cells
-# are left out; tie, antenna and tap cells count as logic.
+# Cells are split over the bins they cross. Fill and decoupling cells are left out, and tie,
+# antenna and tap cells count as logic.
 set cell_count 0
 set cell_area 0.0
 set halo_cell_area 0.0
-set left_out 0
+set decap_count 0
+set decap_area 0.0
+set fill_count 0
 set kinds {tie 0 antenna 0 tap 0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     set name [$master getName]
-    if {[string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} {
-        incr left_out
+    if {[string match sg13g2_fill_* $name]} {
+        incr fill_count
+        continue
+    }
+    if {[string match sg13g2_decap_* $name]} {
+        incr decap_count
+        set decap_area [expr {$decap_area + [overlap [microns [$inst getBBox]] [list $core_left $core_bottom $core_right $core_top]]}]
         continue
     }
     foreach kind {tie antenna tap} {
@@ -162,13 +169,15 @@ set density_lines {}
 lappend density_lines "room report of $flow_dir/$database.odb"
 lappend density_lines [format "core %.2f x %.2f um, %.0f um2; %d macros %.0f um2; macros and %d halo blockages cover %.0f um2; free %.0f um2 (%d soft blockages count as free)" \
     $core_width $core_height $core_area [llength $macro_boxes] $macro_area [llength $halo_boxes] $blocked_area $free_area $soft_count]
-lappend density_lines [format "standard cells: %d, %.0f um2, density %.1f %% of the free area; %d fill and decoupling cells left out; tie %d, antenna %d, tap %d counted" \
-    $cell_count $cell_area [expr {100.0 * $cell_area / $free_area}] $left_out \
+lappend density_lines [format "standard cells: %d, %.0f um2, density %.1f %% of the free area; tie %d, antenna %d, tap %d counted" \
+    $cell_count $cell_area [expr {100.0 * $cell_area / $free_area}] \
     [dict get $kinds tie] [dict get $kinds antenna] [dict get $kinds tap]]
+lappend density_lines [format "left out: %d decoupling cells, %.0f um2 (%.1f %% of the free area, %.1f %% with the standard cells), and %d fill cells" \
+    $decap_count $decap_area [expr {100.0 * $decap_area / $free_area}] [expr {100.0 * ($cell_area + $decap_area) / $free_area}] $fill_count]
 lappend density_lines [format "cell area with its centre in a macro or halo: %.0f um2" $halo_cell_area]
 lappend density_lines ""
 
-# coarse bins, columns A from the west and rows 1 from the south
+# coarse bins
 set letters {A B C D E F G H I J K L M N O P}
 set bin_width [expr {$core_width / $columns}]
 set bin_height [expr {$core_height / $rows}]
@@ -185,12 +194,17 @@ for {set row 0} {$row < $rows} {incr row} {
             }
         }
         set name [lindex $letters $column][expr {$row + 1}]
-        set bin_density($name) [expr {$free > 1.0 ? 100.0 * $cells / $free : -1}]
+        set bin_density($name) -1
+        set density blocked
+        if {$free > 1.0} {
+            set bin_density($name) [expr {100.0 * $cells / $free}]
+            set density [format "%.1f %%" $bin_density($name)]
+        }
         set left [expr {$core_left + $column * $bin_width}]
         set bottom [expr {$core_bottom + $row * $bin_height}]
         lappend density_lines [format "%-4s %-17s %-17s %11.0f %11.0f %8s" $name \
             [format "%.1f-%.1f" $left [expr {$left + $bin_width}]] [format "%.1f-%.1f" $bottom [expr {$bottom + $bin_height}]] \
-            $free $cells [expr {$free > 1.0 ? [format "%.1f %%" $bin_density($name)] : "blocked"}]]
+            $free $cells $density]
     }
 }
 lappend density_lines ""
@@ -200,14 +214,13 @@ for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
     set line [format "%-4d" [expr {$row + 1}]]
     for {set column 0} {$column < $columns} {incr column} {
         set value $bin_density([lindex $letters $column][expr {$row + 1}])
-        append line [expr {$value < 0 ? [format %5s --] : [format %5.0f $value]}]
+        if {$value < 0} { append line [format %5s --] } else { append line [format %5.0f $value] }
     }
     lappend density_lines $line
 }
 lappend density_lines ""
 
-# Empty stretches: the largest rectangles of fine bins under 25 % that are at least half free,
-# taken one after the other.
+# Empty stretches are the largest rectangles of sparse fine bins, taken one after the other.
 set sparse_limit 0.25
 set sparse_count 0
 for {set column 0} {$column < $fine_columns} {incr column} {
@@ -266,8 +279,8 @@ set clock_names [lmap clock [all_clocks] { get_name $clock }]
 set groups [lmap group [sta::path_group_names] { if {$group ni $clock_names} continue; set group }]
 if {![llength $groups]} { fail "no clock path group in [join [sta::path_group_names] {, }]" }
 
-# Arrival at the clock pin that launches a path which starts at a register or macro output,
-# for the stages whose paths begin at the output rather than at the clock pin.
+# Some timers start a register's path at its output pin, not at its clock pin. The clock to
+# output delay is then taken from the launching clock pin's arrival.
 proc launch_arrival {pin clock} {
     set arrival [get_property $pin arrival_max_rise]
     set launch {}
@@ -281,7 +294,8 @@ proc launch_arrival {pin clock} {
     return $launch
 }
 
-# data path delay split into cells and wires, from the launching clock pin or input port
+# data path split into cells and wires
+set timing_corner [sta::cmd_corner]
 proc path_split {path_end} {
     set points [get_property $path_end points]
     if {[llength $points] < 2} { fail "a path to [get_full_name [get_property $path_end endpoint]] has [llength $points] points" }
@@ -289,6 +303,8 @@ proc path_split {path_end} {
     set start_time [get_property [lindex $points 0] arrival]
     set cell_delay 0.0
     set wire_delay 0.0
+    set wire_load 0.0
+    set total_load 0.0
     set levels 0
     if {![$first is_top_level_port] && [$first is_driver]} {
         set launch [launch_arrival $first [get_name [get_property $path_end startpoint_clock]]]
@@ -306,6 +322,12 @@ proc path_split {path_end} {
             incr levels
         } elseif {[$from is_driver]} {
             set wire_delay [expr {$wire_delay + $step}]
+            # a top-level port's pin has no net of its own, so the load's net stands in
+            set net [$from net]
+            if {$net eq "NULL"} { set net [$to net] }
+            if {$net eq "NULL"} { fail "no net between [get_full_name $from] and [get_full_name $to]" }
+            set wire_load [expr {$wire_load + [$net wire_capacitance $::timing_corner max]}]
+            set total_load [expr {$total_load + [$net capacitance $::timing_corner max]}]
         } else {
             fail "step from [get_full_name $from] to [get_full_name $to] is neither a cell nor a wire"
         }
@@ -314,7 +336,8 @@ proc path_split {path_end} {
     if {$data_delay <= 0 || abs($cell_delay + $wire_delay - $data_delay) > 1e-6} {
         fail "the path to [get_full_name [get_property $path_end endpoint]] does not add up"
     }
-    list $data_delay $cell_delay $wire_delay $levels
+    if {$total_load <= 0} { fail "the nets to [get_full_name [get_property $path_end endpoint]] have no capacitance" }
+    list $data_delay $cell_delay $wire_delay $levels [expr {100.0 * $wire_load / $total_load}]
 }
 
 set all_paths {}
@@ -322,8 +345,8 @@ foreach group $groups {
     set group_paths($group) {}
     foreach path_end [find_timing_paths -path_delay max -corner slow -path_group [list $group] \
             -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack] {
-        lassign [path_split $path_end] data cells wires levels
-        set entry [list [get_property $path_end slack] $group $data $cells $wires $levels \
+        lassign [path_split $path_end] data cells wires levels load_share
+        set entry [list [get_property $path_end slack] $group $data $cells $wires $levels $load_share \
             [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
         lappend group_paths($group) $entry
         lappend all_paths $entry
@@ -336,24 +359,27 @@ set wire_lines {}
 lappend wire_lines [format "wire share: slow corner, func mode (%s), parasitics %s, the %d worst setup paths of the clock groups, one per endpoint" \
     $constraints_file $spef_file [llength $worst]]
 lappend wire_lines "wire delay: arrival at each load pin minus arrival at its driver's output pin; cell delay: the rest of the data path from the launching clock pin or input port, clock to output included; both with the constraints' derates"
-lappend wire_lines [format "%-4s %-6s %10s %9s %10s %9s %7s %6s  %s" path group "slack (ns)" "data (ns)" "cells (ns)" "wire (ns)" "wire %" levels "startpoint -> endpoint"]
+lappend wire_lines "wire C: wire capacitance of the path's nets as a share of their whole load, which the cell delays carry"
+lappend wire_lines [format "%-4s %-6s %10s %9s %10s %9s %7s %7s %6s  %s" path group "slack (ns)" "data (ns)" "cells (ns)" "wire (ns)" "wire %" "wire C%" levels "startpoint -> endpoint"]
 set rank 0
 set share_sum 0.0
 set data_sum 0.0
 set wire_sum 0.0
+set load_sum 0.0
 foreach entry $worst {
-    lassign $entry slack group data cells wires levels startpoint endpoint
+    lassign $entry slack group data cells wires levels load_share startpoint endpoint
     incr rank
     set share [expr {100.0 * $wires / $data}]
     set share_sum [expr {$share_sum + $share}]
+    set load_sum [expr {$load_sum + $load_share}]
     set data_sum [expr {$data_sum + $data}]
     set wire_sum [expr {$wire_sum + $wires}]
-    lappend wire_lines [format "%-4d %-6s %10.3f %9.3f %10.3f %9.3f %7.1f %6d  %s -> %s" $rank $group $slack $data $cells $wires $share $levels $startpoint $endpoint]
+    lappend wire_lines [format "%-4d %-6s %10.3f %9.3f %10.3f %9.3f %7.1f %7.1f %6d  %s -> %s" $rank $group $slack $data $cells $wires $share $load_share $levels $startpoint $endpoint]
 }
-lappend wire_lines [format "wire share over the %d paths: mean %.1f %%, %.1f %% of their summed data path delay" \
-    [llength $worst] [expr {$share_sum / [llength $worst]}] [expr {100.0 * $wire_sum / $data_sum}]]
+lappend wire_lines [format "wire share over the %d paths: mean %.1f %%, %.1f %% of their summed data path delay; wire capacitance %.1f %% of the load on average" \
+    [llength $worst] [expr {$share_sum / [llength $worst]}] [expr {100.0 * $wire_sum / $data_sum}] [expr {$load_sum / [llength $worst]}]]
 lappend wire_lines [format "by clock group, each over its own worst %d paths:" $path_count]
-lappend wire_lines [format "%-6s %6s %10s %10s %10s %10s %10s %10s" group paths "in worst" "worst (ns)" "data (ns)" "wire (ns)" "mean %" "max %"]
+lappend wire_lines [format "%-6s %6s %10s %10s %10s %10s %10s %10s %10s" group paths "in worst" "worst (ns)" "data (ns)" "wire (ns)" "mean %" "max %" "wire C%"]
 foreach group $groups {
     set paths $group_paths($group)
     if {![llength $paths]} {
@@ -362,10 +388,11 @@ foreach group $groups {
     }
     set shares [lmap entry $paths { expr {100.0 * [lindex $entry 4] / [lindex $entry 2]} }]
     set in_worst [llength [lsearch -all -exact -index 1 $worst $group]]
-    lappend wire_lines [format "%-6s %6d %10d %10.3f %10.3f %10.3f %10.1f %10.1f" $group [llength $paths] $in_worst \
+    lappend wire_lines [format "%-6s %6d %10d %10.3f %10.3f %10.3f %10.1f %10.1f %10.1f" $group [llength $paths] $in_worst \
         [lindex $paths 0 0] [expr {[tcl::mathop::+ {*}[lmap entry $paths { lindex $entry 2 }]] / [llength $paths]}] \
         [expr {[tcl::mathop::+ {*}[lmap entry $paths { lindex $entry 4 }]] / [llength $paths]}] \
-        [expr {[tcl::mathop::+ {*}$shares] / [llength $shares]}] [tcl::mathfunc::max {*}$shares]]
+        [expr {[tcl::mathop::+ {*}$shares] / [llength $shares]}] [tcl::mathfunc::max {*}$shares] \
+        [expr {[tcl::mathop::+ {*}[lmap entry $paths { lindex $entry 6 }]] / [llength $paths]}]]
 }
 lappend wire_lines ""
 
@@ -380,15 +407,16 @@ foreach net [$block getNets] {
 set category [$block findMarkerCategory "Global route"]
 if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
 
-# layers and adjustments of the flow's global route
+# the flow's layers and adjustments
 set route_layers {Metal2 Metal3 Metal4 Metal5}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-tee -variable route_log { global_route -congestion_report_file $congestion_file -verbose }
+# Overflow is reported, not refused, so that a tighter layout still gets its figures.
+tee -variable route_log { global_route -congestion_report_file $congestion_file -allow_congestion -verbose }
 
-# the router's resource and final congestion tables
+# router's tables
 set table ""
 foreach line [split $route_log \n] {
     set line [string trim $line]
@@ -417,8 +445,8 @@ if {![dict exists $final Total]} { fail "the router's final congestion table has
 if {![regexp {Routed nets:\s*(\d+)} $route_log -> routed_nets]} { fail "the router reports no routed net count" }
 if {![regexp {Total wirelength:\s*([\d.]+)\s*um} $route_log -> wirelength]} { fail "the router reports no wirelength" }
 
-# Gcell usage as the router stores it in the grid, which counts the tracks that the
-# adjustments hold back and the obstructions as used. Gcells over a macro are left out.
+# The grid stores usage with the tracks that the adjustments hold back and the obstructions
+# counted as used. Gcells over a macro are left out of the counts.
 set grid [$block getGCellGrid]
 if {$grid eq "NULL"} { fail "the global route left no gcell grid" }
 set grid_x [$grid getGridX]
@@ -495,7 +523,7 @@ lassign [dict get $final Total] resource demand usage max_horizontal max_vertica
 lappend congestion_lines [format "overflow: %d (router's total), %d tracks over capacity in the stored grid; %d nets routed, %.0f um of global routes" \
     $overflow [dict get $gcells all excess] $routed_nets $wirelength]
 
-# The router writes its report only where it left markers, that is gcells over capacity.
+# The router writes its report only when it leaves markers, which are gcells over capacity.
 if {[file exists $congestion_file]} {
     set channel [open $congestion_file]
     set markers 0
