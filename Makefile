@@ -173,3 +173,11 @@ sram-power:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# slack and utilization of the routed design, by the same script as the placed one
+.PHONY: routed-report
+routed-report: $(FLOW_DIR)/routed_report.txt
+$(FLOW_DIR)/routed_report.txt: $(FLOW_DIR)/10_eco.odb flow/report.tcl
+	REPORT_STAGE=10_eco REPORT_FILE=$@ $(call layout,flow/report.tcl) > $(FLOW_DIR)/routed_report.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/routed_report.log; exit 1; }
+	cat $@
