@@ -70,6 +70,37 @@ foreach port {scan_en scan_mode} {
     set_dont_touch $delay
     set_dont_touch [get_nets -of_objects [get_ports $port]]
     lappend test_port_delays $port [get_full_name $delay]
+
+    # Both modes hold these ports constant, so no repair sees the fanout behind the delay
+    # cell. Loads beyond the kit's limit of 8 are split into clusters along x, each behind a
+    # buffer at its middle.
+    set delay_inst [$block findInst [get_full_name $delay]]
+    set loads [lmap iterm [[[$delay_inst findITerm X] getNet] getITerms] {
+        if {[$iterm getInst] eq $delay_inst} continue
+        lassign [[$iterm getInst] getLocation] x y
+        list $x $y [$iterm getInst] [[$iterm getMTerm] getName]
+    }]
+    if {[llength $loads] > 8} {
+        set clusters [expr {([llength $loads] + 7) / 8}]
+        set size [expr {([llength $loads] + $clusters - 1) / $clusters}]
+        set loads [lsort -integer -index 0 $loads]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            set cluster [lrange $loads $first [expr {$first + $size - 1}]]
+            set sum_x 0.0
+            set sum_y 0.0
+            set pins {}
+            foreach load $cluster {
+                lassign $load x y inst pin
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                lappend pins [get_pins [$inst getName]/$pin]
+            }
+            set buffer [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_2 \
+                -buffer_name ${port}_branch -net_name ${port}_branch \
+                -location [list [expr {$sum_x / [llength $cluster] / $dbu}] [expr {$sum_y / [llength $cluster] / $dbu}]]]
+            set_dont_touch $buffer
+        }
+    }
 }
 estimate_parasitics -placement
 
@@ -97,6 +128,14 @@ foreach {port name} $test_port_delays {
         [$delay getName] [expr {double($delay_x) / $dbu}] [expr {double($delay_y) / $dbu}] \
         [llength [[[$block findBTerm $port] getNet] getITerms]] \
         [expr {[llength [[[$delay findITerm X] getNet] getITerms]] - 1}]]
+}
+
+# no net behind a test port's delay cell may drive more than 8 inputs
+foreach net [$block getNets] {
+    if {![string match {scan_*_delayed*} [$net getName]] && ![string match {scan_*_branch*} [$net getName]]} continue
+    set inputs [expr {[llength [$net getITerms]] - 1}]
+    if {$inputs > 8} { error "clock tree stage: [$net getName] drives $inputs inputs, over the fanout limit of 8" }
+    puts [format "test port net %s: %d inputs" [$net getName] $inputs]
 }
 
 write_db $flow_dir/07_cts.odb

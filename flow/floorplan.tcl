@@ -86,9 +86,10 @@ foreach inst [lrange $strips 3 5] column {0 1 2} {
 }
 puts [format "floorplan: north channels %.2f um beside the FIFOs" $north_channel]
 
-# south row of three strips against the east edge, pins facing north; the south-west
-# corner stays free for the register bus, clock and reset logic and the south pins
-set south_space 30.0
+# South row of three strips against the east edge, pins facing north, as close as their
+# halos allow, so that the south-west corner keeps as much room as it can for the register
+# bus, clock and reset logic and the south pins.
+set south_space 10.0
 set south_y [expr {$margin_y + $edge_gap}]
 foreach inst [lrange $strips 0 2] column {2 1 0} {
     set x [expr {$core_right - $edge_gap - ($column + 1) * $strip_width - $column * $south_space}]
