@@ -34,7 +34,7 @@ content_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
 $(STAMP_DIR)/synth.sha: FORCE
 	@$(call content_stamp,$(RTL_FILES) $(SYNTH_SDC) $(TOOL_FILES))
 $(STAMP_DIR)/01_floorplan.sha: $(STAMP_DIR)/synth.sha FORCE
-	@$(call content_stamp,$(STAMP_DIR)/synth.sha $(STAGE_SETUP) flow/floorplan.tcl)
+	@$(call content_stamp,$(STAMP_DIR)/synth.sha $(STAGE_SETUP) flow/floorplan.tcl flow/spares.tcl flow/pin_positions.tcl)
 $(STAMP_DIR)/02_pins.sha: $(STAMP_DIR)/01_floorplan.sha FORCE
 	@$(call content_stamp,$(STAMP_DIR)/01_floorplan.sha $(STAGE_SETUP) flow/pins.tcl)
 $(STAMP_DIR)/03_scan.sha: $(STAMP_DIR)/02_pins.sha FORCE

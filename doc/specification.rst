@@ -481,6 +481,54 @@ mode, the margins of the clock tree and global route stages, and routes the touc
 Global routing underestimates short nets, and the tightest hold endpoints on the extracted
 routes are the SRAM inputs, which need 0.32 ns of hold at the fast corner.
 
+Spare cells
+~~~~~~~~~~~
+
+The floorplan stage places 23 groups of spare cells, fixed, before any logic is placed, so that
+a later fix on the routed layout can be made in metal alone. Twenty groups stand on a grid of five
+columns by four rows over the core, each moved to the nearest place where two stacked rows are
+free: clear of macros, halos and blockages, at least 20 um inside the core edge and 40 um from
+any block pin. The grid groups belong to CCLK. Three more serve the other domains. The SCLK
+group stands beside the input FIFO's pins at the FIFO's south end, where the sample logic lies,
+the DCLK group mirrors it at the output FIFO, and the PCLK group stands above the register bus
+pins in the south-west corner.
+
+Each group holds the cells below in two abutted rows, 70.56 um wide and 7.56 um high. The 23
+gates follow the proportions of the 544 gates that release 3.1's functional ECO needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - in a group
+   * - ``sdfrbpq_1`` scan flops
+     - 3
+   * - ``slgcp_1`` clock gate and ``buf_8`` clock buffer
+     - 1 each
+   * - ``inv_1``, ``nor2_1``, ``o21ai_1``
+     - 3 each
+   * - ``buf_1``, ``nand2_1``, ``xnor2_1``, ``a21oi_1``, ``a22oi_1``
+     - 2 each
+   * - ``nand2b_1``, ``xor2_1``, ``nor3_1``, ``a221oi_1``
+     - 1 each
+   * - ``tielo`` and ``tiehi``
+     - 9 and 1
+
+The whole set is 644 logic cells and 230 tie cells with 12,144 um2 of cell area. Every input
+is tied through a tie cell: the flops' ``RESET_B`` high and every other input low, the clock pins
+of the flops and the clock gate included, so the spares draw no clock power and the clock trees
+do not see them. An ECO that takes up a flop or a clock gate rewires its clock pin. Each tie net
+drives at most 8 inputs, the kit's fanout limit, and every output is left open.
+
+Every spare cell and tie net is named ``spare_``, then the domain in lower case, then the group,
+for example ``spare_cclk_r2c3_o21ai_1_0``, ``spare_sclk_fifo_sdfrbpq_1_2`` and the net
+``spare_cclk_r2c3_low_1``, so that a frozen table can except them by name. The logic cells and
+tie nets are dont_touch, which keeps port buffering, repair, the clock tree and fill away from
+them. The scan stitch leaves the spare flops out of the chains, with their scan inputs and the
+clock gates' test enables still tied. The timer lists the spare flops' tied clock pins as
+unclocked, and the flow's own check counts them apart. The floorplan check holds the set to its
+table and requires every point of the free row area to lie within 250 um of a group.
+
 Scan
 ----
 

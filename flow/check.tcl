@@ -23,9 +23,33 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
 set failures {}
 foreach query $unmatched { lappend failures "constraint matches nothing: $query" }
 
-# unconstrained endpoints and unclocked registers
+# Unconstrained endpoints and unclocked registers. The spare flops have their clock pins
+# tied low until an ECO takes them up, so the timer lists them as unclocked: those pins
+# are counted apart, and a warning that lists nothing else is dropped.
 with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock -no_output_delay -generated_clocks -loops }
-foreach line [split [string trim $unconstrained] "\n"] { if {$line ne ""} { lappend failures "timing: $line" } }
+set warnings {}
+set heading ""
+foreach line [split [string trim $unconstrained] "\n"] {
+    if {$line eq ""} continue
+    if {[string match " *" $line]} {
+        dict lappend warnings $heading [string trim $line]
+    } else {
+        set heading $line
+        dict set warnings $heading {}
+    }
+}
+set spare_clock_pins 0
+dict for {heading pins} $warnings {
+    set others $pins
+    if {[string match "*unclocked register*" $heading]} {
+        set others [lsearch -all -inline -not $pins spare_*/CLK]
+        incr spare_clock_pins [expr {[llength $pins] - [llength $others]}]
+        if {![llength $others] && [llength $pins]} continue
+    }
+    lappend failures "timing: $heading"
+    foreach pin $others { lappend failures "timing:   $pin" }
+}
+puts "flow checks: $spare_clock_pins clock pins of spare flops are unclocked"
 
 # macros inside the core, on the manufacturing grid, apart from each other, and placed
 set block [ord::get_db_block]
@@ -49,10 +73,11 @@ foreach inst $macros {
 }
 
 # Every clock gate's test enable is driven once the chains are in, so shift opens every
-# gate. A tie cell, through buffers or not, or a floating pin fails.
+# gate. A tie cell, through buffers or not, or a floating pin fails. Spare gates keep
+# their test enables tied.
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master findMTerm GCLK] eq "NULL"} continue
+    if {[$master findMTerm GCLK] eq "NULL" || [string match spare_* [$inst getName]]} continue
     set pin [$inst findITerm SCE]
     if {$pin eq "NULL"} {
         lappend failures "clock gate [$inst getName] ([$master getName]) has no test enable"

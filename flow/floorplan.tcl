@@ -1,4 +1,4 @@
-# outline, rows, tracks and SRAM places
+# outline, rows, tracks, SRAM places and spare cells
 source flow/setup.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -127,5 +127,7 @@ foreach row [list [lrange $strips 3 5] [lrange $strips 0 2]] {
         create_blockage -soft -region [list [lindex $this 2] [lindex $this 1] [lindex $next 0] [lindex $this 3]]
     }
 }
+
+source flow/spares.tcl
 
 write_db $flow_dir/01_floorplan.odb

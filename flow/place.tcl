@@ -6,10 +6,16 @@ source flow/setup.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 
-# root clock gates fixed in the first free row at their clock pins
+# Root clock gates are fixed in the first free row at their clock pins. A row where the
+# gate would overlap a cell that is already fixed, such as a spare, doesn't count as free.
 set block [ord::get_db_block]
 set core [ord::get_db_core]
 set dbu [$block getDbUnitsPerMicron]
+set fixed_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+    lappend fixed_cells [$inst getBBox]
+}
 foreach {gate port} {u_cclk_gate.u_cell cclk u_sclk_gate.u_cell sclk u_dclk_gate.u_cell dclk} {
     set inst [$block findInst $gate]
     set pin [[$block findBTerm $port] getBBox]
@@ -19,15 +25,25 @@ foreach {gate port} {u_cclk_gate.u_cell cclk u_sclk_gate.u_cell sclk u_dclk_gate
     set nearest {}
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+        set site [[$row getSite] getWidth]
+        set row_x [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+        if {$row_x < [$box xMin] || $row_x + $width > [$box xMax]} continue
+        set taken 0
+        foreach cell $fixed_cells {
+            if {[$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin] && [$cell xMin] < $row_x + $width && [$cell xMax] > $row_x} {
+                set taken 1
+                break
+            }
+        }
+        if {$taken} continue
         set distance [expr {abs([$box yMin] + [$box dy] / 2 - $y)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $row] }
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $row $row_x] }
     }
-    set row [lindex $nearest 1]
-    set site [[$row getSite] getWidth]
-    set x [expr {[[$row getBBox] xMin] + ($x - [[$row getBBox] xMin]) / $site * $site}]
+    if {$nearest eq ""} { error "place: no free row for $gate at its pin $port" }
+    lassign $nearest distance row x
     place_inst -name $gate -location [list [expr {double($x) / $dbu}] [expr {double([[$row getBBox] yMin]) / $dbu}]] \
         -orientation [$row getOrient] -status FIRM
+    lappend fixed_cells [$inst getBBox]
 }
 
 # The cells fill about 45 % of the room that macros and halos leave. A target density of

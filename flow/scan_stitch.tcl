@@ -78,6 +78,12 @@ proc is_sync_stage {inst} {
     return [expr {$driver ne "NULL" && [[$driver getMTerm] getName] eq "Q" && [is_first_stage [$driver getInst]]}]
 }
 
+# Spare cells stay out of the chains, and their scan inputs and test enables stay on their
+# tie cells, so that a metal-only change can take them up later.
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
 # scan flops by domain
 array unset clock_source_cache
 set domain_flops [dict create]
@@ -85,7 +91,7 @@ foreach domain [dict keys $chains_per_domain] { dict set domain_flops $domain {}
 set plain_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [is_spare $inst]} continue
     if {[string match sg13g2_dfrbp* [$master getName]]} { lappend plain_flops [$inst getName]; continue }
     if {[$master findMTerm SCD] eq "NULL" || [is_clock_gate $master]} continue
     set clock_net [pin_net $inst CLK]
@@ -345,7 +351,7 @@ set gate_fixes 0
 set tie_nets {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![is_clock_gate $master] || [$master findMTerm SCE] eq "NULL"} continue
+    if {![is_clock_gate $master] || [$master findMTerm SCE] eq "NULL" || [is_spare $inst]} continue
     set net [pin_net $inst SCE]
     if {![tied_off $net]} continue
     if {$net ne "NULL"} { lappend tie_nets [$net getName] }

@@ -25,6 +25,27 @@ BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate)")
 OUTPUT_PINS = ("Q", "X", "Y", "GCLK", "L_LO", "L_HI")
 PIN_TABLE = "flow/pin_positions.tcl"
 
+# spare cell set: groups by domain, cells by type in every group, and the farthest that a
+# point of the free row area may lie from the nearest group
+SPARE_GROUPS = {"cclk": 20, "sclk": 1, "dclk": 1, "pclk": 1}
+SPARE_CELLS = {
+    "sg13g2_inv_1": 3, "sg13g2_buf_1": 2, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 3,
+    "sg13g2_nand2b_1": 1, "sg13g2_xor2_1": 1, "sg13g2_xnor2_1": 2, "sg13g2_o21ai_1": 3,
+    "sg13g2_a21oi_1": 2, "sg13g2_a22oi_1": 2, "sg13g2_nor3_1": 1, "sg13g2_a221oi_1": 1,
+    "sg13g2_sdfrbpq_1": 3, "sg13g2_slgcp_1": 1, "sg13g2_buf_8": 1,
+    "sg13g2_tielo": 9, "sg13g2_tiehi": 1,
+}
+SPARE_FLOP = "sg13g2_sdfrbpq_1"
+SPARE_CLOCK_GATE = "sg13g2_slgcp_1"
+SPARE_TIES = {"sg13g2_tielo": "low", "sg13g2_tiehi": "high"}
+SPARE_HIGH_PINS = ("RESET_B",)
+SPARE_TIE_FANOUT = 8
+SPARE_REACH_UM = 250.0
+SPARE_SAMPLE_UM = 10.0
+SPARE_CELL = re.compile(r"^spare_(cclk|sclk|dclk|pclk)_([a-z0-9]+)_([a-z0-9_]+)_(\d+)$")
+SPARE_NET = re.compile(r"^spare_(cclk|sclk|dclk|pclk)_([a-z0-9]+)_(low|high)_(\d+)$")
+ROW_HEIGHT_UM = 3.78
+
 
 def read_lef_macros(paths):
     """Size, supply port rectangles and signal pin centres of each macro in the LEF files."""
@@ -164,7 +185,17 @@ def read_def(text):
     for match in re.finditer(r"^\s*- (\S+)((?:\s*\( \S+ \S+ \))*)", section(text, "NETS"), re.M):
         nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
     design["nets"] = nets
+    design["spare_status"] = read_spare_status(text)
     return design
+
+
+def read_spare_status(text):
+    """Placement status of every component named as a spare."""
+    status = {}
+    for match in re.finditer(r"^\s*- (spare_\S+) \S+(.*?);", section(text, "COMPONENTS"), re.M | re.S):
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER|UNPLACED)\b", match.group(2))
+        status[match.group(1)] = place.group(1) if place else None
+    return status
 
 
 def transform(orient, size, origin, x, y):
@@ -206,7 +237,7 @@ def tied_test_enables(design):
                 net_driver[net] = instance
     failures = []
     for name, (master, _, _, _) in components.items():
-        if not CLOCK_GATE.match(master):
+        if not CLOCK_GATE.match(master) or name.startswith("spare_"):
             continue
         net = pin_net.get((name, "SCE"))
         while net is not None:
@@ -363,7 +394,8 @@ def check(design, settings_text, lef_macros, cell_sizes, tech_vias, pin_table):
         failures.append("the flow routes signals on %s-%s" % match.groups())
 
     # scan: every flop is a scan flop, and once stitched the chains run from scan_in to scan_out
-    flops = [name for name, (master, _, _, _) in components.items() if re.match(r"sg13g2_s?df", master)]
+    flops = [name for name, (master, _, _, _) in components.items()
+             if re.match(r"sg13g2_s?df", master) and not name.startswith("spare_")]
     plain = [name for name in flops if not components[name][0].startswith("sg13g2_sdf")]
     if plain:
         failures.append("%d of %d flops are not scan flops, such as %s" % (len(plain), len(flops), plain[0]))
@@ -410,6 +442,176 @@ def check(design, settings_text, lef_macros, cell_sizes, tech_vias, pin_table):
                 if count == 0:
                     failures.append("%s/%s stripe at (%.1f, %.1f) has no via from the grid" % (name, pin, x1, y1))
     notes.append("fewest vias on a macro supply stripe: %s" % least)
+
+    spare_failures, spare_notes = check_spares(design, cell_sizes)
+    failures.extend(spare_failures)
+    notes.extend(spare_notes)
+    return failures, notes
+
+
+def read_cell_pins(path):
+    """Signal pins of every cell in a LEF file, with their directions."""
+    pins = {}
+    name = pin = None
+    direction = use = ""
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            name = words[1]
+            pins[name] = {}
+        elif name and words[0] == "PIN":
+            pin, direction, use = words[1], "", "SIGNAL"
+        elif pin and words[0] == "DIRECTION":
+            direction = words[1]
+        elif pin and words[0] == "USE":
+            use = words[1]
+        elif words[0] == "END" and len(words) > 1 and pin and words[1] == pin:
+            if use not in ("POWER", "GROUND"):
+                pins[name][pin] = direction
+            pin = None
+        elif words[0] == "END" and len(words) > 1 and words[1] == name:
+            name = None
+    return pins
+
+
+def box_distance(x, y, box):
+    dx = max(box[0] - x, 0.0, x - box[2])
+    dy = max(box[1] - y, 0.0, y - box[3])
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def check_spares(design, cell_sizes):
+    """The spare groups: counts, names, fixed places, ties, open outputs, reach and domains."""
+    failures = []
+    notes = []
+    components = design["components"]
+    status = design["spare_status"]
+    cell_pins = read_cell_pins(CELL_LEF)
+
+    # names, masters and fixed places, group by group
+    groups = {}
+    group_of = {}
+    for name, (master, x, y, orient) in components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_CELL.match(name)
+        if not match:
+            failures.append("spare %s does not follow spare_DOMAIN_GROUP_CELL_INDEX" % name)
+            continue
+        domain, group, cell, _ = match.groups()
+        if master != "sg13g2_" + cell:
+            failures.append("spare %s is a %s, not the cell its name gives" % (name, master))
+        if status.get(name) != "FIXED":
+            failures.append("spare %s is %s, not FIXED" % (name, status.get(name) or "unplaced"))
+        groups.setdefault((domain, group), []).append(name)
+        group_of[name] = "spare_%s_%s_" % (domain, group)
+    for domain, wanted in SPARE_GROUPS.items():
+        found = sum(1 for key in groups if key[0] == domain)
+        if found != wanted:
+            failures.append("%d spare groups in %s, not %d" % (found, domain.upper(), wanted))
+    for (domain, group), names in sorted(groups.items()):
+        counts = {}
+        for name in names:
+            counts[components[name][0]] = counts.get(components[name][0], 0) + 1
+        for master in sorted(set(counts) | set(SPARE_CELLS)):
+            if counts.get(master, 0) != SPARE_CELLS.get(master, 0):
+                failures.append("spare group %s_%s has %d %s, not %d" % (
+                    domain, group, counts.get(master, 0), master, SPARE_CELLS.get(master, 0)))
+
+    # Every spare input is on a spare tie net of its group, high or low as the pin needs,
+    # each tie net drives at most the fanout limit of spare inputs, and spare outputs stay open.
+    spares = set(name for names in groups.values() for name in names)
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance in spares:
+                pin_net[(instance, pin)] = net
+    tie_nets = {}
+    for net, connections in design["nets"].items():
+        drivers = [(instance, pin) for instance, pin in connections
+                   if instance in spares and components[instance][0] in SPARE_TIES]
+        if not drivers:
+            if net.startswith("spare_"):
+                failures.append("spare net %s has no spare tie cell driving it" % net)
+            continue
+        instance = drivers[0][0]
+        level = SPARE_TIES[components[instance][0]]
+        match = SPARE_NET.match(net)
+        if not match or match.group(3) != level or not instance.startswith("spare_%s_%s_" % match.groups()[:2]):
+            failures.append("tie net %s of %s is not named spare_DOMAIN_GROUP_%s_INDEX" % (net, instance, level.upper()))
+        loads = [(name, pin) for name, pin in connections if (name, pin) not in drivers]
+        if len(loads) > SPARE_TIE_FANOUT:
+            failures.append("tie net %s drives %d inputs, more than %d" % (net, len(loads), SPARE_TIE_FANOUT))
+        for name, pin in loads:
+            if name not in spares:
+                failures.append("tie net %s of the spares drives %s/%s" % (net, name, pin))
+        tie_nets[net] = level
+    for name in sorted(spares):
+        master = components[name][0]
+        if master not in cell_pins:
+            failures.append("spare %s is a %s, which the cell LEF lacks" % (name, master))
+        for pin, direction in sorted(cell_pins.get(master, {}).items()):
+            net = pin_net.get((name, pin))
+            if direction == "OUTPUT":
+                if master in SPARE_TIES and net is None:
+                    failures.append("spare tie cell %s drives nothing" % name)
+                elif master not in SPARE_TIES and net is not None:
+                    failures.append("spare output %s/%s is connected to %s" % (name, pin, net))
+                continue
+            wanted = "high" if pin in SPARE_HIGH_PINS else "low"
+            if net not in tie_nets:
+                failures.append("spare input %s/%s is on no spare tie net" % (name, pin))
+            elif tie_nets[net] != wanted or not net.startswith(group_of[name]):
+                failures.append("spare input %s/%s is on %s, not tied %s in its group" % (name, pin, net, wanted))
+
+    # every domain has a group with flops and a clock gate
+    for domain in SPARE_GROUPS:
+        if not any(key[0] == domain and
+                   any(components[name][0] == SPARE_FLOP for name in names) and
+                   any(components[name][0] == SPARE_CLOCK_GATE for name in names)
+                   for key, names in groups.items()):
+            failures.append("no spare group in %s has flops and a clock gate" % domain.upper())
+
+    # reach: every sampled point of the free row area lies near a group
+    boxes = []
+    for names in groups.values():
+        placed = [(components[name], cell_sizes.get(components[name][0], (0.0, 0.0))) for name in names
+                  if components[name][1] is not None]
+        if placed:
+            boxes.append((min(part[1] for part, _ in placed), min(part[2] for part, _ in placed),
+                          max(part[1] + size[0] for part, size in placed), max(part[2] + size[1] for part, size in placed)))
+    hard = [blockage[1:] for blockage in design["blockages"] if not blockage[0]]
+    rows = design["rows"]
+    farthest = (0.0, None)
+    if boxes and rows:
+        bottom = min(row[1] for row in rows)
+        top = max(row[1] for row in rows) + ROW_HEIGHT_UM
+        left = min(row[0] for row in rows)
+        right = max(row[2] for row in rows)
+        y = bottom + SPARE_SAMPLE_UM / 2
+        while y < top:
+            spans = [row for row in rows if row[1] <= y < row[1] + ROW_HEIGHT_UM]
+            x = left + SPARE_SAMPLE_UM / 2
+            while x < right:
+                if (any(row[0] <= x < row[2] for row in spans) and
+                        not any(box[0] <= x < box[2] and box[1] <= y < box[3] for box in hard)):
+                    distance = min(box_distance(x, y, box) for box in boxes)
+                    if distance > farthest[0]:
+                        farthest = (distance, (x, y))
+                x += SPARE_SAMPLE_UM
+            y += SPARE_SAMPLE_UM
+    if farthest[1] is None:
+        failures.append("no spare group or free row to measure the spares' reach")
+    else:
+        notes.append("spares: %d groups, %d cells, %d tie nets; the free row area lies within %.0f um of a group "
+                     "(farthest point (%.0f, %.0f) um, %.0f um sample grid)" % (
+                         len(groups), len(spares), len(tie_nets), farthest[0], farthest[1][0], farthest[1][1],
+                         SPARE_SAMPLE_UM))
+        if farthest[0] > SPARE_REACH_UM:
+            failures.append("the free row area at (%.0f, %.0f) um lies %.0f um from the nearest spare group, "
+                            "more than %.0f um" % (farthest[1][0], farthest[1][1], farthest[0], SPARE_REACH_UM))
     return failures, notes
 
 
@@ -429,6 +631,58 @@ def tie_first_test_enable(source):
     source = source.replace(" " + pin, "", 1)
     tie = re.search(r"^(\s*- \S+)((?:\s*\( \S+ \S+ \))*?\s*\( \S+ L_(?:LO|HI) \))", source, re.M)
     return source[:tie.end(1)] + " " + pin + source[tie.end(1):]
+
+
+def spare_nets(source):
+    """Spans and connections of the spare tie nets in a DEF's text, in order."""
+    start = source.index("\nNETS ")
+    nets = []
+    for match in re.finditer(r"^\s*- (spare_\S+)((?:\s*\( \S+ \S+ \))*)", source[start:], re.M):
+        connections = re.findall(r"\( \S+ \S+ \)", match.group(2))
+        nets.append((start + match.start(2), start + match.end(2), connections))
+    return nets
+
+
+def remove_spare_group(source):
+    """Take the cells of the first spare group out of the components."""
+    match = re.search(r"^\s*- (spare_[a-z]+_[a-z0-9]+_)", source, re.M)
+    return re.sub(r"^\s*- %s\S+ .*?;\n" % match.group(1), "", source, flags=re.M) if match else source
+
+
+def ninth_tie_load(source):
+    """Move a load from one spare tie net onto another that already drives eight inputs."""
+    nets = spare_nets(source)
+    full = next((net for net in nets if len(net[2]) == SPARE_TIE_FANOUT + 1), None)
+    other = next((net for net in nets if len(net[2]) > 2 and net is not full), None)
+    if not full or not other:
+        return source
+    load = other[2][-1]
+    edits = sorted([(full[1], full[1], " " + load), (other[0], other[1], " " + " ".join(other[2][:-1]))], reverse=True)
+    for begin, end, replacement in edits:
+        source = source[:begin] + replacement + source[end:]
+    return source
+
+
+def floating_spare_input(source):
+    """Take the last load off the first spare tie net."""
+    net = next((net for net in spare_nets(source) if len(net[2]) > 1), None)
+    return source[:net[0]] + " " + " ".join(net[2][:-1]) + source[net[1]:] if net else source
+
+
+def connected_spare_output(source):
+    """Put the output of the first spare inverter on the first spare tie net."""
+    inverter = re.search(r"^\s*- (spare_\S+) sg13g2_inv_1 ", source, re.M)
+    net = next(iter(spare_nets(source)), None)
+    if not inverter or not net:
+        return source
+    return source[:net[1]] + " ( %s Y )" % inverter.group(1) + source[net[1]:]
+
+
+def lowered_spare_row(source):
+    """Move the north row of spare groups 200 um south, which leaves the north channels out of reach."""
+    def lower(match):
+        return "%s( %s %d )" % (match.group(1), match.group(2), int(match.group(3)) - 200000)
+    return re.sub(r"^(\s*- spare_cclk_r3c\d_\S+ \S+ \+ FIXED )\( (-?\d+) (-?\d+) \)", lower, source, flags=re.M)
 
 
 def self_test(text, settings_text, inputs):
@@ -452,6 +706,13 @@ def self_test(text, settings_text, inputs):
         "halo blockages gone": lambda source: re.sub(r"- PLACEMENT \+ COMPONENT .*?;\n", "", source),
         "signals on TopMetal1": lambda source: source,
         "clock gate test enable tied off": tie_first_test_enable,
+        "spare group removed": remove_spare_group,
+        "spare cell not fixed": lambda source: re.sub(r"(- spare_\S+ \S+ \+ )FIXED", r"\g<1>PLACED", source, count=1),
+        "spare renamed off the pattern": lambda source: re.sub(r"- spare_cclk_", "- spare_core_", source, count=1),
+        "spare tie net with a ninth load": ninth_tie_load,
+        "spare input off its tie net": floating_spare_input,
+        "spare output connected": connected_spare_output,
+        "spare row out of reach": lowered_spare_row,
     }
     failed = 0
     for label, edit in edits.items():

@@ -8,8 +8,19 @@ endpackage
 module flop_state_check (
   input wire q
 );
+  // Spare flops have their reset tied off and their outputs open until an ECO takes them
+  // up, so they stay unknown. They are left out by name.
+  bit spare = 1'b0;
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int index = 0; index + 7 <= path.len(); index++) begin
+      if (path.substr(index, index + 6) == ".spare_") spare = 1'b1;
+    end
+  end
+
   always @(flop_check_pkg::check) begin
-    if ($isunknown(q)) begin
+    if (!spare && $isunknown(q)) begin
       flop_check_pkg::unknown_flops++;
       if (flop_check_pkg::unknown_flops <= 10) $display("unknown after reset: flop %m");
     end
