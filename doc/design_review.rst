@@ -12,7 +12,10 @@ A fourth independent review, of release 2.0's power changes to the RTL (the esti
 gate, the correlator window and the SRAM enables), gave P1 to P10. P11 is the delay line ring,
 which came after that review. A fifth independent review, of release 3.1's header check in the
 frame synchronizer (the fix plan with its RTL and model change, against the requirements and
-the specification), gave H1 to H7.
+the specification), gave H1 to H7. A sixth independent review, of the compact derivative's
+physical plan (outline, macro places, channels, grid, spare set, clock and reset trees at the
+new density and pin spread, against the requirements, the specification and a first routed
+build of the outline), gave S1 to S14.
 Each
 row gives the failing case, its severity, the fix now in the plan or the reason for none, and the
 check that covers it. Bench runs are named by their plusargs.
@@ -550,3 +553,110 @@ check that covers it. Bench runs are named by their plusargs.
      - The analysis record states the bounds, marks the estimates and gives the search runs'
        true locks with the blind time in them.
      - false-lock analysis
+
+   * - S1
+     - The plan ties every spare flop's clock pin low, and the timer lists tied clock pins as
+       unclocked registers. A check of unclocked registers would then fail on all 69, and the
+       scan stitch, which walks every scan flop's clock back to a port, stops at a tie cell.
+     - high
+     - The stitch leaves the spare flops out of the chains by name, and the flow's own check
+       counts their clock pins apart and fails on any other unclocked pin. The sign-off
+       command's timing audit marks the 69 pins tied and reports no register clock pin without
+       a clock, so the clock pins stay tied, with no clock power and no change to the trees.
+     - flow checks in ``make ci-flow``, and the sign-off constrained check of run 35
+   * - S2
+     - The spare clock gates' tied test enables fail the flow's and the floorplan check's rule
+       that every clock gate's test enable is driven, and the stitch would join them to
+       ``scan_en`` through dont_touch tie nets.
+     - medium
+     - Both checks and the stitch leave spare gates out by name. A gate whose clock pin is tied
+       passes no clock in either mode, so its test enable does nothing until a fix uses it.
+     - floorplan check and its self-test in CI
+   * - S3
+     - Release 3.1's ECO needed 610 patch cells and 330 repair cells, mostly ``buf_1`` for
+       hold, and a 52-flop fix would draw on 18 of the 23 groups spread over the die. The plan
+       gave the set no hold or drive cells and no procedure for a metal-only fix.
+     - medium
+     - Each group gains two ``dlygate4sd3_1``, two more ``buf_1`` and one ``buf_4``. The
+       specification gives the fix size that a group supports (about 25 gates and three flops)
+       and the steps and frozen table of a metal-only fix.
+     - specification, section Spare cells; not covered by a trial fix
+   * - S4
+     - Seven of the twenty grid points fell in the strips' halos and would move onto the rows of
+       the strips' read registers, on the tightest setup class, and two fell in the 16.6 um of
+       rows beside the FIFOs. The distance bound was left open and measured in a straight line.
+     - medium
+     - The grid's groups keep 30 um off every macro halo. The floorplan check measures the
+       distance along x and y, and every point of the free rows lies within 275 um of a group
+       (249 um measured).
+     - floorplan check in CI
+   * - S5
+     - The ``scan_mode`` delay cell drove 15 loads over 538 by 321 um, over the kit's fanout
+       limit of 8. Both modes hold ``scan_mode`` constant, so no repair and no sign-off check
+       sees the net.
+     - medium
+     - The clock tree stage splits the loads behind each test port's delay cell into buffered
+       clusters of at most 8 (8 and 7 for ``scan_mode``) and fails on a test port net over 8.
+     - clock tree stage of every build
+   * - S6
+     - The derivative packs the same current into 14% less area. Scaled from the flow's own
+       drop figures, the block's static drop at a 500 um chip strap pitch would nearly use the
+       0.2% share that the integration notes give it (estimate).
+     - medium
+     - The sign-off drop check and the 500 um configuration are run on the derivative's layout,
+       and the integration notes give the figures.
+     - sign-off ir check of run 35, and the 500 um configuration on the same build
+   * - S7
+     - The outline's derivation stopped at the scan netlist, left the spare figures open and
+       gave 67.5% and 67.6% for one utilization. The routed cells and decoupling fill 84% of
+       the free rows, where release 3.1 filled 71%.
+     - medium
+     - The derivation carries the spares (13,730 um2) to one starting utilization of 67.8% and
+       gives the routed layout's share of the free rows.
+     - specification, section Floorplan; room report of the derivative
+   * - S8
+     - The integration notes still gave release 3.1's outline, decoupling and tables.
+     - medium
+     - The notes and their generated tables are written again from the derivative's hand-off
+       views and sign-off run.
+     - ``make handoff``, ``make port-timing`` and the reset slack table of run 35
+   * - S9
+     - The specification gave 750 pF of decoupling in one section and 1 nF in another.
+     - low
+     - The power section refers to the floorplan's figure.
+     - specification
+   * - S10
+     - A chip source at the stated 45% duty cycle leaves about 42% at the fine gates, since the
+       trees take up to 0.21 ns off their high phase at the slow corner.
+     - low
+     - Not fixed in the design. The timed simulation measures the derivative's loss, and the
+       integration notes give the source duty cycle that keeps 45% at the gates.
+     - ``make timed-sim`` on the derivative
+   * - S11
+     - The south row kept 30 um gaps that no wire needs, while the south-west corner must hold
+       the register bus, clock and reset control, the clock chains, the root gates, the port
+       buffers and the PCLK spare group.
+     - low
+     - The south strips stand 10 um apart, which gives the corner 40 um more, and the south pins
+       move 42.72 um west instead of 82.56 um.
+     - floorplan check in CI
+   * - S12
+     - The FIFOs' read data bits whose pins face a north strip are registered 64 to 180 um from
+       their pins, not at them as the memories section said.
+     - low
+     - The specification says so. Their setup at the grade is +0.57 ns or more.
+     - sign-off setup of run 35
+   * - S13
+     - The specification's strap counts and the FIFO straps' distances did not match the grid
+       that is built.
+     - low
+     - Corrected to 22 VDD and 21 VSS straps on the pitch with five short straps over row
+       islands, and straps 29 and 104 um into each FIFO.
+     - sign-off grid check, and the floorplan check's vias on every macro supply stripe
+   * - S14
+     - The specification did not say that 67.8% replaces the requirements' 56%, nor what the
+       spare cells are for, since every cell is to serve the function.
+     - low
+     - The floorplan section gives the reason for the utilization, and the spare section says
+       what the spares are for and that the size figures count them apart.
+     - specification

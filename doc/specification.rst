@@ -356,8 +356,10 @@ from a data symbol to the end of its closing field is 1,476 symbols (16 slots an
 so up to 60 symbols (180 cycles) remain for the estimate. Each slot uses one cycle for the write
 and another for the read, so a single-port strip never sees both at once. A read takes about
 5.4 ns at the slow corner, which leaves about 0.6 ns of the 6.667 ns period, so each strip's read
-data is registered at its pins and the six-way multiplexer is the next stage. The FIFOs register their
-read data at the pins in the same way.
+data is registered next to its pins and the six-way multiplexer is the next stage. The FIFOs
+register their read data in the same way, except that the read data bits whose pins face a north
+strip are registered below the strip's halo, 64 to 180 um from their pins, with +0.57 ns or more
+of setup at the grade.
 
 Timing budgets
 --------------
@@ -393,93 +395,205 @@ the port registers, which is how the locked limits and sign-off take them.
 Floorplan
 ---------
 
-The plan derived the outline from the cell estimate and the kit's areas. About 5,500 of the
-30,000 cells are scan flops with reset at 63.5 um2 and the other 24,500 are logic cells at about
-11 um2, which gives 350,000 plus 270,000, about 620,000 um2. The eight SRAMs take 6 times
-49,488 plus 2 times 96,267, which is 489,464 um2. At the starting utilization of 56%, counted as
-cell and macro area over core area, the core is 1,109,464 / 0.56, about 1,981,000 um2. A 1.5:1
-outline then gives a core of about 1,725 by 1,150 um.
+Releases 1.0 to 3.1 share one outline, derived at the first RTL freeze from the cell estimate at
+a starting utilization of 56%: a die of 1,740.00 x 1,168.02 um (2,032,355 um2). Release 3.1's
+standard cells take 707,591 um2 of the 1,480,344 um2 that the SRAMs leave in its core, 48%, and
+its layout has empty stretches in the upper middle and on both sides of the lower half (room
+record of release 3.1). The compact derivative keeps release 3.1's function, ports, memories and
+clocks at the 150 MHz grade on a die of at most 1,750,000 um2, about 14% smaller.
 
-Until RTL freeze the floorplan stage applied the same rule to the synthesized netlist in place of
-the estimate. The RTL was frozen at commit e32c5de, and the outline with it, at which the final
-scan netlist's cells and the SRAMs fill 56.0% of the core.
+The outline is derived from the frozen netlist. Its scan netlist's cells take 642,212 um2, with
+every flop counted at the size of its scan twin, the spare set (section Spare cells) takes
+13,730 um2, and the eight SRAMs 6 times 49,488 plus 2 times 96,267, which is 489,464 um2.
+Together they take 1,145,406 um2. The requirements' starting
+utilization of 56% gave releases 1.0 to 3.1 their outline, and the derivative's die limit asks
+for more, so it starts at 67.8%, counted as cell and macro area over core area, and the core is
+1,145,406 / 0.678, about 1,689,000 um2. A 1.5:1 outline would be 1,592 by 1,061 um, but the
+north row sets the width. It holds the two turned FIFOs (137 um each) and three strips
+(417 um each) 10 um apart, and needs a channel of about 45 um beside each FIFO (see below), so
+the core must be about 1,635 um wide. The width must also put the output FIFO on the input
+FIFO's phase of the 75 um supply strap pitch. 1,637.28 um does so within 0.31 um, and the height
+follows from the area as 273 rows.
 
 .. list-table::
    :header-rows: 1
 
-   * - outline at RTL freeze
-     - size (um)
+   * - outline of the derivative
+     - size
    * - core
-     - 1,719.84 x 1,145.34
+     - 1,637.28 x 1,031.94 um (3,411 sites, 273 rows)
    * - die
-     - 1,740.00 x 1,168.02
+     - 1,657.44 x 1,054.62 um, 1,747,970 um2, 1.57:1
+   * - starting utilization
+     - 67.8% (67.0% without the spares)
 
 The core is a whole number of sites (0.48 um) wide and of rows (3.78 um) high, and the margins to
-the die edge are whole sites and rows. From the freeze on, the outline no longer follows the
-netlist, and an RTL change needs a reason from a report, a review or a failing test.
+the die edge are whole sites and rows (10.08 and 11.34 um), as before. The layout grows past the
+scan netlist: in the routed layout the logic cells take 709,245 um2, the spares 13,730 um2 and
+the decoupling cells 201,689 um2, 84% of the free rows outside the macros and halos, where
+release 3.1 filled 71%. The ECO stage still finds room for its cells, but a later fix that adds
+cells has less room than release 3.1's had. A smaller die at this
+width would be more than 1.6 times wider than tall, and a narrower one would close the channels
+beside the FIFOs, so the derived outline is the one we build.
 
 ::
 
-   +--------+----------------------------------------------+--------+
-   | input  |  pilot strip 3    pilot strip 4    strip 5   | output |
-   | FIFO   |  (pins facing south)                         | FIFO   |
-   | turned,|                                              | turned,|
-   | pins   |  timing    frame sync   frequency    pilot   | pins   |
-   | east   |  loop      carrier loop estimator    phase   | west   |
-   +--------+                                              +--------+
+   +--------+-----------------------------------------------+--------+
+   | input  |   strip 3         strip 4         strip 5     | output |
+   | FIFO   |  (pins facing south, 10 um apart)             | FIFO   |
+   | turned,| 47 um                                   47 um | turned,|
+   | pins   |  timing    frame sync    frequency    pilot   | pins   |
+   | east   |  loop      carrier loop  estimator    phase   | west   |
+   +--------+                                               +--------+
    smp pins  SCLK logic                            DCLK logic  sym pins
-   | APB, registers,  |  pilot strip 0    strip 1    strip 2        |
-   | clock and reset  |  (pins facing north)                        |
-   +------------------+---------------------------------------------+
+   | APB, registers, |  strip 0        strip 1        strip 2       |
+   | clock and reset |  (pins facing north, 10 um apart)            |
+   +-----------------+----------------------------------------------+
      south pins: APB, scan, rst_n, cclk, pclk
 
-The data flows west to east. The input FIFO stands at the north part of the west edge, turned so
-that its pins face the core, with the sample pins and the SCLK logic below it, and the output
-FIFO mirrors it at the east edge with the symbol pins and the DCLK logic. Each turned FIFO takes
-137 um of width and 703 um of height. The six pilot strips form two rows of three, 3 x 417 =
-1,250 um wide, along the north and south edges with their pins facing the core, so the middle
-stays one open region for the logic and for the CCLK clock and reset trees. The south row starts
-east of the south-west corner, which holds the APB registers, the clock and reset control and the
-south pins. The units are placed in data-flow order, the timing loop near the input FIFO's read
-port and the pilot phase estimator between the pilot strips and the output FIFO's write port.
-Halos around the SRAMs and soft blockages in the channels keep logic out of places that cannot
-be routed. If global routing overflowed at the strips, the first alternative would be a comb of
-six turned strips in facing pairs along the south edge. No routed run has needed it.
+The data flows west to east, in the arrangement of the earlier releases. The input FIFO stands
+at the north end of the west edge, turned so that its pins face the core, with the sample pins
+and the SCLK logic below it, and the output FIFO mirrors it at the east edge with the symbol pins
+and the DCLK logic. Each turned FIFO takes 137 um of width and 703 um of height. The six pilot
+strips form two rows of three along the north and south edges with their pins facing the core,
+so the middle stays one open region for the logic and for the CCLK clock and reset trees, and
+the pilot phase estimator and the strips' bank-muxed read registers sit in it between the two
+rows. The south row stands against the east edge, its strips 10 um apart, and starts 377 um from
+the west edge, which leaves the south-west corner to the APB registers, the clock and reset control and
+the south pins.
+
+The channels follow from the pins that they carry. A FIFO has 372 signal pins spread evenly
+along its 703 um pin edge. The north strips and their 20 um pin-side halo cover the top 139 um
+of that edge, so about 74 of the FIFO's pins face the row and must leave through the channel
+between the FIFO and the row's end strip. 74 wires take 36 um of one vertical layer at the
+0.48 um pitch, and Metal2 and Metal4 together carry them in 18 um. The channel is 46.6 um
+wide, which after the FIFO's 20 um pin-side halo and the strip's 10 um side halo leaves 16.6 um
+of rows. Most of those pins, 54 at each FIFO, are inputs that the design ties, and their tie
+cells fill those rows. The 8 driven inputs and 15 outputs route down the channel. No wire needs
+to pass between two strips of a row, since their pins face the core and the core edge lies behind them, so the north strips
+and the south strips stand only their halos apart. The strips' pin-side halos of 20 um are the channels along each
+row. There the 186 read and write pins of each strip leave for their bank registers, and the
+CCLK tree's gated branches and the reset buffers of the pilot buffer reach the registers beside
+the strips. The CCLK tree is rooted at its gate next to the ``cclk`` pin in the south-west corner
+and has its leaves in the middle region, which the two rows bound to 755 um of height, 113 um less
+than before.
+
+Every pin keeps its side, its order and its spacing from release 3.1. The sample pins and
+``sclk`` stay 30 um below the input FIFO, the symbol pins and ``dclk`` as far below the output
+FIFO, and both groups move down by 113.40 um with the FIFOs. The south pins east of x = 150 um
+move 42.72 um west with the south row's west end, and the unread write data bits and the scan
+inputs keep their places at the corner.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - pins
+     - span
    * - west
      - ``sclk``, ``smp_*``
+     - y = 242.3 to 310.4 um
    * - east
      - ``dclk``, ``sym_*``
+     - y = 286.9 to 310.4 um
    * - south
      - ``cclk``, ``pclk``, ``rst_n``, ``apb_*``, ``scan_*``
+     - x = 40.8 to 61.0 um and 238.1 to 337.0 um
 
 The power grid uses Metal5 horizontally and TopMetal1 vertically, and the block's supply pins are
 TopMetal1 straps. Each SRAM has its supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) as Metal4
 stripes across its short side, and ``VDDARRAY!`` joins VDD. On the six unturned strips the
-stripes run vertically and the Metal5 straps cross both the ``VDD!`` and the ``VDDARRAY!`` band.
-On the two turned FIFOs the stripes run horizontally, parallel to Metal5, so each FIFO has its
-own vertical TopMetal1 straps with via stacks down to its stripes, at least one for each band of
-each net, and the core's Metal5 straps stay off its footprint. Signals route on Metal1 to Metal5,
-and TopMetal2 is left to the chip.
+stripes run vertically and Metal5 straps, 2 um wide at a 16 um pitch, cross both the ``VDD!``
+and the ``VDDARRAY!`` band. On the two turned FIFOs the stripes run horizontally, parallel to
+Metal5, so the core's TopMetal1 straps reach them by via stacks, and the VDD straps 29 um and
+104 um into each FIFO cross its two VDD bands in either turn. The core has TopMetal1 straps 4 um wide at a
+75 um pitch, 22 of VDD and 21 of VSS over the new width, and the cell rails reach them by via
+stacks. The grid generator adds three short VDD and two short VSS straps over row islands that
+the macros enclose, which the rails join to the rest. The block draws about 40 mW at 1.2 V,
+33 mA, and with at most 37.5 um from a rail to its nearest strap the static drop stays far below
+the 3% limit, as release 3.1's grid of the same pitch did with 0.10%. Signals route on Metal1 to Metal5, and TopMetal2 is left to the
+chip, whose straps are assumed every 250 um for the drop analysis's feed points.
 
-Decoupling cells fill part of the free rows before detailed routing. Release 1.1 drew about
-50 mW at 1.2 V with the SRAMs counted in full, so about 260 pF switched in a CCLK cycle
-(P / V^2 f at 135 MHz). We place 1 nF, about four times that, counting each ``sg13g2_decap_8`` as 48 fF and each ``sg13g2_decap_4`` as
-24 fF, the gate oxide of their transistors from the kit's models. That takes about 268,000 um2,
-a third of the free row area, and leaves the rest for the hold buffers of the ECO stage and for
-fill. Placed before the router, the cells are routed around and stay clean against the Metal1
-spacing rule, which they break when added later as fill.
+Decoupling cells fill part of the free rows before detailed routing. At the grade the block
+draws about 40 mW at 1.2 V with the SRAMs counted, so about 185 pF switch in a CCLK cycle
+(P / V^2 f at 150 MHz). We place 750 pF, about four times that, counting each ``sg13g2_decap_8``
+as 48 fF and each ``sg13g2_decap_4`` as 24 fF, the gate oxide of their transistors from the
+kit's models. That takes about 200,000 um2, and leaves the rest of the free rows for the hold
+buffers of the ECO stage and for fill. Placed before the router, the cells are routed around
+and stay clean against the Metal1 spacing rule, which they break when added later as fill.
 
 After detailed routing an ECO stage times the extracted routes at the slow and fast corners,
 repairs setup, then hold with 0.1 ns of margin in the functional mode and 0.05 ns in shift
 mode, the margins of the clock tree and global route stages, and routes the touched nets again.
 Global routing underestimates short nets, and the tightest hold endpoints on the extracted
 routes are the SRAM inputs, which need 0.32 ns of hold at the fast corner.
+
+Spare cells
+-----------
+
+The derivative carries a spare cell set, so that a small fix to its routed database can be made
+in metal alone. The set is sized from release 3.1's functional ECO, whose patch needed 610 cells
+before repair: 52 scan flops, 7 clock gates and 7 clock buffers, and 544 gates, chiefly
+``o21ai_1`` (70), ``inv_1`` (73), ``nor2_1`` (67), ``xnor2_1`` (58), ``a21oi_1`` (52),
+``nand2_1`` (47), ``a22oi_1`` (45), ``xor2_1`` (18), ``nor3_1`` (17), ``nand2b_1`` (15) and
+``a221oi_1`` (14). Its repair then added 330 cells, most of them ``buf_1`` for hold. A group
+holds 23 gates in the patch's proportions, buffers and delay cells for drive and hold, a clock
+gate, a clock buffer and three scan flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+   * - ``sg13g2_inv_1``, ``sg13g2_nor2_1``, ``sg13g2_o21ai_1``
+     - 3 each
+   * - ``sg13g2_nand2_1``, ``sg13g2_xnor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``
+     - 2 each
+   * - ``sg13g2_nand2b_1``, ``sg13g2_xor2_1``, ``sg13g2_nor3_1``, ``sg13g2_a221oi_1``
+     - 1 each
+   * - ``sg13g2_buf_1``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_buf_4``
+     - 4, 2 and 1
+   * - ``sg13g2_sdfrbpq_1`` (scan flop)
+     - 3
+   * - ``sg13g2_slgcp_1`` (clock gate), ``sg13g2_buf_8`` (clock buffer)
+     - 1 each
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 10 and 1
+
+There are 23 groups, 759 logic cells and 253 tie cells in 13,730 um2. The logic cells are 1.8%
+of the 42,286 logic cells of the routed layout, which the size figures count apart from the
+spares. Each group stands in two abutted rows, 79.68 by 7.56 um. Twenty groups stand on a grid
+of five columns by four rows over the core, each moved to the nearest free rows at least 30 um
+from the macro halos, because the rows along the strips' and FIFOs' pin sides hold their read
+registers, on the tightest setup paths. Three more serve the small domains: one beside the
+input FIFO's pin side at its south end for SCLK, one beside the output FIFO's for DCLK, and one
+in the south-west corner above the APB pins for PCLK. The grid's groups are CCLK's. Every group
+keeps 20 um from the core edge and 40 um from any block pin. Every point of the free rows lies
+within 275 um of a group along x and y, and the farthest, in the middle of the core, lies
+249 um from one.
+
+The groups are created and placed FIXED in the floorplan stage, before the logic is placed, and
+their logic cells and tie nets are dont_touch, so port buffering, repair, the clock tree and fill
+leave them alone. Every input is tied through a tie cell, the flops' active-low reset high and
+every other input low, with at most 8 inputs on a tie cell, the kit's fanout limit, and every
+output is left open. The spare flops' and clock gates' clock pins are tied too, rather than hung
+on their domain's tree. That costs no clock power and leaves the trees as they are. The timer
+lists the 69 spare flops' tied clock pins as unclocked, with no path to or from them, and the
+flow's own check counts them apart. The sign-off command's timing audit marks them tied and
+reports no register clock pin without a clock. The scan chains leave the spare flops out, and
+the spare gates' test enables stay tied. Every spare instance and tie net is named
+``spare_<domain>_<group>_<cell>_<index>`` (for example ``spare_cclk_r2c3_o21ai_1_0`` and the
+net ``spare_cclk_r2c3_low_1``), so that a ``[frozen]`` table can except them by name.
+
+A group covers a fix of about 25 gates and three flops in its region, about 4% of release 3.1's
+patch, and one unit's region reaches one or two groups. A fix of release 3.1's size would need
+new cells and a placement ECO, as release 3.1 had. A metal-only fix keeps every cell where it is,
+fill and decoupling cells included, and inserts nothing. It rewires a used flop's clock pin to a
+leaf of its domain's tree with room (a leaf drives at most 8 sinks), its reset pin to a reset
+leaf and, if the flop must be scanned, its scan pins into a chain of its domain, and it closes
+hold with the group's buffers and delay cells and the wire. Its sign-off configuration holds the
+layout with a ``[frozen]`` table that keeps the placement and the base layers and excepts the
+used spares by name.
 
 Scan
 ----
@@ -557,8 +671,8 @@ enable to give. The configuration and status transfers (1.0 mW), a gate above th
 estimator, smaller clock buffers and gates in the SCLK and DCLK domains were weighed and left
 out, as the power records explain.
 
-Decoupling cells take 1 nF, as in release 1.1. At 36 mW about 185 pF switch in a CCLK cycle,
-so 1 nF is about five times that, and it still covers release 1.1's 50 mW.
+Releases 1.1 to 3.1 placed 1 nF of decoupling cells. The derivative places 750 pF, as the
+section Floorplan derives.
 
 150 MHz speed grade
 -------------------
