@@ -34,7 +34,13 @@ set core_arrival [mean_arrival CCLK]
 set chain_step 0.08
 foreach {clock port} {SCLK sclk DCLK dclk PCLK pclk} {
     set pin [[$block findBTerm $port] getBBox]
-    set location [list [expr {double([$pin xCenter]) / $dbu}] [expr {double([$pin yCenter]) / $dbu}]]
+    # The chain stands 20 um inside the core from its pin, off the row of port buffers and
+    # pin wires along the edge, where a dozen buffers on one spot overflowed Metal2.
+    set core [ord::get_db_core]
+    set inside [expr {20.0 * $dbu}]
+    set chain_x [expr {min(max([$pin xCenter], [$core xMin] + $inside), [$core xMax] - $inside)}]
+    set chain_y [expr {min(max([$pin yCenter], [$core yMin] + $inside), [$core yMax] - $inside)}]
+    set location [list [expr {double($chain_x) / $dbu}] [expr {double($chain_y) / $dbu}]]
     set before [mean_arrival $clock]
     set links 0
     while {$core_arrival - [mean_arrival $clock] > $chain_step / 2} {

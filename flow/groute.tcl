@@ -8,13 +8,26 @@ source flow/setup.tcl
 # holds only the grid, and TopMetal2 is left to the chip.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Metal2 carries most pin access under the rows, so the router sees a third of it; Metal3
-# keeps half and the upper layers nearly all.
-set_global_routing_layer_adjustment Metal2 0.65
+# Metal2 carries most pin access under the rows, so the router sees 40 % of it; Metal3
+# keeps half and the upper layers nearly all. At a third, single gcells of the denser
+# compact outline stayed one Metal2 track over.
+set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-global_route -congestion_report_file $flow_dir/congestion.rpt -verbose
+# The router writes its congestion report only when it leaves markers, so an old one goes
+# first. The stage fails when the first route ends with any overflow.
+file delete $flow_dir/congestion.rpt
+tee -variable route_log "global_route -congestion_report_file $flow_dir/congestion.rpt -verbose"
+set overflow {}
+foreach line [split $route_log "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
+        set overflow $total
+    }
+}
+if {$overflow eq ""} { error "global route: no congestion total in the router's report" }
+if {$overflow > 0} { error "global route: $overflow tracks of overflow, see $flow_dir/congestion.rpt" }
+puts "global route: no overflow"
 
 # Diodes go on every net over the antenna ratios, with 30 % margin for the detailed routes.
 repair_antennas sg13g2_antennanp -ratio_margin 30

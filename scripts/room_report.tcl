@@ -414,7 +414,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # Overflow is reported, not refused, so that a tighter layout still gets its figures.
-tee -variable route_log { global_route -congestion_report_file $congestion_file -allow_congestion -verbose }
+tee -variable route_log "global_route -congestion_report_file $congestion_file -allow_congestion -verbose"
 
 # router's tables
 set table ""
