@@ -407,12 +407,20 @@ foreach net [$block getNets] {
 set category [$block findMarkerCategory "Global route"]
 if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
 
-# the flow's layers and adjustments
+# The layers and adjustments are taken from the flow's global route stage, so that the
+# fresh route sees what the flow's router saw.
 set route_layers {Metal2 Metal3 Metal4 Metal5}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set adjustments {}
+set stage [open flow/groute.tcl]
+foreach line [split [read $stage] "\n"] {
+    if {[regexp {^set_global_routing_layer_adjustment\s+(\S+)\s+([0-9.]+)\s*$} $line -> layers value]} {
+        set_global_routing_layer_adjustment $layers $value
+        lappend adjustments "$layers $value"
+    }
+}
+close $stage
+if {![llength $adjustments]} { error "room report: FAIL, flow/groute.tcl sets no layer adjustment" }
 # Overflow is reported, not refused, so that a tighter layout still gets its figures.
 tee -variable route_log "global_route -congestion_report_file $congestion_file -allow_congestion -verbose"
 
@@ -500,7 +508,7 @@ close $map
 
 set congestion_lines {}
 lappend congestion_lines "congestion: a fresh global route of every signal and clock net, their routed wires taken off in this session and the database not written"
-lappend congestion_lines "layers Metal2-Metal5 for signals and clocks; adjustments Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15, as the flow's global route"
+lappend congestion_lines "layers Metal2-Metal5 for signals and clocks; adjustments [join $adjustments {, }], as the flow's global route"
 lappend congestion_lines [format "%s %s" "tracks: the router's resources before and after the adjustments; usage: demand over the adjusted tracks;" \
     "gcells: outside the macros, usage as stored in the grid, where held-back tracks and obstructions count as used"]
 lappend congestion_lines [format "%-7s %-4s %9s %9s %8s %8s %12s %7s %9s %10s %7s" layer dir tracks adjusted demand "usage" "overflow H/V" gcells "over 90%" "over 100%" "max %"]
