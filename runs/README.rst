@@ -42,6 +42,9 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 32   b6f452e  release, PASS       +0.350    0         +0.105     6 (incr.)  0 / 0  707,591 um2, 60.8 %
 33   a2bd1c3  release, PASS       +0.350    0         +0.105     6 (incr.)  0 / 0  707,591 um2, 60.8 %
 34   bb4863e  ECO, sign-off PASS  +0.350    0         +0.105     6 (incr.)  0 / 0  707,591 um2, 60.8 %
+35   7e7c580  routed, derivative  +0.370    0         +0.107     1 (first)  0 / -  706,752 um2, 70.8 %
+36   57fa212  routed, spares      +0.351    0         +0.077     3 (first)  0 / -  709,245 um2, 71.8 %
+37   b167cfd  GDS, sign-off PASS  +0.328    0         +0.102     0          0 / 0  711,279 um2, 71.9 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -86,6 +89,10 @@ Records of the runs that decided something:
   check chosen, with search runs of both releases' models.
 - ``release31.rst``: runs 29 to 34, release 3.1's ECO on release 3.0's routed database, its
   size, V2's failing cases on both releases, and its sign-off.
+- ``room_release31.rst``: the room that release 3.1's layout leaves, by region, with its
+  congestion map and the wire share of its worst paths, before the derivative was planned.
+- ``area_recovery.rst``: runs 35 to 37, the compact derivative's outline, spares and global
+  route, with its figures against release 3.1 and the congestion map of the chosen outline.
 
 Run 7 was ``make signoff`` in a fresh clone with an empty build folder. It rebuilt the same
 layout as run 6 and gave the same sign-off figures and verdict (open on the mutant score), and
@@ -149,8 +156,14 @@ in the working tree of commit ``bb4863e``, after the tag, with the ECO stages' n
 ECO configuration's three faults, on an ECO rebuilt byte for byte as run 31's. A first start of run 30 was cut off
 by a machine stop during release 3.0's sign-off run and is not counted.
 
-``layout.png`` shows the routed block of run 29, release 3.1 after the ECO, without Metal1 to
-Metal3 and the fill cells (``make eco2-picture``). ``signoff.csv`` holds the figures of the last
-recorded sign-off run of each configuration: run 25 for release 3.0 (``maloja_sync``) and run 29
-for release 3.1 (``maloja_sync_eco2``). Release 1.1's
-record of the first ECO's configuration is at the tag ``v1.1``.
+``layout.png`` shows the routed block of run 37, the compact derivative, without Metal1 to
+Metal3 and the fill cells (``make picture``). ``signoff.csv`` holds the figures of the last
+recorded sign-off run, run 37. Release 3.1's record of its ECO configuration (run 29) and
+release 1.1's of the first ECO's are at the tags ``v3.1`` and ``v1.1``.
+
+Runs 35 to 37 build the compact derivative from release 3.1's RTL, folded into the project,
+with the whole flow (``area_recovery.rst``). Their areas are the logic cells of the routed
+layout, without the 13,730 um2 of spares that runs 36 and 37 carry, and the utilization counts
+cells, spares and macros over the core. Run 35 had no spares and ran part of the sign-off
+command's checks, run 36 ran 15 of them, and run 37 was the whole sign-off run that renewed the
+record.
