@@ -563,7 +563,7 @@ check that covers it. Bench runs are named by their plusargs.
        counts their clock pins apart and fails on any other unclocked pin. The sign-off
        command's timing audit marks the 69 pins tied and reports no register clock pin without
        a clock, so the clock pins stay tied, with no clock power and no change to the trees.
-     - flow checks in ``make ci-flow``, and the sign-off constrained check of run 35
+     - flow checks in ``make ci-flow``, and the sign-off constrained check of run 37
    * - S2
      - The spare clock gates' tied test enables fail the flow's and the floorplan check's rule
        that every clock gate's test enable is driven, and the stitch would join them to
@@ -605,7 +605,7 @@ check that covers it. Bench runs are named by their plusargs.
      - medium
      - The sign-off drop check and the 500 um configuration are run on the derivative's layout,
        and the integration notes give the figures.
-     - sign-off ir check of run 35, and the 500 um configuration on the same build
+     - sign-off ir check of run 37 (0.074%), and the 500 um configuration on the same build (0.099%)
    * - S7
      - The outline's derivation stopped at the scan netlist, left the spare figures open and
        gave 67.5% and 67.6% for one utilization. The routed cells and decoupling fill 84% of
@@ -619,7 +619,7 @@ check that covers it. Bench runs are named by their plusargs.
      - medium
      - The notes and their generated tables are written again from the derivative's hand-off
        views and sign-off run.
-     - ``make handoff``, ``make port-timing`` and the reset slack table of run 35
+     - ``make handoff``, ``make port-timing`` and the reset slack table of run 37
    * - S9
      - The specification gave 750 pF of decoupling in one section and 1 nF in another.
      - low
@@ -645,7 +645,7 @@ check that covers it. Bench runs are named by their plusargs.
        their pins, not at them as the memories section said.
      - low
      - The specification says so. Their setup at the grade is +0.57 ns or more.
-     - sign-off setup of run 35
+     - sign-off setup of run 37
    * - S13
      - The specification's strap counts and the FIFO straps' distances did not match the grid
        that is built.

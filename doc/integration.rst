@@ -1,33 +1,63 @@
 Integration notes
 =================
 
-Maloja-SYNC goes into the chip as one hard block, ``maloja_sync``, 1,740.00 by 1,168.02 um, the
-outline fixed at RTL freeze.
-The sample pins are on the west edge, the symbol pins on the east edge, and the register bus,
-clocks, reset and scan pins on the south edge. What happens at the ports and registers is
-specified in the interface specification. What the chip must give the reset and how it stops
-and restarts the clocks are summarized, with their figures, in the note "Reset and clock stop
-at the chip level".
+Maloja-SYNC goes into the chip as one hard block, ``maloja_sync``. This is the compact
+derivative, to be released as 4.0: release 3.1's function, ports, memories and clocks at the
+150 MHz grade on a die of 1,657.44 by 1,054.62 um (1,747,970 um2), with an outline derived from
+the frozen netlist, a new macro arrangement and a spare cell set. The sample pins are on the
+west edge, the symbol pins on the east edge, and the register bus, clocks, reset and scan pins
+on the south edge. What happens at the ports and registers is specified in the interface
+specification. What the chip must give the reset and how it stops and restarts the clocks are
+summarized, with their figures, in the note "Reset and clock stop at the chip level".
 
-Unless a section names another build, the figures below are those of release 3.1: release
-3.0's layout, the 150 MHz speed grade, with the frame synchronizer's header check taken in by an
-ECO (run 29, the sign-off run that recorded its figures, with the project's own checks on the
-same build). Release 3.0 is the whole flow's build of release 2.0's RTL at the grade's clocks
-(run 25), and release 3.1 keeps its ports, pins, outline, macros and clock tree. Release 3.0 keeps the outline, pin positions and
-macro placement of releases 1.0 to 2.0, so the chip takes it in place of any of them, and a
-chip that runs CCLK at 135 MHz and SCLK at 90 MHz can use it as it used release 2.0.
-Sign-off extracts its own parasitics, so its slacks differ slightly from those of the flow's
-own routed reports.
+Each pin keeps its edge, its order and its spacing from release 3.1, but the groups have moved
+with the macros, so the derivative is not a drop-in replacement for any earlier release. The
+chip must take the new outline and pin positions from the LEF. The spans below are read from
+the routed DEF, and the exact positions are in ``flow/pin_positions.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - span
+   * - west
+     - ``sclk``, ``smp_*``
+     - Metal3
+     - y = 242.3 to 310.4 um
+   * - east
+     - ``dclk``, ``sym_*``
+     - Metal3
+     - y = 286.9 to 310.4 um
+   * - south
+     - ``cclk``, ``pclk``, ``rst_n``, ``apb_*``, ``scan_*``
+     - Metal2
+     - x = 40.8 to 61.0 um and 238.1 to 337.0 um
+
+Unless a section names another build, the figures below are those of the derivative's routed
+build of run 37, the sign-off run with ``--record`` on commit b167cfd, together with the
+project's own checks, the hand-off views and the timed simulation on the same build. Release
+3.1's figures are in the release notes, section Release 3.1. Sign-off reads the flow platform's
+Liberty views and extracts its own parasitics, while the flow's reports, the hand-off models, the
+clock tree report and the timed simulation read the kit's newer views (see the specification,
+section 150 MHz speed grade). Sign-off's worst setup slack of run 37 is +0.578 ns at the slow
+corner, where the flow's own routed report gives +0.328 ns, and its worst hold slack is
++0.110 ns at the fast corner against the flow's +0.102 ns.
 
 Clocks
 ------
 
-The four functional clocks are asynchronous to each other, and the block needs no phase
-relation between them. Each clock's jitter and the chip's distribution uncertainty must fit in
-the block's uncertainty budget below. The root clock gates are latch-based cells that remove
-whole pulses and never shorten one, so a gated clock keeps the source's duty cycle. That duty
-cycle must therefore be at least 45% in each phase. The clock insertion delay inside the block
-is part of the arcs of the timing models.
+The four functional clocks are asynchronous to each other, and the block needs no phase relation
+between them. Each clock's jitter and the chip's distribution uncertainty must fit in the
+block's uncertainty budget below. The clock gates are latch-based cells that remove whole pulses
+and never shorten one, so logically a gated clock keeps the source's duty cycle. The trees and
+gates rise and fall at different speeds, though, and at the slow corner they take up to 0.176 ns
+off the high phase of CCLK's fine gates (see `Reset and clock stop`_). To keep 45% of the period
+in each phase at every gate, CCLK's high phase must be at least 47.7% of its period (3.18 ns)
+and its low phase at least 45%. SCLK and DCLK lose a little of their low phase instead, so their
+low phase must be at least 45.4% and their high phase at least 45%. The clock insertion delay
+inside the block is part of the arcs of the timing models.
 
 .. list-table::
    :header-rows: 1
@@ -65,8 +95,9 @@ the note on reset and clock stop describes.
 In shift mode one tester clock of 40 ns drives all four clock pins. Every scan chain stays
 within one domain, so the four pins need not be balanced against each other.
 
-The clock tree report measures each domain's tree on the routed database. Insertion is the
-mean arrival at the domain's flops, and skew is the spread from the earliest to the latest flop.
+The clock tree report (``make clock-tree-report``) measures each domain's tree on the routed
+database of run 37's build, with the 69 spare flops left out. Insertion is the mean arrival at
+the domain's flops, and skew is the spread from the earliest to the latest flop.
 
 .. list-table::
    :header-rows: 1
@@ -79,38 +110,59 @@ mean arrival at the domain's flops, and skew is the spread from the earliest to 
      - skew, fast
    * - CCLK
      - 4,974
-     - 2.115 ns
-     - 0.212 ns
-     - 0.960 ns
-     - 0.132 ns
+     - 2.077 ns
+     - 0.120 ns
+     - 0.927 ns
+     - 0.069 ns
    * - SCLK
      - 127
-     - 2.247 ns
-     - 0.015 ns
-     - 0.967 ns
-     - 0.022 ns
+     - 2.198 ns
+     - 0.027 ns
+     - 0.949 ns
+     - 0.020 ns
    * - DCLK
      - 123
-     - 2.191 ns
-     - 0.053 ns
-     - 0.953 ns
-     - 0.029 ns
+     - 2.189 ns
+     - 0.068 ns
+     - 0.950 ns
+     - 0.035 ns
    * - PCLK
      - 312
-     - 2.243 ns
-     - 0.064 ns
-     - 0.982 ns
-     - 0.020 ns
+     - 2.181 ns
+     - 0.063 ns
+     - 0.956 ns
+     - 0.023 ns
 
-The latest flop of any domain sees its clock 2.272 ns after the pin at the slow corner (PCLK).
+The latest flop of any domain sees its clock 2.224 ns after the pin at the slow corner (DCLK).
 The frequency estimator's lags sit behind a gate of their own below the core gate, and the
-tree builder balances that branch with the others. The core tree keeps 10 to 13 levels, as in
-release 1.1, and the chains after the other three clock pins follow its mean arrival. The 52
-flip-flops of release 3.1's header check hang on seven new clock gates, each on the clock of a
-frame synchronizer gate and followed by a buffer, which takes CCLK's skew from 0.187 ns in
-release 3.0 to 0.212 ns at the slow corner.
-Sign-off finds every port register within 0.044 ns of its domain's mean arrival in the
-functional mode.
+tree builder balances that branch with the others. The core tree has 12 to 15 levels, two more
+than release 3.1's 10 to 13, and the header check's flip-flops are part of it from synthesis
+on rather than hung on by an ECO. The clock tree stage then puts a chain of buffers after each
+of the other three clock pins to bring its mean arrival to the core tree's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - chain buffers
+     - mean arrival without the chain
+     - mean arrival with the chain
+   * - SCLK
+     - 10
+     - 1.306 ns
+     - 2.314 ns
+   * - DCLK
+     - 9
+     - 1.384 ns
+     - 2.290 ns
+   * - PCLK
+     - 13
+     - 0.871 ns
+     - 2.276 ns
+
+These are the clock tree stage's own figures, with the wires estimated from the placement,
+against 2.283 ns for the core tree. Sign-off finds every port register within 0.043 ns of its
+domain's mean arrival in the functional mode (run 37).
 
 Reset and clock stop
 --------------------
@@ -141,11 +193,11 @@ the next symbol is one that the port presents, DCLK runs, ``sym_ready`` is 1 and
 waiting. It counts from the ``pclk`` edge that completes the write of 0 to ``CLOCK_STOP[1]``.
 
 The recovery and removal slack of each reset tree, from the sign-off timer's per-endpoint
-slacks, is below.
+slacks of run 37, is below.
 
 .. reset slack table
 
-.. Generated by scripts/reset_slack.py from build/signoff/eco2_record.
+.. Generated by scripts/reset_slack.py from build/signoff/record.
    Run the sign-off timing and the script again instead of editing this table.
 
 .. list-table::
@@ -159,49 +211,44 @@ slacks, is below.
      - shift removal, fast (ns)
    * - CCLK synchronizer to the CCLK tree
      - 4,972
-     - 1.217
-     - 0.276
-     - 23.395
-     - 0.377
+     - 1.375
+     - 0.303
+     - 23.102
+     - 0.718
    * - SCLK synchronizer to the SCLK tree
      - 125
-     - 5.721
-     - 0.309
-     - 24.670
-     - 0.347
+     - 5.939
+     - 0.310
+     - 25.223
+     - 0.370
    * - DCLK synchronizer to the DCLK tree
      - 121
-     - 3.268
-     - 0.321
-     - 23.714
-     - 0.479
+     - 4.209
+     - 0.419
+     - 23.950
+     - 0.844
    * - PCLK synchronizer to the PCLK tree
      - 310
-     - 15.250
-     - 0.288
-     - 24.084
-     - 0.359
+     - 15.172
+     - 0.314
+     - 24.147
+     - 0.346
    * - ``rst_n`` into the four synchronizers
      - 8
-     - 3.824
+     - 3.138
      - not timed
-     - 27.490
-     - 0.212
+     - 26.819
+     - 0.245
 
 .. end of reset slack table
 
 The clock-stop run of the bench (200 stops and restarts under traffic) gives the restart
 latency, and ``make clock-stop-gates`` repeats it on the RTL and on the routed netlist with a
-monitor on every clock gate that fails on any gated phase shorter than 45% of its period. A
-gate below a root gate is judged against the shortest period at its own input, and the run
-fails if the lag gate or the fine gates never pulse. That netlist runs without cell delays, so
-its phases show the gates' logic only. ``make timed-sim`` runs the same clock-stop run on the
-routed netlist with the slow and the fast corner's delays. With 50% sources it restarts within
-13 and 14 cycles and the shortest gated phase is 46.9% of the period at the slow corner and
-48.9% at the fast one, because the trees and gates rise and fall at different speeds and take
-up to 0.21 ns off a fine gate's high phase. A source at 45% would leave about 42% there. The
-cells' minimum pulse widths, which sign-off checks, still leave 2.7 ns at the slow corner. ``make
-reset-sim`` runs the four-state reset simulation on the same netlist.
+monitor on every clock gate that fails on any gated phase shorter than 45% of its period. A gate
+below a root gate is judged against the shortest period at its own input, and the run fails if
+the lag gate or the fine gates never pulse. That netlist runs without cell delays, so its phases
+show the gates' logic only. ``make reset-sim`` runs the four-state reset simulation on the same
+netlist. Both were run on the RTL and on the routed netlist of run 37's build:
 
 .. list-table::
    :header-rows: 1
@@ -222,15 +269,57 @@ reset-sim`` runs the four-state reset simulation on the same netlist.
      - none
      - none
 
-This table is release 3.1's, from ``make eco2-own-checks`` at the grade's clocks. Until release
-3.1 it still gave release 2.0's figures at 7.407 ns (12 cycles, phases of 3.703 ns).
+Release 3.1 gave the same figures.
+
+``make timed-sim`` runs the same clock-stop run on the routed netlist with the slow and the
+fast corner's delays, from 50% sources. It restarts within 14 cycles at both corners, and the
+shortest gated phase is 47.4% of the period at the slow corner and 49.1% at the fast one, both
+at the fine gates (release 3.1: 46.9% and 48.9%). The shortest phases at the slow corner, where
+every gate fares worst, are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - half period (ns)
+     - shortest high (ns)
+     - shortest low (ns)
+   * - SCLK root gate
+     - 5.000
+     - 5.038
+     - 4.962
+   * - CCLK root gate
+     - 3.333
+     - 3.328
+     - 3.338
+   * - DCLK root gate
+     - 4.000
+     - 4.029
+     - 3.971
+   * - lag gate
+     - 3.333
+     - 3.236
+     - 3.430
+   * - fine gates
+     - 3.333
+     - 3.157
+     - 3.409
+
+The fine gates lose 6.667 / 2 - 3.157 = 0.176 ns of high phase, so a CCLK source needs
+0.45 x 6.667 + 0.176 = 3.177 ns high (47.65% of the period, so we ask for 47.7%) to leave 45%
+there. A source at 45% would leave about 42%. SCLK and DCLK lose 0.038 and 0.029 ns of their low
+phase, which a source low for 45.4% of its period covers. We take the loss as a fixed time that
+does not depend on the source's duty cycle, and no run was made with a source other than 50%.
+The cells' minimum pulse widths, which sign-off checks, still leave 2.7 ns at the slow corner
+(run 37).
 
 The reset slack table is rewritten from a sign-off run's output folder (or from ``signoff run
 signoff/maloja_sync.toml --only slack --out DIR``) by ``python3 scripts/reset_slack.py DIR
---update doc/integration.rst``. The other figures come from ``make clock-stop-gates
-CLOCK_STOP_NETLIST=build/flow/final.v``, ``make reset-sim RESET_NETLIST=build/flow/final.v``
-and the port timing tables below, and for release 3.1 from ``make eco2-own-checks``, which runs
-them on the ECO's netlist and views.
+--update doc/integration.rst``, and this one was written from ``build/signoff/record``, run 37.
+The other figures come from ``make clock-stop-gates CLOCK_STOP_NETLIST=build/flow/final.v``,
+``make reset-sim RESET_NETLIST=build/flow/final.v``, ``make timed-sim`` and the port timing
+tables below. ``make signoff`` runs all but the timed simulation on the routed netlist and
+views.
 
 Scan
 ----
@@ -262,34 +351,39 @@ The block has eight scan chains, each within one clock domain, shifted at 40 ns.
 Port timing
 -----------
 
-The tables below are read from the hand-off timing models of release 3.1, at a 0.1 ns edge on
-the data and clock pins and the 20 fF load of the constraints. Setup, hold and clock-to-output count from the block's clock pin and include
-its clock insertion, which the third table gives. The last column is what the chip has left of
-each budget when its own clock tree is balanced to the block's registers. For an input that is
-the period less the setup uncertainty, the budget, the model's setup and the latest insertion,
-and for an output the same with the clock-to-output less the earliest insertion. Hold is read
-against the minimum budget of 0 ns and the hold uncertainty, with the insertion taken the other
-way. Scan ports are tied in functional use, and ``apb_pready`` and ``apb_pslverr`` are
-constant, so they have no functional arcs. The shift-mode models leave ``scan_en`` and
-``scan_mode`` free (see `Hand-off views`_), so the arcs of the other ports there are the worse
-of the shift and the capture cycle at the tester clock. ``scan_mode`` changes only between
-tests, so its narrow hold margin matters only at that change.
+The tables below are read from the hand-off timing models of run 37's build, at a 0.1 ns edge
+on the data and clock pins and the 20 fF load of the constraints. Setup, hold and
+clock-to-output count from the block's clock pin and include its clock insertion, which the
+third table gives. The last column is what the chip has left of each budget when its own clock
+tree is balanced to the block's registers. For an input that is the period less the setup
+uncertainty, the budget, the model's setup and the latest insertion, and for an output the same
+with the clock-to-output less the earliest insertion. Hold is read against the minimum budget of
+0 ns and the hold uncertainty, with the insertion taken the other way. Scan ports are tied in
+functional use, and ``apb_pready`` and ``apb_pslverr`` are constant, so they have no functional
+arcs. The shift-mode models leave ``scan_en`` and ``scan_mode`` free (see `Hand-off views`_), so
+the arcs of the other ports there are the worse of the shift and the capture cycle at the tester
+clock. ``scan_mode`` changes only between tests, so its hold matters only at that change. The
+sample port leaves the chip 3.760 ns of its setup budget at the slow corner (3.806 ns in
+release 3.1).
 
 Sign-off holds ``scan_en`` constant in both modes, so only the shift-mode models time its
 change. In release 1.0 the fast model asked for 0.743 ns of hold on ``scan_en``, and the row
 missed by 0.112 ns, because the port net drove two scan flops and two small buffers a few
 microns from the pin. Release 1.1 put one delay cell between the pin and every branch by an
 ECO, and from release 2.0 the clock tree stage of the flow inserts it (see the specification,
-section Changes after release). In release 3.1 the fast model asks for 0.560 ns, and the row
-has 0.276 ns to spare against the 0.1 ns that the specification asks for (0.279 ns in release
-3.0). ``scan_mode`` has the
-same cause and gets the same cell, since its row missed by 0.018 ns on the first layout of
-release 2.0. It now has 0.400 ns to spare. Every row of the tables passes, and ``make port-timing`` fails
-on any row that misses its budget.
+section Changes after release). In the derivative the fast model asks for 0.562 ns, and the row
+has 0.317 ns to spare against the 0.1 ns that the specification asks for (0.276 ns in release
+3.1). ``scan_mode`` has the same cause and gets the same cell, since its row missed by 0.018 ns
+on the first layout of release 2.0. That cell's 15 loads would be over the kit's fanout limit of
+8, and neither mode times the net, so the clock tree stage drives them through two buffered
+clusters of 8 and 7 loads and fails on any test port net behind a delay cell with more than 8
+(design review, finding S5). The fast model now asks for 0.306 ns of hold on
+``scan_mode``, and the row has 0.518 ns to spare (0.400 ns in release 3.1). Every row of the
+tables passes, and ``make port-timing`` fails on any row that misses its budget.
 
 .. port timing tables
 
-.. Generated by scripts/port_timing_table.py from the timing models in build/handoff_eco2.
+.. Generated by scripts/port_timing_table.py from the timing models in build/handoff.
    Make the hand-off views and run the script again instead of editing these tables.
 
 .. list-table:: Functional mode
@@ -306,83 +400,83 @@ on any row that misses its budget.
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - setup
-     - -0.862
-     - -0.534
-     - -0.366
+     - -0.757
+     - -0.474
+     - -0.339
      - input 4.4 of 10
-     - 3.806 (slow)
+     - 3.760 (slow)
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - hold
-     - 1.399
-     - 0.870
-     - 0.592
+     - 1.345
+     - 0.836
+     - 0.574
      - input min 0
-     - 0.256 (fast)
+     - 0.250 (fast)
    * - ``sym_ready``
      - ``dclk``
      - setup
-     - 0.079
-     - 0.013
-     - -0.036
+     - -0.134
+     - -0.091
+     - -0.087
      - input 3.6 of 8
-     - 1.809 (slow)
+     - 2.018 (slow)
    * - ``sym_ready``
      - ``dclk``
      - hold
-     - 1.303
-     - 0.835
-     - 0.583
+     - 1.317
+     - 0.839
+     - 0.582
      - input min 0
-     - 0.244 (fast)
+     - 0.247 (fast)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output
-     - 3.457
-     - 2.153
-     - 1.444
+     - 3.425
+     - 2.147
+     - 1.440
      - output 3.6 of 8
-     - 2.747 (slow)
+     - 2.793 (slow)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output, min
-     - 3.219
-     - 2.029
-     - 1.376
+     - 2.956
+     - 1.861
+     - 1.251
      - output min 0
-     - 0.342 (fast)
+     - 0.216 (fast)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - setup
-     - 1.671
-     - 0.961
-     - 0.573
+     - 1.431
+     - 0.778
+     - 0.435
      - input 10 of 20
-     - 5.386 (slow)
+     - 5.684 (slow)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - hold
-     - 1.346
-     - 0.850
-     - 0.600
+     - 1.349
+     - 0.871
+     - 0.611
      - input min 0
-     - 0.310 (fast)
+     - 0.269 (fast)
    * - ``apb_prdata``
      - ``pclk``
      - clock to output
-     - 3.447
-     - 2.167
-     - 1.460
+     - 3.371
+     - 2.121
+     - 1.427
      - output 10 of 20
-     - 8.200 (slow)
+     - 8.215 (slow)
    * - ``apb_prdata``
      - ``pclk``
      - clock to output, min
-     - 3.043
-     - 1.910
-     - 1.281
+     - 3.036
+     - 1.900
+     - 1.269
      - output min 0
-     - 0.228 (fast)
+     - 0.243 (fast)
 
 .. list-table:: Shift mode
    :header-rows: 1
@@ -398,83 +492,83 @@ on any row that misses its budget.
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - -0.344
-     - -0.312
-     - -0.262
+     - -0.506
+     - -0.371
+     - -0.295
      - input 10 of 40
-     - 26.878 (slow)
+     - 27.134 (slow)
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.332
-     - 0.853
-     - 0.587
+     - 1.303
+     - 0.825
+     - 0.559
      - input min 0
-     - 0.185 (fast)
+     - 0.164 (fast)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 5.130
-     - 3.229
-     - 2.067
+     - 5.320
+     - 3.289
+     - 2.088
      - input 10 of 40
-     - 21.404 (slow)
+     - 21.308 (slow)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.298
-     - 0.816
+     - 1.306
+     - 0.823
+     - 0.562
+     - input min 0
+     - 0.317 (fast)
+   * - ``scan_mode``
+     - ``cclk``, ``dclk``, ``pclk``, ``sclk``
+     - setup
+     - 5.151
+     - 3.073
+     - 1.864
+     - input 10 of 40
+     - 21.476 (slow)
+   * - ``scan_mode``
+     - ``cclk``, ``dclk``, ``pclk``, ``sclk``
+     - hold
      - 0.560
+     - 0.391
+     - 0.306
      - input min 0
-     - 0.276 (fast)
-   * - ``scan_mode``
-     - ``cclk``, ``dclk``, ``pclk``, ``sclk``
-     - setup
-     - 4.235
-     - 2.526
-     - 1.540
-     - input 10 of 40
-     - 22.299 (slow)
-   * - ``scan_mode``
-     - ``cclk``, ``dclk``, ``pclk``, ``sclk``
-     - hold
-     - 0.965
-     - 0.632
-     - 0.447
-     - input min 0
-     - 0.400 (fast)
+     - 0.518 (fast)
    * - ``rst_n``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 3.309
-     - 2.051
-     - 1.292
+     - 3.894
+     - 2.398
+     - 1.536
      - input 10 of 40
-     - 23.225 (slow)
+     - 22.734 (slow)
    * - ``rst_n``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.415
-     - 0.897
-     - 0.603
+     - 1.325
+     - 0.833
+     - 0.559
      - input min 0
-     - 0.140 (fast)
+     - 0.289 (fast)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output
-     - 4.691
-     - 2.872
-     - 1.825
+     - 4.378
+     - 2.683
+     - 1.730
      - output 10 of 40
-     - 25.985 (slow)
+     - 26.480 (slow)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output, min
-     - 2.878
-     - 1.803
-     - 1.186
+     - 2.709
+     - 1.701
+     - 1.128
      - output min 0
-     - 0.143 (fast)
+     - 0.142 (fast)
 
 .. list-table:: Clock insertion, earliest to latest register
    :header-rows: 1
@@ -484,51 +578,56 @@ on any row that misses its budget.
      - typ (ns)
      - fast (ns)
    * - ``cclk``
-     - 1.876 to 2.266
-     - 1.201 to 1.468
-     - 0.793 to 0.993
+     - 1.841 to 2.172
+     - 1.164 to 1.392
+     - 0.772 to 0.935
    * - ``sclk``
-     - 2.107 to 2.323
-     - 1.323 to 1.460
-     - 0.897 to 0.993
+     - 2.069 to 2.263
+     - 1.297 to 1.432
+     - 0.874 to 0.977
    * - ``dclk``
-     - 2.044 to 2.272
-     - 1.289 to 1.443
-     - 0.877 to 0.984
+     - 2.058 to 2.277
+     - 1.300 to 1.450
+     - 0.879 to 0.985
    * - ``pclk``
-     - 2.246 to 2.343
-     - 1.416 to 1.480
-     - 0.960 to 1.004
+     - 2.186 to 2.284
+     - 1.378 to 1.444
+     - 0.930 to 0.976
 
 .. end of port timing tables
 
 After ``make handoff`` the tables are rewritten by
-``python3 scripts/port_timing_table.py --handoff build/handoff --update doc/integration.rst``
-(``build/handoff_eco2`` for release 3.1, after ``make handoff-eco2``), which fails if a margin
-is negative.
+``python3 scripts/port_timing_table.py --handoff build/handoff --update doc/integration.rst``,
+which fails if a margin is negative. ``make port-timing`` writes the same tables into
+``build/handoff/port_timing.rst``.
 
 Supply and IR drop
 ------------------
 
-VDD and VSS are the block's TopMetal1 straps, 4 um wide at a pitch of 75 um, running the height
-of the core. The chip's grid joins them from TopMetal2 with vias only, and TopMetal2 is free
-over the whole block. Metal1 to Metal5 are blocked over the block, so no chip wiring crosses
-it below TopMetal2.
+VDD and VSS are the block's TopMetal1 straps, 4 um wide at a pitch of 75 um (22 of VDD and 21
+of VSS), running the height of the core. The chip's grid joins them from TopMetal2 with vias
+only, and TopMetal2 is free over the whole block. Metal1 to Metal5 are blocked over the block,
+so no chip wiring crosses it below TopMetal2.
 
 The specification allows 3% of the supply as static drop on each rail. Counted from the chip's
 pads to the block's cells, the drops of the chip's grid and of the block's grid add, so the two
-share it. The block takes 0.2% (2.4 mV at the typical 1.20 V), about one and a half times its
-worst figure below (release 3.0 at the 500 um estimate), to leave room for a busier workload.
-With the SRAMs' corrected 39.8 mW that figure would be about 0.15%, still inside the share. That leaves 2.8% (33.6 mV) to
-the chip's grid from its pads to the block's TopMetal1 straps, as long as the chip's TopMetal2
-straps cross the block at a pitch of 500 um or less.
+share it. The block takes 0.2% (2.4 mV at the typical 1.20 V), about twice its worst figure
+below (the derivative at the 500 um estimate, 0.099%), to leave room for a busier workload. The
+drop follows the power check's figure, which reads the SRAMs low (see Power below). Scaled to
+the corrected 40.5 mW, that worst figure would be about 0.11%, still inside the share (scaled,
+not measured). The design review (finding S6) expected the smaller die to come close to the
+share, but the measured drop is below release 3.0's, so the 0.2% still holds. That leaves 2.8%
+(33.6 mV) to the chip's grid from its pads to the block's TopMetal1 straps, as long as the
+chip's TopMetal2 straps cross the block at a pitch of 500 um or less.
 
 The chip's grid is not known yet, so the analysis feeds each net where assumed chip TopMetal2
 straps cross the block's TopMetal1 straps. The sign-off configuration assumes a 250 um pitch
-(115 points a net). A second configuration, ``signoff/maloja_sync_feed500.toml``, repeats the
-analysis at a 500 um pitch (46 points a net, in two rows at y = 260.7 and 760.7 um), which we
-take as an estimate of a sparser chip grid. Every run uses the sustained workload at the
-typical corner.
+(88 VDD and 84 VSS points, in four rows). A second configuration,
+``signoff/maloja_sync_feed500.toml``, repeats the analysis at a 500 um pitch (44 VDD and 42 VSS
+points, in two rows at y = 260.7 and 760.7 um), which we take as an estimate of a sparser chip
+grid. Every run uses the sustained workload at the typical corner. The derivative's two rows
+below are the ir check of run 37 and the 500 um configuration on the same build, which read the
+same power table.
 
 .. list-table::
    :header-rows: 1
@@ -588,70 +687,84 @@ typical corner.
      - 34.3 mW
      - 0.126% (1.51 mV)
      - 0.081% (0.97 mV)
+   * - 250 um
+     - run 37, derivative
+     - 35.0 mW
+     - 0.074% (0.88 mV)
+     - 0.067% (0.80 mV)
+   * - 500 um, estimate
+     - layout of run 37
+     - 35.0 mW
+     - 0.099% (1.19 mV)
+     - 0.092% (1.10 mV)
 
-At the wider pitch the worst points move to the middle between the two feed rows. In run 9 the
-worst VSS point stayed at the west edge of the core, 65 um from the first VSS strap, and in run
-10 it lies in the middle of the core like the VDD point. With the chip's own crossings known, ``scripts/power_sources.py`` writes
-the feed points of any pitch into a configuration (``python3 scripts/power_sources.py
-build/flow/final.def --pitch 500 --update signoff/maloja_sync_feed500.toml`` for this one), and
-``signoff run
-signoff/maloja_sync_feed500.toml --only ir --out build/signoff/feed500 -j 4`` repeats the
+On release 3.0's and earlier layouts the worst points moved to the middle between the two feed
+rows at the wider pitch. In run 9 the worst VSS point stayed at the west edge of the core, 65 um
+from the first VSS strap, and in run 10 it lay in the middle of the core like the VDD point. On
+the derivative both pitches find the worst VDD point at (677.4, 445.7) um and the worst VSS
+point at (707.5, 449.5) um, in the middle of the core. With the chip's own crossings known,
+``scripts/power_sources.py`` writes the feed points of any pitch into a configuration
+(``python3 scripts/power_sources.py build/flow/final.def --pitch 500 --update
+signoff/maloja_sync_feed500.toml`` for this one, whose points match run 37's DEF), and ``signoff
+run signoff/maloja_sync_feed500.toml --only ir --out build/signoff/feed500 -j 4`` repeats the
 estimate, with ``-D flow=DIR`` for another routed build. The 250 um figure comes from the
 sign-off run, or alone from ``signoff run signoff/maloja_sync.toml --only ir --out DIR``.
-
-The drop follows the power check's figure, which reads the SRAMs low (see Power below). With
-the corrected 39.8 mW it would be about a sixth higher, still far inside the block's 0.2%.
 
 Power
 -----
 
 On the bench's sustained workload at 50 Mbaud (CCLK 6.667 ns, SCLK at 1.5 CCLK periods), at the
-typical corner (1.20 V, 25 C), release 3.1 draws 34.4 mW by the sign-off power check of run 29,
-0.2 mW more than release 3.0 (run 25), for the header check's flip-flops, clock gates and logic.
-The check weighs each SRAM's enable states as if the enables were independent, which reads our
-macros low, so ``make signoff`` also counts their clock energy from the same activity
-(``scripts/sram_power.py``). Corrected that way the block draws 40.0 mW (release 3.0: 39.8 mW),
-against the specification's 41.4 mW. The table below splits release 3.0 by class. The chip's power budget
-should use the corrected figure. A chip that runs the block at 135 MHz and 45 Mbaud can take
-release 2.0's 35.8 mW, since the switching scales with the clock.
+typical corner (1.20 V, 25 C), the derivative draws 34.98 mW by the sign-off power check of run
+37, against 34.44 mW for release 3.1 (run 29). The check weighs each SRAM's enable states as if
+the enables were independent, which reads our macros low, so ``make signoff`` also counts their
+clock energy from the same activity (``scripts/sram_power.py``). Corrected that way, by ``make
+sram-power SIGNOFF_DIR=build/signoff/record`` on run 37's activity, the macros take 7.89 mW
+instead of 2.38 mW and the block draws 40.49 mW (release 3.1: 39.96 mW), against the
+specification's 41.4 mW. The chip's power budget should use the corrected figure. No run
+measured the derivative at a slower clock.
+
+The table below splits release 3.0 and the derivative by class, by ``scripts/power_analysis.py``
+on the check's per-instance power of runs 25 and 37. The derivative's clock gates include the 23
+spare gates and its combinational cells the spare gates, which never toggle, and its flops leave
+out the 69 spare flops, whose clock pins are tied.
 
 .. list-table::
    :header-rows: 1
 
    * - class
-     - release 2.0 (run 20), 135 MHz
-     - release 3.0 (run 25), 150 MHz
+     - release 3.0 (run 25)
+     - derivative (run 37)
    * - flops clocked in every core cycle
-     - 5.60 mW (987 flops)
      - 6.17 mW (987 flops)
+     - 6.15 mW (987 flops)
    * - gated flops
-     - 6.09 mW (4,497 flops)
      - 6.79 mW (4,497 flops)
+     - 6.84 mW (4,549 flops)
    * - clock gates
-     - 1.67 mW (486)
      - 1.85 mW (486)
+     - 1.87 mW (516)
    * - clock buffers
-     - 6.42 mW (1,238)
      - 6.83 mW (1,159)
+     - 7.39 mW (1,239)
    * - combinational logic
-     - 8.87 mW
      - 10.23 mW
+     - 10.33 mW
    * - SRAMs, as the check reads them
-     - 2.13 mW
+     - 2.38 mW
      - 2.38 mW
    * - total, as the check reads it
-     - 30.78 mW
      - 34.26 mW
+     - 34.98 mW
    * - SRAMs with their accesses counted
-     - 7.11 mW
+     - 7.89 mW
      - 7.89 mW
    * - total with the SRAMs counted
-     - 35.77 mW
      - 39.78 mW
+     - 40.49 mW
 
 The classes come from ``scripts/power_analysis.py`` on the check's per-instance power. Leakage
-is 0.03 mW at this corner. The decoupling cells (1 nF, 22,500 cells) are sized in the
-specification, section Floorplan.
+is 0.02 mW at this corner in run 37. The decoupling cells (750 pF, 17,421 cells of 201,703 um2
+in run 37's build) are sized in the specification, section Floorplan.
 
 Hand-off views
 --------------
@@ -704,6 +817,15 @@ The constraint files are the mode constraints as the timer resolved them on the 
 in the block's own context. They need no helper script, and their port budgets refer to the
 register whose clock arrival lies nearest the domain's mean, as in sign-off.
 
+The netlist, the DEF and the GDS hold the derivative's spare cells, so that a later fix to the
+block can be made in metal alone. They are 1,012 cells in 23 groups, named ``spare_*`` (for
+example ``spare_cclk_r2c3_o21ai_1_0``) and placed FIXED. Every input is tied through a tie cell
+of the set and every output is left open, so they do no work and draw only leakage. Their
+clock pins are tied too, so a timer's check for unclocked registers in a flat chip run lists the
+69 spare flops, with no path to or from them. The block's own checks count them apart by name,
+and a chip check can do the same. The specification, section Spare cells, gives the set and how
+a fix uses it.
+
 The check compares the LEF's size and every port (direction, edge, layer) with the routed DEF,
 and requires Metal1 to Metal5 blocked and TopMetal2 free. In each of the six models it finds
 every signal port with its direction, an insertion arc on every clock pin, and the arcs that
@@ -712,19 +834,53 @@ clock-to-output of every output against its domain's clock pin, except the const
 the write-data bits that no register stores. In the shift-mode models they are setup and hold
 of ``scan_en``, ``scan_mode`` and ``rst_n`` to all four clock pins, of each ``scan_in`` to its
 chain's pin, and the clock-to-output of each ``scan_out``. Clock-to-output must fall from slow
-to typical to fast, for ``sym_valid`` in the functional models (3.258, 2.036 and 1.373 ns in
-run 25) and for ``scan_out[0]`` in the shift-mode ones (3.188, 1.979 and 1.318 ns).
+to typical to fast, for ``sym_valid`` in the functional models (3.082, 1.917 and 1.275 ns on
+run 37's build) and for ``scan_out[0]`` in the shift-mode ones (3.063, 1.896 and 1.268 ns).
 The check then links the netlist, reads both parasitic files, the constraints of each mode and
 those that each kind of model was written from, and fails on a net with loads
 but no parasitics or a constraint that matches nothing. ``build/handoff/check.txt`` lists the
-results and the checksums of the views.
+results and the checksums of the views. On run 37's build every part passed, and the views that
+the figures above were read from have these SHA-256 checksums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``maloja_sync.gds``
+     - ``08516fec6ef265457525911504d4ef64daa247bcaf6b8c8e9765408b7145e773``
+   * - ``maloja_sync.lef``
+     - ``f3c55c5e78d8801f07d27f972c1d941097a49eaaf8062f1f18bccd25be9b6431``
+   * - ``maloja_sync.v``
+     - ``def256d0132baf2f72a9245b449e66102c140299ed273f368133e2ab4bb1cd66``
+   * - ``maloja_sync_slow.spef``
+     - ``9fa0a0c22b6654ffb03380fe7248d636a368d6134da4cfa95a4c106556a3a436``
+   * - ``maloja_sync_fast.spef``
+     - ``eae3a964b6672505ca07911cd641e593e77c40c648a9001bf7bc09ecb7180234``
+   * - ``maloja_sync_slow.lib``
+     - ``465e20bf5694a5806f55466439ac47eb6faea7248cf80d44b16fcf611b46f093``
+   * - ``maloja_sync_typ.lib``
+     - ``e94b9cb6e38a2e6d45b91b11ad232bbd46ba8e851bae0bb58ac5500ee017c3cf``
+   * - ``maloja_sync_fast.lib``
+     - ``c4d67a5b83f7225d0876d224b7720c67aa04b36d67abf1caf2b4471d1ca5804b``
+   * - ``maloja_sync_shift_slow.lib``
+     - ``1b7492ef9f8f49254677ccee4da0206d2c27b709691c0d780d54b8d9315bd35e``
+   * - ``maloja_sync_shift_typ.lib``
+     - ``d3f9c55fd22c3a2f4b898e7c039f5567ec1130ad0559fcdcc4c1b9d9fed79d8c``
+   * - ``maloja_sync_shift_fast.lib``
+     - ``016fa941543d161c7988212f8871348084c2ca7ab963a1ce2be4ef0b5c35515c``
+   * - ``maloja_sync_func.sdc``
+     - ``fd773a87d8ad193a9216bc48255d804800911dc69f04bfccc68fe607fa4a1793``
+   * - ``maloja_sync_shift.sdc``
+     - ``2fa506174780cd79bff7e406fbca31337599de0d586a0285f9353618471173b0``
 
 ``make handoff-self-test`` shows that the check fails. It copies the views into
 ``build/handoff/broken``, replaces the fast shift-mode model by the slow one, moves the
 typical one's ``sclk`` arcs to ``cclk``, and adds a false path to a pin that does not exist to
 the shift-mode model constraints. On the builds of commits 7afc67f, 7983741, a1e7c39 (run 9),
-3b3d6c3 (run 10), the ECO's layout of 8d4bd8a and release 2.0's layout of 814b976 the check
-failed on each as it must, with these lines among others:
+3b3d6c3 (run 10), the ECO's layout of 8d4bd8a, release 2.0's layout of 814b976 and the
+derivative's build of b167cfd (run 37) the check failed on each as it must, with these lines
+among others:
 
 .. code-block:: text
 

@@ -1,12 +1,15 @@
 Reset and clock stop at the chip level
 ======================================
 
-Maloja-SYNC has one chip reset, ``rst_n``, and four asynchronous clocks. PCLK runs the
-registers and every stop, soft reset and status crossing, so it must run whenever the block is
-used. The figures are those of release 3.1 (run 29), release 3.0's layout with the frame
-synchronizer's header check taken in by an ECO, at the 150 MHz grade's clocks, CCLK at 6.667 ns
-and SCLK at 10.0 ns, and the integration notes add detail. Nothing here changed from release
-3.0 beyond a few picoseconds of slack.
+Maloja-SYNC has one chip reset, ``rst_n``, and four asynchronous clocks. PCLK runs the registers
+and every stop, soft reset and status crossing, so it must run whenever the block is used. The
+figures are those of the compact derivative (release 4.0 when released), at the 150 MHz grade's
+clocks, CCLK at 6.667 ns and SCLK at 10.0 ns. They come from its routed build of run 37, the
+sign-off run with ``--record`` on commit b167cfd, and from the hand-off models and the timed
+simulation of the same build. The integration notes add detail, and release 3.1's figures are in
+the release notes, section Release 3.1. The derivative keeps release 3.1's function, so the
+latencies and the sequence are unchanged, and only the slacks and the duty cycle that the clock
+sources need moved with the new layout.
 
 Resets
 ------
@@ -51,10 +54,10 @@ reset keeps the configuration and flushes the domain's FIFOs, and output resumes
      -
 
 Every reset tree meets recovery (slow corner) and removal (fast corner) in both modes, with
-at least 0.212 ns to spare (0.216 ns in release 3.0). In shift mode the synchronizers are
-bypassed, and ``rst_n`` is a test input at most 10 ns after the tester clock's edge (recovery
-3.309 ns at the slow corner, removal 0.603 ns at the fast one, as the hand-off models give
-them).
+at least 0.245 ns to spare in run 37 (0.212 ns in release 3.1). In shift mode the synchronizers
+are bypassed, and ``rst_n`` is a test input at most 10 ns after the tester clock's edge
+(recovery 3.894 ns at the slow corner, removal 0.559 ns at the fast one, as the hand-off models
+of run 37's build give them).
 
 Clock stop and restart
 ----------------------
@@ -62,7 +65,10 @@ Clock stop and restart
 CLOCK_STOP bits 0 to 2 stop SCLK, CCLK and DCLK at a latch-based root gate at each clock pin.
 A stop keeps every register, and the stream goes on after the restart without reacquisition.
 The chip stops a source only once the block's gate has closed, and never with a short pulse.
-The gates keep the source's duty cycle, which must be at least 45%.
+The gates remove whole pulses, but the trees and gates below them take a little off one phase
+(see the last paragraph). To keep 45% of the period in each phase at every gate, CCLK must be
+high for at least 47.7% of its period and low for at least 45%, and SCLK and DCLK must be low
+for at least 45.4% and high for at least 45%.
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +89,11 @@ The gates keep the source's duty cycle, which must be at least 45%.
      - at most 32 from the write, while locked
 
 In 200 stops and restarts under traffic, on the RTL and the routed netlist, the worst restart
-took 14 cycles, and no gated phase at a root gate or at any gate below one was shorter than
-the source's. With the routed layout's delays the same run restarts within 13 cycles at the
-slow corner and 14 at the fast one, and the trees and gates take up to 0.21 ns off a fine
-gate's high phase at the slow corner (46.9% of the period from a 50% source), so a source
-close to 45% leaves less at the fine gates.
+took 14 cycles, and no gated phase at a root gate or at any gate below one was shorter than the
+source's. With the routed layout's delays the same run restarts within 14 cycles at both
+corners. From 50% sources the fine gates keep a high phase of 3.157 ns of CCLK's 6.667 ns period
+at the slow corner, 47.4% of the period (49.1% at the fast corner), so they lose 0.176 ns. A
+CCLK source needs 0.45 x 6.667 + 0.176 = 3.177 ns of high phase, 47.65% of the period, to leave
+45% there, and we ask for 47.7%. SCLK's and DCLK's root gates lose 0.038 and 0.029 ns of the low
+phase, which 45.4% covers. No run was made with a source other than 50%, and a CCLK source at
+45% would leave about 42% at the fine gates.

@@ -31,9 +31,9 @@ Before and after
    * - standard cell density outside the macros and halos (room report)
      - 51.3% (70.8% with decoupling)
      - 65.4% with the spares (83.6% with decoupling)
-   * - logic cells, routed (spares apart)
-     - 42,176
-     - 42,559, and 1,012 spare cells
+   * - logic cells, routed (spares, fill and decoupling apart)
+     - 42,168
+     - 42,551, and 1,012 spare cells
    * - buffers and delay cells / inverters
      - 5,767 / 4,629
      - 5,889 / 4,597

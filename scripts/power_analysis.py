@@ -33,6 +33,7 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 FLOP = re.compile(r"^sg13g2_s?df")
 GATE = re.compile(r"^sg13g2_s?lgcp")
 BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+TIE = re.compile(r"sg13g2_tie(lo|hi)$")
 SRAM = re.compile(r"^RM_IHPSG13_")
 # the root gates of the plan, one a domain and the core gate below the CCLK root; their
 # flops count as clocked in every cycle, relative to the root gate's own output
@@ -199,6 +200,9 @@ def analyse(netlist, power, activity):
         gate = None
         root = None
         domain = None
+        # spare flops have their clock pin on a tie cell and never toggle
+        if net in driver and TIE.match(instances[driver[net][0]][0]):
+            continue
         while net is not None:
             if net in CLOCK_PORTS:
                 domain = CLOCK_PORTS[net]
