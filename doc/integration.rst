@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-Maloja-SYNC goes into the chip as one hard block, ``maloja_sync``. This is the compact
-derivative, to be released as 4.0: release 3.1's function, ports, memories and clocks at the
+Maloja-SYNC goes into the chip as one hard block, ``maloja_sync``. This is release 4.0,
+the compact derivative: release 3.1's function, ports, memories and clocks at the
 150 MHz grade on a die of 1,657.44 by 1,054.62 um (1,747,970 um2), with an outline derived from
 the frozen netlist, a new macro arrangement and a spare cell set. The sample pins are on the
 west edge, the symbol pins on the east edge, and the register bus, clocks, reset and scan pins

@@ -1,6 +1,178 @@
 Release notes
 =============
 
+Release 4.0
+-----------
+
+Release 4.0 is the compact derivative of release 3.1: the same function, ports, registers,
+memories and clocks at the 150 MHz grade, on a die of 1,657.44 x 1,054.62 um (1,747,970 um2),
+14.0% less than the 2,032,355 um2 of releases 1.0 to 3.1, with a spare cell set for metal-only
+fixes. Release 3.1's function is now in the RTL itself, not an ECO, and the whole flow builds
+the layout from it. Release 4.0 is tagged ``v4.0``. Its views are those of run 38, ``make signoff`` in a
+fresh clone of commit ``e0b0724`` with an empty build folder, which ended ``SIGNOFF PASS`` with
+30 checks and every own check passing, and the sign-off command's release run on that build
+(run 39) ended ``SIGNOFF PASS``. The figures are those of run 37, the record run on the same
+layout.
+
+Release 4.0 is not signed off for the same reasons as release 3.1: its three missed targets
+carry over with the function (the false lock and the SOF detection at QPSK -2.35 dB, and the
+control mutant score) and stand in ``signoff/pending`` with their figures.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The chip's floorplan sees a smaller block with the same pin sides and order. The SRAMs keep
+their arrangement: the turned FIFOs at the north ends of the west and east edges and the pilot
+strips in a north and a south row, now 10 um apart in both rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 3.1
+     - release 4.0
+   * - die
+     - 1,740.00 x 1,168.02 um
+     - 1,657.44 x 1,054.62 um
+   * - core
+     - 1,719.84 x 1,145.34 um
+     - 1,637.28 x 1,031.94 um
+   * - west pins (``sclk``, ``smp_*``)
+     - y = 355.7 to 423.8 um
+     - y = 242.3 to 310.4 um, 113.40 um lower
+   * - east pins (``dclk``, ``sym_*``), at the east edge
+     - y = 400.3 to 423.8 um, x = 1,739.64 um
+     - y = 286.9 to 310.4 um, x = 1,657.08 um
+   * - south pins east of x = 150 um (``apb_*``, ``cclk``, ``pclk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_out*``)
+     - x = 280.8 to 379.7 um
+     - x = 238.1 to 337.0 um, 42.72 um west
+   * - south pins west of x = 150 um (``apb_pwdata[31:18]``, ``scan_in*``)
+     - x = 40.8 to 61.0 um
+     - unchanged
+   * - supply pins
+     - TopMetal1 straps, 4 um at a 75 um pitch
+     - the same pitch over the new width, TopMetal2 free
+
+Every pin keeps its layer and its spacing to its neighbours, so a chip route that reached a pin
+group needs only the group's offset. The exact places are in ``flow/pin_positions.tcl``, which
+``scripts/derive_pin_positions.py`` generates from release 3.1's table, and in the LEF.
+
+Spare cells
+~~~~~~~~~~~
+
+23 groups of spare cells stand fixed in the core, 20 on a grid and one each beside the input
+FIFO (SCLK), the output FIFO (DCLK) and the register bus pins (PCLK). Each holds 23 gates in the
+proportions of release 3.1's patch, four ``buf_1``, two ``dlygate4sd3_1``, one ``buf_4``, three
+scan flops, a clock gate and a ``buf_8`` clock buffer, with tie cells: 759 logic cells and 253
+tie cells, 13,730 um2. Their inputs are tied, their outputs open and their clock pins tied, so
+they draw no clock power, and they are named ``spare_<domain>_<group>_<cell>_<index>``. A
+timer's check of unclocked registers lists the 69 spare flops' clock pins. The specification's
+spare cell section gives the fix size that a group supports and the steps of a metal-only fix.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.1 (run 29)
+     - release 4.0 (run 37)
+   * - die, utilization routed
+     - 2,032,355 um2, 60.8%
+     - 1,747,970 um2, 71.9%
+   * - setup slack, CCLK, slow corner
+     - +0.541 ns
+     - +0.578 ns
+   * - hold slack, fast corner, both modes
+     - +0.127 ns
+     - +0.110 ns
+   * - recovery, slow corner / removal, fast, func and shift
+     - +1.217 / +0.276 / +0.212 ns
+     - +1.375 / +0.303 / +0.245 ns
+   * - power, sign-off check / SRAMs counted (goal 41.4 mW)
+     - 34.44 / 39.96 mW
+     - 34.98 / 40.49 mW
+   * - synthesized / routed logic cells, spares
+     - 34,979 / 42,168, none
+     - 34,979 / 42,551, 1,012
+   * - cell area (logic), decoupling
+     - 707,591 um2, 1 nF
+     - 711,279 um2, 750 pF
+   * - wire length
+     - 1,959,820 um
+     - 1,836,500 um
+   * - clock skew, slow / fast (worst domain, CCLK)
+     - 0.21 / 0.13 ns
+     - 0.12 / 0.07 ns
+   * - clock insertion, slow (latest domain mean)
+     - 2.25 ns
+     - 2.20 ns
+   * - ``scan_en`` hold left / sample port setup left
+     - 0.276 / 3.806 ns
+     - 0.317 / 3.760 ns
+   * - static drop, worst rail
+     - 0.101%
+     - 0.074%
+   * - coverage, lines / branches
+     - 97.6 / 97.0%
+     - 97.6 / 97.0%
+   * - mutants, all / control
+     - 90 / 90%
+     - 90 / 90%
+   * - scan flops in 8 chains
+     - 5,536
+     - 5,536
+   * - timed clock-stop run, slow / fast: restart, shortest gated phase
+     - 13, 46.9% / 14, 48.9%
+     - 14, 47.4% / 14, 49.1%
+
+Views
+~~~~~
+
+The checksums are those of ``build/handoff/check.txt`` of run 38, ``make signoff`` in a fresh
+clone. The GDS holds the time of its merge in its headers, so its checksum changes with every
+build. Its geometry compared equal with that of run 37's build (KLayout's layout comparison),
+and every other view came out byte for byte the same in both builds. Every view is new, since
+the outline, pins, placement and netlist are.
+
+.. code-block:: text
+
+   clock to sym_valid, func models: slow 3.082 ns, typ 1.917 ns, fast 1.275 ns
+   clock to scan_out[0], shift models: slow 3.063 ns, typ 1.896 ns, fast 1.268 ns
+   handoff: PASS views
+   handoff: PASS func
+   handoff: PASS shift
+   handoff: PASS model_func
+   handoff: PASS model_shift
+   84b0cd80524e33b2d3d71a661ec6581fa31ff666ebe7b57e915761c470af3265  maloja_sync.gds
+   f3c55c5e78d8801f07d27f972c1d941097a49eaaf8062f1f18bccd25be9b6431  maloja_sync.lef
+   def256d0132baf2f72a9245b449e66102c140299ed273f368133e2ab4bb1cd66  maloja_sync.v
+   9fa0a0c22b6654ffb03380fe7248d636a368d6134da4cfa95a4c106556a3a436  maloja_sync_slow.spef
+   eae3a964b6672505ca07911cd641e593e77c40c648a9001bf7bc09ecb7180234  maloja_sync_fast.spef
+   465e20bf5694a5806f55466439ac47eb6faea7248cf80d44b16fcf611b46f093  maloja_sync_slow.lib
+   e94b9cb6e38a2e6d45b91b11ad232bbd46ba8e851bae0bb58ac5500ee017c3cf  maloja_sync_typ.lib
+   c4d67a5b83f7225d0876d224b7720c67aa04b36d67abf1caf2b4471d1ca5804b  maloja_sync_fast.lib
+   1b7492ef9f8f49254677ccee4da0206d2c27b709691c0d780d54b8d9315bd35e  maloja_sync_shift_slow.lib
+   d3f9c55fd22c3a2f4b898e7c039f5567ec1130ad0559fcdcc4c1b9d9fed79d8c  maloja_sync_shift_typ.lib
+   016fa941543d161c7988212f8871348084c2ca7ab963a1ce2be4ef0b5c35515c  maloja_sync_shift_fast.lib
+   fd773a87d8ad193a9216bc48255d804800911dc69f04bfccc68fe607fa4a1793  maloja_sync_func.sdc
+   2fa506174780cd79bff7e406fbca31337599de0d586a0285f9353618471173b0  maloja_sync_shift.sdc
+
+Known limitations of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Release 3.1's limitations of function carry over: at QPSK -2.35 dB a verify count of 0 still
+  locks falsely and needs to be 1 or more, the header check takes fewer true SOFs there than
+  release 3.0's correlator, the figures hold at the nominal input level, and with a verify count
+  of 0 the carrier loop takes a step from each rejected SOF (design review H3).
+- The control mutant score is 90% against release 3.0's 95%, on release 3.1's draw, with the same
+  survivors.
+- No metal-only fix has been made with the spare cells. The cells, spares and decoupling fill
+  84% of the free rows, against 71% in release 3.1, so a fix that needs new cells has less room.
+- The fine clock gates lose up to 0.18 ns of high phase at the slow corner, so a CCLK source
+  needs a duty cycle of about 47.7% to keep 45% at the gates (integration notes).
+
 Release 3.1
 -----------
 

@@ -45,6 +45,8 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 35   7e7c580  routed, derivative  +0.370    0         +0.107     1 (first)  0 / -  706,752 um2, 70.8 %
 36   57fa212  routed, spares      +0.351    0         +0.077     3 (first)  0 / -  709,245 um2, 71.8 %
 37   b167cfd  GDS, sign-off PASS  +0.328    0         +0.102     0          0 / 0  711,279 um2, 71.9 %
+38   e0b0724  GDS, sign-off PASS  +0.328    0         +0.102     0          0 / 0  711,279 um2, 71.9 %
+39   e0b0724  release, PASS       +0.328    0         +0.102     0          0 / 0  711,279 um2, 71.9 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -91,8 +93,9 @@ Records of the runs that decided something:
   size, V2's failing cases on both releases, and its sign-off.
 - ``room_release31.rst``: the room that release 3.1's layout leaves, by region, with its
   congestion map and the wire share of its worst paths, before the derivative was planned.
-- ``area_recovery.rst``: runs 35 to 37, the compact derivative's outline, spares and global
-  route, with its figures against release 3.1 and the congestion map of the chosen outline.
+- ``area_recovery.rst``: runs 35 to 39, the compact derivative's outline, spares and global
+  route, with its figures against release 3.1, the congestion map of the chosen outline and the
+  release 4.0 build.
 
 Run 7 was ``make signoff`` in a fresh clone with an empty build folder. It rebuilt the same
 layout as run 6 and gave the same sign-off figures and verdict (open on the mutant score), and
@@ -167,3 +170,7 @@ layout, without the 13,730 um2 of spares that runs 36 and 37 carry, and the util
 cells, spares and macros over the core. Run 35 had no spares and ran part of the sign-off
 command's checks, run 36 ran 15 of them, and run 37 was the whole sign-off run that renewed the
 record.
+Run 38 is the release 4.0 build, ``make signoff`` in a fresh clone of commit ``e0b0724`` with an
+empty build folder. Its routed database, DEF, netlist and parasitics came out byte for byte run
+37's, so its flow figures are run 37's, and the sign-off run and every own check passed in 24
+minutes. Run 39 is the sign-off command's release run on run 38's build.
