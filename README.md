@@ -22,7 +22,7 @@ and views in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
-Release 4.0 is tagged `v4.0`. Its views are those of run 38, `make signoff` in a fresh clone of
+Release 4.0 is commit `626ed52`, tagged `v4.0`. Its views are those of run 38, `make signoff` in a fresh clone of
 commit `e0b0724` with an empty build folder, which built the layout byte for byte as run 37 and
 ended `SIGNOFF PASS` with 30 checks, every own check passing (scan shift, four-state reset,
 clock-stop gate phases, clock tree, port timing tables, SRAM power count); the sign-off
