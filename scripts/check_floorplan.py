@@ -711,6 +711,11 @@ def self_test(text, settings_text, inputs):
         "grid misses the macros": lambda source: re.sub(r"(NEW Metal4 \d+ \+ SHAPE STRIPE \( -?\d+ -?\d+ \) )via4\S*", r"\g<1>", source),
         "halo blockages gone": lambda source: re.sub(r"- PLACEMENT \+ COMPONENT .*?;\n", "", source),
         "signals on TopMetal1": lambda source: source,
+        "die over its area limit": lambda source: re.sub(
+            r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+            lambda match: "DIEAREA ( %s %s ) ( %d %d )" % (match.group(1), match.group(2),
+                                                          int(match.group(3)) * 21 // 20, int(match.group(4)) * 21 // 20),
+            source, count=1),
         "clock gate test enable tied off": tie_first_test_enable,
         "spare group removed": remove_spare_group,
         "spare cell not fixed": lambda source: re.sub(r"(- spare_\S+ \S+ \+ )FIXED", r"\g<1>PLACED", source, count=1),
