@@ -136,7 +136,7 @@ rising edge.
      - south
      - PCLK
      - output 10 ns
-     - always 1 and always 0 in the access phase
+     - ``apb_pready`` 0 while the register file is in reset, else 1; ``apb_pslverr`` always 0
    * - ``scan_mode``, ``scan_en``
      - in
      - 1 each
@@ -167,8 +167,8 @@ Samples
 A sample is taken at every rising ``sclk`` edge at which ``smp_valid`` is 1. Samples arrive at
 two per symbol, at any spacing, and nominal signal level is a radius of 64. There is no
 back-pressure, so every sample that the block cannot store is lost (see `Overflow`_). With
-``INPUT_CONFIG[0]`` set, ``smp_q`` is negated at capture (spectral inversion), and -128 becomes
--128 again because the negation wraps in 8 bits.
+``INPUT_CONFIG[0]`` set, ``smp_q`` is negated at capture (spectral inversion), and a saturated
+-128 becomes +127.
 
 The front end must hold ``smp_valid`` at 0 from before it asks for an SCLK stop until the
 restart has taken effect (``CLOCK_STATUS[0]`` reads 0). Samples offered while the SCLK gate is
@@ -342,9 +342,12 @@ them is the ``sym_sof`` of the first frame after relock. The same holds after an
 Registers
 ---------
 
-The register port is an APB3 slave with a 12-bit byte address and 32-bit registers. Every access
-completes with ``apb_pready`` at 1 in its access phase, so there are no wait states, and
-``apb_pslverr`` is always 0. Unmapped addresses read 0 and ignore writes. Writes to read-only
+The register port is an APB3 slave with a 12-bit byte address and 32-bit registers. Out of reset
+every access completes with ``apb_pready`` at 1 in its access phase, so there are no wait states,
+and ``apb_pslverr`` is always 0. While the register file is in reset, up to the second ``pclk``
+edge after ``rst_n`` rises, ``apb_pready`` is 0 and an access waits in its access phase. A write
+then completes and takes effect at the third edge. A read whose setup phase ended before that
+edge returns 0, because ``apb_prdata`` loads only at the end of a setup phase. Unmapped addresses read 0 and ignore writes. Writes to read-only
 registers have no effect. Bits that a register does not define read 0. The registers themselves
 sit in the PCLK domain and are reset by ``rst_n`` alone.
 
@@ -560,8 +563,8 @@ A soft reset holds one domain in reset while ``SOFT_RESET`` holds its bit at 1. 
 synchronized on the domain's ungated clock and is asserted and released on its edges, so it
 takes effect two or three of that clock's cycles after the write. ``CLOCK_STATUS[6:4]`` shows
 which domains are in reset. No port accepts a transfer while the logic behind it is in reset:
-``smp_valid`` is ignored, ``sym_valid`` stays 0 and ``sym_ready`` is ignored. APB accesses
-always work, because the registers are in PCLK.
+``smp_valid`` is ignored, ``sym_valid`` stays 0, ``sym_ready`` is ignored and ``apb_pready`` is
+0. Soft resets leave the register file running, so APB accesses work through them.
 
 .. list-table::
    :header-rows: 1
@@ -604,7 +607,8 @@ The outputs show the following in every cycle, valid or not, through and after a
   last reset of the DCLK domain.
 * ``apb_prdata`` changes only at the ``pclk`` edge that starts the access phase of a read, and
   holds the data read until the next read.
-* ``apb_pready`` is 1, ``apb_pslverr`` 0 and ``scan_out`` 0 throughout.
+* ``apb_pready`` is 0 while ``rst_n`` is low and up to the second ``pclk`` edge after it rises, and
+  1 from then on. ``apb_pslverr`` and ``scan_out`` are 0 throughout.
 
 Flushes
 ~~~~~~~

@@ -48,7 +48,7 @@ reset keeps the configuration and flushes the domain's FIFOs, and output resumes
      - output FIFO
      - ``CLOCK_STATUS[10]``
    * - PCLK
-     - 40 to 60 ns, first APB access in the next cycle
+     - 40 to 60 ns; an earlier access waits with ``apb_pready`` at 0
      - none
      -
      -

@@ -72,11 +72,10 @@ def output_word(symbol):
 
 
 def capture(value, invert):
-    """Sample capture with optional spectral inversion; negation wraps like an 8-bit register."""
+    """Sample capture with optional spectral inversion; -128 negates to +127."""
     if not invert:
         return value
-    value = -value
-    return value - 256 if value > 127 else value
+    return min(-value, 127)
 
 
 class MalojaSync:

@@ -276,7 +276,9 @@ module maloja_sync
     .frequency           (status_pclk[65:34])
   );
 
-  assign apb_pready = 1'b1;
+  // The register file holds an access in its access phase until it has left reset, so no
+  // write is taken and lost while it is held.
+  assign apb_pready = pclk_rst_n;
   assign apb_pslverr = 1'b0;
 
   sync_bit u_sclk_closed_sync (

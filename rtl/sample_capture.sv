@@ -2,7 +2,7 @@
 //
 // The pins are registered on the ungated SCLK, so a sample offered while the root gate is
 // closed is still seen and reported as dropped. On the gated clock, Q is negated when spectral
-// inversion is set, and two samples are paired into one word {q1, i1, q0, i0}. The first sample
+// inversion is set, with -128 saturating to +127, and two samples are paired into one word {q1, i1, q0, i0}. The first sample
 // and the word sit behind their own clock gates, which open only for a sample or a whole pair.
 // A word that meets a full FIFO starts an overflow: writing stops until the flush reaches this
 // side.
@@ -54,8 +54,17 @@ module sample_capture (
     end
   end
 
-  // negation wraps, so -128 stays -128
-  assign quadrature = invert ? (8'd0 - quadrature_pin) : quadrature_pin;
+  // A saturated -128 from the front end becomes +127, not -128 again, because the conjugate of
+  // a sample past full scale is past full scale the other way.
+  always_comb begin
+    if (!invert) begin
+      quadrature = quadrature_pin;
+    end else if (quadrature_pin == 8'h80) begin
+      quadrature = 8'h7F;
+    end else begin
+      quadrature = 8'd0 - quadrature_pin;
+    end
+  end
 
   // pairing
   assign first_load = ~write_blocked & valid_pin & ~second;

@@ -11,7 +11,7 @@ Data path
 
 SCLK registers ``smp_valid``, ``smp_i`` and ``smp_q`` at the pins on the ungated clock. On the
 root-gated clock the next stage negates Q when ``INPUT_CONFIG[0]`` is set in the SCLK shadow,
-pairs two samples into one word ``{q1, i1, q0, i0}`` and registers it for the input FIFO's write
+saturating -128 to +127, pairs two samples into one word ``{q1, i1, q0, i0}`` and registers it for the input FIFO's write
 port. The word is written one cycle later. A full FIFO at a word starts an overflow (see below).
 
 On CCLK the sample feeder reads words from the input FIFO's port B. The read data is registered
