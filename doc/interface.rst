@@ -184,7 +184,9 @@ The symbol port is a valid/ready interface on DCLK. A symbol is transferred at a
   stay unchanged, until the symbol is transferred. This holds through a DCLK stop request too.
 * ``sym_ready`` may be 0 for any number of cycles, and it may depend on ``sym_valid``.
   ``sym_valid`` never waits for ``sym_ready``.
-* A back-to-back transfer in every DCLK cycle is possible.
+* The port takes at most two symbols in every three DCLK cycles, so DCLK must run at more than
+  1.5 times the symbol rate. At the rated 8 ns period that is 83 Msym/s, so the core (50 Msym/s
+  at most) stays the narrower side.
 * No output is unknown after the reset of its domain has ended. After ``rst_n``, ``sym_valid``,
   ``sym_i``, ``sym_q``, ``sym_sof`` and ``sym_pilot`` are 0 until the first symbol is offered.
 
@@ -292,8 +294,8 @@ Below the rated rate the two FIFOs absorb pauses of ``sym_ready``. The input FIF
 symbols (one word holds two samples) and the output FIFO 256 symbols. The pilot buffer is a
 fixed delay line and adds nothing. During a pause of length P at symbol rate R the block stores
 R times P symbols, so a pause is absorbed while that fits in 512 symbols. Afterwards the backlog
-drains at the difference between CCLK/3 and R, because the symbol port can take one symbol in
-every DCLK cycle and the core is the narrower side. The table is for CCLK at 150 MHz.
+drains at the difference between CCLK/3 and R, because the symbol port takes up to two symbols
+in three DCLK cycles (83 Msym/s at 8 ns) and the core is the narrower side. The table is for CCLK at 150 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -653,8 +655,9 @@ stream is the same as without the stop.
      - may be stopped only while the front end holds ``smp_valid`` at 0 (standby). Samples
        offered while the gate is closed are dropped and set ``STICKY[1]``.
    * - CCLK
-     - may be stopped at any time. The input FIFO fills meanwhile at the symbol rate, so a stop
-       counts against the pause budget of `Rated symbol rate`_. After the restart write, the
+     - may be stopped at any time, but the input FIFO alone fills meanwhile at the symbol rate.
+       The symbols that arrive during the stop, with any backlog already in the input FIFO,
+       must fit in its 256 (about 5 us at 50 Mbaud), or the block overflows. After the restart write, the
        first new symbol appears at the symbol port within 32 CCLK cycles, counted from the
        ``pclk`` edge that completes the write, when all of these hold: the frame synchronizer is
        locked, no discard is pending, the next symbol that the core forms is one that the port

@@ -64,6 +64,8 @@ Clock stop and restart
 
 CLOCK_STOP bits 0 to 2 stop SCLK, CCLK and DCLK at a latch-based root gate at each clock pin.
 A stop keeps every register, and the stream goes on after the restart without reacquisition.
+During a CCLK stop the input FIFO alone takes the arriving samples, so the symbols of the stop
+and any backlog must fit in its 256 (about 5 us at 50 Mbaud), or the block overflows.
 The chip stops a source only once the block's gate has closed, and never with a short pulse.
 The gates remove whole pulses, but the trees and gates below them take a little off one phase
 (see the last paragraph). To keep 45% of the period in each phase at every gate, CCLK must be
