@@ -359,8 +359,7 @@ tree is balanced to the block's registers. For an input that is the period less 
 uncertainty, the budget, the model's setup and the latest insertion, and for an output the same
 with the clock-to-output less the earliest insertion. Hold is read against the minimum budget of
 0 ns and the hold uncertainty, with the insertion taken the other way. Scan ports are tied in
-functional use, and ``apb_pready`` and ``apb_pslverr`` are constant, so they have no functional
-arcs. The shift-mode models leave ``scan_en`` and ``scan_mode`` free (see `Hand-off views`_), so
+functional use, and ``apb_pslverr`` is constant, so neither has a functional arc. The shift-mode models leave ``scan_en`` and ``scan_mode`` free (see `Hand-off views`_), so
 the arcs of the other ports there are the worse of the shift and the capture cycle at the tester
 clock. ``scan_mode`` changes only between tests, so its hold matters only at that change. The
 sample port leaves the chip 3.760 ns of its setup budget at the slow corner (3.806 ns in

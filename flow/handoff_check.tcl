@@ -109,10 +109,10 @@ if {$part eq "views"} {
         return $arcs
     }
 
-    # Constant outputs and the write-data bits that no register stores carry no functional
+    # The constant output and the write-data bits that no register stores carry no functional
     # arc. In shift mode each chain input and output belongs to one clock pin.
     set clock_pins {cclk sclk dclk pclk}
-    set arcless {^(apb_pready|apb_pslverr|apb_pwdata\[(1[89]|2[0-9]|3[01])\])$}
+    set arcless {^(apb_pslverr|apb_pwdata\[(1[89]|2[0-9]|3[01])\])$}
     set required_arcs {
         func {smp_* {sclk} sym_* {dclk} apb_* {pclk}}
         shift {scan_in* any scan_out* any scan_en {cclk sclk dclk pclk} scan_mode {cclk sclk dclk pclk}
