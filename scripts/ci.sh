@@ -39,6 +39,8 @@ step function signoff_step build/ci/function.log signoff/maloja_sync.toml -j "$j
   --out build/signoff/ci-function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 step model make -s model-test
 step power-equivalence sh tests/units/power_equivalence/run.sh
+step ports sh tests/units/ports/run.sh
+step infrastructure sh tests/units/infrastructure/run.sh
 step flow make -s ci-flow
 step equivalence make -s equivalence
 step early signoff_step build/ci/early.log signoff/maloja_sync.toml -j "$jobs" --early build/flow/placed.def

@@ -81,7 +81,7 @@ pictures and hand-off checks, KLayout for the GDS, and the IHP SG13G2 PDK under 
 
 | command | what it does |
 |---|---|
-| `.ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutant checks, the model's own test, the power equivalence unit test, the flow through placement, equivalence of the placed netlist, the early sign-off run and the floorplan check |
+| `.ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutant checks, the model's own test, the power equivalence, port and infrastructure unit tests, the flow through placement, equivalence of the placed netlist, the early sign-off run and the floorplan check |
 | `make bench` | the top-level testbench, every run with its verdict and figures |
 | `make model-test`, `make cases` | the reference model's own test, and the test cases it generates |
 | `make unit-tests` | every unit test in `tests/units`, each with a broken input that must fail; `power_equivalence` checks release 2.0's estimator, correlator, SRAM wrapper and delay line of the frame synchronizer against release 1.1 in simulation and in proofs, with design review V2's header check added to release 1.1's frame synchronizer |
