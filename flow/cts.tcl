@@ -34,22 +34,39 @@ set core_arrival [mean_arrival CCLK]
 set chain_step 0.08
 foreach {clock port} {SCLK sclk DCLK dclk PCLK pclk} {
     set pin [[$block findBTerm $port] getBBox]
-    # The chain stands 20 um inside the core from its pin, off the row of port buffers and
-    # pin wires along the edge, where a dozen buffers on one spot overflowed Metal2.
+    # The chain grows from the pin towards the tree, each link after the one before, in a line
+    # that runs inward from 20 um inside the core with 5 um between links. On one spot, off the
+    # row of port buffers, 14 links and the pin wires that cross them left a single Metal2
+    # gcell one track over.
     set core [ord::get_db_core]
+    set die [$block getDieArea]
     set inside [expr {20.0 * $dbu}]
+    set spacing [expr {5.0 * $dbu}]
+    set edges [list \
+        [expr {[$pin yCenter] - [$die yMin]}] 0 1 \
+        [expr {[$die yMax] - [$pin yCenter]}] 0 -1 \
+        [expr {[$pin xCenter] - [$die xMin]}] 1 0 \
+        [expr {[$die xMax] - [$pin xCenter]}] -1 0]
+    set nearest [lindex [lsort -real -index 0 [list {*}[lmap {distance step_x step_y} $edges {list $distance $step_x $step_y}]]] 0]
+    lassign $nearest distance step_x step_y
     set chain_x [expr {min(max([$pin xCenter], [$core xMin] + $inside), [$core xMax] - $inside)}]
     set chain_y [expr {min(max([$pin yCenter], [$core yMin] + $inside), [$core yMax] - $inside)}]
-    set location [list [expr {double($chain_x) / $dbu}] [expr {double($chain_y) / $dbu}]]
     set before [mean_arrival $clock]
     set links 0
+    set chain {}
+    set chain_net $port
     while {$core_arrival - [mean_arrival $clock] > $chain_step / 2} {
-        set link [insert_buffer -net $port -buffer_cell sg13g2_buf_2 -buffer_name ${port}_delay -net_name ${port}_delay \
+        set location [list [expr {double($chain_x + $links * $step_x * $spacing) / $dbu}] \
+            [expr {double($chain_y + $links * $step_y * $spacing) / $dbu}]]
+        set link [insert_buffer -net $chain_net -buffer_cell sg13g2_buf_2 -buffer_name ${port}_delay -net_name ${port}_delay \
             -location $location]
-        set_dont_touch $link
+        lappend chain $link
+        set chain_net [get_nets -of_objects [get_pins [get_full_name $link]/X]]
         estimate_parasitics -placement
         incr links
     }
+    # A link under dont_touch takes no buffer after it, so the chain is kept only once whole.
+    foreach link $chain { set_dont_touch $link }
     puts [format "clock chain: %s %d buffers, mean arrival %.3f ns before, %.3f ns after, core tree %.3f ns" \
         $clock $links $before [mean_arrival $clock] $core_arrival]
 }
