@@ -46,8 +46,8 @@ max = 41.4
 # structure
 [[allow]]
 what = "constant_output"
-names = ["apb_pready", "apb_pslverr"]
-reason = "the register bus has no wait states and no error response"
+names = ["apb_pslverr"]
+reason = "the register bus has no error response; apb_pready follows the register file's reset, so only the error output is constant"
 
 [[allow]]
 what = "unread_input"
