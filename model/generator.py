@@ -10,6 +10,11 @@ APSK16 = plframe.SIXTEEN_APSK
 
 HEADER_LENGTH = plframe.HEADER_SYMBOLS
 
+# dummy PLFRAME (ETSI EN 302 307-1, clause 5.5.1): MODCOD 0, then 36 slots of unmodulated carrier
+DUMMY_MODCOD = 0
+DUMMY_SLOTS = 36
+DUMMY_LENGTH = HEADER_LENGTH + DUMMY_SLOTS * plframe.SLOT_SYMBOLS
+
 # 16APSK ring ratio by code rate (ETSI EN 302 307-1, table 9)
 RING_RATIO = {"2/3": 3.15, "3/4": 2.85, "4/5": 2.75, "5/6": 2.70, "8/9": 2.60, "9/10": 2.57}
 
@@ -57,10 +62,13 @@ class Stream:
 
     The stream begins with lead symbols (the tail of an earlier frame, scrambled data),
     then holds frames back to back. symbols are the transmitted symbols, reference the
-    same symbols before scrambling, and frame_starts the index of every SOF.
+    same symbols before scrambling, and frame_starts the index of every SOF of the format's
+    frames. A dummy PLFRAME is sent before each frame whose number is in dummies (the number
+    of frames puts one after the last), and dummy_starts holds their SOFs. Dummy frames draw
+    no random numbers, so the other frames are the same with or without them.
     """
 
-    def __init__(self, frame_format, frames, scrambling=0, lead=0, seed=1):
+    def __init__(self, frame_format, frames, scrambling=0, lead=0, seed=1, dummies=()):
         self.format = frame_format
         self.scrambling = scrambling
         generator = np.random.default_rng(seed)
@@ -83,8 +91,27 @@ class Stream:
             reference.append(points)
             kinds.append(np.zeros(lead, dtype=np.int8))
 
+        dummy_starts = []
+        dummy_header = np.asarray(plframe.header_symbols(DUMMY_MODCOD, 0, 0), dtype=np.complex128)
+        dummy_rotation = np.asarray([1, 1j, -1, -1j])[
+            np.asarray(plframe.scrambling_sequence(scrambling, DUMMY_LENGTH - HEADER_LENGTH))]
+        dummy_body = np.full(DUMMY_LENGTH - HEADER_LENGTH, plframe.PILOT_SYMBOL)
+
+        def add_dummy(position):
+            dummy_starts.append(position)
+            transmitted.append(dummy_header)
+            transmitted.append(dummy_body * dummy_rotation)
+            reference.append(dummy_header)
+            reference.append(dummy_body)
+            kind = np.zeros(DUMMY_LENGTH, dtype=np.int8)
+            kind[0] = 2
+            kinds.append(kind)
+            return position + DUMMY_LENGTH
+
         position = lead
-        for _ in range(frames):
+        for number in range(frames):
+            for _ in range(list(dummies).count(number)):
+                position = add_dummy(position)
             body = fmt.points[generator.integers(0, len(fmt.points), body_length)]
             body[pilot_mask] = plframe.PILOT_SYMBOL
             frame_starts.append(position)
@@ -97,11 +124,14 @@ class Stream:
             kind[HEADER_LENGTH:][pilot_mask] = 1
             kinds.append(kind)
             position += fmt.length
+        for _ in range(list(dummies).count(frames)):
+            position = add_dummy(position)
 
         self.symbols = np.concatenate(transmitted)
         self.reference = np.concatenate(reference)
         self.kinds = np.concatenate(kinds)
         self.frame_starts = frame_starts
+        self.dummy_starts = dummy_starts
         self.lead = lead
 
     def reference_words(self, radius=256):
