@@ -170,6 +170,17 @@ back-pressure, so every sample that the block cannot store is lost (see `Overflo
 ``INPUT_CONFIG[0]`` set, ``smp_q`` is negated at capture (spectral inversion), and a saturated
 -128 becomes +127.
 
+The SOF correlator's metric grows with the square of the signal level against an absolute
+SOF_THRESHOLD, so at the reset threshold the front end must hold the level within 0.95 to 1.05
+of the nominal radius (61 to 67). At 0.9 of the level up to a third of clean SOFs (369 to 437 at
+radius 64) are missed, and with a verify count of 0 false locks appear from 1.1 of the level in
+8PSK at 5.5 dB Es/N0 and from 1.2 at 20 dB. For another radius r, SOF_THRESHOLD is set to
+320 (r/64)², which held from r = 32 to 90 at 20 dB and from 45 to 77 in 8PSK at 5.5 dB and
+16APSK at 9 dB. The figures come from the reference model
+(``python3 scripts/input_level_range.py``) on short frames with pilots in QPSK, 8PSK and 16APSK
+at 20 dB, where the level alone moves the metric, and at the two low points, the lowest at which
+a verify count of 0 is safe at the nominal level.
+
 The front end must hold ``smp_valid`` at 0 from before it asks for an SCLK stop until the
 restart has taken effect (``CLOCK_STATUS[0]`` reads 0). Samples offered while the SCLK gate is
 closed are dropped and set ``STICKY[1]``, which is an error case that forces reacquisition.
@@ -274,11 +285,24 @@ locked falsely 73 times in 266,000 search slots of 8PSK at 5.5 dB. A false lock 
 count of 0 becomes possible again (estimated at more than one in 10 million search slots) with a
 threshold below about 250 at 20 dB, 290 for 16APSK at 9 dB and 320 for 8PSK at 5.5 dB, and
 already at 1.2 times the nominal level (+1.6 dB), where data passes SOF and check together in 1
-to 40 windows in a million. The figures therefore rest on the front end's level control. Near
-QPSK's lowest DVB-S2 point (-2.35 dB) no threshold makes a verify count of 0 safe, since the
-data reaches the SOF threshold in about one slot of a hundred there. That needs a verify count
-of at least 1, which gave no false lock in 1.27 million search slots. The run record of the
-false-lock analysis has the tables.
+to 40 windows in a million. The figures therefore rest on the front end's level control, whose
+range `Samples`_ gives. Near QPSK's lowest DVB-S2 point (-2.35 dB) no threshold makes a verify
+count of 0 safe, since the data reaches the SOF threshold in about one slot of a hundred there.
+That needs a verify count of at least 1, which gave no false lock in 1.27 million search slots.
+The run record of the false-lock analysis has the tables.
+
+The frame synchronizer places every SOF by the frame length that FRAME_CONFIG gives, so the
+carrier must carry only frames of the configured type. A dummy PLFRAME (ETSI EN 302 307-1,
+clause 5.5.1, 3,330 symbols) is taken in lock for the next frame, the bridged misses that follow
+send the frame synchronizer back to search three frame lengths later, and by then three frames
+of wrong symbols of the configured length have reached the port. The frames sent after the dummy
+reach the port again from the fifth at a verify count of 0 and from the seventh at the reset
+count of 2. Where an estimate of the frequency estimator closes on the bridged frames' false
+pilot fields, the carrier loop holds a wrong frequency until the next estimate, and up to seven
+more wrong frames follow the relock (ten in all with 16APSK short frames). These figures come
+from the reference model (``python3 scripts/dummy_frame_effect.py``) at 20 dB Es/N0 with short
+and normal frames, with and without pilots, and the dummy sent before each frame of one estimate
+period in turn.
 
 Rated symbol rate
 -----------------
@@ -407,7 +431,8 @@ sit in the PCLK domain and are reset by ``rst_n`` alone.
      - SOF_THRESHOLD
      - RW, CCLK
      - 0x00000140
-     - [15:0] correlator peak threshold
+     - [15:0] correlator peak threshold. The reset value (320) is for the nominal sample radius
+       of 64 and scales with the square of the radius (see `Samples`_).
    * - 0x024
      - SYNC_CONFIG
      - RW, CCLK
