@@ -2,13 +2,17 @@
 //
 // A flush runs in two steps so that neither side ever sees the other's pointer jump while it
 // still transfers: first both sides block and acknowledge, then both clear their pointers and
-// acknowledge, then both requests fall together. A soft reset of either side's domain holds
-// the flush in the clear step until the reset bit is released.
+// acknowledge, then both requests fall together. A side whose clock gate is closed counts as
+// blocked, so the other side clears while it is stopped and the stopped side clears after its
+// restart, before any transfer; the flush ends only then. A soft reset of either side's domain
+// holds the flush in the clear step until the reset bit is released.
 module flush_control (
   input  logic clk,
   input  logic rst_n,
   input  logic soft_reset,
   input  logic overflow_event,
+  input  logic write_stopped,
+  input  logic read_stopped,
   input  logic write_block_acknowledge,
   input  logic write_clear_acknowledge,
   input  logic read_block_acknowledge,
@@ -24,6 +28,8 @@ module flush_control (
   logic write_clear_seen;
   logic read_block_seen;
   logic read_clear_seen;
+  logic write_blocked;
+  logic read_blocked;
   logic cleared;
   logic released;
 
@@ -55,6 +61,11 @@ module flush_control (
     .data_out (read_clear_seen)
   );
 
+  // A stopped side cannot acknowledge on its gated clock, so it is taken as blocked. It
+  // transfers nothing until its gate reopens, and its synchronizer has seen the block by then.
+  assign write_blocked = write_block_seen | write_stopped;
+  assign read_blocked = read_block_seen | read_stopped;
+
   assign cleared = clear_request & write_clear_seen & read_clear_seen & ~soft_reset;
   assign released = ~write_block_seen & ~read_block_seen & ~write_clear_seen & ~read_clear_seen;
 
@@ -74,7 +85,7 @@ module flush_control (
         block_request <= 1'b0;
       end
 
-      if (block_request & ~clear_request & write_block_seen & read_block_seen) begin
+      if (block_request & ~clear_request & write_blocked & read_blocked) begin
         clear_request <= 1'b1;
       end else if (cleared) begin
         clear_request <= 1'b0;

@@ -63,6 +63,7 @@ module maloja_sync
   logic output_config;
   logic output_config_write;
   logic [2:0] gate_closed;
+  logic [2:0] domain_stopped;
   logic [2:0] domain_in_reset;
   logic [1:0] flush_pending;
   logic cclk_config_busy;
@@ -302,6 +303,12 @@ module maloja_sync
     .data_out (gate_closed[2])
   );
 
+  // A closed gate counts for a flush only while its stop bit is still set, so the gate reopens
+  // only after the flush request has passed the domain's synchronizer. A status that still shows
+  // a gate closed after it has reopened does no harm, because that side's clock runs and it sees
+  // the block before the other side's cleared pointer.
+  assign domain_stopped = clock_stop & gate_closed;
+
   for (genvar domain = 0; domain < 3; domain++) begin : g_in_reset_sync
     sync_bit u_sync (
       .clk      (pclk),
@@ -379,6 +386,8 @@ module maloja_sync
     .rst_n                   (pclk_rst_n),
     .soft_reset              (soft_reset[0] | soft_reset[1]),
     .overflow_event          (overflow_event_pclk),
+    .write_stopped           (domain_stopped[0]),
+    .read_stopped            (domain_stopped[1]),
     .write_block_acknowledge (input_write_block_acknowledge),
     .write_clear_acknowledge (input_write_clear_acknowledge),
     .read_block_acknowledge  (input_read_block_acknowledge),
@@ -393,6 +402,8 @@ module maloja_sync
     .rst_n                   (pclk_rst_n),
     .soft_reset              (soft_reset[1] | soft_reset[2]),
     .overflow_event          (1'b0),
+    .write_stopped           (domain_stopped[1]),
+    .read_stopped            (domain_stopped[2]),
     .write_block_acknowledge (output_write_block_acknowledge),
     .write_clear_acknowledge (output_write_clear_acknowledge),
     .read_block_acknowledge  (output_read_block_acknowledge),

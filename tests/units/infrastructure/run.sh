@@ -8,7 +8,8 @@ root=$(cd "$here/../../.." && pwd)
 rtl_dir="${RTL_DIR:-$root/rtl}"
 build="${BUILD_DIR:-$root/build/units/infrastructure}"
 sram="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-cases="stopped_reader held_word long_output_reset closing_window cut_frame"
+cases="stopped_reader held_word long_output_reset closing_window cut_frame closed_decoder
+       stop_and_reset"
 mkdir -p "$build"
 
 rtl="maloja_pkg register_map_pkg sync_bit reset_sync clock_gate sram_2p_256x32 domain_reset
@@ -44,9 +45,11 @@ for name in $cases; do
   "$build/obj/tb_infrastructure" +verilator+seed+1 +case=$name > "$build/$name.log" 2>&1 || true
   if grep -q '^PASS' "$build/$name.log"; then
     passed=$((passed + 1))
+    grep '^FIGURE' "$build/$name.log" || true
     echo "$name: PASS"
   else
     failed=$((failed + 1))
+    grep -e '^FIGURE' "$build/$name.log" || true
     grep -m 3 -e ERROR -e FAIL "$build/$name.log" || true
     echo "$name: FAIL"
   fi

@@ -34,7 +34,9 @@ module tb_infrastructure;
 
   always #(sclk_half) sclk = ~sclk;
   always #(cclk_half) cclk = ~cclk;
-  always #(dclk_half) dclk = ~dclk;
+  // the DCLK source stops low, as a chip would stop it
+  bit dclk_running = 1'b1;
+  always #(dclk_half) if (dclk_running || dclk) dclk = ~dclk;
   always #(pclk_half) pclk = ~pclk;
 
   logic        rst_n = 1'b0;
@@ -260,6 +262,38 @@ module tb_infrastructure;
     have_last = 1'b1;
   endtask
 
+  // After a flush that the DCLK side missed while stopped, its read side must clear before its
+  // first read, and the port must resume with the first frame start that the core forms once the
+  // flush has ended.
+  bit read_clear_due = 1'b0;
+  bit resume_due = 1'b0;
+  bit flush_end_watch = 1'b0;
+  bit flush_ended = 1'b0;
+  bit first_start_known = 1'b0;
+  logic [19:0] first_start;
+  logic write_blocked_previous = 1'b0;
+  int searches = 0;
+
+  always @(posedge dut.dclk_gated) begin
+    if (read_clear_due) begin
+      if (dut.u_output_fifo.read_do) fail("DCLK side read before its pointer was cleared");
+      if (dut.output_read_clear) read_clear_due = 1'b0;
+    end
+  end
+
+  always @(posedge dut.cclk_gated) begin
+    if (flush_end_watch) begin
+      if (write_blocked_previous && !dut.output_write_blocked) flush_ended = 1'b1;
+      if (flush_ended && !first_start_known && dut.u_symbol_writer.fresh && dut.pp_valid
+          && dut.pp_sof && !dut.input_read_blocked) begin
+        first_start = {dut.pp_q, dut.pp_i};
+        first_start_known = 1'b1;
+      end
+    end
+    write_blocked_previous = dut.output_write_blocked;
+    if (dut.restart_search && dut.slot_end) searches++;
+  end
+
   // protocol monitor and capture
   logic       previous_stall = 1'b0;
   logic [21:0] previous_symbol;
@@ -275,6 +309,15 @@ module tb_infrastructure;
     if (sym_valid === 1'bx) fail("sym_valid unknown");
     if (sym_valid && sym_ready) begin
       received++;
+      if (resume_due) begin
+        if (!first_start_known) begin
+          fail("symbol presented before the core formed a frame start after the flush");
+        end else if ({sym_q, sym_i} !== first_start) begin
+          fail($sformatf("first symbol after the flush %05h is not the first frame start %05h",
+                         {sym_q, sym_i}, first_start));
+        end
+        resume_due = 1'b0;
+      end
       if (checking) begin
         if (strict) begin
           check_strict(sym_i, sym_q, sym_sof, sym_pilot);
@@ -586,6 +629,136 @@ module tb_infrastructure;
     end
   endtask
 
+  // DCLK gate closed, with the pin toggling or the source stopped, then a DCLK or CCLK soft
+  // reset. The core must run and discard while DCLK stays stopped for 700 symbols' worth of
+  // samples, without overflow, and the output must resume at the first frame start after the
+  // flush.
+  task automatic case_closed_decoder();
+    int reset_domain [4] = '{2, 1, 1, 2};
+    bit source_stop [4] = '{1'b0, 1'b0, 1'b1, 1'b1};
+    logic [31:0] status;
+    logic [31:0] sticky;
+    int hold_start;
+    int frames_before;
+    int pulses_before;
+    int searches_before;
+    for (int trial = 0; trial < 4; trial++) begin
+      wait_symbols($urandom_range(50, 100), 100000);
+      apb_write(CLOCK_STOP, 32'h4);
+      wait_status(CLOCK_STATUS, 32'h4, 32'h4, 20);
+      pulses_before = gated_pulses[2];
+      if (source_stop[trial]) begin
+        dclk_running = 1'b0;
+        repeat (4) @(posedge pclk);
+      end
+
+      searches_before = searches;
+      apb_write(SOFT_RESET, 32'(1 << reset_domain[trial]));
+      repeat (25) @(posedge pclk);
+      apb_read(CLOCK_STATUS, status);
+      $display("FIGURE trial %0d soft reset %0d, DCLK %0s: CLOCK_STATUS 0x%03h in reset", trial,
+               reset_domain[trial], source_stop[trial] ? "source stopped" : "pin toggling",
+               status);
+      apb_write(SOFT_RESET, 0);
+      wait_status(CLOCK_STATUS, 32'h70, 0, 40);
+      repeat (20) @(posedge pclk);
+      apb_read(CLOCK_STATUS, status);
+      $display("FIGURE trial %0d: CLOCK_STATUS 0x%03h after the reset", trial, status);
+      if (status !== 32'h404) fail($sformatf("CLOCK_STATUS 0x%03h, expected 0x404", status));
+
+      // DCLK stays stopped for 1,400 samples, 700 symbols of the stub core
+      hold_start = sample_index;
+      frames_before = int'(dut.frame_count);
+      do begin
+        apb_read(STICKY, sticky);
+      end while (sticky[0] == 1'b0 && sample_index - hold_start < 1400);
+      if (sticky[0]) begin
+        fail($sformatf("input FIFO overflow %0d samples into the DCLK stop",
+                       sample_index - hold_start));
+        apb_write(STICKY, 32'h1);
+      end
+      $display("FIGURE trial %0d: %0d samples, %0d frames formed with DCLK stopped", trial,
+               sample_index - hold_start, int'(dut.frame_count) - frames_before);
+      expect_read(STATUS, 32'h3, 32'h2);
+      if (int'(dut.frame_count) - frames_before < 15) fail("core held while DCLK was stopped");
+      if (!dut.output_write_cleared) fail("output FIFO write side not cleared");
+      if (gated_pulses[2] != pulses_before) fail("gated DCLK ran while closed");
+      expect_read(CLOCK_STATUS, '1, 32'h404);
+
+      // restart: the source first, then the register
+      if (source_stop[trial]) begin
+        clock_change = $realtime;
+        dclk_running = 1'b1;
+        repeat (4) @(posedge dclk);
+      end
+      read_clear_due = 1'b1;
+      resume_due = 1'b1;
+      first_start_known = 1'b0;
+      flush_ended = 1'b0;
+      flush_end_watch = 1'b1;
+      expect_start = 1'b1;
+      apb_write(CLOCK_STOP, 0);
+      wait_status(CLOCK_STATUS, '1, 0, 40);
+      wait_symbols(200, 100000);
+      flush_end_watch = 1'b0;
+      if (read_clear_due) fail("DCLK side never cleared after the restart");
+      if (resume_due) fail("no symbol after the restart");
+      expect_read(STATUS, 32'h3, 32'h2);
+      if (reset_domain[trial] == 2 && searches != searches_before) begin
+        fail("frame synchronizer searched again after a DCLK soft reset");
+      end
+    end
+    expect_read(STICKY, '1, 0);
+  endtask
+
+  // SOFT_RESET and CLOCK_STOP set together for each domain, pin toggling: the other side of
+  // each flushed FIFO clears while the domain is stopped, and the flush ends after the restart
+  task automatic case_stop_and_reset();
+    logic [31:0] expected [3] = '{32'h201, 32'h602, 32'h404};
+    logic [31:0] status;
+    for (int domain = 0; domain < 3; domain++) begin
+      wait_symbols($urandom_range(50, 100), 100000);
+      if (domain == 0) begin
+        samples_on = 1'b0;
+        repeat (3) @(posedge sclk);
+      end
+      apb_write(CLOCK_STOP, 32'(1 << domain));
+      wait_status(CLOCK_STATUS, 32'(1 << domain), 32'(1 << domain), 20);
+      apb_write(SOFT_RESET, 32'(1 << domain));
+      wait_status(CLOCK_STATUS, 32'(16 << domain), 32'(16 << domain), 20);
+      repeat (25) @(posedge pclk);
+      apb_read(CLOCK_STATUS, status);
+      $display("FIGURE domain %0d stopped: CLOCK_STATUS 0x%03h in reset", domain, status);
+      apb_write(SOFT_RESET, 0);
+      wait_status(CLOCK_STATUS, 32'(16 << domain), 0, 20);
+      repeat (20) @(posedge pclk);
+      apb_read(CLOCK_STATUS, status);
+      $display("FIGURE domain %0d stopped: CLOCK_STATUS 0x%03h after the reset", domain, status);
+      if (status !== expected[domain]) begin
+        fail($sformatf("CLOCK_STATUS 0x%03h, expected 0x%03h", status, expected[domain]));
+      end
+      case (domain)
+        0: if (!dut.input_read_clear) fail("input FIFO read side not cleared while SCLK stopped");
+        1: begin
+          if (!dut.u_input_fifo.write_clear) fail("input FIFO write side not cleared");
+          if (!dut.output_read_clear) fail("output FIFO read side not cleared");
+        end
+        default: if (!dut.output_write_cleared) fail("output FIFO write side not cleared");
+      endcase
+      // The front end offered nothing in standby, so its numbering skips ahead to mark the
+      // break for the write port monitor, which looks for a jump after an input flush.
+      if (domain == 0) sample_index += 256;
+      if (domain == 2) read_clear_due = 1'b1;
+      expect_start = 1'b1;
+      apb_write(CLOCK_STOP, 0);
+      wait_status(CLOCK_STATUS, '1, 0, 40);
+      samples_on = 1'b1;
+      wait_symbols(200, 200000);
+      if (read_clear_due) fail("DCLK side never cleared after the restart");
+      expect_read(STICKY, '1, 0);
+    end
+  endtask
+
   // Test sequence
 
   logic [31:0] data;
@@ -611,6 +784,8 @@ module tb_infrastructure;
         "long_output_reset": case_long_output_reset();
         "closing_window": case_closing_window();
         "cut_frame": case_cut_frame();
+        "closed_decoder": case_closed_decoder();
+        "stop_and_reset": case_stop_and_reset();
         default: fail({"unknown case ", case_name});
       endcase
       $display("words written first after a flush %0d", written_after_flush);
