@@ -493,8 +493,9 @@ Status bits read as follows:
 * ``CLOCK_STATUS[6:4]`` show a domain's reset as seen on its ungated clock, so a soft reset of a
   stopped domain shows there too, as long as its clock pin toggles.
 * ``CLOCK_STATUS[10:9]`` are 1 from the flush request until both sides have cleared and have
-  seen the flush end. A flush that involves a stopped side, or that ends while one side is
-  stopped, reads 1 until that side restarts.
+  seen the flush end. A flush that involves a stopped side reads 1 until that side has
+  restarted and cleared, although the other side clears at once (see Flushes). A flush that
+  ends while one side is stopped reads 1 until that side restarts.
 * STATUS[1:0], FRAME_COUNT, APPLIED_FRAME and FREQUENCY are sampled on CCLK, so while CCLK is
   stopped they hold the values from before the stop. ``STATUS[8]`` stays 1 while a write to a
   stopped domain waits to land.
@@ -571,8 +572,12 @@ register access meets an event inside the block have these outcomes:
    * - an overflow or a soft reset while a flush of the same FIFO is still closing
      - the event is kept, and a new flush starts once the previous one has closed
    * - SOFT_RESET and CLOCK_STOP set for one domain
-     - the reset acts at once, because reset assertion does not need the gated clock. The domain
-       stays stopped and leaves reset on its next clock edges after both are cleared
+     - the reset acts while the domain's clock pin toggles, because it is synchronized on the
+       ungated clock. The domain leaves reset on that clock once SOFT_RESET is cleared, and
+       ``CLOCK_STATUS[6:4]`` clears then. The other side of each FIFO that the reset flushes
+       clears at once, and the domain runs again and clears its own side once CLOCK_STOP is
+       cleared. In between, ``CLOCK_STATUS`` reads 0x201 for SCLK, 0x602 for CCLK and 0x404 for
+       DCLK, with the flushes pending (infrastructure unit test, case ``stop_and_reset``)
    * - a flush request and a sample word written in the same SCLK cycle
      - the word is dropped
    * - a flush request and a slot that is ready to start
@@ -619,8 +624,8 @@ which domains are in reset. No port accepts a transfer while the logic behind it
        ``dclk`` edge.
      - output resumes at the first frame start that the core forms after the flush has ended,
        and from that ``sym_sof`` on the symbols are the same as without the reset. The core keeps
-       running meanwhile, so a long DCLK soft reset neither overflows the input FIFO nor makes
-       the frame synchronizer search again
+       running meanwhile, also while DCLK is stopped, so a long DCLK soft reset neither
+       overflows the input FIFO nor makes the frame synchronizer search again
 
 Samples offered during an SCLK soft reset are ignored and do not set ``STICKY[1]``.
 
@@ -647,11 +652,13 @@ acknowledge again, and both are released together. Neither side therefore sees t
 pointer jump while it still transfers. Pointers change only through a flush or ``rst_n``, never
 through a soft reset.
 
-The flush and pointer synchronizers run on each side's ungated clock. A side whose clock is
-stopped is blocked from its first gated edge after the restart, clears its pointer before any
-transfer, and until then the flush stays pending in ``CLOCK_STATUS[10:9]``. No word written
-before a flush is ever read after it. An overflow or soft reset that arrives while a flush is
-still closing is kept, and starts a new flush once that one has closed.
+The flush and pointer synchronizers run on each side's ungated clock. A side whose gate is closed
+counts as blocked, so the other side clears without it, whether the stopped side's clock pin
+toggles or its source is stopped. The stopped side is blocked from its first gated edge after the
+restart and clears its pointer before any transfer, and until then the flush stays pending in
+``CLOCK_STATUS[10:9]``. No word written before a flush is ever read after it. An overflow or soft
+reset that arrives while a flush is still closing is kept, and starts a new flush once that one has
+closed.
 
 After every input FIFO flush (SCLK or CCLK soft reset, or overflow) the frame synchronizer
 returns to search. The core discards its symbols from the moment a flush of either FIFO blocks
@@ -659,7 +666,8 @@ its side, up to the next frame start, and after an input flush up to the first f
 after the new lock. The first word written after any flush is therefore a frame start, and the
 decoder never gets a frame without its start. Once the output FIFO's write side has cleared,
 the core runs and discards even while the DCLK side has not yet cleared, and output resumes at
-the first frame start after the flush ends.
+the first frame start after the flush ends. A DCLK or CCLK soft reset during a DCLK stop
+therefore never overflows the input FIFO, however long DCLK stays stopped.
 
 Clock stop and restart
 ----------------------
@@ -693,7 +701,8 @@ stream is the same as without the stop.
        accepted, then no new symbol is offered and the gate closes. ``CLOCK_STATUS[8]`` is 1
        while the stop waits for that transfer. The stop completes only after the offered symbol
        is accepted, so a power manager that stops DCLK must let the decoder take it, or withdraw
-       the stop. After the restart the stream continues with the next symbol.
+       the stop. After the restart the stream continues with the next symbol. A DCLK or CCLK
+       soft reset during the stop leaves the core running (see Flushes).
 
 No gated clock phase is shorter than 45% of its period, because the gates are latch-based cells
 that switch only while the clock is low.

@@ -22,7 +22,9 @@ domain is out of reset.
 SOFT_RESET bits 0 to 2 hold one domain in reset while they are 1. The bit acts two to three
 cycles of the domain's ungated clock after the APB write, so that clock pin must toggle. A soft
 reset keeps the configuration and flushes the domain's FIFOs, and output resumes at the next
-``sym_sof``. A flush stays pending while either side of the FIFO is stopped.
+``sym_sof``. When one side of a FIFO is stopped, the other side clears at once and the flush
+stays pending until the stopped side has restarted and cleared. With DCLK stopped the core
+therefore runs on and discards its symbols, and the input FIFO does not overflow.
 
 .. list-table::
    :header-rows: 1

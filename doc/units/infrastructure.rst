@@ -98,10 +98,14 @@ pointers and acknowledges again. Both requests fall once both sides have cleared
 reset of the two domains is set, and each side unblocks when it sees the block request fall.
 
 Pointers change only through this exchange, never through a soft reset, so neither side ever
-reads or writes against a pointer that the other has cleared. A side whose clock is stopped
-acknowledges only after its restart, and ``CLOCK_STATUS[10:9]`` stays 1 until then. Because its
-synchronizer kept running, that side is already blocked at its first gated edge, and it clears
-before it transfers anything.
+reads or writes against a pointer that the other has cleared. A side behind a closed root gate
+cannot acknowledge, so the controller takes it as blocked while its ``CLOCK_STOP`` bit is set
+and ``CLOCK_STATUS`` shows the gate closed. The clear request then rises and the other side
+clears at once, while the stopped side clears only after its restart, and
+``CLOCK_STATUS[10:9]`` stays 1 until it has. Because the stop bit is still set when the clear
+request rises, the gate reopens only after the block request has passed that side's
+synchronizer, which runs on the ungated clock. The side is therefore blocked at its first gated
+edge and clears before it transfers anything, even when its source was stopped.
 
 The CCLK side of the input FIFO clears only between slots, together with the feeder's queue,
 and sets ``restart_search`` for the first slot after the flush. On DCLK the pin-side read
@@ -117,9 +121,10 @@ holds up to 1,536 symbols), so there the discard also waits for a ``pp`` symbol 
 no symbol valid before the first frame that starts after the new lock.
 
 Once the output FIFO's write side has cleared, the core runs slots again with their symbols
-discarded, even while the read side has not yet cleared (DCLK stopped or held in soft reset). A
-long DCLK soft reset therefore does not overflow the input FIFO or make the frame synchronizer
-reacquire, and the output resumes at the first frame start after the flush ends.
+discarded, even while the read side has not yet cleared (DCLK held in soft reset, or its gate
+closed). A long DCLK soft reset, or a DCLK or CCLK soft reset during a DCLK stop, therefore does
+not overflow the input FIFO, and the output resumes at the first frame start after the flush
+ends.
 
 An overflow holds the SCLK write side until its flush request arrives. Words offered in between
 are lost, so the search starts with the first word written after the flush.
@@ -210,7 +215,7 @@ Unit test
 
 ``tests/units/infrastructure/run.sh`` builds the top with stub core units that pass head sample
 0 through as the symbol, so every symbol carries its sample index, and runs a main sequence and
-five directed flush cases. A monitor at the output FIFO's write port checks in every run that the
+seven directed flush cases. A monitor at the output FIFO's write port checks in every run that the
 first word written after each flush is a frame start, and after an input flush one that does not
 continue the cut frame's samples. A run with a wrong expected stream must fail.
 
@@ -236,3 +241,12 @@ continue the cut frame's samples. A run with a wrong expected stream must fail.
        flush runs after the CCLK restart.
    * - ``cut_frame``
      - overflows that cut a frame just after its start, at eight positions
+   * - ``closed_decoder``
+     - DCLK gate closed, with the pin toggling or the source stopped, then a DCLK or CCLK soft
+       reset, and DCLK kept stopped for 1,400 samples (700 symbols). ``STICKY[0]`` stays 0, the
+       core forms frames and stays locked, the DCLK side clears before its first read, and the
+       first symbol after the restart is the first frame start formed after the flush ended.
+   * - ``stop_and_reset``
+     - SOFT_RESET and CLOCK_STOP set for each domain, pin toggling. The other side of each
+       flushed FIFO clears while the domain is stopped, and ``CLOCK_STATUS`` reads 0x201, 0x602
+       and 0x404 once SOFT_RESET is cleared.
