@@ -25,6 +25,11 @@ VECTOR_ATAN = [536870912, 316933406, 167458907, 85004756, 42667331, 21354465,
                83443, 41722, 20861]
 VECTOR_QUARTER = 1 << 30
 
+# The integrator counts 2^-32 cycle per symbol and a fine correction 2^-24, so a shift of 4 adds
+# a sixteenth of each correction. The estimate's noise then reaches the frequency word at about
+# sqrt(1/31) of its rms, well inside the pilot phase estimator's unwrap range.
+CORRECTION_SHIFT = 4
+
 PILOT_FIELD = 36
 NORMALIZE_CYCLES = 36
 POST_SLOTS = 18
@@ -107,7 +112,7 @@ class CarrierLoop:
             self.proportional = error >> cfg_kp_shift
             added = (error >> cfg_ki_shift)
             if self.correction_pending:
-                added += self.correction << 8
+                added += self.correction << CORRECTION_SHIFT
             self.integral = saturate(self.integral + added, 32)
             self.correction_pending = 0
 

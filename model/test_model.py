@@ -9,6 +9,7 @@ import time
 
 import numpy as np
 
+import carrier
 import channel
 import float_reference
 import generator
@@ -71,6 +72,18 @@ WRONG_LOCK_BLOCK = 256
 WRONG_LOCK_LIMIT = 5.0
 WRONG_LOCK_LATENCY = 1542
 WRONG_LOCK_TAIL = 1600
+
+# QPSK 1/2 short frames with pilots at roll-off 0.35 and the reset gains and FREQ_AVERAGE, with no
+# carrier or clock offset. At 11 dB a 16-field window at 8 lags jitters by about 2,800 frequency
+# word units rms, and a correction taken whole can carry the loop past the pilot phase
+# estimator's unwrap range (5,680 units), which turns every segment up to the next estimate by a
+# whole cycle. Every frame must decide its data within twice the AWGN symbol error rate of a
+# channel 1 dB worse, where such a segment alone gives 10% or more.
+FINE_NOISE_RUNS = ((11.0, 14), (8.0, 2))
+FINE_NOISE_FRAMES = 12
+FINE_NOISE_SCRAMBLING = 235936
+FINE_NOISE_ROLLOFF = 0.35
+FINE_NOISE_LOSS = 1.0
 
 # A QPSK normal frame without pilots (32,490 symbols) at 10 dB with a carrier offset and
 # phase noise. Held at its header's phase, the frame turns by tens of degrees before its end.
@@ -372,6 +385,54 @@ def check_wrong_lock(report):
                          "%.1f°" % WRONG_LOCK_LIMIT, passed, "°")
 
 
+@contextlib.contextmanager
+def correction_whole():
+    """The rule before the first-order loop: every fine correction enters the integrator whole."""
+    shift = carrier.CORRECTION_SHIFT
+    carrier.CORRECTION_SHIFT = 8
+    try:
+        yield
+    finally:
+        carrier.CORRECTION_SHIFT = shift
+
+
+def fine_noise_rates(es_n0_db, seed):
+    """Symbol error rate of the data of every complete output frame, by stream frame."""
+    fmt = generator.FrameFormat(generator.QPSK, True, True, modcod=4)
+    stream = generator.Stream(fmt, FINE_NOISE_FRAMES, scrambling=FINE_NOISE_SCRAMBLING, lead=120, seed=seed)
+    link = channel.Channel(rolloff=FINE_NOISE_ROLLOFF, es_n0_db=es_n0_db, frequency_offset=0.0, phase=0.0,
+                           phase_noise=0.0, timing_offset=0.0, clock_offset_ppm=0.0, seed=seed + 1000)
+    samples, _ = link.run(stream.symbols)
+    writes = [(maloja_sync.FRAME_CONFIG, fmt.frame_config()), (maloja_sync.SCRAMBLING, FINE_NOISE_SCRAMBLING),
+              (maloja_sync.SYNC_CONFIG, 0x300)]
+    symbols, _ = maloja_sync.run(samples, writes)
+    fields = plframe.frame_fields(fmt.modulation, fmt.short, fmt.pilots)
+    rates = []
+    for index, frame in fixed_frames(symbols, stream):
+        reference = stream.reference[stream.frame_starts[index]:stream.frame_starts[index] + fmt.length]
+        rates.append((index, block_statistics(frame, reference, fields)[1]))
+    return rates
+
+
+def check_fine_noise(report):
+    for label, whole in (("first-order loop", False), ("correction added whole", True)):
+        passed = True
+        for es_n0_db, seed in FINE_NOISE_RUNS:
+            limit = 2.0 * qpsk_symbol_error_rate(es_n0_db - FINE_NOISE_LOSS)
+            with correction_whole() if whole else contextlib.nullcontext():
+                rates = fine_noise_rates(es_n0_db, seed)
+            worst = max(rate for _, rate in rates) if rates else 1.0
+            print("  %s, %.0f dB, seed %d, SER by frame: %s" % (
+                label, es_n0_db, seed, " ".join("%.4f" % rate for _, rate in rates)))
+            ok = len(rates) >= FINE_NOISE_FRAMES - 2 and worst <= limit
+            passed = passed and ok
+            if not whole:
+                report.check("QPSK %.0f dB, worst SER of %d frames" % (es_n0_db, len(rates)), worst,
+                             "%.2e" % limit, ok)
+        if whole:
+            report.check("correction added whole fails", "fails" if not passed else "passes", "fails", not passed)
+
+
 def run_case(case, report, fault=None, verbose=False):
     started = time.time()
     stream = case.stream()
@@ -509,6 +570,9 @@ def main():
     if not arguments.cases or "apsk_wrong_lock" in names:
         print("apsk_wrong_lock")
         check_wrong_lock(report)
+    if not arguments.cases or "fine_noise" in names:
+        print("fine_noise")
+        check_fine_noise(report)
 
     print("%d passed, %d failed" % (report.passed, report.failed))
     return 1 if report.failed else 0

@@ -1,7 +1,7 @@
 // Loop filter and phase accumulator of the carrier loop.
 // An update sets the proportional term in phase 0 and adds to the integrator in phase 1,
-// together with a pending fine correction. In phase 2 of every slot the phase advances by the
-// frequency word, and the word is formed again from the two terms.
+// together with a sixteenth of a pending fine correction. In phase 2 of every slot the phase
+// advances by the frequency word, and the word is formed again from the two terms.
 module carrier_loop_filter (
   input  logic               clk,
   input  logic               rst_n,
@@ -25,14 +25,14 @@ module carrier_loop_filter (
   assign error = {detector_sum, 12'b0};
   assign shifted = error >>> shift;
 
-  // integrator with the pending correction
+  // integrator with a sixteenth of the pending correction
   logic signed [31:0] integral;
   logic signed [33:0] proportional;
   logic signed [15:0] correction;
   logic               pending;
   logic signed [34:0] integral_sum;
 
-  assign integral_sum = 35'(integral) + 35'(shifted) + (pending ? 35'(correction) <<< 8 : 35'sd0);
+  assign integral_sum = 35'(integral) + 35'(shifted) + (pending ? 35'(correction) <<< 4 : 35'sd0);
 
   // frequency word from both terms
   logic signed [34:0] frequency_sum;

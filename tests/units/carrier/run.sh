@@ -12,8 +12,9 @@ verilator --binary --timing -Wno-fatal --top-module tb_carrier -Mdir "$build/obj
   "$root/rtl/clock_gate.sv" "$root/tb/scan/clock_gate_cells.v" "$here/tb_carrier.sv" > "$build/verilator.log" 2>&1 \
   || { tail -20 "$build/verilator.log"; exit 1; }
 
-# pull-in from 1e-3 cycle per symbol; the unlocked frame 4 discards a window in progress
-python3 "$here/make_vectors.py" --output "$build/pull_in" --tolerance 0.15
+# pull-in from 1e-3 cycle per symbol over 16 frames and ten corrections, each entering at a
+# sixteenth; the unlocked frame 4 discards a window in progress
+python3 "$here/make_vectors.py" --output "$build/pull_in" --frames 16 --tolerance 0.15
 "$build/obj/tb_carrier" +vectors="$build/pull_in"
 
 # reset gains, single-field windows that wait for an SOF, a negative offset and a bridged SOF

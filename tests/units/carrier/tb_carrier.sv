@@ -1,7 +1,7 @@
 // Unit testbench: carrier loop and frequency estimator wired as in the top, checked every slot.
 module tb_carrier;
 
-  localparam int MAX_SLOTS = 131072;
+  localparam int MAX_SLOTS = 262144;
 
   logic [33:0] stimulus [MAX_SLOTS];
   logic [79:0] expected [MAX_SLOTS];
