@@ -6,10 +6,10 @@ stream. A phase accumulator advances by the frequency word once a slot, and a
 pipelined CORDIC rotator turns every symbol by minus that phase. A delay and multiply
 detector measures what is left of the offset over each known field, and a
 proportional and integral loop filter updates the frequency word at the end of the
-field. The fine frequency estimator adds its correction to the same integrator. The
-detector follows "Algorithms for carrier frequency recovery in DVB-S2 receivers"
-(Laskov, Jordanova), section "Mathematical description of studied algorithms", and the
-loop follows the coarse frequency recovery loop of its section "Block diagram of
+field. The fine frequency estimator adds a sixteenth of each correction to the same
+integrator. The detector follows "Algorithms for carrier frequency recovery in DVB-S2
+receivers" (Laskov, Jordanova), section "Mathematical description of studied algorithms",
+and the loop follows the coarse frequency recovery loop of its section "Block diagram of
 DVB-S2 demodulator" (Fig. 2).
 
 Ports
@@ -113,7 +113,8 @@ the error ``e = D << 12``:
 
 * proportional term ``P = e >> kp``, replacing the previous one;
 * integrator ``I = sat32(I + (e >> ki) + C)``, where C is a pending fine correction
-  shifted left by 8, or 0.
+  shifted left by 4, or 0. The integrator holds 8 bits below the frequency word, so C moves
+  the word by a sixteenth of the correction.
 
 With a pilot field the loop gain is then about 0.86 * 2^-shift of the measured error,
 per field, for either path. The reset values (6 and 10) track slowly, and the fine
@@ -136,6 +137,58 @@ directly after a known field, where the pilot phase estimator sees the change of
 at the start of a segment instead of in the middle of it. A newer correction that
 arrives before the update replaces the pending one. The estimator skips the field that
 carries the correction, as its own document describes.
+
+Since a correction enters at a sixteenth of its value, the estimator and the integrator
+form a first-order frequency-locked loop of gain 1/16. We take only that part because a
+single estimate is noisy. At 8 lags and 16 fields it jitters by about 2,800 word units rms
+at 11 dB Es/N0, with single values beyond 7,000, while the pilot phase estimator unwraps
+the phase between neighbouring fields only when the loop leaves less than half a cycle in
+1,476 symbols, which is 5,680 units. Taken whole, such an estimate would carry the loop
+past that range, and every segment up to the next estimate would turn by a whole cycle. At
+gain 1/16 the estimate's noise reaches the word at about sqrt(1/31) of its rms.
+
+The table gives what the loop leaves at the reset gains with FREQ_AVERAGE at 16, from the
+carrier loop and estimator models alone on ideal QPSK short frames with pilots and no
+offset, over 300 frames a point. The step is the phase that the loop's frequency error adds
+between neighbouring known fields, which the pilot phase estimator must unwrap.
+
+======== ================== ================== ==========================
+Es/N0    frequency error    largest step       steps over half a cycle
+======== ================== ================== ==========================
+11 dB    581 units rms      0.17 cycle         0 of 1,714
+8 dB     976 units rms      0.31 cycle         0 of 1,714
+5 dB     1,739 units rms    0.54 cycle         2 of 1,714
+======== ================== ================== ==========================
+
+Below about 8 dB most of that error comes from the proportional path at the reset shift
+of 6, whose detector noise grows with the square of the noise power at low Es/N0. With both
+shifts at 15 the same runs leave 1,178 units rms at 0 dB and 1,592 at -2.35 dB, with no step
+over 0.33 cycle.
+
+The price of the small gain is pull-in. Every estimate removes about a sixteenth of the
+error that is left, and the integrator's own path adds a little. The symbols come out
+right once the error is well inside the unwrap range. On the block model with QPSK 1/2
+short frames with pilots at 20 dB, the reset gains and FREQ_AVERAGE at 16, where an
+estimate comes every 17 pilot fields (about 28,000 symbols, or 0.63 ms at 45 Mbaud), the
+first right frame after lock needed these estimates before it:
+
+==================================== ============
+carrier offset (cycle per symbol)    estimates
+==================================== ============
+up to 3e-4 either way                0
+4e-4                                 4
+-4e-4                                3
+5e-4                                 6
+7e-4                                 10
+1e-3                                 15
+-1e-3                                13
+1.5e-3                               19
+2e-3 and -2e-3                       23
+3e-3                                 29
+==================================== ============
+
+At 1e-3 it took 16 estimates at 11 dB and 18 at 8 dB. The frames before are decided
+wrong, although the block reports lock.
 
 Latency
 -------

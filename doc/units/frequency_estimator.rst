@@ -106,7 +106,8 @@ chain is emptied in the LAGS slots after it, and the vectoring takes 18 slots. I
 last pilot symbol of the window is at the input in slot s, ``fe_strobe`` is high in slot
 s + LAGS + 20 (slot s + 28 in the block).
 
-The carrier loop adds the correction at the end of the next known field. The symbols
+The carrier loop adds a sixteenth of the correction at the end of the next known field
+(see the carrier loop document, Fine correction). The symbols
 of that field were rotated with the old frequency, so the estimator waits, from the
 slot in which its strobe is seen, for the end of a locked known field (SOF or pilot)
 and then starts the next window with the next pilot field. With pilot fields 1,476
