@@ -28,6 +28,17 @@ GAIN_ACC_BITS = 24
 SCALED_MAX = 8191
 OUTPUT_MAX = 511
 
+# Field middles. The middle of a pilot field lies 18.5 slots before the first data symbol after
+# it and 18.5 slots after the last data symbol before it. The header's estimate comes from its
+# SOF, whose middle lies 77.5 slots before the header's first data symbol and 13.5 slots after
+# the last data symbol before the header. The phase step divides the difference of two
+# estimates by the slots between their middles, count + LEAD of the earlier field + TRAIL of
+# the later one, and the first data symbol after a field adds LEAD + 0.5 steps.
+LEAD_PILOT = 18
+LEAD_HEADER = 77
+TRAIL_PILOT = 18
+TRAIL_HEADER = 13
+
 # tracker for frames without pilots
 MODE_OFF = 0
 MODE_QPSK = 1
@@ -90,17 +101,35 @@ def divide(dividend, divisor):
     return dividend // divisor
 
 
-def signed_step(difference, count):
-    quotient = divide(abs(difference) << FRACTION_BITS, count + 1)
+def signed_step(difference, divisor):
+    quotient = divide(abs(difference) << FRACTION_BITS, divisor)
     return -quotient if difference < 0 else quotient
 
 
-def estimate(total_i, total_q, header, count, pilots, tag, mode, late, previous_phase, previous_gain):
+def phase_span(count, previous_header, header):
+    """Slots from the middle of the previous field to the middle of this one."""
+    lead = LEAD_HEADER if previous_header else LEAD_PILOT
+    trail = TRAIL_HEADER if header else TRAIL_PILOT
+    return count + lead + trail
+
+
+def first_step(step, header):
+    """Phase increment of the first data symbol after a field, LEAD + 0.5 steps, in 26 bits."""
+    step = wrap(step, PHASE_ACC_BITS)
+    if header:
+        lead = (step << 6) + (step << 4) - (step << 1) - (step >> 1)
+    else:
+        lead = (step << 4) + (step << 1) + (step >> 1)
+    return lead & ((1 << PHASE_ACC_BITS) - 1)
+
+
+def estimate(total_i, total_q, header, count, pilots, tag, mode, late, previous_phase, previous_gain,
+             previous_header):
     phase, magnitude = vector(total_i, total_q)
     dividend = GAIN_DIVIDEND_HEADER if header else GAIN_DIVIDEND_PILOT
     gain = min(divide(dividend, magnitude), GAIN_MAX)
-    gain_step = signed_step(gain - previous_gain, count)
-    phase_step = signed_step(wrap(phase - previous_phase, 16), count)
+    gain_step = signed_step(gain - previous_gain, count + 1)
+    phase_step = signed_step(wrap(phase - previous_phase, 16), phase_span(count, previous_header, header))
     if not pilots:
         gain_step = 0
         phase_step = 0
@@ -251,6 +280,7 @@ class PilotPhase:
         self.slot = 0
         self.previous_phase = 0
         self.previous_gain = 0
+        self.previous_header = False
 
         # interpolator
         self.head = None
@@ -262,6 +292,8 @@ class PilotPhase:
         self.closed = False
         self.phase_acc = 0
         self.gain_acc = 0
+        self.after_field = False
+        self.field_header = False
         self.frame_mode = MODE_OFF
         self.reader = (0, 0, 0, MODE_OFF)
 
@@ -352,8 +384,12 @@ class PilotPhase:
                 self.gain_acc = head["gain"] << FRACTION_BITS
                 self.frame_mode = head["mode"]
         else:
-            self.phase_acc = (self.phase_acc + self.step_phase) & ((1 << PHASE_ACC_BITS) - 1)
+            increment = first_step(self.step_phase, self.field_header) if self.after_field else self.step_phase
+            self.phase_acc = (self.phase_acc + increment) & ((1 << PHASE_ACC_BITS) - 1)
             self.gain_acc = (self.gain_acc + self.step_gain) & ((1 << GAIN_ACC_BITS) - 1)
+        if field:
+            self.field_header = in_header
+        self.after_field = field
 
         if field_last:
             self.closed = True
@@ -421,9 +457,11 @@ class PilotPhase:
             self.head = None
             self.step_gain = 0
         if self.busy and self.slot == self.done_slot:
-            self.result = estimate(*self.pending, self.previous_phase, self.previous_gain)
+            self.result = estimate(*self.pending, self.previous_phase, self.previous_gain,
+                                   self.previous_header)
             self.previous_phase = self.result["phase"]
             self.previous_gain = self.result["gain"]
+            self.previous_header = self.pending[2]
             self.busy = False
         if self.result is not None and self.head is None:
             self.head = self.result

@@ -43,7 +43,7 @@ FAULTS = ("last-segment", "frequency", "timing")
 # A segment next to a lost SOF has no estimate at its far end within the pilot buffer's reach.
 # Its phase goes on with the slope of the segment before, and the decision-directed tracker
 # follows the data on top of it, so such segments keep the segment limit. In the lock_loss case
-# their worst mean phase is 0.23 degrees, against 7.9 degrees with the slope alone.
+# their worst mean phase is 0.25 degrees, against 9.6 degrees with the slope alone.
 
 # Model-only run beside the testbench cases. The fine estimator averages 8 fields, so it
 # corrects the loop every fourth 16APSK short frame. With 2 fields its estimate has an rms
@@ -84,6 +84,15 @@ FINE_NOISE_FRAMES = 12
 FINE_NOISE_SCRAMBLING = 235936
 FINE_NOISE_ROLLOFF = 0.35
 FINE_NOISE_LOSS = 1.0
+
+# QPSK short frames with pilots and nothing but a carrier offset of 2e-4 cycles a symbol, the
+# cases' largest, through the pilot phase model alone. A linear phase is interpolated exactly
+# between the field middles, so the first and last data symbols of every segment must be
+# within the output's rounding of the channel's phase. Each end is the mean of 8 symbols.
+SEGMENT_END_FREQUENCIES = (2e-4, -2e-4)
+SEGMENT_END_FRAMES = 3
+SEGMENT_END_SYMBOLS = 8
+SEGMENT_END_LIMIT = 0.3
 
 # A QPSK normal frame without pilots (32,490 symbols) at 10 dB with a carrier offset and
 # phase noise. Held at its header's phase, the frame turns by tens of degrees before its end.
@@ -368,6 +377,92 @@ def wrong_lock_blocks(seed=51):
             for first in range(0, len(products) - WRONG_LOCK_BLOCK + 1, WRONG_LOCK_BLOCK)]
 
 
+def known_stream(modulation, frames, lead, rng):
+    """Ideal symbols and frame synchronizer flags of frames with pilots, after a lead of symbols
+    without flags, with the first slot of one more frame after them. Returns the symbols, the
+    flags and a mask of the data symbols."""
+    fields = plframe.frame_fields(modulation, True, True)
+    quadrants = plframe.header_quadrants(plframe.default_modcod(modulation), True, True)
+    points = generator.constellation(modulation, "1/2")
+    body = np.concatenate([np.tile(fields, frames), fields[:plframe.HEADER_SYMBOLS + plframe.SLOT_SYMBOLS]])
+    count = lead + len(body)
+    sent = np.exp(2j * np.pi * rng.random(count))
+    flags = np.zeros(count, dtype=np.int64)
+    data = np.zeros(count, dtype=bool)
+    pilot_count = 0
+    for index, field in enumerate(body):
+        slot = lead + index
+        place = index % len(fields)
+        flags[slot] = pilot_phase.FLAG_VALID | pilot_phase.FLAG_PILOTS_ON | 1 << 7
+        if field == plframe.FIELD_HEADER:
+            flags[slot] |= 1 << 5
+            sent[slot] = np.exp(1j * (np.pi / 4 + np.pi / 2 * quadrants[place]))
+            if place < plframe.SOF_SYMBOLS:
+                flags[slot] |= pilot_phase.FLAG_KNOWN | int(quadrants[place]) << pilot_phase.FLAG_REF_SHIFT
+            flags[slot] |= pilot_phase.FLAG_SOF if place == 0 else 0
+            flags[slot] |= pilot_phase.FLAG_FIELD_LAST if place == plframe.SOF_SYMBOLS - 1 else 0
+        elif field == plframe.FIELD_PILOT:
+            sent[slot] = plframe.PILOT_SYMBOL
+            flags[slot] |= pilot_phase.FLAG_KNOWN | pilot_phase.FLAG_PILOT
+            pilot_count += 1
+            if pilot_count % plframe.PILOT_BLOCK_SYMBOLS == 0:
+                flags[slot] |= pilot_phase.FLAG_FIELD_LAST
+        else:
+            sent[slot] = points[rng.integers(len(points))]
+            data[slot] = True
+    return sent, flags, data
+
+
+def segment_end_errors(frequency, seed=61):
+    """Mean phase error (degrees) of the first and of the last data symbols of every complete
+    segment, for a carrier offset of frequency cycles a symbol, through the pilot phase model alone."""
+    rng = np.random.default_rng(seed)
+    lead = 700
+    sent, flags, data = known_stream(plframe.QPSK, SEGMENT_END_FRAMES, lead, rng)
+    count = len(sent) + WRONG_LOCK_LATENCY
+    sent = np.concatenate([sent, np.zeros(WRONG_LOCK_LATENCY)])
+    flags = np.concatenate([flags, np.zeros(WRONG_LOCK_LATENCY, dtype=np.int64)])
+    data = np.concatenate([data, np.zeros(WRONG_LOCK_LATENCY, dtype=bool)])
+    received = sent * np.exp(1j * (0.4 + 2 * np.pi * frequency * np.arange(count))) * 1024
+    model = pilot_phase.PilotPhase()
+    output = np.zeros(count, dtype=complex)
+    for slot in range(count):
+        out = model.step(cl_i=int(np.clip(np.round(received[slot].real), -8192, 8191)),
+                         cl_q=int(np.clip(np.round(received[slot].imag), -8192, 8191)),
+                         cl_flags=int(flags[slot]), cfg_modulation=0, cfg_apply=int(slot == 0))
+        source = slot - WRONG_LOCK_LATENCY
+        if source >= 0:
+            output[source] = complex(out["pp_i"], out["pp_q"])
+
+    # complete segments: data runs with a field on both sides
+    edges = np.diff(np.concatenate([[0], data.astype(np.int8), [0]]))
+    starts = np.flatnonzero(edges == 1)
+    ends = np.flatnonzero(edges == -1)
+    errors = []
+    for first, end in zip(starts, ends):
+        if flags[end] & pilot_phase.FLAG_VALID == 0:
+            continue
+        ends_of_run = (slice(first, first + SEGMENT_END_SYMBOLS), slice(end - SEGMENT_END_SYMBOLS, end))
+        after = "header" if flags[first - 1] & 1 << 5 else "pilots"
+        before = "header" if flags[end] & pilot_phase.FLAG_SOF else "pilots"
+        means = [np.degrees(np.angle(np.sum(output[part] * np.conj(sent[part])))) for part in ends_of_run]
+        errors.append(("%s to %s" % (after, before), means[0], means[1]))
+    return errors
+
+
+def check_segment_ends(report):
+    for frequency in SEGMENT_END_FREQUENCIES:
+        errors = segment_end_errors(frequency)
+        for kind in sorted({label for label, _, _ in errors}):
+            firsts = [first for label, first, _ in errors if label == kind]
+            lasts = [last for label, _, last in errors if label == kind]
+            print("  %+.0e cycles a symbol, %-18s worst first %+6.2f°, worst last %+6.2f°" % (
+                frequency, kind, max(firsts, key=abs), max(lasts, key=abs)))
+        worst = max((value for _, first, last in errors for value in (first, last)), key=abs)
+        report.check("segment ends at %+.0e cycles a symbol (%d segments)" % (frequency, len(errors)),
+                     float(worst), "%.1f°" % SEGMENT_END_LIMIT, len(errors) > 0 and abs(worst) <= SEGMENT_END_LIMIT, "°")
+
+
 def check_wrong_lock(report):
     settled = WRONG_LOCK_SETTLE // WRONG_LOCK_BLOCK
     for label, unchecked in (("wrong-lock check", False), ("no wrong-lock check", True)):
@@ -573,6 +668,9 @@ def main():
     if not arguments.cases or "fine_noise" in names:
         print("fine_noise")
         check_fine_noise(report)
+    if not arguments.cases or "segment_ends" in names:
+        print("segment_ends")
+        check_segment_ends(report)
 
     print("%d passed, %d failed" % (report.passed, report.failed))
     return 1 if report.failed else 0

@@ -1,6 +1,8 @@
 // Field estimator of the pilot phase unit. A closed field's total goes through a serial
 // vectoring CORDIC (phase and magnitude), then one shared divider forms the gain, the
 // per-symbol gain step and the per-symbol phase step across the segment before the field.
+// The phase step spans the slots between the middles of the two fields, the gain step the
+// data symbols between them plus one.
 // The schedule is fixed at 108 cycles from the slot that closed the field, and the
 // descriptor is offered from the end of the 36th slot. The result registers are the
 // second entry of the interpolator's queue, so a field that closes while the schedule
@@ -32,6 +34,13 @@ module pilot_phase_estimator (
   localparam logic [27:0] GAIN_DIVIDEND_HEADER = 28'd154222688;
   localparam logic [27:0] GAIN_DIVIDEND_PILOT = 28'd213539106;
 
+  // slots from a field's middle to the data after it (LEAD) and before it (TRAIL), one
+  // rounded down and the other up by half a slot, so that their sums are exact
+  localparam logic [22:0] LEAD_PILOT = 23'd18;
+  localparam logic [22:0] LEAD_HEADER = 23'd77;
+  localparam logic [22:0] TRAIL_PILOT = 23'd18;
+  localparam logic [22:0] TRAIL_HEADER = 23'd13;
+
   // Schedule. The count starts at -1 for the quarter-turn step, so that the count of the
   // sixteen micro-rotations is their shift.
   localparam logic [6:0] PREROTATE = 7'h7F;
@@ -57,6 +66,7 @@ module pilot_phase_estimator (
 
   logic [15:0] previous_phase;
   logic [13:0] previous_gain;
+  logic        previous_header;
   logic        negative;
 
   logic        divider_load;
@@ -102,12 +112,15 @@ module pilot_phase_estimator (
   logic [14:0] gain_magnitude;
   logic signed [15:0] phase_difference;
   logic [15:0] phase_magnitude;
+  logic [22:0] phase_span;
 
   assign gain = (quotient[27:14] != '0) ? 14'h3FFF : quotient[13:0];
   assign gain_difference = $signed({1'b0, result_gain}) - $signed({1'b0, previous_gain});
   assign gain_magnitude = gain_difference[14] ? 15'(-gain_difference) : 15'(gain_difference);
   assign phase_difference = $signed(z - previous_phase);
   assign phase_magnitude = phase_difference[15] ? 16'(-phase_difference) : 16'(phase_difference);
+  assign phase_span = {12'd0, count} + (previous_header ? LEAD_HEADER : LEAD_PILOT)
+                      + (header ? TRAIL_HEADER : TRAIL_PILOT);
 
   always_comb begin
     divider_load = 1'b0;
@@ -126,6 +139,7 @@ module pilot_phase_estimator (
       PHASE_STEP_LOAD: begin
         divider_load = busy;
         divider_dividend = {2'd0, phase_magnitude, 10'd0};
+        divider_divisor = phase_span;
       end
       default: begin
         divider_load = 1'b0;
@@ -219,6 +233,7 @@ module pilot_phase_estimator (
       result_gain_step <= '0;
       previous_phase <= '0;
       previous_gain <= '0;
+      previous_header <= 1'b0;
       negative <= 1'b0;
     end else if (busy) begin
       case (cycle)
@@ -239,6 +254,7 @@ module pilot_phase_estimator (
         FINISH: begin
           previous_phase <= result_phase;
           previous_gain <= result_gain;
+          previous_header <= header;
         end
         default: begin
         end

@@ -1,11 +1,13 @@
 // Interpolator of the pilot phase unit. The head descriptor belongs to the next FIELD_LAST
 // in the read stream. A field symbol loads the phase and gain accumulators from the head, a
 // data symbol adds the step registers, and the FIELD_LAST word pops the head when the head's
-// tag matches the pointer. The field symbols that load the accumulators also load the
-// frame's tracker mode, which data symbols carry on. A pilot field whose pop finds no result
-// waiting is the last one before a missed SOF or a loss of lock. From there the phase goes on
-// with the last segment's step, the gain holds, and the tracker runs in the mode of the
-// frame's modulation. A missed SOF, whose header is read as data, loads the bridged frame's mode.
+// tag matches the pointer. A field's phase belongs to its middle, so the first data symbol
+// after a field adds the steps from there, 18.5 after a pilot field and 77.5 after a header.
+// The field symbols that load the accumulators also load the frame's tracker mode, which
+// data symbols carry on. A pilot field whose pop finds no result waiting is the last one
+// before a missed SOF or a loss of lock. From there the phase goes on with the last
+// segment's step, the gain holds, and the tracker runs in the mode of the frame's
+// modulation. A missed SOF, whose header is read as data, loads the bridged frame's mode.
 module pilot_phase_interpolator (
   input  logic        clk,
   input  logic        rst_n,
@@ -67,9 +69,29 @@ module pilot_phase_interpolator (
   logic [25:0] phase_accumulator;
   logic [23:0] gain_accumulator;
   logic [1:0]  frame_mode;
+  logic        after_field;
+  logic        field_header;
+  logic [25:0] phase_lead;
 
   assign phase = phase_accumulator[25:10];
   assign gain = gain_accumulator[23:10];
+
+  // first step after a field, in the slot's first two cycles
+  logic signed [25:0] step;
+  logic signed [25:0] half_step;
+
+  assign step = head_phase_step;
+  assign half_step = step >>> 1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_lead <= '0;
+    end else if (slot_phase == 2'd0) begin
+      phase_lead <= field_header ? 26'((step <<< 6) + (step <<< 4)) : 26'((step <<< 4) + (step <<< 1));
+    end else if (slot_phase == 2'd1) begin
+      phase_lead <= field_header ? 26'(phase_lead - (step <<< 1) - half_step) : 26'(phase_lead + half_step);
+    end
+  end
 
   // accumulators and symbol
   always_ff @(posedge clk or negedge rst_n) begin
@@ -84,14 +106,21 @@ module pilot_phase_interpolator (
       symbol_flags <= '0;
       symbol_mode <= '0;
       frame_mode <= '0;
+      after_field <= 1'b0;
+      field_header <= 1'b0;
     end else if (slot_phase == 2'd2) begin
       if (!field) begin
-        phase_accumulator <= phase_accumulator + head_phase_step;
+        phase_accumulator <= phase_accumulator + (after_field ? phase_lead : head_phase_step);
         gain_accumulator <= gain_accumulator + head_gain_step;
       end else if (head_valid && (sof || !closed)) begin
         phase_accumulator <= {head_phase, 10'd0};
         gain_accumulator <= {head_gain, 10'd0};
         frame_mode <= head_mode;
+      end
+
+      after_field <= field;
+      if (field) begin
+        field_header <= sof || header_count != 7'd0;
       end
 
       if (field_last) begin

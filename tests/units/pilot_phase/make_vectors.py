@@ -2,6 +2,7 @@
 """Stimulus and expected slots for the pilot phase unit test, from the slot model."""
 
 import argparse
+import collections
 import pathlib
 import sys
 
@@ -10,6 +11,7 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
 
 import plframe  # noqa: E402
+import pilot_phase  # noqa: E402
 from pilot_phase import PilotPhase, FLAG_VALID, FLAG_SOF, FLAG_KNOWN, FLAG_PILOT, \
     FLAG_FIELD_LAST, FLAG_PILOTS_ON, FLAG_REF_SHIFT  # noqa: E402
 
@@ -116,7 +118,7 @@ def configuration(starts, count):
     return modulation, apply
 
 
-def stream(seed):
+def stream(seed, frequency):
     generator = np.random.default_rng(seed)
     lead = 700
     parts = [(np.exp(2j * np.pi * generator.random(lead)), np.zeros(lead, dtype=np.int64))]
@@ -131,9 +133,9 @@ def stream(seed):
     symbols = np.concatenate([part[0] for part in parts])
     flags = np.concatenate([part[1] for part in parts])
 
-    # carrier offset of 2e-5 cycles a symbol with Wiener phase noise, amplitude off unity, noise
+    # carrier offset with Wiener phase noise, amplitude off unity, noise
     count = len(symbols)
-    phase = 0.7 + 2 * np.pi * 2e-5 * np.arange(count) + np.cumsum(generator.normal(0, 7e-4, count))
+    phase = 0.7 + 2 * np.pi * frequency * np.arange(count) + np.cumsum(generator.normal(0, 7e-4, count))
     amplitude = 0.78 * (1 + 0.05 * np.sin(2 * np.pi * np.arange(count) / 9000))
     noise = generator.normal(0, 0.04, count) + 1j * generator.normal(0, 0.04, count)
     received = (symbols * amplitude + noise) * np.exp(1j * phase) * UNIT_RADIUS
@@ -174,18 +176,34 @@ def flat_frames(flags):
     return np.where(flat, number, -1)
 
 
+def counting_first_steps():
+    """Counts the first steps after a field by kind of field and sign of the step."""
+    counts = collections.Counter()
+    first_step = pilot_phase.first_step
+
+    def counted(step, header):
+        value = pilot_phase.wrap(step, pilot_phase.PHASE_ACC_BITS)
+        if value:
+            counts[("header" if header else "pilot", "negative" if value < 0 else "positive")] += 1
+        return first_step(step, header)
+    pilot_phase.first_step = counted
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", required=True)
     parser.add_argument("--seed", type=int, default=5)
+    parser.add_argument("--frequency", type=float, default=2e-5, help="carrier offset, cycles a symbol")
     arguments = parser.parse_args()
     output = pathlib.Path(arguments.output)
     output.mkdir(parents=True, exist_ok=True)
 
-    flags, cl_i, cl_q, cfg_modulation, cfg_apply, phase, amplitude = stream(arguments.seed)
+    flags, cl_i, cl_q, cfg_modulation, cfg_apply, phase, amplitude = stream(arguments.seed, arguments.frequency)
     bridged = bridged_symbols(flags)
     flat = flat_frames(flags)
     flat_phases = {}
+    first_steps = counting_first_steps()
     model = PilotPhase()
     stimulus = []
     expected = []
@@ -265,6 +283,13 @@ def main():
           f" {len(sloped)} sloped")
     if not flat_phases or sloped:
         print("FAIL: the data of a frame without pilots do not keep their header's phase")
+        sys.exit(1)
+    # the offset gives most segments a phase step of its own sign
+    sign = "negative" if arguments.frequency < 0 else "positive"
+    print("first steps after a field: " + ", ".join(
+        f"{count} after a {field} field, {step}" for (field, step), count in sorted(first_steps.items())))
+    if any(first_steps[(field, sign)] == 0 for field in ("pilot", "header")):
+        print(f"FAIL: no {sign} first step after a pilot field or after a header")
         sys.exit(1)
     if len(bridge_errors) == 0 or np.sqrt(np.mean(bridge_errors ** 2)) > BRIDGE_LIMIT:
         print("FAIL: the model's phase across a missed SOF is off the channel's")

@@ -9,6 +9,7 @@ sram="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 mkdir -p "$build"
 
 python3 "$here/make_vectors.py" --output "$build/vectors" "$@"
+python3 "$here/make_vectors.py" --output "$build/vectors_negative" --frequency=-2e-5 "$@"
 
 # the kit's SRAM model is read in place
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL --top-module tb_pilot_phase -Mdir "$build/obj" -o tb_pilot_phase \
@@ -18,6 +19,9 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL --top-mo
   || { tail -30 "$build/verilator.log"; exit 1; }
 
 "$build/obj/tb_pilot_phase" +vectors="$build/vectors"
+
+# the same frames with the carrier offset's sign turned, for negative phase steps
+"$build/obj/tb_pilot_phase" +vectors="$build/vectors_negative"
 
 # the divider alone, with idle cycles among its iterations
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_pilot_phase_divider -Mdir "$build/divider_obj" \
@@ -48,4 +52,4 @@ PYTHON
   grep -m 1 "slot" "$build/wrong.log" | sed "s/^/wrong value caught ($where): /"
 done
 
-echo "4 passed, 0 failed"
+echo "5 passed, 0 failed"
