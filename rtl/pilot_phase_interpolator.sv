@@ -71,12 +71,13 @@ module pilot_phase_interpolator (
   logic [1:0]  frame_mode;
   logic        after_field;
   logic        field_header;
-  logic [25:0] phase_lead;
+  logic [25:0] phase_increment;
 
   assign phase = phase_accumulator[25:10];
   assign gain = gain_accumulator[23:10];
 
-  // first step after a field, in the slot's first two cycles
+  // Phase increment of the slot's data symbol, formed in its first two cycles so that the
+  // accumulator adds a register: the step, or after a field 18.5 steps (pilot) or 77.5 (header).
   logic signed [25:0] step;
   logic signed [25:0] half_step;
 
@@ -85,11 +86,17 @@ module pilot_phase_interpolator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_lead <= '0;
+      phase_increment <= '0;
     end else if (slot_phase == 2'd0) begin
-      phase_lead <= field_header ? 26'((step <<< 6) + (step <<< 4)) : 26'((step <<< 4) + (step <<< 1));
+      phase_increment <= field_header ? 26'((step <<< 6) + (step <<< 4)) : 26'((step <<< 4) + (step <<< 1));
     end else if (slot_phase == 2'd1) begin
-      phase_lead <= field_header ? 26'(phase_lead - (step <<< 1) - half_step) : 26'(phase_lead + half_step);
+      if (!after_field) begin
+        phase_increment <= head_phase_step;
+      end else if (field_header) begin
+        phase_increment <= 26'(phase_increment - (step <<< 1) - half_step);
+      end else begin
+        phase_increment <= 26'(phase_increment + half_step);
+      end
     end
   end
 
@@ -110,7 +117,7 @@ module pilot_phase_interpolator (
       field_header <= 1'b0;
     end else if (slot_phase == 2'd2) begin
       if (!field) begin
-        phase_accumulator <= phase_accumulator + (after_field ? phase_lead : head_phase_step);
+        phase_accumulator <= phase_accumulator + phase_increment;
         gain_accumulator <= gain_accumulator + head_gain_step;
       end else if (head_valid && (sof || !closed)) begin
         phase_accumulator <= {head_phase, 10'd0};
