@@ -138,6 +138,13 @@ The carrier loop, the fine estimator and the pilot phase estimator learn only fr
 the 26 SOF symbols of a header and the 36-symbol pilot blocks. The frame synchronizer marks their
 symbols KNOWN, the last one FIELD_LAST, and gives each the quadrant REF of its known symbol.
 
+The pilot phase estimator takes one phase and one gain from each known field. The phase stands
+for the middle of the field's known symbols, which in a header is the middle of its SOF, 76.5
+symbols before the header's last symbol. The phase of a data symbol is interpolated linearly
+between the middles of the fields on both sides of it, so a constant residual frequency leaves
+no error at the ends of a segment. The header and pilot symbols keep their own field's phase.
+The gain steps linearly from the end of one field to the start of the next.
+
 With pilots off the header is the only known field. The loops then use it alone, and the pilot
 phase estimator starts every frame from its header's estimate and follows the phase of the data
 symbols with a first-order decision-directed tracker, which keeps long frames free of the drift

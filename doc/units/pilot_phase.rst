@@ -1,7 +1,7 @@
 Pilot phase estimator
 =====================
 
-The pilot phase estimator (``pilot_phase``) removes the phase error and the amplitude error that the carrier loop leaves behind. Every known field (the 26 SOF symbols of a header, or a 36-symbol pilot block) gives one estimate of phase and amplitude. Every symbol passes through the pilot buffer, a delay line of 1,536 symbols, so that by the time a symbol comes out of it the fields on both sides of it have been estimated. The phase and the gain are interpolated linearly between those two estimates, and the symbol is rotated, scaled and rounded to the 10-bit output with unit radius 256.
+The pilot phase estimator (``pilot_phase``) removes the phase error and the amplitude error that the carrier loop leaves behind. Every known field (the 26 SOF symbols of a header, or a 36-symbol pilot block) gives one estimate of phase and amplitude. Every symbol passes through the pilot buffer, a delay line of 1,536 symbols, so that by the time a symbol comes out of it the fields on both sides of it have been estimated. A field's phase estimate stands for the middle of its known symbols. The phase is interpolated linearly between the middles of those two fields and the gain between their ends, and the symbol is rotated, scaled and rounded to the 10-bit output with unit radius 256.
 
 The unit follows the slot-synchronous rule. Its inputs ``cl_i``, ``cl_q`` and ``cl_flags`` are stable for the slot, and every output changes only at the edge that ends slot phase 2. The Python class ``PilotPhase`` in ``model/pilot_phase.py`` reproduces every slot bit for bit, including the delay line, the estimator's latency and the hand-over of estimates.
 
@@ -82,12 +82,29 @@ Unwrapping and segment steps
 
 Phases are kept modulo one turn in 16 bits, which is all the interpolation needs, because only the difference between neighbouring fields enters it. The difference to the previous field, delta = (Z - Z_prev) modulo 2^16 read as a signed 16-bit number, is the unwrapped step across the segment and always takes the short way round (at most half a turn).
 
-The data symbols between two fields form a segment. The writer counts them as N (symbols that are neither PILOT nor inside the header window, saturating at 2,047). The per-symbol steps of phase and gain carry 10 fraction bits and are formed by the same divider, with the sign taken off before and put back after (truncation towards zero)::
+The data symbols between two fields form a segment. The writer counts them as N (symbols that are neither PILOT nor inside the header window, saturating at 2,047). A field's phase belongs to the middle of its known symbols. The middle of a pilot block lies 18.5 symbols before the first data symbol after it and 18.5 after the last data symbol before it. A header's phase comes from its SOF, whose middle lies 77.5 symbols before the header's first data symbol and 13.5 after the last data symbol before the header. The phase step therefore spans the symbols between the two middles::
 
-    step_phase = sign(delta) * floor(|delta| 2^10 / (N + 1))      26 bits, modulo 2^26
+    S = N + LEAD(previous field) + TRAIL(this field)
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - LEAD (middle to first data symbol after it, less 0.5)
+     - TRAIL (last data symbol before it to middle, plus 0.5)
+   * - pilot block
+     - 18
+     - 18
+   * - header
+     - 77
+     - 13
+
+For example, S is N + 36 between two pilot blocks, N + 95 from a header to a pilot block and N + 31 from a pilot block to a header. The estimator keeps the kind of the last field that it estimated beside Z_prev. The gain step still spans N + 1 from the end of one field to the start of the next, because the amplitude hardly moves over a segment. The per-symbol steps carry 10 fraction bits and are formed by the same divider, with the sign taken off before and put back after (truncation towards zero)::
+
+    step_phase = sign(delta) * floor(|delta| 2^10 / S)            26 bits, modulo 2^26
     step_gain  = sign(dg)    * floor(|dg| 2^10 / (N + 1))         24 bits, modulo 2^24
 
-where dg = g - g_prev. The field's estimate, its two steps and a tag (below) form a descriptor. It stays in the estimator's result registers until the interpolator's head register is free, so the two registers act as a queue of two. The new Z and g become Z_prev and g_prev.
+where dg = g - g_prev. The field's estimate, its two steps and a tag (below) form a descriptor. It stays in the estimator's result registers until the interpolator's head register is free, so the two registers act as a queue of two. The new Z and g become Z_prev and g_prev, and the field's kind the previous field's kind.
 
 The estimator is a fixed schedule of 108 cycles (36 slots) that starts at the end of the slot with FIELD_LAST: 16 CORDIC cycles, then the gain, gain-step and phase-step divisions of one load cycle and 28 iteration cycles each, and the result is offered at the end of the 36th slot. A FIELD_LAST that arrives while the estimator is busy, or while its last result still waits for the head, clears the sums and the count but starts nothing. In a locked stream this never happens (see below).
 
@@ -149,12 +166,12 @@ Interpolation and correction
 The interpolator keeps a phase accumulator (26 bits, 10 fraction bits, modulo one turn) and a gain accumulator (24 bits, 10 fraction bits, modulo 2^24). The head is the descriptor of the next FIELD_LAST in the read stream. For each word read back:
 
 * A field symbol (PILOT, or inside the header window) loads both accumulators from the head's phase and gain, shifted up by 10, unless its field is already closed. A field counts as closed from the word after a FIELD_LAST until the next data symbol or SOF, which makes the 64 PLS symbols keep the values of their header.
-* A data symbol adds the two step registers. These are loaded with the head's steps when a descriptor moves into the head, so in a locked stream with pilots they are always the head's steps (the next descriptor always waits when the head pops). A pop clears the gain step, and it clears the phase step too when the popped head is the header of a frame without pilots (see the section on pilots off). Otherwise a pop with no descriptor waiting keeps the phase step.
+* A data symbol adds the two step registers, except that the first data symbol after a field adds LEAD + 0.5 phase steps instead of one (18.5 after a pilot block, 77.5 after a header), so that the phase moves on from the field's middle. The interpolator keeps the kind of the last field symbol that it read and whether the last word was a field symbol. In phases 0 and 1 of every slot it forms the slot's phase increment in a register of its own, either the phase step s or, after a field, 16 s + 2 s + (s >> 1) after a pilot block and 64 s + 16 s - 2 s - (s >> 1) after a header, modulo 2^26 with an arithmetic shift, so the accumulator still adds a register in phase 2. The step registers are loaded with the head's steps when a descriptor moves into the head, so in a locked stream with pilots they are always the head's steps (the next descriptor always waits when the head pops). A pop clears the gain step, and it clears the phase step too when the popped head is the header of a frame without pilots (see the section on pilots off). Otherwise a pop with no descriptor waiting keeps the phase step.
 * A word with FIELD_LAST pops the head, but only when the head's tag matches. The tag is the pointer value of the slot after the field's FIELD_LAST was written, which is the pointer value of the slot in which that word reaches the interpolator. A field whose estimate never started therefore pops nothing, and the descriptors stay aligned with the stream.
 
 With an empty head, field symbols leave the accumulators as they are. The header window is 90 symbols long, starting at a symbol with SOF. Writer and reader track it with the same rule, so both agree on N.
 
-So the k-th data symbol of a segment of N gets Z_a + k delta / (N + 1) in effect, and the next field's own symbols get Z_b exactly, which also removes the truncation error of the steps.
+So the k-th data symbol of a segment gets Z_a + (k + LEAD_a - 0.5) delta / S in effect, which is the straight line from the middle of field a to the middle of field b, and field b's own symbols get Z_b exactly, which also removes the truncation error of the steps. A constant residual frequency therefore leaves no phase error at the ends of a segment. The header and pilot symbols keep their own field's phase, so their outer symbols are off by up to 76.5 (PLS symbols) or 17.5 (pilot symbols) times the residual frequency, which their quarter-turn spacing easily bears.
 
 The corrected symbol then leaves in three steps, over five slots (see the latency table):
 
@@ -176,11 +193,11 @@ When the frame synchronizer bridges a missed SOF in lock, the frame keeps its SO
 * The frame mode of the bridged frame cannot come with a descriptor, because its header gives none. At the missed SOF the writer therefore forms the mode from its applied modulation alone, whatever the PILOTS_ON flag, and keeps it in a register of its own. The reader loads its frame mode from that register at the missed SOF, so the 90 symbols of a missed header and the data after it carry the mode of their own frame. Missed SOFs are at least a frame (4,140 symbols) apart, more than the buffer holds, so the register is never overwritten before it is read.
 * At every FIELD_LAST the writer also keeps the mode of its applied modulation, whatever the PILOTS_ON flag, in a second register (the segment mode). When the pop of a pilot field finds no result waiting, the reader loads its frame mode from that register, so the tracker runs from the first data symbol after that field.
 
-Data symbols read before the late descriptor arrives find the head empty, so they too go on with the phase step of the last interpolated segment and the gain of the last field. The interpolated phase of the stretch is therefore the last field's phase plus k times that segment's step, with k counted over the data and missed header symbols since the field, and the gain is the last field's. The first field after the missed SOF loads both accumulators from its own estimate as usual, its mode 0 stops the tracker, and the segments after it are interpolated again.
+Data symbols read before the late descriptor arrives find the head empty, so they too go on with the phase step of the last interpolated segment and the gain of the last field. The interpolated phase of the stretch is therefore the last field's phase plus k + 17.5 times that segment's step, with k counted over the data and missed header symbols since the field, and the gain is the last field's. The first field after the missed SOF loads both accumulators from its own estimate as usual, its mode 0 stops the tracker, and the segments after it are interpolated again.
 
 A pilot field is closed by the next pilot block at most 1,476 symbols later, or by the SOF of the next header at most 1,466 symbols later, so in a stream in lock its successor's descriptor always waits when it pops (the buffer's 1,536 slots less the estimator's 36). A pop of a pilot field that finds no result therefore means that no field follows within the buffer's reach, which is a missed SOF or a loss of lock. The header of a frame with pilots does pop without a result, because its first pilot block closes 1,540 symbols after the SOF field, which is why the rule is kept to pilot fields.
 
-For example, with 16APSK short frames and the SOF of frame 2 missed, the 1,170 data symbols after the second pilot block of frame 1, the 90 header symbols of frame 2 and its first 1,440 data symbols continue the slope between the two pilot blocks of frame 1, and the tracker follows them with 16APSK decisions. Holding the phase instead would be much worse, because the carrier loop leaves a frequency error of about 1e-4 cycles a symbol for the pilot interpolation to remove, which turns the phase by about 100 degrees over such a stretch. The slope alone is not good enough either. The carrier loop changes its frequency word at every pilot field, the last one included, so the slope of the last segment is not the slope of the stretch, and one segment's slope also carries its two estimates' noise over up to 2,970 symbols. In the model test's lock_loss case the slope alone left bridged segments up to 7.9 degrees off, and the tracker brings them within 0.23 degrees (design review G3). A slope filtered over several segments does not help, because the loop's frequency word moves from segment to segment.
+For example, with 16APSK short frames and the SOF of frame 2 missed, the 1,170 data symbols after the second pilot block of frame 1, the 90 header symbols of frame 2 and its first 1,440 data symbols continue the slope between the two pilot blocks of frame 1, and the tracker follows them with 16APSK decisions. Holding the phase instead would be much worse, because the carrier loop leaves a frequency error of about 1e-4 cycles a symbol for the pilot interpolation to remove, which turns the phase by about 100 degrees over such a stretch. The slope alone is not good enough either. The carrier loop changes its frequency word at every pilot field, the last one included, so the slope of the last segment is not the slope of the stretch, and one segment's slope also carries its two estimates' noise over up to 2,970 symbols. In the model test's lock_loss case the slope alone leaves bridged segments up to 9.6 degrees off, and the tracker brings them within 0.25 degrees (design review G3). A slope filtered over several segments does not help, because the loop's frequency word moves from segment to segment.
 
 With pilots off, the steps are zero, so a missed header keeps the phase and gain of the previous header. Its symbols carry a mode other than 0, so the tracker does not restart there and goes on through the missed header and the frame after it, until the next header that was found. It only changes its decisions when the modulation changes at the missed SOF. Keeping the tracker's phase is right here, because it holds all the drift since the last header, and restarting from the header's estimate would lose it.
 
@@ -418,9 +435,9 @@ The unit test in ``tests/units/pilot_phase`` (``run.sh``) builds a stream of ele
      - on
      - found
 
-Frame 4 follows a frame with pilots, the modulation changes at the missed SOF of frame 5, and the pilots go off at the missed SOF of frame 8. The data of frame 6 are sent turned by 30 degrees against its header, so its tracker starts in a wrong lock. The missed SOFs carry random symbols and no KNOWN, FIELD_LAST or REF. The symbols carry a carrier offset of 2e-5 cycles a symbol with Wiener phase noise (7e-4 rad a symbol), an amplitude of 0.78 with a 5% ripple, and noise. The apply strobe comes five slots before each SOF, and the landed modulation already moves on to the next frame's value ten slots after the SOF, before the header closes, so only a correct applied copy gives the right mode. The RTL runs with the kit's SRAM model and is compared with the slot model in every slot, 94,988 slots in all. The script then flips one bit of one expected output, once in the middle of the run and once on the last tracked symbol, and must see the testbench fail both times.
+Frame 4 follows a frame with pilots, the modulation changes at the missed SOF of frame 5, and the pilots go off at the missed SOF of frame 8. The data of frame 6 are sent turned by 30 degrees against its header, so its tracker starts in a wrong lock. The missed SOFs carry random symbols and no KNOWN, FIELD_LAST or REF. The symbols carry a carrier offset of 2e-5 cycles a symbol with Wiener phase noise (7e-4 rad a symbol), an amplitude of 0.78 with a 5% ripple, and noise. The apply strobe comes five slots before each SOF, and the landed modulation already moves on to the next frame's value ten slots after the SOF, before the header closes, so only a correct applied copy gives the right mode. The RTL runs with the kit's SRAM model and is compared with the slot model in every slot, 94,988 slots in all. A second run repeats the frames with the carrier offset at -2e-5 cycles a symbol. The offset gives most segments a phase step of its own sign, and each run fails unless the first data symbol after a pilot block and after a header both see a step of that sign (36 and 5 of them in each run). A run at +2e-5 alone never tries the negative increments. RTL that interpolates from field end to field start differs from the model in 22,648 and 23,316 slots of the two runs. The script then flips one bit of one expected output, once in the middle of the run and once on the last tracked symbol, and must see the testbench fail both times.
 
-The generator also checks the model itself. Over the frames with pilots, the correction applied to each valid symbol is compared with the channel's own phase and amplitude, and it fails above 0.03 rad rms or a 2% radius error (measured 0.012 rad and 0.01% at the default seed 5). The symbols bridged across the missed SOF of the 8PSK frame are checked apart, and they fail above 0.06 rad rms (measured 0.0088 rad, and 0.0079 to 0.0090 rad over seeds 1 to 6). With the last segment's slope alone, before the tracker ran across the stretch, the figure ranged from 0.017 to 0.105 rad over the same seeds, and seeds 5 and 6 exceeded the limit. Over the data symbols of every frame without pilots the phase alone is checked, and it fails above 0.05 rad rms in any frame (measured 0.008 to 0.010 rad). With the tracker's error held at zero the worst frame reaches 1.43 rad, and the RTL then differs from that model in 31,163 slots. In every frame without pilots whose header was found, the interpolated phase of the data symbols (before the tracker) must also stay at the header's phase. In frame 6, from its 2,049th data symbol on, the correction less the 30-degree turn must have a mean within 5 degrees and an rms of at most 0.05 rad (measured +0.08 degrees).
+The generator also checks the model itself. Over the frames with pilots, the correction applied to each valid symbol is compared with the channel's own phase and amplitude, and it fails above 0.03 rad rms or a 2% radius error (measured 0.011 rad and 0.01% at the default seed 5). The symbols bridged across the missed SOF of the 8PSK frame are checked apart, and they fail above 0.06 rad rms (measured 0.0088 rad, and 0.0078 to 0.0091 rad over seeds 1 to 6). With the last segment's slope alone, before the tracker ran across the stretch, the figure ranged from 0.017 to 0.105 rad over the same seeds, and seeds 5 and 6 exceeded the limit. Over the data symbols of every frame without pilots the phase alone is checked, and it fails above 0.05 rad rms in any frame (measured 0.008 to 0.010 rad). With the tracker's error held at zero the worst frame reaches 1.54 rad, and the RTL then differs from that model in 35,652 slots. In every frame without pilots whose header was found, the interpolated phase of the data symbols (before the tracker) must also stay at the header's phase. In frame 6, from its 2,049th data symbol on, the correction less the 30-degree turn must have a mean within 5 degrees and an rms of at most 0.05 rad (measured +0.08 degrees).
 
 The generator's checks fail the model without each of the rules below, and the RTL from before each rule (with the rules above it in the table) differs from the model:
 
@@ -462,6 +479,8 @@ The block model's own test (``model/test_model.py``) runs a QPSK normal frame wi
      - 0.4 degrees
      - 2.1e-3 (AWGN 1.6e-3)
 
+The test also runs ``segment_ends``, QPSK short frames with pilots through the pilot phase model alone, without noise and with a carrier offset of +2e-4 and then -2e-4 cycles a symbol. The mean phase error of the first 8 and of the last 8 data symbols of every segment must stay within 0.3 degrees, which the output's rounding leaves room for (worst measured 0.06 degrees over 36 segments). Segments interpolated from field end to field start fail it with 5.5 degrees after each header, 1.3 degrees next to each pilot block and 0.9 degrees before each header.
+
 The test also runs ``apsk_wrong_lock``, a 16APSK short frame without pilots through the pilot phase model alone, at 13 dB Es/N0, whose data arrive 30 degrees off its header's phase. Every block of 256 data symbols from the 2,049th on must have a mean phase error within 5 degrees (worst measured 1.6 degrees, and 1.3 to 2.2 degrees over four other seeds), and the same frame must fail without the wrong-lock check (30 degrees in every block). At 12 dB the first window still catches the slip for the committed seed, but only in about three windows of four, and at 9 dB the check does not act (see the section on wrong lock in 16APSK).
 
-The same test runs the lock_loss case, 16APSK short frames at 20 dB in which one SOF is faded, two pairs of SOFs are lost and bridged, and a third loss in a row sends the frame synchronizer back to search. The test learns from the frame synchronizer's flags which SOFs were lost. A segment next to a lost SOF (the first data segment of a frame whose SOF was lost, and the last segment before a lost SOF or a loss of lock) is bridged, and like every other segment it is held to a mean phase of 5 degrees. Every frame keeps a data MER within 4 dB of the Es/N0, where a frame with a bridged segment has its MER taken over its other data segments. With the committed seed the worst bridged segment is 0.23 degrees and all 35 checks pass, while the model with the slope alone fails one (7.9 degrees). With the slope alone, six seeds had given the 54 bridged segments an rms mean phase of 5 degrees and a worst of 16 degrees, which the test then allowed with a limit of 20 degrees. Under that limit the model from before design review T1, whose lost header still acted as a known field, failed 16 checks with errors up to 162 degrees.
+The same test runs the lock_loss case, 16APSK short frames at 20 dB in which one SOF is faded, two pairs of SOFs are lost and bridged, and a third loss in a row sends the frame synchronizer back to search. The test learns from the frame synchronizer's flags which SOFs were lost. A segment next to a lost SOF (the first data segment of a frame whose SOF was lost, and the last segment before a lost SOF or a loss of lock) is bridged, and like every other segment it is held to a mean phase of 5 degrees. Every frame keeps a data MER within 4 dB of the Es/N0, where a frame with a bridged segment has its MER taken over its other data segments. With the committed seed the worst bridged segment is 0.25 degrees and all 35 checks pass, while the model with the slope alone fails one (9.6 degrees). With the slope alone, six seeds had given the 54 bridged segments an rms mean phase of 5 degrees and a worst of 16 degrees, which the test then allowed with a limit of 20 degrees. Under that limit the model from before design review T1, whose lost header still acted as a known field, failed 16 checks with errors up to 162 degrees.
