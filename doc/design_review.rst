@@ -15,9 +15,10 @@ frame synchronizer (the fix plan with its RTL and model change, against the requ
 the specification), gave H1 to H7. A sixth independent review, of the compact derivative's
 physical plan (outline, macro places, channels, grid, spare set, clock and reset trees at the
 new density and pin spread, against the requirements, the specification and a first routed
-build of the outline), gave S1 to S14.
-Each
-row gives the failing case, its severity, the fix now in the plan or the reason for none, and the
+build of the outline), gave S1 to S14. A seventh independent review, of the mends of release
+4.0's port defects, the flush with a closed gate, the fine frequency correction's gain and the
+pilot interpolation's anchor points, against the requirements and the plan, gave M1 to M11.
+Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the
 check that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
@@ -37,7 +38,8 @@ check that covers it. Bench runs are named by their plusargs.
        exists.
      - high
      - The header is estimated from its 26 SOF symbols. The longest span is then 1,476 symbols,
-       which leaves 60 symbols for the estimate.
+       which leaves 60 symbols for the estimate. The field-middle anchoring made after release 4.0 needs
+       the same descriptor at the same symbol, so the span and the schedule stay (M9).
      - bench ``test=psk8_normal``, and the model's test against the floating-point reference
    * - R2
      - The core runs at exactly 45.000 Msym/s and the input has no back-pressure. A sample clock
@@ -125,8 +127,11 @@ check that covers it. Bench runs are named by their plusargs.
        and after the restart it reads stale words and sends them as symbols.
      - high
      - A flush is a request/acknowledge exchange with both sides, both blocked until both have
-       cleared their pointers. A stopped side clears its pointer on restart before any transfer.
-     - bench ``test=clock_stop``, ``test=soft_reset_sclk`` and ``test=soft_reset_dclk``
+       cleared their pointers. A side whose gate is closed while its stop bit is set counts as
+       blocked, so the open side clears at once. The stopped side clears its pointer on restart
+       before any transfer, and only then does the flush end.
+     - bench ``test=clock_stop``, ``test=soft_reset_sclk`` and ``test=soft_reset_dclk``, and the
+       infrastructure unit test's ``closed_decoder`` and ``stop_and_reset``
    * - D3
      - An SCLK or DCLK soft reset removes symbols from a FIFO while the frame counters run on,
        so the slot and pilot positions, or the decoder's frame, no longer match the stream.
@@ -170,8 +175,9 @@ check that covers it. Bench runs are named by their plusargs.
      - A flush that clears both pointers in one step lets the side that is still running see the
        other pointer jump, and read or overwrite words that are not there.
      - medium
-     - Two-step flush: both sides block and acknowledge, then clear and acknowledge. A soft
-       reset never resets a pointer.
+     - Two-step flush: both sides block and acknowledge, then clear and acknowledge. A side
+       behind a closed gate is taken as blocked without its acknowledge, since it cannot move
+       until its gate reopens (M4). A soft reset never resets a pointer.
      - bench ``test=soft_reset_sclk``, ``test=soft_reset_cclk``, ``test=soft_reset_dclk``, and
        the infrastructure unit test
    * - F3
@@ -218,9 +224,14 @@ check that covers it. Bench runs are named by their plusargs.
        input FIFO overflows and the frame synchronizer searches again.
      - medium
      - Once the CCLK side has cleared, the core runs slots and discards while the output flush
-       waits, and output resumes at the first frame start after the flush ends.
+       waits, and output resumes at the first frame start after the flush ends. Up to release
+       4.0 the CCLK side never cleared while the DCLK gate was closed, so a DCLK or CCLK soft
+       reset during a DCLK stop still overflowed the input FIFO. Now a closed DCLK
+       gate counts as blocked and the CCLK side clears at once, except in the window of M5.
      - bench ``test=soft_reset_dclk`` (DCLK soft reset held 20 us at 30 Mbaud, ``STICKY[0]``
-       clear, still locked, output equal to the model from the next frame start)
+       clear, still locked, output equal to the model from the next frame start), and the
+       infrastructure unit test's ``closed_decoder`` (DCLK stopped 1,400 samples, with the pin
+       toggling and with the source stopped)
    * - F9
      - An overflow or soft reset that arrives while the flush controller cannot raise a new
        request, because the last flush is still closing, could be lost.
@@ -325,7 +336,8 @@ check that covers it. Bench runs are named by their plusargs.
        to 0.0090 rad over seeds 1 to 6, against 0.105 and 0.017 to 0.105 rad before (seeds 5 and
        6 failed), and the RTL from before differs in 5,806 slots. ``make model-test`` holds the
        lock_loss case's bridged segments to the normal 5-degree limit (worst 0.23 degrees, 7.9
-       before). Closed.
+       before). With the field-middle anchoring made after release 4.0 the unit test gives 0.0078 to
+       0.0091 rad over seeds 1 to 6 and the lock_loss case 0.25 degrees at worst. Closed.
    * - G4
      - A frame without pilots after a frame with pilots kept the slope of the last pilot
        segment until the next header's descriptor arrived, then dropped it in mid-frame.
@@ -660,3 +672,131 @@ check that covers it. Bench runs are named by their plusargs.
      - The floorplan section gives the reason for the utilization, and the spare section says
        what the spares are for and that the size figures count them apart.
      - specification
+   * - M1
+     - A read whose setup phase ends while the register file is in reset waits with
+       ``apb_pready`` at 0, then completes at the third ``pclk`` edge after ``rst_n`` rises with
+       ``apb_prdata`` at 0, because the read data loads only at the end of a setup phase. The
+       master takes a value that no register held. A copy of the port test that reads
+       FREQ_AVERAGE (reset value 0x10) instead of writing got 0x00000000 with ``rst_n`` rising 0,
+       1 and 8 edges into the transfer. The interface states the behaviour, but a transfer that
+       the block holds through its reset should return the register.
+     - medium
+     - Open. The register file could load ``apb_prdata`` in the first access cycle after the
+       release as well, or hold ``apb_pready`` low one more cycle and load it then.
+     - none. The port test covers writes in reset only.
+   * - M2
+     - ``apb_pready`` is the PCLK reset synchronizer's output, so it falls as soon as ``rst_n``
+       asserts, at any point of a ``pclk`` cycle. A master that is not reset by the same
+       ``rst_n`` samples it as an asynchronous input during an access in flight.
+     - low
+     - None in the design. The chip has one reset, and the integration notes should say that the
+       APB master must be reset with ``rst_n`` or make no access while it may assert. Open in
+       the integration notes.
+     - none
+   * - M3
+     - Spectral inversion of a Q sample of -128.
+     - none
+     - Holds. The RTL and the model both give +127, every other value is negated exactly, and the
+       comparison sits behind the pin register on the SCLK capture path.
+     - port unit test ``tb_sample_capture`` (all 256 Q values), which fails on release 4.0
+   * - M4
+     - Races of the flush with a closed gate. With both sides of one FIFO stopped the clear
+       request rises one PCLK cycle after the block request, and the stop bit may clear at that
+       same edge. The block then leads the restart by 20 ns less the 5 ns crossing bound, more
+       than one period of the slowest side (SCLK, 11.1 ns), so the side's ungated synchronizer
+       holds the block no later than the stop release, and the side is blocked from its first
+       gated edge. A clear seen together with the block waits for the registered block
+       acknowledge. If a stop is set again while CLOCK_STATUS still shows the last closing, the
+       running side counts as blocked, but it sees the block 2 or 3 of its cycles after the
+       request, long before the other side's cleared pointer. A chip reset during a flush resets
+       the controller and both sides, and a soft reset together with a stop holds the flush in
+       its clear step as before.
+     - none
+     - Holds (derived from the RTL and the crossing bound).
+     - infrastructure unit test ``closed_decoder`` and ``stop_and_reset``. No test stops both
+       sides of one FIFO during a flush or sets a stop again within the status lag.
+   * - M5
+     - A side that is stopped again within a few of its cycles after a flush ends keeps its block
+       and clear acknowledges at 1 on its gated clock. The flush controller starts no new flush
+       until all four acknowledges have fallen, so a CCLK or DCLK soft reset during that DCLK stop
+       waits for the restart, the CCLK side does not clear at once, and the core stalls until the
+       input FIFO overflows and the frame synchronizer searches, as before the mend.
+     - low
+     - Open. Counting a stopped side as released needs care, because its stale acknowledges
+       must not count as the next flush's clear.
+     - none
+   * - M6
+     - The fine correction now enters the loop at a sixteenth, where the plan has the estimate
+       correct the frequency word. Pull-in grows from 1 estimate to 15 at 1e-3 cycle per symbol
+       and to 29 at 3e-3 (carrier loop document, block model at 20 dB), each estimate about
+       28,000 symbols, so 1e-3 costs about 420,000 symbols (9 ms at 45 Mbaud) of wrong frames
+       while STATUS reports lock, and the same again after every CCLK soft reset, which clears the
+       integrator.
+       Beyond the correction's limit of 32,767 units each estimate moves the word by only 2,048.
+       A recurrence of the loop's integral path and the clipped correction, which gives 18, 27
+       and 33 estimates where the document measured 15, 23 and 29, needs about 66 from 0.01 and
+       147 from 0.05 cycle per symbol, against 5 and 22 with the whole correction (1.8 and 4.1
+       million symbols, 41 and 92 ms at 45 Mbaud, derived and not simulated).
+     - medium
+     - Open. The gain could be scheduled, the whole correction while it lies well beyond the
+       estimate's jitter or is saturated and a sixteenth once the loop has settled. The interface
+       should give the acquisition time against the offset either way.
+     - carrier unit test (pull-in from 1e-3 over 16 frames), and the table in the carrier loop
+       document
+   * - M7
+     - The model test's check of the mean frequency error after the fine corrections is now a
+       listed miss in both cases that reach two corrections (psk8_normal -1.35e-4 and
+       fine_frequency -1.65e-4 against 5.3e-5), and no other case gets two. No check of the model
+       now holds the fine estimator to the true frequency, so a scale error of the estimator that
+       the model shares with the RTL would pass. The low-noise checks at 11 and 8 dB judge symbol
+       errors, which such an error leaves alone, since it only changes the loop's gain of 1/16.
+     - medium
+     - Open. The check could compare each correction with the loop's residual frequency at its
+       strobe, or the fine_frequency case could run for about 21 estimates, which take 2e-4 to
+       5.3e-5 at gain 1/16.
+     - ``make model-test``: 367 passed, 0 failed, 2 listed misses
+   * - M8
+     - At the reset CARRIER_GAIN shifts (6 and 10) the loop still leaves more than half a cycle
+       between neighbouring fields at low Es/N0, 2 of 1,714 steps at 5 dB with the largest at 0.54
+       cycle (carrier loop document), and each such step turns a whole segment of up to 1,440 data
+       symbols. The sixteenth removes the estimator's share only, since below about 8 dB the
+       proportional path gives most of the error. QPSK is supported from -2.35 dB and 8PSK from
+       5.5 dB. With both shifts at 15 no step passed 0.33 cycle at -2.35 dB.
+     - medium
+     - Open. The interface gives no CARRIER_GAIN setting for low Es/N0, and should, or the reset
+       shifts should change.
+     - none. The low-noise checks run at 11 and 8 dB only.
+   * - M9
+     - Arithmetic and latency of the field-middle anchoring. The spans are 1,440 + 77 + 18 =
+       1,535 from a header to the first pilot field, 1,476 between pilot fields and at most
+       1,471 from a pilot field to a header. No span is below 121, that of a single data slot
+       before a header. The step
+       is then at most 2^25 / 121, about 277,000, and 77.5 steps stay below 2^25, so neither the
+       shift-and-add nor the 26-bit accumulator overflows, and the accumulator holds one turn
+       anyway. For an odd step the 77.5 steps round up and the 18.5 steps down by half an LSB,
+       the same in RTL and model. A data count saturates at 2,047, which only a bridged stretch reaches, and that
+       stretch keeps the last step. The interpolator needs the next field's step at the first
+       data symbol after a field, as before, so the descriptor schedule and the 1,476-symbol
+       span of R1 stay. The gain still steps from the field's end over N + 1, at most 77.5
+       symbols off its middle, which moves the gain by a negligible amount.
+     - none
+     - Holds.
+     - pilot phase unit test (94,988 slots at +2e-5 and -2e-5, first steps of both signs after
+       both kinds of field), the model's ``segment_ends`` check (0.06 degrees at worst against
+       5.5 before), bench ``test=overflow`` and ``test=soft_reset_sclk``
+   * - M10
+     - The carrier loop document gives the pilot phase unwrap range as half a cycle in 1,476
+       symbols (5,680 units). The estimates of a header and of the first pilot field after it lie
+       1,535 symbols apart, so the range there is 0.5 / 1,535 cycle per symbol, 5,465 units, about
+       4% less. The change did not make this, but its reasoning rests on the figure.
+     - low
+     - Open in the carrier loop document.
+     - none
+   * - M11
+     - The mends add logic to CCLK paths that have not been synthesized: the three-term divisor
+       sum in front of the pilot phase divider, and the shifts, adds and multiplexer of the
+       interpolator's increment register. The slack of these paths is unmeasured.
+     - low
+     - Open until the next synthesis. Neither path adds a cycle, and sign-off setup at both
+       corners will show them.
+     - sign-off setup at both corners (not run for these changes)
