@@ -681,17 +681,19 @@ check that covers it. Bench runs are named by their plusargs.
        1 and 8 edges into the transfer. The interface states the behaviour, but a transfer that
        the block holds through its reset should return the register.
      - medium
-     - Open. The register file could load ``apb_prdata`` in the first access cycle after the
-       release as well, or hold ``apb_pready`` low one more cycle and load it then.
+     - Open. The read data flops are held in reset up to the second edge, so they can load the
+       register no earlier than that edge, one cycle after the transfer has completed, and a
+       further cycle of ``apb_pready`` at 0 would be a wait state, which the interface rules out
+       from the second edge on. The interface and the integration notes tell the master to
+       repeat such a read.
      - none. The port test covers writes in reset only.
    * - M2
      - ``apb_pready`` is the PCLK reset synchronizer's output, so it falls as soon as ``rst_n``
        asserts, at any point of a ``pclk`` cycle. A master that is not reset by the same
        ``rst_n`` samples it as an asynchronous input during an access in flight.
      - low
-     - None in the design. The chip has one reset, and the integration notes should say that the
-       APB master must be reset with ``rst_n`` or make no access while it may assert. Open in
-       the integration notes.
+     - None in the design. The chip has one reset, and the integration notes say that the APB
+       master must be reset with ``rst_n`` or make no access while it may be asserted.
      - none
    * - M3
      - Spectral inversion of a Q sample of -128.
@@ -790,7 +792,7 @@ check that covers it. Bench runs are named by their plusargs.
        1,535 symbols apart, so the range there is 0.5 / 1,535 cycle per symbol, 5,465 units, about
        4% less. The change did not make this, but its reasoning rests on the figure.
      - low
-     - Open in the carrier loop document.
+     - The carrier loop document gives 5,465 units.
      - none
    * - M11
      - The mends add logic to CCLK paths that have not been synthesized: the three-term divisor

@@ -173,6 +173,11 @@ reset flops need 0.18 to 0.85 ns of pulse at the slow corner, and the 20 ns let 
 trees settle. Each domain releases it through a two-stage synchronizer on its own clock, on the
 second rising edge after ``rst_n`` rises (the third when the release falls in the first edge's
 recovery window), and SOFT_RESET holds the SCLK, CCLK or DCLK domain in reset on its own.
+``apb_pready`` is the PCLK domain's released reset, so it falls as soon as ``rst_n`` is
+asserted, at any point of a ``pclk`` cycle. The APB master must therefore be reset by the same
+``rst_n``, or make no access while it may be asserted. A read whose setup phase falls before the
+register file leaves reset completes afterwards with ``apb_prdata`` at 0, so such a read must be
+repeated.
 CLOCK_STOP stops those three domains at their root gates, and a CCLK restart shows its first
 symbol within 32 CCLK cycles. The note "Reset and clock stop at the chip level" is the page
 that the chip's top-level owner needs: the release latencies, what each soft reset flushes, the
@@ -399,83 +404,83 @@ tables passes, and ``make port-timing`` fails on any row that misses its budget.
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - setup
-     - -0.757
-     - -0.474
-     - -0.339
+     - -0.751
+     - -0.473
+     - -0.329
      - input 4.4 of 10
-     - 3.760 (slow)
+     - 3.837 (slow)
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - hold
-     - 1.345
+     - 1.337
      - 0.836
-     - 0.574
+     - 0.565
      - input min 0
-     - 0.250 (fast)
+     - 0.224 (fast)
    * - ``sym_ready``
      - ``dclk``
      - setup
-     - -0.134
-     - -0.091
-     - -0.087
+     - 0.109
+     - 0.051
+     - 0.011
      - input 3.6 of 8
-     - 2.018 (slow)
+     - 1.827 (slow)
    * - ``sym_ready``
      - ``dclk``
      - hold
-     - 1.317
-     - 0.839
-     - 0.582
+     - 1.066
+     - 0.679
+     - 0.464
      - input min 0
-     - 0.247 (fast)
+     - 0.331 (fast)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output
-     - 3.425
-     - 2.147
-     - 1.440
+     - 3.319
+     - 2.087
+     - 1.401
      - output 3.6 of 8
-     - 2.793 (slow)
+     - 2.821 (slow)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output, min
-     - 2.956
-     - 1.861
-     - 1.251
+     - 2.906
+     - 1.819
+     - 1.215
      - output min 0
-     - 0.216 (fast)
+     - 0.210 (fast)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - setup
-     - 1.431
-     - 0.778
-     - 0.435
+     - 1.747
+     - 1.000
+     - 0.576
      - input 10 of 20
-     - 5.684 (slow)
+     - 5.435 (slow)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - hold
-     - 1.349
-     - 0.871
-     - 0.611
+     - 1.306
+     - 0.821
+     - 0.591
      - input min 0
-     - 0.269 (fast)
-   * - ``apb_prdata``
+     - 0.276 (fast)
+   * - ``apb_prdata``, ``apb_pready``
      - ``pclk``
      - clock to output
-     - 3.371
-     - 2.121
-     - 1.427
+     - 3.688
+     - 2.301
+     - 1.527
      - output 10 of 20
-     - 8.215 (slow)
-   * - ``apb_prdata``
+     - 7.838 (slow)
+   * - ``apb_prdata``, ``apb_pready``
      - ``pclk``
      - clock to output, min
-     - 3.036
-     - 1.900
-     - 1.269
+     - 2.915
+     - 1.829
+     - 1.234
      - output min 0
-     - 0.243 (fast)
+     - 0.224 (fast)
 
 .. list-table:: Shift mode
    :header-rows: 1
@@ -491,83 +496,83 @@ tables passes, and ``make port-timing`` fails on any row that misses its budget.
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - -0.506
-     - -0.371
-     - -0.295
+     - -0.327
+     - -0.264
+     - -0.205
      - input 10 of 40
-     - 27.134 (slow)
+     - 26.952 (slow)
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.303
-     - 0.825
-     - 0.559
+     - 1.214
+     - 0.783
+     - 0.539
      - input min 0
-     - 0.164 (fast)
+     - 0.189 (fast)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 5.320
-     - 3.289
-     - 2.088
+     - 5.738
+     - 3.441
+     - 2.176
      - input 10 of 40
-     - 21.308 (slow)
+     - 20.943 (slow)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.306
-     - 0.823
-     - 0.562
+     - 1.067
+     - 0.689
+     - 0.468
      - input min 0
-     - 0.317 (fast)
+     - 0.247 (fast)
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 5.151
-     - 3.073
-     - 1.864
+     - 4.685
+     - 2.821
+     - 1.715
      - input 10 of 40
-     - 21.476 (slow)
+     - 21.934 (slow)
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 0.560
-     - 0.391
-     - 0.306
+     - 0.718
+     - 0.465
+     - 0.330
      - input min 0
-     - 0.518 (fast)
+     - 0.466 (fast)
    * - ``rst_n``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 3.894
-     - 2.398
-     - 1.536
+     - 3.788
+     - 2.313
+     - 1.461
      - input 10 of 40
-     - 22.734 (slow)
+     - 22.893 (slow)
    * - ``rst_n``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.325
-     - 0.833
-     - 0.559
+     - 1.276
+     - 0.813
+     - 0.566
      - input min 0
-     - 0.289 (fast)
+     - 0.245 (fast)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output
-     - 4.378
-     - 2.683
-     - 1.730
+     - 3.950
+     - 2.415
+     - 1.574
      - output 10 of 40
-     - 26.480 (slow)
+     - 26.829 (slow)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output, min
-     - 2.709
-     - 1.701
-     - 1.128
+     - 2.673
+     - 1.695
+     - 1.130
      - output min 0
-     - 0.142 (fast)
+     - 0.167 (fast)
 
 .. list-table:: Clock insertion, earliest to latest register
    :header-rows: 1
@@ -577,21 +582,21 @@ tables passes, and ``make port-timing`` fails on any row that misses its budget.
      - typ (ns)
      - fast (ns)
    * - ``cclk``
-     - 1.841 to 2.172
-     - 1.164 to 1.392
-     - 0.772 to 0.935
+     - 1.778 to 2.119
+     - 1.137 to 1.360
+     - 0.764 to 0.913
    * - ``sclk``
-     - 2.069 to 2.263
-     - 1.297 to 1.432
-     - 0.874 to 0.977
+     - 1.965 to 2.181
+     - 1.236 to 1.382
+     - 0.839 to 0.936
    * - ``dclk``
-     - 2.058 to 2.277
-     - 1.300 to 1.450
-     - 0.879 to 0.985
+     - 1.980 to 2.224
+     - 1.250 to 1.405
+     - 0.846 to 0.954
    * - ``pclk``
-     - 2.186 to 2.284
-     - 1.378 to 1.444
-     - 0.930 to 0.976
+     - 2.127 to 2.218
+     - 1.346 to 1.406
+     - 0.917 to 0.960
 
 .. end of port timing tables
 

@@ -373,8 +373,9 @@ every access completes with ``apb_pready`` at 1 in its access phase, so there ar
 and ``apb_pslverr`` is always 0. While the register file is in reset, up to the second ``pclk``
 edge after ``rst_n`` rises, ``apb_pready`` is 0 and an access waits in its access phase. A write
 then completes and takes effect at the third edge. A read whose setup phase ended before that
-edge returns 0, because ``apb_prdata`` loads only at the end of a setup phase. Unmapped addresses read 0 and ignore writes. Writes to read-only
-registers have no effect. Bits that a register does not define read 0. The registers themselves
+edge returns 0, because ``apb_prdata`` loads only at the end of a setup phase, and must be
+repeated. Unmapped addresses read 0 and ignore writes. Writes to read-only registers have no
+effect. Bits that a register does not define read 0. The registers themselves
 sit in the PCLK domain and are reset by ``rst_n`` alone.
 
 .. list-table::

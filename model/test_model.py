@@ -76,7 +76,7 @@ WRONG_LOCK_TAIL = 1600
 # QPSK 1/2 short frames with pilots at roll-off 0.35 and the reset gains and FREQ_AVERAGE, with no
 # carrier or clock offset. At 11 dB a 16-field window at 8 lags jitters by about 2,800 frequency
 # word units rms, and a correction taken whole can carry the loop past the pilot phase
-# estimator's unwrap range (5,680 units), which turns every segment up to the next estimate by a
+# estimator's unwrap range (5,465 units), which turns every segment up to the next estimate by a
 # whole cycle. Every frame must decide its data within twice the AWGN symbol error rate of a
 # channel 1 dB worse, where such a segment alone gives 10% or more.
 FINE_NOISE_RUNS = ((11.0, 14), (8.0, 2))

@@ -142,8 +142,9 @@ Since a correction enters at a sixteenth of its value, the estimator and the int
 form a first-order frequency-locked loop of gain 1/16. We take only that part because a
 single estimate is noisy. At 8 lags and 16 fields it jitters by about 2,800 word units rms
 at 11 dB Es/N0, with single values beyond 7,000, while the pilot phase estimator unwraps
-the phase between neighbouring fields only when the loop leaves less than half a cycle in
-1,476 symbols, which is 5,680 units. Taken whole, such an estimate would carry the loop
+the phase between neighbouring fields only when the loop leaves less than half a cycle
+between their middles. The longest such span, from a header's SOF to the first pilot field,
+is 1,535 symbols, so the range is 5,465 units. Taken whole, such an estimate would carry the loop
 past that range, and every segment up to the next estimate would turn by a whole cycle. At
 gain 1/16 the estimate's noise reaches the word at about sqrt(1/31) of its rms.
 
