@@ -799,6 +799,6 @@ check that covers it. Bench runs are named by their plusargs.
        sum in front of the pilot phase divider, and the shifts, adds and multiplexer of the
        interpolator's increment register. The slack of these paths is unmeasured.
      - low
-     - Open until the next synthesis. Neither path adds a cycle, and sign-off setup at both
-       corners will show them.
-     - sign-off setup at both corners (not run for these changes)
+     - None needed. The layout of run 40 meets setup with +0.647 ns at the slow corner (sign-off,
+       CCLK at 6.667 ns), against +0.578 ns in release 4.0.
+     - sign-off setup at both corners (run 40)
