@@ -1,19 +1,23 @@
 Integration notes
 =================
 
-Maloja-SYNC goes into the chip as one hard block, ``maloja_sync``. This is release 4.0,
-the compact derivative: release 3.1's function, ports, memories and clocks at the
-150 MHz grade on a die of 1,657.44 by 1,054.62 um (1,747,970 um2), with an outline derived from
-the frozen netlist, a new macro arrangement and a spare cell set. The sample pins are on the
-west edge, the symbol pins on the east edge, and the register bus, clocks, reset and scan pins
-on the south edge. What happens at the ports and registers is specified in the interface
-specification. What the chip must give the reset and how it stops and restarts the clocks are
-summarized, with their figures, in the note "Reset and clock stop at the chip level".
+Maloja-SYNC goes into the chip as one hard block, ``maloja_sync``. This is release 4.1, release
+4.0 with the mends made since (the APB and sample port mends among them), synthesized, placed
+and routed again from the RTL on the same die of 1,657.44 by 1,054.62 um (1,747,970 um2) with
+the same pins. Release 4.0, the compact derivative, brought release 3.1's function, ports,
+memories and clocks at the 150 MHz grade onto this outline, which was derived from the frozen
+netlist, with a new macro arrangement and a spare cell set. The sample pins are on the west
+edge, the symbol pins on the east edge, and the register bus, clocks, reset and scan pins on the
+south edge. What happens at the ports and registers is specified in the interface specification.
+What the chip must give the reset and how it stops and restarts the clocks are summarized, with
+their figures, in the note "Reset and clock stop at the chip level".
 
-Each pin keeps its edge, its order and its spacing from release 3.1, but the groups have moved
-with the macros, so the derivative is not a drop-in replacement for any earlier release. The
-chip must take the new outline and pin positions from the LEF. The spans below are read from
-the routed DEF, and the exact positions are in ``flow/pin_positions.tcl``.
+The die and every pin position of run 40's routed DEF are those of release 4.0, so release 4.1
+takes release 4.0's place in the chip, with new timing models. Each pin keeps its edge, its
+order and its spacing from release 3.1, but the groups have moved with the macros, so neither
+4.0 nor 4.1 is a drop-in replacement for release 3.1 or an earlier one. The chip takes the outline and pin
+positions from the LEF. The spans below are read from the routed DEF, and the exact positions
+are in ``flow/pin_positions.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -35,15 +39,15 @@ the routed DEF, and the exact positions are in ``flow/pin_positions.tcl``.
      - Metal2
      - x = 40.8 to 61.0 um and 238.1 to 337.0 um
 
-Unless a section names another build, the figures below are those of the derivative's routed
-build of run 37, the sign-off run with ``--record`` on commit b167cfd, together with the
-project's own checks, the hand-off views and the timed simulation on the same build. Release
-3.1's figures are in the release notes, section Release 3.1. Sign-off reads the flow platform's
-Liberty views and extracts its own parasitics, while the flow's reports, the hand-off models, the
-clock tree report and the timed simulation read the kit's newer views (see the specification,
-section 150 MHz speed grade). Sign-off's worst setup slack of run 37 is +0.578 ns at the slow
-corner, where the flow's own routed report gives +0.328 ns, and its worst hold slack is
-+0.110 ns at the fast corner against the flow's +0.102 ns.
+Unless a section names another build, the figures below are those of release 4.1's routed build
+of run 40, the sign-off run with ``--record`` on commit 1f47dc8, together with the project's own
+checks, the hand-off views and the timed simulation on the same build. Release 4.0's figures are
+in the release notes, section Release 4.0. Sign-off reads the flow platform's Liberty views and
+extracts its own parasitics, while the flow's reports, the hand-off models, the clock tree
+report and the timed simulation read the kit's newer views (see the specification, section
+150 MHz speed grade). Sign-off's worst setup slack of run 40 is +0.647 ns at the slow corner, where
+the flow's own routed report gives +0.288 ns, and its worst hold slack is +0.106 ns at the fast
+corner against the flow's +0.101 ns in the functional mode (+0.084 ns in shift mode).
 
 Clocks
 ------
@@ -52,7 +56,7 @@ The four functional clocks are asynchronous to each other, and the block needs n
 between them. Each clock's jitter and the chip's distribution uncertainty must fit in the
 block's uncertainty budget below. The clock gates are latch-based cells that remove whole pulses
 and never shorten one, so logically a gated clock keeps the source's duty cycle. The trees and
-gates rise and fall at different speeds, though, and at the slow corner they take up to 0.176 ns
+gates rise and fall at different speeds, though, and at the slow corner they take up to 0.173 ns
 off the high phase of CCLK's fine gates (see `Reset and clock stop`_). To keep 45% of the period
 in each phase at every gate, CCLK's high phase must be at least 47.7% of its period (3.18 ns)
 and its low phase at least 45%. SCLK and DCLK lose a little of their low phase instead, so their
@@ -96,49 +100,58 @@ In shift mode one tester clock of 40 ns drives all four clock pins. Every scan c
 within one domain, so the four pins need not be balanced against each other.
 
 The clock tree report (``make clock-tree-report``) measures each domain's tree on the routed
-database of run 37's build, with the 69 spare flops left out. Insertion is the mean arrival at
-the domain's flops, and skew is the spread from the earliest to the latest flop.
+database of run 40's build, at its flops and at the SRAM clock pins that it reaches (a dual-port
+SRAM's pin counts under the clock that drives it), with the 69 spare flops left out. Insertion
+is the mean arrival at those pins, and skew is the spread from the earliest to the latest.
 
 .. list-table::
    :header-rows: 1
 
    * - domain
      - flops
+     - SRAM clock pins
      - insertion, slow
      - skew, slow
      - insertion, fast
      - skew, fast
    * - CCLK
-     - 4,974
-     - 2.077 ns
-     - 0.120 ns
-     - 0.927 ns
-     - 0.069 ns
+     - 5,003
+     - 8
+     - 1.983 ns
+     - 0.314 ns
+     - 0.899 ns
+     - 0.124 ns
    * - SCLK
      - 127
-     - 2.198 ns
-     - 0.027 ns
-     - 0.949 ns
-     - 0.020 ns
+     - 1
+     - 2.104 ns
+     - 0.186 ns
+     - 0.908 ns
+     - 0.080 ns
    * - DCLK
      - 123
-     - 2.189 ns
-     - 0.068 ns
-     - 0.950 ns
-     - 0.035 ns
+     - 1
+     - 2.134 ns
+     - 0.215 ns
+     - 0.931 ns
+     - 0.088 ns
    * - PCLK
      - 312
-     - 2.181 ns
-     - 0.063 ns
-     - 0.956 ns
-     - 0.023 ns
+     - 0
+     - 2.142 ns
+     - 0.047 ns
+     - 0.929 ns
+     - 0.019 ns
 
-The latest flop of any domain sees its clock 2.224 ns after the pin at the slow corner (DCLK).
-The frequency estimator's lags sit behind a gate of their own below the core gate, and the
-tree builder balances that branch with the others. The core tree has 12 to 15 levels, two more
-than release 3.1's 10 to 13, and the header check's flip-flops are part of it from synthesis
-on rather than hung on by an ECO. The clock tree stage then puts a chain of buffers after each
-of the other three clock pins to bring its mean arrival to the core tree's:
+The latest pin of any domain sees its clock 2.169 ns after the block's pin at the slow corner
+(PCLK). The SRAM clock pins are the earliest of their domains and set the skew. CCLK reaches its
+eight between 1.750 and 1.907 ns at the slow corner, against 2.064 ns for its latest flop, and
+SCLK and DCLK reach their FIFO's pin at 1.942 and 1.947 ns. The frequency estimator's lags sit
+behind a gate of their own below the core gate, and the tree builder balances that branch with
+the others. The core tree has 10 to 14 levels (release 4.0: 12 to 15, release 3.1: 10 to 13),
+and the header check's flip-flops are part of it from synthesis on rather than hung on by an
+ECO. The clock tree stage then puts a chain of buffers after each of the other three clock pins
+to bring its mean arrival to the core tree's:
 
 .. list-table::
    :header-rows: 1
@@ -148,21 +161,21 @@ of the other three clock pins to bring its mean arrival to the core tree's:
      - mean arrival without the chain
      - mean arrival with the chain
    * - SCLK
-     - 10
-     - 1.306 ns
-     - 2.314 ns
-   * - DCLK
      - 9
-     - 1.384 ns
-     - 2.290 ns
+     - 1.287 ns
+     - 2.229 ns
+   * - DCLK
+     - 10
+     - 1.236 ns
+     - 2.272 ns
    * - PCLK
-     - 13
-     - 0.871 ns
-     - 2.276 ns
+     - 15
+     - 0.702 ns
+     - 2.268 ns
 
-These are the clock tree stage's own figures, with the wires estimated from the placement,
-against 2.283 ns for the core tree. Sign-off finds every port register within 0.043 ns of its
-domain's mean arrival in the functional mode (run 37).
+These are the clock tree stage's own figures of run 40, with the wires estimated from the
+placement, against 2.232 ns for the core tree. Sign-off finds every port register within
+0.050 ns of its domain's mean arrival in the functional mode (run 40).
 
 Reset and clock stop
 --------------------
@@ -198,11 +211,11 @@ the next symbol is one that the port presents, DCLK runs, ``sym_ready`` is 1 and
 waiting. It counts from the ``pclk`` edge that completes the write of 0 to ``CLOCK_STOP[1]``.
 
 The recovery and removal slack of each reset tree, from the sign-off timer's per-endpoint
-slacks of run 37, is below.
+slacks of run 40, is below.
 
 .. reset slack table
 
-.. Generated by scripts/reset_slack.py from build/signoff/record.
+.. Generated by scripts/reset_slack.py from build/signoff/full.
    Run the sign-off timing and the script again instead of editing this table.
 
 .. list-table::
@@ -215,35 +228,35 @@ slacks of run 37, is below.
      - shift recovery, slow (ns)
      - shift removal, fast (ns)
    * - CCLK synchronizer to the CCLK tree
-     - 4,972
-     - 1.375
-     - 0.303
-     - 23.102
-     - 0.718
+     - 5,001
+     - 1.669
+     - 0.306
+     - 23.321
+     - 0.701
    * - SCLK synchronizer to the SCLK tree
      - 125
-     - 5.939
-     - 0.310
-     - 25.223
-     - 0.370
+     - 5.199
+     - 0.301
+     - 24.238
+     - 0.372
    * - DCLK synchronizer to the DCLK tree
      - 121
-     - 4.209
-     - 0.419
-     - 23.950
-     - 0.844
+     - 4.490
+     - 0.320
+     - 24.536
+     - 0.570
    * - PCLK synchronizer to the PCLK tree
      - 310
-     - 15.172
-     - 0.314
-     - 24.147
-     - 0.346
+     - 16.576
+     - 0.411
+     - 26.140
+     - 0.220
    * - ``rst_n`` into the four synchronizers
      - 8
-     - 3.138
+     - 3.352
      - not timed
-     - 26.819
-     - 0.245
+     - 27.084
+     - 0.222
 
 .. end of reset slack table
 
@@ -253,7 +266,7 @@ monitor on every clock gate that fails on any gated phase shorter than 45% of it
 below a root gate is judged against the shortest period at its own input, and the run fails if
 the lag gate or the fine gates never pulse. That netlist runs without cell delays, so its phases
 show the gates' logic only. ``make reset-sim`` runs the four-state reset simulation on the same
-netlist. Both were run on the RTL and on the routed netlist of run 37's build:
+netlist. Both were run on the RTL and on the routed netlist of run 40's build:
 
 .. list-table::
    :header-rows: 1
@@ -274,13 +287,13 @@ netlist. Both were run on the RTL and on the routed netlist of run 37's build:
      - none
      - none
 
-Release 3.1 gave the same figures.
+Releases 3.1 and 4.0 gave the same figures.
 
-``make timed-sim`` runs the same clock-stop run on the routed netlist with the slow and the
-fast corner's delays, from 50% sources. It restarts within 14 cycles at both corners, and the
-shortest gated phase is 47.4% of the period at the slow corner and 49.1% at the fast one, both
-at the fine gates (release 3.1: 46.9% and 48.9%). The shortest phases at the slow corner, where
-every gate fares worst, are these:
+``make timed-sim`` runs the same clock-stop run on the routed netlist with the slow and the fast
+corner's delays, from 50% sources. It restarts within 13 cycles at the slow corner and 14 at the
+fast one, and the shortest gated phase is 47.4% of the period at the slow corner and 49.0% at
+the fast one, both at the fine gates (release 4.0: 47.4% and 49.1%). The shortest phases at the
+slow corner, where every gate fares worst, are these:
 
 .. list-table::
    :header-rows: 1
@@ -291,36 +304,37 @@ every gate fares worst, are these:
      - shortest low (ns)
    * - SCLK root gate
      - 5.000
-     - 5.038
-     - 4.962
+     - 5.029
+     - 4.971
    * - CCLK root gate
      - 3.333
-     - 3.328
-     - 3.338
+     - 3.330
+     - 3.336
    * - DCLK root gate
      - 4.000
-     - 4.029
-     - 3.971
+     - 4.032
+     - 3.968
    * - lag gate
      - 3.333
-     - 3.236
-     - 3.430
+     - 3.211
+     - 3.455
    * - fine gates
      - 3.333
-     - 3.157
-     - 3.409
+     - 3.161
+     - 3.414
 
-The fine gates lose 6.667 / 2 - 3.157 = 0.176 ns of high phase, so a CCLK source needs
-0.45 x 6.667 + 0.176 = 3.177 ns high (47.65% of the period, so we ask for 47.7%) to leave 45%
-there. A source at 45% would leave about 42%. SCLK and DCLK lose 0.038 and 0.029 ns of their low
-phase, which a source low for 45.4% of its period covers. We take the loss as a fixed time that
-does not depend on the source's duty cycle, and no run was made with a source other than 50%.
-The cells' minimum pulse widths, which sign-off checks, still leave 2.7 ns at the slow corner
-(run 37).
+The fine gates lose 6.667 / 2 - 3.161 = 0.173 ns of high phase, so a CCLK source needs
+0.45 x 6.667 + 0.173 = 3.173 ns high (47.59% of the period) to leave 45% there. We keep asking for
+47.7%, which release 4.0's loss of 0.176 ns needed and which leaves 0.007 ns to spare here. A
+source at 45% would leave about 42%. SCLK and DCLK lose 0.029 and 0.032 ns of their low phase,
+which a source low for 45.4% of its period covers, DCLK's with nothing to spare. We take the
+loss as a fixed time that does not depend on the source's duty cycle, and no run was made with a
+source other than 50%. The cells' minimum pulse widths, which sign-off checks, still leave
+2.8 ns at the slow corner (run 40).
 
 The reset slack table is rewritten from a sign-off run's output folder (or from ``signoff run
 signoff/maloja_sync.toml --only slack --out DIR``) by ``python3 scripts/reset_slack.py DIR
---update doc/integration.rst``, and this one was written from ``build/signoff/record``, run 37.
+--update doc/integration.rst``, and this one was written from ``build/signoff/full``, run 40.
 The other figures come from ``make clock-stop-gates CLOCK_STOP_NETLIST=build/flow/final.v``,
 ``make reset-sim RESET_NETLIST=build/flow/final.v``, ``make timed-sim`` and the port timing
 tables below. ``make signoff`` runs all but the timed simulation on the routed netlist and
@@ -356,33 +370,35 @@ The block has eight scan chains, each within one clock domain, shifted at 40 ns.
 Port timing
 -----------
 
-The tables below are read from the hand-off timing models of run 37's build, at a 0.1 ns edge
-on the data and clock pins and the 20 fF load of the constraints. Setup, hold and
-clock-to-output count from the block's clock pin and include its clock insertion, which the
-third table gives. The last column is what the chip has left of each budget when its own clock
-tree is balanced to the block's registers. For an input that is the period less the setup
-uncertainty, the budget, the model's setup and the latest insertion, and for an output the same
-with the clock-to-output less the earliest insertion. Hold is read against the minimum budget of
-0 ns and the hold uncertainty, with the insertion taken the other way. Scan ports are tied in
-functional use, and ``apb_pslverr`` is constant, so neither has a functional arc. The shift-mode models leave ``scan_en`` and ``scan_mode`` free (see `Hand-off views`_), so
-the arcs of the other ports there are the worse of the shift and the capture cycle at the tester
-clock. ``scan_mode`` changes only between tests, so its hold matters only at that change. The
-sample port leaves the chip 3.760 ns of its setup budget at the slow corner (3.806 ns in
-release 3.1).
+The tables below are read from the hand-off timing models of run 40's build, at a 0.1 ns edge on
+the data and clock pins and the 20 fF load of the constraints. Setup, hold and clock-to-output
+count from the block's clock pin and include its clock insertion, which the third table gives.
+The last column is what the chip has left of each budget when its own clock tree is balanced to
+the block's registers. For an input that is the period less the setup uncertainty, the budget,
+the model's setup and the latest insertion, and for an output the same with the clock-to-output
+less the earliest insertion. Hold is read against the minimum budget of 0 ns and the hold
+uncertainty, with the insertion taken the other way. Scan ports are tied in functional use, and
+``apb_pslverr`` is constant, so neither has a functional arc. ``apb_pready`` is driven by the
+PCLK domain's reset synchronizer, so it has a clock-to-output arc from ``pclk`` and shares the
+rows of ``apb_prdata``. The shift-mode models leave ``scan_en`` and ``scan_mode`` free (see
+`Hand-off views`_), so the arcs of the other ports there are the worse of the shift and the
+capture cycle at the tester clock. ``scan_mode`` changes only between tests, so its hold matters
+only at that change. The sample port leaves the chip 3.837 ns of its setup budget at the slow
+corner (3.760 ns in release 4.0).
 
 Sign-off holds ``scan_en`` constant in both modes, so only the shift-mode models time its
 change. In release 1.0 the fast model asked for 0.743 ns of hold on ``scan_en``, and the row
 missed by 0.112 ns, because the port net drove two scan flops and two small buffers a few
 microns from the pin. Release 1.1 put one delay cell between the pin and every branch by an
 ECO, and from release 2.0 the clock tree stage of the flow inserts it (see the specification,
-section Changes after release). In the derivative the fast model asks for 0.562 ns, and the row
-has 0.317 ns to spare against the 0.1 ns that the specification asks for (0.276 ns in release
-3.1). ``scan_mode`` has the same cause and gets the same cell, since its row missed by 0.018 ns
+section Changes after release). In release 4.1 the fast model asks for 0.468 ns, and the row
+has 0.247 ns to spare against the 0.1 ns that the specification asks for (0.317 ns in release
+4.0). ``scan_mode`` has the same cause and gets the same cell, since its row missed by 0.018 ns
 on the first layout of release 2.0. That cell's 15 loads would be over the kit's fanout limit of
 8, and neither mode times the net, so the clock tree stage drives them through two buffered
 clusters of 8 and 7 loads and fails on any test port net behind a delay cell with more than 8
-(design review, finding S5). The fast model now asks for 0.306 ns of hold on
-``scan_mode``, and the row has 0.518 ns to spare (0.400 ns in release 3.1). Every row of the
+(design review, finding S5). The fast model now asks for 0.330 ns of hold on
+``scan_mode``, and the row has 0.466 ns to spare (0.518 ns in release 4.0). Every row of the
 tables passes, and ``make port-timing`` fails on any row that misses its budget.
 
 .. port timing tables
@@ -616,22 +632,24 @@ so no chip wiring crosses it below TopMetal2.
 The specification allows 3% of the supply as static drop on each rail. Counted from the chip's
 pads to the block's cells, the drops of the chip's grid and of the block's grid add, so the two
 share it. The block takes 0.2% (2.4 mV at the typical 1.20 V), about twice its worst figure
-below (the derivative at the 500 um estimate, 0.099%), to leave room for a busier workload. The
-drop follows the power check's figure, which reads the SRAMs low (see Power below). Scaled to
-the corrected 40.5 mW, that worst figure would be about 0.11%, still inside the share (scaled,
-not measured). The design review (finding S6) expected the smaller die to come close to the
-share, but the measured drop is below release 3.0's, so the 0.2% still holds. That leaves 2.8%
-(33.6 mV) to the chip's grid from its pads to the block's TopMetal1 straps, as long as the
-chip's TopMetal2 straps cross the block at a pitch of 500 um or less.
+below (release 4.0's layout at the 500 um estimate, 0.099%, not run again on release 4.1's), to
+leave room for a busier workload. The drop follows the power check's figure, which reads the
+SRAMs low (see Power below). Scaled to release 4.0's corrected 40.5 mW, that worst figure would
+be about 0.11%, still inside the share (scaled, not measured). The design review (finding S6)
+expected the smaller die to come close to the share, but the measured drop is below release
+3.0's, so the 0.2% still holds. That leaves 2.8% (33.6 mV) to the chip's grid from its pads to
+the block's TopMetal1 straps, as long as the chip's TopMetal2 straps cross the block at a pitch
+of 500 um or less.
 
 The chip's grid is not known yet, so the analysis feeds each net where assumed chip TopMetal2
-straps cross the block's TopMetal1 straps. The sign-off configuration assumes a 250 um pitch
-(88 VDD and 84 VSS points, in four rows). A second configuration,
+straps cross the block's TopMetal1 straps. The sign-off configuration assumes a 250 um pitch (88
+VDD and 84 VSS points, in four rows). A second configuration,
 ``signoff/maloja_sync_feed500.toml``, repeats the analysis at a 500 um pitch (44 VDD and 42 VSS
 points, in two rows at y = 260.7 and 760.7 um), which we take as an estimate of a sparser chip
-grid. Every run uses the sustained workload at the typical corner. The derivative's two rows
-below are the ir check of run 37 and the 500 um configuration on the same build, which read the
-same power table.
+grid. Every run uses the sustained workload at the typical corner. Release 4.0's two rows below
+are the ir check of run 37 and the 500 um configuration on the same build, which read the same
+power table. The last row is the ir check of run 40, release 4.1. The 500 um configuration was
+not run on that layout, so its latest estimate is release 4.0's.
 
 .. list-table::
    :header-rows: 1
@@ -692,7 +710,7 @@ same power table.
      - 0.126% (1.51 mV)
      - 0.081% (0.97 mV)
    * - 250 um
-     - run 37, derivative
+     - run 37, release 4.0
      - 35.0 mW
      - 0.074% (0.88 mV)
      - 0.067% (0.80 mV)
@@ -701,74 +719,92 @@ same power table.
      - 35.0 mW
      - 0.099% (1.19 mV)
      - 0.092% (1.10 mV)
+   * - 250 um
+     - run 40, release 4.1
+     - 34.7 mW
+     - 0.064% (0.76 mV)
+     - 0.071% (0.85 mV)
 
 On release 3.0's and earlier layouts the worst points moved to the middle between the two feed
 rows at the wider pitch. In run 9 the worst VSS point stayed at the west edge of the core, 65 um
 from the first VSS strap, and in run 10 it lay in the middle of the core like the VDD point. On
-the derivative both pitches find the worst VDD point at (677.4, 445.7) um and the worst VSS
-point at (707.5, 449.5) um, in the middle of the core. With the chip's own crossings known,
-``scripts/power_sources.py`` writes the feed points of any pitch into a configuration
-(``python3 scripts/power_sources.py build/flow/final.def --pitch 500 --update
-signoff/maloja_sync_feed500.toml`` for this one, whose points match run 37's DEF), and ``signoff
-run signoff/maloja_sync_feed500.toml --only ir --out build/signoff/feed500 -j 4`` repeats the
-estimate, with ``-D flow=DIR`` for another routed build. The 250 um figure comes from the
-sign-off run, or alone from ``signoff run signoff/maloja_sync.toml --only ir --out DIR``.
+release 4.0's layout both pitches found the worst VDD point at (677.4, 445.7) um and the worst
+VSS point at (707.5, 449.5) um, in the middle of the core. On release 4.1's layout the 250 um
+analysis of run 40 finds the worst VDD point at (968.3, 823.7) um, about 100 um below the north
+row of strips, and the worst VSS point at (759.8, 480.4) um, in the middle of the core. With the
+chip's own crossings known, ``scripts/power_sources.py`` writes the feed points of any pitch
+into a configuration (``python3 scripts/power_sources.py build/flow/final.def --pitch 500
+--update signoff/maloja_sync_feed500.toml`` for this one, whose points match the DEFs of runs 37
+and 40), and ``signoff run signoff/maloja_sync_feed500.toml --only ir --out
+build/signoff/feed500 -j 4`` repeats the estimate, with ``-D flow=DIR`` for another routed
+build. The 250 um figure comes from the sign-off run, or alone from ``signoff run
+signoff/maloja_sync.toml --only ir --out DIR``.
 
 Power
 -----
 
 On the bench's sustained workload at 50 Mbaud (CCLK 6.667 ns, SCLK at 1.5 CCLK periods), at the
-typical corner (1.20 V, 25 C), the derivative draws 34.98 mW by the sign-off power check of run
-37, against 34.44 mW for release 3.1 (run 29). The check weighs each SRAM's enable states as if
-the enables were independent, which reads our macros low, so ``make signoff`` also counts their
+typical corner (1.20 V, 25 C), release 4.1 draws 34.75 mW by the sign-off power check of run 40,
+against 34.98 mW for release 4.0 (run 37). The check weighs each SRAM's enable states as if the
+enables were independent, which reads our macros low, so ``make signoff`` also counts their
 clock energy from the same activity (``scripts/sram_power.py``). Corrected that way, by ``make
-sram-power SIGNOFF_DIR=build/signoff/record`` on run 37's activity, the macros take 7.89 mW
-instead of 2.38 mW and the block draws 40.49 mW (release 3.1: 39.96 mW), against the
+sram-power SIGNOFF_DIR=build/signoff/full`` on run 40's activity, the macros take 7.89 mW
+instead of 2.38 mW and the block draws 40.26 mW (release 4.0: 40.49 mW), against the
 specification's 41.4 mW. The chip's power budget should use the corrected figure. No run
-measured the derivative at a slower clock.
+measured release 4.0 or 4.1 at a slower clock.
 
-The table below splits release 3.0 and the derivative by class, by ``scripts/power_analysis.py``
-on the check's per-instance power of runs 25 and 37. The derivative's clock gates include the 23
-spare gates and its combinational cells the spare gates, which never toggle, and its flops leave
-out the 69 spare flops, whose clock pins are tied.
+The table below splits releases 3.0, 4.0 and 4.1 by class, by ``scripts/power_analysis.py`` on
+the check's per-instance power of runs 25, 37 and 40. From release 4.0 on, the clock gates
+include the 23 spare gates and the combinational cells the spare gates, which never toggle, and
+the flops leave out the 69 spare flops, whose clock pins are tied.
 
 .. list-table::
    :header-rows: 1
 
    * - class
      - release 3.0 (run 25)
-     - derivative (run 37)
+     - release 4.0 (run 37)
+     - release 4.1 (run 40)
    * - flops clocked in every core cycle
      - 6.17 mW (987 flops)
      - 6.15 mW (987 flops)
+     - 6.16 mW (988 flops)
    * - gated flops
      - 6.79 mW (4,497 flops)
      - 6.84 mW (4,549 flops)
+     - 7.04 mW (4,577 flops)
    * - clock gates
      - 1.85 mW (486)
      - 1.87 mW (516)
+     - 1.88 mW (519)
    * - clock buffers
      - 6.83 mW (1,159)
      - 7.39 mW (1,239)
+     - 6.97 mW (1,242)
    * - combinational logic
      - 10.23 mW
      - 10.33 mW
+     - 10.31 mW
    * - SRAMs, as the check reads them
+     - 2.38 mW
      - 2.38 mW
      - 2.38 mW
    * - total, as the check reads it
      - 34.26 mW
      - 34.98 mW
+     - 34.75 mW
    * - SRAMs with their accesses counted
+     - 7.89 mW
      - 7.89 mW
      - 7.89 mW
    * - total with the SRAMs counted
      - 39.78 mW
      - 40.49 mW
+     - 40.26 mW
 
 The classes come from ``scripts/power_analysis.py`` on the check's per-instance power. Leakage
-is 0.02 mW at this corner in run 37. The decoupling cells (750 pF, 17,421 cells of 201,703 um2
-in run 37's build) are sized in the specification, section Floorplan.
+is 0.02 mW at this corner in run 40. The decoupling cells (750 pF, 17,311 cells of 201,504 um2
+in run 40's build) are sized in the specification, section Floorplan.
 
 Hand-off views
 --------------
@@ -821,7 +857,7 @@ The constraint files are the mode constraints as the timer resolved them on the 
 in the block's own context. They need no helper script, and their port budgets refer to the
 register whose clock arrival lies nearest the domain's mean, as in sign-off.
 
-The netlist, the DEF and the GDS hold the derivative's spare cells, so that a later fix to the
+The netlist, the DEF and the GDS hold the spare cells, so that a later fix to the
 block can be made in metal alone. They are 1,012 cells in 23 groups, named ``spare_*`` (for
 example ``spare_cclk_r2c3_o21ai_1_0``) and placed FIXED. Every input is tied through a tie cell
 of the set and every output is left open, so they do no work and draw only leakage. Their
@@ -832,19 +868,19 @@ a fix uses it.
 
 The check compares the LEF's size and every port (direction, edge, layer) with the routed DEF,
 and requires Metal1 to Metal5 blocked and TopMetal2 free. In each of the six models it finds
-every signal port with its direction, an insertion arc on every clock pin, and the arcs that
-the chip times. In the functional models those are setup and hold of every input and
-clock-to-output of every output against its domain's clock pin, except the constant outputs and
-the write-data bits that no register stores. In the shift-mode models they are setup and hold
-of ``scan_en``, ``scan_mode`` and ``rst_n`` to all four clock pins, of each ``scan_in`` to its
+every signal port with its direction, an insertion arc on every clock pin, and the arcs that the
+chip times. In the functional models those are setup and hold of every input and clock-to-output
+of every output against its domain's clock pin, except the constant ``apb_pslverr`` and the
+write-data bits that no register stores. In the shift-mode models they are setup and hold of
+``scan_en``, ``scan_mode`` and ``rst_n`` to all four clock pins, of each ``scan_in`` to its
 chain's pin, and the clock-to-output of each ``scan_out``. Clock-to-output must fall from slow
-to typical to fast, for ``sym_valid`` in the functional models (3.082, 1.917 and 1.275 ns on
-run 37's build) and for ``scan_out[0]`` in the shift-mode ones (3.063, 1.896 and 1.268 ns).
-The check then links the netlist, reads both parasitic files, the constraints of each mode and
-those that each kind of model was written from, and fails on a net with loads
-but no parasitics or a constraint that matches nothing. ``build/handoff/check.txt`` lists the
-results and the checksums of the views. On run 37's build every part passed, and the views that
-the figures above were read from have these SHA-256 checksums:
+to typical to fast, for ``sym_valid`` in the functional models (2.872, 1.789 and 1.192 ns on run
+40's build) and for ``scan_out[0]`` in the shift-mode ones (3.083, 1.918 and 1.279 ns). The
+check then links the netlist, reads both parasitic files, the constraints of each mode and those
+that each kind of model was written from, and fails on a net with loads but no parasitics or a
+constraint that matches nothing. ``build/handoff/check.txt`` lists the results and the checksums
+of the views. On run 40's build every part passed, and the views that the figures above were
+read from have these SHA-256 checksums:
 
 .. list-table::
    :header-rows: 1
@@ -852,31 +888,31 @@ the figures above were read from have these SHA-256 checksums:
    * - file
      - SHA-256
    * - ``maloja_sync.gds``
-     - ``08516fec6ef265457525911504d4ef64daa247bcaf6b8c8e9765408b7145e773``
+     - ``5347d424ee8f0f5ef5279bc731ff424332c4b04c6e6668b40b4cfcf96ccdb7fd``
    * - ``maloja_sync.lef``
-     - ``f3c55c5e78d8801f07d27f972c1d941097a49eaaf8062f1f18bccd25be9b6431``
+     - ``d53e5e0e1b7dfbe185f3d9eb188f97ecb493c5a8f387a5d8b54a0aff1fcfb49c``
    * - ``maloja_sync.v``
-     - ``def256d0132baf2f72a9245b449e66102c140299ed273f368133e2ab4bb1cd66``
+     - ``90146d25b1cad56b14ca459218501441afe25ba912e8774b7274e348e0fec2b6``
    * - ``maloja_sync_slow.spef``
-     - ``9fa0a0c22b6654ffb03380fe7248d636a368d6134da4cfa95a4c106556a3a436``
+     - ``59e8ec7fc50c39af749745ff57007ce6fb93e5a7a5769c9ed2fc42ef3c415563``
    * - ``maloja_sync_fast.spef``
-     - ``eae3a964b6672505ca07911cd641e593e77c40c648a9001bf7bc09ecb7180234``
+     - ``90a407fa215e3950bc4462a0e9adcc459dc98b447d8b4baadc333c755533444c``
    * - ``maloja_sync_slow.lib``
-     - ``465e20bf5694a5806f55466439ac47eb6faea7248cf80d44b16fcf611b46f093``
+     - ``b474edae531c506d8442463d6f0c1dffb2eb19fa44da1abf9e0c06ecfa5b0314``
    * - ``maloja_sync_typ.lib``
-     - ``e94b9cb6e38a2e6d45b91b11ad232bbd46ba8e851bae0bb58ac5500ee017c3cf``
+     - ``71e2c7bb860ec4b9d53eff068c97a191fe8cf16838115cae2ef0e7a6796f9468``
    * - ``maloja_sync_fast.lib``
-     - ``c4d67a5b83f7225d0876d224b7720c67aa04b36d67abf1caf2b4471d1ca5804b``
+     - ``57dd2dda17a9fc3c938e89def744772e545c4161c0490dcfb6593604ff83c6c2``
    * - ``maloja_sync_shift_slow.lib``
-     - ``1b7492ef9f8f49254677ccee4da0206d2c27b709691c0d780d54b8d9315bd35e``
+     - ``e811ab5071d67e9845ebc72fc3acfd65df83a3ceacbf879d6f76addef2a053a2``
    * - ``maloja_sync_shift_typ.lib``
-     - ``d3f9c55fd22c3a2f4b898e7c039f5567ec1130ad0559fcdcc4c1b9d9fed79d8c``
+     - ``20309d070f0ba370fc48978279d388f4a35daa229fcf855c793c318d9b6b04e1``
    * - ``maloja_sync_shift_fast.lib``
-     - ``016fa941543d161c7988212f8871348084c2ca7ab963a1ce2be4ef0b5c35515c``
+     - ``9cbc08ef5ede4ee281d7a246d037b54384ce9883671c81f8e24a02962e385bb7``
    * - ``maloja_sync_func.sdc``
-     - ``fd773a87d8ad193a9216bc48255d804800911dc69f04bfccc68fe607fa4a1793``
+     - ``160f0f838b672fb181e5a7d9c7ad1094172d603ad4d666235c9e3ebe4cf9495f``
    * - ``maloja_sync_shift.sdc``
-     - ``2fa506174780cd79bff7e406fbca31337599de0d586a0285f9353618471173b0``
+     - ``ac7fc5a0458bf6e836d0ad19922f1ec4aa59381386d1a73c00cc3c35e20aef59``
 
 ``make handoff-self-test`` shows that the check fails. It copies the views into
 ``build/handoff/broken``, replaces the fast shift-mode model by the slow one, moves the
@@ -884,7 +920,7 @@ typical one's ``sclk`` arcs to ``cclk``, and adds a false path to a pin that doe
 the shift-mode model constraints. On the builds of commits 7afc67f, 7983741, a1e7c39 (run 9),
 3b3d6c3 (run 10), the ECO's layout of 8d4bd8a, release 2.0's layout of 814b976 and the
 derivative's build of b167cfd (run 37) the check failed on each as it must, with these lines
-among others:
+among others (it was not run again on run 40's build):
 
 .. code-block:: text
 
