@@ -2,8 +2,8 @@ Integration notes
 =================
 
 Maloja-SYNC goes into the chip as one hard block, ``maloja_sync``. This is release 4.1, release
-4.0 with the mends made since (the APB and sample port mends among them), synthesized, placed
-and routed again from the RTL on the same die of 1,657.44 by 1,054.62 um (1,747,970 um2) with
+4.0 with its port defects and its pilot phase interpolation mended (the release notes list the
+changes), synthesized, placed and routed again from the RTL on the same die of 1,657.44 by 1,054.62 um (1,747,970 um2) with
 the same pins. Release 4.0, the compact derivative, brought release 3.1's function, ports,
 memories and clocks at the 150 MHz grade onto this outline, which was derived from the frozen
 netlist, with a new macro arrangement and a spare cell set. The sample pins are on the west

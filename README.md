@@ -7,9 +7,13 @@ to 50 Mbaud, and hands the FEC decoder one corrected symbol at a time. It is one
 IHP SG13G2 with eight SRAM macros, closed at a 150 MHz core clock at the slow corner (1.08 V,
 125 C), with four asynchronous clock domains, full scan and clock gating.
 
-The block is released as 4.0, the compact derivative: release 3.1's function, ports, memories
-and clocks at the 150 MHz grade on a die of 1,657.44 x 1,054.62 um (1,747,970 um2), 14.0%
-smaller than releases 1.0 to 3.1, with 23 groups of spare cells for metal-only fixes.
+The block is released as 4.1: release 4.0's compact derivative, with the same outline, pins,
+memories, clocks and registers on a die of 1,657.44 x 1,054.62 um (1,747,970 um2), and with four
+defects at its ports mended in the RTL and laid out again from it. The APB port now holds an
+access while the register file is in reset, spectral inversion saturates a -128 sample, a FIFO
+flush goes on while one side's clock gate is closed, and each fine frequency estimate enters the
+carrier loop at a sixteenth. The pilot phase interpolation is anchored at the middles of the
+fields, which mends the wrong decisions after a relock. The release notes give each change.
 
 ![Routed layout](runs/layout.png)
 
@@ -22,43 +26,46 @@ and views in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
-Release 4.0 is commit `626ed52`, tagged `v4.0`. Its views are those of run 38, `make signoff` in a fresh clone of
-commit `e0b0724` with an empty build folder, which built the layout byte for byte as run 37 and
-ended `SIGNOFF PASS` with 30 checks, every own check passing (scan shift, four-state reset,
-clock-stop gate phases, clock tree, port timing tables, SRAM power count); the sign-off
-command's release run on that build (run 39, `--release`) ended `SIGNOFF PASS`. The tagged commit
-adds documents and run records only. Release 4.0 is nevertheless **not signed off**: release
-3.1's three missed targets carry over with its function and stand in
-[signoff/pending](signoff/pending) with their best figures and causes (see Open items). The
-figures below are those of run 37, the record run on the same layout, and the project's own
-checks on its build, with release 3.1's (run 29) beside them.
+Release 4.1 is tagged `v4.1`. Its views are those of run 41, `make signoff` in a fresh clone of
+commit `498fd92` with an empty build folder, which built the layout byte for byte as run 40 and
+RUN41_RESULT The layout is a new run from the RTL, not an ECO on release 4.0: the mends add
+logic (the flush controls' stop inputs, the pilot interpolator's increment register), so the
+locked limits of a metal-only change on release 4.0 (`signoff/maloja_sync_eco3.limits.toml`)
+serve no configuration, and no ECO script for release 4.0 exists. Release 4.1 is nevertheless
+**not signed off**: release 3.1's three missed targets carry over and stand in
+[signoff/pending](signoff/pending), and the coverage and mutant figures fall just below release
+4.0's (see Open items). The figures below are those of run 40, the record run on the same
+layout, and the project's own checks on its build, with release 4.0's (run 37) beside them.
+Clock insertion and skew now count the eight SRAMs' clock pins in their domains, which release
+4.0's report left out.
 
-| target | specification | release 4.0 | release 3.1 | run |
+| target | specification | release 4.1 | release 4.0 | run |
 |---|---|---|---|---|
-| die area | at most 1,750,000 um2 | 1,747,970 um2 (1,657.44 x 1,054.62 um) | 2,032,355 um2 | run 37, sign-off goals |
-| utilization, cells, spares and SRAMs over the core | 67.8% at the floorplan | 69.6% placed, 71.9% routed (spares 0.8 points) | 60.8% routed | run 37 build, `make report` and `make routed-report` |
-| spare cells | 1 to 2% of the logic cells, every region within reach | 759 logic and 253 tie cells in 23 groups, 13,730 um2; 1.8% of the 42,551 routed logic cells; every free row within 249 um (along x and y) of a group | none | run 37 build, floorplan check |
-| core clock, setup at the slow corner | 6.667 ns; slack at least +0.3 ns | +0.578 ns | +0.541 ns | run 37, sign-off |
-| setup of SCLK, DCLK, PCLK and of scan shift | met | met at every clock; flow's routed report SCLK +3.69, DCLK +1.75, PCLK +5.64 ns; shift +25.3 ns | met; +3.75, +1.76, +5.33 ns | run 37, sign-off and `make final-report` |
-| hold, every mode and corner | at least 0 | +0.110 ns (fast corner, both modes) | +0.127 ns | run 37, sign-off |
-| recovery (slow) and removal (fast) on every reset pin, both modes | at least 0 | recovery +1.375 ns; removal +0.303 ns (func), +0.245 ns (shift) | +1.217; +0.276, +0.212 ns | run 37, sign-off |
-| hand-off port timing, every row | within its budget; `scan_en` hold at least 0.1 ns | every row passes; `scan_en` hold +0.317 ns (fast); 3.760 ns of the sample port's setup left to the chip | every row; +0.276 ns; 3.806 ns | run 37 build, `make port-timing` |
-| clock insertion delay per domain | at most 2.7 ns | 2.20 ns slow (mean, SCLK) | 2.25 ns | run 37 build, clock tree report |
-| clock skew per domain | at most 0.6 ns | 0.12 ns slow (CCLK), 0.07 ns fast | 0.21 / 0.13 ns | run 37 build, clock tree report |
-| symbol rate | 3.0 CCLK cycles a symbol at most | 3.000 | 3.000 | run 37, bench `test=workload` |
-| restart after a CCLK stop | 32 CCLK cycles at most | 14 | 14 | run 37, bench `test=clock_stop` |
-| gated clock phases in the clock-stop run | at least 45% of the period | 50% at every gate on the RTL and the routed netlist; 47.4% (slow) and 49.1% (fast) with the routed delays, restart 14 at both | 46.9% / 48.9% | run 37 build, clock-stop gate check and `make timed-sim` |
-| power on the 50 Mbaud workload, typical corner | at most 41.4 mW, by the check and with the SRAMs counted | 34.98 mW by the check; 40.49 mW with the SRAMs counted | 34.44 / 39.96 mW | run 37, sign-off and `make sram-power` |
-| static IR drop per rail | at most 3% | 0.074% (VDD), 0.067% (VSS) | 0.101% | run 37, sign-off |
-| DRC and LVS | no violation | 0 markers, LVS clean | the same | run 37, sign-off |
-| routing | no overflow, no violation, signals on Metal1 to Metal5 | first global route without overflow (the stage fails on any); 0 router violations; no signal above Metal5 | 1 track over at first, 0 violations | run 37 build and sign-off |
-| equivalence | the final netlist against the synthesized netlist and the RTL | passes (the spares included) | passes | run 37, sign-off; `make equivalence` in CI |
-| V2's failing cases | fail on release 3.0's frame synchronizer, pass on 4.0 | all seven pass; the three faults that plant release 3.0's frame synchronizer are caught | the same | run 37, sign-off bench and faults |
-| coverage | not below release 3.1's | 97.6% lines, 97.0% branches | 97.6 / 97.0% | run 37, sign-off |
-| mutants | not below release 3.1's | 90% (27 of 30), control 90% (18 of 20), the same survivors | 90 / 90% | run 37, sign-off |
-| scan | every chain shifts, chains within one domain | 5,536 flops in 8 chains, shift passes; spares out of the chains | the same | run 37 build, scan shift simulation |
-| four-state reset | no control output unknown after reset | passes on the RTL and the routed netlist | passes | run 37 build |
-| size | about 30,000 cells (bar 60,000) | 34,979 synthesized, 42,551 routed logic cells | 34,979 / 42,168 | run 37, sign-off and `make routed-report` |
+| die area | at most 1,750,000 um2 | 1,747,970 um2 (1,657.44 x 1,054.62 um); die, 147 pins and 8 macros equal to release 4.0's | the same | run 40, sign-off goals; `make compare-floorplan` against release 4.0's rebuilt layout |
+| utilization, cells, spares and SRAMs over the core | 67.8% at the floorplan | 70.1% placed, 72.0% routed | 69.6 / 71.9% | run 40 build, floorplan check and `make routed-report` |
+| spare cells | 1 to 2% of the logic cells, every region within reach | 759 logic and 253 tie cells in 23 groups, 13,730 um2; 1.8% of the 42,659 routed logic cells; every free row within 249 um of a group | the same, of 42,551 | run 40 build, floorplan check |
+| core clock, setup at the slow corner | 6.667 ns; slack at least +0.3 ns | +0.647 ns | +0.578 ns | run 40, sign-off |
+| setup of SCLK, DCLK, PCLK and of scan shift | met | met at every clock; flow's routed report SCLK +3.78, DCLK +1.79, PCLK +5.38 ns; shift +17.17 ns | met; +3.69, +1.75, +5.64 ns | run 40, sign-off and `make final-report` |
+| hold, every mode and corner | at least 0 | +0.106 ns | +0.110 ns | run 40, sign-off |
+| recovery (slow) and removal (fast) on every reset pin, both modes | at least 0 | recovery +1.669 ns; removal +0.301 ns (func), +0.220 ns (shift) | +1.375; +0.303, +0.245 ns | run 40, sign-off |
+| hand-off port timing, every row | within its budget; `scan_en` hold at least 0.1 ns | every row passes; `scan_en` hold 0.247 ns left to the chip (fast); 3.837 ns of the sample port's setup left to the chip | every row; 0.317 ns; 3.760 ns | run 40 build, `make port-timing` |
+| clock insertion delay per domain, flops and SRAM pins | at most 2.7 ns | 2.14 ns slow (mean, PCLK), latest pin 2.17 ns | 2.20 ns (mean, SCLK, flops only) | run 40 build, clock tree report |
+| clock skew per domain, flops and SRAM pins | at most 0.6 ns | 0.31 ns slow (CCLK, whose SRAM pins arrive first at 1.750 ns), 0.12 ns fast | 0.12 / 0.07 ns (flops only) | run 40 build, clock tree report |
+| symbol rate | 3.0 CCLK cycles a symbol at most | 3.000 | 3.000 | run 40, bench `test=workload` |
+| restart after a CCLK stop | 32 CCLK cycles at most | 14 | 14 | run 40, bench `test=clock_stop` |
+| gated clock phases in the clock-stop run | at least 45% of the period | 50% at every gate on the RTL and the routed netlist; 47.4% (slow) and 49.0% (fast) with the routed delays, restart 13 and 14 | 47.4 / 49.1%, restart 14 | run 40 build, clock-stop gate check and `make timed-sim` |
+| power on the 50 Mbaud workload, typical corner | at most 41.4 mW, by the check and with the SRAMs counted | 34.75 mW by the check; 40.26 mW with the SRAMs counted | 34.98 / 40.49 mW | run 40, sign-off and `make sram-power` |
+| static IR drop per rail | at most 3% | 0.064% (VDD), 0.071% (VSS) | 0.074 / 0.067% | run 40, sign-off |
+| DRC and LVS | no violation | 0 markers, LVS clean | the same | run 40, sign-off |
+| routing | no overflow, no violation, signals on Metal1 to Metal5 | first global route without overflow (the stage fails on any); 0 router violations; no signal above Metal5 | the same | run 40 build and sign-off |
+| equivalence | the final netlist against the synthesized netlist and the RTL | passes (the spares included) | passes | run 40, sign-off; `make equivalence` in CI |
+| V2's failing cases | fail on release 3.0's frame synchronizer, pass on 4.1 | all seven pass; the three faults that plant release 3.0's frame synchronizer are caught | the same | run 40, sign-off bench and faults |
+| decisions after a relock | at most 1 + compared / 1000 wrong (the bench's bound) | every run passes: 3 wrong of 4,879 in `overflow`, 3 of 20,896 in `soft_reset_sclk` | missed, 6 of 4,879 and 33 of 20,896 | run 40, sign-off bench |
+| coverage | not below release 4.0's | 97.5% lines, 96.9% branches (missed by 0.1 points) | 97.6 / 97.0% | run 40, sign-off |
+| mutants | not below release 4.0's | 86.7% (26 of 30), missed by one survivor; control 90% (18 of 20), the same survivors | 90 / 90% | run 40, sign-off |
+| scan | every chain shifts, chains within one domain | 5,565 flops in 8 chains, shift passes; spares out of the chains | 5,536 flops | run 40 build, scan shift simulation |
+| four-state reset | no control output unknown after reset | passes on the RTL and the routed netlist | passes | run 40 build |
+| size | about 30,000 cells (bar 60,000) | 35,538 synthesized, 42,659 routed logic cells | 34,979 / 42,551 | run 40, sign-off and `make routed-report` |
 
 Timing figures are sign-off's, which reads the flow platform's Liberty views; the port tables,
 the clock tree report and the timed simulation read the kit's newer views, as the
@@ -105,13 +112,16 @@ changes.
 ## Earlier releases
 
 Each earlier release builds from its tag in a fresh clone with an empty build folder. The lock
-check fails at every tag before 4.0, since the lock now holds the derivative's limits and
-release 3.1's bench, so such a rebuild ends `SIGNOFF FAIL` on that check alone (run 28 showed it
-for release 2.0). `signoff lock` in a checkout of the tag `v3.1` reports 45 of the 116 locked
-files missing or changed: the limits, the bench, the cases' README and V2's cases.
+check fails at every tag before 4.1, since the lock now holds the bench's restored bound after
+a relock, its port check of the APB response in reset and the limits of a metal-only change on
+release 4.0, so such a rebuild ends `SIGNOFF FAIL` on that check alone (run 28 showed it for
+release 2.0). `signoff lock` in a checkout of the tag `v4.0` reports 3 of the 80 locked files
+missing or changed (the bench, its port check and those limits), and in a checkout of `v3.1`
+45 of the 116 then locked: the limits, the bench, the cases' README and V2's cases.
 
 | release | tag, commit | views | to rebuild |
 |---|---|---|---|
+| 4.0, the compact derivative | `v4.0`, `626ed52` | run 38 (commit `e0b0724`) | `make signoff`; its layout has the same die, pins and macros as 4.1's (`make compare-floorplan`) |
 | 3.1, release 3.0 with the header check as an ECO | `v3.1`, `cf1643d` | run 31 (commit `b6f452e`) | `make signoff` builds release 3.0's layout, the ECO on it, and signs off both configurations (68 minutes in run 31); `make eco2` builds the ECO alone |
 | 3.0, the 150 MHz speed grade | `v3.0`, `e39141c` | run 26 (commit `ce819fa`) | `make signoff`, or `make` and `signoff run signoff/maloja_sync.toml` |
 | 2.0, the power release | `v2.0`, `2ceac21` | run 21 (commit `b105115`) | `make signoff` (50 minutes in run 28) |
