@@ -64,5 +64,21 @@ else
   grep -m 1 "ERROR" "$build/wrong.log" | sed 's/^/wrong stream caught: /'
 fi
 
+# The flush order monitor can only see a side taken as blocked too early in a flush where that
+# side acknowledged after the other one, so every side must do so in at least one run.
+for log in "$build/run.log" $(for name in $cases; do echo "$build/$name.log"; done); do
+  grep '^FIGURE .* flush clears' "$log" || true
+done | awk '
+  / input flush/ { input_write += $10; input_read += $13 }
+  / output flush/ { output_write += $10; output_read += $13 }
+  END {
+    printf "flushes with a side acknowledging last: input SCLK %d CCLK %d, output CCLK %d DCLK %d\n",
+           input_write, input_read, output_write, output_read
+    exit !(input_write > 0 && input_read > 0 && output_write > 0 && output_read > 0)
+  }' && passed=$((passed + 1)) || {
+  failed=$((failed + 1))
+  echo "FAIL: a FIFO side never acknowledged a flush's block after the other side"
+}
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

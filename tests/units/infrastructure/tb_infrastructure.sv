@@ -370,6 +370,70 @@ module tb_infrastructure;
     output_flush_previous = dut.output_write_blocked;
   end
 
+  // Flush order monitor. When a flush's clear request rises, each side must have acknowledged
+  // the block or be stopped as the testbench left it: its CLOCK_STOP bit set (written or forced)
+  // and its CLOCK_STATUS gate bit at 1. Flush 0 is the input FIFO (SCLK writes, CCLK reads),
+  // flush 1 the output FIFO (CCLK writes, DCLK reads). Samples are taken at the falling PCLK
+  // edge, so they hold the values that the next rising edge acts on.
+  logic [1:0] clear_before = '0;
+  logic [1:0] write_ready = '0;
+  logic [1:0] read_ready = '0;
+  longint write_ready_since [2] = '{0, 0};
+  longint read_ready_since [2] = '{0, 0};
+  longint pclk_count = 0;
+  int clear_rises [2] = '{0, 0};
+  int write_last [2] = '{0, 0};
+  int read_last [2] = '{0, 0};
+
+  always @(negedge pclk) begin
+    logic [1:0] clear_now;
+    logic [1:0] write_seen;
+    logic [1:0] read_seen;
+    logic [2:0] stopped;
+    bit write_now;
+    bit read_now;
+    string names [2] = '{"input", "output"};
+    pclk_count++;
+    clear_now = {dut.u_output_flush.clear_request, dut.u_input_flush.clear_request};
+    write_seen = {dut.u_output_flush.write_block_seen, dut.u_input_flush.write_block_seen};
+    read_seen = {dut.u_output_flush.read_block_seen, dut.u_input_flush.read_block_seen};
+    stopped = dut.clock_stop & dut.u_apb_registers.gate_closed;
+    for (int flush = 0; flush < 2; flush++) begin
+      if (dut.pclk_rst_n === 1'b1 && clear_now[flush] === 1'b1 && clear_before[flush] === 1'b0)
+      begin
+        clear_rises[flush]++;
+        if (!write_ready[flush]) begin
+          fail($sformatf("%s flush cleared before its write side blocked or stopped",
+                         names[flush]));
+        end
+        if (!read_ready[flush]) begin
+          fail($sformatf("%s flush cleared before its read side blocked or stopped",
+                         names[flush]));
+        end
+        if (write_seen[flush] && write_ready_since[flush] > read_ready_since[flush]) begin
+          write_last[flush]++;
+        end
+        if (read_seen[flush] && read_ready_since[flush] > write_ready_since[flush]) begin
+          read_last[flush]++;
+        end
+      end
+      write_now = (write_seen[flush] === 1'b1) || (stopped[flush] === 1'b1);
+      read_now = (read_seen[flush] === 1'b1) || (stopped[flush + 1] === 1'b1);
+      if (write_now && !write_ready[flush]) write_ready_since[flush] = pclk_count;
+      if (read_now && !read_ready[flush]) read_ready_since[flush] = pclk_count;
+      write_ready[flush] = write_now;
+      read_ready[flush] = read_now;
+    end
+    clear_before = clear_now;
+  end
+
+  function automatic void report_flushes();
+    $display("FIGURE input flush clears %0d, SCLK acknowledged last in %0d, CCLK in %0d",
+             clear_rises[0], write_last[0], read_last[0]);
+    $display("FIGURE output flush clears %0d, CCLK acknowledged last in %0d, DCLK in %0d",
+             clear_rises[1], write_last[1], read_last[1]);
+  endfunction
+
   // Gated clock monitor: every gated phase must last at least 45% of the source period.
   realtime source_rise [4];
   realtime source_fall [4];
@@ -790,6 +854,7 @@ module tb_infrastructure;
       endcase
       $display("words written first after a flush %0d", written_after_flush);
       if (written_after_flush == 0) fail("no flush was followed by a write");
+      report_flushes();
       if (errors != 0) begin
         $display("FAIL: %0d errors", errors);
         $fatal(1, "infrastructure case failed");
@@ -1032,6 +1097,7 @@ module tb_infrastructure;
 
     $display("FIGURE restart_cycles %0d", restart_worst);
     $display("symbols received %0d", received);
+    report_flushes();
     if (errors != 0) begin
       $display("FAIL: %0d errors", errors);
       $fatal(1, "infrastructure test failed");
