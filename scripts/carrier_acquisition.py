@@ -9,7 +9,7 @@ import frame_errors
 from frame_errors import LOWEST_MODCOD, NAMES, QPSK, maloja_sync
 from channel import Channel
 from generator import FrameFormat, Stream
-from maloja_sync import FREQ_AVERAGE, FRAME_CONFIG, SCRAMBLING
+from maloja_sync import CARRIER_GAIN, FREQ_AVERAGE, FRAME_CONFIG, SCRAMBLING
 
 SCRAMBLING_CODE = 3
 
@@ -21,13 +21,14 @@ OFFSETS = {
 
 
 def run(job):
-    modulation, pilots, offset, es_n0_db, frames, seed = job
+    modulation, pilots, offset, es_n0_db, frames, carrier_gain, seed = job
     fmt = FrameFormat(modulation, True, pilots, modcod=LOWEST_MODCOD[modulation] if modulation != QPSK else 4)
     stream = Stream(fmt, frames, scrambling=SCRAMBLING_CODE, lead=120, seed=seed)
     link = Channel(rolloff=0.35, es_n0_db=es_n0_db, frequency_offset=offset, phase=0.7, phase_noise=0.001,
                    timing_offset=0.3, clock_offset_ppm=40.0, seed=seed + 1000)
     samples, _ = link.run(stream.symbols)
-    model = maloja_sync.MalojaSync([(FRAME_CONFIG, fmt.frame_config()), (SCRAMBLING, SCRAMBLING_CODE)])
+    model = maloja_sync.MalojaSync([(FRAME_CONFIG, fmt.frame_config()), (SCRAMBLING, SCRAMBLING_CODE),
+                                    (CARRIER_GAIN, carrier_gain)])
     with frame_errors.Recorder() as recorder:
         symbols = model.run(samples)
     checked = frame_errors.output_frames(symbols, model.output_slots, stream, es_n0_db)
@@ -55,6 +56,8 @@ def main():
     parser.add_argument("--es-n0", type=float, default=20.0)
     parser.add_argument("--frames", type=int, default=None,
                         help="QPSK short frames sent a run (default 130 with pilots, 60 without)")
+    parser.add_argument("--carrier-gain", type=lambda text: int(text, 0),
+                        default=maloja_sync.RESET_VALUES[CARRIER_GAIN])
     parser.add_argument("--seeds", type=int, default=1)
     parser.add_argument("--processes", type=int, default=6)
     parser.add_argument("--expect-estimates", default=None,
@@ -66,21 +69,21 @@ def main():
     for pilots in modes:
         offsets = OFFSETS[pilots] if arguments.offsets is None else [float(text) for text in arguments.offsets.split(",")]
         frames = arguments.frames or (130 if pilots else 60)
-        jobs += [(QPSK, pilots, offset, arguments.es_n0, frames, 60 + seed)
+        jobs += [(QPSK, pilots, offset, arguments.es_n0, frames, arguments.carrier_gain, 60 + seed)
                  for offset in offsets for seed in range(arguments.seeds)]
     with multiprocessing.Pool(arguments.processes) as pool:
         results = dict(zip(jobs, pool.map(run, jobs, chunksize=1)))
 
     fields = maloja_sync.RESET_VALUES[FREQ_AVERAGE]
-    print("QPSK 1/2 short frames at %.1f dB Es/N0, registers at reset (FREQ_AVERAGE %d); time to right "
-          "frames after the first symbol presented, in fine estimates from lock and in symbols" % (
-              arguments.es_n0, fields))
+    print("QPSK 1/2 short frames at %.1f dB Es/N0, CARRIER_GAIN 0x%04X, other registers at reset "
+          "(FREQ_AVERAGE %d); time to right frames after the first symbol presented, in fine estimates "
+          "from lock and in symbols" % (arguments.es_n0, arguments.carrier_gain, fields))
     print("%-10s %10s %5s %7s %6s %10s %10s %8s" % (
         "pilots", "offset", "seed", "frames", "locks", "estimates", "symbols", "wrong"))
     failures = []
     measured = {}
     for job in jobs:
-        _, pilots, offset, _, frames, seed = job
+        _, pilots, offset, _, frames, _, seed = job
         result = results[job]
         right = result["right_from"]
         print("%-10s %10.1e %5d %7d %6d %10s %10s %8s" % (
