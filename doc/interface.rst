@@ -297,12 +297,73 @@ clause 5.5.1, 3,330 symbols) is taken in lock for the next frame, the bridged mi
 send the frame synchronizer back to search three frame lengths later, and by then three frames
 of wrong symbols of the configured length have reached the port. The frames sent after the dummy
 reach the port again from the fifth at a verify count of 0 and from the seventh at the reset
-count of 2. Where an estimate of the frequency estimator closes on the bridged frames' false
-pilot fields, the carrier loop holds a wrong frequency until the next estimate, and up to seven
-more wrong frames follow the relock (ten in all with 16APSK short frames). These figures come
-from the reference model (``python3 scripts/dummy_frame_effect.py``) at 20 dB Es/N0 with short
-and normal frames, with and without pilots, and the dummy sent before each frame of one estimate
-period in turn.
+count of 2, so four or six frames are never presented. A fine estimate that closes on the
+bridged frames' false pilot fields enters the carrier loop at a sixteenth and leaves the
+frequency close enough, so no wrong frame follows the relock, and every run gave exactly three
+wrong frames. These figures come from the reference model (``python3
+scripts/dummy_frame_effect.py``) at 20 dB Es/N0 with short and normal frames, with and without
+pilots, and the dummy sent before each frame of one estimate period in turn.
+
+Carrier acquisition
+~~~~~~~~~~~~~~~~~~~
+
+The frame synchronizer locks whatever the carrier frequency offset, but the symbols are right
+only once the carrier loop has pulled in, and the frames presented before are decided wrong
+although STATUS reports lock. With pilots the fine frequency estimator does most of the
+pull-in, and at the reset FREQ_AVERAGE of 16 it gives one estimate every 17 pilot fields
+(about 28,000 symbols in QPSK short frames). Offsets up to 3e-4 cycle per symbol either way
+are right from the first frame presented, and larger ones take the estimates in the table.
+Offsets up to 2e-2 cycle per symbol (900 kHz at 45 Mbaud) were acquired, and larger ones were
+not tried. Without pilots the header is the only known field, and the tracker follows what the
+loop leaves. Offsets up to 1e-3 cycle per symbol either way are right from the first frame
+presented, and from 1.2e-3 either way no frame of a run of 56 came out right. A carrier without pilots must therefore be
+brought within 1e-3 cycle per symbol by the front end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - carrier offset (cycle per symbol)
+     - fine estimates after lock
+     - symbols presented before the first right frame
+   * - up to 3e-4 either way, or up to 1e-3 without pilots
+     - 0
+     - 0
+   * - 5e-4
+     - 5
+     - 142,290
+   * - 1e-3 and -1e-3
+     - 15 and 14
+     - 410,130 and 385,020
+   * - 2e-3
+     - 24
+     - 661,230
+   * - 3e-3
+     - 29
+     - 820,260
+   * - 4e-3
+     - 34
+     - 945,810
+   * - 5e-3
+     - 41
+     - 1,138,320
+   * - 6e-3
+     - 46
+     - 1,280,610
+   * - 1e-2
+     - 61
+     - 1,699,110
+   * - 2e-2
+     - 90
+     - 2,511,000
+
+The figures come from the reference model (``python3 scripts/carrier_acquisition.py``) on
+QPSK 1/2 short frames at 20 dB Es/N0 with the reset register values, Wiener phase noise of
+0.001 rad a symbol and a sample clock 40 ppm off. The largest offsets ran with ``--pilots on
+--offsets 5e-3,6e-3 --frames 250``, ``--offsets 1e-2 --frames 400`` and ``--offsets 2e-2
+--frames 700``, and the offsets from 1.2e-3 to 1e-2 without pilots with ``--pilots off
+--offsets``. After the first right frame every frame up to the end of the run was right. Noise
+slows the pull-in a little. At 1e-3 the first right frame came after 16 estimates at 11 dB and
+after 19 at 8 dB (``--pilots on --offsets 1e-3 --frames 100 --es-n0 11``, and 8).
 
 Rated symbol rate
 -----------------
@@ -349,6 +410,95 @@ At exactly CCLK/3 a backlog stays, so at 50 Mbaud the pauses of the whole sessio
 less than the table's figure. A CCLK stop leaves a backlog in the same way. The figures are upper
 bounds, because the FIFO pointers cross through two-stage synchronizers and a few words of each
 FIFO are in use in the steady state. A decoder should plan on 480 symbols.
+
+Operating range
+---------------
+
+The table gives, for each modulation and pilot mode, the lowest Es/N0 from which every frame
+keeps the symbol error rate that the noise gives, at the reset register values and rolloff
+0.35. A frame counts as bad when its data symbol error rate is more than twice the AWGN rate of
+a channel 1 dB worse, when a block of 256 of its data symbols is turned by half the angle between
+neighbouring outer points or more (a slip that the error rate alone hides at low Es/N0), or when
+it is not presented although a frame before it was. The point below is the highest one tried
+that had a bad frame. The DVB-S2 points are the ideal Es/N0 of each MODCOD in ETSI EN 302 307-1,
+table 13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - pilots
+     - lowest Es/N0 served
+     - point below (bad frames, runs with any)
+     - DVB-S2 MODCODs below the lowest served
+   * - QPSK
+     - on
+     - 8 dB
+     - 7 dB (14, 6 of 16)
+     - all (1/4 at -2.35 dB to 9/10 at 6.42 dB)
+   * - QPSK
+     - off
+     - 6 dB
+     - 5 dB (7, 1 of 16)
+     - 1/4 to 5/6 (5.18 dB)
+   * - 8PSK
+     - on
+     - 9 dB
+     - 8.5 dB (1, 1 of 6)
+     - 3/5 (5.50 dB) to 3/4 (7.91 dB)
+   * - 8PSK
+     - off
+     - 10 dB
+     - 9.5 dB (2, 2 of 16)
+     - 3/5 to 5/6 (9.35 dB)
+   * - 16APSK
+     - on
+     - 10 dB
+     - 9 dB (3, 2 of 16)
+     - 2/3 (8.97 dB)
+   * - 16APSK
+     - off
+     - 13 dB
+     - 12 dB (3, 2 of 16)
+     - 2/3 to 8/9 (12.89 dB)
+
+With pilots the bad frames are turned by up to half a cycle, because the carrier loop's
+proportional path leaves a phase step between pilot fields that the pilot phase estimator can
+no longer unwrap (carrier loop unit document, Loop filter). Without pilots the tracker slips,
+and in QPSK at 5 dB the frame synchronizer lost lock once. Below about 2 dB QPSK frames are
+rarely presented at all, since the frame synchronizer seldom locks there. At -2.35 dB no frame
+was presented in 6 runs of 16 frames, and at 0 dB 2 frames of the 72 that lock at once would
+have given. QPSK's lowest DVB-S2 points are therefore not served, with or without pilots, and
+no CARRIER_GAIN can change that, since the frame synchronizer works ahead of the carrier loop.
+
+A CARRIER_GAIN of 0x00000C0A (shifts 10 and 12) serves 16APSK with pilots at 9 dB, with no
+bad frame in 16 runs, and pulls in from 1e-3 cycle per symbol after 17 estimates instead of 15
+(``python3 scripts/carrier_acquisition.py --pilots on --offsets 3e-4,1e-3 --carrier-gain
+0x0C0A``). It does not serve QPSK with pilots at 4 or 6 dB nor 8PSK with pilots at 5.5 or 7 dB
+(bad frames in 1 to 4 runs of 16). With shifts of 15 and 15 (0x00000F0F) no frame of QPSK with
+pilots at 6 dB passed the error limits, but the frame synchronizer lost lock in one run of 16
+and four frames were not presented. At 4 dB one run still had a slip, and so had one run of
+8PSK with pilots at 7 dB. With 0x00000F0F and the miss limit raised to 15 (SYNC_CONFIG
+0x00000F02), QPSK with pilots had no bad frame in 16 runs at 4 dB nor at 6 dB (``--registers
+CARRIER_GAIN=0x0F0F,SYNC_CONFIG=0x0F02``). A miss limit of 15 keeps a lost carrier or a dummy
+PLFRAME in lock for 15 frame lengths, though.
+
+Normal frames behave alike: QPSK at 8 dB with and without pilots had no bad frame in 8 runs of
+8 normal frames. The timing interpolator's coefficients are designed for rolloff 0.35. Rolloff
+0.25 served QPSK with pilots at 8 dB, and rolloff 0.20 served 8PSK without pilots at 10 dB and
+16APSK with pilots at 10 dB, the lowest points of rolloff 0.35. At rolloff 0.20 QPSK with pilots
+had one half-cycle slip in 16 runs at 8 dB and no bad frame at 9 dB. The block therefore serves all
+three DVB-S2 rolloffs from the points of the table, QPSK with pilots at rolloff 0.20 from 9 dB.
+
+Each point ran 16 seeds of 24 short frames (6 seeds of 16 for the 8PSK point at 8.5 dB) with
+the lowest code rate of the modulation, a carrier offset of 2e-4 cycle per symbol with pilots
+and 2e-5 without, Wiener phase noise of 0.001 rad a symbol, a timing offset of 0.3 symbol, a
+sample clock 40 ppm off and the signal at the nominal level. The figures come from the
+reference model: ``python3 scripts/operating_range.py --configs NAME --es-n0 POINTS`` for
+the 16-run points, with ``--registers CARRIER_GAIN=0x0C0A``, ``--rolloff 0.25`` or ``--rolloff
+0.20`` for the others above, ``--normal --runs 8 --frames 8`` for the normal frames, and
+``--runs 6 --frames 16`` over the script's whole grid for the 6-run points and the QPSK points
+below 2 dB.
 
 Overflow
 --------
@@ -423,11 +573,14 @@ sit in the PCLK domain and are reset by ``rst_n`` alone.
      - RW, CCLK
      - 0x00000A04
      - [3:0] proportional shift, [11:8] integral shift. The loop gain is 2 to the minus shift.
+       Only the reset value is supported, and other values are the user's risk.
    * - 0x01C
      - CARRIER_GAIN
      - RW, CCLK
      - 0x00000A06
-     - [3:0] proportional shift, [11:8] integral shift
+     - [3:0] proportional shift, [11:8] integral shift. The reset value is supported, and
+       0x00000C0A for 16APSK with pilots at 9 dB Es/N0, where it was measured (see `Operating
+       range`_). Other values are the user's risk.
    * - 0x020
      - SOF_THRESHOLD
      - RW, CCLK
@@ -444,7 +597,9 @@ sit in the PCLK domain and are reset by ``rst_n`` alone.
      - FREQ_AVERAGE
      - RW, CCLK
      - 0x00000010
-     - [7:0] pilot fields averaged by the frequency estimator, 1 to 255 (0 acts as 1)
+     - [7:0] pilot fields averaged by the frequency estimator, 1 to 255 (0 acts as 1). Only
+       the reset value is supported (see `Carrier acquisition`_), and other values are the
+       user's risk.
    * - 0x02C
      - INPUT_CONFIG
      - RW, SCLK

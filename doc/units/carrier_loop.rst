@@ -168,28 +168,12 @@ over 0.33 cycle.
 
 The price of the small gain is pull-in. Every estimate removes about a sixteenth of the
 error that is left, and the integrator's own path adds a little. The symbols come out
-right once the error is well inside the unwrap range. On the block model with QPSK 1/2
-short frames with pilots at 20 dB, the reset gains and FREQ_AVERAGE at 16, where an
-estimate comes every 17 pilot fields (about 28,000 symbols, or 0.63 ms at 45 Mbaud), the
-first right frame after lock needed these estimates before it:
-
-==================================== ============
-carrier offset (cycle per symbol)    estimates
-==================================== ============
-up to 3e-4 either way                0
-4e-4                                 4
--4e-4                                3
-5e-4                                 6
-7e-4                                 10
-1e-3                                 15
--1e-3                                13
-1.5e-3                               19
-2e-3 and -2e-3                       23
-3e-3                                 29
-==================================== ============
-
-At 1e-3 it took 16 estimates at 11 dB and 18 at 8 dB. The frames before are decided
-wrong, although the block reports lock.
+right once the error is well inside the unwrap range, and the frames before are decided
+wrong, although the block reports lock. With QPSK short frames with pilots at 20 dB, the
+reset gains and FREQ_AVERAGE at 16, an estimate comes every 17 pilot fields (about 28,000
+symbols, or 0.63 ms at 45 Mbaud). The interface specification (Frame synchronization,
+Carrier acquisition) gives the estimates that each offset needs and the run that measured
+them.
 
 Latency
 -------
