@@ -307,17 +307,17 @@ pilots, and the dummy sent before each frame of one estimate period in turn.
 Carrier acquisition
 ~~~~~~~~~~~~~~~~~~~
 
-The frame synchronizer locks whatever the carrier frequency offset, but the symbols are right
-only once the carrier loop has pulled in, and the frames presented before are decided wrong
-although STATUS reports lock. With pilots the fine frequency estimator does most of the
-pull-in, and at the reset FREQ_AVERAGE of 16 it gives one estimate every 17 pilot fields
-(about 28,000 symbols in QPSK short frames). Offsets up to 3e-4 cycle per symbol either way
-are right from the first frame presented, and larger ones take the estimates in the table.
-Offsets up to 2e-2 cycle per symbol (900 kHz at 45 Mbaud) were acquired, and larger ones were
-not tried. Without pilots the header is the only known field, and the tracker follows what the
-loop leaves. Offsets up to 1e-3 cycle per symbol either way are right from the first frame
-presented, and from 1.2e-3 either way no frame of a run of 56 came out right. A carrier without pilots must therefore be
-brought within 1e-3 cycle per symbol by the front end.
+The frame synchronizer locked once at every carrier frequency offset tried, but the symbols are
+right only once the carrier loop has pulled in, and the frames presented before are decided
+wrong although STATUS reports lock. With pilots the fine frequency estimator does most of the
+pull-in, and at the reset FREQ_AVERAGE of 16 it gives one estimate every 17 pilot fields (about
+28,000 symbols in QPSK short frames). Offsets up to 3e-4 cycle per symbol either way are right
+from the first frame presented, and larger ones take the estimates in the table. Offsets up to
+2e-2 cycle per symbol (900 kHz at 45 Mbaud) were acquired. Larger ones were not tried, nor
+negative ones beyond -1e-3. Without pilots the header is the only known field, and the tracker
+follows what the loop leaves. Offsets up to 1e-3 cycle per symbol either way are right from the
+first frame presented, and from 1.2e-3 either way no frame of a run of 56 came out right. A
+carrier without pilots must therefore be brought within 1e-3 cycle per symbol by the front end.
 
 .. list-table::
    :header-rows: 1
@@ -462,33 +462,37 @@ table 13.
      - 12 dB (3, 2 of 16)
      - 2/3 to 8/9 (12.89 dB)
 
-With pilots the bad frames are turned by up to half a cycle, because the carrier loop's
-proportional path leaves a phase step between pilot fields that the pilot phase estimator can
-no longer unwrap (carrier loop unit document, Loop filter). Without pilots the tracker slips,
-and in QPSK at 5 dB the frame synchronizer lost lock once. Below about 2 dB QPSK frames are
-rarely presented at all, since the frame synchronizer seldom locks there. At -2.35 dB no frame
-was presented in 6 runs of 16 frames, and at 0 dB 2 frames of the 72 that lock at once would
-have given. QPSK's lowest DVB-S2 points are therefore not served, with or without pilots, and
-no CARRIER_GAIN can change that, since the frame synchronizer works ahead of the carrier loop.
+With pilots the bad QPSK frames are turned by up to half a cycle, because the carrier loop's
+proportional path leaves a phase step between pilot fields that the pilot phase estimator can no
+longer unwrap (carrier loop unit document, Loop filter). At the points below of 8PSK and 16APSK
+with pilots the bad frames had blocks turned by up to 52 and 37 degrees, for reasons not
+analysed. Without pilots the tracker slips, and in QPSK at 5 dB the frame synchronizer lost lock
+once. Below about 2 dB QPSK frames are rarely presented at all, since the frame synchronizer
+seldom locks there. At -2.35 dB no frame was presented in 6 runs of 16 frames, and at 0 dB 2 of
+at most 72. QPSK's lowest DVB-S2 points are therefore not served, with or without pilots, and no
+CARRIER_GAIN can change that, since the frame synchronizer works ahead of the carrier loop.
 
-A CARRIER_GAIN of 0x00000C0A (shifts 10 and 12) serves 16APSK with pilots at 9 dB, with no
-bad frame in 16 runs, and pulls in from 1e-3 cycle per symbol after 17 estimates instead of 15
+A CARRIER_GAIN of 0x00000C0A (shifts 10 and 12) serves 16APSK with pilots at 9 dB, with no bad
+frame in 16 runs, and pulls in from 1e-3 cycle per symbol after 17 estimates instead of 15
 (``python3 scripts/carrier_acquisition.py --pilots on --offsets 3e-4,1e-3 --carrier-gain
 0x0C0A``). It does not serve QPSK with pilots at 4 or 6 dB nor 8PSK with pilots at 5.5 or 7 dB
 (bad frames in 1 to 4 runs of 16). With shifts of 15 and 15 (0x00000F0F) no frame of QPSK with
 pilots at 6 dB passed the error limits, but the frame synchronizer lost lock in one run of 16
-and four frames were not presented. At 4 dB one run still had a slip, and so had one run of
-8PSK with pilots at 7 dB. With 0x00000F0F and the miss limit raised to 15 (SYNC_CONFIG
-0x00000F02), QPSK with pilots had no bad frame in 16 runs at 4 dB nor at 6 dB (``--registers
-CARRIER_GAIN=0x0F0F,SYNC_CONFIG=0x0F02``). A miss limit of 15 keeps a lost carrier or a dummy
-PLFRAME in lock for 15 frame lengths, though.
+and four frames were not presented. With the miss limit raised to 15 as well (SYNC_CONFIG
+0x00000F02, ``--registers CARRIER_GAIN=0x0F0F,SYNC_CONFIG=0x0F02``), QPSK with pilots had no bad
+frame in 16 runs at 4 dB nor at 6 dB. At 20 dB, 0x00000F0F alone pulled in from 1e-3 cycle per
+symbol after 17 estimates (``--carrier-gain 0x0F0F``). At 3 dB 3 runs of 16 still slipped by
+half a cycle, and 8PSK with pilots at 5.5 and 7 dB kept slips of about 45 degrees in 4 and 1
+runs of 16. A miss limit of 15 keeps a lost carrier or a dummy PLFRAME in lock for 15 frame
+lengths, though.
 
-Normal frames behave alike: QPSK at 8 dB with and without pilots had no bad frame in 8 runs of
-8 normal frames. The timing interpolator's coefficients are designed for rolloff 0.35. Rolloff
+Normal frames behave alike: QPSK at 8 dB with and without pilots had no bad frame in 8 runs of 8
+normal frames. The timing interpolator's coefficients are designed for rolloff 0.35. Rolloff
 0.25 served QPSK with pilots at 8 dB, and rolloff 0.20 served 8PSK without pilots at 10 dB and
 16APSK with pilots at 10 dB, the lowest points of rolloff 0.35. At rolloff 0.20 QPSK with pilots
-had one half-cycle slip in 16 runs at 8 dB and no bad frame at 9 dB. The block therefore serves all
-three DVB-S2 rolloffs from the points of the table, QPSK with pilots at rolloff 0.20 from 9 dB.
+had one half-cycle slip in 16 runs at 8 dB and no bad frame at 9 dB. Rolloffs 0.25 and 0.20 are
+therefore served at the points of the table, except QPSK with pilots at rolloff 0.20, which
+needs 9 dB. Other pairs of rolloff and point were not run.
 
 Each point ran 16 seeds of 24 short frames (6 seeds of 16 for the 8PSK point at 8.5 dB) with
 the lowest code rate of the modulation, a carrier offset of 2e-4 cycle per symbol with pilots
@@ -578,8 +582,9 @@ sit in the PCLK domain and are reset by ``rst_n`` alone.
      - CARRIER_GAIN
      - RW, CCLK
      - 0x00000A06
-     - [3:0] proportional shift, [11:8] integral shift. The reset value is supported, and
-       0x00000C0A for 16APSK with pilots at 9 dB Es/N0, where it was measured (see `Operating
+     - [3:0] proportional shift, [11:8] integral shift. The reset value is supported. So are
+       0x00000C0A for 16APSK with pilots at 9 dB Es/N0, and 0x00000F0F with SYNC_CONFIG at
+       0x00000F02 for QPSK with pilots at 4 to 6 dB, where they were measured (see `Operating
        range`_). Other values are the user's risk.
    * - 0x020
      - SOF_THRESHOLD
