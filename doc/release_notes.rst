@@ -1,6 +1,183 @@
 Release notes
 =============
 
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 with four defects at its ports mended, and with the pilot phase
+interpolation anchored where its estimates belong, which mends the wrong decisions after a
+relock. The mends add logic, so the layout was built again from the RTL, not changed with the
+spare cells. The die, the 147 pins and the eight SRAMs are where release 4.0 has them, and the
+registers and their reset values are unchanged, so the chip takes release 4.1 in place of 4.0
+with new timing models. Release 4.1 is tagged ``v4.1``. Its views are those of run 41, ``make
+signoff`` in a fresh clone of commit ``498fd92`` with an empty build folder, which ended
+``SIGNOFF PASS`` with 31 checks and every own check passing, and the sign-off command's release
+run on that build (run 42) ended ``SIGNOFF PASS``. The figures are those of run 40, the record
+run on the same layout. Release 4.1 is not signed off. Release 3.1's three missed targets carry
+over, and four of its own are missed and stand in ``signoff/pending``: the operating range at
+the reset register values, coverage and the mutant score just below release 4.0's, and the
+model test's frequency checks after the fine corrections (known limitations below).
+
+Functional changes
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - item
+     - release 4.0
+     - release 4.1
+   * - ``apb_pready``
+     - always 1, so a write whose access phase fell in the register file's reset was counted
+       as done by the master and lost
+     - 0 while the register file is in reset, up to the second ``pclk`` edge after ``rst_n``
+       rises, so such a write waits and takes effect at the third edge; a read set up before
+       that edge returns 0 and must be repeated (design review M1)
+   * - Q = -128 with spectral inversion (INPUT_CONFIG[0])
+     - negated to -128 again, an error of the whole range
+     - saturated to +127
+   * - a flush of a FIFO with one side's clock gate closed (a soft reset with CLOCK_STOP set,
+       or an overflow)
+     - waited for the stopped side's acknowledge, so the core stayed stopped and the input FIFO
+       overflowed 246 to 280 symbol periods after a DCLK or CCLK soft reset with DCLK stopped,
+       which sent the frame synchronizer back to search
+     - the stopped side counts as blocked, the other side clears at once and the core runs and
+       discards, for as long as the side stays stopped; the stopped side clears before its
+       first transfer after the restart, and the flush ends then
+   * - fine frequency correction
+     - added whole to the carrier loop's integrator, so one noisy estimate (about 2,800 word
+       units rms at 11 dB) could carry the loop past the pilot phase unwrap range and turn three
+       to five frames by a whole cycle
+     - enters the integrator at a sixteenth, a first-order loop whose residual stays well inside
+       that range down to 8 dB; pull-in from a large offset takes more estimates (carrier loop
+       document and the interface, Frame synchronization)
+   * - pilot phase interpolation
+     - each estimate held to the end of its field, so with a residual frequency f the data after
+       a header were off by 76.5 f (5.5 degrees at 2e-4 cycle a symbol), and the bench's decision
+       check after a relock failed in two runs at its bound of 1 + compared / 1000
+     - each estimate anchored at its field's middle (a pilot field's, or the SOF's for a
+       header); 3 wrong decisions of 4,879 and of 20,896 in those runs
+
+The interface and the unit documents state the new behaviour, and the interface now also gives
+the symbol port's rate (two symbols in three DCLK cycles), how long CCLK may stop, the input
+level range, the frames the carrier may carry, carrier acquisition, the operating range and the
+register values supported.
+
+Layout
+~~~~~~
+
+The flow is release 4.0's but for the clock chains that bring the SCLK, DCLK and PCLK trees'
+mean arrival to the core tree's: their buffers now stand in a line running inward from each pin,
+each after the one before, where on one spot the PCLK chain had left a single Metal2 gcell one
+track over at the first global route. The spare set, grid and halos are release 4.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 4.0 (run 37)
+     - release 4.1 (run 40)
+   * - die, utilization routed
+     - 1,747,970 um2, 71.9%
+     - 1,747,970 um2, 72.0%
+   * - setup slack, CCLK, slow corner
+     - +0.578 ns
+     - +0.647 ns
+   * - hold slack, both modes
+     - +0.110 ns
+     - +0.106 ns
+   * - recovery, slow corner / removal, fast, func and shift
+     - +1.375 / +0.303 / +0.245 ns
+     - +1.669 / +0.301 / +0.220 ns
+   * - power, sign-off check / SRAMs counted (goal 41.4 mW)
+     - 34.98 / 40.49 mW
+     - 34.75 / 40.26 mW
+   * - synthesized / routed logic cells, spares
+     - 34,979 / 42,551, 1,012
+     - 35,538 / 42,659, 1,012
+   * - cell area (logic)
+     - 711,279 um2
+     - 712,531 um2
+   * - wire length
+     - 1,836,500 um
+     - 1,832,911 um
+   * - clock skew, slow / fast (worst domain, CCLK)
+     - 0.12 / 0.07 ns, flops only
+     - 0.31 / 0.12 ns, SRAM clock pins included
+   * - clock insertion, slow (latest domain mean)
+     - 2.20 ns, flops only
+     - 2.14 ns, SRAM clock pins included
+   * - ``scan_en`` hold left / sample port setup left
+     - 0.317 / 3.760 ns
+     - 0.247 / 3.837 ns
+   * - static drop, worst rail
+     - 0.074%
+     - 0.071%
+   * - coverage, lines / branches
+     - 97.6 / 97.0%
+     - 97.5 / 96.9%
+   * - mutants, all / control
+     - 90 / 90%
+     - 86.7 / 90%
+   * - scan flops in 8 chains
+     - 5,536
+     - 5,565
+   * - timed clock-stop run, slow / fast: restart, shortest gated phase
+     - 14, 47.4% / 14, 49.1%
+     - 13, 47.4% / 14, 49.0%
+
+Views
+~~~~~
+
+The checksums are those of ``build/handoff/check.txt`` of run 41, ``make signoff`` in a fresh
+clone. The GDS holds the time of its merge in its headers, so its checksum changes with every
+build. Its geometry compared equal with that of run 40's build (KLayout's layout comparison),
+and every other view came out byte for byte the same in both builds. The LEF, netlist,
+parasitics, timing models and constraints are new, since the netlist and routes are.
+
+.. code-block:: text
+
+   clock to sym_valid, func models: slow 2.872 ns, typ 1.789 ns, fast 1.192 ns
+   clock to scan_out[0], shift models: slow 3.083 ns, typ 1.918 ns, fast 1.279 ns
+   handoff: PASS views
+   handoff: PASS func
+   handoff: PASS shift
+   handoff: PASS model_func
+   handoff: PASS model_shift
+   5de5bbe017619cb1e7b8be6b14f614595d0e8b0d6470416b1aefb153139af6fe  maloja_sync.gds
+   d53e5e0e1b7dfbe185f3d9eb188f97ecb493c5a8f387a5d8b54a0aff1fcfb49c  maloja_sync.lef
+   90146d25b1cad56b14ca459218501441afe25ba912e8774b7274e348e0fec2b6  maloja_sync.v
+   59e8ec7fc50c39af749745ff57007ce6fb93e5a7a5769c9ed2fc42ef3c415563  maloja_sync_slow.spef
+   90a407fa215e3950bc4462a0e9adcc459dc98b447d8b4baadc333c755533444c  maloja_sync_fast.spef
+   b474edae531c506d8442463d6f0c1dffb2eb19fa44da1abf9e0c06ecfa5b0314  maloja_sync_slow.lib
+   71e2c7bb860ec4b9d53eff068c97a191fe8cf16838115cae2ef0e7a6796f9468  maloja_sync_typ.lib
+   57dd2dda17a9fc3c938e89def744772e545c4161c0490dcfb6593604ff83c6c2  maloja_sync_fast.lib
+   e811ab5071d67e9845ebc72fc3acfd65df83a3ceacbf879d6f76addef2a053a2  maloja_sync_shift_slow.lib
+   20309d070f0ba370fc48978279d388f4a35daa229fcf855c793c318d9b6b04e1  maloja_sync_shift_typ.lib
+   9cbc08ef5ede4ee281d7a246d037b54384ce9883671c81f8e24a02962e385bb7  maloja_sync_shift_fast.lib
+   160f0f838b672fb181e5a7d9c7ad1094172d603ad4d666235c9e3ebe4cf9495f  maloja_sync_func.sdc
+   ac7fc5a0458bf6e836d0ad19922f1ec4aa59381386d1a73c00cc3c35e20aef59  maloja_sync_shift.sdc
+
+Known limitations of release 4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Release 4.0's limitations carry over: at QPSK -2.35 dB a verify count of 0 still locks
+  falsely, the header check takes fewer true SOFs there than release 3.0's correlator, the
+  control mutant score is 90% against release 3.0's 95%, no metal-only fix has been made with
+  the spare cells, and the fine clock gates need a CCLK source duty cycle that keeps 45% at the
+  gates.
+- At the reset register values every frame keeps the error rate that the noise gives, with
+  pilots, only from 8 dB in QPSK, 9 dB in 8PSK and 10 dB in 16APSK, and QPSK below about 2 dB is
+  hardly presented (interface, Operating range).
+- Pull-in from a large carrier offset takes many fine estimates, 15 from 1e-3 cycle a symbol,
+  and the frames presented meanwhile are wrong while STATUS reads lock (design review M6).
+- A read whose setup phase falls in the register file's reset returns 0 (design review M1).
+- Coverage is 0.1 points and the mutant score one survivor below release 4.0's.
+- The model test's two frequency checks after the fine corrections are listed misses, since the
+  slower loop has not settled in those short runs, so no model check compares the settled
+  estimate with the true frequency (design review M7).
+
 Release 4.0
 -----------
 

@@ -937,6 +937,13 @@ RTL change needs a reason from a report, a review or a failing test. Release 4.0
 built by the whole flow on the outline of the section Floorplan with the spare set of the
 section Spare cells.
 
+Release 4.1 changes the RTL for four defects seen at release 4.0's ports and for the wrong
+decisions after a relock, each with a test that fails on release 4.0 and passes on release 4.1
+(the APB response in reset, the saturation of an inverted -128 sample, a flush with one side's
+clock gate closed, the fine correction's gain and the pilot interpolation's anchor points). The
+mends add logic, so release 4.1 is built again by the whole flow on the same outline, pins and
+spare set, not by a metal-only change.
+
 The first ECO fixed the hold of ``scan_en`` at the block's port. Sign-off holds ``scan_en``
 constant in both modes, so no layout stage timed or repaired its change. The port timing tables
 of the integration notes count a port from a chip register balanced to the block's earliest

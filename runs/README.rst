@@ -47,6 +47,9 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 37   b167cfd  GDS, sign-off PASS  +0.328    0         +0.102     0          0 / 0  711,279 um2, 71.9 %
 38   e0b0724  GDS, sign-off PASS  +0.328    0         +0.102     0          0 / 0  711,279 um2, 71.9 %
 39   e0b0724  release, PASS       +0.328    0         +0.102     0          0 / 0  711,279 um2, 71.9 %
+40   1f47dc8  GDS, sign-off PASS  +0.288    0         +0.084     0          0 / 0  712,531 um2, 72.0 %
+41   498fd92  GDS, sign-off PASS  +0.288    0         +0.084     0          0 / 0  712,531 um2, 72.0 %
+42   498fd92  release, PASS       +0.288    0         +0.084     0          0 / 0  712,531 um2, 72.0 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -96,6 +99,9 @@ Records of the runs that decided something:
 - ``area_recovery.rst``: runs 35 to 39, the compact derivative's outline, spares and global
   route, with its figures against release 3.1, the congestion map of the chosen outline and the
   release 4.0 build.
+- ``release41.rst``: runs 40 to 42, release 4.1, the port mends and the field-middle pilot
+  interpolation in a new layout from the RTL, the clock chains that left a Metal2 gcell over,
+  and the release build.
 
 Run 7 was ``make signoff`` in a fresh clone with an empty build folder. It rebuilt the same
 layout as run 6 and gave the same sign-off figures and verdict (open on the mutant score), and
@@ -159,9 +165,9 @@ in the working tree of commit ``bb4863e``, after the tag, with the ECO stages' n
 ECO configuration's three faults, on an ECO rebuilt byte for byte as run 31's. A first start of run 30 was cut off
 by a machine stop during release 3.0's sign-off run and is not counted.
 
-``layout.png`` shows the routed block of run 37, the compact derivative, without Metal1 to
-Metal3 and the fill cells (``make picture``). ``signoff.csv`` holds the figures of the last
-recorded sign-off run, run 37. Release 3.1's record of its ECO configuration (run 29) and
+``layout.png`` shows the routed block of run 40, release 4.1, without Metal1 to Metal3 and the
+fill cells (``make picture``). ``signoff.csv`` holds the figures of the last recorded sign-off
+run, run 40. Release 3.1's record of its ECO configuration (run 29) and
 release 1.1's of the first ECO's are at the tags ``v3.1`` and ``v1.1``.
 
 Runs 35 to 37 build the compact derivative from release 3.1's RTL, folded into the project,
@@ -174,3 +180,10 @@ Run 38 is the release 4.0 build, ``make signoff`` in a fresh clone of commit ``e
 empty build folder. Its routed database, DEF, netlist and parasitics came out byte for byte run
 37's, so its flow figures are run 37's, and the sign-off run and every own check passed in 24
 minutes. Run 39 is the sign-off command's release run on run 38's build.
+
+Runs 40 to 42 build release 4.1 from its RTL with the whole flow (``release41.rst``). Run 40 is
+the record run in the working tree of commit ``1f47dc8``, run 41 the release build, ``make
+signoff`` in a fresh clone of commit ``498fd92``, whose layout came out the same as run 40's, and
+run 42 the sign-off command's release run on run 41's build. The hold column is the flow's worst
+over both modes and corners, the shift mode's at the fast corner, where sign-off reads +0.106
+ns.

@@ -27,17 +27,24 @@ and views in [doc/release_notes.rst](doc/release_notes.rst).
 ## Targets and results
 
 Release 4.1 is tagged `v4.1`. Its views are those of run 41, `make signoff` in a fresh clone of
-commit `498fd92` with an empty build folder, which built the layout byte for byte as run 40 and
-RUN41_RESULT The layout is a new run from the RTL, not an ECO on release 4.0: the mends add
-logic (the flush controls' stop inputs, the pilot interpolator's increment register), so the
-locked limits of a metal-only change on release 4.0 (`signoff/maloja_sync_eco3.limits.toml`)
-serve no configuration, and no ECO script for release 4.0 exists. Release 4.1 is nevertheless
-**not signed off**: release 3.1's three missed targets carry over and stand in
-[signoff/pending](signoff/pending), and the coverage and mutant figures fall just below release
-4.0's (see Open items). The figures below are those of run 40, the record run on the same
-layout, and the project's own checks on its build, with release 4.0's (run 37) beside them.
-Clock insertion and skew now count the eight SRAMs' clock pins in their domains, which release
-4.0's report left out.
+commit `498fd92` with an empty build folder. It built the same layout as run 40, every view byte
+for byte but the GDS, whose headers hold the time of its merge and whose geometry KLayout
+compared equal, and it ended `SIGNOFF PASS` with 31 checks, the record check among them, with
+every own check passing (scan shift, four-state reset, clock-stop gate phases, clock tree, port
+timing tables, SRAM power count). The sign-off command's release run on that build (run 42, `--release`) ended `SIGNOFF
+PASS` with 31 checks.
+
+The layout is a new run from the RTL, not an ECO on release 4.0. The mends add logic (the flush
+controls' stop inputs, the pilot interpolator's increment register), so the locked limits of a
+metal-only change on release 4.0 (`signoff/maloja_sync_eco3.limits.toml`) serve no
+configuration, and no ECO script for release 4.0 was written. Release 4.1 is nevertheless **not
+signed off**. Release 3.1's three missed targets carry over, and four of release 4.1's own are
+missed: the operating range at the reset register values, coverage, the mutant score and the
+model test's frequency checks. All seven stand in [signoff/pending](signoff/pending) with their
+figures and causes (see Open items). The figures below are those of run 40, the record run on
+the same layout, and the project's own checks on its build, with release 4.0's (run 37) beside
+them. Clock insertion and skew now count the ten clock pins of the eight SRAMs in their domains,
+which release 4.0's report left out.
 
 | target | specification | release 4.1 | release 4.0 | run |
 |---|---|---|---|---|
@@ -61,6 +68,7 @@ Clock insertion and skew now count the eight SRAMs' clock pins in their domains,
 | equivalence | the final netlist against the synthesized netlist and the RTL | passes (the spares included) | passes | run 40, sign-off; `make equivalence` in CI |
 | V2's failing cases | fail on release 3.0's frame synchronizer, pass on 4.1 | all seven pass; the three faults that plant release 3.0's frame synchronizer are caught | the same | run 40, sign-off bench and faults |
 | decisions after a relock | at most 1 + compared / 1000 wrong (the bench's bound) | every run passes: 3 wrong of 4,879 in `overflow`, 3 of 20,896 in `soft_reset_sclk` | missed, 6 of 4,879 and 33 of 20,896 | run 40, sign-off bench |
+| operating range at the reset register values | every frame at the error rate that the noise gives, at each modulation's DVB-S2 points with pilots (from -2.35, 5.5 and 8.97 dB) | missed: with pilots from 8 dB (QPSK), 9 dB (8PSK) and 10 dB (16APSK) | not measured; three to five frames wrecked by one fine estimate at 11 dB in QPSK | reference model, `scripts/operating_range.py` (16 runs of 24 frames a point) |
 | coverage | not below release 4.0's | 97.5% lines, 96.9% branches (missed by 0.1 points) | 97.6 / 97.0% | run 40, sign-off |
 | mutants | not below release 4.0's | 86.7% (26 of 30), missed by one survivor; control 90% (18 of 20), the same survivors | 90 / 90% | run 40, sign-off |
 | scan | every chain shifts, chains within one domain | 5,565 flops in 8 chains, shift passes; spares out of the chains | 5,536 flops | run 40 build, scan shift simulation |
@@ -130,8 +138,28 @@ missing or changed (the bench, its port check and those limits), and in a checko
 
 ## Open items
 
-[signoff/pending](signoff/pending) holds release 3.1's three missed targets, which carry over
-to 4.0 with the same function: at QPSK -2.35 dB a verify count of 0 still locks falsely (108
+Release 4.1's own misses stand in [signoff/pending](signoff/pending) with their figures. At the
+reset register values every frame keeps the error rate that the noise gives, with pilots, only
+from 8 dB in QPSK, 9 dB in 8PSK and 10 dB in 16APSK, so none of DVB-S2's lowest operating points
+is served at those values, and QPSK below about 2 dB is hardly presented at all. The interface's
+operating range section gives the table and the carrier gains that served some lower points
+(reference model, `scripts/operating_range.py`). Coverage falls 0.1 points below release 4.0's
+and the mutant check drew one new survivor, whose order of flush steps the locked bench can't
+see and the infrastructure unit test checks. The model test lists as misses its two frequency
+checks after the fine corrections, which the slower frequency loop no longer meets in those
+short runs, so no model check compares the settled estimate with the true frequency.
+
+The design review's seventh review left four faults open. The frequency loop's pull-in from a
+large offset now takes many estimates (15 from 1e-3 cycle a symbol, about 410,000 symbols of
+wrong frames presented while STATUS reads lock, and 90 from 2e-2), where one or two sufficed
+before (M6). A read whose setup phase falls in the register file's reset returns 0 (M1). A
+side stopped again within a few cycles after a flush ends still holds the next flush until its
+restart (M5). The carrier loop slips at the reset gains below the points above (M8). A dummy
+PLFRAME puts three frames of wrong symbols out and costs four to six frames (interface, Frame
+synchronization).
+
+[signoff/pending](signoff/pending) also holds release 3.1's three missed targets, which carry
+over with the same function: at QPSK -2.35 dB a verify count of 0 still locks falsely (108
 times in 834,158 search slots of the reference model), so a verify count of at least 1 is
 needed there, and the header check takes 342 of 3,000 true SOFs where release 3.0's correlator
 took 774; and the control mutant score is 18 of 20 (90%) against release 3.0's 95%. The only new
