@@ -26,7 +26,7 @@ and views in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
-Release 4.1 is tagged `v4.1`. Its views are those of run 41, `make signoff` in a fresh clone of
+Release 4.1 is commit `3cdf461`, tagged `v4.1`. Its views are those of run 41, `make signoff` in a fresh clone of
 commit `498fd92` with an empty build folder. It built the same layout as run 40, every view byte
 for byte but the GDS, whose headers hold the time of its merge and whose geometry KLayout
 compared equal, and it ended `SIGNOFF PASS` with 31 checks, the record check among them, with
