@@ -753,10 +753,16 @@ check that covers it. Bench runs are named by their plusargs.
        the model shares with the RTL would pass. The low-noise checks at 11 and 8 dB judge symbol
        errors, which such an error leaves alone, since it only changes the loop's gain of 1/16.
      - medium
-     - Open. The check could compare each correction with the loop's residual frequency at its
-       strobe, or the fine_frequency case could run for about 21 estimates, which take 2e-4 to
-       5.3e-5 at gain 1/16.
-     - ``make model-test``: 367 passed, 0 failed, 2 listed misses
+     - Mended in the model test. The carrier loop and the fine estimator alone run at 20 dB
+       with 2 fields an estimate to 96 estimates, and the frequency word averaged after the
+       64th must lie within 5.3e-5 of the offset at +2e-4, -2e-4 and +1e-3. At +1e-3 the
+       estimates against the residual offset must give a gain within a factor of sqrt(2) of 1,
+       and the residual must fall below 1/e of the offset within a factor of sqrt(2) of 16
+       estimates. A scale error smaller than sqrt(2) in the estimator or the correction only
+       changes the pull-in and is not caught.
+     - ``make model-test``, settled checks (settled errors 8.3e-6, -5.7e-6 and -3.5e-5, gain
+       1.00, pull-in 15 estimates). Runs with the correction at 2x and 0.5x, the estimate
+       doubled and the word read at twice its unit are required to fail, and do.
    * - M8
      - At the reset CARRIER_GAIN shifts (6 and 10) the loop still leaves more than half a cycle
        between neighbouring fields at low Es/N0, 2 of 1,714 steps at 5 dB with the largest at 0.54

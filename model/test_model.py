@@ -94,6 +94,26 @@ SEGMENT_END_FRAMES = 3
 SEGMENT_END_SYMBOLS = 8
 SEGMENT_END_LIMIT = 0.3
 
+# The carrier loop and the fine estimator alone, driven with QPSK short frames with pilots at
+# 20 dB and a known carrier offset, at the reset CARRIER_GAIN and the block's 8 lags. With 2
+# fields an estimate comes every third pilot field, about 4,300 symbols, so the loop's time
+# constant of 16 estimates takes 70,000 symbols where the reset 16 fields would take 450,000.
+# The loop has settled after 64 estimates, and the frequency word averaged from there to the
+# end must lie within the frequency limit of the offset. The 1e-3 run also measures the
+# estimator's gain (its estimates against the offset less the loop frequency) and the pull-in,
+# the estimates until that residual falls below 1/e of the offset. A shift error of the
+# correction or a scaled estimate is a power of two, so both bounds lie a factor of sqrt(2)
+# from the expected figure.
+SETTLED_FREQUENCIES = (2e-4, -2e-4, 1e-3)
+SETTLED_GAIN_FREQUENCY = 1e-3
+SETTLED_FIELDS = 2
+SETTLED_FRAMES = 48
+SETTLED_AFTER = 64
+SETTLED_AVERAGED = 16
+SETTLED_ES_N0 = 20.0
+PULL_IN_ESTIMATES = 16
+SCALE_BOUND = math.sqrt(2.0)
+
 # A QPSK normal frame without pilots (32,490 symbols) at 10 dB with a carrier offset and
 # phase noise. Held at its header's phase, the frame turns by tens of degrees before its end.
 TRACKING_CASES = [
@@ -551,6 +571,145 @@ def check_fine_noise(report):
             report.check("correction added whole fails", "fails" if not passed else "passes", "fails", not passed)
 
 
+@contextlib.contextmanager
+def correction_shifted(shift):
+    """The loop takes each fine correction at another power of two."""
+    kept = carrier.CORRECTION_SHIFT
+    carrier.CORRECTION_SHIFT = shift
+    try:
+        yield
+    finally:
+        carrier.CORRECTION_SHIFT = kept
+
+
+@contextlib.contextmanager
+def estimate_doubled():
+    """The fine estimator's vectoring steps at twice their value, so every estimate doubles."""
+    constants = carrier.vector_constants
+
+    def doubled(lags):
+        steps, quarter = constants(lags)
+        return [2 * step for step in steps], 2 * quarter
+
+    carrier.vector_constants = doubled
+    try:
+        yield
+    finally:
+        carrier.vector_constants = constants
+
+
+def settled_run(frequency, seed=71):
+    """Frequency word of every slot and the fine estimates (slot, correction) of the carrier loop
+    and the fine estimator alone, for a carrier offset of frequency cycles a symbol."""
+    rng = np.random.default_rng(seed)
+    sent, flags, _ = known_stream(plframe.QPSK, SETTLED_FRAMES, 700, rng)
+    count = len(sent)
+    sigma = math.sqrt(0.5 * 10.0 ** (-SETTLED_ES_N0 / 10.0))
+    noise = sigma * (rng.normal(size=count) + 1j * rng.normal(size=count))
+    received = (sent * np.exp(1j * (0.4 + 2 * np.pi * frequency * np.arange(count))) + noise) * 256
+    in_phase = np.clip(np.round(received.real), -2048, 2047).astype(int).tolist()
+    quadrature = np.clip(np.round(received.imag), -2048, 2047).astype(int).tolist()
+    gains = maloja_sync.gain_fields(maloja_sync.RESET_VALUES[maloja_sync.CARRIER_GAIN])
+
+    loop = carrier.CarrierLoop()
+    estimator = carrier.FrequencyEstimator(lags=maloja_sync.LAGS)
+    cl = {"cl_i": 0, "cl_q": 0, "cl_flags": 0}
+    fe = {"fe_correction": 0, "fe_strobe": 0}
+    words = np.zeros(count)
+    estimates = []
+    for slot in range(count):
+        cl_now = cl
+        cl = loop.step(fs_i=in_phase[slot], fs_q=quadrature[slot], fs_flags=int(flags[slot]),
+                       fe_correction=fe["fe_correction"], fe_strobe=fe["fe_strobe"], **gains)
+        fe = estimator.step(cl_i=cl_now["cl_i"], cl_q=cl_now["cl_q"], cl_flags=cl_now["cl_flags"],
+                            cfg_fields=SETTLED_FIELDS)
+        words[slot] = cl["frequency_word"]
+        if fe["fe_strobe"]:
+            estimates.append((slot, fe["fe_correction"]))
+    return words, estimates
+
+
+def settled_figures(frequency, words, estimates, unit=FREQUENCY_WORD_UNIT):
+    """Mean loop frequency error after SETTLED_AFTER estimates, the estimator's gain and the
+    estimates taken to pull the residual below 1/e of the offset, all from the true offset.
+
+    An estimate's residual is the offset less the mean loop frequency since the one before.
+    """
+    if len(estimates) < SETTLED_AFTER + SETTLED_AVERAGED:
+        return None
+    strobes = [0] + [slot for slot, _ in estimates]
+    residuals = np.array([frequency - float(np.mean(words[first:end])) * unit
+                          for first, end in zip(strobes[:-1], strobes[1:])])
+    corrections = np.array([correction for _, correction in estimates]) * unit
+    error = float(np.mean(words[estimates[SETTLED_AFTER][0]:])) * unit - frequency
+    gain = float(np.sum(corrections * residuals) / np.sum(residuals ** 2))
+    below = np.flatnonzero(np.abs(residuals) < abs(frequency) / math.e)
+    pull_in = int(below[0]) if len(below) else len(residuals)
+    return error, gain, pull_in
+
+
+def settled_passes(frequency, figures):
+    if figures is None:
+        return False
+    error, gain, pull_in = figures
+    passed = abs(error) <= FREQUENCY_LIMIT
+    if frequency == SETTLED_GAIN_FREQUENCY:
+        passed = passed and 1.0 / SCALE_BOUND <= gain <= SCALE_BOUND
+        passed = passed and PULL_IN_ESTIMATES / SCALE_BOUND <= pull_in <= PULL_IN_ESTIMATES * SCALE_BOUND
+    return passed
+
+
+def print_settled(label, frequency, estimates, figures):
+    if figures is None:
+        print("  %s, %+.0e: %d estimates, too few" % (label, frequency, len(estimates)))
+        return
+    print("  %s, %+.0e: %d estimates, settled error %.2e, estimator gain %.2f, pull-in %d estimates" % (
+        (label, frequency, len(estimates)) + figures))
+
+
+def check_settled(report):
+    gain_limit = "%.2f to %.2f" % (1.0 / SCALE_BOUND, SCALE_BOUND)
+    pull_in_limit = "%.1f to %.1f" % (PULL_IN_ESTIMATES / SCALE_BOUND, PULL_IN_ESTIMATES * SCALE_BOUND)
+    runs = {}
+    for frequency in SETTLED_FREQUENCIES:
+        words, estimates = settled_run(frequency)
+        figures = settled_figures(frequency, words, estimates)
+        runs[frequency] = (words, estimates)
+        print_settled("loop and estimator", frequency, estimates, figures)
+        if figures is None:
+            report.check("settled loop at %+.0e, estimates" % frequency, len(estimates),
+                         ">= %d" % (SETTLED_AFTER + SETTLED_AVERAGED), False)
+            continue
+        error, gain, pull_in = figures
+        report.check("settled loop frequency error at %+.0e" % frequency, error, "%.1e" % FREQUENCY_LIMIT,
+                     abs(error) <= FREQUENCY_LIMIT)
+        if frequency == SETTLED_GAIN_FREQUENCY:
+            report.check("fine estimator gain at %+.0e" % frequency, gain, gain_limit,
+                         1.0 / SCALE_BOUND <= gain <= SCALE_BOUND)
+            report.check("pull-in to 1/e at %+.0e, estimates" % frequency, pull_in, pull_in_limit,
+                         PULL_IN_ESTIMATES / SCALE_BOUND <= pull_in <= PULL_IN_ESTIMATES * SCALE_BOUND)
+
+    # spoiled runs, each of which must fail
+    spoils = (("correction taken at 2x", lambda: correction_shifted(carrier.CORRECTION_SHIFT + 1)),
+              ("correction taken at 0.5x", lambda: correction_shifted(carrier.CORRECTION_SHIFT - 1)),
+              ("estimate doubled", estimate_doubled))
+    frequency = SETTLED_GAIN_FREQUENCY
+    for label, spoil in spoils:
+        with spoil():
+            words, estimates = settled_run(frequency)
+        figures = settled_figures(frequency, words, estimates)
+        print_settled(label, frequency, estimates, figures)
+        passed = settled_passes(frequency, figures)
+        report.check("%s fails" % label, "fails" if not passed else "passes", "fails", not passed)
+    for frequency in SETTLED_FREQUENCIES:
+        words, estimates = runs[frequency]
+        figures = settled_figures(frequency, words, estimates, 2.0 * FREQUENCY_WORD_UNIT)
+        print_settled("word read at twice its unit", frequency, estimates, figures)
+        passed = settled_passes(frequency, figures)
+        report.check("word at twice its unit fails at %+.0e" % frequency, "fails" if not passed else "passes",
+                     "fails", not passed)
+
+
 def run_case(case, report, fault=None, verbose=False):
     started = time.time()
     stream = case.stream()
@@ -691,6 +850,9 @@ def main():
     if not arguments.cases or "fine_noise" in names:
         print("fine_noise")
         check_fine_noise(report)
+    if not arguments.cases or "settled" in names:
+        print("settled")
+        check_settled(report)
     if not arguments.cases or "segment_ends" in names:
         print("segment_ends")
         check_segment_ends(report)
