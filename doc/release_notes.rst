@@ -175,8 +175,8 @@ Known limitations of release 4.1
 - A read whose setup phase falls in the register file's reset returns 0 (design review M1).
 - Coverage is 0.1 points and the mutant score one survivor below release 4.0's.
 - The model test's two frequency checks after the fine corrections are listed misses, since the
-  slower loop has not settled in those short runs, so no model check compares the settled
-  estimate with the true frequency (design review M7).
+  slower loop has not settled in those short runs. A longer run of the loop and estimator alone
+  checks the settled frequency instead (design review M7).
 
 Release 4.0
 -----------

@@ -147,7 +147,9 @@ operating range section gives the table and the carrier gains that served some l
 and the mutant check drew one new survivor, whose order of flush steps the locked bench can't
 see and the infrastructure unit test checks. The model test lists as misses its two frequency
 checks after the fine corrections, which the slower frequency loop no longer meets in those
-short runs, so no model check compares the settled estimate with the true frequency.
+short runs. A longer run of the carrier loop and fine estimator alone now holds the settled
+frequency to 5.3e-5 of the offset, with 2 fields an estimate instead of the reset 16 (design
+review M7).
 
 The design review's seventh review left four faults open. The frequency loop's pull-in from a
 large offset now takes many estimates (15 from 1e-3 cycle a symbol, about 410,000 symbols of
