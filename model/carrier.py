@@ -30,6 +30,11 @@ VECTOR_QUARTER = 1 << 30
 # sqrt(1/31) of its rms, well inside the pilot phase estimator's unwrap range.
 CORRECTION_SHIFT = 4
 
+# The proportional term takes a further sixteenth of the error. At low Es/N0 its detector noise,
+# held for a whole span between known fields, would otherwise turn the phase by more than the
+# pilot phase estimator can unwrap.
+PROPORTIONAL_SHIFT = 4
+
 PILOT_FIELD = 36
 NORMALIZE_CYCLES = 36
 POST_SLOTS = 18
@@ -109,7 +114,7 @@ class CarrierLoop:
         # loop filter, one slot after the field
         if self.update:
             error = self.detector << 12
-            self.proportional = error >> cfg_kp_shift
+            self.proportional = error >> (cfg_kp_shift + PROPORTIONAL_SHIFT)
             added = (error >> cfg_ki_shift)
             if self.correction_pending:
                 added += self.correction << CORRECTION_SHIFT

@@ -36,6 +36,9 @@ Y_Q_TAPS = (5, 6, 8, 9, 10, 11, 12, 13, 14, 15)
 SOF_BITS = plframe.sof_bits()
 SOF_QUADRANTS = plframe.sof_quadrants()
 
+# In lock the SOF at the expected slot counts as found from the threshold less a quarter
+LOCK_CUT_SHIFT = 2
+
 # header check: slots in a check, and the sign of each PLS pair product without the pilot bit
 CHECK_LAST = 63
 PLS_PAIRS = 32
@@ -222,6 +225,7 @@ class FrameSync:
 
         # correlator pipeline and header check
         hit = self.metric >= threshold
+        kept = self.metric >= threshold - (threshold >> LOCK_CUT_SHIFT)
         self.pair_pass = self._pair_magnitude() >= self.check_threshold
         lagged = self.window[-2]
         metric = self._magnitude()
@@ -271,7 +275,7 @@ class FrameSync:
                     self.state = SEARCH
                     self.tracking = False
             else:
-                if hit:
+                if kept:
                     start = True
                     self.missed = 0
                 elif self.missed + 1 >= max(miss_limit, 1):

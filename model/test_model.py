@@ -12,6 +12,7 @@ import numpy as np
 import carrier
 import channel
 import float_reference
+import frame_sync
 import generator
 import maloja_sync
 import make_cases
@@ -79,6 +80,18 @@ WRONG_LOCK_TAIL = 1600
 # estimator's unwrap range (5,465 units), which turns every segment up to the next estimate by a
 # whole cycle. Every frame must decide its data within twice the AWGN symbol error rate of a
 # channel 1 dB worse, where such a segment alone gives 10% or more.
+# Each modulation with pilots at its lowest operating point that the interface states, with
+# the carrier offset, phase noise, timing and clock offsets of the operating range runs. A
+# frame fails when its data symbol error rate passes twice the AWGN rate 1 dB lower or a block
+# of 256 data symbols turns by half the angle between neighbouring outer points, and a run fails
+# when a frame after the first one presented is missing.
+OPERATING_POINTS = ((generator.QPSK, 1, 4.0), (generator.PSK8, 12, 5.5), (generator.APSK16, 18, 8.97))
+OPERATING_SEEDS = (100, 101)
+OPERATING_FRAMES = 16
+OPERATING_BLOCK = 256
+OPERATING_SLIP = {generator.QPSK: 45.0, generator.PSK8: 22.5, generator.APSK16: 15.0}
+OPERATING_AWGN_SYMBOLS = 400_000
+
 FINE_NOISE_RUNS = ((11.0, 14), (8.0, 2))
 FINE_NOISE_FRAMES = 12
 FINE_NOISE_SCRAMBLING = 235936
@@ -571,6 +584,82 @@ def check_fine_noise(report):
             report.check("correction added whole fails", "fails" if not passed else "passes", "fails", not passed)
 
 
+def awgn_symbol_error_rate(points, es_n0_db):
+    """Symbol error rate of nearest-point decisions in AWGN, by a fixed-seed count."""
+    rng = np.random.default_rng(5)
+    sent = rng.integers(0, len(points), OPERATING_AWGN_SYMBOLS)
+    deviation = math.sqrt(10.0 ** (-es_n0_db / 10.0) / 2.0)
+    received = points[sent] + deviation * (rng.standard_normal(sent.size) + 1j * rng.standard_normal(sent.size))
+    decided = np.argmin(np.abs(received[:, None] - points[None, :]), axis=1)
+    return float(np.mean(decided != sent))
+
+
+def operating_point_run(modulation, modcod, es_n0_db, seed):
+    """Bad frames of one run: (presented, bad, missing, worst ratio to the rate limit, worst turn)."""
+    fmt = generator.FrameFormat(modulation, True, True, modcod=modcod)
+    stream = generator.Stream(fmt, OPERATING_FRAMES, scrambling=FINE_NOISE_SCRAMBLING, lead=120, seed=seed)
+    link = channel.Channel(rolloff=FINE_NOISE_ROLLOFF, es_n0_db=es_n0_db, frequency_offset=2e-4, phase=0.7,
+                           phase_noise=0.001, timing_offset=0.3, clock_offset_ppm=40.0, seed=seed + 1000)
+    samples, _ = link.run(stream.symbols)
+    writes = [(maloja_sync.FRAME_CONFIG, fmt.frame_config()), (maloja_sync.SCRAMBLING, FINE_NOISE_SCRAMBLING)]
+    symbols, _ = maloja_sync.run(samples, writes)
+    fields = plframe.frame_fields(fmt.modulation, fmt.short, fmt.pilots)
+    data = fields == plframe.FIELD_DATA
+    limit = SYMBOL_ERROR_FACTOR * awgn_symbol_error_rate(fmt.points, es_n0_db - FINE_NOISE_LOSS)
+    numbers = []
+    bad = 0
+    worst_ratio = 0.0
+    worst_turn = 0.0
+    for index, frame in fixed_frames(symbols, stream):
+        reference = stream.reference[stream.frame_starts[index]:stream.frame_starts[index] + fmt.length]
+        received = frame[data]
+        sent = reference[data]
+        decided = np.argmin(np.abs(received[:, None] - fmt.points[None, :]), axis=1)
+        truth = np.argmin(np.abs(sent[:, None] - fmt.points[None, :]), axis=1)
+        rate = float(np.mean(decided != truth))
+        turn = max(abs(np.degrees(np.angle(np.sum(received[first:first + OPERATING_BLOCK]
+                                                  * np.conj(sent[first:first + OPERATING_BLOCK])))))
+                   for first in range(0, len(received) - OPERATING_BLOCK + 1, OPERATING_BLOCK))
+        numbers.append(index)
+        worst_ratio = max(worst_ratio, rate / limit)
+        worst_turn = max(worst_turn, turn)
+        bad += rate > limit or turn >= OPERATING_SLIP[modulation]
+    missing = (numbers[-1] - numbers[0] + 1 - len(set(numbers))) if numbers else OPERATING_FRAMES
+    return len(numbers), bad, missing, worst_ratio, worst_turn
+
+
+@contextlib.contextmanager
+def loop_before_mend():
+    """The proportional path at its full gain and the in-lock SOF test at the whole threshold."""
+    saved = carrier.PROPORTIONAL_SHIFT, frame_sync.LOCK_CUT_SHIFT
+    carrier.PROPORTIONAL_SHIFT = 0
+    frame_sync.LOCK_CUT_SHIFT = 16
+    try:
+        yield
+    finally:
+        carrier.PROPORTIONAL_SHIFT, frame_sync.LOCK_CUT_SHIFT = saved
+
+
+def check_operating_points(report):
+    names = {generator.QPSK: "QPSK", generator.PSK8: "8PSK", generator.APSK16: "16APSK"}
+    for label, before in (("reset values", False), ("loop before the mend", True)):
+        failed = 0
+        for modulation, modcod, es_n0_db in OPERATING_POINTS:
+            for seed in OPERATING_SEEDS:
+                with loop_before_mend() if before else contextlib.nullcontext():
+                    presented, bad, missing, ratio, turn = operating_point_run(modulation, modcod, es_n0_db, seed)
+                print("  %s, %s %.2f dB, seed %d: %d frames, %d bad, %d missing, worst SER %.2f of the limit, "
+                      "worst block turn %.1f°" % (label, names[modulation], es_n0_db, seed, presented, bad, missing,
+                                                  ratio, turn))
+                ok = presented > 0 and bad == 0 and missing == 0
+                failed += not ok
+                if not before:
+                    report.check("%s %.2f dB seed %d, bad frames" % (names[modulation], es_n0_db, seed),
+                                 bad + missing, "0", ok)
+        if before:
+            report.check("loop before the mend fails", "fails" if failed else "passes", "fails", failed > 0)
+
+
 @contextlib.contextmanager
 def correction_shifted(shift):
     """The loop takes each fine correction at another power of two."""
@@ -850,6 +939,9 @@ def main():
     if not arguments.cases or "fine_noise" in names:
         print("fine_noise")
         check_fine_noise(report)
+    if not arguments.cases or "operating_points" in names:
+        print("operating_points")
+        check_operating_points(report)
     if not arguments.cases or "settled" in names:
         print("settled")
         check_settled(report)

@@ -16,12 +16,14 @@ module carrier_loop_filter (
   output logic signed [23:0] frequency
 );
 
-  // one shifter for both gains
-  logic [3:0]         shift;
+  // One shifter for both gains. The proportional path takes a further sixteenth, because its
+  // detector noise is held for a whole span between known fields and would otherwise turn the
+  // phase past the pilot phase estimator's unwrap range at low Es/N0.
+  logic [4:0]         shift;
   logic signed [33:0] error;
   logic signed [33:0] shifted;
 
-  assign shift = (slot_phase == 2'd0) ? cfg_kp_shift : cfg_ki_shift;
+  assign shift = (slot_phase == 2'd0) ? {1'b0, cfg_kp_shift} + 5'd4 : {1'b0, cfg_ki_shift};
   assign error = {detector_sum, 12'b0};
   assign shifted = error >>> shift;
 

@@ -107,6 +107,7 @@ module frame_sync
   // correlator
   logic [10:0]       metric;
   logic              hit;
+  logic              kept;
   logic signed [5:0] lagged_re;
   logic signed [5:0] lagged_im;
 
@@ -121,11 +122,16 @@ module frame_sync
     .lagged_im  (lagged_im)
   );
 
+  // In lock the SOF at the expected slot needs only three quarters of the threshold, since no
+  // other slot is tested there and a miss costs the frame its known header at low Es/N0. Half
+  // the threshold let random symbols in place of an SOF pass as one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit <= 1'b0;
+      kept <= 1'b0;
     end else if (phase[0]) begin
       hit <= {5'd0, metric} >= threshold;
+      kept <= {5'd0, metric} >= threshold - {2'b0, threshold[15:2]};
     end
   end
 
@@ -284,7 +290,7 @@ module frame_sync
           next_state = SEARCH;
           next_tracking = 1'b0;
         end
-      end else if (hit) begin
+      end else if (kept) begin
         start = 1'b1;
         next_missed = '0;
       end else if (missed + 4'd1 >= miss_bound) begin
