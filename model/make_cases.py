@@ -101,9 +101,10 @@ class Case:
             turns = np.asarray([1, 1j, -1, -1j])[generator.integers(0, 4, length)]
             stream.symbols[start:start + length] *= turns
             stream.reference[start:start + length] *= turns
-        for frame in self.faded_sofs:
+        fades = self.fade if isinstance(self.fade, tuple) else (self.fade,) * len(self.faded_sofs)
+        for frame, fade in zip(self.faded_sofs, fades):
             start = stream.frame_starts[frame]
-            stream.symbols[start:start + length] *= self.fade
+            stream.symbols[start:start + length] *= fade
 
     def symbol_count(self):
         if self.cut is not None:
@@ -143,6 +144,12 @@ CASES += [Case("overflow_%d" % seed, APSK16, True, True, frames=6, verify_count=
                false_sofs=True, seed=seed) for seed in (4, 11, 14, 56)]
 CASES += [Case("resets_%d" % seed, APSK16, True, True, frames=4, tail=3600, verify_count=0,
                scrambling=11, sweep=True, false_sofs=True, seed=seed) for seed in (17, 20, 21)]
+
+# SOFs faded around the lock state's bound of three quarters of the threshold: frames 1 and 2
+# fall just below it and are bridged, and frame 3 lies between the bound and the threshold,
+# which keeps the lock only through that band
+CASES += [Case("faded_sofs", APSK16, True, True, frames=8, verify_count=0, scrambling=3,
+               faded_sofs=(1, 2, 3), fade=(0.785, 0.76, 0.9), seed=17)]
 
 
 def sync_states(samples, writes, changes):

@@ -113,7 +113,7 @@ reason = "status word held stable from the capture until the acknowledge, loaded
 [[fault]]
 name = "release30_frame_sync_overflow"
 patch = "tests/faults/release30_frame_sync.patch"
-fails = "bench:run/test=overflow,sclk_ns=10.0,then=overflow_56_16550_0,overflow_11_44000_30000"
+fails = "bench:run/test=overflow,sclk_ns=10.0,then=overflow_56_16550_0,overflow_11_44000_30000,faded_sofs_38000_0"
 
 [[fault]]
 name = "release30_frame_sync_soft_reset_sclk"
