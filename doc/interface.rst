@@ -275,7 +275,14 @@ been reached, that is at the first SOF with a verify count of 0 and at the last 
 otherwise, and else verify goes on. A verify count of 0 therefore declares lock 64 symbols
 after the SOF, where release 3.0 declared it at the SOF and checked nothing. The first frame
 after lock is never presented at the symbol port, so no symbol of a frame whose check fails
-reaches it. In lock, SOFs are not checked, and misses are bridged as before.
+reaches it.
+
+In lock only the slot one frame length after the last SOF is looked at, and its SOF is kept
+when the metric reaches three quarters of SOF_THRESHOLD (240 at the reset value). At low Es/N0
+this keeps the header a known field for the carrier loop and the pilot phase estimator in
+frames whose SOF falls just short of the whole threshold. SOFs are not checked in lock. An SOF
+below three quarters of the threshold is a miss, and the frame is bridged on its expected
+framing, without a known header, until the misses in a row reach the miss limit.
 
 The reference model gives these figures at the nominal input level (sample radius 64 for unit
 symbol energy), SOF_THRESHOLD at its reset value and random data. At every verify count,
@@ -316,8 +323,9 @@ from the first frame presented, and larger ones take the estimates in the table.
 2e-2 cycle per symbol (900 kHz at 45 Mbaud) were acquired. Larger ones were not tried, nor
 negative ones beyond -1e-3. Without pilots the header is the only known field, and the tracker
 follows what the loop leaves. Offsets up to 1e-3 cycle per symbol either way are right from the
-first frame presented, and from 1.2e-3 either way no frame of a run of 56 came out right. A
-carrier without pilots must therefore be brought within 1e-3 cycle per symbol by the front end.
+first frame presented. At 1.2e-3, 2e-3, 5e-3 and 1e-2 frames were still wrong at the end of a
+run of 56, and at -1.2e-3 they came right only after 52 wrong ones (425,880 symbols). A carrier
+without pilots must therefore be brought within 1e-3 cycle per symbol by the front end.
 
 .. list-table::
    :header-rows: 1
@@ -330,13 +338,13 @@ carrier without pilots must therefore be brought within 1e-3 cycle per symbol by
      - 0
    * - 5e-4
      - 5
-     - 142,290
+     - 133,920
    * - 1e-3 and -1e-3
-     - 15 and 14
-     - 410,130 and 385,020
+     - 14
+     - 385,020
    * - 2e-3
-     - 24
-     - 661,230
+     - 23
+     - 652,860
    * - 3e-3
      - 29
      - 820,260
@@ -347,21 +355,21 @@ carrier without pilots must therefore be brought within 1e-3 cycle per symbol by
      - 41
      - 1,138,320
    * - 6e-3
-     - 46
-     - 1,280,610
+     - 45
+     - 1,247,130
    * - 1e-2
      - 61
      - 1,699,110
    * - 2e-2
      - 90
-     - 2,511,000
+     - 2,502,630
 
 The figures come from the reference model (``python3 scripts/carrier_acquisition.py``) on
 QPSK 1/2 short frames at 20 dB Es/N0 with the reset register values, Wiener phase noise of
 0.001 rad a symbol and a sample clock 40 ppm off. The largest offsets ran with ``--pilots on
 --offsets 5e-3,6e-3 --frames 250``, ``--offsets 1e-2 --frames 400`` and ``--offsets 2e-2
 --frames 700``, and the offsets from 1.2e-3 to 1e-2 without pilots with ``--pilots off
---offsets``. After the first right frame every frame up to the end of the run was right. Noise
+--offsets 1.2e-3,-1.2e-3,2e-3,5e-3,1e-2``. After the first right frame every frame up to the end of the run was right. Noise
 slows the pull-in a little. At 1e-3 the first right frame came after 16 estimates at 11 dB and
 after 19 at 8 dB (``--pilots on --offsets 1e-3 --frames 100 --es-n0 11``, and 8).
 
@@ -582,16 +590,16 @@ sit in the PCLK domain and are reset by ``rst_n`` alone.
      - CARRIER_GAIN
      - RW, CCLK
      - 0x00000A06
-     - [3:0] proportional shift, [11:8] integral shift. The reset value is supported. So are
-       0x00000C0A for 16APSK with pilots at 9 dB Es/N0, and 0x00000F0F with SYNC_CONFIG at
-       0x00000F02 for QPSK with pilots at 4 to 6 dB, where they were measured (see `Operating
-       range`_). Other values are the user's risk.
+     - [3:0] proportional shift, [11:8] integral shift. The integral path's gain is 2 to the
+       minus its shift, and the proportional path's 2 to the minus (shift + 4). Only the reset
+       value is supported (see `Operating range`_), and other values are the user's risk.
    * - 0x020
      - SOF_THRESHOLD
      - RW, CCLK
      - 0x00000140
-     - [15:0] correlator peak threshold. The reset value (320) is for the nominal sample radius
-       of 64 and scales with the square of the radius (see `Samples`_).
+     - [15:0] correlator peak threshold. In lock the SOF at the expected slot is kept from
+       three quarters of it. The reset value (320) is for the nominal sample radius of 64 and
+       scales with the square of the radius (see `Samples`_).
    * - 0x024
      - SYNC_CONFIG
      - RW, CCLK

@@ -99,7 +99,7 @@ The signs ``s_1`` to ``s_25`` are:
 
 A clean SOF gives a metric of about 400 to 450, depending on the angle of the frequency offset, because the cheap magnitude reads up to 12% high. Random data in the window gives a sum that is nearly Gaussian on each rail with an RMS of about 57 for QPSK, and somewhat more for 16APSK, whose outer ring is larger. The reset value of SOF_THRESHOLD is 320. With it, random QPSK data passes in about one window of 200,000, and a real SOF passes in nearly every frame at an Es/N0 of 12 dB and in five frames of six at 3 dB. In release 3.0 the verify state rejected a false start within one frame, and a verify count of 0 locked at it. From release 3.1 the header check below rejects it 64 slots after the start. Note that the threshold is absolute and the metric grows with the square of the level, so it relies on the front end's level control. At twice the nominal radius the products saturate, and random QPSK data passes a threshold of 320 in about three windows of a hundred.
 
-A window is a hit when ``metric >= threshold``, as an unsigned 16-bit compare.
+A window is a hit when ``metric >= threshold``, as an unsigned 16-bit compare. In lock the unit uses a second, lower bound for the expected SOF. That window is kept when ``metric >= threshold - (threshold >> 2)``, three quarters of the threshold (240 at the reset value). Both compares are loaded in the same phase. In lock no other slot is looked at, so the lower bound cannot move the framing, and an SOF that reaches only the lower bound still gives the loops a known header at low Es/N0. Half the threshold is too low, because the random symbols of a lost SOF in the model test's lock_loss case then pass as an SOF.
 
 Header check
 ------------
@@ -144,10 +144,10 @@ The state machine decides once a slot, on the window whose metric was completed 
      - miss at the expected SOF
      - search
    * - lock
-     - hit at the expected SOF
+     - expected SOF kept (metric at three quarters of the threshold or more)
      - frame starts, miss count cleared
    * - lock
-     - miss at the expected SOF
+     - expected SOF below three quarters of the threshold
      - miss count plus one; search if that reaches the miss limit (0 acts as 1), else the frame starts where it was expected
    * - any
      - ``restart_search``
