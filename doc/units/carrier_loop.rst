@@ -111,16 +111,26 @@ Loop filter
 When the last symbol of a field has LOCKED set, the filter runs in the next slot with
 the error ``e = D << 12``:
 
-* proportional term ``P = e >> kp``, replacing the previous one;
+* proportional term ``P = e >> (kp + 4)``, replacing the previous one;
 * integrator ``I = sat32(I + (e >> ki) + C)``, where C is a pending fine correction
   shifted left by 4, or 0. The integrator holds 8 bits below the frequency word, so C moves
   the word by a sixteenth of the correction.
 
-With a pilot field the loop gain is then about 0.86 * 2^-shift of the measured error,
-per field, for either path. The reset values (6 and 10) track slowly, and the fine
-estimator does most of the correction. At shifts of 3 and 8 the loop's noise let QPSK at
-12 dB Es/N0 slip half a cycle between pilot fields. Pull-in from a large offset is faster
-with smaller shifts, for example 2 and 5.
+With a pilot field the integral path then moves the word by about 0.86 * 2^-ki of the
+measured error, per field, and the proportional path by about 0.86 * 2^-(kp + 4). The
+reset values (6 and 10) track slowly, and the fine estimator does most of the correction.
+The proportional term takes the further sixteenth because it is held over the whole span
+up to the next known field, so all of its detector noise turns the phase of that span.
+At the reset kp of 6 without it, the loop left phase steps past the pilot phase
+estimator's unwrap range at 5 dB Es/N0 (see the table below).
+
+Smaller shifts pull in faster and are noisier. At 20 dB, with shifts of 2 and 5
+(CARRIER_GAIN 0x0502), QPSK short frames with pilots came out right after 2 fine
+estimates from an offset of 1e-3 cycle per symbol and after 5 from 6e-3, where the reset
+values take 14 and 45 (``python3 scripts/carrier_acquisition.py --pilots on --offsets
+1e-3,6e-3 --carrier-gain 0x0502``). At 12 dB the same shifts leave 132 of 1,740 steps over
+half a cycle between known fields (``python3 scripts/carrier_loop_noise.py --es-n0 12
+--carrier-gain 0x0502``), and shifts of 3 and 8 none, with the largest at 0.23 cycle.
 
 Before lock the detector still sums, but the loop holds its state. A header whose SOF was
 missed and bridged by the frame synchronizer carries no KNOWN flag, so the detector does not
@@ -150,21 +160,28 @@ gain 1/16 the estimate's noise reaches the word at about sqrt(1/31) of its rms.
 
 The table gives what the loop leaves at the reset gains with FREQ_AVERAGE at 16, from the
 carrier loop and estimator models alone on ideal QPSK short frames with pilots and no
-offset, over 300 frames a point. The step is the phase that the loop's frequency error adds
-between neighbouring known fields, which the pilot phase estimator must unwrap.
+offset, over 300 frames a point, counted from the eleventh frame. The step is the phase
+that the loop's frequency word adds between the middles of neighbouring known fields, which
+the pilot phase estimator must unwrap.
 
 ======== ================== ================== ==========================
 Es/N0    frequency error    largest step       steps over half a cycle
 ======== ================== ================== ==========================
-11 dB    581 units rms      0.17 cycle         0 of 1,714
-8 dB     976 units rms      0.31 cycle         0 of 1,714
-5 dB     1,739 units rms    0.54 cycle         2 of 1,714
+11 dB    572 units rms      0.11 cycle         0 of 1,740
+8 dB     828 units rms      0.16 cycle         0 of 1,740
+5 dB     1,273 units rms    0.26 cycle         0 of 1,740
+2 dB     2,136 units rms    0.44 cycle         0 of 1,740
+0 dB     3,266 units rms    0.71 cycle         85 of 1,740
 ======== ================== ================== ==========================
 
-Below about 8 dB most of that error comes from the proportional path at the reset shift
-of 6, whose detector noise grows with the square of the noise power at low Es/N0. With both
-shifts at 15 the same runs leave 1,178 units rms at 0 dB and 1,592 at -2.35 dB, with no step
-over 0.33 cycle.
+The figures come from ``python3 scripts/carrier_loop_noise.py --es-n0 11,8,5,2,0`` (seed
+31). With the proportional path at the integral path's scale (``--proportional-shift 0``)
+the same runs leave 725, 1,142 and 1,919 units rms at 11, 8 and 5 dB, and at 5 dB 3 steps
+pass half a cycle, the largest 0.64 cycle. At -2.35 dB the reset gains leave 5,165 units rms
+and 458 steps over half a cycle. With both shifts at 15 (CARRIER_GAIN 0x0F0F) that falls to
+1,707 units at 0 dB with no step over half a cycle, and to 2,466 units at -2.35 dB with 17.
+The frame synchronizer seldom locks below 2 dB anyway (interface specification, Operating
+range).
 
 The price of the small gain is pull-in. Every estimate removes about a sixteenth of the
 error that is left, and the integrator's own path adds a little. The symbols come out
