@@ -75,7 +75,9 @@ def run(job):
     phase = np.concatenate([[0.0], np.cumsum(words)])
     steps = [(phase[int(math.floor(after))] - phase[int(math.floor(before))]) * WORD_UNIT
              for before, after in zip(middles[:-1], middles[1:])]
-    return {"rms": float(np.sqrt(np.mean(words[start:] ** 2))), "steps": np.abs(np.array(steps)),
+    settled = words[start:]
+    return {"rms": float(np.sqrt(np.mean(settled ** 2))) if settled.size else float("nan"),
+            "steps": np.abs(np.array(steps)),
             "estimates": estimates}
 
 

@@ -122,7 +122,7 @@ reset values (6 and 10) track slowly, and the fine estimator does most of the co
 The proportional term takes the further sixteenth because it is held over the whole span
 up to the next known field, so all of its detector noise turns the phase of that span.
 At the reset kp of 6 without it, the loop left phase steps past the pilot phase
-estimator's unwrap range at 5 dB Es/N0 (see the table below).
+estimator's unwrap range at 5 dB Es/N0 (see the figures after the table below).
 
 Smaller shifts pull in faster and are noisier. At 20 dB, with shifts of 2 and 5
 (CARRIER_GAIN 0x0502), QPSK short frames with pilots came out right after 2 fine
@@ -177,11 +177,14 @@ Es/N0    frequency error    largest step       steps over half a cycle
 The figures come from ``python3 scripts/carrier_loop_noise.py --es-n0 11,8,5,2,0`` (seed
 31). With the proportional path at the integral path's scale (``--proportional-shift 0``)
 the same runs leave 725, 1,142 and 1,919 units rms at 11, 8 and 5 dB, and at 5 dB 3 steps
-pass half a cycle, the largest 0.64 cycle. At -2.35 dB the reset gains leave 5,165 units rms
-and 458 steps over half a cycle. With both shifts at 15 (CARRIER_GAIN 0x0F0F) that falls to
-1,707 units at 0 dB with no step over half a cycle, and to 2,466 units at -2.35 dB with 17.
-The frame synchronizer seldom locks below 2 dB anyway (interface specification, Operating
-range).
+pass half a cycle, the largest 0.64 cycle. With both shifts at 15 (CARRIER_GAIN 0x0F0F),
+which leaves little more than the estimator's share, they leave 474, 672 and 956 units, so at
+the reset gains most of the error down to 5 dB comes from the estimator.
+
+Below 5 dB the error grows quickly. At -2.35 dB the reset gains leave 5,165 units rms and
+458 steps over half a cycle. With shifts of 15 that falls to 1,707 units at 0 dB with no step
+over half a cycle, and to 2,466 units at -2.35 dB with 17. The frame synchronizer seldom
+locks below 2 dB anyway (interface specification, Operating range).
 
 The price of the small gain is pull-in. Every estimate removes about a sixteenth of the
 error that is left, and the integrator's own path adds a little. The symbols come out
