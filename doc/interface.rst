@@ -173,10 +173,12 @@ back-pressure, so every sample that the block cannot store is lost (see `Overflo
 The SOF correlator's metric grows with the square of the signal level against an absolute
 SOF_THRESHOLD, so at the reset threshold the front end must hold the level within 0.95 to 1.05
 of the nominal radius (61 to 67). At 0.9 of the level up to a third of clean SOFs (369 to 437 at
-radius 64) are missed, and with a verify count of 0 false locks appear from 1.1 of the level in
-8PSK at 5.5 dB Es/N0 and from 1.2 at 20 dB. For another radius r, SOF_THRESHOLD is set to
-320 (r/64)², which held from r = 32 to 90 at 20 dB and from 45 to 77 in 8PSK at 5.5 dB and
-16APSK at 9 dB. The figures come from the reference model
+radius 64) are missed in search and verify, and with a verify count of 0 false locks appear from
+1.1 of the level in 8PSK at 5.5 dB Es/N0 and from 1.2 at 20 dB. In lock, where three quarters
+of the threshold keep an SOF, every clean SOF peak reached that bound down to 0.85 of the level
+(lowest 267), and some fell short at 0.8 (lowest 236). For another radius r, SOF_THRESHOLD is
+set to 320 (r/64)², which held from r = 32 to 90 at 20 dB and from 45 to 77 in 8PSK at 5.5 dB
+and 16APSK at 9 dB. The figures come from the reference model
 (``python3 scripts/input_level_range.py``) on short frames with pilots in QPSK, 8PSK and 16APSK
 at 20 dB, where the level alone moves the metric, and at the two low points, the lowest at which
 a verify count of 0 is safe at the nominal level.
@@ -281,8 +283,9 @@ In lock only the slot one frame length after the last SOF is looked at, and its 
 when the metric reaches three quarters of SOF_THRESHOLD (240 at the reset value). At low Es/N0
 this keeps the header a known field for the carrier loop and the pilot phase estimator in
 frames whose SOF falls just short of the whole threshold. SOFs are not checked in lock. An SOF
-below three quarters of the threshold is a miss, and the frame is bridged on its expected
-framing, without a known header, until the misses in a row reach the miss limit.
+below three quarters of the threshold is a miss. The frame is then bridged on its expected
+framing without a known header, unless the misses in a row reach the miss limit, which sends
+the frame synchronizer back to search.
 
 The reference model gives these figures at the nominal input level (sample radius 64 for unit
 symbol energy), SOF_THRESHOLD at its reset value and random data. At every verify count,
@@ -369,9 +372,10 @@ QPSK 1/2 short frames at 20 dB Es/N0 with the reset register values, Wiener phas
 0.001 rad a symbol and a sample clock 40 ppm off. The largest offsets ran with ``--pilots on
 --offsets 5e-3,6e-3 --frames 250``, ``--offsets 1e-2 --frames 400`` and ``--offsets 2e-2
 --frames 700``, and the offsets from 1.2e-3 to 1e-2 without pilots with ``--pilots off
---offsets 1.2e-3,-1.2e-3,2e-3,5e-3,1e-2``. After the first right frame every frame up to the end of the run was right. Noise
-slows the pull-in a little. At 1e-3 the first right frame came after 16 estimates at 11 dB and
-after 19 at 8 dB (``--pilots on --offsets 1e-3 --frames 100 --es-n0 11``, and 8).
+--offsets 1.2e-3,-1.2e-3,2e-3,5e-3,1e-2``. After the first right frame every frame up to the
+end of the run was right. Noise slows the pull-in a little. At 1e-3 the first right frame came
+after 15 estimates at 11 dB and after 16 at 8 dB (``--pilots on --offsets 1e-3 --frames 100
+--es-n0 11``, and 8).
 
 Rated symbol rate
 -----------------
@@ -441,76 +445,94 @@ table 13.
      - DVB-S2 MODCODs below the lowest served
    * - QPSK
      - on
-     - 8 dB
-     - 7 dB (14, 6 of 16)
-     - all (1/4 at -2.35 dB to 9/10 at 6.42 dB)
+     - 4 dB
+     - 3 dB (17, 3 of 16)
+     - 1/4 (-2.35 dB) to 2/3 (3.10 dB)
    * - QPSK
      - off
-     - 6 dB
-     - 5 dB (7, 1 of 16)
-     - 1/4 to 5/6 (5.18 dB)
+     - 3 dB
+     - 2.5 dB (4, 2 of 16)
+     - 1/4 to 3/5 (2.23 dB)
    * - 8PSK
      - on
+     - 5.5 dB
+     - 5 dB (2, 2 of 16)
+     - none
+   * - 8PSK
+     - off
      - 9 dB
-     - 8.5 dB (1, 1 of 6)
+     - 8.5 dB (7, 6 of 16)
      - 3/5 (5.50 dB) to 3/4 (7.91 dB)
-   * - 8PSK
-     - off
-     - 10 dB
-     - 9.5 dB (2, 2 of 16)
-     - 3/5 to 5/6 (9.35 dB)
    * - 16APSK
      - on
-     - 10 dB
-     - 9 dB (3, 2 of 16)
-     - 2/3 (8.97 dB)
+     - 7 dB, the lowest tried
+     - none
+     - none
    * - 16APSK
      - off
-     - 13 dB
-     - 12 dB (3, 2 of 16)
-     - 2/3 to 8/9 (12.89 dB)
+     - 11.5 dB
+     - 11 dB (6, 5 of 16)
+     - 2/3 (8.97 dB) to 4/5 (11.03 dB)
 
-With pilots the bad QPSK frames are turned by up to half a cycle, because the carrier loop's
-proportional path leaves a phase step between pilot fields that the pilot phase estimator can no
-longer unwrap (carrier loop unit document, Loop filter). At the points below of 8PSK and 16APSK
-with pilots the bad frames had blocks turned by up to 52 and 37 degrees, for reasons not
-analysed. Without pilots the tracker slips, and in QPSK at 5 dB the frame synchronizer lost lock
-once. Below about 2 dB QPSK frames are rarely presented at all, since the frame synchronizer
-seldom locks there. At -2.35 dB no frame was presented in 6 runs of 16 frames, and at 0 dB 2 of
-at most 72. QPSK's lowest DVB-S2 points are therefore not served, with or without pilots, and no
-CARRIER_GAIN can change that, since the frame synchronizer works ahead of the carrier loop.
+At the points below, the worst blocks were turned by 178 degrees in QPSK with pilots, 179
+without, 153 in 8PSK with pilots, 63 without and 33 in 16APSK without pilots. The causes of
+these turns were not analysed. Below about 2 dB QPSK frames are rarely presented at all, since
+the frame synchronizer seldom locks there. At -2.35 dB no frame was presented in 16 runs of 24
+frames with or without pilots, and at 0 dB 14 and 13 frames of the 384 sent. QPSK's lowest
+DVB-S2 points are therefore not served, with or without pilots, and no CARRIER_GAIN can change
+that, since the frame synchronizer works ahead of the carrier loop. 16APSK with pilots had no
+bad frame at any point tried from 7 dB up. Note that below about 8 dB the error rate limit for
+16APSK comes close to 1 (0.97 at 7 dB), so there only the block turn test judges the frames.
 
-A CARRIER_GAIN of 0x00000C0A (shifts 10 and 12) serves 16APSK with pilots at 9 dB, with no bad
-frame in 16 runs, and pulls in from 1e-3 cycle per symbol after 17 estimates instead of 15
-(``python3 scripts/carrier_acquisition.py --pilots on --offsets 3e-4,1e-3 --carrier-gain
-0x0C0A``). It does not serve QPSK with pilots at 4 or 6 dB nor 8PSK with pilots at 5.5 or 7 dB
-(bad frames in 1 to 4 runs of 16). With shifts of 15 and 15 (0x00000F0F) no frame of QPSK with
-pilots at 6 dB passed the error limits, but the frame synchronizer lost lock in one run of 16
-and four frames were not presented. With the miss limit raised to 15 as well (SYNC_CONFIG
-0x00000F02, ``--registers CARRIER_GAIN=0x0F0F,SYNC_CONFIG=0x0F02``), QPSK with pilots had no bad
-frame in 16 runs at 4 dB nor at 6 dB. At 20 dB, 0x00000F0F alone pulled in from 1e-3 cycle per
-symbol after 17 estimates (``--carrier-gain 0x0F0F``). At 3 dB 3 runs of 16 still slipped by
-half a cycle, and 8PSK with pilots at 5.5 and 7 dB kept slips of about 45 degrees in 4 and 1
-runs of 16. A miss limit of 15 keeps a lost carrier or a dummy PLFRAME in lock for 15 frame
-lengths, though.
+Normal frames behave alike: QPSK with pilots at 4 dB and without pilots at 3 dB had no bad frame
+in 8 runs of 8 normal frames, which presented 19 and 30 frames, and with pilots at 3 dB one run
+had 4 bad frames.
 
-Normal frames behave alike: QPSK at 8 dB with and without pilots had no bad frame in 8 runs of 8
-normal frames. The timing interpolator's coefficients are designed for rolloff 0.35. Rolloff
-0.25 served QPSK with pilots at 8 dB, and rolloff 0.20 served 8PSK without pilots at 10 dB and
-16APSK with pilots at 10 dB, the lowest points of rolloff 0.35. At rolloff 0.20 QPSK with pilots
-had one half-cycle slip in 16 runs at 8 dB and no bad frame at 9 dB. Rolloffs 0.25 and 0.20 are
-therefore served at the points of the table, except QPSK with pilots at rolloff 0.20, which
-needs 9 dB. Other pairs of rolloff and point were not run.
+The timing interpolator's coefficients are designed for rolloff 0.35. At rolloffs 0.25 and 0.20
+each configuration was run from its point of the table above upwards (16APSK with pilots at 8.5
+dB only). QPSK, and 8PSK without pilots, need 0.5 to 2 dB more there:
 
-Each point ran 16 seeds of 24 short frames (6 seeds of 16 for the 8PSK point at 8.5 dB) with
-the lowest code rate of the modulation, a carrier offset of 2e-4 cycle per symbol with pilots
-and 2e-5 without, Wiener phase noise of 0.001 rad a symbol, a timing offset of 0.3 symbol, a
-sample clock 40 ppm off and the signal at the nominal level. The figures come from the
-reference model: ``python3 scripts/operating_range.py --configs NAME --es-n0 POINTS`` for
-the 16-run points, with ``--registers CARRIER_GAIN=0x0C0A``, ``--rolloff 0.25`` or ``--rolloff
-0.20`` for the others above, ``--normal --runs 8 --frames 8`` for the normal frames, and
-``--runs 6 --frames 16`` over the script's whole grid for the 6-run points and the QPSK points
-below 2 dB.
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - pilots
+     - rolloff 0.25 served from (point below)
+     - rolloff 0.20 served from (point below)
+   * - QPSK
+     - on
+     - 5 dB (4 dB: 13, 2 of 16)
+     - 6 dB (5 dB: 3, 1 of 16)
+   * - QPSK
+     - off
+     - 4 dB (3 dB: 6, 2 of 16)
+     - 4 dB (3 dB: 42, 6 of 16)
+   * - 8PSK
+     - on
+     - 5.5 dB
+     - 5.5 dB
+   * - 8PSK
+     - off
+     - 9.5 dB (9 dB: 2, 2 of 16)
+     - 10 dB (9.5 dB: 1, 1 of 16)
+   * - 16APSK
+     - on
+     - 8.5 dB, the only point run
+     - 8.5 dB, the only point run
+   * - 16APSK
+     - off
+     - 11.5 dB
+     - 11.5 dB
+
+Each point ran 16 seeds of 24 short frames with the lowest code rate of the modulation, a
+carrier offset of 2e-4 cycle per symbol with pilots and 2e-5 without, Wiener phase noise of
+0.001 rad a symbol, a timing offset of 0.3 symbol, a sample clock 40 ppm off and the signal at
+the nominal level. The figures come from the reference model, ``python3
+scripts/operating_range.py`` over the script's whole grid and ``--configs NAME --es-n0 POINTS``
+for the points off it (QPSK at 2.5 and 3 dB, 8PSK at 5 and 8.5 dB, 16APSK at 7, 7.5, 8, 8.5,
+8.97 and 11.5 dB). The rolloff runs added ``--rolloff 0.25`` or ``--rolloff 0.20`` at the
+points of their table, and the normal frames ran with ``--normal --runs 8 --frames 8``. Other
+CARRIER_GAIN values were not run.
 
 Overflow
 --------
