@@ -197,13 +197,13 @@ Data symbols read before the late descriptor arrives find the head empty, so the
 
 A pilot field is closed by the next pilot block at most 1,476 symbols later, or by the SOF of the next header at most 1,466 symbols later, so in a stream in lock its successor's descriptor always waits when it pops (the buffer's 1,536 slots less the estimator's 36). A pop of a pilot field that finds no result therefore means that no field follows within the buffer's reach, which is a missed SOF or a loss of lock. The header of a frame with pilots does pop without a result, because its first pilot block closes 1,540 symbols after the SOF field, which is why the rule is kept to pilot fields.
 
-For example, with 16APSK short frames and the SOF of frame 2 missed, the 1,170 data symbols after the second pilot block of frame 1, the 90 header symbols of frame 2 and its first 1,440 data symbols continue the slope between the two pilot blocks of frame 1, and the tracker follows them with 16APSK decisions. Holding the phase instead would be much worse, because the carrier loop leaves a frequency error of about 1e-4 cycles a symbol for the pilot interpolation to remove, which turns the phase by about 100 degrees over such a stretch. The slope alone is not good enough either. The carrier loop changes its frequency word at every pilot field, the last one included, so the slope of the last segment is not the slope of the stretch, and one segment's slope also carries its two estimates' noise over up to 2,970 symbols. In the model test's lock_loss case the slope alone leaves bridged segments up to 9.6 degrees off, and the tracker brings them within 0.25 degrees (design review G3). A slope filtered over several segments does not help, because the loop's frequency word moves from segment to segment.
+For example, with 16APSK short frames and the SOF of frame 2 missed, the 1,170 data symbols after the second pilot block of frame 1, the 90 header symbols of frame 2 and its first 1,440 data symbols continue the slope between the two pilot blocks of frame 1, and the tracker follows them with 16APSK decisions. Holding the phase instead would be much worse, because the carrier loop leaves a frequency error of about 1e-4 cycles a symbol for the pilot interpolation to remove, which turns the phase by about 100 degrees over such a stretch. The slope alone is not good enough either. The carrier loop changes its frequency word at every pilot field, the last one included, so the slope of the last segment is not the slope of the stretch, and one segment's slope also carries its two estimates' noise over up to 2,970 symbols. In the model test's lock_loss case the slope alone leaves bridged segments up to 4.4 degrees off, and the tracker brings them within 0.13 degrees (design review G3, ``python3 scripts/bridged_phase.py`` with and without ``--slope-alone``). A slope filtered over several segments does not help, because the loop's frequency word moves from segment to segment.
 
 With pilots off, the steps are zero, so a missed header keeps the phase and gain of the previous header. Its symbols carry a mode other than 0, so the tracker does not restart there and goes on through the missed header and the frame after it, until the next header that was found. It only changes its decisions when the modulation changes at the missed SOF. Keeping the tracker's phase is right here, because it holds all the drift since the last header, and restarting from the header's estimate would lose it.
 
 A bridged frame gets its modulation's mode, with or without pilots, and the tracker runs on to the frame's first field that was found, whose descriptor brings mode 0 for a pilot block. For example, with 8PSK frames with pilots followed by a missed QPSK frame without pilots, the end of the last 8PSK frame is tracked with 8PSK decisions from its last pilot block, and the QPSK frame goes on with the slope of the last 8PSK segment and QPSK decisions from the missed SOF on. The tracker keeps its phase at the missed SOF and only changes its decisions.
 
-The last pilot field before a loss of lock starts the tracker in the same way, so the symbols of the frame's tail that still reach the port are tracked too. Below the Es/N0 points of the specification's section on known fields the tracker can slip inside a bridged stretch, and the slip lasts until the next field. In a model run of the lock_loss case at 12 dB over six seeds, the bridged segments still came to 1.6 to 12 degrees rms against 8 to 25 with the slope alone.
+The last pilot field before a loss of lock starts the tracker in the same way, so the symbols of the frame's tail that still reach the port are tracked too. Below the Es/N0 points of the specification's section on known fields the tracker can slip inside a bridged stretch, and the slip lasts until the next field. In the lock_loss case at 12 dB with seeds 1 to 6, the mean phases of the bridged segments came to 0.5 to 1.0 degrees rms a seed (worst 2.3 degrees), against 2.8 to 5.6 (worst 12.8) with the slope alone (``python3 scripts/bridged_phase.py --es-n0 12 --seeds 1,2,3,4,5,6``, and with ``--slope-alone``).
 
 Pilots off
 ----------
@@ -483,4 +483,4 @@ The test also runs ``segment_ends``, QPSK short frames with pilots through the p
 
 The test also runs ``apsk_wrong_lock``, a 16APSK short frame without pilots through the pilot phase model alone, at 13 dB Es/N0, whose data arrive 30 degrees off its header's phase. Every block of 256 data symbols from the 2,049th on must have a mean phase error within 5 degrees (worst measured 1.6 degrees, and 1.3 to 2.2 degrees over four other seeds), and the same frame must fail without the wrong-lock check (30 degrees in every block). At 12 dB the first window still catches the slip for the committed seed, but only in about three windows of four, and at 9 dB the check does not act (see the section on wrong lock in 16APSK).
 
-The same test runs the lock_loss case, 16APSK short frames at 20 dB in which one SOF is faded, two pairs of SOFs are lost and bridged, and a third loss in a row sends the frame synchronizer back to search. The test learns from the frame synchronizer's flags which SOFs were lost. A segment next to a lost SOF (the first data segment of a frame whose SOF was lost, and the last segment before a lost SOF or a loss of lock) is bridged, and like every other segment it is held to a mean phase of 5 degrees. Every frame keeps a data MER within 4 dB of the Es/N0, where a frame with a bridged segment has its MER taken over its other data segments. With the committed seed the worst bridged segment is 0.25 degrees and all 35 checks pass, while the model with the slope alone fails one (9.6 degrees). With the slope alone, six seeds had given the 54 bridged segments an rms mean phase of 5 degrees and a worst of 16 degrees, which the test then allowed with a limit of 20 degrees. Under that limit the model from before design review T1, whose lost header still acted as a known field, failed 16 checks with errors up to 162 degrees.
+The same test runs the lock_loss case, 16APSK short frames at 20 dB in which one SOF is faded, two pairs of SOFs are lost and bridged, and a third loss in a row sends the frame synchronizer back to search. The test learns from the frame synchronizer's flags which SOFs were lost. A segment next to a lost SOF (the first data segment of a frame whose SOF was lost, and the last segment before a lost SOF or a loss of lock) is bridged, and like every other segment it is held to a mean phase of 5 degrees. Every frame keeps a data MER within 4 dB of the Es/N0, where a frame with a bridged segment has its MER taken over its other data segments. With the committed seed the worst bridged segment is 0.13 degrees and all 35 checks pass. The model with the slope alone passes them too, with a worst bridged segment of 4.4 degrees against the limit of 5, so this case on its own does not show that the tracker is needed. With the slope alone, six seeds had given the 54 bridged segments an rms mean phase of 5 degrees and a worst of 16 degrees, which the test then allowed with a limit of 20 degrees. Under that limit the model from before design review T1, whose lost header still acted as a known field, failed 16 checks with errors up to 162 degrees.
