@@ -157,10 +157,11 @@ at 2.2 dB, 13% of 8PSK frames at 7.9 dB and 1.5% of 16APSK frames at 11.6 dB, an
 frame at each modulation's lowest DVB-S2 threshold. Carriers below those points need pilots, and
 a slip carries on across a bridged header (design review G1).
 
-A header bridged over a missed SOF in lock keeps its framing and its SOF, HEADER and VALID
-flags, so the frame reaches the port as usual. Its SOF symbols are noise, though, so they never
-carry KNOWN, FIELD_LAST or REF, and no unit takes an estimate from them. The carrier loop takes
-no step there.
+In lock an SOF counts as missed when its correlator metric stays below three quarters of
+SOF_THRESHOLD. A header bridged over a missed SOF in lock keeps its framing and its SOF, HEADER
+and VALID flags, so the frame reaches the port as usual. Its SOF symbols are noise, though, so
+they never carry KNOWN, FIELD_LAST or REF, and no unit takes an estimate from them. The carrier
+loop takes no step there.
 The pilot phase estimator cannot interpolate across such a header, because the field that closes
 the stretch can lie further ahead than its buffer reaches (up to 2,970 symbols in 8PSK normal
 frames). From the last field before the missed SOF to the next field that was found, it carries
