@@ -44,7 +44,8 @@ FAULTS = ("last-segment", "frequency", "timing")
 # A segment next to a lost SOF has no estimate at its far end within the pilot buffer's reach.
 # Its phase goes on with the slope of the segment before, and the decision-directed tracker
 # follows the data on top of it, so such segments keep the segment limit. In the lock_loss case
-# their worst mean phase is 0.25 degrees, against 9.6 degrees with the slope alone.
+# their worst mean phase is 0.13 degrees, against 4.4 degrees with the slope alone, which the
+# 5 degree limit also lets pass, so this case no longer shows that the tracker is needed.
 
 # Model-only run beside the testbench cases. The fine estimator averages 8 fields, so it
 # corrects the loop every fourth 16APSK short frame. With 2 fields its estimate has an rms
