@@ -771,9 +771,18 @@ check that covers it. Bench runs are named by their plusargs.
        proportional path gives most of the error. QPSK is supported from -2.35 dB and 8PSK from
        5.5 dB. With both shifts at 15 no step passed 0.33 cycle at -2.35 dB.
      - medium
-     - Open. The interface gives no CARRIER_GAIN setting for low Es/N0, and should, or the reset
-       shifts should change.
-     - none. The low-noise checks run at 11 and 8 dB only.
+     - Mended in the RTL and the model. The reset values are held by the register file's reset
+       check, so the proportional path now takes a further sixteenth at every shift,
+       ``P = (D << 12) >> (kp + 4)``, which leaves the integral path and the pull-in as they
+       were. Bridged headers were the other cause below 8 dB: the lock state counted an SOF as
+       missed under the whole threshold, and the frame's header phase then came from the last
+       step and the tracker. In lock the SOF at the expected slot now counts from three
+       quarters of the threshold. With pilots every frame keeps the noise's error rate from
+       4 dB in QPSK, 5.5 dB in 8PSK and 7 dB in 16APSK, the lowest tried (reference model, 16
+       runs of 24 frames a point), against 8, 9 and 10 dB before. QPSK below 4 dB is still not served (interface,
+       Operating range).
+     - model test ``operating_points`` (QPSK 4 dB, 8PSK 5.5 dB and 16APSK 8.97 dB, which fails
+       with the loop and lock rule as before), bench case ``faded_sofs`` in the overflow run
    * - M9
      - Arithmetic and latency of the field-middle anchoring. The spans are 1,440 + 77 + 18 =
        1,535 from a header to the first pilot field, 1,476 between pilot fields and at most

@@ -1,6 +1,142 @@
 Release notes
 =============
 
+Release 4.2
+-----------
+
+Release 4.2 is release 4.1 with the carrier loop and the frame synchronizer's lock state mended
+for low Es/N0 at the reset register values. The change is in the RTL, so the layout was built
+again from it with release 4.1's flow. The die, the 147 pins and the eight SRAMs are where
+release 4.0 has them, and the registers and their reset values are unchanged, so the chip takes
+release 4.2 in place of 4.1 with new timing models. Release 4.2 is tagged ``v4.2``. Its views
+are those of run 45, ``make signoff`` in a fresh clone of commit ``35f11ac`` with an empty build
+folder, which ended ``SIGNOFF PASS`` with 31 checks and every own check passing, and the
+sign-off command's release run on that build (run 46) ended ``SIGNOFF PASS``. The figures are
+those of run 44, the record run on the same layout. Release 4.2 is not signed off: release
+3.1's three missed targets carry over, and the operating range in QPSK below 4 dB, coverage and
+the mutant score against release 4.0's, and the model test's frequency checks stay missed
+(known limitations below).
+
+Functional changes
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - item
+     - release 4.1
+     - release 4.2
+   * - carrier loop, proportional path
+     - ``P = (D << 12) >> kp``; at the reset shift of 6 its detector noise, held for a span
+       between known fields, turned the phase past the pilot phase unwrap range below about
+       8 dB
+     - ``P = (D << 12) >> (kp + 4)``, a sixteenth at every CARRIER_GAIN setting; the integrator
+       and the fine correction are unchanged, and so is the pull-in
+   * - SOF in lock
+     - found when the correlator reaches SOF_THRESHOLD, so at low Es/N0 many headers were
+       bridged without a known phase
+     - found from three quarters of SOF_THRESHOLD at the expected slot; search and verify keep
+       the whole threshold
+   * - operating range with pilots, reset values (reference model)
+     - every frame at the noise's error rate from 8 dB in QPSK, 9 dB in 8PSK and 10 dB in
+       16APSK
+     - from 4 dB in QPSK, 5.5 dB in 8PSK and 7 dB in 16APSK (the lowest tried); without
+       pilots from 3, 9 and 11.5 dB
+
+The bench's overflow run also takes the new case ``faded_sofs``, whose SOFs are faded around
+the lock state's bound and whose output it compares bit for bit. The model test checks each
+modulation with pilots at its lowest stated point (``operating_points``).
+
+Layout
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 4.1 (run 40)
+     - release 4.2 (run 44)
+   * - setup slack, CCLK, slow corner
+     - +0.647 ns
+     - +0.648 ns
+   * - hold slack, both modes
+     - +0.106 ns
+     - +0.107 ns
+   * - recovery, slow corner / removal, fast, func and shift
+     - +1.669 / +0.301 / +0.220 ns
+     - +1.395 / +0.244 / +0.180 ns
+   * - power, sign-off check / SRAMs counted (goal 41.4 mW)
+     - 34.75 / 40.26 mW
+     - 34.45 / 39.97 mW
+   * - synthesized / routed logic cells, spares
+     - 35,538 / 42,659, 1,012
+     - 35,810 / 42,911, 1,012
+   * - cell area, utilization routed
+     - 712,531 um2, 72.0%
+     - 715,619 um2, 72.1%
+   * - clock skew, slow / fast (worst domain, CCLK, SRAM pins included)
+     - 0.31 / 0.12 ns
+     - 0.35 / 0.18 ns
+   * - ``scan_en`` hold left / sample port setup left
+     - 0.247 / 3.837 ns
+     - 0.276 / 3.905 ns
+   * - static drop, worst rail
+     - 0.071%
+     - 0.179%
+   * - coverage, lines / branches; mutants, all / control
+     - 97.5 / 96.9%; 26 / 18
+     - 97.5 / 96.9%; 26 / 18
+   * - timed clock-stop run, slow / fast: restart, shortest gated phase
+     - 13, 47.4% / 14, 49.0%
+     - 13, 47.9% / 14, 49.2%
+
+Views
+~~~~~
+
+The checksums are those of ``build/handoff/check.txt`` of run 45, ``make signoff`` in a fresh
+clone. The GDS holds the time of its merge in its headers, so its checksum changes with every
+build. Its geometry compared equal with that of run 44's build (KLayout's layout comparison),
+and every other view came out byte for byte the same in both builds.
+
+.. code-block:: text
+
+   clock to sym_valid, func models: slow 2.919 ns, typ 1.807 ns, fast 1.194 ns
+   clock to scan_out[0], shift models: slow 2.965 ns, typ 1.831 ns, fast 1.217 ns
+   handoff: PASS views
+   handoff: PASS func
+   handoff: PASS shift
+   handoff: PASS model_func
+   handoff: PASS model_shift
+   a7c84201cfd16bea2dbd016a151b29ea1727520de138bc2f34f30a4006de0e8b  maloja_sync.gds
+   5375901a318728bc06773aaaab8ade7adfb59742cb0375ec720bde0d94d2f44c  maloja_sync.lef
+   6a6382fba54b195877d931c5be3849aeebcfb0b9d34eae93ad6ea284a7d97911  maloja_sync.v
+   2056b16f7c71a8ff716d64fd0e7dcd910858a2ac347e66366ef7abf5f3bcae64  maloja_sync_slow.spef
+   b3a210f119aa624de84ca67cd6af21f76b737e173648faaf466662e6741cae32  maloja_sync_fast.spef
+   fba0f200c56b76983345aed74b98168a2e6e9340b81f9062bfd22de8a48c5482  maloja_sync_slow.lib
+   17ec97b045f0e9d6e38edbea4fa6d432e4152f787702436b4281d2a8173fe695  maloja_sync_typ.lib
+   4548e9c6dd3236bc3187aa712c7c7cd5fd03aa09f110524ae0021305d4baf35a  maloja_sync_fast.lib
+   7faea1ff00935d98c0322dd3b28b243660b7a69940ae4b35af218376cad327cb  maloja_sync_shift_slow.lib
+   a8a6b3334406e9b823e37e6882861947426cd6c0077345a96b422271e25e0b43  maloja_sync_shift_typ.lib
+   0437fd1e49615d84916fb99a15344897444ecda03254597de07fb00f648654f6  maloja_sync_shift_fast.lib
+   2799a8a953f21dc1dc530686693c46759b6f6af5123287100eeb82bddbe0f139  maloja_sync_func.sdc
+   c8218cc5e63eae80bb69264573841c348c5236c48e180e104848f76e638e8f1b  maloja_sync_shift.sdc
+
+Known limitations of release 4.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Release 4.1's limitations carry over but for the operating range: at QPSK -2.35 dB a verify
+  count of 0 still locks falsely, the header check takes fewer true SOFs there than release
+  3.0's correlator, the control mutant score is 90% against release 3.0's 95%, no metal-only
+  fix has been made with the spare cells, the fine clock gates need a CCLK source duty cycle
+  that keeps 45% at the gates, pull-in from a large offset takes many fine estimates (design
+  review M6), a read set up in the register file's reset returns 0 (M1), and coverage and the
+  mutant score stay just below release 4.0's.
+- QPSK with pilots is served from 4 dB only, so its DVB-S2 points from 1/4 to 2/3 are not. At 2
+  and 3 dB some runs turn by half a cycle, cause not found, and below about 2 dB the frame
+  synchronizer seldom locks (interface, Operating range).
+- The ``lock_loss`` case no longer shows that the tracker is needed on bridged segments.
+
 Release 4.1
 -----------
 

@@ -7,13 +7,17 @@ to 50 Mbaud, and hands the FEC decoder one corrected symbol at a time. It is one
 IHP SG13G2 with eight SRAM macros, closed at a 150 MHz core clock at the slow corner (1.08 V,
 125 C), with four asynchronous clock domains, full scan and clock gating.
 
-The block is released as 4.1: release 4.0's compact derivative, with the same outline, pins,
-memories, clocks and registers on a die of 1,657.44 x 1,054.62 um (1,747,970 um2), and with four
-defects at its ports mended in the RTL and laid out again from it. The APB port now holds an
-access while the register file is in reset, spectral inversion saturates a -128 sample, a FIFO
-flush goes on while one side's clock gate is closed, and each fine frequency estimate enters the
-carrier loop at a sixteenth. The pilot phase interpolation is anchored at the middles of the
-fields, which mends the wrong decisions after a relock. The release notes give each change.
+The block is released as 4.2: release 4.0's compact derivative, with the same outline, pins,
+memories, clocks and registers on a die of 1,657.44 x 1,054.62 um (1,747,970 um2), laid out
+again from its RTL. Release 4.1 mended four defects at the ports: the APB port holds an access
+while the register file is in reset, spectral inversion saturates a -128 sample, a FIFO flush
+goes on while one side's clock gate is closed, each fine frequency estimate enters the carrier
+loop at a sixteenth, and the pilot phase interpolation is anchored at the fields' middles.
+Release 4.2 serves low Es/N0 at the reset register values: the carrier loop's proportional path
+takes a sixteenth of its former gain, and in lock an SOF counts from three quarters of the
+threshold, so with pilots every frame keeps the noise's error rate from 4 dB in QPSK, 5.5 dB in
+8PSK and 7 dB in 16APSK, where release 4.1 needed 8, 9 and 10 dB. The release notes give each
+change.
 
 ![Routed layout](runs/layout.png)
 
@@ -26,54 +30,48 @@ and views in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
-Release 4.1 is commit `3cdf461`, tagged `v4.1`. Its views are those of run 41, `make signoff` in a fresh clone of
-commit `498fd92` with an empty build folder. It built the same layout as run 40, every view byte
-for byte but the GDS, whose headers hold the time of its merge and whose geometry KLayout
-compared equal, and it ended `SIGNOFF PASS` with 31 checks, the record check among them, with
-every own check passing (scan shift, four-state reset, clock-stop gate phases, clock tree, port
-timing tables, SRAM power count). The sign-off command's release run on that build (run 42, `--release`) ended `SIGNOFF
-PASS` with 31 checks.
+Release 4.2 is tagged `v4.2`. Its views are those of run 45, `make signoff` in a fresh clone of
+commit `35f11ac` with an empty build folder, which ended `SIGNOFF PASS` with 31 checks, the
+record check among them, with every own check passing (scan shift, four-state reset,
+clock-stop gate phases, clock tree, port timing tables, SRAM power count). The sign-off
+command's release run on that build (run 46, `--release`) ended `SIGNOFF PASS` with 31 checks.
 
-The layout is a new run from the RTL, not an ECO on release 4.0. The mends add logic (the flush
-controls' stop inputs, the pilot interpolator's increment register), so the locked limits of a
-metal-only change on release 4.0 (`signoff/maloja_sync_eco3.limits.toml`) serve no
-configuration, and no ECO script for release 4.0 was written. Release 4.1 is nevertheless **not
-signed off**. Release 3.1's three missed targets carry over, and four of release 4.1's own are
-missed: the operating range at the reset register values, coverage, the mutant score and the
-model test's frequency checks. All seven stand in [signoff/pending](signoff/pending) with their
-figures and causes (see Open items). The figures below are those of run 40, the record run on
-the same layout, and the project's own checks on its build, with release 4.0's (run 37) beside
-them. Clock insertion and skew now count the ten clock pins of the eight SRAMs in their domains,
-which release 4.0's report left out.
+The layout is a new run from the RTL, with release 4.1's flow, floorplan, pins and spares.
+Release 4.2 is nevertheless **not signed off**. Release 3.1's three missed targets carry over,
+and four of the later ones stay missed: the operating range in QPSK below 4 dB, coverage and
+the mutant score against release 4.0's, and the model test's frequency checks. All seven stand
+in [signoff/pending](signoff/pending) with their figures and causes (see Open items). The
+figures below are those of run 44, the record run on the same layout, and the project's own
+checks on its build, with release 4.1's (run 40) beside them.
 
-| target | specification | release 4.1 | release 4.0 | run |
+| target | specification | release 4.2 | release 4.1 | run |
 |---|---|---|---|---|
-| die area | at most 1,750,000 um2 | 1,747,970 um2 (1,657.44 x 1,054.62 um); die, 147 pins and 8 macros equal to release 4.0's | the same | run 40, sign-off goals; `make compare-floorplan` against release 4.0's rebuilt layout |
-| utilization, cells, spares and SRAMs over the core | 67.8% at the floorplan | 70.1% placed, 72.0% routed | 69.6 / 71.9% | run 40 build, floorplan check and `make routed-report` |
-| spare cells | 1 to 2% of the logic cells, every region within reach | 759 logic and 253 tie cells in 23 groups, 13,730 um2; 1.8% of the 42,659 routed logic cells; every free row within 249 um of a group | the same, of 42,551 | run 40 build, floorplan check |
-| core clock, setup at the slow corner | 6.667 ns; slack at least +0.3 ns | +0.647 ns | +0.578 ns | run 40, sign-off |
-| setup of SCLK, DCLK, PCLK and of scan shift | met | met at every clock; flow's routed report SCLK +3.78, DCLK +1.79, PCLK +5.38 ns; shift +17.17 ns | met; +3.69, +1.75, +5.64 ns | run 40, sign-off and `make final-report` |
-| hold, every mode and corner | at least 0 | +0.106 ns | +0.110 ns | run 40, sign-off |
-| recovery (slow) and removal (fast) on every reset pin, both modes | at least 0 | recovery +1.669 ns; removal +0.301 ns (func), +0.220 ns (shift) | +1.375; +0.303, +0.245 ns | run 40, sign-off |
-| hand-off port timing, every row | within its budget; `scan_en` hold at least 0.1 ns | every row passes; `scan_en` hold 0.247 ns left to the chip (fast); 3.837 ns of the sample port's setup left to the chip | every row; 0.317 ns; 3.760 ns | run 40 build, `make port-timing` |
-| clock insertion delay per domain, flops and SRAM pins | at most 2.7 ns | 2.14 ns slow (mean, PCLK), latest pin 2.17 ns | 2.20 ns (mean, SCLK, flops only) | run 40 build, clock tree report |
-| clock skew per domain, flops and SRAM pins | at most 0.6 ns | 0.31 ns slow (CCLK, whose SRAM pins arrive first at 1.750 ns), 0.12 ns fast | 0.12 / 0.07 ns (flops only) | run 40 build, clock tree report |
-| symbol rate | 3.0 CCLK cycles a symbol at most | 3.000 | 3.000 | run 40, bench `test=workload` |
-| restart after a CCLK stop | 32 CCLK cycles at most | 14 | 14 | run 40, bench `test=clock_stop` |
-| gated clock phases in the clock-stop run | at least 45% of the period | 50% at every gate on the RTL and the routed netlist; 47.4% (slow) and 49.0% (fast) with the routed delays, restart 13 and 14 | 47.4 / 49.1%, restart 14 | run 40 build, clock-stop gate check and `make timed-sim` |
-| power on the 50 Mbaud workload, typical corner | at most 41.4 mW, by the check and with the SRAMs counted | 34.75 mW by the check; 40.26 mW with the SRAMs counted | 34.98 / 40.49 mW | run 40, sign-off and `make sram-power` |
-| static IR drop per rail | at most 3% | 0.064% (VDD), 0.071% (VSS) | 0.074 / 0.067% | run 40, sign-off |
-| DRC and LVS | no violation | 0 markers, LVS clean | the same | run 40, sign-off |
-| routing | no overflow, no violation, signals on Metal1 to Metal5 | first global route without overflow (the stage fails on any); 0 router violations; no signal above Metal5 | the same | run 40 build and sign-off |
-| equivalence | the final netlist against the synthesized netlist and the RTL | passes (the spares included) | passes | run 40, sign-off; `make equivalence` in CI |
-| V2's failing cases | fail on release 3.0's frame synchronizer, pass on 4.1 | all seven pass; the three faults that plant release 3.0's frame synchronizer are caught | the same | run 40, sign-off bench and faults |
-| decisions after a relock | at most 1 + compared / 1000 wrong (the bench's bound) | every run passes: 3 wrong of 4,879 in `overflow`, 3 of 20,896 in `soft_reset_sclk` | missed, 6 of 4,879 and 33 of 20,896 | run 40, sign-off bench |
-| operating range at the reset register values | every frame at the error rate that the noise gives, at each modulation's DVB-S2 points with pilots (from -2.35, 5.5 and 8.97 dB) | missed: with pilots from 8 dB (QPSK), 9 dB (8PSK) and 10 dB (16APSK) | not measured; three to five frames wrecked by one fine estimate at 11 dB in QPSK | reference model, `scripts/operating_range.py` (16 runs of 24 frames a point) |
-| coverage | not below release 4.0's | 97.5% lines, 96.9% branches (missed by 0.1 points) | 97.6 / 97.0% | run 40, sign-off |
-| mutants | not below release 4.0's | 86.7% (26 of 30), missed by one survivor; control 90% (18 of 20), the same survivors | 90 / 90% | run 40, sign-off |
-| scan | every chain shifts, chains within one domain | 5,565 flops in 8 chains, shift passes; spares out of the chains | 5,536 flops | run 40 build, scan shift simulation |
-| four-state reset | no control output unknown after reset | passes on the RTL and the routed netlist | passes | run 40 build |
-| size | about 30,000 cells (bar 60,000) | 35,538 synthesized, 42,659 routed logic cells | 34,979 / 42,551 | run 40, sign-off and `make routed-report` |
+| die area | at most 1,750,000 um2 | 1,747,970 um2 (1,657.44 x 1,054.62 um); die, 147 pins and 8 macros equal to release 4.0's | the same | run 44, sign-off goals |
+| utilization, cells, spares and SRAMs over the core | 67.8% at the floorplan | 72.1% routed | 72.0% | run 44 build, `make routed-report` |
+| spare cells | 1 to 2% of the logic cells, every region within reach | 759 logic and 253 tie cells in 23 groups, 13,730 um2; 1.8% of the 42,911 routed logic cells | the same, of 42,659 | run 44 build, routed report |
+| core clock, setup at the slow corner | 6.667 ns; slack at least +0.3 ns | +0.648 ns | +0.647 ns | run 44, sign-off |
+| setup of SCLK, DCLK, PCLK and of scan shift | met | met at every clock; flow's routed report SCLK +3.84, DCLK +1.67, PCLK +5.21 ns | met; +3.78, +1.79, +5.38 ns | run 44, sign-off and `make final-report` |
+| hold, every mode and corner | at least 0 | +0.107 ns | +0.106 ns | run 44, sign-off |
+| recovery (slow) and removal (fast) on every reset pin, both modes | at least 0 | recovery +1.395 ns; removal +0.244 ns (func), +0.180 ns (shift) | +1.669; +0.301, +0.220 ns | run 44, sign-off |
+| hand-off port timing, every row | within its budget; `scan_en` hold at least 0.1 ns | every row passes; `scan_en` hold 0.276 ns left to the chip (fast); 3.905 ns of the sample port's setup left to the chip | every row; 0.247 ns; 3.837 ns | run 44 build, `make port-timing` |
+| clock insertion delay per domain, flops and SRAM pins | at most 2.7 ns | 2.05 ns slow (mean, SCLK), latest pin 2.06 ns | 2.14 ns, latest 2.17 ns | run 44 build, clock tree report |
+| clock skew per domain, flops and SRAM pins | at most 0.6 ns | 0.35 ns slow (CCLK, whose SRAM pins arrive first at 1.587 ns), 0.18 ns fast | 0.31 / 0.12 ns | run 44 build, clock tree report |
+| symbol rate | 3.0 CCLK cycles a symbol at most | 3.000 | 3.000 | run 44, bench `test=workload` |
+| restart after a CCLK stop | 32 CCLK cycles at most | 14 | 14 | run 44, bench `test=clock_stop` |
+| gated clock phases in the clock-stop run | at least 45% of the period | 50% at every gate on the RTL and the routed netlist; 47.9% (slow) and 49.2% (fast) with the routed delays, restart 13 and 14 | 47.4 / 49.0%, restart 13 and 14 | run 44 build, clock-stop gate check and `make timed-sim` |
+| power on the 50 Mbaud workload, typical corner | at most 41.4 mW, by the check and with the SRAMs counted | 34.45 mW by the check; 39.97 mW with the SRAMs counted | 34.75 / 40.26 mW | run 44, sign-off and `make sram-power` |
+| static IR drop per rail | at most 3% | 0.118% (VDD), 0.179% (VSS) | 0.064 / 0.071% | run 44, sign-off |
+| DRC and LVS | no violation | 0 markers, LVS clean | the same | run 44, sign-off |
+| routing | no overflow, no violation, signals on Metal1 to Metal5 | first global route without overflow (the stage fails on any); 0 router violations; no signal above Metal5 | the same | run 44 build and sign-off |
+| equivalence | the final netlist against the synthesized netlist and the RTL | passes (the spares included) | passes | run 44, sign-off; `make equivalence` in CI |
+| V2's failing cases | fail on release 3.0's frame synchronizer, pass on 4.2 | all seven pass; the three faults that plant release 3.0's frame synchronizer are caught | the same | run 44, sign-off bench and faults |
+| decisions after a relock | at most 1 + compared / 1000 wrong (the bench's bound) | every run passes | every run passes | run 44, sign-off bench |
+| operating range at the reset register values | every frame at the error rate that the noise gives, at each modulation's DVB-S2 points with pilots (from -2.35, 5.5 and 8.97 dB) | met in 8PSK (from 5.5 dB) and 16APSK (from 7 dB, the lowest tried); missed in QPSK, served from 4 dB | from 8, 9 and 10 dB | reference model, `scripts/operating_range.py` (16 runs of 24 frames a point) |
+| coverage | not below release 4.0's | 97.5% lines, 96.9% branches (missed by 0.1 points) | the same | run 44, sign-off |
+| mutants | not below release 4.0's | 86.7% (26 of 30), missed by one survivor; control 90% (18 of 20) | the same | run 44, sign-off |
+| scan | every chain shifts, chains within one domain | 5,566 flops in 8 chains, shift passes; spares out of the chains | 5,565 flops | run 44 build, scan shift simulation |
+| four-state reset | no control output unknown after reset | passes on the RTL and the routed netlist | passes | run 44 build |
+| size | about 30,000 cells (bar 60,000) | 35,810 synthesized, 42,911 routed logic cells | 35,538 / 42,659 | run 44, sign-off and `make routed-report` |
 
 Timing figures are sign-off's, which reads the flow platform's Liberty views; the port tables,
 the clock tree report and the timed simulation read the kit's newer views, as the
@@ -129,7 +127,8 @@ missing or changed (the bench, its port check and those limits), and in a checko
 
 | release | tag, commit | views | to rebuild |
 |---|---|---|---|
-| 4.0, the compact derivative | `v4.0`, `626ed52` | run 38 (commit `e0b0724`) | `make signoff`; its layout has the same die, pins and macros as 4.1's (`make compare-floorplan`) |
+| 4.1, the port mends | `v4.1`, `3cdf461` | run 41 (commit `498fd92`) | `make signoff`; its layout has the same die, pins and macros as 4.2's |
+| 4.0, the compact derivative | `v4.0`, `626ed52` | run 38 (commit `e0b0724`) | `make signoff`; its layout has the same die, pins and macros as 4.1's and 4.2's (`make compare-floorplan`) |
 | 3.1, release 3.0 with the header check as an ECO | `v3.1`, `cf1643d` | run 31 (commit `b6f452e`) | `make signoff` builds release 3.0's layout, the ECO on it, and signs off both configurations (68 minutes in run 31); `make eco2` builds the ECO alone |
 | 3.0, the 150 MHz speed grade | `v3.0`, `e39141c` | run 26 (commit `ce819fa`) | `make signoff`, or `make` and `signoff run signoff/maloja_sync.toml` |
 | 2.0, the power release | `v2.0`, `2ceac21` | run 21 (commit `b105115`) | `make signoff` (50 minutes in run 28) |
@@ -138,27 +137,29 @@ missing or changed (the bench, its port check and those limits), and in a checko
 
 ## Open items
 
-Release 4.1's own misses stand in [signoff/pending](signoff/pending) with their figures. At the
-reset register values every frame keeps the error rate that the noise gives, with pilots, only
-from 8 dB in QPSK, 9 dB in 8PSK and 10 dB in 16APSK, so none of DVB-S2's lowest operating points
-is served at those values, and QPSK below about 2 dB is hardly presented at all. The interface's
-operating range section gives the table and the carrier gains that served some lower points
-(reference model, `scripts/operating_range.py`). Coverage falls 0.1 points below release 4.0's
-and the mutant check drew one new survivor, whose order of flush steps the locked bench can't
-see and the infrastructure unit test checks. The model test lists as misses its two frequency
-checks after the fine corrections, which the slower frequency loop no longer meets in those
-short runs. A longer run of the carrier loop and fine estimator alone now holds the settled
-frequency to 5.3e-5 of the offset, with 2 fields an estimate instead of the reset 16 (design
-review M7).
+The misses since release 4.1 stand in [signoff/pending](signoff/pending) with their figures.
+At the reset register values every frame keeps the error rate that the noise gives, with
+pilots, from 4 dB in QPSK, 5.5 dB in 8PSK and 7 dB in 16APSK, so QPSK's DVB-S2 points from 1/4
+(-2.35 dB) to 2/3 (3.10 dB) are not served. At 2 and 3 dB some runs turn by half a cycle, for a
+cause not yet found, and below about 2 dB QPSK frames are hardly presented at all, since the SOF
+correlator can't tell SOFs from noise there. The interface's operating range section gives the
+table (reference model, `scripts/operating_range.py`). Coverage stays 0.1 points below release
+4.0's and the mutant score one survivor below, whose order of flush steps the locked bench
+can't see and the infrastructure unit test checks. The model test lists as misses its two
+frequency checks after the fine corrections, which the slower frequency loop doesn't meet in
+those short runs. A longer run of the carrier loop and fine estimator alone holds the settled
+frequency to 5.3e-5 of the offset (design review M7). The `lock_loss` case no longer shows that
+the tracker is needed on bridged segments: with the tracker held, its worst segment is 4.4
+degrees, within the model test's 5 degree limit.
 
-The design review's seventh review left four faults open. The frequency loop's pull-in from a
-large offset now takes many estimates (15 from 1e-3 cycle a symbol, about 410,000 symbols of
-wrong frames presented while STATUS reads lock, and 90 from 2e-2), where one or two sufficed
-before (M6). A read whose setup phase falls in the register file's reset returns 0 (M1). A
+The design review's seventh review left three faults open. The frequency loop's pull-in from a
+large offset takes many estimates (14 from 1e-3 cycle a symbol, about 385,000 symbols of wrong
+frames presented while STATUS reads lock, and 90 from 2e-2), where one or two sufficed before
+release 4.1 (M6). A read whose setup phase falls in the register file's reset returns 0 (M1). A
 side stopped again within a few cycles after a flush ends still holds the next flush until its
-restart (M5). The carrier loop slips at the reset gains below the points above (M8). A dummy
-PLFRAME puts three frames of wrong symbols out and costs four to six frames (interface, Frame
-synchronization).
+restart (M5). M8, the loop's slips at the reset gains, is mended down to the points above. A
+dummy PLFRAME puts three frames of wrong symbols out and costs four to six frames (interface,
+Frame synchronization).
 
 [signoff/pending](signoff/pending) also holds release 3.1's three missed targets, which carry
 over with the same function: at QPSK -2.35 dB a verify count of 0 still locks falsely (108
