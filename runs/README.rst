@@ -50,6 +50,10 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 40   1f47dc8  GDS, sign-off PASS  +0.288    0         +0.084     0          0 / 0  712,531 um2, 72.0 %
 41   498fd92  GDS, sign-off PASS  +0.288    0         +0.084     0          0 / 0  712,531 um2, 72.0 %
 42   498fd92  release, PASS       +0.288    0         +0.084     0          0 / 0  712,531 um2, 72.0 %
+43   15b1959  GDS, sign-off FAIL  +0.356    0         +0.104     0          0 / 0  715,619 um2, 72.1 %
+44   eb3be89  GDS, sign-off PASS  +0.356    0         +0.104     0          0 / 0  715,619 um2, 72.1 %
+45   35f11ac  GDS, sign-off PASS  +0.356    0         +0.104     0          0 / 0  715,619 um2, 72.1 %
+46   35f11ac  release, PASS       +0.356    0         +0.104     0          0 / 0  715,619 um2, 72.1 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -102,6 +106,9 @@ Records of the runs that decided something:
 - ``release41.rst``: runs 40 to 42, release 4.1, the port mends and the field-middle pilot
   interpolation in a new layout from the RTL, the clock chains that left a Metal2 gcell over,
   and the release build.
+- ``release42.rst``: runs 43 to 46, release 4.2, the carrier loop's proportional path and the
+  lock state's SOF bound for low Es/N0, the mutant that the new bound hid and the case that
+  catches it, and the release build.
 
 Run 7 was ``make signoff`` in a fresh clone with an empty build folder. It rebuilt the same
 layout as run 6 and gave the same sign-off figures and verdict (open on the mutant score), and
@@ -165,9 +172,9 @@ in the working tree of commit ``bb4863e``, after the tag, with the ECO stages' n
 ECO configuration's three faults, on an ECO rebuilt byte for byte as run 31's. A first start of run 30 was cut off
 by a machine stop during release 3.0's sign-off run and is not counted.
 
-``layout.png`` shows the routed block of run 40, release 4.1, without Metal1 to Metal3 and the
+``layout.png`` shows the routed block of run 44, release 4.2, without Metal1 to Metal3 and the
 fill cells (``make picture``). ``signoff.csv`` holds the figures of the last recorded sign-off
-run, run 40. Release 3.1's record of its ECO configuration (run 29) and
+run, run 44. Release 3.1's record of its ECO configuration (run 29) and
 release 1.1's of the first ECO's are at the tags ``v3.1`` and ``v1.1``.
 
 Runs 35 to 37 build the compact derivative from release 3.1's RTL, folded into the project,
@@ -187,3 +194,10 @@ signoff`` in a fresh clone of commit ``498fd92``, whose layout came out the same
 run 42 the sign-off command's release run on run 41's build. The hold column is the flow's worst
 over both modes and corners, the shift mode's at the fast corner, where sign-off reads +0.106
 ns.
+
+Runs 43 to 46 build release 4.2 from its RTL with the whole flow (``release42.rst``). Run 43 is
+the first sign-off run on commit ``15b1959``, which failed on the three faults, whose patch no
+longer applied, and on the mutant score. Run 44 is the record run on the same layout in the
+working tree of commit ``eb3be89``, with the patch made again and the new bench case. Run 45 is
+``make signoff`` in a fresh clone of commit ``35f11ac``, whose layout came out the same as run
+44's, and run 46 the sign-off command's release run on run 45's build.
