@@ -81,23 +81,24 @@ WRONG_LOCK_TAIL = 1600
 # estimator's unwrap range (5,465 units), which turns every segment up to the next estimate by a
 # whole cycle. Every frame must decide its data within twice the AWGN symbol error rate of a
 # channel 1 dB worse, where such a segment alone gives 10% or more.
-# Each modulation with pilots at its lowest operating point that the interface states, with
-# the carrier offset, phase noise, timing and clock offsets of the operating range runs. A
-# frame fails when its data symbol error rate passes twice the AWGN rate 1 dB lower or a block
-# of 256 data symbols turns by half the angle between neighbouring outer points, and a run fails
-# when a frame after the first one presented is missing.
-OPERATING_POINTS = ((generator.QPSK, 1, 4.0), (generator.PSK8, 12, 5.5), (generator.APSK16, 18, 8.97))
-OPERATING_SEEDS = (100, 101)
-OPERATING_FRAMES = 16
-OPERATING_BLOCK = 256
-OPERATING_SLIP = {generator.QPSK: 45.0, generator.PSK8: 22.5, generator.APSK16: 15.0}
-OPERATING_AWGN_SYMBOLS = 400_000
-
 FINE_NOISE_RUNS = ((11.0, 14), (8.0, 2))
 FINE_NOISE_FRAMES = 12
 FINE_NOISE_SCRAMBLING = 235936
 FINE_NOISE_ROLLOFF = 0.35
 FINE_NOISE_LOSS = 1.0
+
+# QPSK with pilots at its lowest served point, and 8PSK and 16APSK with pilots at their lowest
+# DVB-S2 points, with the carrier offset, phase noise, timing and clock offsets of the operating
+# range runs, on seeds that no setting was chosen on. A frame fails when its data symbol error
+# rate passes twice the AWGN rate 1 dB lower or a block of 256 data symbols turns by half the
+# angle between neighbouring outer points, and a run fails when a frame after the first one
+# presented is missing.
+OPERATING_POINTS = ((generator.QPSK, 1, 4.0), (generator.PSK8, 12, 5.5), (generator.APSK16, 18, 8.97))
+OPERATING_SEEDS = (300, 301)
+OPERATING_FRAMES = 24
+OPERATING_BLOCK = 256
+OPERATING_SLIP = {generator.QPSK: 45.0, generator.PSK8: 22.5, generator.APSK16: 15.0}
+OPERATING_AWGN_SYMBOLS = 400_000
 
 # QPSK short frames with pilots and nothing but a carrier offset of 2e-4 cycles a symbol, the
 # cases' largest, through the pilot phase model alone. A linear phase is interpolated exactly
@@ -630,35 +631,48 @@ def operating_point_run(modulation, modcod, es_n0_db, seed):
 
 
 @contextlib.contextmanager
-def loop_before_mend():
-    """The proportional path at its full gain and the in-lock SOF test at the whole threshold."""
+def operating_variant(proportional_shift, lock_cut_shift):
+    """The proportional path's extra shift and the lock state's SOF bound set to other values."""
     saved = carrier.PROPORTIONAL_SHIFT, frame_sync.LOCK_CUT_SHIFT
-    carrier.PROPORTIONAL_SHIFT = 0
-    frame_sync.LOCK_CUT_SHIFT = 16
+    carrier.PROPORTIONAL_SHIFT = proportional_shift
+    frame_sync.LOCK_CUT_SHIFT = lock_cut_shift
     try:
         yield
     finally:
         carrier.PROPORTIONAL_SHIFT, frame_sync.LOCK_CUT_SHIFT = saved
 
 
+# Each variant must leave a bad run at one of its points: the proportional path at its full
+# gain, and the lock state's SOF test at the whole threshold (a cut shift of 16 leaves none).
+OPERATING_VARIANTS = (
+    ("proportional path at full gain", 0, frame_sync.LOCK_CUT_SHIFT,
+     ((generator.QPSK, 1, 4.0), (generator.PSK8, 12, 5.5))),
+    ("SOF in lock at the whole threshold", carrier.PROPORTIONAL_SHIFT, 16, ((generator.PSK8, 12, 5.5),)),
+)
+
+
 def check_operating_points(report):
     names = {generator.QPSK: "QPSK", generator.PSK8: "8PSK", generator.APSK16: "16APSK"}
-    for label, before in (("reset values", False), ("loop before the mend", True)):
+
+    def run_point(label, modulation, modcod, es_n0_db, seed):
+        presented, bad, missing, ratio, turn = operating_point_run(modulation, modcod, es_n0_db, seed)
+        print("  %s, %s %.2f dB, seed %d: %d frames, %d bad, %d missing, worst SER %.2f of the limit, "
+              "worst block turn %.1f°" % (label, names[modulation], es_n0_db, seed, presented, bad, missing,
+                                          ratio, turn))
+        return presented > 0 and bad == 0 and missing == 0, bad + missing
+
+    for modulation, modcod, es_n0_db in OPERATING_POINTS:
+        for seed in OPERATING_SEEDS:
+            ok, count = run_point("reset values", modulation, modcod, es_n0_db, seed)
+            report.check("%s %.2f dB seed %d, bad frames" % (names[modulation], es_n0_db, seed), count, "0", ok)
+    for label, proportional_shift, lock_cut_shift, points in OPERATING_VARIANTS:
         failed = 0
-        for modulation, modcod, es_n0_db in OPERATING_POINTS:
-            for seed in OPERATING_SEEDS:
-                with loop_before_mend() if before else contextlib.nullcontext():
-                    presented, bad, missing, ratio, turn = operating_point_run(modulation, modcod, es_n0_db, seed)
-                print("  %s, %s %.2f dB, seed %d: %d frames, %d bad, %d missing, worst SER %.2f of the limit, "
-                      "worst block turn %.1f°" % (label, names[modulation], es_n0_db, seed, presented, bad, missing,
-                                                  ratio, turn))
-                ok = presented > 0 and bad == 0 and missing == 0
-                failed += not ok
-                if not before:
-                    report.check("%s %.2f dB seed %d, bad frames" % (names[modulation], es_n0_db, seed),
-                                 bad + missing, "0", ok)
-        if before:
-            report.check("loop before the mend fails", "fails" if failed else "passes", "fails", failed > 0)
+        with operating_variant(proportional_shift, lock_cut_shift):
+            for modulation, modcod, es_n0_db in points:
+                for seed in OPERATING_SEEDS:
+                    ok, _ = run_point(label, modulation, modcod, es_n0_db, seed)
+                    failed += not ok
+        report.check("%s fails" % label, "fails" if failed else "passes", "fails", failed > 0)
 
 
 @contextlib.contextmanager

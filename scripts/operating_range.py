@@ -61,6 +61,7 @@ def main():
                         help="comma list of %s" % ", ".join(CONFIG_NAMES))
     parser.add_argument("--es-n0", default=None, help="comma list of Es/N0 points in dB instead of the grids")
     parser.add_argument("--runs", type=int, default=16, help="seeds a point")
+    parser.add_argument("--first-seed", type=int, default=100, help="seed of a point's first run")
     parser.add_argument("--frames", type=int, default=24, help="frames sent a run")
     parser.add_argument("--normal", action="store_true", help="normal frames instead of short ones")
     parser.add_argument("--rolloff", type=float, default=0.35)
@@ -79,7 +80,7 @@ def main():
         grid = GRIDS[config] if arguments.es_n0 is None else tuple(float(value) for value in arguments.es_n0.split(","))
         points[config] = sorted(grid)
     jobs = [(modulation, pilots, not arguments.normal, es_n0_db, arguments.rolloff, settings,
-             arguments.frames, 100 + run_number)
+             arguments.frames, arguments.first_seed + run_number)
             for modulation, pilots in configs for es_n0_db in points[(modulation, pilots)]
             for run_number in range(arguments.runs)]
     with multiprocessing.Pool(arguments.processes) as pool:
