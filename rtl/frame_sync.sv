@@ -123,8 +123,8 @@ module frame_sync
   );
 
   // In lock the SOF at the expected slot needs only three quarters of the threshold, since no
-  // other slot is tested there and a miss costs the frame its known header at low Es/N0. Half
-  // the threshold let random symbols in place of an SOF pass as one.
+  // other slot is tested there and a miss costs the frame its known header at low Es/N0. A
+  // lower bound would take random symbols in place of a lost SOF for one more often.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit <= 1'b0;
