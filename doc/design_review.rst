@@ -17,7 +17,11 @@ physical plan (outline, macro places, channels, grid, spare set, clock and reset
 new density and pin spread, against the requirements, the specification and a first routed
 build of the outline), gave S1 to S14. A seventh independent review, of the mends of release
 4.0's port defects, the flush with a closed gate, the fine frequency correction's gain and the
-pilot interpolation's anchor points, against the requirements and the plan, gave M1 to M11.
+pilot interpolation's anchor points, against the requirements and the plan, gave M1 to M11. An
+eighth independent review, of release 4.2's change to the carrier loop's proportional path and
+the lock state's SOF bound with its model check, against the requirements, the plan and the
+documents, gave N1 to N14. Its figures come from the reviewer's runs of the reference model and
+of RTL mutants in a copy of the project.
 Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the
 check that covers it. Bench runs are named by their plusargs.
 
@@ -817,3 +821,111 @@ check that covers it. Bench runs are named by their plusargs.
      - None needed. The layout of run 40 meets setup with +0.647 ns at the slow corner (sign-off,
        CCLK at 6.667 ns), against +0.578 ns in release 4.0.
      - sign-off setup at both corners (run 40)
+   * - N1
+     - The change came without its documents: the carrier loop and frame synchronizer documents,
+       the interface (frame synchronization, carrier acquisition, operating range, CARRIER_GAIN
+       and SOF_THRESHOLD rows, whose supported values 0x0C0A and 0x0F0F had been measured with
+       the old gain), the design review and the pending list still described release 4.1.
+     - high
+     - Every figure was measured again on the new model and the documents state it; the
+       register row keeps only the reset value of CARRIER_GAIN, and M8 and the pending list
+       say what is served.
+     - document review; the scripts named in each section
+   * - N2
+     - No test caught the lock state's new bound. Four RTL mutants (``kept`` read as ``hit``,
+       ``>=`` as ``>``, and the bound cut by an eighth or by a half) passed the frame
+       synchronizer's unit test, every bench case's expected output was the same with the
+       whole threshold, and the model check passed with the bound reverted.
+     - medium
+     - The bench case ``faded_sofs`` puts two SOFs just below the bound and one between bound
+       and threshold, and the overflow run compares it bit for bit. The unit test takes locked
+       SOFs at the bound, below it and one in verify between bound and threshold.
+     - bench ``test=overflow``; frame synchronizer unit test
+   * - N3
+     - The model check ``operating_points`` ran on seeds the change was judged on, with 10 to 12
+       frames presented, and its one reverted variant reverted both halves, so reverting the
+       bound alone passed it. 8PSK at 5.5 dB with the bound reverted had bad frames in 9 of 16
+       runs on seeds 300 to 315.
+     - medium
+     - The check runs on seeds 300 and 301 with 24 frames, and each half reverted alone must
+       fail.
+     - ``make model-test``, ``operating_points``
+   * - N4
+     - QPSK with pilots is served from 4 dB only. At 3 dB 3 runs of 16 on seeds 100 to 115 and 1
+       of 16 on seeds 300 to 315 turned by up to 178 degrees.
+     - medium
+     - Open, listed in the pending list and the interface.
+     - ``scripts/operating_range.py``
+   * - N5
+     - Without pilots, 8PSK at 9 dB and 16APSK at 12 dB each had one bad run of 16 on seeds 300
+       to 315 (turns of 49 and 32 degrees), though none on the script's own seeds.
+     - low
+     - The interface gives both seed sets and the points that pass on both (design review G1
+       covers the tracker's slips).
+     - ``scripts/operating_range.py --first-seed 300``
+   * - N6
+     - The lower bound keeps random symbols as an SOF more often. Data windows reach three
+       quarters of the threshold in 4e-4 to 8e-4 of windows at 20 dB, 8.4e-3 in 8PSK at 5.5 dB
+       and 1.3e-2 in QPSK at 4 dB, and up to 5.8e-2 at 1.2 times the level, where the whole
+       threshold gave at most 6.7e-6 at 20 dB. A frame whose SOF is lost with the framing right
+       then takes a false header phase. The bound misses fewer true SOFs: 5.2% against 16.4% in
+       QPSK at 4 dB, 3.6% against 11.3% in 8PSK at 5.5 dB, 1.9% against 3.9% in 16APSK at 8.97
+       dB.
+     - low
+     - Kept. A DVB-S2 carrier never drops an SOF with its framing intact, and a dummy PLFRAME
+       still gives exactly three wrong frames. The interface gives the rates.
+     - ``scripts/dummy_frame_effect.py``
+   * - N7
+     - No test reached the fifth bit of the carrier loop's shift. With a 4-bit shift kp + 4
+       wraps for kp of 12 and more, and the unit test ran kp of 0 to 4 only.
+     - low
+     - The carrier unit test runs kp 12 and kp 15. The reviewer's simpler form (the 4-bit
+       shifter and the term shifted by 4 when it loads) gives the same values and was not
+       taken, since the layout was built and signed off.
+     - carrier unit test
+   * - N8
+     - The new adder and shifter stage of the loop filter and the subtract before the lock
+       bound's compare had not been synthesized.
+     - low
+     - None needed. Run 44 meets setup with +0.648 ns at the slow corner, against +0.647 ns in
+       release 4.1.
+     - sign-off setup (run 44)
+   * - N9
+     - Comments: the model check's block split the fine-noise comment from its constants, the
+       frame synchronizer's comment told the change's history, and the check named a point the
+       interface did not state.
+     - low
+     - Rewritten.
+     - none
+   * - N10
+     - The bound ``threshold - threshold[15:2]`` in 16 bits never underflows and equals the
+       model's for every threshold. For thresholds up to 3 it equals the threshold, and from
+       1,550 on the metric (at most 1,162) never reaches it. ``kept`` and ``hit`` take the same
+       threshold at the same edge.
+     - none
+     - Holds.
+     - frame synchronizer unit test
+   * - N11
+     - Loop stability: the error follows e(n+1) = (1 - Ki - Kp) e(n) + Kp e(n-1), stable for
+       Ki + 2 Kp < 2. Every setting now meets it (worst 0.97), where kp of 0 with ki of 0 or 1
+       did not before. Pull-in moved by less than one estimate.
+     - none
+     - Holds.
+     - ``scripts/carrier_acquisition.py``
+   * - N12
+     - The proportional term stays below 2^29, and the carrier unit test's saturated stimulus
+       still reaches every saturation with both signs.
+     - none
+     - Holds.
+     - carrier unit test
+   * - N13
+     - A lost carrier or a lock on data is kept longer by at most a factor of about 1.06.
+     - none
+     - Holds.
+     - none
+   * - N14
+     - The change's test claims (model test, carrier and frame synchronizer unit tests, bench
+       runs) were repeated and hold.
+     - none
+     - Holds.
+     - none

@@ -285,7 +285,12 @@ this keeps the header a known field for the carrier loop and the pilot phase est
 frames whose SOF falls just short of the whole threshold. SOFs are not checked in lock. An SOF
 below three quarters of the threshold is a miss. The frame is then bridged on its expected
 framing without a known header, unless the misses in a row reach the miss limit, which sends
-the frame synchronizer back to search.
+the frame synchronizer back to search. The lower bound misses fewer true SOFs (5.2% against
+16.4% at the whole threshold in QPSK at 4 dB, 3.6% against 11.3% in 8PSK at 5.5 dB). Random
+symbols reach it more often, in 4e-4 to 8e-4 of data windows at 20 dB and in 1.3e-2 in QPSK at
+4 dB, so where an SOF were lost with the framing intact, its frame would take a false header
+phase. A DVB-S2 carrier doesn't do that, and a dummy PLFRAME shifts the framing, whose sidelobes
+stay far below the bound (design review N6, which gives the reviewer's figures).
 
 The reference model gives these figures at the nominal input level (sample radius 64 for unit
 symbol energy), SOF_THRESHOLD at its reset value and random data. At every verify count,
@@ -460,9 +465,9 @@ table 13.
      - none
    * - 8PSK
      - off
-     - 9 dB
-     - 8.5 dB (7, 6 of 16)
-     - 3/5 (5.50 dB) to 3/4 (7.91 dB)
+     - 10 dB
+     - 9 dB on the second seeds (1, 1 of 16), 8.5 dB (7, 6 of 16)
+     - 3/5 (5.50 dB) to 5/6 (9.35 dB)
    * - 16APSK
      - on
      - 7 dB, the lowest tried
@@ -470,9 +475,16 @@ table 13.
      - none
    * - 16APSK
      - off
-     - 11.5 dB
-     - 11 dB (6, 5 of 16)
-     - 2/3 (8.97 dB) to 4/5 (11.03 dB)
+     - 13 dB
+     - 12 dB on the second seeds (1, 1 of 16), 11 dB (6, 5 of 16)
+     - 2/3 (8.97 dB) to 8/9 (12.89 dB)
+
+A point is served when it had no bad frame on seeds 100 to 115 and, where it was run there
+too, on seeds 300 to 315. On the second seeds 8PSK without pilots had one bad run at 9 dB and
+16APSK without pilots one at 11.5 and one at 12 dB, with turns of 49, 33 and 32 degrees, where
+the first seeds had none. With pilots, QPSK at 4 dB, 8PSK at 5.5 dB and 16APSK at 8.97 dB had no
+bad frame on either set, and QPSK at 3 dB had one bad run on the second seeds (a turn of 166
+degrees).
 
 At the points below, the worst blocks were turned by 178 degrees in QPSK with pilots, 179
 without, 153 in 8PSK with pilots, 63 without and 33 in 16APSK without pilots. The causes of
@@ -530,7 +542,8 @@ carrier offset of 2e-4 cycle per symbol with pilots and 2e-5 without, Wiener pha
 the nominal level. The figures come from the reference model, ``python3
 scripts/operating_range.py`` over the script's whole grid and ``--configs NAME --es-n0 POINTS``
 for the points off it (QPSK at 2.5 and 3 dB, 8PSK at 5 and 8.5 dB, 16APSK at 7, 7.5, 8, 8.5,
-8.97 and 11.5 dB). The rolloff runs added ``--rolloff 0.25`` or ``--rolloff 0.20`` at the
+8.97 and 11.5 dB). The second seeds ran with ``--first-seed 300`` at the points the table
+names. The rolloff runs, on the first seeds only, added ``--rolloff 0.25`` or ``--rolloff 0.20`` at the
 points of their table, and the normal frames ran with ``--normal --runs 8 --frames 8``. Other
 CARRIER_GAIN values were not run.
 
