@@ -289,8 +289,9 @@ the frame synchronizer back to search. The lower bound misses fewer true SOFs (5
 16.4% at the whole threshold in QPSK at 4 dB, 3.6% against 11.3% in 8PSK at 5.5 dB). Random
 symbols reach it more often, in 4e-4 to 8e-4 of data windows at 20 dB and in 1.3e-2 in QPSK at
 4 dB, so where an SOF were lost with the framing intact, its frame would take a false header
-phase. A DVB-S2 carrier doesn't do that, and a dummy PLFRAME shifts the framing, whose sidelobes
-stay far below the bound (design review N6, which gives the reviewer's figures).
+phase. A DVB-S2 carrier doesn't do that. After a dummy PLFRAME the expected slot holds other
+symbols, which pass the bound as rarely, and a dummy PLFRAME still gives exactly three wrong
+frames (design review N6 gives the reviewer's figures).
 
 The reference model gives these figures at the nominal input level (sample radius 64 for unit
 symbol energy), SOF_THRESHOLD at its reset value and random data. At every verify count,
