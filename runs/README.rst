@@ -54,6 +54,7 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 44   eb3be89  GDS, sign-off PASS  +0.356    0         +0.104     0          0 / 0  715,619 um2, 72.1 %
 45   35f11ac  GDS, sign-off PASS  +0.356    0         +0.104     0          0 / 0  715,619 um2, 72.1 %
 46   35f11ac  release, PASS       +0.356    0         +0.104     0          0 / 0  715,619 um2, 72.1 %
+47   46976eb  GDS, comment only     +0.356    0         +0.104     0          0 / 0  715,619 um2, 72.1 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -106,7 +107,7 @@ Records of the runs that decided something:
 - ``release41.rst``: runs 40 to 42, release 4.1, the port mends and the field-middle pilot
   interpolation in a new layout from the RTL, the clock chains that left a Metal2 gcell over,
   and the release build.
-- ``release42.rst``: runs 43 to 46, release 4.2, the carrier loop's proportional path and the
+- ``release42.rst``: runs 43 to 47, release 4.2, the carrier loop's proportional path and the
   lock state's SOF bound for low Es/N0, the mutant that the new bound hid and the case that
   catches it, and the release build.
 
@@ -200,4 +201,5 @@ the first sign-off run on commit ``15b1959``, which failed on the three faults, 
 longer applied, and on the mutant score. Run 44 is the record run on the same layout in the
 working tree of commit ``eb3be89``, with the patch made again and the new bench case. Run 45 is
 ``make signoff`` in a fresh clone of commit ``35f11ac``, whose layout came out the same as run
-44's, and run 46 the sign-off command's release run on run 45's build.
+44's, and run 46 the sign-off command's release run on run 45's build. Run 47 rebuilt the layout
+after a comment of the RTL changed and gave the same views.

@@ -1,4 +1,4 @@
-Release 4.2: the carrier loop at low Es/N0 (runs 43 to 46)
+Release 4.2: the carrier loop at low Es/N0 (runs 43 to 47)
 ==========================================================
 
 At the reset register values release 4.1 kept every frame at the noise's error rate, with
@@ -119,8 +119,30 @@ the 3% limit, and was not analysed further.
 Runs 45 and 46
 --------------
 
-Run 45 is ``make signoff`` in a fresh clone of commit ``35f11ac`` with an empty build folder.
-Run 46 is the sign-off command's release run (``--release``) on run 45's build.
+Run 45 is ``make signoff`` in a fresh clone of commit ``35f11ac`` with an empty build folder. It
+took 28 minutes and rebuilt run 44's layout: the DEF, netlist and parasitics and every hand-off
+view came out byte for byte the same but the GDS, whose headers hold the time of its merge and
+whose geometry KLayout's layout comparison found equal. The sign-off run ended::
+
+   SIGNOFF PASS maloja_sync: 31 passed; not applicable: frozen, rebuilt, levels
+
+with the record check passing against run 44's figures, and every own check passed. Run 46 is
+the sign-off command's release run (``--release``) on run 45's build. It took 18 minutes and
+ended::
+
+   SIGNOFF PASS maloja_sync: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its DRC left out the kit's extra rules, as the command's note says it does for a release of
+over 10,000 cells.
+
+Run 47
+------
+
+After the review, the frame synchronizer's comment on the lock bound was rewritten with the
+same line count. Run 47 is ``make gds final-report handoff`` in the working tree of that commit
+on run 44's build folder. Synthesis ran again, since its input changed, and the synthesized
+netlist, DEF, routed netlist, both parasitics files and every hand-off view but the GDS came out
+byte for byte those of run 45.
 
 Unchecked
 ---------
