@@ -54,7 +54,7 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 44   eb3be89  GDS, sign-off PASS  +0.356    0         +0.104     0          0 / 0  715,619 um2, 72.1 %
 45   35f11ac  GDS, sign-off PASS  +0.356    0         +0.104     0          0 / 0  715,619 um2, 72.1 %
 46   35f11ac  release, PASS       +0.356    0         +0.104     0          0 / 0  715,619 um2, 72.1 %
-47   46976eb  GDS, comment only     +0.356    0         +0.104     0          0 / 0  715,619 um2, 72.1 %
+47   46976eb  GDS, comment only   +0.356    0         +0.104     0          0 / 0  715,619 um2, 72.1 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
