@@ -1,23 +1,25 @@
 Integration notes
 =================
 
-Maloja-SYNC goes into the chip as one hard block, ``maloja_sync``. This is release 4.1, release
-4.0 with its port defects and its pilot phase interpolation mended (the release notes list the
-changes), synthesized, placed and routed again from the RTL on the same die of 1,657.44 by 1,054.62 um (1,747,970 um2) with
-the same pins. Release 4.0, the compact derivative, brought release 3.1's function, ports,
-memories and clocks at the 150 MHz grade onto this outline, which was derived from the frozen
-netlist, with a new macro arrangement and a spare cell set. The sample pins are on the west
-edge, the symbol pins on the east edge, and the register bus, clocks, reset and scan pins on the
-south edge. What happens at the ports and registers is specified in the interface specification.
-What the chip must give the reset and how it stops and restarts the clocks are summarized, with
-their figures, in the note "Reset and clock stop at the chip level".
+Maloja-SYNC goes into the chip as one hard block, ``maloja_sync``. This is release 4.2,
+release 4.1 with the carrier loop's proportional path and the lock state's SOF test changed for
+low Es/N0 (the release notes list the changes), synthesized, placed and routed again from the
+RTL on the same die of 1,657.44 by 1,054.62 um (1,747,970 um2) with the same pins. Release 4.1
+mended release 4.0's port defects and its pilot phase interpolation. Release 4.0, the compact
+derivative, brought release 3.1's function, ports, memories and clocks at the 150 MHz grade
+onto this outline, which was derived from the frozen netlist, with a new macro arrangement and
+a spare cell set. The sample pins are on the west edge, the symbol pins on the east edge, and
+the register bus, clocks, reset and scan pins on the south edge. What happens at the ports and
+registers is specified in the interface specification. What the chip must give the reset and
+how it stops and restarts the clocks are summarized, with their figures, in the note "Reset and
+clock stop at the chip level".
 
-The die and every pin position of run 40's routed DEF are those of release 4.0, so release 4.1
-takes release 4.0's place in the chip, with new timing models. Each pin keeps its edge, its
-order and its spacing from release 3.1, but the groups have moved with the macros, so neither
-4.0 nor 4.1 is a drop-in replacement for release 3.1 or an earlier one. The chip takes the outline and pin
-positions from the LEF. The spans below are read from the routed DEF, and the exact positions
-are in ``flow/pin_positions.tcl``.
+The die and every pin position of run 44's routed DEF are those of release 4.0, so release 4.2
+takes release 4.1's place in the chip, with new timing models. Each pin keeps its edge, its
+order and its spacing from release 3.1, but the groups have moved with the macros, so none of
+releases 4.0 to 4.2 is a drop-in replacement for release 3.1 or an earlier one. The chip takes
+the outline and pin positions from the LEF. The spans below are read from the routed DEF, and
+the exact positions, which every pin of run 44's DEF matches, are in ``flow/pin_positions.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -39,15 +41,24 @@ are in ``flow/pin_positions.tcl``.
      - Metal2
      - x = 40.8 to 61.0 um and 238.1 to 337.0 um
 
-Unless a section names another build, the figures below are those of release 4.1's routed build
-of run 40, the sign-off run with ``--record`` on commit 1f47dc8, together with the project's own
-checks, the hand-off views and the timed simulation on the same build. Release 4.0's figures are
-in the release notes, section Release 4.0. Sign-off reads the flow platform's Liberty views and
-extracts its own parasitics, while the flow's reports, the hand-off models, the clock tree
-report and the timed simulation read the kit's newer views (see the specification, section
-150 MHz speed grade). Sign-off's worst setup slack of run 40 is +0.647 ns at the slow corner, where
-the flow's own routed report gives +0.288 ns, and its worst hold slack is +0.106 ns at the fast
-corner against the flow's +0.101 ns in the functional mode (+0.084 ns in shift mode).
+The registers and their reset values are those of release 4.1. CARRIER_GAIN's proportional
+shift now gives a gain of 2 to the minus (shift + 4), so a value written for release 4.1 makes
+the proportional path a sixteenth as strong on release 4.2. Only its reset value is supported,
+and software that leaves it there needs no change. SOF_THRESHOLD's reset value is for the
+nominal sample radius and scales with the square of the radius. The interface specification
+gives both registers and the operating range at the reset values (sections Registers, Samples
+and Operating range).
+
+Unless a section names another build, the figures below are those of release 4.2's routed build
+of run 44, the sign-off run with ``--record`` in the working tree of commit eb3be89, together
+with the project's own checks, the hand-off views and the timed simulation on the same build.
+Release 4.1's and 4.0's figures are in the release notes, sections Release 4.1 and Release
+4.0. Sign-off reads the flow platform's Liberty views and extracts its own parasitics, while the
+flow's reports, the hand-off models, the clock tree report and the timed simulation read the
+kit's newer views (see the specification, section 150 MHz speed grade). Sign-off's worst setup
+slack of run 44 is +0.648 ns at the slow corner, where the flow's own routed report gives +0.356
+ns, and its worst hold slack is +0.107 ns at the fast corner against the flow's +0.105 ns in the
+functional mode (+0.104 ns in shift mode).
 
 Clocks
 ------
@@ -56,7 +67,7 @@ The four functional clocks are asynchronous to each other, and the block needs n
 between them. Each clock's jitter and the chip's distribution uncertainty must fit in the
 block's uncertainty budget below. The clock gates are latch-based cells that remove whole pulses
 and never shorten one, so logically a gated clock keeps the source's duty cycle. The trees and
-gates rise and fall at different speeds, though, and at the slow corner they take up to 0.173 ns
+gates rise and fall at different speeds, though, and at the slow corner they take up to 0.143 ns
 off the high phase of CCLK's fine gates (see `Reset and clock stop`_). To keep 45% of the period
 in each phase at every gate, CCLK's high phase must be at least 47.7% of its period (3.18 ns)
 and its low phase at least 45%. SCLK and DCLK lose a little of their low phase instead, so their
@@ -100,9 +111,14 @@ In shift mode one tester clock of 40 ns drives all four clock pins. Every scan c
 within one domain, so the four pins need not be balanced against each other.
 
 The clock tree report (``make clock-tree-report``) measures each domain's tree on the routed
-database of run 40's build, at its flops and at the SRAM clock pins that it reaches (a dual-port
+database of run 44's build, at its flops and at the SRAM clock pins that it reaches (a dual-port
 SRAM's pin counts under the clock that drives it), with the 69 spare flops left out. Insertion
-is the mean arrival at those pins, and skew is the spread from the earliest to the latest.
+is the mean arrival at those pins, and skew is the spread from the earliest to the latest. The
+table gives ``build/verify/clock_tree_slow.txt`` and ``clock_tree_fast.txt`` of run 44's build.
+That report was made without ``CLOCK_TREE_SPEF``, so its wires are estimated from the
+placement, while release 4.1's figures of run 40 were read with the extracted parasitics of
+``build/flow/final.spef``. The two releases' trees are therefore not measured alike, and run
+44's report was not repeated with the extracted parasitics, since that needs a layout tool run.
 
 .. list-table::
    :header-rows: 1
@@ -115,43 +131,44 @@ is the mean arrival at those pins, and skew is the spread from the earliest to t
      - insertion, fast
      - skew, fast
    * - CCLK
-     - 5,003
+     - 5,004
      - 8
-     - 1.983 ns
-     - 0.314 ns
-     - 0.899 ns
-     - 0.124 ns
+     - 1.864 ns
+     - 0.351 ns
+     - 0.854 ns
+     - 0.182 ns
    * - SCLK
      - 127
      - 1
-     - 2.104 ns
-     - 0.186 ns
-     - 0.908 ns
-     - 0.080 ns
+     - 2.053 ns
+     - 0.167 ns
+     - 0.890 ns
+     - 0.078 ns
    * - DCLK
      - 123
      - 1
-     - 2.134 ns
-     - 0.215 ns
-     - 0.931 ns
-     - 0.088 ns
+     - 1.992 ns
+     - 0.216 ns
+     - 0.870 ns
+     - 0.090 ns
    * - PCLK
      - 312
      - 0
-     - 2.142 ns
-     - 0.047 ns
-     - 0.929 ns
-     - 0.019 ns
+     - 2.032 ns
+     - 0.046 ns
+     - 0.884 ns
+     - 0.024 ns
 
-The latest pin of any domain sees its clock 2.169 ns after the block's pin at the slow corner
+The latest pin of any domain sees its clock 2.064 ns after the block's pin at the slow corner
 (PCLK). The SRAM clock pins are the earliest of their domains and set the skew. CCLK reaches its
-eight between 1.750 and 1.907 ns at the slow corner, against 2.064 ns for its latest flop, and
-SCLK and DCLK reach their FIFO's pin at 1.942 and 1.947 ns. The frequency estimator's lags sit
+eight between 1.587 and 1.752 ns at the slow corner, against 1.938 ns for its latest flop, and
+SCLK and DCLK reach their FIFO's pin at 1.897 and 1.818 ns. Every domain is within the
+specification's 2.7 ns of insertion and 0.6 ns of skew. The frequency estimator's lags sit
 behind a gate of their own below the core gate, and the tree builder balances that branch with
-the others. The core tree has 10 to 14 levels (release 4.0: 12 to 15, release 3.1: 10 to 13),
-and the header check's flip-flops are part of it from synthesis on rather than hung on by an
-ECO. The clock tree stage then puts a chain of buffers after each of the other three clock pins
-to bring its mean arrival to the core tree's:
+the others. The core tree has 10 to 13 levels (release 4.1: 10 to 14, release 4.0: 12 to 15,
+release 3.1: 10 to 13), and the header check's flip-flops are part of it from synthesis on
+rather than hung on by an ECO. The clock tree stage then puts a chain of buffers after each of
+the other three clock pins to bring its mean arrival to the core tree's:
 
 .. list-table::
    :header-rows: 1
@@ -161,21 +178,22 @@ to bring its mean arrival to the core tree's:
      - mean arrival without the chain
      - mean arrival with the chain
    * - SCLK
-     - 9
-     - 1.287 ns
-     - 2.229 ns
-   * - DCLK
      - 10
-     - 1.236 ns
-     - 2.272 ns
+     - 1.150 ns
+     - 2.195 ns
+   * - DCLK
+     - 5
+     - 1.609 ns
+     - 2.151 ns
    * - PCLK
-     - 15
-     - 0.702 ns
-     - 2.268 ns
+     - 14
+     - 0.709 ns
+     - 2.179 ns
 
-These are the clock tree stage's own figures of run 40, with the wires estimated from the
-placement, against 2.232 ns for the core tree. Sign-off finds every port register within
-0.050 ns of its domain's mean arrival in the functional mode (run 40).
+These are the clock tree stage's own figures of run 44 (``build/flow/07_cts.log``), with the
+wires estimated from the placement, against 2.137 ns for the core tree. Sign-off finds every
+port register within 0.069 ns of its domain's mean arrival in the functional mode (run 44, a
+CCLK port register at the slow corner, against 0.050 ns in release 4.1).
 
 Reset and clock stop
 --------------------
@@ -211,7 +229,7 @@ the next symbol is one that the port presents, DCLK runs, ``sym_ready`` is 1 and
 waiting. It counts from the ``pclk`` edge that completes the write of 0 to ``CLOCK_STOP[1]``.
 
 The recovery and removal slack of each reset tree, from the sign-off timer's per-endpoint
-slacks of run 40, is below.
+slacks of run 44, is below.
 
 .. reset slack table
 
@@ -228,35 +246,35 @@ slacks of run 40, is below.
      - shift recovery, slow (ns)
      - shift removal, fast (ns)
    * - CCLK synchronizer to the CCLK tree
-     - 5,001
-     - 1.669
-     - 0.306
-     - 23.321
-     - 0.701
+     - 5,002
+     - 1.395
+     - 0.244
+     - 24.101
+     - 0.334
    * - SCLK synchronizer to the SCLK tree
      - 125
-     - 5.199
-     - 0.301
-     - 24.238
-     - 0.372
+     - 6.021
+     - 0.296
+     - 25.443
+     - 0.294
    * - DCLK synchronizer to the DCLK tree
      - 121
-     - 4.490
-     - 0.320
-     - 24.536
-     - 0.570
+     - 4.020
+     - 0.337
+     - 24.470
+     - 0.472
    * - PCLK synchronizer to the PCLK tree
      - 310
-     - 16.576
-     - 0.411
-     - 26.140
-     - 0.220
+     - 16.729
+     - 0.371
+     - 26.335
+     - 0.180
    * - ``rst_n`` into the four synchronizers
      - 8
-     - 3.352
+     - 3.843
      - not timed
-     - 27.084
-     - 0.222
+     - 27.430
+     - 0.188
 
 .. end of reset slack table
 
@@ -266,7 +284,7 @@ monitor on every clock gate that fails on any gated phase shorter than 45% of it
 below a root gate is judged against the shortest period at its own input, and the run fails if
 the lag gate or the fine gates never pulse. That netlist runs without cell delays, so its phases
 show the gates' logic only. ``make reset-sim`` runs the four-state reset simulation on the same
-netlist. Both were run on the RTL and on the routed netlist of run 40's build:
+netlist. Both were run on the RTL and on the routed netlist of run 44's build:
 
 .. list-table::
    :header-rows: 1
@@ -287,12 +305,12 @@ netlist. Both were run on the RTL and on the routed netlist of run 40's build:
      - none
      - none
 
-Releases 3.1 and 4.0 gave the same figures.
+Releases 3.1, 4.0 and 4.1 gave the same figures.
 
 ``make timed-sim`` runs the same clock-stop run on the routed netlist with the slow and the fast
 corner's delays, from 50% sources. It restarts within 13 cycles at the slow corner and 14 at the
-fast one, and the shortest gated phase is 47.4% of the period at the slow corner and 49.0% at
-the fast one, both at the fine gates (release 4.0: 47.4% and 49.1%). The shortest phases at the
+fast one, and the shortest gated phase is 47.9% of the period at the slow corner and 49.2% at
+the fast one, both at the fine gates (release 4.1: 47.4% and 49.0%). The shortest phases at the
 slow corner, where every gate fares worst, are these:
 
 .. list-table::
@@ -304,41 +322,42 @@ slow corner, where every gate fares worst, are these:
      - shortest low (ns)
    * - SCLK root gate
      - 5.000
-     - 5.029
-     - 4.971
+     - 5.033
+     - 4.967
    * - CCLK root gate
      - 3.333
      - 3.330
      - 3.336
    * - DCLK root gate
      - 4.000
-     - 4.032
-     - 3.968
+     - 4.008
+     - 3.992
    * - lag gate
      - 3.333
-     - 3.211
-     - 3.455
+     - 3.239
+     - 3.427
    * - fine gates
      - 3.333
-     - 3.161
-     - 3.414
+     - 3.191
+     - 3.378
 
-The fine gates lose 6.667 / 2 - 3.161 = 0.173 ns of high phase, so a CCLK source needs
-0.45 x 6.667 + 0.173 = 3.173 ns high (47.59% of the period) to leave 45% there. We keep asking for
-47.7%, which release 4.0's loss of 0.176 ns needed and which leaves 0.007 ns to spare here. A
-source at 45% would leave about 42%. SCLK and DCLK lose 0.029 and 0.032 ns of their low phase,
-which a source low for 45.4% of its period covers, DCLK's with nothing to spare. We take the
-loss as a fixed time that does not depend on the source's duty cycle, and no run was made with a
-source other than 50%. The cells' minimum pulse widths, which sign-off checks, still leave
-2.8 ns at the slow corner (run 40).
+The fine gates lose 6.667 / 2 - 3.191 = 0.143 ns of high phase, so a CCLK source needs
+0.45 x 6.667 + 0.143 = 3.143 ns high (47.14% of the period) to leave 45% there. We keep asking
+for 47.7%, which release 4.0's loss of 0.176 ns needed and which leaves 0.037 ns to spare here.
+A source at 45% would leave about 43%. SCLK and DCLK lose 0.033 and 0.008 ns of their low
+phase, which a source low for 45.4% of its period covers, SCLK's with 0.007 ns to spare. We
+take the loss as a fixed time that does not depend on the source's duty cycle, and no run was
+made with a source other than 50%. The cells' minimum pulse widths, which sign-off checks, still
+leave 2.8 ns at the slow corner (run 44).
 
 The reset slack table is rewritten from a sign-off run's output folder (or from ``signoff run
 signoff/maloja_sync.toml --only slack --out DIR``) by ``python3 scripts/reset_slack.py DIR
---update doc/integration.rst``, and this one was written from ``build/signoff/full``, run 40.
+--update doc/integration.rst``, and this one was written from ``build/signoff/full``, run 44.
 The other figures come from ``make clock-stop-gates CLOCK_STOP_NETLIST=build/flow/final.v``,
 ``make reset-sim RESET_NETLIST=build/flow/final.v``, ``make timed-sim`` and the port timing
 tables below. ``make signoff`` runs all but the timed simulation on the routed netlist and
-views.
+views. For release 4.2 the first two were run on the routed netlist of run 44's build, and the
+timed simulation's figures are those of that build's ``build/timed_sim``.
 
 Scan
 ----
@@ -370,7 +389,7 @@ The block has eight scan chains, each within one clock domain, shifted at 40 ns.
 Port timing
 -----------
 
-The tables below are read from the hand-off timing models of run 40's build, at a 0.1 ns edge on
+The tables below are read from the hand-off timing models of run 44's build, at a 0.1 ns edge on
 the data and clock pins and the 20 fF load of the constraints. Setup, hold and clock-to-output
 count from the block's clock pin and include its clock insertion, which the third table gives.
 The last column is what the chip has left of each budget when its own clock tree is balanced to
@@ -383,22 +402,22 @@ PCLK domain's reset synchronizer, so it has a clock-to-output arc from ``pclk`` 
 rows of ``apb_prdata``. The shift-mode models leave ``scan_en`` and ``scan_mode`` free (see
 `Hand-off views`_), so the arcs of the other ports there are the worse of the shift and the
 capture cycle at the tester clock. ``scan_mode`` changes only between tests, so its hold matters
-only at that change. The sample port leaves the chip 3.837 ns of its setup budget at the slow
-corner (3.760 ns in release 4.0).
+only at that change. The sample port leaves the chip 3.905 ns of its setup budget at the slow
+corner (3.837 ns in release 4.1).
 
 Sign-off holds ``scan_en`` constant in both modes, so only the shift-mode models time its
 change. In release 1.0 the fast model asked for 0.743 ns of hold on ``scan_en``, and the row
 missed by 0.112 ns, because the port net drove two scan flops and two small buffers a few
 microns from the pin. Release 1.1 put one delay cell between the pin and every branch by an
 ECO, and from release 2.0 the clock tree stage of the flow inserts it (see the specification,
-section Changes after release). In release 4.1 the fast model asks for 0.468 ns, and the row
-has 0.247 ns to spare against the 0.1 ns that the specification asks for (0.317 ns in release
-4.0). ``scan_mode`` has the same cause and gets the same cell, since its row missed by 0.018 ns
+section Changes after release). In release 4.2 the fast model asks for 0.397 ns, and the row
+has 0.276 ns to spare against the 0.1 ns that the specification asks for (0.247 ns in release
+4.1). ``scan_mode`` has the same cause and gets the same cell, since its row missed by 0.018 ns
 on the first layout of release 2.0. That cell's 15 loads would be over the kit's fanout limit of
 8, and neither mode times the net, so the clock tree stage drives them through two buffered
 clusters of 8 and 7 loads and fails on any test port net behind a delay cell with more than 8
-(design review, finding S5). The fast model now asks for 0.330 ns of hold on
-``scan_mode``, and the row has 0.466 ns to spare (0.518 ns in release 4.0). Every row of the
+(design review, finding S5). The fast model now asks for 0.234 ns of hold on ``scan_mode``,
+and the row has 0.541 ns to spare (0.466 ns in release 4.1). Every row of the
 tables passes, and ``make port-timing`` fails on any row that misses its budget.
 
 .. port timing tables
@@ -420,83 +439,83 @@ tables passes, and ``make port-timing`` fails on any row that misses its budget.
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - setup
-     - -0.751
-     - -0.473
-     - -0.329
+     - -0.783
+     - -0.490
+     - -0.341
      - input 4.4 of 10
-     - 3.837 (slow)
+     - 3.905 (slow)
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - hold
-     - 1.337
-     - 0.836
-     - 0.565
+     - 1.323
+     - 0.830
+     - 0.567
      - input min 0
-     - 0.224 (fast)
+     - 0.208 (fast)
    * - ``sym_ready``
      - ``dclk``
      - setup
-     - 0.109
-     - 0.051
-     - 0.011
+     - 0.263
+     - 0.138
+     - 0.060
      - input 3.6 of 8
-     - 1.827 (slow)
+     - 1.743 (slow)
    * - ``sym_ready``
      - ``dclk``
      - hold
-     - 1.066
-     - 0.679
-     - 0.464
+     - 1.249
+     - 0.795
+     - 0.546
      - input min 0
-     - 0.331 (fast)
+     - 0.209 (fast)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output
-     - 3.319
-     - 2.087
-     - 1.401
+     - 3.245
+     - 2.039
+     - 1.360
      - output 3.6 of 8
-     - 2.821 (slow)
+     - 2.819 (slow)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output, min
-     - 2.906
-     - 1.819
-     - 1.215
+     - 2.876
+     - 1.797
+     - 1.191
      - output min 0
-     - 0.210 (fast)
+     - 0.230 (fast)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - setup
-     - 1.747
-     - 1.000
-     - 0.576
+     - 2.007
+     - 1.133
+     - 0.661
      - input 10 of 20
-     - 5.435 (slow)
+     - 5.244 (slow)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - hold
-     - 1.306
-     - 0.821
-     - 0.591
+     - 1.296
+     - 0.826
+     - 0.580
      - input min 0
-     - 0.276 (fast)
+     - 0.250 (fast)
    * - ``apb_prdata``, ``apb_pready``
      - ``pclk``
      - clock to output
-     - 3.688
-     - 2.301
-     - 1.527
+     - 3.270
+     - 2.052
+     - 1.381
      - output 10 of 20
-     - 7.838 (slow)
+     - 8.188 (slow)
    * - ``apb_prdata``, ``apb_pready``
      - ``pclk``
      - clock to output, min
-     - 2.915
-     - 1.829
-     - 1.234
+     - 2.881
+     - 1.806
+     - 1.211
      - output min 0
-     - 0.224 (fast)
+     - 0.232 (fast)
 
 .. list-table:: Shift mode
    :header-rows: 1
@@ -512,83 +531,83 @@ tables passes, and ``make port-timing`` fails on any row that misses its budget.
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - -0.327
-     - -0.264
-     - -0.205
+     - -0.405
+     - -0.321
+     - -0.268
      - input 10 of 40
-     - 26.952 (slow)
+     - 27.122 (slow)
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.214
-     - 0.783
-     - 0.539
+     - 1.244
+     - 0.788
+     - 0.543
      - input min 0
-     - 0.189 (fast)
+     - 0.164 (fast)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 5.738
-     - 3.441
-     - 2.176
+     - 6.584
+     - 4.031
+     - 2.541
      - input 10 of 40
-     - 20.943 (slow)
+     - 20.133 (slow)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.067
-     - 0.689
-     - 0.468
+     - 0.808
+     - 0.565
+     - 0.397
      - input min 0
-     - 0.247 (fast)
+     - 0.276 (fast)
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 4.685
-     - 2.821
-     - 1.715
+     - 4.220
+     - 2.540
+     - 1.608
      - input 10 of 40
-     - 21.934 (slow)
+     - 22.497 (slow)
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 0.718
-     - 0.465
-     - 0.330
+     - 0.400
+     - 0.291
+     - 0.234
      - input min 0
-     - 0.466 (fast)
+     - 0.541 (fast)
    * - ``rst_n``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 3.788
-     - 2.313
-     - 1.461
+     - 3.255
+     - 1.966
+     - 1.252
      - input 10 of 40
-     - 22.893 (slow)
+     - 23.462 (slow)
    * - ``rst_n``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.276
-     - 0.813
-     - 0.566
+     - 1.327
+     - 0.842
+     - 0.582
      - input min 0
-     - 0.245 (fast)
+     - 0.204 (fast)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output
-     - 3.950
-     - 2.415
-     - 1.574
+     - 4.076
+     - 2.494
+     - 1.603
      - output 10 of 40
-     - 26.829 (slow)
+     - 26.628 (slow)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output, min
-     - 2.673
-     - 1.695
-     - 1.130
+     - 2.700
+     - 1.684
+     - 1.102
      - output min 0
-     - 0.167 (fast)
+     - 0.150 (fast)
 
 .. list-table:: Clock insertion, earliest to latest register
    :header-rows: 1
@@ -598,21 +617,21 @@ tables passes, and ``make port-timing`` fails on any row that misses its budget.
      - typ (ns)
      - fast (ns)
    * - ``cclk``
-     - 1.778 to 2.119
-     - 1.137 to 1.360
-     - 0.764 to 0.913
+     - 1.730 to 2.083
+     - 1.106 to 1.340
+     - 0.724 to 0.902
    * - ``sclk``
-     - 1.965 to 2.181
-     - 1.236 to 1.382
-     - 0.839 to 0.936
+     - 1.947 to 2.145
+     - 1.222 to 1.355
+     - 0.825 to 0.923
    * - ``dclk``
-     - 1.980 to 2.224
-     - 1.250 to 1.405
-     - 0.846 to 0.954
+     - 1.904 to 2.154
+     - 1.197 to 1.362
+     - 0.805 to 0.911
    * - ``pclk``
-     - 2.127 to 2.218
-     - 1.346 to 1.406
-     - 0.917 to 0.960
+     - 2.058 to 2.149
+     - 1.295 to 1.363
+     - 0.880 to 0.929
 
 .. end of port timing tables
 
@@ -631,15 +650,22 @@ so no chip wiring crosses it below TopMetal2.
 
 The specification allows 3% of the supply as static drop on each rail. Counted from the chip's
 pads to the block's cells, the drops of the chip's grid and of the block's grid add, so the two
-share it. The block takes 0.2% (2.4 mV at the typical 1.20 V), about twice its worst figure
-below (release 4.0's layout at the 500 um estimate, 0.099%, not run again on release 4.1's), to
-leave room for a busier workload. The drop follows the power check's figure, which reads the
-SRAMs low (see Power below). Scaled to release 4.0's corrected 40.5 mW, that worst figure would
-be about 0.11%, still inside the share (scaled, not measured). The design review (finding S6)
-expected the smaller die to come close to the share, but the measured drop is below release
-3.0's, so the 0.2% still holds. That leaves 2.8% (33.6 mV) to the chip's grid from its pads to
-the block's TopMetal1 straps, as long as the chip's TopMetal2 straps cross the block at a pitch
-of 500 um or less.
+share it. The block takes 0.2% (2.4 mV at the typical 1.20 V), which leaves 2.8% (33.6 mV) to
+the chip's grid from its pads to the block's TopMetal1 straps. Up to release 4.1 that was about
+twice the block's worst figure below (release 4.0's layout at the 500 um estimate, 0.099%), to
+leave room for a busier workload.
+
+Release 4.2's layout has little of that room left. The ir check of run 44, at the 250 um pitch,
+finds 0.179% on VSS (2.15 mV), 0.021% under the share. The drop follows the power check's
+figure, which reads the SRAMs low (see Power below). Scaled to the corrected 39.97 mW, the worst
+figure would be about 0.21%, just over the share (scaled, not measured). The 500 um
+configuration was not run on release 4.2's layout. On the earlier layouts in the table it gave
+23% to 37% more drop than the 250 um analysis of the same layout, which on release 4.2 would
+also exceed the share (estimate, not measured). The design review (finding S6) expected the
+smaller die to come close to the share. Releases 4.0 and 4.1 stayed well below it, and release
+4.2 comes close at the 250 um pitch already. Until the 500 um estimate is run on release 4.2's
+layout, the 0.2% share is shown only for chip TopMetal2 straps that cross the block at a pitch
+of 250 um or less, and only by the power check's figure.
 
 The chip's grid is not known yet, so the analysis feeds each net where assumed chip TopMetal2
 straps cross the block's TopMetal1 straps. The sign-off configuration assumes a 250 um pitch (88
@@ -648,8 +674,9 @@ VDD and 84 VSS points, in four rows). A second configuration,
 points, in two rows at y = 260.7 and 760.7 um), which we take as an estimate of a sparser chip
 grid. Every run uses the sustained workload at the typical corner. Release 4.0's two rows below
 are the ir check of run 37 and the 500 um configuration on the same build, which read the same
-power table. The last row is the ir check of run 40, release 4.1. The 500 um configuration was
-not run on that layout, so its latest estimate is release 4.0's.
+power table. The last two rows are the ir checks of run 40 (release 4.1) and run 44 (release
+4.2). The 500 um configuration was run on neither layout, so its latest estimate is release
+4.0's.
 
 .. list-table::
    :header-rows: 1
@@ -724,6 +751,11 @@ not run on that layout, so its latest estimate is release 4.0's.
      - 34.7 mW
      - 0.064% (0.76 mV)
      - 0.071% (0.85 mV)
+   * - 250 um
+     - run 44, release 4.2
+     - 34.5 mW
+     - 0.118% (1.41 mV)
+     - 0.179% (2.15 mV)
 
 On release 3.0's and earlier layouts the worst points moved to the middle between the two feed
 rows at the wider pitch. In run 9 the worst VSS point stayed at the west edge of the core, 65 um
@@ -731,11 +763,16 @@ from the first VSS strap, and in run 10 it lay in the middle of the core like th
 release 4.0's layout both pitches found the worst VDD point at (677.4, 445.7) um and the worst
 VSS point at (707.5, 449.5) um, in the middle of the core. On release 4.1's layout the 250 um
 analysis of run 40 finds the worst VDD point at (968.3, 823.7) um, about 100 um below the north
-row of strips, and the worst VSS point at (759.8, 480.4) um, in the middle of the core. With the
-chip's own crossings known, ``scripts/power_sources.py`` writes the feed points of any pitch
-into a configuration (``python3 scripts/power_sources.py build/flow/final.def --pitch 500
---update signoff/maloja_sync_feed500.toml`` for this one, whose points match the DEFs of runs 37
-and 40), and ``signoff run signoff/maloja_sync_feed500.toml --only ir --out
+row of strips, and the worst VSS point at (759.8, 480.4) um, in the middle of the core. On
+release 4.2's layout the 250 um analysis of run 44 finds both at clock buffers, the worst VDD
+point at (1483.9, 438.0) um, beside the output FIFO's SRAM near the east edge, and the worst VSS
+point at (43.2, 200.0) um, near the west edge of the core and west of the first VSS strap
+(x = 76.6 um). The cause of the larger drop there was not analysed.
+
+With the chip's own crossings known, ``scripts/power_sources.py`` writes the feed points of any
+pitch into a configuration (``python3 scripts/power_sources.py build/flow/final.def --pitch 500
+--update signoff/maloja_sync_feed500.toml`` for this one, whose points match the DEFs of runs
+37, 40 and 44), and ``signoff run signoff/maloja_sync_feed500.toml --only ir --out
 build/signoff/feed500 -j 4`` repeats the estimate, with ``-D flow=DIR`` for another routed
 build. The 250 um figure comes from the sign-off run, or alone from ``signoff run
 signoff/maloja_sync.toml --only ir --out DIR``.
@@ -744,17 +781,18 @@ Power
 -----
 
 On the bench's sustained workload at 50 Mbaud (CCLK 6.667 ns, SCLK at 1.5 CCLK periods), at the
-typical corner (1.20 V, 25 C), release 4.1 draws 34.75 mW by the sign-off power check of run 40,
-against 34.98 mW for release 4.0 (run 37). The check weighs each SRAM's enable states as if the
-enables were independent, which reads our macros low, so ``make signoff`` also counts their
-clock energy from the same activity (``scripts/sram_power.py``). Corrected that way, by ``make
-sram-power SIGNOFF_DIR=build/signoff/full`` on run 40's activity, the macros take 7.89 mW
-instead of 2.38 mW and the block draws 40.26 mW (release 4.0: 40.49 mW), against the
-specification's 41.4 mW. The chip's power budget should use the corrected figure. No run
-measured release 4.0 or 4.1 at a slower clock.
+typical corner (1.20 V, 25 C), release 4.2 draws 34.45 mW by the sign-off power check of run 44,
+against 34.75 mW for release 4.1 (run 40) and 34.98 mW for release 4.0 (run 37). The check
+weighs each SRAM's enable states as if the enables were independent, which reads our macros
+low, so ``make signoff`` also counts their clock energy from the same activity
+(``scripts/sram_power.py``). Corrected that way, by ``make sram-power
+SIGNOFF_DIR=build/signoff/full`` on run 44's activity, the macros take 7.89 mW instead of
+2.38 mW and the block draws 39.97 mW (release 4.1: 40.26 mW, release 4.0: 40.49 mW), against
+the specification's 41.4 mW. The chip's power budget should use the corrected figure. No run
+measured releases 4.0 to 4.2 at a slower clock.
 
-The table below splits releases 3.0, 4.0 and 4.1 by class, by ``scripts/power_analysis.py`` on
-the check's per-instance power of runs 25, 37 and 40. From release 4.0 on, the clock gates
+The table below splits releases 3.0, 4.0, 4.1 and 4.2 by class, by ``scripts/power_analysis.py``
+on the check's per-instance power of runs 25, 37, 40 and 44. From release 4.0 on, the clock gates
 include the 23 spare gates and the combinational cells the spare gates, which never toggle, and
 the flops leave out the 69 spare flops, whose clock pins are tied.
 
@@ -765,27 +803,34 @@ the flops leave out the 69 spare flops, whose clock pins are tied.
      - release 3.0 (run 25)
      - release 4.0 (run 37)
      - release 4.1 (run 40)
+     - release 4.2 (run 44)
    * - flops clocked in every core cycle
      - 6.17 mW (987 flops)
      - 6.15 mW (987 flops)
+     - 6.16 mW (988 flops)
      - 6.16 mW (988 flops)
    * - gated flops
      - 6.79 mW (4,497 flops)
      - 6.84 mW (4,549 flops)
      - 7.04 mW (4,577 flops)
+     - 6.95 mW (4,578 flops)
    * - clock gates
      - 1.85 mW (486)
      - 1.87 mW (516)
      - 1.88 mW (519)
+     - 1.89 mW (519)
    * - clock buffers
      - 6.83 mW (1,159)
      - 7.39 mW (1,239)
      - 6.97 mW (1,242)
+     - 6.78 mW (1,272)
    * - combinational logic
      - 10.23 mW
      - 10.33 mW
      - 10.31 mW
+     - 10.29 mW
    * - SRAMs, as the check reads them
+     - 2.38 mW
      - 2.38 mW
      - 2.38 mW
      - 2.38 mW
@@ -793,7 +838,9 @@ the flops leave out the 69 spare flops, whose clock pins are tied.
      - 34.26 mW
      - 34.98 mW
      - 34.75 mW
+     - 34.45 mW
    * - SRAMs with their accesses counted
+     - 7.89 mW
      - 7.89 mW
      - 7.89 mW
      - 7.89 mW
@@ -801,10 +848,12 @@ the flops leave out the 69 spare flops, whose clock pins are tied.
      - 39.78 mW
      - 40.49 mW
      - 40.26 mW
+     - 39.97 mW
 
 The classes come from ``scripts/power_analysis.py`` on the check's per-instance power. Leakage
-is 0.02 mW at this corner in run 40. The decoupling cells (750 pF, 17,311 cells of 201,504 um2
-in run 40's build) are sized in the specification, section Floorplan.
+is 0.02 mW at this corner in run 44. The decoupling cells (750 pF, 17,539 cells of 201,917 um2
+in run 44's build, counted in its routed DEF) are sized in the specification, section
+Floorplan.
 
 Hand-off views
 --------------
@@ -874,13 +923,14 @@ of every output against its domain's clock pin, except the constant ``apb_pslver
 write-data bits that no register stores. In the shift-mode models they are setup and hold of
 ``scan_en``, ``scan_mode`` and ``rst_n`` to all four clock pins, of each ``scan_in`` to its
 chain's pin, and the clock-to-output of each ``scan_out``. Clock-to-output must fall from slow
-to typical to fast, for ``sym_valid`` in the functional models (2.872, 1.789 and 1.192 ns on run
-40's build) and for ``scan_out[0]`` in the shift-mode ones (3.083, 1.918 and 1.279 ns). The
+to typical to fast, for ``sym_valid`` in the functional models (2.919, 1.807 and 1.194 ns on run
+44's build) and for ``scan_out[0]`` in the shift-mode ones (2.965, 1.831 and 1.217 ns). The
 check then links the netlist, reads both parasitic files, the constraints of each mode and those
 that each kind of model was written from, and fails on a net with loads but no parasitics or a
 constraint that matches nothing. ``build/handoff/check.txt`` lists the results and the checksums
-of the views. On run 40's build every part passed, and the views that the figures above were
-read from have these SHA-256 checksums:
+of the views. On run 44's build every part passed, and the views that the figures above were
+read from have these SHA-256 checksums. Release 4.2's views of run 45 are the same files but
+for the GDS, whose headers hold the time of its merge (release notes, Release 4.2).
 
 .. list-table::
    :header-rows: 1
@@ -888,31 +938,31 @@ read from have these SHA-256 checksums:
    * - file
      - SHA-256
    * - ``maloja_sync.gds``
-     - ``5347d424ee8f0f5ef5279bc731ff424332c4b04c6e6668b40b4cfcf96ccdb7fd``
+     - ``5d0cd1fe2bddf5695665b20e18964f2007a5fcdb67699a403b0ce8465c881435``
    * - ``maloja_sync.lef``
-     - ``d53e5e0e1b7dfbe185f3d9eb188f97ecb493c5a8f387a5d8b54a0aff1fcfb49c``
+     - ``5375901a318728bc06773aaaab8ade7adfb59742cb0375ec720bde0d94d2f44c``
    * - ``maloja_sync.v``
-     - ``90146d25b1cad56b14ca459218501441afe25ba912e8774b7274e348e0fec2b6``
+     - ``6a6382fba54b195877d931c5be3849aeebcfb0b9d34eae93ad6ea284a7d97911``
    * - ``maloja_sync_slow.spef``
-     - ``59e8ec7fc50c39af749745ff57007ce6fb93e5a7a5769c9ed2fc42ef3c415563``
+     - ``2056b16f7c71a8ff716d64fd0e7dcd910858a2ac347e66366ef7abf5f3bcae64``
    * - ``maloja_sync_fast.spef``
-     - ``90a407fa215e3950bc4462a0e9adcc459dc98b447d8b4baadc333c755533444c``
+     - ``b3a210f119aa624de84ca67cd6af21f76b737e173648faaf466662e6741cae32``
    * - ``maloja_sync_slow.lib``
-     - ``b474edae531c506d8442463d6f0c1dffb2eb19fa44da1abf9e0c06ecfa5b0314``
+     - ``fba0f200c56b76983345aed74b98168a2e6e9340b81f9062bfd22de8a48c5482``
    * - ``maloja_sync_typ.lib``
-     - ``71e2c7bb860ec4b9d53eff068c97a191fe8cf16838115cae2ef0e7a6796f9468``
+     - ``17ec97b045f0e9d6e38edbea4fa6d432e4152f787702436b4281d2a8173fe695``
    * - ``maloja_sync_fast.lib``
-     - ``57dd2dda17a9fc3c938e89def744772e545c4161c0490dcfb6593604ff83c6c2``
+     - ``4548e9c6dd3236bc3187aa712c7c7cd5fd03aa09f110524ae0021305d4baf35a``
    * - ``maloja_sync_shift_slow.lib``
-     - ``e811ab5071d67e9845ebc72fc3acfd65df83a3ceacbf879d6f76addef2a053a2``
+     - ``7faea1ff00935d98c0322dd3b28b243660b7a69940ae4b35af218376cad327cb``
    * - ``maloja_sync_shift_typ.lib``
-     - ``20309d070f0ba370fc48978279d388f4a35daa229fcf855c793c318d9b6b04e1``
+     - ``a8a6b3334406e9b823e37e6882861947426cd6c0077345a96b422271e25e0b43``
    * - ``maloja_sync_shift_fast.lib``
-     - ``9cbc08ef5ede4ee281d7a246d037b54384ce9883671c81f8e24a02962e385bb7``
+     - ``0437fd1e49615d84916fb99a15344897444ecda03254597de07fb00f648654f6``
    * - ``maloja_sync_func.sdc``
-     - ``160f0f838b672fb181e5a7d9c7ad1094172d603ad4d666235c9e3ebe4cf9495f``
+     - ``2799a8a953f21dc1dc530686693c46759b6f6af5123287100eeb82bddbe0f139``
    * - ``maloja_sync_shift.sdc``
-     - ``ac7fc5a0458bf6e836d0ad19922f1ec4aa59381386d1a73c00cc3c35e20aef59``
+     - ``c8218cc5e63eae80bb69264573841c348c5236c48e180e104848f76e638e8f1b``
 
 ``make handoff-self-test`` shows that the check fails. It copies the views into
 ``build/handoff/broken``, replaces the fast shift-mode model by the slow one, moves the
@@ -920,7 +970,7 @@ typical one's ``sclk`` arcs to ``cclk``, and adds a false path to a pin that doe
 the shift-mode model constraints. On the builds of commits 7afc67f, 7983741, a1e7c39 (run 9),
 3b3d6c3 (run 10), the ECO's layout of 8d4bd8a, release 2.0's layout of 814b976 and the
 derivative's build of b167cfd (run 37) the check failed on each as it must, with these lines
-among others (it was not run again on run 40's build):
+among others (it was run on neither release 4.1's nor release 4.2's build):
 
 .. code-block:: text
 
