@@ -111,14 +111,12 @@ In shift mode one tester clock of 40 ns drives all four clock pins. Every scan c
 within one domain, so the four pins need not be balanced against each other.
 
 The clock tree report (``make clock-tree-report``) measures each domain's tree on the routed
-database of run 44's build, at its flops and at the SRAM clock pins that it reaches (a dual-port
-SRAM's pin counts under the clock that drives it), with the 69 spare flops left out. Insertion
-is the mean arrival at those pins, and skew is the spread from the earliest to the latest. The
-table gives ``build/verify/clock_tree_slow.txt`` and ``clock_tree_fast.txt`` of run 44's build.
-That report was made without ``CLOCK_TREE_SPEF``, so its wires are estimated from the
-placement, while release 4.1's figures of run 40 were read with the extracted parasitics of
-``build/flow/final.spef``. The two releases' trees are therefore not measured alike, and run
-44's report was not repeated with the extracted parasitics, since that needs a layout tool run.
+database of run 45's build (the same layout as run 44's), at its flops and at the SRAM clock
+pins that it reaches (a dual-port SRAM's pin counts under the clock that drives it), with the 69
+spare flops left out. Insertion is the mean arrival at those pins, and skew is the spread from
+the earliest to the latest. The table gives ``build/verify/clock_tree_slow.txt`` and
+``clock_tree_fast.txt`` of run 45, which ``make signoff`` made. These figures are read with the
+extracted parasitics of ``build/flow/final.spef``, as release 4.1's of run 40 were.
 
 .. list-table::
    :header-rows: 1
@@ -133,36 +131,36 @@ placement, while release 4.1's figures of run 40 were read with the extracted pa
    * - CCLK
      - 5,004
      - 8
-     - 1.864 ns
-     - 0.351 ns
-     - 0.854 ns
-     - 0.182 ns
+     - 1.935 ns
+     - 0.278 ns
+     - 0.875 ns
+     - 0.145 ns
    * - SCLK
      - 127
      - 1
-     - 2.053 ns
-     - 0.167 ns
-     - 0.890 ns
-     - 0.078 ns
+     - 2.080 ns
+     - 0.166 ns
+     - 0.897 ns
+     - 0.077 ns
    * - DCLK
      - 123
      - 1
-     - 1.992 ns
-     - 0.216 ns
-     - 0.870 ns
-     - 0.090 ns
+     - 2.045 ns
+     - 0.218 ns
+     - 0.887 ns
+     - 0.086 ns
    * - PCLK
      - 312
      - 0
-     - 2.032 ns
-     - 0.046 ns
-     - 0.884 ns
-     - 0.024 ns
+     - 2.061 ns
+     - 0.050 ns
+     - 0.894 ns
+     - 0.027 ns
 
-The latest pin of any domain sees its clock 2.064 ns after the block's pin at the slow corner
+The latest pin of any domain sees its clock 2.098 ns after the block's pin at the slow corner
 (PCLK). The SRAM clock pins are the earliest of their domains and set the skew. CCLK reaches its
-eight between 1.587 and 1.752 ns at the slow corner, against 1.938 ns for its latest flop, and
-SCLK and DCLK reach their FIFO's pin at 1.897 and 1.818 ns. Every domain is within the
+eight between 1.734 and 1.829 ns at the slow corner, against 2.012 ns for its latest flop, and
+SCLK and DCLK reach their FIFO's pin at 1.924 and 1.873 ns. Every domain is within the
 specification's 2.7 ns of insertion and 0.6 ns of skew. The frequency estimator's lags sit
 behind a gate of their own below the core gate, and the tree builder balances that branch with
 the others. The core tree has 10 to 13 levels (release 4.1: 10 to 14, release 4.0: 12 to 15,

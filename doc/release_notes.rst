@@ -75,9 +75,9 @@ Layout
    * - cell area, utilization routed
      - 712,531 um2, 72.0%
      - 715,619 um2, 72.1%
-   * - clock skew, slow / fast (worst domain, CCLK, SRAM pins included)
+   * - clock skew, slow / fast (worst domain, CCLK, SRAM pins included; run 45's report)
      - 0.31 / 0.12 ns
-     - 0.35 / 0.18 ns
+     - 0.28 / 0.15 ns
    * - ``scan_en`` hold left / sample port setup left
      - 0.247 / 3.837 ns
      - 0.276 / 3.905 ns

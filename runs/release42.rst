@@ -68,9 +68,12 @@ the new case and patch. It took 28 minutes, with the model runs of the documents
    SIGNOFF PASS maloja_sync: 30 passed; not applicable: frozen, rebuilt, levels, record
 
 The mutant check caught 26 of 30 and 18 of 20, with release 4.1's survivors. The project's own
-checks then passed on the same build: scan shift (5,566 flops in 8 chains), four-state reset,
-clock-stop gate phases, the clock tree report, the port timing tables and the SRAM power count
-(39.971 mW against 41.4 mW). ``make timed-sim`` passed at both corners (restart 13 and 14,
+checks then passed on the same build, but we ran them by their own targets, whose defaults take
+the placed netlist for the scan shift, reset and clock-stop runs and estimate the clock tree's
+wires from the placement. ``make signoff`` runs them on the routed netlist with the extracted
+parasitics, and run 45 did so on the same layout, so the release's figures of those checks are
+run 45's below. The port timing tables and the SRAM power count (39.971 mW against 41.4 mW)
+passed on run 44's build, and ``make timed-sim`` passed at both corners (restart 13 and 14,
 shortest gated phase 47.9% and 49.2%).
 
 .. list-table::
@@ -91,12 +94,12 @@ shortest gated phase 47.9% and 49.2%).
    * - cell area, utilization routed
      - 712,531 um2, 72.0%
      - 715,619 um2, 72.1%
-   * - clock skew, slow, worst domain (SRAM pins included)
+   * - clock skew, slow, worst domain (SRAM pins included; run 45)
      - 0.31 ns (CCLK)
-     - 0.35 ns (CCLK, earliest SRAM pin 1.587 ns)
-   * - clock insertion, slow, latest domain mean / latest pin
+     - 0.28 ns (CCLK, earliest SRAM pin 1.734 ns)
+   * - clock insertion, slow, latest domain mean / latest pin (run 45)
      - 2.14 / 2.17 ns
-     - 2.05 / 2.06 ns
+     - 2.08 / 2.10 ns
    * - power, check / SRAMs counted
      - 34.75 / 40.26 mW
      - 34.45 / 39.97 mW
@@ -126,7 +129,10 @@ whose geometry KLayout's layout comparison found equal. The sign-off run ended::
 
    SIGNOFF PASS maloja_sync: 31 passed; not applicable: frozen, rebuilt, levels
 
-with the record check passing against run 44's figures, and every own check passed. Run 46 is
+with the record check passing against run 44's figures, and every own check passed on the
+routed netlist: scan shift (5,566 flops in 8 chains), four-state reset, clock-stop gate phases
+(50% at every gate on the RTL and the netlist), the clock tree report with the extracted
+parasitics, the port timing tables and the SRAM power count. Run 46 is
 the sign-off command's release run (``--release``) on run 45's build. It took 18 minutes and
 ended::
 

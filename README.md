@@ -54,11 +54,11 @@ checks on its build, with release 4.1's (run 40) beside them.
 | hold, every mode and corner | at least 0 | +0.107 ns | +0.106 ns | run 44, sign-off |
 | recovery (slow) and removal (fast) on every reset pin, both modes | at least 0 | recovery +1.395 ns; removal +0.244 ns (func), +0.180 ns (shift) | +1.669; +0.301, +0.220 ns | run 44, sign-off |
 | hand-off port timing, every row | within its budget; `scan_en` hold at least 0.1 ns | every row passes; `scan_en` hold 0.276 ns left to the chip (fast); 3.905 ns of the sample port's setup left to the chip | every row; 0.247 ns; 3.837 ns | run 44 build, `make port-timing` |
-| clock insertion delay per domain, flops and SRAM pins | at most 2.7 ns | 2.05 ns slow (mean, SCLK), latest pin 2.06 ns | 2.14 ns, latest 2.17 ns | run 44 build, clock tree report |
-| clock skew per domain, flops and SRAM pins | at most 0.6 ns | 0.35 ns slow (CCLK, whose SRAM pins arrive first at 1.587 ns), 0.18 ns fast | 0.31 / 0.12 ns | run 44 build, clock tree report |
+| clock insertion delay per domain, flops and SRAM pins | at most 2.7 ns | 2.08 ns slow (mean, SCLK), latest pin 2.10 ns | 2.14 ns, latest 2.17 ns | run 45 build (run 44's layout), clock tree report |
+| clock skew per domain, flops and SRAM pins | at most 0.6 ns | 0.28 ns slow (CCLK, whose SRAM pins arrive first at 1.734 ns), 0.15 ns fast | 0.31 / 0.12 ns | run 45 build, clock tree report |
 | symbol rate | 3.0 CCLK cycles a symbol at most | 3.000 | 3.000 | run 44, bench `test=workload` |
 | restart after a CCLK stop | 32 CCLK cycles at most | 14 | 14 | run 44, bench `test=clock_stop` |
-| gated clock phases in the clock-stop run | at least 45% of the period | 50% at every gate on the RTL and the routed netlist; 47.9% (slow) and 49.2% (fast) with the routed delays, restart 13 and 14 | 47.4 / 49.0%, restart 13 and 14 | run 44 build, clock-stop gate check and `make timed-sim` |
+| gated clock phases in the clock-stop run | at least 45% of the period | 50% at every gate on the RTL and the routed netlist (run 45); 47.9% (slow) and 49.2% (fast) with the routed delays, restart 13 and 14 (run 44) | 47.4 / 49.0%, restart 13 and 14 | run 45 build, clock-stop gate check; run 44 build, `make timed-sim` |
 | power on the 50 Mbaud workload, typical corner | at most 41.4 mW, by the check and with the SRAMs counted | 34.45 mW by the check; 39.97 mW with the SRAMs counted | 34.75 / 40.26 mW | run 44, sign-off and `make sram-power` |
 | static IR drop per rail | at most 3% | 0.118% (VDD), 0.179% (VSS) | 0.064 / 0.071% | run 44, sign-off |
 | DRC and LVS | no violation | 0 markers, LVS clean | the same | run 44, sign-off |
@@ -69,8 +69,8 @@ checks on its build, with release 4.1's (run 40) beside them.
 | operating range at the reset register values | every frame at the error rate that the noise gives, at each modulation's DVB-S2 points with pilots (from -2.35, 5.5 and 8.97 dB) | met in 8PSK (from 5.5 dB) and 16APSK (from 7 dB, the lowest tried); missed in QPSK, served from 4 dB | from 8, 9 and 10 dB | reference model, `scripts/operating_range.py` (16 runs of 24 frames a point) |
 | coverage | not below release 4.0's | 97.5% lines, 96.9% branches (missed by 0.1 points) | the same | run 44, sign-off |
 | mutants | not below release 4.0's | 86.7% (26 of 30), missed by one survivor; control 90% (18 of 20) | the same | run 44, sign-off |
-| scan | every chain shifts, chains within one domain | 5,566 flops in 8 chains, shift passes; spares out of the chains | 5,565 flops | run 44 build, scan shift simulation |
-| four-state reset | no control output unknown after reset | passes on the RTL and the routed netlist | passes | run 44 build |
+| scan | every chain shifts, chains within one domain | 5,566 flops in 8 chains, shift passes on the routed netlist; spares out of the chains | 5,565 flops | run 45 build, scan shift simulation |
+| four-state reset | no control output unknown after reset | passes on the RTL and the routed netlist | passes | run 45 build |
 | size | about 30,000 cells (bar 60,000) | 35,810 synthesized, 42,911 routed logic cells | 35,538 / 42,659 | run 44, sign-off and `make routed-report` |
 
 Timing figures are sign-off's, which reads the flow platform's Liberty views; the port tables,
@@ -194,8 +194,8 @@ timed-sim` runs on the routed netlist with the slow and fast corners' delays. It
 corners once each data input comes at its clock's mean arrival, as the port budgets count
 ([timed simulation record](runs/timed_simulation.rst)). It leaves open the other bench runs,
 the typical corner, the scan shift with delays, the constraints' derating and metastability.
-The trees and gates take up to 0.18 ns off the fine gates' high phase at the slow corner (47.4%
-of the period from a 50% source), so the integration notes ask for a CCLK source duty cycle that
+The trees and gates take up to 0.14 ns off the fine gates' high phase at the slow corner (47.9%
+of the period from a 50% source, run 44), so the integration notes ask for a CCLK source duty cycle that
 keeps 45% at the gates (design review S10); no run was made with such a source. The unit test of
 the clock gates under random stops and the four-state reset simulation run at release 2.0's
 periods; neither depends on the period, since both run without delays. The sign-off power check
