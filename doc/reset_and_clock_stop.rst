@@ -3,14 +3,14 @@ Reset and clock stop at the chip level
 
 Maloja-SYNC has one chip reset, ``rst_n``, and four asynchronous clocks. PCLK runs the registers
 and every stop, soft reset and status crossing, so it must run whenever the block is used. The
-figures are those of release 4.1, at the 150 MHz grade's clocks, CCLK at 6.667 ns and SCLK at
-10.0 ns. They come from its routed build of run 40, the sign-off run with ``--record`` on commit
-1f47dc8, and from the hand-off models and the timed simulation of the same build. The
+figures are those of release 4.2, at the 150 MHz grade's clocks, CCLK at 6.667 ns and SCLK at
+10.0 ns. They come from its routed build of run 44, the sign-off run with ``--record`` on commit
+eb3be89, and from the hand-off models and the timed simulation of the same build. The
 integration notes add detail, and release 4.0's figures are in the release notes, section
-Release 4.0. Release 4.1 keeps release 4.0's stop and restart sequence and its latencies. Its
-APB port waits out the reset (``apb_pready`` follows the PCLK domain's reset) and a flush goes
-on while one side is stopped, as described below, and the slacks and the phase that the gates
-take off moved with the new layout.
+Release 4.0. Releases 4.1 and 4.2 keep release 4.0's stop and restart sequence and its
+latencies. Since release 4.1 the APB port waits out the reset (``apb_pready`` follows the PCLK
+domain's reset) and a flush goes on while one side is stopped, as described below. The slacks
+and the phase that the gates take off moved with each new layout.
 
 Resets
 ------
@@ -57,10 +57,10 @@ therefore runs on and discards its symbols, and the input FIFO does not overflow
      -
 
 Every reset tree meets recovery (slow corner) and removal (fast corner) in both modes, with
-at least 0.220 ns to spare in run 40 (0.245 ns in release 4.0). In shift mode the synchronizers
-are bypassed, and ``rst_n`` is a test input at most 10 ns after the tester clock's edge
-(recovery 3.788 ns at the slow corner, removal 0.566 ns at the fast one, as the hand-off models
-of run 40's build give them).
+at least 0.180 ns to spare in run 44 (0.220 ns in release 4.1, 0.245 ns in release 4.0). In
+shift mode the synchronizers are bypassed, and ``rst_n`` is a test input at most 10 ns after the
+tester clock's edge (recovery 3.255 ns at the slow corner, removal 0.582 ns at the fast one, as
+the hand-off models of run 44's build give them).
 
 Clock stop and restart
 ----------------------
@@ -96,10 +96,10 @@ for at least 45.4% and high for at least 45%.
 In 200 stops and restarts under traffic, on the RTL and the routed netlist, the worst restart
 took 14 cycles, and no gated phase at a root gate or at any gate below one was shorter than the
 source's. With the routed layout's delays the same run restarts within 13 cycles at the slow
-corner and 14 at the fast one. From 50% sources the fine gates keep a high phase of 3.161 ns of
-CCLK's 6.667 ns period at the slow corner, 47.4% of the period (49.0% at the fast corner), so
-they lose 0.173 ns. A CCLK source needs 0.45 x 6.667 + 0.173 = 3.173 ns of high phase, 47.59% of
+corner and 14 at the fast one. From 50% sources the fine gates keep a high phase of 3.191 ns of
+CCLK's 6.667 ns period at the slow corner, 47.9% of the period (49.2% at the fast corner), so
+they lose 0.143 ns. A CCLK source needs 0.45 x 6.667 + 0.143 = 3.143 ns of high phase, 47.14% of
 the period, to leave 45% there, and we keep release 4.0's 47.7%. SCLK's and DCLK's root gates
-lose 0.029 and 0.032 ns of the low phase, which 45.4% covers, DCLK's with nothing to spare. No
+lose 0.033 and 0.008 ns of the low phase, which 45.4% covers, SCLK's with 0.007 ns to spare. No
 run was made with a source other than 50%, and a CCLK source at 45% would leave about 42% at the
 fine gates.

@@ -437,8 +437,8 @@ follows from the area as 273 rows.
 
 The core is a whole number of sites (0.48 um) wide and of rows (3.78 um) high, and the margins to
 the die edge are whole sites and rows (10.08 and 11.34 um), as before. The layout grows past the
-scan netlist: in the routed layout of run 40 the logic cells take 712,531 um2, the spares
-13,730 um2 and the decoupling cells 201,504 um2, 84% of the free rows outside the macros and
+scan netlist: in the routed layout of run 44 the logic cells take 715,619 um2, the spares
+13,730 um2 and the decoupling cells 201,917 um2, 84% of the free rows outside the macros and
 halos, where release 3.1 filled 71%. The ECO stage still finds room for its cells, but a later
 fix that adds cells has less room than release 3.1's had. A smaller die at this width would be
 more than 1.6 times wider than tall, and a narrower one would close the channels
@@ -569,7 +569,7 @@ gate, a clock buffer and three scan flops:
      - 10 and 1
 
 There are 23 groups, 759 logic cells and 253 tie cells in 13,730 um2. The logic cells are 1.8%
-of the 42,659 logic cells of run 40's routed layout, which the size figures count apart from the
+of the 42,911 logic cells of run 44's routed layout, which the size figures count apart from the
 spares. Each group stands in two abutted rows, 79.68 by 7.56 um. Twenty groups stand on a grid
 of five columns by four rows over the core, each moved to the nearest free rows at least 30 um
 from the macro halos, because the rows along the strips' and FIFOs' pin sides hold their read
@@ -944,6 +944,12 @@ decisions after a relock, each with a test that fails on release 4.0 and passes 
 clock gate closed, the fine correction's gain and the pilot interpolation's anchor points). The
 mends add logic, so release 4.1 is built again by the whole flow on the same outline, pins and
 spare set, not by a metal-only change.
+
+Release 4.2 changes the RTL for design review M8, the carrier loop's slips at the reset gains
+at low Es/N0, which the operating range runs of the reference model showed: the proportional
+path takes a further sixteenth, and in lock an SOF counts from three quarters of the threshold.
+The model test's ``operating_points`` check fails without either half, and the bench case
+``faded_sofs`` without the second. Release 4.2 is built again by the whole flow in the same way.
 
 The first ECO fixed the hold of ``scan_en`` at the block's port. Sign-off holds ``scan_en``
 constant in both modes, so no layout stage timed or repaired its change. The port timing tables
