@@ -256,7 +256,7 @@ The unit holds 1,348 flip-flops, of which the symbol delay line takes 720 and th
 Unit test
 ---------
 
-``tests/units/frame_sync/run.sh`` builds the testbench in ``build/units/frame_sync/`` and compares every output of the RTL with the model in every slot, with the core clock held low between slots now and then as the slot gate does. The stimulus is built with ``model/plframe.py`` at radius 256, with an Es/N0 of 12 dB, a carrier offset of 0.0031 cycles a symbol and 142,550 slots in all:
+``tests/units/frame_sync/run.sh`` builds the testbench in ``build/units/frame_sync/`` and compares every output of the RTL with the model in every slot, with the core clock held low between slots now and then as the slot gate does. The stimulus is built with ``model/plframe.py`` at radius 256, with an Es/N0 of 12 dB, a carrier offset of 0.0031 cycles a symbol and 230,650 slots in all:
 
 .. list-table::
    :header-rows: 1
@@ -285,5 +285,10 @@ Unit test
    * - two QPSK short frames with pilots, the first with four PLS pairs inverted
      - code 9, threshold chosen so that the check's bound equals that header's pair metric, verify 0, miss limit 1
      - a check that passes at exactly its bound (release 3.1)
+   * - 1,000 random symbols, then seven 16APSK short frames without pilots, the second SOF at 0.7 of the level
+     - code 1000, verify 1, miss limit 2, thresholds chosen from the SOF metrics and written in mid-frame
+     - the in-lock bound, exactly met in verify, which goes back to search, and in lock, where the SOF is kept, and one unit short in lock, where it is bridged (release 4.2)
 
-Before the simulation the script also holds the model to the transmitted frames. The SOF flag must fall on every frame start, a frame started at a false SOF must lose its marking before header symbol 65, a header bridged over a missed SOF (one in the random symbols) must carry no KNOWN or FIELD_LAST and at least one must occur, the REF of every known symbol must give the transmitted symbol, and the descrambled symbols of unit radius or more must lie within 0.6 rad of the transmitted ones turned by the carrier. A second run with one model value changed must fail. Extra arguments (``--seed``) go to the vector generator.
+Before the simulation the script also holds the model to the transmitted frames. The SOF flag must fall on every frame start, a frame started at a false SOF must lose its marking before header symbol 65, a header bridged over a missed SOF (one in the random symbols) must carry no KNOWN or FIELD_LAST and at least one must occur, the REF of every known symbol must give the transmitted symbol, and the descrambled symbols of unit radius or more must lie within 0.6 rad of the transmitted ones turned by the carrier. In the last part every SOF must give the outcome it was built for, which fails, for example, when the model keeps the whole threshold in lock. A second run with one model value changed must fail. Extra arguments (``--seed``) go to the vector generator.
+
+The last part measures the SOF metric of each of its frames with the model before it sets the thresholds. At the default seed the seven SOFs give 426, 213, 411, 427, 347, 414 and 386. The threshold of the search and verify frames is 283, whose in-lock bound is the second SOF's 213, so that SOF reaches the bound but not the threshold and verify goes back to search. The fifth SOF is decided with 462 (bound 347) and kept, the sixth with 553 (bound 415) and bridged, and the seventh with 283 again. A threshold written in the middle of a frame is taken at the next frame start and decides the SOF that ends the frame after. The part draws its symbols and noise from a generator of its own, so the parts before it are the same as without it. Each of these changes to a copy of the RTL fails the test in the RTL against model compare, and each passed the test without the part: the lock branch testing ``hit`` instead of ``kept``, ``>`` instead of ``>=`` in the ``kept`` compare, ``threshold[15:3]`` or ``threshold[15:1]`` in place of ``threshold[15:2]``, and the verify branch testing ``kept``.

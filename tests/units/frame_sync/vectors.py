@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 import plframe
 from frame_sync import (CHECK_LAST, FLAG_FIELD_LAST, FLAG_HEADER, FLAG_KNOWN, FLAG_REF_SHIFT, FLAG_SOF,
-                        SYMBOL_DELAY, FrameSync)
+                        LOCK, LOCK_CUT_SHIFT, SEARCH, SYMBOL_DELAY, VERIFY, FrameSync)
 
 RADIUS = 256
 FREQUENCY = 0.0031
@@ -22,6 +22,7 @@ SECOND = (plframe.QPSK, 1, 0, 200001, 300, 0, 1)
 THIRD = (plframe.EIGHT_PSK, 0, 1, 262141, 340, 2, 3)
 FOURTH = (plframe.QPSK, 1, 0, 5, 320, 0, 1)
 FIFTH = (plframe.QPSK, 1, 1, 9, None, 0, 1)
+SIXTH = (plframe.SIXTEEN_APSK, 1, 0, 1000, None, 1, 2)
 
 # The first FIFTH header is sent with four PLS pairs broken, so that its pair sum is about
 # three quarters of a clean one. Its threshold is then set so that the check's bound equals
@@ -34,6 +35,21 @@ PROBE_THRESHOLD = 300
 DATA_TAIL = 20000
 DATA_LEVEL = 1.2
 RESTART_SPACING = 157
+
+# Seven SIXTH frames test the in-lock SOF bound, threshold - (threshold >> LOCK_CUT_SHIFT), with
+# thresholds chosen from the SOF metrics that the model measures. The second SOF is sent at 0.7
+# of the level and lies exactly at the bound of the threshold that found the first one, which
+# must send the unit from verify back to search. After the third frame is found and the fourth
+# verified, the fifth SOF lies exactly at the bound of its threshold and must be kept, and the
+# sixth one below it and must be bridged as a miss. An SOF starting at symbol p is decided in
+# slot p + SYMBOL_DELAY - 1, and a threshold written in mid-frame decides the SOF that ends the
+# frame after.
+LOCK_PART_FRAMES = 7
+VERIFY_SOF_LEVEL = 0.7
+SOF_DECISION = SYMBOL_DELAY - 1
+# (sof flagged, known, state after the decision) of each frame
+LOCK_PART_OUTCOMES = ((True, True, VERIFY), (False, False, SEARCH), (True, True, VERIFY), (True, True, VERIFY),
+                      (True, True, LOCK), (True, False, LOCK), (True, True, LOCK))
 
 
 def random_payload(generator, modulation, short):
@@ -67,7 +83,7 @@ def noise_symbols(generator, count):
     return symbols, np.zeros(count, dtype=complex)
 
 
-def build(seed, fifth_threshold=PROBE_THRESHOLD):
+def build(seed, fifth_threshold=PROBE_THRESHOLD, lock_thresholds=(PROBE_THRESHOLD,) * 3):
     """Received symbols, restart pulses, per-slot settings and the reference symbols of the run.
 
     The run locks on FIRST, loses lock in a gap of random symbols, locks again, gets a
@@ -76,7 +92,9 @@ def build(seed, fifth_threshold=PROBE_THRESHOLD):
     change to THIRD (8PSK normal frames with pilots) follows without losing lock. Random symbols
     at 1.2 times the radius under FOURTH (verify count 0) then start frames whose header check
     fails, with restarts that end some checks early, and two FOURTH frames lock at the first.
-    FIFTH then locks at a header whose pair sum meets the check's bound exactly.
+    FIFTH then locks at a header whose pair sum meets the check's bound exactly. Last, SIXTH
+    frames meet the in-lock SOF bound in verify and in lock. `lock_thresholds` holds the
+    thresholds of the SOF in verify, of the SOF kept at the bound and of the one bridged below it.
     """
     generator = np.random.default_rng(seed)
     sent = []
@@ -117,12 +135,25 @@ def build(seed, fifth_threshold=PROBE_THRESHOLD):
         fifth_known[plframe.SOF_SYMBOLS + 2 * pair + 1] *= -1
     events["fifth_frame"] = append((fifth_sent, fifth_known), range(0, 2 * fifth_length, fifth_length))
     append(noise_symbols(generator, 1000))
+    deviation = np.sqrt(0.5 * 10 ** (-SNR_DB / 10))
+    first_count = sum(len(piece) for piece in sent)
+    noise = [(generator.standard_normal(first_count) + 1j * generator.standard_normal(first_count)) * deviation]
+
+    # The lock bound part draws from a generator of its own, which leaves the parts before it
+    # with the symbols and noise they had without it.
+    part = np.random.default_rng([seed, 6])
+    sixth_length = plframe.frame_symbols(*SIXTH[:3])
+    events["change_sixth"] = append(noise_symbols(part, 1000))
+    base = append(frames(part, SIXTH, LOCK_PART_FRAMES), range(0, LOCK_PART_FRAMES * sixth_length, sixth_length))
+    events["sixth_starts"] = [base + frame * sixth_length for frame in range(LOCK_PART_FRAMES)]
+    append(noise_symbols(part, 1000))
+    part_count = sum(len(piece) for piece in sent) - first_count
+    noise.append((part.standard_normal(part_count) + 1j * part.standard_normal(part_count)) * deviation)
+
     symbols = np.concatenate(sent)
     reference = np.concatenate(known)
-
     count = len(symbols)
     index = np.arange(count)
-    noise = (generator.standard_normal(count) + 1j * generator.standard_normal(count)) * np.sqrt(0.5 * 10 ** (-SNR_DB / 10))
     rotation = np.exp(1j * (0.7 + 2 * np.pi * FREQUENCY * index))
     # The start of the gap, which is still descrambled as a missed frame, is sent at full scale,
     # so that the clipped input, the saturating quantizer and the saturating negation are used.
@@ -130,25 +161,35 @@ def build(seed, fifth_threshold=PROBE_THRESHOLD):
     level[gap:gap + 1000] *= 8.2
     tail = events["change_fourth"]
     level[tail:tail + DATA_TAIL] *= DATA_LEVEL
-    received = (symbols + noise) * rotation * level
+    verify_sof = events["sixth_starts"][1]
+    level[verify_sof:verify_sof + plframe.SOF_SYMBOLS] *= VERIFY_SOF_LEVEL
+    received = (symbols + np.concatenate(noise)) * rotation * level
     tl_i = np.clip(np.round(received.real), -2048, 2047).astype(int)
     tl_q = np.clip(np.round(received.imag), -2048, 2047).astype(int)
 
+    # lock bound thresholds, each written in the middle of the frame before the one it decides
     fifth = FIFTH[:4] + (fifth_threshold,) + FIFTH[5:]
+    verify_threshold, kept_threshold, bridged_threshold = lock_thresholds
+    middles = [start + sixth_length // 2 for start in events["sixth_starts"]]
+    sixth = [SIXTH[:4] + (threshold,) + SIXTH[5:]
+             for threshold in (verify_threshold, kept_threshold, bridged_threshold, verify_threshold)]
     configs = ([FIRST] * events["change"] + [SECOND] * (events["change_third"] - events["change"])
                + [THIRD] * (tail - events["change_third"]) + [FOURTH] * (events["change_fifth"] - tail)
-               + [fifth] * (count - events["change_fifth"]))
+               + [fifth] * (events["change_sixth"] - events["change_fifth"])
+               + [sixth[0]] * (middles[2] - events["change_sixth"]) + [sixth[1]] * (middles[3] - middles[2])
+               + [sixth[2]] * (middles[4] - middles[3]) + [sixth[3]] * (count - middles[4]))
     restart = np.zeros(count, dtype=int)
     restart[events["restart_first"]] = 1
     restart[events["restart_second"]] = 1
     restart[tail + 2000:tail + DATA_TAIL - 4000:RESTART_SPACING] = 1
-    return tl_i, tl_q, restart, configs, reference, rotation, frame_starts, events["fifth_frame"]
+    return tl_i, tl_q, restart, configs, reference, rotation, frame_starts, events
 
 
 def fifth_threshold(seed):
     """The threshold whose check bound, threshold + threshold / 8, equals the pair sum magnitude
     of the first FIFTH header, from a model run with a lower threshold."""
-    tl_i, tl_q, restart, configs, _, _, _, fifth_frame = build(seed)
+    tl_i, tl_q, restart, configs, _, _, _, events = build(seed)
+    fifth_frame = events["fifth_frame"]
     model = FrameSync()
     magnitude = None
     for slot, config in enumerate(configs):
@@ -163,6 +204,45 @@ def fifth_threshold(seed):
         if threshold + (threshold >> 3) == magnitude:
             return threshold
     raise SystemExit(f"vectors: no threshold gives a check bound of {magnitude} at seed {seed}")
+
+
+def lock_thresholds(seed):
+    """Thresholds of the lock bound part from the SOF metrics of its frames.
+
+    The metric that decides an SOF depends on its own 26 symbols only, so a model started in
+    the random symbols ahead of the part measures what the whole run gives.
+    """
+    tl_i, tl_q, _, configs, _, _, _, events = build(seed)
+    first = events["change_sixth"]
+    model = FrameSync()
+    metrics = []
+    for slot in range(first, len(tl_i)):
+        metrics.append(model.metric)
+        modulation, short, pilots, code, threshold, verify_count, miss_limit = configs[slot]
+        model.step(tl_i=int(tl_i[slot]), tl_q=int(tl_q[slot]), restart_search=0,
+                   cfg_modulation=modulation, cfg_short=short, cfg_pilots=pilots, cfg_scrambling=code,
+                   cfg_sof_threshold=threshold, cfg_verify_count=verify_count, cfg_miss_limit=miss_limit)
+    sof = [metrics[start + SOF_DECISION - first] for start in events["sixth_starts"]]
+
+    def threshold_at(bound):
+        return next(threshold for threshold in range(1, 1 << 16)
+                    if threshold - (threshold >> LOCK_CUT_SHIFT) == bound)
+
+    verify_threshold = threshold_at(sof[1])
+    if min(sof[0], sof[2], sof[3]) < verify_threshold:
+        raise SystemExit(f"vectors: SOF metrics {sof} do not all reach the threshold {verify_threshold} "
+                         f"whose lock bound is the second one at seed {seed}")
+    return sof, (verify_threshold, threshold_at(sof[4]), threshold_at(sof[5] + 1))
+
+
+def check_lock_part(outputs, events):
+    """Hold the model to the designed outcome of every SOF in the lock bound part."""
+    for frame, (start, outcome) in enumerate(zip(events["sixth_starts"], LOCK_PART_OUTCOMES)):
+        flags = outputs[start + SYMBOL_DELAY]["fs_flags"]
+        state = outputs[start + SOF_DECISION]["sync_state"]
+        seen = (bool(flags & FLAG_SOF), bool(flags & FLAG_KNOWN), state)
+        if seen != outcome:
+            raise SystemExit(f"model check: lock bound frame {frame} gives (SOF, known, state) {seen}, not {outcome}")
 
 
 def run_model(tl_i, tl_q, restart, configs, corrupt=None):
@@ -264,11 +344,14 @@ def main():
     parser.add_argument("--corrupt", type=int, help="flip one model output bit at this slot")
     arguments = parser.parse_args()
     threshold = fifth_threshold(arguments.seed)
-    tl_i, tl_q, restart, configs, reference, rotation, frame_starts, _ = build(arguments.seed, threshold)
+    sof, thresholds = lock_thresholds(arguments.seed)
+    tl_i, tl_q, restart, configs, reference, rotation, frame_starts, events = build(arguments.seed, threshold, thresholds)
     outputs = run_model(tl_i, tl_q, restart, configs, arguments.corrupt)
     compared, wrong, bridged, rejected = check_model(outputs, reference, rotation, frame_starts)
+    check_lock_part(outputs, events)
     print(f"model check: {compared} framed symbols, {wrong} beyond 0.6 rad, {bridged} bridged headers without known symbols, "
           f"{rejected} false SOF headers dropped by their check or a restart")
+    print(f"lock bound: SOF metrics {', '.join(map(str, sof))}, thresholds {', '.join(map(str, thresholds))}")
     write(arguments.folder, tl_i, tl_q, restart, configs, outputs)
 
 
