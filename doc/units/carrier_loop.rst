@@ -209,3 +209,54 @@ new frequency word to first symbol it rotates    1 (into the phase), then 3 to `
 
 The loop delay is therefore short against the 1,476 symbols between pilot fields, and
 a field never sees a frequency change in its own symbols.
+
+Unit test
+---------
+
+``tests/units/carrier/run.sh`` builds the carrier loop and the frequency estimator (16
+lags) wired as in the top, and compares their outputs with the two slot models in every
+slot, with the core clock held low between slots now and then as the slot gate does. The
+stimulus (``tests/units/carrier/stream.py``) is a stream of frames of 90 data slots with
+pilots at radius 256, with the flags that the frame synchronizer gives them. Each run is
+built with its own settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - settings
+     - what it shows
+   * - ``pull_in``, 16 frames, 133,920 slots
+     - kp 2, ki 5, 6 fields, 1e-3 cycle a symbol, 20 dB, frames 0 and 4 unlocked
+     - pull-in over ten fine corrections, each taken at a sixteenth, to within 15% of the
+       offset in the last frame, and a window in progress discarded by the unlocked frame 4
+   * - ``reset_gains``, 4 frames, 33,480 slots
+     - kp 3, ki 8, single-field windows, -6e-4 cycle a symbol, SOF of frame 2 missed
+     - windows that wait for an SOF, a negative offset, and a word held over the bridged
+       header
+   * - ``saturated``, 3 frames, 25,110 slots
+     - kp 0, ki 0, 0.05 cycle a symbol, 3 dB, radius 1,500, all frames locked
+     - every saturation on the path
+   * - ``slow_gains``, 4 frames, 33,480 slots
+     - kp 12, ki 10, 6e-3 cycle a symbol, 12 dB
+     - a proportional shift of 16
+   * - ``slowest_gains``, 3 frames, 25,110 slots
+     - kp 15, ki 15, -2e-2 cycle a symbol, 12 dB, SOF of frame 1 missed
+     - a proportional shift of 19, and a word held over the bridged header
+
+From kp 12 on, the proportional shift ``kp + 4`` needs the fifth bit of the shifter. The
+large offsets of the last two runs keep the proportional term at a unit of the word or
+more even at kp 15, so the RTL with a shift one too short or too long fails both runs as
+well as the one with a four-bit shifter, which wraps kp 12 and 15 to shifts of 0 and 3.
+The first three runs pass with the four-bit shifter. Mismatching slots of the last two
+runs against the model (each change made to a copy of the RTL):
+
+======================= ================= =================
+RTL                     ``slow_gains``    ``slowest_gains``
+======================= ================= =================
+four-bit shifter        25,081 of 33,480  15,171 of 25,110
+shift ``kp + 3``        25,081            15,057
+shift ``kp + 5``        22,016            7,116
+======================= ================= =================
+
+The script then changes one expected value of ``pull_in`` and must see the testbench fail.

@@ -27,6 +27,16 @@ python3 "$here/make_vectors.py" --output "$build/saturated" --frames 3 --offset 
   --radius 1500 --kp-shift 0 --ki-shift 0 --fields 1 --unlocked --seed 3 > "$build/saturated.log"
 "$build/obj/tb_carrier" +vectors="$build/saturated"
 
+# The proportional shift kp + 4 needs the shifter's fifth bit from kp 12 on. A large offset
+# keeps the proportional term at a few units of the word even at kp 15, so that a shift one
+# off shows as well.
+python3 "$here/make_vectors.py" --output "$build/slow_gains" --frames 4 --offset 6e-3 --snr 12 \
+  --kp-shift 12 --ki-shift 10 --unlocked 0 --seed 4 > "$build/slow_gains.log"
+"$build/obj/tb_carrier" +vectors="$build/slow_gains"
+python3 "$here/make_vectors.py" --output "$build/slowest_gains" --frames 3 --offset=-2e-2 --snr 12 \
+  --kp-shift 15 --ki-shift 15 --unlocked 0 --missed 1 --seed 5 > "$build/slowest_gains.log"
+"$build/obj/tb_carrier" +vectors="$build/slowest_gains"
+
 # one wrong expected value must be caught
 rm -rf "$build/wrong"
 cp -r "$build/pull_in" "$build/wrong"
@@ -44,4 +54,4 @@ if "$build/obj/tb_carrier" +vectors="$build/wrong" > "$build/wrong.log" 2>&1; th
 fi
 grep -m 1 "slot" "$build/wrong.log" | sed 's/^/wrong value caught: /'
 
-echo "4 passed, 0 failed"
+echo "6 passed, 0 failed"
