@@ -46,7 +46,10 @@ Functional changes
 
 The bench's overflow run also takes the new case ``faded_sofs``, whose SOFs are faded around
 the lock state's bound and whose output it compares bit for bit. The model test checks each
-modulation with pilots at its lowest stated point (``operating_points``).
+modulation with pilots at its lowest stated point (``operating_points``), and fails with either
+half of the change undone. The frame synchronizer's unit test takes SOFs at the bound, below it
+and in verify between bound and threshold, and the carrier unit test runs at kp of 12 and 15.
+The design review's eighth review (N1 to N14) covers the change.
 
 Layout
 ~~~~~~
