@@ -152,6 +152,14 @@ frequency to 5.3e-5 of the offset (design review M7). The `lock_loss` case no lo
 the tracker is needed on bridged segments: with the tracker held, its worst segment is 4.4
 degrees, within the model test's 5 degree limit.
 
+The sign-off command's mutant check is listed with a 'tool:' row in
+[signoff/pending](signoff/pending): its proof that the output FIFO's lost reset of
+`read_binary_seen_q` changes no output sits near its CPU bound (14.8 s of 17 s), and on the same
+inputs it proved it in runs 44 and 45 but ran out in the CI runs and in one of two trial runs,
+which then read 25 of 30 against the bar of 26. CI therefore ends that step `SIGNOFF OPEN` or
+`SIGNOFF PASS`. No own check stands in for that proof beyond the specification's reasoning from
+the RTL.
+
 The design review's seventh review left three faults open. The frequency loop's pull-in from a
 large offset takes many estimates (14 from 1e-3 cycle a symbol, about 385,000 symbols of wrong
 frames presented while STATUS reads lock, and 90 from 2e-2), where one or two sufficed before
