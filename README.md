@@ -30,7 +30,7 @@ and views in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
-Release 4.2 is tagged `v4.2`. Its views are those of run 45, `make signoff` in a fresh clone of
+Release 4.2 is commit `57b6c36`, tagged `v4.2`. Its views are those of run 45, `make signoff` in a fresh clone of
 commit `35f11ac` with an empty build folder, which ended `SIGNOFF PASS` with 31 checks, the
 record check among them, with every own check passing (scan shift, four-state reset,
 clock-stop gate phases, clock tree, port timing tables, SRAM power count). The sign-off
