@@ -156,8 +156,8 @@ The sign-off command's mutant check is listed with a 'tool:' row in
 [signoff/pending](signoff/pending): its proof that the output FIFO's lost reset of
 `read_binary_seen_q` changes no output sits near its CPU bound (14.8 s of 17 s), and on the same
 inputs it proved it in runs 44 and 45 but ran out in the CI runs and in one of two trial runs,
-which then read 25 of 30 against the bar of 26. CI therefore ends that step `SIGNOFF OPEN` or
-`SIGNOFF PASS`. No own check stands in for that proof beyond the specification's reasoning from
+which then read 25 of 30 against the bar of 26. CI's function step, which runs only some checks,
+therefore ends `SIGNOFF PARTIAL` with the mutant check either passed or open. No own check stands in for that proof beyond the specification's reasoning from
 the RTL.
 
 The design review's seventh review left three faults open. The frequency loop's pull-in from a
