@@ -9,7 +9,7 @@ rtl_dir="${RTL_DIR:-$root/rtl}"
 build="${BUILD_DIR:-$root/build/units/infrastructure}"
 sram="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 cases="stopped_reader held_word long_output_reset closing_window cut_frame closed_decoder
-       stop_and_reset"
+       stop_and_reset restop restop_random"
 mkdir -p "$build"
 
 rtl="maloja_pkg register_map_pkg sync_bit reset_sync clock_gate sram_2p_256x32 domain_reset

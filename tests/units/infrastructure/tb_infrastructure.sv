@@ -117,6 +117,34 @@ module tb_infrastructure;
     apb_pwrite = 1'b0;
   endtask
 
+  // two writes with no idle cycle: the second setup phase starts at the edge that completes the
+  // first
+  task automatic apb_write_pair(input logic [11:0] address, input logic [31:0] first,
+                                input logic [31:0] second);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = address;
+    apb_pwdata = first;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    @(posedge pclk);
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) fail("write not completed at once");
+    @(negedge pclk);
+    apb_penable = 1'b0;
+    apb_pwdata = second;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    @(posedge pclk);
+    write_done = $realtime;
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) fail("write not completed at once");
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
     @(negedge pclk);
     apb_psel = 1'b1;
@@ -823,6 +851,167 @@ module tb_infrastructure;
     end
   endtask
 
+  // A domain restarted and stopped again in the next access, right as the flush that waited for
+  // it ends, then a soft reset of a running side: that side must clear at once, and with DCLK
+  // stopped the core must run and discard without overflow. Trials 0 to 2 stop DCLK (pin
+  // toggling, source stopped after the second stop, DCLK soft reset), trial 3 CCLK with an SCLK
+  // soft reset and samples flowing, trial 4 SCLK with a CCLK soft reset, trial 5 CCLK with a
+  // DCLK soft reset and the front end in standby.
+  task automatic case_restop();
+    int stopped_domain [6] = '{2, 2, 2, 1, 0, 1};
+    int reset_domain [6] = '{1, 1, 2, 0, 1, 2};
+    bit source_stop [6] = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0};
+    logic [31:0] stop_bits;
+    logic [31:0] reset_bits;
+    logic [31:0] status;
+    logic [31:0] sticky;
+    int hold_start;
+    int frames_before;
+    int clears;
+    bit cleared_at_once;
+    for (int trial = 0; trial < 6; trial++) begin
+      stop_bits = 32'(1 << stopped_domain[trial]);
+      reset_bits = 32'(1 << reset_domain[trial]);
+      wait_symbols($urandom_range(50, 100), 100000);
+      if (stopped_domain[trial] != 2) begin
+        samples_on = 1'b0;
+        repeat (3) @(posedge sclk);
+      end
+
+      // a flush that waits for the stopped domain
+      apb_write(CLOCK_STOP, stop_bits);
+      wait_status(CLOCK_STATUS, stop_bits, stop_bits, 20);
+      soft_reset_pulse(reset_domain[trial], 10);
+      repeat (20) @(posedge pclk);
+
+      // restart and stop again in the next access, then wait for the gate
+      if (stopped_domain[trial] == 0) sample_index += 256;
+      apb_write_pair(CLOCK_STOP, 0, stop_bits);
+      wait_status(CLOCK_STATUS, stop_bits, stop_bits, 20);
+      if (source_stop[trial]) begin
+        dclk_running = 1'b0;
+        repeat (4) @(posedge pclk);
+      end
+      repeat (20) @(posedge pclk);
+
+      // the soft reset of a running side
+      clears = 0;
+      fork
+        begin
+          apb_write(SOFT_RESET, reset_bits);
+          repeat (60) @(posedge pclk);
+        end
+        begin
+          repeat (60) begin
+            @(posedge pclk);
+            case (trial)
+              3: if (dut.u_input_fifo.write_clear) clears++;
+              4: if (dut.input_read_clear) clears++;
+              5: if (dut.output_read_clear) clears++;
+              default: if (dut.output_write_cleared) clears++;
+            endcase
+          end
+        end
+      join
+      cleared_at_once = clears > 0;
+      apb_write(SOFT_RESET, 0);
+      wait_status(CLOCK_STATUS, 32'h70, 0, 40);
+      repeat (20) @(posedge pclk);
+      apb_read(CLOCK_STATUS, status);
+      $display("FIGURE trial %0d, domain %0d stopped again, soft reset %0d: CLOCK_STATUS 0x%03h, %0s",
+               trial, stopped_domain[trial], reset_domain[trial], status,
+               cleared_at_once ? "running side cleared at once" : "running side not cleared");
+      if (!cleared_at_once) fail("the running side did not clear while the other was stopped");
+
+      // DCLK stays stopped for 1,400 samples, or CCLK while the input flush holds the SCLK side
+      if (stopped_domain[trial] == 2 || reset_domain[trial] == 0) begin
+        samples_on = 1'b1;
+        hold_start = sample_index;
+        frames_before = int'(dut.frame_count);
+        do begin
+          apb_read(STICKY, sticky);
+        end while (sticky[0] == 1'b0 && sample_index - hold_start < 1400);
+        if (sticky[0]) begin
+          fail($sformatf("input FIFO overflow %0d samples into the stop",
+                         sample_index - hold_start));
+          apb_write(STICKY, 32'h1);
+        end
+        $display("FIGURE trial %0d: %0d samples, %0d frames formed with the domain stopped",
+                 trial, sample_index - hold_start, int'(dut.frame_count) - frames_before);
+        if (stopped_domain[trial] == 2 && int'(dut.frame_count) - frames_before < 15) begin
+          fail("core held while DCLK was stopped");
+        end
+      end
+
+      // restart
+      if (source_stop[trial]) begin
+        clock_change = $realtime;
+        dclk_running = 1'b1;
+        repeat (4) @(posedge dclk);
+      end
+      if (stopped_domain[trial] == 2) begin
+        read_clear_due = 1'b1;
+        resume_due = 1'b1;
+        first_start_known = 1'b0;
+        flush_ended = 1'b0;
+        flush_end_watch = 1'b1;
+      end
+      expect_start = 1'b1;
+      apb_write(CLOCK_STOP, 0);
+      wait_status(CLOCK_STATUS, '1, 0, 40);
+      samples_on = 1'b1;
+      wait_symbols(200, 200000);
+      flush_end_watch = 1'b0;
+      if (read_clear_due) fail("DCLK side never cleared after the restart");
+      if (resume_due) fail("no symbol after the restart");
+      expect_read(STICKY, '1, 0);
+    end
+  endtask
+
+  // Random stops, restarts, restarts followed by a stop in the next access, and soft resets,
+  // with samples flowing and the monitors on. Every flush must end once all domains run again.
+  task automatic case_restop_random();
+    logic [31:0] stopped;
+    logic [31:0] status;
+    int domain;
+    stopped = 0;
+    checking = 1'b0;
+    for (int event_index = 0; event_index < 120; event_index++) begin
+      domain = $urandom_range(2);
+      case ($urandom_range(3))
+        0: stopped = stopped ^ 32'(1 << domain);
+        1: begin
+          apb_write_pair(CLOCK_STOP, stopped & ~32'(1 << domain), stopped | 32'(1 << domain));
+          stopped = stopped | 32'(1 << domain);
+        end
+        2: begin
+          apb_write(SOFT_RESET, 32'(1 << domain));
+          repeat ($urandom_range(0, 20)) @(posedge pclk);
+          apb_write(SOFT_RESET, 0);
+        end
+        default: repeat ($urandom_range(1, 40)) @(posedge pclk);
+      endcase
+      apb_write(CLOCK_STOP, stopped);
+      repeat ($urandom_range(0, 30)) @(posedge pclk);
+    end
+    apb_write(CLOCK_STOP, 0);
+    wait_status(CLOCK_STATUS, '1, 0, 200);
+    apb_read(CLOCK_STATUS, status);
+    $display("FIGURE random stops: CLOCK_STATUS 0x%03h at the end", status);
+    apb_write(STICKY, '1);
+
+    // frame checks again from the first frame start after a DCLK soft reset
+    apb_write(SOFT_RESET, 32'h4);
+    wait_status(CLOCK_STATUS, 32'h40, 32'h40, 20);
+    repeat (3) @(posedge dclk);
+    checking = 1'b1;
+    have_last = 1'b0;
+    expect_start = 1'b1;
+    apb_write(SOFT_RESET, 0);
+    wait_symbols(400, 200000);
+    expect_read(STICKY, 32'h1, 0);
+  endtask
+
   // Test sequence
 
   logic [31:0] data;
@@ -850,6 +1039,8 @@ module tb_infrastructure;
         "cut_frame": case_cut_frame();
         "closed_decoder": case_closed_decoder();
         "stop_and_reset": case_stop_and_reset();
+        "restop": case_restop();
+        "restop_random": case_restop_random();
         default: fail({"unknown case ", case_name});
       endcase
       $display("words written first after a flush %0d", written_after_flush);
