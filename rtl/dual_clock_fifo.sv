@@ -4,9 +4,10 @@
 // and a Gray pointer of 9 bits and sees the other's Gray pointer through one sync_bit a bit.
 // Read data is registered at the macro's pins in the cycle after the read. Both pointers of a
 // side and the read data load through clock gates below the side's clock. A flush blocks both
-// sides first and clears the pointers in a second step, as flush_control requests. Every
-// synchronizer runs on its side's ungated clock, so a side that restarts after a stop acts on
-// the current flush request and pointer from its first gated edge.
+// sides first and clears the pointers in a second step, as flush_control requests, and each side
+// returns with its block and clear the flush generation that it acted on. Every synchronizer runs
+// on its side's ungated clock, so a side that restarts after a stop acts on the current flush
+// request, generation and pointer from its first gated edge.
 module dual_clock_fifo #(
   parameter int WIDTH = 32
 ) (
@@ -20,7 +21,8 @@ module dual_clock_fifo #(
   output logic             write_blocked,
   output logic             write_cleared,
   output logic             write_block_acknowledge,
-  output logic             write_clear_acknowledge,
+  output logic             write_block_generation,
+  output logic             write_clear_generation,
 
   input  logic             read_clk,
   input  logic             read_ungated_clk,
@@ -34,10 +36,12 @@ module dual_clock_fifo #(
   output logic             read_blocked,
   output logic             read_clear,
   output logic             read_block_acknowledge,
-  output logic             read_clear_acknowledge,
+  output logic             read_block_generation,
+  output logic             read_clear_generation,
 
   input  logic             block_request,
   input  logic             clear_request,
+  input  logic             flush_generation,
   input  logic             scan_en
 );
 
@@ -49,6 +53,7 @@ module dual_clock_fifo #(
   logic [8:0] read_binary_seen_q;
   logic write_block_seen;
   logic write_clear_seen;
+  logic write_generation_seen;
   logic write_do;
   logic write_clear;
   logic write_step;
@@ -61,6 +66,8 @@ module dual_clock_fifo #(
   logic [8:0] write_gray_seen;
   logic read_block_seen;
   logic read_clear_seen;
+  logic read_generation_seen;
+  logic read_block_next;
   logic read_empty;
   logic read_do;
   logic read_issued;
@@ -84,6 +91,13 @@ module dual_clock_fifo #(
     .rst_n    (write_rst_n),
     .data_in  (clear_request),
     .data_out (write_clear_seen)
+  );
+
+  sync_bit u_write_generation_sync (
+    .clk      (write_ungated_clk),
+    .rst_n    (write_rst_n),
+    .data_in  (flush_generation),
+    .data_out (write_generation_seen)
   );
 
   for (genvar bit_index = 0; bit_index < 9; bit_index++) begin : g_read_pointer_sync
@@ -112,14 +126,22 @@ module dual_clock_fifo #(
       read_binary_seen_q <= '0;
       write_level <= '0;
       write_block_acknowledge <= 1'b0;
-      write_clear_acknowledge <= 1'b0;
+      write_block_generation <= 1'b0;
+      write_clear_generation <= 1'b0;
       write_cleared <= 1'b0;
     end else begin
       read_binary_seen_q <= read_binary_seen;
       write_level <= write_binary - read_binary_seen_q;
       write_block_acknowledge <= write_block_seen;
-      write_clear_acknowledge <= write_clear;
       write_cleared <= write_block_seen & (write_cleared | write_clear);
+
+      if (write_block_seen) begin
+        write_block_generation <= write_generation_seen;
+      end
+
+      if (write_clear) begin
+        write_clear_generation <= write_generation_seen;
+      end
     end
   end
 
@@ -175,6 +197,13 @@ module dual_clock_fifo #(
     .data_out (read_clear_seen)
   );
 
+  sync_bit u_read_generation_sync (
+    .clk      (read_ungated_clk),
+    .rst_n    (read_rst_n),
+    .data_in  (flush_generation),
+    .data_out (read_generation_seen)
+  );
+
   for (genvar bit_index = 0; bit_index < 9; bit_index++) begin : g_write_pointer_sync
     sync_bit u_sync (
       .clk      (read_ungated_clk),
@@ -189,6 +218,7 @@ module dual_clock_fifo #(
   assign read_available = ~read_empty & ~read_block_seen;
   assign read_do = read_enable & read_available;
   assign read_clear = read_block_seen & read_clear_seen & read_block_acknowledge;
+  assign read_block_next = read_block_seen & (read_block_acknowledge | read_clear_enable);
   assign read_binary_next = read_binary + 9'd1;
   assign read_pending = read_issued;
 
@@ -197,10 +227,18 @@ module dual_clock_fifo #(
       read_issued <= 1'b0;
       read_strobe <= 1'b0;
       read_block_acknowledge <= 1'b0;
-      read_clear_acknowledge <= 1'b0;
+      read_block_generation <= 1'b0;
+      read_clear_generation <= 1'b0;
     end else begin
-      read_block_acknowledge <= read_block_seen & (read_block_acknowledge | read_clear_enable);
-      read_clear_acknowledge <= read_clear;
+      read_block_acknowledge <= read_block_next;
+
+      if (read_block_next) begin
+        read_block_generation <= read_generation_seen;
+      end
+
+      if (read_clear) begin
+        read_clear_generation <= read_generation_seen;
+      end
 
       if (read_clear) begin
         read_issued <= 1'b0;

@@ -85,9 +85,12 @@ module maloja_sync
   logic input_block_request;
   logic input_clear_request;
   logic input_write_block_acknowledge;
-  logic input_write_clear_acknowledge;
+  logic input_write_block_generation;
+  logic input_write_clear_generation;
   logic input_read_block_acknowledge;
-  logic input_read_clear_acknowledge;
+  logic input_read_block_generation;
+  logic input_read_clear_generation;
+  logic input_flush_generation;
   logic input_read_enable;
   logic input_read_available;
   logic input_read_strobe;
@@ -152,9 +155,12 @@ module maloja_sync
   logic output_block_request;
   logic output_clear_request;
   logic output_write_block_acknowledge;
-  logic output_write_clear_acknowledge;
+  logic output_write_block_generation;
+  logic output_write_clear_generation;
   logic output_read_block_acknowledge;
-  logic output_read_clear_acknowledge;
+  logic output_read_block_generation;
+  logic output_read_clear_generation;
+  logic output_flush_generation;
   logic output_read_enable;
   logic output_read_available;
   logic output_read_pending;
@@ -389,11 +395,14 @@ module maloja_sync
     .write_stopped           (domain_stopped[0]),
     .read_stopped            (domain_stopped[1]),
     .write_block_acknowledge (input_write_block_acknowledge),
-    .write_clear_acknowledge (input_write_clear_acknowledge),
+    .write_block_generation  (input_write_block_generation),
+    .write_clear_generation  (input_write_clear_generation),
     .read_block_acknowledge  (input_read_block_acknowledge),
-    .read_clear_acknowledge  (input_read_clear_acknowledge),
+    .read_block_generation   (input_read_block_generation),
+    .read_clear_generation   (input_read_clear_generation),
     .block_request           (input_block_request),
     .clear_request           (input_clear_request),
+    .generation              (input_flush_generation),
     .pending                 (flush_pending[0])
   );
 
@@ -405,11 +414,14 @@ module maloja_sync
     .write_stopped           (domain_stopped[1]),
     .read_stopped            (domain_stopped[2]),
     .write_block_acknowledge (output_write_block_acknowledge),
-    .write_clear_acknowledge (output_write_clear_acknowledge),
+    .write_block_generation  (output_write_block_generation),
+    .write_clear_generation  (output_write_clear_generation),
     .read_block_acknowledge  (output_read_block_acknowledge),
-    .read_clear_acknowledge  (output_read_clear_acknowledge),
+    .read_block_generation   (output_read_block_generation),
+    .read_clear_generation   (output_read_clear_generation),
     .block_request           (output_block_request),
     .clear_request           (output_clear_request),
+    .generation              (output_flush_generation),
     .pending                 (flush_pending[1])
   );
 
@@ -446,7 +458,8 @@ module maloja_sync
     .write_blocked           (input_write_blocked),
     .write_cleared           (),
     .write_block_acknowledge (input_write_block_acknowledge),
-    .write_clear_acknowledge (input_write_clear_acknowledge),
+    .write_block_generation  (input_write_block_generation),
+    .write_clear_generation  (input_write_clear_generation),
     .read_clk                (cclk_gated),
     .read_ungated_clk        (cclk),
     .read_rst_n              (cclk_chip_rst_n),
@@ -459,9 +472,11 @@ module maloja_sync
     .read_blocked            (input_read_blocked),
     .read_clear              (input_read_clear),
     .read_block_acknowledge  (input_read_block_acknowledge),
-    .read_clear_acknowledge  (input_read_clear_acknowledge),
+    .read_block_generation   (input_read_block_generation),
+    .read_clear_generation   (input_read_clear_generation),
     .block_request           (input_block_request),
     .clear_request           (input_clear_request),
+    .flush_generation        (input_flush_generation),
     .scan_en                 (scan_en)
   );
 
@@ -654,7 +669,8 @@ module maloja_sync
     .write_blocked           (output_write_blocked),
     .write_cleared           (output_write_cleared),
     .write_block_acknowledge (output_write_block_acknowledge),
-    .write_clear_acknowledge (output_write_clear_acknowledge),
+    .write_block_generation  (output_write_block_generation),
+    .write_clear_generation  (output_write_clear_generation),
     .read_clk                (dclk_gated),
     .read_ungated_clk        (dclk),
     .read_rst_n              (dclk_chip_rst_n),
@@ -667,9 +683,11 @@ module maloja_sync
     .read_blocked            (output_read_blocked),
     .read_clear              (output_read_clear),
     .read_block_acknowledge  (output_read_block_acknowledge),
-    .read_clear_acknowledge  (output_read_clear_acknowledge),
+    .read_block_generation   (output_read_block_generation),
+    .read_clear_generation   (output_read_clear_generation),
     .block_request           (output_block_request),
     .clear_request           (output_clear_request),
+    .flush_generation        (output_flush_generation),
     .scan_en                 (scan_en)
   );
 

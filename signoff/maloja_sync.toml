@@ -80,11 +80,16 @@ reason = "request and acknowledge levels of four-phase handshakes, each held unt
 scheme = "synchroniser"
 from = ["u_input_flush.block_request", "u_input_flush.clear_request",
         "u_output_flush.block_request", "u_output_flush.clear_request",
-        "u_input_fifo.write_block_acknowledge", "u_input_fifo.write_clear_acknowledge",
-        "u_input_fifo.read_block_acknowledge", "u_input_fifo.read_clear_acknowledge",
-        "u_output_fifo.write_block_acknowledge", "u_output_fifo.write_clear_acknowledge",
-        "u_output_fifo.read_block_acknowledge", "u_output_fifo.read_clear_acknowledge"]
-reason = "flush requests and acknowledges, levels held until every side has answered"
+        "u_input_flush.generation", "u_output_flush.generation",
+        "u_input_fifo.write_block_acknowledge", "u_input_fifo.write_block_generation",
+        "u_input_fifo.write_clear_generation",
+        "u_input_fifo.read_block_acknowledge", "u_input_fifo.read_block_generation",
+        "u_input_fifo.read_clear_generation",
+        "u_output_fifo.write_block_acknowledge", "u_output_fifo.write_block_generation",
+        "u_output_fifo.write_clear_generation",
+        "u_output_fifo.read_block_acknowledge", "u_output_fifo.read_block_generation",
+        "u_output_fifo.read_clear_generation"]
+reason = "flush requests, generation and acknowledges, levels held until every side has answered or, for a generation, changed only while its acknowledge stays at 1"
 
 [[crossing]]
 scheme = "synchroniser"
