@@ -231,7 +231,7 @@ check that covers it. Bench runs are named by their plusargs.
        waits, and output resumes at the first frame start after the flush ends. Up to release
        4.0 the CCLK side never cleared while the DCLK gate was closed, so a DCLK or CCLK soft
        reset during a DCLK stop still overflowed the input FIFO. Now a closed DCLK
-       gate counts as blocked and the CCLK side clears at once, except in the window of M5.
+       gate counts as blocked and the CCLK side clears at once, also in the window of M5.
      - bench ``test=soft_reset_dclk`` (DCLK soft reset held 20 us at 30 Mbaud, ``STICKY[0]``
        clear, still locked, output equal to the model from the next frame start), and the
        infrastructure unit test's ``closed_decoder`` (DCLK stopped 1,400 samples, with the pin
@@ -240,8 +240,9 @@ check that covers it. Bench runs are named by their plusargs.
      - An overflow or soft reset that arrives while the flush controller cannot raise a new
        request, because the last flush is still closing, could be lost.
      - medium
-     - None needed. The controller keeps the event pending and starts a new flush once the last
-       one has closed.
+     - None needed. The controller keeps the event pending and starts a new flush once every
+       running side has seen the last one end (a stopped side does not hold it back since
+       release 4.3, see M5).
      - the unit test's ``closing_window``, and bench ``test=soft_reset_sclk`` (an SCLK soft
        reset while an input flush cannot close with CCLK stopped)
    * - F10
@@ -728,9 +729,12 @@ check that covers it. Bench runs are named by their plusargs.
        waits for the restart, the CCLK side does not clear at once, and the core stalls until the
        input FIFO overflows and the frame synchronizer searches, as before the mend.
      - low
-     - Open. Counting a stopped side as released needs care, because its stale acknowledges
-       must not count as the next flush's clear.
-     - none
+     - Mended in release 4.3. Each flush toggles a generation bit, each side returns the
+       generation of its last block and last clear, and only the current generation counts. A
+       new flush starts once every running side has dropped its block acknowledge, a stopped
+       side not holding it back, while ``CLOCK_STATUS[10:9]`` stays 1 until that side restarts.
+     - infrastructure unit test ``restop`` (six trials over both FIFOs, all failing on release
+       4.2) and ``restop_random``
    * - M6
      - The fine correction now enters the loop at a sixteenth, where the plan has the estimate
        correct the frequency word. Pull-in grows from 1 estimate to 15 at 1e-3 cycle per symbol

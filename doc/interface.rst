@@ -775,7 +775,13 @@ register access meets an event inside the block have these outcomes:
    * - a CLOCK_STOP restart written while a DCLK stop is still pending
      - the stop is withdrawn, the gate never closes and the symbol stream goes on
    * - an overflow or a soft reset while a flush of the same FIFO is still closing
-     - the event is kept, and a new flush starts once the previous one has closed
+     - the event is kept, and a new flush starts once every running side has seen the previous
+       one end. A side that stopped before it saw the end does not hold the new flush back
+   * - CLOCK_STOP cleared and set again for a domain in back-to-back accesses, just as a flush
+       that waited for that domain ends
+     - the domain clears its side in the short restart, and a soft reset during the new stop
+       flushes at once, the running side clearing and the stopped side after its next restart
+       (infrastructure unit test, case ``restop``)
    * - SOFT_RESET and CLOCK_STOP set for one domain
      - the reset acts while the domain's clock pin toggles, because it is synchronized on the
        ungated clock. The domain leaves reset on that clock once SOFT_RESET is cleared, and
@@ -861,9 +867,16 @@ The flush and pointer synchronizers run on each side's ungated clock. A side who
 counts as blocked, so the other side clears without it, whether the stopped side's clock pin
 toggles or its source is stopped. The stopped side is blocked from its first gated edge after the
 restart and clears its pointer before any transfer, and until then the flush stays pending in
-``CLOCK_STATUS[10:9]``. No word written before a flush is ever read after it. An overflow or soft
-reset that arrives while a flush is still closing is kept, and starts a new flush once that one has
-closed.
+``CLOCK_STATUS[10:9]``. No word written before a flush is ever read after it.
+
+Each flush toggles a generation bit, and each side reports the generation of the last block and
+of the last clear it made. Only a block or clear of the current generation counts. A side whose
+gate closes again before it has seen a flush end keeps its acknowledges at 1 until its next
+restart, and these never count for the next flush. An overflow or soft reset that arrives while
+a flush is still closing is kept, and starts a new flush once every running side has seen the
+previous one end. A stopped side does not hold it back, so the running side of the new flush
+blocks and clears at once. ``CLOCK_STATUS[10:9]`` still reads 1 until the stopped side has
+restarted.
 
 After every input FIFO flush (SCLK or CCLK soft reset, or overflow) the frame synchronizer
 returns to search. The core discards its symbols from the moment a flush of either FIFO blocks

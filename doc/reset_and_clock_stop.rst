@@ -24,8 +24,10 @@ SOFT_RESET bits 0 to 2 hold one domain in reset while they are 1. The bit acts t
 cycles of the domain's ungated clock after the APB write, so that clock pin must toggle. A soft
 reset keeps the configuration and flushes the domain's FIFOs, and output resumes at the next
 ``sym_sof``. When one side of a FIFO is stopped, the other side clears at once and the flush
-stays pending until the stopped side has restarted and cleared. With DCLK stopped the core
-therefore runs on and discards its symbols, and the input FIFO does not overflow.
+stays pending until the stopped side has restarted and cleared. This holds also when the side
+stopped again right after the restart that ended the last flush, before it saw that flush end.
+With DCLK stopped the core therefore runs on and discards its symbols, and the input FIFO does
+not overflow.
 
 .. list-table::
    :header-rows: 1

@@ -258,7 +258,9 @@ A flush runs in two steps, so that neither side sees the other's pointer jump wh
 transfers: both sides block and acknowledge, then both clear their pointers and acknowledge, and
 then both are released. A soft reset never resets a pointer. The flush and pointer synchronizers
 run on the ungated clocks, so a side that restarts after a stop is blocked from its first gated
-edge. The symbol writer discards from the moment a flush blocks its side up to the next frame
+edge. Each flush carries a generation bit, and a side's block and clear count only with the
+current generation, so a side that stops again before it has seen a flush end never lends its
+old acknowledges to the next flush, and that flush starts without waiting for it. The symbol writer discards from the moment a flush blocks its side up to the next frame
 start (after an input flush, up to the first frame after the new lock), so the first word after
 any flush is a frame start and no symbol of a cut frame reaches the port after the flush. Once
 the output FIFO's write side has cleared, the core runs and discards while the DCLK side has not,

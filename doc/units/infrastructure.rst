@@ -89,13 +89,28 @@ Flush
 -----
 
 A flush controller in PCLK serves each FIFO. A soft reset of either side's domain or an
-overflow event sets its cause, which stays set until a flush takes it, so an event that arrives
-while the previous flush is still closing (its acknowledges not yet low, for example because
-CCLK stopped inside that window) starts a new flush once they are. The flush runs in two steps.
-First the block request rises, each side sees it through a ``sync_bit`` on its ungated clock,
-stops its transfers and acknowledges. Then the clear request rises, and each side clears its
-pointers and acknowledges again. Both requests fall once both sides have cleared and no soft
-reset of the two domains is set, and each side unblocks when it sees the block request fall.
+overflow event sets its cause, which stays set until a flush takes it. The flush runs in two
+steps. First the block request rises, each side sees it through a ``sync_bit`` on its ungated
+clock, stops its transfers and acknowledges. Then the clear request rises, and each side clears
+its pointers and acknowledges again. Both requests fall once both sides have cleared and no soft
+reset of the two domains is set, and each side unblocks when it sees the block request fall and
+drops its block acknowledge.
+
+The acknowledges carry a generation. The controller toggles ``generation`` as each flush raises
+its block request, and each side synchronizes it beside the requests. A side keeps its block
+acknowledge as a level and, in two further registers, the generation of its last block and of its
+last clear. Each generation register changes only at an edge where its acknowledge is 1, so the
+pair crosses into PCLK without a mixed reading. The controller counts a block only when the level
+is 1 and its generation matches, and a clear only when its generation matches. We need this for
+a side whose gate closes again within a few of its cycles after a restart, before its gated
+registers have seen the requests fall. Its acknowledges then stay at 1 for the whole stop, and
+without the generation they would count as the next flush's block and clear.
+
+A new flush starts once every side has dropped its block acknowledge or is stopped, so an event
+that arrives while the previous flush is closing waits for the running sides only. A CCLK soft
+reset during a DCLK stop that began right after a restart thus blocks and clears the CCLK side at
+once. ``CLOCK_STATUS[10:9]`` still reads 1 until the stopped side has seen the last flush end,
+that is until its restart.
 
 Pointers change only through this exchange, never through a soft reset, so neither side ever
 reads or writes against a pointer that the other has cleared. A side behind a closed root gate
@@ -214,8 +229,8 @@ Unit test
 ---------
 
 ``tests/units/infrastructure/run.sh`` builds the top with stub core units that pass head sample
-0 through as the symbol, so every symbol carries its sample index, and runs a main sequence and
-seven directed flush cases. A monitor at the output FIFO's write port checks in every run that the
+0 through as the symbol, so every symbol carries its sample index, and runs a main sequence,
+eight directed flush cases and a random one. A monitor at the output FIFO's write port checks in every run that the
 first word written after each flush is a frame start, and after an input flush one that does not
 continue the cut frame's samples. A run with a wrong expected stream must fail.
 
@@ -238,7 +253,7 @@ continue the cut frame's samples. A run with a wrong expected stream must fail.
        overflow and no reacquisition.
    * - ``closing_window``
      - CCLK stopped in the cycle that ends an input flush, then an overflow. The overflow's
-       flush runs after the CCLK restart.
+       flush clears the SCLK side while CCLK is stopped and ends after the CCLK restart.
    * - ``cut_frame``
      - overflows that cut a frame just after its start, at eight positions
    * - ``closed_decoder``
@@ -250,3 +265,15 @@ continue the cut frame's samples. A run with a wrong expected stream must fail.
      - SOFT_RESET and CLOCK_STOP set for each domain, pin toggling. The other side of each
        flushed FIFO clears while the domain is stopped, and ``CLOCK_STATUS`` reads 0x201, 0x602
        and 0x404 once SOFT_RESET is cleared.
+   * - ``restop``
+     - a flush that waits for a stopped domain, then CLOCK_STOP cleared and set again in the next
+       access, with no idle cycle, then a soft reset of a running side. Six trials: DCLK stopped
+       again with a CCLK soft reset (pin toggling, and source stopped after the second stop) and
+       with a DCLK soft reset, CCLK with an SCLK soft reset, SCLK with a CCLK soft reset, and CCLK
+       with a DCLK soft reset. The running side clears within 60 PCLK cycles, and with DCLK or
+       the input flush holding, 1,400 samples pass with ``STICKY[0]`` at 0. Release 4.2 failed
+       every trial.
+   * - ``restop_random``
+     - 120 random events: stops, restarts, back-to-back restart and stop, and soft resets of
+       random domains, with samples flowing. Every flush ends once all domains run, and frames
+       are checked after a final DCLK soft reset.
