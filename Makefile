@@ -48,7 +48,7 @@ $(STAMP_DIR)/06_stitch.sha: $(STAMP_DIR)/05_place.sha FORCE
 $(STAMP_DIR)/07_cts.sha: $(STAMP_DIR)/06_stitch.sha FORCE
 	@$(call content_stamp,$(STAMP_DIR)/06_stitch.sha $(STAGE_SETUP) flow/cts.tcl $(LAYOUT_HOOKS))
 $(STAMP_DIR)/08_groute.sha: $(STAMP_DIR)/07_cts.sha FORCE
-	@$(call content_stamp,$(STAMP_DIR)/07_cts.sha $(STAGE_SETUP) flow/groute.tcl)
+	@$(call content_stamp,$(STAMP_DIR)/07_cts.sha $(STAGE_SETUP) flow/groute.tcl $(LAYOUT_HOOKS))
 $(STAMP_DIR)/09_droute.sha: $(STAMP_DIR)/08_groute.sha FORCE
 	@$(call content_stamp,$(STAMP_DIR)/08_groute.sha $(STAGE_SETUP) flow/droute.tcl)
 $(STAMP_DIR)/10_eco.sha: $(STAMP_DIR)/09_droute.sha FORCE

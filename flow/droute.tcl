@@ -33,6 +33,9 @@ puts [format "decoupling cells: %d, %.0f um2" $decap_count $decap_area]
 
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
     -output_drc $flow_dir/09_droute_drc.rpt -verbose 1
+if {![file exists $flow_dir/09_droute_drc.rpt] || [file size $flow_dir/09_droute_drc.rpt] > 0} {
+    error "detailed route: violations left or no report, see $flow_dir/09_droute_drc.rpt"
+}
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

@@ -16,7 +16,9 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # The router writes its congestion report only when it leaves markers, so an old one goes
-# first. The stage fails when the first route ends with any overflow.
+# first. The stage fails when the first route ends with overflow, unless the router tells that
+# real tracks remain on every edge over its adjusted capacity (routable_overflow). Detailed
+# routing's violation count is checked after that stage.
 file delete $flow_dir/congestion.rpt
 tee -variable route_log "global_route -congestion_report_file $flow_dir/congestion.rpt -verbose"
 set overflow {}
@@ -26,8 +28,14 @@ foreach line [split $route_log "\n"] {
     }
 }
 if {$overflow eq ""} { error "global route: no congestion total in the router's report" }
-if {$overflow > 0} { error "global route: $overflow tracks of overflow, see $flow_dir/congestion.rpt" }
-puts "global route: no overflow"
+if {$overflow > 0} {
+    if {![routable_overflow $route_log $overflow]} {
+        error "global route: $overflow tracks of overflow, see $flow_dir/congestion.rpt"
+    }
+    puts "global route: $overflow tracks over the adjusted capacity, with free tracks left"
+} else {
+    puts "global route: no overflow"
+}
 
 # Diodes go on every net over the antenna ratios, with 30 % margin for the detailed routes.
 repair_antennas sg13g2_antennanp -ratio_margin 30

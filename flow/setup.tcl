@@ -16,6 +16,7 @@ set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bis
 
 # options that only the layout tool knows come from its hook file
 set clock_tree_options {}
+proc routable_overflow {route_log overflow} { return 0 }
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 
 # Stages up to placement time the slow corner alone. From the clock tree on, a stage sets
