@@ -189,11 +189,14 @@ module tb_infrastructure;
   // sample source: sample n carries n[7:0] in I and n[15:8] in Q
 
   bit samples_on = 1'b0;
+  bit sclk_standby = 1'b0;
   int sample_duty = 60;
   int sample_index = 0;
 
+  // With sclk_standby set the front end offers nothing while SCLK's stop bit or gate is set.
   always @(negedge sclk) begin
-    if (samples_on && $urandom_range(99) < sample_duty) begin
+    if (samples_on && !(sclk_standby && (dut.clock_stop[0] || dut.sclk_stop_seen))
+        && $urandom_range(99) < sample_duty) begin
       smp_valid <= 1'b1;
       smp_i <= sample_index[7:0];
       smp_q <= sample_index[15:8];
@@ -462,6 +465,69 @@ module tb_infrastructure;
              clear_rises[1], write_last[1], read_last[1]);
   endfunction
 
+  // Flush integrity monitor. When a flush ends, every word and symbol written before the write
+  // side's last pointer clear is stale: no FIFO read and no load into the port may return one.
+  realtime input_written [256];
+  realtime output_written [256];
+  realtime symbol_written [int];
+  realtime input_cleared_at = 0;
+  realtime output_cleared_at = 0;
+  realtime input_stale_before = -1;
+  realtime output_stale_before = -1;
+  logic input_request_before = 1'b0;
+  logic output_request_before = 1'b0;
+  int stale_reads_checked = 0;
+
+  always @(posedge dut.sclk_gated) begin
+    if (dut.u_input_fifo.write_do === 1'b1) begin
+      input_written[dut.u_input_fifo.write_binary[7:0]] = $realtime;
+    end
+    if (dut.u_input_fifo.write_clear === 1'b1) input_cleared_at = $realtime;
+  end
+
+  always @(posedge dut.cclk_gated) begin
+    if (dut.u_output_fifo.write_do === 1'b1) begin
+      output_written[dut.u_output_fifo.write_binary[7:0]] = $realtime;
+      symbol_written[int'(dut.output_write_data[19:0])] = $realtime;
+    end
+    if (dut.u_output_fifo.write_clear === 1'b1) output_cleared_at = $realtime;
+    if (dut.u_input_fifo.read_do === 1'b1) begin
+      stale_reads_checked++;
+      if (input_written[dut.u_input_fifo.read_binary[7:0]] <= input_stale_before) begin
+        fail($sformatf("input FIFO word written at %0t ps read after a flush that cleared at %0t ps",
+                       input_written[dut.u_input_fifo.read_binary[7:0]], input_stale_before));
+      end
+    end
+  end
+
+  always @(posedge dut.dclk_gated) begin
+    logic [19:0] symbol;
+    if (dut.u_output_fifo.read_do === 1'b1) begin
+      stale_reads_checked++;
+      if (output_written[dut.u_output_fifo.read_binary[7:0]] <= output_stale_before) begin
+        fail($sformatf("output FIFO word written at %0t ps read after a flush that cleared at %0t ps",
+                       output_written[dut.u_output_fifo.read_binary[7:0]], output_stale_before));
+      end
+    end
+    symbol = dut.u_output_stage.port_word[19:0];
+    if (dut.u_output_stage.port_load === 1'b1 && dut.dclk_rst_n === 1'b1
+        && symbol_written.exists(int'(symbol)) && symbol_written[int'(symbol)] <= output_stale_before) begin
+      fail($sformatf("symbol %05h written at %0t ps reached the port after a flush that cleared at %0t ps",
+                     symbol, symbol_written[int'(symbol)], output_stale_before));
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (input_request_before === 1'b1 && dut.input_block_request === 1'b0) begin
+      input_stale_before = input_cleared_at;
+    end
+    if (output_request_before === 1'b1 && dut.output_block_request === 1'b0) begin
+      output_stale_before = output_cleared_at;
+    end
+    input_request_before = dut.input_block_request;
+    output_request_before = dut.output_block_request;
+  end
+
   // Gated clock monitor: every gated phase must last at least 45% of the source period.
   realtime source_rise [4];
   realtime source_fall [4];
@@ -637,12 +703,17 @@ module tb_infrastructure;
       end else begin
         #($urandom_range(0, 7407) * 1ps);
       end
-      soft_reset_pulse(2, $urandom_range(0, 10));
+      // the first symbol can come before the reset's release write has completed
+      apb_write(SOFT_RESET, 32'h4);
+      wait_status(CLOCK_STATUS, 32'h40, 32'h40, 20);
+      expect_start = 1'b1;
+      repeat ($urandom_range(0, 10)) @(posedge pclk);
+      apb_write(SOFT_RESET, 0);
+      wait_status(CLOCK_STATUS, 32'h40, 0, 20);
       if (trial % 2 == 1) begin
         repeat ($urandom_range(5, 30)) @(posedge pclk);
         release_cclk_stop();
       end
-      expect_start = 1'b1;
       wait_status(CLOCK_STATUS, 32'h672, 0, 40);
       wait_symbols(80, 100000);
     end
@@ -869,6 +940,7 @@ module tb_infrastructure;
     int frames_before;
     int clears;
     bit cleared_at_once;
+    bit reached;
     for (int trial = 0; trial < 6; trial++) begin
       stop_bits = 32'(1 << stopped_domain[trial]);
       reset_bits = 32'(1 << reset_domain[trial]);
@@ -894,7 +966,22 @@ module tb_infrastructure;
       end
       repeat (20) @(posedge pclk);
 
-      // the soft reset of a running side
+      // The last flush must have ended with the stopped side's block acknowledge left at 1
+      // behind its closed gate, and still show pending.
+      case (trial)
+        3: reached = !dut.input_block_request && dut.u_input_fifo.read_block_acknowledge
+                     && dut.flush_pending[0];
+        4: reached = !dut.input_block_request && dut.u_input_fifo.write_block_acknowledge
+                     && dut.flush_pending[0];
+        5: reached = !dut.output_block_request && dut.u_output_fifo.write_block_acknowledge
+                     && dut.flush_pending[1];
+        default: reached = !dut.output_block_request && dut.u_output_fifo.read_block_acknowledge
+                           && dut.flush_pending[1];
+      endcase
+      reached = reached && dut.u_apb_registers.gate_closed[stopped_domain[trial]];
+      if (!reached) fail("the restart and stop did not leave a stale acknowledge");
+
+      // the soft reset of a running side, which must clear within 60 PCLK cycles
       clears = 0;
       fork
         begin
@@ -908,7 +995,7 @@ module tb_infrastructure;
               3: if (dut.u_input_fifo.write_clear) clears++;
               4: if (dut.input_read_clear) clears++;
               5: if (dut.output_read_clear) clears++;
-              default: if (dut.output_write_cleared) clears++;
+              default: if (dut.u_output_fifo.write_clear) clears++;
             endcase
           end
         end
@@ -976,6 +1063,7 @@ module tb_infrastructure;
     int domain;
     stopped = 0;
     checking = 1'b0;
+    sclk_standby = 1'b1;
     for (int event_index = 0; event_index < 120; event_index++) begin
       domain = $urandom_range(2);
       case ($urandom_range(3))
@@ -998,6 +1086,7 @@ module tb_infrastructure;
     wait_status(CLOCK_STATUS, '1, 0, 200);
     apb_read(CLOCK_STATUS, status);
     $display("FIGURE random stops: CLOCK_STATUS 0x%03h at the end", status);
+    sclk_standby = 1'b0;
     apb_write(STICKY, '1);
 
     // frame checks again from the first frame start after a DCLK soft reset
@@ -1044,6 +1133,7 @@ module tb_infrastructure;
         default: fail({"unknown case ", case_name});
       endcase
       $display("words written first after a flush %0d", written_after_flush);
+      $display("FIFO reads checked against flushes %0d", stale_reads_checked);
       if (written_after_flush == 0) fail("no flush was followed by a write");
       report_flushes();
       if (errors != 0) begin
