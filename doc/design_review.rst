@@ -21,7 +21,11 @@ pilot interpolation's anchor points, against the requirements and the plan, gave
 eighth independent review, of release 4.2's change to the carrier loop's proportional path and
 the lock state's SOF bound with its model check, against the requirements, the plan and the
 documents, gave N1 to N14. Its figures come from the reviewer's runs of the reference model and
-of RTL mutants in a copy of the project.
+of RTL mutants in a copy of the project. A ninth independent review, of release 4.3's flush
+generation (the flush controllers, the FIFO sides and the unit test's new cases, against the
+requirements, the plan and the documents), gave Q1 to Q7, from runs of the infrastructure unit
+test in a copy of the project at nine clock ratios, with crossing delays injected, new directed
+cases and three RTL mutants.
 Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the
 check that covers it. Bench runs are named by their plusargs.
 
@@ -932,4 +936,62 @@ check that covers it. Bench runs are named by their plusargs.
        runs) were repeated and hold.
      - none
      - Holds.
+     - none
+   * - Q1
+     - ``restop`` could pass without reaching the state it is for. At SCLK 24 ns, CCLK 7.4 ns,
+       DCLK 20 ns and PCLK 7 ns the DCLK gate never opened in the two PCLK cycles between the
+       writes, the first flush was still in its clear step, and the case counted a level that
+       flush had left set as the running side's clear.
+     - low
+     - Each trial now checks that the last flush has ended with the stopped side's block
+       acknowledge at 1 behind its closed gate, and counts the running side's clear pulses.
+       At the nominal clocks every trial reaches that state, on release 4.2's RTL too.
+     - ``restop``
+   * - Q2
+     - No check fails when the controller counts a block on the acknowledge level alone. A
+       stale block acknowledge matters only when a flush starts at the PCLK edge of the restart
+       write, and the side then sees the block long before the other side's cleared pointer.
+     - low
+     - Kept. The block generation guards that same-edge case, and no test reaches it. Listed.
+     - none
+   * - Q3
+     - ``restop_random`` stopped SCLK while samples flowed, which the front end's standby rule
+       forbids, and checked no data during its random phase.
+     - low
+     - The front end is held in standby while SCLK's stop bit or gate is set, and the flush
+       integrity monitor checks every FIFO read and port load in every run.
+     - ``restop_random``, integrity monitor (fails with a stopped side counted as cleared)
+   * - Q4
+     - ``held_word`` failed at other seeds and clock ratios, on release 4.2's RTL as well,
+       because it armed its frame start check after the first frame start had passed.
+       ``closing_window`` fails at PCLK 7 ns with SCLK 24 ns, where its overflow wait is
+       shorter than the time to fill the FIFO.
+     - low
+     - ``held_word`` arms the check while DCLK is held in reset. ``closing_window`` runs at
+       the nominal clocks only, and that ratio is listed as unrun.
+     - ``held_word`` (seeds 1 to 9)
+   * - Q5
+     - A new flush may now toggle the generation one PCLK cycle after the last clear request
+       fell, when the side that holds it back is stopped. If a restarting side saw the new
+       generation before the clear's fall it could clear early and then read in the block's
+       gap. Two synchronizers on one clock keep the order of inputs that change further apart
+       than the crossing bound, so this needs the PCLK period above 5 ns. Design review M4's
+       margin argument has the same basis.
+     - low
+     - None needed. At the specified 50 MHz the margin is 15 ns.
+     - none (reasoned; the unit test's 7 ns PCLK runs are outside the specification)
+   * - Q6
+     - The infrastructure document said that a generation register changes only while its
+       acknowledge is 1, and the crossing reason said the same of the controllers'
+       generation, which toggles as the block request rises from 0.
+     - low
+     - Both texts now say that a block generation changes at an edge where the block
+       acknowledge is or becomes 1, and that no mixed reading counts as a block of the current
+       flush.
+     - none
+   * - Q7
+     - The global route stage matched two messages that only the layout tool prints.
+     - low
+     - The match moved into the layout tool's hook file, and the stage falls back to refusing
+       any overflow without it.
      - none

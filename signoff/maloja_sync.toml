@@ -89,7 +89,7 @@ from = ["u_input_flush.block_request", "u_input_flush.clear_request",
         "u_output_fifo.write_clear_generation",
         "u_output_fifo.read_block_acknowledge", "u_output_fifo.read_block_generation",
         "u_output_fifo.read_clear_generation"]
-reason = "flush requests, generation and acknowledges, levels held until every side has answered or, for a generation, changed only while its acknowledge stays at 1"
+reason = "flush requests and acknowledges, levels held until every side has answered; the flush generation toggles only as the block request rises, and a side's generation only at an edge where its acknowledge is or becomes 1, so a single changing bit crosses at a time or the reading counts for no flush"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -99,9 +99,10 @@ drops its block acknowledge.
 The acknowledges carry a generation. The controller toggles ``generation`` as each flush raises
 its block request, and each side synchronizes it beside the requests. A side keeps its block
 acknowledge as a level and, in two further registers, the generation of its last block and of its
-last clear. Each generation register changes only at an edge where its acknowledge is 1, so the
-pair crosses into PCLK without a mixed reading. The controller counts a block only when the level
-is 1 and its generation matches, and a clear only when its generation matches. We need this for
+last clear. The block generation changes only at an edge where the block acknowledge is or
+becomes 1, so no reading of the pair in PCLK, mixed or not, counts as a block of the current
+flush before the side has made it. The controller counts a block only when the level is 1 and
+its generation matches, and a clear only when its generation matches. We need this for
 a side whose gate closes again within a few of its cycles after a restart, before its gated
 registers have seen the requests fall. Its acknowledges then stay at 1 for the whole stop, and
 without the generation they would count as the next flush's block and clear.
@@ -232,7 +233,9 @@ Unit test
 0 through as the symbol, so every symbol carries its sample index, and runs a main sequence,
 eight directed flush cases and a random one. A monitor at the output FIFO's write port checks in every run that the
 first word written after each flush is a frame start, and after an input flush one that does not
-continue the cut frame's samples. A run with a wrong expected stream must fail.
+continue the cut frame's samples. A run with a wrong expected stream must fail. An integrity monitor in every run takes, at the
+end of each flush, the write side's last pointer clear as a bound, and fails any FIFO read or
+port load of a word or symbol written before it.
 
 .. list-table::
    :header-rows: 1
@@ -270,10 +273,11 @@ continue the cut frame's samples. A run with a wrong expected stream must fail.
        access, with no idle cycle, then a soft reset of a running side. Six trials: DCLK stopped
        again with a CCLK soft reset (pin toggling, and source stopped after the second stop) and
        with a DCLK soft reset, CCLK with an SCLK soft reset, SCLK with a CCLK soft reset, and CCLK
-       with a DCLK soft reset. The running side clears within 60 PCLK cycles, and with DCLK or
-       the input flush holding, 1,400 samples pass with ``STICKY[0]`` at 0. Release 4.2 failed
-       every trial.
+       with a DCLK soft reset. Each trial first checks that the last flush ended with the
+       stopped side's block acknowledge at 1 behind its closed gate. The running side clears
+       within 60 PCLK cycles, and with DCLK or the input flush holding, 1,400 samples pass with
+       ``STICKY[0]`` at 0. Release 4.2 reached that state and failed in every trial.
    * - ``restop_random``
      - 120 random events: stops, restarts, back-to-back restart and stop, and soft resets of
-       random domains, with samples flowing. Every flush ends once all domains run, and frames
-       are checked after a final DCLK soft reset.
+       random domains, with samples flowing except while SCLK is stopped. Every flush ends once
+       all domains run, and frames are checked after a final DCLK soft reset.
