@@ -724,8 +724,9 @@ check that covers it. Bench runs are named by their plusargs.
        its clear step as before.
      - none
      - Holds (derived from the RTL and the crossing bound).
-     - infrastructure unit test ``closed_decoder`` and ``stop_and_reset``. No test stops both
-       sides of one FIFO during a flush or sets a stop again within the status lag.
+     - infrastructure unit test ``closed_decoder`` and ``stop_and_reset``; ``restop`` sets a
+       stop again in the access after a restart, and ``restop_random`` stops domains at random,
+       both sides of one FIFO among them, with no check that a flush was running then.
    * - M5
      - A side that is stopped again within a few of its cycles after a flush ends keeps its block
        and clear acknowledges at 1 on its gated clock. The flush controller starts no new flush
