@@ -25,7 +25,11 @@ of RTL mutants in a copy of the project. A ninth independent review, of release 
 generation (the flush controllers, the FIFO sides and the unit test's new cases, against the
 requirements, the plan and the documents), gave Q1 to Q7, from runs of the infrastructure unit
 test in a copy of the project at nine clock ratios, with crossing delays injected, new directed
-cases and three RTL mutants.
+cases and three RTL mutants. A tenth independent review, of a pilot phase estimator that
+unwrapped each phase difference around an advance predicted from a running mean of its earlier
+steps (model, RTL and unit test, against the requirements, the plan, the papers and the
+documents), gave U1 to U7. Its findings U1 and U2 stopped the change, which is not in any
+release, and its figures come from the reviewer's model runs in a copy of the project.
 Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the
 check that covers it. Bench runs are named by their plusargs.
 
@@ -863,8 +867,11 @@ check that covers it. Bench runs are named by their plusargs.
      - QPSK with pilots is served from 4 dB only. At 3 dB 3 runs of 16 on seeds 100 to 115 and 1
        of 16 on seeds 300 to 315 turned by up to 178 degrees.
      - medium
-     - Open, listed in the pending list and the interface.
-     - ``scripts/operating_range.py``
+     - Open, listed in the pending list and the interface, which gives the two causes traced
+       since: an advance of over half a cycle between pilot fields that the estimator takes the
+       short way round, and slips of the symbol timing loop at the reset TIMING_GAIN. A mend of
+       the first was stopped by U1 and U2, and the second has none yet.
+     - ``scripts/operating_range.py``, ``scripts/sof_bound.py``
    * - N5
      - Without pilots, 8PSK at 9 dB and 16APSK at 12 dB each had one bad run of 16 on seeds 300
        to 315 (turns of 49 and 32 degrees), though none on the script's own seeds.
@@ -995,4 +1002,57 @@ check that covers it. Bench runs are named by their plusargs.
      - low
      - The match moved into the layout tool's hook file, and the stage falls back to refusing
        any overflow without it.
+     - none
+   * - U1
+     - With the predicted advance, pull-in with pilots from an offset above about 3e-4 cycle a
+       symbol never came right. At lock the mean is 0 while the loop leaves more than half a
+       cycle between fields (1.476 cycles at 1e-3), so the mean learns the aliased step, and
+       with the prediction held at half a cycle the alias stays inside the unwrap window as the
+       loop pulls in (``scripts/carrier_acquisition.py --pilots on``, QPSK 1/2 at 20 dB, seed
+       60: never right at 4e-4, 5e-4 and 1e-3, where the release's estimator needs 5 and 14
+       estimates at 5e-4 and 1e-3). A prediction held to 3/8 cycle came right only after 22
+       and 30 estimates.
+     - high
+     - The change was not taken. A predicted unwrap would need a breaker from an unambiguous
+       measure, such as the fine estimate, which is a change of the plan.
+     - none in the release; ``scripts/carrier_acquisition.py`` is run by hand, not by the
+       model test
+   * - U2
+     - With the predicted advance, a dummy PLFRAME left the mean aliased for good. The bridged
+       frames' false pilot fields entered the mean, which wandered to an advance of -0.13
+       cycle, and after the relock a true advance of +0.385 to +0.445 cycle was taken as
+       -0.615 (``scripts/dummy_frame_effect.py``, 8PSK normal frames with pilots, verify count
+       0, dummy before frame 6, seed 51: 12 wrong frames to the end of the run, against 3).
+     - high
+     - The change was not taken.
+     - ``scripts/dummy_frame_effect.py``, run by hand
+   * - U3
+     - The documents written for the change said what its model did not do (carrier
+       acquisition, the dummy PLFRAME's three wrong frames, retune after a CCLK soft reset).
+     - medium
+     - None needed, since the change and its documents were not taken.
+     - none
+   * - U4
+     - With the predicted advance at verify count 0, false SOF hits in search pulled the mean
+       towards zero (10 hits 500 symbols apart took it from 0.227 to 0.100 cycle a span).
+     - low
+     - None needed, since the change was not taken.
+     - none
+   * - U5
+     - The change's unit test did not reach two of its new branches (a late segment under the
+       count limit, the negative bound of the prediction).
+     - low
+     - None needed, since the change was not taken.
+     - none
+   * - U6
+     - The change's RTL matched its model bit for bit, and its widths, overflow and reset were
+       sound.
+     - none
+     - Holds for the change, which was not taken.
+     - none
+   * - U7
+     - At verify count 1 or more the mean held through lock loss, search and relock; frames
+       without pilots, mixed frame lengths and bridged misses kept out of it (reasoned).
+     - none
+     - Holds for the change, which was not taken.
      - none

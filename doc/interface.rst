@@ -488,14 +488,87 @@ bad frame on either set, and QPSK at 3 dB had one bad run on the second seeds (a
 degrees).
 
 At the points below, the worst blocks were turned by 178 degrees in QPSK with pilots, 179
-without, 153 in 8PSK with pilots, 63 without and 33 in 16APSK without pilots. The causes of
-these turns were not analysed. Below about 2 dB QPSK frames are rarely presented at all, since
-the frame synchronizer seldom locks there. At -2.35 dB no frame was presented in 16 runs of 24
-frames with or without pilots, and at 0 dB 14 and 13 frames of the 384 sent. QPSK's lowest
-DVB-S2 points are therefore not served, with or without pilots, and no CARRIER_GAIN can change
-that, since the frame synchronizer works ahead of the carrier loop. 16APSK with pilots had no
-bad frame at any point tried from 7 dB up. Note that below about 8 dB the error rate limit for
-16APSK comes close to 1 (0.97 at 7 dB), so there only the block turn test judges the frames.
+without, 153 in 8PSK with pilots, 63 without and 33 in 16APSK without pilots. In QPSK with pilots
+at 2 and 3 dB we traced the turns in the reference model to two causes. In some runs the carrier
+loop's frequency word wandered and its fine estimates were noisy, so the advance between the
+middles of neighbouring pilot fields grew past half a cycle (0.515 to 0.521 cycle in seed 103 at
+2 dB, 0.505 and 0.508 in seed 306 at 3 dB). The pilot phase estimator takes each difference the
+short way round, so those segments turned by a cycle. In the other runs the symbol timing loop
+slipped by one to four symbols at the reset TIMING_GAIN (seed 100 at 3 dB), after which the
+frame's descrambling was wrong, its SOF was missed and lock was lost.
+
+An unwrap around the advance that a running mean of the earlier steps predicts removed the first
+kind. With it 7 and 6 runs of 16 kept bad frames at 2 dB on the two seed sets, against 9 and 8,
+and 3 and none at 3 dB, against 3 and 1. It was not taken, because it learned a whole-cycle alias
+during the pull-in from offsets above about 3e-4 cycle a symbol and after a dummy PLFRAME, and
+kept it for good (design review U1 and U2). The timing slips are open. With that unwrap and
+TIMING_GAIN at 0x0E06 together no run slipped from 1 to 3 dB on either seed set, but 8PSK with
+pilots at 5.5 dB then had a bad run of 16 on the first seeds (a turn of 37 degrees) after a
+missed SOF whose bridged stretch the tracker turned. The turns in the other configurations were
+not analysed.
+
+Below about 2 dB QPSK frames are rarely presented at all, since the frame synchronizer seldom
+locks there. At -2.35 dB no frame was presented in 16 runs of 24 frames with or without pilots,
+and at 0 dB 14 and 13 frames of the 384 sent. The SOF correlator's 25 products are too few there.
+At the reset threshold a header passes both the SOF test and the header check in 67% of frames
+at 2 dB, 39% at 0 dB and 12% at -2.35 dB, and lock needs three such frames in a row at the reset
+verify count, while data windows reach the threshold in 0.2%, 0.4% and 1.2% of slots and hold the
+search in header checks. A lower threshold locks sooner and lets data through more often, as the
+table below shows. The frames per lock are one over the cube of the share of headers that pass,
+without the slots that the search spends on data, and the false-lock rate is the cube of the
+share of data windows that pass both tests (``python3 scripts/sof_bound.py``, 900,000 data
+windows and 4,000 headers a point, reset TIMING_GAIN).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Es/N0
+     - SOF_THRESHOLD
+     - headers that pass
+     - frames per lock, about
+     - false locks per search slot
+   * - 2 dB
+     - 320
+     - 67%
+     - 3
+     - 1e-17
+   * - 0 dB
+     - 320
+     - 39%
+     - 17
+     - 2e-14
+   * - 0 dB
+     - 240
+     - 71%
+     - 3
+     - 8e-9
+   * - -2.35 dB
+     - 320
+     - 12%
+     - 570
+     - 2e-12
+   * - -2.35 dB
+     - 280
+     - 22%
+     - 95
+     - 1e-9
+   * - -2.35 dB
+     - 240
+     - 36%
+     - 21
+     - 3e-7
+
+At -2.35 dB a threshold that locks within about 20 frames therefore lets a false lock through
+every few million search slots, and one that keeps false locks near 1e-9 a slot needs about a
+hundred frames. A detector that judged the SOF and the header's pair sum as one sum would pass
+21% of headers at -2.35 dB where data reach its threshold in 1e-4 of windows, against 3.1% for
+the SOF test alone, but that is a change of the frame synchronizer's design that this release
+does not make. QPSK's lowest DVB-S2 points are therefore not served, with or without pilots, and
+no CARRIER_GAIN can change that, since the frame synchronizer works ahead of the carrier loop.
+
+16APSK with pilots had no bad frame at any point tried from 7 dB up. Note that below about 8 dB
+the error rate limit for 16APSK comes close to 1 (0.97 at 7 dB), so there only the block turn
+test judges the frames.
 
 Normal frames behave alike: QPSK with pilots at 4 dB and without pilots at 3 dB had no bad frame
 in 8 runs of 8 normal frames, which presented 19 and 30 frames, and with pilots at 3 dB one run
