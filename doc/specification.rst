@@ -953,6 +953,13 @@ path takes a further sixteenth, and in lock an SOF counts from three quarters of
 The model test's ``operating_points`` check fails without either half, and the bench case
 ``faded_sofs`` without the second. Release 4.2 is built again by the whole flow in the same way.
 
+Release 4.3 changes the RTL for design review M5, a flush held back by the acknowledges that a
+side left at 1 when it stopped again right after a restart: each flush carries a generation, and
+a new one starts without waiting for a stopped side. The infrastructure unit test's ``restop``
+case fails on release 4.2's RTL in all six of its trials. Release 4.3 is built again by the
+whole flow in the same way. Its global route stage accepts up to four tracks of overflow where
+the router reports real tracks left, and its detailed route stage fails on any violation.
+
 The first ECO fixed the hold of ``scan_en`` at the block's port. Sign-off holds ``scan_en``
 constant in both modes, so no layout stage timed or repaired its change. The port timing tables
 of the integration notes count a port from a chip register balanced to the block's earliest
