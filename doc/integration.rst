@@ -227,7 +227,7 @@ the next symbol is one that the port presents, DCLK runs, ``sym_ready`` is 1 and
 waiting. It counts from the ``pclk`` edge that completes the write of 0 to ``CLOCK_STOP[1]``.
 
 The recovery and removal slack of each reset tree, from the sign-off timer's per-endpoint
-slacks of run 44, is below.
+slacks of run 49, is below.
 
 .. reset slack table
 
@@ -244,35 +244,35 @@ slacks of run 44, is below.
      - shift recovery, slow (ns)
      - shift removal, fast (ns)
    * - CCLK synchronizer to the CCLK tree
-     - 5,002
-     - 1.395
-     - 0.244
-     - 24.101
-     - 0.334
+     - 5,008
+     - 1.607
+     - 0.223
+     - 23.533
+     - 0.432
    * - SCLK synchronizer to the SCLK tree
-     - 125
-     - 6.021
-     - 0.296
-     - 25.443
-     - 0.294
+     - 128
+     - 6.883
+     - 0.384
+     - 27.042
+     - 0.222
    * - DCLK synchronizer to the DCLK tree
-     - 121
-     - 4.020
-     - 0.337
-     - 24.470
-     - 0.472
+     - 124
+     - 3.737
+     - 0.366
+     - 24.302
+     - 0.475
    * - PCLK synchronizer to the PCLK tree
-     - 310
-     - 16.729
-     - 0.371
-     - 26.335
-     - 0.180
+     - 320
+     - 16.098
+     - 0.340
+     - 25.535
+     - 0.216
    * - ``rst_n`` into the four synchronizers
      - 8
-     - 3.843
+     - 3.711
      - not timed
-     - 27.430
-     - 0.188
+     - 27.351
+     - 0.205
 
 .. end of reset slack table
 
@@ -350,7 +350,7 @@ leave 2.8 ns at the slow corner (run 44).
 
 The reset slack table is rewritten from a sign-off run's output folder (or from ``signoff run
 signoff/maloja_sync.toml --only slack --out DIR``) by ``python3 scripts/reset_slack.py DIR
---update doc/integration.rst``, and this one was written from ``build/signoff/full``, run 44.
+--update doc/integration.rst``, and this one was written from ``build/signoff/full``, run 49.
 The other figures come from ``make clock-stop-gates CLOCK_STOP_NETLIST=build/flow/final.v``,
 ``make reset-sim RESET_NETLIST=build/flow/final.v``, ``make timed-sim`` and the port timing
 tables below. ``make signoff`` runs all but the timed simulation on the routed netlist and
