@@ -387,7 +387,7 @@ The block has eight scan chains, each within one clock domain, shifted at 40 ns.
 Port timing
 -----------
 
-The tables below are read from the hand-off timing models of run 44's build, at a 0.1 ns edge on
+The tables below are read from the hand-off timing models of run 49's build, at a 0.1 ns edge on
 the data and clock pins and the 20 fF load of the constraints. Setup, hold and clock-to-output
 count from the block's clock pin and include its clock insertion, which the third table gives.
 The last column is what the chip has left of each budget when its own clock tree is balanced to
@@ -400,22 +400,22 @@ PCLK domain's reset synchronizer, so it has a clock-to-output arc from ``pclk`` 
 rows of ``apb_prdata``. The shift-mode models leave ``scan_en`` and ``scan_mode`` free (see
 `Hand-off views`_), so the arcs of the other ports there are the worse of the shift and the
 capture cycle at the tester clock. ``scan_mode`` changes only between tests, so its hold matters
-only at that change. The sample port leaves the chip 3.905 ns of its setup budget at the slow
-corner (3.837 ns in release 4.1).
+only at that change. The sample port leaves the chip 4.006 ns of its setup budget at the slow
+corner (3.905 ns in release 4.2).
 
 Sign-off holds ``scan_en`` constant in both modes, so only the shift-mode models time its
 change. In release 1.0 the fast model asked for 0.743 ns of hold on ``scan_en``, and the row
 missed by 0.112 ns, because the port net drove two scan flops and two small buffers a few
 microns from the pin. Release 1.1 put one delay cell between the pin and every branch by an
 ECO, and from release 2.0 the clock tree stage of the flow inserts it (see the specification,
-section Changes after release). In release 4.2 the fast model asks for 0.397 ns, and the row
-has 0.276 ns to spare against the 0.1 ns that the specification asks for (0.247 ns in release
-4.1). ``scan_mode`` has the same cause and gets the same cell, since its row missed by 0.018 ns
+section Changes after release). In release 4.3 the fast model asks for 0.485 ns, and the row
+has 0.350 ns to spare against the 0.1 ns that the specification asks for (0.276 ns in release
+4.2). ``scan_mode`` has the same cause and gets the same cell, since its row missed by 0.018 ns
 on the first layout of release 2.0. That cell's 15 loads would be over the kit's fanout limit of
 8, and neither mode times the net, so the clock tree stage drives them through two buffered
 clusters of 8 and 7 loads and fails on any test port net behind a delay cell with more than 8
-(design review, finding S5). The fast model now asks for 0.234 ns of hold on ``scan_mode``,
-and the row has 0.541 ns to spare (0.466 ns in release 4.1). Every row of the
+(design review, finding S5). The fast model now asks for 0.101 ns of hold on ``scan_mode``,
+and the row has 0.605 ns to spare (0.541 ns in release 4.2). Every row of the
 tables passes, and ``make port-timing`` fails on any row that misses its budget.
 
 .. port timing tables
@@ -437,83 +437,83 @@ tables passes, and ``make port-timing`` fails on any row that misses its budget.
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - setup
-     - -0.783
-     - -0.490
-     - -0.341
+     - -0.800
+     - -0.500
+     - -0.350
      - input 4.4 of 10
-     - 3.905 (slow)
+     - 4.006 (slow)
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - hold
-     - 1.323
-     - 0.830
-     - 0.567
+     - 1.291
+     - 0.802
+     - 0.548
      - input min 0
-     - 0.208 (fast)
+     - 0.186 (fast)
    * - ``sym_ready``
      - ``dclk``
      - setup
-     - 0.263
-     - 0.138
-     - 0.060
+     - -0.057
+     - -0.061
+     - -0.061
      - input 3.6 of 8
-     - 1.743 (slow)
+     - 2.038 (slow)
    * - ``sym_ready``
      - ``dclk``
      - hold
-     - 1.249
-     - 0.795
-     - 0.546
+     - 1.185
+     - 0.752
+     - 0.525
      - input min 0
-     - 0.209 (fast)
+     - 0.252 (fast)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output
-     - 3.245
-     - 2.039
-     - 1.360
+     - 3.259
+     - 2.049
+     - 1.370
      - output 3.6 of 8
-     - 2.819 (slow)
+     - 2.858 (slow)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output, min
-     - 2.876
-     - 1.797
-     - 1.191
+     - 2.866
+     - 1.794
+     - 1.194
      - output min 0
-     - 0.230 (fast)
+     - 0.214 (fast)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - setup
-     - 2.007
-     - 1.133
-     - 0.661
+     - 1.731
+     - 0.956
+     - 0.528
      - input 10 of 20
-     - 5.244 (slow)
+     - 5.532 (slow)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - hold
-     - 1.296
-     - 0.826
-     - 0.580
+     - 1.226
+     - 0.788
+     - 0.558
      - input min 0
-     - 0.250 (fast)
+     - 0.278 (fast)
    * - ``apb_prdata``, ``apb_pready``
      - ``pclk``
      - clock to output
-     - 3.270
-     - 2.052
-     - 1.381
+     - 4.571
+     - 2.843
+     - 1.867
      - output 10 of 20
-     - 8.188 (slow)
+     - 6.883 (slow)
    * - ``apb_prdata``, ``apb_pready``
      - ``pclk``
      - clock to output, min
-     - 2.881
-     - 1.806
-     - 1.211
+     - 2.859
+     - 1.795
+     - 1.209
      - output min 0
-     - 0.232 (fast)
+     - 0.236 (fast)
 
 .. list-table:: Shift mode
    :header-rows: 1
@@ -529,83 +529,83 @@ tables passes, and ``make port-timing`` fails on any row that misses its budget.
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - -0.405
-     - -0.321
-     - -0.268
+     - -0.302
+     - -0.277
+     - -0.246
      - input 10 of 40
-     - 27.122 (slow)
+     - 27.054 (slow)
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.244
-     - 0.788
-     - 0.543
+     - 1.227
+     - 0.780
+     - 0.547
      - input min 0
-     - 0.164 (fast)
+     - 0.175 (fast)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 6.584
-     - 4.031
-     - 2.541
+     - 6.102
+     - 3.685
+     - 2.287
      - input 10 of 40
-     - 20.133 (slow)
+     - 20.650 (slow)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 0.808
-     - 0.565
-     - 0.397
+     - 1.091
+     - 0.702
+     - 0.485
      - input min 0
-     - 0.276 (fast)
+     - 0.350 (fast)
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 4.220
-     - 2.540
-     - 1.608
+     - 4.146
+     - 2.482
+     - 1.538
      - input 10 of 40
-     - 22.497 (slow)
+     - 22.606 (slow)
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 0.400
-     - 0.291
-     - 0.234
+     - 0.056
+     - 0.080
+     - 0.101
      - input min 0
-     - 0.541 (fast)
+     - 0.605 (fast)
    * - ``rst_n``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 3.255
-     - 1.966
-     - 1.252
+     - 3.401
+     - 2.046
+     - 1.275
      - input 10 of 40
-     - 23.462 (slow)
+     - 23.351 (slow)
    * - ``rst_n``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.327
-     - 0.842
-     - 0.582
+     - 1.278
+     - 0.817
+     - 0.564
      - input min 0
-     - 0.204 (fast)
+     - 0.192 (fast)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output
-     - 4.076
-     - 2.494
-     - 1.603
+     - 3.806
+     - 2.339
+     - 1.515
      - output 10 of 40
-     - 26.628 (slow)
+     - 26.951 (slow)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output, min
-     - 2.700
-     - 1.684
-     - 1.102
+     - 2.588
+     - 1.657
+     - 1.111
      - output min 0
-     - 0.150 (fast)
+     - 0.159 (fast)
 
 .. list-table:: Clock insertion, earliest to latest register
    :header-rows: 1
@@ -615,21 +615,21 @@ tables passes, and ``make port-timing`` fails on any row that misses its budget.
      - typ (ns)
      - fast (ns)
    * - ``cclk``
-     - 1.730 to 2.083
-     - 1.106 to 1.340
-     - 0.724 to 0.902
+     - 1.737 to 2.048
+     - 1.116 to 1.331
+     - 0.753 to 0.902
    * - ``sclk``
-     - 1.947 to 2.145
-     - 1.222 to 1.355
-     - 0.825 to 0.923
+     - 1.842 to 2.060
+     - 1.159 to 1.303
+     - 0.785 to 0.885
    * - ``dclk``
-     - 1.904 to 2.154
-     - 1.197 to 1.362
-     - 0.805 to 0.911
+     - 1.957 to 2.179
+     - 1.233 to 1.377
+     - 0.827 to 0.930
    * - ``pclk``
-     - 2.058 to 2.149
-     - 1.295 to 1.363
-     - 0.880 to 0.929
+     - 2.054 to 2.137
+     - 1.299 to 1.355
+     - 0.886 to 0.923
 
 .. end of port timing tables
 
