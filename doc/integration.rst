@@ -1,11 +1,15 @@
 Integration notes
 =================
 
-Maloja-SYNC goes into the chip as one hard block, ``maloja_sync``. This is release 4.2,
-release 4.1 with the carrier loop's proportional path and the lock state's SOF test changed for
-low Es/N0 (the release notes list the changes), synthesized, placed and routed again from the
-RTL on the same die of 1,657.44 by 1,054.62 um (1,747,970 um2) with the same pins. Release 4.1
-mended release 4.0's port defects and its pilot phase interpolation. Release 4.0, the compact
+Maloja-SYNC goes into the chip as one hard block, ``maloja_sync``. This is release 4.3,
+release 4.2 with a generation bit in the FIFO flush controllers, so that a side which stops
+again before it has seen a flush end never lends its old acknowledges to the next flush (the
+interface specification, section Flushes). The RTL changed only in the flush controllers and
+in the FIFO sides that answer them. The block was synthesized, placed and routed again from the
+RTL by the whole flow on release 4.2's die of 1,657.44 by 1,054.62 um (1,747,970 um2), with its
+pins and spare cells. Release 4.2 changed the carrier loop's proportional path and the lock
+state's SOF test for low Es/N0, and release 4.1 mended release 4.0's port defects and its pilot
+phase interpolation. Release 4.0, the compact
 derivative, brought release 3.1's function, ports, memories and clocks at the 150 MHz grade
 onto this outline, which was derived from the frozen netlist, with a new macro arrangement and
 a spare cell set. The sample pins are on the west edge, the symbol pins on the east edge, and
@@ -14,12 +18,12 @@ registers is specified in the interface specification. What the chip must give t
 how it stops and restarts the clocks are summarized, with their figures, in the note "Reset and
 clock stop at the chip level".
 
-The die and every pin position of run 44's routed DEF are those of release 4.0, so release 4.2
-takes release 4.1's place in the chip, with new timing models. Each pin keeps its edge, its
+The die and every pin position of run 49's routed DEF are those of release 4.0, so release 4.3
+takes release 4.2's place in the chip, with new timing models. Each pin keeps its edge, its
 order and its spacing from release 3.1, but the groups have moved with the macros, so none of
-releases 4.0 to 4.2 is a drop-in replacement for release 3.1 or an earlier one. The chip takes
+releases 4.0 to 4.3 is a drop-in replacement for release 3.1 or an earlier one. The chip takes
 the outline and pin positions from the LEF. The spans below are read from the routed DEF, and
-the exact positions, which every pin of run 44's DEF matches, are in ``flow/pin_positions.tcl``.
+the exact positions, which every pin of run 49's DEF matches, are in ``flow/pin_positions.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -41,24 +45,27 @@ the exact positions, which every pin of run 44's DEF matches, are in ``flow/pin_
      - Metal2
      - x = 40.8 to 61.0 um and 238.1 to 337.0 um
 
-The registers and their reset values are those of release 4.1. CARRIER_GAIN's proportional
-shift now gives a gain of 2 to the minus (shift + 4), so a value written for release 4.1 makes
-the proportional path a sixteenth as strong on release 4.2. Only its reset value is supported,
-and software that leaves it there needs no change. SOF_THRESHOLD's reset value is for the
-nominal sample radius and scales with the square of the radius. The interface specification
-gives both registers and the operating range at the reset values (sections Registers, Samples
-and Operating range).
+The registers and their reset values are those of release 4.2, which kept release 4.1's.
+Since release 4.2 CARRIER_GAIN's proportional shift gives a gain of 2 to the minus (shift + 4),
+so a value written for release 4.1 makes the proportional path a sixteenth as strong. Only its
+reset value is supported, and software that leaves it there needs no change. SOF_THRESHOLD's
+reset value is for the nominal sample radius and scales with the square of the radius. The
+interface specification gives both registers and the operating range at the reset values
+(sections Registers, Samples and Operating range).
 
-Unless a section names another build, the figures below are those of release 4.2's routed build
-of run 44, the sign-off run with ``--record`` in the working tree of commit eb3be89, together
-with the project's own checks, the hand-off views and the timed simulation on the same build.
-Release 4.1's and 4.0's figures are in the release notes, sections Release 4.1 and Release
-4.0. Sign-off reads the flow platform's Liberty views and extracts its own parasitics, while the
-flow's reports, the hand-off models, the clock tree report and the timed simulation read the
-kit's newer views (see the specification, section 150 MHz speed grade). Sign-off's worst setup
-slack of run 44 is +0.648 ns at the slow corner, where the flow's own routed report gives +0.356
-ns, and its worst hold slack is +0.107 ns at the fast corner against the flow's +0.105 ns in the
-functional mode (+0.104 ns in shift mode).
+Unless a section names another build, the figures below are those of release 4.3's routed build
+of run 49, the sign-off run with ``--record`` in the working tree of commit 004bab9, together
+with the hand-off views, the port timing tables, the SRAM power count and the timed simulation
+on the same build. The project's own checks on the routed netlist (scan shift, reset, clock-stop
+gate phases and the clock tree report with the extracted parasitics) are those of run 51,
+``make signoff`` in a fresh clone of commit 68e5459, which built the same layout. Release 4.2's
+and earlier figures are in the release notes, sections Release 4.2 to Release 4.0. Sign-off
+reads the flow platform's Liberty views and extracts its own parasitics, while the flow's
+reports, the hand-off models, the clock tree report and the timed simulation read the kit's
+newer views (see the specification, section 150 MHz speed grade). Sign-off's worst setup slack
+of run 49 is +0.550 ns at the slow corner, where the flow's own routed report gives +0.359 ns,
+and its worst hold slack is +0.111 ns at the fast corner against the flow's +0.103 ns in the
+functional mode (+0.103 ns in shift mode).
 
 Clocks
 ------
@@ -164,10 +171,10 @@ eight between 1.734 and 1.829 ns at the slow corner, against 2.012 ns for its la
 SCLK and DCLK reach their FIFO's pin at 1.924 and 1.873 ns. Every domain is within the
 specification's 2.7 ns of insertion and 0.6 ns of skew. The frequency estimator's lags sit
 behind a gate of their own below the core gate, and the tree builder balances that branch with
-the others. The core tree has 10 to 13 levels (release 4.1: 10 to 14, release 4.0: 12 to 15,
-release 3.1: 10 to 13), and the header check's flip-flops are part of it from synthesis on
-rather than hung on by an ECO. The clock tree stage then puts a chain of buffers after each of
-the other three clock pins to bring its mean arrival to the core tree's:
+the others. The core tree has 9 to 13 levels (release 4.2: 10 to 13, release 4.1: 10 to 14,
+release 4.0: 12 to 15, release 3.1: 10 to 13), and the header check's flip-flops are part of it
+from synthesis on rather than hung on by an ECO. The clock tree stage then puts a chain of
+buffers after each of the other three clock pins to bring its mean arrival to the core tree's:
 
 .. list-table::
    :header-rows: 1
@@ -177,22 +184,22 @@ the other three clock pins to bring its mean arrival to the core tree's:
      - mean arrival without the chain
      - mean arrival with the chain
    * - SCLK
-     - 10
-     - 1.150 ns
-     - 2.195 ns
+     - 9
+     - 1.167 ns
+     - 2.111 ns
    * - DCLK
-     - 5
-     - 1.609 ns
-     - 2.151 ns
+     - 7
+     - 1.464 ns
+     - 2.195 ns
    * - PCLK
      - 14
-     - 0.709 ns
-     - 2.179 ns
+     - 0.725 ns
+     - 2.202 ns
 
-These are the clock tree stage's own figures of run 44 (``build/flow/07_cts.log``), with the
-wires estimated from the placement, against 2.137 ns for the core tree. Sign-off finds every
-port register within 0.069 ns of its domain's mean arrival in the functional mode (run 44, a
-CCLK port register at the slow corner, against 0.050 ns in release 4.1).
+These are the clock tree stage's own figures of run 49 (``build/flow/07_cts.log``), with the
+wires estimated from the placement, against 2.150 ns for the core tree. Sign-off finds every
+port register within 0.036 ns of its domain's mean arrival in the functional mode (run 49, a
+DCLK port register at the slow corner, against 0.069 ns in release 4.2).
 
 Reset and clock stop
 --------------------
@@ -218,10 +225,13 @@ An SCLK or CCLK soft reset sends the frame synchronizer back to search, and outp
 ``sym_sof`` after relock. A DCLK soft reset drops ``sym_valid`` and resumes at the next frame
 start. The flush of a FIFO stays pending, with its CLOCK_STATUS bit at 1 (bit 9 for the input
 FIFO, bit 10 for the output FIFO), while either side of the FIFO is stopped, and that side
-clears its pointer before its first transfer after the restart. A DCLK stop waits until an
-offered symbol has been taken, with ``CLOCK_STATUS[8]`` at 1 meanwhile, and a restart written
-meanwhile withdraws the stop. Requests to a stopped domain wait in its synchronizers and show
-in CONFIG_BUSY and ``CLOCK_STATUS``.
+clears its pointer before its first transfer after the restart. Since release 4.3 an overflow or
+soft reset that comes while a flush is still closing starts a new flush once every running side
+has seen the last one end, and a side that stopped before it saw that end does not hold it back
+(interface specification, section Flushes). A DCLK stop waits until an offered symbol has been
+taken, with ``CLOCK_STATUS[8]`` at 1 meanwhile, and a restart written meanwhile withdraws the
+stop. Requests to a stopped domain wait in its synchronizers and show in CONFIG_BUSY and
+``CLOCK_STATUS``.
 
 The 32-cycle restart bound holds while the frame synchronizer is locked, no discard is pending,
 the next symbol is one that the port presents, DCLK runs, ``sym_ready`` is 1 and samples are
@@ -655,17 +665,20 @@ the chip's grid from its pads to the block's TopMetal1 straps. Up to release 4.1
 twice the block's worst figure below (release 4.0's layout at the 500 um estimate, 0.099%), to
 leave room for a busier workload.
 
-Release 4.2's layout has little of that room left. The ir check of run 44, at the 250 um pitch,
-finds 0.179% on VSS (2.15 mV), 0.021% under the share. The drop follows the power check's
-figure, which reads the SRAMs low (see Power below). Scaled to the corrected 39.97 mW, the worst
-figure would be about 0.21%, just over the share (scaled, not measured). The 500 um
-configuration was not run on release 4.2's layout. On the earlier layouts in the table it gave
-23% to 37% more drop than the 250 um analysis of the same layout, which on release 4.2 would
-also exceed the share (estimate, not measured). The design review (finding S6) expected the
-smaller die to come close to the share. Releases 4.0 and 4.1 stayed well below it, and release
-4.2 comes close at the 250 um pitch already. Until the 500 um estimate is run on release 4.2's
-layout, the 0.2% share is shown only for chip TopMetal2 straps that cross the block at a pitch
-of 250 um or less, and only by the power check's figure.
+Release 4.2's layout came close to the share, with 0.179% on VSS in the ir check of run 44 at
+the 250 um pitch. Release 4.3's layout, placed and routed again on the same outline, leaves more
+room. The ir check of run 49, at the 250 um pitch, finds 0.120% on VSS (1.44 mV), 0.080% under
+the share. The drop follows the power check's figure, which reads the SRAMs low (see Power
+below). Scaled to the corrected 40.52 mW, the worst figure would be about 0.14% (scaled, not
+measured). The 500 um configuration was not run on release 4.2's or 4.3's layout. On the
+earlier layouts in the table it gave 23% to 37% more drop than the 250 um analysis of the same
+layout, which with the corrected power would put release 4.3 at about 0.17% to 0.19%, inside
+the share with little to spare (estimate, not measured). The design review (finding S6)
+expected the smaller die to come close to the share. Releases 4.0 and 4.1 stayed well below it,
+release 4.2 came close at the 250 um pitch already, and release 4.3 lies between them. The worst
+drop thus moved by a third between two layouts of the same outline. Until the 500 um estimate
+is run on release 4.3's layout, the 0.2% share is shown only for chip TopMetal2 straps that
+cross the block at a pitch of 250 um or less, and only by the power check's figure.
 
 The chip's grid is not known yet, so the analysis feeds each net where assumed chip TopMetal2
 straps cross the block's TopMetal1 straps. The sign-off configuration assumes a 250 um pitch (88
@@ -674,9 +687,9 @@ VDD and 84 VSS points, in four rows). A second configuration,
 points, in two rows at y = 260.7 and 760.7 um), which we take as an estimate of a sparser chip
 grid. Every run uses the sustained workload at the typical corner. Release 4.0's two rows below
 are the ir check of run 37 and the 500 um configuration on the same build, which read the same
-power table. The last two rows are the ir checks of run 40 (release 4.1) and run 44 (release
-4.2). The 500 um configuration was run on neither layout, so its latest estimate is release
-4.0's.
+power table. The last three rows are the ir checks of run 40 (release 4.1), run 44 (release
+4.2) and run 49 (release 4.3). The 500 um configuration was run on none of these layouts, so
+its latest estimate is release 4.0's.
 
 .. list-table::
    :header-rows: 1
@@ -756,6 +769,11 @@ power table. The last two rows are the ir checks of run 40 (release 4.1) and run
      - 34.5 mW
      - 0.118% (1.41 mV)
      - 0.179% (2.15 mV)
+   * - 250 um
+     - run 49, release 4.3
+     - 35.0 mW
+     - 0.072% (0.86 mV)
+     - 0.120% (1.44 mV)
 
 On release 3.0's and earlier layouts the worst points moved to the middle between the two feed
 rows at the wider pitch. In run 9 the worst VSS point stayed at the west edge of the core, 65 um
@@ -767,12 +785,15 @@ row of strips, and the worst VSS point at (759.8, 480.4) um, in the middle of th
 release 4.2's layout the 250 um analysis of run 44 finds both at clock buffers, the worst VDD
 point at (1483.9, 438.0) um, beside the output FIFO's SRAM near the east edge, and the worst VSS
 point at (43.2, 200.0) um, near the west edge of the core and west of the first VSS strap
-(x = 76.6 um). The cause of the larger drop there was not analysed.
+(x = 76.6 um). The cause of the larger drop there was not analysed. On release 4.3's layout the
+250 um analysis of run 49 finds the worst VDD point at (611.3, 596.9) um, at a logic cell in the
+middle of the core, and the worst VSS point again at a clock buffer near the west edge, at
+(11.9, 246.1) um, an SCLK buffer below the input FIFO's SRAM and west of the first VSS strap.
 
 With the chip's own crossings known, ``scripts/power_sources.py`` writes the feed points of any
 pitch into a configuration (``python3 scripts/power_sources.py build/flow/final.def --pitch 500
 --update signoff/maloja_sync_feed500.toml`` for this one, whose points match the DEFs of runs
-37, 40 and 44), and ``signoff run signoff/maloja_sync_feed500.toml --only ir --out
+37, 40, 44 and 49), and ``signoff run signoff/maloja_sync_feed500.toml --only ir --out
 build/signoff/feed500 -j 4`` repeats the estimate, with ``-D flow=DIR`` for another routed
 build. The 250 um figure comes from the sign-off run, or alone from ``signoff run
 signoff/maloja_sync.toml --only ir --out DIR``.
@@ -781,20 +802,25 @@ Power
 -----
 
 On the bench's sustained workload at 50 Mbaud (CCLK 6.667 ns, SCLK at 1.5 CCLK periods), at the
-typical corner (1.20 V, 25 C), release 4.2 draws 34.45 mW by the sign-off power check of run 44,
-against 34.75 mW for release 4.1 (run 40) and 34.98 mW for release 4.0 (run 37). The check
-weighs each SRAM's enable states as if the enables were independent, which reads our macros
-low, so ``make signoff`` also counts their clock energy from the same activity
-(``scripts/sram_power.py``). Corrected that way, by ``make sram-power
-SIGNOFF_DIR=build/signoff/full`` on run 44's activity, the macros take 7.89 mW instead of
-2.38 mW and the block draws 39.97 mW (release 4.1: 40.26 mW, release 4.0: 40.49 mW), against
-the specification's 41.4 mW. The chip's power budget should use the corrected figure. No run
-measured releases 4.0 to 4.2 at a slower clock.
+typical corner (1.20 V, 25 C), release 4.3 draws 35.00 mW by the sign-off power check of run 49,
+against 34.45 mW for release 4.2 (run 44), 34.75 mW for release 4.1 (run 40) and 34.98 mW for
+release 4.0 (run 37). The check weighs each SRAM's enable states as if the enables were
+independent, which reads our macros low, so ``make signoff`` also counts their clock energy from
+the same activity (``scripts/sram_power.py``). Corrected that way, by ``make sram-power
+SIGNOFF_DIR=build/signoff/full`` on run 49's activity, the macros take 7.89 mW instead of
+2.38 mW and the block draws 40.52 mW (release 4.2: 39.97 mW, release 4.1: 40.26 mW, release
+4.0: 40.49 mW), against the specification's 41.4 mW. The chip's power budget should use the
+corrected figure. No run measured releases 4.0 to 4.3 at a slower clock.
 
-The table below splits releases 3.0, 4.0, 4.1 and 4.2 by class, by ``scripts/power_analysis.py``
-on the check's per-instance power of runs 25, 37, 40 and 44. From release 4.0 on, the clock gates
-include the 23 spare gates and the combinational cells the spare gates, which never toggle, and
-the flops leave out the 69 spare flops, whose clock pins are tied.
+Of the 0.55 mW that release 4.3 draws over release 4.2, 0.30 mW lies in the combinational logic
+and 0.17 mW in the clock buffers, though the trees have 51 buffers fewer. Release 4.3 has 22
+flops more, all clocked in every cycle, and they take about 0.07 mW. Why the combinational logic
+and the clock buffers draw more was not analysed.
+
+The table below splits releases 3.0 and 4.0 to 4.3 by class, by ``scripts/power_analysis.py``
+on the check's per-instance power of runs 25, 37, 40, 44 and 49. From release 4.0 on, the clock
+gates include the 23 spare gates and the combinational cells the spare gates, which never
+toggle, and the flops leave out the 69 spare flops, whose clock pins are tied.
 
 .. list-table::
    :header-rows: 1
@@ -804,32 +830,39 @@ the flops leave out the 69 spare flops, whose clock pins are tied.
      - release 4.0 (run 37)
      - release 4.1 (run 40)
      - release 4.2 (run 44)
+     - release 4.3 (run 49)
    * - flops clocked in every core cycle
      - 6.17 mW (987 flops)
      - 6.15 mW (987 flops)
      - 6.16 mW (988 flops)
      - 6.16 mW (988 flops)
+     - 6.23 mW (1,010 flops)
    * - gated flops
      - 6.79 mW (4,497 flops)
      - 6.84 mW (4,549 flops)
      - 7.04 mW (4,577 flops)
+     - 6.95 mW (4,578 flops)
      - 6.95 mW (4,578 flops)
    * - clock gates
      - 1.85 mW (486)
      - 1.87 mW (516)
      - 1.88 mW (519)
      - 1.89 mW (519)
+     - 1.89 mW (519)
    * - clock buffers
      - 6.83 mW (1,159)
      - 7.39 mW (1,239)
      - 6.97 mW (1,242)
      - 6.78 mW (1,272)
+     - 6.95 mW (1,221)
    * - combinational logic
      - 10.23 mW
      - 10.33 mW
      - 10.31 mW
      - 10.29 mW
+     - 10.59 mW
    * - SRAMs, as the check reads them
+     - 2.38 mW
      - 2.38 mW
      - 2.38 mW
      - 2.38 mW
@@ -839,7 +872,9 @@ the flops leave out the 69 spare flops, whose clock pins are tied.
      - 34.98 mW
      - 34.75 mW
      - 34.45 mW
+     - 35.00 mW
    * - SRAMs with their accesses counted
+     - 7.89 mW
      - 7.89 mW
      - 7.89 mW
      - 7.89 mW
@@ -849,10 +884,11 @@ the flops leave out the 69 spare flops, whose clock pins are tied.
      - 40.49 mW
      - 40.26 mW
      - 39.97 mW
+     - 40.52 mW
 
 The classes come from ``scripts/power_analysis.py`` on the check's per-instance power. Leakage
-is 0.02 mW at this corner in run 44. The decoupling cells (750 pF, 17,539 cells of 201,917 um2
-in run 44's build, counted in its routed DEF) are sized in the specification, section
+is 0.02 mW at this corner in run 49. The decoupling cells (750 pF, 17,446 cells of 201,749 um2
+in run 49's build, counted in its routed DEF) are sized in the specification, section
 Floorplan.
 
 Hand-off views
@@ -923,14 +959,14 @@ of every output against its domain's clock pin, except the constant ``apb_pslver
 write-data bits that no register stores. In the shift-mode models they are setup and hold of
 ``scan_en``, ``scan_mode`` and ``rst_n`` to all four clock pins, of each ``scan_in`` to its
 chain's pin, and the clock-to-output of each ``scan_out``. Clock-to-output must fall from slow
-to typical to fast, for ``sym_valid`` in the functional models (2.919, 1.807 and 1.194 ns on run
-44's build) and for ``scan_out[0]`` in the shift-mode ones (2.965, 1.831 and 1.217 ns). The
+to typical to fast, for ``sym_valid`` in the functional models (2.871, 1.778 and 1.176 ns on run
+49's build) and for ``scan_out[0]`` in the shift-mode ones (2.965, 1.831 and 1.219 ns). The
 check then links the netlist, reads both parasitic files, the constraints of each mode and those
 that each kind of model was written from, and fails on a net with loads but no parasitics or a
 constraint that matches nothing. ``build/handoff/check.txt`` lists the results and the checksums
-of the views. On run 44's build every part passed, and the views that the figures above were
-read from have these SHA-256 checksums. Release 4.2's views of run 45 are the same files but
-for the GDS, whose headers hold the time of its merge (release notes, Release 4.2).
+of the views. On run 49's build every part passed, and the views that the figures above were
+read from have these SHA-256 checksums. Release 4.3's views of run 51 are the same files but
+for the GDS, whose headers hold the time of its merge.
 
 .. list-table::
    :header-rows: 1
@@ -938,31 +974,31 @@ for the GDS, whose headers hold the time of its merge (release notes, Release 4.
    * - file
      - SHA-256
    * - ``maloja_sync.gds``
-     - ``5d0cd1fe2bddf5695665b20e18964f2007a5fcdb67699a403b0ce8465c881435``
+     - ``bb9f94f600d1acb5243fdb00ae5939944783edcb6e64f1217a34c62e7e31596e``
    * - ``maloja_sync.lef``
-     - ``5375901a318728bc06773aaaab8ade7adfb59742cb0375ec720bde0d94d2f44c``
+     - ``2675f24a433dbb96622a9cabfbcff68f3ac96c7e95cd194d0922d10edcd70387``
    * - ``maloja_sync.v``
-     - ``6a6382fba54b195877d931c5be3849aeebcfb0b9d34eae93ad6ea284a7d97911``
+     - ``6e72b1d96e80518644c4eb19a203e4f3effdc5943e9d48a5a73c238990336150``
    * - ``maloja_sync_slow.spef``
-     - ``2056b16f7c71a8ff716d64fd0e7dcd910858a2ac347e66366ef7abf5f3bcae64``
+     - ``9ccc1814c649660ed3c0914776ba056a0917250009037dbf06f98c59601678e5``
    * - ``maloja_sync_fast.spef``
-     - ``b3a210f119aa624de84ca67cd6af21f76b737e173648faaf466662e6741cae32``
+     - ``ec195e930bd6ca25e2157c7e25caf14f37d1a1fe09657102ce02c9f78881ee6e``
    * - ``maloja_sync_slow.lib``
-     - ``fba0f200c56b76983345aed74b98168a2e6e9340b81f9062bfd22de8a48c5482``
+     - ``1764835ca57a52a0081fbfce4e94a871f89de9d075967281760775f7f83159be``
    * - ``maloja_sync_typ.lib``
-     - ``17ec97b045f0e9d6e38edbea4fa6d432e4152f787702436b4281d2a8173fe695``
+     - ``6b496ca59c164c8ac2b0935330fb08aa110094bf5a73c5eb17d4acd95a012899``
    * - ``maloja_sync_fast.lib``
-     - ``4548e9c6dd3236bc3187aa712c7c7cd5fd03aa09f110524ae0021305d4baf35a``
+     - ``e39e83cdb0c6ea4ff9e5d3405fa48a124916f019aed2de82447688bbe3b9f59a``
    * - ``maloja_sync_shift_slow.lib``
-     - ``7faea1ff00935d98c0322dd3b28b243660b7a69940ae4b35af218376cad327cb``
+     - ``696998134aefc0982b0d3b096cc462e075b3f52f7ed143ad766a53e29677a57c``
    * - ``maloja_sync_shift_typ.lib``
-     - ``a8a6b3334406e9b823e37e6882861947426cd6c0077345a96b422271e25e0b43``
+     - ``9f21a508d45fe65a026546ef59b225f97e5f68d1b36386977789e74c314018d4``
    * - ``maloja_sync_shift_fast.lib``
-     - ``0437fd1e49615d84916fb99a15344897444ecda03254597de07fb00f648654f6``
+     - ``89fdf36f578cbe8b8b7d2dbfb7f780a441ea7a198ac8c1ab6ad802666012716b``
    * - ``maloja_sync_func.sdc``
-     - ``2799a8a953f21dc1dc530686693c46759b6f6af5123287100eeb82bddbe0f139``
+     - ``b531f1c0de8b22c8d8aaeb2e0aa1cdaedf1e782a9b34129524affabc81bab216``
    * - ``maloja_sync_shift.sdc``
-     - ``c8218cc5e63eae80bb69264573841c348c5236c48e180e104848f76e638e8f1b``
+     - ``d918156696a42c53e1ca08ea86c7296261e8c1b2d7cb1dfc808dd05665a11e1b``
 
 ``make handoff-self-test`` shows that the check fails. It copies the views into
 ``build/handoff/broken``, replaces the fast shift-mode model by the slow one, moves the
@@ -970,7 +1006,7 @@ typical one's ``sclk`` arcs to ``cclk``, and adds a false path to a pin that doe
 the shift-mode model constraints. On the builds of commits 7afc67f, 7983741, a1e7c39 (run 9),
 3b3d6c3 (run 10), the ECO's layout of 8d4bd8a, release 2.0's layout of 814b976 and the
 derivative's build of b167cfd (run 37) the check failed on each as it must, with these lines
-among others (it was run on neither release 4.1's nor release 4.2's build):
+among others (it was run on none of the builds of releases 4.1 to 4.3):
 
 .. code-block:: text
 
