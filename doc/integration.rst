@@ -119,12 +119,12 @@ In shift mode one tester clock of 40 ns drives all four clock pins. Every scan c
 within one domain, so the four pins need not be balanced against each other.
 
 The clock tree report (``make clock-tree-report``) measures each domain's tree on the routed
-database of run 45's build (the same layout as run 44's), at its flops and at the SRAM clock
+database of run 51's build (the same layout as run 49's), at its flops and at the SRAM clock
 pins that it reaches (a dual-port SRAM's pin counts under the clock that drives it), with the 69
 spare flops left out. Insertion is the mean arrival at those pins, and skew is the spread from
 the earliest to the latest. The table gives ``build/verify/clock_tree_slow.txt`` and
-``clock_tree_fast.txt`` of run 45, which ``make signoff`` made. These figures are read with the
-extracted parasitics of ``build/flow/final.spef``, as release 4.1's of run 40 were.
+``clock_tree_fast.txt`` of run 51, which ``make signoff`` made. These figures are read with the
+extracted parasitics of ``build/flow/final.spef``, as release 4.2's of run 45 were.
 
 .. list-table::
    :header-rows: 1
@@ -137,38 +137,38 @@ extracted parasitics of ``build/flow/final.spef``, as release 4.1's of run 40 we
      - insertion, fast
      - skew, fast
    * - CCLK
-     - 5,004
+     - 5,010
      - 8
-     - 1.935 ns
-     - 0.278 ns
-     - 0.875 ns
-     - 0.145 ns
+     - 1.937 ns
+     - 0.273 ns
+     - 0.884 ns
+     - 0.128 ns
    * - SCLK
-     - 127
+     - 130
      - 1
-     - 2.080 ns
-     - 0.166 ns
-     - 0.897 ns
-     - 0.077 ns
+     - 1.992 ns
+     - 0.190 ns
+     - 0.860 ns
+     - 0.083 ns
    * - DCLK
-     - 123
+     - 126
      - 1
-     - 2.045 ns
-     - 0.218 ns
-     - 0.887 ns
-     - 0.086 ns
+     - 2.088 ns
+     - 0.172 ns
+     - 0.904 ns
+     - 0.082 ns
    * - PCLK
-     - 312
+     - 322
      - 0
-     - 2.061 ns
-     - 0.050 ns
-     - 0.894 ns
-     - 0.027 ns
+     - 2.063 ns
+     - 0.040 ns
+     - 0.895 ns
+     - 0.015 ns
 
-The latest pin of any domain sees its clock 2.098 ns after the block's pin at the slow corner
-(PCLK). The SRAM clock pins are the earliest of their domains and set the skew. CCLK reaches its
-eight between 1.734 and 1.829 ns at the slow corner, against 2.012 ns for its latest flop, and
-SCLK and DCLK reach their FIFO's pin at 1.924 and 1.873 ns. Every domain is within the
+The latest pin of any domain sees its clock 2.117 ns after the block's pin at the slow corner
+(DCLK). The SRAM clock pins are the earliest of their domains and set the skew. CCLK reaches its
+eight between 1.722 and 1.775 ns at the slow corner, against 1.994 ns for its latest flop, and
+SCLK and DCLK reach their FIFO's pin at 1.815 and 1.945 ns. Every domain is within the
 specification's 2.7 ns of insertion and 0.6 ns of skew. The frequency estimator's lags sit
 behind a gate of their own below the core gate, and the tree builder balances that branch with
 the others. The core tree has 9 to 13 levels (release 4.2: 10 to 13, release 4.1: 10 to 14,
@@ -293,7 +293,7 @@ monitor on every clock gate that fails on any gated phase shorter than 45% of it
 below a root gate is judged against the shortest period at its own input, and the run fails if
 the lag gate or the fine gates never pulse. That netlist runs without cell delays, so its phases
 show the gates' logic only. ``make reset-sim`` runs the four-state reset simulation on the same
-netlist. Both were run on the RTL and on the routed netlist of run 44's build:
+netlist. Both were run on the RTL and on the routed netlist of run 51's build:
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +314,7 @@ netlist. Both were run on the RTL and on the routed netlist of run 44's build:
      - none
      - none
 
-Releases 3.1, 4.0 and 4.1 gave the same figures.
+Releases 3.1 and 4.0 to 4.2 gave the same figures.
 
 ``make timed-sim`` runs the same clock-stop run on the routed netlist with the slow and the fast
 corner's delays, from 50% sources. It restarts within 13 cycles at the slow corner and 14 at the
@@ -366,8 +366,9 @@ signoff/maloja_sync.toml --only slack --out DIR``) by ``python3 scripts/reset_sl
 The other figures come from ``make clock-stop-gates CLOCK_STOP_NETLIST=build/flow/final.v``,
 ``make reset-sim RESET_NETLIST=build/flow/final.v``, ``make timed-sim`` and the port timing
 tables below. ``make signoff`` runs all but the timed simulation on the routed netlist and
-views. For release 4.2 the first two were run on the routed netlist of run 44's build, and the
-timed simulation's figures are those of that build's ``build/timed_sim``.
+views. For release 4.3 the first two ran within run 51's ``make signoff`` on the routed
+netlist of its build, and the timed simulation's figures are those of ``make timed-sim`` on run
+49's build (``build/timed_sim``).
 
 Scan
 ----
