@@ -3,14 +3,19 @@ Reset and clock stop at the chip level
 
 Maloja-SYNC has one chip reset, ``rst_n``, and four asynchronous clocks. PCLK runs the registers
 and every stop, soft reset and status crossing, so it must run whenever the block is used. The
-figures are those of release 4.2, at the 150 MHz grade's clocks, CCLK at 6.667 ns and SCLK at
-10.0 ns. They come from its routed build of run 44, the sign-off run with ``--record`` on commit
-eb3be89, and from the hand-off models and the timed simulation of the same build. The
-integration notes add detail, and release 4.0's figures are in the release notes, section
-Release 4.0. Releases 4.1 and 4.2 keep release 4.0's stop and restart sequence and its
-latencies. Since release 4.1 the APB port waits out the reset (``apb_pready`` follows the PCLK
-domain's reset) and a flush goes on while one side is stopped, as described below. The slacks
-and the phase that the gates take off moved with each new layout.
+figures are those of release 4.3, at the 150 MHz grade's clocks, CCLK at 6.667 ns and SCLK at
+10.0 ns. They come from its routed build of run 49, the sign-off run with ``--record`` in the
+working tree of commit 004bab9, from the hand-off models and the timed simulation of the same
+build, and from run 51, ``make signoff`` in a fresh clone, whose own checks ran on the routed
+netlist of the same layout. The integration notes add detail, and the figures of release 4.2
+and earlier are in the release notes, sections Release 4.2 to Release 4.0. Releases 4.1 to 4.3
+keep release 4.0's stop and restart sequence and its latencies. Since release 4.1 the APB port
+waits out the reset (``apb_pready`` follows the PCLK domain's reset) and a flush goes on while
+one side is stopped, as described below. Release 4.3 adds a generation bit to every flush, so
+that a side which stops again before it has seen a flush end no longer holds up the next one.
+The slacks and the phase that the gates take off moved with each new layout, and release 4.3's
+layout needs a CCLK source that is high for 47.9% of its period, where earlier releases asked
+for 47.7%.
 
 Resets
 ------
@@ -59,10 +64,10 @@ not overflow.
      -
 
 Every reset tree meets recovery (slow corner) and removal (fast corner) in both modes, with
-at least 0.180 ns to spare in run 44 (0.220 ns in release 4.1, 0.245 ns in release 4.0). In
-shift mode the synchronizers are bypassed, and ``rst_n`` is a test input at most 10 ns after the
-tester clock's edge (recovery 3.255 ns at the slow corner, removal 0.582 ns at the fast one, as
-the hand-off models of run 44's build give them).
+at least 0.205 ns to spare in run 49 (0.180 ns in release 4.2, 0.220 ns in release 4.1, 0.245 ns
+in release 4.0). In shift mode the synchronizers are bypassed, and ``rst_n`` is a test input at
+most 10 ns after the tester clock's edge (recovery 3.401 ns at the slow corner, removal 0.564 ns
+at the fast one, as the hand-off models of run 49's build give them).
 
 Clock stop and restart
 ----------------------
@@ -74,7 +79,7 @@ and any backlog must fit in its 256 (about 5 us at 50 Mbaud), or the block overf
 The chip stops a source only once the block's gate has closed, and never with a short pulse.
 The gates remove whole pulses, but the trees and gates below them take a little off one phase
 (see the last paragraph). To keep 45% of the period in each phase at every gate, CCLK must be
-high for at least 47.7% of its period and low for at least 45%, and SCLK and DCLK must be low
+high for at least 47.9% of its period and low for at least 45%, and SCLK and DCLK must be low
 for at least 45.4% and high for at least 45%.
 
 .. list-table::
@@ -98,10 +103,11 @@ for at least 45.4% and high for at least 45%.
 In 200 stops and restarts under traffic, on the RTL and the routed netlist, the worst restart
 took 14 cycles, and no gated phase at a root gate or at any gate below one was shorter than the
 source's. With the routed layout's delays the same run restarts within 13 cycles at the slow
-corner and 14 at the fast one. From 50% sources the fine gates keep a high phase of 3.191 ns of
-CCLK's 6.667 ns period at the slow corner, 47.9% of the period (49.2% at the fast corner), so
-they lose 0.143 ns. A CCLK source needs 0.45 x 6.667 + 0.143 = 3.143 ns of high phase, 47.14% of
-the period, to leave 45% there, and we keep release 4.0's 47.7%. SCLK's and DCLK's root gates
-lose 0.033 and 0.008 ns of the low phase, which 45.4% covers, SCLK's with 0.007 ns to spare. No
-run was made with a source other than 50%, and a CCLK source at 45% would leave about 42% at the
-fine gates.
+corner and 14 at the fast one. From 50% sources the fine gates keep a high phase of 3.146 ns of
+CCLK's 6.667 ns period at the slow corner, 47.2% of the period (49.0% at the fast corner), so
+they lose 0.188 ns. A CCLK source needs 0.45 x 6.667 + 0.188 = 3.188 ns of high phase, 47.82% of
+the period, to leave 45% there. Release 4.0's 47.7%, which we asked for up to release 4.2, would
+leave 44.88%, so we now ask for 47.9%, which leaves 0.005 ns to spare. SCLK's and DCLK's root
+gates lose 0.029 and 0.020 ns of the low phase, which 45.4% covers, SCLK's with 0.011 ns to
+spare. No run was made with a source other than 50%, and a CCLK source at 45% would leave about
+42% at the fine gates.
