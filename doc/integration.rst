@@ -76,7 +76,7 @@ block's uncertainty budget below. The clock gates are latch-based cells that rem
 and never shorten one, so logically a gated clock keeps the source's duty cycle. The trees and
 gates rise and fall at different speeds, though, and at the slow corner they take up to 0.188 ns
 off the high phase of CCLK's fine gates (see `Reset and clock stop`_). To keep 45% of the period
-in each phase at every gate, CCLK's high phase must be at least 47.9% of its period (3.19 ns)
+in each phase at every gate, CCLK's high phase must be at least 48% of its period (3.20 ns)
 and its low phase at least 45%. Up to release 4.2 we asked for 47.7%, which release 4.3's
 layout no longer covers. SCLK and DCLK lose a little of their low phase instead, so their
 low phase must be at least 45.4% and their high phase at least 45%. The clock insertion delay
@@ -353,8 +353,8 @@ slow corner, where every gate fares worst, are these:
 The fine gates lose 6.667 / 2 - 3.146 = 0.188 ns of high phase, so a CCLK source needs
 0.45 x 6.667 + 0.188 = 3.188 ns high (47.82% of the period) to leave 45% there. Up to release
 4.2 we asked for 47.7%, which release 4.0's loss of 0.176 ns needed. On this layout a source at
-47.7% would leave 44.88% at the fine gates, so from release 4.3 we ask for 47.9%, which leaves
-0.005 ns to spare. A source at 45% would leave about 42%. SCLK and DCLK lose 0.029 and 0.020 ns
+47.7% would leave 44.88% at the fine gates, so from release 4.3 we ask for 48%, which leaves
+0.012 ns to spare. A source at 45% would leave about 42%. SCLK and DCLK lose 0.029 and 0.020 ns
 of their low phase, which a source low for 45.4% of its period covers, SCLK's with 0.011 ns to
 spare. We take the loss as a fixed time that does not depend on the source's duty cycle, and no
 run was made with a source other than 50%. The cells' minimum pulse widths, which sign-off

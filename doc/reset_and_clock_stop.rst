@@ -14,7 +14,7 @@ waits out the reset (``apb_pready`` follows the PCLK domain's reset) and a flush
 one side is stopped, as described below. Release 4.3 adds a generation bit to every flush, so
 that a side which stops again before it has seen a flush end no longer holds up the next one.
 The slacks and the phase that the gates take off moved with each new layout, and release 4.3's
-layout needs a CCLK source that is high for 47.9% of its period, where earlier releases asked
+layout needs a CCLK source that is high for 48% of its period, where earlier releases asked
 for 47.7%.
 
 Resets
@@ -79,7 +79,7 @@ and any backlog must fit in its 256 (about 5 us at 50 Mbaud), or the block overf
 The chip stops a source only once the block's gate has closed, and never with a short pulse.
 The gates remove whole pulses, but the trees and gates below them take a little off one phase
 (see the last paragraph). To keep 45% of the period in each phase at every gate, CCLK must be
-high for at least 47.9% of its period and low for at least 45%, and SCLK and DCLK must be low
+high for at least 48% of its period and low for at least 45%, and SCLK and DCLK must be low
 for at least 45.4% and high for at least 45%.
 
 .. list-table::
@@ -107,7 +107,7 @@ corner and 14 at the fast one. From 50% sources the fine gates keep a high phase
 CCLK's 6.667 ns period at the slow corner, 47.2% of the period (49.0% at the fast corner), so
 they lose 0.188 ns. A CCLK source needs 0.45 x 6.667 + 0.188 = 3.188 ns of high phase, 47.82% of
 the period, to leave 45% there. Release 4.0's 47.7%, which we asked for up to release 4.2, would
-leave 44.88%, so we now ask for 47.9%, which leaves 0.005 ns to spare. SCLK's and DCLK's root
+leave 44.88%, so we now ask for 48%, which leaves 0.012 ns to spare. SCLK's and DCLK's root
 gates lose 0.029 and 0.020 ns of the low phase, which 45.4% covers, SCLK's with 0.011 ns to
 spare. No run was made with a source other than 50%, and a CCLK source at 45% would leave about
 42% at the fine gates.
