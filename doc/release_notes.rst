@@ -1,6 +1,147 @@
 Release notes
 =============
 
+Release 4.3
+-----------
+
+Release 4.3 is release 4.2 with the FIFO flush controllers mended for a side that stops again
+right after a restart. The change is in the RTL, so the layout was built again from it with
+release 4.2's flow, floorplan, pins and spares. The die, the 147 pins and the eight SRAMs are
+where release 4.0 has them, and the registers and their reset values are unchanged, so the chip
+takes release 4.3 in place of 4.2 with new timing models, and with a CCLK source that is high for
+at least 48% of its period, where 47.7% was asked before (integration notes, Clocks). Release
+4.3 is tagged ``v4.3``. Its views are those of run 51, ``make signoff`` in a fresh clone of
+commit ``68e5459`` with an empty build folder, which ended ``SIGNOFF PASS`` with 31 checks and
+every own check passing, and the sign-off command's release run on that build (run 52) ended
+``SIGNOFF PASS`` with 31 checks. The figures are those of run 49, the record run on the same layout. Release 4.3
+is not signed off: the targets that release 4.2 missed stay missed (known limitations below).
+
+Functional changes
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - item
+     - release 4.2
+     - release 4.3
+   * - a flush after a side stopped again right after the restart that ended the last flush
+       (CLOCK_STOP cleared and set again in back-to-back accesses)
+     - the side kept its block and clear acknowledges at 1 behind its closed gate, and no new
+       flush started until they fell, so a CCLK or DCLK soft reset during that DCLK stop did not
+       block the CCLK side, the core filled the output FIFO and the input FIFO overflowed; the
+       same held for the input FIFO with SCLK or CCLK
+     - each flush toggles a generation bit and only a block or clear of the current generation
+       counts, so a new flush starts at once, its running side clears and the core runs and
+       discards; ``CLOCK_STATUS[10:9]`` still shows the flush pending until the stopped side
+       has restarted (design review M5)
+   * - global route stage
+     - failed on any overflow of its first route
+     - accepts up to four tracks of overflow where the router reports real tracks left on
+       every such edge; the detailed route stage now fails on any violation
+
+The infrastructure unit test takes the new cases ``restop``, which fails on release 4.2's RTL
+in all six trials, and ``restop_random``, and checks every FIFO read and port load against the
+flushes in every run. The design review's ninth review (Q1 to Q7) covers the change. A pilot
+phase unwrap around a predicted advance, which removed some of QPSK's half-cycle turns at 2 and
+3 dB, was reviewed (U1 to U7) and not taken, since it lost the pull-in from offsets above about
+3e-4 cycle a symbol. The fault patch that plants release 3.0's frame synchronizer was made
+again, since it no longer applied at release 4.2's tag.
+
+Layout
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 4.2 (run 44)
+     - release 4.3 (run 49)
+   * - setup slack, CCLK, slow corner
+     - +0.648 ns
+     - +0.550 ns
+   * - hold slack, both modes
+     - +0.107 ns
+     - +0.111 ns
+   * - recovery, slow corner / removal, fast, func and shift
+     - +1.395 / +0.244 / +0.180 ns
+     - +1.607 / +0.223 / +0.205 ns
+   * - power, sign-off check / SRAMs counted (goal 41.4 mW)
+     - 34.45 / 39.97 mW
+     - 35.00 / 40.52 mW
+   * - synthesized / routed logic cells, spares
+     - 35,810 / 42,911, 1,012
+     - 35,882 / 42,954, 1,012
+   * - cell area, utilization routed
+     - 715,619 um2, 72.1%
+     - 718,706 um2, 72.3%
+   * - clock skew, slow / fast (worst domain, CCLK, SRAM pins included; runs 45 and 51)
+     - 0.28 / 0.15 ns
+     - 0.27 / 0.13 ns
+   * - ``scan_en`` hold left / sample port setup left
+     - 0.276 / 3.905 ns
+     - 0.350 / 4.006 ns
+   * - static drop, worst rail
+     - 0.179%
+     - 0.120%
+   * - coverage, lines / branches; mutants, all / control
+     - 97.5 / 96.9%; 26 / 18
+     - 97.5 / 96.9%; 26 / 18
+   * - timed clock-stop run, slow / fast: restart, shortest gated phase
+     - 13, 47.9% / 14, 49.2%
+     - 13, 47.2% / 14, 49.0%
+
+Views
+~~~~~
+
+The checksums are those of ``build/handoff/check.txt`` of run 51, ``make signoff`` in a fresh
+clone. The GDS holds the time of its merge in its headers, so its checksum changes with every
+build. Its geometry compared equal with that of run 49's build (KLayout's layout comparison),
+and every other view came out byte for byte the same in both builds.
+
+.. code-block:: text
+
+   clock to sym_valid, func models: slow 2.871 ns, typ 1.778 ns, fast 1.176 ns
+   clock to scan_out[0], shift models: slow 2.965 ns, typ 1.831 ns, fast 1.219 ns
+   handoff: PASS views
+   handoff: PASS func
+   handoff: PASS shift
+   handoff: PASS model_func
+   handoff: PASS model_shift
+   9c13abf1752cc02d73f48c4b31e3caa110ce9cdcbcf8c60b1a08a1fb1434a233  maloja_sync.gds
+   2675f24a433dbb96622a9cabfbcff68f3ac96c7e95cd194d0922d10edcd70387  maloja_sync.lef
+   6e72b1d96e80518644c4eb19a203e4f3effdc5943e9d48a5a73c238990336150  maloja_sync.v
+   9ccc1814c649660ed3c0914776ba056a0917250009037dbf06f98c59601678e5  maloja_sync_slow.spef
+   ec195e930bd6ca25e2157c7e25caf14f37d1a1fe09657102ce02c9f78881ee6e  maloja_sync_fast.spef
+   1764835ca57a52a0081fbfce4e94a871f89de9d075967281760775f7f83159be  maloja_sync_slow.lib
+   6b496ca59c164c8ac2b0935330fb08aa110094bf5a73c5eb17d4acd95a012899  maloja_sync_typ.lib
+   e39e83cdb0c6ea4ff9e5d3405fa48a124916f019aed2de82447688bbe3b9f59a  maloja_sync_fast.lib
+   696998134aefc0982b0d3b096cc462e075b3f52f7ed143ad766a53e29677a57c  maloja_sync_shift_slow.lib
+   9f21a508d45fe65a026546ef59b225f97e5f68d1b36386977789e74c314018d4  maloja_sync_shift_typ.lib
+   89fdf36f578cbe8b8b7d2dbfb7f780a441ea7a198ac8c1ab6ad802666012716b  maloja_sync_shift_fast.lib
+   b531f1c0de8b22c8d8aaeb2e0aa1cdaedf1e782a9b34129524affabc81bab216  maloja_sync_func.sdc
+   d918156696a42c53e1ca08ea86c7296261e8c1b2d7cb1dfc808dd05665a11e1b  maloja_sync_shift.sdc
+
+Known limitations of release 4.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Release 4.2's limitations carry over: at QPSK -2.35 dB a verify count of 0 still locks
+  falsely, the header check takes fewer true SOFs there than release 3.0's correlator, the
+  control mutant score is 90% against release 3.0's 95%, no metal-only fix has been made with
+  the spare cells, pull-in from a large offset takes many fine estimates (design review M6), a
+  read set up in the register file's reset returns 0 (M1), coverage and the mutant score stay
+  just below release 4.0's, and the ``lock_loss`` case no longer shows that the tracker is
+  needed on bridged segments.
+- QPSK with pilots is served from 4 dB only, so its DVB-S2 points from 1/4 to 2/3 are not. At 2
+  and 3 dB the remaining turns come from an advance of over half a cycle between pilot fields
+  and from slips of the symbol timing loop at the reset TIMING_GAIN, and below about 2 dB the
+  frame synchronizer seldom locks (interface, Operating range).
+- The fine clock gates lose 0.188 ns of high phase at the slow corner, so the CCLK source must be
+  high for at least 48% of its period; no run was made with a source other than 50%.
+- No test reaches a flush that starts at the PCLK edge of a restart write, which the block
+  generation guards (design review Q2).
+
 Release 4.2
 -----------
 

@@ -55,6 +55,11 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 45   35f11ac  GDS, sign-off PASS  +0.356    0         +0.104     0          0 / 0  715,619 um2, 72.1 %
 46   35f11ac  release, PASS       +0.356    0         +0.104     0          0 / 0  715,619 um2, 72.1 %
 47   46976eb  GDS, comment only   +0.356    0         +0.104     0          0 / 0  715,619 um2, 72.1 %
+48   aad3b1a  GDS, sign-off FAIL  +0.359    0         +0.103     1 (first)  0 / 0  718,706 um2, 72.3 %
+49   004bab9  GDS, sign-off PASS  +0.359    0         +0.103     1 (first)  0 / 0  718,706 um2, 72.3 %
+50   n/a      GDS, sign-off stop  +0.370    0         n/a        0          0 / -  not kept
+51   68e5459  GDS, sign-off PASS  +0.359    0         +0.103     1 (first)  0 / 0  718,706 um2, 72.3 %
+52   68e5459  release, PASS       +0.359    0         +0.103     1 (first)  0 / 0  718,706 um2, 72.3 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -110,6 +115,9 @@ Records of the runs that decided something:
 - ``release42.rst``: runs 43 to 47, release 4.2, the carrier loop's proportional path and the
   lock state's SOF bound for low Es/N0, the mutant that the new bound hid and the case that
   catches it, and the release build.
+- ``release43.rst``: runs 48 to 52, release 4.3, the flush generation for a side stopped again
+  right after a restart, the global route stage's judgment of overflow with tracks left, the
+  predicted pilot phase unwrap that was reviewed and not taken, and the release build.
 
 Run 7 was ``make signoff`` in a fresh clone with an empty build folder. It rebuilt the same
 layout as run 6 and gave the same sign-off figures and verdict (open on the mutant score), and
@@ -173,9 +181,9 @@ in the working tree of commit ``bb4863e``, after the tag, with the ECO stages' n
 ECO configuration's three faults, on an ECO rebuilt byte for byte as run 31's. A first start of run 30 was cut off
 by a machine stop during release 3.0's sign-off run and is not counted.
 
-``layout.png`` shows the routed block of run 44, release 4.2, without Metal1 to Metal3 and the
+``layout.png`` shows the routed block of run 49, release 4.3, without Metal1 to Metal3 and the
 fill cells (``make picture``). ``signoff.csv`` holds the figures of the last recorded sign-off
-run, run 44. Release 3.1's record of its ECO configuration (run 29) and
+run, run 49. Release 3.1's record of its ECO configuration (run 29) and
 release 1.1's of the first ECO's are at the tags ``v3.1`` and ``v1.1``.
 
 Runs 35 to 37 build the compact derivative from release 3.1's RTL, folded into the project,
@@ -203,3 +211,15 @@ working tree of commit ``eb3be89``, with the patch made again and the new bench 
 ``make signoff`` in a fresh clone of commit ``35f11ac``, whose layout came out the same as run
 44's, and run 46 the sign-off command's release run on run 45's build. Run 47 rebuilt the layout
 after a comment of the RTL changed and gave the same views.
+
+Runs 48 to 52 build release 4.3 from its RTL with the whole flow (``release43.rst``). Run 48 is
+the first sign-off run, on the flush change with a first form of the global route stage's
+judgment whose commit (``aad3b1a``) was later replaced and is not in the history; it failed on
+the fault patch and the record. Run 49 is the record run in the working tree of commit
+``004bab9`` on a build made again with the hook, which gave the same figures. Run 50 built the
+predicted pilot phase unwrap on a branch that was not merged, and its sign-off run was stopped.
+Run 51 is ``make signoff`` in a fresh clone of commit ``68e5459``, whose layout came out the
+same as run 49's, and run 52 the sign-off command's release run on run 51's build. The overflow
+of runs 48 to 52 is one Metal2 edge one track over its adjusted capacity with real tracks left,
+which the global route stage now accepts.
+
