@@ -164,13 +164,14 @@ frequency to 5.3e-5 of the offset (design review M7). The `lock_loss` case no lo
 the tracker is needed on bridged segments: with the tracker held, its worst segment is 4.4
 degrees, within the model test's 5 degree limit.
 
-The sign-off command's mutant check is listed with a 'tool:' row in
-[signoff/pending](signoff/pending): its proof that the output FIFO's lost reset of
-`read_binary_seen_q` changes no output sits near its CPU bound (14.8 s of 17 s), and on the same
-inputs it proved it in runs 44 and 45 but ran out in the CI runs and in one of two trial runs,
-which then read 25 of 30 against the bar of 26. CI's function step, which runs only some checks,
-therefore ends `SIGNOFF PARTIAL` with the mutant check either passed or open. No own check stands in for that proof beyond the specification's reasoning from
-the RTL.
+The sign-off command's mutant check stood with a 'tool:' row in the pending list for release
+4.2, since its proof that the output FIFO's lost reset of `read_binary_seen_q` changes no output
+sat near its CPU bound and gave different verdicts on the same inputs, which decided between 25
+and 26 of 30. Release 4.3's RTL changed the draw. Mutant 0 survived in runs 48, 49, 51 and 52
+and in CI, and the score was 26 of 30 all the same, so the verdict no longer rests on that proof
+and the row was taken off. The specification's verification section reasons from the RTL that
+the register is rewritten at the first write clock edge before anything reads it, and no check
+proves it.
 
 The design review's seventh review left two faults open. The frequency loop's pull-in from a
 large offset takes many estimates (14 from 1e-3 cycle a symbol, about 385,000 symbols of wrong
