@@ -33,7 +33,7 @@ and views in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
-Release 4.3 is commit `RELCOMMIT`, tagged `v4.3`. Its views are those of run 51, `make signoff`
+Release 4.3 is commit `3fdf63b`, tagged `v4.3`. Its views are those of run 51, `make signoff`
 in a fresh clone of commit `68e5459` with an empty build folder, which ended `SIGNOFF PASS` with
 31 checks, the record check among them, with every own check passing (scan shift, four-state
 reset, clock-stop gate phases, clock tree, port timing tables, SRAM power count). The sign-off
