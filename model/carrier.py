@@ -35,6 +35,19 @@ CORRECTION_SHIFT = 4
 # pilot phase estimator can unwrap.
 PROPORTIONAL_SHIFT = 4
 
+# The pilot frequency term takes a quarter of each phase step that the pilot phase estimator
+# measures between neighbouring fields (2^-26 cycle a slot, so a shift of 4 in 2^-32 units). The
+# steps are right only inside the estimator's unwrap range (3.3e-4 cycle a symbol), so the term
+# holds at most 2^20 (2.4e-4). The fine corrections then break an alias that it holds once they
+# have moved the integrator by the bound or less, and a relock after it clears starts inside the
+# unwrap range. It moves into the integrator whenever a fine estimate below TRANSFER_LIMIT
+# (1.7e-4) shows that no alias is held, so that the integrator keeps the offset. It ignores the
+# steps of a frame started on a missed SOF whose header is not known, and clears while the frame
+# synchronizer is not locked or the frames have no pilots.
+PILOT_STEP_SHIFT = 4
+PILOT_FREQUENCY_LIMIT = 1 << 20
+TRANSFER_LIMIT = 2800
+
 PILOT_FIELD = 36
 NORMALIZE_CYCLES = 36
 POST_SLOTS = 18
@@ -106,9 +119,11 @@ class CarrierLoop:
         self.correction_pending = 0
         self.pipeline = [(0, 0, 0), (0, 0, 0)]
         self.cl = (0, 0, 0)
+        self.pilot_frequency = 0
+        self.bridged = 0
 
     def step(self, fs_i, fs_q, fs_flags, cfg_kp_shift, cfg_ki_shift,
-             fe_correction, fe_strobe):
+             fe_correction, fe_strobe, pp_step=0, pp_step_strobe=0):
         cl_i, cl_q, cl_flags = self.cl
 
         # loop filter, one slot after the field
@@ -120,6 +135,16 @@ class CarrierLoop:
                 added += self.correction << CORRECTION_SHIFT
             self.integral = saturate(self.integral + added, 32)
             self.correction_pending = 0
+
+        # pilot frequency term
+        if bit(cl_flags, FLAG_SOF):
+            self.bridged = int(not bit(cl_flags, FLAG_KNOWN))
+        if not bit(cl_flags, FLAG_LOCKED) or not bit(cl_flags, FLAG_PILOTS_ON):
+            self.pilot_frequency = 0
+            self.bridged = 0
+        elif pp_step_strobe and not self.bridged:
+            self.pilot_frequency = max(-PILOT_FREQUENCY_LIMIT, min(PILOT_FREQUENCY_LIMIT,
+                                       self.pilot_frequency + (pp_step << PILOT_STEP_SHIFT)))
 
         # delay and multiply detector on the output
         known = bit(cl_flags, FLAG_KNOWN)
@@ -145,7 +170,12 @@ class CarrierLoop:
         # phase accumulator and frequency word
         rotated = derotate(fs_i, fs_q, self.phase)
         self.phase = (self.phase + self.frequency) & PHASE_MASK
-        self.frequency = saturate((self.integral + self.proportional) >> 8, 24)
+        self.frequency = saturate((self.integral + self.proportional + self.pilot_frequency) >> 8, 24)
+
+        # a small fine estimate moves the pilot term into the integrator, after the word is formed
+        if fe_strobe and abs(fe_correction) < TRANSFER_LIMIT:
+            self.integral = saturate(self.integral + self.pilot_frequency, 32)
+            self.pilot_frequency = 0
 
         self.cl = self.pipeline[0]
         self.pipeline = [self.pipeline[1], (rotated[0], rotated[1], fs_flags)]

@@ -36,8 +36,11 @@ Y_Q_TAPS = (5, 6, 8, 9, 10, 11, 12, 13, 14, 15)
 SOF_BITS = plframe.sof_bits()
 SOF_QUADRANTS = plframe.sof_quadrants()
 
-# In lock the SOF at the expected slot counts as found from the threshold less a quarter
+# In verify and in lock the SOF at the expected slot counts as found from the threshold less a quarter
 LOCK_CUT_SHIFT = 2
+
+# A bridged miss with pilots keeps its SOF known from the threshold less a half
+WEAK_CUT_SHIFT = 1
 
 # header check: slots in a check, and the sign of each PLS pair product without the pilot bit
 CHECK_LAST = 63
@@ -124,6 +127,7 @@ class FrameSync:
         self.holdoff = 0
         self.verified = 0
         self.missed = 0
+        self.weak_sof = False
         self.frame_valid = False
         self.frame_locked = False
         self.frame_count = 0
@@ -202,8 +206,11 @@ class FrameSync:
                     symbol_i, symbol_q = negate(symbol_i), negate(symbol_q)
                 elif rotation == 3:
                     symbol_i, symbol_q = negate(symbol_q), symbol_i
-            # a frame started on a bridged miss has no known SOF
-            sof_field = header and self.symbol < plframe.SOF_SYMBOLS and self.missed == 0
+            # A frame started on a bridged miss has no known SOF, except with pilots when its metric
+            # reached half the threshold. Lock places that SOF by the frame length, and at low
+            # Es/N0 the tracker that bridges an unknown header can slip.
+            sof_field = (header and self.symbol < plframe.SOF_SYMBOLS
+                         and (self.missed == 0 or (pilots and self.weak_sof)))
             if self.frame_valid:
                 flags |= FLAG_VALID
             if header and self.symbol == 0:
@@ -226,6 +233,7 @@ class FrameSync:
         # correlator pipeline and header check
         hit = self.metric >= threshold
         kept = self.metric >= threshold - (threshold >> LOCK_CUT_SHIFT)
+        half = self.metric >= threshold - (threshold >> WEAK_CUT_SHIFT)
         self.pair_pass = self._pair_magnitude() >= self.check_threshold
         lagged = self.window[-2]
         metric = self._magnitude()
@@ -242,6 +250,7 @@ class FrameSync:
         old_checking = self.checking
         old_count = self.check_count
         start = False
+        weak = False
         if restart_search:
             self.state = SEARCH
             self.tracking = False
@@ -265,7 +274,8 @@ class FrameSync:
                 self.holdoff -= 1
         elif frame_end:
             if self.state == VERIFY:
-                if hit:
+                # the SOF one frame on is confirmed from the lock state's bound
+                if kept:
                     start = True
                     self.checking = True
                     self.lock_target = self.verified + 1 >= verify_count
@@ -283,6 +293,7 @@ class FrameSync:
                     self.tracking = False
                 else:
                     start = True
+                    weak = half
                     self.missed += 1
 
         if self.state != VERIFY:
@@ -293,6 +304,7 @@ class FrameSync:
         # frame counters and scrambling registers
         # a frame that locks once its check passes is marked locked from its start
         if start:
+            self.weak_sof = weak
             self.tracking = True
             self.field = FIELD_HEADER
             self.symbol = 0

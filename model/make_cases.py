@@ -139,9 +139,10 @@ CASES = [
 ]
 
 # The overflow and resets cases again at seeds whose data reaches the threshold away from the SOFs,
-# for searches that run into such a slot
+# for searches that run into such a slot. Since the timing loop's gains were lowered, the data of
+# overflow_4 reaches at most 295, so that case runs as a plain overflow.
 CASES += [Case("overflow_%d" % seed, APSK16, True, True, frames=6, verify_count=0, scrambling=3,
-               false_sofs=True, seed=seed) for seed in (4, 11, 14, 56)]
+               false_sofs=seed != 4, seed=seed) for seed in (4, 11, 14, 56)]
 CASES += [Case("resets_%d" % seed, APSK16, True, True, frames=4, tail=3600, verify_count=0,
                scrambling=11, sweep=True, false_sofs=True, seed=seed) for seed in (17, 20, 21)]
 

@@ -129,6 +129,7 @@ class MalojaSync:
         cfg_apply = int(frame.cfg_apply)
         cl_i = cl_q = cl_flags = 0
         fe_correction = fe_strobe = 0
+        pp_step = pp_step_strobe = 0
         restart_search = 0
 
         changes = list(self.changes)
@@ -157,7 +158,8 @@ class MalojaSync:
 
             fs = frame.step(tl_i=tl_i, tl_q=tl_q, restart_search=restart_search, **shadow_frame)
             cl = carrier.step(fs_i=fs_i, fs_q=fs_q, fs_flags=fs_flags,
-                              fe_correction=fe_correction, fe_strobe=fe_strobe, **carrier_config)
+                              fe_correction=fe_correction, fe_strobe=fe_strobe,
+                              pp_step=pp_step, pp_step_strobe=pp_step_strobe, **carrier_config)
             fe = estimator.step(cl_i=cl_i, cl_q=cl_q, cl_flags=cl_flags, cfg_fields=fields)
             pp = pilot.step(cl_i=cl_i, cl_q=cl_q, cl_flags=cl_flags,
                             cfg_modulation=shadow_frame["cfg_modulation"], cfg_apply=cfg_apply)
@@ -186,6 +188,8 @@ class MalojaSync:
             cl_flags = cl["cl_flags"]
             fe_correction = fe["fe_correction"]
             fe_strobe = fe["fe_strobe"]
+            pp_step = pp["pp_step"]
+            pp_step_strobe = pp["pp_step_strobe"]
             slot += 1
 
         self.slot_count = slot

@@ -281,6 +281,8 @@ class PilotPhase:
         self.previous_phase = 0
         self.previous_gain = 0
         self.previous_header = False
+        self.step_strobe = 0
+        self.step_value = 0
 
         # interpolator
         self.head = None
@@ -456,9 +458,16 @@ class PilotPhase:
                 self.step_phase = 0
             self.head = None
             self.step_gain = 0
+        self.step_strobe = 0
         if self.busy and self.slot == self.done_slot:
             self.result = estimate(*self.pending, self.previous_phase, self.previous_gain,
                                    self.previous_header)
+            # The phase step is the mean residual frequency since the last field. It goes to the
+            # carrier loop when both fields belong to one stretch of pilot frames with no missed SOF
+            # between them and no more than COUNT_MAX - 1 data symbols apart.
+            _, _, _, count, pilots, _, _, late = self.pending
+            self.step_strobe = int(bool(pilots) and not late and count < COUNT_MAX)
+            self.step_value = wrap(self.result["phase_step"], PHASE_ACC_BITS)
             self.previous_phase = self.result["phase"]
             self.previous_gain = self.result["gain"]
             self.previous_header = self.pending[2]
@@ -486,4 +495,7 @@ class PilotPhase:
         if cfg_apply:
             self.modulation = cfg_modulation
         self.slot += 1
-        return dict(self.output)
+        output = dict(self.output)
+        output["pp_step"] = self.step_value
+        output["pp_step_strobe"] = self.step_strobe
+        return output

@@ -11,8 +11,11 @@ NCO_FRACTION_BITS = 16
 INTEGRATOR_FRACTION_BITS = 8
 INTEGRATOR_WIDTH = 24
 LOOP_WORD_WIDTH = 17
-PROPORTIONAL_SCALE = 4
-INTEGRAL_SCALE = 12
+# At the reset shifts (4 and 10) the proportional path takes a quarter of the detector output and
+# the integral path half of it in units of 2^-8 of the loop word. The former gains, four and eight
+# times higher, let the timing slip by whole symbols at low Es/N0.
+PROPORTIONAL_SCALE = 2
+INTEGRAL_SCALE = 9
 
 
 def saturate(value, width):

@@ -1,7 +1,9 @@
 // Carrier loop: phase accumulator, CORDIC derotator, delay and multiply detector, loop filter.
 // Every symbol is turned by minus the accumulated phase and leaves three slots later. The
 // detector reads the unit's own output over each known field, and at the field's end the
-// loop filter updates the frequency word that the phase accumulator adds once a slot.
+// loop filter updates the frequency word that the phase accumulator adds once a slot. The
+// pilot phase estimator's phase step between neighbouring fields feeds a bounded pilot
+// frequency term of the word.
 module carrier_loop
   import maloja_pkg::*;
 (
@@ -15,6 +17,8 @@ module carrier_loop
   input  logic [3:0]            cfg_ki_shift,
   input  logic signed [15:0]    fe_correction,
   input  logic                  fe_strobe,
+  input  logic signed [25:0]    pp_step,
+  input  logic                  pp_step_strobe,
   output logic signed [13:0]    cl_i,
   output logic signed [13:0]    cl_q,
   output logic [FLAG_WIDTH-1:0] cl_flags,
@@ -74,6 +78,12 @@ module carrier_loop
     .cfg_ki_shift  (cfg_ki_shift),
     .fe_correction (fe_correction),
     .fe_strobe     (fe_strobe),
+    .pp_step       (pp_step),
+    .pp_step_strobe (pp_step_strobe),
+    .locked        (cl_flags[FLAG_LOCKED]),
+    .pilots_on     (cl_flags[FLAG_PILOTS_ON]),
+    .sof           (cl_flags[FLAG_SOF]),
+    .known         (cl_flags[FLAG_KNOWN]),
     .phase         (phase),
     .frequency     (frequency)
   );

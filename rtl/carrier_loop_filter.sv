@@ -1,7 +1,9 @@
 // Loop filter and phase accumulator of the carrier loop.
 // An update sets the proportional term in phase 0 and adds to the integrator in phase 1,
 // together with a sixteenth of a pending fine correction. In phase 2 of every slot the phase
-// advances by the frequency word, and the word is formed again from the two terms.
+// advances by the frequency word, and the word is formed again from the integral and
+// proportional terms and the pilot frequency term, which takes a bounded quarter of each
+// phase step that the pilot phase estimator measures between neighbouring fields.
 module carrier_loop_filter (
   input  logic               clk,
   input  logic               rst_n,
@@ -12,6 +14,12 @@ module carrier_loop_filter (
   input  logic [3:0]         cfg_ki_shift,
   input  logic signed [15:0] fe_correction,
   input  logic               fe_strobe,
+  input  logic signed [25:0] pp_step,
+  input  logic               pp_step_strobe,
+  input  logic               locked,
+  input  logic               pilots_on,
+  input  logic               sof,
+  input  logic               known,
   output logic [23:0]        phase,
   output logic signed [23:0] frequency
 );
@@ -36,11 +44,63 @@ module carrier_loop_filter (
 
   assign integral_sum = 35'(integral) + 35'(shifted) + (pending ? 35'(correction) <<< 4 : 35'sd0);
 
-  // frequency word from both terms
+  // Pilot frequency term: a quarter of each phase step of the pilot phase estimator (2^-26
+  // cycle a slot, so shifted by 4 into the integrator's 2^-32). The steps are right only inside
+  // the estimator's unwrap range, so the term is held to 2^20 either way: the fine corrections
+  // break an alias that it holds once they have moved the integrator by the bound or less, and a
+  // relock after it clears starts inside that range.
+  // Steps of a frame started on a missed SOF are ignored, since its fields may lie elsewhere.
+  localparam logic signed [30:0] PILOT_LIMIT = 31'sd1048576;
+  localparam logic signed [15:0] TRANSFER_LIMIT = 16'sd2800;
+
+  logic signed [21:0] pilot_frequency;
+  logic signed [30:0] pilot_sum;
+  logic               bridged;
+  logic               bridged_now;
+  logic               transfer;
+
+  assign pilot_sum = 31'(pilot_frequency) + (31'(pp_step) <<< 4);
+  assign bridged_now = sof ? !known : bridged;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_frequency <= '0;
+      bridged <= 1'b0;
+    end else if (slot_phase == 2'd1) begin
+      if (!locked || !pilots_on) begin
+        pilot_frequency <= '0;
+        bridged <= 1'b0;
+      end else begin
+        bridged <= bridged_now;
+        if (pp_step_strobe && !bridged_now) begin
+          if (pilot_sum > PILOT_LIMIT) begin
+            pilot_frequency <= 22'(PILOT_LIMIT);
+          end else if (pilot_sum < -PILOT_LIMIT) begin
+            pilot_frequency <= 22'(-PILOT_LIMIT);
+          end else begin
+            pilot_frequency <= 22'(pilot_sum);
+          end
+        end
+      end
+    end else if (slot_phase == 2'd2 && transfer) begin
+      pilot_frequency <= '0;
+    end
+  end
+
+  // A fine estimate below TRANSFER_LIMIT (1.7e-4 cycle a symbol) shows that the term holds no
+  // alias, so the term moves into the integrator, which keeps the offset through a relock.
+  // The move leaves the sum unchanged and comes after the word is formed in phase 2.
+  assign transfer = fe_strobe && fe_correction > -TRANSFER_LIMIT && fe_correction < TRANSFER_LIMIT;
+
+  logic signed [32:0] transfer_sum;
+
+  assign transfer_sum = 33'(integral) + 33'(pilot_frequency);
+
+  // frequency word from the three terms
   logic signed [34:0] frequency_sum;
   logic signed [26:0] frequency_wide;
 
-  assign frequency_sum = 35'(integral) + 35'(proportional);
+  assign frequency_sum = 35'(integral) + 35'(proportional) + 35'(pilot_frequency);
   assign frequency_wide = 27'(frequency_sum >>> 8);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -69,6 +129,15 @@ module carrier_loop_filter (
         if (fe_strobe) begin
           correction <= fe_correction;
           pending <= 1'b1;
+        end
+        if (transfer) begin
+          if (transfer_sum > 33'sd2147483647) begin
+            integral <= 32'sh7fffffff;
+          end else if (transfer_sum < -33'sd2147483648) begin
+            integral <= 32'sh80000000;
+          end else begin
+            integral <= 32'(transfer_sum);
+          end
         end
         phase <= phase + frequency;
         if (frequency_wide > 27'sd8388607) begin

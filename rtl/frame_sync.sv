@@ -108,6 +108,7 @@ module frame_sync
   logic [10:0]       metric;
   logic              hit;
   logic              kept;
+  logic              half;
   logic signed [5:0] lagged_re;
   logic signed [5:0] lagged_im;
 
@@ -122,16 +123,19 @@ module frame_sync
     .lagged_im  (lagged_im)
   );
 
-  // In lock the SOF at the expected slot needs only three quarters of the threshold, since no
-  // other slot is tested there and a miss costs the frame its known header at low Es/N0. A
-  // lower bound would take random symbols in place of a lost SOF for one more often.
+  // In verify and in lock the SOF at the expected slot needs only three quarters of the
+  // threshold, since no other slot is tested there, and at low Es/N0 a miss sends verify back
+  // to search or costs the frame its known header. A lower bound would take
+  // random symbols in place of a lost SOF for one more often.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit <= 1'b0;
       kept <= 1'b0;
+      half <= 1'b0;
     end else if (phase[0]) begin
       hit <= {5'd0, metric} >= threshold;
       kept <= {5'd0, metric} >= threshold - {2'b0, threshold[15:2]};
+      half <= {5'd0, metric} >= threshold - {1'b0, threshold[15:1]};
     end
   end
 
@@ -233,6 +237,7 @@ module frame_sync
   logic [4:0]  holdoff;
   logic [3:0]  verified;
   logic [3:0]  missed;
+  logic        weak_sof;
   logic        frame_valid;
   logic        frame_locked;
   logic [1:0]  next_state;
@@ -243,6 +248,7 @@ module frame_sync
   logic        next_lock_target;
   logic        confirmed;
   logic        start;
+  logic        bridge_weak;
   logic [3:0]  miss_bound;
 
   assign miss_bound = (miss_limit == 4'd0) ? 4'd1 : miss_limit;
@@ -256,6 +262,7 @@ module frame_sync
     next_checking = checking;
     next_lock_target = lock_target;
     start = 1'b0;
+    bridge_weak = 1'b0;
     if (restart_search) begin
       next_state = SEARCH;
       next_tracking = 1'b0;
@@ -279,7 +286,8 @@ module frame_sync
       end
     end else if (frame_end) begin
       if (state == VERIFY) begin
-        if (hit) begin
+        // the SOF one frame on is confirmed from the lock state's bound
+        if (kept) begin
           start = 1'b1;
           next_checking = 1'b1;
           next_lock_target = confirmed;
@@ -298,6 +306,7 @@ module frame_sync
         next_tracking = 1'b0;
       end else begin
         start = 1'b1;
+        bridge_weak = half;
         next_missed = missed + 4'd1;
       end
     end
@@ -319,6 +328,7 @@ module frame_sync
   logic [3:0] decided_verified;
   logic [3:0] decided_missed;
   logic       decided_start;
+  logic       decided_weak;
   logic       decided_checking;
   logic       decided_lock_target;
 
@@ -329,6 +339,7 @@ module frame_sync
       decided_verified <= '0;
       decided_missed <= '0;
       decided_start <= 1'b0;
+      decided_weak <= 1'b0;
       decided_checking <= 1'b0;
       decided_lock_target <= 1'b0;
     end else if (phase[1]) begin
@@ -337,6 +348,7 @@ module frame_sync
       decided_verified <= next_verified;
       decided_missed <= next_missed;
       decided_start <= start;
+      decided_weak <= bridge_weak;
       decided_checking <= next_checking;
       decided_lock_target <= next_lock_target;
     end
@@ -376,6 +388,7 @@ module frame_sync
       holdoff <= '0;
       verified <= '0;
       missed <= '0;
+      weak_sof <= 1'b0;
       frame_valid <= 1'b0;
       frame_locked <= 1'b0;
       frame_count <= '0;
@@ -396,6 +409,7 @@ module frame_sync
       // A frame that will lock once its check passes is marked locked from its start, so the
       // loops take its SOF as they did before the check existed.
       if (decided_start) begin
+        weak_sof <= decided_weak;
         frame_locked <= decided_state == LOCK || (decided_checking && decided_lock_target);
         frame_valid <= state == LOCK && decided_state == LOCK;
       end else if (!decided_tracking) begin
@@ -495,8 +509,10 @@ module frame_sync
   assign sof_field = header && symbol < 7'd26;
 
   // The miss count is nonzero exactly in a frame started on a bridged miss, whose SOF
-  // symbols are not what was sent, so they are not flagged as known.
-  assign known_sof = sof_field && missed == 4'd0;
+  // symbols are not flagged as known, except with pilots when the SOF's metric reached half
+  // the threshold. Lock places that SOF by the frame length, and the pilot phase estimator's
+  // tracker that bridges an unknown header can slip at low Es/N0.
+  assign known_sof = sof_field && (missed == 4'd0 || (pilots && weak_sof));
 
   always_comb begin
     turned_i = tap_i;

@@ -126,6 +126,8 @@ module maloja_sync
   logic [31:0] frequency_word;
   logic signed [15:0] fe_correction;
   logic fe_strobe;
+  logic signed [25:0] pp_step;
+  logic pp_step_strobe;
   logic signed [9:0] pp_i;
   logic signed [9:0] pp_q;
   logic pp_valid;
@@ -601,6 +603,8 @@ module maloja_sync
     .cfg_ki_shift   (cfg_carrier_ki_shift),
     .fe_correction  (fe_correction),
     .fe_strobe      (fe_strobe),
+    .pp_step        (pp_step),
+    .pp_step_strobe (pp_step_strobe),
     .cl_i           (cl_i),
     .cl_q           (cl_q),
     .cl_flags       (cl_flags),
@@ -635,7 +639,9 @@ module maloja_sync
     .pp_q           (pp_q),
     .pp_valid       (pp_valid),
     .pp_sof         (pp_sof),
-    .pp_pilot       (pp_pilot)
+    .pp_pilot       (pp_pilot),
+    .pp_step_strobe (pp_step_strobe),
+    .pp_step        (pp_step)
   );
 
   // Output side

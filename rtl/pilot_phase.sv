@@ -18,7 +18,9 @@ module pilot_phase
   output logic signed [9:0]     pp_q,
   output logic                  pp_valid,
   output logic                  pp_sof,
-  output logic                  pp_pilot
+  output logic                  pp_pilot,
+  output logic                  pp_step_strobe,
+  output logic signed [25:0]    pp_step
 );
 
   // delay line
@@ -108,7 +110,9 @@ module pilot_phase
     .result_gain_step  (result_gain_step),
     .result_tag        (result_tag),
     .result_mode       (result_mode),
-    .result_late       (result_late)
+    .result_late       (result_late),
+    .step_strobe       (pp_step_strobe),
+    .step_value        (pp_step)
   );
 
   // interpolation

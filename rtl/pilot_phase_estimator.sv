@@ -28,7 +28,9 @@ module pilot_phase_estimator (
   output logic [23:0]        result_gain_step,
   output logic [10:0]        result_tag,
   output logic [1:0]         result_mode,
-  output logic               result_late
+  output logic               result_late,
+  output logic               step_strobe,
+  output logic [25:0]        step_value
 );
 
   localparam logic [27:0] GAIN_DIVIDEND_HEADER = 28'd154222688;
@@ -215,6 +217,21 @@ module pilot_phase_estimator (
 
   // gain, steps and the hand-over
   assign finish = busy && cycle == FINISH;
+
+  // The phase step goes to the carrier loop for one slot after the estimate, when both fields
+  // belong to one stretch of pilot frames with no missed SOF between them and the count of
+  // data symbols between them did not saturate.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_strobe <= 1'b0;
+      step_value <= '0;
+    end else if (slot_phase == 2'd2) begin
+      step_strobe <= finish && pilots && !result_late && count != 11'h7FF;
+      if (finish) begin
+        step_value <= result_phase_step;
+      end
+    end
+  end
   assign result_valid = ready || finish;
 
   always_ff @(posedge clk or negedge rst_n) begin

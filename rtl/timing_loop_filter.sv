@@ -1,6 +1,8 @@
 // Proportional-integral loop filter with power-of-two gains. Both paths start from the
 // previous integrator value, so the two shifts and additions run side by side in slot
-// phase 2, and each result saturates to its register width.
+// phase 2, and each result saturates to its register width. The proportional path takes
+// the error times 4 and the integral path times 512, both shifted right by their register
+// field, so that the reset shifts give a quarter and a half of the error.
 module timing_loop_filter (
   input  logic               clk,
   input  logic               rst_n,
@@ -14,13 +16,13 @@ module timing_loop_filter (
   logic signed [23:0] integrator;
 
   // gain shifts
-  logic signed [21:0] error_proportional;
-  logic signed [29:0] error_integral;
-  logic signed [21:0] proportional;
-  logic signed [29:0] integral;
+  logic signed [19:0] error_proportional;
+  logic signed [26:0] error_integral;
+  logic signed [19:0] proportional;
+  logic signed [26:0] integral;
 
-  assign error_proportional = {error, 4'b0};
-  assign error_integral = {error, 12'b0};
+  assign error_proportional = {error, 2'b0};
+  assign error_integral = {error, 9'b0};
   assign proportional = error_proportional >>> kp_shift;
   assign integral = error_integral >>> ki_shift;
 
@@ -32,8 +34,8 @@ module timing_loop_filter (
   logic               integrator_fits;
 
   assign integrator_scaled = integrator[23:8];
-  assign loop_sum = proportional + integrator_scaled;
-  assign integrator_sum = integral + integrator;
+  assign loop_sum = 23'(proportional) + 23'(integrator_scaled);
+  assign integrator_sum = 31'(integral) + 31'(integrator);
   assign loop_fits = loop_sum[22:16] == {7{loop_sum[16]}};
   assign integrator_fits = integrator_sum[30:23] == {8{integrator_sum[23]}};
 
