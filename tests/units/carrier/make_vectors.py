@@ -9,8 +9,49 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
 
-from carrier import CarrierLoop, FrequencyEstimator  # noqa: E402
+from carrier import (FLAG_LOCKED, FLAG_PILOTS_ON, FLAG_SOF, PILOT_FREQUENCY_LIMIT, PILOT_STEP_SHIFT,  # noqa: E402
+                     TRANSFER_LIMIT, CarrierLoop, FrequencyEstimator)
 from stream import make_stream  # noqa: E402
+
+STEP_MAX = (1 << 25) - 1
+STEP_MIN = -(1 << 25)
+
+
+class PilotSteps:
+    """Phase steps of the pilot phase estimator, as the carrier loop receives them.
+
+    Strobes come at random slots and in bursts on every slot around each change of the lock
+    or PILOTS_ON flag and after each missed SOF. The steps walk the pilot frequency term from
+    one bound to the other and back, and one in 16 is a full-scale step.
+
+    No strobe comes in the first three slots of a missed frame, because the loop sees its SOF
+    only three slots after the input and would still take them, which moves the word that the
+    bridged header must hold.
+    """
+
+    def __init__(self, size, spacing, seed, flag_changes, missed_starts):
+        self.size = size
+        self.spacing = spacing
+        self.generator = np.random.default_rng([seed, 1])
+        self.bursts = {slot + offset for slot in flag_changes for offset in range(-2, 8)}
+        self.bursts |= {start + offset for start in missed_starts for offset in range(3, 40)}
+        self.quiet = {start + offset for start in missed_starts for offset in range(3)}
+        self.direction = 1
+        self.at_bound = 0
+
+    def next(self, slot, term):
+        if slot in self.quiet:
+            return 0, 0
+        if slot not in self.bursts and self.generator.random() >= 1 / self.spacing:
+            return 0, 0
+        if term == self.direction * PILOT_FREQUENCY_LIMIT:
+            self.at_bound += 1
+            if self.at_bound > 2:
+                self.direction = -self.direction
+                self.at_bound = 0
+        if self.generator.random() < 1 / 16:
+            return (STEP_MAX if self.direction > 0 else STEP_MIN), 1
+        return self.direction * int(self.generator.integers(self.size // 2, self.size + 1)), 1
 
 
 def main():
@@ -28,18 +69,27 @@ def main():
                         help="frames without LOCKED")
     parser.add_argument("--missed", type=int, nargs="*", default=[],
                         help="frames whose SOF is missed and bridged")
+    parser.add_argument("--pilotless", type=int, nargs="*", default=[],
+                        help="frames without pilot fields and with PILOTS_ON clear")
+    parser.add_argument("--pilot-steps", type=int, default=0,
+                        help="largest pilot phase step of the strobes, except the full-scale ones "
+                             "(0 sends none)")
+    parser.add_argument("--step-spacing", type=int, default=300,
+                        help="mean slots between pilot step strobes outside the bursts")
     parser.add_argument("--radius", type=float, default=256.0)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tolerance", type=float, default=0.0,
                         help="largest mean error of the frequency word in the last frame, "
                              "as a fraction of the offset (0 skips the check)")
     args = parser.parse_args()
+    if set(args.missed) & set(args.pilotless):
+        parser.error("a missed frame must have pilots, since its word is held up to its first pilot field")
 
     locked = [f for f in range(args.frames) if f not in args.unlocked]
     fs_i, fs_q, flags = make_stream(args.frames, args.data_slots, args.offset, args.snr,
-                                    args.seed, locked, args.radius, args.missed)
+                                    args.seed, locked, args.radius, args.missed, args.pilotless)
     slots = len(fs_i)
-    frame_length = slots // args.frames
+    starts = [int(slot) for slot in np.flatnonzero(flags >> FLAG_SOF & 1)] + [slots]
 
     carrier = CarrierLoop()
     estimator = FrequencyEstimator(lags=args.lags)
@@ -48,10 +98,42 @@ def main():
     words = []
     expected = []
     strobes = []
+    flag_mask = 1 << FLAG_LOCKED | 1 << FLAG_PILOTS_ON
+    flag_changes = [slot for slot in range(1, slots) if (flags[slot] ^ flags[slot - 1]) & flag_mask]
+    missed_starts = [starts[frame] for frame in args.missed]
+    steps = None
+    if args.pilot_steps:
+        steps = PilotSteps(args.pilot_steps, args.step_spacing, args.seed, flag_changes, missed_starts)
+    pilot_steps = []
+    pilot_counts = {'strobes': 0, 'upper': 0, 'lower': 0, 'unlocked': 0, 'clears': 0}
+    rule_counts = {'bridged': 0, 'pilots off': 0, 'transfers': 0, 'kept': 0}
     for slot in range(slots):
+        pp_step, pp_step_strobe = steps.next(slot, carrier.pilot_frequency) if steps else (0, 0)
+        pilot_steps.append((pp_step, pp_step_strobe))
+        locked = carrier.cl[2] >> FLAG_LOCKED & 1
+        pilots_on = carrier.cl[2] >> FLAG_PILOTS_ON & 1
+        term = carrier.pilot_frequency
         next_cl = carrier.step(fs_i=int(fs_i[slot]), fs_q=int(fs_q[slot]), fs_flags=int(flags[slot]),
                                cfg_kp_shift=args.kp_shift, cfg_ki_shift=args.ki_shift,
-                               fe_correction=fe['fe_correction'], fe_strobe=fe['fe_strobe'])
+                               fe_correction=fe['fe_correction'], fe_strobe=fe['fe_strobe'],
+                               pp_step=pp_step, pp_step_strobe=pp_step_strobe)
+        pilot_counts['strobes'] += pp_step_strobe
+        pilot_counts['unlocked'] += pp_step_strobe and not locked and pp_step != 0
+        pilot_counts['clears'] += not locked and term != 0
+        if pp_step_strobe and locked and pilots_on and not carrier.bridged:
+            pilot_counts['upper'] += term + (pp_step << PILOT_STEP_SHIFT) > PILOT_FREQUENCY_LIMIT
+            pilot_counts['lower'] += term + (pp_step << PILOT_STEP_SHIFT) < -PILOT_FREQUENCY_LIMIT
+
+        # The term before the slot stands for the one that a transfer moves, since a strobe in
+        # the same slot only changes its size.
+        active = locked and pilots_on
+        rule_counts['bridged'] += pp_step_strobe and active and carrier.bridged and pp_step != 0
+        rule_counts['pilots off'] += locked and not pilots_on and term != 0
+        if fe['fe_strobe'] and active and term != 0:
+            small = abs(fe['fe_correction']) < TRANSFER_LIMIT
+            rule_counts['transfers'] += small
+            rule_counts['kept'] += not small
+
         next_fe = estimator.step(cl_i=cl['cl_i'], cl_q=cl['cl_q'], cl_flags=cl['cl_flags'],
                                  cfg_fields=args.fields)
         cl = next_cl
@@ -67,8 +149,9 @@ def main():
     folder = pathlib.Path(args.output)
     folder.mkdir(parents=True, exist_ok=True)
     with open(folder / "stimulus.hex", "w") as stream:
-        for i, q, f in zip(fs_i, fs_q, flags):
-            stream.write(f"{(int(i) & 0xFFF) << 22 | (int(q) & 0xFFF) << 10 | int(f):09x}\n")
+        for i, q, f, (step, strobe) in zip(fs_i, fs_q, flags, pilot_steps):
+            value = strobe << 60 | (step & 0x3FFFFFF) << 34 | (int(i) & 0xFFF) << 22 | (int(q) & 0xFFF) << 10 | int(f)
+            stream.write(f"{value:016x}\n")
     with open(folder / "expected.hex", "w") as stream:
         for value in expected:
             stream.write(f"{value:020x}\n")
@@ -82,17 +165,34 @@ def main():
           f"gains {args.kp_shift}/{args.ki_shift}, {args.fields} fields, unlocked frames {args.unlocked}")
     print("frame  mean word  error/offset")
     for frame in range(args.frames):
-        mean = float(np.mean(words[frame * frame_length:(frame + 1) * frame_length]))
+        mean = float(np.mean(words[starts[frame]:starts[frame + 1]]))
         print(f"{frame:5d}  {mean:9.0f}  {(mean - target) / target:12.3f}")
     for slot, correction, word in strobes:
         print(f"slot {slot:6d}: correction {correction:6d}, word {word:6d}")
     print(f"{slots} slots, {len(strobes)} corrections")
 
-    # The loop takes no step from a bridged header: the word set after the last pilot field of
-    # the frame before holds until the first pilot field of the missed frame has updated it.
-    # A field whose last symbol is at fs in slot t changes the word that slot t + 4 returns.
+    if steps:
+        print(f"pilot steps: {pilot_counts['strobes']} strobes, {pilot_counts['upper']} clamped at "
+              f"+{PILOT_FREQUENCY_LIMIT} and {pilot_counts['lower']} at -{PILOT_FREQUENCY_LIMIT}, "
+              f"{pilot_counts['unlocked']} while unlocked, {pilot_counts['clears']} slots clearing the term")
+        print(f"pilot term rules: {rule_counts['bridged']} strobes ignored in a bridged frame, "
+              f"{rule_counts['pilots off']} slots clearing the term with pilots off, "
+              f"{rule_counts['transfers']} transfers of a nonzero term, {rule_counts['kept']} fine estimates "
+              f"at or above {TRANSFER_LIMIT} that keep a nonzero term")
+        if min(pilot_counts.values()) == 0:
+            print("FAIL: the pilot steps miss a bound, a strobe while unlocked or a clear")
+            sys.exit(1)
+        if min(rule_counts.values()) == 0:
+            print("FAIL: the pilot steps miss a bridged strobe, a clear with pilots off, a transfer "
+                  "or a fine estimate that keeps the term")
+            sys.exit(1)
+
+    # The loop takes no step from a bridged header and ignores the pilot steps of the missed
+    # frame: the word set after the last pilot field of the frame before holds until the first
+    # pilot field of the missed frame has updated it. A field whose last symbol is at fs in
+    # slot t changes the word that slot t + 4 returns.
     for frame in args.missed:
-        start = frame * frame_length
+        start = starts[frame]
         first_pilot_last = start + 90 + 16 * 90 + 35
         held = words[start:first_pilot_last + 4]
         if len(set(held)) != 1:
@@ -101,7 +201,7 @@ def main():
         print(f"frame {frame}: bridged header, word held at {held[0]} for {len(held)} slots")
 
     if args.tolerance > 0:
-        final = float(np.mean(words[-frame_length:]))
+        final = float(np.mean(words[starts[-2]:]))
         if abs(final - target) > args.tolerance * abs(target):
             print(f"FAIL: frequency word {final:.0f} not within {args.tolerance:g} of {target:.0f}")
             sys.exit(1)

@@ -1,16 +1,49 @@
 #!/bin/sh
-# Carrier unit test: carrier loop and frequency estimator against the models, then a run that must fail.
+# Carrier unit test: carrier loop and frequency estimator against the models, then runs that must fail.
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build="$root/build/units/carrier"
-mkdir -p "$build"
+rm -rf "$build/broken"
+mkdir -p "$build/broken"
 
-verilator --binary --timing -Wno-fatal --top-module tb_carrier -Mdir "$build/obj" -o tb_carrier \
-  "$root/rtl/maloja_pkg.sv" "$root"/rtl/carrier_loop*.sv "$root"/rtl/frequency_estimator*.sv \
-  "$root/rtl/clock_gate.sv" "$root/tb/scan/clock_gate_cells.v" "$here/tb_carrier.sv" > "$build/verilator.log" 2>&1 \
-  || { tail -20 "$build/verilator.log"; exit 1; }
+# broken variants of the pilot frequency term and its transfer, one edit each of rtl/carrier_loop_filter.sv
+variant() {
+  sed "s/$2/$3/" "$root/rtl/carrier_loop_filter.sv" > "$build/broken/$1.sv"
+  if cmp -s "$root/rtl/carrier_loop_filter.sv" "$build/broken/$1.sv"; then
+    echo "FAIL: variant $1 not made, rtl/carrier_loop_filter.sv no longer holds the line it edits"
+    exit 1
+  fi
+}
+variant pilot_limit "PILOT_LIMIT = 31'sd1048576;" "PILOT_LIMIT = 31'sd524288;"
+variant pilot_unlocked '^      end else begin$' '      end begin'
+variant pilot_hold "^        pilot_frequency <= '0;$" '        pilot_frequency <= pilot_frequency;'
+variant pilot_bridged 'pp_step_strobe && !bridged_now' 'pp_step_strobe'
+variant pilot_pilots_off '!locked || !pilots_on' '!locked'
+variant transfer_limit "16'sd2800" "16'sd5600"
+variant transfer_never 'assign transfer = fe_strobe &&' "assign transfer = 1'b0 \&\&"
+
+# A missing pin is an error, because an input left open reads as 0 and the run still passes.
+compile() {
+  name=$1
+  shift
+  verilator --binary --timing -Wno-fatal -Werror-PINMISSING --top-module tb_carrier -Mdir "$build/$name" -o tb_carrier \
+    "$root/rtl/maloja_pkg.sv" "$@" "$root"/rtl/frequency_estimator*.sv "$root/rtl/clock_gate.sv" \
+    "$root/tb/scan/clock_gate_cells.v" "$here/tb_carrier.sv" > "$build/$name.log" 2>&1 \
+    || { tail -20 "$build/$name.log"; return 1; }
+}
+
+loop_files="$root/rtl/carrier_loop.sv $root/rtl/carrier_loop_cordic.sv $root/rtl/carrier_loop_derotator.sv
+  $root/rtl/carrier_loop_detector.sv"
+compile obj $loop_files "$root/rtl/carrier_loop_filter.sv" & pids="$!"
+variants="pilot_limit pilot_unlocked pilot_hold pilot_bridged pilot_pilots_off transfer_limit transfer_never"
+for name in $variants; do
+  compile $name $loop_files "$build/broken/$name.sv" & pids="$pids $!"
+done
+for pid in $pids; do
+  wait "$pid" || { echo "FAIL: a simulator build failed"; exit 1; }
+done
 
 # pull-in from 1e-3 cycle per symbol over 16 frames and ten corrections, each entering at a
 # sixteenth; the unlocked frame 4 discards a window in progress
@@ -37,6 +70,17 @@ python3 "$here/make_vectors.py" --output "$build/slowest_gains" --frames 3 --off
   --kp-shift 15 --ki-shift 15 --unlocked 0 --missed 1 --seed 5 > "$build/slowest_gains.log"
 "$build/obj/tb_carrier" +vectors="$build/slowest_gains"
 
+# Pilot phase steps walk the pilot frequency term between its bounds of 2^20 either way in every
+# locked stretch, with full-scale steps among them, and keep coming while unlocked, where the term
+# must hold at 0. Bursts of strobes in every slot around each change of LOCKED or PILOTS_ON meet
+# its edges, and a burst after the missed SOF of frame 2 must be ignored. The small offset and
+# two-field windows give fine estimates on both sides of the transfer limit.
+python3 "$here/make_vectors.py" --output "$build/pilot_steps" --frames 9 --unlocked 0 4 7 --missed 2 \
+  --pilotless 6 --offset 2e-4 --fields 2 --pilot-steps 32768 --seed 6 > "$build/pilot_steps.log" \
+  || { tail -3 "$build/pilot_steps.log"; exit 1; }
+grep '^pilot' "$build/pilot_steps.log"
+"$build/obj/tb_carrier" +vectors="$build/pilot_steps"
+
 # one wrong expected value must be caught
 rm -rf "$build/wrong"
 cp -r "$build/pull_in" "$build/wrong"
@@ -54,4 +98,15 @@ if "$build/obj/tb_carrier" +vectors="$build/wrong" > "$build/wrong.log" 2>&1; th
 fi
 grep -m 1 "slot" "$build/wrong.log" | sed 's/^/wrong value caught: /'
 
-echo "6 passed, 0 failed"
+# A pilot term bounded at 2^19, taking strobes while unlocked, held over an unlock, taking strobes
+# in a bridged frame or kept with pilots off must be caught, and so must a transfer at the wrong
+# limit or none at all.
+for name in $variants; do
+  if "$build/$name/tb_carrier" +vectors="$build/pilot_steps" > "$build/$name.run.log" 2>&1; then
+    echo "FAIL: variant $name went unnoticed"
+    exit 1
+  fi
+  grep -m 1 "slot" "$build/$name.run.log" | sed "s/^/variant $name caught: /"
+done
+
+echo "14 passed, 0 failed"

@@ -8,27 +8,29 @@ PILOT_LENGTH = 36
 PILOT_PERIOD = 16
 
 
-def frame_layout(data_slots):
+def frame_layout(data_slots, pilots=True):
     """Returns (kind, index) per symbol: kind 0 SOF, 1 rest of header, 2 data, 3 pilot."""
     layout = [(0, k) for k in range(26)] + [(1, k) for k in range(64)]
     for slot in range(data_slots):
         layout += [(2, k) for k in range(SLOT)]
-        if (slot + 1) % PILOT_PERIOD == 0 and slot + 1 < data_slots:
+        if pilots and (slot + 1) % PILOT_PERIOD == 0 and slot + 1 < data_slots:
             layout += [(3, k) for k in range(PILOT_LENGTH)]
     return layout
 
 
-def make_stream(frames, data_slots, offset, snr_db, seed, locked_frames, radius=256, missed_frames=()):
+def make_stream(frames, data_slots, offset, snr_db, seed, locked_frames, radius=256, missed_frames=(),
+                pilotless_frames=()):
     """Returns fs_i, fs_q, fs_flags arrays, nominally at unit radius 256.
 
     The SOF of a missed frame is noise, and its header carries no KNOWN, FIELD_LAST or REF,
-    as the frame synchronizer flags a bridged miss.
+    as the frame synchronizer flags a bridged miss. A pilotless frame has no pilot fields and
+    PILOTS_ON clear on every symbol.
     """
     rng = np.random.default_rng(seed)
-    layout = frame_layout(data_slots)
-    kinds = np.array([k for k, _ in layout] * frames)
-    index = np.array([i for _, i in layout] * frames)
-    frame = np.repeat(np.arange(frames), len(layout))
+    layouts = [frame_layout(data_slots, f not in pilotless_frames) for f in range(frames)]
+    kinds = np.array([k for layout in layouts for k, _ in layout])
+    index = np.array([i for layout in layouts for _, i in layout])
+    frame = np.repeat(np.arange(frames), [len(layout) for layout in layouts])
     count = len(kinds)
 
     reference = rng.integers(0, 4, count)
@@ -56,7 +58,7 @@ def make_stream(frames, data_slots, offset, snr_db, seed, locked_frames, radius=
     flags |= (kinds == 3).astype(int) << 3
     flags |= last.astype(int) << 4
     flags |= (kinds <= 1).astype(int) << 5
-    flags |= 1 << 6
+    flags |= (~np.isin(frame, pilotless_frames)).astype(int) << 6
     flags |= locked.astype(int) << 7
     flags |= np.where(known, reference, 0) << 8
     return fs_i, fs_q, flags

@@ -3,7 +3,7 @@ module tb_carrier;
 
   localparam int MAX_SLOTS = 262144;
 
-  logic [33:0] stimulus [MAX_SLOTS];
+  logic [60:0] stimulus [MAX_SLOTS];
   logic [79:0] expected [MAX_SLOTS];
   logic [31:0] settings [4];
 
@@ -35,6 +35,8 @@ module tb_carrier;
     .cfg_ki_shift   (ki_shift),
     .fe_correction  (fe_correction),
     .fe_strobe      (fe_strobe),
+    .pp_step        (stimulus[slot][59:34]),
+    .pp_step_strobe (stimulus[slot][60]),
     .cl_i           (cl_i),
     .cl_q           (cl_q),
     .cl_flags       (cl_flags),

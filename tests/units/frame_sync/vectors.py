@@ -9,8 +9,11 @@ import numpy as np
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
 
 import plframe
-from frame_sync import (CHECK_LAST, FLAG_FIELD_LAST, FLAG_HEADER, FLAG_KNOWN, FLAG_REF_SHIFT, FLAG_SOF,
-                        LOCK, LOCK_CUT_SHIFT, SEARCH, SYMBOL_DELAY, VERIFY, FrameSync)
+from frame_sync import (CHECK_LAST, FLAG_FIELD_LAST, FLAG_HEADER, FLAG_KNOWN, FLAG_PILOTS_ON, FLAG_REF_SHIFT,
+                        FLAG_SOF, LOCK, LOCK_CUT_SHIFT, SEARCH, SYMBOL_DELAY, VERIFY, FrameSync)
+
+# stimulus depth of the testbench
+MAX_SLOTS = 262144
 
 RADIUS = 256
 FREQUENCY = 0.0031
@@ -23,6 +26,7 @@ THIRD = (plframe.EIGHT_PSK, 0, 1, 262141, 340, 2, 3)
 FOURTH = (plframe.QPSK, 1, 0, 5, 320, 0, 1)
 FIFTH = (plframe.QPSK, 1, 1, 9, None, 0, 1)
 SIXTH = (plframe.SIXTEEN_APSK, 1, 0, 1000, None, 1, 2)
+SEVENTH = (plframe.SIXTEEN_APSK, 1, 1, 4321, None, 0, 3)
 
 # The first FIFTH header is sent with four PLS pairs broken, so that its pair sum is about
 # three quarters of a clean one. Its threshold is then set so that the check's bound equals
@@ -36,20 +40,35 @@ DATA_TAIL = 20000
 DATA_LEVEL = 1.2
 RESTART_SPACING = 157
 
-# Seven SIXTH frames test the in-lock SOF bound, threshold - (threshold >> LOCK_CUT_SHIFT), with
-# thresholds chosen from the SOF metrics that the model measures. The second SOF is sent at 0.7
-# of the level and lies exactly at the bound of the threshold that found the first one, which
-# must send the unit from verify back to search. After the third frame is found and the fourth
-# verified, the fifth SOF lies exactly at the bound of its threshold and must be kept, and the
-# sixth one below it and must be bridged as a miss. An SOF starting at symbol p is decided in
-# slot p + SYMBOL_DELAY - 1, and a threshold written in mid-frame decides the SOF that ends the
-# frame after.
+# Seven SIXTH frames test the SOF bound of verify and lock, threshold - (threshold >> LOCK_CUT_SHIFT),
+# with thresholds chosen from the SOF metrics that the model measures. The second SOF is sent at
+# 0.7 of the level and lies one below the bound of the threshold that found the first one, which
+# must send the unit from verify back to search. After the third frame is found, the fourth SOF
+# is sent at 0.8 of the level, lies between the bound and that threshold, and must confirm the
+# frame and take the unit to lock. The fifth SOF then lies exactly at the bound of its threshold
+# and must be kept, and the sixth one below it and must be bridged as a miss. An SOF starting at
+# symbol p is decided in slot p + SYMBOL_DELAY - 1, and a threshold written in mid-frame decides
+# the SOF that ends the frame after.
 LOCK_PART_FRAMES = 7
 VERIFY_SOF_LEVEL = 0.7
+CONFIRM_SOF_LEVEL = 0.8
 SOF_DECISION = SYMBOL_DELAY - 1
 # (sof flagged, known, state after the decision) of each frame
 LOCK_PART_OUTCOMES = ((True, True, VERIFY), (False, False, SEARCH), (True, True, VERIFY), (True, True, VERIFY),
                       (True, True, LOCK), (True, False, LOCK), (True, True, LOCK))
+
+# Four SEVENTH frames, with pilots, test the known SOF of a frame started on a bridged miss. The
+# threshold is set so that the second SOF, sent at 0.6 of the level, lies exactly at half the
+# threshold, threshold - (threshold >> 1), and is bridged with its SOF known. The third SOF, at
+# 0.3 of the level, lies below half and is bridged with no known symbol, and the fourth is kept.
+HALF_PART_FRAMES = 4
+HALF_SOF_LEVEL = 0.6
+WEAK_SOF_LEVEL = 0.3
+HALF_PART_OUTCOMES = ((True, True, VERIFY), (True, True, LOCK), (True, False, LOCK), (True, True, LOCK))
+
+
+def fail(message):
+    raise SystemExit(f"FAIL: {message}")
 
 
 def random_payload(generator, modulation, short):
@@ -83,7 +102,8 @@ def noise_symbols(generator, count):
     return symbols, np.zeros(count, dtype=complex)
 
 
-def build(seed, fifth_threshold=PROBE_THRESHOLD, lock_thresholds=(PROBE_THRESHOLD,) * 3):
+def build(seed, fifth_threshold=PROBE_THRESHOLD, lock_thresholds=(PROBE_THRESHOLD,) * 3,
+          half_threshold=PROBE_THRESHOLD):
     """Received symbols, restart pulses, per-slot settings and the reference symbols of the run.
 
     The run locks on FIRST, loses lock in a gap of random symbols, locks again, gets a
@@ -93,8 +113,10 @@ def build(seed, fifth_threshold=PROBE_THRESHOLD, lock_thresholds=(PROBE_THRESHOL
     at 1.2 times the radius under FOURTH (verify count 0) then start frames whose header check
     fails, with restarts that end some checks early, and two FOURTH frames lock at the first.
     FIFTH then locks at a header whose pair sum meets the check's bound exactly. Last, SIXTH
-    frames meet the in-lock SOF bound in verify and in lock. `lock_thresholds` holds the
-    thresholds of the SOF in verify, of the SOF kept at the bound and of the one bridged below it.
+    frames meet the SOF bound in verify and in lock. `lock_thresholds` holds the thresholds of
+    the SOFs in verify, of the SOF kept at the bound and of the one bridged below it. Once the
+    unit is back in search, SEVENTH frames bridge two misses with pilots on, the first at
+    `half_threshold`'s half.
     """
     generator = np.random.default_rng(seed)
     sent = []
@@ -150,6 +172,21 @@ def build(seed, fifth_threshold=PROBE_THRESHOLD, lock_thresholds=(PROBE_THRESHOL
     part_count = sum(len(piece) for piece in sent) - first_count
     noise.append((part.standard_normal(part_count) + 1j * part.standard_normal(part_count)) * deviation)
 
+    # The half threshold part waits in random symbols until the frame bridged after the last
+    # SIXTH frame has ended and the unit is back in search, because a setting written earlier
+    # would give that frame SEVENTH's pilots.
+    part = np.random.default_rng([seed, 7])
+    before_half = sum(len(piece) for piece in sent)
+    append(noise_symbols(part, sixth_length + 500))
+    events["change_seventh"] = append(noise_symbols(part, 1000))
+    seventh_length = plframe.frame_symbols(*SEVENTH[:3])
+    base = append(frames(part, SEVENTH, HALF_PART_FRAMES),
+                  range(0, HALF_PART_FRAMES * seventh_length, seventh_length))
+    events["seventh_starts"] = [base + frame * seventh_length for frame in range(HALF_PART_FRAMES)]
+    append(noise_symbols(part, 1000))
+    part_count = sum(len(piece) for piece in sent) - before_half
+    noise.append((part.standard_normal(part_count) + 1j * part.standard_normal(part_count)) * deviation)
+
     symbols = np.concatenate(sent)
     reference = np.concatenate(known)
     count = len(symbols)
@@ -163,6 +200,11 @@ def build(seed, fifth_threshold=PROBE_THRESHOLD, lock_thresholds=(PROBE_THRESHOL
     level[tail:tail + DATA_TAIL] *= DATA_LEVEL
     verify_sof = events["sixth_starts"][1]
     level[verify_sof:verify_sof + plframe.SOF_SYMBOLS] *= VERIFY_SOF_LEVEL
+    confirm_sof = events["sixth_starts"][3]
+    level[confirm_sof:confirm_sof + plframe.SOF_SYMBOLS] *= CONFIRM_SOF_LEVEL
+    for frame, scale in ((1, HALF_SOF_LEVEL), (2, WEAK_SOF_LEVEL)):
+        start = events["seventh_starts"][frame]
+        level[start:start + plframe.SOF_SYMBOLS] *= scale
     received = (symbols + np.concatenate(noise)) * rotation * level
     tl_i = np.clip(np.round(received.real), -2048, 2047).astype(int)
     tl_q = np.clip(np.round(received.imag), -2048, 2047).astype(int)
@@ -177,7 +219,8 @@ def build(seed, fifth_threshold=PROBE_THRESHOLD, lock_thresholds=(PROBE_THRESHOL
                + [THIRD] * (tail - events["change_third"]) + [FOURTH] * (events["change_fifth"] - tail)
                + [fifth] * (events["change_sixth"] - events["change_fifth"])
                + [sixth[0]] * (middles[2] - events["change_sixth"]) + [sixth[1]] * (middles[3] - middles[2])
-               + [sixth[2]] * (middles[4] - middles[3]) + [sixth[3]] * (count - middles[4]))
+               + [sixth[2]] * (middles[4] - middles[3]) + [sixth[3]] * (events["change_seventh"] - middles[4])
+               + [SEVENTH[:4] + (half_threshold,) + SEVENTH[5:]] * (count - events["change_seventh"]))
     restart = np.zeros(count, dtype=int)
     restart[events["restart_first"]] = 1
     restart[events["restart_second"]] = 1
@@ -203,14 +246,14 @@ def fifth_threshold(seed):
     for threshold in range(1, 2048):
         if threshold + (threshold >> 3) == magnitude:
             return threshold
-    raise SystemExit(f"vectors: no threshold gives a check bound of {magnitude} at seed {seed}")
+    fail(f"no threshold gives a check bound of {magnitude} at seed {seed}")
 
 
 def lock_thresholds(seed):
-    """Thresholds of the lock bound part from the SOF metrics of its frames.
+    """Thresholds of the lock bound and half threshold parts from the SOF metrics of their frames.
 
     The metric that decides an SOF depends on its own 26 symbols only, so a model started in
-    the random symbols ahead of the part measures what the whole run gives.
+    the random symbols ahead of the parts measures what the whole run gives.
     """
     tl_i, tl_q, _, configs, _, _, _, events = build(seed)
     first = events["change_sixth"]
@@ -223,33 +266,46 @@ def lock_thresholds(seed):
                    cfg_modulation=modulation, cfg_short=short, cfg_pilots=pilots, cfg_scrambling=code,
                    cfg_sof_threshold=threshold, cfg_verify_count=verify_count, cfg_miss_limit=miss_limit)
     sof = [metrics[start + SOF_DECISION - first] for start in events["sixth_starts"]]
+    half_sof = [metrics[start + SOF_DECISION - first] for start in events["seventh_starts"]]
 
-    def threshold_at(bound):
-        return next(threshold for threshold in range(1, 1 << 16)
-                    if threshold - (threshold >> LOCK_CUT_SHIFT) == bound)
+    def threshold_at(bound, shift=LOCK_CUT_SHIFT):
+        return next(threshold for threshold in range(1, 1 << 16) if threshold - (threshold >> shift) == bound)
 
-    verify_threshold = threshold_at(sof[1])
-    if min(sof[0], sof[2], sof[3]) < verify_threshold:
-        raise SystemExit(f"vectors: SOF metrics {sof} do not all reach the threshold {verify_threshold} "
-                         f"whose lock bound is the second one at seed {seed}")
-    return sof, (verify_threshold, threshold_at(sof[4]), threshold_at(sof[5] + 1))
+    verify_threshold = threshold_at(sof[1] + 1)
+    verify_bound = verify_threshold - (verify_threshold >> LOCK_CUT_SHIFT)
+    if min(sof[0], sof[2]) < verify_threshold or not verify_bound <= sof[3] < verify_threshold:
+        fail(f"SOF metrics {sof} at seed {seed} do not fit the verify threshold "
+             f"{verify_threshold}, whose bound {verify_bound} lies one above the second one")
+
+    half_threshold = threshold_at(half_sof[1], 1)
+    half_bound = half_threshold - (half_threshold >> LOCK_CUT_SHIFT)
+    if half_sof[0] < half_threshold or half_sof[3] < half_bound or half_sof[2] >= half_sof[1]:
+        fail(f"SOF metrics {half_sof} at seed {seed} do not fit the threshold {half_threshold}, "
+             f"whose half is the second one")
+    return sof, (verify_threshold, threshold_at(sof[4]), threshold_at(sof[5] + 1)), half_sof, half_threshold
 
 
-def check_lock_part(outputs, events):
-    """Hold the model to the designed outcome of every SOF in the lock bound part."""
-    for frame, (start, outcome) in enumerate(zip(events["sixth_starts"], LOCK_PART_OUTCOMES)):
-        flags = outputs[start + SYMBOL_DELAY]["fs_flags"]
-        state = outputs[start + SOF_DECISION]["sync_state"]
-        seen = (bool(flags & FLAG_SOF), bool(flags & FLAG_KNOWN), state)
-        if seen != outcome:
-            raise SystemExit(f"model check: lock bound frame {frame} gives (SOF, known, state) {seen}, not {outcome}")
+def check_parts(outputs, events):
+    """Hold the model to the designed outcome of every SOF in the lock bound and half threshold parts."""
+    parts = (("lock bound", events["sixth_starts"], LOCK_PART_OUTCOMES),
+             ("half threshold", events["seventh_starts"], HALF_PART_OUTCOMES))
+    for name, starts, outcomes in parts:
+        for frame, (start, outcome) in enumerate(zip(starts, outcomes)):
+            flags = outputs[start + SYMBOL_DELAY]["fs_flags"]
+            state = outputs[start + SOF_DECISION]["sync_state"]
+            seen = (bool(flags & FLAG_SOF), bool(flags & FLAG_KNOWN), state)
+            if seen != outcome:
+                fail(f"model check: {name} frame {frame} gives (SOF, known, state) {seen}, not {outcome}")
 
 
 def run_model(tl_i, tl_q, restart, configs, corrupt=None):
+    """Model outputs of every slot, and the SOF metric and threshold that the slot decides with."""
     model = FrameSync()
     outputs = []
+    decided = []
     for slot in range(len(tl_i)):
         modulation, short, pilots, code, threshold, verify_count, miss_limit = configs[slot]
+        decided.append((model.metric, threshold if model.cfg_apply else model.config[4]))
         result = model.step(tl_i=int(tl_i[slot]), tl_q=int(tl_q[slot]), restart_search=int(restart[slot]),
                             cfg_modulation=modulation, cfg_short=short, cfg_pilots=pilots,
                             cfg_scrambling=code, cfg_sof_threshold=threshold,
@@ -257,52 +313,71 @@ def run_model(tl_i, tl_q, restart, configs, corrupt=None):
         outputs.append(result)
     if corrupt is not None:
         outputs[corrupt]["fs_i"] ^= 1
-    return outputs
+    return outputs, decided
 
 
-def check_model(outputs, reference, rotation, frame_starts):
+def check_model(outputs, decided, reference, rotation, frame_starts):
     """Hold the model to the transmitted frames: SOF positions, known-symbol quadrants and descrambling.
 
-    A header that starts where no frame was sent is a bridged miss and must carry no known
-    symbol, or a found SOF whose header check fails, and then the framing must stop before
-    header symbol 65. The inner 16APSK ring is left out of the phase count because noise alone
-    turns many of its symbols by 0.6 rad.
+    A header is bridged when the unit stays in lock over an SOF metric below the lock bound,
+    threshold - (threshold >> LOCK_CUT_SHIFT). Its SOF symbols are known only with pilots on and
+    a metric of at least threshold - (threshold >> 1), and those of every other header are known.
+    No header symbol after the SOF is known. A header that starts where no frame was sent in
+    search or verify is a found SOF whose header check fails, and the check, or a restart, must
+    stop the framing before header symbol 65. One in lock is bridged, or kept on random symbols
+    that reach the lock bound. The inner 16APSK ring is left out of the phase count because
+    noise alone turns many of its symbols by 0.6 rad.
     """
     starts = set(frame_starts)
     compared = 0
     wrong = 0
-    bridged = 0
+    bridged = {(pilots, half): 0 for pilots in (True, False) for half in (True, False)}
     rejected = 0
     header_sent = False
+    header_start = 0
+    known_sof = False
     unchecked_from = None
     for slot, result in enumerate(outputs):
         flags = result["fs_flags"]
         symbol = slot - SYMBOL_DELAY
         if flags & FLAG_SOF:
             header_sent = symbol in starts
+            header_start = symbol
+            metric, threshold = decided[slot - 1]
+            held = outputs[slot - 2]["sync_state"] == LOCK and outputs[slot - 1]["sync_state"] == LOCK
+            bridged_header = held and metric < threshold - (threshold >> LOCK_CUT_SHIFT)
+            pilots = bool(flags & FLAG_PILOTS_ON)
+            half = metric >= threshold - (threshold >> 1)
+            known_sof = not bridged_header or (pilots and half)
             unchecked_from = None
-            if not header_sent and flags & FLAG_KNOWN:
+            if bridged_header:
+                bridged[(pilots, half)] += 1
+            elif not header_sent and not held:
                 unchecked_from = symbol
-            else:
-                bridged += not header_sent
+        if flags & FLAG_HEADER:
+            position = symbol - header_start
+            marks = 0
+            if known_sof and position < plframe.SOF_SYMBOLS:
+                marks = (FLAG_KNOWN | FLAG_FIELD_LAST) if position == plframe.SOF_SYMBOLS - 1 else FLAG_KNOWN
+            if flags & (FLAG_KNOWN | FLAG_FIELD_LAST) != marks:
+                fail(f"model check: header symbol {position} of the header at symbol {header_start} "
+                     f"has flags {flags:03x}")
         if unchecked_from is not None:
             if not flags:
                 rejected += 1
                 unchecked_from = None
             elif symbol - unchecked_from > 64:
-                raise SystemExit(f"model check: false SOF at symbol {unchecked_from} kept past its header check")
+                fail(f"model check: false SOF at symbol {unchecked_from} kept past its header check")
             continue
-        if flags & FLAG_HEADER and not header_sent and flags & (FLAG_KNOWN | FLAG_FIELD_LAST):
-            raise SystemExit(f"model check: known symbol in the bridged header at symbol {symbol}")
         if not flags or reference[symbol] == 0:
             continue
         if bool(flags & FLAG_SOF) != (symbol in starts):
-            raise SystemExit(f"model check: SOF flag {flags & FLAG_SOF} at symbol {symbol}")
+            fail(f"model check: SOF flag {flags & FLAG_SOF} at symbol {symbol}")
         if flags & FLAG_KNOWN:
             quadrant = (flags >> FLAG_REF_SHIFT) & 3
             known = np.exp(1j * (np.pi / 4 + quadrant * np.pi / 2))
             if abs(known - reference[symbol]) > 1e-9:
-                raise SystemExit(f"model check: quadrant {quadrant} at symbol {symbol}")
+                fail(f"model check: quadrant {quadrant} at symbol {symbol}")
         if abs(reference[symbol]) < 0.9:
             continue
         value = complex(result["fs_i"], result["fs_q"])
@@ -311,11 +386,13 @@ def check_model(outputs, reference, rotation, frame_starts):
         if abs(np.angle(value * np.conj(expected))) > 0.6:
             wrong += 1
     if compared < 100000 or wrong > compared // 200:
-        raise SystemExit(f"model check: {wrong} of {compared} framed symbols off by more than 0.6 rad")
-    if bridged == 0:
-        raise SystemExit("model check: no bridged miss in the run")
+        fail(f"model check: {wrong} of {compared} framed symbols off by more than 0.6 rad")
+    if not bridged[(True, True)] or not bridged[(True, False)] or not bridged[(False, True)]:
+        fail(f"model check: bridged headers {bridged[(True, True)]} with pilots from half the threshold, "
+             f"{bridged[(True, False)]} with pilots below half and {bridged[(False, True)]} without pilots "
+             "from half, the run needs each")
     if rejected == 0:
-        raise SystemExit("model check: no failed header check in the run")
+        fail("model check: no failed header check in the run")
     return compared, wrong, bridged, rejected
 
 
@@ -344,14 +421,21 @@ def main():
     parser.add_argument("--corrupt", type=int, help="flip one model output bit at this slot")
     arguments = parser.parse_args()
     threshold = fifth_threshold(arguments.seed)
-    sof, thresholds = lock_thresholds(arguments.seed)
-    tl_i, tl_q, restart, configs, reference, rotation, frame_starts, events = build(arguments.seed, threshold, thresholds)
-    outputs = run_model(tl_i, tl_q, restart, configs, arguments.corrupt)
-    compared, wrong, bridged, rejected = check_model(outputs, reference, rotation, frame_starts)
-    check_lock_part(outputs, events)
-    print(f"model check: {compared} framed symbols, {wrong} beyond 0.6 rad, {bridged} bridged headers without known symbols, "
+    sof, thresholds, half_sof, half_threshold = lock_thresholds(arguments.seed)
+    tl_i, tl_q, restart, configs, reference, rotation, frame_starts, events = build(
+        arguments.seed, threshold, thresholds, half_threshold)
+    if len(tl_i) > MAX_SLOTS:
+        fail(f"{len(tl_i)} slots, the testbench holds {MAX_SLOTS}")
+    outputs, decided = run_model(tl_i, tl_q, restart, configs, arguments.corrupt)
+    compared, wrong, bridged, rejected = check_model(outputs, decided, reference, rotation, frame_starts)
+    check_parts(outputs, events)
+    print(f"model check: {compared} framed symbols, {wrong} beyond 0.6 rad, "
           f"{rejected} false SOF headers dropped by their check or a restart")
+    print(f"bridged headers: {bridged[(True, True)]} with pilots from half the threshold (SOF known), "
+          f"{bridged[(True, False)]} with pilots below half, {bridged[(False, True)]} without pilots from half, "
+          f"{bridged[(False, False)]} without pilots below half")
     print(f"lock bound: SOF metrics {', '.join(map(str, sof))}, thresholds {', '.join(map(str, thresholds))}")
+    print(f"half threshold: SOF metrics {', '.join(map(str, half_sof))}, threshold {half_threshold}")
     write(arguments.folder, tl_i, tl_q, restart, configs, outputs)
 
 

@@ -30,9 +30,14 @@ APPLY_LEAD = 5
 SHADOW_CHANGE = 10
 
 # (modulation, short, pilots, valid, FRAME_CONFIG modulation, SOF missed) of each frame in
-# the run. A missed SOF is bridged as the frame synchronizer does it: the header keeps SOF,
-# HEADER and VALID, but its SOF symbols are noise and carry no KNOWN, FIELD_LAST or REF.
-# The modulation changes at the bridged SOF of frame 5, and the pilots go off at that of frame 8.
+# the run. A missed SOF is bridged as the frame synchronizer does it without pilots: the header
+# keeps SOF, HEADER and VALID, but its SOF symbols are noise and carry no KNOWN, FIELD_LAST or
+# REF. The modulation changes at the bridged SOF of frame 5, and the pilots go off at that of
+# frame 8. Frames 3 and 12 carry pilots but are bridged the same way, although the frame
+# synchronizer flags the SOF of a bridged pilot frame as known, so that the unit meets late
+# segments with pilots. Frame 3's segment also reaches the count's limit of 2047 data symbols,
+# while that of frame 12 starts in the last segment of a 16APSK normal frame, four slots long,
+# and holds 1,800 data symbols.
 FRAMES = (
     (plframe.SIXTEEN_APSK, True, True, False, APSK, False),
     (plframe.SIXTEEN_APSK, True, True, True, APSK, False),
@@ -45,7 +50,16 @@ FRAMES = (
     (plframe.QPSK, True, False, True, 0, True),
     (plframe.EIGHT_PSK, True, False, True, 1, False),
     (plframe.SIXTEEN_APSK, True, True, True, APSK, False),
+    (plframe.SIXTEEN_APSK, False, True, True, APSK, False),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, True),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, False),
 )
+
+# The first pilot block of frame 13 is flagged as data, which gives a segment with pilots whose
+# count saturates without a missed SOF. The frame synchronizer never gives such a segment, and
+# its phase step, taken over the saturated count, is wrong, so the frame's symbols are left out
+# of the phase checks.
+UNFLAGGED_FRAME = 13
 
 # The data of the 16APSK frame without pilots arrive 30 degrees off its header, where only the
 # wrong-lock check brings the tracker back. Its first 2,048 data symbols are left out of the
@@ -128,6 +142,9 @@ def stream(seed, frequency):
         symbols, flags = frame(modulation, short, pilots, valid, missed, generator)
         if number == TURNED_FRAME:
             symbols = np.where(flags & FLAG_HEADER, symbols, symbols * np.exp(1j * TURN))
+        if number == UNFLAGGED_FRAME:
+            block = np.flatnonzero(flags & FLAG_PILOT)[:plframe.PILOT_BLOCK_SYMBOLS]
+            flags[block] &= ~(FLAG_KNOWN | FLAG_PILOT | FLAG_FIELD_LAST)
         parts.append((symbols, flags))
     parts.append((np.zeros(LATENCY + 10, dtype=complex), np.zeros(LATENCY + 10, dtype=np.int64)))
     symbols = np.concatenate([part[0] for part in parts])
@@ -218,15 +235,21 @@ def main():
     turned = np.flatnonzero((number == TURNED_FRAME) & data)
     settled = turned[SETTLE_SYMBOLS]
     turn_errors = []
+    estimates = collections.Counter()
     for slot, (i, q, flag, modulation, apply) in enumerate(zip(cl_i, cl_q, flags, cfg_modulation, cfg_apply)):
+        finishing = model.pending if model.busy and model.slot == model.done_slot else None
         out = model.step(cl_i=int(i), cl_q=int(q), cl_flags=int(flag), cfg_modulation=int(modulation),
                          cfg_apply=int(apply))
+        if finishing is not None:
+            _, _, _, count, pilots, _, _, late = finishing
+            estimates[(bool(pilots), bool(late), count >= pilot_phase.COUNT_MAX, out["pp_step_strobe"])] += 1
         word = (int(apply) << 40) | (int(modulation) << 38) | (int(flag) << 28) | ((int(q) & 0x3FFF) << 14) \
             | (int(i) & 0x3FFF)
         stimulus.append(f"{word:011x}")
         word = (out["pp_i"] & 0x3FF) | (out["pp_q"] & 0x3FF) << 10 | out["pp_valid"] << 20 \
-            | out["pp_sof"] << 21 | out["pp_pilot"] << 22
-        expected.append(f"{word:06x}")
+            | out["pp_sof"] << 21 | out["pp_pilot"] << 22 | (out["pp_step"] & 0x3FFFFFF) << 23 \
+            | out["pp_step_strobe"] << 49
+        expected.append(f"{word:013x}")
         # interpolated phase of the symbol that has just reached the interpolator register
         source = slot - LATENCY + 6
         if source >= 0 and flat[source] >= 0:
@@ -237,7 +260,9 @@ def main():
             value = complex(out["pp_i"], out["pp_q"]) / 256
             received = complex(cl_i[source], cl_q[source]) / UNIT_RADIUS
             error = np.angle(value / received * np.exp(1j * phase[source]))
-            if abs(received) > 0.5 and bridged[source]:
+            if number[source] == UNFLAGGED_FRAME:
+                pass
+            elif abs(received) > 0.5 and bridged[source]:
                 bridge_errors.append(error)
             elif abs(received) > 0.5 and flags[source] & FLAG_PILOTS_ON:
                 errors.append(error)
@@ -299,6 +324,16 @@ def main():
         sys.exit(1)
     if len(tracked_errors) == 0 or max(frame_rms.values()) > 0.05:
         print("FAIL: the model's tracker does not follow the phase of frames without pilots")
+        sys.exit(1)
+
+    # every estimate by (pilots, late, count saturated, strobe)
+    kinds = {"strobed with pilots": (True, False, False, 1), "without pilots": (False, False, False, 0),
+             "late with pilots": (True, True, False, 0), "saturated with pilots": (True, False, True, 0)}
+    print("phase step estimates: " + ", ".join(f"{estimates[kind]} {name}" for name, kind in kinds.items())
+          + f", {sum(estimates.values())} in all")
+    missing = [name for name, kind in kinds.items() if estimates[kind] == 0]
+    if missing:
+        print("FAIL: no phase step estimate " + ", ".join(missing))
         sys.exit(1)
 
 

@@ -1,22 +1,60 @@
 #!/bin/sh
-# Pilot phase unit test: model against RTL, slot by slot, then a run that must fail.
+# Pilot phase unit test: model against RTL, slot by slot, then runs that must fail.
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build="$root/build/units/pilot_phase"
 sram="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-mkdir -p "$build"
+rm -rf "$build/broken"
+mkdir -p "$build/broken"
 
-python3 "$here/make_vectors.py" --output "$build/vectors" "$@"
-python3 "$here/make_vectors.py" --output "$build/vectors_negative" --frequency=-2e-5 "$@"
+# broken variants of the phase step strobe, one edit each of rtl/pilot_phase_estimator.sv
+variant() {
+  sed "s/$2/$3/" "$root/rtl/pilot_phase_estimator.sv" > "$build/broken/$1.sv"
+  if cmp -s "$root/rtl/pilot_phase_estimator.sv" "$build/broken/$1.sv"; then
+    echo "FAIL: variant $1 not made, rtl/pilot_phase_estimator.sv no longer holds the line it edits"
+    exit 1
+  fi
+}
+strobe="step_strobe <= finish && pilots && !result_late && count != 11'h7FF;"
+variant step_pilots "$strobe" "step_strobe <= finish \&\& !result_late \&\& count != 11'h7FF;"
+variant step_late "$strobe" "step_strobe <= finish \&\& pilots \&\& count != 11'h7FF;"
+variant step_count "$strobe" "step_strobe <= finish \&\& pilots \&\& !result_late;"
 
-# the kit's SRAM model is read in place
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL --top-module tb_pilot_phase -Mdir "$build/obj" -o tb_pilot_phase \
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-  "$root/rtl/maloja_pkg.sv" "$root/rtl/sram_1p_256x32.sv" "$root"/rtl/pilot_buffer.sv "$root"/rtl/pilot_phase*.sv \
-  "$here/tb_pilot_phase.sv" > "$build/verilator.log" 2>&1 \
-  || { tail -30 "$build/verilator.log"; exit 1; }
+# The kit's SRAM model is read in place. A missing pin is an error, because an output left
+# open is never compared.
+compile() {
+  name=$1
+  shift
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Werror-PINMISSING -DFUNCTIONAL \
+    --top-module tb_pilot_phase -Mdir "$build/$name" -o tb_pilot_phase \
+    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+    "$root/rtl/maloja_pkg.sv" "$root/rtl/sram_1p_256x32.sv" "$root/rtl/pilot_buffer.sv" "$@" \
+    "$here/tb_pilot_phase.sv" > "$build/$name.log" 2>&1 \
+    || { tail -30 "$build/$name.log"; return 1; }
+}
+
+unit_files=""
+for path in "$root"/rtl/pilot_phase*.sv; do
+  [ "$path" = "$root/rtl/pilot_phase_estimator.sv" ] || unit_files="$unit_files $path"
+done
+compile obj $unit_files "$root/rtl/pilot_phase_estimator.sv" & pids="$!"
+for name in step_pilots step_late step_count; do
+  compile $name $unit_files "$build/broken/$name.sv" & pids="$pids $!"
+done
+python3 "$here/make_vectors.py" --output "$build/vectors" "$@" > "$build/vectors.log" & pids="$pids $!"
+python3 "$here/make_vectors.py" --output "$build/vectors_negative" --frequency=-2e-5 "$@" \
+  > "$build/vectors_negative.log" & pids="$pids $!"
+built=1
+for pid in $pids; do
+  wait "$pid" || built=0
+done
+cat "$build/vectors.log" "$build/vectors_negative.log"
+if [ "$built" -eq 0 ]; then
+  echo "FAIL: a vector set or simulator build failed"
+  exit 1
+fi
 
 "$build/obj/tb_pilot_phase" +vectors="$build/vectors"
 
@@ -29,20 +67,25 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_pilot
   || { tail -30 "$build/divider_verilator.log"; exit 1; }
 "$build/divider_obj/tb_pilot_phase_divider"
 
-# one wrong expected value must be caught, in the middle of the run and on a tracked symbol
-for where in middle tracked; do
+# one wrong expected value must be caught, in the middle of the run, on a tracked symbol and on
+# the phase step of a strobe
+for where in middle tracked step; do
   rm -rf "$build/vectors_wrong"
   cp -r "$build/vectors" "$build/vectors_wrong"
   python3 - "$build/vectors_wrong" "$where" <<'PYTHON'
 import sys
 folder, where = sys.argv[1], sys.argv[2]
 lines = open(folder + "/expected.hex").read().split()
+bit = 0
 if where == "middle":
     valid = [index for index, line in enumerate(lines) if int(line, 16) >> 20 & 1]
     slot = valid[len(valid) // 2]
-else:
+elif where == "tracked":
     slot = int(open(folder + "/tracked_slot.txt").read())
-lines[slot] = f"{int(lines[slot], 16) ^ 1:06x}"
+else:
+    slot = next(index for index, line in enumerate(lines) if int(line, 16) >> 49 & 1)
+    bit = 23
+lines[slot] = f"{int(lines[slot], 16) ^ 1 << bit:013x}"
 open(folder + "/expected.hex", "w").write("\n".join(lines) + "\n")
 PYTHON
   if "$build/obj/tb_pilot_phase" +vectors="$build/vectors_wrong" > "$build/wrong.log" 2>&1; then
@@ -52,4 +95,13 @@ PYTHON
   grep -m 1 "slot" "$build/wrong.log" | sed "s/^/wrong value caught ($where): /"
 done
 
-echo "5 passed, 0 failed"
+# a strobe without pilots, after a missed SOF or after a saturated count must be caught
+for name in step_pilots step_late step_count; do
+  if "$build/$name/tb_pilot_phase" +vectors="$build/vectors" > "$build/$name.run.log" 2>&1; then
+    echo "FAIL: variant $name went unnoticed"
+    exit 1
+  fi
+  grep -m 1 "slot" "$build/$name.run.log" | sed "s/^/variant $name caught: /"
+done
+
+echo "9 passed, 0 failed"

@@ -4,7 +4,7 @@ module tb_pilot_phase;
   localparam int MAX_SLOTS = 131072;
 
   logic [40:0] stimulus [MAX_SLOTS];
-  logic [22:0] expected [MAX_SLOTS];
+  logic [49:0] expected [MAX_SLOTS];
   logic [31:0] slot_count [1];
 
   logic               clk;
@@ -20,11 +20,14 @@ module tb_pilot_phase;
   logic               pp_valid;
   logic               pp_sof;
   logic               pp_pilot;
+  logic               pp_step_strobe;
+  logic signed [25:0] pp_step;
 
   int slot;
   int slots;
   int mismatches;
   int valid_slots;
+  int strobes;
   string vectors;
 
   pilot_phase dut (
@@ -40,7 +43,9 @@ module tb_pilot_phase;
     .pp_q           (pp_q),
     .pp_valid       (pp_valid),
     .pp_sof         (pp_sof),
-    .pp_pilot       (pp_pilot)
+    .pp_pilot       (pp_pilot),
+    .pp_step_strobe (pp_step_strobe),
+    .pp_step        (pp_step)
   );
 
   initial begin
@@ -49,7 +54,7 @@ module tb_pilot_phase;
   end
 
   initial begin
-    logic [22:0] actual;
+    logic [49:0] actual;
     if (!$value$plusargs("vectors=%s", vectors)) begin
       $fatal(1, "no +vectors folder");
     end
@@ -69,6 +74,7 @@ module tb_pilot_phase;
 
     mismatches = 0;
     valid_slots = 0;
+    strobes = 0;
     for (slot = 0; slot < slots; slot++) begin
       // the producer's registers change with the edge that ends the previous slot
       {cfg_apply, cfg_modulation, cl_flags, cl_q, cl_i} = stimulus[slot];
@@ -76,17 +82,19 @@ module tb_pilot_phase;
         @(posedge clk);
         #1 slot_phase = (cycle == 2) ? 2'd0 : 2'(cycle + 1);
       end
-      actual = {pp_pilot, pp_sof, pp_valid, pp_q, pp_i};
+      actual = {pp_step_strobe, pp_step, pp_pilot, pp_sof, pp_valid, pp_q, pp_i};
       valid_slots += int'(pp_valid);
+      strobes += int'(pp_step_strobe);
       if (actual !== expected[slot]) begin
         mismatches++;
         if (mismatches <= 10) begin
-          $display("slot %0d: expected %06h, got %06h", slot, expected[slot], actual);
+          $display("slot %0d: expected %013h, got %013h", slot, expected[slot], actual);
         end
       end
     end
 
-    $display("%0d slots, %0d valid outputs, %0d mismatches", slots, valid_slots, mismatches);
+    $display("%0d slots, %0d valid outputs, %0d phase step strobes, %0d mismatches", slots, valid_slots, strobes,
+             mismatches);
     if (mismatches != 0 || valid_slots == 0) begin
       $fatal(1, "FAIL");
     end

@@ -9,11 +9,10 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
 
-from timing_loop import TimingLoop  # noqa: E402
+from timing_loop import INTEGRATOR_WIDTH, LOOP_WORD_WIDTH, TimingLoop  # noqa: E402
 
 ROLLOFF = 0.35
 PULSE_SPAN = 16
-UNIT_RADIUS = 64
 
 
 def raised_cosine(time):
@@ -40,7 +39,7 @@ def root_raised_cosine(time):
     return pulse
 
 
-def matched_filter_stream(count, offset_symbols, clock_ppm, snr_db, seed):
+def matched_filter_stream(count, offset_symbols, clock_ppm, snr_db, seed, radius):
     """QPSK after the receive RRC filter at two samples a symbol, quantized to 8 bits."""
     generator = np.random.default_rng(seed)
     symbol_count = int(count * 0.5 * (1 + abs(clock_ppm) * 1e-6) + abs(offset_symbols)) + 2 * PULSE_SPAN + 8
@@ -61,7 +60,7 @@ def matched_filter_stream(count, offset_symbols, clock_ppm, snr_db, seed):
     white = noise_sigma * (generator.standard_normal(count + len(rrc)) + 1j * generator.standard_normal(count + len(rrc)))
     noise = np.convolve(white, rrc, mode="valid")[:count]
 
-    scaled = (signal + noise) * UNIT_RADIUS
+    scaled = (signal + noise) * radius
     in_phase = np.clip(np.round(scaled.real), -128, 127).astype(int)
     quadrature = np.clip(np.round(scaled.imag), -128, 127).astype(int)
     return list(zip(in_phase.tolist(), quadrature.tolist()))
@@ -72,6 +71,8 @@ def run_model(samples, slots, kp_shift, ki_shift):
     position = 0
     results = []
     errors = []
+    bounds = {"loop word": 1 << (LOOP_WORD_WIDTH - 1), "integrator": 1 << (INTEGRATOR_WIDTH - 1)}
+    saturated = {(name, sign): 0 for name in bounds for sign in ("high", "low")}
     for _ in range(slots):
         head = samples[position:position + 3]
         outputs = loop.step(head[0][0], head[0][1], head[1][0], head[1][1], head[2][0], head[2][1],
@@ -79,7 +80,10 @@ def run_model(samples, slots, kp_shift, ki_shift):
         results.append(outputs)
         errors.append(loop.error)
         position += outputs["consume"]
-    return results, errors, position
+        for name, value in (("loop word", loop.loop_word), ("integrator", loop.integrator)):
+            saturated[(name, "high")] += value == bounds[name] - 1
+            saturated[(name, "low")] += value == -bounds[name]
+    return results, errors, position, saturated
 
 
 def convergence_figure(results, errors, window):
@@ -102,16 +106,23 @@ def main():
     parser.add_argument("--offset", type=float, default=0.3, help="initial timing offset in symbols")
     parser.add_argument("--ppm", type=float, default=100.0, help="sample clock offset")
     parser.add_argument("--snr", type=float, default=12.0, help="Es/N0 in dB")
+    parser.add_argument("--radius", type=float, default=64.0, help="symbol radius at the input, in LSB")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--kp-shift", type=int, default=4)
     parser.add_argument("--ki-shift", type=int, default=10)
     parser.add_argument("--window", type=int, default=500)
+    parser.add_argument("--saturate", action="store_true",
+                        help="fail unless the loop word and the integrator reach both of their bounds")
     arguments = parser.parse_args()
 
     samples = matched_filter_stream(3 * arguments.slots + 8, arguments.offset, arguments.ppm,
-                                    arguments.snr, arguments.seed)
-    results, errors, used = run_model(samples, arguments.slots, arguments.kp_shift, arguments.ki_shift)
+                                    arguments.snr, arguments.seed, arguments.radius)
+    results, errors, used, saturated = run_model(samples, arguments.slots, arguments.kp_shift, arguments.ki_shift)
     convergence_figure(results, errors, arguments.window)
+    print("slots at a bound: " + ", ".join(f"{name} {sign} {count}" for (name, sign), count in saturated.items()))
+    if arguments.saturate and min(saturated.values()) == 0:
+        print("FAIL: the loop word or the integrator misses a bound")
+        sys.exit(1)
 
     folder = pathlib.Path(arguments.output)
     folder.mkdir(parents=True, exist_ok=True)

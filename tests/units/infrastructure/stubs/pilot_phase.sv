@@ -4,7 +4,8 @@ module pilot_phase (
   input  logic signed [13:0] cl_i, cl_q, input logic [9:0] cl_flags,
   input  logic [1:0] cfg_modulation, input logic cfg_apply,
   output logic signed [9:0] pp_i, pp_q,
-  output logic pp_valid, pp_sof, pp_pilot
+  output logic pp_valid, pp_sof, pp_pilot,
+  output logic pp_step_strobe, output logic signed [25:0] pp_step
 );
   logic [22:0] line [4];
   always_ff @(posedge clk or negedge rst_n)
@@ -14,4 +15,6 @@ module pilot_phase (
       for (int k = 1; k < 4; k++) line[k] <= line[k-1];
     end
   assign {pp_pilot, pp_sof, pp_valid, pp_q, pp_i} = line[3];
+  assign pp_step_strobe = 1'b0;
+  assign pp_step = '0;
 endmodule
