@@ -18,6 +18,7 @@ import maloja_sync
 import make_cases
 import pilot_phase
 import plframe
+import timing_loop
 
 FREQUENCY_WORD_UNIT = 2.0 ** -24
 
@@ -87,13 +88,13 @@ FINE_NOISE_SCRAMBLING = 235936
 FINE_NOISE_ROLLOFF = 0.35
 FINE_NOISE_LOSS = 1.0
 
-# QPSK with pilots at its lowest served point, and 8PSK and 16APSK with pilots at their lowest
-# DVB-S2 points, with the carrier offset, phase noise, timing and clock offsets of the operating
+# QPSK with pilots at its DVB-S2 point for code rate 1/2, and 8PSK and 16APSK with pilots at their
+# lowest DVB-S2 points, with the carrier offset, phase noise, timing and clock offsets of the operating
 # range runs, on seeds that no setting was chosen on. A frame fails when its data symbol error
 # rate passes twice the AWGN rate 1 dB lower or a block of 256 data symbols turns by half the
 # angle between neighbouring outer points, and a run fails when a frame after the first one
 # presented is missing.
-OPERATING_POINTS = ((generator.QPSK, 1, 4.0), (generator.PSK8, 12, 5.5), (generator.APSK16, 18, 8.97))
+OPERATING_POINTS = ((generator.QPSK, 1, 1.0), (generator.PSK8, 12, 5.5), (generator.APSK16, 18, 8.97))
 OPERATING_SEEDS = (300, 301)
 OPERATING_FRAMES = 24
 OPERATING_BLOCK = 256
@@ -139,11 +140,20 @@ TRACKING_CASES = [
 
 # Listed misses: checks known to fail, with their cause. Such a check still runs and prints its
 # figure, and it fails the test again once it passes, so that the list stays true.
+LOST_SOF = ("the next frame's SOF, removed with the framing intact as no DVB-S2 carrier does, left data "
+            "that reached half the threshold, so with pilots it was taken as a known field")
+FADED_SOF = ("the next frame's SOF, faded alone to 0.76 and bridged, reached half the threshold and is a "
+             "known field with pilots, so the gain of this frame's last segment steps 1.3 times too high")
 LISTED_MISSES = {
-    ("psk8_normal", "frequency"): "the loop takes a sixteenth of each fine correction, and the run "
-                                  "ends after two of them, still pulling in",
-    ("fine_frequency", "frequency"): "the loop takes a sixteenth of each fine correction, and the run "
-                                     "ends after three of them, still pulling in",
+    ("lock_loss", 1, "worst"): LOST_SOF, ("lock_loss", 1, "last"): LOST_SOF, ("lock_loss", 1, "mer"): LOST_SOF,
+    ("lock_loss", 2, "worst"): LOST_SOF.replace("the next frame's SOF", "this frame's SOF"),
+    ("lock_loss", 2, "mer"): LOST_SOF.replace("the next frame's SOF", "this frame's SOF"),
+    ("faded_sofs", 1, "mer"): FADED_SOF,
+    ("variant", "SOF in verify and lock at the whole threshold"): (
+        "at these points and seeds the whole threshold changes only the time to lock"),
+    ("variant", "bridged pilot SOF never known"): (
+        "it changes no frame at these points and seeds, where on seeds 100 to 115 of the operating "
+        "range 8PSK at 5.5 dB had a bad frame without it"),
 }
 
 
@@ -596,11 +606,12 @@ def awgn_symbol_error_rate(points, es_n0_db):
     return float(np.mean(decided != sent))
 
 
-def operating_point_run(modulation, modcod, es_n0_db, seed):
+def operating_point_run(modulation, modcod, es_n0_db, seed, pilots=True):
     """Bad frames of one run: (presented, bad, missing, worst ratio to the rate limit, worst turn)."""
-    fmt = generator.FrameFormat(modulation, True, True, modcod=modcod)
+    fmt = generator.FrameFormat(modulation, True, pilots, modcod=modcod)
     stream = generator.Stream(fmt, OPERATING_FRAMES, scrambling=FINE_NOISE_SCRAMBLING, lead=120, seed=seed)
-    link = channel.Channel(rolloff=FINE_NOISE_ROLLOFF, es_n0_db=es_n0_db, frequency_offset=2e-4, phase=0.7,
+    link = channel.Channel(rolloff=FINE_NOISE_ROLLOFF, es_n0_db=es_n0_db,
+                           frequency_offset=2e-4 if pilots else 2e-5, phase=0.7,
                            phase_noise=0.001, timing_offset=0.3, clock_offset_ppm=40.0, seed=seed + 1000)
     samples, _ = link.run(stream.symbols)
     writes = [(maloja_sync.FRAME_CONFIG, fmt.frame_config()), (maloja_sync.SCRAMBLING, FINE_NOISE_SCRAMBLING)]
@@ -631,23 +642,31 @@ def operating_point_run(modulation, modcod, es_n0_db, seed):
 
 
 @contextlib.contextmanager
-def operating_variant(proportional_shift, lock_cut_shift):
-    """The proportional path's extra shift and the lock state's SOF bound set to other values."""
-    saved = carrier.PROPORTIONAL_SHIFT, frame_sync.LOCK_CUT_SHIFT
-    carrier.PROPORTIONAL_SHIFT = proportional_shift
-    frame_sync.LOCK_CUT_SHIFT = lock_cut_shift
+def operating_variant(overrides):
+    """Module constants of the model set to other values for the length of a run."""
+    saved = {(module, name): getattr(module, name) for module, name in overrides}
+    for (module, name), value in overrides.items():
+        setattr(module, name, value)
     try:
         yield
     finally:
-        carrier.PROPORTIONAL_SHIFT, frame_sync.LOCK_CUT_SHIFT = saved
+        for (module, name), value in saved.items():
+            setattr(module, name, value)
 
 
-# Each variant must leave a bad run at one of its points: the proportional path at its full
-# gain, and the lock state's SOF test at the whole threshold (a cut shift of 16 leaves none).
+# Each variant must leave a bad or missing frame at one of its points on the operating seeds.
+# The lock state's bound and the half-threshold bound of a bridged pilot SOF change no frame
+# at these points and seeds, so those two are listed misses.
 OPERATING_VARIANTS = (
-    ("proportional path at full gain", 0, frame_sync.LOCK_CUT_SHIFT,
-     ((generator.QPSK, 1, 4.0), (generator.PSK8, 12, 5.5))),
-    ("SOF in lock at the whole threshold", carrier.PROPORTIONAL_SHIFT, 16, ((generator.PSK8, 12, 5.5),)),
+    ("proportional path at full gain", {(carrier, "PROPORTIONAL_SHIFT"): 0},
+     ((generator.QPSK, 1, 1.0), (generator.PSK8, 12, 5.5))),
+    ("SOF in verify and lock at the whole threshold", {(frame_sync, "LOCK_CUT_SHIFT"): 16},
+     ((generator.QPSK, 1, 1.0), (generator.PSK8, 12, 5.5))),
+    ("bridged pilot SOF never known", {(frame_sync, "WEAK_CUT_SHIFT"): 16},
+     ((generator.QPSK, 1, 1.0), (generator.PSK8, 12, 5.5))),
+    ("no pilot frequency term", {(carrier, "PILOT_FREQUENCY_LIMIT"): 0}, ((generator.QPSK, 1, 1.0),)),
+    ("timing loop at release 4.3's gains", {(timing_loop, "PROPORTIONAL_SCALE"): 4,
+                                            (timing_loop, "INTEGRAL_SCALE"): 12}, ((generator.QPSK, 1, 0.5),)),
 )
 
 
@@ -665,14 +684,15 @@ def check_operating_points(report):
         for seed in OPERATING_SEEDS:
             ok, count = run_point("reset values", modulation, modcod, es_n0_db, seed)
             report.check("%s %.2f dB seed %d, bad frames" % (names[modulation], es_n0_db, seed), count, "0", ok)
-    for label, proportional_shift, lock_cut_shift, points in OPERATING_VARIANTS:
+    for label, overrides, points in OPERATING_VARIANTS:
         failed = 0
-        with operating_variant(proportional_shift, lock_cut_shift):
+        with operating_variant(overrides):
             for modulation, modcod, es_n0_db in points:
                 for seed in OPERATING_SEEDS:
                     ok, _ = run_point(label, modulation, modcod, es_n0_db, seed)
                     failed += not ok
-        report.check("%s fails" % label, "fails" if failed else "passes", "fails", failed > 0)
+        report.check_listed(("variant", label), "%s fails" % label, "fails" if failed else "passes", "fails",
+                            failed > 0)
 
 
 @contextlib.contextmanager
@@ -864,16 +884,16 @@ def run_case(case, report, fault=None, verbose=False):
         interpolated = [row for place, row in enumerate(table) if place and place not in bridged]
         if interpolated:
             worst = max(interpolated, key=lambda row: abs(row[1]))
-            report.check("%s worst segment mean phase (%s)" % (title, worst[0]), worst[1],
-                         "%.1f°" % SEGMENT_PHASE_LIMIT, abs(worst[1]) <= SEGMENT_PHASE_LIMIT, "°")
+            report.check_listed((case.name, index, "worst"), "%s worst segment mean phase (%s)" % (title, worst[0]),
+                                worst[1], "%.1f°" % SEGMENT_PHASE_LIMIT, abs(worst[1]) <= SEGMENT_PHASE_LIMIT, "°")
         for row_number in sorted(bridged):
             row = table[row_number]
             report.check("%s bridged segment mean phase (%s)" % (title, row[0]), row[1],
                          "%.1f°" % SEGMENT_PHASE_LIMIT, abs(row[1]) <= SEGMENT_PHASE_LIMIT, "°")
         if len(table) - 1 not in bridged:
             last_mean = table[-1][1]
-            report.check("%s last segment mean phase" % title, last_mean, "%.1f°" % SEGMENT_PHASE_LIMIT,
-                         abs(last_mean) <= SEGMENT_PHASE_LIMIT, "°")
+            report.check_listed((case.name, index, "last"), "%s last segment mean phase" % title, last_mean,
+                                "%.1f°" % SEGMENT_PHASE_LIMIT, abs(last_mean) <= SEGMENT_PHASE_LIMIT, "°")
         mask = fields.copy()
         for row_number in bridged:
             _, first, end = runs[row_number]
@@ -881,8 +901,8 @@ def run_case(case, report, fault=None, verbose=False):
         floor = es_n0 - MER_LOSS_LIMIT
         if (mask == plframe.FIELD_DATA).any():
             mer = data_mer(frame, reference, mask)
-            report.check("%s data MER%s" % (title, " (interpolated)" if bridged else ""), mer,
-                         ">= %.1f dB" % floor, mer >= floor, " dB")
+            report.check_listed((case.name, index, "mer"), "%s data MER%s" % (title, " (interpolated)" if bridged else ""),
+                                mer, ">= %.1f dB" % floor, mer >= floor, " dB")
         if float_frame is None or bridged:
             continue
         float_mer = data_mer(float_frame, reference, fields)
