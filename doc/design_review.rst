@@ -29,7 +29,20 @@ cases and three RTL mutants. A tenth independent review, of a pilot phase estima
 unwrapped each phase difference around an advance predicted from a running mean of its earlier
 steps (model, RTL and unit test, against the requirements, the plan, the papers and the
 documents), gave U1 to U7. Its findings U1 and U2 stopped the change, which is not in any
-release, and its figures come from the reviewer's model runs in a copy of the project.
+release, and its figures come from the reviewer's model runs in a copy of the project. An
+eleventh independent review, of a first form of release 4.4's change to the carrier, timing and
+frame synchronization loops (a pilot frequency term in the carrier loop, lower timing loop
+gains, verify confirming from the lock state's bound and bridged pilot SOFs taken as known, in
+the model, the RTL and the unit tests, against release 4.3 and the documents), gave W1 to W22.
+A twelfth independent review, of a second form (the pilot term bound at 2^20, frozen in bridged
+frames, cleared with pilots off and moved into the integrator at a small fine estimate, against
+release 4.3 and the eleventh review's findings), gave X1 to X18. The figures of both come from
+the reviewers' runs of the reference model and of the unit tests in a copy of the project, and
+the bench runs of W11 and X17 from the RTL built there. A thirteenth independent review, of the
+final form (the second form with verify confirming from the lock bound and a bridged pilot SOF
+known from half the threshold, against release 4.3 and both earlier reviews), gave Y1 to Y11,
+from the reviewer's runs of the reference model, the unit tests and the bench in a copy of the
+project.
 Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the
 check that covers it. Bench runs are named by their plusargs.
 
@@ -864,14 +877,17 @@ check that covers it. Bench runs are named by their plusargs.
        fail.
      - ``make model-test``, ``operating_points``
    * - N4
-     - QPSK with pilots is served from 4 dB only. At 3 dB 3 runs of 16 on seeds 100 to 115 and 1
+     - QPSK with pilots was served from 4 dB only. At 3 dB 3 runs of 16 on seeds 100 to 115 and 1
        of 16 on seeds 300 to 315 turned by up to 178 degrees.
      - medium
-     - Open, listed in the pending list and the interface, which gives the two causes traced
-       since: an advance of over half a cycle between pilot fields that the estimator takes the
-       short way round, and slips of the symbol timing loop at the reset TIMING_GAIN. A mend of
-       the first was stopped by U1 and U2, and the second has none yet.
-     - ``scripts/operating_range.py``, ``scripts/sof_bound.py``
+     - Two causes were traced: an advance of over half a cycle between pilot fields that the
+       estimator takes the short way round, and slips of the symbol timing loop at the reset
+       TIMING_GAIN. A predicted unwrap was stopped by U1 and U2. Release 4.4 answers both with
+       the pilot frequency term and lower timing loop gains (W and X rows), and serves QPSK with
+       pilots from 0.5 dB on seeds 100 to 115. The interface's Operating range gives both seed
+       sets.
+     - ``scripts/operating_range.py``, ``make model-test`` (QPSK at 1 dB, and the variants
+       without the pilot term and with release 4.3's timing gains)
    * - N5
      - Without pilots, 8PSK at 9 dB and 16APSK at 12 dB each had one bad run of 16 on seeds 300
        to 315 (turns of 49 and 32 degrees), though none on the script's own seeds.
@@ -1056,3 +1072,397 @@ check that covers it. Bench runs are named by their plusargs.
      - none
      - Holds for the change, which was not taken.
      - none
+   * - W1
+     - The first form failed its own model test (``make model-test``: 384 passed, 22 failed).
+       The qpsk and apsk16 cases presented no complete frame (W4), lock_loss frames 1 to 3 and 6
+       to 8 turned by 39 to 112 degrees (W3), faded_sofs frame 1's MER was 15.2 dB against 16.0,
+       and N3's guard of the lock bound passed.
+     - high
+     - The model test and the unit tests were brought to the final form. ``make model-test`` now
+       ends with 414 passed, 0 failed and 8 listed misses. These are lock_loss frames 1 and 2,
+       whose removed SOFs left data at half the threshold, faded_sofs frame 1's MER (15.2 dB
+       against 16.0), and the two operating variants of the lock bound and of the half-threshold
+       bound, which change no frame at the model test's points and seeds.
+     - ``make model-test``
+   * - W2
+     - With the pilot frequency term a dummy PLFRAME gave 3 to 15 wrong frames in QPSK short
+       frames with pilots and 3 to 12 in 8PSK normal frames with pilots, at verify count 0, and
+       the output never came right (``scripts/dummy_frame_effect.py``). The bridged frames'
+       false fields drove the term to its bound of 4.88e-4 cycle a symbol and the integral made
+       up for it, so the relock after the term's clear started 3.33e-4 off, past the unwrap
+       range of 3.26e-4 over a header span.
+     - high
+     - Mended by the bound of 2^20, the freeze in bridged frames and the transfer into the
+       integrator. The script gives exactly three wrong frames in every run again (X4).
+     - ``scripts/dummy_frame_effect.py``
+   * - W3
+     - The first form marked the SOF of every bridged pilot frame known. The lock_loss case,
+       whose SOFs are removed with the framing intact, then took header phases and pilot steps
+       from data, and the frames around them turned by up to 112 degrees. The specification said
+       that a bridged SOF never carries KNOWN.
+     - high
+     - Taken in part. A bridged pilot SOF is known only when its metric reached half the
+       threshold, since without that rule 8PSK at 5.5 dB had a bad run on seeds 100 to 115.
+       Lock_loss frames 1 and 2 are listed misses (W1).
+     - frame synchronizer unit test (four variants), ``make model-test``
+   * - W4
+     - At the first form's timing gains (a quarter and a sixteenth) the loop had not settled by
+       the first SOF, 120 symbols in, so lock came a frame later. The qpsk and apsk16 cases then
+       presented no complete frame, and their vectors shrank from 8,595 and 4,437 symbols to
+       225.
+     - medium
+     - Mended with the integral at times 512, an eighth of release 4.3's gain rather than a
+       sixteenth. The first SOF is found again, and both cases present their frames (X13).
+     - bench ``test=qpsk`` and ``test=apsk16``
+   * - W5
+     - The first form's bound of 2^21 (4.88e-4) lay outside the unwrap range of the term's own
+       steps (3.39e-4 between pilot fields, 3.26e-4 from a header), so the term could hold an
+       alias. Pull-in at 20 dB slowed from 5 to 11 estimates at 5e-4, from 10 to 15 at 7e-4 and
+       from 5 to 12 at -5e-4 (``scripts/carrier_acquisition.py --pilots on``).
+     - high
+     - The term is bound at 2^20 (2.4e-4). X6 and the interface's Carrier acquisition table give
+       the pull-in.
+     - carrier unit test (variant ``pilot_limit``), ``scripts/carrier_acquisition.py``
+   * - W6
+     - The term took up the whole offset and the integral almost none, so its clear at every
+       loss of lock threw away the loop's frequency. At 4e-4 with the reset verify count, a
+       dummy before frame 40 left 26 wrong frames, still wrong at the run's end, against 12 in
+       release 4.3.
+     - high
+     - The transfer moves the term into the integrator, which keeps the offset through a relock.
+       A relock after a dummy at 4e-4 gives 3 wrong frames (X5).
+     - carrier unit test (variants ``transfer_limit`` and ``transfer_never``)
+   * - W7
+     - Confirming in verify from three quarters of the threshold passes QPSK data 6 to 14 times
+       as often a confirmation. Near -2.35 dB a verify count of 1 lets through 1.9e-7 false
+       locks a search slot against 2.9e-8, and the reset count of 2 lets through 2.1e-10 against
+       5.1e-12. Lock comes about three times sooner there (49 frames against 154 at the reset
+       count).
+     - medium
+     - Kept. The interface gives the rates (Frame synchronization).
+     - ``scripts/sof_bound.py``, frame synchronizer unit test (variant ``verify_hit``)
+   * - W8
+     - The frame synchronizer unit test failed on the first form (a false SOF at symbol 17,148
+       kept past its header check), since its model check holds that a header where no frame was
+       sent carries no KNOWN symbol. CI does not run the unit tests of the four loops, so only
+       ``make unit-tests`` shows such a failure.
+     - high
+     - The unit tests were revised. The carrier test's ``pilot_steps`` run has guards and seven
+       variants that must fail, the pilot phase test has strobe cases and three variants, and
+       the frame synchronizer test has four variants.
+     - carrier, pilot phase and frame synchronizer unit tests
+   * - W9
+     - No test reached most of the new logic. The carrier unit testbench left ``pp_step`` and
+       ``pp_step_strobe`` unconnected, and no bench case drove the term to a bound, dropped a
+       late estimate or one at a saturated count, or confirmed in verify between the bound and
+       the threshold.
+     - medium
+     - As W8. X16 gives what the bench cases reach.
+     - carrier, pilot phase and frame synchronizer unit tests
+   * - W10
+     - The case generator turned off ``false_sofs`` for overflow_4, whose data no longer reach
+       the threshold away from the SOFs at the lower timing gains, so the case no longer runs a
+       search into such a slot.
+     - low
+     - Open. At the final gains overflow_4's data reach at most 295, so it runs as a plain
+       overflow case. Its stimulus is locked, so no new seed could be given.
+     - bench ``test=soft_reset_cclk``
+   * - W11
+     - The RTL of the first form matched its model on every bench case (the 12 runs all ended
+       "BENCH PASS"), though the cases reach neither the bound nor the strobe's suppressing
+       conditions (W9).
+     - none
+     - Holds.
+     - every bench run
+   * - W12
+     - Read line by line, the RTL follows the model in the step strobe's timing from the pilot
+       phase estimator to the carrier filter, in the widths and signed compares of the pilot sum
+       and the frequency sum, in the clear from the registered lock flag and in the widths of
+       the timing filter's shifted errors and sums.
+     - none
+     - Holds.
+     - carrier, pilot phase and timing loop unit tests
+   * - W13
+     - The term and the integral integrate the same residual, so their difference wanders. At
+       zero offset and 3 dB (QPSK short frames with pilots) the term reached its bound with the
+       integral at +3.9e-4 to +5.0e-4, and a loss of lock there would leave the loop past the
+       unwrap range.
+     - high
+     - Open in part. At low Es/N0 the transfer's gate seldom opens (6 of 44 fine estimates at 1
+       dB), so the term and the integral still wander against each other between transfers, and
+       a loss of lock from the worst split starts up to about 4.3e-4 off (X7, X12). Listed in
+       the pending list.
+     - none
+   * - W14
+     - The interface states no sample clock offset range. The runs use 40 ppm, and single runs
+       at 300 and 1,000 ppm (QPSK short frames with pilots, 3 dB, seed 100) kept every frame
+       right.
+     - low
+     - Open.
+     - none
+   * - W15
+     - The first form served QPSK short frames with pilots from 1 dB on seeds 300 to 315 (no bad
+       frame at 1 and 2 dB, 5 in 1 of 16 runs at 0 dB). These runs lock once and see no dummy,
+       so they show neither W2 nor W6 nor W13.
+     - none
+     - Holds.
+     - ``scripts/operating_range.py --first-seed 300``
+   * - W16
+     - The first form came without its documents. The specification and the interface gave
+       release 4.3's bridged SOF, verify rule, acquisition table and operating range, the timing
+       loop document gave the old gains, and the carrier loop document did not describe the
+       pilot term.
+     - medium
+     - The documents were written for the final form.
+     - none
+   * - W17
+     - The model test's settled check runs the carrier loop and the fine estimator without the
+       pilot phase estimator, so ``pp_step`` stays 0 there. Release 4.3's model gave the same
+       settled figures and passed its own test (417 passed, 2 listed misses).
+     - low
+     - Open. No frequency check of the model test reaches the pilot term.
+     - none
+   * - W18
+     - The first form cleared the term only at loss of lock. Pilots switched off in lock left it
+       frozen and hidden from the integral until pilots came back.
+     - low
+     - Open. The term now clears when pilots go off, a step of the word of up to 2.4e-4 that the
+       tracker of frames without pilots follows. No run switches pilots in lock.
+     - carrier unit test (variant ``pilot_pilots_off``)
+   * - W19
+     - With the lock bound reverted the model test's operating points had no bad frame on the
+       first form, so N3's guard passed.
+     - none
+     - The lock bound's variant is a listed miss of the model test (W1).
+     - ``make model-test``
+   * - W20
+     - A leak of the term into the integral does not mend W13. With 1/256 or 1/16 of the term
+       leaked at each step, QPSK short frames at 20 dB never came right from 5e-4, -5e-4 or 1e-3
+       within 130 frames, because a held alias moves into the integral faster than the fine
+       corrections remove it (as in U1).
+     - high
+     - Taken as the reason for the gate on a small fine estimate, which moves the term without
+       stepping the word, rather than a leak or a switch.
+     - ``scripts/carrier_acquisition.py --pilots on``
+   * - W21
+     - Inside the unwrap range the term is a first-order frequency loop with a pole of 3/4 a
+       field, far faster than the delay-and-multiply and fine paths. The step that each update
+       puts in a span bends the interpolated phase by at most about 1.4 degrees at a residual of
+       3e-4.
+     - none
+     - Holds.
+     - none
+   * - W22
+     - A gate that enabled the term only after a fine estimate below 2,800 and held it at 0
+       otherwise gave release 4.3's pull-in and three wrong frames a dummy. QPSK with pilots on
+       seeds 300 to 315 then had 26 bad frames in 7 of 16 runs at 1 dB, because every switch-off
+       steps the word by the term's value.
+     - high
+     - As W20.
+     - ``scripts/operating_range.py``, ``scripts/dummy_frame_effect.py``
+   * - X1
+     - The second form's model test stopped in operating_points on a variant of the first form's
+       verify bound, after 14 of the first form's listed misses had passed, so the settled and
+       segment_ends blocks never ran.
+     - high
+     - Mended as W1.
+     - ``make model-test``
+   * - X2
+     - The carrier unit test stopped at once, because two of its variants edited lines of the
+       first form. Without them it passed with every one of 66,960 slots equal to the model.
+     - high
+     - Mended as W8.
+     - carrier unit test
+   * - X3
+     - Variants without the bridged freeze, without the transfer and without the pilots-off
+       clear passed the carrier unit test, whose vectors had no strobe in a bridged frame.
+     - medium
+     - Mended as W9. The carrier test's seven variants include all three.
+     - carrier unit test
+   * - X4
+     - The dummy PLFRAME script gave exactly three wrong frames in every run of all ten
+       configurations.
+     - none
+     - Holds.
+     - ``scripts/dummy_frame_effect.py``
+   * - X5
+     - A relock after a dummy at 4e-4 with the reset verify count gave 3 wrong frames (frames 40
+       to 42), and at 3 dB with a dummy before frame 30 (2e-4, seed 102) also 3, where release
+       4.3 gave 12 and 25.
+     - none
+     - Holds.
+     - none
+   * - X6
+     - Pull-in at 20 dB took 0 estimates up to 4e-4 either way, 7 at 5e-4 (5 in release 4.3), 11
+       at 7e-4, 14 at 1e-3, 22 at 2e-3, 38 at 5e-3 and about 60 at 1e-2, the same as release 4.3
+       or one estimate faster from 2e-3 up. 2e-2 was not run.
+     - low
+     - Holds.
+     - ``scripts/carrier_acquisition.py --pilots on``
+   * - X7
+     - At zero offset the transfer's gate opened at 6 of 44 fine estimates at 1 dB and 14 of 44
+       at 3 dB. Between transfers the word less the term, which a clear at loss of lock leaves,
+       reached -3.64e-4 at 1 dB and +4.30e-4 at 3 dB, past the unwrap range, though no frame was
+       wrong.
+     - medium
+     - Open in part, as W13.
+     - none
+   * - X8
+     - A transfer leaves the word unchanged, so a noisy fine estimate that opens the gate moves
+       at most 2^20 of a held alias into the integral, which the fine corrections then remove.
+     - low
+     - Holds.
+     - carrier unit test (variant ``transfer_limit``)
+   * - X9
+     - The clear when pilots go off steps the word by up to 2.44e-4 and leaves nothing in the
+       integral.
+     - low
+     - Open, as W18.
+     - carrier unit test (variant ``pilot_pilots_off``)
+   * - X10
+     - The bridged freeze cannot stick. It ends at the next known SOF, at loss of lock or with
+       pilots off, and the miss limit ends a run of misses. The steps of a frame started at a
+       dummy's SOF are taken, and the bound keeps their effect to the three wrong frames (X4,
+       X5).
+     - none
+     - Holds.
+     - ``scripts/dummy_frame_effect.py``
+   * - X11
+     - Read line by line, the RTL follows the model. The term loads after the lock flags and the
+       strobe as in the model, the 31-bit pilot sum clamps signed at 2^20, the 35-bit frequency
+       sum cannot overflow, the transfer saturates the integrator to 32 bits after the word is
+       formed, and the gate's compare equals the model's for every 16-bit estimate, -32,768
+       included.
+     - none
+     - Holds.
+     - carrier unit test (every slot equal to the model)
+   * - X12
+     - A fresh acquisition at 3 dB (seed 60) from the worst split of X7 stood in for a relock
+       from it and gave 13 wrong frames from +4.3e-4 and 41 from -4.3e-4, against 3 after a
+       dummy. How often a loss meets such a split was not measured.
+     - medium
+     - Open in part, as W13.
+     - none
+   * - X13
+     - The qpsk and apsk16 vectors are again 8,595 and 4,437 symbols (W4), and overflow_4 still
+       runs without ``false_sofs`` (W10).
+     - low
+     - Open, as W10.
+     - bench ``test=qpsk``, ``test=apsk16`` and ``test=soft_reset_cclk``
+   * - X14
+     - The timing loop was as in the first form, so W14 stands.
+     - low
+     - Open, as W14.
+     - none
+   * - X15
+     - The documents still described the first form, the carrier unit test's summary gave a
+       clamp at 2^21, and a comment of the carrier loop filter said that the term cannot hold an
+       alias against the fine corrections, which X6 and X8 qualify.
+     - low
+     - The documents were written for the final form, and the summary prints the limit in use.
+       The filter's comment is unchanged.
+     - none
+   * - X16
+     - Of the new rules the bench cases reach only the freeze and the transfer. No case clamps
+       the term at 2^20, clears a nonzero term at loss of lock or clears one when pilots go off
+       in lock.
+     - low
+     - Open. The bound and both clears are reached by the carrier unit test alone.
+     - carrier unit test
+   * - X17
+     - The RTL of the second form matched its model on every bench case (the 12 runs all ended
+       "BENCH PASS").
+     - none
+     - Holds.
+     - every bench run
+   * - X18
+     - QPSK short frames with pilots were served from 2 dB only on both seed sets. At 1 dB 3
+       frames were bad on seeds 100 to 115 (turns of up to 175 degrees) and 1 on seeds 300 to
+       315 (79 degrees), where the first form was served from 1 dB on seeds 300 to 315.
+     - high
+     - Mended by the final form. QPSK with pilots is served from 0.5 dB on seeds 100 to 115, and
+       the interface's Operating range gives both seed sets.
+     - ``scripts/operating_range.py``, ``make model-test`` (QPSK at 1 dB on seeds 300 and 301)
+   * - Y1
+     - Half the threshold separates true SOFs from data only loosely. QPSK data windows reach
+       it in 33% of windows at -2.35 dB and 17% at 3 dB, and 29% to 61% of the true SOFs that
+       miss the lock bound reach it, a ratio of 1.6 to 2.5. After a dummy PLFRAME at 20 dB, 2 of
+       10 bridged starts over data were marked known.
+     - medium
+     - Kept, with the figures in the interface and the specification. Without the rule 8PSK with
+       pilots at 5.5 dB had a bad frame on seeds 100 to 115. A known SOF over data gives its
+       frame a false header, which a frame after a dummy PLFRAME has either way.
+     - ``scripts/operating_range.py``; frame synchronizer unit test (four variants)
+   * - Y2
+     - The dummy PLFRAME script gives exactly three wrong frames in every run of all ten
+       configurations, and so do dummies at 3 dB (seeds 102 and 103).
+     - none
+     - Holds.
+     - ``scripts/dummy_frame_effect.py``
+   * - Y3
+     - A known SOF over data ends the pilot term's freeze. In one dummy run at 20 dB the falsely
+       known frame's header step and four pilot steps were taken, and a fine estimate below the
+       gate moved the resulting -5.7e-5 cycle a symbol into the integrator, where it survives a
+       relock. The run still gave three wrong frames. A transfer can carry up to 2.4e-4 this
+       way.
+     - medium
+     - Open. Holding the term and the transfer while the miss count is nonzero needs a flag from
+       the frame synchronizer to the carrier loop, which this release does not add.
+     - none
+   * - Y4
+     - The model test stopped on a variant that the first form's constants named.
+     - high
+     - Mended: the model test's variants name the final form's constants, and it ends 414
+       passed, 0 failed, 8 listed misses (W1).
+     - ``make model-test``
+   * - Y5
+     - At zero offset over 150 frames, what a clear at loss of lock leaves of the word stayed
+       within -2.11e-4 to +2.52e-4 at 3 dB, inside the unwrap range, but reached -3.54e-4 at 1
+       dB (9 of 930 points past 3.26e-4). A fresh acquisition from that offset at 1 dB was
+       right from the first frame (one seed). No loss of lock was forced at the worst moment.
+     - low
+     - Open in part, as W13.
+     - none
+   * - Y6
+     - Pull-in at 20 dB is the second form's (7 estimates at 5e-4 either way, 11 at 7e-4, 14 at
+       1e-3 either way, 29 at 3e-3), where the interface still gave release 4.3's 5 at 5e-4.
+     - low
+     - Mended: the interface's Carrier acquisition table gives release 4.4's figures.
+     - ``scripts/carrier_acquisition.py``
+   * - Y7
+     - Confirming in verify from the lock bound raises the share of QPSK data windows that pass
+       by 6 to 14 times, so false locks a search slot at verify count 1 near -2.35 dB are 1.6e-7
+       against 2.5e-8, and at the reset count 1.7e-10 against 3.9e-12. Frames per lock at the
+       reset count drop from 293 to 82 at -2.35 dB and from 9 to 4 at 0 dB.
+     - medium
+     - Kept, as W7. The interface gives the rates.
+     - none
+   * - Y8
+     - QPSK with pilots had no bad frame at 0.5, 1 and 2 dB on both seed sets, and 8PSK with
+       pilots none at 5.5 dB. These runs lock once and see no dummy or relock.
+     - none
+     - Holds.
+     - ``scripts/operating_range.py``
+   * - Y9
+     - The half compare, its latch and the known SOF rule do in the RTL what the model does, and
+       all 12 bench runs pass. The frame synchronizer unit test of the reviewed commit still held
+       the first form's rule.
+     - medium
+     - Holds for the RTL. The unit test now holds the final rule and catches four variants,
+       among them the half compare at a quarter and the rule without the latch.
+     - bench; frame synchronizer unit test
+   * - Y10
+     - The carrier, pilot phase and timing loop unit tests pass, and each variant they hold is
+       caught. The carrier test's freeze variant keys on an SOF without KNOWN, so it says
+       nothing about Y3.
+     - none
+     - Holds.
+     - carrier, pilot phase and timing loop unit tests
+   * - Y11
+     - With a quarter of the proportional and an eighth of the integral gain the timing loop's
+       damping falls to 0.71 of release 4.3's and its natural frequency to 0.35, by the standard
+       loop formula. No run tried a large sample clock offset on this form.
+     - low
+     - Open, as W14. The model test's timing checks pass (worst block 0.01 to 0.02 symbol
+       against 0.05).
+     - ``make model-test``

@@ -279,19 +279,24 @@ after the SOF, where release 3.0 declared it at the SOF and checked nothing. The
 after lock is never presented at the symbol port, so no symbol of a frame whose check fails
 reaches it.
 
-In lock only the slot one frame length after the last SOF is looked at, and its SOF is kept
-when the metric reaches three quarters of SOF_THRESHOLD (240 at the reset value). At low Es/N0
-this keeps the header a known field for the carrier loop and the pilot phase estimator in
-frames whose SOF falls just short of the whole threshold. SOFs are not checked in lock. An SOF
-below three quarters of the threshold is a miss. The frame is then bridged on its expected
-framing without a known header, unless the misses in a row reach the miss limit, which sends
-the frame synchronizer back to search. The lower bound misses fewer true SOFs (5.2% against
-16.4% at the whole threshold in QPSK at 4 dB, 3.6% against 11.3% in 8PSK at 5.5 dB). Random
-symbols reach it more often, in 4e-4 to 8e-4 of data windows at 20 dB and in 1.3e-2 in QPSK at
-4 dB, so where an SOF were lost with the framing intact, its frame would take a false header
-phase. A DVB-S2 carrier doesn't do that. After a dummy PLFRAME the expected slot holds other
-symbols, which pass the bound as rarely, and a dummy PLFRAME still gives exactly three wrong
-frames (design review N6 gives the reviewer's figures).
+In verify and in lock only the slot one frame length after the last SOF is looked at, and its
+SOF counts as found when the metric reaches three quarters of SOF_THRESHOLD (240 at the reset
+value). In verify this confirms the frame at low Es/N0, where a confirmation at the whole
+threshold failed so often that the frame synchronizer seldom locked. In lock it keeps the header
+a known field for the carrier loop and the pilot phase estimator in frames whose SOF falls just
+short of the whole threshold. SOFs are not checked in lock. An SOF below three quarters of the
+threshold is a miss. The frame is then bridged on its expected framing, unless the misses in a
+row reach the miss limit, which sends the frame synchronizer back to search. A bridged frame has
+no known header, except with pilots when its SOF's metric reached half of SOF_THRESHOLD (160 at
+the reset value). Lock places that SOF by the frame length, and at low Es/N0 a true SOF below
+the bound gives the loops a header where the tracker's bridge could slip. The rule separates true
+SOFs from other symbols only loosely: between 3 and -2.35 dB, 29% to 61% of the true SOFs that
+miss the bound reach half the threshold, and so do 17% to 33% of data windows (design review Y1). The lower bound misses fewer true SOFs (5.2% against 16.4% at the whole
+threshold in QPSK at 4 dB, 3.6% against 11.3% in 8PSK at 5.5 dB). Random symbols reach it more
+often, in 4e-4 to 8e-4 of data windows at 20 dB and in 1.3e-2 in QPSK at 4 dB. Where an SOF were
+lost with the framing intact, its frame would therefore take a false header phase when the
+symbols in its place pass the bound, or half the threshold with pilots. A DVB-S2 carrier doesn't
+do that (design review N6 gives the reviewer's figures).
 
 The reference model gives these figures at the nominal input level (sample radius 64 for unit
 symbol energy), SOF_THRESHOLD at its reset value and random data. At every verify count,
@@ -305,7 +310,13 @@ to 40 windows in a million. The figures therefore rest on the front end's level 
 range `Samples`_ gives. Near QPSK's lowest DVB-S2 point (-2.35 dB) no threshold makes a verify
 count of 0 safe, since the data reaches the SOF threshold in about one slot of a hundred there.
 That needs a verify count of at least 1, which gave no false lock in 1.27 million search slots.
-The run record of the false-lock analysis has the tables.
+The run record of the false-lock analysis has the tables. They were measured with verify
+confirming at the whole threshold. Confirming from three quarters of it passes QPSK data 6 to 14
+times as often at each confirmation, so near -2.35 dB a verify count of 1 lets through about
+1.6e-7 false locks a search slot where the whole threshold let through 2.5e-8, and the reset
+count of 2 about 1.7e-10 against 3.9e-12. In return lock comes three to four times sooner there
+(82 frames against 293 at the reset count). These figures are products of the measured pass
+rates on release 4.4's model (design review Y7).
 
 The frame synchronizer places every SOF by the frame length that FRAME_CONFIG gives, so the
 carrier must carry only frames of the configured type. A dummy PLFRAME (ETSI EN 302 307-1,
@@ -315,9 +326,9 @@ of wrong symbols of the configured length have reached the port. The frames sent
 reach the port again from the fifth at a verify count of 0 and from the seventh at the reset
 count of 2, so four or six frames are never presented. A fine estimate that closes on the
 bridged frames' false pilot fields enters the carrier loop at a sixteenth and leaves the
-frequency close enough, so no wrong frame follows the relock, and every run gave exactly three
-wrong frames. These figures come from the reference model (``python3
-scripts/dummy_frame_effect.py``) at 20 dB Es/N0 with short and normal frames, with and without
+frequency close enough, the pilot frequency term ignores the steps of a bridged frame whose SOF
+stayed unknown, so no wrong frame follows the relock, and every run gave exactly three wrong
+frames. These figures come from the reference model (``python3 scripts/dummy_frame_effect.py``) at 20 dB Es/N0 with short and normal frames, with and without
 pilots, and the dummy sent before each frame of one estimate period in turn.
 
 Carrier acquisition
@@ -327,14 +338,15 @@ The frame synchronizer locked once at every carrier frequency offset tried, but 
 right only once the carrier loop has pulled in, and the frames presented before are decided
 wrong although STATUS reports lock. With pilots the fine frequency estimator does most of the
 pull-in, and at the reset FREQ_AVERAGE of 16 it gives one estimate every 17 pilot fields (about
-28,000 symbols in QPSK short frames). Offsets up to 3e-4 cycle per symbol either way are right
-from the first frame presented, and larger ones take the estimates in the table. Offsets up to
-2e-2 cycle per symbol (900 kHz at 45 Mbaud) were acquired. Larger ones were not tried, nor
-negative ones beyond -1e-3. Without pilots the header is the only known field, and the tracker
-follows what the loop leaves. Offsets up to 1e-3 cycle per symbol either way are right from the
-first frame presented. At 1.2e-3, 2e-3, 5e-3 and 1e-2 frames were still wrong at the end of a
-run of 56, and at -1.2e-3 they came right only after 52 wrong ones (425,880 symbols). A carrier
-without pilots must therefore be brought within 1e-3 cycle per symbol by the front end.
+28,000 symbols in QPSK short frames). Once the residual lies inside the pilot phase estimator's
+unwrap range, the pilot frequency term takes up the rest within a few pilot fields. Offsets up to
+4e-4 cycle per symbol are right from the first frame presented, and larger ones take the
+estimates in the table. Without pilots the header is the only known field, and the tracker
+follows what the loop leaves. Offsets up to 7e-4 cycle per symbol either way, and -1e-3, are
+right from the first frame presented, and at +1e-3 the first right frame came after 9 wrong
+ones (73,710 symbols). At 1.2e-3, 2e-3, 5e-3 and 1e-2 release 4.3's frames were still wrong at
+the end of a run of 56 (these were not run again). A carrier without pilots must therefore be
+brought within 1e-3 cycle per symbol by the front end.
 
 .. list-table::
    :header-rows: 1
@@ -342,46 +354,37 @@ without pilots must therefore be brought within 1e-3 cycle per symbol by the fro
    * - carrier offset (cycle per symbol)
      - fine estimates after lock
      - symbols presented before the first right frame
-   * - up to 3e-4 either way, or up to 1e-3 without pilots
+   * - up to 4e-4 (3e-4 and -3e-4 run), or up to 7e-4 either way without pilots
      - 0
      - 0
-   * - 5e-4
-     - 5
-     - 133,920
+   * - 5e-4 and -5e-4
+     - 7
+     - 192,510
+   * - 7e-4
+     - 11
+     - 301,320
    * - 1e-3 and -1e-3
      - 14
-     - 385,020
+     - 393,390 and 385,020
    * - 2e-3
-     - 23
-     - 652,860
+     - 22
+     - 611,010
    * - 3e-3
      - 29
-     - 820,260
+     - 803,520
    * - 4e-3
-     - 34
-     - 945,810
-   * - 5e-3
-     - 41
-     - 1,138,320
-   * - 6e-3
-     - 45
-     - 1,247,130
-   * - 1e-2
-     - 61
-     - 1,699,110
-   * - 2e-2
-     - 90
-     - 2,502,630
+     - 33
+     - 912,330
 
-The figures come from the reference model (``python3 scripts/carrier_acquisition.py``) on
-QPSK 1/2 short frames at 20 dB Es/N0 with the reset register values, Wiener phase noise of
-0.001 rad a symbol and a sample clock 40 ppm off. The largest offsets ran with ``--pilots on
---offsets 5e-3,6e-3 --frames 250``, ``--offsets 1e-2 --frames 400`` and ``--offsets 2e-2
---frames 700``, and the offsets from 1.2e-3 to 1e-2 without pilots with ``--pilots off
---offsets 1.2e-3,-1.2e-3,2e-3,5e-3,1e-2``. After the first right frame every frame up to the
-end of the run was right. Noise slows the pull-in a little. At 1e-3 the first right frame came
-after 15 estimates at 11 dB and after 16 at 8 dB (``--pilots on --offsets 1e-3 --frames 100
---es-n0 11``, and 8).
+The figures come from the reference model (``python3 scripts/carrier_acquisition.py --pilots on
+--offsets 3e-4,-3e-4,4e-4,5e-4,-5e-4,7e-4,1e-3,-1e-3,2e-3,3e-3,4e-3`` and ``--pilots off``
+with its default offsets and with ``--offsets=-1e-3,7e-4,-5e-4``) on QPSK 1/2 short frames at
+20 dB Es/N0 with the reset register values, Wiener phase noise of 0.001 rad a symbol and a
+sample clock 40 ppm off. After the first right frame every frame up to the end of the run was
+right. Offsets from 5e-3 to 2e-2 cycle per symbol were not run on release 4.4's model. Release
+4.3 acquired them (41 estimates at 5e-3, 61 at 1e-2 and 90 at 2e-2), and the twelfth review's
+runs of a form of the change with the same carrier loop pulled in from 5e-3 and 1e-2 either way
+in 38 and 59 to 60 estimates (design review X6).
 
 Rated symbol rate
 -----------------
@@ -437,9 +440,10 @@ keeps the symbol error rate that the noise gives, at the reset register values a
 0.35. A frame counts as bad when its data symbol error rate is more than twice the AWGN rate of
 a channel 1 dB worse, when a block of 256 of its data symbols is turned by half the angle between
 neighbouring outer points or more (a slip that the error rate alone hides at low Es/N0), or when
-it is not presented although a frame before it was. The point below is the highest one tried
-that had a bad frame. The DVB-S2 points are the ideal Es/N0 of each MODCOD in ETSI EN 302 307-1,
-table 13.
+it is not presented although a frame before it was. A point is served when it had no bad frame
+on seeds 100 to 115 and on seeds 300 to 315. The point below is the highest one tried that had a
+bad frame, with the bad frames and the runs that had any on the two seed sets. The DVB-S2
+points are the ideal Es/N0 of each MODCOD in ETSI EN 302 307-1, table 13.
 
 .. list-table::
    :header-rows: 1
@@ -451,23 +455,23 @@ table 13.
      - DVB-S2 MODCODs below the lowest served
    * - QPSK
      - on
-     - 4 dB
-     - 3 dB (17, 3 of 16)
-     - 1/4 (-2.35 dB) to 2/3 (3.10 dB)
+     - 0.5 dB
+     - 0 dB (1 and 6, 1 and 3 of 16)
+     - 1/4 (-2.35 dB), 1/3 (-1.24 dB), 2/5 (-0.30 dB)
    * - QPSK
      - off
-     - 3 dB
-     - 2.5 dB (4, 2 of 16)
+     - 2.5 dB
+     - 2 dB (1 and 7, 1 and 5 of 16)
      - 1/4 to 3/5 (2.23 dB)
    * - 8PSK
      - on
-     - 5.5 dB
-     - 5 dB (2, 2 of 16)
+     - 5 dB, the lowest tried
+     - none
      - none
    * - 8PSK
      - off
-     - 10 dB
-     - 9 dB on the second seeds (1, 1 of 16), 8.5 dB (7, 6 of 16)
+     - 9.5 dB
+     - 9 dB (0 and 1, 0 and 1 of 16)
      - 3/5 (5.50 dB) to 5/6 (9.35 dB)
    * - 16APSK
      - on
@@ -476,48 +480,40 @@ table 13.
      - none
    * - 16APSK
      - off
-     - 13 dB
-     - 12 dB on the second seeds (1, 1 of 16), 11 dB (6, 5 of 16)
-     - 2/3 (8.97 dB) to 8/9 (12.89 dB)
+     - 12 dB
+     - 11.5 dB (2 and 2, 2 and 2 of 16)
+     - 2/3 (8.97 dB) to 5/6 (11.61 dB)
 
-A point is served when it had no bad frame on seeds 100 to 115 and, where it was run there
-too, on seeds 300 to 315. On the second seeds 8PSK without pilots had one bad run at 9 dB and
-16APSK without pilots one at 11.5 and one at 12 dB, with turns of 49, 33 and 32 degrees, where
-the first seeds had none. With pilots, QPSK at 4 dB, 8PSK at 5.5 dB and 16APSK at 8.97 dB had no
-bad frame on either set, and QPSK at 3 dB had one bad run on the second seeds (a turn of 166
-degrees).
+Against release 4.3, QPSK with pilots is served from 0.5 dB instead of 4 dB, so its DVB-S2
+points for code rates 1/2 to 2/3 are now served, and QPSK without pilots, 8PSK without pilots and
+16APSK without pilots gain 0.5 to 1 dB. Three causes had set release 4.3's limit for QPSK with
+pilots. The symbol timing loop slipped by whole symbols at the reset TIMING_GAIN, after which a
+frame's descrambling was wrong and lock was lost; its gains are now a quarter and an eighth of
+release 4.3's. The carrier loop's frequency word wandered by up to about 3e-4 cycle a symbol,
+since the delay-and-multiply detector and the fine estimates are noisy there, so the advance
+between neighbouring pilot fields passed half a cycle, which the pilot phase estimator takes
+the short way round; the pilot frequency term, fed by the phase steps that the estimator
+measures between fields, now holds the residual near zero. And the frame synchronizer seldom
+locked, since a confirmation in verify at the whole threshold failed often; verify now confirms
+from the lock bound. A bridged pilot frame also keeps its header from half the threshold, without
+which 8PSK with pilots at 5.5 dB had a bad frame on the first seeds.
 
-At the points below, the worst blocks were turned by 178 degrees in QPSK with pilots, 179
-without, 153 in 8PSK with pilots, 63 without and 33 in 16APSK without pilots. In QPSK with pilots
-at 2 and 3 dB we traced the turns in the reference model to two causes. In some runs the carrier
-loop's frequency word wandered and its fine estimates were noisy, so the advance between the
-middles of neighbouring pilot fields grew past half a cycle (0.515 to 0.521 cycle in seed 103 at
-2 dB, 0.505 and 0.508 in seed 306 at 3 dB). The pilot phase estimator takes each difference the
-short way round, so those segments turned by a cycle. In the other runs the symbol timing loop
-slipped by one to four symbols at the reset TIMING_GAIN (seed 100 at 3 dB), after which the
-frame's descrambling was wrong, its SOF was missed and lock was lost.
+Below 0.5 dB the frames that fail come from three places. Some runs lock late or not at all
+within 24 frames: at -1.24 dB 11 and 8 runs of 16 had bad frames or none, and at -2.35 dB only 12
+and 2 frames were presented in all. The SOF correlator's 25 products are too few there, as the
+table below shows. Others turn a segment by up to 179 degrees after a missed SOF (-0.30 dB on the
+second seeds, 11 bad frames in 3 runs). QPSK's three lowest DVB-S2 points are therefore not
+served, and no CARRIER_GAIN can change that, since the frame synchronizer works ahead of the
+carrier loop.
 
-An unwrap around the advance that a running mean of the earlier steps predicts removed the first
-kind. With it 7 and 6 runs of 16 kept bad frames at 2 dB on the two seed sets, against 9 and 8,
-and 3 and none at 3 dB, against 3 and 1. It was not taken, because it learned a whole-cycle alias
-during the pull-in from offsets above about 3e-4 cycle a symbol and after a dummy PLFRAME, and
-kept it for good (design review U1 and U2). The timing slips are open. With that unwrap and
-TIMING_GAIN at 0x0E06 together no run slipped from 1 to 3 dB on either seed set, but 8PSK with
-pilots at 5.5 dB then had a bad run of 16 on the first seeds (a turn of 37 degrees) after a
-missed SOF whose bridged stretch the tracker turned. The turns in the other configurations were
-not analysed.
-
-Below about 2 dB QPSK frames are rarely presented at all, since the frame synchronizer seldom
-locks there. At -2.35 dB no frame was presented in 16 runs of 24 frames with or without pilots,
-and at 0 dB 14 and 13 frames of the 384 sent. The SOF correlator's 25 products are too few there.
 At the reset threshold a header passes both the SOF test and the header check in 67% of frames
-at 2 dB, 39% at 0 dB and 12% at -2.35 dB, and lock needs three such frames in a row at the reset
-verify count, while data windows reach the threshold in 0.2%, 0.4% and 1.2% of slots and hold the
-search in header checks. A lower threshold locks sooner and lets data through more often, as the
-table below shows. The frames per lock are one over the cube of the share of headers that pass,
-without the slots that the search spends on data, and the false-lock rate is the cube of the
-share of data windows that pass both tests (``python3 scripts/sof_bound.py``, 900,000 data
-windows and 4,000 headers a point, reset TIMING_GAIN).
+at 2 dB, 39% at 0 dB and 12% at -2.35 dB, while data windows reach the threshold in 0.2%, 0.4%
+and 1.2% of slots and hold the search in header checks. A lower threshold locks sooner and lets
+data through more often. The frames per lock in the table are one over the cube of the share of
+headers that pass, and the false-lock rate is the cube of the share of data windows that pass
+both tests, that is with verify confirming at the whole threshold (``python3
+scripts/sof_bound.py``, 900,000 data windows and 4,000 headers a point, on release 4.3's model
+and timing loop; they were not run again for release 4.4).
 
 .. list-table::
    :header-rows: 1
@@ -563,20 +559,15 @@ every few million search slots, and one that keeps false locks near 1e-9 a slot 
 hundred frames. A detector that judged the SOF and the header's pair sum as one sum would pass
 21% of headers at -2.35 dB where data reach its threshold in 1e-4 of windows, against 3.1% for
 the SOF test alone, but that is a change of the frame synchronizer's design that this release
-does not make. QPSK's lowest DVB-S2 points are therefore not served, with or without pilots, and
-no CARRIER_GAIN can change that, since the frame synchronizer works ahead of the carrier loop.
+does not make.
 
-16APSK with pilots had no bad frame at any point tried from 7 dB up. Note that below about 8 dB
-the error rate limit for 16APSK comes close to 1 (0.97 at 7 dB), so there only the block turn
-test judges the frames.
+Below about 8 dB the error rate limit for 16APSK comes close to 1 (0.97 at 7 dB), so there only
+the block turn test judges the frames.
 
-Normal frames behave alike: QPSK with pilots at 4 dB and without pilots at 3 dB had no bad frame
-in 8 runs of 8 normal frames, which presented 19 and 30 frames, and with pilots at 3 dB one run
-had 4 bad frames.
-
-The timing interpolator's coefficients are designed for rolloff 0.35. At rolloffs 0.25 and 0.20
-each configuration was run from its point of the table above upwards (16APSK with pilots at 8.5
-dB only). QPSK, and 8PSK without pilots, need 0.5 to 2 dB more there:
+The runs with normal frames and at rolloffs 0.25 and 0.20 were not made again for release 4.4.
+Release 4.3 had no bad frame in 8 runs of 8 normal frames with QPSK with pilots at 4 dB and
+without pilots at 3 dB, and it needed 0.5 to 2 dB more at the lower rolloffs, since the timing
+interpolator's coefficients are designed for rolloff 0.35:
 
 .. list-table::
    :header-rows: 1
@@ -614,12 +605,13 @@ Each point ran 16 seeds of 24 short frames with the lowest code rate of the modu
 carrier offset of 2e-4 cycle per symbol with pilots and 2e-5 without, Wiener phase noise of
 0.001 rad a symbol, a timing offset of 0.3 symbol, a sample clock 40 ppm off and the signal at
 the nominal level. The figures come from the reference model, ``python3
-scripts/operating_range.py`` over the script's whole grid and ``--configs NAME --es-n0 POINTS``
-for the points off it (QPSK at 2.5 and 3 dB, 8PSK at 5 and 8.5 dB, 16APSK at 7, 7.5, 8, 8.5,
-8.97 and 11.5 dB). The second seeds ran with ``--first-seed 300`` at the points the table
-names. The rolloff runs, on the first seeds only, added ``--rolloff 0.25`` or ``--rolloff 0.20`` at the
-points of their table, and the normal frames ran with ``--normal --runs 8 --frames 8``. Other
-CARRIER_GAIN values were not run.
+scripts/operating_range.py --configs NAME --es-n0 POINTS`` on both seed sets (``--first-seed
+100`` and ``300``) at QPSK with pilots -2.35, -1.24, -0.30, 0, 0.5 and 1 dB, without pilots 2,
+2.5 and 3 dB, 8PSK with pilots 5 and 5.5 dB, without pilots 8 to 9.5 dB in steps of 0.5 dB, and
+16APSK with pilots 7 and 8.97 dB, without pilots 11, 11.5 and 12 dB. QPSK with pilots at 2 dB
+had no bad frame on either set in a run of the same model before its half-threshold bound was
+named a constant. The points above those were not run again for release 4.4. Other CARRIER_GAIN
+values were not run.
 
 Overflow
 --------
@@ -693,8 +685,10 @@ sit in the PCLK domain and are reset by ``rst_n`` alone.
      - TIMING_GAIN
      - RW, CCLK
      - 0x00000A04
-     - [3:0] proportional shift, [11:8] integral shift. The loop gain is 2 to the minus shift.
-       Only the reset value is supported, and other values are the user's risk.
+     - [3:0] proportional shift, [11:8] integral shift. The proportional path takes the
+       detector output times 4 and the integral path times 512, each shifted right by its
+       field, so the reset value gives a quarter and a half of it. Only the reset value is
+       supported, and other values are the user's risk.
    * - 0x01C
      - CARRIER_GAIN
      - RW, CCLK
@@ -706,8 +700,8 @@ sit in the PCLK domain and are reset by ``rst_n`` alone.
      - SOF_THRESHOLD
      - RW, CCLK
      - 0x00000140
-     - [15:0] correlator peak threshold. In lock the SOF at the expected slot is kept from
-       three quarters of it. The reset value (320) is for the nominal sample radius of 64 and
+     - [15:0] correlator peak threshold. In verify and in lock the SOF at the expected slot
+       counts from three quarters of it. The reset value (320) is for the nominal sample radius of 64 and
        scales with the square of the radius (see `Samples`_).
    * - 0x024
      - SYNC_CONFIG

@@ -19,10 +19,12 @@ and the output stage on DCLK at the east edge hands them to the decoder. The cor
 of three CCLK cycles, and every stage produces exactly one symbol a slot::
 
    smp_* > capture > input FIFO > feeder > timing_loop > frame_sync > carrier_loop --+
-                                                                        ^            |
-                                                                        +-- frequency_estimator
-                                                                                     |
-   sym_* < skid < output FIFO < pilot_phase and pilot buffer <-----------------------+
+                                                                      ^  ^           |
+                                                                      |  +-- frequency_estimator
+                                                                      |              |
+   sym_* < skid < output FIFO < pilot_phase and pilot buffer <--------|--------------+
+                                     |                                |
+                                     +---------- pp_step -------------+
 
 A slot starts only when the feeder holds at least three unconsumed samples and the output FIFO
 has room for every symbol still in flight. Otherwise the core's clock gate stays closed for the
@@ -57,7 +59,8 @@ multicycle path.
    * - carrier loop
      - ``carrier_loop``
      - delay-and-multiply detector over pilot fields and headers, second-order loop filter,
-       phase accumulator, pipelined CORDIC derotator
+       pilot frequency term from the pilot phase estimator's phase steps, phase accumulator,
+       pipelined CORDIC derotator
      - 4,500 cells
    * - fine frequency estimator
      - ``frequency_estimator``
@@ -67,8 +70,9 @@ multicycle path.
    * - pilot phase estimator
      - ``pilot_phase``
      - phase and amplitude of each known field, unwrapping, linear interpolation across each
-       segment, decision-directed phase tracker for frames without pilots and bridged SOFs,
-       CORDIC rotation and gain scaling to 10 bits
+       segment, phase step to the carrier loop, decision-directed phase tracker for frames
+       without pilots and the bridged stretches of the section Known fields, CORDIC rotation
+       and gain scaling to 10 bits
      - 4,000 cells
    * - infrastructure
      - ``maloja_sync`` and others
@@ -83,7 +87,9 @@ estimator the modified Luise and Reggiannini estimator that averages pilot autoc
 several pilot fields, both from "Algorithms for carrier frequency recovery in DVB-S2 receivers"
 (sections "Block diagram of DVB-S2 demodulator" and "Mathematical description of studied
 algorithms"). The pilot phase estimator follows section III.C (Carrier Phase Estimation) of the
-first paper. The unit documents give the fixed-point details.
+first paper. The carrier loop's pilot frequency term is our own addition. It takes the phase
+steps that the pilot phase estimator unwraps between neighbouring pilot fields. The unit
+documents give the fixed-point details.
 
 The plan set ``LAGS`` to 16. With the 8-bit operands that review R9 called for, the estimator
 still costs about 700 cells a lag, and the first synthesis of the block came to 43,800 cells at
@@ -121,7 +127,7 @@ no slot runs, so no unit sees it change within a slot.
      - ``fs_i``, ``fs_q``, ``fs_flags``, ``cfg_apply``, ``sync_state``, ``frame_count``
    * - ``carrier_loop``
      - ``fs_i``, ``fs_q``, ``fs_flags``, ``cfg_kp_shift``, ``cfg_ki_shift`` (CARRIER_GAIN),
-       ``fe_correction``, ``fe_strobe``
+       ``fe_correction``, ``fe_strobe``, ``pp_step``, ``pp_step_strobe``
      - ``cl_i``, ``cl_q``, ``cl_flags``, ``frequency_word``
    * - ``frequency_estimator``
      - ``cl_i``, ``cl_q``, ``cl_flags``, ``cfg_fields`` (FREQ_AVERAGE)
@@ -129,7 +135,8 @@ no slot runs, so no unit sees it change within a slot.
    * - ``pilot_phase``
      - ``cl_i``, ``cl_q``, ``cl_flags``, ``cfg_modulation`` (landed FRAME_CONFIG modulation),
        ``cfg_apply``
-     - ``pp_i``, ``pp_q``, ``pp_valid``, ``pp_sof``, ``pp_pilot``
+     - ``pp_i``, ``pp_q``, ``pp_valid``, ``pp_sof``, ``pp_pilot``, ``pp_step``,
+       ``pp_step_strobe``
 
 Known fields
 ~~~~~~~~~~~~
@@ -145,6 +152,17 @@ between the middles of the fields on both sides of it, so a constant residual fr
 no error at the ends of a segment. The header and pilot symbols keep their own field's phase.
 The gain steps linearly from the end of one field to the start of the next.
 
+The phase step that the pilot phase estimator measures between neighbouring fields is the mean
+residual frequency of the segment between them. When both fields belong to one stretch of pilot
+frames, the estimator hands that step to the carrier loop, which adds a quarter of it to a
+bounded pilot frequency term of its frequency word. At low Es/N0 the delay-and-multiply detector
+and the fine estimator alone let the loop's frequency wander close to the pilot phase
+estimator's unwrap range, and the steps, which are far less noisy, hold the residual near zero.
+A fine estimate small enough to show that the term holds no alias moves the term into the loop's
+integrator, which keeps the offset through a relock. Frames without pilots give no step, and the
+carrier loop ignores the steps of a frame started on a missed SOF whose header is not known. The
+carrier loop document gives the term's bound and rules and their reasons.
+
 With pilots off the header is the only known field. The loops then use it alone, and the pilot
 phase estimator starts every frame from its header's estimate and follows the phase of the data
 symbols with a first-order decision-directed tracker, which keeps long frames free of the drift
@@ -157,23 +175,39 @@ at 2.2 dB, 13% of 8PSK frames at 7.9 dB and 1.5% of 16APSK frames at 11.6 dB, an
 frame at each modulation's lowest DVB-S2 threshold. Carriers below those points need pilots, and
 a slip carries on across a bridged header (design review G1).
 
-In lock an SOF counts as missed when its correlator metric stays below three quarters of
-SOF_THRESHOLD. A header bridged over a missed SOF in lock keeps its framing and its SOF, HEADER
-and VALID flags, so the frame reaches the port as usual. Its SOF symbols are noise, though, so
-they never carry KNOWN, FIELD_LAST or REF, and no unit takes an estimate from them. The carrier
-loop takes no step there.
-The pilot phase estimator cannot interpolate across such a header, because the field that closes
-the stretch can lie further ahead than its buffer reaches (up to 2,970 symbols in 8PSK normal
-frames). From the last field before the missed SOF to the next field that was found, it carries
-the phase on with the step of the last segment and holds the gain (design review T1), and the
-decision-directed tracker follows the data on top of that phase, in frames with pilots too
-(design review G3). No slope taken before the missed SOF can know the carrier loop's frequency
-steps after it, and inside the stretch the data are the only phase reference. The tracker
-decides with the modulation of the frame before the missed SOF up to it, and with the bridged
-frame's own modulation after it, which the estimator's writer keeps at the missed SOF (design
-review G5). The last pilot field before a loss of lock starts the tracker in the same way. Below
-the points of design review G1 the tracker can slip inside such a stretch, and the slip lasts
-until the next field.
+In verify and in lock only the expected SOF, one frame after the last, is tested, and it counts
+as found when its correlator metric reaches three quarters of SOF_THRESHOLD. In verify a
+confirmation at the whole threshold failed often enough at low Es/N0 that the frame synchronizer
+seldom locked. Every SOF confirmed in verify must still pass the header check. In lock an SOF below
+the bound counts as missed, and its header is bridged. It keeps its framing and its SOF, HEADER
+and VALID flags, so the frame reaches the port as usual.
+
+A bridged SOF keeps its KNOWN, FIELD_LAST and REF flags only in a frame with pilots, and only
+when its correlator metric reached half of SOF_THRESHOLD. The carrier loop and the pilot phase
+estimator then take their estimates from it as from a found SOF. Lock places that SOF by the
+frame length, and at low Es/N0 a true SOF below the lock bound gives the loops a header.
+Bridging it in the pilot phase estimator instead, as release 4.3 did, let the tracker turn
+segments at low Es/N0 (8PSK at 5.5 dB). The rule separates true SOFs from other symbols only
+loosely: between 3 and -2.35 dB, 29% to 61% of the true SOFs that miss the bound reach half the
+threshold, and so do 17% to 33% of data windows (design review Y1). Where the symbols of a lost
+SOF reach it, the frame takes a false header phase and gain, but a DVB-S2 carrier does not lose
+an SOF with the framing intact. After a dummy PLFRAME
+the framing has moved, and the frames bridged after it are wrong either way.
+
+Any other bridged SOF, and so every bridged SOF without pilots, carries no KNOWN, FIELD_LAST or
+REF, as in release 4.3, and no unit takes an estimate from it. The carrier loop takes no step
+there. The pilot phase estimator cannot interpolate across such a header, because the field that
+closes the stretch can lie further ahead than its buffer reaches (up to 2,970 symbols in 8PSK
+normal frames with pilots). From the last field before the missed SOF to the next field that was found, it
+carries the phase on with the step of the last segment and holds the gain (design review T1),
+and the decision-directed tracker follows the data on top of that phase, in frames with pilots
+too (design review G3). No slope taken before the missed SOF can know the carrier loop's
+frequency steps after it, and inside the stretch the data are the only phase reference. The
+tracker decides with the modulation of the frame before the missed SOF up to it, and with the
+bridged frame's own modulation after it, which the estimator's writer keeps at the missed SOF
+(design review G5). The last pilot field before a loss of lock starts the tracker in the same
+way. Below the points of design review G1 the tracker can slip inside such a stretch, and the
+slip lasts until the next field.
 
 Clocks and modes
 ----------------
@@ -959,6 +993,16 @@ a new one starts without waiting for a stopped side. The infrastructure unit tes
 case fails on release 4.2's RTL in all six of its trials. Release 4.3 is built again by the
 whole flow in the same way. Its global route stage accepts up to four tracks of overflow where
 the router reports real tracks left, and its detailed route stage fails on any violation.
+
+Release 4.4 changes the RTL to serve QPSK with pilots at low Es/N0: the timing loop's gains are a
+quarter and an eighth of release 4.3's, the carrier loop's pilot frequency term holds the
+residual frequency inside the pilot phase estimator's unwrap range, verify confirms from the lock
+state's bound, and a bridged pilot frame keeps its header from half the threshold (Known fields).
+The eleventh to thirteenth reviews (W, X and Y rows of the design review) covered its three
+forms, and the first two forms were changed on their findings. The model test's
+``operating_points`` check fails without the pilot frequency term, with release 4.3's timing
+gains or with the proportional path at full gain. Release 4.4 is built again by the whole flow in
+the same way.
 
 The first ECO fixed the hold of ``scan_en`` at the block's port. Sign-off holds ``scan_en``
 constant in both modes, so no layout stage timed or repaired its change. The port timing tables

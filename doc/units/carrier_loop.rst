@@ -7,10 +7,11 @@ pipelined CORDIC rotator turns every symbol by minus that phase. A delay and mul
 detector measures what is left of the offset over each known field, and a
 proportional and integral loop filter updates the frequency word at the end of the
 field. The fine frequency estimator adds a sixteenth of each correction to the same
-integrator. The detector follows "Algorithms for carrier frequency recovery in DVB-S2
-receivers" (Laskov, Jordanova), section "Mathematical description of studied algorithms",
-and the loop follows the coarse frequency recovery loop of its section "Block diagram of
-DVB-S2 demodulator" (Fig. 2).
+integrator, and a third term of the frequency word takes a quarter of each phase step that
+the pilot phase estimator measures between neighbouring pilot fields. The detector follows
+"Algorithms for carrier frequency recovery in DVB-S2 receivers" (Laskov, Jordanova), section
+"Mathematical description of studied algorithms", and the loop follows the coarse frequency
+recovery loop of its section "Block diagram of DVB-S2 demodulator" (Fig. 2).
 
 Ports
 -----
@@ -24,6 +25,8 @@ port                      dir    width   meaning
 ``cfg_ki_shift``          in     4       applied CARRIER_GAIN integral shift
 ``fe_correction``         in     s16     fine correction in frequency word units
 ``fe_strobe``             in     1       correction valid in this slot
+``pp_step``               in     s26     pilot phase step, 2^-26 cycle per symbol
+``pp_step_strobe``        in     1       phase step valid in this slot
 ``cl_i``, ``cl_q``        out    s14     derotated symbol, unit radius 1024
 ``cl_flags``              out    10      ``fs_flags`` delayed with the symbol
 ``frequency_word``        out    32      frequency word, sign-extended from 24 bits
@@ -41,6 +44,7 @@ phase accumulator         u24         2^-24 cycle, wraps once a cycle
 frequency word            s24         2^-24 cycle per symbol, range +-0.5 cycle per symbol
 integrator                s32         2^-32 cycle per symbol (8 bits below the word)
 proportional term         s34         2^-32 cycle per symbol
+pilot frequency term      s22         2^-32 cycle per symbol, held to +-2^20
 rotator x and y           s18         3 fraction bits below the output LSB
 rotator angle z           s17         2^-18 cycle
 detector operands         s8          unit radius 64, held to +-127
@@ -83,7 +87,8 @@ Phase accumulator
 
 At the end of every slot the phase word advances by the frequency word of that slot,
 ``phase(t+1) = phase(t) + F(t)`` modulo 2^24, and the frequency word is formed again
-from the loop filter registers, ``F(t+1) = sat24((integrator + proportional) >> 8)``.
+from the loop filter registers, ``F(t+1) = sat24((integrator + proportional + pilot) >> 8)``,
+with the sum formed in 35 bits.
 The accumulator runs in every slot, locked or not, so the derotation phase stays
 continuous.
 
@@ -133,9 +138,11 @@ half a cycle between known fields (``python3 scripts/carrier_loop_noise.py --es-
 --carrier-gain 0x0502``), and shifts of 3 and 8 none, with the largest at 0.23 cycle.
 
 Before lock the detector still sums, but the loop holds its state. A header whose SOF was
-missed and bridged by the frame synchronizer carries no KNOWN flag, so the detector does not
-sum over it and the loop takes no step there. The next pilot field, or the next header that
-was found, gives the next update.
+missed and bridged by the frame synchronizer keeps its KNOWN flags only in a frame with pilots
+whose SOF metric reached half the threshold, and the loop then takes its step there as from a
+found SOF. Any other bridged header carries no KNOWN flag, so the detector does not sum over it
+and the loop takes no step there. The next pilot field, or the next header that was found,
+gives the next update.
 
 Fine correction
 ---------------
@@ -159,8 +166,9 @@ past that range, and every segment up to the next estimate would turn by a whole
 gain 1/16 the estimate's noise reaches the word at about sqrt(1/31) of its rms.
 
 The table gives what the loop leaves at the reset gains with FREQ_AVERAGE at 16, from the
-carrier loop and estimator models alone on ideal QPSK short frames with pilots and no
-offset, over 300 frames a point, counted from the eleventh frame. The step is the phase
+carrier loop and estimator models alone (so without the pilot frequency term) on ideal QPSK
+short frames with pilots and no offset, over 300 frames a point, counted from the eleventh
+frame. The step is the phase
 that the loop's frequency word adds between the middles of neighbouring known fields, which
 the pilot phase estimator must unwrap.
 
@@ -195,17 +203,73 @@ symbols, or 0.63 ms at 45 Mbaud). The interface specification (Frame synchroniza
 Carrier acquisition) gives the estimates that each offset needs and the run that measured
 them.
 
+Pilot frequency term
+--------------------
+
+The delay and multiply detector and the fine estimator leave the loop's frequency wandering
+by up to about 3e-4 cycle per symbol at low Es/N0. That is close to the pilot phase
+estimator's unwrap range, about 3.3e-4 cycle per symbol over the longest span (5,465 units of
+the word, see Fine correction). The phase step that the pilot phase estimator measures across
+a segment is the mean residual frequency over it, with far less noise (about 2e-5 cycle per
+symbol rms at -2.35 dB). A third term of the frequency word, the pilot frequency term, takes
+those steps and holds the residual near zero. The detector and the fine corrections work as
+before.
+
+The pilot phase estimator strobes ``pp_step`` for one slot, one slot after the estimate of a
+field whose segment had pilots, held no missed SOF and did not saturate its data count at
+2,047. Both fields then belong to one stretch of pilot frames (pilot phase document, section
+Phase step to the carrier loop). The step is a signed 26-bit value in 2^-26 cycle per symbol.
+
+The term follows the flags of the loop's own ``cl_flags``. A one-bit register ``bridged``
+marks a frame started on a missed SOF whose header is not known. The SOF symbol decides it in
+its own slot: ``bridged_now`` is ``!KNOWN`` on a symbol with SOF and ``bridged`` on every
+other symbol. In slot phase 1 the term loads as follows:
+
+* If ``cl_flags`` do not carry both LOCKED and PILOTS_ON, the term and ``bridged`` clear. This
+  happens in every such slot, strobe or not.
+* Otherwise ``bridged`` takes ``bridged_now``. With ``pp_step_strobe`` set and ``bridged_now``
+  clear, the term becomes ``clamp(pilot + (pp_step << 4), -2^20, 2^20)``, formed in 31 bits.
+  The shift by 4 takes the step into the integrator's 2^-32 cycle per symbol, which is a
+  quarter of the step.
+* Otherwise the term holds.
+
+The frequency word takes the new term at the end of the same slot, with the integral and
+proportional terms. The bound of 2^20 is 4,096 units of the frequency word, 2.4e-4 cycle per
+symbol, inside the unwrap range. The steps are right only inside that range, and beyond it they
+alias. Held to the bound, the term cannot hold such an alias against the fine corrections, and
+a relock after the term has cleared starts inside the range. A bound of 2^21 let the term hold
+aliases during pull-in and after a dummy PLFRAME.
+
+The steps of a bridged frame are ignored because its fields may not lie where the frame
+synchronizer expects them. After a dummy PLFRAME, for example, the pilot fields of the bridged
+frames fall on other symbols. A bridged frame whose SOF stays known (frame synchronizer
+document, section Flags) is not marked, and its steps are taken.
+
+At every fine estimate whose magnitude is below 2,800 units (1.7e-4 cycle per symbol), that is
+``fe_strobe`` with ``-2800 < fe_correction < 2800``, the term moves whole into the integrator
+at the edge that ends slot phase 2. The integrator becomes ``sat32(integrator + pilot)`` and
+the term clears. The frequency word is formed at the same edge from the values before the
+move, and their sum stays the same, so the word does not step. An estimate that small shows
+that the term holds no alias. Once moved, the offset stays in the integrator through a relock,
+where the term clears. The estimate's own sixteenth enters at the next loop filter update as
+before.
+
+Frames without pilots give no step and clear the term, so a stream without pilots runs with
+the term at zero, as release 4.3 did.
+
 Latency
 -------
 
-================================================ =========
-path                                             slots
-================================================ =========
-``fs`` to ``cl``                                 3
-last field symbol at ``cl`` to loop update       1
-loop update to new ``frequency_word``            1
-new frequency word to first symbol it rotates    1 (into the phase), then 3 to ``cl``
-================================================ =========
+======================================================== =========
+path                                                     slots
+======================================================== =========
+``fs`` to ``cl``                                         3
+last field symbol at ``cl`` to loop update               1
+loop update to new ``frequency_word``                    1
+new frequency word to first symbol it rotates            1 (into the phase), then 3 to ``cl``
+last pilot field symbol at ``cl`` to ``pp_step_strobe``  37
+``pp_step_strobe`` to new ``frequency_word``             1
+======================================================== =========
 
 The loop delay is therefore short against the 1,476 symbols between pilot fields, and
 a field never sees a frequency change in its own symbols.
@@ -215,10 +279,16 @@ Unit test
 
 ``tests/units/carrier/run.sh`` builds the carrier loop and the frequency estimator (16
 lags) wired as in the top, and compares their outputs with the two slot models in every
-slot, with the core clock held low between slots now and then as the slot gate does. The
-stimulus (``tests/units/carrier/stream.py``) is a stream of frames of 90 data slots with
-pilots at radius 256, with the flags that the frame synchronizer gives them. Each run is
-built with its own settings:
+slot: ``cl_i``, ``cl_q``, ``cl_flags``, the frequency word (whose top eight bits must repeat
+its sign), ``fe_correction`` and ``fe_strobe``. The testbench holds the core clock low
+between slots now and then, as the slot gate does. The stimulus
+(``tests/units/carrier/stream.py``) is a stream of frames of 90 data slots at radius 256,
+with pilots unless a run leaves them out, and with the flags that the frame synchronizer gives
+them. A missed SOF in this
+stream carries no KNOWN, FIELD_LAST or REF, as the frame synchronizer bridges an SOF below
+half the threshold. The generator fails unless the frequency word holds from that header
+until the first pilot field of its frame has updated it (1,569 slots). Each run is generated
+with its own settings:
 
 .. list-table::
    :header-rows: 1
@@ -243,13 +313,36 @@ built with its own settings:
    * - ``slowest_gains``, 3 frames, 25,110 slots
      - kp 15, ki 15, -2e-2 cycle a symbol, 12 dB, SOF of frame 1 missed
      - a proportional shift of 19, and a word held over the bridged header
+   * - ``pilot_steps``, 9 frames, 75,150 slots
+     - kp 2, ki 5, 2 fields, 2e-4 cycle a symbol, 20 dB, frames 0, 4 and 7 unlocked, SOF of
+       frame 2 missed, frame 6 without pilots, phase step strobes
+     - the pilot frequency term at both of its bounds, cleared while unlocked and with pilots
+       off, frozen in the bridged frame, and moved into the integrator or kept at fine
+       estimates on both sides of the transfer limit
+
+In ``pilot_steps`` the generator also drives ``pp_step`` and ``pp_step_strobe``. A strobe
+comes at random slots, one in 300 on average, in every slot from two slots before to seven
+after each change of LOCKED or PILOTS_ON at the loop's input, and in slots 3 to 39 of the
+missed frame. None comes in its first three slots, because the loop sees the missed SOF three
+slots after the input and would still take them. The steps push the term towards one bound,
+and once the term has sat there for three strobes they turn to the other. Each step lies
+between 16,384 and 32,768 (a quarter to half of the bound once shifted by 4), and one in 16 is
+full scale (2^25 - 1 or -2^25). The generator counts what the run holds on two lines and fails
+unless every count is above zero. The second line, the pilot term rules, counts nonzero strobes
+ignored in the bridged frame, slots that clear the term with pilots off, transfers of a nonzero
+term and fine estimates at or above the limit that keep a nonzero term. With the committed
+seed it prints::
+
+    pilot steps: 326 strobes, 32 clamped at +1048576 and 30 at -1048576, 105 while unlocked, 1 slots clearing the term
+    pilot term rules: 60 strobes ignored in a bridged frame, 1 slots clearing the term with pilots off, 4 transfers of a nonzero term, 5 fine estimates at or above 2800 that keep a nonzero term
 
 From kp 12 on, the proportional shift ``kp + 4`` needs the fifth bit of the shifter. The
-large offsets of the last two runs keep the proportional term at a unit of the word or
-more even at kp 15, so the RTL with a shift one too short or too long fails both runs as
-well as the one with a four-bit shifter, which wraps kp 12 and 15 to shifts of 0 and 3.
-The first three runs pass with the four-bit shifter. Mismatching slots of the last two
-runs against the model (each change made to a copy of the RTL):
+large offsets of ``slow_gains`` and ``slowest_gains`` keep the proportional term at a unit
+of the word or more even at kp 15, so the RTL with a shift one too short or too long fails
+both runs as well as the one with a four-bit shifter, which wraps kp 12 and 15 to shifts of
+0 and 3. The other four runs pass with the four-bit shifter. Mismatching slots of the two
+runs against the model, each change made by hand to a copy of the RTL (not part of
+``run.sh``):
 
 ======================= ================= =================
 RTL                     ``slow_gains``    ``slowest_gains``
@@ -259,4 +352,23 @@ shift ``kp + 3``        25,081            15,057
 shift ``kp + 5``        22,016            7,116
 ======================= ================= =================
 
-The script then changes one expected value of ``pull_in`` and must see the testbench fail.
+After the six runs the script checks that the testbench fails where it must. It flips the
+lowest bit of the frequency word in the middle expected slot of ``pull_in``, and it runs
+``pilot_steps`` against seven copies of ``rtl/carrier_loop_filter.sv`` with one line changed
+each. The script fails if it cannot make a copy, because the line it edits has changed, and
+it fails if any of these runs passes.
+
+==================== ============================================================ ====================
+run                  change                                                       mismatching slots
+==================== ============================================================ ====================
+wrong value          one expected frequency word one unit off                     1 of 133,920
+``pilot_limit``      the term bounded at 2^19 instead of 2^20                     66,776 of 75,150
+``pilot_unlocked``   a strobe loads the term while unlocked or with pilots off    74,926
+``pilot_hold``       the term holds instead of clearing while unlocked            41,667
+``pilot_bridged``    strobes taken in the bridged frame                           58,407
+``pilot_pilots_off`` the term clears only when unlocked, not with pilots off      24,927
+``transfer_limit``   the transfer limit at 5,600 instead of 2,800                 58,752
+``transfer_never``   no transfer                                                  63,628
+==================== ============================================================ ====================
+
+The script closes with ``14 passed, 0 failed``.

@@ -99,7 +99,7 @@ The signs ``s_1`` to ``s_25`` are:
 
 A clean SOF gives a metric of about 400 to 450, depending on the angle of the frequency offset, because the cheap magnitude reads up to 12% high. Random data in the window gives a sum that is nearly Gaussian on each rail with an RMS of about 57 for QPSK, and somewhat more for 16APSK, whose outer ring is larger. The reset value of SOF_THRESHOLD is 320. With it, random QPSK data passes in about one window of 200,000, and a real SOF passes in nearly every frame at an Es/N0 of 12 dB and in five frames of six at 3 dB. In release 3.0 the verify state rejected a false start within one frame, and a verify count of 0 locked at it. From release 3.1 the header check below rejects it 64 slots after the start. Note that the threshold is absolute and the metric grows with the square of the level, so it relies on the front end's level control. At twice the nominal radius the products saturate, and random QPSK data passes a threshold of 320 in about three windows of a hundred.
 
-A window is a hit when ``metric >= threshold``, as an unsigned 16-bit compare. In lock the unit uses a second, lower bound for the expected SOF. That window is kept when ``metric >= threshold - (threshold >> 2)``, three quarters of the threshold (240 at the reset value). Both compares are loaded in the same phase. In lock no other slot is looked at, so the lower bound cannot move the framing, and an SOF that reaches only the lower bound still gives the loops a known header at low Es/N0. Half the threshold is too low, because the random symbols of a lost SOF in the model test's lock_loss case then pass as an SOF.
+A window is a hit when ``metric >= threshold``, as an unsigned 16-bit compare. In verify and in lock the unit uses a second, lower bound for the expected SOF. That window is kept when ``metric >= threshold - (threshold >> 2)``, three quarters of the threshold (240 at the reset value). Both compares are loaded in the same phase. In verify and in lock no other slot is looked at, so the lower bound cannot move the framing. In lock an SOF that reaches only the lower bound still gives the loops a known header at low Es/N0. In verify a confirmation at the whole threshold failed often enough at low Es/N0 that the unit seldom locked, and every SOF confirmed there must still pass the header check below. Search keeps the whole threshold. Half the threshold is too low for this bound, because the random symbols of a lost SOF in the model test's lock_loss case then pass as an SOF. A third compare, ``half``, loaded in the same phase, holds ``metric >= threshold - (threshold >> 1)`` (160 at the reset value). It moves no framing and decides only whether the header of a frame started on a missed SOF stays known (see Flags).
 
 Header check
 ------------
@@ -132,7 +132,7 @@ The state machine decides once a slot, on the window whose metric was completed 
      - hit (and no restart hold-off)
      - frame starts, header check with lock as its target if the verify count is 0 (release 3.0 locked here at once)
    * - verify
-     - hit at the expected SOF
+     - expected SOF kept (metric at three quarters of the threshold or more)
      - frame starts, header check; one more SOF confirmed, with lock as the check's target once that makes the verify count (release 3.0 locked here at once)
    * - header check
      - check passes, 64 slots after the start
@@ -141,14 +141,14 @@ The state machine decides once a slot, on the window whose metric was completed 
      - check fails
      - search at once, the frame's marking stops
    * - verify
-     - miss at the expected SOF
+     - expected SOF below three quarters of the threshold
      - search
    * - lock
      - expected SOF kept (metric at three quarters of the threshold or more)
      - frame starts, miss count cleared
    * - lock
      - expected SOF below three quarters of the threshold
-     - miss count plus one; search if that reaches the miss limit (0 acts as 1), else the frame starts where it was expected
+     - miss count plus one; search if that reaches the miss limit (0 acts as 1), else the frame starts where it was expected, with ``half`` of the missed SOF latched for its flags
    * - any
      - ``restart_search``
      - search at once, and a hold-off of 29 slots
@@ -193,11 +193,11 @@ Flags of ``maloja_pkg``, set on the symbol in the output register. A symbol that
    * - SOF
      - header symbol 0
    * - KNOWN
-     - header symbols 0 to 25 of a frame whose SOF was found, and every pilot symbol
+     - header symbols 0 to 25 of a frame whose SOF was found, or that has pilots and started on a miss whose metric reached half the threshold, and every pilot symbol
    * - PILOT
      - pilot symbols
    * - FIELD_LAST
-     - header symbol 25 of a frame whose SOF was found, and the last symbol of every pilot block
+     - header symbol 25 of the same frames as for KNOWN, and the last symbol of every pilot block
    * - HEADER
      - header symbols 0 to 89
    * - PILOTS_ON
@@ -207,7 +207,11 @@ Flags of ``maloja_pkg``, set on the symbol in the output register. A symbol that
    * - REF
      - for known SOF symbols the quadrant ``q`` with the symbol equal to ``exp(j (pi/4 + q pi/2))``, that is ``(k mod 2) + 2 b_k``; 0 for pilots and every other symbol
 
-A frame whose expected SOF is missed in lock, but within the miss limit, keeps its framing, VALID, SOF and HEADER, so the output is the same as for a found SOF. Its SOF symbols are not what was sent, though, so they carry no KNOWN, FIELD_LAST or REF, and the carrier loop and the pilot phase estimator take no estimate from that header. The unit tells such a frame by its miss count, which is nonzero from the first header symbol to the last symbol of exactly the frames that started on a bridged miss. A frame whose expected SOF is the one that loses lock is not marked at all, so the output never sees part of it. ``restart_search`` stops the marking at once, in the middle of a frame if need be.
+A frame whose expected SOF is missed in lock, but within the miss limit, keeps its framing, VALID, SOF and HEADER, so the output is the same as for a found SOF. The unit tells such a frame by its miss count, which is nonzero from the first header symbol to the last symbol of exactly the frames that started on a bridged miss. At the miss the state machine also takes ``half`` for that SOF, and ``weak_sof`` latches it at the frame start and holds it for the frame. The frame's SOF symbols keep KNOWN, FIELD_LAST and REF only when the frame has pilots and ``weak_sof`` is set, so ``known_sof`` is ``sof_field && (missed == 0 || (pilots && weak_sof))``, with the frame's own pilot setting. The carrier loop and the pilot phase estimator then take the header as a found SOF. Otherwise, and always without pilots, the SOF symbols carry none of the three, as in release 4.3, and the carrier loop and the pilot phase estimator take no estimate from that header.
+
+Lock places the SOF by the frame length, and at low Es/N0 a true SOF below the lock bound gives the loops a header. Without KNOWN the pilot phase estimator bridges the header with the step of the last segment and its tracker, and that bridge turned segments at low Es/N0 (8PSK at 5.5 dB). The rule separates true SOFs from other symbols only loosely: between 3 and -2.35 dB, 29% to 61% of the true SOFs that miss the bound reach half the threshold, and so do 17% to 33% of data windows (design review Y1). Where the symbols of a lost SOF reach it, which a DVB-S2 carrier never gives with the framing intact, a frame with pilots takes a false header phase and gain. A dummy PLFRAME moves the framing, so the frames bridged after it are wrong with or without the flags.
+
+A frame whose expected SOF is the one that loses lock is not marked at all, so the output never sees part of it. ``restart_search`` stops the marking at once, in the middle of a frame if need be.
 
 Configuration
 -------------
@@ -269,7 +273,7 @@ Unit test
      - search, verify and lock
    * - 5,000 random symbols, the first 1,000 at full scale
      - same
-     - one missed SOF that keeps the frame, a second that loses lock, and saturation at the input, in the correlator and in the descrambler
+     - one missed SOF that keeps the frame, whose header keeps a known SOF because the frame has pilots, a second that loses lock, and saturation at the input, in the correlator and in the descrambler
    * - three frames with ``restart_search`` in the third, then two frames
      - same
      - relock, restart in mid-frame, relock
@@ -285,10 +289,32 @@ Unit test
    * - two QPSK short frames with pilots, the first with four PLS pairs inverted
      - code 9, threshold chosen so that the check's bound equals that header's pair metric, verify 0, miss limit 1
      - a check that passes at exactly its bound (release 3.1)
-   * - 1,000 random symbols, then seven 16APSK short frames without pilots, the second SOF at 0.7 of the level
+   * - 1,000 random symbols, then seven 16APSK short frames without pilots, the SOF of frame 1 at 0.7 and that of frame 3 at 0.8 of the level
      - code 1000, verify 1, miss limit 2, thresholds chosen from the SOF metrics and written in mid-frame
-     - the in-lock bound, exactly met in verify, which goes back to search, and in lock, where the SOF is kept, and one unit short in lock, where it is bridged (release 4.2)
+     - the lock bound in verify, one unit short (back to search) and between the bound and the threshold (lock), and in lock, exactly met (kept) and one unit short (bridged)
 
-Before the simulation the script also holds the model to the transmitted frames. The SOF flag must fall on every frame start, a frame started at a false SOF must lose its marking before header symbol 65, a header bridged over a missed SOF (one in the random symbols) must carry no KNOWN or FIELD_LAST and at least one must occur, the REF of every known symbol must give the transmitted symbol, and the descrambled symbols of unit radius or more must lie within 0.6 rad of the transmitted ones turned by the carrier. In the last part every SOF must give the outcome it was built for, which fails, for example, when the model keeps the whole threshold in lock. A second run with one model value changed must fail. Extra arguments (``--seed``) go to the vector generator.
+Before the simulation the generator also holds the model to the transmitted frames. The SOF flag must fall on every frame start, and a frame started at a false SOF must lose its marking before header symbol 65. A header bridged over a missed SOF in lock must carry KNOWN on its 26 SOF symbols and FIELD_LAST on the last of them when its frame has pilots, and neither without pilots. The run must hold both kinds, and it holds one with pilots (the first missed SOF in the random symbols) and two without. The REF of every known symbol must give the transmitted symbol, and the descrambled symbols of unit radius or more must lie within 0.6 rad of the transmitted ones turned by the carrier (184 of 158,146 are not, against an allowance of one in 200). In the last part every SOF must give the flags and the state it was built for. Extra arguments (``--seed``) go to the vector generator.
 
-The last part measures the SOF metric of each of its frames with the model before it sets the thresholds. At the default seed the seven SOFs give 426, 213, 411, 427, 347, 414 and 386. The threshold of the search and verify frames is 283, whose in-lock bound is the second SOF's 213, so that SOF reaches the bound but not the threshold and verify goes back to search. The fifth SOF is decided with 462 (bound 347) and kept, the sixth with 553 (bound 415) and bridged, and the seventh with 283 again. A threshold written in the middle of a frame is taken at the next frame start and decides the SOF that ends the frame after. The part draws its symbols and noise from a generator of its own, so the parts before it are the same as without it. Each of these changes to a copy of the RTL fails the test in the RTL against model compare, and each passed the test without the part: the lock branch testing ``hit`` instead of ``kept``, ``>`` instead of ``>=`` in the ``kept`` compare, ``threshold[15:3]`` or ``threshold[15:1]`` in place of ``threshold[15:2]``, and the verify branch testing ``kept``.
+The last part measures the SOF metric of each of its frames with the model before it sets the thresholds. At the default seed the seven SOFs (frames 0 to 6) give 426, 213, 411, 271, 347, 414 and 386. Frames 0 to 3 are decided with a threshold of 285, whose bound is 214. Frame 0 starts verify. Frame 1, at 213, lies one below the bound, so verify goes back to search, and frame 2 starts verify again. Frame 3, at 271, lies between the bound and the threshold, so it confirms the frame, and lock is reached at the end of its header check. Frame 4 is decided with 462 (bound 347) and kept, frame 5 with 553 (bound 415) and bridged without KNOWN, and frame 6 with 285 again. A threshold written in the middle of a frame is taken at the next frame start and decides the SOF that ends the frame after. The part draws its symbols and noise from a generator of its own, so the parts before it are the same as without it.
+
+The script then checks that the testbench fails where it must. A second vector set with the lowest bit of ``fs_i`` flipped in slot 40,000 must fail, and so must two copies of ``rtl/frame_sync.sv`` with one line changed each. The script fails if it cannot make a copy, because the line it edits has changed, and it fails if any of these runs passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - mismatching slots
+   * - wrong value
+     - one model output one unit off
+     - 1 of 230,650
+   * - ``known_sof``
+     - ``known_sof`` without the pilots term, so a bridged header of a frame with pilots loses KNOWN
+     - 26, from slot 17,178
+   * - ``verify_hit``
+     - the verify state confirms with ``hit`` (the whole threshold) instead of ``kept``
+     - 17,531, from slot 213,119
+
+We also ran four other one-line changes by hand against the same vectors, and each fails the compare: the lock state testing ``hit`` instead of ``kept`` (9,277 slots), ``>`` instead of ``>=`` in the ``kept`` compare (9,277), ``threshold[15:3]`` in place of ``threshold[15:2]`` (9,277) and ``threshold[15:1]`` (25,811).
+
+The script closes with ``4 passed, 0 failed``.

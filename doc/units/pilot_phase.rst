@@ -1,7 +1,7 @@
 Pilot phase estimator
 =====================
 
-The pilot phase estimator (``pilot_phase``) removes the phase error and the amplitude error that the carrier loop leaves behind. Every known field (the 26 SOF symbols of a header, or a 36-symbol pilot block) gives one estimate of phase and amplitude. Every symbol passes through the pilot buffer, a delay line of 1,536 symbols, so that by the time a symbol comes out of it the fields on both sides of it have been estimated. A field's phase estimate stands for the middle of its known symbols. The phase is interpolated linearly between the middles of those two fields and the gain between their ends, and the symbol is rotated, scaled and rounded to the 10-bit output with unit radius 256.
+The pilot phase estimator (``pilot_phase``) removes the phase error and the amplitude error that the carrier loop leaves behind. Every known field (the 26 SOF symbols of a header, or a 36-symbol pilot block) gives one estimate of phase and amplitude. Every symbol passes through the pilot buffer, a delay line of 1,536 symbols, so that by the time a symbol comes out of it the fields on both sides of it have been estimated. A field's phase estimate stands for the middle of its known symbols. The phase is interpolated linearly between the middles of those two fields and the gain between their ends, and the symbol is rotated, scaled and rounded to the 10-bit output with unit radius 256. The phase step that the estimator measures between neighbouring fields of a stretch of pilot frames also goes to the carrier loop, whose pilot frequency term holds the residual frequency near zero with it.
 
 The unit follows the slot-synchronous rule. Its inputs ``cl_i``, ``cl_q`` and ``cl_flags`` are stable for the slot, and every output changes only at the edge that ends slot phase 2. The Python class ``PilotPhase`` in ``model/pilot_phase.py`` reproduces every slot bit for bit, including the delay line, the estimator's latency and the hand-over of estimates.
 
@@ -47,6 +47,14 @@ Ports
      - out
      - 1 each
      - the symbol's VALID, SOF and PILOT flags
+   * - ``pp_step``
+     - out
+     - 26, signed
+     - phase step of the last estimate, 2^-26 cycle a symbol, to the carrier loop
+   * - ``pp_step_strobe``
+     - out
+     - 1
+     - ``pp_step`` is new in this slot
 
 Field sums
 ----------
@@ -108,6 +116,17 @@ where dg = g - g_prev. The field's estimate, its two steps and a tag (below) for
 
 The estimator is a fixed schedule of 108 cycles (36 slots) that starts at the end of the slot with FIELD_LAST: 16 CORDIC cycles, then the gain, gain-step and phase-step divisions of one load cycle and 28 iteration cycles each, and the result is offered at the end of the 36th slot. A FIELD_LAST that arrives while the estimator is busy, or while its last result still waits for the head, clears the sums and the count but starts nothing. In a locked stream this never happens (see below).
 
+Phase step to the carrier loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phase step is the mean residual frequency that the carrier loop left over the segment, in 2^-26 cycle a symbol (10 fraction bits below the 16-bit phase). The carrier loop takes it into its pilot frequency term, as the carrier loop document describes. Two registers of the estimator carry it, ``step_value`` (26 bits) and ``step_strobe`` (1 bit), and both load at the edge that ends slot phase 2 of the slot in which the estimator's schedule finishes, the 36th slot after the FIELD_LAST. ``step_value`` takes the field's phase step and holds it until the next estimate. ``step_strobe`` is set for that one slot, so for a FIELD_LAST at the input in slot t_f it is high in slot t_f + 37, when the descriptor is already offered. It is set only when both fields belong to one stretch of pilot frames:
+
+* the segment had pilots (the writer's PILOTS_ON of the last data symbol before the field, which also keeps the steps from being forced to zero),
+* the segment is not late, so no missed SOF lay in it,
+* its data count N did not saturate at 2,047, because a saturated count no longer gives the span.
+
+A header of a frame with pilots therefore sends the step of the segment before it when the frame before had pilots too, and a header after a frame without pilots sends none. After a loss of lock the symbols carry no flags until the next frame start, so no step is sent across the gap, and the carrier loop clears its term while it is not locked in any case.
+
 Pilot buffer
 ------------
 
@@ -154,7 +173,7 @@ The SRAM read access is about 5.3 ns at the slow corner, so only a register besi
 Why 1,536 words suffice
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-With pilots on, a data symbol's segment is closed by the next pilot block or by the SOF of the next header. The longest distance from a data symbol to the FIELD_LAST that closes its segment is 1,475 symbols (16 slots and a pilot block, less one), after the header and after every pilot block. At the end of a frame the next SOF closes the segment. In an 8PSK normal frame with pilots (240 slots, 14 pilot blocks) the last 16 slots run straight into the next header, so the distance is 1,440 + 26 - 1 = 1,465. Had the header been estimated from all 90 symbols, it would have been 1,529, more than the buffer holds. Estimating the header from its SOF alone is what keeps the worst case at 1,475. A missed SOF breaks this bound, and the section on missed SOFs below gives the rule for it.
+With pilots on, a data symbol's segment is closed by the next pilot block or by the SOF of the next header. The longest distance from a data symbol to the FIELD_LAST that closes its segment is 1,475 symbols (16 slots and a pilot block, less one), after the header and after every pilot block. At the end of a frame the next SOF closes the segment. In an 8PSK normal frame with pilots (240 slots, 14 pilot blocks) the last 16 slots run straight into the next header, so the distance is 1,440 + 26 - 1 = 1,465. Had the header been estimated from all 90 symbols, it would have been 1,529, more than the buffer holds. Estimating the header from its SOF alone is what keeps the worst case at 1,475. A loss of lock breaks this bound, and so does a missed SOF whose header carries no KNOWN, because that header is no known field. The section on missed SOFs below gives the rule for both.
 
 A word written in slot t reaches the interpolator in slot t + 1,537, and a descriptor offered at the end of slot t_f + 36 (for a FIELD_LAST written in slot t_f) can be in the head from slot t_f + 37. The worst case needs 1,475 + 37 = 1,512 <= 1,537, so every segment's closing estimate exists with 25 slots to spare.
 
@@ -184,7 +203,9 @@ The three fraction bits carried through the CORDIC keep its truncation errors we
 Missed SOF
 ----------
 
-When the frame synchronizer bridges a missed SOF in lock, the frame keeps its SOF, HEADER and VALID flags, but its SOF symbols are noise and carry no KNOWN or FIELD_LAST, so the header gives no estimate. The segment that it would have closed then runs on to the next frame's first pilot block. That can be 1,440 + 90 + 1,440 = 2,970 symbols in 8PSK normal frames, and the closing estimate cannot exist when the early symbols of such a segment leave the buffer. We therefore extrapolate the phase across the whole stretch, from the last field before the missed SOF to the first field after it, hold the gain, and let the tracker follow the data on top of the extrapolated phase:
+When the frame synchronizer bridges a missed SOF in lock, the frame keeps its SOF, HEADER and VALID flags. In a frame with pilots whose missed SOF reached half the threshold, the SOF also keeps KNOWN, FIELD_LAST and REF (frame synchronizer document, section Flags), so the unit estimates the header and interpolates the segments on both sides of it as for a found SOF. At low Es/N0 a true SOF below the bound then gives the header, and across stretches of up to 1,440 + 90 + 1,440 = 2,970 symbols (8PSK normal frames) the bridge below turned segments there. Where a lost SOF's random symbols reach half the threshold, its header takes a false phase and gain, and the two segments next to it are interpolated towards them.
+
+Every other bridged header, with or without pilots, carries no KNOWN or FIELD_LAST on its SOF symbols, so it gives no estimate. The segment that it would have closed then runs on to the next field that was found. When the frame before had pilots, that segment starts at its last pilot block, and the closing estimate cannot exist when the early symbols of the segment leave the buffer. The same holds after the last pilot field before a loss of lock, where no field follows at all. We therefore extrapolate the phase across the whole stretch, from the last field before the missed SOF (or the loss of lock) to the first field after it, hold the gain, and let the tracker follow the data on top of the extrapolated phase:
 
 * The writer stores the SOF symbol of a missed header (SOF without KNOWN) with both bit 29 and bit 30 set. PILOT never comes with SOF, so the reader takes PILOT as bit 30 without bit 29.
 * From that symbol until its next FIELD_LAST the writer marks the segment as late, and the late bit travels with the field's descriptor.
@@ -195,20 +216,20 @@ When the frame synchronizer bridges a missed SOF in lock, the frame keeps its SO
 
 Data symbols read before the late descriptor arrives find the head empty, so they too go on with the phase step of the last interpolated segment and the gain of the last field. The interpolated phase of the stretch is therefore the last field's phase plus k + 17.5 times that segment's step, with k counted over the data and missed header symbols since the field, and the gain is the last field's. The first field after the missed SOF loads both accumulators from its own estimate as usual, its mode 0 stops the tracker, and the segments after it are interpolated again.
 
-A pilot field is closed by the next pilot block at most 1,476 symbols later, or by the SOF of the next header at most 1,466 symbols later, so in a stream in lock its successor's descriptor always waits when it pops (the buffer's 1,536 slots less the estimator's 36). A pop of a pilot field that finds no result therefore means that no field follows within the buffer's reach, which is a missed SOF or a loss of lock. The header of a frame with pilots does pop without a result, because its first pilot block closes 1,540 symbols after the SOF field, which is why the rule is kept to pilot fields.
+A pilot field is closed by the next pilot block at most 1,476 symbols later, or by the SOF of the next header at most 1,466 symbols later, so in a stream in lock its successor's descriptor always waits when it pops (the buffer's 1,536 slots less the estimator's 36). A pop of a pilot field that finds no result therefore means that no field follows within the buffer's reach, which is a loss of lock or a missed SOF whose header is not known. The header of a frame with pilots does pop without a result, because its first pilot block closes 1,540 symbols after the SOF field, which is why the rule is kept to pilot fields.
 
-For example, with 16APSK short frames and the SOF of frame 2 missed, the 1,170 data symbols after the second pilot block of frame 1, the 90 header symbols of frame 2 and its first 1,440 data symbols continue the slope between the two pilot blocks of frame 1, and the tracker follows them with 16APSK decisions. Holding the phase instead would be much worse, because the carrier loop leaves a frequency error of about 1e-4 cycles a symbol for the pilot interpolation to remove, which turns the phase by about 100 degrees over such a stretch. The slope alone is not good enough either. The carrier loop changes its frequency word at every pilot field, the last one included, so the slope of the last segment is not the slope of the stretch, and one segment's slope also carries its two estimates' noise over up to 2,970 symbols. In the model test's lock_loss case the slope alone leaves bridged segments up to 4.4 degrees off, and the tracker brings them within 0.13 degrees (design review G3, ``python3 scripts/bridged_phase.py`` with and without ``--slope-alone``). A slope filtered over several segments does not help, because the loop's frequency word moves from segment to segment.
+For example, with 16APSK short frames with pilots and lock lost at the expected SOF of frame 2, the 1,170 data symbols after the second pilot block of frame 1 continue the slope between the two pilot blocks of frame 1, and the tracker follows them with 16APSK decisions. Frame 2 is not marked, so none of it reaches the port. Holding the phase instead would be worse, because the residual frequency that the pilot interpolation removes turns the phase further with every symbol of the stretch. The slope alone is not good enough either. The carrier loop changes its frequency word at every pilot field, the last one included, so the slope of the last segment is not the slope of the stretch, and one segment's slope also carries its two estimates' noise over the whole stretch. In release 4.3's lock_loss case, where every missed SOF was bridged in this way, the slope alone left bridged segments up to 4.4 degrees off, and the tracker brought them within 0.13 degrees (design review G3, ``python3 scripts/bridged_phase.py`` with and without ``--slope-alone``). A slope filtered over several segments does not help, because the loop's frequency word moves from segment to segment.
 
 With pilots off, the steps are zero, so a missed header keeps the phase and gain of the previous header. Its symbols carry a mode other than 0, so the tracker does not restart there and goes on through the missed header and the frame after it, until the next header that was found. It only changes its decisions when the modulation changes at the missed SOF. Keeping the tracker's phase is right here, because it holds all the drift since the last header, and restarting from the header's estimate would lose it.
 
-A bridged frame gets its modulation's mode, with or without pilots, and the tracker runs on to the frame's first field that was found, whose descriptor brings mode 0 for a pilot block. For example, with 8PSK frames with pilots followed by a missed QPSK frame without pilots, the end of the last 8PSK frame is tracked with 8PSK decisions from its last pilot block, and the QPSK frame goes on with the slope of the last 8PSK segment and QPSK decisions from the missed SOF on. The tracker keeps its phase at the missed SOF and only changes its decisions.
+A bridged frame gets its modulation's mode, since the writer does not look at PILOTS_ON there, and the tracker runs on to the next field that was found. For example, with 8PSK frames with pilots followed by a missed QPSK frame without pilots, the end of the last 8PSK frame is tracked with 8PSK decisions from its last pilot block, and the QPSK frame goes on with the slope of the last 8PSK segment and QPSK decisions from the missed SOF on. The tracker keeps its phase at the missed SOF and only changes its decisions.
 
-The last pilot field before a loss of lock starts the tracker in the same way, so the symbols of the frame's tail that still reach the port are tracked too. Below the Es/N0 points of the specification's section on known fields the tracker can slip inside a bridged stretch, and the slip lasts until the next field. In the lock_loss case at 12 dB with seeds 1 to 6, the mean phases of the bridged segments came to 0.5 to 1.0 degrees rms a seed (worst 2.3 degrees), against 2.8 to 5.6 (worst 12.8) with the slope alone (``python3 scripts/bridged_phase.py --es-n0 12 --seeds 1,2,3,4,5,6``, and with ``--slope-alone``).
+The last pilot field before a loss of lock starts the tracker in the same way, so the symbols of the frame's tail that still reach the port are tracked too. Below the Es/N0 points of the specification's section on known fields the tracker can slip inside a bridged stretch, and the slip lasts until the next field. In release 4.3's lock_loss case at 12 dB with seeds 1 to 6, the mean phases of the bridged segments came to 0.5 to 1.0 degrees rms a seed (worst 2.3 degrees), against 2.8 to 5.6 (worst 12.8) with the slope alone (``python3 scripts/bridged_phase.py --es-n0 12 --seeds 1,2,3,4,5,6``, and with ``--slope-alone``).
 
 Pilots off
 ----------
 
-With PILOTS_ON clear the header is the only known field. The data symbols of such a frame keep the phase and gain of their header, and two rules make the steps zero for them. The writer remembers the PILOTS_ON flag of the last data symbol before each field, and when it is clear both steps of the field's descriptor are forced to zero. The header's own descriptor, though, closes the segment before it, which belongs to the frame before and can be sloped if that frame had pilots. Its steps are not meant for the data after it, and the next descriptor (the next header, a whole frame later) is usually not waiting when the header pops. The pop of a head whose mode is not 0 (see the frame mode below), which is exactly the header of a frame without pilots, therefore clears the phase step as well as the gain step. Before this rule, a frame without pilots after one with pilots went on with the last pilot segment's slope until the next header's descriptor arrived, and then stopped turning in mid-frame. A frequency residual, or the oscillator's phase noise, would then turn the symbols further and further through the frame. A QPSK normal frame (32,490 symbols) at a residual of 2e-5 cycles a symbol turns by 0.65 of a cycle, and its decisions fail from about 45 degrees, some 6,000 symbols in. A decision-directed tracker therefore follows the phase of the data symbols after the header. It starts from the header's estimate at every frame and acts on the data symbols of frames without pilots. In frames with pilots it acts only across a missed SOF or after the last field before a loss of lock (see the section on missed SOFs).
+With PILOTS_ON clear the header is the only known field. The data symbols of such a frame keep the phase and gain of their header, and two rules make the steps zero for them. The writer remembers the PILOTS_ON flag of the last data symbol before each field, and when it is clear both steps of the field's descriptor are forced to zero. The header's own descriptor, though, closes the segment before it, which belongs to the frame before and can be sloped if that frame had pilots. Its steps are not meant for the data after it, and the next descriptor (the next header, a whole frame later) is usually not waiting when the header pops. The pop of a head whose mode is not 0 (see the frame mode below), which is exactly the header of a frame without pilots, therefore clears the phase step as well as the gain step. Before this rule, a frame without pilots after one with pilots went on with the last pilot segment's slope until the next header's descriptor arrived, and then stopped turning in mid-frame. A frequency residual, or the oscillator's phase noise, would then turn the symbols further and further through the frame. A QPSK normal frame (32,490 symbols) at a residual of 2e-5 cycles a symbol turns by 0.65 of a cycle, and its decisions fail from about 45 degrees, some 6,000 symbols in. A decision-directed tracker therefore follows the phase of the data symbols after the header. It starts from the header's estimate at every frame and acts on the data symbols of frames without pilots. In frames with pilots it acts only after the last pilot field before a loss of lock, or before a missed SOF whose header is not known (see the section on missed SOFs).
 
 Frame mode
 ~~~~~~~~~~
@@ -389,7 +410,7 @@ Before those rules, every path met the clock with 0.14 ns to spare. The longest 
 Verification
 ------------
 
-The unit test in ``tests/units/pilot_phase`` (``run.sh``) builds a stream of eleven frames with the flags that the frame synchronizer gives them:
+The unit test in ``tests/units/pilot_phase`` (``run.sh``) builds a stream of fourteen frames with the flags that the frame synchronizer gives them:
 
 .. list-table::
    :header-rows: 1
@@ -434,31 +455,64 @@ The unit test in ``tests/units/pilot_phase`` (``run.sh``) builds a stream of ele
      - 16APSK short
      - on
      - found
+   * - 11
+     - 16APSK normal
+     - on
+     - found
+   * - 12
+     - 16APSK short
+     - on
+     - missed
+   * - 13
+     - 16APSK short, first pilot block flagged as data
+     - on
+     - found
 
-Frame 4 follows a frame with pilots, the modulation changes at the missed SOF of frame 5, and the pilots go off at the missed SOF of frame 8. The data of frame 6 are sent turned by 30 degrees against its header, so its tracker starts in a wrong lock. The missed SOFs carry random symbols and no KNOWN, FIELD_LAST or REF. The symbols carry a carrier offset of 2e-5 cycles a symbol with Wiener phase noise (7e-4 rad a symbol), an amplitude of 0.78 with a 5% ripple, and noise. The apply strobe comes five slots before each SOF, and the landed modulation already moves on to the next frame's value ten slots after the SOF, before the header closes, so only a correct applied copy gives the right mode. The RTL runs with the kit's SRAM model and is compared with the slot model in every slot, 94,988 slots in all. A second run repeats the frames with the carrier offset at -2e-5 cycles a symbol. The offset gives most segments a phase step of its own sign, and each run fails unless the first data symbol after a pilot block and after a header both see a step of that sign (36 and 5 of them in each run). A run at +2e-5 alone never tries the negative increments. RTL that interpolates from field end to field start differs from the model in 22,648 and 23,316 slots of the two runs. The script then flips one bit of one expected output, once in the middle of the run and once on the last tracked symbol, and must see the testbench fail both times.
+Frame 4 follows a frame with pilots, the modulation changes at the missed SOF of frame 5, and the pilots go off at the missed SOF of frame 8. The data of frame 6 are sent turned by 30 degrees against its header, so its tracker starts in a wrong lock. Every missed SOF carries random symbols and no KNOWN, FIELD_LAST or REF. Frames 3 and 12 carry pilots, as a frame whose missed SOF stays below half the threshold does, so that the unit meets late segments with pilots. The segment before frame 3's header also reaches the data count's limit of 2,047, while that of frame 12 starts at the last pilot block of frame 11, four slots before its end, and holds 1,800 data symbols. The first pilot block of frame 13 carries neither KNOWN, PILOT nor FIELD_LAST, which gives a segment with pilots whose count saturates without a missed SOF. The frame synchronizer never gives such a segment, and its phase step is wrong, so frame 13 is left out of the phase checks below.
 
-The generator also checks the model itself. Over the frames with pilots, the correction applied to each valid symbol is compared with the channel's own phase and amplitude, and it fails above 0.03 rad rms or a 2% radius error (measured 0.011 rad and 0.01% at the default seed 5). The symbols bridged across the missed SOF of the 8PSK frame are checked apart, and they fail above 0.06 rad rms (measured 0.0088 rad, and 0.0078 to 0.0091 rad over seeds 1 to 6). With the last segment's slope alone, before the tracker ran across the stretch, the figure ranged from 0.017 to 0.105 rad over the same seeds, and seeds 5 and 6 exceeded the limit. Over the data symbols of every frame without pilots the phase alone is checked, and it fails above 0.05 rad rms in any frame (measured 0.008 to 0.010 rad). With the tracker's error held at zero the worst frame reaches 1.54 rad, and the RTL then differs from that model in 35,652 slots. In every frame without pilots whose header was found, the interpolated phase of the data symbols (before the tracker) must also stay at the header's phase. In frame 6, from its 2,049th data symbol on, the correction less the 30-degree turn must have a mean within 5 degrees and an rms of at most 0.05 rad (measured +0.08 degrees).
+The symbols carry a carrier offset of 2e-5 cycles a symbol with Wiener phase noise (7e-4 rad a symbol), an amplitude of 0.78 with a 5% ripple, and noise. The apply strobe comes five slots before each SOF, and the landed modulation already moves on to the next frame's value ten slots after the SOF, before the header closes, so only a correct applied copy gives the right mode. The RTL runs with the kit's SRAM model, and the testbench compares ``pp_i``, ``pp_q``, ``pp_valid``, ``pp_sof``, ``pp_pilot``, ``pp_step`` and ``pp_step_strobe`` with the slot model in every slot, 120,098 slots in all, of which 113,634 carry a valid output and 52 a phase step strobe. A missing port connection is a build error. A second run repeats the frames with the carrier offset at -2e-5 cycles a symbol. The offset gives most segments a phase step of its own sign, and each run fails unless the first data symbol after a pilot block and after a header both see a step of that sign (50 and 7 of them in each run). A run at +2e-5 alone never tries the negative increments.
 
-The generator's checks fail the model without each of the rules below, and the RTL from before each rule (with the rules above it in the table) differs from the model:
+The generator also sorts every estimate by the conditions of the phase step strobe and fails unless each of four kinds occurs: strobed with pilots, without pilots, late with pilots, and with pilots and a saturated count. With the default seed it finds 52, 1, 1 and 1 of them, 60 estimates in all. The one without pilots closes the lead-in symbols, and the other headers after frames without pilots close segments whose count saturates.
+
+The generator also checks the model itself. Over the frames with pilots, the correction applied to each valid symbol is compared with the channel's own phase and amplitude, and it fails above 0.03 rad rms or a 2% radius error (measured 0.014 rad and 0.14% at the default seed 5). The symbols bridged across the missed SOFs of frames 3 and 12 are checked apart, and they fail above 0.06 rad rms (measured 0.0092 rad, and 0.0074 to 0.0099 rad over seeds 1 to 6). Over the data symbols of every frame without pilots the phase alone is checked, and it fails above 0.05 rad rms in any frame (measured 0.008 to 0.010 rad). In every frame without pilots whose header was found (frames 4, 6 and 9), the interpolated phase of the data symbols (before the tracker) must also stay at the header's phase. In frame 6, from its 2,049th data symbol on, the correction less the 30-degree turn must have a mean within 5 degrees and an rms of at most 0.05 rad (measured +0.23 degrees).
+
+We ran the generator with each of the rules below taken out of a copy of the model, at seeds 1 to 6:
 
 .. list-table::
    :header-rows: 1
 
-   * - rule
-     - model without the rule
-     - RTL slots that differ
+   * - rule taken out
+     - generator
    * - the pop of a header of a frame without pilots clears the phase step
-     - frames 4, 6 and 9 sloped
-     - 27,903
+     - fails, frames 4, 6 and 9 sloped
    * - a missed SOF loads the bridged frame's mode
-     - 0.40 rad in frame 5, 0.11 rad in frame 8
-     - 16,680
+     - fails, 0.39 to 0.40 rad in frame 5
    * - the 16APSK wrong-lock check
-     - frame 6 stays 30.3 degrees off
-     - 3,020
+     - fails, frame 6 stays 30.2 to 30.4 degrees off
    * - the tracker across a bridged SOF in frames with pilots
-     - 0.105 rad across the missed SOF of frame 3
-     - 5,806
+     - passes, 0.008 to 0.032 rad across the missed SOFs
+
+The bridge check therefore does not show that the tracker across a bridged SOF is needed.
+
+After the two runs the script checks that the testbench fails where it must. It flips one bit of one expected output in three places, and each run must fail: the lowest bit of ``pp_i`` of a valid symbol in the middle of the run, the same bit on the last tracked symbol of a frame without pilots, and the lowest bit of ``pp_step`` in the first slot with a strobe. It then runs the first vector set against three copies of ``rtl/pilot_phase_estimator.sv``, each with one condition taken out of the line that loads ``step_strobe``. The script fails if it cannot make a copy, because that line has changed, and it fails if any of these runs passes. Each variant sends exactly one strobe too many:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - condition taken out
+     - first mismatch
+   * - ``step_pilots``
+     - the segment had pilots
+     - slot 761, the header of frame 0 after the lead-in symbols
+   * - ``step_late``
+     - no missed SOF in the segment
+     - slot 111,723, the first pilot block of frame 12, which closes the late segment
+   * - ``step_count``
+     - the data count did not saturate
+     - slot 117,411, the second pilot block of frame 13
+
+The script closes with ``9 passed, 0 failed``.
 
 The same testbench also passes in four-state simulation, so no output is unknown after reset.
 
@@ -483,4 +537,4 @@ The test also runs ``segment_ends``, QPSK short frames with pilots through the p
 
 The test also runs ``apsk_wrong_lock``, a 16APSK short frame without pilots through the pilot phase model alone, at 13 dB Es/N0, whose data arrive 30 degrees off its header's phase. Every block of 256 data symbols from the 2,049th on must have a mean phase error within 5 degrees (worst measured 1.6 degrees, and 1.3 to 2.2 degrees over four other seeds), and the same frame must fail without the wrong-lock check (30 degrees in every block). At 12 dB the first window still catches the slip for the committed seed, but only in about three windows of four, and at 9 dB the check does not act (see the section on wrong lock in 16APSK).
 
-The same test runs the lock_loss case, 16APSK short frames at 20 dB in which one SOF is faded, two pairs of SOFs are lost and bridged, and a third loss in a row sends the frame synchronizer back to search. The test learns from the frame synchronizer's flags which SOFs were lost. A segment next to a lost SOF (the first data segment of a frame whose SOF was lost, and the last segment before a lost SOF or a loss of lock) is bridged, and like every other segment it is held to a mean phase of 5 degrees. Every frame keeps a data MER within 4 dB of the Es/N0, where a frame with a bridged segment has its MER taken over its other data segments. With the committed seed the worst bridged segment is 0.13 degrees and all 35 checks pass. The model with the slope alone passes them too, with a worst bridged segment of 4.4 degrees against the limit of 5, so this case on its own does not show that the tracker is needed. With the slope alone, six seeds had given the 54 bridged segments an rms mean phase of 5 degrees and a worst of 16 degrees, which the test then allowed with a limit of 20 degrees. Under that limit the model from before design review T1, whose lost header still acted as a known field, failed 16 checks with errors up to 162 degrees.
+The same test runs the lock_loss case, 16APSK short frames with pilots at 20 dB in which one SOF is faded, two pairs of SOFs are lost and bridged, and a third loss in a row sends the frame synchronizer back to search. The test learns from the frame synchronizer's flags which SOFs were lost. Every segment is held to a mean phase of 5 degrees and every frame to a data MER within 4 dB of the Es/N0, where a frame with a bridged segment has its MER taken over its other data segments. Five of these checks are listed misses, the worst segment, the last segment and the data MER of frame 1 and the worst segment and the data MER of frame 2. The case removes the SOF of frame 2 with the framing intact, which a DVB-S2 carrier never does, and the data in its window reach half the threshold, so the header of that frame with pilots is a known field and the segments beside it take a false header phase (-39.3 and -35.1 degrees). A listed miss still runs and prints its figure, and the test fails once it passes. The SOFs of frames 3, 7 and 8 are bridged without KNOWN, and their bridged segments stay within 0.09 degrees. The data MER of frame 1 in the faded_sofs case is listed as well (15.2 dB against 16.0). The next frame's SOF, faded alone to 0.76 and bridged, reaches half the threshold and is a known field, so the gain steps to 1.3 times too high across the last segment of frame 1.

@@ -120,10 +120,10 @@ The proportional and integral gains are powers of two taken from the TIMING_GAIN
 
 .. code-block:: text
 
-   v          = sat17(((e << 4) >> kp_shift) + (integrator >> 8))
-   integrator = sat24(integrator + ((e << 12) >> ki_shift))
+   v          = sat17(((e << 2) >> kp_shift) + (integrator >> 8))
+   integrator = sat24(integrator + ((e << 9) >> ki_shift))
 
-``sat17`` and ``sat24`` saturate to the signed range of that width. The NCO then advances by two samples less ``v``:
+``sat17`` and ``sat24`` saturate to the signed range of that width. The shifted errors are 20 and 27 bits wide, and the two sums are formed in 23 and 31 bits before they saturate. At the reset shifts the proportional path takes a quarter of the error, and the integral path half of it in the integrator's units of 2^-8 of the loop word. The NCO then advances by two samples less ``v``:
 
 .. code-block:: text
 
@@ -133,7 +133,9 @@ The proportional and integral gains are powers of two taken from the TIMING_GAIN
 
 Because ``v`` lies in [-1, 1) of a sample and ``mu`` in [0, 1), ``acc`` lies in [1, 4), so ``consume`` is always 1, 2 or 3. It is 2 nominally and 1 or 3 when the fraction under- or overflows. The phase select for the coefficient ROM is ``mu[15:11]``, taken in the same cycle as the accumulate.
 
-At the defaults (shifts 4 and 10), the proportional gain is about 0.017 per symbol and the damping about 0.5. A 0.3 symbol initial offset and a 100 ppm sample clock offset settle within about 300 symbols.
+At the defaults (shifts 4 and 10), the proportional gain is about 0.0042 per symbol and the integral gain about 3.3e-5, so the damping is about 0.37 (Kp / (2 sqrt(Ki))).
+
+Release 4.3 took the error times 16 and times 4,096, so at every setting of TIMING_GAIN the proportional gain is now a quarter and the integral gain an eighth of what it was. The wider loop slipped the symbol timing by whole symbols at low Es/N0, and its jitter lowered the peaks of the frame synchronizer's SOF correlator. The reset value of TIMING_GAIN stays 0x0A04.
 
 Slot schedule
 -------------
@@ -164,15 +166,49 @@ Every register resets to 0 except ``consume``, which resets to 2. The first slot
 Unit test
 ---------
 
-``tests/units/timing_loop/run.sh`` checks the RTL against the model in the simulator, slot by slot, comparing ``consume``, ``tl_i`` and ``tl_q``. The testbench acts as the feeder and holds the core clock low between slots now and then, as the slot gate does. The script runs three cases:
+``tests/units/timing_loop/run.sh`` checks the RTL against the model in the simulator, slot by slot, comparing ``consume``, ``tl_i`` and ``tl_q``. The testbench acts as the feeder and holds the core clock low between slots now and then, as the slot gate does. The script first regenerates the coefficient ROM and fails if ``rtl/timing_loop_coefficients.sv`` differs. It then runs three cases, each of which must pass:
 
-* 6,000 slots of RRC-shaped QPSK at two samples a symbol with a 0.3 symbol initial offset, a 100 ppm sample clock offset and an Es/N0 of 12 dB, at the reset gains. Extra arguments to the script change this stimulus (``--ppm``, ``--offset``, ``--snr``, ``--seed``, ``--kp-shift``, ``--ki-shift``, ``--slots``).
-* 2,000 slots at shifts of 0, which drive the loop word and the integrator into saturation.
-* The first case with one expected value changed, which must fail.
+.. list-table::
+   :header-rows: 1
 
-It also regenerates the coefficient ROM and fails if ``rtl/timing_loop_coefficients.sv`` differs. The build goes to ``build/units/timing_loop/``.
+   * - case
+     - stimulus
+     - what it shows
+   * - reset gains
+     - 6,000 slots of RRC-shaped QPSK at two samples a symbol, radius 64, a 0.3 symbol initial offset, a 100 ppm sample clock offset and an Es/N0 of 12 dB, shifts 4 and 10
+     - acquisition and tracking at the reset gains
+   * - saturated
+     - 2,000 slots at shifts of 0, with the input overdriven to radius 160
+     - the loop word and the integrator at both of their bounds
+   * - slowest
+     - 2,000 slots at shifts of 15
+     - the largest shifts, where the proportional path keeps only the sign of most errors
 
-The first case prints the loop's convergence in blocks of 500 slots, with the Gardner error in units squared and the cluster spread as the RMS distance from the nearest QPSK point over the RMS radius. The spread expected from the noise alone is 0.251.
+Extra arguments to the script change the first case (``--ppm``, ``--offset``, ``--snr``, ``--seed``, ``--kp-shift``, ``--ki-shift``, ``--slots``). In the saturated case the generator counts the slots in which the loop word and the integrator sit at each bound, and it fails unless all four counts are above zero. At the nominal radius of 64 none is reached. The committed stimulus gives::
+
+    slots at a bound: loop word high 34, loop word low 9, integrator high 75, integrator low 64
+
+The script then checks that the testbench fails where it must. The first case with the ``tl_i`` of its middle slot changed must fail, and so must the first case against two copies of ``rtl/timing_loop_filter.sv``, each with one path at the gain of release 4.3. The script fails if it cannot make a copy, because the line it edits has changed, and it fails if any of these runs passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - mismatching slots of 6,000
+   * - wrong value
+     - one expected ``tl_i`` changed
+     - 1
+   * - ``proportional_gain``
+     - the error shifted left by 4 instead of 2 before the proportional shift
+     - 5,238
+   * - ``integral_gain``
+     - the error shifted left by 12 instead of 9 before the integral shift
+     - 4,011
+
+The script closes with ``6 passed, 0 failed``. The build goes to ``build/units/timing_loop/``.
+
+The first case prints the loop's convergence in blocks of 500 slots, with the Gardner error in units squared and the cluster spread as the RMS distance from the nearest QPSK point over the RMS radius. The spread expected from the noise alone is 0.251. The figures below come from the model through ``python3 tests/units/timing_loop/make_vectors.py --output DIR`` with its defaults (the first case, seed 1), which ``run.sh`` runs and prints.
 
 .. list-table::
    :header-rows: 1
@@ -182,14 +218,24 @@ The first case prints the loop's convergence in blocks of 500 slots, with the Ga
      - RMS error
      - cluster spread
    * - 0 to 499
-     - 0.0016
-     - 0.483
-     - 0.282
+     - 0.0519
+     - 0.578
+     - 0.339
    * - 500 to 999
-     - -0.0033
-     - 0.424
-     - 0.245
+     - -0.0688
+     - 0.477
+     - 0.272
+   * - 1,000 to 1,499
+     - 0.0319
+     - 0.430
+     - 0.255
+   * - 1,500 to 1,999
+     - -0.0098
+     - 0.391
+     - 0.237
    * - 5,500 to 5,999
-     - 0.0001
-     - 0.424
-     - 0.254
+     - 0.0000
+     - 0.418
+     - 0.253
+
+At the reset gains the spread comes down to that of the noise within about 1,500 slots.
