@@ -260,7 +260,7 @@ The unit holds 1,348 flip-flops, of which the symbol delay line takes 720 and th
 Unit test
 ---------
 
-``tests/units/frame_sync/run.sh`` builds the testbench in ``build/units/frame_sync/`` and compares every output of the RTL with the model in every slot, with the core clock held low between slots now and then as the slot gate does. The stimulus is built with ``model/plframe.py`` at radius 256, with an Es/N0 of 12 dB, a carrier offset of 0.0031 cycles a symbol and 230,650 slots in all:
+``tests/units/frame_sync/run.sh`` builds the testbench in ``build/units/frame_sync/`` and compares every output of the RTL with the model in every slot, with the core clock held low between slots now and then as the slot gate does. The stimulus is built with ``model/plframe.py`` at radius 256, with an Es/N0 of 12 dB, a carrier offset of 0.0031 cycles a symbol and 254,138 slots in all, against the testbench's depth of 262,144:
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +273,7 @@ Unit test
      - search, verify and lock
    * - 5,000 random symbols, the first 1,000 at full scale
      - same
-     - one missed SOF that keeps the frame, whose header keeps a known SOF because the frame has pilots, a second that loses lock, and saturation at the input, in the correlator and in the descrambler
+     - one missed SOF that keeps the frame, whose metric stays below half the threshold, so its header has no known SOF although the frame has pilots, a second that loses lock, and saturation at the input, in the correlator and in the descrambler
    * - three frames with ``restart_search`` in the third, then two frames
      - same
      - relock, restart in mid-frame, relock
@@ -291,30 +291,65 @@ Unit test
      - a check that passes at exactly its bound (release 3.1)
    * - 1,000 random symbols, then seven 16APSK short frames without pilots, the SOF of frame 1 at 0.7 and that of frame 3 at 0.8 of the level
      - code 1000, verify 1, miss limit 2, thresholds chosen from the SOF metrics and written in mid-frame
-     - the lock bound in verify, one unit short (back to search) and between the bound and the threshold (lock), and in lock, exactly met (kept) and one unit short (bridged)
+     - the lock bound in verify, one unit short (back to search) and between the bound and the threshold (confirmed, then lock), and in lock, exactly met (kept) and one unit short (bridged)
+   * - 5,640 random symbols, then four 16APSK short frames with pilots, the SOF of frame 1 at 0.6 and that of frame 2 at 0.3 of the level
+     - code 4321, verify 0, miss limit 3, threshold chosen from the SOF metrics
+     - two SOFs bridged in lock in a frame with pilots, exactly at half the threshold (SOF known) and below it (SOF not known)
 
-Before the simulation the generator also holds the model to the transmitted frames. The SOF flag must fall on every frame start, and a frame started at a false SOF must lose its marking before header symbol 65. A header bridged over a missed SOF in lock must carry KNOWN on its 26 SOF symbols and FIELD_LAST on the last of them when its frame has pilots, and neither without pilots. The run must hold both kinds, and it holds one with pilots (the first missed SOF in the random symbols) and two without. The REF of every known symbol must give the transmitted symbol, and the descrambled symbols of unit radius or more must lie within 0.6 rad of the transmitted ones turned by the carrier (184 of 158,146 are not, against an allowance of one in 200). In the last part every SOF must give the flags and the state it was built for. Extra arguments (``--seed``) go to the vector generator.
+Before the simulation the generator also holds the model to the transmitted frames. The SOF flag must fall on every frame start, and a frame started at a false SOF must lose its marking, by its header check or a restart, before header symbol 65. A header counts as bridged when the unit stays in lock over an SOF metric below the lock bound. Its 26 SOF symbols must carry KNOWN, and the last of them FIELD_LAST, only when its frame has pilots and the metric reached half the threshold, while the SOF symbols of every other header must carry both. No header symbol after the SOF may carry either. The REF of every known symbol must give the transmitted symbol, and at most one in 200 of the descrambled symbols of unit radius or more may lie more than 0.6 rad from the transmitted ones turned by the carrier. The inner 16APSK ring is left out of that count because noise alone turns many of its symbols by 0.6 rad. In the last two parts every SOF must give the flags and the state it was built for. Extra arguments (``--seed``) go to the vector generator.
 
-The last part measures the SOF metric of each of its frames with the model before it sets the thresholds. At the default seed the seven SOFs (frames 0 to 6) give 426, 213, 411, 271, 347, 414 and 386. Frames 0 to 3 are decided with a threshold of 285, whose bound is 214. Frame 0 starts verify. Frame 1, at 213, lies one below the bound, so verify goes back to search, and frame 2 starts verify again. Frame 3, at 271, lies between the bound and the threshold, so it confirms the frame, and lock is reached at the end of its header check. Frame 4 is decided with 462 (bound 347) and kept, frame 5 with 553 (bound 415) and bridged without KNOWN, and frame 6 with 285 again. A threshold written in the middle of a frame is taken at the next frame start and decides the SOF that ends the frame after. The part draws its symbols and noise from a generator of its own, so the parts before it are the same as without it.
+The check also guards the stimulus itself. The generator fails when fewer than 100,000 symbols are compared, when no header check fails in the run, or when the run lacks any of three kinds of bridged header: with pilots from half the threshold, with pilots below half, and without pilots from half. It also fails when the run does not fit the testbench, and when the SOF metrics measured at a seed do not fit the thresholds that the last two parts need. The script fails if a vector set or a simulator build fails. At the default seed the run gives:
 
-The script then checks that the testbench fails where it must. A second vector set with the lowest bit of ``fs_i`` flipped in slot 40,000 must fail, and so must two copies of ``rtl/frame_sync.sv`` with one line changed each. The script fails if it cannot make a copy, because the line it edits has changed, and it fails if any of these runs passes.
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - value
+   * - framed symbols compared
+     - 170,946, of which 187 lie beyond 0.6 rad
+   * - false SOF headers dropped by their check or a restart
+     - 42
+   * - bridged headers with pilots, from half the threshold (SOF known) and below half
+     - 1 and 3
+   * - bridged headers without pilots, from half the threshold and below half
+     - 2 and 1
+   * - RTL against the model
+     - all 254,138 slots equal, 20 valid frames
+
+The lock-bound part measures the SOF metric of each of its frames with the model before it sets the thresholds. At the default seed the seven SOFs (frames 0 to 6) give 426, 213, 411, 271, 347, 414 and 386. Frames 0 to 3 are decided with a threshold of 285, whose bound is 214. Frame 0 starts verify. Frame 1, at 213, lies one below the bound, so verify goes back to search, and frame 2 starts verify again. Frame 3, at 271, lies between the bound and the threshold, so verify confirms it, and lock is reached at the end of its header check. Frame 4 is decided with 462 (bound 347) and kept, frame 5 with 553 (bound 415) and bridged, and frame 6 with 285 again. Frame 5's metric is above half of 553, but the frame has no pilots, so its SOF is not known. A threshold written in the middle of a frame is taken at the next frame start and decides the SOF that ends the frame after. The part draws its symbols and noise from a generator of its own, so the parts before it are the same as without it.
+
+The half-threshold part is measured the same way. Its four SOFs give 407, 147, 37 and 412, and the threshold is set to 293, whose half is 147 and whose lock bound is 220. Frame 0 is found in search and, with a verify count of 0, locks at the end of its header check. Frame 1 lies exactly at half the threshold and is bridged with its SOF known, frame 2 lies below half and is bridged without, and frame 3 is kept. With a miss limit of 3 the two misses in a row keep lock. The part starts with random symbols long enough that the frame bridged after the last lock-bound frame has ended and the unit is back in search before its setting is written, because a setting written earlier would give that frame pilots.
+
+The script then checks that the testbench fails where it must. A second vector set with the lowest bit of ``fs_i`` flipped in slot 40,000 must fail, and so must four copies of ``rtl/frame_sync.sv`` with one line changed each. The script fails if it cannot make a copy, because the line it edits has changed, and it fails if any of these runs passes or reports no mismatching slot. It prints the first mismatch of each run, and the testbench's log gives the count.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - change
+     - first mismatch
      - mismatching slots
    * - wrong value
      - one model output one unit off
-     - 1 of 230,650
-   * - ``known_sof``
-     - ``known_sof`` without the pilots term, so a bridged header of a frame with pilots loses KNOWN
-     - 26, from slot 17,178
+     - slot 40,000, ``fs_i`` -81 against the model's -82
+     - 1
+   * - ``known_without_pilots``
+     - ``known_sof`` without the pilots term, so a bridged header without pilots keeps KNOWN from half the threshold
+     - slot 221,400, the header of frame 5 of the lock-bound part
+     - 52
+   * - ``known_without_weak``
+     - ``known_sof`` without ``weak_sof``, so every bridged header with pilots keeps KNOWN
+     - slot 17,178, the header after the first missed SOF in the 5,000 random symbols
+     - 78
+   * - ``half_at_quarter``
+     - ``half`` at ``threshold - (threshold >> 2)``, so an SOF at half the threshold is not known
+     - slot 240,532, the header of frame 1 of the half-threshold part
+     - 26
    * - ``verify_hit``
-     - the verify state confirms with ``hit`` (the whole threshold) instead of ``kept``
-     - 17,531, from slot 213,119
+     - verify confirms with ``hit`` (the whole threshold) instead of ``kept``
+     - slot 213,119, where frame 3 of the lock-bound part sends verify back to search
+     - 23,264
 
-We also ran four other one-line changes by hand against the same vectors, and each fails the compare: the lock state testing ``hit`` instead of ``kept`` (9,277 slots), ``>`` instead of ``>=`` in the ``kept`` compare (9,277), ``threshold[15:3]`` in place of ``threshold[15:2]`` (9,277) and ``threshold[15:1]`` (25,811).
+We also ran four other one-line changes by hand against the same vectors, and each fails the compare: the lock state testing ``hit`` instead of ``kept`` (15,010 slots), ``>`` instead of ``>=`` in the ``kept`` compare (15,010), ``threshold[15:3]`` in place of ``threshold[15:2]`` in the ``kept`` compare (15,010) and ``threshold[15:1]`` there (49,299). The first three mismatch from slot 217,260, where frame 4 of the lock-bound part is no longer kept at exactly its bound, and the last from slot 204,839, where frame 1 no longer sends verify back to search.
 
-The script closes with ``4 passed, 0 failed``.
+The script closes with ``6 passed, 0 failed``.
