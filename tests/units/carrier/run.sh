@@ -24,6 +24,12 @@ variant pilot_pilots_off '!locked || !pilots_on' '!locked'
 variant transfer_limit "16'sd2800" "16'sd5600"
 variant transfer_never 'assign transfer = fe_strobe &&' "assign transfer = 1'b0 \&\&"
 
+# Transfer bounds one step off. The low bound on an estimate with bit 0 held at 0 differs only at
+# -2799. Its concatenation is unsigned, so it is wrapped in $signed to keep the compare signed.
+variant transfer_low_equal 'fe_correction > -TRANSFER_LIMIT' 'fe_correction >= -TRANSFER_LIMIT'
+variant transfer_high_equal 'fe_correction < TRANSFER_LIMIT' 'fe_correction <= TRANSFER_LIMIT'
+variant transfer_low_bit 'fe_correction > -TRANSFER_LIMIT' "\$signed({fe_correction[15:1], 1'b0}) > -TRANSFER_LIMIT"
+
 # A missing pin is an error, because an input left open reads as 0 and the run still passes.
 compile() {
   name=$1
@@ -38,7 +44,8 @@ loop_files="$root/rtl/carrier_loop.sv $root/rtl/carrier_loop_cordic.sv $root/rtl
   $root/rtl/carrier_loop_detector.sv"
 compile obj $loop_files "$root/rtl/carrier_loop_filter.sv" & pids="$!"
 variants="pilot_limit pilot_unlocked pilot_hold pilot_bridged pilot_pilots_off transfer_limit transfer_never"
-for name in $variants; do
+bounds="transfer_low_equal transfer_high_equal transfer_low_bit"
+for name in $variants $bounds; do
   compile $name $loop_files "$build/broken/$name.sv" & pids="$pids $!"
 done
 for pid in $pids; do
@@ -81,6 +88,14 @@ python3 "$here/make_vectors.py" --output "$build/pilot_steps" --frames 9 --unloc
 grep '^pilot' "$build/pilot_steps.log"
 "$build/obj/tb_carrier" +vectors="$build/pilot_steps"
 
+# Fine estimates driven on both sides of each transfer bound, each after a nonzero pilot term is set
+# up. The term moves into the integrator only below 2800 either way, which the word shows once
+# PILOTS_ON clears the term.
+python3 "$here/make_transfer_vectors.py" --output "$build/transfer" > "$build/transfer.log" \
+  || { cat "$build/transfer.log"; exit 1; }
+cat "$build/transfer.log"
+"$build/obj/tb_carrier" +vectors="$build/transfer" +direct
+
 # one wrong expected value must be caught
 rm -rf "$build/wrong"
 cp -r "$build/pull_in" "$build/wrong"
@@ -109,4 +124,13 @@ for name in $variants; do
   grep -m 1 "slot" "$build/$name.run.log" | sed "s/^/variant $name caught: /"
 done
 
-echo "14 passed, 0 failed"
+# a transfer bound one step off must be caught
+for name in $bounds; do
+  if "$build/$name/tb_carrier" +vectors="$build/transfer" +direct > "$build/$name.run.log" 2>&1; then
+    echo "FAIL: variant $name went unnoticed"
+    exit 1
+  fi
+  grep -m 1 "slot" "$build/$name.run.log" | sed "s/^/variant $name caught: /"
+done
+
+echo "18 passed, 0 failed"

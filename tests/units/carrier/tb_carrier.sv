@@ -3,7 +3,7 @@ module tb_carrier;
 
   localparam int MAX_SLOTS = 262144;
 
-  logic [60:0] stimulus [MAX_SLOTS];
+  logic [77:0] stimulus [MAX_SLOTS];
   logic [79:0] expected [MAX_SLOTS];
   logic [31:0] settings [4];
 
@@ -19,6 +19,9 @@ module tb_carrier;
   logic [31:0]        frequency_word;
   logic signed [15:0] fe_correction;
   logic               fe_strobe;
+  logic               direct;
+  logic signed [15:0] loop_correction;
+  logic               loop_strobe;
 
   int slot;
   int slots;
@@ -33,8 +36,8 @@ module tb_carrier;
     .fs_flags       (stimulus[slot][9:0]),
     .cfg_kp_shift   (kp_shift),
     .cfg_ki_shift   (ki_shift),
-    .fe_correction  (fe_correction),
-    .fe_strobe      (fe_strobe),
+    .fe_correction  (loop_correction),
+    .fe_strobe      (loop_strobe),
     .pp_step        (stimulus[slot][59:34]),
     .pp_step_strobe (stimulus[slot][60]),
     .cl_i           (cl_i),
@@ -42,6 +45,10 @@ module tb_carrier;
     .cl_flags       (cl_flags),
     .frequency_word (frequency_word)
   );
+
+  // With +direct the fine estimates come from the vectors and the estimator's own are unused.
+  assign loop_correction = direct ? stimulus[slot][76:61] : fe_correction;
+  assign loop_strobe = direct ? stimulus[slot][77] : fe_strobe;
 
   frequency_estimator #(.LAGS(16)) u_estimator (
     .clk           (clk),
@@ -62,6 +69,7 @@ module tb_carrier;
     if (!$value$plusargs("vectors=%s", folder)) begin
       $fatal(1, "no +vectors=FOLDER given");
     end
+    direct = $test$plusargs("direct");
     $readmemh({folder, "/stimulus.hex"}, stimulus);
     $readmemh({folder, "/expected.hex"}, expected);
     $readmemh({folder, "/settings.hex"}, settings);
@@ -88,7 +96,7 @@ module tb_carrier;
   // slot check against the model
   logic [79:0] actual;
 
-  assign actual = {cl_i, cl_q, cl_flags, frequency_word[23:0], fe_correction, fe_strobe};
+  assign actual = {cl_i, cl_q, cl_flags, frequency_word[23:0], loop_correction, loop_strobe};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,7 +110,7 @@ module tb_carrier;
                          || frequency_word[31:24] !== {8{frequency_word[23]}})) begin
           if (mismatches < 10) begin
             $display("slot %0d: cl %0d %0d flags %03x word %0d fe %0d/%0d, model cl %0d %0d flags %03x word %0d fe %0d/%0d",
-                     slot - 1, cl_i, cl_q, cl_flags, $signed(frequency_word), fe_correction, fe_strobe,
+                     slot - 1, cl_i, cl_q, cl_flags, $signed(frequency_word), loop_correction, loop_strobe,
                      $signed(expected[slot - 1][78:65]), $signed(expected[slot - 1][64:51]),
                      expected[slot - 1][50:41], $signed(expected[slot - 1][40:17]),
                      $signed(expected[slot - 1][16:1]), expected[slot - 1][0]);
