@@ -74,7 +74,7 @@ The four functional clocks are asynchronous to each other, and the block needs n
 between them. Each clock's jitter and the chip's distribution uncertainty must fit in the
 block's uncertainty budget below. The clock gates are latch-based cells that remove whole pulses
 and never shorten one, so logically a gated clock keeps the source's duty cycle. The trees and
-gates rise and fall at different speeds, though, and at the slow corner they take up to 0.188 ns
+gates rise and fall at different speeds, though, and at the slow corner they take up to 0.200 ns
 off the high phase of CCLK's fine gates (see `Reset and clock stop`_). To keep 45% of the period
 in each phase at every gate, CCLK's high phase must be at least 48% of its period (3.20 ns)
 and its low phase at least 45%. Up to release 4.2 we asked for 47.7%, which release 4.3's
@@ -318,8 +318,8 @@ Releases 3.1 and 4.0 to 4.2 gave the same figures.
 
 ``make timed-sim`` runs the same clock-stop run on the routed netlist with the slow and the fast
 corner's delays, from 50% sources. It restarts within 13 cycles at the slow corner and 14 at the
-fast one, and the shortest gated phase is 47.2% of the period at the slow corner and 49.0% at
-the fast one, both at the fine gates (release 4.2: 47.9% and 49.2%). The shortest phases at the
+fast one, and the shortest gated phase is 47.0% of the period at the slow corner and 49.0% at
+the fast one, both at the fine gates (release 4.3: 47.2% and 49.0%). The shortest phases at the
 slow corner, where every gate fares worst, are these:
 
 .. list-table::
@@ -331,32 +331,32 @@ slow corner, where every gate fares worst, are these:
      - shortest low (ns)
    * - SCLK root gate
      - 5.000
-     - 5.029
-     - 4.971
+     - 5.022
+     - 4.978
    * - CCLK root gate
      - 3.333
-     - 3.331
-     - 3.335
+     - 3.333
+     - 3.333
    * - DCLK root gate
      - 4.000
-     - 4.020
-     - 3.980
+     - 4.016
+     - 3.984
    * - lag gate
      - 3.333
-     - 3.195
-     - 3.471
+     - 3.306
+     - 3.360
    * - fine gates
      - 3.333
-     - 3.146
-     - 3.415
+     - 3.134
+     - 3.380
 
-The fine gates lose 6.667 / 2 - 3.146 = 0.188 ns of high phase, so a CCLK source needs
-0.45 x 6.667 + 0.188 = 3.188 ns high (47.82% of the period) to leave 45% there. Up to release
-4.2 we asked for 47.7%, which release 4.0's loss of 0.176 ns needed. On this layout a source at
-47.7% would leave 44.88% at the fine gates, so from release 4.3 we ask for 48%, which leaves
-0.012 ns to spare. A source at 45% would leave about 42%. SCLK and DCLK lose 0.029 and 0.020 ns
-of their low phase, which a source low for 45.4% of its period covers, SCLK's with 0.011 ns to
-spare. We take the loss as a fixed time that does not depend on the source's duty cycle, and no
+The fine gates lose 6.667 / 2 - 3.134 = 0.200 ns of high phase, so a CCLK source needs
+0.45 x 6.667 + 0.200 = 3.200 ns high (47.99% of the period) to leave 45% there. Up to release
+4.2 we asked for 47.7%, which release 4.0's loss of 0.176 ns needed, and since release 4.3 we
+ask for 48%. On this layout 48% leaves 45.01% at the fine gates, less than 0.001 ns to spare, so
+a source must not fall below it. A source at 45% would leave about 42%. SCLK and DCLK lose
+0.022 and 0.016 ns of their low phase, which a source low for 45.4% of its period covers with
+0.018 and 0.016 ns to spare. We take the loss as a fixed time that does not depend on the source's duty cycle, and no
 run was made with a source other than 50%. The cells' minimum pulse widths, which sign-off
 checks, still leave 2.8 ns at the slow corner (run 49).
 

@@ -103,11 +103,11 @@ for at least 45.4% and high for at least 45%.
 In 200 stops and restarts under traffic, on the RTL and the routed netlist, the worst restart
 took 14 cycles, and no gated phase at a root gate or at any gate below one was shorter than the
 source's. With the routed layout's delays the same run restarts within 13 cycles at the slow
-corner and 14 at the fast one. From 50% sources the fine gates keep a high phase of 3.146 ns of
-CCLK's 6.667 ns period at the slow corner, 47.2% of the period (49.0% at the fast corner), so
-they lose 0.188 ns. A CCLK source needs 0.45 x 6.667 + 0.188 = 3.188 ns of high phase, 47.82% of
+corner and 14 at the fast one. From 50% sources the fine gates keep a high phase of 3.134 ns of
+CCLK's 6.667 ns period at the slow corner, 47.0% of the period (49.0% at the fast corner), so
+they lose 0.200 ns. A CCLK source needs 0.45 x 6.667 + 0.200 = 3.200 ns of high phase, 47.99% of
 the period, to leave 45% there. Release 4.0's 47.7%, which we asked for up to release 4.2, would
-leave 44.88%, so we now ask for 48%, which leaves 0.012 ns to spare. SCLK's and DCLK's root
-gates lose 0.029 and 0.020 ns of the low phase, which 45.4% covers, SCLK's with 0.011 ns to
-spare. No run was made with a source other than 50%, and a CCLK source at 45% would leave about
+leave 44.7%, so we ask for 48%, which leaves 45.01%, less than 0.001 ns to spare. SCLK's and
+DCLK's root gates lose 0.022 and 0.016 ns of the low phase, which 45.4% covers with 0.018 and
+0.016 ns to spare. No run was made with a source other than 50%, and a CCLK source at 45% would leave about
 42% at the fine gates.
