@@ -1,29 +1,33 @@
 Integration notes
 =================
 
-Maloja-SYNC goes into the chip as one hard block, ``maloja_sync``. This is release 4.3,
-release 4.2 with a generation bit in the FIFO flush controllers, so that a side which stops
-again before it has seen a flush end never lends its old acknowledges to the next flush (the
-interface specification, section Flushes). The RTL changed only in the flush controllers and
-in the FIFO sides that answer them. The block was synthesized, placed and routed again from the
-RTL by the whole flow on release 4.2's die of 1,657.44 by 1,054.62 um (1,747,970 um2), with its
-pins and spare cells. Release 4.2 changed the carrier loop's proportional path and the lock
-state's SOF test for low Es/N0, and release 4.1 mended release 4.0's port defects and its pilot
-phase interpolation. Release 4.0, the compact
-derivative, brought release 3.1's function, ports, memories and clocks at the 150 MHz grade
-onto this outline, which was derived from the frozen netlist, with a new macro arrangement and
-a spare cell set. The sample pins are on the west edge, the symbol pins on the east edge, and
-the register bus, clocks, reset and scan pins on the south edge. What happens at the ports and
-registers is specified in the interface specification. What the chip must give the reset and
-how it stops and restarts the clocks are summarized, with their figures, in the note "Reset and
+Maloja-SYNC goes into the chip as one hard block, ``maloja_sync``. This is release 4.4, release
+4.3 with lower symbol timing loop gains, a pilot frequency term in the carrier loop's frequency
+word, and a frame synchronizer that confirms an SOF in verify from the lock state's bound and
+keeps a bridged pilot frame's header known when its SOF reached half the threshold (the release
+notes, section Release 4.4). The RTL changed only in the timing loop's filter, the carrier loop,
+the pilot phase estimator that feeds the new term, the frame synchronizer and the wiring between
+them at the top level. The block was synthesized, placed and routed again from the RTL by the
+whole flow on release 4.2's die of 1,657.44 by 1,054.62 um (1,747,970 um2), with its pins and
+spare cells. Release 4.3 added a generation bit to the FIFO flush controllers, so that a side
+which stops again before it has seen a flush end never lends its old acknowledges to the next
+flush (the interface specification, section Flushes). Release 4.2 changed the carrier loop's
+proportional path and the lock state's SOF test for low Es/N0, and release 4.1 mended release
+4.0's port defects and its pilot phase interpolation. Release 4.0, the compact derivative,
+brought release 3.1's function, ports, memories and clocks at the 150 MHz grade onto this
+outline, which was derived from the frozen netlist, with a new macro arrangement and a spare
+cell set. The sample pins are on the west edge, the symbol pins on the east edge, and the
+register bus, clocks, reset and scan pins on the south edge. What happens at the ports and
+registers is specified in the interface specification. What the chip must give the reset and how
+it stops and restarts the clocks are summarized, with their figures, in the note "Reset and
 clock stop at the chip level".
 
-The die and every pin position of run 49's routed DEF are those of release 4.0, so release 4.3
-takes release 4.2's place in the chip, with new timing models. Each pin keeps its edge, its
+The die and every pin position of run 55's routed DEF are those of release 4.0, so release 4.4
+takes release 4.3's place in the chip, with new timing models. Each pin keeps its edge, its
 order and its spacing from release 3.1, but the groups have moved with the macros, so none of
-releases 4.0 to 4.3 is a drop-in replacement for release 3.1 or an earlier one. The chip takes
+releases 4.0 to 4.4 is a drop-in replacement for release 3.1 or an earlier one. The chip takes
 the outline and pin positions from the LEF. The spans below are read from the routed DEF, and
-the exact positions, which every pin of run 49's DEF matches, are in ``flow/pin_positions.tcl``.
+the exact positions, which every pin of run 55's DEF matches, are in ``flow/pin_positions.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +49,8 @@ the exact positions, which every pin of run 49's DEF matches, are in ``flow/pin_
      - Metal2
      - x = 40.8 to 61.0 um and 238.1 to 337.0 um
 
-The registers and their reset values are those of release 4.2, which kept release 4.1's.
+The registers and their reset values are those of release 4.2, which kept release 4.1's and
+which releases 4.3 and 4.4 keep.
 Since release 4.2 CARRIER_GAIN's proportional shift gives a gain of 2 to the minus (shift + 4),
 so a value written for release 4.1 makes the proportional path a sixteenth as strong. Only its
 reset value is supported, and software that leaves it there needs no change. SOF_THRESHOLD's
@@ -53,19 +58,20 @@ reset value is for the nominal sample radius and scales with the square of the r
 interface specification gives both registers and the operating range at the reset values
 (sections Registers, Samples and Operating range).
 
-Unless a section names another build, the figures below are those of release 4.3's routed build
-of run 49, the sign-off run with ``--record`` in the working tree of commit 004bab9, together
-with the hand-off views, the port timing tables, the SRAM power count and the timed simulation
-on the same build. The project's own checks on the routed netlist (scan shift, reset, clock-stop
-gate phases and the clock tree report with the extracted parasitics) are those of run 51,
-``make signoff`` in a fresh clone of commit 68e5459, which built the same layout. Release 4.2's
-and earlier figures are in the release notes, sections Release 4.2 to Release 4.0. Sign-off
+Unless a section names another build, the sign-off figures below are those of release 4.4's
+routed build of run 55, the sign-off run with ``--record`` in the working tree, whose figures
+commit 1763f16 records, and the timed simulation ran on the same build. The hand-off views, the
+port timing tables, the SRAM power count and the project's own checks on the routed netlist
+(scan shift, reset, clock-stop gate phases and the clock tree report with the extracted
+parasitics) are those of run 56, ``make signoff`` in a fresh clone of commit 1763f16, which
+built the same layout (its routed DEF and netlist are the same files as run 55's). Release
+4.3's and earlier figures are in the release notes, sections Release 4.3 to Release 4.0. Sign-off
 reads the flow platform's Liberty views and extracts its own parasitics, while the flow's
 reports, the hand-off models, the clock tree report and the timed simulation read the kit's
 newer views (see the specification, section 150 MHz speed grade). Sign-off's worst setup slack
-of run 49 is +0.550 ns at the slow corner, where the flow's own routed report gives +0.359 ns,
-and its worst hold slack is +0.111 ns at the fast corner against the flow's +0.103 ns in the
-functional mode (+0.103 ns in shift mode).
+of run 55 is +0.587 ns at the slow corner, where the flow's own routed report of run 56's build
+gives +0.334 ns, and its worst hold slack is +0.107 ns at the fast corner against the flow's
++0.103 ns in the functional mode (+0.103 ns in shift mode).
 
 Clocks
 ------
@@ -119,12 +125,12 @@ In shift mode one tester clock of 40 ns drives all four clock pins. Every scan c
 within one domain, so the four pins need not be balanced against each other.
 
 The clock tree report (``make clock-tree-report``) measures each domain's tree on the routed
-database of run 51's build (the same layout as run 49's), at its flops and at the SRAM clock
+database of run 56's build (the same layout as run 55's), at its flops and at the SRAM clock
 pins that it reaches (a dual-port SRAM's pin counts under the clock that drives it), with the 69
 spare flops left out. Insertion is the mean arrival at those pins, and skew is the spread from
 the earliest to the latest. The table gives ``build/verify/clock_tree_slow.txt`` and
-``clock_tree_fast.txt`` of run 51, which ``make signoff`` made. These figures are read with the
-extracted parasitics of ``build/flow/final.spef``, as release 4.2's of run 45 were.
+``clock_tree_fast.txt`` of run 56, which ``make signoff`` made. These figures are read with the
+extracted parasitics of ``build/flow/final.spef``, as release 4.3's of run 51 were.
 
 .. list-table::
    :header-rows: 1
@@ -137,44 +143,45 @@ extracted parasitics of ``build/flow/final.spef``, as release 4.2's of run 45 we
      - insertion, fast
      - skew, fast
    * - CCLK
-     - 5,010
+     - 5,063
      - 8
-     - 1.937 ns
-     - 0.273 ns
-     - 0.884 ns
-     - 0.128 ns
+     - 2.132 ns
+     - 0.296 ns
+     - 0.970 ns
+     - 0.146 ns
    * - SCLK
      - 130
      - 1
-     - 1.992 ns
-     - 0.190 ns
-     - 0.860 ns
-     - 0.083 ns
+     - 2.232 ns
+     - 0.165 ns
+     - 0.966 ns
+     - 0.070 ns
    * - DCLK
      - 126
      - 1
-     - 2.088 ns
-     - 0.172 ns
-     - 0.904 ns
-     - 0.082 ns
+     - 2.194 ns
+     - 0.179 ns
+     - 0.958 ns
+     - 0.109 ns
    * - PCLK
      - 322
      - 0
-     - 2.063 ns
-     - 0.040 ns
-     - 0.895 ns
-     - 0.015 ns
+     - 2.185 ns
+     - 0.038 ns
+     - 0.945 ns
+     - 0.018 ns
 
-The latest pin of any domain sees its clock 2.117 ns after the block's pin at the slow corner
-(DCLK). The SRAM clock pins are the earliest of their domains and set the skew. CCLK reaches its
-eight between 1.722 and 1.775 ns at the slow corner, against 1.994 ns for its latest flop, and
-SCLK and DCLK reach their FIFO's pin at 1.815 and 1.945 ns. Every domain is within the
+The latest pin of any domain sees its clock 2.242 ns after the block's pin at the slow corner
+(SCLK). The SRAM clock pins are the earliest of their domains and set the skew. CCLK reaches its
+eight between 1.904 and 1.987 ns at the slow corner, against 2.199 ns for its latest flop, and
+SCLK and DCLK reach their FIFO's pin at 2.077 and 2.050 ns. Every domain is within the
 specification's 2.7 ns of insertion and 0.6 ns of skew. The frequency estimator's lags sit
 behind a gate of their own below the core gate, and the tree builder balances that branch with
-the others. The core tree has 9 to 13 levels (release 4.2: 10 to 13, release 4.1: 10 to 14,
-release 4.0: 12 to 15, release 3.1: 10 to 13), and the header check's flip-flops are part of it
-from synthesis on rather than hung on by an ECO. The clock tree stage then puts a chain of
-buffers after each of the other three clock pins to bring its mean arrival to the core tree's:
+the others. The core tree has 12 to 15 levels (release 4.3: 9 to 13, release 4.2: 10 to 13,
+release 4.1: 10 to 14, release 4.0: 12 to 15, release 3.1: 10 to 13), and the header check's
+flip-flops are part of it from synthesis on rather than hung on by an ECO. The clock tree stage
+then puts a chain of buffers after each of the other three clock pins to bring its mean arrival
+to the core tree's:
 
 .. list-table::
    :header-rows: 1
@@ -184,22 +191,22 @@ buffers after each of the other three clock pins to bring its mean arrival to th
      - mean arrival without the chain
      - mean arrival with the chain
    * - SCLK
-     - 9
-     - 1.167 ns
-     - 2.111 ns
+     - 12
+     - 1.099 ns
+     - 2.350 ns
    * - DCLK
-     - 7
-     - 1.464 ns
-     - 2.195 ns
+     - 10
+     - 1.287 ns
+     - 2.320 ns
    * - PCLK
-     - 14
-     - 0.725 ns
-     - 2.202 ns
+     - 15
+     - 0.735 ns
+     - 2.320 ns
 
-These are the clock tree stage's own figures of run 49 (``build/flow/07_cts.log``), with the
-wires estimated from the placement, against 2.150 ns for the core tree. Sign-off finds every
-port register within 0.036 ns of its domain's mean arrival in the functional mode (run 49, a
-DCLK port register at the slow corner, against 0.069 ns in release 4.2).
+These are the clock tree stage's own figures of run 56's build (``build/flow/07_cts.log``), with
+the wires estimated from the placement, against 2.358 ns for the core tree. Sign-off finds every
+port register within 0.051 ns of its domain's mean arrival in the functional mode (run 55, a
+CCLK port register at the slow corner, against 0.036 ns in release 4.3).
 
 Reset and clock stop
 --------------------
@@ -238,11 +245,11 @@ the next symbol is one that the port presents, DCLK runs, ``sym_ready`` is 1 and
 waiting. It counts from the ``pclk`` edge that completes the write of 0 to ``CLOCK_STOP[1]``.
 
 The recovery and removal slack of each reset tree, from the sign-off timer's per-endpoint
-slacks of run 49, is below.
+slacks of run 55, is below.
 
 .. reset slack table
 
-.. Generated by scripts/reset_slack.py from build/signoff/full.
+.. Generated by scripts/reset_slack.py from build/signoff/run55.
    Run the sign-off timing and the script again instead of editing this table.
 
 .. list-table::
@@ -255,35 +262,35 @@ slacks of run 49, is below.
      - shift recovery, slow (ns)
      - shift removal, fast (ns)
    * - CCLK synchronizer to the CCLK tree
-     - 5,008
-     - 1.607
-     - 0.223
-     - 23.533
-     - 0.432
+     - 5,061
+     - 1.405
+     - 0.236
+     - 23.241
+     - 0.470
    * - SCLK synchronizer to the SCLK tree
      - 128
-     - 6.883
-     - 0.384
-     - 27.042
-     - 0.222
+     - 4.802
+     - 0.330
+     - 24.086
+     - 0.459
    * - DCLK synchronizer to the DCLK tree
      - 124
-     - 3.737
-     - 0.366
-     - 24.302
-     - 0.475
+     - 3.842
+     - 0.281
+     - 23.918
+     - 0.708
    * - PCLK synchronizer to the PCLK tree
      - 320
-     - 16.098
-     - 0.340
-     - 25.535
-     - 0.216
+     - 15.948
+     - 0.350
+     - 25.205
+     - 0.285
    * - ``rst_n`` into the four synchronizers
      - 8
-     - 3.711
+     - 2.922
      - not timed
-     - 27.351
-     - 0.205
+     - 26.543
+     - 0.212
 
 .. end of reset slack table
 
@@ -293,7 +300,7 @@ monitor on every clock gate that fails on any gated phase shorter than 45% of it
 below a root gate is judged against the shortest period at its own input, and the run fails if
 the lag gate or the fine gates never pulse. That netlist runs without cell delays, so its phases
 show the gates' logic only. ``make reset-sim`` runs the four-state reset simulation on the same
-netlist. Both were run on the RTL and on the routed netlist of run 51's build:
+netlist. Both were run on the RTL and on the routed netlist of run 56's build:
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +321,7 @@ netlist. Both were run on the RTL and on the routed netlist of run 51's build:
      - none
      - none
 
-Releases 3.1 and 4.0 to 4.2 gave the same figures.
+Releases 3.1 and 4.0 to 4.3 gave the same figures.
 
 ``make timed-sim`` runs the same clock-stop run on the routed netlist with the slow and the fast
 corner's delays, from 50% sources. It restarts within 13 cycles at the slow corner and 14 at the
@@ -358,17 +365,17 @@ a source must not fall below it. A source at 45% would leave about 42%. SCLK and
 0.022 and 0.016 ns of their low phase, which a source low for 45.4% of its period covers with
 0.018 and 0.016 ns to spare. We take the loss as a fixed time that does not depend on the source's duty cycle, and no
 run was made with a source other than 50%. The cells' minimum pulse widths, which sign-off
-checks, still leave 2.8 ns at the slow corner (run 49).
+checks, still leave 2.8 ns at the slow corner (run 55).
 
 The reset slack table is rewritten from a sign-off run's output folder (or from ``signoff run
 signoff/maloja_sync.toml --only slack --out DIR``) by ``python3 scripts/reset_slack.py DIR
---update doc/integration.rst``, and this one was written from ``build/signoff/full``, run 49.
+--update doc/integration.rst``, and this one was written from ``build/signoff/run55``, run 55.
 The other figures come from ``make clock-stop-gates CLOCK_STOP_NETLIST=build/flow/final.v``,
 ``make reset-sim RESET_NETLIST=build/flow/final.v``, ``make timed-sim`` and the port timing
 tables below. ``make signoff`` runs all but the timed simulation on the routed netlist and
-views. For release 4.3 the first two ran within run 51's ``make signoff`` on the routed
+views. For release 4.4 the first two ran within run 56's ``make signoff`` on the routed
 netlist of its build, and the timed simulation's figures are those of ``make timed-sim`` on run
-49's build (``build/timed_sim``).
+55's build (``build/timed_sim``).
 
 Scan
 ----
@@ -400,7 +407,7 @@ The block has eight scan chains, each within one clock domain, shifted at 40 ns.
 Port timing
 -----------
 
-The tables below are read from the hand-off timing models of run 49's build, at a 0.1 ns edge on
+The tables below are read from the hand-off timing models of run 56's build, at a 0.1 ns edge on
 the data and clock pins and the 20 fF load of the constraints. Setup, hold and clock-to-output
 count from the block's clock pin and include its clock insertion, which the third table gives.
 The last column is what the chip has left of each budget when its own clock tree is balanced to
@@ -413,22 +420,22 @@ PCLK domain's reset synchronizer, so it has a clock-to-output arc from ``pclk`` 
 rows of ``apb_prdata``. The shift-mode models leave ``scan_en`` and ``scan_mode`` free (see
 `Hand-off views`_), so the arcs of the other ports there are the worse of the shift and the
 capture cycle at the tester clock. ``scan_mode`` changes only between tests, so its hold matters
-only at that change. The sample port leaves the chip 4.006 ns of its setup budget at the slow
-corner (3.905 ns in release 4.2).
+only at that change. The sample port leaves the chip 3.906 ns of its setup budget at the slow
+corner (4.006 ns in release 4.3).
 
 Sign-off holds ``scan_en`` constant in both modes, so only the shift-mode models time its
 change. In release 1.0 the fast model asked for 0.743 ns of hold on ``scan_en``, and the row
 missed by 0.112 ns, because the port net drove two scan flops and two small buffers a few
 microns from the pin. Release 1.1 put one delay cell between the pin and every branch by an
 ECO, and from release 2.0 the clock tree stage of the flow inserts it (see the specification,
-section Changes after release). In release 4.3 the fast model asks for 0.485 ns, and the row
-has 0.350 ns to spare against the 0.1 ns that the specification asks for (0.276 ns in release
-4.2). ``scan_mode`` has the same cause and gets the same cell, since its row missed by 0.018 ns
+section Changes after release). In release 4.4 the fast model asks for 0.491 ns, and the row
+has 0.288 ns to spare against the 0.1 ns that the specification asks for (0.350 ns in release
+4.3). ``scan_mode`` has the same cause and gets the same cell, since its row missed by 0.018 ns
 on the first layout of release 2.0. That cell's 15 loads would be over the kit's fanout limit of
 8, and neither mode times the net, so the clock tree stage drives them through two buffered
 clusters of 8 and 7 loads and fails on any test port net behind a delay cell with more than 8
-(design review, finding S5). The fast model now asks for 0.101 ns of hold on ``scan_mode``,
-and the row has 0.605 ns to spare (0.541 ns in release 4.2). Every row of the
+(design review, finding S5). The fast model now asks for 0.421 ns of hold on ``scan_mode``,
+and the row has 0.433 ns to spare (0.605 ns in release 4.3). Every row of the
 tables passes, and ``make port-timing`` fails on any row that misses its budget.
 
 .. port timing tables
@@ -450,83 +457,83 @@ tables passes, and ``make port-timing`` fails on any row that misses its budget.
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - setup
-     - -0.800
-     - -0.500
-     - -0.350
+     - -0.934
+     - -0.579
+     - -0.402
      - input 4.4 of 10
-     - 4.006 (slow)
+     - 3.906 (slow)
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - hold
-     - 1.291
-     - 0.802
-     - 0.548
+     - 1.503
+     - 0.938
+     - 0.639
      - input min 0
-     - 0.186 (fast)
+     - 0.215 (fast)
    * - ``sym_ready``
      - ``dclk``
      - setup
-     - -0.057
-     - -0.061
-     - -0.061
+     - -0.300
+     - -0.203
+     - -0.164
      - input 3.6 of 8
-     - 2.038 (slow)
+     - 2.173 (slow)
    * - ``sym_ready``
      - ``dclk``
      - hold
-     - 1.185
-     - 0.752
-     - 0.525
+     - 1.391
+     - 0.884
+     - 0.601
      - input min 0
-     - 0.252 (fast)
+     - 0.226 (fast)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output
-     - 3.259
-     - 2.049
-     - 1.370
+     - 3.445
+     - 2.165
+     - 1.455
      - output 3.6 of 8
-     - 2.858 (slow)
+     - 2.789 (slow)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output, min
-     - 2.866
-     - 1.794
-     - 1.194
+     - 3.236
+     - 2.022
+     - 1.345
      - output min 0
-     - 0.214 (fast)
+     - 0.297 (fast)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - setup
-     - 1.731
-     - 0.956
-     - 0.528
+     - 1.884
+     - 1.065
+     - 0.636
      - input 10 of 20
-     - 5.532 (slow)
+     - 5.255 (slow)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - hold
-     - 1.226
-     - 0.788
-     - 0.558
+     - 1.471
+     - 0.929
+     - 0.646
      - input min 0
-     - 0.278 (fast)
+     - 0.236 (fast)
    * - ``apb_prdata``, ``apb_pready``
      - ``pclk``
      - clock to output
-     - 4.571
-     - 2.843
-     - 1.867
+     - 4.534
+     - 2.839
+     - 1.872
      - output 10 of 20
-     - 6.883 (slow)
+     - 7.046 (slow)
    * - ``apb_prdata``, ``apb_pready``
      - ``pclk``
      - clock to output, min
-     - 2.859
-     - 1.795
-     - 1.209
+     - 3.216
+     - 2.022
+     - 1.368
      - output min 0
-     - 0.236 (fast)
+     - 0.346 (fast)
 
 .. list-table:: Shift mode
    :header-rows: 1
@@ -542,83 +549,83 @@ tables passes, and ``make port-timing`` fails on any row that misses its budget.
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - -0.302
-     - -0.277
-     - -0.246
+     - -0.450
+     - -0.365
+     - -0.303
      - input 10 of 40
-     - 27.054 (slow)
+     - 26.978 (slow)
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.227
-     - 0.780
-     - 0.547
+     - 1.426
+     - 0.920
+     - 0.628
      - input min 0
-     - 0.175 (fast)
+     - 0.152 (fast)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 6.102
-     - 3.685
-     - 2.287
+     - 5.789
+     - 3.452
+     - 2.167
      - input 10 of 40
-     - 20.650 (slow)
+     - 20.739 (slow)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.091
+     - 1.044
      - 0.702
-     - 0.485
+     - 0.491
      - input min 0
-     - 0.350 (fast)
+     - 0.288 (fast)
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 4.146
-     - 2.482
-     - 1.538
+     - 4.169
+     - 2.463
+     - 1.484
      - input 10 of 40
-     - 22.606 (slow)
+     - 22.343 (slow)
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 0.056
-     - 0.080
-     - 0.101
+     - 0.905
+     - 0.593
+     - 0.421
      - input min 0
-     - 0.605 (fast)
+     - 0.433 (fast)
    * - ``rst_n``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 3.401
-     - 2.046
-     - 1.275
+     - 3.557
+     - 2.188
+     - 1.354
      - input 10 of 40
-     - 23.351 (slow)
+     - 22.949 (slow)
    * - ``rst_n``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.278
-     - 0.817
-     - 0.564
+     - 1.522
+     - 0.956
+     - 0.644
      - input min 0
-     - 0.192 (fast)
+     - 0.142 (fast)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output
-     - 3.806
-     - 2.339
-     - 1.515
+     - 4.060
+     - 2.493
+     - 1.623
      - output 10 of 40
-     - 26.951 (slow)
+     - 26.814 (slow)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output, min
-     - 2.588
-     - 1.657
-     - 1.111
+     - 2.839
+     - 1.804
+     - 1.210
      - output min 0
-     - 0.159 (fast)
+     - 0.165 (fast)
 
 .. list-table:: Clock insertion, earliest to latest register
    :header-rows: 1
@@ -628,21 +635,21 @@ tables passes, and ``make port-timing`` fails on any row that misses its budget.
      - typ (ns)
      - fast (ns)
    * - ``cclk``
-     - 1.737 to 2.048
-     - 1.116 to 1.331
-     - 0.753 to 0.902
+     - 1.901 to 2.273
+     - 1.221 to 1.467
+     - 0.830 to 0.995
    * - ``sclk``
-     - 1.842 to 2.060
-     - 1.159 to 1.303
-     - 0.785 to 0.885
+     - 2.094 to 2.294
+     - 1.324 to 1.458
+     - 0.904 to 0.997
    * - ``dclk``
-     - 1.957 to 2.179
-     - 1.233 to 1.377
-     - 0.827 to 0.930
+     - 2.074 to 2.287
+     - 1.300 to 1.448
+     - 0.877 to 0.998
    * - ``pclk``
-     - 2.054 to 2.137
-     - 1.299 to 1.355
-     - 0.886 to 0.923
+     - 2.180 to 2.261
+     - 1.374 to 1.430
+     - 0.933 to 0.972
 
 .. end of port timing tables
 
@@ -667,18 +674,19 @@ twice the block's worst figure below (release 4.0's layout at the 500 um estimat
 leave room for a busier workload.
 
 Release 4.2's layout came close to the share, with 0.179% on VSS in the ir check of run 44 at
-the 250 um pitch. Release 4.3's layout, placed and routed again on the same outline, leaves more
-room. The ir check of run 49, at the 250 um pitch, finds 0.120% on VSS (1.44 mV), 0.080% under
-the share. The drop follows the power check's figure, which reads the SRAMs low (see Power
-below). Scaled to the corrected 40.52 mW, the worst figure would be about 0.14% (scaled, not
-measured). The 500 um configuration was not run on release 4.2's or 4.3's layout. On the
-earlier layouts in the table it gave 23% to 37% more drop than the 250 um analysis of the same
-layout, which with the corrected power would put release 4.3 at about 0.17% to 0.19%, inside
-the share with little to spare (estimate, not measured). The design review (finding S6)
-expected the smaller die to come close to the share. Releases 4.0 and 4.1 stayed well below it,
-release 4.2 came close at the 250 um pitch already, and release 4.3 lies between them. The worst
-drop thus moved by a third between two layouts of the same outline. Until the 500 um estimate
-is run on release 4.3's layout, the 0.2% share is shown only for chip TopMetal2 straps that
+the 250 um pitch, and release 4.3's layout left more room, with 0.120% on VSS in run 49. Release
+4.4's layout, placed and routed again on the same outline, gives about the same drop. The ir
+check of run 55, at the 250 um pitch, finds 0.119% on VDD (1.42 mV), 0.081% under the share.
+The drop follows the power check's figure, which reads the SRAMs low (see Power below). Scaled
+to the corrected 41.07 mW, the worst figure would be about 0.14% (scaled, not measured). The
+500 um configuration was not run on the layouts of releases 4.2 to 4.4. On the earlier layouts
+in the table it gave 23% to 37% more drop than the 250 um analysis of the same layout, which
+with the corrected power would put release 4.4 at about 0.17% to 0.19%, inside the share with
+little to spare (estimate, not measured). The design review (finding S6) expected the smaller
+die to come close to the share. Releases 4.0 and 4.1 stayed well below it, release 4.2 came
+close at the 250 um pitch already, and releases 4.3 and 4.4 lie between them. The worst drop
+thus moved by a third between two layouts of the same outline. Until the 500 um estimate is run
+on release 4.4's layout, the 0.2% share is shown only for chip TopMetal2 straps that
 cross the block at a pitch of 250 um or less, and only by the power check's figure.
 
 The chip's grid is not known yet, so the analysis feeds each net where assumed chip TopMetal2
@@ -688,9 +696,9 @@ VDD and 84 VSS points, in four rows). A second configuration,
 points, in two rows at y = 260.7 and 760.7 um), which we take as an estimate of a sparser chip
 grid. Every run uses the sustained workload at the typical corner. Release 4.0's two rows below
 are the ir check of run 37 and the 500 um configuration on the same build, which read the same
-power table. The last three rows are the ir checks of run 40 (release 4.1), run 44 (release
-4.2) and run 49 (release 4.3). The 500 um configuration was run on none of these layouts, so
-its latest estimate is release 4.0's.
+power table. The last four rows are the ir checks of run 40 (release 4.1), run 44 (release 4.2),
+run 49 (release 4.3) and run 55 (release 4.4). The 500 um configuration was run on none of these
+layouts, so its latest estimate is release 4.0's.
 
 .. list-table::
    :header-rows: 1
@@ -775,6 +783,11 @@ its latest estimate is release 4.0's.
      - 35.0 mW
      - 0.072% (0.86 mV)
      - 0.120% (1.44 mV)
+   * - 250 um
+     - run 55, release 4.4
+     - 35.6 mW
+     - 0.119% (1.42 mV)
+     - 0.088% (1.05 mV)
 
 On release 3.0's and earlier layouts the worst points moved to the middle between the two feed
 rows at the wider pitch. In run 9 the worst VSS point stayed at the west edge of the core, 65 um
@@ -790,11 +803,14 @@ point at (43.2, 200.0) um, near the west edge of the core and west of the first 
 250 um analysis of run 49 finds the worst VDD point at (611.3, 596.9) um, at a logic cell in the
 middle of the core, and the worst VSS point again at a clock buffer near the west edge, at
 (11.9, 246.1) um, an SCLK buffer below the input FIFO's SRAM and west of the first VSS strap.
+On release 4.4's layout the 250 um analysis of run 55 finds the worst VDD point at
+(1103.6, 779.0) um, at an inverter in the north-east quarter of the core, and the worst VSS point again
+at a clock buffer near the west edge, at (39.5, 178.0) um, west of the first VSS strap.
 
 With the chip's own crossings known, ``scripts/power_sources.py`` writes the feed points of any
 pitch into a configuration (``python3 scripts/power_sources.py build/flow/final.def --pitch 500
 --update signoff/maloja_sync_feed500.toml`` for this one, whose points match the DEFs of runs
-37, 40, 44 and 49), and ``signoff run signoff/maloja_sync_feed500.toml --only ir --out
+37, 40, 44, 49 and 55), and ``signoff run signoff/maloja_sync_feed500.toml --only ir --out
 build/signoff/feed500 -j 4`` repeats the estimate, with ``-D flow=DIR`` for another routed
 build. The 250 um figure comes from the sign-off run, or alone from ``signoff run
 signoff/maloja_sync.toml --only ir --out DIR``.
@@ -803,24 +819,26 @@ Power
 -----
 
 On the bench's sustained workload at 50 Mbaud (CCLK 6.667 ns, SCLK at 1.5 CCLK periods), at the
-typical corner (1.20 V, 25 C), release 4.3 draws 35.00 mW by the sign-off power check of run 49,
-against 34.45 mW for release 4.2 (run 44), 34.75 mW for release 4.1 (run 40) and 34.98 mW for
-release 4.0 (run 37). The check weighs each SRAM's enable states as if the enables were
-independent, which reads our macros low, so ``make signoff`` also counts their clock energy from
-the same activity (``scripts/sram_power.py``). Corrected that way, by ``make sram-power
-SIGNOFF_DIR=build/signoff/full`` on run 49's activity, the macros take 7.89 mW instead of
-2.38 mW and the block draws 40.52 mW (release 4.2: 39.97 mW, release 4.1: 40.26 mW, release
-4.0: 40.49 mW), against the specification's 41.4 mW. The chip's power budget should use the
-corrected figure. No run measured releases 4.0 to 4.3 at a slower clock.
+typical corner (1.20 V, 25 C), release 4.4 draws 35.56 mW by the sign-off power check of run 55,
+against 35.00 mW for release 4.3 (run 49), 34.45 mW for release 4.2 (run 44), 34.75 mW for
+release 4.1 (run 40) and 34.98 mW for release 4.0 (run 37). The check weighs each SRAM's enable
+states as if the enables were independent, which reads our macros low, so ``make signoff`` also
+counts their clock energy from the same activity (``scripts/sram_power.py``). Corrected that
+way, by ``make sram-power SIGNOFF_DIR=build/signoff/run55`` on run 55's activity, the macros
+take 7.89 mW instead of 2.38 mW and the block draws 41.07 mW (release 4.3: 40.52 mW, release
+4.2: 39.97 mW, release 4.1: 40.26 mW, release 4.0: 40.49 mW), against the specification's
+41.4 mW. Run 56's ``make signoff`` gives the same 41.07 mW on its own activity. The chip's power
+budget should use the corrected figure. No run measured releases 4.0 to 4.4 at a slower clock.
 
-Of the 0.55 mW that release 4.3 draws over release 4.2, 0.30 mW lies in the combinational logic
-and 0.17 mW in the clock buffers, though the trees have 51 buffers fewer. Release 4.3 has 22
-flops more, all clocked in every cycle, and they take about 0.07 mW. Why the combinational logic
-and the clock buffers draw more was not analysed.
+Of the 0.56 mW that release 4.4 draws over release 4.3, 0.80 mW lies in the clock buffers,
+whose trees have 28 buffers more, while the combinational logic draws 0.34 mW less. Release 4.4
+has 53 gated flops and 9 clock gates more, and with the flops clocked in every cycle they take
+about 0.1 mW more. Why the clock buffers draw more and the combinational logic less was not
+analysed.
 
-The table below splits releases 3.0 and 4.0 to 4.3 by class, by ``scripts/power_analysis.py``
-on the check's per-instance power of runs 25, 37, 40, 44 and 49. From release 4.0 on, the clock
-gates include the 23 spare gates and the combinational cells the spare gates, which never
+The table below splits releases 3.0 and 4.0 to 4.4 by class, by ``scripts/power_analysis.py``
+on the check's per-instance power of runs 25, 37, 40, 44, 49 and 55. From release 4.0 on, the
+clock gates include the 23 spare gates and the combinational cells the spare gates, which never
 toggle, and the flops leave out the 69 spare flops, whose clock pins are tied.
 
 .. list-table::
@@ -832,37 +850,44 @@ toggle, and the flops leave out the 69 spare flops, whose clock pins are tied.
      - release 4.1 (run 40)
      - release 4.2 (run 44)
      - release 4.3 (run 49)
+     - release 4.4 (run 55)
    * - flops clocked in every core cycle
      - 6.17 mW (987 flops)
      - 6.15 mW (987 flops)
      - 6.16 mW (988 flops)
      - 6.16 mW (988 flops)
      - 6.23 mW (1,010 flops)
+     - 6.27 mW (1,010 flops)
    * - gated flops
      - 6.79 mW (4,497 flops)
      - 6.84 mW (4,549 flops)
      - 7.04 mW (4,577 flops)
      - 6.95 mW (4,578 flops)
      - 6.95 mW (4,578 flops)
+     - 6.99 mW (4,631 flops)
    * - clock gates
      - 1.85 mW (486)
      - 1.87 mW (516)
      - 1.88 mW (519)
      - 1.89 mW (519)
      - 1.89 mW (519)
+     - 1.92 mW (528)
    * - clock buffers
      - 6.83 mW (1,159)
      - 7.39 mW (1,239)
      - 6.97 mW (1,242)
      - 6.78 mW (1,272)
      - 6.95 mW (1,221)
+     - 7.75 mW (1,249)
    * - combinational logic
      - 10.23 mW
      - 10.33 mW
      - 10.31 mW
      - 10.29 mW
      - 10.59 mW
+     - 10.25 mW
    * - SRAMs, as the check reads them
+     - 2.38 mW
      - 2.38 mW
      - 2.38 mW
      - 2.38 mW
@@ -874,7 +899,9 @@ toggle, and the flops leave out the 69 spare flops, whose clock pins are tied.
      - 34.75 mW
      - 34.45 mW
      - 35.00 mW
+     - 35.56 mW
    * - SRAMs with their accesses counted
+     - 7.89 mW
      - 7.89 mW
      - 7.89 mW
      - 7.89 mW
@@ -886,10 +913,11 @@ toggle, and the flops leave out the 69 spare flops, whose clock pins are tied.
      - 40.26 mW
      - 39.97 mW
      - 40.52 mW
+     - 41.07 mW
 
 The classes come from ``scripts/power_analysis.py`` on the check's per-instance power. Leakage
-is 0.02 mW at this corner in run 49. The decoupling cells (750 pF, 17,446 cells of 201,749 um2
-in run 49's build, counted in its routed DEF) are sized in the specification, section
+is 0.02 mW at this corner in run 55. The decoupling cells (750 pF, 17,528 cells of 201,897 um2
+in run 56's build, counted in its routed DEF) are sized in the specification, section
 Floorplan.
 
 Hand-off views
@@ -960,13 +988,13 @@ of every output against its domain's clock pin, except the constant ``apb_pslver
 write-data bits that no register stores. In the shift-mode models they are setup and hold of
 ``scan_en``, ``scan_mode`` and ``rst_n`` to all four clock pins, of each ``scan_in`` to its
 chain's pin, and the clock-to-output of each ``scan_out``. Clock-to-output must fall from slow
-to typical to fast, for ``sym_valid`` in the functional models (2.871, 1.778 and 1.176 ns on run
-49's build) and for ``scan_out[0]`` in the shift-mode ones (2.965, 1.831 and 1.219 ns). The
+to typical to fast, for ``sym_valid`` in the functional models (3.290, 2.060 and 1.380 ns on run
+56's build) and for ``scan_out[0]`` in the shift-mode ones (3.081, 1.920 and 1.280 ns). The
 check then links the netlist, reads both parasitic files, the constraints of each mode and those
 that each kind of model was written from, and fails on a net with loads but no parasitics or a
 constraint that matches nothing. ``build/handoff/check.txt`` lists the results and the checksums
-of the views. On run 49's build every part passed, and the views that the figures above were
-read from have these SHA-256 checksums. Release 4.3's views of run 51 are the same files but
+of the views. On run 56's build every part passed, and the views that the figures above were
+read from have these SHA-256 checksums. The views of run 55's build are the same files but
 for the GDS, whose headers hold the time of its merge.
 
 .. list-table::
@@ -975,31 +1003,31 @@ for the GDS, whose headers hold the time of its merge.
    * - file
      - SHA-256
    * - ``maloja_sync.gds``
-     - ``bb9f94f600d1acb5243fdb00ae5939944783edcb6e64f1217a34c62e7e31596e``
+     - ``043dbb73494922be84d9b5a3dae7c75c8af175acc9af899cb38f7eb917acc704``
    * - ``maloja_sync.lef``
-     - ``2675f24a433dbb96622a9cabfbcff68f3ac96c7e95cd194d0922d10edcd70387``
+     - ``f6f4f08d8e8c4b902a576c31d4a52f4928fb5002f5c76521a3b26fbb2f439e5a``
    * - ``maloja_sync.v``
-     - ``6e72b1d96e80518644c4eb19a203e4f3effdc5943e9d48a5a73c238990336150``
+     - ``e15a5567d2c6d5e1405dc72eef16c370af35185a769069b86cd55f8cc87acc58``
    * - ``maloja_sync_slow.spef``
-     - ``9ccc1814c649660ed3c0914776ba056a0917250009037dbf06f98c59601678e5``
+     - ``f35c040e03460d575a374d4009abbd70a1f936c5c3df5320b37d8ae14a1a7fe3``
    * - ``maloja_sync_fast.spef``
-     - ``ec195e930bd6ca25e2157c7e25caf14f37d1a1fe09657102ce02c9f78881ee6e``
+     - ``a9b8b1230914cbbfb9e0ff0a2de2bfee981591e989bbbba2163644b4cb475f2e``
    * - ``maloja_sync_slow.lib``
-     - ``1764835ca57a52a0081fbfce4e94a871f89de9d075967281760775f7f83159be``
+     - ``799985aab94fd8beed49e16c0a274fb2c2c70c26abca03ebd20c1a46898f00e6``
    * - ``maloja_sync_typ.lib``
-     - ``6b496ca59c164c8ac2b0935330fb08aa110094bf5a73c5eb17d4acd95a012899``
+     - ``ba96b8c6964f162cb0e548be8a6029d6a33be22c136d5178377220188e1890e4``
    * - ``maloja_sync_fast.lib``
-     - ``e39e83cdb0c6ea4ff9e5d3405fa48a124916f019aed2de82447688bbe3b9f59a``
+     - ``0ead81fd81735c41a9519c9eef63318b08485a54e7f1ccb9d58702d69e24de1a``
    * - ``maloja_sync_shift_slow.lib``
-     - ``696998134aefc0982b0d3b096cc462e075b3f52f7ed143ad766a53e29677a57c``
+     - ``182afbd7046862b8091cc8231f06b49023554b1e86e878a6250fd26716aac484``
    * - ``maloja_sync_shift_typ.lib``
-     - ``9f21a508d45fe65a026546ef59b225f97e5f68d1b36386977789e74c314018d4``
+     - ``6c0e528dc49f241b6176e072d5688b765645c4ea335b0799ccd3a9cc6209530a``
    * - ``maloja_sync_shift_fast.lib``
-     - ``89fdf36f578cbe8b8b7d2dbfb7f780a441ea7a198ac8c1ab6ad802666012716b``
+     - ``5829a3c5d3db261c4827855282cb8a3074125293c7d2636877f394d014dfbf00``
    * - ``maloja_sync_func.sdc``
-     - ``b531f1c0de8b22c8d8aaeb2e0aa1cdaedf1e782a9b34129524affabc81bab216``
+     - ``58f502455ea25c094a2bfcde40bd4ed9e4cf83d19f52aba7362526fda0bdbe5c``
    * - ``maloja_sync_shift.sdc``
-     - ``d918156696a42c53e1ca08ea86c7296261e8c1b2d7cb1dfc808dd05665a11e1b``
+     - ``e9b4cf01eec96c494a6671f02048778d99aa44067de7ad88c65f0bbc2a1f7a9b``
 
 ``make handoff-self-test`` shows that the check fails. It copies the views into
 ``build/handoff/broken``, replaces the fast shift-mode model by the slow one, moves the
@@ -1007,7 +1035,7 @@ typical one's ``sclk`` arcs to ``cclk``, and adds a false path to a pin that doe
 the shift-mode model constraints. On the builds of commits 7afc67f, 7983741, a1e7c39 (run 9),
 3b3d6c3 (run 10), the ECO's layout of 8d4bd8a, release 2.0's layout of 814b976 and the
 derivative's build of b167cfd (run 37) the check failed on each as it must, with these lines
-among others (it was run on none of the builds of releases 4.1 to 4.3):
+among others (it was run on none of the builds of releases 4.1 to 4.4):
 
 .. code-block:: text
 

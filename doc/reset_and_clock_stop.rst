@@ -3,19 +3,20 @@ Reset and clock stop at the chip level
 
 Maloja-SYNC has one chip reset, ``rst_n``, and four asynchronous clocks. PCLK runs the registers
 and every stop, soft reset and status crossing, so it must run whenever the block is used. The
-figures are those of release 4.3, at the 150 MHz grade's clocks, CCLK at 6.667 ns and SCLK at
-10.0 ns. They come from its routed build of run 49, the sign-off run with ``--record`` in the
-working tree of commit 004bab9, from the hand-off models and the timed simulation of the same
-build, and from run 51, ``make signoff`` in a fresh clone, whose own checks ran on the routed
-netlist of the same layout. The integration notes add detail, and the figures of release 4.2
-and earlier are in the release notes, sections Release 4.2 to Release 4.0. Releases 4.1 to 4.3
-keep release 4.0's stop and restart sequence and its latencies. Since release 4.1 the APB port
-waits out the reset (``apb_pready`` follows the PCLK domain's reset) and a flush goes on while
-one side is stopped, as described below. Release 4.3 adds a generation bit to every flush, so
-that a side which stops again before it has seen a flush end no longer holds up the next one.
-The slacks and the phase that the gates take off moved with each new layout, and release 4.3's
-layout needs a CCLK source that is high for 48% of its period, where earlier releases asked
-for 47.7%.
+figures are those of release 4.4, at the 150 MHz grade's clocks, CCLK at 6.667 ns and SCLK at
+10.0 ns. They come from its routed build of run 55, the sign-off run with ``--record`` in the
+working tree, whose figures commit 1763f16 records, from the timed simulation of the same build,
+and from run 56, ``make signoff`` in a fresh clone of commit 1763f16, whose hand-off models and
+own checks were made from the same layout. The integration notes add detail, and the figures of
+release 4.3 and earlier are in the release notes, sections Release 4.3 to Release 4.0. Releases
+4.1 to 4.4 keep release 4.0's stop and restart sequence and its latencies. Since release 4.1 the
+APB port waits out the reset (``apb_pready`` follows the PCLK domain's reset) and a flush goes
+on while one side is stopped, as described below. Release 4.3 adds a generation bit to every
+flush, so that a side which stops again before it has seen a flush end no longer holds up the
+next one. Release 4.4 leaves all of this as it was, since its RTL changes lie in the core's
+loops, the pilot phase estimator and the frame synchronizer. The slacks and the phase that the
+gates take off moved with each new layout, and the layouts of releases 4.3 and 4.4 need a CCLK
+source that is high for 48% of its period, where earlier releases asked for 47.7%.
 
 Resets
 ------
@@ -63,11 +64,12 @@ not overflow.
      -
      -
 
-Every reset tree meets recovery (slow corner) and removal (fast corner) in both modes, with
-at least 0.205 ns to spare in run 49 (0.180 ns in release 4.2, 0.220 ns in release 4.1, 0.245 ns
-in release 4.0). In shift mode the synchronizers are bypassed, and ``rst_n`` is a test input at
-most 10 ns after the tester clock's edge (recovery 3.401 ns at the slow corner, removal 0.564 ns
-at the fast one, as the hand-off models of run 49's build give them).
+Every reset tree meets recovery (slow corner) and removal (fast corner) in both modes, with at
+least 0.212 ns to spare in run 55 (0.205 ns in release 4.3, 0.180 ns in release 4.2, 0.220 ns in
+release 4.1, 0.245 ns in release 4.0). In shift mode the synchronizers are bypassed, and
+``rst_n`` is a test input at most 10 ns after the tester clock's edge (recovery 3.557 ns at the
+slow corner, removal 0.644 ns at the fast one, as the hand-off models of run 56's build give
+them).
 
 Clock stop and restart
 ----------------------
