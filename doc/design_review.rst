@@ -1190,8 +1190,9 @@ check that covers it. Bench runs are named by their plusargs.
      - high
      - Open in part. At low Es/N0 the transfer's gate seldom opens (6 of 44 fine estimates at 1
        dB), so the term and the integral still wander against each other between transfers, and
-       a loss of lock from the worst split starts up to about 4.3e-4 off (X7, X12). Listed in
-       the pending list.
+       a loss of lock from the worst split starts up to about 4.3e-4 off on the second form and
+       3.5e-4 on the final one (X7, X12, Y5). Listed among the release notes' known
+       limitations.
      - none
    * - W14
      - The interface states no sample clock offset range. The runs use 40 ppm, and single runs

@@ -1,6 +1,166 @@
 Release notes
 =============
 
+Release 4.4
+-----------
+
+Release 4.4 serves QPSK with pilots at low Es/N0 at the reset register values. Three parts of
+the core change: the symbol timing loop's gains are lowered, the carrier loop's frequency word
+gains a pilot frequency term that the pilot phase estimator's measured phase steps feed, and the
+frame synchronizer confirms an SOF in verify from the lock state's bound and keeps a bridged
+pilot frame's header known when its SOF reached half the threshold. The change is in the RTL, so
+the layout was built again from it with release 4.3's flow, floorplan, pins and spares. The die,
+the 147 pins, the eight SRAMs, the registers and their reset values are unchanged, so the chip
+takes release 4.4 in place of 4.3 with new timing models. Release 4.4 is tagged ``v4.4``. Its
+views are those of run 56, ``make signoff`` in a fresh clone of commit ``1763f16`` with an empty
+build folder, which ended ``SIGNOFF OPEN`` with the mutant check open on its pending row and
+every own check passing. The sign-off command's release run on that build (run 57) ended
+``SIGNOFF FAIL`` on the mutant check alone. The figures are those of run 55, the record run on
+the same layout. Release 4.4 is
+not signed off: the mutant score is below its bar, and QPSK's three lowest DVB-S2 points are not
+served (known limitations below).
+
+Functional changes
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - item
+     - release 4.3
+     - release 4.4
+   * - symbol timing loop gains
+     - proportional path the detector output times 16, integral path times 4,096, each shifted
+       right by its TIMING_GAIN field
+     - times 4 and times 512, a quarter and an eighth of the former gains at every setting; the
+       timing no longer slips by whole symbols at low Es/N0
+   * - carrier loop frequency word
+     - integrator and proportional term of the delay-and-multiply detector, with a sixteenth of
+       each fine estimate
+     - a third term takes a quarter of each phase step that the pilot phase estimator measures
+       between neighbouring pilot frame fields, held to 2.4e-4 cycle a symbol, frozen in a frame
+       started on a missed SOF, cleared while unlocked or without pilots, and moved into the
+       integrator at each fine estimate below 1.7e-4 cycle a symbol
+   * - SOF one frame on in verify
+     - confirmed from the whole SOF_THRESHOLD
+     - confirmed from three quarters of it, as in lock
+   * - header of a pilot frame bridged over a missed SOF in lock
+     - never a known field
+     - a known field when the SOF's metric reached half of SOF_THRESHOLD
+
+The reference model serves QPSK with pilots from 0.5 dB on both seed sets, where release 4.3
+needed 4 dB, so QPSK 1/2, 3/5 and 2/3 are now served. Without pilots QPSK, 8PSK and 16APSK are
+served from 2.5, 9.5 and 12 dB (release 4.3: 3, 10 and 13 dB). A dummy PLFRAME still gives
+exactly three wrong frames. Pull-in with pilots takes 7 fine estimates at 5e-4 cycle a symbol
+(release 4.3: 5) and the same from 1e-3 up, and without pilots the first right frame at +1e-3
+came after 9 wrong ones, where release 4.3's was the first (interface, Carrier acquisition). The
+model test's operating points check fails without the pilot frequency term or with release
+4.3's timing gains, and the unit tests of the four units take each new rule with variants of
+the RTL that must fail. Three reviews covered three forms of the change (design review W1 to
+W22, X1 to X18, Y1 to Y11). The first form held aliases of the frequency after a dummy PLFRAME
+and lost the offset at each relock, and the second missed 8PSK at 5.5 dB on one seed set, so
+each was changed before the final form.
+
+Layout
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 4.3 (run 49)
+     - release 4.4 (run 55)
+   * - setup slack, CCLK, slow corner
+     - +0.550 ns
+     - +0.587 ns
+   * - hold slack, both modes
+     - +0.111 ns
+     - +0.107 ns
+   * - recovery, slow corner / removal, fast, func and shift
+     - +1.607 / +0.223 / +0.205 ns
+     - +1.405 / +0.236 / +0.212 ns
+   * - power, sign-off check / SRAMs counted (goal 41.4 mW)
+     - 35.00 / 40.52 mW
+     - 35.56 / 41.07 mW
+   * - synthesized / routed logic cells, spares
+     - 35,882 / 42,954, 1,012
+     - 36,269 / 42,942, 1,012
+   * - cell area, utilization routed
+     - 718,706 um2, 72.3%
+     - 732,027 um2, 73.1%
+   * - static drop, worst rail
+     - 0.120%
+     - 0.119%
+   * - coverage, lines / branches; mutants, all / control
+     - 97.5 / 96.9%; 26 / 18
+     - 97.7 / 97.1%; 25 / 18
+   * - clock skew, slow / fast (worst domain, CCLK, SRAM pins included; runs 51 and 56)
+     - 0.27 / 0.13 ns
+     - 0.30 / 0.15 ns
+   * - ``scan_en`` hold left / sample port setup left (runs 51 and 56)
+     - 0.350 / 4.006 ns
+     - 0.288 / 3.906 ns
+   * - timed clock-stop run, slow / fast: restart, shortest gated phase
+     - 13, 47.2% / 14, 49.0%
+     - 13, 47.0% / 14, 49.0%
+
+Views
+~~~~~
+
+The checksums are those of ``build/handoff/check.txt`` of run 56, ``make signoff`` in a fresh
+clone. The GDS holds the time of its merge in its headers, so its checksum changes with every
+build.
+
+.. code-block:: text
+
+   clock to sym_valid, func models: slow 3.290 ns, typ 2.060 ns, fast 1.380 ns
+   clock to scan_out[0], shift models: slow 3.081 ns, typ 1.920 ns, fast 1.280 ns
+   handoff: PASS views
+   handoff: PASS func
+   handoff: PASS shift
+   handoff: PASS model_func
+   handoff: PASS model_shift
+   043dbb73494922be84d9b5a3dae7c75c8af175acc9af899cb38f7eb917acc704  maloja_sync.gds
+   f6f4f08d8e8c4b902a576c31d4a52f4928fb5002f5c76521a3b26fbb2f439e5a  maloja_sync.lef
+   e15a5567d2c6d5e1405dc72eef16c370af35185a769069b86cd55f8cc87acc58  maloja_sync.v
+   f35c040e03460d575a374d4009abbd70a1f936c5c3df5320b37d8ae14a1a7fe3  maloja_sync_slow.spef
+   a9b8b1230914cbbfb9e0ff0a2de2bfee981591e989bbbba2163644b4cb475f2e  maloja_sync_fast.spef
+   799985aab94fd8beed49e16c0a274fb2c2c70c26abca03ebd20c1a46898f00e6  maloja_sync_slow.lib
+   ba96b8c6964f162cb0e548be8a6029d6a33be22c136d5178377220188e1890e4  maloja_sync_typ.lib
+   0ead81fd81735c41a9519c9eef63318b08485a54e7f1ccb9d58702d69e24de1a  maloja_sync_fast.lib
+   182afbd7046862b8091cc8231f06b49023554b1e86e878a6250fd26716aac484  maloja_sync_shift_slow.lib
+   6c0e528dc49f241b6176e072d5688b765645c4ea335b0799ccd3a9cc6209530a  maloja_sync_shift_typ.lib
+   5829a3c5d3db261c4827855282cb8a3074125293c7d2636877f394d014dfbf00  maloja_sync_shift_fast.lib
+   58f502455ea25c094a2bfcde40bd4ed9e4cf83d19f52aba7362526fda0bdbe5c  maloja_sync_func.sdc
+   e9b4cf01eec96c494a6671f02048778d99aa44067de7ad88c65f0bbc2a1f7a9b  maloja_sync_shift.sdc
+
+Known limitations of release 4.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- QPSK 1/4, 1/3 and 2/5 (-2.35, -1.24 and -0.30 dB) are not served: below about -1 dB the frame
+  synchronizer seldom locks within 24 frames, and at -0.30 dB segments turned after missed SOFs
+  in 1 and 3 runs of 16 (interface, Operating range).
+- The mutant score is 25 of 30, below the bar of 85%. The new survivor changes the design only
+  at a fine estimate of exactly -2,799, which no locked bench case gives; the carrier unit test
+  catches it.
+- At low Es/N0 the pilot frequency term's move into the integrator seldom happens, so after a
+  loss of lock the word can start up to about 3.5e-4 cycle a symbol off, at the edge of the
+  unwrap range (design review W13, Y5). A known SOF over data ends the term's freeze in a
+  bridged frame, and its false steps can reach the integrator (Y3). Confirming in verify from
+  the lock bound raises the false-lock rate at a verify count of 1 about six times (Y7).
+- The model test lists eight misses, among them lock_loss frames 1 and 2, whose removed SOFs left
+  data at half the threshold (signoff/pending).
+- The fine clock gates lose 0.200 ns of high phase at the slow corner, so a CCLK source high for
+  48% of its period leaves 45.01%, less than 0.001 ns to spare; no run was made with a source
+  other than 50%.
+- Release 4.3's other limitations carry over: at QPSK -2.35 dB a verify count of 0 still locks
+  falsely, the header check takes fewer true SOFs there than release 3.0's correlator, the
+  control mutant score is 90% against release 3.0's 95%, no metal-only fix has been made with
+  the spare cells, pull-in from a large offset takes many fine estimates (design review M6), a
+  read set up in the register file's reset returns 0 (M1), and no test reaches a flush that
+  starts at the PCLK edge of a restart write (Q2).
+
 Release 4.3
 -----------
 

@@ -60,6 +60,11 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 50   n/a      GDS, sign-off stop  +0.370    0         n/a        0          0 / -  not kept
 51   68e5459  GDS, sign-off PASS  +0.359    0         +0.103     1 (first)  0 / 0  718,706 um2, 72.3 %
 52   68e5459  release, PASS       +0.359    0         +0.103     1 (first)  0 / 0  718,706 um2, 72.3 %
+53   n/a      GDS, sign-off stop  +0.287    0         +0.106     n/a        0 / -  not kept
+54   n/a      GDS, sign-off stop  n/a       n/a       n/a        n/a        - / -  not kept
+55   1763f16  GDS, sign-off FAIL  +0.334    0         +0.103     2 (last)   0 / 0  732,027 um2, 73.1 %
+56   1763f16  GDS, sign-off OPEN  +0.334    0         +0.103     2 (last)   0 / 0  732,027 um2, 73.1 %
+57   1763f16  release, FAIL       +0.334    0         +0.103     2 (last)   0 / 0  732,027 um2, 73.1 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -222,4 +227,12 @@ Run 51 is ``make signoff`` in a fresh clone of commit ``68e5459``, whose layout 
 same as run 49's, and run 52 the sign-off command's release run on run 51's build. The overflow
 of runs 48 to 52 is one Metal2 edge one track over its adjusted capacity with real tracks left,
 which the global route stage now accepts.
+
+Runs 53 to 57 build release 4.4 from its RTL with the whole flow (``release44.rst``). Runs 53 and
+54 are sign-off runs on earlier forms of the change, stopped when the form changed. Run 55 is
+the record run in the working tree of the final form, whose commit became ``1763f16`` with the
+fault patch made again and the record written; it failed on the mutant score and on that patch.
+Run 56 is ``make signoff`` in a fresh clone of commit ``1763f16``, and run 57 the sign-off
+command's release run on run 56's build. The overflow of runs 55 to 57 is the last global
+route's, two tracks over their adjusted capacity with real tracks left.
 

@@ -7,7 +7,7 @@ to 50 Mbaud, and hands the FEC decoder one corrected symbol at a time. It is one
 IHP SG13G2 with eight SRAM macros, closed at a 150 MHz core clock at the slow corner (1.08 V,
 125 C), with four asynchronous clock domains, full scan and clock gating.
 
-The block is released as 4.3: release 4.0's compact derivative, with the same outline, pins,
+The block is released as 4.4: release 4.0's compact derivative, with the same outline, pins,
 memories, clocks and registers on a die of 1,657.44 x 1,054.62 um (1,747,970 um2), laid out
 again from its RTL. Release 4.1 mended four defects at the ports: the APB port holds an access
 while the register file is in reset, spectral inversion saturates a -128 sample, a FIFO flush
@@ -19,8 +19,12 @@ threshold, so with pilots every frame keeps the noise's error rate from 4 dB in 
 8PSK and 7 dB in 16APSK, where release 4.1 needed 8, 9 and 10 dB. Release 4.3 mends a flush
 that a side stopped again right after a restart held back: each flush carries a generation, so
 that side's stale acknowledges no longer count and the next flush starts without it, and a soft
-reset during such a DCLK stop no longer overflows the input FIFO. The release notes give each
-change.
+reset during such a DCLK stop no longer overflows the input FIFO. Release 4.4 serves QPSK with
+pilots from 0.5 dB, where release 4.3 needed 4 dB: the symbol timing loop's gains are lowered, a
+pilot frequency term, fed by the phase steps that the pilot phase estimator measures between
+pilot fields, holds the carrier loop's residual frequency inside that estimator's unwrap range,
+verify confirms an SOF from the lock state's bound, and a bridged pilot frame keeps its header
+from half the threshold. The release notes give each change.
 
 ![Routed layout](runs/layout.png)
 
@@ -33,50 +37,49 @@ and views in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
-Release 4.3 is commit `3fdf63b`, tagged `v4.3`. Its views are those of run 51, `make signoff`
-in a fresh clone of commit `68e5459` with an empty build folder, which ended `SIGNOFF PASS` with
-31 checks, the record check among them, with every own check passing (scan shift, four-state
-reset, clock-stop gate phases, clock tree, port timing tables, SRAM power count). The sign-off
-command's release run on that build (run 52, `--release`) ended `SIGNOFF PASS` with 31 checks. The commits after
-`68e5459` change only documents.
+Release 4.4 is tagged `v4.4`. Its views are those of run 56, `make signoff`
+in a fresh clone of commit `1763f16` with an empty build folder, which ended `SIGNOFF OPEN` with
+30 checks passed, the record check among them, and the mutant check open on its pending row,
+with every own check passing (scan shift, four-state reset, clock-stop gate phases, clock tree,
+port timing tables, SRAM power count). The sign-off command's release run on that build (run 57,
+`--release`) ended `SIGNOFF FAIL` on the mutant check alone, since that bar allows nothing open. The commits after `1763f16` change only documents and the run record.
 
-The layout is a new run from the RTL, with release 4.2's floorplan, pins and spares. Release 4.3
-is nevertheless **not signed off**. Release 3.1's three missed targets carry over, and four of
-the later ones stay missed: the operating range in QPSK below 4 dB, coverage and the mutant
-score against release 4.0's, and the model test's frequency checks. All seven stand in
-[signoff/pending](signoff/pending) with their figures and causes (see Open items). The figures
-below are those of run 49, the record run on the same layout, and the project's own checks on
-its build (run 51 for those that `make signoff` runs), with release 4.2's (run 44) beside them.
+The layout is a new run from the RTL, with release 4.3's floorplan, pins and spares. Release 4.4
+is **not signed off**. The mutant score is 25 of 30, below its bar of 85%: the new survivor
+changes the design only at a fine estimate of exactly -2,799, which no locked bench case gives.
+Release 3.1's three missed targets carry over, and QPSK's three lowest DVB-S2 points stay
+unserved. All of them stand in [signoff/pending](signoff/pending) with their figures and causes
+(see Open items). The figures below are those of run 55, the record run on the same layout, and
+the project's own checks on run 56's build, with release 4.3's (runs 49 and 51) beside them.
 
-| target | specification | release 4.3 | release 4.2 | run |
+| target | specification | release 4.4 | release 4.3 | run |
 |---|---|---|---|---|
-| die area | at most 1,750,000 um2 | 1,747,970 um2 (1,657.44 x 1,054.62 um); die, 147 pins and 8 macros equal to release 4.0's | the same | run 49, sign-off goals |
-| utilization, cells, spares and SRAMs over the core | 67.8% at the floorplan | 72.3% routed | 72.1% | run 49 build, `make routed-report` |
-| spare cells | 1 to 2% of the logic cells, every region within reach | 759 logic and 253 tie cells in 23 groups, 13,730 um2; 1.8% of the 42,954 routed logic cells | the same, of 42,911 | run 49 build, routed report |
-| core clock, setup at the slow corner | 6.667 ns; slack at least +0.3 ns | +0.550 ns | +0.648 ns | run 49, sign-off |
-| setup of SCLK, DCLK, PCLK and of scan shift | met | met at every clock; flow's routed report SCLK +3.96, DCLK +1.84, PCLK +5.49 ns | met; +3.84, +1.67, +5.21 ns | run 49, sign-off and `make final-report` |
-| hold, every mode and corner | at least 0 | +0.111 ns | +0.107 ns | run 49, sign-off |
-| recovery (slow) and removal (fast) on every reset pin, both modes | at least 0 | recovery +1.607 ns; removal +0.223 ns (func), +0.205 ns (shift) | +1.395; +0.244, +0.180 ns | run 49, sign-off |
-| hand-off port timing, every row | within its budget; `scan_en` hold at least 0.1 ns | every row passes; `scan_en` hold 0.350 ns left to the chip (fast); 4.006 ns of the sample port's setup left to the chip | every row; 0.276 ns; 3.905 ns | run 51, port timing tables |
-| clock insertion delay per domain, flops and SRAM pins | at most 2.7 ns | 2.09 ns slow (mean, DCLK), latest pin 2.117 ns | 2.08 ns (SCLK), latest 2.10 ns | run 51, clock tree report |
-| clock skew per domain, flops and SRAM pins | at most 0.6 ns | 0.273 ns slow (CCLK, whose SRAM pins arrive first at 1.722 ns), 0.128 ns fast | 0.28 / 0.15 ns | run 51, clock tree report |
-| symbol rate | 3.0 CCLK cycles a symbol at most | 3.000 | 3.000 | run 49, bench `test=workload` |
-| restart after a CCLK stop | 32 CCLK cycles at most | 14 | 14 | run 49, bench `test=clock_stop` |
-| gated clock phases in the clock-stop run | at least 45% of the period | 50% at every gate on the RTL and the routed netlist (run 51); 47.2% (slow) and 49.0% (fast) with the routed delays, restart 13 and 14 (run 49 build) | 47.9 / 49.2%, restart 13 and 14 | run 51, clock-stop gate check; run 49 build, `make timed-sim` |
-| power on the 50 Mbaud workload, typical corner | at most 41.4 mW, by the check and with the SRAMs counted | 35.00 mW by the check; 40.52 mW with the SRAMs counted | 34.45 / 39.97 mW | run 49, sign-off; run 51, SRAM power count |
-| static IR drop per rail | at most 3% | 0.072% (VDD), 0.120% (VSS) | 0.118 / 0.179% | run 49, sign-off |
-| DRC and LVS | no violation | 0 markers, LVS clean | the same | run 49, sign-off |
-| routing | no overflow, no violation, signals on Metal1 to Metal5 | first global route one Metal2 edge one track over its adjusted capacity with real tracks left, which the stage accepts; 0 router violations; no signal above Metal5 | no overflow; the same | run 49 build and sign-off |
-| equivalence | the final netlist against the synthesized netlist and the RTL | passes (the spares included) | passes | run 49, sign-off; `make equivalence` in CI |
-| V2's failing cases | fail on release 3.0's frame synchronizer, pass on 4.3 | all seven pass; the three faults that plant release 3.0's frame synchronizer are caught | the same | run 49, sign-off bench and faults |
-| decisions after a relock | at most 1 + compared / 1000 wrong (the bench's bound) | every run passes | every run passes | run 49, sign-off bench |
-| flush with a domain stopped again right after a restart | the core runs and discards, no overflow (interface, Flushes) | the running side clears at once, no overflow in 1,400 samples, six trials over both FIFOs | the running side not cleared, overflow in every trial | infrastructure unit test `restop` |
-| operating range at the reset register values | every frame at the error rate that the noise gives, at each modulation's DVB-S2 points with pilots (from -2.35, 5.5 and 8.97 dB) | met in 8PSK (from 5.5 dB) and 16APSK (from 7 dB, the lowest tried); missed in QPSK, served from 4 dB | the same | reference model, `scripts/operating_range.py` (16 runs of 24 frames a point) |
-| coverage | not below release 4.0's | 97.5% lines, 96.9% branches (missed by 0.1 points) | the same | run 49, sign-off |
-| mutants | not below release 4.0's | 86.7% (26 of 30), missed by one survivor; control 90% (18 of 20) | the same | run 49, sign-off |
-| scan | every chain shifts, chains within one domain | 5,588 flops in 8 chains, shift passes on the routed netlist; spares out of the chains | 5,566 flops | run 51, scan shift simulation |
-| four-state reset | no control output unknown after reset | passes on the RTL and the routed netlist | passes | run 51 |
-| size | about 30,000 cells (bar 60,000) | 35,882 synthesized, 42,954 routed logic cells | 35,810 / 42,911 | run 49, sign-off and `make routed-report` |
+| die area | at most 1,750,000 um2 | 1,747,970 um2 (1,657.44 x 1,054.62 um); die, 147 pins and 8 macros equal to release 4.0's | the same | run 55, sign-off goals |
+| utilization, cells, spares and SRAMs over the core | 67.8% at the floorplan | 73.1% routed | 72.3% | run 56 build, `make routed-report` |
+| spare cells | 1 to 2% of the logic cells, every region within reach | 759 logic and 253 tie cells in 23 groups, 13,730 um2; 1.8% of the 42,942 routed logic cells | the same, of 42,954 | run 56 build, routed report |
+| core clock, setup at the slow corner | 6.667 ns; slack at least +0.3 ns | +0.587 ns | +0.550 ns | run 55, sign-off |
+| setup of SCLK, DCLK, PCLK and of scan shift | met | met at every clock; flow's routed report SCLK +3.84, DCLK +1.87, PCLK +5.21 ns | met; +3.96, +1.84, +5.49 ns | run 55, sign-off; run 56 build, `make final-report` |
+| hold, every mode and corner | at least 0 | +0.107 ns | +0.111 ns | run 55, sign-off |
+| recovery (slow) and removal (fast) on every reset pin, both modes | at least 0 | recovery +1.405 ns; removal +0.236 ns (func), +0.212 ns (shift) | +1.607; +0.223, +0.205 ns | run 55, sign-off |
+| hand-off port timing, every row | within its budget; `scan_en` hold at least 0.1 ns | every row passes; `scan_en` hold 0.288 ns left to the chip (fast); 3.906 ns of the sample port's setup left to the chip | every row; 0.350 ns; 4.006 ns | run 56, port timing tables |
+| clock insertion delay per domain, flops and SRAM pins | at most 2.7 ns | 2.23 ns slow (mean, SCLK), latest pin 2.242 ns | 2.09 ns (DCLK), latest 2.117 ns | run 56, clock tree report |
+| clock skew per domain, flops and SRAM pins | at most 0.6 ns | 0.296 ns slow (CCLK, whose SRAM pins arrive first at 1.904 ns), 0.146 ns fast | 0.273 / 0.128 ns | run 56, clock tree report |
+| symbol rate | 3.0 CCLK cycles a symbol at most | 3.000 | 3.000 | run 55, bench `test=workload` |
+| restart after a CCLK stop | 32 CCLK cycles at most | 14 | 14 | run 55, bench `test=clock_stop` |
+| gated clock phases in the clock-stop run | at least 45% of the period | 50% at every gate on the RTL and the routed netlist (run 56); 47.0% (slow) and 49.0% (fast) with the routed delays, restart 13 and 14 | 47.2 / 49.0%, restart 13 and 14 | run 56, clock-stop gate check; `make timed-sim` on the working tree's build of the same RTL |
+| power on the 50 Mbaud workload, typical corner | at most 41.4 mW, by the check and with the SRAMs counted | 35.56 mW by the check; 41.07 mW with the SRAMs counted | 35.00 / 40.52 mW | run 55, sign-off; run 56, SRAM power count |
+| static IR drop per rail | at most 3% | 0.119% (VDD), 0.088% (VSS) | 0.072 / 0.120% | run 55, sign-off |
+| DRC and LVS | no violation | 0 markers, LVS clean | the same | run 55, sign-off |
+| routing | no overflow, no violation, signals on Metal1 to Metal5 | last global route two tracks over their adjusted capacity with real tracks left, which the stage accepts; 0 router violations; no signal above Metal5 | one track; the same | run 56 build and run 55 sign-off |
+| equivalence | the final netlist against the synthesized netlist and the RTL | passes (the spares included) | passes | run 55, sign-off; `make equivalence` in CI |
+| V2's failing cases | fail on release 3.0's frame synchronizer, pass on 4.4 | all seven pass; the three faults that plant release 3.0's frame synchronizer are caught | the same | run 56, sign-off bench and faults |
+| decisions after a relock | at most 1 + compared / 1000 wrong (the bench's bound) | every run passes | every run passes | run 55, sign-off bench |
+| operating range at the reset register values | every frame at the error rate that the noise gives, at each modulation's DVB-S2 points with pilots (from -2.35, 5.5 and 8.97 dB) | met in 8PSK (from 5 dB) and 16APSK (from 7 dB), the lowest tried; missed in QPSK, served from 0.5 dB | served from 4 dB in QPSK | reference model, `scripts/operating_range.py` (16 runs of 24 frames a point, two seed sets) |
+| coverage | not below release 4.0's (97.6% lines, 97.0% branches) | 97.7% lines, 97.1% branches | 97.5 / 96.9% | run 55, sign-off |
+| mutants | at least 85% (the bar); not below release 4.0's | 83.3% (25 of 30), open in the pending list; control 90% (18 of 20) | 86.7% (26 of 30); 90% | run 55, sign-off |
+| scan | every chain shifts, chains within one domain | 5,641 flops in 8 chains, shift passes on the routed netlist; spares out of the chains | 5,588 flops | run 56, scan shift simulation |
+| four-state reset | no control output unknown after reset | passes on the RTL and the routed netlist | passes | run 56 |
+| size | about 30,000 cells (bar 60,000) | 36,269 synthesized, 42,942 routed logic cells | 35,882 / 42,954 | run 55, sign-off and `make routed-report` |
 
 Timing figures are sign-off's, which reads the flow platform's Liberty views; the port tables,
 the clock tree report and the timed simulation read the kit's newer views, as the
@@ -143,35 +146,30 @@ missing or changed (the bench, its port check and those limits), and in a checko
 
 ## Open items
 
-The misses since release 4.1 stand in [signoff/pending](signoff/pending) with their figures.
-At the reset register values every frame keeps the error rate that the noise gives, with
-pilots, from 4 dB in QPSK, 5.5 dB in 8PSK and 7 dB in 16APSK, so QPSK's DVB-S2 points from 1/4
-(-2.35 dB) to 2/3 (3.10 dB) are not served. At 2 and 3 dB some runs turn by half a cycle, either
-because the carrier loop leaves over half a cycle between pilot fields, which the pilot phase
-estimator takes the short way round, or after a slip of the symbol timing loop at the reset
-TIMING_GAIN. An unwrap around a predicted advance removed the first kind but lost the pull-in
-from offsets above about 3e-4 cycle a symbol, so it was not taken (design review U1 and U2), and
-the slips have no mend yet. Below about 2 dB QPSK frames are hardly presented at all: at the
-reset threshold a header passes the SOF test and the header check in 39% of frames at 0 dB and
-12% at -2.35 dB, and no threshold serves -2.35 dB without false locks. The interface's operating
-range section gives the tables (reference model, `scripts/operating_range.py` and
-`scripts/sof_bound.py`). Coverage stays 0.1 points below release
-4.0's and the mutant score one survivor below, whose order of flush steps the locked bench
-can't see and the infrastructure unit test checks. The model test lists as misses its two
-frequency checks after the fine corrections, which the slower frequency loop doesn't meet in
-those short runs. A longer run of the carrier loop and fine estimator alone holds the settled
-frequency to 5.3e-5 of the offset (design review M7). The `lock_loss` case no longer shows that
-the tracker is needed on bridged segments: with the tracker held, its worst segment is 4.4
-degrees, within the model test's 5 degree limit.
+The misses stand in [signoff/pending](signoff/pending) with their figures. At the reset register
+values every frame keeps the error rate that the noise gives, with pilots, from 0.5 dB in QPSK, 5
+dB in 8PSK and 7 dB in 16APSK (the lowest tried in the last two), so QPSK's DVB-S2 points 1/4,
+1/3 and 2/5 (-2.35 to -0.30 dB) are not served. Below about -1 dB the frame synchronizer seldom
+locks within 24 frames, and at -0.30 dB segments turned after missed SOFs in 1 and 3 runs of 16.
+The interface's operating range section gives the tables (reference model,
+`scripts/operating_range.py` and `scripts/sof_bound.py`). The mutant score is one survivor below
+its bar; the survivor changes the design only at a fine estimate of -2,799, and the carrier unit
+test's directed run catches it. The model test lists eight misses, among them lock_loss frames 1
+and 2, whose removed SOFs left data that reached half the threshold and were taken as known
+pilot frame headers, which a DVB-S2 carrier never gives. The design review's thirteenth review
+leaves three findings open: after a loss of lock at low Es/N0 the word can start near the edge of
+the pilot phase estimator's unwrap range (W13, Y5), a known SOF over data ends the pilot
+frequency term's freeze (Y3), and confirming in verify from the lock bound raises the false-lock
+rate at a verify count of 1 about six times (Y7).
 
 The sign-off command's mutant check stood with a 'tool:' row in the pending list for release
 4.2, since its proof that the output FIFO's lost reset of `read_binary_seen_q` changes no output
 sat near its CPU bound and gave different verdicts on the same inputs, which decided between 25
 and 26 of 30. Release 4.3's RTL changed the draw. Mutant 0 survived in runs 48, 49, 51 and 52
 and in CI, and the score was 26 of 30 all the same, so the verdict no longer rests on that proof
-and the row was taken off. The specification's verification section reasons from the RTL that
-the register is rewritten at the first write clock edge before anything reads it, and no check
-proves it.
+and the row was taken off. Mutant 0 survived again in runs 55 and 56, as one of release 4.4's
+five survivors. The specification's verification section reasons from the RTL that the register
+is rewritten at the first write clock edge before anything reads it, and no check proves it.
 
 The design review's seventh review left two faults open. The frequency loop's pull-in from a
 large offset takes many estimates (14 from 1e-3 cycle a symbol, about 385,000 symbols of wrong
