@@ -48,6 +48,14 @@ PILOT_STEP_SHIFT = 4
 PILOT_FREQUENCY_LIMIT = 1 << 20
 TRANSFER_LIMIT = 2800
 
+# Phase steps between pilot fields unwrap right only while the residual frequency is below
+# 1 / (2 x 1,476) cycle a symbol, which is 22,733 in the steps' units of 2^-26 cycle a slot. The
+# segment from the last pilot field to the next known SOF is shorter in most formats and unwraps
+# right further out. The term follows the steps only after such a header step has shown the
+# residual inside the pilot spacing's range; a header step beyond it clears the term and stops it
+# until a header step inside the range.
+ALIAS_LIMIT = 22733
+
 PILOT_FIELD = 36
 NORMALIZE_CYCLES = 36
 POST_SLOTS = 18
@@ -121,9 +129,10 @@ class CarrierLoop:
         self.cl = (0, 0, 0)
         self.pilot_frequency = 0
         self.bridged = 0
+        self.armed = 0
 
     def step(self, fs_i, fs_q, fs_flags, cfg_kp_shift, cfg_ki_shift,
-             fe_correction, fe_strobe, pp_step=0, pp_step_strobe=0):
+             fe_correction, fe_strobe, pp_step=0, pp_step_strobe=0, pp_step_header=0):
         cl_i, cl_q, cl_flags = self.cl
 
         # loop filter, one slot after the field
@@ -142,7 +151,12 @@ class CarrierLoop:
         if not bit(cl_flags, FLAG_LOCKED) or not bit(cl_flags, FLAG_PILOTS_ON):
             self.pilot_frequency = 0
             self.bridged = 0
-        elif pp_step_strobe and not self.bridged:
+            self.armed = 0
+        elif pp_step_strobe and pp_step_header and abs(pp_step) >= ALIAS_LIMIT:
+            self.pilot_frequency = 0
+            self.armed = 0
+        elif pp_step_strobe and (self.armed or pp_step_header) and not self.bridged:
+            self.armed = 1
             self.pilot_frequency = max(-PILOT_FREQUENCY_LIMIT, min(PILOT_FREQUENCY_LIMIT,
                                        self.pilot_frequency + (pp_step << PILOT_STEP_SHIFT)))
 

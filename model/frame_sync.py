@@ -39,9 +39,6 @@ SOF_QUADRANTS = plframe.sof_quadrants()
 # In verify and in lock the SOF at the expected slot counts as found from the threshold less a quarter
 LOCK_CUT_SHIFT = 2
 
-# A bridged miss with pilots keeps its SOF known from the threshold less a half
-WEAK_CUT_SHIFT = 1
-
 # header check: slots in a check, and the sign of each PLS pair product without the pilot bit
 CHECK_LAST = 63
 PLS_PAIRS = 32
@@ -127,7 +124,6 @@ class FrameSync:
         self.holdoff = 0
         self.verified = 0
         self.missed = 0
-        self.weak_sof = False
         self.frame_valid = False
         self.frame_locked = False
         self.frame_count = 0
@@ -206,11 +202,10 @@ class FrameSync:
                     symbol_i, symbol_q = negate(symbol_i), negate(symbol_q)
                 elif rotation == 3:
                     symbol_i, symbol_q = negate(symbol_q), symbol_i
-            # A frame started on a bridged miss has no known SOF, except with pilots when its metric
-            # reached half the threshold. Lock places that SOF by the frame length, and at low
-            # Es/N0 the tracker that bridges an unknown header can slip.
-            sof_field = (header and self.symbol < plframe.SOF_SYMBOLS
-                         and (self.missed == 0 or (pilots and self.weak_sof)))
+            # A frame started on a bridged miss has no known SOF: the symbols in its place may be
+            # anything, and a header phase and gain taken from them would turn the segments on
+            # both sides of the header.
+            sof_field = header and self.symbol < plframe.SOF_SYMBOLS and self.missed == 0
             if self.frame_valid:
                 flags |= FLAG_VALID
             if header and self.symbol == 0:
@@ -233,7 +228,6 @@ class FrameSync:
         # correlator pipeline and header check
         hit = self.metric >= threshold
         kept = self.metric >= threshold - (threshold >> LOCK_CUT_SHIFT)
-        half = self.metric >= threshold - (threshold >> WEAK_CUT_SHIFT)
         self.pair_pass = self._pair_magnitude() >= self.check_threshold
         lagged = self.window[-2]
         metric = self._magnitude()
@@ -250,7 +244,6 @@ class FrameSync:
         old_checking = self.checking
         old_count = self.check_count
         start = False
-        weak = False
         if restart_search:
             self.state = SEARCH
             self.tracking = False
@@ -263,7 +256,10 @@ class FrameSync:
                     self.state = SEARCH
                     self.tracking = False
                 elif self.lock_target:
+                    # the frame counts as locked only from here: a candidate whose header check
+                    # has not passed moves no loop
                     self.state = LOCK
+                    self.frame_locked = True
         elif self.state == SEARCH:
             if self.holdoff == 0 and hit:
                 start = True
@@ -293,7 +289,6 @@ class FrameSync:
                     self.tracking = False
                 else:
                     start = True
-                    weak = half
                     self.missed += 1
 
         if self.state != VERIFY:
@@ -302,14 +297,13 @@ class FrameSync:
             self.missed = 0
 
         # frame counters and scrambling registers
-        # a frame that locks once its check passes is marked locked from its start
+        # a frame that locks once its check passes is marked locked from the check's end
         if start:
-            self.weak_sof = weak
             self.tracking = True
             self.field = FIELD_HEADER
             self.symbol = 0
             self.slot = 0
-            self.frame_locked = self.state == LOCK or (self.checking and self.lock_target)
+            self.frame_locked = self.state == LOCK
             self.frame_valid = old_state == LOCK and self.state == LOCK
             if self.frame_valid:
                 self.frame_count = (self.frame_count + 1) & 0xFFFF

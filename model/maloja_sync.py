@@ -129,7 +129,7 @@ class MalojaSync:
         cfg_apply = int(frame.cfg_apply)
         cl_i = cl_q = cl_flags = 0
         fe_correction = fe_strobe = 0
-        pp_step = pp_step_strobe = 0
+        pp_step = pp_step_strobe = pp_step_header = 0
         restart_search = 0
 
         changes = list(self.changes)
@@ -159,7 +159,8 @@ class MalojaSync:
             fs = frame.step(tl_i=tl_i, tl_q=tl_q, restart_search=restart_search, **shadow_frame)
             cl = carrier.step(fs_i=fs_i, fs_q=fs_q, fs_flags=fs_flags,
                               fe_correction=fe_correction, fe_strobe=fe_strobe,
-                              pp_step=pp_step, pp_step_strobe=pp_step_strobe, **carrier_config)
+                              pp_step=pp_step, pp_step_strobe=pp_step_strobe,
+                              pp_step_header=pp_step_header, **carrier_config)
             fe = estimator.step(cl_i=cl_i, cl_q=cl_q, cl_flags=cl_flags, cfg_fields=fields)
             pp = pilot.step(cl_i=cl_i, cl_q=cl_q, cl_flags=cl_flags,
                             cfg_modulation=shadow_frame["cfg_modulation"], cfg_apply=cfg_apply)
@@ -190,6 +191,7 @@ class MalojaSync:
             fe_strobe = fe["fe_strobe"]
             pp_step = pp["pp_step"]
             pp_step_strobe = pp["pp_step_strobe"]
+            pp_step_header = pp["pp_step_header"]
             slot += 1
 
         self.slot_count = slot

@@ -283,6 +283,7 @@ class PilotPhase:
         self.previous_header = False
         self.step_strobe = 0
         self.step_value = 0
+        self.step_header = 0
 
         # interpolator
         self.head = None
@@ -468,6 +469,8 @@ class PilotPhase:
             _, _, _, count, pilots, _, _, late = self.pending
             self.step_strobe = int(bool(pilots) and not late and count < COUNT_MAX)
             self.step_value = wrap(self.result["phase_step"], PHASE_ACC_BITS)
+            # a segment that ends at a header is shorter than the pilot spacing in most formats
+            self.step_header = int(bool(self.pending[2]))
             self.previous_phase = self.result["phase"]
             self.previous_gain = self.result["gain"]
             self.previous_header = self.pending[2]
@@ -498,4 +501,5 @@ class PilotPhase:
         output = dict(self.output)
         output["pp_step"] = self.step_value
         output["pp_step_strobe"] = self.step_strobe
+        output["pp_step_header"] = self.step_header
         return output

@@ -4,6 +4,7 @@
 import argparse
 import contextlib
 import math
+import pathlib
 import sys
 import time
 
@@ -140,21 +141,7 @@ TRACKING_CASES = [
 
 # Listed misses: checks known to fail, with their cause. Such a check still runs and prints its
 # figure, and it fails the test again once it passes, so that the list stays true.
-LOST_SOF = ("the next frame's SOF, removed with the framing intact as no DVB-S2 carrier does, left data "
-            "that reached half the threshold, so with pilots it was taken as a known field")
-FADED_SOF = ("the next frame's SOF, faded alone to 0.76 and bridged, reached half the threshold and is a "
-             "known field with pilots, so the gain of this frame's last segment steps 1.3 times too high")
-LISTED_MISSES = {
-    ("lock_loss", 1, "worst"): LOST_SOF, ("lock_loss", 1, "last"): LOST_SOF, ("lock_loss", 1, "mer"): LOST_SOF,
-    ("lock_loss", 2, "worst"): LOST_SOF.replace("the next frame's SOF", "this frame's SOF"),
-    ("lock_loss", 2, "mer"): LOST_SOF.replace("the next frame's SOF", "this frame's SOF"),
-    ("faded_sofs", 1, "mer"): FADED_SOF,
-    ("variant", "SOF in verify and lock at the whole threshold"): (
-        "at these points and seeds the whole threshold changes only the time to lock"),
-    ("variant", "bridged pilot SOF never known"): (
-        "it changes no frame at these points and seeds, where on seeds 100 to 115 of the operating "
-        "range 8PSK at 5.5 dB had a bad frame without it"),
-}
+LISTED_MISSES = {}
 
 
 class Report:
@@ -662,8 +649,6 @@ OPERATING_VARIANTS = (
      ((generator.QPSK, 1, 1.0), (generator.PSK8, 12, 5.5))),
     ("SOF in verify and lock at the whole threshold", {(frame_sync, "LOCK_CUT_SHIFT"): 16},
      ((generator.QPSK, 1, 1.0), (generator.PSK8, 12, 5.5))),
-    ("bridged pilot SOF never known", {(frame_sync, "WEAK_CUT_SHIFT"): 16},
-     ((generator.QPSK, 1, 1.0), (generator.PSK8, 12, 5.5))),
     ("no pilot frequency term", {(carrier, "PILOT_FREQUENCY_LIMIT"): 0}, ((generator.QPSK, 1, 1.0),)),
     ("timing loop at release 4.3's gains", {(timing_loop, "PROPORTIONAL_SCALE"): 4,
                                             (timing_loop, "INTEGRAL_SCALE"): 12}, ((generator.QPSK, 1, 0.5),)),
@@ -951,6 +936,52 @@ def run_case(case, report, fault=None, verbose=False):
                  abs(np.mean(float_errors)) <= TIMING_LIMIT)
 
 
+# Acquisition runs of the scripts. QPSK normal frames with pilots at 2/3 and 3.10 dB from reset
+# with a verify count of 0: lock must start with the loop's word where reset left it, since in
+# search no candidate moves it, and the first frame presented must be right (noise seeds 0 and 2
+# turned it by a whole cycle when each candidate's header moved the loop). Pull-in at 5e-4 cycle
+# a symbol either way within the 5 fine estimates that release 4.2 stated. Lost SOFs at 30 dB
+# with random bits in their place, whose frames and the frames before them must be right.
+NORMAL_SEEDS = (0, 2)
+NORMAL_FRAMES = 8
+PULL_IN_OFFSETS = (5e-4, -5e-4)
+PULL_IN_LIMIT = 5
+PULL_IN_FRAMES = 30
+LOST_SOF_SEEDS = (1, 2, 3, 10)
+
+
+def check_acquisition(report):
+    sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "scripts"))
+    import carrier_acquisition
+    import lost_sof_frames
+    import normal_frame_points
+
+    for seed in NORMAL_SEEDS:
+        point = normal_frame_points.POINTS[0]
+        result = normal_frame_points.run((point[1], point[2], NORMAL_FRAMES, seed, False))
+        bad = len(result["bad"]) + result["missing"]
+        print("  normal frames %s at %.2f dB, seed %d: %d frames, first %s, bad %s" % (
+            point[0], point[2], seed, result["frames"], result["first"], result["bad"] or "-"))
+        report.check("normal frames seed %d, bad frames" % seed, bad, "0", result["frames"] > 0 and bad == 0)
+    for offset in PULL_IN_OFFSETS:
+        result = carrier_acquisition.run((generator.QPSK, True, offset, 20.0, PULL_IN_FRAMES,
+                                          maloja_sync.RESET_VALUES[maloja_sync.CARRIER_GAIN], 60))
+        right = result["right_from"]
+        estimates = None if right is None else right["estimates"]
+        print("  pull-in at %+.0e: %s" % (offset, "never right" if right is None else
+                                           "%d estimates, %d wrong frames" % (right["estimates"], right["frames"])))
+        report.check("pull-in at %+.0e, estimates" % offset, estimates if estimates is not None else "never",
+                     "<= %d" % PULL_IN_LIMIT, estimates is not None and estimates <= PULL_IN_LIMIT)
+    for seed in LOST_SOF_SEEDS:
+        result = lost_sof_frames.run((seed, 30.0))
+        drawn = result["drawn"]
+        print("  lost SOFs %s, seed %d: %d frames, wrong %s" % (
+            ",".join(str(number) for number in drawn["lost"]), seed, result["frames"],
+            "; ".join("frame %d: %d errors, EVM %.2f" % item for item in result["wrong"]) or "-"))
+        report.check("lost SOFs seed %d, wrong frames" % seed, len(result["wrong"]), "0",
+                     result["frames"] > 0 and not result["wrong"])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--fault", choices=FAULTS, help="spoil the model's output or the truth, which must fail")
@@ -983,6 +1014,9 @@ def main():
     if not arguments.cases or "segment_ends" in names:
         print("segment_ends")
         check_segment_ends(report)
+    if not arguments.cases or "acquisition" in names:
+        print("acquisition")
+        check_acquisition(report)
 
     print("%d passed, %d failed, %d listed misses" % (report.passed, report.failed, report.missed))
     return 1 if report.failed else 0

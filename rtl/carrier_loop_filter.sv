@@ -3,7 +3,8 @@
 // together with a sixteenth of a pending fine correction. In phase 2 of every slot the phase
 // advances by the frequency word, and the word is formed again from the integral and
 // proportional terms and the pilot frequency term, which takes a bounded quarter of each
-// phase step that the pilot phase estimator measures between neighbouring fields.
+// phase step that the pilot phase estimator measures between neighbouring fields once a step
+// into a header has shown the residual frequency inside the steps' unwrap range.
 module carrier_loop_filter (
   input  logic               clk,
   input  logic               rst_n,
@@ -16,6 +17,7 @@ module carrier_loop_filter (
   input  logic               fe_strobe,
   input  logic signed [25:0] pp_step,
   input  logic               pp_step_strobe,
+  input  logic               pp_step_header,
   input  logic               locked,
   input  logic               pilots_on,
   input  logic               sof,
@@ -50,29 +52,44 @@ module carrier_loop_filter (
   // break an alias that it holds once they have moved the integrator by the bound or less, and a
   // relock after it clears starts inside that range.
   // Steps of a frame started on a missed SOF are ignored, since its fields may lie elsewhere.
+  // Steps between pilot fields unwrap right only below 1 / (2 x 1,476) cycle a symbol, 22,733
+  // in the steps' units. The segment from the last pilot field to the next known SOF is shorter
+  // in most formats and unwraps right further out, so the term follows the steps only once such
+  // a header step lies inside that range (armed), and a header step beyond it clears the term
+  // and stops it until a header step inside the range.
   localparam logic signed [30:0] PILOT_LIMIT = 31'sd1048576;
   localparam logic signed [15:0] TRANSFER_LIMIT = 16'sd2800;
+  localparam logic signed [25:0] ALIAS_LIMIT = 26'sd22733;
 
   logic signed [21:0] pilot_frequency;
   logic signed [30:0] pilot_sum;
   logic               bridged;
   logic               bridged_now;
+  logic               armed;
+  logic               aliased;
   logic               transfer;
 
   assign pilot_sum = 31'(pilot_frequency) + (31'(pp_step) <<< 4);
   assign bridged_now = sof ? !known : bridged;
+  assign aliased = pp_step >= ALIAS_LIMIT || pp_step <= -ALIAS_LIMIT;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pilot_frequency <= '0;
       bridged <= 1'b0;
+      armed <= 1'b0;
     end else if (slot_phase == 2'd1) begin
       if (!locked || !pilots_on) begin
         pilot_frequency <= '0;
         bridged <= 1'b0;
+        armed <= 1'b0;
       end else begin
         bridged <= bridged_now;
-        if (pp_step_strobe && !bridged_now) begin
+        if (pp_step_strobe && pp_step_header && aliased) begin
+          pilot_frequency <= '0;
+          armed <= 1'b0;
+        end else if (pp_step_strobe && (armed || pp_step_header) && !bridged_now) begin
+          armed <= 1'b1;
           if (pilot_sum > PILOT_LIMIT) begin
             pilot_frequency <= 22'(PILOT_LIMIT);
           end else if (pilot_sum < -PILOT_LIMIT) begin

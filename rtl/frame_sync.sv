@@ -108,7 +108,6 @@ module frame_sync
   logic [10:0]       metric;
   logic              hit;
   logic              kept;
-  logic              half;
   logic signed [5:0] lagged_re;
   logic signed [5:0] lagged_im;
 
@@ -125,17 +124,15 @@ module frame_sync
 
   // In verify and in lock the SOF at the expected slot needs only three quarters of the
   // threshold, since no other slot is tested there, and at low Es/N0 a miss sends verify back
-  // to search or costs the frame its known header. A lower bound would take
-  // random symbols in place of a lost SOF for one more often.
+  // to search or costs the frame its known header. A lower bound would take random symbols in
+  // place of a lost SOF for one more often.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit <= 1'b0;
       kept <= 1'b0;
-      half <= 1'b0;
     end else if (phase[0]) begin
       hit <= {5'd0, metric} >= threshold;
       kept <= {5'd0, metric} >= threshold - {2'b0, threshold[15:2]};
-      half <= {5'd0, metric} >= threshold - {1'b0, threshold[15:1]};
     end
   end
 
@@ -237,7 +234,6 @@ module frame_sync
   logic [4:0]  holdoff;
   logic [3:0]  verified;
   logic [3:0]  missed;
-  logic        weak_sof;
   logic        frame_valid;
   logic        frame_locked;
   logic [1:0]  next_state;
@@ -248,7 +244,6 @@ module frame_sync
   logic        next_lock_target;
   logic        confirmed;
   logic        start;
-  logic        bridge_weak;
   logic [3:0]  miss_bound;
 
   assign miss_bound = (miss_limit == 4'd0) ? 4'd1 : miss_limit;
@@ -262,7 +257,6 @@ module frame_sync
     next_checking = checking;
     next_lock_target = lock_target;
     start = 1'b0;
-    bridge_weak = 1'b0;
     if (restart_search) begin
       next_state = SEARCH;
       next_tracking = 1'b0;
@@ -306,7 +300,6 @@ module frame_sync
         next_tracking = 1'b0;
       end else begin
         start = 1'b1;
-        bridge_weak = half;
         next_missed = missed + 4'd1;
       end
     end
@@ -328,7 +321,6 @@ module frame_sync
   logic [3:0] decided_verified;
   logic [3:0] decided_missed;
   logic       decided_start;
-  logic       decided_weak;
   logic       decided_checking;
   logic       decided_lock_target;
 
@@ -339,7 +331,6 @@ module frame_sync
       decided_verified <= '0;
       decided_missed <= '0;
       decided_start <= 1'b0;
-      decided_weak <= 1'b0;
       decided_checking <= 1'b0;
       decided_lock_target <= 1'b0;
     end else if (phase[1]) begin
@@ -348,7 +339,6 @@ module frame_sync
       decided_verified <= next_verified;
       decided_missed <= next_missed;
       decided_start <= start;
-      decided_weak <= bridge_weak;
       decided_checking <= next_checking;
       decided_lock_target <= next_lock_target;
     end
@@ -388,7 +378,6 @@ module frame_sync
       holdoff <= '0;
       verified <= '0;
       missed <= '0;
-      weak_sof <= 1'b0;
       frame_valid <= 1'b0;
       frame_locked <= 1'b0;
       frame_count <= '0;
@@ -406,15 +395,16 @@ module frame_sync
         holdoff <= holdoff - 5'd1;
       end
 
-      // A frame that will lock once its check passes is marked locked from its start, so the
-      // loops take its SOF as they did before the check existed.
+      // A frame that locks once its check passes is marked locked from the check's end, so
+      // no loop takes the SOF of a candidate whose header check has not passed.
       if (decided_start) begin
-        weak_sof <= decided_weak;
-        frame_locked <= decided_state == LOCK || (decided_checking && decided_lock_target);
+        frame_locked <= decided_state == LOCK;
         frame_valid <= state == LOCK && decided_state == LOCK;
       end else if (!decided_tracking) begin
         frame_locked <= 1'b0;
         frame_valid <= 1'b0;
+      end else if (decided_state == LOCK) begin
+        frame_locked <= 1'b1;
       end
       if (decided_start && state == LOCK && decided_state == LOCK) begin
         frame_count <= frame_count + 16'd1;
@@ -509,10 +499,9 @@ module frame_sync
   assign sof_field = header && symbol < 7'd26;
 
   // The miss count is nonzero exactly in a frame started on a bridged miss, whose SOF
-  // symbols are not flagged as known, except with pilots when the SOF's metric reached half
-  // the threshold. Lock places that SOF by the frame length, and the pilot phase estimator's
-  // tracker that bridges an unknown header can slip at low Es/N0.
-  assign known_sof = sof_field && (missed == 4'd0 || (pilots && weak_sof));
+  // symbols are not flagged as known: the symbols in their place may be anything, and a header
+  // phase and gain taken from them would turn the segments on both sides of the header.
+  assign known_sof = sof_field && missed == 4'd0;
 
   always_comb begin
     turned_i = tap_i;

@@ -128,6 +128,7 @@ module maloja_sync
   logic fe_strobe;
   logic signed [25:0] pp_step;
   logic pp_step_strobe;
+  logic pp_step_header;
   logic signed [9:0] pp_i;
   logic signed [9:0] pp_q;
   logic pp_valid;
@@ -605,6 +606,7 @@ module maloja_sync
     .fe_strobe      (fe_strobe),
     .pp_step        (pp_step),
     .pp_step_strobe (pp_step_strobe),
+    .pp_step_header (pp_step_header),
     .cl_i           (cl_i),
     .cl_q           (cl_q),
     .cl_flags       (cl_flags),
@@ -641,7 +643,8 @@ module maloja_sync
     .pp_sof         (pp_sof),
     .pp_pilot       (pp_pilot),
     .pp_step_strobe (pp_step_strobe),
-    .pp_step        (pp_step)
+    .pp_step        (pp_step),
+    .pp_step_header (pp_step_header)
   );
 
   // Output side

@@ -20,7 +20,8 @@ module pilot_phase
   output logic                  pp_sof,
   output logic                  pp_pilot,
   output logic                  pp_step_strobe,
-  output logic signed [25:0]    pp_step
+  output logic signed [25:0]    pp_step,
+  output logic                  pp_step_header
 );
 
   // delay line
@@ -112,7 +113,8 @@ module pilot_phase
     .result_mode       (result_mode),
     .result_late       (result_late),
     .step_strobe       (pp_step_strobe),
-    .step_value        (pp_step)
+    .step_value        (pp_step),
+    .step_header       (pp_step_header)
   );
 
   // interpolation

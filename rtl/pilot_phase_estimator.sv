@@ -30,7 +30,8 @@ module pilot_phase_estimator (
   output logic [1:0]         result_mode,
   output logic               result_late,
   output logic               step_strobe,
-  output logic [25:0]        step_value
+  output logic [25:0]        step_value,
+  output logic               step_header
 );
 
   localparam logic [27:0] GAIN_DIVIDEND_HEADER = 28'd154222688;
@@ -220,15 +221,18 @@ module pilot_phase_estimator (
 
   // The phase step goes to the carrier loop for one slot after the estimate, when both fields
   // belong to one stretch of pilot frames with no missed SOF between them and the count of
-  // data symbols between them did not saturate.
+  // data symbols between them did not saturate. step_header marks a segment that ends at a
+  // header, which is shorter than the pilot spacing in most formats.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_strobe <= 1'b0;
       step_value <= '0;
+      step_header <= 1'b0;
     end else if (slot_phase == 2'd2) begin
       step_strobe <= finish && pilots && !result_late && count != 11'h7FF;
       if (finish) begin
         step_value <= result_phase_step;
+        step_header <= header;
       end
     end
   end

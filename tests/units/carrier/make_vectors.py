@@ -9,12 +9,14 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
 
-from carrier import (FLAG_LOCKED, FLAG_PILOTS_ON, FLAG_SOF, PILOT_FREQUENCY_LIMIT, PILOT_STEP_SHIFT,  # noqa: E402
-                     TRANSFER_LIMIT, CarrierLoop, FrequencyEstimator)
-from stream import make_stream  # noqa: E402
+from carrier import (ALIAS_LIMIT, FLAG_KNOWN, FLAG_LOCKED, FLAG_PILOTS_ON, FLAG_SOF,  # noqa: E402
+                     PILOT_FREQUENCY_LIMIT, PILOT_STEP_SHIFT, TRANSFER_LIMIT, CarrierLoop, FrequencyEstimator)
+from stream import header_segments, make_stream  # noqa: E402
 
 STEP_MAX = (1 << 25) - 1
 STEP_MIN = -(1 << 25)
+HEADER_STROBES = 4
+ALIAS_SLOTS = 600
 
 
 class PilotSteps:
@@ -22,15 +24,22 @@ class PilotSteps:
 
     Strobes come at random slots and in bursts on every slot around each change of the lock
     or PILOTS_ON flag and after each missed SOF. The steps walk the pilot frequency term from
-    one bound to the other and back, and one in 16 is a full-scale step.
+    one bound to the other and back, and one in 16 is a full-scale step. A step taken while the
+    last field to end was a header's SOF is marked as a header step, and these come
+    HEADER_STROBES times as often as the others, so that every frame meets the arming. In the first
+    ALIAS_SLOTS slots after a header, one header step in four lies beyond ALIAS_LIMIT, up to twice
+    the limit or at full scale and of either sign, and clears the term. The others lie inside the
+    limit, one in eight of them just inside, and arm the term again, so that every frame leaves
+    its header segment armed, the one before a missed SOF among them.
 
     No strobe comes in the first three slots of a missed frame, because the loop sees its SOF
     only three slots after the input and would still take them, which moves the word that the
     bridged header must hold.
     """
 
-    def __init__(self, size, spacing, seed, flag_changes, missed_starts):
+    def __init__(self, size, spacing, seed, flag_changes, missed_starts, headers):
         self.size = size
+        self.headers = headers
         self.spacing = spacing
         self.generator = np.random.default_rng([seed, 1])
         self.bursts = {slot + offset for slot in flag_changes for offset in range(-2, 8)}
@@ -38,20 +47,37 @@ class PilotSteps:
         self.quiet = {start + offset for start in missed_starts for offset in range(3)}
         self.direction = 1
         self.at_bound = 0
+        self.since_header = 0
 
     def next(self, slot, term):
+        header = int(self.headers[slot])
+        self.since_header = self.since_header + 1 if header else 0
         if slot in self.quiet:
-            return 0, 0
-        if slot not in self.bursts and self.generator.random() >= 1 / self.spacing:
-            return 0, 0
+            return 0, 0, 0
+        rate = HEADER_STROBES / self.spacing if header else 1 / self.spacing
+        if slot not in self.bursts and self.generator.random() >= rate:
+            return 0, 0, 0
         if term == self.direction * PILOT_FREQUENCY_LIMIT:
             self.at_bound += 1
             if self.at_bound > 2:
                 self.direction = -self.direction
                 self.at_bound = 0
+        if header:
+            return self.header_step(self.since_header <= ALIAS_SLOTS), 1, 1
         if self.generator.random() < 1 / 16:
-            return (STEP_MAX if self.direction > 0 else STEP_MIN), 1
-        return self.direction * int(self.generator.integers(self.size // 2, self.size + 1)), 1
+            return (STEP_MAX if self.direction > 0 else STEP_MIN), 1, 0
+        return self.direction * int(self.generator.integers(self.size // 2, self.size + 1)), 1, 0
+
+    def header_step(self, aliasing):
+        draw = self.generator.random() if aliasing else 1.0
+        if draw < 1 / 16:
+            return int(self.generator.choice([STEP_MAX, STEP_MIN]))
+        if draw < 1 / 4:
+            return int(self.generator.choice([-1, 1]) * self.generator.integers(ALIAS_LIMIT, 2 * ALIAS_LIMIT))
+        if self.generator.random() < 1 / 8:
+            return self.direction * (ALIAS_LIMIT - 1)
+        largest = min(self.size, ALIAS_LIMIT - 1)
+        return self.direction * int(self.generator.integers(largest // 2, largest + 1))
 
 
 def main():
@@ -103,31 +129,51 @@ def main():
     missed_starts = [starts[frame] for frame in args.missed]
     steps = None
     if args.pilot_steps:
-        steps = PilotSteps(args.pilot_steps, args.step_spacing, args.seed, flag_changes, missed_starts)
+        steps = PilotSteps(args.pilot_steps, args.step_spacing, args.seed, flag_changes, missed_starts,
+                           header_segments(flags))
     pilot_steps = []
     pilot_counts = {'strobes': 0, 'upper': 0, 'lower': 0, 'unlocked': 0, 'clears': 0}
     rule_counts = {'bridged': 0, 'pilots off': 0, 'transfers': 0, 'kept': 0}
+    arming_counts = {'arming': 0, 'armed': 0, 'unarmed': 0, 'clearing': 0, 'below twice': 0, 'disarmed': 0}
     for slot in range(slots):
-        pp_step, pp_step_strobe = steps.next(slot, carrier.pilot_frequency) if steps else (0, 0)
-        pilot_steps.append((pp_step, pp_step_strobe))
-        locked = carrier.cl[2] >> FLAG_LOCKED & 1
-        pilots_on = carrier.cl[2] >> FLAG_PILOTS_ON & 1
+        pp_step, pp_step_strobe, pp_step_header = (0, 0, 0)
+        if steps:
+            pp_step, pp_step_strobe, pp_step_header = steps.next(slot, carrier.pilot_frequency)
+        pilot_steps.append((pp_step, pp_step_strobe, pp_step_header))
+        cl_flags = carrier.cl[2]
+        locked = cl_flags >> FLAG_LOCKED & 1
+        pilots_on = cl_flags >> FLAG_PILOTS_ON & 1
+        bridged = not cl_flags >> FLAG_KNOWN & 1 if cl_flags >> FLAG_SOF & 1 else carrier.bridged
+        armed = carrier.armed
         term = carrier.pilot_frequency
         next_cl = carrier.step(fs_i=int(fs_i[slot]), fs_q=int(fs_q[slot]), fs_flags=int(flags[slot]),
                                cfg_kp_shift=args.kp_shift, cfg_ki_shift=args.ki_shift,
                                fe_correction=fe['fe_correction'], fe_strobe=fe['fe_strobe'],
-                               pp_step=pp_step, pp_step_strobe=pp_step_strobe)
+                               pp_step=pp_step, pp_step_strobe=pp_step_strobe, pp_step_header=pp_step_header)
+        active = locked and pilots_on
+        aliased = pp_step_header and abs(pp_step) >= ALIAS_LIMIT
+        taken = pp_step_strobe and active and not aliased and (armed or pp_step_header) and not bridged
         pilot_counts['strobes'] += pp_step_strobe
         pilot_counts['unlocked'] += pp_step_strobe and not locked and pp_step != 0
         pilot_counts['clears'] += not locked and term != 0
-        if pp_step_strobe and locked and pilots_on and not carrier.bridged:
+        if taken:
             pilot_counts['upper'] += term + (pp_step << PILOT_STEP_SHIFT) > PILOT_FREQUENCY_LIMIT
             pilot_counts['lower'] += term + (pp_step << PILOT_STEP_SHIFT) < -PILOT_FREQUENCY_LIMIT
 
+        # arming and the alias clear
+        if pp_step_strobe and active and not bridged and not aliased:
+            arming_counts['arming'] += pp_step_header and not armed
+            arming_counts['armed'] += not pp_step_header and armed
+            arming_counts['unarmed'] += not pp_step_header and not armed and pp_step != 0
+        if pp_step_strobe and active and aliased and term != 0:
+            arming_counts['clearing'] += 1
+            arming_counts['below twice'] += abs(pp_step) < 2 * ALIAS_LIMIT
+        arming_counts['disarmed'] += armed and not active
+
         # The term before the slot stands for the one that a transfer moves, since a strobe in
         # the same slot only changes its size.
-        active = locked and pilots_on
-        rule_counts['bridged'] += pp_step_strobe and active and carrier.bridged and pp_step != 0
+        rule_counts['bridged'] += (pp_step_strobe and active and bridged and armed and not aliased
+                                   and pp_step != 0)
         rule_counts['pilots off'] += locked and not pilots_on and term != 0
         if fe['fe_strobe'] and active and term != 0:
             small = abs(fe['fe_correction']) < TRANSFER_LIMIT
@@ -149,9 +195,10 @@ def main():
     folder = pathlib.Path(args.output)
     folder.mkdir(parents=True, exist_ok=True)
     with open(folder / "stimulus.hex", "w") as stream:
-        for i, q, f, (step, strobe) in zip(fs_i, fs_q, flags, pilot_steps):
-            value = strobe << 60 | (step & 0x3FFFFFF) << 34 | (int(i) & 0xFFF) << 22 | (int(q) & 0xFFF) << 10 | int(f)
-            stream.write(f"{value:016x}\n")
+        for i, q, f, (step, strobe, header) in zip(fs_i, fs_q, flags, pilot_steps):
+            value = header << 78 | strobe << 60 | (step & 0x3FFFFFF) << 34
+            value |= (int(i) & 0xFFF) << 22 | (int(q) & 0xFFF) << 10 | int(f)
+            stream.write(f"{value:020x}\n")
     with open(folder / "expected.hex", "w") as stream:
         for value in expected:
             stream.write(f"{value:020x}\n")
@@ -185,6 +232,15 @@ def main():
         if min(rule_counts.values()) == 0:
             print("FAIL: the pilot steps miss a bridged strobe, a clear with pilots off, a transfer "
                   "or a fine estimate that keeps the term")
+            sys.exit(1)
+        print(f"pilot term arming: {arming_counts['arming']} header steps arming the term, "
+              f"{arming_counts['armed']} other steps taken while armed, {arming_counts['unarmed']} ignored "
+              f"while unarmed, {arming_counts['clearing']} header steps at or beyond {ALIAS_LIMIT} clearing "
+              f"a nonzero term, {arming_counts['below twice']} of them below {2 * ALIAS_LIMIT}, "
+              f"{arming_counts['disarmed']} slots disarming on an unlock or with pilots off")
+        if min(arming_counts.values()) == 0:
+            print("FAIL: the pilot steps miss an arming header step, a step taken or ignored by the "
+                  "arming, an alias clear or a disarm")
             sys.exit(1)
 
     # The loop takes no step from a bridged header and ignores the pilot steps of the missed

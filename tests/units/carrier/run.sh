@@ -9,7 +9,9 @@ rm -rf "$build/broken"
 mkdir -p "$build/broken"
 
 # broken variants of the pilot frequency term and its transfer, one edit each of rtl/carrier_loop_filter.sv
+variants=""
 variant() {
+  variants="$variants $1"
   sed "s/$2/$3/" "$root/rtl/carrier_loop_filter.sv" > "$build/broken/$1.sv"
   if cmp -s "$root/rtl/carrier_loop_filter.sv" "$build/broken/$1.sv"; then
     echo "FAIL: variant $1 not made, rtl/carrier_loop_filter.sv no longer holds the line it edits"
@@ -19,10 +21,24 @@ variant() {
 variant pilot_limit "PILOT_LIMIT = 31'sd1048576;" "PILOT_LIMIT = 31'sd524288;"
 variant pilot_unlocked '^      end else begin$' '      end begin'
 variant pilot_hold "^        pilot_frequency <= '0;$" '        pilot_frequency <= pilot_frequency;'
-variant pilot_bridged 'pp_step_strobe && !bridged_now' 'pp_step_strobe'
+variant pilot_bridged '(armed || pp_step_header) && !bridged_now' '(armed || pp_step_header)'
 variant pilot_pilots_off '!locked || !pilots_on' '!locked'
 variant transfer_limit "16'sd2800" "16'sd5600"
 variant transfer_never 'assign transfer = fe_strobe &&' "assign transfer = 1'b0 \&\&"
+
+# Arming and the alias clear: steps taken while unarmed, a header step that does not arm, the
+# limit doubled or one off, an alias clear that keeps the term, keeps the arming or acts on any
+# step, and an arming kept over an unlock or pilots off.
+variant pilot_unarmed 'pp_step_strobe && (armed || pp_step_header) && !bridged_now' \
+  'pp_step_strobe \&\& !bridged_now'
+variant header_not_arming "armed <= 1'b1;" 'armed <= armed;'
+variant alias_limit "26'sd22733" "26'sd45466"
+variant alias_bound 'pp_step >= ALIAS_LIMIT || pp_step <= -ALIAS_LIMIT' \
+  'pp_step > ALIAS_LIMIT || pp_step < -ALIAS_LIMIT'
+variant alias_keep "^          pilot_frequency <= '0;$" '          pilot_frequency <= pilot_frequency;'
+variant alias_armed "^          armed <= 1'b0;$" '          armed <= armed;'
+variant alias_any_step 'pp_step_strobe && pp_step_header && aliased' 'pp_step_strobe \&\& aliased'
+variant armed_hold "^        armed <= 1'b0;$" '        armed <= armed;'
 
 # Transfer bounds one step off. The low bound on an estimate with bit 0 held at 0 differs only at
 # -2799. Its concatenation is unsigned, so it is wrapped in $signed to keep the compare signed.
@@ -40,13 +56,23 @@ compile() {
     || { tail -20 "$build/$name.log"; return 1; }
 }
 
+# simulator builds, six at a time
 loop_files="$root/rtl/carrier_loop.sv $root/rtl/carrier_loop_cordic.sv $root/rtl/carrier_loop_derotator.sv
   $root/rtl/carrier_loop_detector.sv"
-compile obj $loop_files "$root/rtl/carrier_loop_filter.sv" & pids="$!"
-variants="pilot_limit pilot_unlocked pilot_hold pilot_bridged pilot_pilots_off transfer_limit transfer_never"
-bounds="transfer_low_equal transfer_high_equal transfer_low_bit"
-for name in $variants $bounds; do
-  compile $name $loop_files "$build/broken/$name.sv" & pids="$pids $!"
+pids=""
+running=0
+for name in obj $variants; do
+  filter="$build/broken/$name.sv"
+  [ "$name" = obj ] && filter="$root/rtl/carrier_loop_filter.sv"
+  compile $name $loop_files "$filter" & pids="$pids $!"
+  running=$((running + 1))
+  if [ "$running" -eq 6 ]; then
+    for pid in $pids; do
+      wait "$pid" || { echo "FAIL: a simulator build failed"; exit 1; }
+    done
+    pids=""
+    running=0
+  fi
 done
 for pid in $pids; do
   wait "$pid" || { echo "FAIL: a simulator build failed"; exit 1; }
@@ -79,18 +105,21 @@ python3 "$here/make_vectors.py" --output "$build/slowest_gains" --frames 3 --off
 
 # Pilot phase steps walk the pilot frequency term between its bounds of 2^20 either way in every
 # locked stretch, with full-scale steps among them, and keep coming while unlocked, where the term
-# must hold at 0. Bursts of strobes in every slot around each change of LOCKED or PILOTS_ON meet
-# its edges, and a burst after the missed SOF of frame 2 must be ignored. The small offset and
-# two-field windows give fine estimates on both sides of the transfer limit.
+# must hold at 0. Steps in the segment after each header are header steps, which arm the term or,
+# beyond the alias limit, clear it, and the steps after a relock wait for one. Bursts of strobes
+# in every slot around each change of LOCKED or PILOTS_ON meet its edges, and a burst after the
+# missed SOF of frame 2 must be ignored. The small offset and two-field windows give fine
+# estimates on both sides of the transfer limit.
 python3 "$here/make_vectors.py" --output "$build/pilot_steps" --frames 9 --unlocked 0 4 7 --missed 2 \
   --pilotless 6 --offset 2e-4 --fields 2 --pilot-steps 32768 --seed 6 > "$build/pilot_steps.log" \
   || { tail -3 "$build/pilot_steps.log"; exit 1; }
 grep '^pilot' "$build/pilot_steps.log"
 "$build/obj/tb_carrier" +vectors="$build/pilot_steps"
 
-# Fine estimates driven on both sides of each transfer bound, each after a nonzero pilot term is set
-# up. The term moves into the integrator only below 2800 either way, which the word shows once
-# PILOTS_ON clears the term.
+# Directed header and other steps around the alias limit of 22733 arm, clear and disarm the term,
+# with pilots off, unlocked and in a bridged frame. Then fine estimates are driven on both sides
+# of each transfer bound, each after a nonzero pilot term is set up. The term moves into the
+# integrator only below 2800 either way, which the word shows once PILOTS_ON clears the term.
 python3 "$here/make_transfer_vectors.py" --output "$build/transfer" > "$build/transfer.log" \
   || { cat "$build/transfer.log"; exit 1; }
 cat "$build/transfer.log"
@@ -107,30 +136,43 @@ middle = len(lines) // 2
 lines[middle] = f"{int(lines[middle], 16) ^ 1 << 17:020x}"
 open(path, "w").write("\n".join(lines) + "\n")
 PYTHON
-if "$build/obj/tb_carrier" +vectors="$build/wrong" > "$build/wrong.log" 2>&1; then
+if "$build/obj/tb_carrier" +vectors="$build/wrong" > "$build/wrong.log" 2>&1 \
+  || ! grep -q '^slot ' "$build/wrong.log"; then
   echo "FAIL: a wrong expected value went unnoticed"
   exit 1
 fi
-grep -m 1 "slot" "$build/wrong.log" | sed 's/^/wrong value caught: /'
+grep -m 1 '^slot ' "$build/wrong.log" | sed 's/^/wrong value caught: /'
+
+# A variant is caught when its run stops on a mismatch with the model. The seven runs and the
+# wrong value above count as eight checks.
+checks=8
+caught() {
+  name=$1
+  run=$2
+  shift 2
+  if "$build/$name/tb_carrier" +vectors="$build/$run" "$@" > "$build/$name.$run.log" 2>&1 \
+    || ! grep -q '^slot ' "$build/$name.$run.log"; then
+    echo "FAIL: variant $name went unnoticed on the $run run"
+    exit 1
+  fi
+  grep -m 1 '^slot ' "$build/$name.$run.log" | sed "s/^/variant $name caught on the $run run: /"
+  checks=$((checks + 1))
+}
 
 # A pilot term bounded at 2^19, taking strobes while unlocked, held over an unlock, taking strobes
-# in a bridged frame or kept with pilots off must be caught, and so must a transfer at the wrong
-# limit or none at all.
+# in a bridged frame or kept with pilots off must be caught by the pilot steps, and so must a
+# transfer at the wrong limit or none at all. So must steps taken while unarmed, a header step
+# that does not arm, a doubled alias limit, an alias clear that keeps the term or acts on any
+# step, and an arming kept over an unlock or pilots off. The random steps never give a header
+# step at exactly the limit or a step other than a header step right after an alias clear.
+for name in pilot_limit pilot_unlocked pilot_hold pilot_bridged pilot_pilots_off transfer_limit transfer_never \
+  pilot_unarmed header_not_arming alias_limit alias_keep alias_any_step armed_hold; do
+  caught $name pilot_steps
+done
+
+# the directed run catches every variant, the transfer bounds one step off among them
 for name in $variants; do
-  if "$build/$name/tb_carrier" +vectors="$build/pilot_steps" > "$build/$name.run.log" 2>&1; then
-    echo "FAIL: variant $name went unnoticed"
-    exit 1
-  fi
-  grep -m 1 "slot" "$build/$name.run.log" | sed "s/^/variant $name caught: /"
+  caught $name transfer +direct
 done
 
-# a transfer bound one step off must be caught
-for name in $bounds; do
-  if "$build/$name/tb_carrier" +vectors="$build/transfer" +direct > "$build/$name.run.log" 2>&1; then
-    echo "FAIL: variant $name went unnoticed"
-    exit 1
-  fi
-  grep -m 1 "slot" "$build/$name.run.log" | sed "s/^/variant $name caught: /"
-done
-
-echo "18 passed, 0 failed"
+echo "$checks passed, 0 failed"

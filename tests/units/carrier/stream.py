@@ -62,3 +62,16 @@ def make_stream(frames, data_slots, offset, snr_db, seed, locked_frames, radius=
     flags |= locked.astype(int) << 7
     flags |= np.where(known, reference, 0) << 8
     return fs_i, fs_q, flags
+
+
+def header_segments(flags):
+    """Marks every slot whose last field to end before it was a header's SOF.
+
+    The pilot phase estimator marks the step of a segment that ends at a header, and a step
+    taken at such a slot belongs to that segment.
+    """
+    ends = np.flatnonzero(flags >> 4 & 1)
+    marks = np.zeros(len(flags), dtype=int)
+    for end, following in zip(ends, list(ends[1:]) + [len(flags)]):
+        marks[end + 1:following + 1] = flags[end] >> 5 & 1
+    return marks

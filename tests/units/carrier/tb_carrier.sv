@@ -3,7 +3,7 @@ module tb_carrier;
 
   localparam int MAX_SLOTS = 262144;
 
-  logic [77:0] stimulus [MAX_SLOTS];
+  logic [78:0] stimulus [MAX_SLOTS];
   logic [79:0] expected [MAX_SLOTS];
   logic [31:0] settings [4];
 
@@ -40,6 +40,7 @@ module tb_carrier;
     .fe_strobe      (loop_strobe),
     .pp_step        (stimulus[slot][59:34]),
     .pp_step_strobe (stimulus[slot][60]),
+    .pp_step_header (stimulus[slot][78]),
     .cl_i           (cl_i),
     .cl_q           (cl_q),
     .cl_flags       (cl_flags),

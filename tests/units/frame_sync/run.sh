@@ -18,12 +18,10 @@ variant() {
     exit 1
   fi
 }
-variant known_without_pilots "known_sof = sof_field && (missed == 4'd0 || (pilots && weak_sof));" \
-  "known_sof = sof_field \&\& (missed == 4'd0 || weak_sof);"
-variant known_without_weak "known_sof = sof_field && (missed == 4'd0 || (pilots && weak_sof));" \
-  "known_sof = sof_field \&\& (missed == 4'd0 || pilots);"
-variant half_at_quarter "half <= {5'd0, metric} >= threshold - {1'b0, threshold\[15:1\]};" \
-  "half <= {5'd0, metric} >= threshold - {2'b0, threshold[15:2]};"
+variant bridged_known "known_sof = sof_field && missed == 4'd0;" "known_sof = sof_field;"
+variant lock_at_start "frame_locked <= decided_state == LOCK;" \
+  "frame_locked <= decided_state == LOCK || (decided_checking \&\& decided_lock_target);"
+variant lock_at_next_start "frame_locked <= 1'b1;" "frame_locked <= frame_locked;"
 variant verify_hit '^        if (kept) begin$' '        if (hit) begin'
 
 compile() {
@@ -35,13 +33,13 @@ compile() {
     || { tail -20 "$build/$name.log"; return 1; }
 }
 
-# vectors and simulator builds, all at once
-python3 "$here/vectors.py" "$build/vectors_wrong" --corrupt 40000 "$@" > /dev/null & pids="$!"
-compile obj "$root/rtl/frame_sync.sv" & pids="$pids $!"
+# simulator builds beside the two vector sets
+compile obj "$root/rtl/frame_sync.sv" & pids="$!"
 for name in $variants; do
   compile "$name" "$build/broken/$name.sv" & pids="$pids $!"
 done
 python3 "$here/vectors.py" "$build/vectors" "$@" || { wait; exit 1; }
+python3 "$here/vectors.py" "$build/vectors_wrong" --corrupt 40000 "$@" > /dev/null || { wait; exit 1; }
 for pid in $pids; do
   wait "$pid" || { echo "FAIL: a vector set or simulator build failed"; exit 1; }
 done

@@ -9,8 +9,8 @@ import numpy as np
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
 
 import plframe
-from frame_sync import (CHECK_LAST, FLAG_FIELD_LAST, FLAG_HEADER, FLAG_KNOWN, FLAG_PILOTS_ON, FLAG_REF_SHIFT,
-                        FLAG_SOF, LOCK, LOCK_CUT_SHIFT, SEARCH, SYMBOL_DELAY, VERIFY, FrameSync)
+from frame_sync import (CHECK_LAST, FLAG_FIELD_LAST, FLAG_HEADER, FLAG_KNOWN, FLAG_LOCKED, FLAG_PILOTS_ON,
+                        FLAG_REF_SHIFT, FLAG_SOF, LOCK, LOCK_CUT_SHIFT, SEARCH, SYMBOL_DELAY, VERIFY, FrameSync)
 
 # stimulus depth of the testbench
 MAX_SLOTS = 262144
@@ -57,14 +57,18 @@ SOF_DECISION = SYMBOL_DELAY - 1
 LOCK_PART_OUTCOMES = ((True, True, VERIFY), (False, False, SEARCH), (True, True, VERIFY), (True, True, VERIFY),
                       (True, True, LOCK), (True, False, LOCK), (True, True, LOCK))
 
-# Four SEVENTH frames, with pilots, test the known SOF of a frame started on a bridged miss. The
-# threshold is set so that the second SOF, sent at 0.6 of the level, lies exactly at half the
-# threshold, threshold - (threshold >> 1), and is bridged with its SOF known. The third SOF, at
-# 0.3 of the level, lies below half and is bridged with no known symbol, and the fourth is kept.
+# Four SEVENTH frames, with pilots, test that a frame started on a bridged miss has no known SOF,
+# also when its metric reaches half the threshold. The threshold is set so that the second SOF,
+# sent at 0.6 of the level, lies exactly at half the threshold, threshold - (threshold >> 1). It
+# and the third SOF, at 0.3 of the level, are bridged with no known symbol, and the fourth is kept.
 HALF_PART_FRAMES = 4
 HALF_SOF_LEVEL = 0.6
 WEAK_SOF_LEVEL = 0.3
-HALF_PART_OUTCOMES = ((True, True, VERIFY), (True, True, LOCK), (True, False, LOCK), (True, True, LOCK))
+HALF_PART_OUTCOMES = ((True, True, VERIFY), (True, False, LOCK), (True, False, LOCK), (True, True, LOCK))
+
+# A frame that locks once its header check passes carries LOCKED from this header symbol on,
+# the first one output after the check's end.
+LOCK_MARK_SYMBOL = CHECK_LAST + 1
 
 
 def fail(message):
@@ -316,13 +320,16 @@ def run_model(tl_i, tl_q, restart, configs, corrupt=None):
     return outputs, decided
 
 
-def check_model(outputs, decided, reference, rotation, frame_starts):
-    """Hold the model to the transmitted frames: SOF positions, known-symbol quadrants and descrambling.
+def check_model(outputs, decided, configs, reference, rotation, frame_starts):
+    """Hold the model to the transmitted frames: SOF positions, known-symbol quadrants, the LOCKED
+    flag and descrambling.
 
     A header is bridged when the unit stays in lock over an SOF metric below the lock bound,
-    threshold - (threshold >> LOCK_CUT_SHIFT). Its SOF symbols are known only with pilots on and
-    a metric of at least threshold - (threshold >> 1), and those of every other header are known.
-    No header symbol after the SOF is known. A header that starts where no frame was sent in
+    threshold - (threshold >> LOCK_CUT_SHIFT). Its SOF symbols are not known, with pilots or
+    without, and those of every other header are known. No header symbol after the SOF is known.
+    A frame started in lock carries LOCKED from its SOF. Any other frame carries it only once its
+    header check has passed and locked the unit, from header symbol LOCK_MARK_SYMBOL on, and such
+    locks are counted by the verify count. A header that starts where no frame was sent in
     search or verify is a found SOF whose header check fails, and the check, or a restart, must
     stop the framing before header symbol 65. One in lock is bridged, or kept on random symbols
     that reach the lock bound. The inner 16APSK ring is left out of the phase count because
@@ -331,11 +338,13 @@ def check_model(outputs, decided, reference, rotation, frame_starts):
     starts = set(frame_starts)
     compared = 0
     wrong = 0
-    bridged = {(pilots, half): 0 for pilots in (True, False) for half in (True, False)}
+    bridged = {True: 0, False: 0}
+    locks = {}
     rejected = 0
     header_sent = False
     header_start = 0
     known_sof = False
+    marked = False
     unchecked_from = None
     for slot, result in enumerate(outputs):
         flags = result["fs_flags"]
@@ -346,14 +355,21 @@ def check_model(outputs, decided, reference, rotation, frame_starts):
             metric, threshold = decided[slot - 1]
             held = outputs[slot - 2]["sync_state"] == LOCK and outputs[slot - 1]["sync_state"] == LOCK
             bridged_header = held and metric < threshold - (threshold >> LOCK_CUT_SHIFT)
-            pilots = bool(flags & FLAG_PILOTS_ON)
-            half = metric >= threshold - (threshold >> 1)
-            known_sof = not bridged_header or (pilots and half)
+            known_sof = not bridged_header
+            marked = held
             unchecked_from = None
             if bridged_header:
-                bridged[(pilots, half)] += 1
+                bridged[bool(flags & FLAG_PILOTS_ON)] += 1
             elif not header_sent and not held:
                 unchecked_from = symbol
+        if flags and bool(flags & FLAG_LOCKED) != marked:
+            position = symbol - header_start
+            if marked or position != LOCK_MARK_SYMBOL or outputs[slot - 1]["sync_state"] != LOCK:
+                fail(f"model check: LOCKED turns {'off' if marked else 'on'} at symbol {position} "
+                     f"of the frame at symbol {header_start}")
+            marked = True
+            verify_count = configs[slot][5]
+            locks[verify_count] = locks.get(verify_count, 0) + 1
         if flags & FLAG_HEADER:
             position = symbol - header_start
             marks = 0
@@ -387,13 +403,15 @@ def check_model(outputs, decided, reference, rotation, frame_starts):
             wrong += 1
     if compared < 100000 or wrong > compared // 200:
         fail(f"model check: {wrong} of {compared} framed symbols off by more than 0.6 rad")
-    if not bridged[(True, True)] or not bridged[(True, False)] or not bridged[(False, True)]:
-        fail(f"model check: bridged headers {bridged[(True, True)]} with pilots from half the threshold, "
-             f"{bridged[(True, False)]} with pilots below half and {bridged[(False, True)]} without pilots "
-             "from half, the run needs each")
+    if not bridged[True] or not bridged[False]:
+        fail(f"model check: bridged headers {bridged[True]} with pilots and {bridged[False]} without, "
+             "the run needs both")
+    if not locks.get(0) or not locks.get(1):
+        fail(f"model check: locks at a passed header check by verify count {locks}, the run needs "
+             "verify counts 0 and 1")
     if rejected == 0:
         fail("model check: no failed header check in the run")
-    return compared, wrong, bridged, rejected
+    return compared, wrong, bridged, locks, rejected
 
 
 def write(folder, tl_i, tl_q, restart, configs, outputs):
@@ -427,13 +445,14 @@ def main():
     if len(tl_i) > MAX_SLOTS:
         fail(f"{len(tl_i)} slots, the testbench holds {MAX_SLOTS}")
     outputs, decided = run_model(tl_i, tl_q, restart, configs, arguments.corrupt)
-    compared, wrong, bridged, rejected = check_model(outputs, decided, reference, rotation, frame_starts)
+    compared, wrong, bridged, locks, rejected = check_model(outputs, decided, configs, reference, rotation,
+                                                            frame_starts)
     check_parts(outputs, events)
     print(f"model check: {compared} framed symbols, {wrong} beyond 0.6 rad, "
           f"{rejected} false SOF headers dropped by their check or a restart")
-    print(f"bridged headers: {bridged[(True, True)]} with pilots from half the threshold (SOF known), "
-          f"{bridged[(True, False)]} with pilots below half, {bridged[(False, True)]} without pilots from half, "
-          f"{bridged[(False, False)]} without pilots below half")
+    print(f"bridged headers, SOF not known: {bridged[True]} with pilots, {bridged[False]} without")
+    print("locks at a passed header check: " + ", ".join(
+        f"{count} at verify count {verify_count}" for verify_count, count in sorted(locks.items())))
     print(f"lock bound: SOF metrics {', '.join(map(str, sof))}, thresholds {', '.join(map(str, thresholds))}")
     print(f"half threshold: SOF metrics {', '.join(map(str, half_sof))}, threshold {half_threshold}")
     write(arguments.folder, tl_i, tl_q, restart, configs, outputs)

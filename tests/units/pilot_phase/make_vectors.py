@@ -33,11 +33,10 @@ SHADOW_CHANGE = 10
 # the run. A missed SOF is bridged as the frame synchronizer does it without pilots: the header
 # keeps SOF, HEADER and VALID, but its SOF symbols are noise and carry no KNOWN, FIELD_LAST or
 # REF. The modulation changes at the bridged SOF of frame 5, and the pilots go off at that of
-# frame 8. Frames 3 and 12 carry pilots but are bridged the same way, although the frame
-# synchronizer flags the SOF of a bridged pilot frame as known, so that the unit meets late
-# segments with pilots. Frame 3's segment also reaches the count's limit of 2047 data symbols,
-# while that of frame 12 starts in the last segment of a 16APSK normal frame, four slots long,
-# and holds 1,800 data symbols.
+# frame 8. Frames 3 and 12 carry pilots and are bridged the same way, so that the unit meets
+# late segments with pilots. Frame 3's segment also reaches the count's limit of 2047 data
+# symbols, while that of frame 12 starts in the last segment of a 16APSK normal frame, four
+# slots long, and holds 1,800 data symbols.
 FRAMES = (
     (plframe.SIXTEEN_APSK, True, True, False, APSK, False),
     (plframe.SIXTEEN_APSK, True, True, True, APSK, False),
@@ -236,6 +235,7 @@ def main():
     settled = turned[SETTLE_SYMBOLS]
     turn_errors = []
     estimates = collections.Counter()
+    strobed_steps = collections.Counter()
     for slot, (i, q, flag, modulation, apply) in enumerate(zip(cl_i, cl_q, flags, cfg_modulation, cfg_apply)):
         finishing = model.pending if model.busy and model.slot == model.done_slot else None
         out = model.step(cl_i=int(i), cl_q=int(q), cl_flags=int(flag), cfg_modulation=int(modulation),
@@ -248,8 +248,10 @@ def main():
         stimulus.append(f"{word:011x}")
         word = (out["pp_i"] & 0x3FF) | (out["pp_q"] & 0x3FF) << 10 | out["pp_valid"] << 20 \
             | out["pp_sof"] << 21 | out["pp_pilot"] << 22 | (out["pp_step"] & 0x3FFFFFF) << 23 \
-            | out["pp_step_strobe"] << 49
+            | out["pp_step_strobe"] << 49 | out["pp_step_header"] << 50
         expected.append(f"{word:013x}")
+        if out["pp_step_strobe"]:
+            strobed_steps[bool(out["pp_step_header"])] += 1
         # interpolated phase of the symbol that has just reached the interpolator register
         source = slot - LATENCY + 6
         if source >= 0 and flat[source] >= 0:
@@ -334,6 +336,13 @@ def main():
     missing = [name for name, kind in kinds.items() if estimates[kind] == 0]
     if missing:
         print("FAIL: no phase step estimate " + ", ".join(missing))
+        sys.exit(1)
+
+    # strobed steps by the field that ends their segment
+    print(f"strobed phase steps: {strobed_steps[True]} of segments ending at a header, "
+          f"{strobed_steps[False]} ending at a pilot field")
+    if not strobed_steps[True] or not strobed_steps[False]:
+        print("FAIL: no strobed phase step of a segment ending at a header or at a pilot field")
         sys.exit(1)
 
 

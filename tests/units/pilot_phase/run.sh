@@ -21,6 +21,7 @@ strobe="step_strobe <= finish && pilots && !result_late && count != 11'h7FF;"
 variant step_pilots "$strobe" "step_strobe <= finish \&\& !result_late \&\& count != 11'h7FF;"
 variant step_late "$strobe" "step_strobe <= finish \&\& pilots \&\& count != 11'h7FF;"
 variant step_count "$strobe" "step_strobe <= finish \&\& pilots \&\& !result_late;"
+variant step_header_opening "step_header <= header;" "step_header <= previous_header;"
 
 # The kit's SRAM model is read in place. A missing pin is an error, because an output left
 # open is never compared.
@@ -40,12 +41,16 @@ for path in "$root"/rtl/pilot_phase*.sv; do
   [ "$path" = "$root/rtl/pilot_phase_estimator.sv" ] || unit_files="$unit_files $path"
 done
 compile obj $unit_files "$root/rtl/pilot_phase_estimator.sv" & pids="$!"
-for name in step_pilots step_late step_count; do
+for name in step_pilots step_late step_count step_header_opening; do
   compile $name $unit_files "$build/broken/$name.sv" & pids="$pids $!"
 done
-python3 "$here/make_vectors.py" --output "$build/vectors" "$@" > "$build/vectors.log" & pids="$pids $!"
-python3 "$here/make_vectors.py" --output "$build/vectors_negative" --frequency=-2e-5 "$@" \
-  > "$build/vectors_negative.log" & pids="$pids $!"
+{
+  status=0
+  python3 "$here/make_vectors.py" --output "$build/vectors" "$@" > "$build/vectors.log" || status=1
+  python3 "$here/make_vectors.py" --output "$build/vectors_negative" --frequency=-2e-5 "$@" \
+    > "$build/vectors_negative.log" || status=1
+  exit $status
+} & pids="$pids $!"
 built=1
 for pid in $pids; do
   wait "$pid" || built=0
@@ -67,9 +72,9 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_pilot
   || { tail -30 "$build/divider_verilator.log"; exit 1; }
 "$build/divider_obj/tb_pilot_phase_divider"
 
-# one wrong expected value must be caught, in the middle of the run, on a tracked symbol and on
-# the phase step of a strobe
-for where in middle tracked step; do
+# one wrong expected value must be caught, in the middle of the run, on a tracked symbol, on
+# the phase step of a strobe and on the header mark of a step
+for where in middle tracked step header; do
   rm -rf "$build/vectors_wrong"
   cp -r "$build/vectors" "$build/vectors_wrong"
   python3 - "$build/vectors_wrong" "$where" <<'PYTHON'
@@ -82,26 +87,32 @@ if where == "middle":
     slot = valid[len(valid) // 2]
 elif where == "tracked":
     slot = int(open(folder + "/tracked_slot.txt").read())
-else:
+elif where == "step":
     slot = next(index for index, line in enumerate(lines) if int(line, 16) >> 49 & 1)
     bit = 23
+else:
+    slot = next(index for index, line in enumerate(lines) if int(line, 16) >> 50 & 1)
+    bit = 50
 lines[slot] = f"{int(lines[slot], 16) ^ 1 << bit:013x}"
 open(folder + "/expected.hex", "w").write("\n".join(lines) + "\n")
 PYTHON
-  if "$build/obj/tb_pilot_phase" +vectors="$build/vectors_wrong" > "$build/wrong.log" 2>&1; then
+  if "$build/obj/tb_pilot_phase" +vectors="$build/vectors_wrong" > "$build/wrong.log" 2>&1 \
+    || ! grep -q '^slot ' "$build/wrong.log"; then
     echo "FAIL: a wrong expected value went unnoticed ($where)"
     exit 1
   fi
   grep -m 1 "slot" "$build/wrong.log" | sed "s/^/wrong value caught ($where): /"
 done
 
-# a strobe without pilots, after a missed SOF or after a saturated count must be caught
-for name in step_pilots step_late step_count; do
-  if "$build/$name/tb_pilot_phase" +vectors="$build/vectors" > "$build/$name.run.log" 2>&1; then
+# a strobe without pilots, after a missed SOF or after a saturated count must be caught, and so
+# must a step marked by the field that opens its segment
+for name in step_pilots step_late step_count step_header_opening; do
+  if "$build/$name/tb_pilot_phase" +vectors="$build/vectors" > "$build/$name.run.log" 2>&1 \
+    || ! grep -q '^slot ' "$build/$name.run.log"; then
     echo "FAIL: variant $name went unnoticed"
     exit 1
   fi
   grep -m 1 "slot" "$build/$name.run.log" | sed "s/^/variant $name caught: /"
 done
 
-echo "9 passed, 0 failed"
+echo "11 passed, 0 failed"

@@ -4,7 +4,7 @@ module tb_pilot_phase;
   localparam int MAX_SLOTS = 131072;
 
   logic [40:0] stimulus [MAX_SLOTS];
-  logic [49:0] expected [MAX_SLOTS];
+  logic [50:0] expected [MAX_SLOTS];
   logic [31:0] slot_count [1];
 
   logic               clk;
@@ -22,6 +22,7 @@ module tb_pilot_phase;
   logic               pp_pilot;
   logic               pp_step_strobe;
   logic signed [25:0] pp_step;
+  logic               pp_step_header;
 
   int slot;
   int slots;
@@ -45,7 +46,8 @@ module tb_pilot_phase;
     .pp_sof         (pp_sof),
     .pp_pilot       (pp_pilot),
     .pp_step_strobe (pp_step_strobe),
-    .pp_step        (pp_step)
+    .pp_step        (pp_step),
+    .pp_step_header (pp_step_header)
   );
 
   initial begin
@@ -54,7 +56,7 @@ module tb_pilot_phase;
   end
 
   initial begin
-    logic [49:0] actual;
+    logic [50:0] actual;
     if (!$value$plusargs("vectors=%s", vectors)) begin
       $fatal(1, "no +vectors folder");
     end
@@ -82,7 +84,7 @@ module tb_pilot_phase;
         @(posedge clk);
         #1 slot_phase = (cycle == 2) ? 2'd0 : 2'(cycle + 1);
       end
-      actual = {pp_step_strobe, pp_step, pp_pilot, pp_sof, pp_valid, pp_q, pp_i};
+      actual = {pp_step_header, pp_step_strobe, pp_step, pp_pilot, pp_sof, pp_valid, pp_q, pp_i};
       valid_slots += int'(pp_valid);
       strobes += int'(pp_step_strobe);
       if (actual !== expected[slot]) begin

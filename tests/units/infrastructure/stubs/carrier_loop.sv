@@ -4,7 +4,7 @@ module carrier_loop (
   input  logic signed [11:0] fs_i, fs_q, input logic [9:0] fs_flags,
   input  logic [3:0] cfg_kp_shift, cfg_ki_shift,
   input  logic signed [15:0] fe_correction, input logic fe_strobe,
-  input  logic signed [25:0] pp_step, input logic pp_step_strobe,
+  input  logic signed [25:0] pp_step, input logic pp_step_strobe, input logic pp_step_header,
   output logic signed [13:0] cl_i, cl_q, output logic [9:0] cl_flags,
   output logic [31:0] frequency_word
 );

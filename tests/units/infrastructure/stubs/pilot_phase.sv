@@ -5,7 +5,8 @@ module pilot_phase (
   input  logic [1:0] cfg_modulation, input logic cfg_apply,
   output logic signed [9:0] pp_i, pp_q,
   output logic pp_valid, pp_sof, pp_pilot,
-  output logic pp_step_strobe, output logic signed [25:0] pp_step
+  output logic pp_step_strobe, output logic signed [25:0] pp_step,
+  output logic pp_step_header
 );
   logic [22:0] line [4];
   always_ff @(posedge clk or negedge rst_n)
@@ -17,4 +18,5 @@ module pilot_phase (
   assign {pp_pilot, pp_sof, pp_valid, pp_q, pp_i} = line[3];
   assign pp_step_strobe = 1'b0;
   assign pp_step = '0;
+  assign pp_step_header = 1'b0;
 endmodule

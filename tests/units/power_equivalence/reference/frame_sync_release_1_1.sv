@@ -1,6 +1,6 @@
 // frame_sync of release 1.1 (63e0197) with design review V2's header check, the SOF bound of
-// verify and lock and the known SOF of pilot frames started on a bridged miss from half the
-// threshold added, kept as the reference of this check
+// verify and lock and the LOCKED flag from the end of a locking check added, kept as the
+// reference of this check
 // Frame synchronizer: finds the DVB-S2 SOF with a differential correlator, goes from search
 // through verify to lock, follows header, slots and pilot blocks with counters, and descrambles
 // every symbol after the header. Symbols are delayed by 30 slots before the output register so
@@ -110,7 +110,6 @@ module frame_sync_release_1_1
   logic [10:0]       metric;
   logic              hit;
   logic              kept;
-  logic              half;
   logic signed [5:0] lagged_re;
   logic signed [5:0] lagged_im;
 
@@ -129,11 +128,9 @@ module frame_sync_release_1_1
     if (!rst_n) begin
       hit <= 1'b0;
       kept <= 1'b0;
-      half <= 1'b0;
     end else if (phase[0]) begin
       hit <= {5'd0, metric} >= threshold;
       kept <= {5'd0, metric} >= threshold - {2'b0, threshold[15:2]};
-      half <= {5'd0, metric} >= threshold - {1'b0, threshold[15:1]};
     end
   end
 
@@ -220,7 +217,6 @@ module frame_sync_release_1_1
   logic [4:0]  holdoff;
   logic [3:0]  verified;
   logic [3:0]  missed;
-  logic        weak_sof;
   logic        frame_valid;
   logic        frame_locked;
   logic [1:0]  next_state;
@@ -231,7 +227,6 @@ module frame_sync_release_1_1
   logic        next_lock_target;
   logic        confirmed;
   logic        start;
-  logic        bridge_weak;
   logic [3:0]  miss_bound;
 
   assign miss_bound = (miss_limit == 4'd0) ? 4'd1 : miss_limit;
@@ -245,7 +240,6 @@ module frame_sync_release_1_1
     next_checking = checking;
     next_lock_target = lock_target;
     start = 1'b0;
-    bridge_weak = 1'b0;
     if (restart_search) begin
       next_state = SEARCH;
       next_tracking = 1'b0;
@@ -288,7 +282,6 @@ module frame_sync_release_1_1
         next_tracking = 1'b0;
       end else begin
         start = 1'b1;
-        bridge_weak = half;
         next_missed = missed + 4'd1;
       end
     end
@@ -310,7 +303,6 @@ module frame_sync_release_1_1
   logic [3:0] decided_verified;
   logic [3:0] decided_missed;
   logic       decided_start;
-  logic       decided_weak;
   logic       decided_checking;
   logic       decided_lock_target;
 
@@ -321,7 +313,6 @@ module frame_sync_release_1_1
       decided_verified <= '0;
       decided_missed <= '0;
       decided_start <= 1'b0;
-      decided_weak <= 1'b0;
       decided_checking <= 1'b0;
       decided_lock_target <= 1'b0;
     end else if (phase[1]) begin
@@ -330,7 +321,6 @@ module frame_sync_release_1_1
       decided_verified <= next_verified;
       decided_missed <= next_missed;
       decided_start <= start;
-      decided_weak <= bridge_weak;
       decided_checking <= next_checking;
       decided_lock_target <= next_lock_target;
     end
@@ -370,7 +360,6 @@ module frame_sync_release_1_1
       holdoff <= '0;
       verified <= '0;
       missed <= '0;
-      weak_sof <= 1'b0;
       frame_valid <= 1'b0;
       frame_locked <= 1'b0;
       frame_count <= '0;
@@ -388,15 +377,16 @@ module frame_sync_release_1_1
         holdoff <= holdoff - 5'd1;
       end
 
-      // A frame that will lock once its check passes is marked locked from its start, so the
-      // loops take its SOF as they did before the check existed.
+      // A frame that locks once its check passes is marked locked from the check's end, so
+      // no loop takes the SOF of a candidate whose header check has not passed.
       if (decided_start) begin
-        weak_sof <= decided_weak;
-        frame_locked <= decided_state == LOCK || (decided_checking && decided_lock_target);
+        frame_locked <= decided_state == LOCK;
         frame_valid <= state == LOCK && decided_state == LOCK;
       end else if (!decided_tracking) begin
         frame_locked <= 1'b0;
         frame_valid <= 1'b0;
+      end else if (decided_state == LOCK) begin
+        frame_locked <= 1'b1;
       end
       if (decided_start && state == LOCK && decided_state == LOCK) begin
         frame_count <= frame_count + 16'd1;
@@ -495,9 +485,8 @@ module frame_sync_release_1_1
   assign sof_field = header && symbol < 7'd26;
 
   // The miss count is nonzero exactly in a frame started on a bridged miss, whose SOF
-  // symbols are flagged as known only with pilots and when the SOF's metric reached half the
-  // threshold.
-  assign known_sof = sof_field && (missed == 4'd0 || (pilots && weak_sof));
+  // symbols are not flagged as known.
+  assign known_sof = sof_field && missed == 4'd0;
 
   always_comb begin
     turned_i = tap_i;
