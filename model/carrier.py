@@ -52,9 +52,16 @@ TRANSFER_LIMIT = 2800
 # 1 / (2 x 1,476) cycle a symbol, which is 22,733 in the steps' units of 2^-26 cycle a slot. The
 # segment from the last pilot field to the next known SOF is shorter in most formats and unwraps
 # right further out. The term follows the steps only after such a header step has shown the
-# residual inside the pilot spacing's range; a header step beyond it clears the term and stops it
-# until a header step inside the range.
+# residual inside the pilot spacing's range; a header step beyond it clears the term. When that
+# header step and the last step between pilot fields differ by one alias period of the pilot
+# spacing (45,466, within a quarter of it), the header step is the residual itself, and it moves
+# into the integrator with the term, after which the term follows the steps again. Otherwise the
+# header step may be an alias of its own, and the term stays stopped until a header step inside
+# the range.
 ALIAS_LIMIT = 22733
+ALIAS_PERIOD = 45466
+ALIAS_TOLERANCE = 11366
+STEP_CORRECTION_SHIFT = 6
 
 PILOT_FIELD = 36
 NORMALIZE_CYCLES = 36
@@ -130,6 +137,9 @@ class CarrierLoop:
         self.pilot_frequency = 0
         self.bridged = 0
         self.armed = 0
+        self.last_step = 0
+        self.step_correction = 0
+        self.step_pending = 0
 
     def step(self, fs_i, fs_q, fs_flags, cfg_kp_shift, cfg_ki_shift,
              fe_correction, fe_strobe, pp_step=0, pp_step_strobe=0, pp_step_header=0):
@@ -153,12 +163,20 @@ class CarrierLoop:
             self.bridged = 0
             self.armed = 0
         elif pp_step_strobe and pp_step_header and abs(pp_step) >= ALIAS_LIMIT:
+            difference = abs(pp_step - self.last_step)
+            consistent = ALIAS_PERIOD - ALIAS_TOLERANCE <= difference <= ALIAS_PERIOD + ALIAS_TOLERANCE
+            if consistent:
+                self.step_correction = self.pilot_frequency + (pp_step << STEP_CORRECTION_SHIFT)
+                self.step_pending = 1
             self.pilot_frequency = 0
-            self.armed = 0
+            self.armed = int(consistent)
         elif pp_step_strobe and (self.armed or pp_step_header) and not self.bridged:
             self.armed = 1
             self.pilot_frequency = max(-PILOT_FREQUENCY_LIMIT, min(PILOT_FREQUENCY_LIMIT,
                                        self.pilot_frequency + (pp_step << PILOT_STEP_SHIFT)))
+
+        if pp_step_strobe and not pp_step_header:
+            self.last_step = pp_step
 
         # delay and multiply detector on the output
         known = bit(cl_flags, FLAG_KNOWN)
@@ -186,9 +204,14 @@ class CarrierLoop:
         self.phase = (self.phase + self.frequency) & PHASE_MASK
         self.frequency = saturate((self.integral + self.proportional + self.pilot_frequency) >> 8, 24)
 
-        # a small fine estimate moves the pilot term into the integrator, after the word is formed
-        if fe_strobe and abs(fe_correction) < TRANSFER_LIMIT:
-            self.integral = saturate(self.integral + self.pilot_frequency, 32)
+        # a small fine estimate moves the pilot term into the integrator, and so does a header
+        # step that is the residual itself, after the word is formed
+        transfer = fe_strobe and abs(fe_correction) < TRANSFER_LIMIT
+        if transfer or self.step_pending:
+            self.integral = saturate(self.integral + (self.pilot_frequency if transfer else 0)
+                                     + (self.step_correction if self.step_pending else 0), 32)
+            self.step_pending = 0
+        if transfer:
             self.pilot_frequency = 0
 
         self.cl = self.pipeline[0]

@@ -55,11 +55,16 @@ module carrier_loop_filter (
   // Steps between pilot fields unwrap right only below 1 / (2 x 1,476) cycle a symbol, 22,733
   // in the steps' units. The segment from the last pilot field to the next known SOF is shorter
   // in most formats and unwraps right further out, so the term follows the steps only once such
-  // a header step lies inside that range (armed), and a header step beyond it clears the term
-  // and stops it until a header step inside the range.
+  // a header step lies inside that range (armed), and a header step beyond it clears the term.
+  // If that header step differs from the last step between pilot fields by one alias period
+  // (45,466, within a quarter of it), it is the residual itself: it moves into the integrator
+  // with the term in phase 2, and the term stays armed. Otherwise it may be an alias of its own,
+  // and the term waits for a header step inside the range.
   localparam logic signed [30:0] PILOT_LIMIT = 31'sd1048576;
   localparam logic signed [15:0] TRANSFER_LIMIT = 16'sd2800;
   localparam logic signed [25:0] ALIAS_LIMIT = 26'sd22733;
+  localparam logic signed [26:0] ALIAS_LOW = 27'sd34100;
+  localparam logic signed [26:0] ALIAS_HIGH = 27'sd56832;
 
   logic signed [21:0] pilot_frequency;
   logic signed [30:0] pilot_sum;
@@ -68,17 +73,32 @@ module carrier_loop_filter (
   logic               armed;
   logic               aliased;
   logic               transfer;
+  logic signed [25:0] last_step;
+  logic signed [26:0] step_difference;
+  logic signed [26:0] step_distance;
+  logic               consistent;
+  logic signed [32:0] step_correction;
+  logic               step_pending;
 
   assign pilot_sum = 31'(pilot_frequency) + (31'(pp_step) <<< 4);
   assign bridged_now = sof ? !known : bridged;
   assign aliased = pp_step >= ALIAS_LIMIT || pp_step <= -ALIAS_LIMIT;
+  assign step_difference = 27'(pp_step) - 27'(last_step);
+  assign step_distance = step_difference[26] ? -step_difference : step_difference;
+  assign consistent = step_distance >= ALIAS_LOW && step_distance <= ALIAS_HIGH;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pilot_frequency <= '0;
       bridged <= 1'b0;
       armed <= 1'b0;
+      last_step <= '0;
+      step_correction <= '0;
+      step_pending <= 1'b0;
     end else if (slot_phase == 2'd1) begin
+      if (pp_step_strobe && !pp_step_header) begin
+        last_step <= pp_step;
+      end
       if (!locked || !pilots_on) begin
         pilot_frequency <= '0;
         bridged <= 1'b0;
@@ -86,8 +106,12 @@ module carrier_loop_filter (
       end else begin
         bridged <= bridged_now;
         if (pp_step_strobe && pp_step_header && aliased) begin
+          if (consistent) begin
+            step_correction <= 33'(pilot_frequency) + (33'(pp_step) <<< 6);
+            step_pending <= 1'b1;
+          end
           pilot_frequency <= '0;
-          armed <= 1'b0;
+          armed <= consistent;
         end else if (pp_step_strobe && (armed || pp_step_header) && !bridged_now) begin
           armed <= 1'b1;
           if (pilot_sum > PILOT_LIMIT) begin
@@ -99,8 +123,11 @@ module carrier_loop_filter (
           end
         end
       end
-    end else if (slot_phase == 2'd2 && transfer) begin
-      pilot_frequency <= '0;
+    end else if (slot_phase == 2'd2) begin
+      step_pending <= 1'b0;
+      if (transfer) begin
+        pilot_frequency <= '0;
+      end
     end
   end
 
@@ -109,9 +136,10 @@ module carrier_loop_filter (
   // The move leaves the sum unchanged and comes after the word is formed in phase 2.
   assign transfer = fe_strobe && fe_correction > -TRANSFER_LIMIT && fe_correction < TRANSFER_LIMIT;
 
-  logic signed [32:0] transfer_sum;
+  logic signed [34:0] transfer_sum;
 
-  assign transfer_sum = 33'(integral) + 33'(pilot_frequency);
+  assign transfer_sum = 35'(integral) + (transfer ? 35'(pilot_frequency) : 35'sd0)
+                        + (step_pending ? 35'(step_correction) : 35'sd0);
 
   // frequency word from the three terms
   logic signed [34:0] frequency_sum;
@@ -147,10 +175,10 @@ module carrier_loop_filter (
           correction <= fe_correction;
           pending <= 1'b1;
         end
-        if (transfer) begin
-          if (transfer_sum > 33'sd2147483647) begin
+        if (transfer || step_pending) begin
+          if (transfer_sum > 35'sd2147483647) begin
             integral <= 32'sh7fffffff;
-          end else if (transfer_sum < -33'sd2147483648) begin
+          end else if (transfer_sum < -35'sd2147483648) begin
             integral <= 32'sh80000000;
           end else begin
             integral <= 32'(transfer_sum);

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Directed vectors for the arming, alias clear and transfer of the pilot frequency term."""
+"""Directed vectors for the arming, alias clear, correction and transfer of the pilot frequency term."""
 
 import argparse
 import pathlib
@@ -8,7 +8,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
 
 from carrier import (ALIAS_LIMIT, FLAG_KNOWN, FLAG_LOCKED, FLAG_PILOTS_ON, FLAG_SOF, FLAG_VALID,  # noqa: E402
-                     PILOT_FREQUENCY_LIMIT, TRANSFER_LIMIT, CarrierLoop)
+                     PILOT_FREQUENCY_LIMIT, PILOT_STEP_SHIFT, TRANSFER_LIMIT, CarrierLoop)
 
 ESTIMATES = [-TRANSFER_LIMIT - 1, -TRANSFER_LIMIT, -TRANSFER_LIMIT + 1, -1, 0,
              TRANSFER_LIMIT - 1, TRANSFER_LIMIT, TRANSFER_LIMIT + 1]
@@ -26,7 +26,8 @@ FLAG_NAMES = {PILOTS: "pilots", NO_PILOTS: "no pilots", UNLOCKED: "unlocked", MI
 # held from eight slots ahead of the strobe to two after it, and MISSED_SOF and KNOWN_SOF are a
 # single SOF slot three slots ahead of it, whose frame runs on with PILOTS. The loop starts
 # unarmed, and the steps at the limit, one inside it and at twice it less one tell a limit off
-# by one or doubled from the rule.
+# by one or doubled from the rule. Each header step beyond the limit lies outside the window of
+# one alias period around the last other step, so that it only clears the term.
 ARMING = (
     (PILOTS, 5000, 0, 0),
     (PILOTS, 1000, 1, 16000),
@@ -37,10 +38,10 @@ ARMING = (
     (PILOTS, 3000, 0, 0),
     (PILOTS, -(ALIAS_LIMIT - 1), 1, -363712),
     (PILOTS, -ALIAS_LIMIT, 1, 0),
-    (PILOTS, -4000, 0, 0),
+    (PILOTS, -15000, 0, 0),
     (PILOTS, -2000, 1, -32000),
     (PILOTS, 2 * ALIAS_LIMIT - 1, 1, 0),
-    (PILOTS, -1000, 0, 0),
+    (PILOTS, 12000, 0, 0),
     (PILOTS, -1500, 1, -24000),
     (PILOTS, -(2 * ALIAS_LIMIT - 1), 1, 0),
     (PILOTS, 2500, 1, 40000),
@@ -58,6 +59,58 @@ ARMING = (
     (PILOTS, 2000, 1, 32000),
 )
 
+STEP_MAX = (1 << 25) - 1
+STEP_MIN = -(1 << 25)
+INTEGRAL_MAX = (1 << 31) - 1
+INTEGRAL_MIN = -(1 << 31)
+
+# Corrections: (flags of the last step, last step, header step in between or None, header step,
+# fine estimate in the header step's slot or None, corrected, armed after). Each case arms the
+# term with a header step of 1000 first, so the term is nonzero at the header step unless the
+# last step clears it. NO_PILOTS, UNLOCKED and MISSED_SOF apply to the last step as in ARMING,
+# and a known SOF follows the missed one before the header step. The edges of the window, 34,100
+# and 56,832, come with the step just outside each, for differences of either sign and header
+# steps of either sign. A header step inside the limit one period away only arms and adds, and a
+# header step in between must not count as the last step. Fine estimates of 100 and -2,800 come
+# in the slot of a correction, and 100 in that of a header step outside the window, whose term is
+# then lost. The last full-scale cases drive the integrator into each bound twice, the second
+# time beyond the range of a 33-bit sum, and back.
+CORRECTIONS = (
+    (PILOTS, 10000, None, 44100, None, 1, 1),
+    (PILOTS, 10000, None, 44099, None, 0, 0),
+    (PILOTS, -10000, None, -44100, None, 1, 1),
+    (PILOTS, -10000, None, -44099, None, 0, 0),
+    (PILOTS, 60000, None, 25900, None, 1, 1),
+    (PILOTS, 60000, None, 25901, None, 0, 0),
+    (PILOTS, -60000, None, -25900, None, 1, 1),
+    (PILOTS, -60000, None, -25901, None, 0, 0),
+    (PILOTS, 10000, None, 66832, None, 1, 1),
+    (PILOTS, 10000, None, 66833, None, 0, 0),
+    (PILOTS, -10000, None, -66832, None, 1, 1),
+    (PILOTS, -10000, None, -66833, None, 0, 0),
+    (PILOTS, 20000, None, -36832, None, 1, 1),
+    (PILOTS, 20000, None, -36833, None, 0, 0),
+    (PILOTS, -20000, None, 36832, None, 1, 1),
+    (PILOTS, -20000, None, 36833, None, 0, 0),
+    (PILOTS, -20000, None, 14100, None, 0, 1),
+    (PILOTS, 5000, None, -40466, None, 1, 1),
+    (UNLOCKED, 30000, None, 75466, None, 1, 1),
+    (NO_PILOTS, -30000, None, -75466, None, 1, 1),
+    (MISSED_SOF, 30000, None, 75466, None, 1, 1),
+    (PILOTS, -20000, 20000, 25466, None, 1, 1),
+    (PILOTS, 10000, None, 55466, 100, 1, 1),
+    (PILOTS, -10000, None, -55466, -TRANSFER_LIMIT, 1, 1),
+    (PILOTS, 10000, None, 30000, 100, 0, 0),
+    (PILOTS, STEP_MAX - 40000, None, STEP_MAX, None, 1, 1),
+    (PILOTS, STEP_MAX - 40000, None, STEP_MAX, None, 1, 1),
+    (PILOTS, STEP_MIN + 40000, None, STEP_MIN, None, 1, 1),
+    (PILOTS, STEP_MIN + 40000, None, STEP_MIN, None, 1, 1),
+    (PILOTS, STEP_MIN + 40000, None, STEP_MIN, None, 1, 1),
+    (PILOTS, STEP_MAX - 40000, None, STEP_MAX, None, 1, 1),
+)
+WINDOW_EDGES = (34100, 56832, 34099, 56833)
+FOLLOW_STEP = 500
+
 KP_SHIFT = 2
 KI_SHIFT = 5
 FIELDS = 2
@@ -65,16 +118,20 @@ FIELDS = 2
 
 def schedule():
     """Returns per slot (flags, pp_step, pp_step_strobe, pp_step_header, fe_correction, fe_strobe),
-    the slots after the arming strobes and the slots of the fine estimates.
+    the slots after the arming strobes, the slots of the fine estimates and the slots of the
+    header and following steps of the corrections.
 
     The arming part sends the strobes of ARMING three slots apart. Then each transfer case sets up
     a term of 20 times its step size with three strobes, the first a header step that arms the
     term, sends its fine estimate, then clears PILOTS_ON for a while. The clear drops the term from
-    the word, so the word after it shows whether the term had moved into the integrator.
+    the word, so the word after it shows whether the term had moved into the integrator. Each
+    correction case sends its steps three slots apart, then a step of FOLLOW_STEP that the term
+    takes only if the header step left it armed, and clears PILOTS_ON for a while.
     """
     slots = []
     arming_slots = []
     strobe_slots = []
+    correction_slots = []
     correction = 0
 
     def add(count, flags=PILOTS, step=0, step_strobe=0, step_header=0, estimate=None):
@@ -111,8 +168,35 @@ def schedule():
         add(4)
         add(8, flags=NO_PILOTS)
         add(8)
+
+    def strobe(step, header, flags=PILOTS, estimate=None):
+        add(1, flags=flags, step=step, step_strobe=1, step_header=header, estimate=estimate)
+        add(2, flags=flags)
+
+    for flags, last, between, step, estimate, _, _ in CORRECTIONS:
+        strobe(1000, 1)
+        if flags in (NO_PILOTS, UNLOCKED):
+            add(8, flags=flags)
+            strobe(last, 0, flags=flags)
+            add(3)
+        elif flags == MISSED_SOF:
+            add(1, flags=MISSED_SOF)
+            add(3)
+            strobe(last, 0)
+            add(1, flags=KNOWN_SOF)
+            add(3)
+        else:
+            strobe(last, 0)
+        if between is not None:
+            strobe(between, 1)
+        header_slot = len(slots)
+        strobe(step, 1, estimate=estimate)
+        correction_slots.append((header_slot, len(slots)))
+        strobe(FOLLOW_STEP, 0)
+        add(8, flags=NO_PILOTS)
+        add(4)
     add(4)
-    return slots, arming_slots, strobe_slots
+    return slots, arming_slots, strobe_slots, correction_slots
 
 
 def main():
@@ -120,12 +204,14 @@ def main():
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    slots, arming_slots, strobe_slots = schedule()
+    slots, arming_slots, strobe_slots, correction_slots = schedule()
     carrier = CarrierLoop()
     results = []
     terms = {}
     arming_terms = {}
+    states = []
     for slot, (flags, step, step_strobe, step_header, correction, strobe) in enumerate(slots):
+        states.append((carrier.integral, carrier.pilot_frequency))
         if slot in arming_slots:
             arming_terms[slot] = carrier.pilot_frequency
         if strobe:
@@ -170,6 +256,9 @@ def main():
         if term != designed:
             print(f"FAIL: the model's term after step {step} (header {header}) is {term}, not {designed}")
             failures += 1
+    if states[arming_slots[-1]][0] != 0:
+        print("FAIL: a header step of the arming strobes moves the integrator")
+        failures += 1
 
     # The term must be large enough that the word after the clear differs by at least one
     # unit between a move and none.
@@ -184,7 +273,51 @@ def main():
         if (integral_step, kept) != ((term, 0) if moved else (0, term)):
             print(f"FAIL: the model {'keeps' if moved else 'moves'} the term at estimate {estimate}")
             failures += 1
-    print(f"{len(expected)} slots, {len(ARMING)} arming strobes, {len(ESTIMATES)} fine estimates")
+
+    # The integrator must move by the term and 64 times the header step exactly where the table
+    # has a correction, and the step after it must be taken exactly where it arms.
+    print("flags           last      header  distance      term  integral step  follow")
+    counts = {'positive': 0, 'negative': 0, 'outside': 0, 'with term': 0, 'with transfer': 0,
+              'high': 0, 'low': 0, 'beyond 33 bits': 0, 'taken after': 0}
+    edges = dict.fromkeys(WINDOW_EDGES, 0)
+    for (header_slot, follow_slot), case in zip(correction_slots, CORRECTIONS):
+        flags, last, _, step, estimate, corrected, armed = case
+        integral, term = states[header_slot]
+        integral_step = states[header_slot + 1][0] - integral
+        follow = states[follow_slot + 1][1] - states[follow_slot][1]
+        distance = abs(step - last)
+        print(f"{FLAG_NAMES[flags]:10}  {last:9d}  {step:9d}  {distance:8d}  {term:8d}  {integral_step:13d}  "
+              f"{follow:6d}")
+        total = integral + term + 64 * step
+        moved = min(max(total, INTEGRAL_MIN), INTEGRAL_MAX) - integral if corrected else 0
+        if integral_step != moved:
+            print(f"FAIL: the model moves the integrator by {integral_step}, not {moved}, "
+                  f"at header step {step}")
+            failures += 1
+        if follow != (FOLLOW_STEP << PILOT_STEP_SHIFT if armed else 0):
+            print(f"FAIL: the model {'ignores' if armed else 'takes'} the step after header step {step}")
+            failures += 1
+        aliased = abs(step) >= ALIAS_LIMIT
+        if aliased and distance in edges:
+            edges[distance] += 1
+        counts['outside'] += aliased and not corrected
+        if corrected:
+            counts['positive'] += step > 0
+            counts['negative'] += step < 0
+            counts['with term'] += term != 0
+            counts['with transfer'] += estimate is not None and abs(estimate) < TRANSFER_LIMIT
+            counts['high'] += total > INTEGRAL_MAX
+            counts['low'] += total < INTEGRAL_MIN
+            counts['beyond 33 bits'] += not -(1 << 32) <= total < 1 << 32
+            counts['taken after'] += armed
+    print("corrections: " + ", ".join(f"{count} {name}" for name, count in counts.items()))
+    print("window edges: " + ", ".join(f"{count} at {distance}" for distance, count in edges.items()))
+    if min(counts.values()) == 0 or min(edges.values()) == 0:
+        print("FAIL: the corrections miss a header step of either sign, one outside the window, a term, a "
+              "transfer, a bound, a sum beyond 33 bits, a step taken after one or an edge of the window")
+        failures += 1
+    print(f"{len(expected)} slots, {len(ARMING)} arming strobes, {len(ESTIMATES)} fine estimates, "
+          f"{len(CORRECTIONS)} corrections")
     if failures:
         sys.exit(1)
 

@@ -9,14 +9,27 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
 
-from carrier import (ALIAS_LIMIT, FLAG_KNOWN, FLAG_LOCKED, FLAG_PILOTS_ON, FLAG_SOF,  # noqa: E402
-                     PILOT_FREQUENCY_LIMIT, PILOT_STEP_SHIFT, TRANSFER_LIMIT, CarrierLoop, FrequencyEstimator)
+from carrier import (ALIAS_LIMIT, ALIAS_PERIOD, ALIAS_TOLERANCE, FLAG_KNOWN, FLAG_LOCKED,  # noqa: E402
+                     FLAG_PILOTS_ON, FLAG_SOF, PILOT_FREQUENCY_LIMIT, PILOT_STEP_SHIFT, STEP_CORRECTION_SHIFT,
+                     TRANSFER_LIMIT, CarrierLoop, FrequencyEstimator)
 from stream import header_segments, make_stream  # noqa: E402
 
 STEP_MAX = (1 << 25) - 1
 STEP_MIN = -(1 << 25)
 HEADER_STROBES = 4
 ALIAS_SLOTS = 600
+WINDOW_LOW = ALIAS_PERIOD - ALIAS_TOLERANCE
+WINDOW_HIGH = ALIAS_PERIOD + ALIAS_TOLERANCE
+WINDOW_EDGES = (WINDOW_LOW, WINDOW_HIGH, WINDOW_LOW - 1, WINDOW_HIGH + 1)
+INTEGRAL_MAX = (1 << 31) - 1
+INTEGRAL_MIN = -(1 << 31)
+
+# A correction may leave the integrator at most 2^21 (4.9e-4 cycle a symbol) from the offset, so
+# that the loop still meets small fine estimates.
+DEVIATION = 1 << 21
+
+# The word holds from a missed SOF until the first pilot field of its frame has updated it.
+BRIDGED_SLOTS = 90 + 16 * 90 + 39
 
 
 class PilotSteps:
@@ -26,58 +39,131 @@ class PilotSteps:
     or PILOTS_ON flag and after each missed SOF. The steps walk the pilot frequency term from
     one bound to the other and back, and one in 16 is a full-scale step. A step taken while the
     last field to end was a header's SOF is marked as a header step, and these come
-    HEADER_STROBES times as often as the others, so that every frame meets the arming. In the first
-    ALIAS_SLOTS slots after a header, one header step in four lies beyond ALIAS_LIMIT, up to twice
-    the limit or at full scale and of either sign, and clears the term. The others lie inside the
-    limit, one in eight of them just inside, and arm the term again, so that every frame leaves
-    its header segment armed, the one before a missed SOF among them.
+    HEADER_STROBES times as often as the others, so that every frame meets the arming. In the
+    first ALIAS_SLOTS slots after a header, one header step in four lies beyond ALIAS_LIMIT, up
+    to twice the limit or at full scale and of either sign, and clears the term. Another one in
+    four lies one alias period from the last step between pilot fields, at a distance inside
+    the window or at one of its edges, which come in turn, or just outside them. The others lie
+    inside the limit, one in eight of them just inside, and arm the term again, so that every
+    frame leaves its header segment armed, the one before a missed SOF among them.
+
+    Such a header step adds 64 times itself, 3.4e-4 cycle a symbol or more, and the term to the
+    integrator. It is sent only where that leaves the integrator within DEVIATION of the offset,
+    and inside the window it lies nearest the step that would bring the integrator there. Header
+    steps beyond the limit up to twice it may fall inside the window as well. After a full-scale
+    step the step one period away is near full scale too, so it comes only in the last header of
+    the run, where every step in the ALIAS_SLOTS slots before is at full scale and half of the
+    header steps drive the integrator into its bound.
 
     No strobe comes in the first three slots of a missed frame, because the loop sees its SOF
     only three slots after the input and would still take them, which moves the word that the
-    bridged header must hold.
+    bridged header must hold. Half of the small fine estimates outside a bridged header meet a
+    header step inside the window in their own slot where one is allowed, so that a correction
+    and a transfer come together.
     """
 
-    def __init__(self, size, spacing, seed, flag_changes, missed_starts, headers):
+    def __init__(self, size, spacing, seed, flag_changes, missed_starts, headers, target):
         self.size = size
         self.headers = headers
         self.spacing = spacing
+        self.target = target
         self.generator = np.random.default_rng([seed, 1])
         self.bursts = {slot + offset for slot in flag_changes for offset in range(-2, 8)}
         self.bursts |= {start + offset for start in missed_starts for offset in range(3, 40)}
         self.quiet = {start + offset for start in missed_starts for offset in range(3)}
+        self.held = {start + offset for start in missed_starts for offset in range(BRIDGED_SLOTS)}
+        starts = [slot for slot in range(1, len(headers)) if headers[slot] and not headers[slot - 1]]
+        self.last_header = starts[-1] if starts else len(headers)
         self.direction = 1
         self.at_bound = 0
         self.since_header = 0
+        self.edge = 0
 
-    def next(self, slot, term):
+    def next(self, slot, carrier, estimate):
         header = int(self.headers[slot])
         self.since_header = self.since_header + 1 if header else 0
         if slot in self.quiet:
             return 0, 0, 0
+        full_scale = carrier.last_step in (STEP_MAX, STEP_MIN)
+        correction, strobe = estimate
+        if strobe and abs(correction) < TRANSFER_LIMIT and not full_scale and slot not in self.held:
+            step = self.window_step(carrier, correcting=True) if self.generator.random() < 1 / 2 else None
+            if step is not None:
+                return step, 1, 1
         rate = HEADER_STROBES / self.spacing if header else 1 / self.spacing
         if slot not in self.bursts and self.generator.random() >= rate:
             return 0, 0, 0
-        if term == self.direction * PILOT_FREQUENCY_LIMIT:
+        if carrier.pilot_frequency == self.direction * PILOT_FREQUENCY_LIMIT:
             self.at_bound += 1
             if self.at_bound > 2:
                 self.direction = -self.direction
                 self.at_bound = 0
         if header:
-            return self.header_step(self.since_header <= ALIAS_SLOTS), 1, 1
-        if self.generator.random() < 1 / 16:
+            return self.header_step(self.since_header <= ALIAS_SLOTS, slot >= self.last_header, carrier), 1, 1
+        if self.last_header - ALIAS_SLOTS <= slot < self.last_header or self.generator.random() < 1 / 16:
             return (STEP_MAX if self.direction > 0 else STEP_MIN), 1, 0
         return self.direction * int(self.generator.integers(self.size // 2, self.size + 1)), 1, 0
 
-    def header_step(self, aliasing):
+    def header_step(self, aliasing, final, carrier):
         draw = self.generator.random() if aliasing else 1.0
+        full_scale = carrier.last_step in (STEP_MAX, STEP_MIN)
+        if draw < 1 / 2 and final and full_scale:
+            return self.window_step(carrier, anywhere=True)
         if draw < 1 / 16:
             return int(self.generator.choice([STEP_MAX, STEP_MIN]))
         if draw < 1 / 4:
             return int(self.generator.choice([-1, 1]) * self.generator.integers(ALIAS_LIMIT, 2 * ALIAS_LIMIT))
+        step = self.window_step(carrier) if 1 / 4 <= draw < 1 / 2 and not full_scale else None
+        if step is not None:
+            return step
         if self.generator.random() < 1 / 8:
             return self.direction * (ALIAS_LIMIT - 1)
         largest = min(self.size, ALIAS_LIMIT - 1)
         return self.direction * int(self.generator.integers(largest // 2, largest + 1))
+
+    def window_step(self, carrier, anywhere=False, correcting=False):
+        """Returns a header step one alias period from the last step, or None.
+
+        Half of the steps lie at the next edge in turn that allows them, the others inside the
+        window nearest the step that would bring the integrator to the offset. Unless anywhere is
+        set, a step whose correction leaves the integrator more than DEVIATION from the offset is
+        not sent. With correcting set, the edges outside the window are passed over.
+        """
+        last = carrier.last_step
+        start = carrier.integral + carrier.pilot_frequency - self.target
+        ideal = -start / (1 << STEP_CORRECTION_SHIFT)
+
+        def allowed(step):
+            return abs(step) >= ALIAS_LIMIT and STEP_MIN <= step <= STEP_MAX
+
+        def deviation(step):
+            if not WINDOW_LOW <= abs(step - last) <= WINDOW_HIGH:
+                return 0
+            return abs(start + (step << STEP_CORRECTION_SHIFT))
+
+        if self.generator.random() < 1 / 2:
+            for turn in range(len(WINDOW_EDGES)):
+                distance = WINDOW_EDGES[(self.edge + turn) % len(WINDOW_EDGES)]
+                if correcting and not WINDOW_LOW <= distance <= WINDOW_HIGH:
+                    continue
+                steps = [step for step in (last + distance, last - distance) if allowed(step)]
+                steps = [step for step in steps if anywhere or deviation(step) <= DEVIATION]
+                if steps:
+                    self.edge += turn + 1
+                    return min(self.generator.permutation(steps).tolist(), key=deviation)
+            return None
+
+        # nearest point of the window's two ranges to the ideal step, outside the alias limit
+        candidates = []
+        for low, high in ((last + WINDOW_LOW, last + WINDOW_HIGH), (last - WINDOW_HIGH, last - WINDOW_LOW)):
+            for part_low, part_high in ((max(low, ALIAS_LIMIT, STEP_MIN), min(high, STEP_MAX)),
+                                        (max(low, STEP_MIN), min(high, -ALIAS_LIMIT, STEP_MAX))):
+                if part_low <= part_high:
+                    candidates.append(int(min(max(round(ideal), part_low), part_high)))
+        candidates = [step for step in candidates if anywhere or deviation(step) <= DEVIATION]
+        if not candidates:
+            return None
+        return min(candidates, key=deviation)
 
 
 def main():
@@ -130,15 +216,20 @@ def main():
     steps = None
     if args.pilot_steps:
         steps = PilotSteps(args.pilot_steps, args.step_spacing, args.seed, flag_changes, missed_starts,
-                           header_segments(flags))
+                           header_segments(flags), round(args.offset * 2 ** 32))
     pilot_steps = []
     pilot_counts = {'strobes': 0, 'upper': 0, 'lower': 0, 'unlocked': 0, 'clears': 0}
     rule_counts = {'bridged': 0, 'pilots off': 0, 'transfers': 0, 'kept': 0}
     arming_counts = {'arming': 0, 'armed': 0, 'unarmed': 0, 'clearing': 0, 'below twice': 0, 'disarmed': 0}
+    correction_counts = {'positive': 0, 'negative': 0, 'inconsistent': 0, 'with term': 0, 'with transfer': 0,
+                         'saturating': 0, 'taken after': 0}
+    edge_counts = dict.fromkeys(WINDOW_EDGES, 0)
+    armed_by_correction = 0
     for slot in range(slots):
         pp_step, pp_step_strobe, pp_step_header = (0, 0, 0)
         if steps:
-            pp_step, pp_step_strobe, pp_step_header = steps.next(slot, carrier.pilot_frequency)
+            estimate = (fe['fe_correction'], fe['fe_strobe'])
+            pp_step, pp_step_strobe, pp_step_header = steps.next(slot, carrier, estimate)
         pilot_steps.append((pp_step, pp_step_strobe, pp_step_header))
         cl_flags = carrier.cl[2]
         locked = cl_flags >> FLAG_LOCKED & 1
@@ -146,6 +237,7 @@ def main():
         bridged = not cl_flags >> FLAG_KNOWN & 1 if cl_flags >> FLAG_SOF & 1 else carrier.bridged
         armed = carrier.armed
         term = carrier.pilot_frequency
+        distance = abs(pp_step - carrier.last_step)
         next_cl = carrier.step(fs_i=int(fs_i[slot]), fs_q=int(fs_q[slot]), fs_flags=int(flags[slot]),
                                cfg_kp_shift=args.kp_shift, cfg_ki_shift=args.ki_shift,
                                fe_correction=fe['fe_correction'], fe_strobe=fe['fe_strobe'],
@@ -170,12 +262,32 @@ def main():
             arming_counts['below twice'] += abs(pp_step) < 2 * ALIAS_LIMIT
         arming_counts['disarmed'] += armed and not active
 
+        # corrections by a header step one alias period from the last step
+        consistent = WINDOW_LOW <= distance <= WINDOW_HIGH
+        transfer = fe['fe_strobe'] and abs(fe['fe_correction']) < TRANSFER_LIMIT
+        if pp_step_strobe and active and aliased:
+            correction_counts['inconsistent'] += not consistent
+            if distance in edge_counts:
+                edge_counts[distance] += 1
+        if pp_step_strobe and active and aliased and consistent:
+            correction = term + (pp_step << STEP_CORRECTION_SHIFT)
+            bound = INTEGRAL_MAX if correction > 0 else INTEGRAL_MIN
+            correction_counts['positive'] += pp_step > 0
+            correction_counts['negative'] += pp_step < 0
+            correction_counts['with term'] += term != 0
+            correction_counts['with transfer'] += transfer
+            correction_counts['saturating'] += correction != 0 and carrier.integral == bound
+        correction_counts['taken after'] += taken and not pp_step_header and armed_by_correction
+        if pp_step_strobe and active and pp_step_header:
+            armed_by_correction = aliased and consistent
+        armed_by_correction = armed_by_correction and active
+
         # The term before the slot stands for the one that a transfer moves, since a strobe in
-        # the same slot only changes its size.
+        # the same slot only changes its size. A header step beyond the limit clears it first.
         rule_counts['bridged'] += (pp_step_strobe and active and bridged and armed and not aliased
                                    and pp_step != 0)
         rule_counts['pilots off'] += locked and not pilots_on and term != 0
-        if fe['fe_strobe'] and active and term != 0:
+        if fe['fe_strobe'] and active and term != 0 and not (pp_step_strobe and aliased):
             small = abs(fe['fe_correction']) < TRANSFER_LIMIT
             rule_counts['transfers'] += small
             rule_counts['kept'] += not small
@@ -242,6 +354,18 @@ def main():
             print("FAIL: the pilot steps miss an arming header step, a step taken or ignored by the "
                   "arming, an alias clear or a disarm")
             sys.exit(1)
+        print(f"pilot term corrections: {correction_counts['positive']} by positive and "
+              f"{correction_counts['negative']} by negative header steps, {correction_counts['with term']} "
+              f"with a nonzero term, {correction_counts['with transfer']} with a transfer in the same slot, "
+              f"{correction_counts['saturating']} saturating the integrator, "
+              f"{correction_counts['taken after']} steps taken after one, "
+              f"{correction_counts['inconsistent']} header steps beyond the limit outside the window")
+        print("pilot term window edges: " + ", ".join(f"{count} at a distance of {distance}"
+                                                      for distance, count in edge_counts.items()))
+        if min(correction_counts.values()) == 0 or min(edge_counts.values()) == 0:
+            print("FAIL: the pilot steps miss a correction of either sign, with a term, with a transfer, "
+                  "saturating or followed by a step, a header step outside the window or an edge of it")
+            sys.exit(1)
 
     # The loop takes no step from a bridged header and ignores the pilot steps of the missed
     # frame: the word set after the last pilot field of the frame before holds until the first
@@ -249,8 +373,7 @@ def main():
     # slot t changes the word that slot t + 4 returns.
     for frame in args.missed:
         start = starts[frame]
-        first_pilot_last = start + 90 + 16 * 90 + 35
-        held = words[start:first_pilot_last + 4]
+        held = words[start:start + BRIDGED_SLOTS]
         if len(set(held)) != 1:
             print(f"FAIL: the frequency word moves across the bridged header of frame {frame}")
             sys.exit(1)

@@ -8,11 +8,13 @@ build="$root/build/units/carrier"
 rm -rf "$build/broken"
 mkdir -p "$build/broken"
 
-# broken variants of the pilot frequency term and its transfer, one edit each of rtl/carrier_loop_filter.sv
+# Broken variants of the pilot frequency term, its transfer and corrections, one edit each of
+# rtl/carrier_loop_filter.sv. An optional fourth argument limits the edit to a range of lines,
+# for a line that the file holds twice.
 variants=""
 variant() {
   variants="$variants $1"
-  sed "s/$2/$3/" "$root/rtl/carrier_loop_filter.sv" > "$build/broken/$1.sv"
+  sed "${4:-}s/$2/$3/" "$root/rtl/carrier_loop_filter.sv" > "$build/broken/$1.sv"
   if cmp -s "$root/rtl/carrier_loop_filter.sv" "$build/broken/$1.sv"; then
     echo "FAIL: variant $1 not made, rtl/carrier_loop_filter.sv no longer holds the line it edits"
     exit 1
@@ -20,7 +22,7 @@ variant() {
 }
 variant pilot_limit "PILOT_LIMIT = 31'sd1048576;" "PILOT_LIMIT = 31'sd524288;"
 variant pilot_unlocked '^      end else begin$' '      end begin'
-variant pilot_hold "^        pilot_frequency <= '0;$" '        pilot_frequency <= pilot_frequency;'
+variant pilot_hold "pilot_frequency <= '0;" 'pilot_frequency <= pilot_frequency;' '/!locked || !pilots_on/,/armed/'
 variant pilot_bridged '(armed || pp_step_header) && !bridged_now' '(armed || pp_step_header)'
 variant pilot_pilots_off '!locked || !pilots_on' '!locked'
 variant transfer_limit "16'sd2800" "16'sd5600"
@@ -36,9 +38,31 @@ variant alias_limit "26'sd22733" "26'sd45466"
 variant alias_bound 'pp_step >= ALIAS_LIMIT || pp_step <= -ALIAS_LIMIT' \
   'pp_step > ALIAS_LIMIT || pp_step < -ALIAS_LIMIT'
 variant alias_keep "^          pilot_frequency <= '0;$" '          pilot_frequency <= pilot_frequency;'
-variant alias_armed "^          armed <= 1'b0;$" '          armed <= armed;'
+variant alias_armed 'armed <= consistent;' 'armed <= armed;'
 variant alias_any_step 'pp_step_strobe && pp_step_header && aliased' 'pp_step_strobe \&\& aliased'
 variant armed_hold "^        armed <= 1'b0;$" '        armed <= armed;'
+
+# Corrections by a header step one alias period from the last step: none at all, one repeated in
+# every slot, a window edge one off, a one-sided distance, the step shifted by 5, the term left
+# out, the last step taken from header steps as well or only while locked with pilots, a
+# correction that does not arm, one lost to a transfer in its slot, and an integrator that wraps
+# at either bound or sums in 33 bits.
+variant correction_never "step_pending <= 1'b1;" "step_pending <= 1'b0;"
+variant correction_repeated "step_pending <= 1'b0;" 'step_pending <= step_pending;' \
+  "/slot_phase == 2'd2) begin/,/transfer/"
+variant window_low "27'sd34100" "27'sd34101"
+variant window_high "27'sd56832" "27'sd56831"
+variant window_one_sided 'step_difference\[26\] ? -step_difference : step_difference' 'step_difference'
+variant correction_shift "(33'(pp_step) <<< 6)" "(33'(pp_step) <<< 5)"
+variant correction_no_term "33'(pilot_frequency) + (33'(pp_step) <<< 6)" "(33'(pp_step) <<< 6)"
+variant last_step_header 'if (pp_step_strobe && !pp_step_header) begin' 'if (pp_step_strobe) begin'
+variant last_step_locked 'if (pp_step_strobe && !pp_step_header) begin' \
+  'if (pp_step_strobe \&\& !pp_step_header \&\& locked \&\& pilots_on) begin'
+variant correction_disarms 'armed <= consistent;' "armed <= 1'b0;"
+variant correction_lost_on_transfer '(step_pending ? ' '(step_pending \&\& !transfer ? '
+variant correction_wrap_high "transfer_sum > 35'sd2147483647" "1'b0"
+variant correction_wrap_low "transfer_sum < -35'sd2147483648" "1'b0"
+variant correction_narrow 'logic signed \[34:0\] transfer_sum;' 'logic signed [32:0] transfer_sum;'
 
 # Transfer bounds one step off. The low bound on an estimate with bit 0 held at 0 differs only at
 # -2799. Its concatenation is unsigned, so it is wrapped in $signed to keep the compare signed.
@@ -109,8 +133,10 @@ python3 "$here/make_vectors.py" --output "$build/slowest_gains" --frames 3 --off
 # beyond the alias limit, clear it, and the steps after a relock wait for one. Bursts of strobes
 # in every slot around each change of LOCKED or PILOTS_ON meet its edges, and a burst after the
 # missed SOF of frame 2 must be ignored. The small offset and two-field windows give fine
-# estimates on both sides of the transfer limit.
-python3 "$here/make_vectors.py" --output "$build/pilot_steps" --frames 9 --unlocked 0 4 7 --missed 2 \
+# estimates on both sides of the transfer limit. Header steps one alias period from the last
+# other step, at the edges of the window and just outside, correct the integrator, some in the
+# slot of a transfer, and those of the last header drive it into a bound.
+python3 "$here/make_vectors.py" --output "$build/pilot_steps" --frames 16 --unlocked 0 4 7 --missed 2 \
   --pilotless 6 --offset 2e-4 --fields 2 --pilot-steps 32768 --seed 6 > "$build/pilot_steps.log" \
   || { tail -3 "$build/pilot_steps.log"; exit 1; }
 grep '^pilot' "$build/pilot_steps.log"
@@ -120,6 +146,9 @@ grep '^pilot' "$build/pilot_steps.log"
 # with pilots off, unlocked and in a bridged frame. Then fine estimates are driven on both sides
 # of each transfer bound, each after a nonzero pilot term is set up. The term moves into the
 # integrator only below 2800 either way, which the word shows once PILOTS_ON clears the term.
+# Last, header steps at and just outside both edges of the window (34100 and 56832) correct the
+# integrator or only clear the term, after a last step taken with pilots, without, unlocked or
+# in a bridged frame, with fine estimates in their slot, and into both bounds of the integrator.
 python3 "$here/make_transfer_vectors.py" --output "$build/transfer" > "$build/transfer.log" \
   || { cat "$build/transfer.log"; exit 1; }
 cat "$build/transfer.log"
@@ -162,11 +191,16 @@ caught() {
 # A pilot term bounded at 2^19, taking strobes while unlocked, held over an unlock, taking strobes
 # in a bridged frame or kept with pilots off must be caught by the pilot steps, and so must a
 # transfer at the wrong limit or none at all. So must steps taken while unarmed, a header step
-# that does not arm, a doubled alias limit, an alias clear that keeps the term or acts on any
-# step, and an arming kept over an unlock or pilots off. The random steps never give a header
-# step at exactly the limit or a step other than a header step right after an alias clear.
+# that does not arm, an alias limit doubled or one off, an alias clear that keeps the term or acts
+# on any step, and an arming kept over an unlock or pilots off, and every broken correction but
+# three. The random steps never give a step other than a header step right after an alias clear
+# that only clears, or a correction one period from a step taken while unlocked or without
+# pilots. Their corrections drive the integrator into one bound only, and never beyond the range
+# of a 33-bit sum.
 for name in pilot_limit pilot_unlocked pilot_hold pilot_bridged pilot_pilots_off transfer_limit transfer_never \
-  pilot_unarmed header_not_arming alias_limit alias_keep alias_any_step armed_hold; do
+  pilot_unarmed header_not_arming alias_limit alias_bound alias_keep alias_any_step armed_hold \
+  correction_never correction_repeated window_low window_high window_one_sided correction_shift \
+  correction_no_term last_step_header correction_disarms correction_lost_on_transfer correction_wrap_low; do
   caught $name pilot_steps
 done
 
