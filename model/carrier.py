@@ -57,7 +57,9 @@ TRANSFER_LIMIT = 2800
 # spacing (45,466, within a quarter of it), the header step is the residual itself, and it moves
 # into the integrator with the term, after which the term follows the steps again. Otherwise the
 # header step may be an alias of its own, and the term stays stopped until a header step inside
-# the range.
+# the range. Two spans fix the residual only up to their joint aliases, so once a fine estimate
+# has come since lock the header step must also agree with the last one (four times it, in the
+# steps' units) within the same quarter period.
 ALIAS_LIMIT = 22733
 ALIAS_PERIOD = 45466
 ALIAS_TOLERANCE = 11366
@@ -140,6 +142,7 @@ class CarrierLoop:
         self.last_step = 0
         self.step_correction = 0
         self.step_pending = 0
+        self.estimated = 0
 
     def step(self, fs_i, fs_q, fs_flags, cfg_kp_shift, cfg_ki_shift,
              fe_correction, fe_strobe, pp_step=0, pp_step_strobe=0, pp_step_header=0):
@@ -162,9 +165,12 @@ class CarrierLoop:
             self.pilot_frequency = 0
             self.bridged = 0
             self.armed = 0
+            self.estimated = 0
         elif pp_step_strobe and pp_step_header and abs(pp_step) >= ALIAS_LIMIT:
             difference = abs(pp_step - self.last_step)
             consistent = ALIAS_PERIOD - ALIAS_TOLERANCE <= difference <= ALIAS_PERIOD + ALIAS_TOLERANCE
+            if self.estimated:
+                consistent = consistent and abs(4 * self.correction - pp_step) <= ALIAS_TOLERANCE
             if consistent:
                 self.step_correction = self.pilot_frequency + (pp_step << STEP_CORRECTION_SHIFT)
                 self.step_pending = 1
@@ -198,6 +204,7 @@ class CarrierLoop:
         if fe_strobe:
             self.correction = fe_correction
             self.correction_pending = 1
+            self.estimated = 1
 
         # phase accumulator and frequency word
         rotated = derotate(fs_i, fs_q, self.phase)

@@ -59,12 +59,15 @@ module carrier_loop_filter (
   // If that header step differs from the last step between pilot fields by one alias period
   // (45,466, within a quarter of it), it is the residual itself: it moves into the integrator
   // with the term in phase 2, and the term stays armed. Otherwise it may be an alias of its own,
-  // and the term waits for a header step inside the range.
+  // and the term waits for a header step inside the range. Two spans fix the residual only up
+  // to their joint aliases, so once a fine estimate has come since lock (estimated) the header
+  // step must also lie within a quarter period of four times the last estimate.
   localparam logic signed [30:0] PILOT_LIMIT = 31'sd1048576;
   localparam logic signed [15:0] TRANSFER_LIMIT = 16'sd2800;
   localparam logic signed [25:0] ALIAS_LIMIT = 26'sd22733;
   localparam logic signed [26:0] ALIAS_LOW = 27'sd34100;
   localparam logic signed [26:0] ALIAS_HIGH = 27'sd56832;
+  localparam logic signed [26:0] AGREEMENT_LIMIT = 27'sd11366;
 
   logic signed [21:0] pilot_frequency;
   logic signed [30:0] pilot_sum;
@@ -77,6 +80,10 @@ module carrier_loop_filter (
   logic signed [26:0] step_difference;
   logic signed [26:0] step_distance;
   logic               consistent;
+  logic               estimated;
+  logic signed [26:0] estimate_difference;
+  logic signed [26:0] estimate_distance;
+  logic               agrees;
   logic signed [32:0] step_correction;
   logic               step_pending;
 
@@ -85,7 +92,11 @@ module carrier_loop_filter (
   assign aliased = pp_step >= ALIAS_LIMIT || pp_step <= -ALIAS_LIMIT;
   assign step_difference = 27'(pp_step) - 27'(last_step);
   assign step_distance = step_difference[26] ? -step_difference : step_difference;
-  assign consistent = step_distance >= ALIAS_LOW && step_distance <= ALIAS_HIGH;
+  assign estimate_difference = (27'(correction) <<< 2) - 27'(pp_step);
+  assign estimate_distance = estimate_difference[26] ? -estimate_difference : estimate_difference;
+  assign agrees = estimate_distance <= AGREEMENT_LIMIT;
+  assign consistent = step_distance >= ALIAS_LOW && step_distance <= ALIAS_HIGH
+                      && (!estimated || agrees);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,6 +106,7 @@ module carrier_loop_filter (
       last_step <= '0;
       step_correction <= '0;
       step_pending <= 1'b0;
+      estimated <= 1'b0;
     end else if (slot_phase == 2'd1) begin
       if (pp_step_strobe && !pp_step_header) begin
         last_step <= pp_step;
@@ -103,6 +115,7 @@ module carrier_loop_filter (
         pilot_frequency <= '0;
         bridged <= 1'b0;
         armed <= 1'b0;
+        estimated <= 1'b0;
       end else begin
         bridged <= bridged_now;
         if (pp_step_strobe && pp_step_header && aliased) begin
@@ -125,6 +138,9 @@ module carrier_loop_filter (
       end
     end else if (slot_phase == 2'd2) begin
       step_pending <= 1'b0;
+      if (fe_strobe) begin
+        estimated <= 1'b1;
+      end
       if (transfer) begin
         pilot_frequency <= '0;
       end

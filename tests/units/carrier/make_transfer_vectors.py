@@ -7,8 +7,9 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
 
-from carrier import (ALIAS_LIMIT, FLAG_KNOWN, FLAG_LOCKED, FLAG_PILOTS_ON, FLAG_SOF, FLAG_VALID,  # noqa: E402
-                     PILOT_FREQUENCY_LIMIT, PILOT_STEP_SHIFT, TRANSFER_LIMIT, CarrierLoop)
+from carrier import (ALIAS_LIMIT, ALIAS_TOLERANCE, FLAG_KNOWN, FLAG_LOCKED, FLAG_PILOTS_ON,  # noqa: E402
+                     FLAG_SOF, FLAG_VALID, PILOT_FREQUENCY_LIMIT, PILOT_STEP_SHIFT, TRANSFER_LIMIT,
+                     CarrierLoop)
 
 ESTIMATES = [-TRANSFER_LIMIT - 1, -TRANSFER_LIMIT, -TRANSFER_LIMIT + 1, -1, 0,
              TRANSFER_LIMIT - 1, TRANSFER_LIMIT, TRANSFER_LIMIT + 1]
@@ -109,6 +110,29 @@ CORRECTIONS = (
     (PILOTS, STEP_MAX - 40000, None, STEP_MAX, None, 1, 1),
 )
 WINDOW_EDGES = (34100, 56832, 34099, 56833)
+
+# Agreement with the last fine estimate: (fine estimate, flags held after it or None, last step,
+# header step, corrected). Each case arms the term, sends its estimate, and after NO_PILOTS or
+# UNLOCKED arms the term again. Every header step lies inside the window. Four times the estimate
+# less the header step is 11,366 or 11,367 either way, for header steps of either sign, and the
+# header step of 40,000 agrees exactly. After a clear the same estimate would refuse the header
+# step, which is then taken.
+AGREEMENT = (
+    (10000, None, -16832, 28634, 1),
+    (10000, None, -16832, 28633, 0),
+    (10000, None, 5900, 51366, 1),
+    (10000, None, 5900, 51367, 0),
+    (-10000, None, 16832, -28634, 1),
+    (-10000, None, 16832, -28633, 0),
+    (-10000, None, -5900, -51366, 1),
+    (-10000, None, -5900, -51367, 0),
+    (10000, None, -5466, 40000, 1),
+    (-10000, NO_PILOTS, 10000, 55466, 1),
+    (-10000, UNLOCKED, 10000, 55466, 1),
+    (10000, NO_PILOTS, -10000, -55466, 1),
+    (10000, UNLOCKED, -10000, -55466, 1),
+)
+AGREEMENT_EDGES = (ALIAS_TOLERANCE, -ALIAS_TOLERANCE, ALIAS_TOLERANCE + 1, -ALIAS_TOLERANCE - 1)
 FOLLOW_STEP = 500
 
 KP_SHIFT = 2
@@ -119,7 +143,7 @@ FIELDS = 2
 def schedule():
     """Returns per slot (flags, pp_step, pp_step_strobe, pp_step_header, fe_correction, fe_strobe),
     the slots after the arming strobes, the slots of the fine estimates and the slots of the
-    header and following steps of the corrections.
+    header and following steps of the corrections, those of AGREEMENT last.
 
     The arming part sends the strobes of ARMING three slots apart. Then each transfer case sets up
     a term of 20 times its step size with three strobes, the first a header step that arms the
@@ -195,6 +219,22 @@ def schedule():
         strobe(FOLLOW_STEP, 0)
         add(8, flags=NO_PILOTS)
         add(4)
+
+    for estimate, flags, last, step, _ in AGREEMENT:
+        strobe(1000, 1)
+        add(1, estimate=estimate)
+        add(2)
+        if flags is not None:
+            add(8, flags=flags)
+            add(3)
+            strobe(1000, 1)
+        strobe(last, 0)
+        header_slot = len(slots)
+        strobe(step, 1)
+        correction_slots.append((header_slot, len(slots)))
+        strobe(FOLLOW_STEP, 0)
+        add(8, flags=NO_PILOTS)
+        add(4)
     add(4)
     return slots, arming_slots, strobe_slots, correction_slots
 
@@ -211,7 +251,7 @@ def main():
     arming_terms = {}
     states = []
     for slot, (flags, step, step_strobe, step_header, correction, strobe) in enumerate(slots):
-        states.append((carrier.integral, carrier.pilot_frequency))
+        states.append((carrier.integral, carrier.pilot_frequency, carrier.estimated, carrier.correction))
         if slot in arming_slots:
             arming_terms[slot] = carrier.pilot_frequency
         if strobe:
@@ -280,9 +320,15 @@ def main():
     counts = {'positive': 0, 'negative': 0, 'outside': 0, 'with term': 0, 'with transfer': 0,
               'high': 0, 'low': 0, 'beyond 33 bits': 0, 'taken after': 0}
     edges = dict.fromkeys(WINDOW_EDGES, 0)
-    for (header_slot, follow_slot), case in zip(correction_slots, CORRECTIONS):
+    agreement = {'refused positive': 0, 'refused negative': 0, 'agreeing': 0, 'unestimated': 0,
+                 'after unlock': 0, 'after pilots off': 0}
+    agreement_edges = {(difference, sign): 0 for difference in AGREEMENT_EDGES for sign in (1, -1)}
+    cases = list(CORRECTIONS)
+    for estimate, flags, last, step, corrected in AGREEMENT:
+        cases.append((flags or PILOTS, last, None, step, None, corrected, corrected))
+    for (header_slot, follow_slot), case in zip(correction_slots, cases):
         flags, last, _, step, estimate, corrected, armed = case
-        integral, term = states[header_slot]
+        integral, term, estimated, latched = states[header_slot]
         integral_step = states[header_slot + 1][0] - integral
         follow = states[follow_slot + 1][1] - states[follow_slot][1]
         distance = abs(step - last)
@@ -300,6 +346,21 @@ def main():
         aliased = abs(step) >= ALIAS_LIMIT
         if aliased and distance in edges:
             edges[distance] += 1
+
+        # agreement with the last fine estimate, and a stale one after a clear
+        difference = 4 * latched - step
+        if aliased and 34100 <= distance <= 56832:
+            if estimated:
+                agreement['refused positive'] += not corrected and step > 0
+                agreement['refused negative'] += not corrected and step < 0
+                agreement['agreeing'] += corrected
+                if difference in AGREEMENT_EDGES:
+                    agreement_edges[difference, 1 if step > 0 else -1] += 1
+            elif corrected:
+                agreement['unestimated'] += 1
+                stale = abs(difference) > ALIAS_TOLERANCE
+                agreement['after unlock'] += stale and flags == UNLOCKED
+                agreement['after pilots off'] += stale and flags == NO_PILOTS
         counts['outside'] += aliased and not corrected
         if corrected:
             counts['positive'] += step > 0
@@ -316,8 +377,17 @@ def main():
         print("FAIL: the corrections miss a header step of either sign, one outside the window, a term, a "
               "transfer, a bound, a sum beyond 33 bits, a step taken after one or an edge of the window")
         failures += 1
+    print("agreement: " + ", ".join(f"{count} {name}" for name, count in agreement.items()))
+    signs = {1: "positive", -1: "negative"}
+    print("agreement edges: " + ", ".join(f"{count} at {difference:+d} for {signs[sign]} steps"
+                                          for (difference, sign), count in agreement_edges.items()))
+    if min(agreement.values()) == 0 or min(agreement_edges.values()) == 0:
+        print("FAIL: the corrections miss a header step refused by the fine estimate of either sign, one "
+              "taken with an agreeing estimate, before any since lock or after an unlock or pilots off "
+              "cleared one, or an agreement edge")
+        failures += 1
     print(f"{len(expected)} slots, {len(ARMING)} arming strobes, {len(ESTIMATES)} fine estimates, "
-          f"{len(CORRECTIONS)} corrections")
+          f"{len(CORRECTIONS) + len(AGREEMENT)} corrections")
     if failures:
         sys.exit(1)
 

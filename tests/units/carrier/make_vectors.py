@@ -21,6 +21,7 @@ ALIAS_SLOTS = 600
 WINDOW_LOW = ALIAS_PERIOD - ALIAS_TOLERANCE
 WINDOW_HIGH = ALIAS_PERIOD + ALIAS_TOLERANCE
 WINDOW_EDGES = (WINDOW_LOW, WINDOW_HIGH, WINDOW_LOW - 1, WINDOW_HIGH + 1)
+AGREEMENT_EDGES = (ALIAS_TOLERANCE, -ALIAS_TOLERANCE, ALIAS_TOLERANCE + 1, -ALIAS_TOLERANCE - 1)
 INTEGRAL_MAX = (1 << 31) - 1
 INTEGRAL_MIN = -(1 << 31)
 
@@ -50,10 +51,15 @@ class PilotSteps:
     Such a header step adds 64 times itself, 3.4e-4 cycle a symbol or more, and the term to the
     integrator. It is sent only where that leaves the integrator within DEVIATION of the offset,
     and inside the window it lies nearest the step that would bring the integrator there. Header
-    steps beyond the limit up to twice it may fall inside the window as well. After a full-scale
+    steps beyond the limit up to twice it may fall inside the window as well. Once a fine estimate
+    has come since lock, a header step inside the window also lies within ALIAS_TOLERANCE of four
+    times it, or, in some of the slots, at that distance or one more, so that the estimate alone
+    decides. The other steps of the ALIAS_SLOTS slots before a header then lie about one period
+    from four times the estimate, so that the window allows such a step. After a full-scale
     step the step one period away is near full scale too, so it comes only in the last header of
-    the run, where every step in the ALIAS_SLOTS slots before is at full scale and half of the
-    header steps drive the integrator into its bound.
+    the run, which must come before any fine estimate since lock. Every step in the ALIAS_SLOTS
+    slots before it is at full scale, and half of its header steps drive the integrator into
+    its bound.
 
     No strobe comes in the first three slots of a missed frame, because the loop sees its SOF
     only three slots after the input and would still take them, which moves the word that the
@@ -74,10 +80,12 @@ class PilotSteps:
         self.held = {start + offset for start in missed_starts for offset in range(BRIDGED_SLOTS)}
         starts = [slot for slot in range(1, len(headers)) if headers[slot] and not headers[slot - 1]]
         self.last_header = starts[-1] if starts else len(headers)
+        self.approaches = {start - offset for start in starts[:-1] for offset in range(1, ALIAS_SLOTS + 1)}
         self.direction = 1
         self.at_bound = 0
         self.since_header = 0
         self.edge = 0
+        self.agreement_edge = 0
 
     def next(self, slot, carrier, estimate):
         header = int(self.headers[slot])
@@ -102,18 +110,27 @@ class PilotSteps:
             return self.header_step(self.since_header <= ALIAS_SLOTS, slot >= self.last_header, carrier), 1, 1
         if self.last_header - ALIAS_SLOTS <= slot < self.last_header or self.generator.random() < 1 / 16:
             return (STEP_MAX if self.direction > 0 else STEP_MIN), 1, 0
+        if slot in self.approaches and carrier.estimated:
+            side = int(self.generator.choice([-1, 1]))
+            offset = int(self.generator.choice([-1, 1]) * self.generator.integers(1, ALIAS_TOLERANCE // 4))
+            return 4 * carrier.correction - side * (ALIAS_PERIOD + offset), 1, 0
         return self.direction * int(self.generator.integers(self.size // 2, self.size + 1)), 1, 0
 
     def header_step(self, aliasing, final, carrier):
         draw = self.generator.random() if aliasing else 1.0
         full_scale = carrier.last_step in (STEP_MAX, STEP_MIN)
-        if draw < 1 / 2 and final and full_scale:
-            return self.window_step(carrier, anywhere=True)
+        step = self.window_step(carrier, anywhere=True) if draw < 1 / 2 and final and full_scale else None
+        if step is not None:
+            return step
         if draw < 1 / 16:
             return int(self.generator.choice([STEP_MAX, STEP_MIN]))
         if draw < 1 / 4:
             return int(self.generator.choice([-1, 1]) * self.generator.integers(ALIAS_LIMIT, 2 * ALIAS_LIMIT))
-        step = self.window_step(carrier) if 1 / 4 <= draw < 1 / 2 and not full_scale else None
+        step = None
+        if 1 / 4 <= draw < 7 / 16 and carrier.estimated and not full_scale:
+            step = self.agreement_step(carrier)
+        if step is None and 1 / 4 <= draw < 1 / 2 and not full_scale:
+            step = self.window_step(carrier)
         if step is not None:
             return step
         if self.generator.random() < 1 / 8:
@@ -125,16 +142,22 @@ class PilotSteps:
         """Returns a header step one alias period from the last step, or None.
 
         Half of the steps lie at the next edge in turn that allows them, the others inside the
-        window nearest the step that would bring the integrator to the offset. Unless anywhere is
-        set, a step whose correction leaves the integrator more than DEVIATION from the offset is
-        not sent. With correcting set, the edges outside the window are passed over.
+        window nearest the step that would bring the integrator to the offset. Once a fine
+        estimate has come since lock, every step lies within ALIAS_TOLERANCE of four times the
+        last one, so that only the window decides. Unless anywhere is set, a step whose
+        correction leaves the integrator more than DEVIATION from the offset is not sent. With
+        correcting set, the edges outside the window are passed over.
         """
         last = carrier.last_step
         start = carrier.integral + carrier.pilot_frequency - self.target
         ideal = -start / (1 << STEP_CORRECTION_SHIFT)
+        agreed_low, agreed_high = STEP_MIN, STEP_MAX
+        if carrier.estimated:
+            agreed_low = max(STEP_MIN, 4 * carrier.correction - ALIAS_TOLERANCE)
+            agreed_high = min(STEP_MAX, 4 * carrier.correction + ALIAS_TOLERANCE)
 
         def allowed(step):
-            return abs(step) >= ALIAS_LIMIT and STEP_MIN <= step <= STEP_MAX
+            return abs(step) >= ALIAS_LIMIT and agreed_low <= step <= agreed_high
 
         def deviation(step):
             if not WINDOW_LOW <= abs(step - last) <= WINDOW_HIGH:
@@ -156,14 +179,35 @@ class PilotSteps:
         # nearest point of the window's two ranges to the ideal step, outside the alias limit
         candidates = []
         for low, high in ((last + WINDOW_LOW, last + WINDOW_HIGH), (last - WINDOW_HIGH, last - WINDOW_LOW)):
-            for part_low, part_high in ((max(low, ALIAS_LIMIT, STEP_MIN), min(high, STEP_MAX)),
-                                        (max(low, STEP_MIN), min(high, -ALIAS_LIMIT, STEP_MAX))):
+            low, high = max(low, agreed_low), min(high, agreed_high)
+            for part_low, part_high in ((max(low, ALIAS_LIMIT), high), (low, min(high, -ALIAS_LIMIT))):
                 if part_low <= part_high:
                     candidates.append(int(min(max(round(ideal), part_low), part_high)))
         candidates = [step for step in candidates if anywhere or deviation(step) <= DEVIATION]
         if not candidates:
             return None
         return min(candidates, key=deviation)
+
+    def agreement_step(self, carrier):
+        """Returns a header step inside the window at the next agreement edge in turn, or None.
+
+        The step lies ALIAS_TOLERANCE or one more from four times the last fine estimate, on
+        either side, so that it is taken or refused by the agreement alone. One that is taken
+        must leave the integrator within DEVIATION of the offset.
+        """
+        last = carrier.last_step
+        start = carrier.integral + carrier.pilot_frequency - self.target
+        for turn in range(len(AGREEMENT_EDGES)):
+            difference = AGREEMENT_EDGES[(self.agreement_edge + turn) % len(AGREEMENT_EDGES)]
+            step = 4 * carrier.correction - difference
+            if abs(step) < ALIAS_LIMIT or not WINDOW_LOW <= abs(step - last) <= WINDOW_HIGH:
+                continue
+            taken = abs(difference) <= ALIAS_TOLERANCE
+            if taken and abs(start + (step << STEP_CORRECTION_SHIFT)) > DEVIATION:
+                continue
+            self.agreement_edge += turn + 1
+            return step
+        return None
 
 
 def main():
@@ -224,7 +268,11 @@ def main():
     correction_counts = {'positive': 0, 'negative': 0, 'inconsistent': 0, 'with term': 0, 'with transfer': 0,
                          'saturating': 0, 'taken after': 0}
     edge_counts = dict.fromkeys(WINDOW_EDGES, 0)
+    agreement_counts = {'refused positive': 0, 'refused negative': 0, 'agreeing': 0, 'unestimated': 0,
+                        'after unlock': 0, 'after pilots off': 0}
+    agreement_edge_counts = dict.fromkeys(AGREEMENT_EDGES, 0)
     armed_by_correction = 0
+    cleared_by = None
     for slot in range(slots):
         pp_step, pp_step_strobe, pp_step_header = (0, 0, 0)
         if steps:
@@ -238,6 +286,8 @@ def main():
         armed = carrier.armed
         term = carrier.pilot_frequency
         distance = abs(pp_step - carrier.last_step)
+        estimated = carrier.estimated
+        agreement = 4 * carrier.correction - pp_step
         next_cl = carrier.step(fs_i=int(fs_i[slot]), fs_q=int(fs_q[slot]), fs_flags=int(flags[slot]),
                                cfg_kp_shift=args.kp_shift, cfg_ki_shift=args.ki_shift,
                                fe_correction=fe['fe_correction'], fe_strobe=fe['fe_strobe'],
@@ -263,12 +313,24 @@ def main():
         arming_counts['disarmed'] += armed and not active
 
         # corrections by a header step one alias period from the last step
-        consistent = WINDOW_LOW <= distance <= WINDOW_HIGH
+        window = WINDOW_LOW <= distance <= WINDOW_HIGH
+        agrees = not estimated or abs(agreement) <= ALIAS_TOLERANCE
+        consistent = window and agrees
         transfer = fe['fe_strobe'] and abs(fe['fe_correction']) < TRANSFER_LIMIT
         if pp_step_strobe and active and aliased:
-            correction_counts['inconsistent'] += not consistent
-            if distance in edge_counts:
+            correction_counts['inconsistent'] += not window
+            if distance in edge_counts and agrees:
                 edge_counts[distance] += 1
+            if window and estimated:
+                agreement_counts['refused positive'] += not agrees and pp_step > 0
+                agreement_counts['refused negative'] += not agrees and pp_step < 0
+                agreement_counts['agreeing'] += agrees
+                if agreement in agreement_edge_counts:
+                    agreement_edge_counts[agreement] += 1
+            if consistent and not estimated:
+                agreement_counts['unestimated'] += 1
+                if cleared_by and abs(agreement) > ALIAS_TOLERANCE:
+                    agreement_counts[cleared_by] += 1
         if pp_step_strobe and active and aliased and consistent:
             correction = term + (pp_step << STEP_CORRECTION_SHIFT)
             bound = INTEGRAL_MAX if correction > 0 else INTEGRAL_MIN
@@ -281,6 +343,12 @@ def main():
         if pp_step_strobe and active and pp_step_header:
             armed_by_correction = aliased and consistent
         armed_by_correction = armed_by_correction and active
+
+        # what cleared the last estimate, while none has come since
+        if estimated and not active:
+            cleared_by = 'after pilots off' if locked else 'after unlock'
+        if carrier.estimated:
+            cleared_by = None
 
         # The term before the slot stands for the one that a transfer moves, since a strobe in
         # the same slot only changes its size. A header step beyond the limit clears it first.
@@ -365,6 +433,19 @@ def main():
         if min(correction_counts.values()) == 0 or min(edge_counts.values()) == 0:
             print("FAIL: the pilot steps miss a correction of either sign, with a term, with a transfer, "
                   "saturating or followed by a step, a header step outside the window or an edge of it")
+            sys.exit(1)
+        print(f"pilot term agreement: {agreement_counts['refused positive']} positive and "
+              f"{agreement_counts['refused negative']} negative header steps inside the window refused by "
+              f"the last fine estimate, {agreement_counts['agreeing']} taken with an agreeing one, "
+              f"{agreement_counts['unestimated']} taken before any since lock, "
+              f"{agreement_counts['after unlock']} of them after an unlock and "
+              f"{agreement_counts['after pilots off']} after pilots off cleared a disagreeing one")
+        print("pilot term agreement edges: " + ", ".join(
+            f"{count} at {difference:+d}" for difference, count in agreement_edge_counts.items()))
+        if min(agreement_counts.values()) == 0 or min(agreement_edge_counts.values()) == 0:
+            print("FAIL: the pilot steps miss a header step refused by the fine estimate of either sign, one "
+                  "taken with an agreeing estimate, before any since lock or after an unlock or pilots off "
+                  "cleared one, or an agreement edge")
             sys.exit(1)
 
     # The loop takes no step from a bridged header and ignores the pilot steps of the missed

@@ -64,6 +64,14 @@ variant correction_wrap_high "transfer_sum > 35'sd2147483647" "1'b0"
 variant correction_wrap_low "transfer_sum < -35'sd2147483648" "1'b0"
 variant correction_narrow 'logic signed \[34:0\] transfer_sum;' 'logic signed [32:0] transfer_sum;'
 
+# Agreement with the last fine estimate: none asked for, an estimate flag never set or never
+# cleared, the limit one off, and the estimate taken once rather than four times.
+variant agreement_ignored ' *&& (!estimated || agrees);' ';'
+variant estimated_never_set "estimated <= 1'b1;" "estimated <= 1'b0;"
+variant estimated_never_cleared "estimated <= 1'b0;" 'estimated <= estimated;' '/!locked || !pilots_on/,/estimated/'
+variant agreement_limit "27'sd11366" "27'sd11365"
+variant agreement_unscaled "(27'(correction) <<< 2)" "(27'(correction) <<< 0)"
+
 # Transfer bounds one step off. The low bound on an estimate with bit 0 held at 0 differs only at
 # -2799. Its concatenation is unsigned, so it is wrapped in $signed to keep the compare signed.
 variant transfer_low_equal 'fe_correction > -TRANSFER_LIMIT' 'fe_correction >= -TRANSFER_LIMIT'
@@ -135,9 +143,12 @@ python3 "$here/make_vectors.py" --output "$build/slowest_gains" --frames 3 --off
 # missed SOF of frame 2 must be ignored. The small offset and two-field windows give fine
 # estimates on both sides of the transfer limit. Header steps one alias period from the last
 # other step, at the edges of the window and just outside, correct the integrator, some in the
-# slot of a transfer, and those of the last header drive it into a bound.
-python3 "$here/make_vectors.py" --output "$build/pilot_steps" --frames 16 --unlocked 0 4 7 --missed 2 \
-  --pilotless 6 --offset 2e-4 --fields 2 --pilot-steps 32768 --seed 6 > "$build/pilot_steps.log" \
+# slot of a transfer, and those of the last header drive it into a bound. Once a fine estimate
+# has come since lock, they agree with it or lie at the agreement limit or one beyond, and the
+# last other step before a header is set so that the window allows this. The frames after each
+# unlock or pilotless frame, the last one among them, correct before their first estimate.
+python3 "$here/make_vectors.py" --output "$build/pilot_steps" --frames 24 --unlocked 0 4 10 16 22 --missed 2 \
+  --pilotless 7 13 19 --offset 2e-4 --fields 2 --pilot-steps 32768 --seed 20 > "$build/pilot_steps.log" \
   || { tail -3 "$build/pilot_steps.log"; exit 1; }
 grep '^pilot' "$build/pilot_steps.log"
 "$build/obj/tb_carrier" +vectors="$build/pilot_steps"
@@ -149,6 +160,8 @@ grep '^pilot' "$build/pilot_steps.log"
 # Last, header steps at and just outside both edges of the window (34100 and 56832) correct the
 # integrator or only clear the term, after a last step taken with pilots, without, unlocked or
 # in a bridged frame, with fine estimates in their slot, and into both bounds of the integrator.
+# Header steps inside the window then meet a fine estimate whose four times lies 11366 or 11367
+# from them either way, and a disagreeing one cleared by an unlock or pilots off.
 python3 "$here/make_transfer_vectors.py" --output "$build/transfer" > "$build/transfer.log" \
   || { cat "$build/transfer.log"; exit 1; }
 cat "$build/transfer.log"
@@ -192,15 +205,16 @@ caught() {
 # in a bridged frame or kept with pilots off must be caught by the pilot steps, and so must a
 # transfer at the wrong limit or none at all. So must steps taken while unarmed, a header step
 # that does not arm, an alias limit doubled or one off, an alias clear that keeps the term or acts
-# on any step, and an arming kept over an unlock or pilots off, and every broken correction but
-# three. The random steps never give a step other than a header step right after an alias clear
-# that only clears, or a correction one period from a step taken while unlocked or without
-# pilots. Their corrections drive the integrator into one bound only, and never beyond the range
-# of a 33-bit sum.
+# on any step, and an arming kept over an unlock or pilots off, every broken correction but
+# three and every broken agreement. The random steps never give a step other than a header step
+# right after an alias clear that only clears, or a correction one period from a step taken while
+# unlocked or without pilots. Their corrections drive the integrator into one bound only, and
+# never beyond the range of a 33-bit sum.
 for name in pilot_limit pilot_unlocked pilot_hold pilot_bridged pilot_pilots_off transfer_limit transfer_never \
   pilot_unarmed header_not_arming alias_limit alias_bound alias_keep alias_any_step armed_hold \
   correction_never correction_repeated window_low window_high window_one_sided correction_shift \
-  correction_no_term last_step_header correction_disarms correction_lost_on_transfer correction_wrap_low; do
+  correction_no_term last_step_header correction_disarms correction_lost_on_transfer correction_wrap_low \
+  agreement_ignored estimated_never_set estimated_never_cleared agreement_limit agreement_unscaled; do
   caught $name pilot_steps
 done
 
