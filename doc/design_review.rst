@@ -42,7 +42,13 @@ the bench runs of W11 and X17 from the RTL built there. A thirteenth independent
 final form (the second form with verify confirming from the lock bound and a bridged pilot SOF
 known from half the threshold, against release 4.3 and both earlier reviews), gave Y1 to Y11,
 from the reviewer's runs of the reference model, the unit tests and the bench in a copy of the
-project.
+project. A fourteenth independent review, of release 4.5's change (no loop update from a frame
+before its header check has passed, the pilot frequency term armed by a step into a header, and
+a bridged SOF never known, in the model, the RTL and the unit tests, against release 4.4), gave
+Z1 to Z10, from the reviewer's runs of the reference model and the unit tests in a copy of the
+project. A fifteenth independent review, of the header step's move into the integrator (Z9), in
+the model and the RTL against the fourteenth review's form, gave AA1 to AA8 from the reviewer's
+model runs and RTL variants in a copy of the project.
 Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the
 check that covers it. Bench runs are named by their plusargs.
 
@@ -555,10 +561,12 @@ check that covers it. Bench runs are named by their plusargs.
        which by the carrier loop's equations walks the integrator by about 7e-4 cycle a symbol
        over an acquisition (derived, not simulated).
      - medium
-     - Kept, so that the output for a true SOF stays exactly release 3.0's. Release 3.0 took the
-       same step at every false lock. Candidates are that frequent only where a verify count of
-       0 is not safe anyway, and the interface specification asks for 1 or more there.
-     - not covered by a test
+     - Mended in release 4.5: a frame is marked LOCKED only from the end of its passed check.
+       The walk was seen at 1 to 3 dB in QPSK normal frames too, about 30 updates before a lock
+       moving the word by thousands of units, and lock then began beyond the pilot phase
+       estimator's unwrap range.
+     - ``make model-test`` (acquisition, normal frames); frame synchronizer unit test
+       (``lock_at_start``)
    * - H4
      - The figures hold at the nominal input level only. At 1.5 times the level 16APSK data at
        20 dB passed SOF and check together in 4e-4 of windows (an AWGN stand-in without the
@@ -1381,8 +1389,8 @@ check that covers it. Bench runs are named by their plusargs.
        frames were bad on seeds 100 to 115 (turns of up to 175 degrees) and 1 on seeds 300 to
        315 (79 degrees), where the first form was served from 1 dB on seeds 300 to 315.
      - high
-     - Mended by the final form. QPSK with pilots is served from 0.5 dB on seeds 100 to 115, and
-       the interface's Operating range gives both seed sets.
+     - Mended by the final form, which served QPSK with pilots from 0.5 dB. Release 4.5 serves it
+       from 1 dB on both seed sets (Z1), and the interface's Operating range gives them.
      - ``scripts/operating_range.py``, ``make model-test`` (QPSK at 1 dB on seeds 300 and 301)
    * - Y1
      - Half the threshold separates true SOFs from data only loosely. QPSK data windows reach
@@ -1390,10 +1398,9 @@ check that covers it. Bench runs are named by their plusargs.
        miss the lock bound reach it, a ratio of 1.6 to 2.5. After a dummy PLFRAME at 20 dB, 2 of
        10 bridged starts over data were marked known.
      - medium
-     - Kept, with the figures in the interface and the specification. Without the rule 8PSK with
-       pilots at 5.5 dB had a bad frame on seeds 100 to 115. A known SOF over data gives its
-       frame a false header, which a frame after a dummy PLFRAME has either way.
-     - ``scripts/operating_range.py``; frame synchronizer unit test (four variants)
+     - Mended in release 4.5 by removing the rule: a bridged SOF is never known, since random
+       bits in a lost SOF's place gave frames a false header at 30 dB. Its cost is Z1.
+     - ``scripts/lost_sof_frames.py``; frame synchronizer unit test (``bridged_known``)
    * - Y2
      - The dummy PLFRAME script gives exactly three wrong frames in every run of all ten
        configurations, and so do dummies at 3 dB (seeds 102 and 103).
@@ -1407,8 +1414,10 @@ check that covers it. Bench runs are named by their plusargs.
        relock. The run still gave three wrong frames. A transfer can carry up to 2.4e-4 this
        way.
      - medium
-     - Open. Holding the term and the transfer while the miss count is nonzero needs a flag from
-       the frame synchronizer to the carrier loop, which this release does not add.
+     - Narrowed in release 4.5: a bridged SOF is never known, so only data that passes the lock
+       bound at the expected slot can end the freeze. Holding the term and the transfer while
+       the miss count is nonzero needs a flag from the frame synchronizer to the carrier loop,
+       which is not added.
      - none
    * - Y4
      - The model test stopped on a variant that the first form's constants named.
@@ -1442,15 +1451,15 @@ check that covers it. Bench runs are named by their plusargs.
      - QPSK with pilots had no bad frame at 0.5, 1 and 2 dB on both seed sets, and 8PSK with
        pilots none at 5.5 dB. These runs lock once and see no dummy or relock.
      - none
-     - Holds.
+     - Held for release 4.4. Release 4.5 loses QPSK at 0.5 dB and one 8PSK run at 5.5 dB (Z1).
      - ``scripts/operating_range.py``
    * - Y9
      - The half compare, its latch and the known SOF rule do in the RTL what the model does, and
        all 12 bench runs pass. The frame synchronizer unit test of the reviewed commit still held
        the first form's rule.
      - medium
-     - Holds for the RTL. The unit test now holds the final rule and catches four variants,
-       among them the half compare at a quarter and the rule without the latch.
+     - Held for release 4.4's RTL. Release 4.5 removes the half compare and the rule, and the
+       unit test catches a bridged SOF taken as known.
      - bench; frame synchronizer unit test
    * - Y10
      - The carrier, pilot phase and timing loop unit tests pass, and each variant they hold is
@@ -1467,3 +1476,155 @@ check that covers it. Bench runs are named by their plusargs.
      - Open, as W14. The model test's timing checks pass (worst block 0.01 to 0.02 symbol
        against 0.05).
      - ``make model-test``
+   * - Z1
+     - Without the half-threshold rule a frame bridged over a missed SOF is bridged by the
+       decision-directed tracker again. 8PSK with pilots at 5.5 dB had 1 bad frame in 1 run of
+       16 on seeds 100 to 115 (seed 113, turned by 40.6 degrees in the segment after the missed
+       SOF), and QPSK with pilots at 0.5 dB 2 bad frames in 2 runs, where the rule left both
+       clean. The rule itself was what gave the lost-SOF frames their false header (5 of 24
+       lost-SOF runs wrong with it put back).
+     - high
+     - Open. The rule stays removed, since a header taken from whatever lies in a lost SOF's
+       place turns frames at any Es/N0. The reviewer's suggested guard, a bridged SOF known only
+       when its phase agrees with the phase carried on from the last pilot field, needs the
+       pilot phase estimator to tell the carrier loop and its own reader after the header's
+       estimate, and was not built. The interface gives 8PSK with pilots from 6.5 dB and QPSK
+       with pilots from 1 dB. Bridging 8PSK and 16APSK on the slope alone, without the tracker,
+       mended seed 113 but turned bridged segments by up to 22 degrees at 20 dB in the model
+       test, so it was not taken.
+     - ``scripts/operating_range.py``, ``scripts/lost_sof_frames.py``
+   * - Z2
+     - In 8PSK normal frames the header segment (1,471 slots between field middles) is as long
+       as the pilot spacing, so a header step never passes the alias limit and the term is
+       armed at any residual, as in release 4.4. At 20 dB pull-in from +5e-4 took 11 fine
+       estimates (release 4.4: 11), and 6 with the term never armed.
+     - medium
+     - Open. Pull-in there is no slower than release 4.4's, and the Carrier acquisition table
+       gives QPSK short frames. Arming from a small fine estimate in this format alone was not
+       tried.
+     - none
+   * - Z3
+     - A header step aliases itself where the residual lies near a multiple of one over the
+       header span, for example from 7.35e-4 to 1.41e-3 cycle a symbol in QPSK short frames, and
+       then arms the term on aliased steps. No run showed harm: pull-in from 8e-4, 1e-3 and
+       1.2e-3 in QPSK short frames and from 5e-4 and 6e-4 in 8PSK short frames took as many
+       estimates as with the term never armed or fewer.
+     - low
+     - None needed. The rule guards inside the header span's own unwrap range only.
+     - ``scripts/carrier_acquisition.py``
+   * - Z4
+     - Pull-in with pilots at 20 dB from 1e-3 to 6e-3 either way took no more fine estimates
+       than release 4.4 and release 4.2's figures.
+     - none
+     - Holds.
+     - ``scripts/carrier_acquisition.py``
+   * - Z5
+     - A dummy PLFRAME gives exactly three wrong frames in every run of all ten configurations,
+       and the frame synchronizer returns to search three frames after it.
+     - none
+     - Holds.
+     - ``scripts/dummy_frame_effect.py``
+   * - Z6
+     - A fresh acquisition at +-4.3e-4 and 3 dB, standing in for X12's relock from a bad split,
+       gave 9 and 3 wrong frames against release 4.4's 13 and 41, since the header step clears
+       the term there.
+     - none
+     - Holds.
+     - ``scripts/carrier_acquisition.py``
+   * - Z7
+     - In the reviewer's copy of the working files, taken before the unit test was finished,
+       the carrier unit test let the alias bound variant pass on its random run.
+     - low
+     - Mended before the commit: each variant is judged on the run that can catch it, and the
+       directed run catches the exact bound.
+     - carrier unit test
+   * - Z8
+     - The frame synchronizer, pilot phase and carrier unit tests pass and catch their
+       variants, and the RTL does what the model does in the order of alias clear, arming and
+       transfer, the signed compare at the limit and the rise of LOCKED at the check's end.
+       LOCKED rises inside the header's PLS part, before the first pilot field, so the
+       frequency estimator sees no partial field, and the only loss is the first frame's SOF
+       update of the loop.
+     - none
+     - Holds.
+     - frame synchronizer, pilot phase and carrier unit tests
+   * - Z9
+     - The working tree held a rule in the model only, after the review's copy was taken: a
+       header step beyond the limit that differs from the last step between pilot fields by one
+       alias period moves into the integrator. It was not part of the reviewed change.
+     - medium
+     - The rule is now in the RTL too and covered by the carrier unit test, and a fifteenth
+       review covered it (AA rows).
+     - carrier unit test
+   * - Z10
+     - At QPSK 1/2's point in normal frames with a verify count of 0, runs lock falsely before
+       the true lock and present frames of wrong symbols, with or without the half-threshold
+       rule.
+     - low
+     - Open, as the known limit of a verify count of 0 near QPSK's lowest points. The interface
+       asks for a verify count of at least 1 there.
+     - ``scripts/normal_frame_points.py``
+   * - AA1
+     - A header step can be an alias of its own and still lie one alias period from the last
+       pilot step. In QPSK short frames at 20 dB the loop was then corrected wrongly every few
+       frames and never came right from 2.7e-3 to 4e-3 cycle a symbol within 130 frames, where
+       release 4.4 needed 25 to 32 fine estimates.
+     - high
+     - Mended before the release: once a fine estimate has come since lock, the header step
+       must also lie within a quarter period of four times that estimate. The same runs now
+       come right after 23, 21 and 26 estimates at 2.7e-3, 3e-3 and 4e-3, and after 17 and 15 at
+       1.65e-3 and 2e-3.
+     - ``scripts/carrier_acquisition.py``; carrier unit test
+   * - AA2
+     - In QPSK normal frames (header span 751 slots) a residual of 6.66e-4 to 9.92e-4 gives
+       header steps that alias into the window, and pull-in from 8e-4 roughly doubled.
+     - high
+     - Mended in part by AA1's rule. The wrong corrections that come before the first fine
+       estimate remain (two at 8e-4, three at 9e-4, four at 1e-3, seed 60), and the frames are
+       right from the second to the fourth presented, where release 4.4's came right from the
+       eighth to the tenth.
+     - reviewer's script on the model
+   * - AA3
+     - In 16APSK normal frames (span 391 slots) at 1.8e-3 and 2e-3 cycle a symbol the header
+       steps alias and corrections go wrong; no frame came right within 20 frames, as with the
+       fourteenth review's form.
+     - medium
+     - Open. With AA1's rule 5 of 6 corrections were still wrong at each offset (seed 60). No
+       offset there is stated in the interface.
+     - none
+   * - AA4
+     - Without noise, the residuals at which a wrong correction could fire lie in narrow
+       windows from 6.66e-4 (QPSK normal) or 1.17e-3 (16APSK short) upward, and the rule fires
+       right from 3.39e-4 up to 4.16e-4 to 1.02e-3 depending on the format. In 8PSK normal frames
+       it almost never fires.
+     - none
+     - Context for AA1 to AA3.
+     - none
+   * - AA5
+     - At 1 dB in QPSK, 5.5 dB in 8PSK and 9 dB in 16APSK no wrong correction fired, and the
+       runs at +-4e-4 made one right correction each (one seed).
+     - none
+     - Holds.
+     - reviewer's script on the model
+   * - AA6
+     - A dummy PLFRAME gives the same table with and without the correction, three wrong frames
+       in every run.
+     - none
+     - Holds.
+     - ``scripts/dummy_frame_effect.py``
+   * - AA7
+     - The last pilot step is kept through an unlock and taken from bridged frames too, whose
+       fields may lie elsewhere. A correction after a bridged frame could then rest on two
+       false steps (by reading, not seen in the dummy runs).
+     - low
+     - Open. After a relock a step between pilot fields normally comes before the next header
+       step, and a wrong correction is bounded by half the header span's alias period.
+     - none
+   * - AA8
+     - The RTL does what the model does in widths, saturation, phase order and a correction in
+       the slot of a transfer. The carrier unit test of the reviewed copy had no variant of the
+       correction, and two of four hand-made variants passed it.
+     - low
+     - Mended: the carrier unit test holds directed cases at every window edge, at the
+       agreement bound and at both saturation bounds, and catches the correction's variants.
+     - carrier unit test

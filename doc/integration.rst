@@ -1,33 +1,36 @@
 Integration notes
 =================
 
-Maloja-SYNC goes into the chip as one hard block, ``maloja_sync``. This is release 4.4, release
-4.3 with lower symbol timing loop gains, a pilot frequency term in the carrier loop's frequency
-word, and a frame synchronizer that confirms an SOF in verify from the lock state's bound and
-keeps a bridged pilot frame's header known when its SOF reached half the threshold (the release
-notes, section Release 4.4). The RTL changed only in the timing loop's filter, the carrier loop,
-the pilot phase estimator that feeds the new term, the frame synchronizer and the wiring between
-them at the top level. The block was synthesized, placed and routed again from the RTL by the
-whole flow on release 4.2's die of 1,657.44 by 1,054.62 um (1,747,970 um2), with its pins and
-spare cells. Release 4.3 added a generation bit to the FIFO flush controllers, so that a side
-which stops again before it has seen a flush end never lends its old acknowledges to the next
-flush (the interface specification, section Flushes). Release 4.2 changed the carrier loop's
-proportional path and the lock state's SOF test for low Es/N0, and release 4.1 mended release
-4.0's port defects and its pilot phase interpolation. Release 4.0, the compact derivative,
-brought release 3.1's function, ports, memories and clocks at the 150 MHz grade onto this
-outline, which was derived from the frozen netlist, with a new macro arrangement and a spare
-cell set. The sample pins are on the west edge, the symbol pins on the east edge, and the
-register bus, clocks, reset and scan pins on the south edge. What happens at the ports and
-registers is specified in the interface specification. What the chip must give the reset and how
-it stops and restarts the clocks are summarized, with their figures, in the note "Reset and
-clock stop at the chip level".
+Maloja-SYNC goes into the chip as one hard block, ``maloja_sync``. This is release 4.5, release 4.4
+with a frame synchronizer that marks a frame locked only from the end of its passed header check
+and never takes the header of a frame bridged over a missed SOF as known, a pilot phase estimator
+with a new output for the phase step into a header (``pp_step_header``), and a carrier loop filter
+whose pilot frequency term is armed by a step into a header. A header step beyond the pilot
+spacing's unwrap range moves into the integrator when it fits one alias period from the last pilot
+step and agrees with the last fine estimate since lock (the release notes, section Release 4.5).
+The RTL changed only in the frame synchronizer, the pilot phase estimator, the carrier loop filter
+and the wiring between them at the top level. The block was synthesized, placed and routed again
+from the RTL by the whole flow on release 4.2's die of 1,657.44 by 1,054.62 um (1,747,970 um2),
+with its pins and spare cells. Release 4.4 lowered the symbol timing loop's gains, added the pilot
+frequency term to the carrier loop and had verify confirm an SOF from the lock state's bound.
+Release 4.3 added a generation bit to the FIFO flush controllers, so that a side which stops again
+before it has seen a flush end never lends its old acknowledges to the next flush (the interface
+specification, section Flushes). Release 4.2 changed the carrier loop's proportional path and the
+lock state's SOF test for low Es/N0, and release 4.1 mended release 4.0's port defects and its
+pilot phase interpolation. Release 4.0, the compact derivative, brought release 3.1's function,
+ports, memories and clocks at the 150 MHz grade onto this outline, which was derived from the
+frozen netlist, with a new macro arrangement and a spare cell set. The sample pins are on the west
+edge, the symbol pins on the east edge, and the register bus, clocks, reset and scan pins on the
+south edge. What happens at the ports and registers is specified in the interface specification.
+What the chip must give the reset and how it stops and restarts the clocks are summarized, with
+their figures, in the note "Reset and clock stop at the chip level".
 
-The die and every pin position of run 55's routed DEF are those of release 4.0, so release 4.4
-takes release 4.3's place in the chip, with new timing models. Each pin keeps its edge, its
+The die and every pin position of run 60's routed DEF are those of release 4.0, so release 4.5
+takes release 4.4's place in the chip, with new timing models. Each pin keeps its edge, its
 order and its spacing from release 3.1, but the groups have moved with the macros, so none of
-releases 4.0 to 4.4 is a drop-in replacement for release 3.1 or an earlier one. The chip takes
+releases 4.0 to 4.5 is a drop-in replacement for release 3.1 or an earlier one. The chip takes
 the outline and pin positions from the LEF. The spans below are read from the routed DEF, and
-the exact positions, which every pin of run 55's DEF matches, are in ``flow/pin_positions.tcl``.
+the exact positions, which every pin of run 60's DEF matches, are in ``flow/pin_positions.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +53,7 @@ the exact positions, which every pin of run 55's DEF matches, are in ``flow/pin_
      - x = 40.8 to 61.0 um and 238.1 to 337.0 um
 
 The registers and their reset values are those of release 4.2, which kept release 4.1's and
-which releases 4.3 and 4.4 keep.
+which releases 4.3 to 4.5 keep.
 Since release 4.2 CARRIER_GAIN's proportional shift gives a gain of 2 to the minus (shift + 4),
 so a value written for release 4.1 makes the proportional path a sixteenth as strong. Only its
 reset value is supported, and software that leaves it there needs no change. SOF_THRESHOLD's
@@ -58,34 +61,33 @@ reset value is for the nominal sample radius and scales with the square of the r
 interface specification gives both registers and the operating range at the reset values
 (sections Registers, Samples and Operating range).
 
-Unless a section names another build, the sign-off figures below are those of release 4.4's
-routed build of run 55, the sign-off run with ``--record`` in the working tree, whose figures
-commit 1763f16 records, and the timed simulation ran on the same build. The hand-off views, the
-port timing tables, the SRAM power count and the project's own checks on the routed netlist
-(scan shift, reset, clock-stop gate phases and the clock tree report with the extracted
-parasitics) are those of run 56, ``make signoff`` in a fresh clone of commit 1763f16, which
-built the same layout (its routed DEF and netlist are the same files as run 55's). Release
-4.3's and earlier figures are in the release notes, sections Release 4.3 to Release 4.0. Sign-off
-reads the flow platform's Liberty views and extracts its own parasitics, while the flow's
-reports, the hand-off models, the clock tree report and the timed simulation read the kit's
-newer views (see the specification, section 150 MHz speed grade). Sign-off's worst setup slack
-of run 55 is +0.587 ns at the slow corner, where the flow's own routed report of run 56's build
-gives +0.334 ns, and its worst hold slack is +0.107 ns at the fast corner against the flow's
-+0.103 ns in the functional mode (+0.103 ns in shift mode).
+Unless a section names another build, the figures below are those of release 4.5's routed build
+of run 60, ``make signoff`` in a fresh clone of commit d971fdd: its sign-off run
+(``build/signoff/full``), its hand-off views, port timing tables and SRAM power count, and the
+project's own checks on the routed netlist (scan shift, reset, clock-stop gate phases and the
+clock tree report with the extracted parasitics). The timed simulation ran on the same build.
+Release 4.4's and earlier figures are in the release notes, sections Release 4.4 to Release 4.0.
+Sign-off reads the flow platform's Liberty views and extracts its own parasitics, while the
+flow's reports, the hand-off models, the clock tree report and the timed simulation read the
+kit's newer views (see the specification, section 150 MHz speed grade). Sign-off's worst setup
+slack of run 60 is +0.565 ns at the slow corner, where the flow's own routed report of the same
+build gives +0.237 ns, and its worst hold slack is +0.115 ns at the fast corner against the
+flow's +0.102 ns in the functional mode (+0.101 ns in shift mode).
 
 Clocks
 ------
 
 The four functional clocks are asynchronous to each other, and the block needs no phase relation
-between them. Each clock's jitter and the chip's distribution uncertainty must fit in the
-block's uncertainty budget below. The clock gates are latch-based cells that remove whole pulses
-and never shorten one, so logically a gated clock keeps the source's duty cycle. The trees and
-gates rise and fall at different speeds, though, and at the slow corner they take up to 0.200 ns
-off the high phase of CCLK's fine gates (see `Reset and clock stop`_). To keep 45% of the period
-in each phase at every gate, CCLK's high phase must be at least 48% of its period (3.20 ns)
-and its low phase at least 45%. Up to release 4.2 we asked for 47.7%, which release 4.3's
-layout no longer covers. SCLK and DCLK lose a little of their low phase instead, so their
-low phase must be at least 45.4% and their high phase at least 45%. The clock insertion delay
+between them. Each clock's jitter and the chip's distribution uncertainty must fit in the block's
+uncertainty budget below. The clock gates are latch-based cells that remove whole pulses and never
+shorten one, so logically a gated clock keeps the source's duty cycle. The trees and gates rise and
+fall at different speeds, though, and at the slow corner they take up to 0.142 ns off the high
+phase of CCLK's fine gates (see `Reset and clock stop`_). To keep 45% of the period in each phase
+at every gate, CCLK's high phase must be at least 48% of its period (3.20 ns) and its low phase at
+least 45%. Up to release 4.2 we asked for 47.7%, which release 4.3's layout no longer covers. SCLK
+and DCLK lose a little of their low phase instead, so their low phase must be at least 45.5% and
+their high phase at least 45%. Up to release 4.4 we asked for 45.4%, which DCLK's root gate on
+release 4.5's layout misses by 0.001 ns (see `Reset and clock stop`_). The clock insertion delay
 inside the block is part of the arcs of the timing models.
 
 .. list-table::
@@ -125,12 +127,12 @@ In shift mode one tester clock of 40 ns drives all four clock pins. Every scan c
 within one domain, so the four pins need not be balanced against each other.
 
 The clock tree report (``make clock-tree-report``) measures each domain's tree on the routed
-database of run 56's build (the same layout as run 55's), at its flops and at the SRAM clock
+database of run 60's build, at its flops and at the SRAM clock
 pins that it reaches (a dual-port SRAM's pin counts under the clock that drives it), with the 69
 spare flops left out. Insertion is the mean arrival at those pins, and skew is the spread from
 the earliest to the latest. The table gives ``build/verify/clock_tree_slow.txt`` and
-``clock_tree_fast.txt`` of run 56, which ``make signoff`` made. These figures are read with the
-extracted parasitics of ``build/flow/final.spef``, as release 4.3's of run 51 were.
+``clock_tree_fast.txt`` of run 60, which ``make signoff`` made. These figures are read with the
+extracted parasitics of ``build/flow/final.spef``, as release 4.4's of run 56 were.
 
 .. list-table::
    :header-rows: 1
@@ -143,45 +145,44 @@ extracted parasitics of ``build/flow/final.spef``, as release 4.3's of run 51 we
      - insertion, fast
      - skew, fast
    * - CCLK
-     - 5,063
+     - 5,123
      - 8
-     - 2.132 ns
-     - 0.296 ns
-     - 0.970 ns
-     - 0.146 ns
+     - 1.981 ns
+     - 0.300 ns
+     - 0.895 ns
+     - 0.138 ns
    * - SCLK
      - 130
      - 1
-     - 2.232 ns
-     - 0.165 ns
-     - 0.966 ns
-     - 0.070 ns
+     - 2.068 ns
+     - 0.195 ns
+     - 0.898 ns
+     - 0.086 ns
    * - DCLK
      - 126
      - 1
-     - 2.194 ns
-     - 0.179 ns
-     - 0.958 ns
-     - 0.109 ns
+     - 2.022 ns
+     - 0.212 ns
+     - 0.876 ns
+     - 0.089 ns
    * - PCLK
      - 322
      - 0
-     - 2.185 ns
-     - 0.038 ns
-     - 0.945 ns
-     - 0.018 ns
+     - 2.039 ns
+     - 0.048 ns
+     - 0.885 ns
+     - 0.023 ns
 
-The latest pin of any domain sees its clock 2.242 ns after the block's pin at the slow corner
+The latest pin of any domain sees its clock 2.097 ns after the block's pin at the slow corner
 (SCLK). The SRAM clock pins are the earliest of their domains and set the skew. CCLK reaches its
-eight between 1.904 and 1.987 ns at the slow corner, against 2.199 ns for its latest flop, and
-SCLK and DCLK reach their FIFO's pin at 2.077 and 2.050 ns. Every domain is within the
-specification's 2.7 ns of insertion and 0.6 ns of skew. The frequency estimator's lags sit
-behind a gate of their own below the core gate, and the tree builder balances that branch with
-the others. The core tree has 12 to 15 levels (release 4.3: 9 to 13, release 4.2: 10 to 13,
-release 4.1: 10 to 14, release 4.0: 12 to 15, release 3.1: 10 to 13), and the header check's
-flip-flops are part of it from synthesis on rather than hung on by an ECO. The clock tree stage
-then puts a chain of buffers after each of the other three clock pins to bring its mean arrival
-to the core tree's:
+eight between 1.769 and 1.847 ns at the slow corner, against 2.069 ns for its latest flop, and SCLK
+and DCLK reach their FIFO's pin at 1.903 and 1.837 ns. Every domain is within the specification's
+2.7 ns of insertion and 0.6 ns of skew. The frequency estimator's lags sit behind a gate of their
+own below the core gate, and the tree builder balances that branch with the others. The core tree
+has 10 to 14 levels (release 4.4: 12 to 15, release 4.3: 9 to 13, release 4.2: 10 to 13, release
+4.1: 10 to 14, release 4.0: 12 to 15, release 3.1: 10 to 13), and the header check's flip-flops are
+part of it from synthesis on rather than hung on by an ECO. The clock tree stage then puts a chain
+of buffers after each of the other three clock pins to bring its mean arrival to the core tree's:
 
 .. list-table::
    :header-rows: 1
@@ -191,22 +192,22 @@ to the core tree's:
      - mean arrival without the chain
      - mean arrival with the chain
    * - SCLK
-     - 12
-     - 1.099 ns
-     - 2.350 ns
+     - 9
+     - 1.250 ns
+     - 2.190 ns
    * - DCLK
-     - 10
-     - 1.287 ns
-     - 2.320 ns
+     - 9
+     - 1.205 ns
+     - 2.140 ns
    * - PCLK
-     - 15
-     - 0.735 ns
-     - 2.320 ns
+     - 14
+     - 0.686 ns
+     - 2.148 ns
 
-These are the clock tree stage's own figures of run 56's build (``build/flow/07_cts.log``), with
-the wires estimated from the placement, against 2.358 ns for the core tree. Sign-off finds every
-port register within 0.051 ns of its domain's mean arrival in the functional mode (run 55, a
-CCLK port register at the slow corner, against 0.036 ns in release 4.3).
+These are the clock tree stage's own figures of run 60's build (``build/flow/07_cts.log``), with
+the wires estimated from the placement, against 2.178 ns for the core tree. Sign-off finds every
+port register within 0.041 ns of its domain's mean arrival in the functional mode (run 60, a
+CCLK port register at the slow corner, against 0.051 ns in release 4.4).
 
 Reset and clock stop
 --------------------
@@ -245,11 +246,11 @@ the next symbol is one that the port presents, DCLK runs, ``sym_ready`` is 1 and
 waiting. It counts from the ``pclk`` edge that completes the write of 0 to ``CLOCK_STOP[1]``.
 
 The recovery and removal slack of each reset tree, from the sign-off timer's per-endpoint
-slacks of run 55, is below.
+slacks of run 60, is below.
 
 .. reset slack table
 
-.. Generated by scripts/reset_slack.py from build/signoff/run55.
+.. Generated by scripts/reset_slack.py from build/signoff/full.
    Run the sign-off timing and the script again instead of editing this table.
 
 .. list-table::
@@ -262,35 +263,35 @@ slacks of run 55, is below.
      - shift recovery, slow (ns)
      - shift removal, fast (ns)
    * - CCLK synchronizer to the CCLK tree
-     - 5,061
-     - 1.405
-     - 0.236
-     - 23.241
-     - 0.470
+     - 5,121
+     - 1.171
+     - 0.233
+     - 23.345
+     - 0.393
    * - SCLK synchronizer to the SCLK tree
      - 128
-     - 4.802
-     - 0.330
-     - 24.086
-     - 0.459
+     - 5.468
+     - 0.320
+     - 24.773
+     - 0.374
    * - DCLK synchronizer to the DCLK tree
      - 124
-     - 3.842
-     - 0.281
-     - 23.918
-     - 0.708
+     - 3.791
+     - 0.337
+     - 23.576
+     - 0.699
    * - PCLK synchronizer to the PCLK tree
      - 320
-     - 15.948
-     - 0.350
-     - 25.205
-     - 0.285
+     - 16.783
+     - 0.346
+     - 26.188
+     - 0.213
    * - ``rst_n`` into the four synchronizers
      - 8
-     - 2.922
+     - 3.263
      - not timed
-     - 26.543
-     - 0.212
+     - 26.875
+     - 0.230
 
 .. end of reset slack table
 
@@ -300,7 +301,7 @@ monitor on every clock gate that fails on any gated phase shorter than 45% of it
 below a root gate is judged against the shortest period at its own input, and the run fails if
 the lag gate or the fine gates never pulse. That netlist runs without cell delays, so its phases
 show the gates' logic only. ``make reset-sim`` runs the four-state reset simulation on the same
-netlist. Both were run on the RTL and on the routed netlist of run 56's build:
+netlist. Both were run on the RTL and on the routed netlist of run 60's build:
 
 .. list-table::
    :header-rows: 1
@@ -321,12 +322,12 @@ netlist. Both were run on the RTL and on the routed netlist of run 56's build:
      - none
      - none
 
-Releases 3.1 and 4.0 to 4.3 gave the same figures.
+Releases 3.1 and 4.0 to 4.4 gave the same figures.
 
 ``make timed-sim`` runs the same clock-stop run on the routed netlist with the slow and the fast
 corner's delays, from 50% sources. It restarts within 13 cycles at the slow corner and 14 at the
-fast one, and the shortest gated phase is 47.0% of the period at the slow corner and 49.0% at
-the fast one, both at the fine gates (release 4.3: 47.2% and 49.0%). The shortest phases at the
+fast one, and the shortest gated phase is 47.9% of the period at the slow corner and 49.2% at
+the fast one, both at the fine gates (release 4.4: 47.0% and 49.0%). The shortest phases at the
 slow corner, where every gate fares worst, are these:
 
 .. list-table::
@@ -338,44 +339,46 @@ slow corner, where every gate fares worst, are these:
      - shortest low (ns)
    * - SCLK root gate
      - 5.000
-     - 5.022
-     - 4.978
+     - 5.030
+     - 4.970
    * - CCLK root gate
      - 3.333
-     - 3.333
-     - 3.333
+     - 3.330
+     - 3.336
    * - DCLK root gate
      - 4.000
-     - 4.016
-     - 3.984
+     - 4.033
+     - 3.967
    * - lag gate
      - 3.333
-     - 3.306
-     - 3.360
+     - 3.241
+     - 3.425
    * - fine gates
      - 3.333
-     - 3.134
-     - 3.380
+     - 3.192
+     - 3.376
 
-The fine gates lose 6.667 / 2 - 3.134 = 0.200 ns of high phase, so a CCLK source needs
-0.45 x 6.667 + 0.200 = 3.200 ns high (47.99% of the period) to leave 45% there. Up to release
-4.2 we asked for 47.7%, which release 4.0's loss of 0.176 ns needed, and since release 4.3 we
-ask for 48%. On this layout 48% leaves 45.01% at the fine gates, less than 0.001 ns to spare, so
-a source must not fall below it. A source at 45% would leave about 42%. SCLK and DCLK lose
-0.022 and 0.016 ns of their low phase, which a source low for 45.4% of its period covers with
-0.018 and 0.016 ns to spare. We take the loss as a fixed time that does not depend on the source's duty cycle, and no
-run was made with a source other than 50%. The cells' minimum pulse widths, which sign-off
-checks, still leave 2.8 ns at the slow corner (run 55).
+The fine gates lose 6.667 / 2 - 3.192 = 0.142 ns of high phase, so a CCLK source needs 0.45 x 6.667
++ 0.142 = 3.142 ns high (47.12% of the period) to leave 45% there. Up to release 4.2 we asked for
+47.7%, which release 4.0's loss of 0.176 ns needed, and since release 4.3 we ask for 48%, which on
+this layout leaves 45.88% at the fine gates, 0.059 ns to spare. A source at 45% would leave about
+43%. SCLK and DCLK lose 0.030 and 0.033 ns of their low phase. A source low for 45.4% of its period
+would leave DCLK's root gate low for 3.599 ns, 44.99% of its period and 0.001 ns short of 45%, so
+we now ask for 45.5%, which leaves 45.09% at DCLK's gate (0.007 ns to spare) and 45.20% at SCLK's
+(0.020 ns). We take the loss as a fixed
+time that does not depend on the source's duty cycle, and no run was made with a source other than
+50%. The cells' minimum pulse widths, which sign-off checks, still leave 2.8 ns at the slow corner
+(run 60).
 
 The reset slack table is rewritten from a sign-off run's output folder (or from ``signoff run
 signoff/maloja_sync.toml --only slack --out DIR``) by ``python3 scripts/reset_slack.py DIR
---update doc/integration.rst``, and this one was written from ``build/signoff/run55``, run 55.
+--update doc/integration.rst``, and this one was written from ``build/signoff/full``, run 60.
 The other figures come from ``make clock-stop-gates CLOCK_STOP_NETLIST=build/flow/final.v``,
 ``make reset-sim RESET_NETLIST=build/flow/final.v``, ``make timed-sim`` and the port timing
 tables below. ``make signoff`` runs all but the timed simulation on the routed netlist and
-views. For release 4.4 the first two ran within run 56's ``make signoff`` on the routed
+views. For release 4.5 the first two ran within run 60's ``make signoff`` on the routed
 netlist of its build, and the timed simulation's figures are those of ``make timed-sim`` on run
-55's build (``build/timed_sim``).
+60's build (``build/timed_sim``).
 
 Scan
 ----
@@ -407,7 +410,7 @@ The block has eight scan chains, each within one clock domain, shifted at 40 ns.
 Port timing
 -----------
 
-The tables below are read from the hand-off timing models of run 56's build, at a 0.1 ns edge on
+The tables below are read from the hand-off timing models of run 60's build, at a 0.1 ns edge on
 the data and clock pins and the 20 fF load of the constraints. Setup, hold and clock-to-output
 count from the block's clock pin and include its clock insertion, which the third table gives.
 The last column is what the chip has left of each budget when its own clock tree is balanced to
@@ -420,22 +423,22 @@ PCLK domain's reset synchronizer, so it has a clock-to-output arc from ``pclk`` 
 rows of ``apb_prdata``. The shift-mode models leave ``scan_en`` and ``scan_mode`` free (see
 `Hand-off views`_), so the arcs of the other ports there are the worse of the shift and the
 capture cycle at the tester clock. ``scan_mode`` changes only between tests, so its hold matters
-only at that change. The sample port leaves the chip 3.906 ns of its setup budget at the slow
-corner (4.006 ns in release 4.3).
+only at that change. The sample port leaves the chip 3.914 ns of its setup budget at the slow
+corner (3.906 ns in release 4.4).
 
 Sign-off holds ``scan_en`` constant in both modes, so only the shift-mode models time its
 change. In release 1.0 the fast model asked for 0.743 ns of hold on ``scan_en``, and the row
 missed by 0.112 ns, because the port net drove two scan flops and two small buffers a few
 microns from the pin. Release 1.1 put one delay cell between the pin and every branch by an
 ECO, and from release 2.0 the clock tree stage of the flow inserts it (see the specification,
-section Changes after release). In release 4.4 the fast model asks for 0.491 ns, and the row
-has 0.288 ns to spare against the 0.1 ns that the specification asks for (0.350 ns in release
-4.3). ``scan_mode`` has the same cause and gets the same cell, since its row missed by 0.018 ns
+section Changes after release). In release 4.5 the fast model asks for 0.471 ns, and the row
+has 0.232 ns to spare against the 0.1 ns that the specification asks for (0.288 ns in release
+4.4). ``scan_mode`` has the same cause and gets the same cell, since its row missed by 0.018 ns
 on the first layout of release 2.0. That cell's 15 loads would be over the kit's fanout limit of
 8, and neither mode times the net, so the clock tree stage drives them through two buffered
 clusters of 8 and 7 loads and fails on any test port net behind a delay cell with more than 8
-(design review, finding S5). The fast model now asks for 0.421 ns of hold on ``scan_mode``,
-and the row has 0.433 ns to spare (0.605 ns in release 4.3). Every row of the
+(design review, finding S5). The fast model now asks for 0.331 ns of hold on ``scan_mode``,
+and the row has 0.443 ns to spare (0.433 ns in release 4.4). Every row of the
 tables passes, and ``make port-timing`` fails on any row that misses its budget.
 
 .. port timing tables
@@ -457,83 +460,83 @@ tables passes, and ``make port-timing`` fails on any row that misses its budget.
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - setup
-     - -0.934
-     - -0.579
-     - -0.402
+     - -0.790
+     - -0.498
+     - -0.347
      - input 4.4 of 10
-     - 3.906 (slow)
+     - 3.914 (slow)
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - hold
-     - 1.503
-     - 0.938
-     - 0.639
+     - 1.398
+     - 0.876
+     - 0.598
      - input min 0
-     - 0.215 (fast)
+     - 0.176 (fast)
    * - ``sym_ready``
      - ``dclk``
      - setup
-     - -0.300
-     - -0.203
-     - -0.164
+     - -0.339
+     - -0.235
+     - -0.190
      - input 3.6 of 8
-     - 2.173 (slow)
+     - 2.392 (slow)
    * - ``sym_ready``
      - ``dclk``
      - hold
-     - 1.391
-     - 0.884
+     - 1.429
+     - 0.898
      - 0.601
      - input min 0
-     - 0.226 (fast)
+     - 0.142 (fast)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output
-     - 3.445
-     - 2.165
-     - 1.455
+     - 3.284
+     - 2.059
+     - 1.378
      - output 3.6 of 8
-     - 2.789 (slow)
+     - 2.730 (slow)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output, min
-     - 3.236
-     - 2.022
-     - 1.345
+     - 3.067
+     - 1.923
+     - 1.290
      - output min 0
-     - 0.297 (fast)
+     - 0.339 (fast)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - setup
-     - 1.884
-     - 1.065
-     - 0.636
+     - 1.975
+     - 1.174
+     - 0.700
      - input 10 of 20
-     - 5.255 (slow)
+     - 5.306 (slow)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - hold
-     - 1.471
-     - 0.929
-     - 0.646
+     - 1.247
+     - 0.805
+     - 0.576
      - input min 0
-     - 0.236 (fast)
+     - 0.247 (fast)
    * - ``apb_prdata``, ``apb_pready``
      - ``pclk``
      - clock to output
-     - 4.534
-     - 2.839
-     - 1.872
+     - 3.388
+     - 2.122
+     - 1.414
      - output 10 of 20
-     - 7.046 (slow)
+     - 8.044 (slow)
    * - ``apb_prdata``, ``apb_pready``
      - ``pclk``
      - clock to output, min
-     - 3.216
-     - 2.022
-     - 1.368
+     - 2.871
+     - 1.804
+     - 1.213
      - output min 0
-     - 0.346 (fast)
+     - 0.243 (fast)
 
 .. list-table:: Shift mode
    :header-rows: 1
@@ -549,83 +552,83 @@ tables passes, and ``make port-timing`` fails on any row that misses its budget.
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - -0.450
-     - -0.365
-     - -0.303
+     - -0.249
+     - -0.243
+     - -0.225
      - input 10 of 40
-     - 26.978 (slow)
+     - 26.913 (slow)
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.426
-     - 0.920
-     - 0.628
+     - 1.211
+     - 0.777
+     - 0.540
      - input min 0
-     - 0.152 (fast)
+     - 0.170 (fast)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 5.789
-     - 3.452
-     - 2.167
+     - 5.690
+     - 3.401
+     - 2.107
      - input 10 of 40
-     - 20.739 (slow)
+     - 20.974 (slow)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.044
-     - 0.702
-     - 0.491
+     - 1.030
+     - 0.681
+     - 0.471
      - input min 0
-     - 0.288 (fast)
+     - 0.232 (fast)
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 4.169
-     - 2.463
-     - 1.484
+     - 4.646
+     - 2.739
+     - 1.680
      - input 10 of 40
-     - 22.343 (slow)
+     - 22.047 (slow)
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 0.905
-     - 0.593
-     - 0.421
+     - 0.650
+     - 0.445
+     - 0.331
      - input min 0
-     - 0.433 (fast)
+     - 0.443 (fast)
    * - ``rst_n``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 3.557
-     - 2.188
+     - 3.636
+     - 2.218
+     - 1.410
+     - input 10 of 40
+     - 23.028 (slow)
+   * - ``rst_n``
+     - ``cclk``, ``dclk``, ``pclk``, ``sclk``
+     - hold
      - 1.354
-     - input 10 of 40
-     - 22.949 (slow)
-   * - ``rst_n``
-     - ``cclk``, ``dclk``, ``pclk``, ``sclk``
-     - hold
-     - 1.522
-     - 0.956
-     - 0.644
+     - 0.840
+     - 0.571
      - input min 0
-     - 0.142 (fast)
+     - 0.151 (fast)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output
-     - 4.060
-     - 2.493
-     - 1.623
+     - 3.541
+     - 2.202
+     - 1.426
      - output 10 of 40
-     - 26.814 (slow)
+     - 27.017 (slow)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output, min
-     - 2.839
-     - 1.804
-     - 1.210
+     - 2.707
+     - 1.701
+     - 1.125
      - output min 0
-     - 0.165 (fast)
+     - 0.146 (fast)
 
 .. list-table:: Clock insertion, earliest to latest register
    :header-rows: 1
@@ -635,21 +638,21 @@ tables passes, and ``make port-timing`` fails on any row that misses its budget.
      - typ (ns)
      - fast (ns)
    * - ``cclk``
-     - 1.901 to 2.273
-     - 1.221 to 1.467
-     - 0.830 to 0.995
+     - 1.757 to 2.136
+     - 1.125 to 1.378
+     - 0.753 to 0.929
    * - ``sclk``
-     - 2.094 to 2.294
-     - 1.324 to 1.458
-     - 0.904 to 0.997
+     - 1.920 to 2.143
+     - 1.211 to 1.361
+     - 0.824 to 0.930
    * - ``dclk``
-     - 2.074 to 2.287
-     - 1.300 to 1.448
-     - 0.877 to 0.998
+     - 1.854 to 2.107
+     - 1.170 to 1.334
+     - 0.793 to 0.901
    * - ``pclk``
-     - 2.180 to 2.261
-     - 1.374 to 1.430
-     - 0.933 to 0.972
+     - 2.032 to 2.119
+     - 1.281 to 1.346
+     - 0.873 to 0.920
 
 .. end of port timing tables
 
@@ -673,21 +676,21 @@ the chip's grid from its pads to the block's TopMetal1 straps. Up to release 4.1
 twice the block's worst figure below (release 4.0's layout at the 500 um estimate, 0.099%), to
 leave room for a busier workload.
 
-Release 4.2's layout came close to the share, with 0.179% on VSS in the ir check of run 44 at
-the 250 um pitch, and release 4.3's layout left more room, with 0.120% on VSS in run 49. Release
-4.4's layout, placed and routed again on the same outline, gives about the same drop. The ir
-check of run 55, at the 250 um pitch, finds 0.119% on VDD (1.42 mV), 0.081% under the share.
-The drop follows the power check's figure, which reads the SRAMs low (see Power below). Scaled
-to the corrected 41.07 mW, the worst figure would be about 0.14% (scaled, not measured). The
-500 um configuration was not run on the layouts of releases 4.2 to 4.4. On the earlier layouts
-in the table it gave 23% to 37% more drop than the 250 um analysis of the same layout, which
-with the corrected power would put release 4.4 at about 0.17% to 0.19%, inside the share with
-little to spare (estimate, not measured). The design review (finding S6) expected the smaller
-die to come close to the share. Releases 4.0 and 4.1 stayed well below it, release 4.2 came
-close at the 250 um pitch already, and releases 4.3 and 4.4 lie between them. The worst drop
-thus moved by a third between two layouts of the same outline. Until the 500 um estimate is run
-on release 4.4's layout, the 0.2% share is shown only for chip TopMetal2 straps that
-cross the block at a pitch of 250 um or less, and only by the power check's figure.
+Release 4.2's layout came close to the share, with 0.179% on VSS in the ir check of run 44 at the
+250 um pitch, and the layouts of releases 4.3 and 4.4 left more room, with 0.120% on VSS in run 49
+and 0.119% on VDD in run 55. Release 4.5's layout, placed and routed again on the same outline,
+leaves more still. The ir check of run 60, at the 250 um pitch, finds 0.096% on VSS (1.15 mV),
+0.104% under the share. The drop follows the power check's figure, which reads the SRAMs low (see
+Power below). Scaled to the corrected 40.07 mW, the worst figure would be about 0.11% (scaled, not
+measured). The 500 um configuration was not run on the layouts of releases 4.2 to 4.5. On the
+earlier layouts in the table it gave 23% to 37% more drop than the 250 um analysis of the same
+layout, which with the corrected power would put release 4.5 at about 0.14% to 0.15%, inside the
+share (estimate, not measured). The design review (finding S6) expected the smaller die to come
+close to the share. Releases 4.0 and 4.1 stayed well below it, release 4.2 came close at the 250 um
+pitch already, releases 4.3 and 4.4 lie between them, and release 4.5 lies a little below them. The
+worst drop thus moved by a third between two layouts of the same outline. Until the 500 um estimate
+is run on release 4.5's layout, the 0.2% share is shown only for chip TopMetal2 straps that cross
+the block at a pitch of 250 um or less, and only by the power check's figure.
 
 The chip's grid is not known yet, so the analysis feeds each net where assumed chip TopMetal2
 straps cross the block's TopMetal1 straps. The sign-off configuration assumes a 250 um pitch (88
@@ -696,9 +699,9 @@ VDD and 84 VSS points, in four rows). A second configuration,
 points, in two rows at y = 260.7 and 760.7 um), which we take as an estimate of a sparser chip
 grid. Every run uses the sustained workload at the typical corner. Release 4.0's two rows below
 are the ir check of run 37 and the 500 um configuration on the same build, which read the same
-power table. The last four rows are the ir checks of run 40 (release 4.1), run 44 (release 4.2),
-run 49 (release 4.3) and run 55 (release 4.4). The 500 um configuration was run on none of these
-layouts, so its latest estimate is release 4.0's.
+power table. The last five rows are the ir checks of run 40 (release 4.1), run 44 (release 4.2),
+run 49 (release 4.3), run 55 (release 4.4) and run 60 (release 4.5). The 500 um configuration
+was run on none of these layouts, so its latest estimate is release 4.0's.
 
 .. list-table::
    :header-rows: 1
@@ -788,29 +791,37 @@ layouts, so its latest estimate is release 4.0's.
      - 35.6 mW
      - 0.119% (1.42 mV)
      - 0.088% (1.05 mV)
+   * - 250 um
+     - run 60, release 4.5
+     - 34.6 mW
+     - 0.078% (0.93 mV)
+     - 0.096% (1.15 mV)
 
-On release 3.0's and earlier layouts the worst points moved to the middle between the two feed
-rows at the wider pitch. In run 9 the worst VSS point stayed at the west edge of the core, 65 um
-from the first VSS strap, and in run 10 it lay in the middle of the core like the VDD point. On
-release 4.0's layout both pitches found the worst VDD point at (677.4, 445.7) um and the worst
-VSS point at (707.5, 449.5) um, in the middle of the core. On release 4.1's layout the 250 um
-analysis of run 40 finds the worst VDD point at (968.3, 823.7) um, about 100 um below the north
-row of strips, and the worst VSS point at (759.8, 480.4) um, in the middle of the core. On
-release 4.2's layout the 250 um analysis of run 44 finds both at clock buffers, the worst VDD
-point at (1483.9, 438.0) um, beside the output FIFO's SRAM near the east edge, and the worst VSS
-point at (43.2, 200.0) um, near the west edge of the core and west of the first VSS strap
-(x = 76.6 um). The cause of the larger drop there was not analysed. On release 4.3's layout the
-250 um analysis of run 49 finds the worst VDD point at (611.3, 596.9) um, at a logic cell in the
-middle of the core, and the worst VSS point again at a clock buffer near the west edge, at
-(11.9, 246.1) um, an SCLK buffer below the input FIFO's SRAM and west of the first VSS strap.
-On release 4.4's layout the 250 um analysis of run 55 finds the worst VDD point at
-(1103.6, 779.0) um, at an inverter in the north-east quarter of the core, and the worst VSS point again
-at a clock buffer near the west edge, at (39.5, 178.0) um, west of the first VSS strap.
+On release 3.0's and earlier layouts the worst points moved to the middle between the two feed rows
+at the wider pitch. In run 9 the worst VSS point stayed at the west edge of the core, 65 um from
+the first VSS strap, and in run 10 it lay in the middle of the core like the VDD point. On release
+4.0's layout both pitches found the worst VDD point at (677.4, 445.7) um and the worst VSS point at
+(707.5, 449.5) um, in the middle of the core. On release 4.1's layout the 250 um analysis of run 40
+finds the worst VDD point at (968.3, 823.7) um, about 100 um below the north row of strips, and the
+worst VSS point at (759.8, 480.4) um, in the middle of the core. On release 4.2's layout the 250 um
+analysis of run 44 finds both at clock buffers, the worst VDD point at (1483.9, 438.0) um, beside
+the output FIFO's SRAM near the east edge, and the worst VSS point at (43.2, 200.0) um, near the
+west edge of the core and west of the first VSS strap (x = 76.6 um). The cause of the larger drop
+there was not analysed. On release 4.3's layout the 250 um analysis of run 49 finds the worst VDD
+point at (611.3, 596.9) um, at a logic cell in the middle of the core, and the worst VSS point
+again at a clock buffer near the west edge, at (11.9, 246.1) um, an SCLK buffer below the input
+FIFO's SRAM and west of the first VSS strap. On release 4.4's layout the 250 um analysis of run 55
+finds the worst VDD point at (1103.6, 779.0) um, at an inverter in the north-east quarter of the
+core, and the worst VSS point again at a clock buffer near the west edge, at (39.5, 178.0) um, west
+of the first VSS strap. On release 4.5's layout the 250 um analysis of run 60 finds the worst VDD
+point at (1051.7, 333.1) um, at an AND gate in the south-east quarter of the core, and the worst
+VSS point at a clock buffer near the east edge, at (1639.6, 299.0) um, DCLK's first buffer beside
+its root gate, east of the last VSS strap (x = 1576.6 um).
 
 With the chip's own crossings known, ``scripts/power_sources.py`` writes the feed points of any
 pitch into a configuration (``python3 scripts/power_sources.py build/flow/final.def --pitch 500
 --update signoff/maloja_sync_feed500.toml`` for this one, whose points match the DEFs of runs
-37, 40, 44, 49 and 55), and ``signoff run signoff/maloja_sync_feed500.toml --only ir --out
+37, 40, 44, 49, 55 and 60), and ``signoff run signoff/maloja_sync_feed500.toml --only ir --out
 build/signoff/feed500 -j 4`` repeats the estimate, with ``-D flow=DIR`` for another routed
 build. The 250 um figure comes from the sign-off run, or alone from ``signoff run
 signoff/maloja_sync.toml --only ir --out DIR``.
@@ -819,25 +830,24 @@ Power
 -----
 
 On the bench's sustained workload at 50 Mbaud (CCLK 6.667 ns, SCLK at 1.5 CCLK periods), at the
-typical corner (1.20 V, 25 C), release 4.4 draws 35.56 mW by the sign-off power check of run 55,
-against 35.00 mW for release 4.3 (run 49), 34.45 mW for release 4.2 (run 44), 34.75 mW for
-release 4.1 (run 40) and 34.98 mW for release 4.0 (run 37). The check weighs each SRAM's enable
-states as if the enables were independent, which reads our macros low, so ``make signoff`` also
-counts their clock energy from the same activity (``scripts/sram_power.py``). Corrected that
-way, by ``make sram-power SIGNOFF_DIR=build/signoff/run55`` on run 55's activity, the macros
-take 7.89 mW instead of 2.38 mW and the block draws 41.07 mW (release 4.3: 40.52 mW, release
-4.2: 39.97 mW, release 4.1: 40.26 mW, release 4.0: 40.49 mW), against the specification's
-41.4 mW. Run 56's ``make signoff`` gives the same 41.07 mW on its own activity. The chip's power
-budget should use the corrected figure. No run measured releases 4.0 to 4.4 at a slower clock.
+typical corner (1.20 V, 25 C), release 4.5 draws 34.55 mW by the sign-off power check of run 60,
+against 35.56 mW for release 4.4 (run 55), 35.00 mW for release 4.3 (run 49), 34.45 mW for release
+4.2 (run 44), 34.75 mW for release 4.1 (run 40) and 34.98 mW for release 4.0 (run 37). The check
+weighs each SRAM's enable states as if the enables were independent, which reads our macros low, so
+``make signoff`` also counts their clock energy from the same activity (``scripts/sram_power.py``).
+Corrected that way, by ``make sram-power SIGNOFF_DIR=build/signoff/full`` on run 60's activity, the
+macros take 7.89 mW instead of 2.38 mW and the block draws 40.07 mW (release 4.4: 41.07 mW, release
+4.3: 40.52 mW, release 4.2: 39.97 mW, release 4.1: 40.26 mW, release 4.0: 40.49 mW), against the
+specification's 41.4 mW. The chip's power budget should use the corrected figure. No run measured
+releases 4.0 to 4.5 at a slower clock.
 
-Of the 0.56 mW that release 4.4 draws over release 4.3, 0.80 mW lies in the clock buffers,
-whose trees have 28 buffers more, while the combinational logic draws 0.34 mW less. Release 4.4
-has 53 gated flops and 9 clock gates more, and with the flops clocked in every cycle they take
-about 0.1 mW more. Why the clock buffers draw more and the combinational logic less was not
-analysed.
+Release 4.5 draws 1.00 mW less than release 4.4. Of that, 0.84 mW lies in the clock buffers,
+whose trees have 2 buffers more, and 0.21 mW in the combinational logic. Release 4.5 has 3 flops
+clocked in every cycle, 57 gated flops and 9 clock gates more, which take about 0.04 mW more.
+Why the clock buffers and the combinational logic draw less was not analysed.
 
-The table below splits releases 3.0 and 4.0 to 4.4 by class, by ``scripts/power_analysis.py``
-on the check's per-instance power of runs 25, 37, 40, 44, 49 and 55. From release 4.0 on, the
+The table below splits releases 3.0 and 4.0 to 4.5 by class, by ``scripts/power_analysis.py``
+on the check's per-instance power of runs 25, 37, 40, 44, 49, 55 and 60. From release 4.0 on, the
 clock gates include the 23 spare gates and the combinational cells the spare gates, which never
 toggle, and the flops leave out the 69 spare flops, whose clock pins are tied.
 
@@ -851,6 +861,7 @@ toggle, and the flops leave out the 69 spare flops, whose clock pins are tied.
      - release 4.2 (run 44)
      - release 4.3 (run 49)
      - release 4.4 (run 55)
+     - release 4.5 (run 60)
    * - flops clocked in every core cycle
      - 6.17 mW (987 flops)
      - 6.15 mW (987 flops)
@@ -858,6 +869,7 @@ toggle, and the flops leave out the 69 spare flops, whose clock pins are tied.
      - 6.16 mW (988 flops)
      - 6.23 mW (1,010 flops)
      - 6.27 mW (1,010 flops)
+     - 6.29 mW (1,013 flops)
    * - gated flops
      - 6.79 mW (4,497 flops)
      - 6.84 mW (4,549 flops)
@@ -865,6 +877,7 @@ toggle, and the flops leave out the 69 spare flops, whose clock pins are tied.
      - 6.95 mW (4,578 flops)
      - 6.95 mW (4,578 flops)
      - 6.99 mW (4,631 flops)
+     - 7.00 mW (4,688 flops)
    * - clock gates
      - 1.85 mW (486)
      - 1.87 mW (516)
@@ -872,6 +885,7 @@ toggle, and the flops leave out the 69 spare flops, whose clock pins are tied.
      - 1.89 mW (519)
      - 1.89 mW (519)
      - 1.92 mW (528)
+     - 1.93 mW (537)
    * - clock buffers
      - 6.83 mW (1,159)
      - 7.39 mW (1,239)
@@ -879,6 +893,7 @@ toggle, and the flops leave out the 69 spare flops, whose clock pins are tied.
      - 6.78 mW (1,272)
      - 6.95 mW (1,221)
      - 7.75 mW (1,249)
+     - 6.91 mW (1,251)
    * - combinational logic
      - 10.23 mW
      - 10.33 mW
@@ -886,7 +901,9 @@ toggle, and the flops leave out the 69 spare flops, whose clock pins are tied.
      - 10.29 mW
      - 10.59 mW
      - 10.25 mW
+     - 10.04 mW
    * - SRAMs, as the check reads them
+     - 2.38 mW
      - 2.38 mW
      - 2.38 mW
      - 2.38 mW
@@ -900,7 +917,9 @@ toggle, and the flops leave out the 69 spare flops, whose clock pins are tied.
      - 34.45 mW
      - 35.00 mW
      - 35.56 mW
+     - 34.55 mW
    * - SRAMs with their accesses counted
+     - 7.89 mW
      - 7.89 mW
      - 7.89 mW
      - 7.89 mW
@@ -914,10 +933,11 @@ toggle, and the flops leave out the 69 spare flops, whose clock pins are tied.
      - 39.97 mW
      - 40.52 mW
      - 41.07 mW
+     - 40.07 mW
 
 The classes come from ``scripts/power_analysis.py`` on the check's per-instance power. Leakage
-is 0.02 mW at this corner in run 55. The decoupling cells (750 pF, 17,528 cells of 201,897 um2
-in run 56's build, counted in its routed DEF) are sized in the specification, section
+is 0.02 mW at this corner in run 60. The decoupling cells (750 pF, 17,700 cells of 202,209 um2
+in run 60's build, counted in its routed DEF) are sized in the specification, section
 Floorplan.
 
 Hand-off views
@@ -988,14 +1008,13 @@ of every output against its domain's clock pin, except the constant ``apb_pslver
 write-data bits that no register stores. In the shift-mode models they are setup and hold of
 ``scan_en``, ``scan_mode`` and ``rst_n`` to all four clock pins, of each ``scan_in`` to its
 chain's pin, and the clock-to-output of each ``scan_out``. Clock-to-output must fall from slow
-to typical to fast, for ``sym_valid`` in the functional models (3.290, 2.060 and 1.380 ns on run
-56's build) and for ``scan_out[0]`` in the shift-mode ones (3.081, 1.920 and 1.280 ns). The
+to typical to fast, for ``sym_valid`` in the functional models (3.113, 1.934 and 1.282 ns on run
+60's build) and for ``scan_out[0]`` in the shift-mode ones (2.930, 1.826 and 1.225 ns). The
 check then links the netlist, reads both parasitic files, the constraints of each mode and those
 that each kind of model was written from, and fails on a net with loads but no parasitics or a
 constraint that matches nothing. ``build/handoff/check.txt`` lists the results and the checksums
-of the views. On run 56's build every part passed, and the views that the figures above were
-read from have these SHA-256 checksums. The views of run 55's build are the same files but
-for the GDS, whose headers hold the time of its merge.
+of the views. On run 60's build every part passed, and the views that the figures above were
+read from have these SHA-256 checksums.
 
 .. list-table::
    :header-rows: 1
@@ -1003,31 +1022,31 @@ for the GDS, whose headers hold the time of its merge.
    * - file
      - SHA-256
    * - ``maloja_sync.gds``
-     - ``043dbb73494922be84d9b5a3dae7c75c8af175acc9af899cb38f7eb917acc704``
+     - ``7f6ec50d35d4cb21e302d0ec941ec5e6b57f3e607d948db542526d082a7a7ffb``
    * - ``maloja_sync.lef``
-     - ``f6f4f08d8e8c4b902a576c31d4a52f4928fb5002f5c76521a3b26fbb2f439e5a``
+     - ``91430fe728982f11fe1d9da5228a2dc57885396a46c9a132e56b22396ab81a55``
    * - ``maloja_sync.v``
-     - ``e15a5567d2c6d5e1405dc72eef16c370af35185a769069b86cd55f8cc87acc58``
+     - ``7de2ef06b35e3e1de1c180b3bcc105a2035aa78692686ab0eb197401bae6d93f``
    * - ``maloja_sync_slow.spef``
-     - ``f35c040e03460d575a374d4009abbd70a1f936c5c3df5320b37d8ae14a1a7fe3``
+     - ``89ca5cf9d4e612aacb4e5d577016836fda3e411837dfc01512950957aa32d695``
    * - ``maloja_sync_fast.spef``
-     - ``a9b8b1230914cbbfb9e0ff0a2de2bfee981591e989bbbba2163644b4cb475f2e``
+     - ``47d9af89808573f627cb0f61f67a207519af705f1056134bcb7b9a1b2e823f63``
    * - ``maloja_sync_slow.lib``
-     - ``799985aab94fd8beed49e16c0a274fb2c2c70c26abca03ebd20c1a46898f00e6``
+     - ``e67a9b1f6a81620af131e3e2cf3b3e3eab138a1e926b98d38acdd196ac14c91e``
    * - ``maloja_sync_typ.lib``
-     - ``ba96b8c6964f162cb0e548be8a6029d6a33be22c136d5178377220188e1890e4``
+     - ``38dd6010de29eb13ceff79f965e13a518e2abe9654da475e779e189d61a31cba``
    * - ``maloja_sync_fast.lib``
-     - ``0ead81fd81735c41a9519c9eef63318b08485a54e7f1ccb9d58702d69e24de1a``
+     - ``f9ea43dc8b1c50ed34a87f0b1e96b6796ed88aee811361da17046938d433b479``
    * - ``maloja_sync_shift_slow.lib``
-     - ``182afbd7046862b8091cc8231f06b49023554b1e86e878a6250fd26716aac484``
+     - ``b13222654b2c7299784f720e9d834f5719328cc43238cbad0bb6d23689abf752``
    * - ``maloja_sync_shift_typ.lib``
-     - ``6c0e528dc49f241b6176e072d5688b765645c4ea335b0799ccd3a9cc6209530a``
+     - ``19e4a75c26f558c5816fdc2f1af2e5b82537e25316d79ecca0a5e019179d52c5``
    * - ``maloja_sync_shift_fast.lib``
-     - ``5829a3c5d3db261c4827855282cb8a3074125293c7d2636877f394d014dfbf00``
+     - ``5022377553fb2e7ec624859f6f21931f8fa119a16c25488793ce7491faa1060b``
    * - ``maloja_sync_func.sdc``
-     - ``58f502455ea25c094a2bfcde40bd4ed9e4cf83d19f52aba7362526fda0bdbe5c``
+     - ``5fd891fa7f736fa3f61c2a581e133d4597dd2c81bdd3a6b08a4df04b3b70e949``
    * - ``maloja_sync_shift.sdc``
-     - ``e9b4cf01eec96c494a6671f02048778d99aa44067de7ad88c65f0bbc2a1f7a9b``
+     - ``b404b5221cdef0c471a8408baf3b4186ffd36d786dc9bb866d0dd9f25da133cc``
 
 ``make handoff-self-test`` shows that the check fails. It copies the views into
 ``build/handoff/broken``, replaces the fast shift-mode model by the slow one, moves the
@@ -1035,7 +1054,7 @@ typical one's ``sclk`` arcs to ``cclk``, and adds a false path to a pin that doe
 the shift-mode model constraints. On the builds of commits 7afc67f, 7983741, a1e7c39 (run 9),
 3b3d6c3 (run 10), the ECO's layout of 8d4bd8a, release 2.0's layout of 814b976 and the
 derivative's build of b167cfd (run 37) the check failed on each as it must, with these lines
-among others (it was run on none of the builds of releases 4.1 to 4.4):
+among others (it was run on none of the builds of releases 4.1 to 4.5):
 
 .. code-block:: text
 

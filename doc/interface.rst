@@ -277,7 +277,9 @@ been reached, that is at the first SOF with a verify count of 0 and at the last 
 otherwise, and else verify goes on. A verify count of 0 therefore declares lock 64 symbols
 after the SOF, where release 3.0 declared it at the SOF and checked nothing. The first frame
 after lock is never presented at the symbol port, so no symbol of a frame whose check fails
-reaches it.
+reaches it. A frame counts as locked for the loops only from the end of its passed check, so
+the carrier loop takes nothing from the header of a candidate whose check fails, and the loop's
+frequency word stays where it was through the search.
 
 In verify and in lock only the slot one frame length after the last SOF is looked at, and its
 SOF counts as found when the metric reaches three quarters of SOF_THRESHOLD (240 at the reset
@@ -287,16 +289,14 @@ a known field for the carrier loop and the pilot phase estimator in frames whose
 short of the whole threshold. SOFs are not checked in lock. An SOF below three quarters of the
 threshold is a miss. The frame is then bridged on its expected framing, unless the misses in a
 row reach the miss limit, which sends the frame synchronizer back to search. A bridged frame has
-no known header, except with pilots when its SOF's metric reached half of SOF_THRESHOLD (160 at
-the reset value). Lock places that SOF by the frame length, and at low Es/N0 a true SOF below
-the bound gives the loops a header where the tracker's bridge could slip. The rule separates true
-SOFs from other symbols only loosely: between 3 and -2.35 dB, 29% to 61% of the true SOFs that
-miss the bound reach half the threshold, and so do 17% to 33% of data windows (design review Y1). The lower bound misses fewer true SOFs (5.2% against 16.4% at the whole
-threshold in QPSK at 4 dB, 3.6% against 11.3% in 8PSK at 5.5 dB). Random symbols reach it more
-often, in 4e-4 to 8e-4 of data windows at 20 dB and in 1.3e-2 in QPSK at 4 dB. Where an SOF were
-lost with the framing intact, its frame would therefore take a false header phase when the
-symbols in its place pass the bound, or half the threshold with pilots. A DVB-S2 carrier doesn't
-do that (design review N6 gives the reviewer's figures).
+no known header, whatever the symbols in the SOF's place, and reaches the port as usual. The
+lower bound misses fewer true SOFs (5.2% against 16.4% at the whole threshold in QPSK at 4 dB,
+3.6% against 11.3% in 8PSK at 5.5 dB). Random symbols reach it more often, in 4e-4 to 8e-4 of
+data windows at 20 dB and in 1.3e-2 in QPSK at 4 dB, so a frame whose SOF was lost with the
+framing intact takes a false header phase when the symbols in its place pass the bound (design
+review N6 gives the reviewer's figures). Lost SOFs with random bits in their place, one to five
+in a row at 30 dB in QPSK, 8PSK and 16APSK short frames with pilots, left every frame right in
+24 runs of ``python3 scripts/lost_sof_frames.py --runs 24``.
 
 The reference model gives these figures at the nominal input level (sample radius 64 for unit
 symbol energy), SOF_THRESHOLD at its reset value and random data. At every verify count,
@@ -309,7 +309,11 @@ already at 1.2 times the nominal level (+1.6 dB), where data passes SOF and chec
 to 40 windows in a million. The figures therefore rest on the front end's level control, whose
 range `Samples`_ gives. Near QPSK's lowest DVB-S2 point (-2.35 dB) no threshold makes a verify
 count of 0 safe, since the data reaches the SOF threshold in about one slot of a hundred there.
-That needs a verify count of at least 1, which gave no false lock in 1.27 million search slots.
+That needs a verify count of at least 1, which gave no false lock in 1.27 million search slots. QPSK
+1/2's point needs one too. In QPSK normal frames with pilots at 1.00 dB, 2 of the 7 runs at a
+verify count of 0 locked falsely before the true lock and presented frames of wrong symbols,
+while the 9 runs at a verify count of 1 and the 17 at 2.23 and 3.10 dB at a count of 0 had none
+(``python3 scripts/normal_frame_points.py --runs 16 --frames 24``).
 The run record of the false-lock analysis has the tables. They were measured with verify
 confirming at the whole threshold. Confirming from three quarters of it passes QPSK data 6 to 14
 times as often at each confirmation, so near -2.35 dB a verify count of 1 lets through about
@@ -326,8 +330,8 @@ of wrong symbols of the configured length have reached the port. The frames sent
 reach the port again from the fifth at a verify count of 0 and from the seventh at the reset
 count of 2, so four or six frames are never presented. A fine estimate that closes on the
 bridged frames' false pilot fields enters the carrier loop at a sixteenth and leaves the
-frequency close enough, the pilot frequency term ignores the steps of a bridged frame whose SOF
-stayed unknown, so no wrong frame follows the relock, and every run gave exactly three wrong
+frequency close enough, the pilot frequency term ignores the steps of a bridged frame, so no
+wrong frame follows the relock, and every run gave exactly three wrong
 frames. These figures come from the reference model (``python3 scripts/dummy_frame_effect.py``) at 20 dB Es/N0 with short and normal frames, with and without
 pilots, and the dummy sent before each frame of one estimate period in turn.
 
@@ -336,17 +340,21 @@ Carrier acquisition
 
 The frame synchronizer locked once at every carrier frequency offset tried, but the symbols are
 right only once the carrier loop has pulled in, and the frames presented before are decided
-wrong although STATUS reports lock. With pilots the fine frequency estimator does most of the
-pull-in, and at the reset FREQ_AVERAGE of 16 it gives one estimate every 17 pilot fields (about
-28,000 symbols in QPSK short frames). Once the residual lies inside the pilot phase estimator's
-unwrap range, the pilot frequency term takes up the rest within a few pilot fields. Offsets up to
-4e-4 cycle per symbol are right from the first frame presented, and larger ones take the
-estimates in the table. Without pilots the header is the only known field, and the tracker
-follows what the loop leaves. Offsets up to 7e-4 cycle per symbol either way, and -1e-3, are
-right from the first frame presented, and at +1e-3 the first right frame came after 9 wrong
-ones (73,710 symbols). At 1.2e-3, 2e-3, 5e-3 and 1e-2 release 4.3's frames were still wrong at
-the end of a run of 56 (these were not run again). A carrier without pilots must therefore be
-brought within 1e-3 cycle per symbol by the front end.
+wrong although STATUS reports lock. With pilots the residual is first measured by the phase
+step from the last pilot field of a frame to the next SOF. Where that step lies beyond what the
+pilot spacing can unwrap and fits the steps between pilot fields, it moves into the loop at
+once, so offsets up to 5e-4 cycle per symbol either way are right from the first frame
+presented. Beyond that the fine frequency estimator does most of the pull-in. At the reset
+FREQ_AVERAGE of 16 it gives one estimate every 17 pilot fields (about 28,000 symbols in QPSK
+short frames), and the larger offsets take the estimates in the table. Once the residual lies
+inside the pilot phase estimator's unwrap range, the pilot frequency term takes up the rest
+within a few pilot fields. Without pilots the header is the only known field, and the tracker
+follows what the loop leaves. Offsets up to 7e-4 cycle per symbol either way are right from the
+first frame presented. At +1e-3 and -1e-3, 10 of 12 runs were right from the first frame, and
+the other two came right after 9 wrong frames (+1e-3, 73,710 symbols) and 29 (-1e-3, 237,510
+symbols). At 1.2e-3, 2e-3, 5e-3 and 1e-2 release 4.3's frames were still wrong at the end of a
+run of 56 (these were not run again). A carrier without pilots must therefore be brought within
+1e-3 cycle per symbol by the front end.
 
 .. list-table::
    :header-rows: 1
@@ -354,37 +362,45 @@ brought within 1e-3 cycle per symbol by the front end.
    * - carrier offset (cycle per symbol)
      - fine estimates after lock
      - symbols presented before the first right frame
-   * - up to 4e-4 (3e-4 and -3e-4 run), or up to 7e-4 either way without pilots
+   * - up to 5e-4 either way (3e-4, 4e-4 and 5e-4 run), or up to 7e-4 either way without pilots
      - 0
      - 0
-   * - 5e-4 and -5e-4
+   * - 7e-4
+     - 4
+     - 108,810
+   * - 1e-3 and -1e-3
      - 7
      - 192,510
-   * - 7e-4
-     - 11
-     - 301,320
-   * - 1e-3 and -1e-3
-     - 14
-     - 393,390 and 385,020
+   * - 1.65e-3
+     - 17
+     - 468,720
    * - 2e-3
-     - 22
-     - 611,010
+     - 15
+     - 418,500
+   * - 2.7e-3
+     - 23
+     - 636,120
    * - 3e-3
-     - 29
-     - 803,520
+     - 21
+     - 594,270
    * - 4e-3
-     - 33
-     - 912,330
+     - 26
+     - 719,820
 
 The figures come from the reference model (``python3 scripts/carrier_acquisition.py --pilots on
---offsets 3e-4,-3e-4,4e-4,5e-4,-5e-4,7e-4,1e-3,-1e-3,2e-3,3e-3,4e-3`` and ``--pilots off``
-with its default offsets and with ``--offsets=-1e-3,7e-4,-5e-4``) on QPSK 1/2 short frames at
-20 dB Es/N0 with the reset register values, Wiener phase noise of 0.001 rad a symbol and a
-sample clock 40 ppm off. After the first right frame every frame up to the end of the run was
-right. Offsets from 5e-3 to 2e-2 cycle per symbol were not run on release 4.4's model. Release
-4.3 acquired them (41 estimates at 5e-3, 61 at 1e-2 and 90 at 2e-2), and the twelfth review's
-runs of a form of the change with the same carrier loop pulled in from 5e-3 and 1e-2 either way
-in 38 and 59 to 60 estimates (design review X6).
+--offsets 3e-4,-3e-4,4e-4,5e-4,-5e-4,7e-4,1e-3,-1e-3,1.65e-3,2e-3,2.7e-3,3e-3,4e-3``, and
+``--pilots off`` with its default offsets, with ``--offsets=-1e-3,7e-4,-5e-4`` and with
+``--offsets 1e-3,-1e-3 --seeds 6``) on QPSK 1/2 short frames at 20 dB Es/N0 with the reset
+register values, Wiener phase noise of 0.001 rad a symbol and a sample clock 40 ppm off, one
+seed a point with pilots. After the first right frame every frame up to the end of the run was
+right. The offsets between 1.5e-3 and 3e-3 do not come in order, because a header step that is
+an alias of its own moves the loop before the first fine estimate at some of them. Offsets from
+5e-3 to 2e-2 cycle per symbol were not run on release 4.5's model. In QPSK normal frames with
+pilots at 20 dB, 2 to 4 wrong frames were presented at 8e-4, 9e-4, -8e-4 and 1e-3 (seed 60,
+design review AA2). In 8PSK normal frames the last pilot field lies as far from the next SOF as
+the pilot spacing, so the header step gives nothing, and pull-in from 5e-4 took 11 estimates, as
+in release 4.4 (design review Z2, measured before the header step's move into the loop, which
+does not fire in that format).
 
 Rated symbol rate
 -----------------
@@ -455,19 +471,19 @@ points are the ideal Es/N0 of each MODCOD in ETSI EN 302 307-1, table 13.
      - DVB-S2 MODCODs below the lowest served
    * - QPSK
      - on
-     - 0.5 dB
-     - 0 dB (1 and 6, 1 and 3 of 16)
-     - 1/4 (-2.35 dB), 1/3 (-1.24 dB), 2/5 (-0.30 dB)
+     - 1.5 dB
+     - 1 dB (0 and 1, 0 and 1 of 16)
+     - 1/4 (-2.35 dB), 1/3 (-1.24 dB), 2/5 (-0.30 dB), 1/2 (1.00 dB)
    * - QPSK
      - off
      - 2.5 dB
-     - 2 dB (1 and 7, 1 and 5 of 16)
+     - 2 dB (1 and 4, 1 and 3 of 16)
      - 1/4 to 3/5 (2.23 dB)
    * - 8PSK
      - on
-     - 5 dB, the lowest tried
-     - none
-     - none
+     - 6 dB
+     - 5.5 dB (1 and 0, 1 and 0 of 16)
+     - 3/5 (5.50 dB)
    * - 8PSK
      - off
      - 9.5 dB
@@ -481,30 +497,29 @@ points are the ideal Es/N0 of each MODCOD in ETSI EN 302 307-1, table 13.
    * - 16APSK
      - off
      - 12 dB
-     - 11.5 dB (2 and 2, 2 and 2 of 16)
+     - 11.5 dB (1 and 3, 1 and 3 of 16)
      - 2/3 (8.97 dB) to 5/6 (11.61 dB)
 
-Against release 4.3, QPSK with pilots is served from 0.5 dB instead of 4 dB, so its DVB-S2
-points for code rates 1/2 to 2/3 are now served, and QPSK without pilots, 8PSK without pilots and
-16APSK without pilots gain 0.5 to 1 dB. Three causes had set release 4.3's limit for QPSK with
-pilots. The symbol timing loop slipped by whole symbols at the reset TIMING_GAIN, after which a
-frame's descrambling was wrong and lock was lost; its gains are now a quarter and an eighth of
-release 4.3's. The carrier loop's frequency word wandered by up to about 3e-4 cycle a symbol,
-since the delay-and-multiply detector and the fine estimates are noisy there, so the advance
-between neighbouring pilot fields passed half a cycle, which the pilot phase estimator takes
-the short way round; the pilot frequency term, fed by the phase steps that the estimator
-measures between fields, now holds the residual near zero. And the frame synchronizer seldom
-locked, since a confirmation in verify at the whole threshold failed often; verify now confirms
-from the lock bound. A bridged pilot frame also keeps its header from half the threshold, without
-which 8PSK with pilots at 5.5 dB had a bad frame on the first seeds.
+Every bad frame with pilots from 1 to 5.5 dB is a frame bridged over a missed SOF, whose first
+segment the decision-directed tracker turned by 40 to 53 degrees (8PSK at 5.5 dB on seed 113,
+QPSK at 1 dB on seed 309). A bridged SOF is never a known field, because random bits in the
+place of a lost SOF would give the loops a false header phase and gain (Frame synchronization),
+so below the points in the table a missed SOF leaves its frame to the tracker, which slips now
+and then at these Es/N0 (design review Z1). QPSK 1/2 and 8PSK 3/5 therefore lose one run in 32
+each. QPSK 3/5 and 2/3 and every 16APSK point with pilots are served. In QPSK normal frames with
+pilots at DVB-S2's 2/3 (3.10 dB), 3/5 (2.23 dB) and 1/2 (1.00 dB) points, with carrier offsets
+within 2e-4 cycle a symbol, levels of 0.95 to 1.1, sample clocks within 50 ppm and a verify count
+of 0 or 1, 45 of 48 runs of 24 frames had no bad frame. The other three were at 1.00 dB: two
+false locks at a verify count of 0 (Frame synchronization) and one frame bridged over two missed
+SOFs (``python3 scripts/normal_frame_points.py --runs 16 --frames 24``).
 
-Below 0.5 dB the frames that fail come from three places. Some runs lock late or not at all
-within 24 frames: at -1.24 dB 11 and 8 runs of 16 had bad frames or none, and at -2.35 dB only 12
-and 2 frames were presented in all. The SOF correlator's 25 products are too few there, as the
-table below shows. Others turn a segment by up to 179 degrees after a missed SOF (-0.30 dB on the
-second seeds, 11 bad frames in 3 runs). QPSK's three lowest DVB-S2 points are therefore not
-served, and no CARRIER_GAIN can change that, since the frame synchronizer works ahead of the
-carrier loop.
+Below 1 dB the frames that fail come from three places. Some runs lock late or not at all within
+24 frames: at -2.35 dB only 12 and 2 frames were presented in all on the two seed sets, and 9
+of the 12 were bad. The SOF correlator's 25
+products are too few there, as the table below shows. Others turn a segment after a missed SOF
+(0 dB: 1 and 5 runs of 16 with bad frames, turns up to 172 degrees). QPSK's lowest DVB-S2 points
+are therefore not served, and no CARRIER_GAIN can change that, since the frame synchronizer works
+ahead of the carrier loop.
 
 At the reset threshold a header passes both the SOF test and the header check in 67% of frames
 at 2 dB, 39% at 0 dB and 12% at -2.35 dB, while data windows reach the threshold in 0.2%, 0.4%
@@ -606,11 +621,10 @@ carrier offset of 2e-4 cycle per symbol with pilots and 2e-5 without, Wiener pha
 0.001 rad a symbol, a timing offset of 0.3 symbol, a sample clock 40 ppm off and the signal at
 the nominal level. The figures come from the reference model, ``python3
 scripts/operating_range.py --configs NAME --es-n0 POINTS`` on both seed sets (``--first-seed
-100`` and ``300``) at QPSK with pilots -2.35, -1.24, -0.30, 0, 0.5 and 1 dB, without pilots 2,
-2.5 and 3 dB, 8PSK with pilots 5 and 5.5 dB, without pilots 8 to 9.5 dB in steps of 0.5 dB, and
-16APSK with pilots 7 and 8.97 dB, without pilots 11, 11.5 and 12 dB. QPSK with pilots at 2 dB
-had no bad frame on either set in a run of the same model before its half-threshold bound was
-named a constant. The points above those were not run again for release 4.4. Other CARRIER_GAIN
+100`` and ``300``) at QPSK with pilots -2.35, 0, 0.5, 1 and 1.5 dB, without pilots 2, 2.5 and
+3 dB, 8PSK with pilots 5 to 6.5 dB in steps of 0.5 dB, without pilots 9 and 9.5 dB, and 16APSK
+with pilots 7, 8 and 9 dB, without pilots 11.5 and 12 dB, on release 4.5's model. The points
+above those, and QPSK at -1.24 and -0.30 dB, were not run again for release 4.5. Other CARRIER_GAIN
 values were not run.
 
 Overflow

@@ -1,6 +1,174 @@
 Release notes
 =============
 
+Release 4.5
+-----------
+
+Release 4.5 mends carrier acquisition with pilots and frames around a lost SOF. The frame
+synchronizer marks a frame locked for the loops only once its header check has passed, the
+carrier loop's pilot frequency term waits for a step into a header to show the residual inside
+the pilot phase estimator's unwrap range and takes a header step that is the residual itself
+into its integrator, and a bridged SOF is never a known field. The change is in the RTL, so the
+layout was built again from it with release 4.4's flow, floorplan, pins and spares. The die, the
+147 pins, the eight SRAMs, the registers and their reset values are unchanged, so the chip takes
+release 4.5 in place of 4.4 with new timing models. Release 4.5 is tagged ``v4.5``.
+Its views are those of run 60, ``make signoff`` in a fresh clone of commit ``d971fdd`` with an
+empty build folder, which ended ``SIGNOFF FAIL`` on the mutant check and on the record check,
+which still held release 4.4's figures, with every own check passing. Run 61, the sign-off
+command's run with ``--record`` on that build, wrote release 4.5's figures. Release 4.5 is not
+signed off: the mutant score is below its bar, coverage is below release 4.0's, and QPSK 1/2 and 8PSK 3/5 are no
+longer served (known limitations below).
+
+Functional changes
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - item
+     - release 4.4
+     - release 4.5
+   * - LOCKED flag of a frame whose header check declares lock
+     - from the frame's first symbol, so every SOF candidate in search at a verify count of 0
+       updated the carrier loop from its header
+     - from the end of the passed check (header symbol 64), so no candidate whose check fails
+       moves the loop
+   * - pilot frequency term
+     - follows every step between pilot fields from lock
+     - follows them only once a step into a header lies within 22,733 (2^-26 cycle a slot), the
+       pilot spacing's unwrap range; a header step beyond it clears the term
+   * - header step beyond the unwrap range
+     - taken into the term like any step
+     - moves into the integrator with the term when it lies one alias period (45,466) from the
+       last step between pilot fields, within a quarter of it, and, once a fine estimate has come
+       since lock, within a quarter period of four times that estimate
+   * - header of a frame bridged over a missed SOF in lock
+     - a known field with pilots when the SOF's metric reached half of SOF_THRESHOLD
+     - never a known field
+
+The reference model's figures:
+
+- QPSK normal frames with pilots at DVB-S2's 2/3, 3/5 and 1/2 points (3.10, 2.23 and 1.00 dB)
+  with offsets within 2e-4, levels of 0.95 to 1.1, sample clocks within 50 ppm and a verify
+  count of 0 or 1: 45 of 48 runs without a bad frame. The other three are at 1.00 dB, two false
+  locks at a verify count of 0 and one frame bridged over two missed SOFs. Release 4.4 failed
+  the single case of 2/3 at 3.10 dB on 3 of 8 noise seeds, which now pass.
+- Pull-in with pilots at 20 dB: no fine estimate up to 5e-4 cycle a symbol either way (release
+  4.4: 7 at 5e-4, release 4.2: 5), 4 at 7e-4 (11), 7 at 1e-3 either way (14), 15 at 2e-3 (22),
+  21 at 3e-3 (29) and 26 at 4e-3 (33).
+- Lost SOFs with random bits in their place at 30 dB: every frame right in 24 runs (release
+  4.4: 4 of 12 runs wrong).
+- A dummy PLFRAME still gives exactly three wrong frames.
+- With pilots every frame keeps the noise's error rate from 1.5 dB in QPSK, 6 dB in 8PSK and
+  7 dB in 16APSK, and without pilots from 2.5, 9.5 and 12 dB. Release 4.4 served QPSK and 8PSK
+  with pilots from 0.5 and 5 dB. The difference is a frame bridged over a missed SOF, which the
+  tracker turned in one run in 32 at 1 dB in QPSK and at 5.5 dB in 8PSK, where release 4.4 took
+  that SOF's header from half the threshold (design review Z1). QPSK 1/2 and 8PSK 3/5 are
+  therefore not served.
+
+The model test's new ``acquisition`` check fails on release 4.4 in each of its eight runs (the
+normal-frame case on two seeds, pull-in at +-5e-4, lost SOFs on four seeds) and passes. The unit
+tests take each new rule with variants of the RTL that must fail (carrier 37, frame
+synchronizer 4, pilot phase 4). Two reviews covered the change (design review Z1 to Z10 and AA1
+to AA8). The second found that a header step that aliases itself could fit the first form's
+window, and the agreement with the fine estimate was added before the layout was built.
+
+Layout
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 4.4 (run 55)
+     - release 4.5 (run 61)
+   * - setup slack, CCLK, slow corner
+     - +0.587 ns
+     - +0.565 ns
+   * - hold slack, both modes
+     - +0.107 ns
+     - +0.115 ns
+   * - recovery, slow corner / removal, fast, func and shift (run 60)
+     - +1.405 / +0.236 / +0.212 ns
+     - +1.171 / +0.233 / +0.213 ns
+   * - power, sign-off check / SRAMs counted (goal 41.4 mW)
+     - 35.56 / 41.07 mW
+     - 34.55 / 40.07 mW
+   * - synthesized / routed logic cells, spares
+     - 36,269 / 42,942, 1,012
+     - 37,214 / 43,559, 1,012
+   * - cell area, utilization routed
+     - 732,027 um2, 73.1%
+     - 738,361 um2, 73.5%
+   * - static drop, worst rail
+     - 0.119%
+     - 0.096%
+   * - coverage, lines / branches; mutants, all / control
+     - 97.7 / 97.1%; 25 / 18
+     - 97.05 / 96.65%; 25 / 18
+   * - clock skew, slow / fast (worst domain, CCLK, SRAM pins included; runs 56 and 60)
+     - 0.30 / 0.15 ns
+     - 0.30 / 0.14 ns
+   * - ``scan_en`` hold left / sample port setup left (runs 56 and 60)
+     - 0.288 / 3.906 ns
+     - 0.232 / 3.914 ns
+   * - timed clock-stop run, slow / fast: restart, shortest gated phase
+     - 13, 47.0% / 14, 49.0%
+     - 13, 47.9% / 14, 49.2%
+
+Views
+~~~~~
+
+The checksums are those of ``build/handoff/check.txt`` of run 60, ``make signoff`` in a fresh
+clone. The GDS holds the time of its merge in its headers, so its checksum changes with every
+build.
+
+.. code-block:: text
+
+   clock to sym_valid, func models: slow 3.113 ns, typ 1.934 ns, fast 1.282 ns
+   clock to scan_out[0], shift models: slow 2.930 ns, typ 1.826 ns, fast 1.225 ns
+   handoff: PASS views
+   handoff: PASS func
+   handoff: PASS shift
+   handoff: PASS model_func
+   handoff: PASS model_shift
+   7f6ec50d35d4cb21e302d0ec941ec5e6b57f3e607d948db542526d082a7a7ffb  maloja_sync.gds
+   91430fe728982f11fe1d9da5228a2dc57885396a46c9a132e56b22396ab81a55  maloja_sync.lef
+   7de2ef06b35e3e1de1c180b3bcc105a2035aa78692686ab0eb197401bae6d93f  maloja_sync.v
+   89ca5cf9d4e612aacb4e5d577016836fda3e411837dfc01512950957aa32d695  maloja_sync_slow.spef
+   47d9af89808573f627cb0f61f67a207519af705f1056134bcb7b9a1b2e823f63  maloja_sync_fast.spef
+   e67a9b1f6a81620af131e3e2cf3b3e3eab138a1e926b98d38acdd196ac14c91e  maloja_sync_slow.lib
+   38dd6010de29eb13ceff79f965e13a518e2abe9654da475e779e189d61a31cba  maloja_sync_typ.lib
+   f9ea43dc8b1c50ed34a87f0b1e96b6796ed88aee811361da17046938d433b479  maloja_sync_fast.lib
+   b13222654b2c7299784f720e9d834f5719328cc43238cbad0bb6d23689abf752  maloja_sync_shift_slow.lib
+   19e4a75c26f558c5816fdc2f1af2e5b82537e25316d79ecca0a5e019179d52c5  maloja_sync_shift_typ.lib
+   5022377553fb2e7ec624859f6f21931f8fa119a16c25488793ce7491faa1060b  maloja_sync_shift_fast.lib
+   5fd891fa7f736fa3f61c2a581e133d4597dd2c81bdd3a6b08a4df04b3b70e949  maloja_sync_func.sdc
+   b404b5221cdef0c471a8408baf3b4186ffd36d786dc9bb866d0dd9f25da133cc  maloja_sync_shift.sdc
+
+Known limitations of release 4.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- QPSK 1/4 to 1/2 (-2.35 to 1.00 dB) and 8PSK 3/5 (5.50 dB) are not served. At 1.00 dB in QPSK
+  and 5.50 dB in 8PSK one run in 32 had a frame bridged over a missed SOF that the tracker
+  turned, and below about -1 dB the frame synchronizer seldom locks within 24 frames
+  (interface, Operating range; design review Z1).
+- At QPSK 1/2's point a verify count of 0 locks falsely now and then (2 of 7 normal-frame runs),
+  so a verify count of at least 1 is needed there (interface, Frame synchronization).
+- The mutant score is 25 of 30, below the bar of 85%. Survivor 30 changes the design only at a
+  fine estimate of exactly -2,799; the carrier unit test catches it. Coverage is 97.05% of lines
+  and 96.65% of branches, below release 4.0's, since no locked bench case reaches the header
+  step's move into the integrator.
+- A header step that aliases itself can move the loop wrongly before the first fine estimate
+  after lock, in QPSK normal frames from 6.7e-4 to 9.9e-4 cycle a symbol (2 to 4 wrong frames at
+  20 dB) and in 16APSK normal frames near 2e-3 (design review AA2, AA3). In 8PSK normal frames
+  the header step guards nothing (Z2).
+- After a loss of lock at low Es/N0 the word can start near the edge of the unwrap range (W13,
+  Y5), data that passes the lock bound in a lost SOF's place ends the pilot frequency term's
+  freeze (Y3), and confirming in verify from the lock bound raises false locks at a verify count
+  of 1 (Y7).
+
 Release 4.4
 -----------
 

@@ -158,10 +158,20 @@ frames, the estimator hands that step to the carrier loop, which adds a quarter 
 bounded pilot frequency term of its frequency word. At low Es/N0 the delay-and-multiply detector
 and the fine estimator alone let the loop's frequency wander close to the pilot phase
 estimator's unwrap range, and the steps, which are far less noisy, hold the residual near zero.
-A fine estimate small enough to show that the term holds no alias moves the term into the loop's
-integrator, which keeps the offset through a relock. Frames without pilots give no step, and the
-carrier loop ignores the steps of a frame started on a missed SOF whose header is not known. The
-carrier loop document gives the term's bound and rules and their reasons.
+A step is right only while the residual lies inside that range, 1 / (2 x 1,476) cycle a symbol
+for neighbouring pilot fields. The segment from the last pilot field of a frame to the next
+frame's SOF is shorter in most formats and unwraps right further out, so the term follows the
+steps only once such a header step has come out inside the pilot spacing's range, and a header
+step beyond it clears the term. Such a header step is the residual itself when it differs
+from the last step between pilot fields by one alias period of the pilot spacing and, once a
+fine estimate has come since lock, agrees with four times that estimate, and it then moves into
+the loop's integrator and the term stays armed. Otherwise the term waits for a header step
+inside the range while the fine estimates pull the loop in, as they did before the term
+existed. A fine estimate small
+enough to show that the term holds no alias moves the term into the loop's integrator, which
+keeps the offset through a relock. Frames without pilots give no step, and the carrier loop
+ignores the steps of a frame started on a missed SOF. The carrier loop document gives the
+term's bound and rules and their reasons.
 
 With pilots off the header is the only known field. The loops then use it alone, and the pilot
 phase estimator starts every frame from its header's estimate and follows the phase of the data
@@ -178,25 +188,16 @@ a slip carries on across a bridged header (design review G1).
 In verify and in lock only the expected SOF, one frame after the last, is tested, and it counts
 as found when its correlator metric reaches three quarters of SOF_THRESHOLD. In verify a
 confirmation at the whole threshold failed often enough at low Es/N0 that the frame synchronizer
-seldom locked. Every SOF confirmed in verify must still pass the header check. In lock an SOF below
-the bound counts as missed, and its header is bridged. It keeps its framing and its SOF, HEADER
-and VALID flags, so the frame reaches the port as usual.
+seldom locked. Every SOF confirmed in verify must still pass the header check, and a frame that
+locks on its check counts as locked for the loops only from the check's end, so that no
+candidate whose check fails moves the carrier loop. In lock an SOF below the bound counts as
+missed, and its header is bridged. It keeps its framing and its SOF, HEADER and VALID flags, so
+the frame reaches the port as usual.
 
-A bridged SOF keeps its KNOWN, FIELD_LAST and REF flags only in a frame with pilots, and only
-when its correlator metric reached half of SOF_THRESHOLD. The carrier loop and the pilot phase
-estimator then take their estimates from it as from a found SOF. Lock places that SOF by the
-frame length, and at low Es/N0 a true SOF below the lock bound gives the loops a header.
-Bridging it in the pilot phase estimator instead, as release 4.3 did, let the tracker turn
-segments at low Es/N0 (8PSK at 5.5 dB). The rule separates true SOFs from other symbols only
-loosely: between 3 and -2.35 dB, 29% to 61% of the true SOFs that miss the bound reach half the
-threshold, and so do 17% to 33% of data windows (design review Y1). Where the symbols of a lost
-SOF reach it, the frame takes a false header phase and gain, but a DVB-S2 carrier does not lose
-an SOF with the framing intact. After a dummy PLFRAME
-the framing has moved, and the frames bridged after it are wrong either way.
-
-Any other bridged SOF, and so every bridged SOF without pilots, carries no KNOWN, FIELD_LAST or
-REF, as in release 4.3, and no unit takes an estimate from it. The carrier loop takes no step
-there. The pilot phase estimator cannot interpolate across such a header, because the field that
+A bridged SOF carries no KNOWN, FIELD_LAST or REF, and no unit takes an estimate from it, since
+the symbols in its place may be anything: random bits in the place of a lost SOF reach half the
+threshold often enough to give the loops a false header phase and gain. The carrier loop takes
+no step there. The pilot phase estimator cannot interpolate across such a header, because the field that
 closes the stretch can lie further ahead than its buffer reaches (up to 2,970 symbols in 8PSK
 normal frames with pilots). From the last field before the missed SOF to the next field that was found, it
 carries the phase on with the step of the last segment and holds the gain (design review T1),
@@ -476,7 +477,9 @@ the die edge are whole sites and rows (10.08 and 11.34 um), as before. The layou
 scan netlist: in the routed layout of run 44 the logic cells take 715,619 um2, the spares
 13,730 um2 and the decoupling cells 201,917 um2, 84% of the free rows outside the macros and
 halos, where release 3.1 filled 71%. The ECO stage still finds room for its cells, but a later
-fix that adds cells has less room than release 3.1's had. A smaller die at this width would be
+fix that adds cells has less room than release 3.1's had. Release 4.5's RTL places at 71.6% (cells and macros over
+the core), so the floorplan check holds the placed utilization within 5 points of the start,
+where it held 4 before. A smaller die at this width would be
 more than 1.6 times wider than tall, and a narrower one would close the channels
 beside the FIFOs, so the derived outline is the one we build.
 
@@ -997,12 +1000,25 @@ the router reports real tracks left, and its detailed route stage fails on any v
 Release 4.4 changes the RTL to serve QPSK with pilots at low Es/N0: the timing loop's gains are a
 quarter and an eighth of release 4.3's, the carrier loop's pilot frequency term holds the
 residual frequency inside the pilot phase estimator's unwrap range, verify confirms from the lock
-state's bound, and a bridged pilot frame keeps its header from half the threshold (Known fields).
+state's bound, and a bridged pilot frame keeps its header from half the threshold, a rule that
+release 4.5 removes.
 The eleventh to thirteenth reviews (W, X and Y rows of the design review) covered its three
 forms, and the first two forms were changed on their findings. The model test's
 ``operating_points`` check fails without the pilot frequency term, with release 4.3's timing
 gains or with the proportional path at full gain. Release 4.4 is built again by the whole flow in
 the same way.
+
+Release 4.5 changes the RTL so that carrier acquisition no longer depends on what the search
+met and a lost SOF no longer gives a frame a false header. A frame counts as locked for the
+loops only once its header check has passed, so at a verify count of 0 no rejected SOF candidate
+moves the carrier loop. The pilot frequency term follows the pilot phase steps only once a step
+into a header has shown the residual inside the pilot spacing's unwrap range, and a header step
+beyond that range that is one alias period from the last step between pilot fields, and agrees
+with the last fine estimate where one has come since lock, moves into the integrator as the
+residual itself. A bridged SOF is never a known field. The fourteenth and fifteenth reviews (Z
+and AA rows of the design review) covered the change, and the second one's findings changed the
+correction before it was built. The model test's ``acquisition`` check fails on release 4.4 in
+each of its eight runs. Release 4.5 is built again by the whole flow in the same way.
 
 The first ECO fixed the hold of ``scan_en`` at the block's port. Sign-off holds ``scan_en``
 constant in both modes, so no layout stage timed or repaired its change. The port timing tables

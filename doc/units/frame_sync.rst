@@ -99,7 +99,7 @@ The signs ``s_1`` to ``s_25`` are:
 
 A clean SOF gives a metric of about 400 to 450, depending on the angle of the frequency offset, because the cheap magnitude reads up to 12% high. Random data in the window gives a sum that is nearly Gaussian on each rail with an RMS of about 57 for QPSK, and somewhat more for 16APSK, whose outer ring is larger. The reset value of SOF_THRESHOLD is 320. With it, random QPSK data passes in about one window of 200,000, and a real SOF passes in nearly every frame at an Es/N0 of 12 dB and in five frames of six at 3 dB. In release 3.0 the verify state rejected a false start within one frame, and a verify count of 0 locked at it. From release 3.1 the header check below rejects it 64 slots after the start. Note that the threshold is absolute and the metric grows with the square of the level, so it relies on the front end's level control. At twice the nominal radius the products saturate, and random QPSK data passes a threshold of 320 in about three windows of a hundred.
 
-A window is a hit when ``metric >= threshold``, as an unsigned 16-bit compare. In verify and in lock the unit uses a second, lower bound for the expected SOF. That window is kept when ``metric >= threshold - (threshold >> 2)``, three quarters of the threshold (240 at the reset value). Both compares are loaded in the same phase. In verify and in lock no other slot is looked at, so the lower bound cannot move the framing. In lock an SOF that reaches only the lower bound still gives the loops a known header at low Es/N0. In verify a confirmation at the whole threshold failed often enough at low Es/N0 that the unit seldom locked, and every SOF confirmed there must still pass the header check below. Search keeps the whole threshold. Half the threshold is too low for this bound, because the random symbols of a lost SOF in the model test's lock_loss case then pass as an SOF. A third compare, ``half``, loaded in the same phase, holds ``metric >= threshold - (threshold >> 1)`` (160 at the reset value). It moves no framing and decides only whether the header of a frame started on a missed SOF stays known (see Flags).
+A window is a hit when ``metric >= threshold``, as an unsigned 16-bit compare. In verify and in lock the unit uses a second, lower bound for the expected SOF. That window is kept when ``metric >= threshold - (threshold >> 2)``, three quarters of the threshold (240 at the reset value). Both compares are loaded in the same phase. In verify and in lock no other slot is looked at, so the lower bound cannot move the framing. In lock an SOF that reaches only the lower bound still gives the loops a known header at low Es/N0. In verify a confirmation at the whole threshold failed often enough at low Es/N0 that the unit seldom locked, and every SOF confirmed there must still pass the header check below. Search keeps the whole threshold. Half the threshold is too low for this bound, because the random symbols of a lost SOF in the model test's lock_loss case then pass as an SOF.
 
 Header check
 ------------
@@ -115,7 +115,7 @@ After a frame start decided in search or in verify, the unit sums the 32 pair pr
 
 with ``t_i = -1`` where bit ``i`` of 0xCA93C1B9 is set and ``+1`` elsewhere. ``A`` and ``B`` fit in 12 bits. The check passes when the pair metric reaches ``threshold + (threshold >> 3)``, a 17-bit bound formed from the threshold of the slot that started the frame and kept from then on, so that a set applied at that start changes neither the SOF's decision nor its check. A clean header gives a pair metric of about 520, against about 400 for the SOF. The pair sum has 32 terms where the SOF has 25, so the bound is an eighth above the SOF's threshold.
 
-The check's sums are complete after slot 62 of the check. The pass bit is loaded in phase 0 of slot 63 and decided on in phase 1, and the state changes at the end of that slot, at the edge at which the output register takes header symbol 63, so no data symbol of the frame has left the unit. A frame whose check has lock as its target carries LOCKED from its first symbol, as in release 3.0, so that for a true SOF every output stays as it was. With a verify count of 0 the carrier loop therefore takes one step from the SOF of every frame whose check then fails (design review H3). The run record of the false-lock analysis gives the rates of false hits and passes on data and of missed SOFs at each modulation's 20 dB point and lowest DVB-S2 point.
+The check's sums are complete after slot 62 of the check. The pass bit is loaded in phase 0 of slot 63 and decided on in phase 1, and the state changes at the end of that slot, at the edge at which the output register takes header symbol 63, so no data symbol of the frame has left the unit. A frame whose check has lock as its target carries LOCKED from header symbol 64, the first symbol to leave after the check's end, and its header symbols 0 to 63 go out without it. The carrier loop updates only on locked fields, so no SOF candidate whose check then fails moves its frequency word. For a true SOF the loop's first update in lock comes from the first pilot field of that frame, or from the next SOF when the frame has no pilots. The run record of the false-lock analysis gives the rates of false hits and passes on data and of missed SOFs at each modulation's 20 dB point and lowest DVB-S2 point.
 
 Synchronization states
 ----------------------
@@ -148,7 +148,7 @@ The state machine decides once a slot, on the window whose metric was completed 
      - frame starts, miss count cleared
    * - lock
      - expected SOF below three quarters of the threshold
-     - miss count plus one; search if that reaches the miss limit (0 acts as 1), else the frame starts where it was expected, with ``half`` of the missed SOF latched for its flags
+     - miss count plus one; search if that reaches the miss limit (0 acts as 1), else the frame starts where it was expected (a bridged SOF)
    * - any
      - ``restart_search``
      - search at once, and a hold-off of 29 slots
@@ -193,7 +193,7 @@ Flags of ``maloja_pkg``, set on the symbol in the output register. A symbol that
    * - SOF
      - header symbol 0
    * - KNOWN
-     - header symbols 0 to 25 of a frame whose SOF was found, or that has pilots and started on a miss whose metric reached half the threshold, and every pilot symbol
+     - header symbols 0 to 25 of a frame whose SOF was found, and every pilot symbol
    * - PILOT
      - pilot symbols
    * - FIELD_LAST
@@ -203,13 +203,13 @@ Flags of ``maloja_pkg``, set on the symbol in the output register. A symbol that
    * - PILOTS_ON
      - every symbol of a frame with pilots
    * - LOCKED
-     - every symbol of a frame started in lock, and of a frame whose header check has lock as its target, from its first symbol, as release 3.0 marked the frame at which lock was declared
+     - every symbol of a frame started in lock, and every symbol from header symbol 64 on of a frame whose header check has lock as its target
    * - REF
      - for known SOF symbols the quadrant ``q`` with the symbol equal to ``exp(j (pi/4 + q pi/2))``, that is ``(k mod 2) + 2 b_k``; 0 for pilots and every other symbol
 
-A frame whose expected SOF is missed in lock, but within the miss limit, keeps its framing, VALID, SOF and HEADER, so the output is the same as for a found SOF. The unit tells such a frame by its miss count, which is nonzero from the first header symbol to the last symbol of exactly the frames that started on a bridged miss. At the miss the state machine also takes ``half`` for that SOF, and ``weak_sof`` latches it at the frame start and holds it for the frame. The frame's SOF symbols keep KNOWN, FIELD_LAST and REF only when the frame has pilots and ``weak_sof`` is set, so ``known_sof`` is ``sof_field && (missed == 0 || (pilots && weak_sof))``, with the frame's own pilot setting. The carrier loop and the pilot phase estimator then take the header as a found SOF. Otherwise, and always without pilots, the SOF symbols carry none of the three, as in release 4.3, and the carrier loop and the pilot phase estimator take no estimate from that header.
+A frame whose expected SOF is missed in lock, but within the miss limit, keeps its framing, VALID, SOF and HEADER, so the output is the same as for a found SOF. The unit tells such a frame by its miss count, which is nonzero from the first header symbol to the last symbol of exactly the frames that started on a bridged miss. The SOF symbols of such a frame never carry KNOWN, FIELD_LAST or REF, whatever their metric and with or without pilots, so ``known_sof`` is ``sof_field && missed == 0``. The carrier loop and the pilot phase estimator then take no estimate from that header.
 
-Lock places the SOF by the frame length, and at low Es/N0 a true SOF below the lock bound gives the loops a header. Without KNOWN the pilot phase estimator bridges the header with the step of the last segment and its tracker, and that bridge turned segments at low Es/N0 (8PSK at 5.5 dB). The rule separates true SOFs from other symbols only loosely: between 3 and -2.35 dB, 29% to 61% of the true SOFs that miss the bound reach half the threshold, and so do 17% to 33% of data windows (design review Y1). Where the symbols of a lost SOF reach it, which a DVB-S2 carrier never gives with the framing intact, a frame with pilots takes a false header phase and gain. A dummy PLFRAME moves the framing, so the frames bridged after it are wrong with or without the flags.
+The symbols in the place of a missed SOF may be anything. Where the SOF is lost with the framing intact, which a DVB-S2 carrier never gives, a header phase and gain taken from the random symbols in its place would turn the segments on both sides of the header. A true SOF below the lock bound is bridged the same way, and the pilot phase estimator carries the phase across it with the step of the last segment and its tracker (pilot phase estimator document, section Missed SOF). A dummy PLFRAME moves the framing, so the frames bridged after it are wrong with or without the flags.
 
 A frame whose expected SOF is the one that loses lock is not marked at all, so the output never sees part of it. ``restart_search`` stops the marking at once, in the middle of a frame if need be.
 
@@ -273,7 +273,7 @@ Unit test
      - search, verify and lock
    * - 5,000 random symbols, the first 1,000 at full scale
      - same
-     - one missed SOF that keeps the frame, whose metric stays below half the threshold, so its header has no known SOF although the frame has pilots, a second that loses lock, and saturation at the input, in the correlator and in the descrambler
+     - one missed SOF that keeps the frame, whose header has no known SOF although the frame has pilots, a second that loses lock, and saturation at the input, in the correlator and in the descrambler
    * - three frames with ``restart_search`` in the third, then two frames
      - same
      - relock, restart in mid-frame, relock
@@ -294,11 +294,11 @@ Unit test
      - the lock bound in verify, one unit short (back to search) and between the bound and the threshold (confirmed, then lock), and in lock, exactly met (kept) and one unit short (bridged)
    * - 5,640 random symbols, then four 16APSK short frames with pilots, the SOF of frame 1 at 0.6 and that of frame 2 at 0.3 of the level
      - code 4321, verify 0, miss limit 3, threshold chosen from the SOF metrics
-     - two SOFs bridged in lock in a frame with pilots, exactly at half the threshold (SOF known) and below it (SOF not known)
+     - two SOFs bridged in lock in frames with pilots, one exactly at half the threshold and one below it, neither of them known
 
-Before the simulation the generator also holds the model to the transmitted frames. The SOF flag must fall on every frame start, and a frame started at a false SOF must lose its marking, by its header check or a restart, before header symbol 65. A header counts as bridged when the unit stays in lock over an SOF metric below the lock bound. Its 26 SOF symbols must carry KNOWN, and the last of them FIELD_LAST, only when its frame has pilots and the metric reached half the threshold, while the SOF symbols of every other header must carry both. No header symbol after the SOF may carry either. The REF of every known symbol must give the transmitted symbol, and at most one in 200 of the descrambled symbols of unit radius or more may lie more than 0.6 rad from the transmitted ones turned by the carrier. The inner 16APSK ring is left out of that count because noise alone turns many of its symbols by 0.6 rad. In the last two parts every SOF must give the flags and the state it was built for. Extra arguments (``--seed``) go to the vector generator.
+Before the simulation the generator also holds the model to the transmitted frames. The SOF flag must fall on every frame start, and a frame started at a false SOF must lose its marking, by its header check or a restart, before header symbol 65. A header counts as bridged when the unit stays in lock over an SOF metric below the lock bound. Its 26 SOF symbols must carry neither KNOWN nor, on the last of them, FIELD_LAST, with pilots or without, while the SOF symbols of every other header must carry both. No header symbol after the SOF may carry either. A frame started in lock must carry LOCKED from its SOF, and any other frame only from header symbol 64 on, once its header check has passed and locked the unit. The REF of every known symbol must give the transmitted symbol, and at most one in 200 of the descrambled symbols of unit radius or more may lie more than 0.6 rad from the transmitted ones turned by the carrier. The inner 16APSK ring is left out of that count because noise alone turns many of its symbols by 0.6 rad. In the last two parts every SOF must give the flags and the state it was built for. Extra arguments (``--seed``) go to the vector generator.
 
-The check also guards the stimulus itself. The generator fails when fewer than 100,000 symbols are compared, when no header check fails in the run, or when the run lacks any of three kinds of bridged header: with pilots from half the threshold, with pilots below half, and without pilots from half. It also fails when the run does not fit the testbench, and when the SOF metrics measured at a seed do not fit the thresholds that the last two parts need. The script fails if a vector set or a simulator build fails. At the default seed the run gives:
+The check also guards the stimulus itself. The generator fails when fewer than 100,000 symbols are compared, when no header check fails in the run, when the run lacks a bridged header with pilots or one without, or when it lacks a lock at a passed header check at a verify count of 0 or at one of 1. It also fails when the run does not fit the testbench, and when the SOF metrics measured at a seed do not fit the thresholds that the last two parts need. The script fails if a vector set or a simulator build fails. At the default seed the run gives:
 
 .. list-table::
    :header-rows: 1
@@ -309,16 +309,16 @@ The check also guards the stimulus itself. The generator fails when fewer than 1
      - 170,946, of which 187 lie beyond 0.6 rad
    * - false SOF headers dropped by their check or a restart
      - 42
-   * - bridged headers with pilots, from half the threshold (SOF known) and below half
-     - 1 and 3
-   * - bridged headers without pilots, from half the threshold and below half
-     - 2 and 1
+   * - bridged headers with pilots and without, none with a known SOF
+     - 4 and 3
+   * - locks at a passed header check, at a verify count of 0 and of 1
+     - 4 and 4
    * - RTL against the model
      - all 254,138 slots equal, 20 valid frames
 
-The lock-bound part measures the SOF metric of each of its frames with the model before it sets the thresholds. At the default seed the seven SOFs (frames 0 to 6) give 426, 213, 411, 271, 347, 414 and 386. Frames 0 to 3 are decided with a threshold of 285, whose bound is 214. Frame 0 starts verify. Frame 1, at 213, lies one below the bound, so verify goes back to search, and frame 2 starts verify again. Frame 3, at 271, lies between the bound and the threshold, so verify confirms it, and lock is reached at the end of its header check. Frame 4 is decided with 462 (bound 347) and kept, frame 5 with 553 (bound 415) and bridged, and frame 6 with 285 again. Frame 5's metric is above half of 553, but the frame has no pilots, so its SOF is not known. A threshold written in the middle of a frame is taken at the next frame start and decides the SOF that ends the frame after. The part draws its symbols and noise from a generator of its own, so the parts before it are the same as without it.
+The lock-bound part measures the SOF metric of each of its frames with the model before it sets the thresholds. At the default seed the seven SOFs (frames 0 to 6) give 426, 213, 411, 271, 347, 414 and 386. Frames 0 to 3 are decided with a threshold of 285, whose bound is 214. Frame 0 starts verify. Frame 1, at 213, lies one below the bound, so verify goes back to search, and frame 2 starts verify again. Frame 3, at 271, lies between the bound and the threshold, so verify confirms it, and lock is reached at the end of its header check. Frame 4 is decided with 462 (bound 347) and kept, frame 5 with 553 (bound 415) and bridged, and frame 6 with 285 again. A threshold written in the middle of a frame is taken at the next frame start and decides the SOF that ends the frame after. The part draws its symbols and noise from a generator of its own, so the parts before it are the same as without it.
 
-The half-threshold part is measured the same way. Its four SOFs give 407, 147, 37 and 412, and the threshold is set to 293, whose half is 147 and whose lock bound is 220. Frame 0 is found in search and, with a verify count of 0, locks at the end of its header check. Frame 1 lies exactly at half the threshold and is bridged with its SOF known, frame 2 lies below half and is bridged without, and frame 3 is kept. With a miss limit of 3 the two misses in a row keep lock. The part starts with random symbols long enough that the frame bridged after the last lock-bound frame has ended and the unit is back in search before its setting is written, because a setting written earlier would give that frame pilots.
+The last part is measured the same way. Its four SOFs give 407, 147, 37 and 412, and the threshold is set to 293, whose half is 147 and whose lock bound is 220. Frame 0 is found in search and, with a verify count of 0, locks at the end of its header check. Frame 1 lies exactly at half the threshold and frame 2 below it. Both are bridged without a known SOF, and frame 3 is kept. With a miss limit of 3 the two misses in a row keep lock. The part starts with random symbols long enough that the frame bridged after the last lock-bound frame has ended and the unit is back in search before its setting is written, because a setting written earlier would give that frame pilots.
 
 The script then checks that the testbench fails where it must. A second vector set with the lowest bit of ``fs_i`` flipped in slot 40,000 must fail, and so must four copies of ``rtl/frame_sync.sv`` with one line changed each. The script fails if it cannot make a copy, because the line it edits has changed, and it fails if any of these runs passes or reports no mismatching slot. It prints the first mismatch of each run, and the testbench's log gives the count.
 
@@ -333,18 +333,18 @@ The script then checks that the testbench fails where it must. A second vector s
      - one model output one unit off
      - slot 40,000, ``fs_i`` -81 against the model's -82
      - 1
-   * - ``known_without_pilots``
-     - ``known_sof`` without the pilots term, so a bridged header without pilots keeps KNOWN from half the threshold
-     - slot 221,400, the header of frame 5 of the lock-bound part
-     - 52
-   * - ``known_without_weak``
-     - ``known_sof`` without ``weak_sof``, so every bridged header with pilots keeps KNOWN
+   * - ``bridged_known``
+     - ``known_sof`` without the miss count, so every bridged header keeps KNOWN
      - slot 17,178, the header after the first missed SOF in the 5,000 random symbols
-     - 78
-   * - ``half_at_quarter``
-     - ``half`` at ``threshold - (threshold >> 2)``, so an SOF at half the threshold is not known
-     - slot 240,532, the header of frame 1 of the half-threshold part
-     - 26
+     - 182
+   * - ``lock_at_start``
+     - a frame whose header check has lock as its target carries LOCKED from its first symbol
+     - slot 4,542, the SOF of frame 1 of the first part, whose check declares lock
+     - 2,715
+   * - ``lock_at_next_start``
+     - LOCKED is not set at the check's end, so the frame at which lock is declared goes out without it
+     - slot 4,606, header symbol 64 of the same frame
+     - 45,226
    * - ``verify_hit``
      - verify confirms with ``hit`` (the whole threshold) instead of ``kept``
      - slot 213,119, where frame 3 of the lock-bound part sends verify back to search

@@ -55,6 +55,10 @@ Ports
      - out
      - 1
      - ``pp_step`` is new in this slot
+   * - ``pp_step_header``
+     - out
+     - 1
+     - the segment of ``pp_step`` ends at a header
 
 Field sums
 ----------
@@ -119,7 +123,7 @@ The estimator is a fixed schedule of 108 cycles (36 slots) that starts at the en
 Phase step to the carrier loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The phase step is the mean residual frequency that the carrier loop left over the segment, in 2^-26 cycle a symbol (10 fraction bits below the 16-bit phase). The carrier loop takes it into its pilot frequency term, as the carrier loop document describes. Two registers of the estimator carry it, ``step_value`` (26 bits) and ``step_strobe`` (1 bit), and both load at the edge that ends slot phase 2 of the slot in which the estimator's schedule finishes, the 36th slot after the FIELD_LAST. ``step_value`` takes the field's phase step and holds it until the next estimate. ``step_strobe`` is set for that one slot, so for a FIELD_LAST at the input in slot t_f it is high in slot t_f + 37, when the descriptor is already offered. It is set only when both fields belong to one stretch of pilot frames:
+The phase step is the mean residual frequency that the carrier loop left over the segment, in 2^-26 cycle a symbol (10 fraction bits below the 16-bit phase). The carrier loop takes it into its pilot frequency term, as the carrier loop document describes. Three registers of the estimator carry it, ``step_value`` (26 bits), ``step_header`` and ``step_strobe`` (1 bit each), and all three load at the edge that ends slot phase 2 of the slot in which the estimator's schedule finishes, the 36th slot after the FIELD_LAST. ``step_value`` takes the field's phase step and holds it until the next estimate. ``step_header`` is loaded with it and is set when that field is a header, so the segment runs from the last pilot block of a frame (or from a header) to the next SOF. Such a segment is shorter than the 1,476 symbols between the middles of neighbouring pilot blocks in most formats, so its step unwraps right at a larger residual, and the carrier loop arms its pilot frequency term with it (carrier loop document, section Pilot frequency term). ``step_strobe`` is set for that one slot, so for a FIELD_LAST at the input in slot t_f it is high in slot t_f + 37, when the descriptor is already offered. It is set only when both fields belong to one stretch of pilot frames:
 
 * the segment had pilots (the writer's PILOTS_ON of the last data symbol before the field, which also keeps the steps from being forced to zero),
 * the segment is not late, so no missed SOF lay in it,
@@ -173,7 +177,7 @@ The SRAM read access is about 5.3 ns at the slow corner, so only a register besi
 Why 1,536 words suffice
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-With pilots on, a data symbol's segment is closed by the next pilot block or by the SOF of the next header. The longest distance from a data symbol to the FIELD_LAST that closes its segment is 1,475 symbols (16 slots and a pilot block, less one), after the header and after every pilot block. At the end of a frame the next SOF closes the segment. In an 8PSK normal frame with pilots (240 slots, 14 pilot blocks) the last 16 slots run straight into the next header, so the distance is 1,440 + 26 - 1 = 1,465. Had the header been estimated from all 90 symbols, it would have been 1,529, more than the buffer holds. Estimating the header from its SOF alone is what keeps the worst case at 1,475. A loss of lock breaks this bound, and so does a missed SOF whose header carries no KNOWN, because that header is no known field. The section on missed SOFs below gives the rule for both.
+With pilots on, a data symbol's segment is closed by the next pilot block or by the SOF of the next header. The longest distance from a data symbol to the FIELD_LAST that closes its segment is 1,475 symbols (16 slots and a pilot block, less one), after the header and after every pilot block. At the end of a frame the next SOF closes the segment. In an 8PSK normal frame with pilots (240 slots, 14 pilot blocks) the last 16 slots run straight into the next header, so the distance is 1,440 + 26 - 1 = 1,465. Had the header been estimated from all 90 symbols, it would have been 1,529, more than the buffer holds. Estimating the header from its SOF alone is what keeps the worst case at 1,475. A loss of lock breaks this bound, and so does a missed SOF, whose header is no known field. The section on missed SOFs below gives the rule for both.
 
 A word written in slot t reaches the interpolator in slot t + 1,537, and a descriptor offered at the end of slot t_f + 36 (for a FIELD_LAST written in slot t_f) can be in the head from slot t_f + 37. The worst case needs 1,475 + 37 = 1,512 <= 1,537, so every segment's closing estimate exists with 25 slots to spare.
 
@@ -203,9 +207,7 @@ The three fraction bits carried through the CORDIC keep its truncation errors we
 Missed SOF
 ----------
 
-When the frame synchronizer bridges a missed SOF in lock, the frame keeps its SOF, HEADER and VALID flags. In a frame with pilots whose missed SOF reached half the threshold, the SOF also keeps KNOWN, FIELD_LAST and REF (frame synchronizer document, section Flags), so the unit estimates the header and interpolates the segments on both sides of it as for a found SOF. At low Es/N0 a true SOF below the bound then gives the header, and across stretches of up to 1,440 + 90 + 1,440 = 2,970 symbols (8PSK normal frames) the bridge below turned segments there. Where a lost SOF's random symbols reach half the threshold, its header takes a false phase and gain, and the two segments next to it are interpolated towards them.
-
-Every other bridged header, with or without pilots, carries no KNOWN or FIELD_LAST on its SOF symbols, so it gives no estimate. The segment that it would have closed then runs on to the next field that was found. When the frame before had pilots, that segment starts at its last pilot block, and the closing estimate cannot exist when the early symbols of the segment leave the buffer. The same holds after the last pilot field before a loss of lock, where no field follows at all. We therefore extrapolate the phase across the whole stretch, from the last field before the missed SOF (or the loss of lock) to the first field after it, hold the gain, and let the tracker follow the data on top of the extrapolated phase:
+When the frame synchronizer bridges a missed SOF in lock, the frame keeps its SOF, HEADER and VALID flags, but its SOF symbols carry no KNOWN, FIELD_LAST or REF, with pilots or without (frame synchronizer document, section Flags), so the header gives no estimate. The segment that it would have closed then runs on to the next field that was found. When the frame before had pilots, that segment starts at its last pilot block, and the closing estimate cannot exist when the early symbols of the segment leave the buffer. The same holds after the last pilot field before a loss of lock, where no field follows at all. We therefore extrapolate the phase across the whole stretch, from the last field before the missed SOF (or the loss of lock) to the first field after it, hold the gain, and let the tracker follow the data on top of the extrapolated phase:
 
 * The writer stores the SOF symbol of a missed header (SOF without KNOWN) with both bit 29 and bit 30 set. PILOT never comes with SOF, so the reader takes PILOT as bit 30 without bit 29.
 * From that symbol until its next FIELD_LAST the writer marks the segment as late, and the late bit travels with the field's descriptor.
@@ -216,7 +218,7 @@ Every other bridged header, with or without pilots, carries no KNOWN or FIELD_LA
 
 Data symbols read before the late descriptor arrives find the head empty, so they too go on with the phase step of the last interpolated segment and the gain of the last field. The interpolated phase of the stretch is therefore the last field's phase plus k + 17.5 times that segment's step, with k counted over the data and missed header symbols since the field, and the gain is the last field's. The first field after the missed SOF loads both accumulators from its own estimate as usual, its mode 0 stops the tracker, and the segments after it are interpolated again.
 
-A pilot field is closed by the next pilot block at most 1,476 symbols later, or by the SOF of the next header at most 1,466 symbols later, so in a stream in lock its successor's descriptor always waits when it pops (the buffer's 1,536 slots less the estimator's 36). A pop of a pilot field that finds no result therefore means that no field follows within the buffer's reach, which is a loss of lock or a missed SOF whose header is not known. The header of a frame with pilots does pop without a result, because its first pilot block closes 1,540 symbols after the SOF field, which is why the rule is kept to pilot fields.
+A pilot field is closed by the next pilot block at most 1,476 symbols later, or by the SOF of the next header at most 1,466 symbols later, so in a stream in lock its successor's descriptor always waits when it pops (the buffer's 1,536 slots less the estimator's 36). A pop of a pilot field that finds no result therefore means that no field follows within the buffer's reach, which is a loss of lock or a missed SOF. The header of a frame with pilots does pop without a result, because its first pilot block closes 1,540 symbols after the SOF field, which is why the rule is kept to pilot fields.
 
 For example, with 16APSK short frames with pilots and lock lost at the expected SOF of frame 2, the 1,170 data symbols after the second pilot block of frame 1 continue the slope between the two pilot blocks of frame 1, and the tracker follows them with 16APSK decisions. Frame 2 is not marked, so none of it reaches the port. Holding the phase instead would be worse, because the residual frequency that the pilot interpolation removes turns the phase further with every symbol of the stretch. The slope alone is not good enough either. The carrier loop changes its frequency word at every pilot field, the last one included, so the slope of the last segment is not the slope of the stretch, and one segment's slope also carries its two estimates' noise over the whole stretch. In release 4.3's lock_loss case, where every missed SOF was bridged in this way, the slope alone left bridged segments up to 4.4 degrees off, and the tracker brought them within 0.13 degrees (design review G3, ``python3 scripts/bridged_phase.py`` with and without ``--slope-alone``). A slope filtered over several segments does not help, because the loop's frequency word moves from segment to segment.
 
@@ -229,7 +231,7 @@ The last pilot field before a loss of lock starts the tracker in the same way, s
 Pilots off
 ----------
 
-With PILOTS_ON clear the header is the only known field. The data symbols of such a frame keep the phase and gain of their header, and two rules make the steps zero for them. The writer remembers the PILOTS_ON flag of the last data symbol before each field, and when it is clear both steps of the field's descriptor are forced to zero. The header's own descriptor, though, closes the segment before it, which belongs to the frame before and can be sloped if that frame had pilots. Its steps are not meant for the data after it, and the next descriptor (the next header, a whole frame later) is usually not waiting when the header pops. The pop of a head whose mode is not 0 (see the frame mode below), which is exactly the header of a frame without pilots, therefore clears the phase step as well as the gain step. Before this rule, a frame without pilots after one with pilots went on with the last pilot segment's slope until the next header's descriptor arrived, and then stopped turning in mid-frame. A frequency residual, or the oscillator's phase noise, would then turn the symbols further and further through the frame. A QPSK normal frame (32,490 symbols) at a residual of 2e-5 cycles a symbol turns by 0.65 of a cycle, and its decisions fail from about 45 degrees, some 6,000 symbols in. A decision-directed tracker therefore follows the phase of the data symbols after the header. It starts from the header's estimate at every frame and acts on the data symbols of frames without pilots. In frames with pilots it acts only after the last pilot field before a loss of lock, or before a missed SOF whose header is not known (see the section on missed SOFs).
+With PILOTS_ON clear the header is the only known field. The data symbols of such a frame keep the phase and gain of their header, and two rules make the steps zero for them. The writer remembers the PILOTS_ON flag of the last data symbol before each field, and when it is clear both steps of the field's descriptor are forced to zero. The header's own descriptor, though, closes the segment before it, which belongs to the frame before and can be sloped if that frame had pilots. Its steps are not meant for the data after it, and the next descriptor (the next header, a whole frame later) is usually not waiting when the header pops. The pop of a head whose mode is not 0 (see the frame mode below), which is exactly the header of a frame without pilots, therefore clears the phase step as well as the gain step. Before this rule, a frame without pilots after one with pilots went on with the last pilot segment's slope until the next header's descriptor arrived, and then stopped turning in mid-frame. A frequency residual, or the oscillator's phase noise, would then turn the symbols further and further through the frame. A QPSK normal frame (32,490 symbols) at a residual of 2e-5 cycles a symbol turns by 0.65 of a cycle, and its decisions fail from about 45 degrees, some 6,000 symbols in. A decision-directed tracker therefore follows the phase of the data symbols after the header. It starts from the header's estimate at every frame and acts on the data symbols of frames without pilots. In frames with pilots it acts only after the last pilot field before a loss of lock, or before a missed SOF (see the section on missed SOFs).
 
 Frame mode
 ~~~~~~~~~~
@@ -468,11 +470,11 @@ The unit test in ``tests/units/pilot_phase`` (``run.sh``) builds a stream of fou
      - on
      - found
 
-Frame 4 follows a frame with pilots, the modulation changes at the missed SOF of frame 5, and the pilots go off at the missed SOF of frame 8. The data of frame 6 are sent turned by 30 degrees against its header, so its tracker starts in a wrong lock. Every missed SOF carries random symbols and no KNOWN, FIELD_LAST or REF. Frames 3 and 12 carry pilots, as a frame whose missed SOF stays below half the threshold does, so that the unit meets late segments with pilots. The segment before frame 3's header also reaches the data count's limit of 2,047, while that of frame 12 starts at the last pilot block of frame 11, four slots before its end, and holds 1,800 data symbols. The first pilot block of frame 13 carries neither KNOWN, PILOT nor FIELD_LAST, which gives a segment with pilots whose count saturates without a missed SOF. The frame synchronizer never gives such a segment, and its phase step is wrong, so frame 13 is left out of the phase checks below.
+Frame 4 follows a frame with pilots, the modulation changes at the missed SOF of frame 5, and the pilots go off at the missed SOF of frame 8. The data of frame 6 are sent turned by 30 degrees against its header, so its tracker starts in a wrong lock. Every missed SOF carries random symbols and no KNOWN, FIELD_LAST or REF. Frames 3 and 12 carry pilots, so that the unit meets late segments with pilots. The segment before frame 3's header also reaches the data count's limit of 2,047, while that of frame 12 starts at the last pilot block of frame 11, four slots before its end, and holds 1,800 data symbols. The first pilot block of frame 13 carries neither KNOWN, PILOT nor FIELD_LAST, which gives a segment with pilots whose count saturates without a missed SOF. The frame synchronizer never gives such a segment, and its phase step is wrong, so frame 13 is left out of the phase checks below.
 
-The symbols carry a carrier offset of 2e-5 cycles a symbol with Wiener phase noise (7e-4 rad a symbol), an amplitude of 0.78 with a 5% ripple, and noise. The apply strobe comes five slots before each SOF, and the landed modulation already moves on to the next frame's value ten slots after the SOF, before the header closes, so only a correct applied copy gives the right mode. The RTL runs with the kit's SRAM model, and the testbench compares ``pp_i``, ``pp_q``, ``pp_valid``, ``pp_sof``, ``pp_pilot``, ``pp_step`` and ``pp_step_strobe`` with the slot model in every slot, 120,098 slots in all, of which 113,634 carry a valid output and 52 a phase step strobe. A missing port connection is a build error. A second run repeats the frames with the carrier offset at -2e-5 cycles a symbol. The offset gives most segments a phase step of its own sign, and each run fails unless the first data symbol after a pilot block and after a header both see a step of that sign (50 and 7 of them in each run). A run at +2e-5 alone never tries the negative increments.
+The symbols carry a carrier offset of 2e-5 cycles a symbol with Wiener phase noise (7e-4 rad a symbol), an amplitude of 0.78 with a 5% ripple, and noise. The apply strobe comes five slots before each SOF, and the landed modulation already moves on to the next frame's value ten slots after the SOF, before the header closes, so only a correct applied copy gives the right mode. The RTL runs with the kit's SRAM model, and the testbench compares ``pp_i``, ``pp_q``, ``pp_valid``, ``pp_sof``, ``pp_pilot``, ``pp_step``, ``pp_step_strobe`` and ``pp_step_header`` with the slot model in every slot, 120,098 slots in all, of which 113,634 carry a valid output and 52 a phase step strobe. A missing port connection is a build error. A second run repeats the frames with the carrier offset at -2e-5 cycles a symbol. The offset gives most segments a phase step of its own sign, and each run fails unless the first data symbol after a pilot block and after a header both see a step of that sign (50 and 7 of them in each run). A run at +2e-5 alone never tries the negative increments.
 
-The generator also sorts every estimate by the conditions of the phase step strobe and fails unless each of four kinds occurs: strobed with pilots, without pilots, late with pilots, and with pilots and a saturated count. With the default seed it finds 52, 1, 1 and 1 of them, 60 estimates in all. The one without pilots closes the lead-in symbols, and the other headers after frames without pilots close segments whose count saturates.
+The generator also sorts every estimate by the conditions of the phase step strobe and fails unless each of four kinds occurs: strobed with pilots, without pilots, late with pilots, and with pilots and a saturated count. With the default seed it finds 52, 1, 1 and 1 of them, 60 estimates in all. The one without pilots closes the lead-in symbols, and the other headers after frames without pilots close segments whose count saturates. It also fails unless the strobed steps include segments that end at a header and segments that end at a pilot block (5 and 47 in each run).
 
 The generator also checks the model itself. Over the frames with pilots, the correction applied to each valid symbol is compared with the channel's own phase and amplitude, and it fails above 0.03 rad rms or a 2% radius error (measured 0.014 rad and 0.14% at the default seed 5). The symbols bridged across the missed SOFs of frames 3 and 12 are checked apart, and they fail above 0.06 rad rms (measured 0.0092 rad, and 0.0074 to 0.0099 rad over seeds 1 to 6). Over the data symbols of every frame without pilots the phase alone is checked, and it fails above 0.05 rad rms in any frame (measured 0.008 to 0.010 rad). In every frame without pilots whose header was found (frames 4, 6 and 9), the interpolated phase of the data symbols (before the tracker) must also stay at the header's phase. In frame 6, from its 2,049th data symbol on, the correction less the 30-degree turn must have a mean within 5 degrees and an rms of at most 0.05 rad (measured +0.23 degrees).
 
@@ -494,13 +496,13 @@ We ran the generator with each of the rules below taken out of a copy of the mod
 
 The bridge check therefore does not show that the tracker across a bridged SOF is needed.
 
-After the two runs the script checks that the testbench fails where it must. It flips one bit of one expected output in three places, and each run must fail: the lowest bit of ``pp_i`` of a valid symbol in the middle of the run, the same bit on the last tracked symbol of a frame without pilots, and the lowest bit of ``pp_step`` in the first slot with a strobe. It then runs the first vector set against three copies of ``rtl/pilot_phase_estimator.sv``, each with one condition taken out of the line that loads ``step_strobe``. The script fails if it cannot make a copy, because that line has changed, and it fails if any of these runs passes. Each variant sends exactly one strobe too many:
+After the two runs the script checks that the testbench fails where it must. It flips one bit of one expected output in four places, and each run must fail: the lowest bit of ``pp_i`` of a valid symbol in the middle of the run, the same bit on the last tracked symbol of a frame without pilots, the lowest bit of ``pp_step`` in the first slot with a strobe, and ``pp_step_header`` in the first slot where it is set (slot 761). It then runs the first vector set against four copies of ``rtl/pilot_phase_estimator.sv`` with one line changed each. Three take one condition out of the line that loads ``step_strobe`` and send exactly one strobe too many, and the fourth loads ``step_header`` from the kind of the field that opens the segment instead of the one that closes it. The script fails if it cannot make a copy, because the line it edits has changed, and it fails if any of these runs passes:
 
 .. list-table::
    :header-rows: 1
 
    * - variant
-     - condition taken out
+     - change
      - first mismatch
    * - ``step_pilots``
      - the segment had pilots
@@ -511,8 +513,11 @@ After the two runs the script checks that the testbench fails where it must. It 
    * - ``step_count``
      - the data count did not saturate
      - slot 117,411, the second pilot block of frame 13
+   * - ``step_header_opening``
+     - ``step_header`` from the field that opens the segment
+     - slot 761, the header of frame 0 after the lead-in symbols
 
-The script closes with ``9 passed, 0 failed``.
+The script closes with ``11 passed, 0 failed``.
 
 The same testbench also passes in four-state simulation, so no output is unknown after reset.
 
@@ -537,4 +542,4 @@ The test also runs ``segment_ends``, QPSK short frames with pilots through the p
 
 The test also runs ``apsk_wrong_lock``, a 16APSK short frame without pilots through the pilot phase model alone, at 13 dB Es/N0, whose data arrive 30 degrees off its header's phase. Every block of 256 data symbols from the 2,049th on must have a mean phase error within 5 degrees (worst measured 1.6 degrees, and 1.3 to 2.2 degrees over four other seeds), and the same frame must fail without the wrong-lock check (30 degrees in every block). At 12 dB the first window still catches the slip for the committed seed, but only in about three windows of four, and at 9 dB the check does not act (see the section on wrong lock in 16APSK).
 
-The same test runs the lock_loss case, 16APSK short frames with pilots at 20 dB in which one SOF is faded, two pairs of SOFs are lost and bridged, and a third loss in a row sends the frame synchronizer back to search. The test learns from the frame synchronizer's flags which SOFs were lost. Every segment is held to a mean phase of 5 degrees and every frame to a data MER within 4 dB of the Es/N0, where a frame with a bridged segment has its MER taken over its other data segments. Five of these checks are listed misses, the worst segment, the last segment and the data MER of frame 1 and the worst segment and the data MER of frame 2. The case removes the SOF of frame 2 with the framing intact, which a DVB-S2 carrier never does, and the data in its window reach half the threshold, so the header of that frame with pilots is a known field and the segments beside it take a false header phase (-39.3 and -35.1 degrees). A listed miss still runs and prints its figure, and the test fails once it passes. The SOFs of frames 3, 7 and 8 are bridged without KNOWN, and their bridged segments stay within 0.09 degrees. The data MER of frame 1 in the faded_sofs case is listed as well (15.2 dB against 16.0). The next frame's SOF, faded alone to 0.76 and bridged, reaches half the threshold and is a known field, so the gain steps to 1.3 times too high across the last segment of frame 1.
+The same test runs the lock_loss case, 16APSK short frames with pilots at 20 dB in which one SOF is faded, two pairs of SOFs are lost and bridged, and a third loss in a row sends the frame synchronizer back to search. The test learns from the frame synchronizer's flags which SOFs were lost. Every segment is held to a mean phase of 5 degrees and every frame to a data MER within 4 dB of the Es/N0, where a frame with a bridged segment has its MER taken over its other data segments. The case removes the SOF of frame 2 with the framing intact, which a DVB-S2 carrier never does. That SOF is bridged without KNOWN like every other lost one, so no header phase or gain is taken from the random symbols in its place, and every check of the case passes. The same holds in the faded_sofs case, in which the SOF of frame 2 is faded alone to 0.76 and bridged.
