@@ -15,7 +15,8 @@ release 4.5 in place of 4.4 with new timing models. Release 4.5 is tagged ``v4.5
 Its views are those of run 60, ``make signoff`` in a fresh clone of commit ``d971fdd`` with an
 empty build folder, which ended ``SIGNOFF FAIL`` on the mutant check and on the record check,
 which still held release 4.4's figures, with every own check passing. Run 61, the sign-off
-command's run with ``--record`` on that build, wrote release 4.5's figures. Release 4.5 is not
+command's run with ``--record`` on that build, wrote release 4.5's figures, and its release run
+(run 62) ended ``SIGNOFF FAIL`` on the mutant check alone. Release 4.5 is not
 signed off: the mutant score is below its bar, coverage is below release 4.0's, and QPSK 1/2 and 8PSK 3/5 are no
 longer served (known limitations below).
 

@@ -69,6 +69,7 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 59   b65fc48  hand-off, stopped   +0.307    0         n/a        n/a        0 / -  not kept
 60   d971fdd  GDS, sign-off FAIL  +0.237    0         +0.101     1 (last)   0 / 0  738,361 um2, 73.5 %
 61   b2dc168  record, OPEN        +0.237    0         +0.101     1 (last)   0 / 0  738,361 um2, 73.5 %
+62   b2dc168  release, FAIL       +0.237    0         +0.101     1 (last)   0 / 0  738,361 um2, 73.5 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -240,12 +241,12 @@ Run 56 is ``make signoff`` in a fresh clone of commit ``1763f16``, and run 57 th
 command's release run on run 56's build. The overflow of runs 55 to 57 is the last global
 route's, two tracks over their adjusted capacity with real tracks left.
 
-Runs 58 to 61 build release 4.5 from its RTL with the whole flow (``release45.rst``). Run 58 is
+Runs 58 to 62 build release 4.5 from its RTL with the whole flow (``release45.rst``). Run 58 is
 the sign-off run with ``--record`` in the working tree of commit ``a54c6ac``, the first form of
 the change, which failed on the mutant check's stale pending row; its record was not kept. Run
 59 was ``make signoff`` in a fresh clone of commit ``b65fc48``, stopped in the hand-off stage
 when a review changed the header step's correction. Run 60 is ``make signoff`` in a fresh clone
 of commit ``d971fdd``, and run 61 the sign-off command's run with ``--record`` on run 60's
-build, from commit ``b2dc168``, which changes only the pending list. The overflow of runs 58 to
-61 is the last global route's, one track over its adjusted capacity with real tracks left.
+build, from commit ``b2dc168``, which changes only the pending list, and run 62 the release run
+on the same build, which failed on the mutant bar alone. The overflow of runs 58 to 62 is the last global route's, one track over its adjusted capacity with real tracks left.
 

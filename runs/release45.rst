@@ -1,4 +1,4 @@
-Release 4.5: carrier acquisition and lost SOFs (runs 58 to 61)
+Release 4.5: carrier acquisition and lost SOFs (runs 58 to 62)
 ==============================================================
 
 Release 4.4 failed in three ways that trace to the frame synchronizer and the pilot frequency
@@ -99,6 +99,14 @@ figures to runs/signoff.csv::
    OPEN  mutants      1 of 2 items passed
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN maloja_sync (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, record
+
+Run 62 is the sign-off command's release run (``--release``) on run 60's build with run 61's
+record, which took 31 minutes and ended on the mutant check alone, since the release bar allows
+nothing open::
+
+   FAIL  mutants      1 of 2 items passed, 1744 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL maloja_sync (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, levels
 
 ``make timed-sim`` on run 60's build restarted within 13 and 14 cycles, with the shortest gated
 phase at 47.9% (slow) and 49.2% (fast) of the period. A DCLK source low for 45.4% of its period,

@@ -42,7 +42,9 @@ commit `d971fdd` with an empty build folder, which ended `SIGNOFF FAIL` on the m
 on the record check (the record still held release 4.4's figures), with 29 checks passed and
 every own check passing (scan shift, four-state reset, clock-stop gate phases, clock tree, port
 timing tables, SRAM power count). Run 61 is the sign-off command's run with `--record` on the
-same build, which wrote release 4.5's figures. The sign-off command's release run on that build (run 62, `--release`) applies the release bars, which allow nothing open, so it cannot pass while the mutant row is open. The commits after `d971fdd`
+same build, which wrote release 4.5's figures. The sign-off command's release run on that build (run 62, `--release`)
+ended `SIGNOFF FAIL` on the mutant check alone, with 30 checks passed, the record among them,
+since that bar allows nothing open. The commits after `d971fdd`
 change only documents, the pending list and the run record.
 
 The layout is a new run from the RTL, with release 4.4's floorplan, pins and spares. Release 4.5
