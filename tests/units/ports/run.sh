@@ -1,7 +1,7 @@
 #!/bin/sh
-# Port tests: APB accesses against the chip reset on the top with the infrastructure test's stub
-# core units, and spectral inversion at sample capture. RTL_DIR points the test at another copy
-# of the RTL.
+# Port tests: APB accesses against the chip reset and configuration writes made one at a time, on
+# the top with the infrastructure test's stub core units, and spectral inversion at sample
+# capture. RTL_DIR points the test at another copy of the RTL.
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -47,6 +47,9 @@ run() {
 run tb_apb_reset $files "$stubs"/*.sv "$root/tests/units/infrastructure/sg13g2_slgcp_1.sv" \
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$here/tb_apb_reset.sv"
+run tb_config_writes $files "$stubs"/*.sv "$root/tests/units/infrastructure/sg13g2_slgcp_1.sv" \
+  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$here/tb_config_writes.sv"
 run tb_sample_capture "$rtl_dir/sample_capture.sv" "$rtl_dir/clock_gate.sv" \
   "$root/tests/units/infrastructure/sg13g2_slgcp_1.sv" "$here/tb_sample_capture.sv"
 
