@@ -17,6 +17,10 @@ BENCH_MODELS := tb/scan/clock_gate_cells.v \
 	$(BENCH_SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	$(BENCH_SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 
+# Runs beyond design.json's twelve, which the bench allows at most: the registers run on the
+# timing_gain case, whose TIMING_GAIN write is alone in its CCLK stop.
+BENCH_OWN_RUNS := "+test=registers +case=timing_gain +sclk_ns=10.0"
+
 .PHONY: bench bench-build
 
 bench-build: $(BENCH_BINARY)
@@ -33,14 +37,16 @@ bench: $(BENCH_BINARY)
 	@python3 -c 'import json; [print(a) for a in json.load(open("design.json"))["bench"]["plusargs"]]' \
 		> $(BENCH_DIR)/runs.txt || exit 1; \
 	test -s $(BENCH_DIR)/runs.txt || { echo "bench: FAIL, design.json lists no run"; exit 1; }; \
+	printf '%s\n' $(BENCH_OWN_RUNS) >> $(BENCH_DIR)/runs.txt; \
 	failed=0; count=0; \
 	while read -r plusargs; do \
 		run=$$(echo "$$plusargs" | sed 's/^+test=//; s/ .*//'); count=$$((count + 1)); \
+		case "$$plusargs" in *+case=*) run="$$run-$$(echo "$$plusargs" | sed 's/.*+case=//; s/ .*//')";; esac; \
 		$(BENCH_BINARY) $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$run.log 2>&1 < /dev/null; \
 		verdict=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1); \
 		figures=$$(grep '^FIGURE' $(BENCH_DIR)/$$run.log | tr '\n' ' '); \
 		if [ "$$verdict" != "BENCH PASS" ]; then verdict="BENCH FAIL"; failed=$$((failed + 1)); fi; \
-		printf '%-16s %s %s\n' "$$run" "$$verdict" "$$figures"; \
+		printf '%-22s %s %s\n' "$$run" "$$verdict" "$$figures"; \
 	done < $(BENCH_DIR)/runs.txt; \
 	echo "$$((count - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -26,7 +26,9 @@ THRESHOLD = 320
 
 # CARRIER_GAIN and TIMING_GAIN written in the registers case
 REGISTER_CHANGES = ((TIMING_GAIN, 0x00903), (CARRIER_GAIN, 0x00904))
-# output symbols accepted before the registers case writes them
+# TIMING_GAIN written alone in the timing_gain case, so that its write must start the transfer
+TIMING_GAIN_CHANGE = ((TIMING_GAIN, 0x00903),)
+# output symbols accepted before the registers and timing_gain cases write them
 REGISTER_CHANGE_AFTER = 300
 # range of slots after that symbol in which the write may land
 LANDING_EARLIEST = 2
@@ -45,7 +47,7 @@ class Case:
     def __init__(self, name, modulation, short, pilots, frames, lead=120, tail=0, cut=None,
                  scrambling=0, verify_count=None, es_n0_db=20.0, frequency_offset=2e-4, phase=0.7,
                  phase_noise=0.001, timing_offset=0.3, clock_offset_ppm=40.0, skip_pilots=False,
-                 register_change=False, extra_writes=(), lost_sofs=(), faded_sofs=(), fade=1.0,
+                 register_changes=(), extra_writes=(), lost_sofs=(), faded_sofs=(), fade=1.0,
                  sweep=False, left_half_plane=False, search_anywhere=False, false_sofs=False,
                  seed=1):
         self.name = name
@@ -57,7 +59,7 @@ class Case:
         self.scrambling = scrambling
         self.verify_count = verify_count
         self.skip_pilots = skip_pilots
-        self.register_change = register_change
+        self.register_changes = tuple(register_changes)
         self.extra_writes = list(extra_writes)
         self.lost_sofs = tuple(lost_sofs)
         self.faded_sofs = tuple(faded_sofs)
@@ -129,7 +131,7 @@ CASES = [
     Case("overflow", APSK16, True, True, frames=6, verify_count=0, scrambling=3,
          search_anywhere=True, seed=17),
     Case("registers", APSK16, True, True, frames=3, tail=1800, verify_count=0, scrambling=262141,
-         register_change=True, seed=18),
+         register_changes=REGISTER_CHANGES, seed=18),
     Case("lock_loss", APSK16, True, True, frames=12, tail=1800, verify_count=0, scrambling=7,
          frequency_offset=-1.5e-4, lost_sofs=(2, 3, 7, 8, 9), faded_sofs=(1,), fade=0.93, seed=19),
     Case("resets", APSK16, True, True, frames=4, tail=3600, verify_count=0, scrambling=11,
@@ -145,6 +147,11 @@ CASES += [Case("overflow_%d" % seed, APSK16, True, True, frames=6, verify_count=
                false_sofs=seed != 4, seed=seed) for seed in (4, 11, 14, 56)]
 CASES += [Case("resets_%d" % seed, APSK16, True, True, frames=4, tail=3600, verify_count=0,
                scrambling=11, sweep=True, false_sofs=True, seed=seed) for seed in (17, 20, 21)]
+
+# TIMING_GAIN written alone in mid-frame, which no other write in the same CCLK stop carries to
+# the core: the output differs from the run without the write only if that write alone lands
+CASES += [Case("timing_gain", APSK16, True, True, frames=3, tail=1800, verify_count=0,
+               scrambling=4093, register_changes=TIMING_GAIN_CHANGE, seed=24)]
 
 # SOFs faded around the lock state's bound of three quarters of the threshold: frames 1 and 2
 # fall just below it and are bridged, and frame 3 lies between the bound and the threshold,
@@ -287,10 +294,11 @@ def make_case(case, folder):
     writes = case.writes()
     run_writes = []
     note = ""
-    if case.register_change:
+    if case.register_changes:
         symbols, first = maloja_sync.run_with_writes_after(
-            samples, writes, REGISTER_CHANGE_AFTER, REGISTER_CHANGES, LANDING_EARLIEST, LANDING_LATEST)
-        run_writes = [(REGISTER_CHANGE_AFTER, address, data) for address, data in REGISTER_CHANGES]
+            samples, writes, REGISTER_CHANGE_AFTER, case.register_changes, LANDING_EARLIEST,
+            LANDING_LATEST)
+        run_writes = [(REGISTER_CHANGE_AFTER, address, data) for address, data in case.register_changes]
         note = ", change from output symbol %d" % first
     elif case.left_half_plane:
         with VectorRecorder() as recorder:

@@ -989,10 +989,10 @@ def main():
     parser.add_argument("cases", nargs="*", help="case names (all but the register and overflow runs by default)")
     arguments = parser.parse_args()
 
-    # These cases break the stream on purpose (an overflow, a chip reset, clock stops, or a
-    # carrier offset beyond the fine estimator's range), so their frames are checked by the
-    # testbench and not against the channel here.
-    skipped = {"overflow", "registers", "clock_stop", "left_half_plane"}
+    # These cases break the stream on purpose (an overflow, a chip reset, clock stops, gains
+    # written in mid-frame, or a carrier offset beyond the fine estimator's range), so their
+    # frames are checked by the testbench and not against the channel here.
+    skipped = {"overflow", "registers", "timing_gain", "clock_stop", "left_half_plane"}
     cases = make_cases.CASES + EXTRA_CASES + MARGIN_CASES + TRACKING_CASES
     names = arguments.cases or [case.name for case in cases if case.name not in skipped]
     report = Report()
