@@ -130,6 +130,16 @@ name = "release30_frame_sync_soft_reset_cclk"
 patch = "tests/faults/release30_frame_sync.patch"
 fails = "bench:run/test=soft_reset_cclk,sclk_ns=10.0,then=overflow_4_350_0,resets_21_21000_0"
 
+# A write of TIMING_GAIN alone must start the transfer of the CCLK register set: with the write's
+# strobe gone, every bench run still passes, since each of its TIMING_GAIN writes shares a CCLK
+# stop with another CCLK write or is followed by one before anything reads its effect, so the
+# port unit test writes every configuration register alone.
+[[fault]]
+name = "timing_gain_write_without_transfer"
+patch = "tests/faults/timing_gain_write.patch"
+command = "sh tests/units/ports/run.sh"
+says = "CONFIG_BUSY 0 in the read right after a write of TIMING_GAIN alone"
+
 # static drop fed where an assumed chip TopMetal2 grid crosses the block's TopMetal1 straps
 [power.sources]
 # written by scripts/power_sources.py, TopMetal2 pitch 250 um
