@@ -1,6 +1,22 @@
 Release notes
 =============
 
+Since release 4.5
+-----------------
+
+The RTL, the layout and the bench runs of the design description are release 4.5's; only tests
+were added. A write of TIMING_GAIN alone that starts no transfer of the CCLK register set passed
+every test in CI, since each TIMING_GAIN write of the bench shares its CCLK stop with another
+CCLK configuration write or is followed by one. The port unit test now writes each of the nine
+configuration registers alone, twice, and fails when CONFIG_BUSY reads 0 in the access right
+behind a write; it fails on that fault and passes on release 4.5's RTL. The sign-off
+configuration plants the fault and requires the port unit test to fail. The case generator
+makes the ``timing_gain`` case, with TIMING_GAIN written alone in mid-frame, and ``make bench``
+runs the registers run on it after the twelve runs of the design description. On the fault that
+run fails (CONFIG_BUSY clear during its CCLK stop, APPLIED_FRAME still 0 and output symbol 4,254
+off the model) while the registers run on its own case passes. The sign-off command and CI do
+not run it, since the bench allows twelve runs.
+
 Release 4.5
 -----------
 

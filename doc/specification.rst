@@ -1132,6 +1132,19 @@ and ``make bench`` builds and runs them all.
        new verify count. SCLK has the CCLK period and PCLK 2.7 of it in this run, so every search
        repeats the same slots
 
+Each TIMING_GAIN write of the bench is made in the same CCLK stop as another CCLK configuration
+write, or followed by one before any output or busy read depends on it, so no bench run fails
+when a write of TIMING_GAIN alone starts no transfer.
+The port unit test (``tests/units/ports``) therefore writes each of the nine configuration
+registers alone, with a new value and then with its reset value, on the top with stub core
+units, and requires CONFIG_BUSY to read 1 in the access right behind each write and 0 once the
+set has landed; the sign-off configuration plants that TIMING_GAIN fault and requires this test
+to fail on it. ``make bench`` also runs the registers run on the ``timing_gain`` case, whose
+TIMING_GAIN write in mid-frame is alone in its CCLK stop, so its output equals the model only if
+that write carries the new gains to the timing loop; on the fault it fails at the busy bit,
+APPLIED_FRAME and output symbol 4,254. The bench allows twelve runs, which the
+design description fills, so the sign-off command and CI do not run this thirteenth one.
+
 The project's own scripts add a scan shift simulation through every chain, a four-state
 simulation in which no control output is unknown after reset, the clock-stop run on the routed
 netlist with a monitor that fails on any gated clock phase shorter than 45% of its period, the

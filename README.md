@@ -108,7 +108,7 @@ pictures and hand-off checks, KLayout for the GDS, and the IHP SG13G2 PDK under 
 | command | what it does |
 |---|---|
 | `.ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutant checks, the model's own test, the power equivalence, port and infrastructure unit tests, the flow through placement, equivalence of the placed netlist, the early sign-off run and the floorplan check |
-| `make bench` | the top-level testbench, every run with its verdict and figures |
+| `make bench` | the top-level testbench: every run of the design description, then the registers run on the `timing_gain` case, each with its verdict and figures |
 | `make model-test`, `make cases` | the reference model's own test, and the test cases it generates |
 | `make unit-tests` | every unit test in `tests/units`, each with a broken input that must fail; `power_equivalence` checks release 2.0's estimator, correlator, SRAM wrapper and delay line of the frame synchronizer against release 1.1 in simulation and in proofs, with design review V2's header check added to release 1.1's frame synchronizer |
 | `make ci-flow` | synthesis, floorplan with the spare cells, pins, scan flops, power grid, placement and scan chains, with the flow's checks and the floorplan check (outline, utilization, halos, pin sides, macro orientations, chains, routing layers and spare groups, with its self-test) |
