@@ -65,6 +65,11 @@ ALIAS_PERIOD = 45466
 ALIAS_TOLERANCE = 11366
 STEP_CORRECTION_SHIFT = 6
 
+ALIAS_VOTES = 3
+# a fine estimate arms the term only while the last step lies an eighth of a period inside the
+# range's edge, since beyond it the next step may already alias
+INSIDE_LIMIT = 17050
+
 PILOT_FIELD = 36
 NORMALIZE_CYCLES = 36
 POST_SLOTS = 18
@@ -143,6 +148,12 @@ class CarrierLoop:
         self.step_correction = 0
         self.step_pending = 0
         self.estimated = 0
+        self.lock_step = 0
+        self.lock_step_valid = 0
+        self.votes = 0
+        self.vote_sign = 0
+        self.vote_error = 0
+        self.stepped = 0
 
     def step(self, fs_i, fs_q, fs_flags, cfg_kp_shift, cfg_ki_shift,
              fe_correction, fe_strobe, pp_step=0, pp_step_strobe=0, pp_step_header=0):
@@ -152,37 +163,92 @@ class CarrierLoop:
         if self.update:
             error = self.detector << 12
             self.proportional = error >> (cfg_kp_shift + PROPORTIONAL_SHIFT)
-            added = (error >> cfg_ki_shift)
+            # while the pilot frequency term follows the steps, it holds the frequency, and the
+            # detector's noise no longer walks the integrator
+            added = 0 if self.armed else (error >> cfg_ki_shift)
             if self.correction_pending:
                 added += self.correction << CORRECTION_SHIFT
             self.integral = saturate(self.integral + added, 32)
             self.correction_pending = 0
 
         # pilot frequency term
+        locked = bit(cl_flags, FLAG_LOCKED) and bit(cl_flags, FLAG_PILOTS_ON)
+        armed = self.armed
+        pilot_frequency = self.pilot_frequency
         if bit(cl_flags, FLAG_SOF):
             self.bridged = int(not bit(cl_flags, FLAG_KNOWN))
-        if not bit(cl_flags, FLAG_LOCKED) or not bit(cl_flags, FLAG_PILOTS_ON):
+            if not locked:
+                self.lock_step_valid = 0
+        # the step into the header of the frame that locks comes before the frame counts as
+        # locked; it is kept, and taken once the frame's check has passed
+        step_strobe, step, step_header = pp_step_strobe, pp_step, pp_step_header
+        if locked and not pp_step_strobe and self.lock_step_valid:
+            step_strobe, step, step_header = 1, self.lock_step, 1
+        if not locked:
             self.pilot_frequency = 0
             self.bridged = 0
             self.armed = 0
             self.estimated = 0
-        elif pp_step_strobe and pp_step_header and abs(pp_step) >= ALIAS_LIMIT:
-            difference = abs(pp_step - self.last_step)
+            self.votes = 0
+            self.stepped = 0
+            if pp_step_strobe and pp_step_header and abs(pp_step) < ALIAS_LIMIT:
+                self.lock_step = pp_step
+                self.lock_step_valid = 1
+        elif step_strobe and step_header and abs(step) >= ALIAS_LIMIT and not self.bridged:
+            difference = abs(step - self.last_step)
             consistent = ALIAS_PERIOD - ALIAS_TOLERANCE <= difference <= ALIAS_PERIOD + ALIAS_TOLERANCE
             if self.estimated:
-                consistent = consistent and abs(4 * self.correction - pp_step) <= ALIAS_TOLERANCE
+                consistent = consistent and abs(4 * self.correction - step) <= ALIAS_TOLERANCE
             if consistent:
-                self.step_correction = self.pilot_frequency + (pp_step << STEP_CORRECTION_SHIFT)
+                self.step_correction = self.pilot_frequency + (step << STEP_CORRECTION_SHIFT)
                 self.step_pending = 1
             self.pilot_frequency = 0
             self.armed = int(consistent)
-        elif pp_step_strobe and (self.armed or pp_step_header) and not self.bridged:
+        elif step_strobe and not self.bridged and (
+                self.armed or (step_header and abs(step - self.last_step) <= ALIAS_TOLERANCE)):
             self.armed = 1
             self.pilot_frequency = max(-PILOT_FREQUENCY_LIMIT, min(PILOT_FREQUENCY_LIMIT,
-                                       self.pilot_frequency + (pp_step << PILOT_STEP_SHIFT)))
+                                       self.pilot_frequency + (step << PILOT_STEP_SHIFT)))
+        if locked:
+            self.lock_step_valid = 0
+
+        # A fine estimate fixes the alias of the last step between pilot fields, once a step has
+        # come since lock. When they agree
+        # and the step lies well inside the unwrap range, the term follows the steps from there.
+        # When they differ by one alias period, in the same direction and within a quarter period
+        # of each other at ALIAS_VOTES estimates in a row, the step plus that period is the
+        # residual, and it moves into the integrator with the term, as a header step beyond the
+        # range does.
+        if fe_strobe and locked and self.stepped:
+            error = 4 * fe_correction - self.last_step
+            if abs(error) <= ALIAS_TOLERANCE and abs(self.last_step) < INSIDE_LIMIT:
+                self.armed = 1
+            if armed:
+                vote = 0
+            elif ALIAS_PERIOD - ALIAS_TOLERANCE <= error <= ALIAS_PERIOD + ALIAS_TOLERANCE:
+                vote = 1
+            elif -ALIAS_PERIOD - ALIAS_TOLERANCE <= error <= -ALIAS_PERIOD + ALIAS_TOLERANCE:
+                vote = -1
+            else:
+                vote = 0
+            if vote and vote == self.vote_sign and abs(error - self.vote_error) <= ALIAS_TOLERANCE:
+                self.votes += 1
+            else:
+                self.votes = int(vote != 0)
+            self.vote_sign = vote
+            self.vote_error = error
+            if self.votes == ALIAS_VOTES:
+                residual = self.last_step + vote * ALIAS_PERIOD
+                self.step_correction = pilot_frequency + (residual << STEP_CORRECTION_SHIFT)
+                self.step_pending = 1
+                self.pilot_frequency = 0
+                self.armed = 1
+                self.votes = 0
 
         if pp_step_strobe and not pp_step_header:
             self.last_step = pp_step
+            if locked:
+                self.stepped = 1
 
         # delay and multiply detector on the output
         known = bit(cl_flags, FLAG_KNOWN)

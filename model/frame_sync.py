@@ -24,6 +24,7 @@ FLAG_HEADER = 1 << 5
 FLAG_PILOTS_ON = 1 << 6
 FLAG_LOCKED = 1 << 7
 FLAG_REF_SHIFT = 8
+FLAG_HELD = 1 << 10
 
 # slots from a symbol at tl to its load into the fs register
 SYMBOL_DELAY = 30
@@ -38,6 +39,12 @@ SOF_QUADRANTS = plframe.sof_quadrants()
 
 # In verify and in lock the SOF at the expected slot counts as found from the threshold less a quarter
 LOCK_CUT_SHIFT = 2
+
+# In lock an SOF below that bound but at half the threshold or more is held in frames with pilots:
+# the frame is bridged over a miss, and its SOF symbols are flagged HELD with their known symbols
+# instead of KNOWN. The pilot phase estimator takes a held SOF's phase only when its amplitude
+# and its phase step agree with the last field's.
+HOLD_CUT_SHIFT = 1
 
 # header check: slots in a check, and the sign of each PLS pair product without the pilot bit
 CHECK_LAST = 63
@@ -124,6 +131,7 @@ class FrameSync:
         self.holdoff = 0
         self.verified = 0
         self.missed = 0
+        self.held = False
         self.frame_valid = False
         self.frame_locked = False
         self.frame_count = 0
@@ -206,6 +214,7 @@ class FrameSync:
             # anything, and a header phase and gain taken from them would turn the segments on
             # both sides of the header.
             sof_field = header and self.symbol < plframe.SOF_SYMBOLS and self.missed == 0
+            held_field = header and self.symbol < plframe.SOF_SYMBOLS and self.held
             if self.frame_valid:
                 flags |= FLAG_VALID
             if header and self.symbol == 0:
@@ -214,20 +223,23 @@ class FrameSync:
                 flags |= FLAG_KNOWN
             if pilot:
                 flags |= FLAG_PILOT
-            if (sof_field and self.symbol == plframe.SOF_SYMBOLS - 1) or (pilot and self.symbol == plframe.PILOT_BLOCK_SYMBOLS - 1):
+            if ((sof_field or held_field) and self.symbol == plframe.SOF_SYMBOLS - 1) or (pilot and self.symbol == plframe.PILOT_BLOCK_SYMBOLS - 1):
                 flags |= FLAG_FIELD_LAST
+            if held_field:
+                flags |= FLAG_HELD
             if header:
                 flags |= FLAG_HEADER
             if pilots:
                 flags |= FLAG_PILOTS_ON
             if self.frame_locked:
                 flags |= FLAG_LOCKED
-            if sof_field:
+            if sof_field or held_field:
                 flags |= SOF_QUADRANTS[self.symbol] << FLAG_REF_SHIFT
 
         # correlator pipeline and header check
         hit = self.metric >= threshold
         kept = self.metric >= threshold - (threshold >> LOCK_CUT_SHIFT)
+        weak = self.metric >= threshold - (threshold >> HOLD_CUT_SHIFT)
         self.pair_pass = self._pair_magnitude() >= self.check_threshold
         lagged = self.window[-2]
         metric = self._magnitude()
@@ -244,6 +256,7 @@ class FrameSync:
         old_checking = self.checking
         old_count = self.check_count
         start = False
+        held = False
         if restart_search:
             self.state = SEARCH
             self.tracking = False
@@ -290,6 +303,7 @@ class FrameSync:
                 else:
                     start = True
                     self.missed += 1
+                    held = weak and bool(pilots)
 
         if self.state != VERIFY:
             self.verified = 0
@@ -299,6 +313,7 @@ class FrameSync:
         # frame counters and scrambling registers
         # a frame that locks once its check passes is marked locked from the check's end
         if start:
+            self.held = held
             self.tracking = True
             self.field = FIELD_HEADER
             self.symbol = 0

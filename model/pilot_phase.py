@@ -9,9 +9,14 @@ FLAG_PILOT = 1 << 3
 FLAG_FIELD_LAST = 1 << 4
 FLAG_PILOTS_ON = 1 << 6
 FLAG_REF_SHIFT = 8
+FLAG_HELD = 1 << 10
 
 BUFFER_WORDS = 1536
 HEADER_SYMBOLS = 90
+# data symbols between pilot fields: the step of a segment this long that ends at a header spans
+# the pilot spacing, so it aliases as the steps between pilot fields do
+PILOT_SPACING_DATA = 1440
+
 ESTIMATE_SLOTS = 36
 
 SUM_BITS = 22
@@ -22,6 +27,8 @@ GAIN_DIVIDEND_HEADER = 154222688
 GAIN_DIVIDEND_PILOT = 213539106
 GAIN_MAX = 16383
 COUNT_MAX = 2047
+# 2^26 / (12 (count + 31)) at the data counts of each format's last segment before a header
+HELD_STEP_TOLERANCES = ((360, 14303), (720, 7447), (900, 6003), (1080, 5034), (1170, 4657), (COUNT_MAX, 3802))
 FRACTION_BITS = 10
 PHASE_ACC_BITS = 26
 GAIN_ACC_BITS = 24
@@ -123,16 +130,35 @@ def first_step(step, header):
     return lead & ((1 << PHASE_ACC_BITS) - 1)
 
 
-def estimate(total_i, total_q, header, count, pilots, tag, mode, late, previous_phase, previous_gain,
-             previous_header):
+def step_tolerance(count):
+    """Phase step difference that turns the phase by 30 degrees over a header segment of count data symbols."""
+    for bound, tolerance in HELD_STEP_TOLERANCES:
+        if count <= bound:
+            return tolerance
+    return HELD_STEP_TOLERANCES[-1][1]
+
+
+def estimate(total_i, total_q, header, count, pilots, tag, mode, late, held, previous_phase, previous_gain,
+             previous_header, previous_step=0, previous_step_valid=False):
     phase, magnitude = vector(total_i, total_q)
     dividend = GAIN_DIVIDEND_HEADER if header else GAIN_DIVIDEND_PILOT
     gain = min(divide(dividend, magnitude), GAIN_MAX)
+    # A held SOF is taken only when its sum reaches two thirds of the last field's amplitude
+    # and its phase step lies within 30 degrees over the segment of the last step, which random
+    # bits in the place of the pattern seldom both do. Its phase then counts, and the last
+    # field's gain stands for its own.
+    rejected = held and gain > previous_gain + (previous_gain >> 1)
+    if held:
+        gain = previous_gain
     gain_step = signed_step(gain - previous_gain, count + 1)
     phase_step = signed_step(wrap(phase - previous_phase, 16), phase_span(count, previous_header, header))
     if not pilots:
         gain_step = 0
         phase_step = 0
+    if held:
+        difference = wrap(phase_step, PHASE_ACC_BITS) - previous_step
+        rejected = rejected or not previous_step_valid or late or count >= COUNT_MAX or \
+            abs(difference) > step_tolerance(count)
     return {
         "phase": phase,
         "gain": gain,
@@ -141,6 +167,7 @@ def estimate(total_i, total_q, header, count, pilots, tag, mode, late, previous_
         "tag": tag,
         "mode": mode,
         "late": late,
+        "rejected": rejected,
     }
 
 
@@ -271,6 +298,7 @@ class PilotPhase:
         self.modulation = 0
         self.segment_mode = MODE_OFF
         self.bridge_mode = MODE_OFF
+        self.rejoin_count = 0
 
         # estimator
         self.busy = False
@@ -281,6 +309,8 @@ class PilotPhase:
         self.previous_phase = 0
         self.previous_gain = 0
         self.previous_header = False
+        self.previous_step = 0
+        self.previous_step_valid = False
         self.step_strobe = 0
         self.step_value = 0
         self.step_header = 0
@@ -313,14 +343,15 @@ class PilotPhase:
         self.check_cosines = 0
         self.check_sines = 0
 
-    def _write(self, cl_i, cl_q, cl_flags, busy):
+    def _write(self, cl_i, cl_q, cl_flags, busy, rejected):
         sof = bool(cl_flags & FLAG_SOF)
         pilot = bool(cl_flags & FLAG_PILOT)
+        held = bool(cl_flags & FLAG_HELD)
         missed_sof = sof and not cl_flags & FLAG_KNOWN
         in_header = sof or self.write_header_count != 0
         data = not in_header and not pilot
 
-        if cl_flags & FLAG_KNOWN:
+        if cl_flags & FLAG_KNOWN or held:
             term_i, term_q = known_term(cl_i, cl_q, (cl_flags >> FLAG_REF_SHIFT) & 3)
         else:
             term_i, term_q = 0, 0
@@ -335,14 +366,21 @@ class PilotPhase:
             self.segment_mode = field_mode(self.modulation, False)
             if not busy:
                 mode = field_mode(self.modulation, cl_flags & FLAG_PILOTS_ON)
-                start = (total_i, total_q, in_header, count, pilots, next_pointer, mode, self.segment_late)
+                start = (total_i, total_q, in_header, count, pilots, next_pointer, mode, self.segment_late, held)
             self.sum_i, self.sum_q = 0, 0
             self.data_count = 0
             self.segment_late = False
+            self.rejoin_count = count
+        elif rejected:
+            # A rejected held SOF counts as missed: its segment runs on from the field before it.
+            # The estimate ends inside the header, where no data symbol is counted.
+            self.sum_i, self.sum_q = total_i, total_q
+            self.data_count = self.rejoin_count
+            self.segment_late = True
         else:
             self.sum_i, self.sum_q = total_i, total_q
             self.data_count = count
-            if missed_sof:
+            if missed_sof and not held:
                 self.segment_late = True
         if missed_sof:
             self.bridge_mode = field_mode(self.modulation, False)
@@ -352,7 +390,7 @@ class PilotPhase:
         word = (cl_i & 0x3FFF) | ((cl_q & 0x3FFF) << 14)
         word |= int(bool(cl_flags & FLAG_VALID)) << 28
         word |= int(sof) << 29
-        # PILOT never comes with SOF, so the pair marks a missed SOF
+        # PILOT never comes with SOF, so the pair marks a missed or held SOF
         word |= int(pilot or missed_sof) << 30
         word |= int(bool(cl_flags & FLAG_FIELD_LAST)) << 31
         read_word = self.buffer[self.pointer] if self.primed else 0
@@ -370,7 +408,8 @@ class PilotPhase:
         valid = (word >> 28) & 1
         sof = (word >> 29) & 1
         pilot = (word >> 30) & 1 and not sof
-        missed_sof = (word >> 30) & 1 and sof
+        # a held SOF's word whose estimate stands at the head is known
+        missed_sof = (word >> 30) & 1 and sof and self.head is None
         field_last = (word >> 31) & 1
         in_header = sof or self.read_header_count != 0
         missed = missed_sof if sof else self.missed_header
@@ -460,21 +499,30 @@ class PilotPhase:
             self.head = None
             self.step_gain = 0
         self.step_strobe = 0
+        rejected = False
         if self.busy and self.slot == self.done_slot:
-            self.result = estimate(*self.pending, self.previous_phase, self.previous_gain,
-                                   self.previous_header)
-            # The phase step is the mean residual frequency since the last field. It goes to the
-            # carrier loop when both fields belong to one stretch of pilot frames with no missed SOF
-            # between them and no more than COUNT_MAX - 1 data symbols apart.
-            _, _, _, count, pilots, _, _, late = self.pending
-            self.step_strobe = int(bool(pilots) and not late and count < COUNT_MAX)
-            self.step_value = wrap(self.result["phase_step"], PHASE_ACC_BITS)
-            # a segment that ends at a header is shorter than the pilot spacing in most formats
-            self.step_header = int(bool(self.pending[2]))
-            self.previous_phase = self.result["phase"]
-            self.previous_gain = self.result["gain"]
-            self.previous_header = self.pending[2]
+            result = estimate(*self.pending, self.previous_phase, self.previous_gain, self.previous_header,
+                              self.previous_step, self.previous_step_valid)
             self.busy = False
+            if result["rejected"]:
+                # a rejected held SOF leaves no estimate, step or previous field behind
+                rejected = True
+            else:
+                self.result = result
+                # The phase step is the mean residual frequency since the last field. It goes to
+                # the carrier loop when both fields belong to one stretch of pilot frames with no
+                # missed SOF between them and no more than COUNT_MAX - 1 data symbols apart.
+                _, _, header, count, pilots, _, _, late, _ = self.pending
+                self.step_strobe = int(bool(pilots) and not late and count < COUNT_MAX)
+                self.step_value = wrap(result["phase_step"], PHASE_ACC_BITS)
+                # a segment that ends at a header is shorter than the pilot spacing in most
+                # formats; where it is as long, its step is no header step
+                self.step_header = int(bool(header) and count < PILOT_SPACING_DATA)
+                self.previous_phase = result["phase"]
+                self.previous_gain = result["gain"]
+                self.previous_header = header
+                self.previous_step = self.step_value
+                self.previous_step_valid = bool(self.step_strobe)
         if self.result is not None and self.head is None:
             self.head = self.result
             self.result = None
@@ -489,7 +537,7 @@ class PilotPhase:
             self.frame_mode = self.segment_mode
 
         # field sums and buffer
-        start, read_word = self._write(cl_i, cl_q, cl_flags, busy)
+        start, read_word = self._write(cl_i, cl_q, cl_flags, busy, rejected)
         if start is not None:
             self.pending = start
             self.busy = True

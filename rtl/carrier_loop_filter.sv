@@ -4,7 +4,8 @@
 // advances by the frequency word, and the word is formed again from the integral and
 // proportional terms and the pilot frequency term, which takes a bounded quarter of each
 // phase step that the pilot phase estimator measures between neighbouring fields once a step
-// into a header has shown the residual frequency inside the steps' unwrap range.
+// into a header or a fine estimate has shown the residual frequency inside the steps' unwrap
+// range. While the term is armed, the integrator takes no detector update.
 module carrier_loop_filter (
   input  logic               clk,
   input  logic               rst_n,
@@ -44,7 +45,10 @@ module carrier_loop_filter (
   logic               pending;
   logic signed [34:0] integral_sum;
 
-  assign integral_sum = 35'(integral) + 35'(shifted) + (pending ? 35'(correction) <<< 4 : 35'sd0);
+  // While the pilot frequency term is armed it holds the frequency, and the detector's noise no
+  // longer walks the integrator.
+  assign integral_sum = 35'(integral) + (armed ? 35'sd0 : 35'(shifted))
+                        + (pending ? 35'(correction) <<< 4 : 35'sd0);
 
   // Pilot frequency term: a quarter of each phase step of the pilot phase estimator (2^-26
   // cycle a slot, so shifted by 4 into the integrator's 2^-32). The steps are right only inside
@@ -54,20 +58,33 @@ module carrier_loop_filter (
   // Steps of a frame started on a missed SOF are ignored, since its fields may lie elsewhere.
   // Steps between pilot fields unwrap right only below 1 / (2 x 1,476) cycle a symbol, 22,733
   // in the steps' units. The segment from the last pilot field to the next known SOF is shorter
-  // in most formats and unwraps right further out, so the term follows the steps only once such
-  // a header step lies inside that range (armed), and a header step beyond it clears the term.
-  // If that header step differs from the last step between pilot fields by one alias period
-  // (45,466, within a quarter of it), it is the residual itself: it moves into the integrator
-  // with the term in phase 2, and the term stays armed. Otherwise it may be an alias of its own,
-  // and the term waits for a header step inside the range. Two spans fix the residual only up
-  // to their joint aliases, so once a fine estimate has come since lock (estimated) the header
-  // step must also lie within a quarter period of four times the last estimate.
+  // in most formats and unwraps right further out (the pilot phase estimator marks no header
+  // step where it is not shorter). The term follows the steps once armed: by a header step
+  // inside that range that agrees with the last step between pilot fields within a quarter
+  // period, or by a fine estimate (four times it, in the steps' units) that agrees with that
+  // last step while the step lies within 17,050 of zero. The step into the header
+  // of the frame that locks comes before the frame counts as locked; a step inside the range
+  // is kept (lock step) and taken once the check has passed. A header step beyond the range
+  // clears the term. If that header step differs from the last step between pilot fields by one
+  // alias period (45,466, within a quarter of it), it is the residual itself: it moves into the
+  // integrator with the term in phase 2, and the term stays armed. Otherwise it may be an alias
+  // of its own. Two spans fix the residual only up to their joint aliases, so once a fine
+  // estimate has come since lock (estimated) the header step must also lie within a quarter
+  // period of four times the last estimate. The fine estimates below act only once a step
+  // between pilot fields has come since lock (stepped). While the term is not armed, one that
+  // lies one alias period from the last step (within a quarter period) votes for that alias;
+  // three votes in a row for the same one, each within a quarter period of the one before, move
+  // the step plus that period into the integrator with the term, and arm the term. A header
+  // step in a bridged frame, which only an accepted held SOF gives, is ignored.
   localparam logic signed [30:0] PILOT_LIMIT = 31'sd1048576;
   localparam logic signed [15:0] TRANSFER_LIMIT = 16'sd2800;
   localparam logic signed [25:0] ALIAS_LIMIT = 26'sd22733;
+  localparam logic signed [25:0] INSIDE_LIMIT = 26'sd17050;
+  localparam logic signed [26:0] ALIAS_PERIOD = 27'sd45466;
   localparam logic signed [26:0] ALIAS_LOW = 27'sd34100;
   localparam logic signed [26:0] ALIAS_HIGH = 27'sd56832;
   localparam logic signed [26:0] AGREEMENT_LIMIT = 27'sd11366;
+  localparam logic [1:0]         ALIAS_VOTES = 2'd3;
 
   logic signed [21:0] pilot_frequency;
   logic signed [30:0] pilot_sum;
@@ -87,16 +104,63 @@ module carrier_loop_filter (
   logic signed [32:0] step_correction;
   logic               step_pending;
 
-  assign pilot_sum = 31'(pilot_frequency) + (31'(pp_step) <<< 4);
+  // the step in use: the estimator's, or the lock step once the frame counts as locked
+  logic signed [25:0] lock_step;
+  logic               lock_step_valid;
+  logic               use_lock_step;
+  logic               step_strobe;
+  logic signed [25:0] step;
+  logic               step_header;
+  logic               lock_step_inside;
+
+  assign use_lock_step = !pp_step_strobe && lock_step_valid;
+  assign step_strobe = pp_step_strobe || lock_step_valid;
+  assign step = use_lock_step ? lock_step : pp_step;
+  assign step_header = use_lock_step || pp_step_header;
+  assign lock_step_inside = pp_step < ALIAS_LIMIT && pp_step > -ALIAS_LIMIT;
+
+  assign pilot_sum = 31'(pilot_frequency) + (31'(step) <<< 4);
   assign bridged_now = sof ? !known : bridged;
-  assign aliased = pp_step >= ALIAS_LIMIT || pp_step <= -ALIAS_LIMIT;
-  assign step_difference = 27'(pp_step) - 27'(last_step);
+  assign aliased = step >= ALIAS_LIMIT || step <= -ALIAS_LIMIT;
+  assign step_difference = 27'(step) - 27'(last_step);
   assign step_distance = step_difference[26] ? -step_difference : step_difference;
-  assign estimate_difference = (27'(correction) <<< 2) - 27'(pp_step);
+  assign estimate_difference = (27'(correction) <<< 2) - 27'(step);
   assign estimate_distance = estimate_difference[26] ? -estimate_difference : estimate_difference;
   assign agrees = estimate_distance <= AGREEMENT_LIMIT;
   assign consistent = step_distance >= ALIAS_LOW && step_distance <= ALIAS_HIGH
                       && (!estimated || agrees);
+
+  // a fine estimate against the last step between pilot fields
+  logic signed [26:0] fine_error;
+  logic               fine_agrees;
+  logic               step_inside;
+  logic               vote_up;
+  logic               vote_down;
+  logic               vote;
+  logic               vote_sign;
+  logic               last_vote_sign;
+  logic signed [26:0] vote_error;
+  logic signed [27:0] vote_change;
+  logic               vote_close;
+  logic [1:0]         votes;
+  logic               stepped;
+  logic [1:0]         votes_next;
+  logic               alias_move;
+  logic signed [26:0] alias_residual;
+
+  assign fine_error = (27'(fe_correction) <<< 2) - 27'(last_step);
+  assign fine_agrees = fine_error <= AGREEMENT_LIMIT && fine_error >= -AGREEMENT_LIMIT;
+  assign step_inside = last_step < INSIDE_LIMIT && last_step > -INSIDE_LIMIT;
+  assign vote_up = !armed && fine_error >= ALIAS_LOW && fine_error <= ALIAS_HIGH;
+  assign vote_down = !armed && fine_error <= -ALIAS_LOW && fine_error >= -ALIAS_HIGH;
+  assign vote = vote_up || vote_down;
+  assign vote_sign = vote_down;
+  assign vote_change = 28'(fine_error) - 28'(vote_error);
+  assign vote_close = vote_change <= 28'(AGREEMENT_LIMIT) && vote_change >= -28'(AGREEMENT_LIMIT);
+  assign votes_next = (vote && votes != 2'd0 && vote_sign == last_vote_sign && vote_close) ? votes + 2'd1
+                      : {1'b0, vote};
+  assign alias_move = votes_next == ALIAS_VOTES;
+  assign alias_residual = 27'(last_step) + (vote_sign ? -ALIAS_PERIOD : ALIAS_PERIOD);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,6 +171,12 @@ module carrier_loop_filter (
       step_correction <= '0;
       step_pending <= 1'b0;
       estimated <= 1'b0;
+      lock_step <= '0;
+      lock_step_valid <= 1'b0;
+      votes <= '0;
+      last_vote_sign <= 1'b0;
+      vote_error <= '0;
+      stepped <= 1'b0;
     end else if (slot_phase == 2'd1) begin
       if (pp_step_strobe && !pp_step_header) begin
         last_step <= pp_step;
@@ -116,16 +186,30 @@ module carrier_loop_filter (
         bridged <= 1'b0;
         armed <= 1'b0;
         estimated <= 1'b0;
+        votes <= '0;
+        stepped <= 1'b0;
+        if (sof) begin
+          lock_step_valid <= 1'b0;
+        end
+        if (pp_step_strobe && pp_step_header && lock_step_inside) begin
+          lock_step <= pp_step;
+          lock_step_valid <= 1'b1;
+        end
       end else begin
         bridged <= bridged_now;
-        if (pp_step_strobe && pp_step_header && aliased) begin
+        lock_step_valid <= 1'b0;
+        if (pp_step_strobe && !pp_step_header) begin
+          stepped <= 1'b1;
+        end
+        if (step_strobe && step_header && aliased && !bridged_now) begin
           if (consistent) begin
-            step_correction <= 33'(pilot_frequency) + (33'(pp_step) <<< 6);
+            step_correction <= 33'(pilot_frequency) + (33'(step) <<< 6);
             step_pending <= 1'b1;
           end
           pilot_frequency <= '0;
           armed <= consistent;
-        end else if (pp_step_strobe && (armed || pp_step_header) && !bridged_now) begin
+        end else if (step_strobe && !bridged_now
+                     && (armed || (step_header && step_distance <= AGREEMENT_LIMIT))) begin
           armed <= 1'b1;
           if (pilot_sum > PILOT_LIMIT) begin
             pilot_frequency <= 22'(PILOT_LIMIT);
@@ -133,6 +217,20 @@ module carrier_loop_filter (
             pilot_frequency <= 22'(-PILOT_LIMIT);
           end else begin
             pilot_frequency <= 22'(pilot_sum);
+          end
+        end
+        if (fe_strobe && stepped) begin
+          if (fine_agrees && step_inside) begin
+            armed <= 1'b1;
+          end
+          votes <= alias_move ? 2'd0 : votes_next;
+          last_vote_sign <= vote_sign;
+          vote_error <= fine_error;
+          if (alias_move) begin
+            step_correction <= 33'(pilot_frequency) + (33'(alias_residual) <<< 6);
+            step_pending <= 1'b1;
+            pilot_frequency <= '0;
+            armed <= 1'b1;
           end
         end
       end

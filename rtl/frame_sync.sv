@@ -108,6 +108,7 @@ module frame_sync
   logic [10:0]       metric;
   logic              hit;
   logic              kept;
+  logic              faint;
   logic signed [5:0] lagged_re;
   logic signed [5:0] lagged_im;
 
@@ -125,14 +126,18 @@ module frame_sync
   // In verify and in lock the SOF at the expected slot needs only three quarters of the
   // threshold, since no other slot is tested there, and at low Es/N0 a miss sends verify back
   // to search or costs the frame its known header. A lower bound would take random symbols in
-  // place of a lost SOF for one more often.
+  // place of a lost SOF for one more often. In lock an SOF below that bound but at half the
+  // threshold or more (faint) is bridged as a miss, and in frames with pilots its symbols are
+  // flagged HELD.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit <= 1'b0;
       kept <= 1'b0;
+      faint <= 1'b0;
     end else if (phase[0]) begin
       hit <= {5'd0, metric} >= threshold;
       kept <= {5'd0, metric} >= threshold - {2'b0, threshold[15:2]};
+      faint <= {5'd0, metric} >= threshold - {1'b0, threshold[15:1]};
     end
   end
 
@@ -234,6 +239,7 @@ module frame_sync
   logic [4:0]  holdoff;
   logic [3:0]  verified;
   logic [3:0]  missed;
+  logic        held;
   logic        frame_valid;
   logic        frame_locked;
   logic [1:0]  next_state;
@@ -244,6 +250,7 @@ module frame_sync
   logic        next_lock_target;
   logic        confirmed;
   logic        start;
+  logic        start_held;
   logic [3:0]  miss_bound;
 
   assign miss_bound = (miss_limit == 4'd0) ? 4'd1 : miss_limit;
@@ -257,6 +264,7 @@ module frame_sync
     next_checking = checking;
     next_lock_target = lock_target;
     start = 1'b0;
+    start_held = 1'b0;
     if (restart_search) begin
       next_state = SEARCH;
       next_tracking = 1'b0;
@@ -300,6 +308,7 @@ module frame_sync
         next_tracking = 1'b0;
       end else begin
         start = 1'b1;
+        start_held = faint && pilots;
         next_missed = missed + 4'd1;
       end
     end
@@ -321,6 +330,7 @@ module frame_sync
   logic [3:0] decided_verified;
   logic [3:0] decided_missed;
   logic       decided_start;
+  logic       decided_held;
   logic       decided_checking;
   logic       decided_lock_target;
 
@@ -331,6 +341,7 @@ module frame_sync
       decided_verified <= '0;
       decided_missed <= '0;
       decided_start <= 1'b0;
+      decided_held <= 1'b0;
       decided_checking <= 1'b0;
       decided_lock_target <= 1'b0;
     end else if (phase[1]) begin
@@ -339,6 +350,7 @@ module frame_sync
       decided_verified <= next_verified;
       decided_missed <= next_missed;
       decided_start <= start;
+      decided_held <= start_held;
       decided_checking <= next_checking;
       decided_lock_target <= next_lock_target;
     end
@@ -378,6 +390,7 @@ module frame_sync
       holdoff <= '0;
       verified <= '0;
       missed <= '0;
+      held <= 1'b0;
       frame_valid <= 1'b0;
       frame_locked <= 1'b0;
       frame_count <= '0;
@@ -398,6 +411,7 @@ module frame_sync
       // A frame that locks once its check passes is marked locked from the check's end, so
       // no loop takes the SOF of a candidate whose header check has not passed.
       if (decided_start) begin
+        held <= decided_held;
         frame_locked <= decided_state == LOCK;
         frame_valid <= state == LOCK && decided_state == LOCK;
       end else if (!decided_tracking) begin
@@ -492,6 +506,7 @@ module frame_sync
   logic               pilot;
   logic               sof_field;
   logic               known_sof;
+  logic               held_sof;
   logic [FLAG_WIDTH-1:0] flags;
 
   assign header = field == FIELD_HEADER;
@@ -502,6 +517,7 @@ module frame_sync
   // symbols are not flagged as known: the symbols in their place may be anything, and a header
   // phase and gain taken from them would turn the segments on both sides of the header.
   assign known_sof = sof_field && missed == 4'd0;
+  assign held_sof = sof_field && held;
 
   always_comb begin
     turned_i = tap_i;
@@ -533,11 +549,12 @@ module frame_sync
       flags[FLAG_SOF] = header && symbol == 7'd0;
       flags[FLAG_KNOWN] = known_sof || pilot;
       flags[FLAG_PILOT] = pilot;
-      flags[FLAG_FIELD_LAST] = (known_sof && symbol == 7'd25) || (pilot && symbol == 7'd35);
+      flags[FLAG_FIELD_LAST] = ((known_sof || held_sof) && symbol == 7'd25) || (pilot && symbol == 7'd35);
       flags[FLAG_HEADER] = header;
       flags[FLAG_PILOTS_ON] = pilots;
       flags[FLAG_LOCKED] = frame_locked;
-      if (known_sof) begin
+      flags[FLAG_HELD] = held_sof;
+      if (known_sof || held_sof) begin
         flags[FLAG_REF_LSB] = symbol[0];
         flags[FLAG_REF_LSB + 1] = SOF_BITS[symbol[4:0]];
       end

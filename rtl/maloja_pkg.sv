@@ -1,7 +1,7 @@
 package maloja_pkg;
 
   // symbol flags carried with every core symbol
-  localparam int FLAG_WIDTH = 10;
+  localparam int FLAG_WIDTH = 11;
   localparam int FLAG_VALID = 0;
   localparam int FLAG_SOF = 1;
   localparam int FLAG_KNOWN = 2;
@@ -11,6 +11,9 @@ package maloja_pkg;
   localparam int FLAG_PILOTS_ON = 6;
   localparam int FLAG_LOCKED = 7;
   localparam int FLAG_REF_LSB = 8;
+  // an SOF in lock below the lock state's bound but at half the threshold: a field whose
+  // phase the pilot phase estimator takes only when its amplitude shows the pattern
+  localparam int FLAG_HELD = 10;
 
   // modulation codes of FRAME_CONFIG
   localparam logic [1:0] MOD_QPSK = 2'd0;

@@ -30,7 +30,7 @@ module pilot_phase
   logic [10:0] pointer;
   logic [10:0] pointer_next;
 
-  // PILOT never comes with SOF, so the pair of bits marks the SOF of a missed header
+  // PILOT never comes with SOF, so the pair of bits marks the SOF of a missed or held header
   logic missed_sof;
 
   assign missed_sof = cl_flags[FLAG_SOF] && !cl_flags[FLAG_KNOWN];
@@ -49,6 +49,8 @@ module pilot_phase
 
   // field sums and estimates
   logic               field_end;
+  logic               field_held;
+  logic               rejected;
   logic signed [21:0] total_i;
   logic signed [21:0] total_q;
   logic               field_header;
@@ -68,7 +70,9 @@ module pilot_phase
     .cl_flags       (cl_flags),
     .cfg_modulation (cfg_modulation),
     .cfg_apply      (cfg_apply),
+    .rejected       (rejected),
     .field_end      (field_end),
+    .field_held     (field_held),
     .total_i        (total_i),
     .total_q        (total_q),
     .field_header   (field_header),
@@ -103,7 +107,9 @@ module pilot_phase
     .field_tag         (pointer_next),
     .field_mode        (field_mode),
     .field_late        (field_late),
+    .field_held        (field_held),
     .take              (take),
+    .rejected          (rejected),
     .result_valid      (result_valid),
     .result_phase      (result_phase),
     .result_gain       (result_gain),

@@ -7,6 +7,12 @@
 // descriptor is offered from the end of the 36th slot. The result registers are the
 // second entry of the interpolator's queue, so a field that closes while the schedule
 // runs, or while the last result still waits for the interpolator, is ignored.
+// A held SOF is taken only when its gain is at most 1.5 times the last field's, so that its sum
+// reaches two thirds of the last field's amplitude, and when its phase step lies within 30
+// degrees over the segment of the last step that went to the carrier loop. Random bits in the
+// place of the SOF pattern seldom pass both. It then stands as a header whose gain is the last
+// field's. Otherwise it leaves no result, step or previous field behind, and the field sums are
+// told (rejected).
 module pilot_phase_estimator (
   input  logic               clk,
   input  logic               rst_n,
@@ -20,7 +26,9 @@ module pilot_phase_estimator (
   input  logic [10:0]        field_tag,
   input  logic [1:0]         field_mode,
   input  logic               field_late,
+  input  logic               field_held,
   input  logic               take,
+  output logic               rejected,
   output logic               result_valid,
   output logic [15:0]        result_phase,
   output logic [13:0]        result_gain,
@@ -53,6 +61,7 @@ module pilot_phase_estimator (
   localparam logic [6:0] GAIN_STEP_LOAD = 7'd46;
   localparam logic [6:0] PHASE_STEP_LOAD = 7'd75;
   localparam logic [6:0] PHASE_STEP_STORE = 7'd104;
+  localparam logic [6:0] STEP_CHECK = 7'd105;
   localparam logic [6:0] FINISH = 7'd106;
 
   logic        busy;
@@ -62,6 +71,13 @@ module pilot_phase_estimator (
   logic        header;
   logic [10:0] count;
   logic        pilots;
+  logic        held;
+  logic        refused;
+  logic signed [25:0] previous_step;
+  logic               previous_step_valid;
+  logic signed [26:0] step_change;
+  logic [26:0]        step_change_magnitude;
+  logic [26:0]        step_tolerance;
 
   logic signed [23:0] x;
   logic signed [23:0] y;
@@ -170,6 +186,7 @@ module pilot_phase_estimator (
       header <= 1'b0;
       count <= '0;
       pilots <= 1'b0;
+      held <= 1'b0;
       result_tag <= '0;
       result_mode <= '0;
       result_late <= 1'b0;
@@ -183,6 +200,7 @@ module pilot_phase_estimator (
         header <= field_header;
         count <= field_count;
         pilots <= field_pilots;
+        held <= field_held;
         result_tag <= field_tag;
         result_mode <= field_mode;
         result_late <= field_late;
@@ -216,8 +234,33 @@ module pilot_phase_estimator (
     end
   end
 
+  // 2^-26 / (12 (count + 31)), 30 degrees over each format's last segment before a header
+  always_comb begin
+    if (count <= 11'd360) begin
+      step_tolerance = 27'd14303;
+    end else if (count <= 11'd720) begin
+      step_tolerance = 27'd7447;
+    end else if (count <= 11'd900) begin
+      step_tolerance = 27'd6003;
+    end else if (count <= 11'd1080) begin
+      step_tolerance = 27'd5034;
+    end else if (count <= 11'd1170) begin
+      step_tolerance = 27'd4657;
+    end else begin
+      step_tolerance = 27'd3802;
+    end
+  end
+
+  assign step_change = 27'($signed(result_phase_step)) - 27'(previous_step);
+  assign step_change_magnitude = step_change[26] ? 27'(-step_change) : 27'(step_change);
+
   // gain, steps and the hand-over
   assign finish = busy && cycle == FINISH;
+  assign rejected = finish && refused;
+
+  // A segment of 1,440 data symbols or more that ends at a header spans the pilot spacing, so
+  // its step aliases as the steps between pilot fields do, and it is no header step.
+  localparam logic [10:0] PILOT_SPACING_DATA = 11'd1440;
 
   // The phase step goes to the carrier loop for one slot after the estimate, when both fields
   // belong to one stretch of pilot frames with no missed SOF between them and the count of
@@ -229,14 +272,14 @@ module pilot_phase_estimator (
       step_value <= '0;
       step_header <= 1'b0;
     end else if (slot_phase == 2'd2) begin
-      step_strobe <= finish && pilots && !result_late && count != 11'h7FF;
-      if (finish) begin
+      step_strobe <= finish && !refused && pilots && !result_late && count != 11'h7FF;
+      if (finish && !refused) begin
         step_value <= result_phase_step;
-        step_header <= header;
+        step_header <= header && count < PILOT_SPACING_DATA;
       end
     end
   end
-  assign result_valid = ready || finish;
+  assign result_valid = ready || (finish && !refused);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -256,10 +299,20 @@ module pilot_phase_estimator (
       previous_gain <= '0;
       previous_header <= 1'b0;
       negative <= 1'b0;
+      refused <= 1'b0;
+      previous_step <= '0;
+      previous_step_valid <= 1'b0;
     end else if (busy) begin
       case (cycle)
         GAIN_STORE: begin
-          result_gain <= gain;
+          result_gain <= held ? previous_gain : gain;
+          refused <= held && {1'b0, gain} > {1'b0, previous_gain} + {2'b0, previous_gain[13:1]};
+        end
+        STEP_CHECK: begin
+          if (held && (!previous_step_valid || result_late || count == 11'h7FF
+                       || step_change_magnitude > step_tolerance)) begin
+            refused <= 1'b1;
+          end
         end
         GAIN_STEP_LOAD: begin
           negative <= gain_difference[14];
@@ -273,9 +326,13 @@ module pilot_phase_estimator (
           result_phase <= z;
         end
         FINISH: begin
-          previous_phase <= result_phase;
-          previous_gain <= result_gain;
-          previous_header <= header;
+          if (!refused) begin
+            previous_phase <= result_phase;
+            previous_gain <= result_gain;
+            previous_header <= header;
+            previous_step <= result_phase_step;
+            previous_step_valid <= pilots && !result_late && count != 11'h7FF;
+          end
         end
         default: begin
         end

@@ -7,6 +7,9 @@
 // that runs over a missed SOF (SOF without KNOWN) is marked late, and the mode of the bridged
 // frame is kept for the interpolator, which reads it 1,537 slots later. The modulation's mode
 // at the last field end is kept as well, for a tracker started after a frame's last pilots.
+// A held SOF (HELD without KNOWN) is summed and closed as a field, and the data count of the
+// segment before it is kept: when the estimator rejects the held SOF, which it does before the
+// header's end, the segment runs on from that count and is marked late, as over a missed SOF.
 module pilot_phase_field
   import maloja_pkg::*;
 (
@@ -18,7 +21,9 @@ module pilot_phase_field
   input  logic [FLAG_WIDTH-1:0]     cl_flags,
   input  logic [1:0]                cfg_modulation,
   input  logic                      cfg_apply,
+  input  logic                      rejected,
   output logic                      field_end,
+  output logic                      field_held,
   output logic signed [21:0]        total_i,
   output logic signed [21:0]        total_q,
   output logic                      field_header,
@@ -37,18 +42,22 @@ module pilot_phase_field
   logic signed [21:0] sum_q;
   logic [6:0]         header_count;
   logic [10:0]        data_count;
+  logic [10:0]        rejoin_count;
   logic               segment_pilots;
   logic               segment_late;
   logic [1:0]         modulation;
 
   logic sof;
   logic known;
+  logic summed;
   logic pilot;
   logic data;
   logic [1:0] reference;
 
   assign sof = cl_flags[FLAG_SOF];
   assign known = cl_flags[FLAG_KNOWN];
+  assign summed = known || cl_flags[FLAG_HELD];
+  assign field_held = cl_flags[FLAG_HELD];
   assign pilot = cl_flags[FLAG_PILOT];
   assign reference = cl_flags[FLAG_REF_LSB +: 2];
   assign field_header = sof || header_count != 7'd0;
@@ -84,7 +93,7 @@ module pilot_phase_field
         term_q = sum_iq;
       end
     endcase
-    if (!known) begin
+    if (!summed) begin
       term_i = '0;
       term_q = '0;
     end
@@ -137,6 +146,7 @@ module pilot_phase_field
       sum_i <= '0;
       sum_q <= '0;
       data_count <= '0;
+      rejoin_count <= '0;
       segment_pilots <= 1'b0;
       segment_late <= 1'b0;
       header_count <= '0;
@@ -149,12 +159,18 @@ module pilot_phase_field
         sum_i <= '0;
         sum_q <= '0;
         data_count <= '0;
+        rejoin_count <= field_count;
         segment_late <= 1'b0;
+      end else if (rejected) begin
+        sum_i <= total_i;
+        sum_q <= total_q;
+        data_count <= rejoin_count;
+        segment_late <= 1'b1;
       end else begin
         sum_i <= total_i;
         sum_q <= total_q;
         data_count <= field_count;
-        if (sof && !known) begin
+        if (sof && !summed) begin
           segment_late <= 1'b1;
         end
       end

@@ -57,12 +57,15 @@ module pilot_phase_interpolator (
 
   logic [6:0] header_count;
   logic       missed_header;
+  logic       missed_sof;
   logic       missed;
   logic       closed;
   logic       field;
   logic       pop;
 
-  assign missed = sof ? word[30] : missed_header;
+  // the SOF of a missed or held header; a held one whose estimate stands at the head is known
+  assign missed_sof = sof && word[30] && !head_valid;
+  assign missed = sof ? missed_sof : missed_header;
   assign field = pilot || ((sof || header_count != 7'd0) && !missed);
   assign pop = field_last && head_valid && head_tag == pointer;
 
@@ -144,9 +147,9 @@ module pilot_phase_interpolator (
         header_count <= '0;
       end
       if (sof) begin
-        missed_header <= word[30];
+        missed_header <= missed_sof;
       end
-      if (sof && word[30]) begin
+      if (missed_sof) begin
         frame_mode <= bridge_mode;
       end
       if (pop && pilot && !take) begin
@@ -156,7 +159,7 @@ module pilot_phase_interpolator (
       symbol_i <= word[13:0];
       symbol_q <= word[27:14];
       symbol_flags <= {pilot, sof, valid};
-      if (sof && word[30]) begin
+      if (missed_sof) begin
         symbol_mode <= bridge_mode;
       end else begin
         symbol_mode <= field ? 2'd0 : frame_mode;
