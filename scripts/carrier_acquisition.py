@@ -6,7 +6,8 @@ import multiprocessing
 import sys
 
 import frame_errors
-from frame_errors import LOWEST_MODCOD, NAMES, QPSK, maloja_sync
+import plframe
+from frame_errors import APSK16, LOWEST_MODCOD, NAMES, PSK8, QPSK, maloja_sync
 from channel import Channel
 from generator import FrameFormat, Stream
 from maloja_sync import CARRIER_GAIN, FREQ_AVERAGE, FRAME_CONFIG, SCRAMBLING
@@ -52,10 +53,12 @@ def run(job):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--pilots", choices=("on", "off", "both"), default="both")
+    parser.add_argument("--modulation", choices=("qpsk", "8psk", "16apsk"), default="qpsk",
+                        help="QPSK 1/2, or the lowest code rate of 8PSK or 16APSK, in short frames")
     parser.add_argument("--offsets", default=None, help="comma list of offsets in cycle per symbol")
     parser.add_argument("--es-n0", type=float, default=20.0)
     parser.add_argument("--frames", type=int, default=None,
-                        help="QPSK short frames sent a run (default 130 with pilots, 60 without)")
+                        help="short frames sent a run (default 130 with pilots, 60 without)")
     parser.add_argument("--carrier-gain", type=lambda text: int(text, 0),
                         default=maloja_sync.RESET_VALUES[CARRIER_GAIN])
     parser.add_argument("--seeds", type=int, default=1)
@@ -65,19 +68,21 @@ def main():
     arguments = parser.parse_args()
 
     modes = {"on": (True,), "off": (False,), "both": (True, False)}[arguments.pilots]
+    modulation = {"qpsk": QPSK, "8psk": PSK8, "16apsk": APSK16}[arguments.modulation]
     jobs = []
     for pilots in modes:
         offsets = OFFSETS[pilots] if arguments.offsets is None else [float(text) for text in arguments.offsets.split(",")]
         frames = arguments.frames or (130 if pilots else 60)
-        jobs += [(QPSK, pilots, offset, arguments.es_n0, frames, arguments.carrier_gain, 60 + seed)
+        jobs += [(modulation, pilots, offset, arguments.es_n0, frames, arguments.carrier_gain, 60 + seed)
                  for offset in offsets for seed in range(arguments.seeds)]
     with multiprocessing.Pool(arguments.processes) as pool:
         results = dict(zip(jobs, pool.map(run, jobs, chunksize=1)))
 
     fields = maloja_sync.RESET_VALUES[FREQ_AVERAGE]
-    print("QPSK 1/2 short frames at %.1f dB Es/N0, CARRIER_GAIN 0x%04X, other registers at reset "
+    rate = "1/2" if modulation == QPSK else plframe.MODCODS[LOWEST_MODCOD[modulation]][1]
+    print("%s %s short frames at %.1f dB Es/N0, CARRIER_GAIN 0x%04X, other registers at reset "
           "(FREQ_AVERAGE %d); time to right frames after the first symbol presented, in fine estimates "
-          "from lock and in symbols" % (arguments.es_n0, arguments.carrier_gain, fields))
+          "from lock and in symbols" % (NAMES[modulation], rate, arguments.es_n0, arguments.carrier_gain, fields))
     print("%-10s %10s %5s %7s %6s %10s %10s %8s" % (
         "pilots", "offset", "seed", "frames", "locks", "estimates", "symbols", "wrong"))
     failures = []

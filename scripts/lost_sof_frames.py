@@ -6,8 +6,10 @@ symbols carry random bits in place of the fixed pattern, while the PLS code and 
 each frame are as sent. The frames bridged over them, and the frames before them, must come out
 right. The first run is the single case of 8PSK short frames with pilots, MODCOD 13, scrambling
 code 101,795, 0.974 of the nominal level and SYNC_CONFIG 0x300, with the SOFs of frames 4 and 5
-lost. The others draw the modulation, pilots, level and the lost SOFs from their seed. The exit
-status is 1 when a run presents a wrong frame.
+lost. The others draw the modulation, pilots, level and the lost SOFs from their seed. With
+--every-other, each run loses the SOF of every other frame from frame 4 on, which gives many
+lost SOFs whose random bits happen to come close to the pattern. The exit status is 1 when a run
+presents a wrong frame.
 """
 
 import argparse
@@ -38,7 +40,13 @@ def lose_sofs(stream, numbers, generator):
     return symbols
 
 
-def draw(seed):
+def draw(seed, every_other=0):
+    if every_other:
+        # the SOF of every other frame from frame 4 on
+        generator = np.random.default_rng(seed)
+        return {"modulation": (QPSK, PSK8, APSK16)[seed % 3], "pilots": True,
+                "level": float(generator.uniform(0.95, 1.05)), "scrambling": int(generator.integers(0, 262142)),
+                "lost": tuple(range(4, every_other - 1, 2))}
     if seed == 0:
         return {"modulation": PSK8, "pilots": True, "level": 0.974, "scrambling": 101795, "lost": (4, 5)}
     generator = np.random.default_rng(seed)
@@ -50,10 +58,11 @@ def draw(seed):
 
 
 def run(job):
-    seed, es_n0_db = job
-    drawn = draw(seed)
+    seed, es_n0_db = job[:2]
+    every_other = job[2] if len(job) > 2 else 0
+    drawn = draw(seed, every_other)
     fmt = FrameFormat(drawn["modulation"], True, drawn["pilots"], modcod=MODCODS[drawn["modulation"]])
-    stream = Stream(fmt, FRAMES, scrambling=drawn["scrambling"], lead=120, seed=seed + 7)
+    stream = Stream(fmt, every_other or FRAMES, scrambling=drawn["scrambling"], lead=120, seed=seed + 7)
     symbols = lose_sofs(stream, drawn["lost"], np.random.default_rng(seed + 11))
     channel = Channel(rolloff=0.35, es_n0_db=es_n0_db, phase=0.5, timing_offset=0.25,
                       level=UNIT_LEVEL * drawn["level"], seed=seed + 1000)
@@ -90,20 +99,25 @@ def main():
     parser.add_argument("--runs", type=int, default=16, help="runs, the single case first")
     parser.add_argument("--es-n0", type=float, default=30.0)
     parser.add_argument("--processes", type=int, default=8)
+    parser.add_argument("--every-other", type=int, default=0, metavar="FRAMES",
+                        help="runs of FRAMES frames from seed 1000, the modulation taken in turn, with the SOF "
+                             "of every other frame from frame 4 on lost")
     arguments = parser.parse_args()
-    jobs = [(seed, arguments.es_n0) for seed in range(arguments.runs)]
+    first = 1000 if arguments.every_other else 0
+    jobs = [(seed, arguments.es_n0, arguments.every_other) for seed in range(first, first + arguments.runs)]
     with multiprocessing.Pool(arguments.processes) as pool:
         results = pool.map(run, jobs, chunksize=1)
     print("short frames with pilots at %.1f dB Es/N0, SYNC_CONFIG 0x300, lost SOFs with random bits in their "
           "place; a frame is wrong when a data symbol is decided wrong or its error vector passes 0.2" % arguments.es_n0)
     print("%4s %-7s %6s %10s %-14s %6s %s" % ("seed", "mod", "level", "scrambling", "lost SOFs", "frames", "wrong"))
     failed = 0
-    for (seed, _), result in zip(jobs, results):
+    for (seed, _, _), result in zip(jobs, results):
         drawn = result["drawn"]
         failed += bool(result["wrong"]) or not result["frames"]
+        lost = drawn["lost"] if len(drawn["lost"]) < 6 else drawn["lost"][:1] + ("...",) + drawn["lost"][-1:]
         print("%4d %-7s %6.3f %10d %-14s %6d %s" % (
             seed, NAMES[drawn["modulation"]], drawn["level"], drawn["scrambling"],
-            ",".join(str(number) for number in drawn["lost"]), result["frames"],
+            ",".join(str(number) for number in lost), result["frames"],
             "; ".join("frame %d: %d errors, EVM %.2f" % item for item in result["wrong"]) or "-"))
     print("%d of %d runs presented a wrong frame" % (failed, len(jobs)))
     return 1 if failed else 0
