@@ -641,9 +641,8 @@ def operating_variant(overrides):
             setattr(module, name, value)
 
 
-# Each variant must leave a bad or missing frame at one of its points on the operating seeds.
-# The lock state's bound and the half-threshold bound of a bridged pilot SOF change no frame
-# at these points and seeds, so those two are listed misses.
+# Each variant must leave a bad or missing frame at one of its points on the operating seeds, or
+# present fewer frames there than the reset values do.
 OPERATING_VARIANTS = (
     ("proportional path at full gain", {(carrier, "PROPORTIONAL_SHIFT"): 0},
      ((generator.QPSK, 1, 1.0), (generator.PSK8, 12, 5.5))),
@@ -663,19 +662,23 @@ def check_operating_points(report):
         print("  %s, %s %.2f dB, seed %d: %d frames, %d bad, %d missing, worst SER %.2f of the limit, "
               "worst block turn %.1f°" % (label, names[modulation], es_n0_db, seed, presented, bad, missing,
                                           ratio, turn))
-        return presented > 0 and bad == 0 and missing == 0, bad + missing
+        return presented > 0 and bad == 0 and missing == 0, bad + missing, presented
 
+    presented_at_reset = {}
     for modulation, modcod, es_n0_db in OPERATING_POINTS:
         for seed in OPERATING_SEEDS:
-            ok, count = run_point("reset values", modulation, modcod, es_n0_db, seed)
+            ok, count, presented = run_point("reset values", modulation, modcod, es_n0_db, seed)
+            presented_at_reset[(modulation, es_n0_db, seed)] = presented
             report.check("%s %.2f dB seed %d, bad frames" % (names[modulation], es_n0_db, seed), count, "0", ok)
+    # a variant also fails where it presents fewer frames than the reset values, which is how a
+    # later lock shows
     for label, overrides, points in OPERATING_VARIANTS:
         failed = 0
         with operating_variant(overrides):
             for modulation, modcod, es_n0_db in points:
                 for seed in OPERATING_SEEDS:
-                    ok, _ = run_point(label, modulation, modcod, es_n0_db, seed)
-                    failed += not ok
+                    ok, _, presented = run_point(label, modulation, modcod, es_n0_db, seed)
+                    failed += not ok or presented < presented_at_reset.get((modulation, es_n0_db, seed), 0)
         report.check_listed(("variant", label), "%s fails" % label, "fails" if failed else "passes", "fails",
                             failed > 0)
 
@@ -949,6 +952,123 @@ PULL_IN_LIMIT = 5
 PULL_IN_FRAMES = 30
 LOST_SOF_SEEDS = (1, 2, 3, 10)
 
+# QPSK 1/2 normal frames with pilots at 1.00 dB, 1.072 of the level, SOF_THRESHOLD 368, verify
+# count 1, +1.98e-4 and 11.5 ppm without phase noise (the interface's rule for that level):
+# every frame presented must be right. Release 4.5 turned a frame on each of these noise seeds,
+# since its pilot frequency term waited for a header step while the integrator walked.
+QPSK_NORMAL_SEEDS = (11, 28, 32)
+QPSK_NORMAL_FRAMES = 9
+# 8PSK 2/3 normal frames with pilots at 20 dB and 5e-4 either way: the first right frame within
+# the 5 fine estimates from lock that release 4.2 stated (release 4.5 took 10 or 11).
+PSK8_NORMAL_SEEDS = (0, 1)
+PSK8_NORMAL_FRAMES = 12
+# 8PSK 3/5 short frames with pilots at 5.50 dB: the SOFs of four frames carry extra noise, so
+# that their metric falls between half and three quarters of the threshold as a true SOF's does
+# now and then at that point. Such an SOF must be held and taken, and every frame presented must
+# be right.
+FAINT_SOF_SEEDS = (3, 4)
+FAINT_SOF_FRAMES = 16
+FAINT_SOFS = (5, 8, 11, 14)
+FAINT_NOISE = 1.0
+# 40 short frames with pilots at 30 dB with the SOF of every other frame lost from frame 4 on
+# (scripts/lost_sof_frames.py --every-other 40), where a gain test alone took random bits for
+# an SOF on these two seeds
+EVERY_OTHER_SEEDS = (1001, 1045)
+EVERY_OTHER_FRAMES = 40
+
+
+def frames_right(stream, symbols, output_slots, es_n0_db):
+    """Frames presented, and the numbers of those that are bad or missing."""
+    import frame_errors
+    checked = frame_errors.output_frames(symbols, output_slots, stream, es_n0_db)
+    numbers = [frame["number"] for frame in checked]
+    bad = [frame["number"] for frame in checked if not frame["right"]]
+    if numbers:
+        bad += sorted(set(range(numbers[0], numbers[-1] + 1)) - set(numbers))
+    return checked, bad
+
+
+def qpsk_normal_run(seed):
+    rng = np.random.default_rng(seed)
+    phase = float(rng.uniform(0.0, 2.0 * np.pi))
+    timing = float(rng.uniform(0.0, 1.0))
+    fmt = generator.FrameFormat(generator.QPSK, False, True, modcod=4)
+    stream = generator.Stream(fmt, QPSK_NORMAL_FRAMES, scrambling=197881, lead=120, seed=seed)
+    link = channel.Channel(rolloff=0.35, es_n0_db=1.0, frequency_offset=1.98e-4, phase=phase,
+                           timing_offset=timing, clock_offset_ppm=11.5, level=channel.UNIT_LEVEL * 1.072,
+                           seed=seed + 1000)
+    samples, _ = link.run(stream.symbols)
+    model = maloja_sync.MalojaSync([(maloja_sync.FRAME_CONFIG, fmt.frame_config()), (maloja_sync.SCRAMBLING, 197881),
+                                    (maloja_sync.SOF_THRESHOLD, 0x170), (maloja_sync.SYNC_CONFIG, 0x301)])
+    symbols = model.run(samples)
+    return frames_right(stream, symbols, model.output_slots, 1.0)
+
+
+def psk8_normal_run(seed):
+    import frame_errors
+    rng = np.random.default_rng(seed)
+    offset = 5e-4 if rng.integers(0, 2) else -5e-4
+    phase = float(rng.uniform(0.0, 2.0 * np.pi))
+    timing = float(rng.uniform(0.0, 1.0))
+    fmt = generator.FrameFormat(generator.PSK8, False, True, modcod=15)
+    stream = generator.Stream(fmt, PSK8_NORMAL_FRAMES, scrambling=79362, lead=120, seed=seed)
+    link = channel.Channel(rolloff=0.35, es_n0_db=20.0, frequency_offset=offset, phase=phase, phase_noise=0.001,
+                           timing_offset=timing, clock_offset_ppm=40.0, seed=seed + 1000)
+    samples, _ = link.run(stream.symbols)
+    model = maloja_sync.MalojaSync([(maloja_sync.FRAME_CONFIG, fmt.frame_config()), (maloja_sync.SCRAMBLING, 79362)])
+    with frame_errors.Recorder() as recorder:
+        symbols = model.run(samples)
+    checked, _ = frames_right(stream, symbols, model.output_slots, 20.0)
+    for index in range(len(checked)):
+        if all(frame["right"] for frame in checked[index:]):
+            slot = checked[index]["slot"]
+            return offset, index, sum(1 for strobe in recorder.strobes if recorder.lock_slot <= strobe < slot)
+    return offset, None, None
+
+
+def faint_sof_run(seed):
+    """Bad or missing frames, and the outcome of each held SOF: (frame, faded, metric, taken)."""
+    import lost_sof_frames
+    rng = np.random.default_rng(seed)
+    fmt = generator.FrameFormat(generator.PSK8, True, True, modcod=12)
+    stream = generator.Stream(fmt, FAINT_SOF_FRAMES, scrambling=42824, lead=120, seed=seed)
+    symbols = stream.symbols.copy()
+    for number in FAINT_SOFS:
+        start = stream.frame_starts[number]
+        noise = rng.normal(size=plframe.SOF_SYMBOLS) + 1j * rng.normal(size=plframe.SOF_SYMBOLS)
+        symbols[start:start + plframe.SOF_SYMBOLS] += FAINT_NOISE * np.sqrt(0.5) * noise
+    link = channel.Channel(rolloff=0.35, es_n0_db=5.5, frequency_offset=2e-4, phase=float(rng.uniform(0.0, 6.28)),
+                           phase_noise=0.001, timing_offset=float(rng.uniform(0.0, 1.0)), clock_offset_ppm=40.0,
+                           seed=seed + 1000)
+    samples, _ = link.run(symbols)
+    held = getattr(frame_sync, "FLAG_HELD", None)
+    outcomes = []
+    original = pilot_phase.estimate
+
+    def recorded(*arguments):
+        result = original(*arguments)
+        if "rejected" in result and arguments[8]:
+            outcomes.append(not result["rejected"])
+        return result
+
+    pilot_phase.estimate = recorded
+    try:
+        symbols_out, model = maloja_sync.run(
+            samples, [(maloja_sync.FRAME_CONFIG, fmt.frame_config()), (maloja_sync.SCRAMBLING, 42824)], trace=True)
+    finally:
+        pilot_phase.estimate = original
+    # a core slot takes one symbol, so an SOF leaves the frame synchronizer about its delay after
+    # the symbol's place in the stream, far less than a frame
+    sof_slots = [slot for slot, entry in enumerate(model.trace) if entry[1]["fs_flags"] & frame_sync.FLAG_SOF]
+    _, bad = frames_right(stream, symbols_out, model.output_slots, 5.5)
+    held_frames = []
+    if held is not None:
+        starts = np.array(stream.frame_starts)
+        for slot in sof_slots:
+            if model.trace[slot][1]["fs_flags"] & held:
+                held_frames.append(int(np.argmin(np.abs(starts + frame_sync.SYMBOL_DELAY - slot))))
+    return bad, held_frames, outcomes, sof_slots
+
 
 def check_acquisition(report):
     sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "scripts"))
@@ -972,8 +1092,45 @@ def check_acquisition(report):
                                            "%d estimates, %d wrong frames" % (right["estimates"], right["frames"])))
         report.check("pull-in at %+.0e, estimates" % offset, estimates if estimates is not None else "never",
                      "<= %d" % PULL_IN_LIMIT, estimates is not None and estimates <= PULL_IN_LIMIT)
-    for seed in LOST_SOF_SEEDS:
-        result = lost_sof_frames.run((seed, 30.0))
+    for seed in QPSK_NORMAL_SEEDS:
+        checked, bad = qpsk_normal_run(seed)
+        print("  QPSK 1/2 normal frames at 1.00 dB, seed %d: %d frames, bad %s" % (seed, len(checked), bad or "-"))
+        report.check("QPSK 1/2 normal seed %d, bad frames" % seed, len(bad), "0", len(checked) > 0 and not bad)
+    for seed in PSK8_NORMAL_SEEDS:
+        offset, wrong, estimates = psk8_normal_run(seed)
+        print("  8PSK normal frames at %+.0e, seed %d: %s" % (
+            offset, seed, "never right" if wrong is None else "%d estimates, %d wrong frames" % (estimates, wrong)))
+        report.check("8PSK normal pull-in at %+.0e, estimates" % offset, "never" if estimates is None else estimates,
+                     "<= %d" % PULL_IN_LIMIT, estimates is not None and estimates <= PULL_IN_LIMIT)
+    for seed in FAINT_SOF_SEEDS:
+        bad, held_frames, outcomes, _ = faint_sof_run(seed)
+        faint_held = [number for number in held_frames if number in FAINT_SOFS]
+        taken = dict(zip(held_frames, outcomes))
+        print("  faint SOFs %s, seed %d: held %s, taken %s, bad %s" % (
+            FAINT_SOFS, seed, held_frames or "-",
+            [number for number in held_frames if taken.get(number)] or "-", bad or "-"))
+        report.check("faint SOFs seed %d, held and taken" % seed, len([n for n in faint_held if taken.get(n)]),
+                     ">= 1", len([n for n in faint_held if taken.get(n)]) >= 1)
+        report.check("faint SOFs seed %d, bad frames" % seed, len(bad), "0", not bad)
+    original = pilot_phase.estimate
+    lost_runs = [(seed, 30.0) for seed in LOST_SOF_SEEDS] + [(seed, 30.0, EVERY_OTHER_FRAMES) for seed in EVERY_OTHER_SEEDS]
+    for job in lost_runs:
+        seed = job[0]
+        held = []
+
+        def recorded(*arguments):
+            result = original(*arguments)
+            if "rejected" in result and arguments[8]:
+                held.append(not result["rejected"])
+            return result
+
+        pilot_phase.estimate = recorded
+        try:
+            result = lost_sof_frames.run(job)
+        finally:
+            pilot_phase.estimate = original
+        # a held SOF of random bits that is taken must still leave every frame right
+        print("  lost SOFs, seed %d: %d held, %d of them taken" % (seed, len(held), sum(held)))
         drawn = result["drawn"]
         print("  lost SOFs %s, seed %d: %d frames, wrong %s" % (
             ",".join(str(number) for number in drawn["lost"]), seed, result["frames"],
