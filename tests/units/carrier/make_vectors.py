@@ -9,9 +9,10 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
 
-from carrier import (ALIAS_LIMIT, ALIAS_PERIOD, ALIAS_TOLERANCE, FLAG_KNOWN, FLAG_LOCKED,  # noqa: E402
-                     FLAG_PILOTS_ON, FLAG_SOF, PILOT_FREQUENCY_LIMIT, PILOT_STEP_SHIFT, STEP_CORRECTION_SHIFT,
-                     TRANSFER_LIMIT, CarrierLoop, FrequencyEstimator)
+from carrier import (ALIAS_LIMIT, ALIAS_PERIOD, ALIAS_TOLERANCE, ALIAS_VOTES, FLAG_KNOWN,  # noqa: E402
+                     FLAG_LOCKED, FLAG_PILOTS_ON, FLAG_SOF, INSIDE_LIMIT, PILOT_FREQUENCY_LIMIT,
+                     PILOT_STEP_SHIFT, STEP_CORRECTION_SHIFT, TRANSFER_LIMIT, CarrierLoop,
+                     FrequencyEstimator)
 from stream import header_segments, make_stream  # noqa: E402
 
 STEP_MAX = (1 << 25) - 1
@@ -45,21 +46,23 @@ class PilotSteps:
     to twice the limit or at full scale and of either sign, and clears the term. Another one in
     four lies one alias period from the last step between pilot fields, at a distance inside
     the window or at one of its edges, which come in turn, or just outside them. The others lie
-    inside the limit, one in eight of them just inside, and arm the term again, so that every
-    frame leaves its header segment armed, the one before a missed SOF among them.
+    inside the limit, one in eight of them just inside. These arm the term again only within
+    ALIAS_TOLERANCE of the last step between pilot fields, which most of them miss. While
+    unlocked or without pilots, such a header step is kept as a lock step, and the burst at the
+    relock drops it with a strobe in the first locked slot.
 
-    Such a header step adds 64 times itself, 3.4e-4 cycle a symbol or more, and the term to the
-    integrator. It is sent only where that leaves the integrator within DEVIATION of the offset,
-    and inside the window it lies nearest the step that would bring the integrator there. Header
-    steps beyond the limit up to twice it may fall inside the window as well. Once a fine estimate
-    has come since lock, a header step inside the window also lies within ALIAS_TOLERANCE of four
-    times it, or, in some of the slots, at that distance or one more, so that the estimate alone
-    decides. The other steps of the ALIAS_SLOTS slots before a header then lie about one period
-    from four times the estimate, so that the window allows such a step. After a full-scale
-    step the step one period away is near full scale too, so it comes only in the last header of
-    the run, which must come before any fine estimate since lock. Every step in the ALIAS_SLOTS
-    slots before it is at full scale, and half of its header steps drive the integrator into
-    its bound.
+    A header step one alias period from the last step adds 64 times itself, 3.4e-4 cycle a
+    symbol or more, and the term to the integrator. It is sent only where that leaves the
+    integrator within DEVIATION of the offset, and inside the window it lies nearest the step
+    that would bring the integrator there. Header steps beyond the limit up to twice it may fall
+    inside the window as well. Once a fine estimate has come since lock, a header step inside
+    the window also lies within ALIAS_TOLERANCE of four times it, or, in some of the slots, at
+    that distance or one more, so that the estimate alone decides. The other steps of the
+    ALIAS_SLOTS slots before a header then lie about one period from four times the estimate, so
+    that the window allows such a step. After a full-scale step the step one period away is near
+    full scale too, so it comes only in the last header of the run, which must come before any
+    fine estimate since lock. Every step in the ALIAS_SLOTS slots before it is at full scale,
+    and half of its header steps drive the integrator into its bound.
 
     No strobe comes in the first three slots of a missed frame, because the loop sees its SOF
     only three slots after the input and would still take them, which moves the word that the
@@ -225,6 +228,8 @@ def main():
                         help="frames without LOCKED")
     parser.add_argument("--missed", type=int, nargs="*", default=[],
                         help="frames whose SOF is missed and bridged")
+    parser.add_argument("--held", type=int, nargs="*", default=[],
+                        help="missed frames whose faint SOF is flagged HELD")
     parser.add_argument("--pilotless", type=int, nargs="*", default=[],
                         help="frames without pilot fields and with PILOTS_ON clear")
     parser.add_argument("--pilot-steps", type=int, default=0,
@@ -240,10 +245,12 @@ def main():
     args = parser.parse_args()
     if set(args.missed) & set(args.pilotless):
         parser.error("a missed frame must have pilots, since its word is held up to its first pilot field")
+    if not set(args.held) <= set(args.missed):
+        parser.error("a held frame must be a missed one")
 
     locked = [f for f in range(args.frames) if f not in args.unlocked]
     fs_i, fs_q, flags = make_stream(args.frames, args.data_slots, args.offset, args.snr,
-                                    args.seed, locked, args.radius, args.missed, args.pilotless)
+                                    args.seed, locked, args.radius, args.missed, args.pilotless, args.held)
     slots = len(fs_i)
     starts = [int(slot) for slot in np.flatnonzero(flags >> FLAG_SOF & 1)] + [slots]
 
@@ -264,7 +271,10 @@ def main():
     pilot_steps = []
     pilot_counts = {'strobes': 0, 'upper': 0, 'lower': 0, 'unlocked': 0, 'clears': 0}
     rule_counts = {'bridged': 0, 'pilots off': 0, 'transfers': 0, 'kept': 0}
-    arming_counts = {'arming': 0, 'armed': 0, 'unarmed': 0, 'clearing': 0, 'below twice': 0, 'disarmed': 0}
+    arming_counts = {'arming': 0, 'far': 0, 'armed': 0, 'unarmed': 0, 'clearing': 0, 'below twice': 0,
+                     'disarmed': 0}
+    lock_counts = {'kept': 0, 'used': 0, 'dropped at an SOF': 0, 'dropped for a strobe': 0}
+    fine_counts = {'arming': 0, 'votes': 0, 'moves': 0, 'held updates': 0, 'taken updates': 0}
     correction_counts = {'positive': 0, 'negative': 0, 'inconsistent': 0, 'with term': 0, 'with transfer': 0,
                          'saturating': 0, 'taken after': 0}
     edge_counts = dict.fromkeys(WINDOW_EDGES, 0)
@@ -282,34 +292,63 @@ def main():
         cl_flags = carrier.cl[2]
         locked = cl_flags >> FLAG_LOCKED & 1
         pilots_on = cl_flags >> FLAG_PILOTS_ON & 1
+        active = locked and pilots_on
         bridged = not cl_flags >> FLAG_KNOWN & 1 if cl_flags >> FLAG_SOF & 1 else carrier.bridged
         armed = carrier.armed
         term = carrier.pilot_frequency
-        distance = abs(pp_step - carrier.last_step)
         estimated = carrier.estimated
-        agreement = 4 * carrier.correction - pp_step
+
+        # the step in use: the lock step in the first locked slot without a strobe
+        lock_step = active and not pp_step_strobe and carrier.lock_step_valid
+        step, step_strobe, step_header = pp_step, pp_step_strobe, pp_step_header
+        if lock_step:
+            step, step_strobe, step_header = carrier.lock_step, 1, 1
+        distance = abs(step - carrier.last_step)
+        agreement = 4 * carrier.correction - step
+        kept = pp_step_strobe and pp_step_header and abs(pp_step) < ALIAS_LIMIT
+        sof = cl_flags >> FLAG_SOF & 1
+        lock_counts['kept'] += not active and kept
+        lock_counts['dropped at an SOF'] += not active and sof and carrier.lock_step_valid and not kept
+        lock_counts['dropped for a strobe'] += active and pp_step_strobe and carrier.lock_step_valid
+        lock_counts['used'] += lock_step
+
+        # fine estimates against the last step, once a step has come since lock
+        fine = fe['fe_strobe'] and active and carrier.stepped
+        error = 4 * fe['fe_correction'] - carrier.last_step
+        vote = 0
+        if fine and not armed and WINDOW_LOW <= abs(error) <= WINDOW_HIGH:
+            vote = 1 if error > 0 else -1
+        fine_counts['arming'] += (fine and not armed and abs(error) <= ALIAS_TOLERANCE
+                                  and abs(carrier.last_step) < INSIDE_LIMIT)
+        close = vote == carrier.vote_sign and abs(error - carrier.vote_error) <= ALIAS_TOLERANCE
+        fine_counts['votes'] += vote != 0
+        fine_counts['moves'] += vote != 0 and close and carrier.votes == ALIAS_VOTES - 1
+        fine_counts['held updates'] += carrier.update and armed
+        fine_counts['taken updates'] += carrier.update and not armed
+
         next_cl = carrier.step(fs_i=int(fs_i[slot]), fs_q=int(fs_q[slot]), fs_flags=int(flags[slot]),
                                cfg_kp_shift=args.kp_shift, cfg_ki_shift=args.ki_shift,
                                fe_correction=fe['fe_correction'], fe_strobe=fe['fe_strobe'],
                                pp_step=pp_step, pp_step_strobe=pp_step_strobe, pp_step_header=pp_step_header)
-        active = locked and pilots_on
-        aliased = pp_step_header and abs(pp_step) >= ALIAS_LIMIT
-        taken = pp_step_strobe and active and not aliased and (armed or pp_step_header) and not bridged
+        aliased = step_header and abs(step) >= ALIAS_LIMIT and not bridged
+        near = step_header and distance <= ALIAS_TOLERANCE
+        taken = step_strobe and active and not aliased and (armed or near) and not bridged
         pilot_counts['strobes'] += pp_step_strobe
         pilot_counts['unlocked'] += pp_step_strobe and not locked and pp_step != 0
         pilot_counts['clears'] += not locked and term != 0
         if taken:
-            pilot_counts['upper'] += term + (pp_step << PILOT_STEP_SHIFT) > PILOT_FREQUENCY_LIMIT
-            pilot_counts['lower'] += term + (pp_step << PILOT_STEP_SHIFT) < -PILOT_FREQUENCY_LIMIT
+            pilot_counts['upper'] += term + (step << PILOT_STEP_SHIFT) > PILOT_FREQUENCY_LIMIT
+            pilot_counts['lower'] += term + (step << PILOT_STEP_SHIFT) < -PILOT_FREQUENCY_LIMIT
 
-        # arming and the alias clear
-        if pp_step_strobe and active and not bridged and not aliased:
-            arming_counts['arming'] += pp_step_header and not armed
-            arming_counts['armed'] += not pp_step_header and armed
-            arming_counts['unarmed'] += not pp_step_header and not armed and pp_step != 0
-        if pp_step_strobe and active and aliased and term != 0:
+        # arming and the alias clear, neither of them in a bridged frame
+        if step_strobe and active and not bridged and not aliased:
+            arming_counts['arming'] += step_header and not armed and near
+            arming_counts['far'] += step_header and not armed and not near
+            arming_counts['armed'] += not step_header and armed
+            arming_counts['unarmed'] += not step_header and not armed and step != 0
+        if step_strobe and active and aliased and term != 0:
             arming_counts['clearing'] += 1
-            arming_counts['below twice'] += abs(pp_step) < 2 * ALIAS_LIMIT
+            arming_counts['below twice'] += abs(step) < 2 * ALIAS_LIMIT
         arming_counts['disarmed'] += armed and not active
 
         # corrections by a header step one alias period from the last step
@@ -317,13 +356,13 @@ def main():
         agrees = not estimated or abs(agreement) <= ALIAS_TOLERANCE
         consistent = window and agrees
         transfer = fe['fe_strobe'] and abs(fe['fe_correction']) < TRANSFER_LIMIT
-        if pp_step_strobe and active and aliased:
+        if step_strobe and active and aliased:
             correction_counts['inconsistent'] += not window
             if distance in edge_counts and agrees:
                 edge_counts[distance] += 1
             if window and estimated:
-                agreement_counts['refused positive'] += not agrees and pp_step > 0
-                agreement_counts['refused negative'] += not agrees and pp_step < 0
+                agreement_counts['refused positive'] += not agrees and step > 0
+                agreement_counts['refused negative'] += not agrees and step < 0
                 agreement_counts['agreeing'] += agrees
                 if agreement in agreement_edge_counts:
                     agreement_edge_counts[agreement] += 1
@@ -331,16 +370,16 @@ def main():
                 agreement_counts['unestimated'] += 1
                 if cleared_by and abs(agreement) > ALIAS_TOLERANCE:
                     agreement_counts[cleared_by] += 1
-        if pp_step_strobe and active and aliased and consistent:
-            correction = term + (pp_step << STEP_CORRECTION_SHIFT)
+        if step_strobe and active and aliased and consistent:
+            correction = term + (step << STEP_CORRECTION_SHIFT)
             bound = INTEGRAL_MAX if correction > 0 else INTEGRAL_MIN
-            correction_counts['positive'] += pp_step > 0
-            correction_counts['negative'] += pp_step < 0
+            correction_counts['positive'] += step > 0
+            correction_counts['negative'] += step < 0
             correction_counts['with term'] += term != 0
             correction_counts['with transfer'] += transfer
             correction_counts['saturating'] += correction != 0 and carrier.integral == bound
-        correction_counts['taken after'] += taken and not pp_step_header and armed_by_correction
-        if pp_step_strobe and active and pp_step_header:
+        correction_counts['taken after'] += taken and not step_header and armed_by_correction
+        if step_strobe and active and step_header and not bridged:
             armed_by_correction = aliased and consistent
         armed_by_correction = armed_by_correction and active
 
@@ -352,10 +391,9 @@ def main():
 
         # The term before the slot stands for the one that a transfer moves, since a strobe in
         # the same slot only changes its size. A header step beyond the limit clears it first.
-        rule_counts['bridged'] += (pp_step_strobe and active and bridged and armed and not aliased
-                                   and pp_step != 0)
+        rule_counts['bridged'] += step_strobe and active and bridged and armed and step != 0
         rule_counts['pilots off'] += locked and not pilots_on and term != 0
-        if fe['fe_strobe'] and active and term != 0 and not (pp_step_strobe and aliased):
+        if fe['fe_strobe'] and active and term != 0 and not (step_strobe and aliased):
             small = abs(fe['fe_correction']) < TRANSFER_LIMIT
             rule_counts['transfers'] += small
             rule_counts['kept'] += not small
@@ -367,7 +405,7 @@ def main():
         words.append(cl['frequency_word'])
         if fe['fe_strobe']:
             strobes.append((slot, fe['fe_correction'], cl['frequency_word']))
-        value = (cl['cl_i'] & 0x3FFF) << 65 | (cl['cl_q'] & 0x3FFF) << 51 | cl['cl_flags'] << 41
+        value = (cl['cl_i'] & 0x3FFF) << 66 | (cl['cl_q'] & 0x3FFF) << 52 | cl['cl_flags'] << 41
         value |= (cl['frequency_word'] & 0xFFFFFF) << 17 | (fe['fe_correction'] & 0xFFFF) << 1
         value |= fe['fe_strobe']
         expected.append(value)
@@ -376,8 +414,8 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
     with open(folder / "stimulus.hex", "w") as stream:
         for i, q, f, (step, strobe, header) in zip(fs_i, fs_q, flags, pilot_steps):
-            value = header << 78 | strobe << 60 | (step & 0x3FFFFFF) << 34
-            value |= (int(i) & 0xFFF) << 22 | (int(q) & 0xFFF) << 10 | int(f)
+            value = header << 79 | strobe << 61 | (step & 0x3FFFFFF) << 35
+            value |= (int(i) & 0xFFF) << 23 | (int(q) & 0xFFF) << 11 | int(f)
             stream.write(f"{value:020x}\n")
     with open(folder / "expected.hex", "w") as stream:
         for value in expected:
@@ -414,13 +452,26 @@ def main():
                   "or a fine estimate that keeps the term")
             sys.exit(1)
         print(f"pilot term arming: {arming_counts['arming']} header steps arming the term, "
-              f"{arming_counts['armed']} other steps taken while armed, {arming_counts['unarmed']} ignored "
-              f"while unarmed, {arming_counts['clearing']} header steps at or beyond {ALIAS_LIMIT} clearing "
-              f"a nonzero term, {arming_counts['below twice']} of them below {2 * ALIAS_LIMIT}, "
+              f"{arming_counts['far']} inside the limit but beyond {ALIAS_TOLERANCE} from the last step "
+              f"that do not, {arming_counts['armed']} other steps taken while armed, "
+              f"{arming_counts['unarmed']} ignored while unarmed, {arming_counts['clearing']} header steps "
+              f"at or beyond {ALIAS_LIMIT} clearing a nonzero term, {arming_counts['below twice']} of them "
+              f"below {2 * ALIAS_LIMIT}, "
               f"{arming_counts['disarmed']} slots disarming on an unlock or with pilots off")
         if min(arming_counts.values()) == 0:
-            print("FAIL: the pilot steps miss an arming header step, a step taken or ignored by the "
-                  "arming, an alias clear or a disarm")
+            print("FAIL: the pilot steps miss a header step arming the term or too far to, a step taken or "
+                  "ignored by the arming, an alias clear or a disarm")
+            sys.exit(1)
+        print(f"pilot term lock steps: {lock_counts['kept']} header steps kept while unlocked or without "
+              f"pilots, {lock_counts['used']} used at lock, {lock_counts['dropped at an SOF']} dropped at an "
+              f"SOF and {lock_counts['dropped for a strobe']} for a strobe in the first locked slot")
+        print(f"pilot term fine estimates: {fine_counts['arming']} arming the term, {fine_counts['votes']} "
+              f"votes, {fine_counts['moves']} moves; detector updates: {fine_counts['held updates']} held "
+              f"while armed, {fine_counts['taken updates']} taken")
+        updates = (fine_counts['held updates'], fine_counts['taken updates'])
+        if min(lock_counts['dropped for a strobe'], *updates) == 0:
+            print("FAIL: the pilot steps miss a lock step dropped for a strobe, or a detector update held by "
+                  "the arming or taken")
             sys.exit(1)
         print(f"pilot term corrections: {correction_counts['positive']} by positive and "
               f"{correction_counts['negative']} by negative header steps, {correction_counts['with term']} "
@@ -442,7 +493,9 @@ def main():
               f"{agreement_counts['after pilots off']} after pilots off cleared a disagreeing one")
         print("pilot term agreement edges: " + ", ".join(
             f"{count} at {difference:+d}" for difference, count in agreement_edge_counts.items()))
-        if min(agreement_counts.values()) == 0 or min(agreement_edge_counts.values()) == 0:
+        # An unlock and pilots off clear the estimate in the same branch, so either one will do.
+        cleared = agreement_counts.pop('after unlock') + agreement_counts.pop('after pilots off')
+        if min(agreement_counts.values()) == 0 or cleared == 0 or min(agreement_edge_counts.values()) == 0:
             print("FAIL: the pilot steps miss a header step refused by the fine estimate of either sign, one "
                   "taken with an agreeing estimate, before any since lock or after an unlock or pilots off "
                   "cleared one, or an agreement edge")

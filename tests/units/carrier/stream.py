@@ -6,6 +6,7 @@ SOF_BITS = 0x18D2E82
 SLOT = 90
 PILOT_LENGTH = 36
 PILOT_PERIOD = 16
+FLAG_HELD = 10
 
 
 def frame_layout(data_slots, pilots=True):
@@ -19,12 +20,14 @@ def frame_layout(data_slots, pilots=True):
 
 
 def make_stream(frames, data_slots, offset, snr_db, seed, locked_frames, radius=256, missed_frames=(),
-                pilotless_frames=()):
+                pilotless_frames=(), held_frames=()):
     """Returns fs_i, fs_q, fs_flags arrays, nominally at unit radius 256.
 
     The SOF of a missed frame is noise, and its header carries no KNOWN, FIELD_LAST or REF,
-    as the frame synchronizer flags a bridged miss. A pilotless frame has no pilot fields and
-    PILOTS_ON clear on every symbol.
+    as the frame synchronizer flags a bridged miss. A held frame is a missed one whose SOF is
+    still there, faint: its SOF symbols carry HELD and the reference, and the last one
+    FIELD_LAST, but not KNOWN. A pilotless frame has no pilot fields and PILOTS_ON clear on
+    every symbol.
     """
     rng = np.random.default_rng(seed)
     layouts = [frame_layout(data_slots, f not in pilotless_frames) for f in range(frames)]
@@ -39,8 +42,11 @@ def make_stream(frames, data_slots, offset, snr_db, seed, locked_frames, radius=
     reference[sof] = (2 * bits + (index[sof] & 1)) & 3
     reference[kinds == 3] = 0
     reference[kinds == 1] = rng.integers(0, 4, int(np.sum(kinds == 1)))
+    sof_reference = reference.copy()
     missed = np.isin(frame, missed_frames) & sof
     reference[missed] = rng.integers(0, 4, int(np.sum(missed)))
+    held = np.isin(frame, held_frames) & sof
+    reference[held] = sof_reference[held]
 
     symbols = np.exp(1j * (np.pi / 4 + reference * np.pi / 2))
     symbols *= np.exp(2j * np.pi * (offset * np.arange(count) + 0.3))
@@ -50,7 +56,8 @@ def make_stream(frames, data_slots, offset, snr_db, seed, locked_frames, radius=
     fs_q = np.clip(np.round(symbols.imag * radius), -2048, 2047).astype(int)
 
     known = ((kinds == 0) & ~missed) | (kinds == 3)
-    last = ((kinds == 0) & (index == 25) & ~missed) | ((kinds == 3) & (index == PILOT_LENGTH - 1))
+    last = ((kinds == 0) & (index == 25) & (~missed | held))
+    last |= (kinds == 3) & (index == PILOT_LENGTH - 1)
     locked = np.isin(frame, locked_frames)
     flags = (locked.astype(int) << 0)
     flags |= ((kinds == 0) & (index == 0)).astype(int) << 1
@@ -60,7 +67,8 @@ def make_stream(frames, data_slots, offset, snr_db, seed, locked_frames, radius=
     flags |= (kinds <= 1).astype(int) << 5
     flags |= (~np.isin(frame, pilotless_frames)).astype(int) << 6
     flags |= locked.astype(int) << 7
-    flags |= np.where(known, reference, 0) << 8
+    flags |= np.where(known | held, reference, 0) << 8
+    flags |= held.astype(int) << FLAG_HELD
     return fs_i, fs_q, flags
 
 

@@ -3,7 +3,7 @@ module tb_carrier;
 
   localparam int MAX_SLOTS = 262144;
 
-  logic [78:0] stimulus [MAX_SLOTS];
+  logic [79:0] stimulus [MAX_SLOTS];
   logic [79:0] expected [MAX_SLOTS];
   logic [31:0] settings [4];
 
@@ -15,7 +15,7 @@ module tb_carrier;
   logic [7:0]         fields;
   logic signed [13:0] cl_i;
   logic signed [13:0] cl_q;
-  logic [9:0]         cl_flags;
+  logic [10:0]        cl_flags;
   logic [31:0]        frequency_word;
   logic signed [15:0] fe_correction;
   logic               fe_strobe;
@@ -31,16 +31,16 @@ module tb_carrier;
     .clk            (clk),
     .rst_n          (rst_n),
     .slot_phase     (slot_phase),
-    .fs_i           (stimulus[slot][33:22]),
-    .fs_q           (stimulus[slot][21:10]),
-    .fs_flags       (stimulus[slot][9:0]),
+    .fs_i           (stimulus[slot][34:23]),
+    .fs_q           (stimulus[slot][22:11]),
+    .fs_flags       (stimulus[slot][10:0]),
     .cfg_kp_shift   (kp_shift),
     .cfg_ki_shift   (ki_shift),
     .fe_correction  (loop_correction),
     .fe_strobe      (loop_strobe),
-    .pp_step        (stimulus[slot][59:34]),
-    .pp_step_strobe (stimulus[slot][60]),
-    .pp_step_header (stimulus[slot][78]),
+    .pp_step        (stimulus[slot][60:35]),
+    .pp_step_strobe (stimulus[slot][61]),
+    .pp_step_header (stimulus[slot][79]),
     .cl_i           (cl_i),
     .cl_q           (cl_q),
     .cl_flags       (cl_flags),
@@ -48,8 +48,8 @@ module tb_carrier;
   );
 
   // With +direct the fine estimates come from the vectors and the estimator's own are unused.
-  assign loop_correction = direct ? stimulus[slot][76:61] : fe_correction;
-  assign loop_strobe = direct ? stimulus[slot][77] : fe_strobe;
+  assign loop_correction = direct ? stimulus[slot][77:62] : fe_correction;
+  assign loop_strobe = direct ? stimulus[slot][78] : fe_strobe;
 
   frequency_estimator #(.LAGS(16)) u_estimator (
     .clk           (clk),
@@ -69,6 +69,9 @@ module tb_carrier;
     string folder;
     if (!$value$plusargs("vectors=%s", folder)) begin
       $fatal(1, "no +vectors=FOLDER given");
+    end
+    if (maloja_pkg::FLAG_WIDTH != $bits(cl_flags)) begin
+      $fatal(1, "FLAG_WIDTH is %0d, the vector words hold %0d flags", maloja_pkg::FLAG_WIDTH, $bits(cl_flags));
     end
     direct = $test$plusargs("direct");
     $readmemh({folder, "/stimulus.hex"}, stimulus);
@@ -107,13 +110,13 @@ module tb_carrier;
     end else begin
       slot_phase <= slot_phase == 2'd2 ? 2'd0 : slot_phase + 2'd1;
       if (slot_phase == 2'd2) begin
-        if (slot > 0 && (actual[78:0] !== expected[slot - 1][78:0]
+        if (slot > 0 && (actual !== expected[slot - 1]
                          || frequency_word[31:24] !== {8{frequency_word[23]}})) begin
           if (mismatches < 10) begin
             $display("slot %0d: cl %0d %0d flags %03x word %0d fe %0d/%0d, model cl %0d %0d flags %03x word %0d fe %0d/%0d",
                      slot - 1, cl_i, cl_q, cl_flags, $signed(frequency_word), loop_correction, loop_strobe,
-                     $signed(expected[slot - 1][78:65]), $signed(expected[slot - 1][64:51]),
-                     expected[slot - 1][50:41], $signed(expected[slot - 1][40:17]),
+                     $signed(expected[slot - 1][79:66]), $signed(expected[slot - 1][65:52]),
+                     expected[slot - 1][51:41], $signed(expected[slot - 1][40:17]),
                      $signed(expected[slot - 1][16:1]), expected[slot - 1][0]);
           end
           mismatches = mismatches + 1;
