@@ -26,8 +26,10 @@ variant frequency_estimator_readout frequency_estimator \
 variant frame_sync_correlator frame_sync_correlator 'value_re = window_re\[9 + j\];' 'value_re = window_re[8 + j];'
 variant sram_1p_256x32 sram_1p_256x32 '\.A_REN       (enable & ~write),' '.A_REN       (enable \& write),'
 variant frame_sync frame_sync '? delay_i\[delay_pointer\] :' '? delay_i[(delay_pointer + 1) % DELAY] :'
+# HELD on every header's SOF, which the comparison must see on a known one
+variant frame_sync_held frame_sync 'assign held_sof = sof_field && held;' 'assign held_sof = sof_field;'
 
-# simulator builds, all at once
+# simulator builds, six at a time
 estimator_files="$root/rtl/maloja_pkg.sv $root/rtl/frequency_estimator_lag.sv $root/rtl/frequency_estimator_vectoring.sv
   $root/rtl/clock_gate.sv $root/tb/scan/clock_gate_cells.v $reference/frequency_estimator_release_1_1.sv
   $reference/frequency_estimator_lag_release_1_1.sv $here/tb_estimator.sv"
@@ -46,17 +48,29 @@ compile() {
     || { tail -20 "$build/$name.log"; return 1; }
 }
 
-pids=""
-compile estimator tb_estimator $estimator_files "$root/rtl/frequency_estimator.sv" & pids="$pids $!"
-compile estimator_products tb_estimator $estimator_files "$build/broken/frequency_estimator_products.sv" & pids="$pids $!"
-compile estimator_readout tb_estimator $estimator_files "$build/broken/frequency_estimator_readout.sv" & pids="$pids $!"
-compile correlator tb_correlator $correlator_files "$root/rtl/frame_sync_correlator.sv" & pids="$pids $!"
-compile correlator_broken tb_correlator $correlator_files "$build/broken/frame_sync_correlator.sv" & pids="$pids $!"
-compile frame_sync tb_frame_sync $frame_sync_files "$root/rtl/frame_sync.sv" & pids="$pids $!"
-compile frame_sync_broken tb_frame_sync $frame_sync_files "$build/broken/frame_sync.sv" & pids="$pids $!"
-compile sram tb_sram $sram_files "$root/rtl/sram_1p_256x32.sv" & pids="$pids $!"
-compile sram_broken tb_sram $sram_files "$build/broken/sram_1p_256x32.sv" & pids="$pids $!"
+# The oldest build is waited for before a seventh one starts.
 built=1
+pids=""
+wait_turn() {
+  set -- $pids
+  if [ $# -ge 6 ]; then
+    wait "$1" || built=0
+    shift
+    pids="$*"
+  fi
+}
+
+wait_turn; compile estimator tb_estimator $estimator_files "$root/rtl/frequency_estimator.sv" & pids="$pids $!"
+wait_turn; compile estimator_products tb_estimator $estimator_files "$build/broken/frequency_estimator_products.sv" & pids="$pids $!"
+wait_turn; compile estimator_readout tb_estimator $estimator_files "$build/broken/frequency_estimator_readout.sv" & pids="$pids $!"
+wait_turn; compile correlator tb_correlator $correlator_files "$root/rtl/frame_sync_correlator.sv" & pids="$pids $!"
+wait_turn; compile correlator_broken tb_correlator $correlator_files "$build/broken/frame_sync_correlator.sv" & pids="$pids $!"
+wait_turn; compile frame_sync tb_frame_sync $frame_sync_files "$root/rtl/frame_sync.sv" & pids="$pids $!"
+wait_turn; compile frame_sync_broken tb_frame_sync $frame_sync_files "$build/broken/frame_sync.sv" & pids="$pids $!"
+wait_turn; compile frame_sync_held_broken tb_frame_sync $frame_sync_files "$build/broken/frame_sync_held.sv" &
+pids="$pids $!"
+wait_turn; compile sram tb_sram $sram_files "$root/rtl/sram_1p_256x32.sv" & pids="$pids $!"
+wait_turn; compile sram_broken tb_sram $sram_files "$build/broken/sram_1p_256x32.sv" & pids="$pids $!"
 for pid in $pids; do
   wait "$pid" || built=0
 done
@@ -98,9 +112,22 @@ for seed in 1 2; do
   simulate correlator +seed=$seed
 done
 simulate sram +seed=1
-for seed in 1 2; do
+
+# The marks of a held SOF are compared only in release 1.1's form, so the runs must meet one:
+# seeds 1 and 2 meet none, seeds 14 and 24 one each.
+held=0
+for seed in 1 2 14 24; do
   simulate frame_sync +seed=$seed
+  count=$(sed -n 's/.* \([0-9]*\) held SOFs.*/\1/p' "$build/frame_sync.run.log")
+  held=$((held + ${count:-0}))
 done
+if [ "$held" -gt 0 ]; then
+  passed=$((passed + 1))
+  echo "held SOFs in the frame synchronizer runs: $held"
+else
+  failed=$((failed + 1))
+  echo "FAIL: no held SOF in the frame synchronizer runs, so their marks went unchecked"
+fi
 
 # the lag gate opens and closes only at slot edges, and a closed slot leaves every lag as it was
 for lags in 8 16; do
@@ -143,6 +170,7 @@ caught estimator_readout +seed=1 +cycles=100000
 caught correlator_broken +seed=1 +cycles=100000
 caught sram_broken +seed=1 +cycles=10000
 caught frame_sync_broken +seed=1 +cycles=100000
+caught frame_sync_held_broken +seed=1 +cycles=100000
 
 # and the proofs must fail on the broken lag gate and window read
 for check in estimator_lag_gate correlator_window; do

@@ -195,6 +195,20 @@ module tb_frame_sync;
     .frame_count       (current_count)
   );
 
+  // Release 1.1 has no HELD flag. The 26 SOF symbols of a header that the current release
+  // holds in lock carry HELD and the reference quadrant bits, and the last one FIELD_LAST, where
+  // release 1.1 leaves all four bits at 0. On those symbols alone (HELD and HEADER without
+  // KNOWN), bits 10, 9, 8 and 4 of the current flags are left out of the comparison. Random
+  // symbols in the place of an SOF left out reach the hold bound now and then (seed 14 gives
+  // one), so the run cannot avoid them.
+  localparam logic [FLAG_WIDTH-1:0] HELD_MARKS = FLAG_WIDTH'(1) << FLAG_HELD | FLAG_WIDTH'(1) << FLAG_FIELD_LAST
+                                                 | FLAG_WIDTH'(3) << FLAG_REF_LSB;
+  logic                  held_symbol;
+  logic [FLAG_WIDTH-1:0] shared_flags;
+
+  assign held_symbol = current_flags[FLAG_HELD] && current_flags[FLAG_HEADER] && !current_flags[FLAG_KNOWN];
+  assign shared_flags = held_symbol ? current_flags & ~HELD_MARKS : current_flags;
+
   // all six outputs in every cycle of the free clock
   localparam longint OUTPUTS = 6;
   longint mismatches = 0;
@@ -202,7 +216,7 @@ module tb_frame_sync;
 
   always @(negedge clk) begin
     compared += OUTPUTS;
-    if (reference_i !== current_i || reference_q !== current_q || reference_flags !== current_flags ||
+    if (reference_i !== current_i || reference_q !== current_q || reference_flags !== shared_flags ||
         reference_apply !== current_apply || reference_state !== current_state ||
         reference_count !== current_count) begin
       mismatches++;
@@ -222,6 +236,7 @@ module tb_frame_sync;
   longint     locks = 0;
   longint     losses = 0;
   longint     valid_frames = 0;
+  longint     held_sofs = 0;
   logic [1:0] last_state = '0;
 
   always @(posedge core_clk) begin
@@ -239,6 +254,9 @@ module tb_frame_sync;
       last_state <= reference_state;
       if (reference_flags[FLAG_SOF] && reference_flags[FLAG_VALID]) begin
         valid_frames++;
+      end
+      if (current_flags[FLAG_SOF] && held_symbol) begin
+        held_sofs++;
       end
     end
   end
@@ -273,8 +291,8 @@ module tb_frame_sync;
     end
     $display("seed %0d: %0d cycles, %0d stalls, %0d restarts, %0d resets, %0d configurations, %0d frames sent, %0d without SOF",
              seed, limit, stalls, restarts, resets, changes, frames_sent, sofs_left_out);
-    $display("%0d slots with %0d locked, %0d locks, %0d lost, %0d valid frames, %0d outputs compared, %0d mismatches",
-             slots, locked_slots, locks, losses, valid_frames, compared, mismatches);
+    $display("%0d slots with %0d locked, %0d locks, %0d lost, %0d valid frames, %0d held SOFs, %0d outputs compared, %0d mismatches",
+             slots, locked_slots, locks, losses, valid_frames, held_sofs, compared, mismatches);
     if (mismatches > 0) begin
       $display("FRAME SYNC FAIL");
     end else if (locked_slots == 0) begin

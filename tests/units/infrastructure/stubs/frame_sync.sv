@@ -1,5 +1,7 @@
 // test stub: every symbol valid, SOF every 32, pilots at 20..23, counter restarts on restart_search
-module frame_sync (
+module frame_sync
+  import maloja_pkg::*;
+(
   input  logic clk, input logic rst_n, input logic [1:0] slot_phase,
   input  logic signed [11:0] tl_i, tl_q,
   input  logic restart_search,
@@ -7,7 +9,7 @@ module frame_sync (
   input  logic [17:0] cfg_scrambling, input logic [15:0] cfg_sof_threshold,
   input  logic [3:0] cfg_verify_count, input logic [3:0] cfg_miss_limit,
   output logic signed [11:0] fs_i, fs_q,
-  output logic [9:0] fs_flags,
+  output logic [FLAG_WIDTH-1:0] fs_flags,
   output logic cfg_apply,
   output logic [1:0] sync_state,
   output logic [15:0] frame_count
@@ -29,7 +31,7 @@ module frame_sync (
         sync_state <= 0;
       end else begin
         position <= position + 1;
-        fs_flags <= 10'b1 | (position == 0 ? 10'b10 : 10'b0) | ((position >= 20 && position <= 23) ? 10'b1000 : 10'b0);
+        fs_flags <= FLAG_WIDTH'({position >= 20 && position <= 23, 1'b0, position == 0, 1'b1});
         cfg_apply <= position == 0;
         sync_state <= 2;
         if (position == 0) frame_count <= frame_count + 1;
