@@ -66,6 +66,10 @@ ALIAS_TOLERANCE = 11366
 STEP_CORRECTION_SHIFT = 6
 
 ALIAS_VOTES = 3
+# A header step arms the term when it lies within an eighth of a period of the last step between
+# pilot fields. In 16APSK short frames the header span's alias period is only 10,400 longer than
+# the pilot spacing's, so a quarter would let aliases of both agree.
+ARMING_TOLERANCE = 5683
 # a fine estimate arms the term only while the last step lies an eighth of a period inside the
 # range's edge, since beyond it the next step may already alias
 INSIDE_LIMIT = 17050
@@ -205,7 +209,7 @@ class CarrierLoop:
             self.pilot_frequency = 0
             self.armed = int(consistent)
         elif step_strobe and not self.bridged and (
-                self.armed or (step_header and abs(step - self.last_step) <= ALIAS_TOLERANCE)):
+                self.armed or (step_header and abs(step - self.last_step) <= ARMING_TOLERANCE)):
             self.armed = 1
             self.pilot_frequency = max(-PILOT_FREQUENCY_LIMIT, min(PILOT_FREQUENCY_LIMIT,
                                        self.pilot_frequency + (step << PILOT_STEP_SHIFT)))

@@ -60,8 +60,8 @@ module carrier_loop_filter (
   // in the steps' units. The segment from the last pilot field to the next known SOF is shorter
   // in most formats and unwraps right further out (the pilot phase estimator marks no header
   // step where it is not shorter). The term follows the steps once armed: by a header step
-  // inside that range that agrees with the last step between pilot fields within a quarter
-  // period, or by a fine estimate (four times it, in the steps' units) that agrees with that
+  // inside that range that agrees with the last step between pilot fields within an eighth of a
+  // period (in 16APSK short frames the header span's alias period is only 10,400 longer), or by a fine estimate (four times it, in the steps' units) that agrees with that
   // last step while the step lies within 17,050 of zero. The step into the header
   // of the frame that locks comes before the frame counts as locked; a step inside the range
   // is kept (lock step) and taken once the check has passed. A header step beyond the range
@@ -84,6 +84,7 @@ module carrier_loop_filter (
   localparam logic signed [26:0] ALIAS_LOW = 27'sd34100;
   localparam logic signed [26:0] ALIAS_HIGH = 27'sd56832;
   localparam logic signed [26:0] AGREEMENT_LIMIT = 27'sd11366;
+  localparam logic signed [26:0] ARMING_LIMIT = 27'sd5683;
   localparam logic [1:0]         ALIAS_VOTES = 2'd3;
 
   logic signed [21:0] pilot_frequency;
@@ -209,7 +210,7 @@ module carrier_loop_filter (
           pilot_frequency <= '0;
           armed <= consistent;
         end else if (step_strobe && !bridged_now
-                     && (armed || (step_header && step_distance <= AGREEMENT_LIMIT))) begin
+                     && (armed || (step_header && step_distance <= ARMING_LIMIT))) begin
           armed <= 1'b1;
           if (pilot_sum > PILOT_LIMIT) begin
             pilot_frequency <= 22'(PILOT_LIMIT);
