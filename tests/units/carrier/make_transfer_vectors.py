@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
 
-from carrier import (ALIAS_LIMIT, ALIAS_PERIOD, ALIAS_TOLERANCE, FLAG_FIELD_LAST, FLAG_KNOWN,  # noqa: E402
+from carrier import (ALIAS_LIMIT, ALIAS_PERIOD, ALIAS_TOLERANCE, ARMING_TOLERANCE, FLAG_FIELD_LAST, FLAG_KNOWN,  # noqa: E402
                      FLAG_LOCKED, FLAG_PILOT, FLAG_PILOTS_ON, FLAG_SOF, FLAG_VALID, INSIDE_LIMIT,
                      PILOT_FIELD, PILOT_FREQUENCY_LIMIT, PILOT_STEP_SHIFT, STEP_CORRECTION_SHIFT,
                      TRANSFER_LIMIT, CarrierLoop)
@@ -28,8 +28,8 @@ FLAG_NAMES = {PILOTS: "pilots", NO_PILOTS: "no pilots", UNLOCKED: "unlocked", MI
 # Arming and alias clear: (flags, step, header, term after the step). NO_PILOTS and UNLOCKED are
 # held from eight slots ahead of the strobe to two after it, and MISSED_SOF and KNOWN_SOF are a
 # single SOF slot three slots ahead of it, whose frame runs on with PILOTS. The loop starts
-# unarmed. A header step arms the term only within 11,366 of the last other step, and the steps
-# 11,366 and 11,367 from it come on both sides. The steps at the limit, one inside it and at twice
+# unarmed. A header step arms the term only within 5,683 of the last other step, and the steps
+# 5,683 and 5,684 from it come on both sides. The steps at the limit, one inside it and at twice
 # it less one tell a limit off by one or doubled from the rule. Each header step beyond the limit
 # lies outside the window of one alias period around the last other step, so that it only clears
 # the term, except in a bridged frame, where it is ignored. With pilots off and unlocked only other
@@ -41,22 +41,22 @@ ARMING = (
     (PILOTS, ALIAS_LIMIT - 1, 1, 411712),
     (PILOTS, 2 * ALIAS_LIMIT, 0, PILOT_FREQUENCY_LIMIT),
     (PILOTS, ALIAS_LIMIT, 1, 0),
-    (PILOTS, -15000, 0, 0),
+    (PILOTS, -18000, 0, 0),
     (PILOTS, -(ALIAS_LIMIT - 1), 1, -363712),
     (PILOTS, -ALIAS_LIMIT, 1, 0),
     (PILOTS, -12000, 0, 0),
-    (PILOTS, -2000, 1, -32000),
+    (PILOTS, -8000, 1, -128000),
     (PILOTS, 2 * ALIAS_LIMIT - 1, 1, 0),
     (PILOTS, 12000, 0, 0),
-    (PILOTS, 1500, 1, 24000),
+    (PILOTS, 8000, 1, 128000),
     (PILOTS, -(2 * ALIAS_LIMIT - 1), 1, 0),
     (PILOTS, 4000, 0, 0),
-    (PILOTS, 4000 + ALIAS_TOLERANCE + 1, 1, 0),
-    (PILOTS, 4000 + ALIAS_TOLERANCE, 1, 245856),
+    (PILOTS, 4000 + ARMING_TOLERANCE + 1, 1, 0),
+    (PILOTS, 4000 + ARMING_TOLERANCE, 1, 154928),
     (PILOTS, -30000, 1, 0),
     (PILOTS, -4000, 0, 0),
-    (PILOTS, -4000 - ALIAS_TOLERANCE - 1, 1, 0),
-    (PILOTS, -4000 - ALIAS_TOLERANCE, 1, -245856),
+    (PILOTS, -4000 - ARMING_TOLERANCE - 1, 1, 0),
+    (PILOTS, -4000 - ARMING_TOLERANCE, 1, -154928),
     (NO_PILOTS, 2500, 0, 0),
     (PILOTS, 2500, 0, 0),
     (PILOTS, -3000, 1, -48000),
@@ -163,21 +163,21 @@ KNOWN = 1 << FLAG_KNOWN
 # None, term after the follow step). The flags are held from eight slots ahead of the two steps to
 # the relock, and an SOF seen in between drops a kept step. A header step inside the limit, one
 # inside it among them, is kept and taken as a header step in the first locked slot, where it arms
-# the term only within 11,366 of the last step. One at the limit is not kept, although it lies one
+# the term only within 5,683 of the last step. One at the limit is not kept, although it lies one
 # alias period from the last step and would correct the integrator. A strobe in the first locked
 # slot comes in place of the kept step, which is dropped.
 LOCK_STEPS = (
-    (UNLOCKED, 10000, 3000, 0, None, 56000),
-    (NO_PILOTS, -10000, -3000, 0, None, -40000),
-    (UNLOCKED, 15000, ALIAS_LIMIT - 1, 0, None, 371712),
-    (NO_PILOTS, -15000, -(ALIAS_LIMIT - 1), 0, None, -355712),
+    (UNLOCKED, 8000, 3000, 0, None, 56000),
+    (NO_PILOTS, -8000, -3000, 0, None, -40000),
+    (UNLOCKED, 18000, ALIAS_LIMIT - 1, 0, None, 371712),
+    (NO_PILOTS, -18000, -(ALIAS_LIMIT - 1), 0, None, -355712),
     (UNLOCKED, -ALIAS_LIMIT, ALIAS_LIMIT, 0, None, 0),
     (NO_PILOTS, ALIAS_LIMIT, -ALIAS_LIMIT, 0, None, 0),
     (UNLOCKED, 20000, 3000, 0, None, 0),
-    (UNLOCKED, 10000, 3000, SOF, None, 0),
-    (NO_PILOTS, -10000, -3000, SOF | KNOWN, None, 0),
-    (UNLOCKED, 10000, 3000, 0, 700, 0),
-    (NO_PILOTS, -10000, -3000, 0, -700, 0),
+    (UNLOCKED, 8000, 3000, SOF, None, 0),
+    (NO_PILOTS, -8000, -3000, SOF | KNOWN, None, 0),
+    (UNLOCKED, 8000, 3000, 0, 700, 0),
+    (NO_PILOTS, -8000, -3000, 0, -700, 0),
 )
 
 # Fine estimates against the last step between pilot fields: (last step, estimate, step since lock,
@@ -290,7 +290,7 @@ def schedule():
 
     for index, estimate in enumerate(ESTIMATES):
         size = (index + 1) * 1000 * (1 if index % 2 == 0 else -1)
-        for step, header in ((size, 1), (size // 2, 0), (-(size // 4), 0)):
+        for step, header in ((size, 0), (size, 1), (size // 2, 0), (-(size // 4), 0)):
             add(1, step=step, step_strobe=1, step_header=header)
             add(2)
         add(3)

@@ -9,7 +9,7 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
 
-from carrier import (ALIAS_LIMIT, ALIAS_PERIOD, ALIAS_TOLERANCE, ALIAS_VOTES, FLAG_KNOWN,  # noqa: E402
+from carrier import (ALIAS_LIMIT, ALIAS_PERIOD, ALIAS_TOLERANCE, ALIAS_VOTES, ARMING_TOLERANCE, FLAG_KNOWN,  # noqa: E402
                      FLAG_LOCKED, FLAG_PILOTS_ON, FLAG_SOF, INSIDE_LIMIT, PILOT_FREQUENCY_LIMIT,
                      PILOT_STEP_SHIFT, STEP_CORRECTION_SHIFT, TRANSFER_LIMIT, CarrierLoop,
                      FrequencyEstimator)
@@ -138,6 +138,11 @@ class PilotSteps:
             return step
         if self.generator.random() < 1 / 8:
             return self.direction * (ALIAS_LIMIT - 1)
+        # near the last step half the time, which is where a header step arms the term
+        if self.generator.random() < 1 / 2:
+            near = carrier.last_step + int(self.generator.integers(-ARMING_TOLERANCE, ARMING_TOLERANCE + 1))
+            if abs(near) < ALIAS_LIMIT:
+                return near
         largest = min(self.size, ALIAS_LIMIT - 1)
         return self.direction * int(self.generator.integers(largest // 2, largest + 1))
 

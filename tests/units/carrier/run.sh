@@ -34,10 +34,10 @@ variant transfer_never 'assign transfer = fe_strobe &&' "assign transfer = 1'b0 
 # header step now arms only near the last step, so the first variant drops that test along with
 # the arming, and the last one is new with the rule that a bridged frame ignores header steps
 # beyond the limit as well.
-variant pilot_unarmed ' *&& (armed || (step_header && step_distance <= AGREEMENT_LIMIT))) begin' \
+variant pilot_unarmed ' *&& (armed || (step_header && step_distance <= ARMING_LIMIT))) begin' \
   ') begin'
 variant header_not_arming "armed <= 1'b1;" 'armed <= armed;' \
-  '/step_distance <= AGREEMENT_LIMIT/,/armed <= 1/'
+  '/step_distance <= ARMING_LIMIT/,/armed <= 1/'
 variant alias_limit "26'sd22733" "26'sd45466"
 variant alias_bound 'aliased = step >= ALIAS_LIMIT || step <= -ALIAS_LIMIT' \
   'aliased = step > ALIAS_LIMIT || step < -ALIAS_LIMIT'
@@ -47,10 +47,12 @@ variant alias_any_step 'step_strobe && step_header && aliased' 'step_strobe \&\&
 variant armed_hold "^        armed <= 1'b0;$" '        armed <= armed;'
 variant alias_bridged 'aliased && !bridged_now) begin' 'aliased) begin'
 
-# Arming by a header step within 11366 of the last step: no such test, or a limit one off
-variant header_agreement_ignored '(armed || (step_header && step_distance <= AGREEMENT_LIMIT))' \
+# Arming by a header step within 5683 of the last step: no such test, a limit one off, or the
+# quarter period that the other agreements use
+variant header_agreement_ignored '(armed || (step_header && step_distance <= ARMING_LIMIT))' \
   '(armed || step_header)'
-variant header_agreement_limit 'step_distance <= AGREEMENT_LIMIT' 'step_distance < AGREEMENT_LIMIT'
+variant header_agreement_limit 'step_distance <= ARMING_LIMIT' 'step_distance < ARMING_LIMIT'
+variant arming_limit_value "ARMING_LIMIT = 27'sd5683" "ARMING_LIMIT = 27'sd11366"
 
 # Lock step: never kept, kept beyond the limit, kept over an SOF while unlocked, never used, used
 # in place of another strobe, and kept once locked
@@ -208,7 +210,7 @@ python3 "$here/make_vectors.py" --output "$build/slowest_gains" --frames 3 --off
 # Pilot phase steps walk the pilot frequency term between its bounds of 2^20 either way in the
 # locked stretches, with full-scale steps among them, and keep coming while unlocked, where the term
 # must hold at 0. Steps in the segment after each header are header steps, which arm the term if
-# they lie within 11366 of the last other step (most do not) or, beyond the alias limit, clear it,
+# they lie within 5683 of the last other step (about half are drawn there) or, beyond the alias limit, clear it,
 # and the steps after a relock wait for one. While the term is armed, the integrator skips the
 # detector's updates. Header steps while unlocked or without pilots are kept as lock steps, which
 # the strobes at the relock drop. Bursts of strobes in every slot around each change of LOCKED or
@@ -222,7 +224,7 @@ python3 "$here/make_vectors.py" --output "$build/slowest_gains" --frames 3 --off
 # after a disagreeing one was cleared. The fine estimates seldom lie near the last step, so their
 # arming and votes are left to the directed run.
 python3 "$here/make_vectors.py" --output "$build/pilot_steps" --frames 24 --unlocked 0 4 10 16 22 --missed 2 \
-  --pilotless 7 13 19 --offset 2e-4 --fields 2 --pilot-steps 32768 --seed 20 > "$build/pilot_steps.log" \
+  --pilotless 7 13 19 --offset 2e-4 --fields 2 --pilot-steps 32768 --seed 40 > "$build/pilot_steps.log" \
   || { tail -3 "$build/pilot_steps.log"; exit 1; }
 grep '^pilot' "$build/pilot_steps.log"
 "$build/obj/tb_carrier" +vectors="$build/pilot_steps"

@@ -8,7 +8,8 @@ build="$root/build/units/frame_sync"
 rm -rf "$build/broken"
 mkdir -p "$build/broken"
 
-# broken variants, one edit each of rtl/frame_sync.sv
+# Broken variants, one edit each of rtl/frame_sync.sv: the known SOF and LOCKED marks, and the
+# bound that confirms an SOF in verify
 variants=""
 variant() {
   variants="$variants $1"
@@ -24,27 +25,75 @@ variant lock_at_start "frame_locked <= decided_state == LOCK;" \
 variant lock_at_next_start "frame_locked <= 1'b1;" "frame_locked <= frame_locked;"
 variant verify_hit '^        if (kept) begin$' '        if (hit) begin'
 
+# The hold of a bridged SOF in lock: never held, held at any metric or without pilots, its bound
+# one off either way, at the lock bound and at a quarter of the threshold, then the marks of a
+# held SOF.
+held="start_held = faint && pilots;"
+variant held_never "$held" "start_held = 1'b0;"
+variant held_every_bridge "$held" "start_held = pilots;"
+variant held_without_pilots "$held" "start_held = faint;"
+faint="faint <= {5'd0, metric} >= threshold - {1'b0, threshold\[15:1\]};"
+variant hold_bound_above "$faint" "faint <= {5'd0, metric} > threshold - {1'b0, threshold[15:1]};"
+variant hold_bound_below "$faint" "faint <= {5'd0, metric} >= threshold - {1'b0, threshold[15:1]} - 16'd1;"
+variant hold_bound_lock_cut "$faint" "faint <= {5'd0, metric} >= threshold - {2'b0, threshold[15:2]};"
+variant hold_bound_quarter "$faint" "faint <= {5'd0, metric} >= {2'b0, threshold[15:2]};"
+variant held_sticky "held <= decided_held;" "held <= held || decided_held;"
+variant held_field_last "((known_sof || held_sof) && symbol == 7'd25)" "(known_sof \&\& symbol == 7'd25)"
+variant held_reference "if (known_sof || held_sof) begin" "if (known_sof) begin"
+
 compile() {
   name=$1
   shift
-  verilator --binary --timing -Wno-fatal -Werror-PINMISSING --top-module tb_frame_sync -Mdir "$build/$name" \
+  verilator --binary -j 3 --timing -Wno-fatal -Werror-PINMISSING --top-module tb_frame_sync -Mdir "$build/$name" \
     -o tb_frame_sync "$root/rtl/maloja_pkg.sv" "$@" "$root/rtl/frame_sync_correlator.sv" \
     "$root/rtl/frame_sync_scrambler.sv" "$here/tb_frame_sync.sv" > "$build/$name.log" 2>&1 \
     || { tail -20 "$build/$name.log"; return 1; }
 }
 
-# simulator builds beside the two vector sets
-compile obj "$root/rtl/frame_sync.sv" & pids="$!"
-for name in $variants; do
-  compile "$name" "$build/broken/$name.sv" & pids="$pids $!"
-done
-python3 "$here/vectors.py" "$build/vectors" "$@" || { wait; exit 1; }
-python3 "$here/vectors.py" "$build/vectors_wrong" --corrupt 40000 "$@" > /dev/null || { wait; exit 1; }
-for pid in $pids; do
-  wait "$pid" || { echo "FAIL: a vector set or simulator build failed"; exit 1; }
-done
+# A variant build starts from a copy of the unchanged one and keeps its runtime objects (make's
+# -o), which take most of the time of a build.
+compile_variant() {
+  rm -rf "$build/$1"
+  cp -rp "$build/obj" "$build/$1"
+  compile "$1" -MAKEFLAGS "-o verilated.o -o verilated_timing.o -o verilated_threads.o" "$build/broken/$1.sv"
+}
 
+# Simulator builds run six at a time: the oldest one is waited for before a seventh starts.
+pids=""
+wait_turn() {
+  set -- $pids
+  if [ $# -ge 6 ]; then
+    wait "$1" || built=0
+    shift
+    pids="$*"
+  fi
+}
+
+# the two vector sets beside the simulator builds
+python3 "$here/vectors.py" "$build/vectors" "$@" > "$build/vectors.log" 2>&1 & models="$!"
+python3 "$here/vectors.py" "$build/vectors_wrong" --corrupt 40000 "$@" > "$build/vectors_wrong.log" 2>&1 &
+models="$models $!"
+built=1
+compile obj "$root/rtl/frame_sync.sv" || built=0
+for name in $variants; do
+  [ "$built" -eq 1 ] || break
+  wait_turn
+  compile_variant "$name" & pids="$pids $!"
+done
+for pid in $models $pids; do
+  wait "$pid" || built=0
+done
+cat "$build/vectors.log"
+if [ "$built" -eq 0 ]; then
+  grep '^FAIL' "$build/vectors_wrong.log" || true
+  echo "FAIL: a vector set or simulator build failed"
+  exit 1
+fi
+
+# Every output in every slot, with SOFs at the lock bound and the hold bound and just below them,
+# and SOFs between the two bounds in frames with pilots and without.
 "$build/obj/tb_frame_sync" +vectors="$build/vectors"
+passed=1
 
 # one wrong model value must be caught
 if "$build/obj/tb_frame_sync" +vectors="$build/vectors_wrong" > "$build/wrong.log" 2>&1 \
@@ -53,6 +102,7 @@ if "$build/obj/tb_frame_sync" +vectors="$build/vectors_wrong" > "$build/wrong.lo
   exit 1
 fi
 grep -m 1 '^slot ' "$build/wrong.log" | sed 's/^/wrong value caught: /'
+passed=$((passed + 1))
 
 # every broken variant must disagree with the model somewhere
 for name in $variants; do
@@ -62,6 +112,7 @@ for name in $variants; do
     exit 1
   fi
   grep -m 1 '^slot ' "$build/$name.run.log" | sed "s/^/variant $name caught: /"
+  passed=$((passed + 1))
 done
 
-echo "6 passed, 0 failed"
+echo "$passed passed, 0 failed"

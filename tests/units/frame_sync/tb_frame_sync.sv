@@ -4,6 +4,8 @@ module tb_frame_sync;
   import maloja_pkg::*;
 
   localparam int MAX_SLOTS = 262144;
+  // expected word: fs_i, fs_q, flags, then apply, state and frame count from bit APPLY
+  localparam int APPLY = 24 + FLAG_WIDTH;
 
   logic [71:0] stimulus [MAX_SLOTS];
   logic [55:0] expected [MAX_SLOTS];
@@ -84,13 +86,13 @@ module tb_frame_sync;
     end else begin
       slot_phase <= slot_phase == 2'd2 ? 2'd0 : slot_phase + 2'd1;
       if (slot_phase == 2'd0 && slot > 0) begin
-        if ({frame_count, sync_state, cfg_apply, fs_flags, fs_q, fs_i} !== expected[slot - 1][52:0]) begin
+        if ({frame_count, sync_state, cfg_apply, fs_flags, fs_q, fs_i} !== expected[slot - 1][APPLY + 18:0]) begin
           if (mismatches < 10) begin
             $display("slot %0d: fs %0d %0d flags %03x apply %0d state %0d count %0d, model %0d %0d flags %03x apply %0d state %0d count %0d",
                      slot - 1, fs_i, fs_q, fs_flags, cfg_apply, sync_state, frame_count,
                      $signed(expected[slot - 1][11:0]), $signed(expected[slot - 1][23:12]),
-                     expected[slot - 1][33:24], expected[slot - 1][34], expected[slot - 1][36:35],
-                     expected[slot - 1][52:37]);
+                     expected[slot - 1][APPLY - 1:24], expected[slot - 1][APPLY],
+                     expected[slot - 1][APPLY + 2:APPLY + 1], expected[slot - 1][APPLY + 18:APPLY + 3]);
           end
           mismatches = mismatches + 1;
         end

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import copy
 import pathlib
 import sys
 
@@ -13,10 +14,11 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
 import plframe  # noqa: E402
 import pilot_phase  # noqa: E402
 from pilot_phase import PilotPhase, FLAG_VALID, FLAG_SOF, FLAG_KNOWN, FLAG_PILOT, \
-    FLAG_FIELD_LAST, FLAG_PILOTS_ON, FLAG_REF_SHIFT  # noqa: E402
+    FLAG_FIELD_LAST, FLAG_PILOTS_ON, FLAG_REF_SHIFT, FLAG_HELD  # noqa: E402
 
 FLAG_HEADER = 1 << 5
 FLAG_LOCKED = 1 << 7
+FLAG_WIDTH = FLAG_HELD.bit_length()
 UNIT_RADIUS = 1024
 LATENCY = 1542
 
@@ -29,36 +31,92 @@ RESERVED = 3
 APPLY_LEAD = 5
 SHADOW_CHANGE = 10
 
-# (modulation, short, pilots, valid, FRAME_CONFIG modulation, SOF missed) of each frame in
-# the run. A missed SOF is bridged as the frame synchronizer does it without pilots: the header
-# keeps SOF, HEADER and VALID, but its SOF symbols are noise and carry no KNOWN, FIELD_LAST or
-# REF. The modulation changes at the bridged SOF of frame 5, and the pilots go off at that of
-# frame 8. Frames 3 and 12 carry pilots and are bridged the same way, so that the unit meets
-# late segments with pilots. Frame 3's segment also reaches the count's limit of 2047 data
-# symbols, while that of frame 12 starts in the last segment of a 16APSK normal frame, four
-# slots long, and holds 1,800 data symbols.
+# SOF of a frame as the frame synchronizer flags it: found, missed, or held. A held SOF is sent
+# as it is, at the level whose gain lies exactly at 1.5 times the last field's gain or one above
+# it, or turned so that its phase step lies exactly at the step tolerance from the last step or
+# one unit over it.
+FOUND = 0
+MISSED = 1
+HELD = 2
+HELD_AT_GAIN_BOUND = 3
+HELD_OVER_GAIN_BOUND = 4
+HELD_AT_STEP_BOUND = 5
+HELD_OVER_STEP_BOUND = 6
+
+# (modulation, short, pilots, valid, FRAME_CONFIG modulation, SOF) of each frame in the run. A
+# missed SOF is bridged as the frame synchronizer does it without pilots: the header keeps SOF,
+# HEADER and VALID, but its SOF symbols are noise and carry no KNOWN, FIELD_LAST or REF. The
+# modulation changes at the bridged SOF of frame 5, and the pilots go off at that of frame 8.
+# Frames 3 and 12 carry pilots and are bridged the same way, so that the unit meets late
+# segments with pilots. Frame 3's segment also reaches the count's limit of 2047 data symbols,
+# while that of frame 12 starts in the last segment of a 16APSK normal frame, four slots long,
+# and holds 1,800 data symbols.
+#
+# A held SOF carries HELD, REF and FIELD_LAST as a found one does, but no KNOWN. Frame 15's is
+# one gain step over 1.5 times the gain of the last pilot field and must be refused, so that its
+# segment runs on, late, from the 16APSK normal frame 14 to the first pilot field of frame 15
+# with 1,800 data symbols. Frame 16's lies exactly at the bound and must be taken. Frames 17 to
+# 20 test the step tolerance at 1,170 data symbols (after 16APSK short frames) and at 1,080
+# (after 8PSK short ones): 17 and 19 lie at it and are taken, 18 and 20 lie one unit over it and
+# are refused. Frame 17's last segment holds 1,081 data symbols, the first count of the
+# tolerance of 1,170. The steps of frames 18 and 19 lie below the last step, those of 17 and 20
+# above it. The held SOFs of frames 14, 22, 24 and 26 are sent as they are and are
+# refused for one reason each: the last step's count saturated in frame 13 (see below), the
+# last step comes from a late segment (frame 21), their own segment is late (frame 23), or
+# their own count saturates (frame 25).
 FRAMES = (
-    (plframe.SIXTEEN_APSK, True, True, False, APSK, False),
-    (plframe.SIXTEEN_APSK, True, True, True, APSK, False),
-    (plframe.EIGHT_PSK, False, True, True, 1, False),
-    (plframe.EIGHT_PSK, False, True, True, 1, True),
-    (plframe.QPSK, True, False, True, 0, False),
-    (plframe.EIGHT_PSK, True, False, True, 1, True),
-    (plframe.SIXTEEN_APSK, True, False, True, RESERVED, False),
-    (plframe.SIXTEEN_APSK, True, True, True, APSK, False),
-    (plframe.QPSK, True, False, True, 0, True),
-    (plframe.EIGHT_PSK, True, False, True, 1, False),
-    (plframe.SIXTEEN_APSK, True, True, True, APSK, False),
-    (plframe.SIXTEEN_APSK, False, True, True, APSK, False),
-    (plframe.SIXTEEN_APSK, True, True, True, APSK, True),
-    (plframe.SIXTEEN_APSK, True, True, True, APSK, False),
+    (plframe.SIXTEEN_APSK, True, True, False, APSK, FOUND),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, FOUND),
+    (plframe.EIGHT_PSK, False, True, True, 1, FOUND),
+    (plframe.EIGHT_PSK, False, True, True, 1, MISSED),
+    (plframe.QPSK, True, False, True, 0, FOUND),
+    (plframe.EIGHT_PSK, True, False, True, 1, MISSED),
+    (plframe.SIXTEEN_APSK, True, False, True, RESERVED, FOUND),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, FOUND),
+    (plframe.QPSK, True, False, True, 0, MISSED),
+    (plframe.EIGHT_PSK, True, False, True, 1, FOUND),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, FOUND),
+    (plframe.SIXTEEN_APSK, False, True, True, APSK, FOUND),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, MISSED),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, FOUND),
+    (plframe.SIXTEEN_APSK, False, True, True, APSK, HELD),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD_OVER_GAIN_BOUND),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD_AT_GAIN_BOUND),
+    (plframe.EIGHT_PSK, True, True, True, 1, HELD_AT_STEP_BOUND),
+    (plframe.EIGHT_PSK, True, True, True, 1, HELD_OVER_STEP_BOUND),
+    (plframe.EIGHT_PSK, True, True, True, 1, HELD_AT_STEP_BOUND),
+    (plframe.SIXTEEN_APSK, False, True, True, APSK, HELD_OVER_STEP_BOUND),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, MISSED),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, MISSED),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, FOUND),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD),
 )
 
-# The first pilot block of frame 13 is flagged as data, which gives a segment with pilots whose
-# count saturates without a missed SOF. The frame synchronizer never gives such a segment, and
-# its phase step, taken over the saturated count, is wrong, so the frame's symbols are left out
-# of the phase checks.
-UNFLAGGED_FRAME = 13
+STEPS_BELOW = (18, 19)
+
+# refusal of every held SOF, by frame
+HELD_REFUSALS = {14: "last step", 15: "gain", 16: None, 17: None, 18: "step", 19: None, 20: "step",
+                 22: "last step", 24: "late", 26: "saturated"}
+
+# Frames 0 and 10 end with data symbols added after their last segment, so that the segments
+# that end at the headers of frames 1 and 11 hold 1,439 and 1,441 data symbols. With the 1,440
+# of the 8PSK normal frame 3, whose last segment ends at the header of frame 4, they test the
+# bound of a header step. The frame synchronizer never gives such frames.
+HEADER_SEGMENTS = {0: 1439, 10: 1441, 17: 1081}
+
+# The first pilot block of frame 13 and the second of frame 25 are flagged as data, which gives
+# segments with pilots whose count saturates without a missed SOF. The frame synchronizer never
+# gives such a segment, and its phase step, taken over the saturated count, is wrong, so the
+# frames' symbols are left out of the phase checks.
+UNFLAGGED_BLOCKS = {13: 0, 25: 1}
+
+# Frames 21 and 23 end early, after the given symbols that follow the header: frame 21 after its
+# first pilot block and 200 data symbols, frame 23 after 600 data symbols. A late segment then
+# ends at a pilot field with 1,800 data symbols, and at a held SOF with 1,770. The frame
+# synchronizer never gives such frames.
+CUT_FRAMES = {21: 1440 + 36 + 200, 23: 600}
 
 # The data of the 16APSK frame without pilots arrive 30 degrees off its header, where only the
 # wrong-lock check brings the tracker back. Its first 2,048 data symbols are left out of the
@@ -84,9 +142,13 @@ def constellation(modulation):
     return points / np.sqrt(np.mean(np.abs(points) ** 2))
 
 
-def frame(modulation, short, pilots, valid, missed, generator):
-    """Ideal symbols and the flags that the frame synchronizer gives them."""
+def frame(modulation, short, pilots, valid, sof, generator, segment=None):
+    """Ideal symbols and the flags that the frame synchronizer gives them, with data symbols added
+    at the end so that the last segment holds `segment` data symbols."""
     fields = plframe.frame_fields(modulation, short, pilots)
+    if segment is not None:
+        last = len(fields) - 1 - np.flatnonzero(fields != plframe.FIELD_DATA)[-1]
+        fields = np.concatenate([fields, np.full(segment - last, plframe.FIELD_DATA, dtype=fields.dtype)])
     header_quadrants = plframe.header_quadrants(plframe.default_modcod(modulation), short, pilots)
     points = constellation(modulation)
     symbols = np.empty(len(fields), dtype=complex)
@@ -100,11 +162,11 @@ def frame(modulation, short, pilots, valid, missed, generator):
             value |= FLAG_HEADER
             if index == 0:
                 value |= FLAG_SOF
-            if index < plframe.SOF_SYMBOLS and missed:
+            if index < plframe.SOF_SYMBOLS and sof == MISSED:
                 symbols[index] = np.exp(2j * np.pi * generator.random())
             elif index < plframe.SOF_SYMBOLS:
-                value |= FLAG_KNOWN | quadrant << FLAG_REF_SHIFT
-            if index == plframe.SOF_SYMBOLS - 1 and not missed:
+                value |= (FLAG_KNOWN if sof == FOUND else FLAG_HELD) | quadrant << FLAG_REF_SHIFT
+            if index == plframe.SOF_SYMBOLS - 1 and sof != MISSED:
                 value |= FLAG_FIELD_LAST
         elif field == plframe.FIELD_PILOT:
             symbols[index] = plframe.PILOT_SYMBOL
@@ -136,14 +198,17 @@ def stream(seed, frequency):
     lead = 700
     parts = [(np.exp(2j * np.pi * generator.random(lead)), np.zeros(lead, dtype=np.int64))]
     starts = []
-    for number, (modulation, short, pilots, valid, _, missed) in enumerate(FRAMES):
+    for number, (modulation, short, pilots, valid, _, sof) in enumerate(FRAMES):
         starts.append(sum(len(part[0]) for part in parts))
-        symbols, flags = frame(modulation, short, pilots, valid, missed, generator)
+        symbols, flags = frame(modulation, short, pilots, valid, sof, generator, HEADER_SEGMENTS.get(number))
         if number == TURNED_FRAME:
             symbols = np.where(flags & FLAG_HEADER, symbols, symbols * np.exp(1j * TURN))
-        if number == UNFLAGGED_FRAME:
-            block = np.flatnonzero(flags & FLAG_PILOT)[:plframe.PILOT_BLOCK_SYMBOLS]
-            flags[block] &= ~(FLAG_KNOWN | FLAG_PILOT | FLAG_FIELD_LAST)
+        if number in UNFLAGGED_BLOCKS:
+            blocks = np.flatnonzero(flags & FLAG_PILOT).reshape(-1, plframe.PILOT_BLOCK_SYMBOLS)
+            flags[blocks[UNFLAGGED_BLOCKS[number]]] &= ~(FLAG_KNOWN | FLAG_PILOT | FLAG_FIELD_LAST)
+        if number in CUT_FRAMES:
+            kept = plframe.HEADER_SYMBOLS + CUT_FRAMES[number]
+            symbols, flags = symbols[:kept], flags[:kept]
         parts.append((symbols, flags))
     parts.append((np.zeros(LATENCY + 10, dtype=complex), np.zeros(LATENCY + 10, dtype=np.int64)))
     symbols = np.concatenate([part[0] for part in parts])
@@ -154,26 +219,119 @@ def stream(seed, frequency):
     phase = 0.7 + 2 * np.pi * frequency * np.arange(count) + np.cumsum(generator.normal(0, 7e-4, count))
     amplitude = 0.78 * (1 + 0.05 * np.sin(2 * np.pi * np.arange(count) / 9000))
     noise = generator.normal(0, 0.04, count) + 1j * generator.normal(0, 0.04, count)
-    received = (symbols * amplitude + noise) * np.exp(1j * phase) * UNIT_RADIUS
-    cl_i = np.clip(np.round(received.real), -8192, 8191).astype(int)
-    cl_q = np.clip(np.round(received.imag), -8192, 8191).astype(int)
+
+    def received(span, level=1.0, turn=0.0):
+        value = (symbols[span] * level * amplitude[span] + noise[span]) * np.exp(1j * (phase[span] + turn)) \
+            * UNIT_RADIUS
+        return (np.clip(np.round(value.real), -8192, 8191).astype(int),
+                np.clip(np.round(value.imag), -8192, 8191).astype(int))
+
+    cl_i, cl_q = received(slice(None))
     cfg_modulation, cfg_apply = configuration(starts, count)
+    shape_held_sofs(flags, cl_i, cl_q, cfg_modulation, cfg_apply, starts, received)
     return flags, cl_i, cl_q, cfg_modulation, cfg_apply, phase, amplitude
 
 
+def held_outcome(model, flags, cl_i, cl_q, span):
+    """Gain and phase step change of the held SOF in `span`, from the registers of a model that
+    stands at the SOF."""
+    total_i, total_q = model.sum_i, model.sum_q
+    for index in range(span.start, span.stop):
+        term_i, term_q = pilot_phase.known_term(int(cl_i[index]), int(cl_q[index]),
+                                                int(flags[index] >> FLAG_REF_SHIFT) & 3)
+        total_i = pilot_phase.wrap(total_i + term_i, pilot_phase.SUM_BITS)
+        total_q = pilot_phase.wrap(total_q + term_q, pilot_phase.SUM_BITS)
+    _, magnitude = pilot_phase.vector(total_i, total_q)
+    gain = min(pilot_phase.divide(pilot_phase.GAIN_DIVIDEND_HEADER, magnitude), pilot_phase.GAIN_MAX)
+    result = pilot_phase.estimate(total_i, total_q, True, model.data_count, model.segment_pilots, 0, 0,
+                                  model.segment_late, True, model.previous_phase, model.previous_gain,
+                                  model.previous_header, model.previous_step, model.previous_step_valid)
+    change = pilot_phase.wrap(result["phase_step"], pilot_phase.PHASE_ACC_BITS) - model.previous_step
+    return gain, change
+
+
+def shape_held_sofs(flags, cl_i, cl_q, cfg_modulation, cfg_apply, starts, received):
+    """Set the level or the turn of each held SOF for its bound, from a model run up to the SOF."""
+    model = PilotPhase()
+    slot = 0
+
+    def advance(model, first, last, trial_i, trial_q):
+        for slot in range(first, last):
+            model.step(cl_i=int(trial_i[slot]), cl_q=int(trial_q[slot]), cl_flags=int(flags[slot]),
+                       cfg_modulation=int(cfg_modulation[slot]), cfg_apply=int(cfg_apply[slot]))
+
+    for number, start in enumerate(starts):
+        kind = FRAMES[number][5]
+        span = slice(start, start + plframe.SOF_SYMBOLS)
+        if kind in (HELD_AT_GAIN_BOUND, HELD_OVER_GAIN_BOUND):
+            advance(model, slot, start, cl_i, cl_q)
+            slot = start
+            trial_i, trial_q = cl_i.copy(), cl_q.copy()
+
+            def gain(level):
+                trial_i[span], trial_q[span] = received(span, level)
+                return held_outcome(model, flags, trial_i, trial_q, span)[0]
+
+            # The gain falls as the level rises. A level step of 1e-6 moves it by far less than
+            # one, so the fine scan below the first coarse level at or under the target meets it.
+            target = model.previous_gain + (model.previous_gain >> 1) + int(kind == HELD_OVER_GAIN_BOUND)
+            coarse = next((level for level in np.arange(0.4, 0.95, 1e-3) if gain(level) <= target), None)
+            levels = np.arange(coarse - 1e-3, coarse + 1e-6, 1e-6) if coarse is not None else []
+            if not any(gain(level) == target for level in levels):
+                raise SystemExit(f"FAIL: no level of the held SOF of frame {number} gives a gain of {target}")
+            cl_i[span], cl_q[span] = trial_i[span], trial_q[span]
+        elif kind in (HELD_AT_STEP_BOUND, HELD_OVER_STEP_BOUND):
+            # The CORDIC's phase moves in steps of two units, and the step by 1,024 / span for
+            # each unit, so not every step is met at spans under 2,048 slots. The last pilot
+            # field is turned by a few units until the last step lets the SOF meet its target.
+            ends = np.flatnonzero(flags[:start] & FLAG_FIELD_LAST)
+            pilot_span = slice(ends[-1] + 1 - plframe.PILOT_BLOCK_SYMBOLS, ends[-1] + 1)
+            advance(model, slot, pilot_span.start, cl_i, cl_q)
+            slot = start
+            unit = 2 * np.pi / 65536
+            for pilot_turn in unit * np.array(sorted(range(-8, 9), key=abs)):
+                trial_i, trial_q = cl_i.copy(), cl_q.copy()
+                trial_i[pilot_span], trial_q[pilot_span] = received(pilot_span, turn=pilot_turn)
+                trial = copy.deepcopy(model)
+                advance(trial, pilot_span.start, start, trial_i, trial_q)
+
+                def change(turn):
+                    trial_i[span], trial_q[span] = received(span, turn=turn)
+                    return held_outcome(trial, flags, trial_i, trial_q, span)[1]
+
+                tolerance = pilot_phase.step_tolerance(trial.data_count)
+                target = tolerance if kind == HELD_AT_STEP_BOUND else tolerance + 1
+                if number in STEPS_BELOW:
+                    target = -target
+                span_slots = pilot_phase.phase_span(trial.data_count, trial.previous_header, True)
+                estimate = (target - change(0.0)) * span_slots / 1024 * unit
+                if any(change(turn) == target for turn in estimate + unit / 8 * np.arange(-64, 65)):
+                    break
+            else:
+                raise SystemExit(f"FAIL: no turn of the held SOF of frame {number} gives a step change of {target}")
+            model = trial
+            cl_i[pilot_span], cl_q[pilot_span] = trial_i[pilot_span], trial_q[pilot_span]
+            cl_i[span], cl_q[span] = trial_i[span], trial_q[span]
+
+
+def around_sofs(flags, numbers):
+    """Symbols from the last field before the SOF of each frame in `numbers` to the first field
+    after it."""
+    marked = np.zeros(len(flags), dtype=bool)
+    ends = np.flatnonzero(flags & FLAG_FIELD_LAST)
+    for start in np.flatnonzero(flags & FLAG_SOF)[list(numbers)]:
+        opening = ends[ends < start][-1] + 1 if np.any(ends < start) else 0
+        closing = ends[ends >= start + plframe.SOF_SYMBOLS][0]
+        marked[opening:closing] = True
+    return marked
+
+
 def bridged_symbols(flags):
-    """Symbols of frames with pilots from the last field before a missed SOF to the next field after it."""
-    bridged = np.zeros(len(flags), dtype=bool)
-    opening = 0
-    for index, value in enumerate(flags):
-        if value & FLAG_SOF and not value & FLAG_KNOWN and value & FLAG_PILOTS_ON:
-            closing = index
-            while not flags[closing] & FLAG_FIELD_LAST:
-                closing += 1
-            bridged[opening:closing] = True
-        if value & FLAG_FIELD_LAST:
-            opening = index + 1
-    return bridged
+    """Symbols of frames with pilots from the last field before a missed or refused SOF to the next
+    field after it."""
+    refused = [number for number, refusal in HELD_REFUSALS.items() if refusal]
+    missed = [number for number, settings in enumerate(FRAMES) if settings[5] == MISSED and settings[2]]
+    return around_sofs(flags, refused + missed)
 
 
 def flat_frames(flags):
@@ -190,6 +348,23 @@ def flat_frames(flags):
     data = (flags & (FLAG_HEADER | FLAG_PILOT)) == 0
     flat = (number >= 0) & found & data & ((flags & FLAG_VALID) != 0) & ((flags & FLAG_PILOTS_ON) == 0)
     return np.where(flat, number, -1)
+
+
+def held_estimate(finishing, previous, frame_number, strobe):
+    """Frame, count, gain less the bound, phase step change and its tolerance, the reasons to
+    refuse and the strobe of a held SOF's estimate."""
+    total_i, total_q, _, count, _, _, _, late, _ = finishing
+    _, previous_gain, _, previous_step, previous_step_valid = previous
+    _, magnitude = pilot_phase.vector(total_i, total_q)
+    gain = min(pilot_phase.divide(pilot_phase.GAIN_DIVIDEND_HEADER, magnitude), pilot_phase.GAIN_MAX)
+    result = pilot_phase.estimate(*finishing, *previous)
+    change = pilot_phase.wrap(result["phase_step"], pilot_phase.PHASE_ACC_BITS) - previous_step
+    gain_margin = gain - previous_gain - (previous_gain >> 1)
+    tolerance = pilot_phase.step_tolerance(count)
+    reasons = tuple(reason for reason, refused in (
+        ("gain", gain_margin > 0), ("last step", not previous_step_valid), ("late", late),
+        ("saturated", count >= pilot_phase.COUNT_MAX), ("step", abs(change) > tolerance)) if refused)
+    return int(frame_number), count, gain_margin, change, tolerance, reasons, strobe
 
 
 def counting_first_steps():
@@ -217,6 +392,9 @@ def main():
 
     flags, cl_i, cl_q, cfg_modulation, cfg_apply, phase, amplitude = stream(arguments.seed, arguments.frequency)
     bridged = bridged_symbols(flags)
+    # the held SOFs taken at the step tolerance turn the phase around them on purpose
+    turned_around = around_sofs(flags, [number for number, settings in enumerate(FRAMES)
+                                        if settings[5] == HELD_AT_STEP_BOUND])
     flat = flat_frames(flags)
     flat_phases = {}
     first_steps = counting_first_steps()
@@ -236,15 +414,23 @@ def main():
     turn_errors = []
     estimates = collections.Counter()
     strobed_steps = collections.Counter()
+    held_estimates = []
+    header_steps = {}
     for slot, (i, q, flag, modulation, apply) in enumerate(zip(cl_i, cl_q, flags, cfg_modulation, cfg_apply)):
         finishing = model.pending if model.busy and model.slot == model.done_slot else None
+        previous = (model.previous_phase, model.previous_gain, model.previous_header, model.previous_step,
+                    model.previous_step_valid)
         out = model.step(cl_i=int(i), cl_q=int(q), cl_flags=int(flag), cfg_modulation=int(modulation),
                          cfg_apply=int(apply))
         if finishing is not None:
-            _, _, _, count, pilots, _, _, late = finishing
+            total_i, total_q, header, count, pilots, _, _, late, held = finishing
             estimates[(bool(pilots), bool(late), count >= pilot_phase.COUNT_MAX, out["pp_step_strobe"])] += 1
-        word = (int(apply) << 40) | (int(modulation) << 38) | (int(flag) << 28) | ((int(q) & 0x3FFF) << 14) \
-            | (int(i) & 0x3FFF)
+            if held:
+                held_estimates.append(held_estimate(finishing, previous, number[slot], out["pp_step_strobe"]))
+            elif header and pilots and not late:
+                header_steps[count] = out["pp_step_header"]
+        word = (int(apply) << FLAG_WIDTH + 30) | (int(modulation) << FLAG_WIDTH + 28) | (int(flag) << 28) \
+            | ((int(q) & 0x3FFF) << 14) | (int(i) & 0x3FFF)
         stimulus.append(f"{word:011x}")
         word = (out["pp_i"] & 0x3FF) | (out["pp_q"] & 0x3FF) << 10 | out["pp_valid"] << 20 \
             | out["pp_sof"] << 21 | out["pp_pilot"] << 22 | (out["pp_step"] & 0x3FFFFFF) << 23 \
@@ -262,7 +448,7 @@ def main():
             value = complex(out["pp_i"], out["pp_q"]) / 256
             received = complex(cl_i[source], cl_q[source]) / UNIT_RADIUS
             error = np.angle(value / received * np.exp(1j * phase[source]))
-            if number[source] == UNFLAGGED_FRAME:
+            if number[source] in UNFLAGGED_BLOCKS or turned_around[source]:
                 pass
             elif abs(received) > 0.5 and bridged[source]:
                 bridge_errors.append(error)
@@ -295,7 +481,7 @@ def main():
     print(f"{len(tracked_errors)} valid data symbols of frames without pilots checked, correction error rms"
           f" {np.sqrt(np.mean(tracked_errors ** 2)):.4f} rad, worst {np.max(np.abs(tracked_errors)):.4f} rad,"
           f" rms by frame " + ", ".join(f"{frame}: {rms:.4f}" for frame, rms in frame_rms.items()))
-    print(f"{len(bridge_errors)} valid symbols bridged over a missed SOF checked, correction error rms"
+    print(f"{len(bridge_errors)} valid symbols bridged over a missed or refused SOF checked, correction error rms"
           f" {np.sqrt(np.mean(bridge_errors ** 2)):.4f} rad, mean {np.mean(bridge_errors):+.4f} rad")
     turn_errors = np.array(turn_errors)
     print(f"{len(turn_errors)} valid data symbols of the frame turned by 30 degrees checked after the first"
@@ -343,6 +529,35 @@ def main():
           f"{strobed_steps[False]} ending at a pilot field")
     if not strobed_steps[True] or not strobed_steps[False]:
         print("FAIL: no strobed phase step of a segment ending at a header or at a pilot field")
+        sys.exit(1)
+
+    # header mark of the steps at the pilot spacing and next to it
+    marks = {count: header_steps.get(count) for count in (1439, 1440, 1441)}
+    print("header marks of segments ending at a header: " + ", ".join(
+        f"{mark} at {count} data symbols" for count, mark in marks.items()))
+    if marks != {1439: 1, 1440: 0, 1441: 0}:
+        print("FAIL: the segments of 1,439 to 1,441 data symbols ending at a header are not marked as designed")
+        sys.exit(1)
+
+    # every held SOF by its frame, its distance from the gain bound and the step tolerance, and
+    # the one reason for its refusal
+    print("held SOF estimates:")
+    for frame_number, count, gain_margin, change, tolerance, reasons, strobe in held_estimates:
+        print(f"  frame {frame_number}: {count} data symbols, gain {gain_margin:+d} from the bound, step change "
+              f"{change:+d} against {tolerance}, {'taken' if strobe else 'refused: ' + ', '.join(reasons)}")
+    seen = {frame_number: (reasons, strobe) for frame_number, *_, reasons, strobe in held_estimates}
+    designed = {frame_number: ((refusal,) if refusal else (), int(not refusal))
+                for frame_number, refusal in HELD_REFUSALS.items()}
+    off_bound = []
+    for frame_number, _, gain_margin, change, tolerance, _, _ in held_estimates:
+        kind = FRAMES[frame_number][5]
+        step_margin = abs(change) - tolerance
+        margin = {HELD_AT_GAIN_BOUND: gain_margin, HELD_OVER_GAIN_BOUND: gain_margin - 1,
+                  HELD_AT_STEP_BOUND: step_margin, HELD_OVER_STEP_BOUND: step_margin - 1}.get(kind, 0)
+        if margin:
+            off_bound.append(frame_number)
+    if seen != designed or off_bound:
+        print("FAIL: the held SOFs are not taken and refused as designed, or do not lie at their bounds")
         sys.exit(1)
 
 

@@ -9,26 +9,85 @@ sram="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 rm -rf "$build/broken"
 mkdir -p "$build/broken"
 
-# broken variants of the phase step strobe, one edit each of rtl/pilot_phase_estimator.sv
+# broken variants, one edit each of a pilot phase file, kept under the file's own name
+variants=""
 variant() {
-  sed "s/$2/$3/" "$root/rtl/pilot_phase_estimator.sv" > "$build/broken/$1.sv"
-  if cmp -s "$root/rtl/pilot_phase_estimator.sv" "$build/broken/$1.sv"; then
-    echo "FAIL: variant $1 not made, rtl/pilot_phase_estimator.sv no longer holds the line it edits"
+  mkdir -p "$build/broken/$1"
+  sed "s/$3/$4/" "$root/rtl/$2" > "$build/broken/$1/$2"
+  if cmp -s "$root/rtl/$2" "$build/broken/$1/$2"; then
+    echo "FAIL: variant $1 not made, rtl/$2 no longer holds the line it edits"
     exit 1
   fi
+  variants="$variants $1"
 }
-strobe="step_strobe <= finish && pilots && !result_late && count != 11'h7FF;"
-variant step_pilots "$strobe" "step_strobe <= finish \&\& !result_late \&\& count != 11'h7FF;"
-variant step_late "$strobe" "step_strobe <= finish \&\& pilots \&\& count != 11'h7FF;"
-variant step_count "$strobe" "step_strobe <= finish \&\& pilots \&\& !result_late;"
-variant step_header_opening "step_header <= header;" "step_header <= previous_header;"
+
+# the phase step strobe and its header mark
+estimator=pilot_phase_estimator.sv
+strobe="step_strobe <= finish && !refused && pilots && !result_late && count != 11'h7FF;"
+variant step_pilots $estimator "$strobe" "step_strobe <= finish \&\& !refused \&\& !result_late \&\& count != 11'h7FF;"
+variant step_late $estimator "$strobe" "step_strobe <= finish \&\& !refused \&\& pilots \&\& count != 11'h7FF;"
+variant step_count $estimator "$strobe" "step_strobe <= finish \&\& !refused \&\& pilots \&\& !result_late;"
+variant step_refused $estimator "$strobe" "step_strobe <= finish \&\& pilots \&\& !result_late \&\& count != 11'h7FF;"
+mark="step_header <= header && count < PILOT_SPACING_DATA;"
+variant step_header_opening $estimator "$mark" "step_header <= previous_header \&\& count < PILOT_SPACING_DATA;"
+variant step_header_spacing $estimator "$mark" "step_header <= header \&\& count <= PILOT_SPACING_DATA;"
+variant step_header_short $estimator "$mark" "step_header <= header \&\& count < PILOT_SPACING_DATA - 11'd1;"
+variant step_header_any_count $estimator "$mark" "step_header <= header;"
+
+# the gain test of a held SOF, and what a refused estimate leaves behind
+refusal="refused <= held && {1'b0, gain} > {1'b0, previous_gain} + {2'b0, previous_gain\[13:1\]};"
+variant refusal_never $estimator "$refusal" "refused <= 1'b0;"
+variant refusal_every_held $estimator "$refusal" "refused <= held;"
+variant refusal_at_bound $estimator "$refusal" \
+  "refused <= held \&\& {1'b0, gain} >= {1'b0, previous_gain} + {2'b0, previous_gain[13:1]};"
+variant refusal_twice $estimator "$refusal" "refused <= held \&\& {1'b0, gain} > {previous_gain, 1'b0};"
+variant held_own_gain $estimator "result_gain <= held ? previous_gain : gain;" "result_gain <= gain;"
+variant refused_previous $estimator "if (!refused) begin" "if (1'b1) begin"
+variant refused_result $estimator "assign result_valid = ready || (finish && !refused);" \
+  "assign result_valid = ready || finish;"
+
+# The phase step test of a held SOF: off, without one of its conditions, at the tolerance, on a
+# raw change, one unit off in a tolerance or in a row's bound, and the last step never loaded
+# or valid after a late or saturated segment.
+check="if (held && (!previous_step_valid || result_late || count == 11'h7FF"
+variant step_check_never $estimator "$check" "if (1'b0 \&\& (!previous_step_valid || result_late || count == 11'h7FF"
+variant step_check_last_step $estimator "(!previous_step_valid || result_late" "(result_late"
+variant step_check_late $estimator "previous_step_valid || result_late ||" "previous_step_valid ||"
+variant step_check_saturated $estimator "result_late || count == 11'h7FF\$" "result_late"
+variant step_check_at_tolerance $estimator "step_change_magnitude > step_tolerance" \
+  "step_change_magnitude >= step_tolerance"
+variant step_change_raw $estimator \
+  "assign step_change_magnitude = step_change\[26\] ? 27'(-step_change) : 27'(step_change);" \
+  "assign step_change_magnitude = 27'(step_change);"
+variant step_tolerance_1170 $estimator "step_tolerance = 27'd4657;" "step_tolerance = 27'd4656;"
+variant step_tolerance_1080 $estimator "step_tolerance = 27'd5034;" "step_tolerance = 27'd5035;"
+variant step_row_1080_below $estimator "(count <= 11'd1080)" "(count <= 11'd1079)"
+variant step_row_1080_above $estimator "(count <= 11'd1080)" "(count <= 11'd1081)"
+variant step_row_1170_below $estimator "(count <= 11'd1170)" "(count <= 11'd1169)"
+variant last_step_frozen $estimator "previous_step <= result_phase_step;" "previous_step <= previous_step;"
+valid="previous_step_valid <= pilots && !result_late && count != 11'h7FF;"
+variant last_step_valid_late $estimator "$valid" "previous_step_valid <= pilots \&\& count != 11'h7FF;"
+variant last_step_valid_saturated $estimator "$valid" "previous_step_valid <= pilots \&\& !result_late;"
+
+# the sums of a held field, and the segment that runs on over a refused one
+field=pilot_phase_field.sv
+variant held_unsummed $field "assign summed = known || cl_flags\[FLAG_HELD\];" "assign summed = known;"
+variant rejected_ignored $field "end else if (rejected) begin" "end else if (1'b0) begin"
+variant rejected_count $field "data_count <= rejoin_count;" "data_count <= field_count;"
+variant rejected_in_time $field "^        segment_late <= 1'b1;\$" "        segment_late <= segment_late;"
+
+# a held SOF read as missed although its estimate is at the head, and one never read as missed
+variant held_read_missed pilot_phase_interpolator.sv "assign missed_sof = sof && word\[30\] && !head_valid;" \
+  "assign missed_sof = sof \&\& word[30];"
+variant held_word_known pilot_phase.sv "assign missed_sof = cl_flags\[FLAG_SOF\] && !cl_flags\[FLAG_KNOWN\];" \
+  "assign missed_sof = cl_flags[FLAG_SOF] \&\& !cl_flags[FLAG_KNOWN] \&\& !cl_flags[FLAG_HELD];"
 
 # The kit's SRAM model is read in place. A missing pin is an error, because an output left
 # open is never compared.
 compile() {
   name=$1
   shift
-  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Werror-PINMISSING -DFUNCTIONAL \
+  verilator --binary -j 3 --timing --timescale 1ns/1ps -Wno-fatal -Werror-PINMISSING -DFUNCTIONAL \
     --top-module tb_pilot_phase -Mdir "$build/$name" -o tb_pilot_phase \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
     "$root/rtl/maloja_pkg.sv" "$root/rtl/sram_1p_256x32.sv" "$root/rtl/pilot_buffer.sv" "$@" \
@@ -36,41 +95,82 @@ compile() {
     || { tail -30 "$build/$name.log"; return 1; }
 }
 
-unit_files=""
-for path in "$root"/rtl/pilot_phase*.sv; do
-  [ "$path" = "$root/rtl/pilot_phase_estimator.sv" ] || unit_files="$unit_files $path"
-done
-compile obj $unit_files "$root/rtl/pilot_phase_estimator.sv" & pids="$!"
-for name in step_pilots step_late step_count step_header_opening; do
-  compile $name $unit_files "$build/broken/$name.sv" & pids="$pids $!"
-done
+# A variant build starts from a copy of the unchanged one and keeps its runtime objects (make's
+# -o), which take most of the time of a build.
+compile_variant() {
+  files=""
+  for path in "$root"/rtl/pilot_phase*.sv; do
+    if [ -f "$build/broken/$1/$(basename "$path")" ]; then
+      path="$build/broken/$1/$(basename "$path")"
+    fi
+    files="$files $path"
+  done
+  rm -rf "$build/$1"
+  cp -rp "$build/obj" "$build/$1"
+  compile "$1" -MAKEFLAGS "-o verilated.o -o verilated_timing.o -o verilated_threads.o" $files
+}
+
+compile_divider() {
+  verilator --binary -j 3 --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_pilot_phase_divider \
+    -Mdir "$build/divider_obj" -o tb_pilot_phase_divider "$root/rtl/pilot_phase_divider.sv" \
+    "$here/tb_pilot_phase_divider.sv" > "$build/divider_verilator.log" 2>&1 \
+    || { tail -30 "$build/divider_verilator.log"; return 1; }
+}
+
+# Simulator builds and runs of the variants go six at a time: the oldest job is waited for
+# before a seventh starts.
+failures=0
+pids=""
+wait_turn() {
+  set -- $pids
+  if [ $# -ge 6 ]; then
+    wait "$1" || failures=$((failures + 1))
+    shift
+    pids="$*"
+  fi
+}
+wait_all() {
+  for pid in $pids; do
+    wait "$pid" || failures=$((failures + 1))
+  done
+  pids=""
+}
+
+# the two vector sets beside the builds
 {
   status=0
-  python3 "$here/make_vectors.py" --output "$build/vectors" "$@" > "$build/vectors.log" || status=1
+  python3 "$here/make_vectors.py" --output "$build/vectors" "$@" > "$build/vectors.log" 2>&1 & positive=$!
   python3 "$here/make_vectors.py" --output "$build/vectors_negative" --frequency=-2e-5 "$@" \
-    > "$build/vectors_negative.log" || status=1
+    > "$build/vectors_negative.log" 2>&1 || status=1
+  wait $positive || status=1
   exit $status
-} & pids="$pids $!"
-built=1
-for pid in $pids; do
-  wait "$pid" || built=0
+} & models=$!
+compile_divider & pids="$!"
+compile obj "$root"/rtl/pilot_phase*.sv || failures=$((failures + 1))
+for name in $variants; do
+  [ "$failures" -eq 0 ] || break
+  wait_turn
+  compile_variant "$name" & pids="$pids $!"
 done
+wait_all
+wait $models || failures=$((failures + 1))
 cat "$build/vectors.log" "$build/vectors_negative.log"
-if [ "$built" -eq 0 ]; then
+if [ "$failures" -ne 0 ]; then
   echo "FAIL: a vector set or simulator build failed"
   exit 1
 fi
 
+# Every slot's outputs, with header segments next to the pilot spacing, and held SOFs taken and
+# refused at the gain bound and at the step tolerance, and refused for a last step that is not
+# valid or for a late or saturated segment of their own.
 "$build/obj/tb_pilot_phase" +vectors="$build/vectors"
 
 # the same frames with the carrier offset's sign turned, for negative phase steps
 "$build/obj/tb_pilot_phase" +vectors="$build/vectors_negative"
 
 # the divider alone, with idle cycles among its iterations
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_pilot_phase_divider -Mdir "$build/divider_obj" \
-  -o tb_pilot_phase_divider "$root/rtl/pilot_phase_divider.sv" "$here/tb_pilot_phase_divider.sv" > "$build/divider_verilator.log" 2>&1 \
-  || { tail -30 "$build/divider_verilator.log"; exit 1; }
 "$build/divider_obj/tb_pilot_phase_divider"
+passed=3
 
 # one wrong expected value must be caught, in the middle of the run, on a tracked symbol, on
 # the phase step of a strobe and on the header mark of a step
@@ -102,17 +202,27 @@ PYTHON
     exit 1
   fi
   grep -m 1 "slot" "$build/wrong.log" | sed "s/^/wrong value caught ($where): /"
+  passed=$((passed + 1))
 done
 
-# a strobe without pilots, after a missed SOF or after a saturated count must be caught, and so
-# must a step marked by the field that opens its segment
-for name in step_pilots step_late step_count step_header_opening; do
-  if "$build/$name/tb_pilot_phase" +vectors="$build/vectors" > "$build/$name.run.log" 2>&1 \
-    || ! grep -q '^slot ' "$build/$name.run.log"; then
+# Every variant must be caught: a strobe without pilots, after a missed SOF, after a saturated
+# count or after a refused SOF, a header mark taken from the opening field or at the wrong count,
+# a held SOF's gain test off or at twice the gain, its phase step test off, partial or one off,
+# the last step stale or valid when it should not be, a held SOF's own gain or a refused one's
+# results kept, a held field not summed, the segment after a refused SOF not rejoined or not
+# late, and a held SOF read the wrong way.
+for name in $variants; do
+  wait_turn
+  "$build/$name/tb_pilot_phase" +vectors="$build/vectors" > "$build/$name.run.log" 2>&1 & pids="$pids $!"
+done
+wait_all
+for name in $variants; do
+  if grep -q '^PASS' "$build/$name.run.log" || ! grep -q '^slot ' "$build/$name.run.log"; then
     echo "FAIL: variant $name went unnoticed"
     exit 1
   fi
   grep -m 1 "slot" "$build/$name.run.log" | sed "s/^/variant $name caught: /"
+  passed=$((passed + 1))
 done
 
-echo "11 passed, 0 failed"
+echo "$passed passed, 0 failed"

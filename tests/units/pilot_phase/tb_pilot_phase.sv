@@ -1,9 +1,11 @@
 // Unit testbench: drives the pilot phase unit slot by slot and checks every slot's outputs.
 module tb_pilot_phase;
 
-  localparam int MAX_SLOTS = 131072;
+  import maloja_pkg::*;
 
-  logic [40:0] stimulus [MAX_SLOTS];
+  localparam int MAX_SLOTS = 262144;
+
+  logic [FLAG_WIDTH + 30:0] stimulus [MAX_SLOTS];
   logic [50:0] expected [MAX_SLOTS];
   logic [31:0] slot_count [1];
 
@@ -12,7 +14,7 @@ module tb_pilot_phase;
   logic [1:0]         slot_phase;
   logic signed [13:0] cl_i;
   logic signed [13:0] cl_q;
-  logic [9:0]         cl_flags;
+  logic [FLAG_WIDTH-1:0] cl_flags;
   logic [1:0]         cfg_modulation;
   logic               cfg_apply;
   logic signed [9:0]  pp_i;
