@@ -14,10 +14,11 @@ SRAM_LEF = os.path.join(KIT, "sg13g2_sram", "lef")
 STRIP = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 FIFO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# The outline starts at 67.5%. Release 4.5's carrier loop added about 950 cells, and its placed
-# design fills 71.6%, which still routes clean, so the placed utilization may lie 5 points off.
+# The outline starts at 67.5%. Releases 4.5 and 4.6 added about 950 and 1,800 cells to the core,
+# and release 4.6's placed design fills 72.9%, which still routes clean, so the placed
+# utilization may lie 6 points off.
 UTILIZATION = 67.5
-UTILIZATION_TOLERANCE = 5.0
+UTILIZATION_TOLERANCE = 6.0
 DIE_AREA_UM2 = 1750000.0
 HALO_UM = 10.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
