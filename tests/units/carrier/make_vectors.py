@@ -336,7 +336,7 @@ def main():
                                fe_correction=fe['fe_correction'], fe_strobe=fe['fe_strobe'],
                                pp_step=pp_step, pp_step_strobe=pp_step_strobe, pp_step_header=pp_step_header)
         aliased = step_header and abs(step) >= ALIAS_LIMIT and not bridged
-        near = step_header and distance <= ALIAS_TOLERANCE
+        near = step_header and distance <= ARMING_TOLERANCE
         taken = step_strobe and active and not aliased and (armed or near) and not bridged
         pilot_counts['strobes'] += pp_step_strobe
         pilot_counts['unlocked'] += pp_step_strobe and not locked and pp_step != 0
@@ -457,7 +457,7 @@ def main():
                   "or a fine estimate that keeps the term")
             sys.exit(1)
         print(f"pilot term arming: {arming_counts['arming']} header steps arming the term, "
-              f"{arming_counts['far']} inside the limit but beyond {ALIAS_TOLERANCE} from the last step "
+              f"{arming_counts['far']} inside the limit but beyond {ARMING_TOLERANCE} from the last step "
               f"that do not, {arming_counts['armed']} other steps taken while armed, "
               f"{arming_counts['unarmed']} ignored while unarmed, {arming_counts['clearing']} header steps "
               f"at or beyond {ALIAS_LIMIT} clearing a nonzero term, {arming_counts['below twice']} of them "
