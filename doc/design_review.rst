@@ -48,7 +48,11 @@ a bridged SOF never known, in the model, the RTL and the unit tests, against rel
 Z1 to Z10, from the reviewer's runs of the reference model and the unit tests in a copy of the
 project. A fifteenth independent review, of the header step's move into the integrator (Z9), in
 the model and the RTL against the fourteenth review's form, gave AA1 to AA8 from the reviewer's
-model runs and RTL variants in a copy of the project.
+model runs and RTL variants in a copy of the project. A sixteenth independent review, of release
+4.6's held SOFs and pilot frequency term rules (a first form with the held SOF taken on its
+amplitude alone, in the model and the RTL against release 4.5, the requirements and the plan),
+gave AB1 to AB8 from the reviewer's model runs and a reading of the RTL in a copy of the project.
+The form that was built changed on AB1, AB3 and AB8, and the review did not see those changes.
 Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the
 check that covers it. Bench runs are named by their plusargs.
 
@@ -1484,14 +1488,11 @@ check that covers it. Bench runs are named by their plusargs.
        clean. The rule itself was what gave the lost-SOF frames their false header (5 of 24
        lost-SOF runs wrong with it put back).
      - high
-     - Open. The rule stays removed, since a header taken from whatever lies in a lost SOF's
-       place turns frames at any Es/N0. The reviewer's suggested guard, a bridged SOF known only
-       when its phase agrees with the phase carried on from the last pilot field, needs the
-       pilot phase estimator to tell the carrier loop and its own reader after the header's
-       estimate, and was not built. The interface gives 8PSK with pilots from 6.5 dB and QPSK
-       with pilots from 1 dB. Bridging 8PSK and 16APSK on the slope alone, without the tracker,
-       mended seed 113 but turned bridged segments by up to 22 degrees at 20 dB in the model
-       test, so it was not taken.
+     - Mended in release 4.6. In frames with pilots a bridged SOF at half the threshold or more
+       is held, and the pilot phase estimator takes its phase only when its amplitude and its
+       phase step agree with the last field's (AB1), so its own reader interpolates across it.
+       The carrier loop still treats the frame as bridged. QPSK with pilots is served from
+       0 dB and 8PSK from 5 dB on both seed sets (interface, Operating range).
      - ``scripts/operating_range.py``, ``scripts/lost_sof_frames.py``
    * - Z2
      - In 8PSK normal frames the header segment (1,471 slots between field middles) is as long
@@ -1499,9 +1500,10 @@ check that covers it. Bench runs are named by their plusargs.
        armed at any residual, as in release 4.4. At 20 dB pull-in from +5e-4 took 11 fine
        estimates (release 4.4: 11), and 6 with the term never armed.
      - medium
-     - Open. Pull-in there is no slower than release 4.4's, and the Carrier acquisition table
-       gives QPSK short frames. Arming from a small fine estimate in this format alone was not
-       tried.
+     - Mended in release 4.6. A segment of 1,440 data symbols gives no header step, a fine
+       estimate that agrees with a step well inside the range arms the term, and three
+       agreeing estimates one alias period off move the residual into the integrator. Pull-in
+       from 5e-4 took 3 estimates in the model test's two runs of either sign.
      - none
    * - Z3
      - A header step aliases itself where the residual lies near a multiple of one over the
@@ -1628,3 +1630,75 @@ check that covers it. Bench runs are named by their plusargs.
      - Mended: the carrier unit test holds directed cases at every window edge, at the
        agreement bound and at both saturation bounds, and catches the correction's variants.
      - carrier unit test
+   * - AB1
+     - A held SOF of random bits passed the first form's gain test (sum at half the last field's
+       amplitude) in 2 of 864 lost SOFs at 30 dB (every other SOF lost in 48 runs of 40 short
+       frames with pilots, 48 held), and each left 2 wrong frames (16APSK seed 1001, 8PSK seed
+       1045). Random bits that reach half the threshold follow the pattern in part, so the
+       amplitude test alone passes 5 to 15% of them. Release 4.5 held nothing and had no wrong
+       frame there.
+     - high
+     - Mended. A held SOF is now also refused when its phase step lies more than 30 degrees
+       over the segment from the last step that went to the carrier loop, or follows no such
+       step, and its amplitude must reach two thirds of the last field's. Only frames with
+       pilots hold. The same 48 runs (``scripts/lost_sof_frames.py --every-other 40 --runs
+       48``) then had no wrong frame, and seeds 1001 and 1045 run in the model test.
+     - model test ``acquisition``, ``scripts/lost_sof_frames.py``
+   * - AB2
+     - The carrier unit test stopped at a variant that no longer matched the RTL and had no
+       case for the new rules. The pilot phase and frame synchronizer unit tests met no held
+       SOF, and the model test's random-SOF list was empty.
+     - high
+     - Mended. The carrier test has directed cases and variants for the lock step, the arming
+       bounds, the detector gate, the fine-estimate arming and the votes (72 variants), the
+       pilot phase test meets held SOFs taken and refused at each bound (35 variants), and the
+       frame synchronizer test holds SOFs at and below half the threshold, with and without
+       pilots. The model test's random SOFs are the lost-SOF runs.
+     - carrier, pilot phase and frame synchronizer unit tests
+   * - AB3
+     - At 1 dB in QPSK short frames 3 of 6 fine estimates lay in a vote window (two in a row);
+       the term was armed there, so none counted. In 8PSK normal frames at 5.5 dB, +2e-4, the
+       term stayed unarmed through 4 estimates while the residual walked from 14,238 to 18,710,
+       and one estimate voted for the wrong alias. A wrong move leaves the loop one period off
+       and armed.
+     - medium
+     - Mended in part. A vote now continues a row only when its error lies within a quarter
+       period of the one before, and a fine estimate arms the term while the last step lies
+       within 17,050 rather than 11,367. 8PSK normal frames at 5.5 and 6 dB (12 runs of 12
+       frames each, +2e-4) had no bad frame. The rate of a wrong move at low Es/N0 is not
+       bounded by a measurement.
+     - ``scripts/operating_range.py --normal``
+   * - AB4
+     - The documents and this review were not updated.
+     - medium
+     - Mended with the release.
+     - none
+   * - AB5
+     - At QPSK 1.00 dB and 8PSK 5.50 dB with pilots, seeds 100 to 115 and 300 to 315 had no bad
+       frame on the first form (release 4.5: one each).
+     - none
+     - Holds on the built form (interface, Operating range).
+     - ``scripts/operating_range.py``
+   * - AB6
+     - No stated acquisition figure was slower on the first form, and three votes set a floor
+       of 3 estimates beyond the range. 8PSK normal frames from 5e-4 were right from the fourth
+       frame presented.
+     - none
+     - Holds on the built form (interface, Carrier acquisition).
+     - ``scripts/carrier_acquisition.py``
+   * - AB7
+     - By reading, the RTL does what the model does in order within a slot, bounds and widths.
+     - none
+     - The unit tests and the bench compare them slot by slot.
+     - unit tests, bench
+   * - AB8
+     - An accepted held SOF still counts as a miss toward the miss limit, the carrier loop still
+       treats its frame as bridged, and the header step of such a frame could clear the term
+       through the alias branch, which did not look at ``bridged``. The new compares in phase 1
+       of the loop filter were not timed.
+     - low
+     - The alias branch now ignores a header step in a bridged frame. The miss count and the
+       bridged frame stay as they are, so two held SOFs in a row and a third missed one still
+       end the lock at the reset miss limit. The layout meets timing (run record of release
+       4.6).
+     - carrier unit test (``alias_bridged``), sign-off

@@ -288,15 +288,26 @@ threshold failed so often that the frame synchronizer seldom locked. In lock it 
 a known field for the carrier loop and the pilot phase estimator in frames whose SOF falls just
 short of the whole threshold. SOFs are not checked in lock. An SOF below three quarters of the
 threshold is a miss. The frame is then bridged on its expected framing, unless the misses in a
-row reach the miss limit, which sends the frame synchronizer back to search. A bridged frame has
-no known header, whatever the symbols in the SOF's place, and reaches the port as usual. The
-lower bound misses fewer true SOFs (5.2% against 16.4% at the whole threshold in QPSK at 4 dB,
-3.6% against 11.3% in 8PSK at 5.5 dB). Random symbols reach it more often, in 4e-4 to 8e-4 of
-data windows at 20 dB and in 1.3e-2 in QPSK at 4 dB, so a frame whose SOF was lost with the
-framing intact takes a false header phase when the symbols in its place pass the bound (design
-review N6 gives the reviewer's figures). Lost SOFs with random bits in their place, one to five
-in a row at 30 dB in QPSK, 8PSK and 16APSK short frames with pilots, left every frame right in
-24 runs of ``python3 scripts/lost_sof_frames.py --runs 24``.
+row reach the miss limit, which sends the frame synchronizer back to search. A bridged frame
+reaches the port as usual, and its SOF is no known field for the carrier loop. The lower bound
+misses fewer true SOFs (5.2% against 16.4% at the whole threshold in QPSK at 4 dB, 3.6% against
+11.3% in 8PSK at 5.5 dB). Random symbols reach it more often, in 4e-4 to 8e-4 of data windows at
+20 dB and in 1.3e-2 in QPSK at 4 dB, so a frame whose SOF was lost with the framing intact takes a
+false header phase when the symbols in its place pass the bound (design review N6 gives the
+reviewer's figures).
+
+In frames with pilots a bridged SOF whose metric reaches half the threshold (160 at the reset
+value) is held. The pilot phase estimator takes its phase only when the SOF's sum reaches two
+thirds of the amplitude of the last field and its phase lies within 30 degrees of the phase that
+the last phase step carries on to it, and then uses the header as a known one, with the last
+field's gain. At DVB-S2's QPSK 1/2 and 8PSK 3/5 points a true SOF falls below the lock bound now
+and then, and the segment before it is then interpolated from its phase instead of being left to
+the decision-directed tracker. Random bits in the place of a lost SOF seldom pass both tests.
+Lost SOFs with random bits in their place, one to five in a row at 30 dB in QPSK, 8PSK and 16APSK
+short frames with pilots, left every frame right in 24 runs of ``python3
+scripts/lost_sof_frames.py --runs 24``, and so did the SOF of every other frame from frame 4 on,
+lost in 48 runs of 40 frames (``--every-other 40 --runs 48``). Any other bridged SOF, and every bridged SOF
+without pilots, is carried across with the last phase step and the tracker.
 
 The reference model gives these figures at the nominal input level (sample radius 64 for unit
 symbol energy), SOF_THRESHOLD at its reset value and random data. At every verify count,
@@ -312,7 +323,8 @@ count of 0 safe, since the data reaches the SOF threshold in about one slot of a
 That needs a verify count of at least 1, which gave no false lock in 1.27 million search slots. QPSK
 1/2's point needs one too. In QPSK normal frames with pilots at 1.00 dB, 2 of the 7 runs at a
 verify count of 0 locked falsely before the true lock and presented frames of wrong symbols,
-while the 9 runs at a verify count of 1 and the 17 at 2.23 and 3.10 dB at a count of 0 had none
+while the 9 runs at a verify count of 1 had none, and of the 17 at 2.23 and 3.10 dB at a count of 0
+none locked falsely
 (``python3 scripts/normal_frame_points.py --runs 16 --frames 24``).
 The run record of the false-lock analysis has the tables. They were measured with verify
 confirming at the whole threshold. Confirming from three quarters of it passes QPSK data 6 to 14
@@ -341,66 +353,99 @@ Carrier acquisition
 The frame synchronizer locked once at every carrier frequency offset tried, but the symbols are
 right only once the carrier loop has pulled in, and the frames presented before are decided
 wrong although STATUS reports lock. With pilots the residual is first measured by the phase
-step from the last pilot field of a frame to the next SOF. Where that step lies beyond what the
-pilot spacing can unwrap and fits the steps between pilot fields, it moves into the loop at
-once, so offsets up to 5e-4 cycle per symbol either way are right from the first frame
-presented. Beyond that the fine frequency estimator does most of the pull-in. At the reset
-FREQ_AVERAGE of 16 it gives one estimate every 17 pilot fields (about 28,000 symbols in QPSK
-short frames), and the larger offsets take the estimates in the table. Once the residual lies
-inside the pilot phase estimator's unwrap range, the pilot frequency term takes up the rest
-within a few pilot fields. Without pilots the header is the only known field, and the tracker
-follows what the loop leaves. Offsets up to 7e-4 cycle per symbol either way are right from the
-first frame presented. At +1e-3 and -1e-3, 10 of 12 runs were right from the first frame, and
-the other two came right after 9 wrong frames (+1e-3, 73,710 symbols) and 29 (-1e-3, 237,510
-symbols). At 1.2e-3, 2e-3, 5e-3 and 1e-2 release 4.3's frames were still wrong at the end of a
-run of 56 (these were not run again). A carrier without pilots must therefore be brought within
-1e-3 cycle per symbol by the front end.
+step from the last pilot field of a frame to the next SOF, which in most formats unwraps further
+out than the steps between pilot fields. Where that step lies beyond what the pilot spacing can
+unwrap and fits the steps between pilot fields, it moves into the loop at once. Otherwise the
+fine frequency estimator does the pull-in. At the reset FREQ_AVERAGE of 16 it gives one estimate
+every 17 pilot fields (about 28,000 symbols in QPSK short frames, 95,000 in 8PSK short frames
+and 72,000 in 16APSK short frames), and three estimates in a row that show the steps aliased by
+one period move the residual into the loop. Once the residual lies inside the pilot phase
+estimator's unwrap range, the pilot frequency term takes up the rest within a few pilot fields.
+Without pilots the header is the only known field, and the tracker follows what the loop
+leaves.
+
+How far the header step reaches depends on the frame format. In QPSK frames offsets up to 5e-4
+cycle per symbol either way are right from the first frame presented, and in 8PSK and 16APSK
+short frames up to 4e-4 (in 16APSK at +4e-4 the first frame presented was turned by 7 degrees
+and had 1.8 times the error rate that the noise allows). The table gives the fine estimates after lock
+and the symbols presented before the first right frame. In 8PSK normal frames the last pilot
+field lies as far from the next SOF as the pilot spacing, so the header step gives nothing
+there, and pull-in from 5e-4 either way took 3 estimates at 20 dB in the model test's two runs
+(3 wrong frames each).
 
 .. list-table::
    :header-rows: 1
 
    * - carrier offset (cycle per symbol)
-     - fine estimates after lock
-     - symbols presented before the first right frame
-   * - up to 5e-4 either way (3e-4, 4e-4 and 5e-4 run), or up to 7e-4 either way without pilots
-     - 0
-     - 0
+     - QPSK 1/2 short, estimates (symbols)
+     - 8PSK 3/5 short, estimates (symbols)
+     - 16APSK 2/3 short, estimates (symbols)
+   * - 3e-4 and 4e-4, either way where run
+     - 0 (0)
+     - 0 (0) at 4e-4 either way
+     - 0 (0) at -3e-4 and -4e-4, 0 (4,212) at +4e-4
+   * - 4.5e-4
+     - not run
+     - 0 (5,598)
+     - 10 (349,596), see below
+   * - 5e-4 either way
+     - 0 (0)
+     - 2 (61,578) and 1 (33,588) at -5e-4
+     - 2 (67,392) and 2 (92,664) at -5e-4
    * - 7e-4
-     - 4
-     - 108,810
-   * - 1e-3 and -1e-3
-     - 7
-     - 192,510
+     - 3 (75,330)
+     - 3 (89,568) either way
+     - 3 (96,876) and 11 (374,868) at -7e-4, see below
+   * - 1e-3 either way
+     - 3 (75,330)
+     - 3 (89,568)
+     - 4 (130,572)
    * - 1.65e-3
-     - 17
-     - 468,720
+     - 14 (385,020)
+     - not run
+     - not run
    * - 2e-3
-     - 15
-     - 418,500
+     - 12 (326,430)
+     - not run
+     - not run
    * - 2.7e-3
-     - 23
-     - 636,120
+     - 22 (611,010)
+     - not run
+     - not run
    * - 3e-3
-     - 21
-     - 594,270
+     - 18 (493,830)
+     - not run
+     - not run
    * - 4e-3
-     - 26
-     - 719,820
+     - 23 (636,120)
+     - not run
+     - not run
 
-The figures come from the reference model (``python3 scripts/carrier_acquisition.py --pilots on
---offsets 3e-4,-3e-4,4e-4,5e-4,-5e-4,7e-4,1e-3,-1e-3,1.65e-3,2e-3,2.7e-3,3e-3,4e-3``, and
-``--pilots off`` with its default offsets, with ``--offsets=-1e-3,7e-4,-5e-4`` and with
-``--offsets 1e-3,-1e-3 --seeds 6``) on QPSK 1/2 short frames at 20 dB Es/N0 with the reset
-register values, Wiener phase noise of 0.001 rad a symbol and a sample clock 40 ppm off, one
-seed a point with pilots. After the first right frame every frame up to the end of the run was
-right. The offsets between 1.5e-3 and 3e-3 do not come in order, because a header step that is
-an alias of its own moves the loop before the first fine estimate at some of them. Offsets from
-5e-3 to 2e-2 cycle per symbol were not run on release 4.5's model. In QPSK normal frames with
-pilots at 20 dB, 2 to 4 wrong frames were presented at 8e-4, 9e-4, -8e-4 and 1e-3 (seed 60,
-design review AA2). In 8PSK normal frames the last pilot field lies as far from the next SOF as
-the pilot spacing, so the header step gives nothing, and pull-in from 5e-4 took 11 estimates, as
-in release 4.4 (design review Z2, measured before the header step's move into the loop, which
-does not fire in that format).
+16APSK 2/3 at 20 dB lies close to its error-rate limit, and single frames long after pull-in
+had 1.01 to 1.26 times the rate that the noise allows, with turns of 3 degrees or less (at 3e-4,
+3.5e-4 and -4e-4 too). The table counts up to the last frame that is not right, so at +4.5e-4
+and -7e-4 it counts such a frame (frame 85 and frame 91 of the run), while the loop had pulled
+in after 11 and 23 wrong frames.
+
+Without pilots, offsets up to 5e-4 cycle per symbol either way were right from the first frame
+presented, and at 1e-3 the frames were right after 9 wrong frames (73,710 symbols). At 1.2e-3, 2e-3, 5e-3 and 1e-2 release 4.3's frames were still wrong at
+the end of a run of 56 (these were not run again). A carrier without pilots must therefore be
+brought within 1e-3 cycle per symbol by the front end.
+
+The figures come from the reference model of release 4.6 (``python3
+scripts/carrier_acquisition.py --pilots on --offsets
+3e-4,-3e-4,4e-4,5e-4,-5e-4,7e-4,1e-3,-1e-3,1.65e-3,2e-3,2.7e-3,3e-3,4e-3``, the same with
+``--modulation 8psk`` and ``--modulation 16apsk`` and the offsets
+4e-4,4.5e-4,5e-4,-5e-4,7e-4,-7e-4,1e-3,-1e-3, with -4e-4 and -4.5e-4 in 8PSK and
+3e-4,-3e-4,3.5e-4,-4e-4 in 16APSK, and ``--pilots off``), with short frames at 20 dB
+Es/N0, the reset register values, Wiener phase noise of 0.001 rad a symbol and a sample clock 40
+ppm off, one seed a point, as listed in the run record of release 4.6. After the first right
+frame every frame up to the end of the run was right. The offsets between 1.5e-3 and 3e-3 do not
+come in order, because a header step that is an alias of its own moves the loop before the
+first fine estimate at some of them. Offsets from 5e-3 to 2e-2 cycle per symbol were not run on
+release 4.6's model. In QPSK normal frames with pilots at 20 dB, 2 to 4 wrong frames were
+presented at 8e-4, 9e-4, -8e-4 and 1e-3 on release 4.5's model (seed 60, design review AA2),
+which was not run again.
 
 Rated symbol rate
 -----------------
@@ -471,9 +516,9 @@ points are the ideal Es/N0 of each MODCOD in ETSI EN 302 307-1, table 13.
      - DVB-S2 MODCODs below the lowest served
    * - QPSK
      - on
-     - 1.5 dB
-     - 1 dB (0 and 1, 0 and 1 of 16)
-     - 1/4 (-2.35 dB), 1/3 (-1.24 dB), 2/5 (-0.30 dB), 1/2 (1.00 dB)
+     - 0.5 dB
+     - 0 dB (0 and 6, 0 and 3 of 16)
+     - 1/4 (-2.35 dB), 1/3 (-1.24 dB), 2/5 (-0.30 dB)
    * - QPSK
      - off
      - 2.5 dB
@@ -481,9 +526,9 @@ points are the ideal Es/N0 of each MODCOD in ETSI EN 302 307-1, table 13.
      - 1/4 to 3/5 (2.23 dB)
    * - 8PSK
      - on
-     - 6 dB
-     - 5.5 dB (1 and 0, 1 and 0 of 16)
-     - 3/5 (5.50 dB)
+     - 5 dB, the lowest tried
+     - none
+     - none
    * - 8PSK
      - off
      - 9.5 dB
@@ -500,26 +545,29 @@ points are the ideal Es/N0 of each MODCOD in ETSI EN 302 307-1, table 13.
      - 11.5 dB (1 and 3, 1 and 3 of 16)
      - 2/3 (8.97 dB) to 5/6 (11.61 dB)
 
-Every bad frame with pilots from 1 to 5.5 dB is a frame bridged over a missed SOF, whose first
-segment the decision-directed tracker turned by 40 to 53 degrees (8PSK at 5.5 dB on seed 113,
-QPSK at 1 dB on seed 309). A bridged SOF is never a known field, because random bits in the
-place of a lost SOF would give the loops a false header phase and gain (Frame synchronization),
-so below the points in the table a missed SOF leaves its frame to the tracker, which slips now
-and then at these Es/N0 (design review Z1). QPSK 1/2 and 8PSK 3/5 therefore lose one run in 32
-each. QPSK 3/5 and 2/3 and every 16APSK point with pilots are served. In QPSK normal frames with
-pilots at DVB-S2's 2/3 (3.10 dB), 3/5 (2.23 dB) and 1/2 (1.00 dB) points, with carrier offsets
-within 2e-4 cycle a symbol, levels of 0.95 to 1.1, sample clocks within 50 ppm and a verify count
-of 0 or 1, 45 of 48 runs of 24 frames had no bad frame. The other three were at 1.00 dB: two
-false locks at a verify count of 0 (Frame synchronization) and one frame bridged over two missed
-SOFs (``python3 scripts/normal_frame_points.py --runs 16 --frames 24``).
+With pilots, QPSK 1/2 and 3/5, every 8PSK point and every 16APSK point are served. A true SOF
+falls below the lock state's bound in a few percent of frames at QPSK 1/2 and 8PSK 3/5, and its
+frame is bridged. Its SOF is held, and the pilot phase estimator takes its phase when its
+amplitude and phase step show the pattern (Frame synchronization), so the segment before it is
+interpolated and not left to the decision-directed tracker, which slipped now and then at these
+Es/N0 (design review Z1). In QPSK normal frames with pilots at DVB-S2's 2/3 (3.10 dB),
+3/5 (2.23 dB) and 1/2 (1.00 dB) points, with carrier offsets within 2e-4 cycle a symbol, levels
+of 0.95 to 1.1, sample clocks within 50 ppm and a verify count of 0 or 1, 44 of 48 runs of 24
+frames had no bad frame, and the 24 runs at a verify count of 1 had none. The four others ran at
+a verify count of 0: two false locks at 1.00 dB (Frame synchronization), one run at 1.00 dB in
+which two frames were never presented, and one at 2.23 dB whose first frame presented was
+turned. With a verify count of 0 the frame that locks has no header step from a frame before
+it, so the pilot frequency term waits for the next header, and in that run the detector walked
+the frequency word to the edge of the unwrap range in the meantime (``python3
+scripts/normal_frame_points.py --runs 16 --frames 24``).
 
-Below 1 dB the frames that fail come from three places. Some runs lock late or not at all within
-24 frames: at -2.35 dB only 12 and 2 frames were presented in all on the two seed sets, and 9
-of the 12 were bad. The SOF correlator's 25
-products are too few there, as the table below shows. Others turn a segment after a missed SOF
-(0 dB: 1 and 5 runs of 16 with bad frames, turns up to 172 degrees). QPSK's lowest DVB-S2 points
-are therefore not served, and no CARRIER_GAIN can change that, since the frame synchronizer works
-ahead of the carrier loop.
+Below 0.5 dB the frames that fail come from two places. Some runs lock late or not at all within
+24 frames: at -2.35 dB only 12 and 2 frames were presented in all on the two seed sets, and 6
+of the 12 were bad. The SOF correlator's 25 products are too few there, as the table below
+shows. Others turn segments by up to 107 degrees (-1.24 dB: 10 and 9 runs of 16 with bad
+frames, -0.30 dB: 1 and 3, 0 dB: 0 and 3). QPSK's lowest DVB-S2 points are therefore not served,
+and no CARRIER_GAIN can change that, since the frame synchronizer works ahead of the carrier
+loop.
 
 At the reset threshold a header passes both the SOF test and the header check in 67% of frames
 at 2 dB, 39% at 0 dB and 12% at -2.35 dB, while data windows reach the threshold in 0.2%, 0.4%
@@ -621,11 +669,12 @@ carrier offset of 2e-4 cycle per symbol with pilots and 2e-5 without, Wiener pha
 0.001 rad a symbol, a timing offset of 0.3 symbol, a sample clock 40 ppm off and the signal at
 the nominal level. The figures come from the reference model, ``python3
 scripts/operating_range.py --configs NAME --es-n0 POINTS`` on both seed sets (``--first-seed
-100`` and ``300``) at QPSK with pilots -2.35, 0, 0.5, 1 and 1.5 dB, without pilots 2, 2.5 and
-3 dB, 8PSK with pilots 5 to 6.5 dB in steps of 0.5 dB, without pilots 9 and 9.5 dB, and 16APSK
-with pilots 7, 8 and 9 dB, without pilots 11.5 and 12 dB, on release 4.5's model. The points
-above those, and QPSK at -1.24 and -0.30 dB, were not run again for release 4.5. Other CARRIER_GAIN
-values were not run.
+100`` and ``300``) at QPSK with pilots -2.35, -1.24, -0.30, 0, 0.5, 1 and 1.5 dB, without pilots
+2, 2.5 and 3 dB, 8PSK with pilots 5 to 6.5 dB in steps of 0.5 dB, without pilots 9 and 9.5 dB,
+and 16APSK with pilots 7, 8 and 9 dB, without pilots 11.5 and 12 dB, on release 4.6's model. The points
+above those were not run again for release 4.6. 8PSK normal frames with pilots at 5.5 and 6 dB
+had no bad frame in 12 runs of 12 frames each (``--normal --runs 12 --frames 12``). Other
+CARRIER_GAIN values were not run.
 
 Overflow
 --------
@@ -708,14 +757,17 @@ sit in the PCLK domain and are reset by ``rst_n`` alone.
      - RW, CCLK
      - 0x00000A06
      - [3:0] proportional shift, [11:8] integral shift. The integral path's gain is 2 to the
-       minus its shift, and the proportional path's 2 to the minus (shift + 4). Only the reset
-       value is supported (see `Operating range`_), and other values are the user's risk.
+       minus its shift, and the proportional path's 2 to the minus (shift + 4). In frames with
+       pilots the integral path rests while the pilot frequency term follows the pilot phase
+       steps. Only the reset value is supported (see `Operating range`_), and other values are
+       the user's risk.
    * - 0x020
      - SOF_THRESHOLD
      - RW, CCLK
      - 0x00000140
      - [15:0] correlator peak threshold. In verify and in lock the SOF at the expected slot
-       counts from three quarters of it. The reset value (320) is for the nominal sample radius of 64 and
+       counts from three quarters of it, and in lock with pilots an SOF from half of it is held
+       (see `Frame synchronization`_). The reset value (320) is for the nominal sample radius of 64 and
        scales with the square of the radius (see `Samples`_).
    * - 0x024
      - SYNC_CONFIG

@@ -1,21 +1,187 @@
 Release notes
 =============
 
-Since release 4.5
------------------
+Release 4.6
+-----------
 
-The RTL, the layout and the bench runs of the design description are release 4.5's; only tests
-were added. A write of TIMING_GAIN alone that starts no transfer of the CCLK register set passed
-every test in CI, since each TIMING_GAIN write of the bench shares its CCLK stop with another
-CCLK configuration write or is followed by one. The port unit test now writes each of the nine
-configuration registers alone, twice, and fails when CONFIG_BUSY reads 0 in the access right
-behind a write; it fails on that fault and passes on release 4.5's RTL. The sign-off
-configuration plants the fault and requires the port unit test to fail. The case generator
-makes the ``timing_gain`` case, with TIMING_GAIN written alone in mid-frame, and ``make bench``
-runs the registers run on it after the twelve runs of the design description. On the fault that
-run fails (CONFIG_BUSY clear during its CCLK stop, APPLIED_FRAME still 0 and output symbol 4,254
-off the model) while the registers run on its own case passes. The sign-off command and CI do
-not run it, since the bench allows twelve runs.
+Release 4.6 serves DVB-S2's QPSK 1/2 and 8PSK 3/5 points with pilots again and pulls in 8PSK
+normal frames as fast as release 4.2 stated. The frame synchronizer holds an SOF in lock with
+pilots between half and three quarters of SOF_THRESHOLD, and the pilot phase estimator takes its
+phase when its amplitude and phase step show the pattern. The carrier loop's pilot frequency term
+arms at the lock frame's header step, at a header step that agrees with the steps between pilot
+fields or at a fine estimate that agrees with them, and three agreeing fine estimates one alias
+period off move the residual into the integrator, which takes no detector update while the term
+is armed. The change is in the RTL, so the layout was built again from it with release 4.5's
+flow, floorplan, pins and spares. The die, the 147 pins, the eight SRAMs, the registers and their
+reset values are unchanged, so the chip takes release 4.6 in place of 4.5 with new timing models.
+Its views are those of run 64, ``make signoff`` in a fresh clone of commit ``fb7bf6a`` with an
+empty build folder, which ended ``SIGNOFF FAIL`` on the record check, which still held release
+4.5's figures, with the mutant check open and every own check passing. Run 65, the sign-off
+command's run with ``--record`` on that build, wrote release 4.6's figures and ended ``SIGNOFF
+OPEN``, and its release run (run 66) ended ``SIGNOFF FAIL`` on the mutant check alone. Release 4.6 is not signed off: the mutant
+score and coverage are below their bars, and QPSK's three lowest DVB-S2 points are not served
+(known limitations below).
+
+Functional changes
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - item
+     - release 4.5
+     - release 4.6
+   * - SOF in lock between half and three quarters of the threshold
+     - bridged with no known header
+     - bridged, and with pilots flagged HELD; its phase is taken when its sum reaches two thirds
+       of the last field's amplitude and its phase step lies within 30 degrees of the last one
+   * - header step of the frame that locks
+     - dropped, since it comes before the frame counts as locked
+     - kept and taken once the frame counts as locked
+   * - arming of the pilot frequency term
+     - by a header step inside 22,733
+     - by such a header step within 5,683 of the last step between pilot fields, or by a fine
+       estimate within 11,366 of that step while the step lies within 17,050
+   * - aliased steps shown by fine estimates
+     - taken at a sixteenth each
+     - three estimates in a row one alias period off, within a quarter period of each other,
+       move the step plus the period into the integrator
+   * - integrator while the term is armed
+     - takes every detector update
+     - takes none
+   * - step into a header after 1,440 data symbols (8PSK normal frames)
+     - a header step
+     - an ordinary step
+
+The reference model's figures:
+
+- With pilots every frame keeps the noise's error rate from 0.5 dB in QPSK, 5 dB in 8PSK and
+  7 dB in 16APSK (both the lowest tried), and without pilots from 2.5, 9.5 and 12 dB as before.
+  QPSK 1/2 and 8PSK 3/5 are served again.
+- QPSK normal frames at 1.00 dB with the interface's settings for a level of 1.072: seeds 11 and
+  28, on which release 4.5 turned a frame, have no bad frame.
+- 8PSK normal frames at 20 dB from 5e-4 either way: 3 wrong frames (3 fine estimates) in each of
+  the model test's two runs, where release 4.5 had no right frame within 12 frames.
+- Pull-in of QPSK short frames at 20 dB: none up to 5e-4 either way, 3 at 7e-4 and at 1e-3
+  either way (release 4.5: 4 and 7), 14 at 1.65e-3, 12 at 2e-3, 22 at 2.7e-3, 18 at 3e-3 and 23
+  at 4e-3 (17, 15, 23, 21 and 26). The interface now gives 8PSK and 16APSK short frames too.
+- Lost SOFs with random bits in their place at 30 dB: every frame right in 24 runs, and in 48
+  runs with every other SOF lost.
+- QPSK normal frames at 3.10, 2.23 and 1.00 dB: 44 of 48 runs without a bad frame, all four
+  others at a verify count of 0 (release 4.5: 45 of 48).
+- A dummy PLFRAME still gives exactly three wrong frames.
+
+The model test's ``acquisition`` check holds a run for each of the three defects, and each fails
+on release 4.5's model. The unit tests take the new rules with variants of the RTL that must fail
+(carrier 72, frame synchronizer 14, pilot phase 35). The sixteenth review (design review AB1 to
+AB8) covered a first form whose held SOF was taken on its amplitude alone, and its findings
+added the phase step test, the closeness of the votes and the bridged frame's guard before the
+layout was built.
+
+The tests added since release 4.5's release are part of release 4.6 as well. A write of
+TIMING_GAIN alone that starts no transfer of the CCLK register set passed every test in CI,
+since each TIMING_GAIN write of the bench shares its CCLK stop with another CCLK configuration
+write or is followed by one. The port unit test now writes each of the nine configuration
+registers alone, twice, and fails when CONFIG_BUSY reads 0 in the access right behind a write.
+The sign-off configuration plants the fault and requires the port unit test to fail. The case
+generator makes the ``timing_gain`` case, and ``make bench`` runs the registers run on it after
+the twelve runs of the design description. The sign-off command and CI do not run it, since the
+bench allows twelve runs.
+
+Layout
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 4.5 (run 61)
+     - release 4.6 (run 65)
+   * - setup slack, CCLK, slow corner
+     - +0.565 ns
+     - +0.583 ns
+   * - hold slack, both modes
+     - +0.115 ns
+     - +0.111 ns
+   * - recovery, slow corner / removal, fast, func and shift (runs 60 and 64)
+     - +1.171 / +0.233 / +0.213 ns
+     - +1.185 / +0.227 / +0.213 ns
+   * - power, sign-off check / SRAMs counted (goal 41.4 mW)
+     - 34.55 / 40.07 mW
+     - 35.12 / 40.64 mW
+   * - synthesized / routed cells, spares
+     - 37,214 / 43,559 logic cells, 1,012
+     - 39,046 / 46,518 cells, 1,012
+   * - cell area, utilization routed
+     - 738,361 um2, 73.5%
+     - 762,117 um2, 74.9%
+   * - static drop, worst rail
+     - 0.096%
+     - 0.083%
+   * - coverage, lines / branches; mutants, all / control
+     - 97.05 / 96.65%; 25 / 18
+     - 96.73 / 96.27%; 25 / 17
+   * - clock skew, slow / fast (CCLK, SRAM pins included; runs 60 and 64)
+     - 0.30 / 0.14 ns
+     - 0.25 / 0.14 ns
+   * - ``scan_en`` hold left / sample port setup left (runs 60 and 64)
+     - 0.232 / 3.914 ns
+     - 0.233 / 3.854 ns
+
+``make timed-sim`` was not run on release 4.6's layout.
+
+Views
+~~~~~
+
+The checksums are those of ``build/handoff/check.txt`` of run 64, ``make signoff`` in a fresh
+clone. The GDS holds the time of its merge in its headers, so its checksum changes with every
+build.
+
+.. code-block:: text
+
+   clock to sym_valid, func models: slow 2.872 ns, typ 1.793 ns, fast 1.191 ns
+   clock to scan_out[0], shift models: slow 2.955 ns, typ 1.825 ns, fast 1.213 ns
+   handoff: PASS views
+   handoff: PASS func
+   handoff: PASS shift
+   handoff: PASS model_func
+   handoff: PASS model_shift
+   98380e17db4c636d5fd9666a0dc6e3aeec4b8ad785149fdc6adc23b6c558b78e  maloja_sync.gds
+   85176c5f8119bead952223272e15df83d62401f1b9bd9ad2b5e6d0e86c24e63f  maloja_sync.lef
+   8d2aee21839315118634c629ada79c09440206f66175b30aa8895a884af9d7ea  maloja_sync.v
+   6f69c5c6e00f000ba0b5d167b30a946496184e3e90804eddf0ff23c95cb3b4aa  maloja_sync_slow.spef
+   75681303030079eaea6bcf6423b47da8198d7d5c14230a95e006ee61aaf403a6  maloja_sync_fast.spef
+   afc2f99a5af0059db4378deb5a7a9b81afa82eda2eb5868f3a5c9909262e70ca  maloja_sync_slow.lib
+   c9911af176676ee689b58890d45abaf6f1186db70e0b94420a7c98b4b97929e8  maloja_sync_typ.lib
+   2aa75f4b3ede475d20430da96a15a7349e7aa5a16e27e0df269daa42f7a1f9c8  maloja_sync_fast.lib
+   21bb0ef8452f1d3c83bd93f3c417ee95c033f46cdc11eb0df86c2dda3d7afb71  maloja_sync_shift_slow.lib
+   ac67068b27ef60534e78bbf271554e5dd1e036942fbc918802db971a890697bd  maloja_sync_shift_typ.lib
+   d994919c9871fb12099648e7f14c391536100d610423c8c8c0f34d812f95fed7  maloja_sync_shift_fast.lib
+   1153ecb4a20831d65d657d73fdcf8f182e1357326c4575d64612d06319f2fc83  maloja_sync_func.sdc
+   92e5e4939a34977b939ef4d7ef37ea386321329fafcc1de2051b47f8ad9bc640  maloja_sync_shift.sdc
+
+Known limitations of release 4.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- QPSK 1/4 to 2/5 (-2.35 to -0.30 dB) are not served. At 0 dB 3 runs of 16 had bad frames on one
+  seed set, and below about -1 dB the frame synchronizer seldom locks within 24 frames
+  (interface, Operating range).
+- At a verify count of 0 the frame that locks has no header step from a frame before it, so the
+  pilot frequency term waits a frame for the next header while the detector walks the frequency
+  word. One QPSK normal-frame run at 2.23 dB (seed 615) presented its first frame turned, which
+  release 4.5 did not. At QPSK 1/2's point a verify count of 0 also locks falsely now and then,
+  so a verify count of at least 1 is needed there (interface, Frame synchronization).
+- The mutant score is 25 of 30, below the bar of 85%, and control is 17 of 20. The new survivors
+  in the pilot frequency term and the pilot phase divider are caught by the unit tests, since no
+  locked bench case reaches the fine-estimate votes. Coverage is 96.73% of lines and 96.27% of
+  branches, below release 4.0's.
+- 16APSK short frames pull in from 5e-4 to 1e-3 cycle a symbol after 2 to 4 fine estimates,
+  about 8.5 frames each, and the votes were not measured at low Es/N0 beyond 8PSK normal frames
+  at 5.5 and 6 dB (design review AB3).
+- A header step that aliases itself can move the loop wrongly before the first fine estimate
+  after lock in QPSK normal frames from 6.7e-4 to 9.9e-4 cycle a symbol, as in release 4.5
+  (design review AA2, AA3; not run again).
 
 Release 4.5
 -----------

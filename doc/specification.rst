@@ -160,18 +160,24 @@ and the fine estimator alone let the loop's frequency wander close to the pilot 
 estimator's unwrap range, and the steps, which are far less noisy, hold the residual near zero.
 A step is right only while the residual lies inside that range, 1 / (2 x 1,476) cycle a symbol
 for neighbouring pilot fields. The segment from the last pilot field of a frame to the next
-frame's SOF is shorter in most formats and unwraps right further out, so the term follows the
-steps only once such a header step has come out inside the pilot spacing's range, and a header
-step beyond it clears the term. Such a header step is the residual itself when it differs
-from the last step between pilot fields by one alias period of the pilot spacing and, once a
-fine estimate has come since lock, agrees with four times that estimate, and it then moves into
-the loop's integrator and the term stays armed. Otherwise the term waits for a header step
-inside the range while the fine estimates pull the loop in, as they did before the term
-existed. A fine estimate small
-enough to show that the term holds no alias moves the term into the loop's integrator, which
-keeps the offset through a relock. Frames without pilots give no step, and the carrier loop
-ignores the steps of a frame started on a missed SOF. The carrier loop document gives the
-term's bound and rules and their reasons.
+frame's SOF is shorter in every format but 8PSK normal frames and unwraps right further out, so
+the term follows the steps once such a header step has come out inside the pilot spacing's
+range and close to the last step between pilot fields. The header step of the frame that locks
+counts too, although it arrives a few symbols before the frame counts as locked. A fine estimate
+that agrees with a step well inside the range arms the term as well, which is how it arms in 8PSK
+normal frames. A header step beyond the range clears the term. Such a header step is the
+residual itself when it differs from the last step between pilot fields by one alias period of
+the pilot spacing and, once a fine estimate has come since lock, agrees with four times that
+estimate, and it then moves into the loop's integrator and the term stays armed. While the term
+is not armed, three fine estimates in a row that each lie one alias period from the last step,
+the same way, move that step plus the period into the integrator as the residual. Otherwise the
+fine estimates pull the loop in at a sixteenth each, as they did before the term existed. While
+the term is armed, the integrator takes no detector update, whose noise at low Es/N0 would walk
+the frequency past what the bounded term can hold. A fine estimate small enough to show that the
+term holds no alias moves the term into the loop's integrator, which keeps the offset through a
+relock. Frames without pilots give no step, and the carrier loop ignores the steps of a frame
+started on a missed SOF. The carrier loop document gives the term's bound and rules and their
+reasons.
 
 With pilots off the header is the only known field. The loops then use it alone, and the pilot
 phase estimator starts every frame from its header's estimate and follows the phase of the data
@@ -194,10 +200,16 @@ candidate whose check fails moves the carrier loop. In lock an SOF below the bou
 missed, and its header is bridged. It keeps its framing and its SOF, HEADER and VALID flags, so
 the frame reaches the port as usual.
 
-A bridged SOF carries no KNOWN, FIELD_LAST or REF, and no unit takes an estimate from it, since
-the symbols in its place may be anything: random bits in the place of a lost SOF reach half the
-threshold often enough to give the loops a false header phase and gain. The carrier loop takes
-no step there. The pilot phase estimator cannot interpolate across such a header, because the field that
+A bridged SOF carries no KNOWN, and the carrier loop takes nothing from it, since the symbols in
+its place may be anything: random bits in the place of a lost SOF reach half the threshold often
+enough to give the loops a false header phase and gain. A true SOF falls below the bound in a
+few percent of frames at DVB-S2's QPSK 1/2 and 8PSK 3/5 points, though. A bridged SOF whose
+metric reaches half the threshold is therefore held: its symbols go to the pilot phase
+estimator with their known symbols, and it takes the SOF's phase, with the last field's gain,
+only when the SOF's sum reaches half the amplitude of the last field. Random bits seldom do,
+while a true SOF at these points keeps its amplitude. A held SOF that is taken is a known header
+for the pilot phase estimator from there on. The pilot phase estimator cannot interpolate across
+any other bridged header, because the field that
 closes the stretch can lie further ahead than its buffer reaches (up to 2,970 symbols in 8PSK
 normal frames with pilots). From the last field before the missed SOF to the next field that was found, it
 carries the phase on with the step of the last segment and holds the gain (design review T1),
@@ -1019,6 +1031,18 @@ residual itself. A bridged SOF is never a known field. The fourteenth and fiftee
 and AA rows of the design review) covered the change, and the second one's findings changed the
 correction before it was built. The model test's ``acquisition`` check fails on release 4.4 in
 each of its eight runs. Release 4.5 is built again by the whole flow in the same way.
+
+Release 4.6 changes the RTL so that DVB-S2's QPSK 1/2 and 8PSK 3/5 points with pilots are served
+again and pull-in in 8PSK normal frames is no slower than release 4.2 stated. An SOF in lock
+between half and three quarters of the threshold is held, and the pilot phase estimator takes
+its phase when its amplitude shows the pattern. The pilot frequency term arms at the lock frame's
+header step, at a header step that agrees with the steps between pilot fields or at a fine
+estimate that agrees with them, the integrator takes no detector update while the term is armed,
+a segment as long as the pilot spacing gives no header step, and three fine estimates in a row
+that show the steps aliased by one period move the residual into the integrator. The
+sixteenth review (AB rows of the design review) covered the change. The model test's
+``acquisition`` check holds a run for each of the three defects, and each fails on release
+4.5's model. Release 4.6 is built again by the whole flow in the same way.
 
 The first ECO fixed the hold of ``scan_en`` at the block's port. Sign-off holds ``scan_en``
 constant in both modes, so no layout stage timed or repaired its change. The port timing tables

@@ -70,6 +70,10 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 60   d971fdd  GDS, sign-off FAIL  +0.237    0         +0.101     1 (last)   0 / 0  738,361 um2, 73.5 %
 61   b2dc168  record, OPEN        +0.237    0         +0.101     1 (last)   0 / 0  738,361 um2, 73.5 %
 62   b2dc168  release, FAIL       +0.237    0         +0.101     1 (last)   0 / 0  738,361 um2, 73.5 %
+63   d5c1d0f  sign-off, stopped   not kept  -         not kept   not kept   - / -  not kept
+64   fb7bf6a  GDS, sign-off FAIL  +0.326    0         +0.099     3 (last)   0 / 0  762,117 um2, 74.9 %
+65   99bd0e5  record, OPEN        +0.326    0         +0.099     3 (last)   0 / 0  762,117 um2, 74.9 %
+66   be53115  release, FAIL       +0.326    0         +0.099     3 (last)   0 / 0  762,117 um2, 74.9 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -250,3 +254,10 @@ of commit ``d971fdd``, and run 61 the sign-off command's run with ``--record`` o
 build, from commit ``b2dc168``, which changes only the pending list, and run 62 the release run
 on the same build, which failed on the mutant bar alone. The overflow of runs 58 to 62 is the last global route's, one track over its adjusted capacity with real tracks left.
 
+Runs 63 to 66 build release 4.6 from its RTL with the whole flow (``release46.rst``). Run 63 was
+``make signoff`` in a fresh clone of commit ``d5c1d0f``, stopped in the sign-off command when the
+pilot frequency term's arming bound changed; its build was not kept.
+Run 64 is ``make signoff`` in a fresh clone of commit ``fb7bf6a``, run 65 the sign-off command's
+run with ``--record`` on run 64's build, from commit ``99bd0e5``, which changes only the pending
+list, and run 66 the release run on the same build. The overflow of runs 63 to 66 is the last
+global route's, three tracks over its adjusted capacity with real tracks left.

@@ -8,8 +8,9 @@ detector measures what is left of the offset over each known field, and a
 proportional and integral loop filter updates the frequency word at the end of the
 field. The fine frequency estimator adds a sixteenth of each correction to the same
 integrator, and a third term of the frequency word takes a quarter of each phase step that
-the pilot phase estimator measures between neighbouring pilot fields. A step into a header that
-shows those steps aliased moves whole into the integrator. The detector follows
+the pilot phase estimator measures between neighbouring pilot fields. A step into a header, or a
+row of fine estimates, that shows those steps aliased moves whole into the integrator. The
+detector follows
 "Algorithms for carrier frequency recovery in DVB-S2 receivers" (Laskov, Jordanova), section
 "Mathematical description of studied algorithms", and the loop follows the coarse frequency
 recovery loop of its section "Block diagram of DVB-S2 demodulator" (Fig. 2).
@@ -124,7 +125,8 @@ the error ``e = D << 12``:
 * proportional term ``P = e >> (kp + 4)``, replacing the previous one;
 * integrator ``I = sat32(I + (e >> ki) + C)``, where C is a pending fine correction
   shifted left by 4, or 0. The integrator holds 8 bits below the frequency word, so C moves
-  the word by a sixteenth of the correction.
+  the word by a sixteenth of the correction. While the pilot frequency term is armed the
+  ``e >> ki`` part is left out (section Pilot frequency term).
 
 With a pilot field the integral path then moves the word by about 0.86 * 2^-ki of the
 measured error, per field, and the proportional path by about 0.86 * 2^-(kp + 4). The
@@ -232,26 +234,35 @@ which we call a header step below.
 The term follows the flags of the loop's own ``cl_flags``. A one-bit register ``bridged``
 marks a frame started on a missed SOF, whose header is not known. The SOF symbol decides it in
 its own slot: ``bridged_now`` is ``!KNOWN`` on a symbol with SOF and ``bridged`` on every
-other symbol. A second one-bit register, ``armed``, allows the term to follow the steps, and a
-third, ``estimated``, shows that a fine estimate has come since lock. In slot phase 1 the term
-loads as follows:
+other symbol. A second one-bit register, ``armed``, allows the term to follow the steps, a
+third, ``estimated``, shows that a fine estimate has come since lock, and a fourth,
+``stepped``, that a step between pilot fields has come since lock. The step in use is the
+strobed one, or the lock step (below) in the first locked slot without a strobe. In slot
+phase 1 the term loads as follows:
 
-* If ``cl_flags`` do not carry both LOCKED and PILOTS_ON, the term, ``bridged``, ``armed`` and
-  ``estimated`` clear. This happens in every such slot, strobe or not.
-* Otherwise ``bridged`` takes ``bridged_now``. A strobed header step of 22,733 or more either
-  way clears the term. If ``|pp_step - last_step|`` lies between 34,100 and 56,832, both
-  included, and either ``estimated`` is clear or ``|4 * correction - pp_step|`` is 11,366 or
-  less, ``step_correction`` becomes ``pilot + (pp_step << 6)``, formed in 33 bits, and
+* If ``cl_flags`` do not carry both LOCKED and PILOTS_ON, the term, ``bridged``, ``armed``,
+  ``estimated``, ``stepped`` and the vote count clear. This happens in every such slot, strobe
+  or not. A strobed header step inside 22,733 either way is kept as the lock step, and an SOF
+  drops a lock step kept earlier.
+* Otherwise ``bridged`` takes ``bridged_now`` and the lock step is dropped. A header step of
+  22,733 or more either way, with ``bridged_now`` clear, clears the term. If ``|step - last_step|`` lies between 34,100 and
+  56,832, both included, and either ``estimated`` is clear or ``|4 * correction - step|`` is
+  11,366 or less, ``step_correction`` becomes ``pilot + (step << 6)``, formed in 33 bits, and
   ``step_pending`` and ``armed`` set. Otherwise ``armed`` clears.
-* Otherwise, with ``pp_step_strobe`` set, ``bridged_now`` clear and ``armed`` or
-  ``pp_step_header`` set, ``armed`` sets and the term becomes
-  ``clamp(pilot + (pp_step << 4), -2^20, 2^20)``, formed in 31 bits. The shift by 4 takes the
+* Otherwise, with a step, ``bridged_now`` clear, and either ``armed`` set or a header step that
+  lies within 5,683 of ``last_step``, ``armed`` sets and the term becomes
+  ``clamp(pilot + (step << 4), -2^20, 2^20)``, formed in 31 bits. The shift by 4 takes the
   step into the integrator's 2^-32 cycle per symbol, which is a quarter of the step.
 * Otherwise the term holds.
+* Then, at ``fe_strobe`` with ``stepped`` set, the fine estimate is held against
+  ``last_step`` (below). It can arm the term, and while the term is not armed it can vote for
+  an alias and move one into the integrator, which overrides the loads above.
 
 In the same phase every strobed step with ``pp_step_header`` clear loads ``last_step``, locked
-or not, with pilots or without, and in a bridged frame too. In slot phase 2 every ``fe_strobe``
-sets ``estimated``.
+or not, with pilots or without, and in a bridged frame too, and sets ``stepped`` when locked
+with pilots. In slot phase 2 every ``fe_strobe`` sets ``estimated``. While ``armed`` is set,
+the loop filter's integrator takes no detector update (the ``e >> ki`` part), since the term
+then holds the frequency and the detector only adds noise.
 
 The middles of neighbouring pilot fields lie 1,476 symbols apart, so a step between them is
 right only while the residual stays below 1 / (2 x 1,476) cycle per symbol, which is 22,733 in
@@ -270,15 +281,34 @@ QPSK normal    751                              44,679 (6.7e-4)
 16APSK normal  391                              85,816 (1.3e-3)
 ============== ================================ ==============================
 
-While the residual lies inside a header step's own range, a header step inside 22,733 shows
-that the steps between pilot fields are right, and one beyond it shows that they alias. In 8PSK
-normal frames the two ranges nearly agree, so there the rule adds little. The term therefore
-starts to follow the steps only at a header step inside the range, and a header step beyond it
-clears the term. Unless it is a correction (below), it also stops the term until the next
-header step inside. Without the rule, a lock at a residual beyond the range let the term follow
-aliased steps to its bound, and pull-in from 5e-4 cycle per symbol took 7 fine estimates
-instead of 5. The model test's acquisition check (``python3 model/test_model.py``) asks for at
-most 5 from 5e-4 either way, with QPSK short frames with pilots at 20 dB.
+In 8PSK normal frames the two ranges nearly agree, so a header step aliases just as the steps
+between pilot fields do. The pilot phase estimator therefore marks no header step where the
+segment holds 1,440 data symbols or more (pilot phase document, section Phase step to the
+carrier loop), and in that format every step is an ordinary one.
+
+While the residual lies inside a header step's own range and the header step lies inside
+22,733, the header step and the steps between pilot fields read the same residual. An unarmed
+term therefore starts to follow the steps at a header step inside the range that also lies
+within an eighth of a period (5,683) of the last step between pilot fields. A header step that is
+an alias of its own, as at 1e-3 cycle per symbol in QPSK short frames, where it reads about
+-5,000 while the steps read 21,600, does not arm the term. The bound is an eighth of a period
+because in 16APSK short frames the header span's alias period (55,876) is only about 10,400
+longer than the pilot spacing's, so at 5e-4 cycle per symbol the aliases of a header step and of
+a pilot step lie about 10,000 apart, and a quarter period let them arm the term on aliases. At
+low Es/N0 a header step and a step between pilot fields each carry about 1,500 of noise, well
+inside the bound. A header step beyond the range
+clears the term. Unless it is a correction (below), it also stops the term until it is armed
+again. Without these rules a lock at a residual beyond the range let the term follow aliased
+steps to its bound, which slowed pull-in from 5e-4 cycle per symbol to 7 fine estimates in QPSK
+short frames and to 10 or 11 in 8PSK normal frames.
+
+The frame at which lock is declared carries LOCKED only from header symbol 64, and its header
+step reaches the loop about four slots before that. That step is kept as the lock step, when it
+lies inside the range, and taken as a header step once the frame counts as locked. The term can
+therefore follow the steps from the lock frame on. Before this rule the term waited a whole
+frame for the next header step, and at 1 dB in QPSK normal frames the detector's noise walked
+the integrator by some 2,000 units a frame in the meantime, far enough to take the residual
+beyond the range before the next header.
 
 A header step beyond the range tells us more than that the steps alias. A step between pilot
 fields reads the residual less a whole number of alias periods of the pilot spacing, and one
@@ -289,9 +319,11 @@ step differs from the last step between pilot fields by one period, within a qua
 place, term included, so the term goes with it into ``step_correction``, and the shift by 6
 takes the whole step into the integrator's 2^-32 cycle per symbol. The residual is then small,
 so ``armed`` stays set and the term follows the next steps. A header step outside that window
-may be an alias of its own, and it only clears the term and ``armed``. Neither the correction
-nor ``last_step`` looks at ``bridged``, so a step that the term ignores in a bridged frame still
-becomes the last step.
+may be an alias of its own, and it only clears the term and ``armed``. The correction does not
+fire in a bridged frame, but ``last_step`` does not look at ``bridged``, so a step that the term
+ignores in a bridged frame still becomes the last step. A header step comes in a bridged frame
+only from a held SOF that the pilot phase estimator took (pilot phase estimator document,
+section Held SOF), and the term ignores it as it ignores the frame's other steps.
 
 The window alone can still take a wrong step. Two spans fix the residual only up to their
 joint aliases, so a header step that is an alias of its own can lie one period from the last
@@ -305,11 +337,34 @@ times it. For example, a header step of 28,634 agrees with an estimate of 10,000
 28,633 does not. Before the first estimate since lock the window alone decides, which keeps
 pull-in from 4e-4 and 5e-4 cycle per symbol at no fine estimate.
 
+The fine estimate fixes the residual without aliases, but it is noisy below about 10 dB (see
+Fine correction), so it only decides between the aliases of the last step between pilot
+fields, and only once such a step has come since lock. Four times the estimate, less
+``last_step``, gives an error in the step's units:
+
+* An error of 11,366 or less either way, with ``last_step`` inside 17,050 either way, arms the
+  term. The steps are then right with an eighth of a period to spare, and the term follows them
+  from the next one. Nearer the range's edge the next step may already alias, so there the
+  estimate does not arm.
+* While the term is not armed, an error between 34,100 and 56,832 votes for one period up, and
+  one between -56,832 and -34,100 for one period down. A vote continues the row when it goes
+  the same way as the one before and its error lies within 11,366 of that one's. Any other
+  error, or an armed term, ends the row. At three votes in a row, ``step_correction`` becomes
+  ``pilot + ((last_step +- 45,466) << 6)``, ``step_pending`` and ``armed`` set, the term
+  clears and the count starts again.
+
+At 20 dB the estimates lie within about 1,500 units of the residual, so three in a row vote the
+same way, and in 8PSK normal frames from 5e-4 cycle per symbol the first right frame comes after
+3 estimates (model test, acquisition check). At 1 dB in QPSK their error is several thousand
+units rms, and a single one lies in a vote window often (design review AB3), so a row also
+needs its errors to agree with each other. Votes are taken only while the term is not armed,
+and at such Es/N0 the lock step usually arms it at lock. The estimate does not arm or vote
+before a step since lock, because ``last_step`` may then be a stale value from before the
+lock, or the reset value of 0.
+
 The correction enters the integrator at the edge that ends slot phase 2 of the strobe slot
 (see the transfer below). The word formed at that edge already lacks the term and does not yet
-hold the correction, which reaches the word at the end of the next slot. Without the
-correction, the header step would only clear the term, and the fine estimates would pull the
-loop in at a sixteenth each. With the correction and the agreement check, in the reference
+hold the correction, which reaches the word at the end of the next slot. In the reference
 model's QPSK 1/2 short frames with pilots at 20 dB (seed 60), the first right frame comes after
 the following number of fine estimates:
 
@@ -317,19 +372,17 @@ the following number of fine estimates:
 offset (cycle per symbol)      fine estimates
 ============================== =====================
 3e-4 and 5e-4 either way, 4e-4 0
-7e-4                           4
-1e-3 either way                7
-1.65e-3                        17
-2e-3                           15
-2.7e-3                         23
-3e-3                           21
-4e-3                           26
+7e-4                           3
+1e-3 either way                3
+1.65e-3                        14
+2e-3                           12
+2.7e-3                         22
+3e-3                           18
+4e-3                           23
 ============================== =====================
 
 The run is ``python3 scripts/carrier_acquisition.py --pilots on --offsets
-3e-4,-3e-4,4e-4,5e-4,-5e-4,7e-4,1e-3,-1e-3,1.65e-3,2e-3,2.7e-3,3e-3,4e-3 --frames 130``. With
-the arming rule alone, before the correction, the model needed 2 estimates at 4e-4, 5 at 5e-4
-either way, 9 at 7e-4 and 12 to 13 at 1e-3 either way.
+3e-4,-3e-4,4e-4,5e-4,-5e-4,7e-4,1e-3,-1e-3,1.65e-3,2e-3,2.7e-3,3e-3,4e-3``.
 
 The frequency word takes a new term at the end of the strobe slot, with the integral and
 proportional terms. The bound of 2^20 is 4,096 units of the frequency word, 2.4e-4 cycle per
@@ -360,8 +413,9 @@ transfer in the same slot moves 0. With a correction the term still reaches the 
 through ``step_correction``. Without one the term is lost, in the RTL and the reference model
 alike.
 
-Frames without pilots give no step and clear the term, ``armed`` and ``estimated``, so a
-stream without pilots runs with the term at zero, as release 4.3 did.
+Frames without pilots give no step and clear the term, ``armed``, ``estimated``, ``stepped``
+and the vote count, so a stream without pilots runs with the term at zero and the integrator
+takes every detector update, as release 4.3 did.
 
 Latency
 -------
@@ -422,125 +476,42 @@ with its own settings:
      - a proportional shift of 19, and a word held over the bridged header
    * - ``pilot_steps``, 24 frames, 200,340 slots
      - kp 2, ki 5, 2 fields, 2e-4 cycle a symbol, 20 dB, frames 0, 4, 10, 16 and 22 unlocked,
-       SOF of frame 2 missed, frames 7, 13 and 19 without pilots, phase step strobes, seed 20
-     - the pilot frequency term at both of its bounds, armed by header steps, cleared by
-       header steps beyond the alias limit, cleared and disarmed while unlocked and with
-       pilots off, frozen in the bridged frame, and moved into the integrator or kept at fine
-       estimates on both sides of the transfer limit, and header step corrections at and
-       just outside the window's edges, some in the slot of a transfer, the last ones into
-       a bound of the integrator, and header steps taken or refused by the last fine
-       estimate at and just beyond the agreement limit, or taken before the first estimate
-       after an unlock or pilotless frame
-   * - ``transfer``, 1,597 slots
+       SOF of frame 2 missed, frames 7, 13 and 19 without pilots, phase step strobes, seed 40
+     - the pilot frequency term at both of its bounds, armed by header steps near the last
+       step, cleared by header steps beyond the alias limit, cleared and disarmed while
+       unlocked and with pilots off, frozen in the bridged frame, moved into the integrator or
+       kept at fine estimates on both sides of the transfer limit, the integrator's detector
+       updates held while the term is armed, header step corrections at and just outside the
+       window's edges, and header steps taken or refused by the last fine estimate at and just
+       beyond the agreement limit
+   * - ``transfer``, 3,152 slots
      - kp 2, ki 5, 2 fields, a constant symbol, phase steps and fine estimates driven
        directly (``+direct``)
-     - 28 directed strobes that arm, clear and disarm the term around the alias limit, fine
-       estimates on both sides of each transfer bound, then 31 header steps that correct the
-       integrator or only clear the term, among them steps at and just outside both edges of
-       the window and corrections into both bounds of the integrator, and 13 header steps
-       inside the window at and just beyond the agreement limit of a fine estimate, or after
-       an unlock or pilots off cleared it
+     - 36 directed strobes that arm, clear and disarm the term around the alias limit and the
+       arming bound of 5,683, fine estimates on both sides of each transfer bound, 44 header
+       steps that correct the integrator or only clear the term, three pilot fields with and
+       without an armed term for the detector gate, 11 lock steps, 11 fine estimates at the
+       arming bounds and 23 vote cases at every window edge, for the closeness bound, a row
+       broken by an armed term, an unlock or a move, and each direction
 
 In ``pilot_steps`` the generator also drives ``pp_step``, ``pp_step_strobe`` and
-``pp_step_header``. A strobe comes at random slots, one in 300 on average, in every slot from
-two slots before to seven after each change of LOCKED or PILOTS_ON at the loop's input, and in
-slots 3 to 39 of the missed frame. None comes in its first three slots, because the loop sees
-the missed SOF three slots after the input and would still take them. A strobe in a slot whose
-last field to end was an SOF carries a header step, and these come four times as often. The
-other steps push the term towards one bound, and once the term has sat there for three strobes
-they turn to the other. Each lies between 16,384 and 32,768 (a quarter to half of the bound once
-shifted by 4), and one in 16 is full scale (2^25 - 1 or -2^25).
+``pp_step_header``: strobes at random slots and in bursts around every change of LOCKED or
+PILOTS_ON, header steps beyond the limit, one period from the last step or at the agreement
+edges of the last fine estimate, and half of the others within 5,683 of the last step. The
+generator counts what the run holds, prints the counts on ten lines, and fails unless every
+count that the run is meant to reach is above zero (``tests/units/carrier/run.sh`` gives the
+list). The random run reaches the fine-estimate rules only in passing (3 votes and no move at
+seed 40), so those are left to the directed run.
 
-In the first 600 slots after an SOF, one header step in four lies at 22,733 or beyond, of
-either sign, one in 16 at full scale and the rest below 45,466. Such a step may also fall
-inside the window. Another one in four lies one alias period from the last step where that is
-allowed. Half of these take the window's edges and the distances just outside them in turn
-(34,100, 56,832, 34,099 and 56,833), and the others lie inside the window, at the step that
-brings the integrator nearest the offset. Such a step is sent only if its correction leaves the
-integrator within 2^21 (4.9e-4 cycle a symbol) of the offset, so that the loop still meets
-small fine estimates. The remaining header steps lie inside the alias limit, one in eight of
-them at 22,732 and the rest from 11,366 up, so that every frame leaves its header segment
-armed. In the 600 slots before the last header of the run every step between pilot fields is
-at full scale, and half of that header's steps lie one period from the last step and drive the
-integrator into a bound. That header follows the unlocked frame 22, so no fine estimate has
-come since lock. Outside the bridged header, half of the fine estimates below the transfer
-limit get a header step inside the window in their own slot, so that a correction and a
-transfer meet.
-
-Once a fine estimate has come since lock, the header steps placed one period from the last
-step also lie within 11,366 of four times the last estimate, so that the window alone decides.
-Three in four of them first try the next agreement edge in turn, a step inside the window where
-four times the estimate less the step is 11,366, -11,366, 11,367 or -11,367, so that the
-estimate alone takes or refuses it. One that is taken must also leave the integrator within
-2^21 of the offset. So that the window allows such steps, the steps between pilot fields that
-are not full scale lie one period from four times the estimate, on either side and give or
-take 1 to 2,840, in the 600 slots before every header but the last. The frames after the
-unlocked and pilotless frames give corrections before their first fine estimate, some of
-which the estimate from before the clear would have refused.
-
-The generator counts what the run holds on seven lines and fails unless every count is above
-zero. The second line, the pilot term rules, counts nonzero strobes that an armed term ignores
-in the bridged frame, slots that clear the term with pilots off, transfers of a nonzero term and
-fine estimates at or above the limit that keep a nonzero term. The third counts header steps that
-arm the term, other steps taken while armed, nonzero steps ignored while unarmed, header steps
-at or beyond the alias limit that clear a nonzero term and how many of them lie below twice
-the limit, and slots that disarm the term on an unlock or with pilots off. The fourth counts
-corrections by positive and by negative header steps, corrections with a nonzero term, with a
-transfer in the same slot and at a bound of the integrator, other steps taken after a
-correction, and header steps beyond the alias limit outside the window. The fifth counts
-header steps beyond the alias limit that the estimate does not refuse, at distances of 34,100,
-56,832, 34,099 and 56,833. The sixth counts positive and negative header steps inside the window
-that the last fine estimate refuses, those taken with an agreeing estimate, those taken before
-any estimate since lock, and how many of the latter come after an unlock or pilots off cleared
-an estimate that would have refused them. The seventh counts header steps inside the window at
-each agreement edge. With the committed seed it prints::
-
-    pilot steps: 1432 strobes, 130 clamped at +1048576 and 124 at -1048576, 264 while unlocked, 4 slots clearing the term
-    pilot term rules: 61 strobes ignored in a bridged frame, 3 slots clearing the term with pilots off, 13 transfers of a nonzero term, 16 fine estimates at or above 2800 that keep a nonzero term
-    pilot term arming: 20 header steps arming the term, 405 other steps taken while armed, 25 ignored while unarmed, 21 header steps at or beyond 22733 clearing a nonzero term, 14 of them below 45466, 7 slots disarming on an unlock or with pilots off
-    pilot term corrections: 5 by positive and 13 by negative header steps, 9 with a nonzero term, 2 with a transfer in the same slot, 2 saturating the integrator, 48 steps taken after one, 25 header steps beyond the limit outside the window
-    pilot term window edges: 3 at a distance of 34100, 4 at a distance of 56832, 2 at a distance of 34099, 1 at a distance of 56833
-    pilot term agreement: 1 positive and 3 negative header steps inside the window refused by the last fine estimate, 4 taken with an agreeing one, 14 taken before any since lock, 11 of them after an unlock and 1 after pilots off cleared a disagreeing one
-    pilot term agreement edges: 1 at +11366, 1 at -11366, 3 at +11367, 1 at -11367
-
-The ``transfer`` run comes from ``tests/units/carrier/make_transfer_vectors.py``. It first sends
-28 strobes three slots apart to a term that starts unarmed: header and other steps, among them
-header steps at 22,732, 22,733 and 45,465 of either sign, with pilots, without, unlocked, and
-after an SOF that was missed or found. The generator prints the term after each strobe and
-fails unless the model's term equals the value listed for it. Each transfer case then sets up
-a term of 20 times its step size with three strobes, the first a header step, sends a fine
-estimate of -2,801, -2,800, -2,799, -1, 0, 2,799, 2,800 or 2,801, and clears PILOTS_ON, so
-that the word after the clear shows whether the term moved into the integrator. The generator
-fails unless it moves exactly at the four estimates inside the limit.
-
-The 31 correction cases follow. Each arms the term with a header step of 1,000, sends a
-last step with pilots, without, unlocked or in a bridged frame, and then the header step, three
-slots apart. A step of 500 follows, which the term takes only if the header step left it armed,
-and PILOTS_ON then clears. The header steps lie at both edges of the window and one outside
-each, for differences and header steps of either sign. One header step inside the alias limit,
-one period from the last step, only arms and adds to the term, and in one case a header step
-comes between the last step and the one that corrects, which must not become the last step.
-Fine estimates of 100 and -2,800 come in the slot of a correction, and one of 100 in the slot of
-a header step outside the window, whose term is then lost. The last six cases, at full scale,
-drive the integrator into each bound and back, two of them with a sum beyond 33 bits.
-
-The 13 agreement cases come last. Each arms the term with a header step of 1,000, sends a fine
-estimate of 10,000 or -10,000, and then a last step with pilots and a header step inside the
-window. In eight cases four times the estimate less the header step is 11,366 or 11,367 either
-way, for header steps of either sign, and in one the header step of 40,000 agrees exactly. In
-the last four the estimate would refuse the header step, but an unlock or pilots off follows
-it and a header step of 1,000 arms the term again, so the header step is taken. The flags
-column of these four gives what cleared the estimate.
-
-The generator prints a line for each case and fails unless the model's integrator moves by the
-term plus 64 times the header step, saturated, exactly at the corrections listed, and takes the
-step of 500 exactly where the header step arms. It also fails if a header step among the first
-28 strobes moves the integrator, or if a count on the last four lines is zero::
-
-    corrections: 16 positive, 14 negative, 13 outside, 28 with term, 1 with transfer, 2 high, 2 low, 2 beyond 33 bits, 30 taken after
-    window edges: 4 at 34100, 4 at 56832, 4 at 34099, 4 at 56833
-    agreement: 2 refused positive, 2 refused negative, 5 agreeing, 25 unestimated, 3 after unlock, 3 after pilots off
-    agreement edges: 1 at +11366 for positive steps, 1 at +11366 for negative steps, 1 at -11366 for positive steps, 1 at -11366 for negative steps, 1 at +11367 for positive steps, 1 at +11367 for negative steps, 1 at -11367 for positive steps, 1 at -11367 for negative steps
+The ``transfer`` run comes from ``tests/units/carrier/make_transfer_vectors.py``. Every case is
+a row of a table in that script with the outcome it was designed for, and the generator fails
+unless the model gives that outcome, so the table states the rule that each case tests. The
+tables hold the arming strobes (header steps at 22,732, 22,733 and 45,465 of either sign, and
+5,683 and 5,684 from the last step), the transfer estimates of -2,801 to 2,801, the
+corrections at both edges of the window and into both bounds of the integrator, the agreement
+cases at 11,366 and 11,367, the detector gate, the lock steps (kept, beyond the limit, dropped
+at an SOF, taken at lock, replaced by a strobe in the first locked slot), the fine-estimate
+arming at 11,366 and 17,050 and before a step since lock, and the votes.
 
 From kp 12 on, the proportional shift ``kp + 4`` needs the fifth bit of the shifter. The
 large offsets of ``slow_gains`` and ``slowest_gains`` keep the proportional term at a unit
@@ -559,59 +530,20 @@ shift ``kp + 5``        22,016            7,116
 ======================= ================= =================
 
 After the seven runs the script checks that the testbench fails where it must. It flips the
-lowest bit of the frequency word in the middle expected slot of ``pull_in``, which gives 1
-mismatching slot of 133,920. It then builds 37 copies of ``rtl/carrier_loop_filter.sv`` with
-one line changed each, runs ``pilot_steps`` against 30 of them and ``transfer`` against all
-37. The random steps of ``pilot_steps`` never give a step other than a header step right after
-an alias clear without a correction, nor a correction one period from a step taken while
-unlocked or without pilots. Their corrections drive the integrator into its lower bound only,
-and never with a sum beyond 33 bits. So ``alias_armed``, ``last_step_locked``,
-``correction_wrap_high`` and ``correction_narrow`` are left to the directed run, as are the
-transfer bounds one step off. The script fails if it cannot make a copy, because the line it
-edits has changed, and it fails if any of these runs passes or reports no mismatching slot.
-
-=============================== ========================================================= ============= ==========
-variant                         change                                                    pilot_steps   transfer
-=============================== ========================================================= ============= ==========
-``pilot_limit``                 the term bounded at 2^19 instead of 2^20                  191,642       1,575
-``pilot_unlocked``              a strobe loads the term while unlocked or without pilots  200,181       19
-``pilot_hold``                  the term holds instead of clearing while unlocked         166,857       1,538
-``pilot_bridged``               strobes taken in the bridged frame                        183,596       1,445
-``pilot_pilots_off``            the term clears only when unlocked, not without pilots    141,747       1,538
-``transfer_limit``              the transfer limit at 5,600 instead of 2,800              173,163       1,431
-``transfer_never``              no transfer                                               188,681       1,365
-``pilot_unarmed``               steps taken whether armed or not                          191,967       1,587
-``header_not_arming``           a header step does not arm the term                       190,142       1,582
-``alias_limit``                 the alias limit at 45,466 instead of 22,733               191,431       1,574
-``alias_bound``                 a header step of exactly 22,733 taken, not cleared        191,431       1,574
-``alias_keep``                  a header step beyond the limit keeps the term             191,431       1,574
-``alias_armed``                 a header step beyond the limit keeps ``armed`` as it was  not run       1,099
-``alias_any_step``              any step beyond the limit clears, not only a header step  189,687       1,577
-``armed_hold``                  ``armed`` kept while unlocked or without pilots           158,487       1,527
-``correction_never``            no correction                                             191,430       1,180
-``correction_repeated``         ``step_pending`` never clears, so the correction repeats  191,429       1,179
-``window_low``                  the window's low edge at 34,101                           158,361       1,180
-``window_high``                 the window's high edge at 56,831                          155,409       988
-``window_one_sided``            the signed difference compared, not its magnitude         191,430       1,132
-``correction_shift``            the header step shifted by 5 instead of 6                 191,430       1,180
-``correction_no_term``          the correction without the term                           191,430       1,180
-``last_step_header``            ``last_step`` loaded by header steps as well              158,361       1,555
-``last_step_locked``            ``last_step`` loaded only while locked with pilots        not run       737
-``correction_disarms``          a correction clears ``armed``                             155,170       871
-``correction_lost_on_transfer`` a correction dropped when a transfer comes in its slot    155,409       619
-``correction_wrap_high``        no saturation at the integrator's upper bound in phase 2  not run       547
-``correction_wrap_low``         no saturation at the integrator's lower bound in phase 2  7,839         475
-``correction_narrow``           the phase 2 sum formed in 33 bits                         not run       75
-``agreement_ignored``           a header step in the window taken whatever the estimate   149,595       373
-``estimated_never_set``         ``estimated`` never set, so the window alone decides      149,595       373
-``estimated_never_cleared``     ``estimated`` kept while unlocked or without pilots       158,401       1,180
-``agreement_limit``             the agreement limit at 11,365 instead of 11,366           150,025       400
-``agreement_unscaled``          the estimate compared once instead of four times          150,025       400
-``transfer_low_equal``          a transfer at -2,800 as well                              not run       1,398
-``transfer_high_equal``         a transfer at 2,800 as well                               not run       1,233
-``transfer_low_bit``            the low bound compared with bit 0 of the estimate at 0,   not run       1,365
-                                which differs only at -2,799
-=============================== ========================================================= ============= ==========
+lowest bit of the frequency word in the middle expected slot of ``pull_in``, which must give a
+mismatching slot. It then builds 72 copies of ``rtl/carrier_loop_filter.sv`` with one line
+changed each, and runs ``transfer`` against every one and ``pilot_steps`` against those that its
+random steps reach. The copies cover the term's bound, clears and bridged frames, the transfer,
+the arming and its bound of 5,683, the alias clear, the corrections and their window, the
+agreement with the last fine estimate, the detector gate, the lock step, the fine-estimate
+arming and its ``stepped`` condition, and the votes (window edges, closeness, count, reset,
+sign and move). The comments in ``tests/units/carrier/run.sh`` give each one's change. Two
+changes asked of the votes have no copy, because they do not change the design: leaving the
+term out of a move (the term is always 0 while unarmed, and votes count only then) and dropping
+the direction test (two opposite votes lie at least 68,200 apart, which the closeness test
+already refuses). The script fails if it cannot make a copy, because the line it edits has
+changed, and it fails if any of these runs passes or reports no mismatching slot. It ends with
+``115 passed, 0 failed``.
 
 The last two columns give the mismatching slots, of 200,340 in ``pilot_steps`` and of 1,597 in
 ``transfer``. The script closes with ``75 passed, 0 failed``.

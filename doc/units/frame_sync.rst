@@ -99,7 +99,7 @@ The signs ``s_1`` to ``s_25`` are:
 
 A clean SOF gives a metric of about 400 to 450, depending on the angle of the frequency offset, because the cheap magnitude reads up to 12% high. Random data in the window gives a sum that is nearly Gaussian on each rail with an RMS of about 57 for QPSK, and somewhat more for 16APSK, whose outer ring is larger. The reset value of SOF_THRESHOLD is 320. With it, random QPSK data passes in about one window of 200,000, and a real SOF passes in nearly every frame at an Es/N0 of 12 dB and in five frames of six at 3 dB. In release 3.0 the verify state rejected a false start within one frame, and a verify count of 0 locked at it. From release 3.1 the header check below rejects it 64 slots after the start. Note that the threshold is absolute and the metric grows with the square of the level, so it relies on the front end's level control. At twice the nominal radius the products saturate, and random QPSK data passes a threshold of 320 in about three windows of a hundred.
 
-A window is a hit when ``metric >= threshold``, as an unsigned 16-bit compare. In verify and in lock the unit uses a second, lower bound for the expected SOF. That window is kept when ``metric >= threshold - (threshold >> 2)``, three quarters of the threshold (240 at the reset value). Both compares are loaded in the same phase. In verify and in lock no other slot is looked at, so the lower bound cannot move the framing. In lock an SOF that reaches only the lower bound still gives the loops a known header at low Es/N0. In verify a confirmation at the whole threshold failed often enough at low Es/N0 that the unit seldom locked, and every SOF confirmed there must still pass the header check below. Search keeps the whole threshold. Half the threshold is too low for this bound, because the random symbols of a lost SOF in the model test's lock_loss case then pass as an SOF.
+A window is a hit when ``metric >= threshold``, as an unsigned 16-bit compare. In verify and in lock the unit uses a second, lower bound for the expected SOF. That window is kept when ``metric >= threshold - (threshold >> 2)``, three quarters of the threshold (240 at the reset value). Both compares are loaded in the same phase. In verify and in lock no other slot is looked at, so the lower bound cannot move the framing. In lock an SOF that reaches only the lower bound still gives the loops a known header at low Es/N0. A third bound, half the threshold (``metric >= threshold - (threshold >> 1)``, register ``faint``, loaded in the same phase), marks an expected SOF in lock below the lower bound whose symbols are handed on as held (section Flags). In verify a confirmation at the whole threshold failed often enough at low Es/N0 that the unit seldom locked, and every SOF confirmed there must still pass the header check below. Search keeps the whole threshold. Half the threshold is too low for this bound, because the random symbols of a lost SOF in the model test's lock_loss case then pass as an SOF.
 
 Header check
 ------------
@@ -148,7 +148,7 @@ The state machine decides once a slot, on the window whose metric was completed 
      - frame starts, miss count cleared
    * - lock
      - expected SOF below three quarters of the threshold
-     - miss count plus one; search if that reaches the miss limit (0 acts as 1), else the frame starts where it was expected (a bridged SOF)
+     - miss count plus one; search if that reaches the miss limit (0 acts as 1), else the frame starts where it was expected (a bridged SOF), and its SOF is held if the metric reaches half the threshold
    * - any
      - ``restart_search``
      - search at once, and a hold-off of 29 slots
@@ -194,10 +194,12 @@ Flags of ``maloja_pkg``, set on the symbol in the output register. A symbol that
      - header symbol 0
    * - KNOWN
      - header symbols 0 to 25 of a frame whose SOF was found, and every pilot symbol
+   * - HELD
+     - header symbols 0 to 25 of a bridged frame whose SOF metric reached half the threshold
    * - PILOT
      - pilot symbols
    * - FIELD_LAST
-     - header symbol 25 of the same frames as for KNOWN, and the last symbol of every pilot block
+     - header symbol 25 of the same frames as for KNOWN or HELD, and the last symbol of every pilot block
    * - HEADER
      - header symbols 0 to 89
    * - PILOTS_ON
@@ -205,11 +207,11 @@ Flags of ``maloja_pkg``, set on the symbol in the output register. A symbol that
    * - LOCKED
      - every symbol of a frame started in lock, and every symbol from header symbol 64 on of a frame whose header check has lock as its target
    * - REF
-     - for known SOF symbols the quadrant ``q`` with the symbol equal to ``exp(j (pi/4 + q pi/2))``, that is ``(k mod 2) + 2 b_k``; 0 for pilots and every other symbol
+     - for known or held SOF symbols the quadrant ``q`` with the symbol equal to ``exp(j (pi/4 + q pi/2))``, that is ``(k mod 2) + 2 b_k``; 0 for pilots and every other symbol
 
-A frame whose expected SOF is missed in lock, but within the miss limit, keeps its framing, VALID, SOF and HEADER, so the output is the same as for a found SOF. The unit tells such a frame by its miss count, which is nonzero from the first header symbol to the last symbol of exactly the frames that started on a bridged miss. The SOF symbols of such a frame never carry KNOWN, FIELD_LAST or REF, whatever their metric and with or without pilots, so ``known_sof`` is ``sof_field && missed == 0``. The carrier loop and the pilot phase estimator then take no estimate from that header.
+A frame whose expected SOF is missed in lock, but within the miss limit, keeps its framing, VALID, SOF and HEADER, so the output is the same as for a found SOF. The unit tells such a frame by its miss count, which is nonzero from the first header symbol to the last symbol of exactly the frames that started on a bridged miss. The SOF symbols of such a frame never carry KNOWN, with or without pilots, so ``known_sof`` is ``sof_field && missed == 0``, and the carrier loop takes nothing from that header. When the frame started on a metric of half the threshold or more, register ``held`` is set for the frame and its SOF symbols carry HELD, REF and, on symbol 25, FIELD_LAST (``held_sof`` is ``sof_field && held``). Below half the threshold they carry none of these.
 
-The symbols in the place of a missed SOF may be anything. Where the SOF is lost with the framing intact, which a DVB-S2 carrier never gives, a header phase and gain taken from the random symbols in its place would turn the segments on both sides of the header. A true SOF below the lock bound is bridged the same way, and the pilot phase estimator carries the phase across it with the step of the last segment and its tracker (pilot phase estimator document, section Missed SOF). A dummy PLFRAME moves the framing, so the frames bridged after it are wrong with or without the flags.
+The symbols in the place of a missed SOF may be anything. Where the SOF is lost with the framing intact, which a DVB-S2 carrier never gives, a header phase and gain taken from the random symbols in its place would turn the segments on both sides of the header, so the unit never marks them KNOWN. A true SOF below the lock bound is bridged the same way, though, and at DVB-S2's QPSK 1/2 and 8PSK 3/5 points a few percent of true SOFs fall there. Left without a header, the segment before such an SOF was carried by the decision-directed tracker, which slipped now and then. The unit therefore hands a faint SOF on as held, and the pilot phase estimator takes its phase only when its sum shows the pattern's amplitude (pilot phase estimator document, section Held SOF), which random bits seldom give. An SOF below half the threshold, or one that the estimator refuses, is carried across with the step of the last segment and the tracker (section Missed SOF there). A dummy PLFRAME moves the framing, so the frames bridged after it are wrong with or without the flags.
 
 A frame whose expected SOF is the one that loses lock is not marked at all, so the output never sees part of it. ``restart_search`` stops the marking at once, in the middle of a frame if need be.
 
@@ -260,7 +262,7 @@ The unit holds 1,348 flip-flops, of which the symbol delay line takes 720 and th
 Unit test
 ---------
 
-``tests/units/frame_sync/run.sh`` builds the testbench in ``build/units/frame_sync/`` and compares every output of the RTL with the model in every slot, with the core clock held low between slots now and then as the slot gate does. The stimulus is built with ``model/plframe.py`` at radius 256, with an Es/N0 of 12 dB, a carrier offset of 0.0031 cycles a symbol and 254,138 slots in all, against the testbench's depth of 262,144:
+``tests/units/frame_sync/run.sh`` builds the testbench in ``build/units/frame_sync/`` and compares every output of the RTL with the model in every slot, with the core clock held low between slots now and then as the slot gate does. The stimulus is built with ``model/plframe.py`` at radius 256, with an Es/N0 of 12 dB, a carrier offset of 0.0031 cycles a symbol and 262,062 slots in all, against the testbench's depth of 262,144:
 
 .. list-table::
    :header-rows: 1
@@ -292,9 +294,9 @@ Unit test
    * - 1,000 random symbols, then seven 16APSK short frames without pilots, the SOF of frame 1 at 0.7 and that of frame 3 at 0.8 of the level
      - code 1000, verify 1, miss limit 2, thresholds chosen from the SOF metrics and written in mid-frame
      - the lock bound in verify, one unit short (back to search) and between the bound and the threshold (confirmed, then lock), and in lock, exactly met (kept) and one unit short (bridged)
-   * - 5,640 random symbols, then four 16APSK short frames with pilots, the SOF of frame 1 at 0.6 and that of frame 2 at 0.3 of the level
-     - code 4321, verify 0, miss limit 3, threshold chosen from the SOF metrics
-     - two SOFs bridged in lock in frames with pilots, one exactly at half the threshold and one below it, neither of them known
+   * - random symbols, then six 16APSK short frames with pilots, three SOFs faded
+     - code 4321, verify 0, miss limit 3, thresholds chosen from the SOF metrics and written in mid-frame
+     - SOFs bridged in lock in frames with pilots, one exactly at half the threshold (held), one just below it (not held) and one just below the lock bound (held), none of them known
 
 Before the simulation the generator also holds the model to the transmitted frames. The SOF flag must fall on every frame start, and a frame started at a false SOF must lose its marking, by its header check or a restart, before header symbol 65. A header counts as bridged when the unit stays in lock over an SOF metric below the lock bound. Its 26 SOF symbols must carry neither KNOWN nor, on the last of them, FIELD_LAST, with pilots or without, while the SOF symbols of every other header must carry both. No header symbol after the SOF may carry either. A frame started in lock must carry LOCKED from its SOF, and any other frame only from header symbol 64 on, once its header check has passed and locked the unit. The REF of every known symbol must give the transmitted symbol, and at most one in 200 of the descrambled symbols of unit radius or more may lie more than 0.6 rad from the transmitted ones turned by the carrier. The inner 16APSK ring is left out of that count because noise alone turns many of its symbols by 0.6 rad. In the last two parts every SOF must give the flags and the state it was built for. Extra arguments (``--seed``) go to the vector generator.
 
@@ -306,50 +308,21 @@ The check also guards the stimulus itself. The generator fails when fewer than 1
    * - result
      - value
    * - framed symbols compared
-     - 170,946, of which 187 lie beyond 0.6 rad
+     - 177,293, of which 187 lie beyond 0.6 rad
    * - false SOF headers dropped by their check or a restart
      - 42
    * - bridged headers with pilots and without, none with a known SOF
-     - 4 and 3
+     - 6 and 2
+   * - of these at the hold bound or above, and held
+     - 2 and 2 with pilots, 2 and 0 without
    * - locks at a passed header check, at a verify count of 0 and of 1
      - 4 and 4
    * - RTL against the model
-     - all 254,138 slots equal, 20 valid frames
+     - all 262,062 slots equal, 22 valid frames
 
 The lock-bound part measures the SOF metric of each of its frames with the model before it sets the thresholds. At the default seed the seven SOFs (frames 0 to 6) give 426, 213, 411, 271, 347, 414 and 386. Frames 0 to 3 are decided with a threshold of 285, whose bound is 214. Frame 0 starts verify. Frame 1, at 213, lies one below the bound, so verify goes back to search, and frame 2 starts verify again. Frame 3, at 271, lies between the bound and the threshold, so verify confirms it, and lock is reached at the end of its header check. Frame 4 is decided with 462 (bound 347) and kept, frame 5 with 553 (bound 415) and bridged, and frame 6 with 285 again. A threshold written in the middle of a frame is taken at the next frame start and decides the SOF that ends the frame after. The part draws its symbols and noise from a generator of its own, so the parts before it are the same as without it.
 
-The last part is measured the same way. Its four SOFs give 407, 147, 37 and 412, and the threshold is set to 293, whose half is 147 and whose lock bound is 220. Frame 0 is found in search and, with a verify count of 0, locks at the end of its header check. Frame 1 lies exactly at half the threshold and frame 2 below it. Both are bridged without a known SOF, and frame 3 is kept. With a miss limit of 3 the two misses in a row keep lock. The part starts with random symbols long enough that the frame bridged after the last lock-bound frame has ended and the unit is back in search before its setting is written, because a setting written earlier would give that frame pilots.
+The last part is measured the same way, and its thresholds are set from its SOF metrics so that one SOF lies exactly at half the threshold, one just below half and one just below the lock bound (at the default seed the metrics are 371, 134, 129, 381, 263 and 405, and the thresholds 267, 259 and 351). The first two of these are bridged, the one at half the threshold held and the other not, and the one below the lock bound is held. The others are kept.
 
-The script then checks that the testbench fails where it must. A second vector set with the lowest bit of ``fs_i`` flipped in slot 40,000 must fail, and so must four copies of ``rtl/frame_sync.sv`` with one line changed each. The script fails if it cannot make a copy, because the line it edits has changed, and it fails if any of these runs passes or reports no mismatching slot. It prints the first mismatch of each run, and the testbench's log gives the count.
+The script then checks that the testbench fails where it must. A second vector set with the lowest bit of ``fs_i`` flipped in slot 40,000 must fail, and so must 14 copies of ``rtl/frame_sync.sv`` with one line changed each: every bridged header known, lock marked from the frame's start or only at the next start, verify confirming at the whole threshold, HELD never or on every bridged SOF, HELD without pilots, the hold bound one unit above or below, at the lock bound or at a quarter of the threshold, HELD kept into the next frame, and a held SOF without FIELD_LAST or without its reference bits. The script fails if it cannot make a copy, because the line it edits has changed, and it fails if any of these runs passes or reports no mismatching slot. It ends with ``16 passed, 0 failed``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - change
-     - first mismatch
-     - mismatching slots
-   * - wrong value
-     - one model output one unit off
-     - slot 40,000, ``fs_i`` -81 against the model's -82
-     - 1
-   * - ``bridged_known``
-     - ``known_sof`` without the miss count, so every bridged header keeps KNOWN
-     - slot 17,178, the header after the first missed SOF in the 5,000 random symbols
-     - 182
-   * - ``lock_at_start``
-     - a frame whose header check has lock as its target carries LOCKED from its first symbol
-     - slot 4,542, the SOF of frame 1 of the first part, whose check declares lock
-     - 2,715
-   * - ``lock_at_next_start``
-     - LOCKED is not set at the check's end, so the frame at which lock is declared goes out without it
-     - slot 4,606, header symbol 64 of the same frame
-     - 45,226
-   * - ``verify_hit``
-     - verify confirms with ``hit`` (the whole threshold) instead of ``kept``
-     - slot 213,119, where frame 3 of the lock-bound part sends verify back to search
-     - 23,264
-
-We also ran four other one-line changes by hand against the same vectors, and each fails the compare: the lock state testing ``hit`` instead of ``kept`` (15,010 slots), ``>`` instead of ``>=`` in the ``kept`` compare (15,010), ``threshold[15:3]`` in place of ``threshold[15:2]`` in the ``kept`` compare (15,010) and ``threshold[15:1]`` there (49,299). The first three mismatch from slot 217,260, where frame 4 of the lock-bound part is no longer kept at exactly its bound, and the last from slot 204,839, where frame 1 no longer sends verify back to search.
-
-The script closes with ``6 passed, 0 failed``.

@@ -123,10 +123,11 @@ The estimator is a fixed schedule of 108 cycles (36 slots) that starts at the en
 Phase step to the carrier loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The phase step is the mean residual frequency that the carrier loop left over the segment, in 2^-26 cycle a symbol (10 fraction bits below the 16-bit phase). The carrier loop takes it into its pilot frequency term, as the carrier loop document describes. Three registers of the estimator carry it, ``step_value`` (26 bits), ``step_header`` and ``step_strobe`` (1 bit each), and all three load at the edge that ends slot phase 2 of the slot in which the estimator's schedule finishes, the 36th slot after the FIELD_LAST. ``step_value`` takes the field's phase step and holds it until the next estimate. ``step_header`` is loaded with it and is set when that field is a header, so the segment runs from the last pilot block of a frame (or from a header) to the next SOF. Such a segment is shorter than the 1,476 symbols between the middles of neighbouring pilot blocks in most formats, so its step unwraps right at a larger residual, and the carrier loop arms its pilot frequency term with it (carrier loop document, section Pilot frequency term). ``step_strobe`` is set for that one slot, so for a FIELD_LAST at the input in slot t_f it is high in slot t_f + 37, when the descriptor is already offered. It is set only when both fields belong to one stretch of pilot frames:
+The phase step is the mean residual frequency that the carrier loop left over the segment, in 2^-26 cycle a symbol (10 fraction bits below the 16-bit phase). The carrier loop takes it into its pilot frequency term, as the carrier loop document describes. Three registers of the estimator carry it, ``step_value`` (26 bits), ``step_header`` and ``step_strobe`` (1 bit each), and all three load at the edge that ends slot phase 2 of the slot in which the estimator's schedule finishes, the 36th slot after the FIELD_LAST. ``step_value`` takes the field's phase step and holds it until the next estimate. ``step_header`` is loaded with it and is set when that field is a header and the segment holds fewer than 1,440 data symbols, so the segment runs from the last pilot block of a frame (or from a header) to the next SOF. Such a segment is shorter than the 1,476 symbols between the middles of neighbouring pilot blocks, so its step unwraps right at a larger residual, and the carrier loop arms its pilot frequency term with it (carrier loop document, section Pilot frequency term). In 8PSK normal frames the last segment holds 1,440 data symbols and spans as much as the pilot spacing, so its step aliases as every other step does and is sent without ``step_header``. ``step_strobe`` is set for that one slot, so for a FIELD_LAST at the input in slot t_f it is high in slot t_f + 37, when the descriptor is already offered. It is set only when both fields belong to one stretch of pilot frames:
 
 * the segment had pilots (the writer's PILOTS_ON of the last data symbol before the field, which also keeps the steps from being forced to zero),
 * the segment is not late, so no missed SOF lay in it,
+* the field is not a held SOF that the estimator refused (section Held SOF),
 * its data count N did not saturate at 2,047, because a saturated count no longer gives the span.
 
 A header of a frame with pilots therefore sends the step of the segment before it when the frame before had pilots too, and a header after a frame without pilots sends none. After a loss of lock the symbols carry no flags until the next frame start, so no step is sent across the gap, and the carrier loop clears its term while it is not locked in any case.
@@ -204,10 +205,50 @@ The corrected symbol then leaves in three steps, over five slots (see the latenc
 
 The three fraction bits carried through the CORDIC keep its truncation errors well below the output's least significant bit.
 
+Held SOF
+--------
+
+In lock, the frame synchronizer bridges an SOF below three quarters of SOF_THRESHOLD as a miss, and in frames with pilots, when its metric reaches half the threshold, it flags the SOF symbols HELD, with REF and FIELD_LAST as for a known SOF but without KNOWN (frame synchronizer document, section Flags). A true SOF lands there in a few percent of frames at DVB-S2's QPSK 1/2 and 8PSK 3/5 points, while random bits in the place of a lost SOF land there too. We tell them apart by the amplitude and the phase of the field's sum:
+
+* The writer sums HELD symbols as it sums KNOWN ones, closes the field at its FIELD_LAST and starts an estimate with the field marked held. It also keeps the data count that the field closed (the rejoin count).
+* The estimator refuses a held field whose gain comes out above 1.5 times the gain of the last field it took, that is whose sum falls below two thirds of the amplitude that the last field showed. It also refuses one whose phase step differs from the last step that went to the carrier loop by more than 30 degrees over the segment (the tolerance in the table below, by the segment's data count), one whose segment is late or saturated, and one that follows no such step. Random bits whose correlator metric reaches half the threshold follow the pattern in part, so the amplitude test alone took some of them (design review AB1); their phase is random, and the step test then passes about one in six of those. At 1 dB the noise moves a true SOF's sum by about an eighth of its amplitude rms (26 symbols at an Es/N0 of 1.26), well inside the amplitude test.
+* A field that is taken stands as a header whose gain is the last field's gain, so a faded SOF does not scale the segments around it, and its phase is used as any header's. Its descriptor and step go out as usual.
+* A refused field leaves no descriptor, no step and no previous field behind, and the estimator tells the writer in the slot in which its schedule finishes. The writer then puts the rejoin count back as the segment's data count and marks the segment late, so the segment runs on across the header as over a missed SOF. The schedule ends 36 slots after the FIELD_LAST, inside the header, where no data symbol is counted.
+* The writer stores the SOF symbol of a held header as that of a missed one (bits 29 and 30). The reader takes such a word as a missed SOF only when no descriptor stands at the head. For a held field that was taken, its descriptor is the head by then, so the header is read as a known one, and for a refused one the head is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - data count of the segment
+     - step tolerance (2^-26 cycle a symbol)
+     - format whose last segment it is
+   * - up to 360
+     - 14,303
+     - 16APSK normal
+   * - 361 to 720
+     - 7,447
+     - QPSK normal
+   * - 721 to 900
+     - 6,003
+     - QPSK short
+   * - 901 to 1,080
+     - 5,034
+     - 8PSK short
+   * - 1,081 to 1,170
+     - 4,657
+     - 16APSK short
+   * - 1,171 and more
+     - 3,802
+     - 8PSK normal
+
+Each tolerance is 2^26 / (12 (N + 31)) at that format's count N, 30 degrees over the span from the last pilot field's middle to the SOF's. The frame synchronizer holds SOFs only in frames with pilots. Without pilots the tracker runs through every frame's data anyway, and no step gives a phase to check a held SOF against.
+
+The held field's estimate is ready as early as a known SOF's, so even the 1,465 symbols of an 8PSK normal frame's last segment leave the buffer after it. In the faded_sofs case, whose SOF of frame 2 is faded to 0.76 at 20 dB, the held SOF is taken, and the last segment of frame 1 comes out with a mean phase of 0.04 degrees, where the tracker of release 4.5 gave -0.37 degrees (model test). At 20 dB the tracker seldom slips, so the held SOF matters at low Es/N0 (interface specification, Operating range).
+
 Missed SOF
 ----------
 
-When the frame synchronizer bridges a missed SOF in lock, the frame keeps its SOF, HEADER and VALID flags, but its SOF symbols carry no KNOWN, FIELD_LAST or REF, with pilots or without (frame synchronizer document, section Flags), so the header gives no estimate. The segment that it would have closed then runs on to the next field that was found. When the frame before had pilots, that segment starts at its last pilot block, and the closing estimate cannot exist when the early symbols of the segment leave the buffer. The same holds after the last pilot field before a loss of lock, where no field follows at all. We therefore extrapolate the phase across the whole stretch, from the last field before the missed SOF (or the loss of lock) to the first field after it, hold the gain, and let the tracker follow the data on top of the extrapolated phase:
+When the frame synchronizer bridges a missed SOF in lock, the frame keeps its SOF, HEADER and VALID flags, but its SOF symbols carry no KNOWN, with pilots or without (frame synchronizer document, section Flags). Below half the threshold they carry no FIELD_LAST or REF either, so the header gives no estimate, and a held SOF that the estimator refuses gives none in the end (section Held SOF). The segment that it would have closed then runs on to the next field that was found. When the frame before had pilots, that segment starts at its last pilot block, and the closing estimate cannot exist when the early symbols of the segment leave the buffer. The same holds after the last pilot field before a loss of lock, where no field follows at all. We therefore extrapolate the phase across the whole stretch, from the last field before the missed SOF (or the loss of lock) to the first field after it, hold the gain, and let the tracker follow the data on top of the extrapolated phase:
 
 * The writer stores the SOF symbol of a missed header (SOF without KNOWN) with both bit 29 and bit 30 set. PILOT never comes with SOF, so the reader takes PILOT as bit 30 without bit 29.
 * From that symbol until its next FIELD_LAST the writer marks the segment as late, and the late bit travels with the field's descriptor.
@@ -412,7 +453,7 @@ Before those rules, every path met the clock with 0.14 ns to spare. The longest 
 Verification
 ------------
 
-The unit test in ``tests/units/pilot_phase`` (``run.sh``) builds a stream of fourteen frames with the flags that the frame synchronizer gives them:
+The unit test in ``tests/units/pilot_phase`` (``run.sh``) builds a stream of frames with the flags that the frame synchronizer gives them. The first fourteen are:
 
 .. list-table::
    :header-rows: 1
@@ -470,6 +511,41 @@ The unit test in ``tests/units/pilot_phase`` (``run.sh``) builds a stream of fou
      - on
      - found
 
+Frames 14 to 26 hold the held SOFs, each level or turn set from a model run up to that SOF so that it lands exactly on its bound, and the generator checks each held estimate's outcome and its single reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - held SOF
+     - outcome
+   * - 14
+     - after frame 13's saturated count
+     - refused, last step invalid
+   * - 15
+     - gain one step over 1.5 times the last
+     - refused, gain
+   * - 16
+     - gain exactly 1.5 times the last
+     - taken
+   * - 17, 19
+     - step change at the tolerance of 4,657 (1,170 data symbols) and -5,034 (1,080)
+     - taken
+   * - 18, 20
+     - step change one over the tolerance, -4,658 (1,081) and 5,035 (1,080)
+     - refused, step
+   * - 22
+     - after a late segment
+     - refused, last step invalid
+   * - 24
+     - its own segment late
+     - refused, late
+   * - 26
+     - its own count saturated
+     - refused, saturated
+
+Frames 21, 23 and 25 are cut short or carry a pilot block flagged as data, which the frame synchronizer never gives, to reach those cases. Frames 0 and 10 carry extra data symbols so that header segments of 1,439, 1,440 and 1,441 data symbols meet the bound of ``step_header``. The rows of the step tolerance at 360, 720 and 900 data symbols are not met at their bound, and a refused estimate that loads the last step cannot be told from the design, because the next held SOF after a refused one is always late.
+
 Frame 4 follows a frame with pilots, the modulation changes at the missed SOF of frame 5, and the pilots go off at the missed SOF of frame 8. The data of frame 6 are sent turned by 30 degrees against its header, so its tracker starts in a wrong lock. Every missed SOF carries random symbols and no KNOWN, FIELD_LAST or REF. Frames 3 and 12 carry pilots, so that the unit meets late segments with pilots. The segment before frame 3's header also reaches the data count's limit of 2,047, while that of frame 12 starts at the last pilot block of frame 11, four slots before its end, and holds 1,800 data symbols. The first pilot block of frame 13 carries neither KNOWN, PILOT nor FIELD_LAST, which gives a segment with pilots whose count saturates without a missed SOF. The frame synchronizer never gives such a segment, and its phase step is wrong, so frame 13 is left out of the phase checks below.
 
 The symbols carry a carrier offset of 2e-5 cycles a symbol with Wiener phase noise (7e-4 rad a symbol), an amplitude of 0.78 with a 5% ripple, and noise. The apply strobe comes five slots before each SOF, and the landed modulation already moves on to the next frame's value ten slots after the SOF, before the header closes, so only a correct applied copy gives the right mode. The RTL runs with the kit's SRAM model, and the testbench compares ``pp_i``, ``pp_q``, ``pp_valid``, ``pp_sof``, ``pp_pilot``, ``pp_step``, ``pp_step_strobe`` and ``pp_step_header`` with the slot model in every slot, 120,098 slots in all, of which 113,634 carry a valid output and 52 a phase step strobe. A missing port connection is a build error. A second run repeats the frames with the carrier offset at -2e-5 cycles a symbol. The offset gives most segments a phase step of its own sign, and each run fails unless the first data symbol after a pilot block and after a header both see a step of that sign (50 and 7 of them in each run). A run at +2e-5 alone never tries the negative increments.
@@ -496,26 +572,7 @@ We ran the generator with each of the rules below taken out of a copy of the mod
 
 The bridge check therefore does not show that the tracker across a bridged SOF is needed.
 
-After the two runs the script checks that the testbench fails where it must. It flips one bit of one expected output in four places, and each run must fail: the lowest bit of ``pp_i`` of a valid symbol in the middle of the run, the same bit on the last tracked symbol of a frame without pilots, the lowest bit of ``pp_step`` in the first slot with a strobe, and ``pp_step_header`` in the first slot where it is set (slot 761). It then runs the first vector set against four copies of ``rtl/pilot_phase_estimator.sv`` with one line changed each. Three take one condition out of the line that loads ``step_strobe`` and send exactly one strobe too many, and the fourth loads ``step_header`` from the kind of the field that opens the segment instead of the one that closes it. The script fails if it cannot make a copy, because the line it edits has changed, and it fails if any of these runs passes:
-
-.. list-table::
-   :header-rows: 1
-
-   * - variant
-     - change
-     - first mismatch
-   * - ``step_pilots``
-     - the segment had pilots
-     - slot 761, the header of frame 0 after the lead-in symbols
-   * - ``step_late``
-     - no missed SOF in the segment
-     - slot 111,723, the first pilot block of frame 12, which closes the late segment
-   * - ``step_count``
-     - the data count did not saturate
-     - slot 117,411, the second pilot block of frame 13
-   * - ``step_header_opening``
-     - ``step_header`` from the field that opens the segment
-     - slot 761, the header of frame 0 after the lead-in symbols
+After the two runs the script checks that the testbench fails where it must. It flips one bit of one expected output in four places, and each run must fail. It then builds 35 copies of the unit with one line changed each, and each must fail on the vectors: the step strobe's conditions and ``step_header``'s bound of 1,440 (at 1,439 and 1,441, and dropped), the gain test (never, always, at the bound, at twice the gain, the held field's own gain), a refused estimate that still gives a result or moves the previous field, the field sums (held symbols not summed, a rejection not told, the data count not rejoined), the step check (never, at the tolerance, without its magnitude, the last step's validity, late and saturated conditions, the tolerance of rows 1,080 and 1,170 one off and their boundaries one off, the last step never loaded), and the interpolator reading every held SOF as missed or as known. The comments in ``tests/units/pilot_phase/run.sh`` give each change. The script ends with ``42 passed, 0 failed``.
 
 The script closes with ``11 passed, 0 failed``.
 

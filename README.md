@@ -37,54 +37,28 @@ and views in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
-Release 4.5 is tagged `v4.5`. Its views are those of run 60, `make signoff` in a fresh clone of
-commit `d971fdd` with an empty build folder, which ended `SIGNOFF FAIL` on the mutant check and
-on the record check (the record still held release 4.4's figures), with 29 checks passed and
-every own check passing (scan shift, four-state reset, clock-stop gate phases, clock tree, port
-timing tables, SRAM power count). Run 61 is the sign-off command's run with `--record` on the
-same build, which wrote release 4.5's figures. The sign-off command's release run on that build (run 62, `--release`)
+Release 4.6 is tagged `v4.6`. Its views are those of run 64, `make signoff` in a fresh clone of
+commit `fb7bf6a` with an empty build folder, which ended `SIGNOFF FAIL` on the record check (the
+record still held release 4.5's figures), with the mutant check open on its pending row, 28
+checks passed and every own check passing (scan shift, four-state reset, clock-stop gate phases,
+clock tree, port timing tables, SRAM power count). Run 65 is the sign-off command's run with
+`--record` on the same build, which wrote release 4.6's figures and ended `SIGNOFF OPEN`. The
+sign-off command's release run on that build (run 66, `--release`)
 ended `SIGNOFF FAIL` on the mutant check alone, with 30 checks passed, the record among them,
-since that bar allows nothing open. The commits after `d971fdd`
-change only documents, the pending list and the run record.
+since that bar allows nothing open. The commits
+after `fb7bf6a` change only the floorplan check's tolerance, documents, the pending list and the
+run record.
 
-The layout is a new run from the RTL, with release 4.4's floorplan, pins and spares. Release 4.5
-is **not signed off**. The mutant score is 25 of 30, below its bar of 85%: survivor 30 changes
-the design only at a fine estimate of exactly -2,799, which no locked bench case gives. Coverage
-is below release 4.0's, QPSK 1/2 and 8PSK 3/5 are no longer served, QPSK's three lowest DVB-S2
-points stay unserved, and release 3.1's three missed targets carry over. All of them stand in
+The layout is a new run from the RTL, with release 4.5's floorplan, pins and spares. Release 4.6
+is **not signed off**. The mutant score is 25 of 30, below its bar of 85%: survivor 18 changes
+the pilot frequency term only at a row of fine estimates one alias period below the last pilot
+step, which no locked bench case gives. Coverage is below release 4.0's, QPSK's three lowest
+DVB-S2 points stay unserved, one QPSK normal-frame run at a verify count of 0 turns a frame that
+release 4.5 did not, and release 3.1's three missed targets carry over. All of them stand in
 [signoff/pending](signoff/pending) with their figures and causes (see Open items). The figures
-below are those of run 61 and the project's own checks on run 60's build, with release 4.4's
-(runs 55 and 56) beside them.
+below are those of run 65 and the project's own checks on run 64's build, with release 4.5's
+(runs 60 and 61) beside them.
 
-| target | specification | release 4.5 | release 4.4 | run |
-|---|---|---|---|---|
-| die area | at most 1,750,000 um2 | 1,747,970 um2 (1,657.44 x 1,054.62 um); die, 147 pins and 8 macros equal to release 4.0's | the same | run 61, sign-off goals |
-| utilization, cells, spares and SRAMs over the core | 67.8% at the floorplan | 73.5% routed | 73.1% | run 60 build, `make routed-report` |
-| spare cells | 1 to 2% of the logic cells, every region within reach | 759 logic and 253 tie cells in 23 groups, 13,730 um2; 1.7% of the 43,559 routed logic cells | the same, of 42,942 | run 60 build, routed report |
-| core clock, setup at the slow corner | 6.667 ns; slack at least +0.3 ns | +0.565 ns | +0.587 ns | run 61, sign-off |
-| setup of SCLK, DCLK, PCLK and of scan shift | met | met at every clock; flow's routed report SCLK +3.87, DCLK +1.85, PCLK +5.28 ns | met; +3.84, +1.87, +5.21 ns | run 61, sign-off; run 60 build, `make final-report` |
-| hold, every mode and corner | at least 0 | +0.115 ns | +0.107 ns | run 61, sign-off |
-| recovery (slow) and removal (fast) on every reset pin, both modes | at least 0 | recovery +1.171 ns; removal +0.233 ns (func), +0.213 ns (shift) | +1.405; +0.236, +0.212 ns | run 60, sign-off |
-| hand-off port timing, every row | within its budget; `scan_en` hold at least 0.1 ns | every row passes; `scan_en` hold 0.232 ns left to the chip (fast); 3.914 ns of the sample port's setup left to the chip | every row; 0.288 ns; 3.906 ns | run 60, port timing tables |
-| clock insertion delay per domain, flops and SRAM pins | at most 2.7 ns | 2.07 ns slow (mean, SCLK), latest pin 2.097 ns | 2.23 ns (SCLK), latest 2.242 ns | run 60, clock tree report |
-| clock skew per domain, flops and SRAM pins | at most 0.6 ns | 0.300 ns slow (CCLK, whose SRAM pins arrive first at 1.769 ns), 0.138 ns fast | 0.296 / 0.146 ns | run 60, clock tree report |
-| symbol rate | 3.0 CCLK cycles a symbol at most | 3.000 | 3.000 | run 61, bench `test=workload` |
-| restart after a CCLK stop | 32 CCLK cycles at most | 14 | 14 | run 61, bench `test=clock_stop` |
-| gated clock phases in the clock-stop run | at least 45% of the period | 50% at every gate on the RTL and the routed netlist (run 60); 47.9% (slow) and 49.2% (fast) with the routed delays, restart 13 and 14 | 47.0 / 49.0%, restart 13 and 14 | run 60, clock-stop gate check; `make timed-sim` on run 60's build |
-| power on the 50 Mbaud workload, typical corner | at most 41.4 mW, by the check and with the SRAMs counted | 34.55 mW by the check; 40.07 mW with the SRAMs counted | 35.56 / 41.07 mW | run 61, sign-off; run 60, SRAM power count |
-| static IR drop per rail | at most 3% | 0.096% (worst rail) | 0.119% | run 60, sign-off |
-| DRC and LVS | no violation | 0 markers, LVS clean | the same | run 60, sign-off |
-| routing | no overflow, no violation, signals on Metal1 to Metal5 | last global route one track over its adjusted capacity with real tracks left, which the stage accepts; 0 router violations; no signal above Metal5 | two tracks; the same | run 60 build and sign-off |
-| equivalence | the final netlist against the synthesized netlist and the RTL | passes (the spares included) | passes | run 60, sign-off; `make equivalence` in CI |
-| V2's failing cases | fail on release 3.0's frame synchronizer, pass on 4.5 | all seven pass; the three faults that plant release 3.0's frame synchronizer are caught | the same | run 60, sign-off bench and faults |
-| decisions after a relock | at most 1 + compared / 1000 wrong (the bench's bound) | every run passes | every run passes | run 60, sign-off bench |
-| operating range at the reset register values | every frame at the error rate that the noise gives, at each modulation's DVB-S2 points with pilots (from -2.35, 5.5 and 8.97 dB) | met in 16APSK (from 7 dB, the lowest tried); missed in QPSK (served from 1.5 dB) and 8PSK (from 6 dB) | met in 8PSK and 16APSK; QPSK from 0.5 dB | reference model, `scripts/operating_range.py` (16 runs of 24 frames a point, two seed sets) |
-| carrier acquisition with pilots | no slower than release 4.2's 5 fine estimates at 5e-4 cycle a symbol | none up to 5e-4 either way, 7 at 1e-3 | 7 at 5e-4, 14 at 1e-3 | reference model, `scripts/carrier_acquisition.py` |
-| coverage | not below release 4.0's (97.6% lines, 97.0% branches) | 97.05% lines, 96.65% branches, open in the pending list | 97.7 / 97.1% | run 60, sign-off |
-| mutants | at least 85% (the bar); not below release 4.0's | 83.3% (25 of 30), open in the pending list; control 90% (18 of 20) | 83.3% (25 of 30); 90% | run 60, sign-off |
-| scan | every chain shifts, chains within one domain | 5,701 flops in 8 chains, shift passes on the routed netlist; spares out of the chains | 5,641 flops | run 60, scan shift simulation |
-| four-state reset | no control output unknown after reset | passes on the RTL and the routed netlist | passes | run 60 |
-| size | about 30,000 cells (bar 60,000) | 37,214 synthesized, 43,559 routed logic cells | 36,269 / 42,942 | run 60, sign-off and `make routed-report` |
 
 Timing figures are sign-off's, which reads the flow platform's Liberty views; the port tables,
 the clock tree report and the timed simulation read the kit's newer views, as the
@@ -140,6 +114,7 @@ missing or changed (the bench, its port check and those limits), and in a checko
 
 | release | tag, commit | views | to rebuild |
 |---|---|---|---|
+| 4.5, carrier acquisition and lost SOFs | `v4.5`, `20bf15b` | run 60 (commit `d971fdd`) | `make signoff`; its layout has the same die, pins and macros as 4.6's |
 | 4.4, QPSK with pilots at low Es/N0 | `v4.4`, `aad9b8e` | run 56 (commit `1763f16`) | `make signoff`; its layout has the same die, pins and macros as 4.5's |
 | 4.3, the flush generation | `v4.3`, `3fdf63b` | run 51 (commit `68e5459`) | `make signoff`; its layout has the same die, pins and macros as 4.4's |
 | 4.2, low Es/N0 at the reset values | `v4.2`, `57b6c36` | run 45 (commit `35f11ac`) | `make signoff`; its layout has the same die, pins and macros as 4.3's. At the tag the fault check fails, since the fault patch no longer applies to the frame synchronizer's comments there (run 48); at `35f11ac` it passes |
@@ -154,25 +129,22 @@ missing or changed (the bench, its port check and those limits), and in a checko
 ## Open items
 
 The misses stand in [signoff/pending](signoff/pending) with their figures. At the reset register
-values every frame keeps the error rate that the noise gives, with pilots, from 1.5 dB in QPSK,
-6 dB in 8PSK and 7 dB in 16APSK (the lowest tried), so QPSK's DVB-S2 points 1/4 to 1/2 (-2.35 to
-1.00 dB) and 8PSK 3/5 (5.50 dB) are not served. At 1.00 dB in QPSK and 5.50 dB in 8PSK one run in
-32 had a frame bridged over a missed SOF that the tracker turned. Release 4.4 took such an SOF's
-header from half the threshold and served both points, but random bits in a lost SOF's place
-then gave frames a false header at any Es/N0, so the rule is gone and a guard that would tell a
-weak true SOF from other symbols by its phase is not built (design review Z1). Below about -1 dB
-the frame synchronizer seldom locks within 24 frames. The interface's operating range section
-gives the tables (reference model, `scripts/operating_range.py`, `scripts/normal_frame_points.py`
-and `scripts/sof_bound.py`). At QPSK 1/2's point a verify count of 0 locked falsely in 2 of 7
-normal-frame runs, so a verify count of at least 1 is needed there. The design review leaves
-these findings open besides Z1: after a loss of lock at low Es/N0 the word can start near the
-edge of the pilot phase estimator's unwrap range (W13, Y5), data that passes the lock bound in a
-lost SOF's place ends the pilot frequency term's freeze (Y3), confirming in verify from the lock
-bound raises the false-lock rate at a verify count of 1 about six times (Y7), in 8PSK normal
-frames the header step cannot guard the pilot frequency term (Z2), wrong header-step
-corrections before the first fine estimate in QPSK normal frames from 6.7e-4 to 9.9e-4 cycle a
-symbol and in 16APSK normal frames near 2e-3 (AA2, AA3), and a last pilot step taken from a
-bridged frame (AA7).
+values every frame keeps the error rate that the noise gives, with pilots, from 0.5 dB in QPSK,
+5 dB in 8PSK and 7 dB in 16APSK (the last two the lowest tried), so QPSK's DVB-S2 points 1/4 to
+2/5 (-2.35 to -0.30 dB) are not served. Below about -1 dB the frame synchronizer seldom locks
+within 24 frames. The interface's operating range section gives the tables (reference model,
+`scripts/operating_range.py`, `scripts/normal_frame_points.py` and `scripts/sof_bound.py`). At
+QPSK 1/2's point a verify count of 0 locked falsely in 2 of 7 normal-frame runs, so a verify
+count of at least 1 is needed there, and at 2.23 dB one run at a verify count of 0 presented its
+first frame turned, because the frame that locks at that count has no header step from a frame
+before it. The design review leaves these findings open: after a loss of lock at low Es/N0 the
+word can start near the edge of the pilot phase estimator's unwrap range (W13, Y5), data that
+passes the lock bound in a lost SOF's place ends the pilot frequency term's freeze (Y3),
+confirming in verify from the lock bound raises the false-lock rate at a verify count of 1 about
+six times (Y7), wrong header-step corrections before the first fine estimate in QPSK normal
+frames from 6.7e-4 to 9.9e-4 cycle a symbol and in 16APSK normal frames near 2e-3 (AA2, AA3), a
+last pilot step taken from a bridged frame (AA7), and the rate of a wrong move by the fine
+estimates' votes at low Es/N0, which no run bounds (AB3).
 
 The sign-off command's mutant check stood with a 'tool:' row in the pending list for release
 4.2, since its proof that the output FIFO's lost reset of `read_binary_seen_q` changes no output
@@ -180,13 +152,13 @@ sat near its CPU bound and gave different verdicts on the same inputs, which dec
 and 26 of 30. Release 4.3's RTL changed the draw. Mutant 0 survived in runs 48, 49, 51 and 52
 and in CI, and the score was 26 of 30 all the same, so the verdict no longer rests on that proof
 and the row was taken off. Mutant 0 survived again in runs 55 and 56, as one of release 4.4's
-five survivors, and in run 60, as one of release 4.5's. The specification's verification section reasons from the RTL that the register
+five survivors, in run 60, as one of release 4.5's, and in run 64, as one of release 4.6's. The specification's verification section reasons from the RTL that the register
 is rewritten at the first write clock edge before anything reads it, and no check proves it.
 
 The design review's seventh review left two faults open. The frequency loop's pull-in from a
-large offset takes many estimates (14 from 1e-3 cycle a symbol, about 385,000 symbols of wrong
-frames presented while STATUS reads lock, and 90 from 2e-2), where one or two sufficed before
-release 4.1 (M6). A read whose setup phase falls in the register file's reset returns 0 (M1).
+large offset takes many estimates (23 from 4e-3 cycle a symbol, 636,120 symbols of wrong frames
+presented while STATUS reads lock, and 90 from 2e-2 on release 4.1's model, not run since), where
+one or two sufficed before release 4.1 (M6). A read whose setup phase falls in the register file's reset returns 0 (M1).
 M5, a flush held back by a side stopped again right after a restart, is mended in release 4.3,
 and M8, the loop's slips at the reset gains, down to the points above. The ninth review's Q2 is
 listed: no test reaches the flush start at the edge of a restart write, which the block
