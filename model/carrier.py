@@ -208,6 +208,14 @@ class CarrierLoop:
                 self.step_pending = 1
             self.pilot_frequency = 0
             self.armed = int(consistent)
+        elif step_strobe and step_header and not self.bridged and \
+                abs(abs(step - self.last_step) - ALIAS_PERIOD) <= ARMING_TOLERANCE:
+            # a header step inside the range one alias period from the last step between pilot
+            # fields: that step aliased at the range's edge, and the header step is the residual
+            self.step_correction = self.pilot_frequency + (step << STEP_CORRECTION_SHIFT)
+            self.step_pending = 1
+            self.pilot_frequency = 0
+            self.armed = 1
         elif step_strobe and not self.bridged and (
                 self.armed or (step_header and abs(step - self.last_step) <= ARMING_TOLERANCE)):
             self.armed = 1

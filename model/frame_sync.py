@@ -40,11 +40,9 @@ SOF_QUADRANTS = plframe.sof_quadrants()
 # In verify and in lock the SOF at the expected slot counts as found from the threshold less a quarter
 LOCK_CUT_SHIFT = 2
 
-# In lock an SOF below that bound but at half the threshold or more is held in frames with pilots:
-# the frame is bridged over a miss, and its SOF symbols are flagged HELD with their known symbols
-# instead of KNOWN. The pilot phase estimator takes a held SOF's phase only when its amplitude
-# and its phase step agree with the last field's.
-HOLD_CUT_SHIFT = 1
+# In lock an SOF below that bound is held in frames with pilots: the frame is bridged over a miss,
+# and its SOF symbols are flagged HELD with their known symbols instead of KNOWN. The pilot phase
+# estimator takes a held SOF's phase only when its amplitude and phase agree with the last field's.
 
 # header check: slots in a check, and the sign of each PLS pair product without the pilot bit
 CHECK_LAST = 63
@@ -239,7 +237,6 @@ class FrameSync:
         # correlator pipeline and header check
         hit = self.metric >= threshold
         kept = self.metric >= threshold - (threshold >> LOCK_CUT_SHIFT)
-        weak = self.metric >= threshold - (threshold >> HOLD_CUT_SHIFT)
         self.pair_pass = self._pair_magnitude() >= self.check_threshold
         lagged = self.window[-2]
         metric = self._magnitude()
@@ -303,7 +300,7 @@ class FrameSync:
                 else:
                     start = True
                     self.missed += 1
-                    held = weak and bool(pilots)
+                    held = bool(pilots)
 
         if self.state != VERIFY:
             self.verified = 0

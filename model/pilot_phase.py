@@ -27,8 +27,8 @@ GAIN_DIVIDEND_HEADER = 154222688
 GAIN_DIVIDEND_PILOT = 213539106
 GAIN_MAX = 16383
 COUNT_MAX = 2047
-# 2^26 / (12 (count + 31)) at the data counts of each format's last segment before a header
-HELD_STEP_TOLERANCES = ((360, 14303), (720, 7447), (900, 6003), (1080, 5034), (1170, 4657), (COUNT_MAX, 3802))
+# 2^26 / (4 (count + 31)), a quarter turn over each format's last segment before a header
+HELD_STEP_TOLERANCES = ((360, 42908), (720, 22339), (900, 18020), (1080, 15101), (1170, 13969), (COUNT_MAX, 11405))
 FRACTION_BITS = 10
 PHASE_ACC_BITS = 26
 GAIN_ACC_BITS = 24
@@ -131,7 +131,7 @@ def first_step(step, header):
 
 
 def step_tolerance(count):
-    """Phase step difference that turns the phase by 30 degrees over a header segment of count data symbols."""
+    """Phase step difference that turns the phase by a quarter turn over a header segment of count data symbols."""
     for bound, tolerance in HELD_STEP_TOLERANCES:
         if count <= bound:
             return tolerance
@@ -143,11 +143,12 @@ def estimate(total_i, total_q, header, count, pilots, tag, mode, late, held, pre
     phase, magnitude = vector(total_i, total_q)
     dividend = GAIN_DIVIDEND_HEADER if header else GAIN_DIVIDEND_PILOT
     gain = min(divide(dividend, magnitude), GAIN_MAX)
-    # A held SOF is taken only when its sum reaches two thirds of the last field's amplitude
-    # and its phase step lies within 30 degrees over the segment of the last step, which random
-    # bits in the place of the pattern seldom both do. Its phase then counts, and the last
-    # field's gain stands for its own.
-    rejected = held and gain > previous_gain + (previous_gain >> 1)
+    # Random pi/2-BPSK bits in the place of the pattern sum to a real multiple of the carrier
+    # phasor, so their phase is the carrier's or opposite it. A held SOF is taken when its sum
+    # reaches half the last field's amplitude, so that noise does not decide its phase, and its
+    # phase lies within a quarter turn of the phase that the last step carries on to it. Its
+    # phase then counts, and the last field's gain stands for its own.
+    rejected = held and gain > 2 * previous_gain
     if held:
         gain = previous_gain
     gain_step = signed_step(gain - previous_gain, count + 1)

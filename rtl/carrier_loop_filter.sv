@@ -64,8 +64,10 @@ module carrier_loop_filter (
   // period (in 16APSK short frames the header span's alias period is only 10,400 longer), or by a fine estimate (four times it, in the steps' units) that agrees with that
   // last step while the step lies within 17,050 of zero. The step into the header
   // of the frame that locks comes before the frame counts as locked; a step inside the range
-  // is kept (lock step) and taken once the check has passed. A header step beyond the range
-  // clears the term. If that header step differs from the last step between pilot fields by one
+  // is kept (lock step) and taken once the check has passed. A header step inside the range that
+  // lies one alias period from the last step between pilot fields (within an eighth of it) shows
+  // that step aliased at the edge of the range: the header step moves into the integrator with
+  // the term in phase 2 and arms the term. A header step beyond the range clears the term. If that header step differs from the last step between pilot fields by one
   // alias period (45,466, within a quarter of it), it is the residual itself: it moves into the
   // integrator with the term in phase 2, and the term stays armed. Otherwise it may be an alias
   // of its own. Two spans fix the residual only up to their joint aliases, so once a fine
@@ -85,6 +87,8 @@ module carrier_loop_filter (
   localparam logic signed [26:0] ALIAS_HIGH = 27'sd56832;
   localparam logic signed [26:0] AGREEMENT_LIMIT = 27'sd11366;
   localparam logic signed [26:0] ARMING_LIMIT = 27'sd5683;
+  localparam logic signed [26:0] EDGE_LOW = 27'sd39783;
+  localparam logic signed [26:0] EDGE_HIGH = 27'sd51149;
   localparam logic [1:0]         ALIAS_VOTES = 2'd3;
 
   logic signed [21:0] pilot_frequency;
@@ -98,6 +102,7 @@ module carrier_loop_filter (
   logic signed [26:0] step_difference;
   logic signed [26:0] step_distance;
   logic               consistent;
+  logic               edge_alias;
   logic               estimated;
   logic signed [26:0] estimate_difference;
   logic signed [26:0] estimate_distance;
@@ -128,6 +133,7 @@ module carrier_loop_filter (
   assign estimate_difference = (27'(correction) <<< 2) - 27'(step);
   assign estimate_distance = estimate_difference[26] ? -estimate_difference : estimate_difference;
   assign agrees = estimate_distance <= AGREEMENT_LIMIT;
+  assign edge_alias = step_distance >= EDGE_LOW && step_distance <= EDGE_HIGH;
   assign consistent = step_distance >= ALIAS_LOW && step_distance <= ALIAS_HIGH
                       && (!estimated || agrees);
 
@@ -209,6 +215,11 @@ module carrier_loop_filter (
           end
           pilot_frequency <= '0;
           armed <= consistent;
+        end else if (step_strobe && step_header && !bridged_now && edge_alias) begin
+          step_correction <= 33'(pilot_frequency) + (33'(step) <<< 6);
+          step_pending <= 1'b1;
+          pilot_frequency <= '0;
+          armed <= 1'b1;
         end else if (step_strobe && !bridged_now
                      && (armed || (step_header && step_distance <= ARMING_LIMIT))) begin
           armed <= 1'b1;

@@ -108,7 +108,6 @@ module frame_sync
   logic [10:0]       metric;
   logic              hit;
   logic              kept;
-  logic              faint;
   logic signed [5:0] lagged_re;
   logic signed [5:0] lagged_im;
 
@@ -126,18 +125,16 @@ module frame_sync
   // In verify and in lock the SOF at the expected slot needs only three quarters of the
   // threshold, since no other slot is tested there, and at low Es/N0 a miss sends verify back
   // to search or costs the frame its known header. A lower bound would take random symbols in
-  // place of a lost SOF for one more often. In lock an SOF below that bound but at half the
-  // threshold or more (faint) is bridged as a miss, and in frames with pilots its symbols are
-  // flagged HELD.
+  // place of a lost SOF for one more often. In lock an SOF below that bound is bridged as a
+  // miss, and in frames with pilots its symbols are flagged HELD, so that the pilot phase
+  // estimator can still take its phase.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit <= 1'b0;
       kept <= 1'b0;
-      faint <= 1'b0;
     end else if (phase[0]) begin
       hit <= {5'd0, metric} >= threshold;
       kept <= {5'd0, metric} >= threshold - {2'b0, threshold[15:2]};
-      faint <= {5'd0, metric} >= threshold - {1'b0, threshold[15:1]};
     end
   end
 
@@ -308,7 +305,7 @@ module frame_sync
         next_tracking = 1'b0;
       end else begin
         start = 1'b1;
-        start_held = faint && pilots;
+        start_held = pilots;
         next_missed = missed + 4'd1;
       end
     end

@@ -7,10 +7,11 @@
 // descriptor is offered from the end of the 36th slot. The result registers are the
 // second entry of the interpolator's queue, so a field that closes while the schedule
 // runs, or while the last result still waits for the interpolator, is ignored.
-// A held SOF is taken only when its gain is at most 1.5 times the last field's, so that its sum
-// reaches two thirds of the last field's amplitude, and when its phase step lies within 30
-// degrees over the segment of the last step that went to the carrier loop. Random bits in the
-// place of the SOF pattern seldom pass both. It then stands as a header whose gain is the last
+// Random pi/2-BPSK bits in the place of the SOF pattern sum to a real multiple of the carrier
+// phasor, at its phase or opposite it. A held SOF is taken only when its gain is at most twice
+// the last field's, so that its sum reaches half the last field's amplitude and noise does not
+// decide its phase, and when its phase step lies within a quarter turn over the segment of the
+// last step that went to the carrier loop. It then stands as a header whose gain is the last
 // field's. Otherwise it leaves no result, step or previous field behind, and the field sums are
 // told (rejected).
 module pilot_phase_estimator (
@@ -234,20 +235,20 @@ module pilot_phase_estimator (
     end
   end
 
-  // 2^-26 / (12 (count + 31)), 30 degrees over each format's last segment before a header
+  // 2^26 / (4 (count + 31)), a quarter turn over each format's last segment before a header
   always_comb begin
     if (count <= 11'd360) begin
-      step_tolerance = 27'd14303;
+      step_tolerance = 27'd42908;
     end else if (count <= 11'd720) begin
-      step_tolerance = 27'd7447;
+      step_tolerance = 27'd22339;
     end else if (count <= 11'd900) begin
-      step_tolerance = 27'd6003;
+      step_tolerance = 27'd18020;
     end else if (count <= 11'd1080) begin
-      step_tolerance = 27'd5034;
+      step_tolerance = 27'd15101;
     end else if (count <= 11'd1170) begin
-      step_tolerance = 27'd4657;
+      step_tolerance = 27'd13969;
     end else begin
-      step_tolerance = 27'd3802;
+      step_tolerance = 27'd11405;
     end
   end
 
@@ -306,7 +307,7 @@ module pilot_phase_estimator (
       case (cycle)
         GAIN_STORE: begin
           result_gain <= held ? previous_gain : gain;
-          refused <= held && {1'b0, gain} > {1'b0, previous_gain} + {2'b0, previous_gain[13:1]};
+          refused <= held && {1'b0, gain} > {previous_gain, 1'b0};
         end
         STEP_CHECK: begin
           if (held && (!previous_step_valid || result_late || count == 11'h7FF

@@ -84,8 +84,10 @@ INTEGRAL_MIN = -(1 << 31)
 # header step unless the last step clears it. NO_PILOTS, UNLOCKED and MISSED_SOF apply to the last
 # step as in ARMING, and a known SOF follows the missed one before the header step. The edges of
 # the window, 34,100 and 56,832, come with the step just outside each, for differences of either
-# sign and header steps of either sign. A header step inside the limit one period away only arms
-# and adds, and a header step in between must not count as the last step. Fine estimates of 100
+# sign and header steps of either sign. A header step inside the limit at the window's edge of
+# 34,100 lies beyond 5,683 from one period, so it only adds to the armed term. A header step in
+# between must not count as the last step, and it lies 35,000 from the last step, so that it only
+# adds to the term as well rather than move into the integrator. Fine estimates of 100
 # and -2,800 come in the slot of a correction, and 100 in that of a header step outside the
 # window, whose term is then lost. Its last step lies beyond 11,366, so that the estimate does not
 # arm the term again. The last full-scale cases drive the integrator into each bound twice, the
@@ -112,7 +114,7 @@ CORRECTIONS = (
     (UNLOCKED, 30000, None, 75466, None, 1, 1),
     (NO_PILOTS, -30000, None, -75466, None, 1, 1),
     (MISSED_SOF, 30000, None, 75466, None, 1, 1),
-    (PILOTS, -20000, 20000, 25466, None, 1, 1),
+    (PILOTS, -20000, 15000, 25466, None, 1, 1),
     (PILOTS, 10000, None, 55466, 100, 1, 1),
     (PILOTS, -10000, None, -55466, -TRANSFER_LIMIT, 1, 1),
     (PILOTS, 15000, None, 35000, 100, 0, 0),
@@ -148,6 +150,35 @@ AGREEMENT = (
 )
 AGREEMENT_EDGES = (ALIAS_TOLERANCE, -ALIAS_TOLERANCE, ALIAS_TOLERANCE + 1, -ALIAS_TOLERANCE - 1)
 FOLLOW_STEP = 500
+
+# Header steps inside the limit one alias period from the last step: (flags, armed before, last
+# step, header step, other step after it or None, moved, armed after). Each case clears the term.
+# Where armed before, a step and a header step of 1000 arm it ahead of the last step, which it
+# then takes. A header step 39,783 to 51,149 from the last step moves into the integrator
+# with the term and arms it, whether armed before or not. At 39,782 and 51,150 it is taken as a
+# quarter step if armed and ignored if not. Both edges and the distances just outside come for
+# header steps of either sign. MISSED_SOF puts the header step in a bridged frame, where it is
+# ignored, and a known SOF follows before the next step. NO_PILOTS and UNLOCKED are held from
+# eight slots ahead of the last step to the relock, so the header step is kept as a lock step and
+# taken in the first locked slot. There it moves, unless the other step after it has become the
+# last step, and it then only arms the term. The refused cases of AGREEMENT lie in the same range
+# beyond the limit, where a header step must meet the window and the estimate instead.
+EDGE_ALIASES = (
+    (PILOTS, 0, 30000, -9783, None, 1, 1),
+    (PILOTS, 1, -30000, 9783, None, 1, 1),
+    (PILOTS, 1, 30000, -21149, None, 1, 1),
+    (PILOTS, 0, -30000, 21149, None, 1, 1),
+    (PILOTS, 1, 30000, -9782, None, 0, 1),
+    (PILOTS, 0, -30000, 9782, None, 0, 0),
+    (PILOTS, 0, 30000, -21150, None, 0, 0),
+    (PILOTS, 1, -30000, 21150, None, 0, 1),
+    (PILOTS, 1, 25000, -20466, None, 1, 1),
+    (MISSED_SOF, 1, 30000, -15466, None, 0, 1),
+    (NO_PILOTS, 0, 25000, -20466, -18000, 0, 1),
+    (UNLOCKED, 0, -25000, 20466, None, 1, 1),
+)
+EDGE_DISTANCES = (ALIAS_PERIOD - ARMING_TOLERANCE, ALIAS_PERIOD + ARMING_TOLERANCE,
+                  ALIAS_PERIOD - ARMING_TOLERANCE - 1, ALIAS_PERIOD + ARMING_TOLERANCE + 1)
 
 # Integrator updates from a pilot field whose symbols turn by FIELD_TURN cycle each: (armed, moved).
 # The term is armed by a header step ahead of the field or not, and the integrator takes the
@@ -248,20 +279,20 @@ def schedule():
     """Returns per slot (flags, pp_step, pp_step_strobe, pp_step_header, fe_correction, fe_strobe,
     fs_i, fs_q), and per part the slots that its checks read: after the arming strobes, at the
     fine estimates, at the header and following steps of the corrections (those of AGREEMENT
-    last), and at the start and end of each case of the later parts.
+    last) and of EDGE_ALIASES, and at the start and end of each case of the later parts.
 
     The arming part sends the strobes of ARMING three slots apart. Then each transfer case sets up
     a term of 20 times its step size with three strobes, the first a header step that arms the
     term, sends its fine estimate, then clears PILOTS_ON for a while. The clear drops the term from
     the word, so the word after it shows whether the term had moved into the integrator. Each
     correction case sends its steps three slots apart, then a step of FOLLOW_STEP that the term
-    takes only if the header step left it armed, and clears PILOTS_ON for a while. The lock step,
-    fine estimate and vote cases end on such a step as well. The symbols are 181 + 181j except in
+    takes only if the header step left it armed, and clears PILOTS_ON for a while. The cases of
+    EDGE_ALIASES, lock steps, fine estimates and votes end on such a step as well. The symbols are 181 + 181j except in
     the pilot fields of GATING.
     """
     slots = []
-    marks = {'arming': [], 'estimates': [], 'corrections': [], 'gating': [], 'lock steps': [],
-             'fine arming': [], 'votes': []}
+    marks = {'arming': [], 'estimates': [], 'corrections': [], 'edge aliases': [], 'gating': [],
+             'lock steps': [], 'fine arming': [], 'votes': []}
     correction = 0
 
     def add(count, flags=PILOTS, step=0, step_strobe=0, step_header=0, estimate=None, symbol=(181, 181)):
@@ -344,6 +375,32 @@ def schedule():
         marks['corrections'].append((header_slot, len(slots)))
         strobe(FOLLOW_STEP, 0)
         clear()
+
+    for flags, armed, last, step, after, _, _ in EDGE_ALIASES:
+        clear()
+        if armed:
+            strobe(1000, 0)
+            strobe(1000, 1)
+        held = flags in (NO_PILOTS, UNLOCKED)
+        if held:
+            add(8, flags=flags)
+        strobe(last, 0, flags=flags if held else PILOTS)
+        if flags == MISSED_SOF:
+            add(1, flags=MISSED_SOF)
+            add(3)
+        header_slot = len(slots)
+        strobe(step, 1, flags=flags if held else PILOTS)
+        if after is not None:
+            strobe(after, 0, flags=flags)
+        if held:
+            add(6)
+        if flags == MISSED_SOF:
+            add(1, flags=KNOWN_SOF)
+            add(3)
+        follow = len(slots)
+        strobe(FOLLOW_STEP, 0)
+        marks['edge aliases'].append((header_slot, follow, len(slots)))
+    clear()
 
     # pilot fields turning at FIELD_TURN, after a header step that arms the term or none
     for armed, _ in GATING:
@@ -557,6 +614,45 @@ def main():
               "cleared one, or an agreement edge")
         failures += 1
 
+    # A header step inside the limit must move 64 times itself and the term exactly where the
+    # table has a move, over the slots up to the next step, which must be taken exactly where it
+    # leaves the term armed.
+    print("flags       armed       last    header  distance      term  integral step  follow")
+    edge_cases = {'armed before': 0, 'unarmed before': 0, 'bridged': 0, 'kept': 0, 'moved at lock': 0}
+    edge_distances = {(distance, sign): 0 for distance in EDGE_DISTANCES for sign in (1, -1)}
+    for (header_slot, follow_slot, end), case in zip(marks['edge aliases'], EDGE_ALIASES):
+        flags, armed, last, step, after, moved, armed_after = case
+        integral, term = states[header_slot][:2]
+        integral_step = states[follow_slot][0] - integral
+        follow = states[end][1] - states[follow_slot][1]
+        distance = abs(step - last)
+        print(f"{FLAG_NAMES[flags]:10}  {armed:5d}  {last:9d}  {step:8d}  {distance:8d}  {term:8d}  "
+              f"{integral_step:13d}  {follow:6d}")
+        total = integral + term + 64 * step
+        designed = min(max(total, INTEGRAL_MIN), INTEGRAL_MAX) - integral if moved else 0
+        if integral_step != designed:
+            print(f"FAIL: the model moves the integrator by {integral_step}, not {designed}, at header step "
+                  f"{step} after last step {last}")
+            failures += 1
+        if follow != (FOLLOW_STEP << PILOT_STEP_SHIFT if armed_after else 0):
+            print(f"FAIL: the model {'ignores' if armed_after else 'takes'} the step after header step "
+                  f"{step} after last step {last}")
+            failures += 1
+        if (distance, 1 if step > 0 else -1) in edge_distances and flags == PILOTS:
+            edge_distances[distance, 1 if step > 0 else -1] += 1
+        if flags == PILOTS and moved:
+            edge_cases['armed before' if armed else 'unarmed before'] += 1
+        edge_cases['bridged'] += flags == MISSED_SOF and not moved
+        edge_cases['kept'] += flags in (NO_PILOTS, UNLOCKED) and not moved and after is not None
+        edge_cases['moved at lock'] += flags in (NO_PILOTS, UNLOCKED) and moved
+    print("edge aliases: " + ", ".join(f"{count} {name}" for name, count in edge_cases.items()))
+    print("edge alias distances: " + ", ".join(f"{count} at {distance} for {signs[sign]} steps"
+                                               for (distance, sign), count in edge_distances.items()))
+    if min(edge_cases.values()) == 0 or min(edge_distances.values()) == 0:
+        print("FAIL: the header steps inside the limit miss a move armed before or not, a bridged frame, a "
+              "lock step kept or moved at lock, or an edge distance for steps of either sign")
+        failures += 1
+
     # The detector's update must reach the integrator exactly while the term is unarmed.
     print("armed  integral step")
     for (start, end), (armed, designed) in zip(marks['gating'], GATING):
@@ -610,8 +706,9 @@ def main():
             failures += 1
 
     print(f"{len(expected)} slots, {len(ARMING)} arming strobes, {len(ESTIMATES)} fine estimates, "
-          f"{len(CORRECTIONS) + len(AGREEMENT)} corrections, {len(GATING)} fields, "
-          f"{len(LOCK_STEPS)} lock steps, {len(FINE_ARMING)} arming estimates, {len(VOTES)} vote cases")
+          f"{len(CORRECTIONS) + len(AGREEMENT)} corrections, {len(EDGE_ALIASES)} edge aliases, "
+          f"{len(GATING)} fields, {len(LOCK_STEPS)} lock steps, {len(FINE_ARMING)} arming estimates, "
+          f"{len(VOTES)} vote cases")
     if failures:
         sys.exit(1)
 

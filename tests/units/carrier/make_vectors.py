@@ -23,6 +23,9 @@ WINDOW_LOW = ALIAS_PERIOD - ALIAS_TOLERANCE
 WINDOW_HIGH = ALIAS_PERIOD + ALIAS_TOLERANCE
 WINDOW_EDGES = (WINDOW_LOW, WINDOW_HIGH, WINDOW_LOW - 1, WINDOW_HIGH + 1)
 AGREEMENT_EDGES = (ALIAS_TOLERANCE, -ALIAS_TOLERANCE, ALIAS_TOLERANCE + 1, -ALIAS_TOLERANCE - 1)
+EDGE_LOW = ALIAS_PERIOD - ARMING_TOLERANCE
+EDGE_HIGH = ALIAS_PERIOD + ARMING_TOLERANCE
+EDGE_DISTANCES = (EDGE_LOW, EDGE_HIGH, EDGE_LOW - 1, EDGE_HIGH + 1)
 INTEGRAL_MAX = (1 << 31) - 1
 INTEGRAL_MIN = -(1 << 31)
 
@@ -32,6 +35,13 @@ DEVIATION = 1 << 21
 
 # The word holds from a missed SOF until the first pilot field of its frame has updated it.
 BRIDGED_SLOTS = 90 + 16 * 90 + 39
+
+
+def away_from_edges(step, last):
+    """Returns the step, or its negative where it would lie one alias period from the last step."""
+    if EDGE_LOW <= abs(step - last) <= EDGE_HIGH:
+        return -step
+    return step
 
 
 class PilotSteps:
@@ -47,17 +57,20 @@ class PilotSteps:
     four lies one alias period from the last step between pilot fields, at a distance inside
     the window or at one of its edges, which come in turn, or just outside them. The others lie
     inside the limit, one in eight of them just inside. These arm the term again only within
-    ALIAS_TOLERANCE of the last step between pilot fields, which most of them miss. While
-    unlocked or without pilots, such a header step is kept as a lock step, and the burst at the
-    relock drops it with a strobe in the first locked slot.
+    ARMING_TOLERANCE of the last step between pilot fields, which most of them miss. One in
+    sixteen of them lies one alias period from the last step instead, within ARMING_TOLERANCE
+    of it or just outside, where such a step moves into the integrator or not. Any other that
+    would lie there takes the opposite sign, so that only these move. While unlocked or without
+    pilots, such a header step is kept as a lock step, and the burst at the relock drops it
+    with a strobe in the first locked slot.
 
-    A header step one alias period from the last step adds 64 times itself, 3.4e-4 cycle a
-    symbol or more, and the term to the integrator. It is sent only where that leaves the
-    integrator within DEVIATION of the offset, and inside the window it lies nearest the step
-    that would bring the integrator there. Header steps beyond the limit up to twice it may fall
-    inside the window as well. Once a fine estimate has come since lock, a header step inside
-    the window also lies within ALIAS_TOLERANCE of four times it, or, in some of the slots, at
-    that distance or one more, so that the estimate alone decides. The other steps of the
+    A header step beyond the limit one alias period from the last step adds 64 times itself,
+    3.4e-4 cycle a symbol or more, and the term to the integrator. It is sent only where that
+    leaves the integrator within DEVIATION of the offset, and inside the window it lies nearest
+    the step that would bring the integrator there. Header steps beyond the limit up to twice it
+    may fall inside the window as well. Once a fine estimate has come since lock, a header step
+    inside the window also lies within ALIAS_TOLERANCE of four times it, or, in some of the
+    slots, at that distance or one more, so that the estimate alone decides. The other steps of the
     ALIAS_SLOTS slots before a header then lie about one period from four times the estimate, so
     that the window allows such a step. After a full-scale step the step one period away is near
     full scale too, so it comes only in the last header of the run, which must come before any
@@ -89,6 +102,7 @@ class PilotSteps:
         self.since_header = 0
         self.edge = 0
         self.agreement_edge = 0
+        self.edge_uses = dict.fromkeys(EDGE_DISTANCES, 0)
 
     def next(self, slot, carrier, estimate):
         header = int(self.headers[slot])
@@ -136,15 +150,20 @@ class PilotSteps:
             step = self.window_step(carrier)
         if step is not None:
             return step
+        if self.generator.random() < 1 / 16:
+            step = self.edge_step(carrier)
+            if step is not None:
+                return step
         if self.generator.random() < 1 / 8:
-            return self.direction * (ALIAS_LIMIT - 1)
+            return away_from_edges(self.direction * (ALIAS_LIMIT - 1), carrier.last_step)
         # near the last step half the time, which is where a header step arms the term
         if self.generator.random() < 1 / 2:
             near = carrier.last_step + int(self.generator.integers(-ARMING_TOLERANCE, ARMING_TOLERANCE + 1))
             if abs(near) < ALIAS_LIMIT:
                 return near
         largest = min(self.size, ALIAS_LIMIT - 1)
-        return self.direction * int(self.generator.integers(largest // 2, largest + 1))
+        return away_from_edges(self.direction * int(self.generator.integers(largest // 2, largest + 1)),
+                               carrier.last_step)
 
     def window_step(self, carrier, anywhere=False, correcting=False):
         """Returns a header step one alias period from the last step, or None.
@@ -192,6 +211,43 @@ class PilotSteps:
                 if part_low <= part_high:
                     candidates.append(int(min(max(round(ideal), part_low), part_high)))
         candidates = [step for step in candidates if anywhere or deviation(step) <= DEVIATION]
+        if not candidates:
+            return None
+        return min(candidates, key=deviation)
+
+    def edge_step(self, carrier):
+        """Returns a header step inside the limit one alias period from the last step, or None.
+
+        Half of the steps lie at the distance of EDGE_DISTANCES used least so far that allows
+        them, the edges of the window where the step moves into the integrator and one outside
+        each, where it does not. The others lie inside the window nearest the step that would
+        bring the integrator to the offset. A step that moves must leave the integrator within
+        DEVIATION of the offset.
+        """
+        last = carrier.last_step
+        start = carrier.integral + carrier.pilot_frequency - self.target
+        ideal = -start / (1 << STEP_CORRECTION_SHIFT)
+
+        def deviation(step):
+            if not EDGE_LOW <= abs(step - last) <= EDGE_HIGH:
+                return 0
+            return abs(start + (step << STEP_CORRECTION_SHIFT))
+
+        if self.generator.random() < 1 / 2:
+            for distance in sorted(EDGE_DISTANCES, key=self.edge_uses.get):
+                steps = [step for step in (last + distance, last - distance)
+                         if abs(step) < ALIAS_LIMIT and deviation(step) <= DEVIATION]
+                if steps:
+                    self.edge_uses[distance] += 1
+                    return int(self.generator.choice(steps))
+            return None
+
+        candidates = []
+        for low, high in ((last + EDGE_LOW, last + EDGE_HIGH), (last - EDGE_HIGH, last - EDGE_LOW)):
+            low, high = max(low, 1 - ALIAS_LIMIT), min(high, ALIAS_LIMIT - 1)
+            if low <= high:
+                candidates.append(int(min(max(round(ideal), low), high)))
+        candidates = [step for step in candidates if deviation(step) <= DEVIATION]
         if not candidates:
             return None
         return min(candidates, key=deviation)
@@ -286,7 +342,11 @@ def main():
     agreement_counts = {'refused positive': 0, 'refused negative': 0, 'agreeing': 0, 'unestimated': 0,
                         'after unlock': 0, 'after pilots off': 0}
     agreement_edge_counts = dict.fromkeys(AGREEMENT_EDGES, 0)
+    edge_alias_counts = {'positive': 0, 'negative': 0, 'armed before': 0, 'unarmed before': 0, 'with term': 0,
+                         'taken after': 0}
+    edge_distance_counts = dict.fromkeys(EDGE_DISTANCES, 0)
     armed_by_correction = 0
+    armed_by_edge_alias = 0
     cleared_by = None
     for slot in range(slots):
         pp_step, pp_step_strobe, pp_step_header = (0, 0, 0)
@@ -323,8 +383,8 @@ def main():
         vote = 0
         if fine and not armed and WINDOW_LOW <= abs(error) <= WINDOW_HIGH:
             vote = 1 if error > 0 else -1
-        fine_counts['arming'] += (fine and not armed and abs(error) <= ALIAS_TOLERANCE
-                                  and abs(carrier.last_step) < INSIDE_LIMIT)
+        fine_arming = fine and abs(error) <= ALIAS_TOLERANCE and abs(carrier.last_step) < INSIDE_LIMIT
+        fine_counts['arming'] += fine_arming and not armed
         close = vote == carrier.vote_sign and abs(error - carrier.vote_error) <= ALIAS_TOLERANCE
         fine_counts['votes'] += vote != 0
         fine_counts['moves'] += vote != 0 and close and carrier.votes == ALIAS_VOTES - 1
@@ -336,8 +396,10 @@ def main():
                                fe_correction=fe['fe_correction'], fe_strobe=fe['fe_strobe'],
                                pp_step=pp_step, pp_step_strobe=pp_step_strobe, pp_step_header=pp_step_header)
         aliased = step_header and abs(step) >= ALIAS_LIMIT and not bridged
+        inside = step_header and abs(step) < ALIAS_LIMIT and not bridged
+        edge_alias = inside and EDGE_LOW <= distance <= EDGE_HIGH
         near = step_header and distance <= ARMING_TOLERANCE
-        taken = step_strobe and active and not aliased and (armed or near) and not bridged
+        taken = step_strobe and active and not aliased and not edge_alias and (armed or near) and not bridged
         pilot_counts['strobes'] += pp_step_strobe
         pilot_counts['unlocked'] += pp_step_strobe and not locked and pp_step != 0
         pilot_counts['clears'] += not locked and term != 0
@@ -348,7 +410,7 @@ def main():
         # arming and the alias clear, neither of them in a bridged frame
         if step_strobe and active and not bridged and not aliased:
             arming_counts['arming'] += step_header and not armed and near
-            arming_counts['far'] += step_header and not armed and not near
+            arming_counts['far'] += step_header and not armed and not near and not edge_alias
             arming_counts['armed'] += not step_header and armed
             arming_counts['unarmed'] += not step_header and not armed and step != 0
         if step_strobe and active and aliased and term != 0:
@@ -388,6 +450,23 @@ def main():
             armed_by_correction = aliased and consistent
         armed_by_correction = armed_by_correction and active
 
+        # header steps inside the limit one alias period from the last step
+        if step_strobe and active and inside and distance in edge_distance_counts:
+            edge_distance_counts[distance] += 1
+        if step_strobe and active and edge_alias:
+            edge_alias_counts['positive'] += step > 0
+            edge_alias_counts['negative'] += step < 0
+            edge_alias_counts['armed before'] += armed
+            edge_alias_counts['unarmed before'] += not armed
+            edge_alias_counts['with term'] += term != 0
+
+        # Steps taken only because a move armed the term, until a header step or fine estimate that
+        # arms it on its own
+        edge_alias_counts['taken after'] += taken and not near and armed_by_edge_alias
+        if step_strobe and active and step_header and not bridged:
+            armed_by_edge_alias = edge_alias or (armed_by_edge_alias and taken and not near)
+        armed_by_edge_alias = armed_by_edge_alias and active and not fine_arming
+
         # what cleared the last estimate, while none has come since
         if estimated and not active:
             cleared_by = 'after pilots off' if locked else 'after unlock'
@@ -395,10 +474,11 @@ def main():
             cleared_by = None
 
         # The term before the slot stands for the one that a transfer moves, since a strobe in
-        # the same slot only changes its size. A header step beyond the limit clears it first.
+        # the same slot only changes its size. A header step beyond the limit or one that moves
+        # into the integrator clears it first.
         rule_counts['bridged'] += step_strobe and active and bridged and armed and step != 0
         rule_counts['pilots off'] += locked and not pilots_on and term != 0
-        if fe['fe_strobe'] and active and term != 0 and not (step_strobe and aliased):
+        if fe['fe_strobe'] and active and term != 0 and not (step_strobe and (aliased or edge_alias)):
             small = abs(fe['fe_correction']) < TRANSFER_LIMIT
             rule_counts['transfers'] += small
             rule_counts['kept'] += not small
@@ -504,6 +584,17 @@ def main():
             print("FAIL: the pilot steps miss a header step refused by the fine estimate of either sign, one "
                   "taken with an agreeing estimate, before any since lock or after an unlock or pilots off "
                   "cleared one, or an agreement edge")
+            sys.exit(1)
+        print(f"pilot term edge aliases: {edge_alias_counts['positive']} positive and "
+              f"{edge_alias_counts['negative']} negative header steps inside the limit moving into the "
+              f"integrator, {edge_alias_counts['armed before']} of them armed before and "
+              f"{edge_alias_counts['unarmed before']} unarmed, {edge_alias_counts['with term']} with a "
+              f"nonzero term, {edge_alias_counts['taken after']} steps taken after one")
+        print("pilot term edge alias distances: " + ", ".join(
+            f"{count} at {distance}" for distance, count in edge_distance_counts.items()))
+        if min(edge_alias_counts.values()) == 0 or min(edge_distance_counts.values()) == 0:
+            print("FAIL: the pilot steps miss a header step inside the limit moving into the integrator of "
+                  "either sign, armed before or not, with a term or followed by a step, or an edge distance")
             sys.exit(1)
 
     # The loop takes no step from a bridged header and ignores the pilot steps of the missed

@@ -8,16 +8,23 @@ build="$root/build/units/frame_sync"
 rm -rf "$build/broken"
 mkdir -p "$build/broken"
 
-# Broken variants, one edit each of rtl/frame_sync.sv: the known SOF and LOCKED marks, and the
-# bound that confirms an SOF in verify
+# Broken variants, each one edit of rtl/frame_sync.sv or a few that go together: the known SOF
+# and LOCKED marks, and the bound that confirms an SOF in verify
 variants=""
 variant() {
-  variants="$variants $1"
-  sed "s/$2/$3/" "$root/rtl/frame_sync.sv" > "$build/broken/$1.sv"
-  if cmp -s "$root/rtl/frame_sync.sv" "$build/broken/$1.sv"; then
-    echo "FAIL: variant $1 not made, rtl/frame_sync.sv no longer holds the line it edits"
-    exit 1
-  fi
+  name=$1
+  shift
+  variants="$variants $name"
+  cp "$root/rtl/frame_sync.sv" "$build/broken/$name.sv"
+  while [ $# -ge 2 ]; do
+    sed "s/$1/$2/" "$build/broken/$name.sv" > "$build/broken/$name.next"
+    if cmp -s "$build/broken/$name.sv" "$build/broken/$name.next"; then
+      echo "FAIL: variant $name not made, rtl/frame_sync.sv no longer holds the line it edits"
+      exit 1
+    fi
+    mv "$build/broken/$name.next" "$build/broken/$name.sv"
+    shift 2
+  done
 }
 variant bridged_known "known_sof = sof_field && missed == 4'd0;" "known_sof = sof_field;"
 variant lock_at_start "frame_locked <= decided_state == LOCK;" \
@@ -25,18 +32,24 @@ variant lock_at_start "frame_locked <= decided_state == LOCK;" \
 variant lock_at_next_start "frame_locked <= 1'b1;" "frame_locked <= frame_locked;"
 variant verify_hit '^        if (kept) begin$' '        if (hit) begin'
 
-# The hold of a bridged SOF in lock: never held, held at any metric or without pilots, its bound
-# one off either way, at the lock bound and at a quarter of the threshold, then the marks of a
-# held SOF.
-held="start_held = faint && pilots;"
+# The hold of a bridged SOF in lock, which takes every metric: never held, held without pilots,
+# held only from a metric bound (half the threshold, one above or below it, the lock bound or a
+# quarter of the threshold), then the marks of a held SOF. The bound is a register beside kept,
+# as the decision reads only registered compares.
+held="start_held = pilots;"
 variant held_never "$held" "start_held = 1'b0;"
-variant held_every_bridge "$held" "start_held = pilots;"
-variant held_without_pilots "$held" "start_held = faint;"
-faint="faint <= {5'd0, metric} >= threshold - {1'b0, threshold\[15:1\]};"
-variant hold_bound_above "$faint" "faint <= {5'd0, metric} > threshold - {1'b0, threshold[15:1]};"
-variant hold_bound_below "$faint" "faint <= {5'd0, metric} >= threshold - {1'b0, threshold[15:1]} - 16'd1;"
-variant hold_bound_lock_cut "$faint" "faint <= {5'd0, metric} >= threshold - {2'b0, threshold[15:2]};"
-variant hold_bound_quarter "$faint" "faint <= {5'd0, metric} >= {2'b0, threshold[15:2]};"
+variant held_without_pilots "$held" "start_held = 1'b1;"
+held_from() {
+  variant "$1" "$held" "start_held = faint \&\& pilots;" \
+    "^  logic              kept;\$" "  logic              kept, faint;" \
+    "^      kept <= 1'b0;\$" "      kept <= 1'b0; faint <= 1'b0;" \
+    "^      kept <= {5'd0, metric} .*;\$" "& faint <= {5'd0, metric} $2;"
+}
+held_from held_half_threshold ">= threshold - {1'b0, threshold[15:1]}"
+held_from held_above_half "> threshold - {1'b0, threshold[15:1]}"
+held_from held_below_half ">= threshold - {1'b0, threshold[15:1]} - 16'd1"
+held_from held_lock_bound ">= threshold - {2'b0, threshold[15:2]}"
+held_from held_quarter_threshold ">= {2'b0, threshold[15:2]}"
 variant held_sticky "held <= decided_held;" "held <= held || decided_held;"
 variant held_field_last "((known_sof || held_sof) && symbol == 7'd25)" "(known_sof \&\& symbol == 7'd25)"
 variant held_reference "if (known_sof || held_sof) begin" "if (known_sof) begin"
@@ -90,8 +103,9 @@ if [ "$built" -eq 0 ]; then
   exit 1
 fi
 
-# Every output in every slot, with SOFs at the lock bound and the hold bound and just below them,
-# and SOFs between the two bounds in frames with pilots and without.
+# Every output in every slot, with SOFs at the lock bound and just below it in frames with
+# pilots and without, and bridged SOFs with pilots one below half the threshold and below a
+# quarter of it, which are held as well.
 "$build/obj/tb_frame_sync" +vectors="$build/vectors"
 passed=1
 

@@ -10,8 +10,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 import plframe
 from frame_sync import (CHECK_LAST, FLAG_FIELD_LAST, FLAG_HEADER, FLAG_HELD, FLAG_KNOWN, FLAG_LOCKED,
-                        FLAG_REF_SHIFT, FLAG_SOF, HOLD_CUT_SHIFT, LOCK, LOCK_CUT_SHIFT, SEARCH,
-                        SYMBOL_DELAY, VERIFY, FrameSync)
+                        FLAG_REF_SHIFT, FLAG_SOF, LOCK, LOCK_CUT_SHIFT, SEARCH, SYMBOL_DELAY, VERIFY,
+                        FrameSync)
 
 # stimulus depth of the testbench, and the width of its flag field
 MAX_SLOTS = 262144
@@ -48,10 +48,10 @@ RESTART_SPACING = 157
 # must send the unit from verify back to search. After the third frame is found, the fourth SOF
 # is sent at 0.8 of the level, lies between the bound and that threshold, and must confirm the
 # frame and take the unit to lock. The fifth SOF then lies exactly at the bound of its threshold
-# and must be kept, and the sixth one just below it must be bridged as a miss. It lies well above
-# half the threshold but must not be held, because SIXTH frames have no pilots. An SOF starting at
-# symbol p is decided in slot p + SYMBOL_DELAY - 1, and a threshold written in mid-frame decides
-# the SOF that ends the frame after.
+# and must be kept, and the sixth one just below it must be bridged as a miss. It must not be
+# held, because SIXTH frames have no pilots. An SOF starting at symbol p is decided in slot
+# p + SYMBOL_DELAY - 1, and a threshold written in mid-frame decides the SOF that ends the frame
+# after.
 LOCK_PART_FRAMES = 7
 VERIFY_SOF_LEVEL = 0.7
 CONFIRM_SOF_LEVEL = 0.8
@@ -61,17 +61,18 @@ LOCK_PART_OUTCOMES = ((True, True, False, VERIFY), (False, False, False, SEARCH)
                       (True, True, False, VERIFY), (True, True, False, LOCK), (True, False, False, LOCK),
                       (True, True, False, LOCK))
 
-# Six SEVENTH frames, with pilots, test the hold bound, threshold - (threshold >> HOLD_CUT_SHIFT).
-# The first threshold puts the second SOF, sent at 0.6 of the level, exactly at the bound, so it is
-# bridged and held. The threshold written in the first frame's middle puts the third SOF, at 0.55
-# of the level, one below the bound, so it is bridged but not held. Neither has a known symbol,
-# and the fourth SOF is kept. The threshold written in the third frame's middle puts the fifth SOF,
-# at 0.8 of the level, one below the lock bound, so it is bridged and held, and the sixth is kept.
-HALF_PART_FRAMES = 6
-HALF_SOF_LEVEL = 0.6
-BELOW_HALF_SOF_LEVEL = 0.55
+# Six SEVENTH frames, with pilots, test the hold of a bridged SOF in lock, which takes any metric.
+# The first threshold puts the second SOF, sent at 0.6 of the level, one below half the threshold.
+# The threshold written in the first frame's middle puts the fourth SOF exactly at the lock bound,
+# so it is kept, and the third SOF, at 0.3 of the level, below a quarter of the threshold. The
+# threshold written in the third frame's middle puts the fifth SOF, at 0.8 of the level, one below
+# the lock bound, and the sixth is kept. The second, third and fifth SOFs are bridged and held,
+# and none of them has a known symbol.
+HOLD_PART_FRAMES = 6
+BELOW_HALF_SOF_LEVEL = 0.6
+FAINT_SOF_LEVEL = 0.3
 BELOW_LOCK_SOF_LEVEL = 0.8
-HALF_PART_OUTCOMES = ((True, True, False, VERIFY), (True, False, True, LOCK), (True, False, False, LOCK),
+HOLD_PART_OUTCOMES = ((True, True, False, VERIFY), (True, False, True, LOCK), (True, False, True, LOCK),
                       (True, True, False, LOCK), (True, False, True, LOCK), (True, True, False, LOCK))
 
 # A frame that locks once its header check passes carries LOCKED from this header symbol on,
@@ -115,7 +116,7 @@ def noise_symbols(generator, count):
 
 
 def build(seed, fifth_threshold=PROBE_THRESHOLD, lock_thresholds=(PROBE_THRESHOLD,) * 3,
-          half_thresholds=(PROBE_THRESHOLD,) * 3):
+          hold_thresholds=(PROBE_THRESHOLD,) * 3):
     """Received symbols, restart pulses, per-slot settings and the reference symbols of the run.
 
     The run locks on FIRST, loses lock in a gap of random symbols, locks again, gets a
@@ -127,9 +128,9 @@ def build(seed, fifth_threshold=PROBE_THRESHOLD, lock_thresholds=(PROBE_THRESHOL
     FIFTH then locks at a header whose pair sum meets the check's bound exactly. Last, SIXTH
     frames meet the SOF bound in verify and in lock. `lock_thresholds` holds the thresholds of
     the SOFs in verify, of the SOF kept at the bound and of the one bridged below it. Once the
-    unit is back in search, SEVENTH frames bridge three misses with pilots on, the first at the hold
-    bound of the first of `half_thresholds`, the second one below that of the second, and the
-    third one below the lock bound of the third.
+    unit is back in search, SEVENTH frames bridge three misses with pilots on, the first one below
+    half the first of `hold_thresholds`, the second below a quarter of the second, and the third
+    one below the lock bound of the third.
     """
     generator = np.random.default_rng(seed)
     sent = []
@@ -185,19 +186,19 @@ def build(seed, fifth_threshold=PROBE_THRESHOLD, lock_thresholds=(PROBE_THRESHOL
     part_count = sum(len(piece) for piece in sent) - first_count
     noise.append((part.standard_normal(part_count) + 1j * part.standard_normal(part_count)) * deviation)
 
-    # The hold bound part waits in random symbols until the frame bridged after the last
+    # The hold part waits in random symbols until the frame bridged after the last
     # SIXTH frame has ended and the unit is back in search, because a setting written earlier
     # would give that frame SEVENTH's pilots.
     part = np.random.default_rng([seed, 7])
-    before_half = sum(len(piece) for piece in sent)
+    before_hold = sum(len(piece) for piece in sent)
     append(noise_symbols(part, sixth_length + 500))
     events["change_seventh"] = append(noise_symbols(part, 1000))
     seventh_length = plframe.frame_symbols(*SEVENTH[:3])
-    base = append(frames(part, SEVENTH, HALF_PART_FRAMES),
-                  range(0, HALF_PART_FRAMES * seventh_length, seventh_length))
-    events["seventh_starts"] = [base + frame * seventh_length for frame in range(HALF_PART_FRAMES)]
+    base = append(frames(part, SEVENTH, HOLD_PART_FRAMES),
+                  range(0, HOLD_PART_FRAMES * seventh_length, seventh_length))
+    events["seventh_starts"] = [base + frame * seventh_length for frame in range(HOLD_PART_FRAMES)]
     append(noise_symbols(part, 500))
-    part_count = sum(len(piece) for piece in sent) - before_half
+    part_count = sum(len(piece) for piece in sent) - before_hold
     noise.append((part.standard_normal(part_count) + 1j * part.standard_normal(part_count)) * deviation)
 
     symbols = np.concatenate(sent)
@@ -215,7 +216,7 @@ def build(seed, fifth_threshold=PROBE_THRESHOLD, lock_thresholds=(PROBE_THRESHOL
     level[verify_sof:verify_sof + plframe.SOF_SYMBOLS] *= VERIFY_SOF_LEVEL
     confirm_sof = events["sixth_starts"][3]
     level[confirm_sof:confirm_sof + plframe.SOF_SYMBOLS] *= CONFIRM_SOF_LEVEL
-    for frame, scale in ((1, HALF_SOF_LEVEL), (2, BELOW_HALF_SOF_LEVEL), (4, BELOW_LOCK_SOF_LEVEL)):
+    for frame, scale in ((1, BELOW_HALF_SOF_LEVEL), (2, FAINT_SOF_LEVEL), (4, BELOW_LOCK_SOF_LEVEL)):
         start = events["seventh_starts"][frame]
         level[start:start + plframe.SOF_SYMBOLS] *= scale
     received = (symbols + np.concatenate(noise)) * rotation * level
@@ -225,9 +226,9 @@ def build(seed, fifth_threshold=PROBE_THRESHOLD, lock_thresholds=(PROBE_THRESHOL
     # lock bound thresholds, each written in the middle of the frame before the one it decides
     fifth = FIFTH[:4] + (fifth_threshold,) + FIFTH[5:]
     verify_threshold, kept_threshold, bridged_threshold = lock_thresholds
-    half_threshold, below_half_threshold, below_lock_threshold = half_thresholds
+    below_half_threshold, faint_threshold, below_lock_threshold = hold_thresholds
     middles = [start + sixth_length // 2 for start in events["sixth_starts"]]
-    half_middles = [start + seventh_length // 2 for start in events["seventh_starts"]]
+    hold_middles = [start + seventh_length // 2 for start in events["seventh_starts"]]
     sixth = [SIXTH[:4] + (threshold,) + SIXTH[5:]
              for threshold in (verify_threshold, kept_threshold, bridged_threshold, verify_threshold)]
     configs = ([FIRST] * events["change"] + [SECOND] * (events["change_third"] - events["change"])
@@ -235,9 +236,9 @@ def build(seed, fifth_threshold=PROBE_THRESHOLD, lock_thresholds=(PROBE_THRESHOL
                + [fifth] * (events["change_sixth"] - events["change_fifth"])
                + [sixth[0]] * (middles[2] - events["change_sixth"]) + [sixth[1]] * (middles[3] - middles[2])
                + [sixth[2]] * (middles[4] - middles[3]) + [sixth[3]] * (events["change_seventh"] - middles[4])
-               + [SEVENTH[:4] + (half_threshold,) + SEVENTH[5:]] * (half_middles[0] - events["change_seventh"])
-               + [SEVENTH[:4] + (below_half_threshold,) + SEVENTH[5:]] * (half_middles[2] - half_middles[0])
-               + [SEVENTH[:4] + (below_lock_threshold,) + SEVENTH[5:]] * (count - half_middles[2]))
+               + [SEVENTH[:4] + (below_half_threshold,) + SEVENTH[5:]] * (hold_middles[0] - events["change_seventh"])
+               + [SEVENTH[:4] + (faint_threshold,) + SEVENTH[5:]] * (hold_middles[2] - hold_middles[0])
+               + [SEVENTH[:4] + (below_lock_threshold,) + SEVENTH[5:]] * (count - hold_middles[2]))
     restart = np.zeros(count, dtype=int)
     restart[events["restart_first"]] = 1
     restart[events["restart_second"]] = 1
@@ -267,7 +268,7 @@ def fifth_threshold(seed):
 
 
 def lock_thresholds(seed):
-    """Thresholds of the lock bound and hold bound parts from the SOF metrics of their frames.
+    """Thresholds of the lock bound and hold parts from the SOF metrics of their frames.
 
     The metric that decides an SOF depends on its own 26 symbols only, so a model started in
     the random symbols ahead of the parts measures what the whole run gives.
@@ -283,7 +284,7 @@ def lock_thresholds(seed):
                    cfg_modulation=modulation, cfg_short=short, cfg_pilots=pilots, cfg_scrambling=code,
                    cfg_sof_threshold=threshold, cfg_verify_count=verify_count, cfg_miss_limit=miss_limit)
     sof = [metrics[start + SOF_DECISION - first] for start in events["sixth_starts"]]
-    half_sof = [metrics[start + SOF_DECISION - first] for start in events["seventh_starts"]]
+    hold_sof = [metrics[start + SOF_DECISION - first] for start in events["seventh_starts"]]
 
     def threshold_at(bound, shift=LOCK_CUT_SHIFT):
         return next(threshold for threshold in range(1, 1 << 16) if threshold - (threshold >> shift) == bound)
@@ -294,26 +295,27 @@ def lock_thresholds(seed):
         fail(f"SOF metrics {sof} at seed {seed} do not fit the verify threshold "
              f"{verify_threshold}, whose bound {verify_bound} lies one above the second one")
 
-    half_threshold = threshold_at(half_sof[1], HOLD_CUT_SHIFT)
-    below_half_threshold = threshold_at(half_sof[2] + 1, HOLD_CUT_SHIFT)
-    kept_bound = below_half_threshold - (below_half_threshold >> LOCK_CUT_SHIFT)
-    if half_sof[0] < half_threshold or half_sof[3] < kept_bound:
-        fail(f"SOF metrics {half_sof} at seed {seed} do not fit the thresholds {half_threshold} and "
-             f"{below_half_threshold}, whose hold bounds are the second one and one above the third")
-    below_lock_threshold = threshold_at(half_sof[4] + 1)
+    # Half the threshold is taken as threshold - (threshold >> 1), which rounds up, so the
+    # second SOF lies below half of the first threshold, whether that is odd or even.
+    below_half_threshold = threshold_at(hold_sof[1] + 1, 1)
+    faint_threshold = threshold_at(hold_sof[3])
+    if hold_sof[0] < below_half_threshold or hold_sof[2] >= faint_threshold >> 2:
+        fail(f"SOF metrics {hold_sof} at seed {seed} do not fit the thresholds {below_half_threshold}, "
+             f"whose half lies one above the second one and at most at the first, and {faint_threshold}, "
+             "whose lock bound is the fourth one and whose quarter lies above the third")
+    below_lock_threshold = threshold_at(hold_sof[4] + 1)
     below_lock_bound = below_lock_threshold - (below_lock_threshold >> LOCK_CUT_SHIFT)
-    if half_sof[4] < below_lock_threshold - (below_lock_threshold >> HOLD_CUT_SHIFT) \
-            or half_sof[5] < below_lock_bound:
-        fail(f"SOF metrics {half_sof} at seed {seed} do not fit the threshold {below_lock_threshold}, "
+    if hold_sof[5] < below_lock_bound:
+        fail(f"SOF metrics {hold_sof} at seed {seed} do not fit the threshold {below_lock_threshold}, "
              f"whose lock bound lies one above the fifth one and at most at the sixth")
-    return (sof, (verify_threshold, threshold_at(sof[4]), threshold_at(sof[5] + 1)), half_sof,
-            (half_threshold, below_half_threshold, below_lock_threshold))
+    return (sof, (verify_threshold, threshold_at(sof[4]), threshold_at(sof[5] + 1)), hold_sof,
+            (below_half_threshold, faint_threshold, below_lock_threshold))
 
 
 def check_parts(outputs, events):
-    """Hold the model to the designed outcome of every SOF in the lock bound and hold bound parts."""
+    """Hold the model to the designed outcome of every SOF in the lock bound and hold parts."""
     parts = (("lock bound", events["sixth_starts"], LOCK_PART_OUTCOMES),
-             ("hold bound", events["seventh_starts"], HALF_PART_OUTCOMES))
+             ("hold", events["seventh_starts"], HOLD_PART_OUTCOMES))
     for name, starts, outcomes in parts:
         for frame, (start, outcome) in enumerate(zip(starts, outcomes)):
             flags = outputs[start + SYMBOL_DELAY]["fs_flags"]
@@ -348,11 +350,10 @@ def check_model(outputs, decided, configs, reference, rotation, frame_starts):
 
     A header is bridged when the unit stays in lock over an SOF metric below the lock bound,
     threshold - (threshold >> LOCK_CUT_SHIFT). Its SOF symbols are not known, with pilots or
-    without, and those of every other header are known. A bridged header of a frame with pilots
-    whose metric reaches the hold bound, threshold - (threshold >> HOLD_CUT_SHIFT), is held: its
-    SOF symbols carry HELD and their quadrants, and the last one FIELD_LAST, as known ones do.
-    Without pilots such a header is bridged with no HELD. No header symbol after the SOF is known
-    or held.
+    without, and those of every other header are known. Every bridged header of a frame with
+    pilots is held, whatever its metric: its SOF symbols carry HELD and their quadrants, and the
+    last one FIELD_LAST, as known ones do. Without pilots a bridged header carries no HELD. No
+    header symbol after the SOF is known or held.
     A frame started in lock carries LOCKED from its SOF. Any other frame carries it only once its
     header check has passed and locked the unit, from header symbol LOCK_MARK_SYMBOL on, and such
     locks are counted by the verify count. A header that starts where no frame was sent in
@@ -365,7 +366,7 @@ def check_model(outputs, decided, configs, reference, rotation, frame_starts):
     compared = 0
     wrong = 0
     bridged = {True: 0, False: 0}
-    faint = {True: 0, False: 0}
+    below_half = {True: 0, False: 0}
     held = 0
     locks = {}
     rejected = 0
@@ -384,14 +385,13 @@ def check_model(outputs, decided, configs, reference, rotation, frame_starts):
             metric, threshold, pilots = decided[slot - 1]
             in_lock = outputs[slot - 2]["sync_state"] == LOCK and outputs[slot - 1]["sync_state"] == LOCK
             bridged_header = in_lock and metric < threshold - (threshold >> LOCK_CUT_SHIFT)
-            faint_header = bridged_header and metric >= threshold - (threshold >> HOLD_CUT_SHIFT)
             known_sof = not bridged_header
-            held_sof = faint_header and bool(pilots)
+            held_sof = bridged_header and bool(pilots)
             marked = in_lock
             unchecked_from = None
             if bridged_header:
                 bridged[bool(pilots)] += 1
-                faint[bool(pilots)] += int(faint_header)
+                below_half[bool(pilots)] += int(2 * metric < threshold)
                 held += int(held_sof)
             elif not header_sent and not in_lock:
                 unchecked_from = symbol
@@ -443,16 +443,16 @@ def check_model(outputs, decided, configs, reference, rotation, frame_starts):
     if not bridged[True] or not bridged[False]:
         fail(f"model check: bridged headers {bridged[True]} with pilots and {bridged[False]} without, "
              "the run needs both")
-    if not held or held == bridged[True] or not faint[False]:
-        fail(f"model check: held headers {held} of {bridged[True]} bridged with pilots, and "
-             f"{faint[False]} bridged without pilots at the hold bound or above, the run needs a held "
-             "and a bridged header with pilots, and one without pilots that reaches the hold bound")
+    if not held or not below_half[True]:
+        fail(f"model check: held headers {held} of {bridged[True]} bridged with pilots, "
+             f"{below_half[True]} of them below half the threshold, the run needs a held header "
+             "below half the threshold")
     if not locks.get(0) or not locks.get(1):
         fail(f"model check: locks at a passed header check by verify count {locks}, the run needs "
              "verify counts 0 and 1")
     if rejected == 0:
         fail("model check: no failed header check in the run")
-    return compared, wrong, bridged, faint, held, locks, rejected
+    return compared, wrong, bridged, below_half, held, locks, rejected
 
 
 def write(folder, tl_i, tl_q, restart, configs, outputs):
@@ -482,25 +482,25 @@ def main():
     parser.add_argument("--corrupt", type=int, help="flip one model output bit at this slot")
     arguments = parser.parse_args()
     threshold = fifth_threshold(arguments.seed)
-    sof, thresholds, half_sof, half_thresholds = lock_thresholds(arguments.seed)
+    sof, thresholds, hold_sof, hold_thresholds = lock_thresholds(arguments.seed)
     tl_i, tl_q, restart, configs, reference, rotation, frame_starts, events = build(
-        arguments.seed, threshold, thresholds, half_thresholds)
+        arguments.seed, threshold, thresholds, hold_thresholds)
     if len(tl_i) > MAX_SLOTS:
         fail(f"{len(tl_i)} slots, the testbench holds {MAX_SLOTS}")
     outputs, decided = run_model(tl_i, tl_q, restart, configs, arguments.corrupt)
-    compared, wrong, bridged, faint, held, locks, rejected = check_model(outputs, decided, configs, reference,
-                                                                         rotation, frame_starts)
+    compared, wrong, bridged, below_half, held, locks, rejected = check_model(outputs, decided, configs,
+                                                                              reference, rotation, frame_starts)
     check_parts(outputs, events)
     print(f"model check: {compared} framed symbols, {wrong} beyond 0.6 rad, "
           f"{rejected} false SOF headers dropped by their check or a restart")
     print(f"bridged headers, SOF not known: {bridged[True]} with pilots, {bridged[False]} without, "
-          f"at the hold bound or above: {faint[True]} with pilots, {faint[False]} without, "
+          f"below half the threshold: {below_half[True]} with pilots, {below_half[False]} without, "
           f"held: {held} with pilots")
     print("locks at a passed header check: " + ", ".join(
         f"{count} at verify count {verify_count}" for verify_count, count in sorted(locks.items())))
     print(f"lock bound: SOF metrics {', '.join(map(str, sof))}, thresholds {', '.join(map(str, thresholds))}")
-    print(f"hold bound: SOF metrics {', '.join(map(str, half_sof))}, "
-          f"thresholds {', '.join(map(str, half_thresholds))}")
+    print(f"hold: SOF metrics {', '.join(map(str, hold_sof))}, "
+          f"thresholds {', '.join(map(str, hold_thresholds))}")
     write(arguments.folder, tl_i, tl_q, restart, configs, outputs)
 
 

@@ -32,9 +32,9 @@ APPLY_LEAD = 5
 SHADOW_CHANGE = 10
 
 # SOF of a frame as the frame synchronizer flags it: found, missed, or held. A held SOF is sent
-# as it is, at the level whose gain lies exactly at 1.5 times the last field's gain or one above
-# it, or turned so that its phase step lies exactly at the step tolerance from the last step or
-# one unit over it.
+# as it is, at the level whose gain lies exactly at twice the last field's gain or one above it,
+# or turned so that its phase step lies exactly at the step tolerance from the last step or one
+# unit over it.
 FOUND = 0
 MISSED = 1
 HELD = 2
@@ -53,17 +53,20 @@ HELD_OVER_STEP_BOUND = 6
 # and holds 1,800 data symbols.
 #
 # A held SOF carries HELD, REF and FIELD_LAST as a found one does, but no KNOWN. Frame 15's is
-# one gain step over 1.5 times the gain of the last pilot field and must be refused, so that its
+# one gain step over twice the gain of the last pilot field and must be refused, so that its
 # segment runs on, late, from the 16APSK normal frame 14 to the first pilot field of frame 15
-# with 1,800 data symbols. Frame 16's lies exactly at the bound and must be taken. Frames 17 to
-# 20 test the step tolerance at 1,170 data symbols (after 16APSK short frames) and at 1,080
-# (after 8PSK short ones): 17 and 19 lie at it and are taken, 18 and 20 lie one unit over it and
-# are refused. Frame 17's last segment holds 1,081 data symbols, the first count of the
-# tolerance of 1,170. The steps of frames 18 and 19 lie below the last step, those of 17 and 20
-# above it. The held SOFs of frames 14, 22, 24 and 26 are sent as they are and are
-# refused for one reason each: the last step's count saturated in frame 13 (see below), the
-# last step comes from a late segment (frame 21), their own segment is late (frame 23), or
-# their own count saturates (frame 25).
+# with 1,800 data symbols. Frame 16's lies exactly at the bound, where its sum is half the last
+# field's amplitude, and must be taken. Frames 17 to 20 and 28 to 31 test the step tolerance, a
+# quarter turn over the segment, at 1,170 data symbols (after 16APSK short frames), at 1,080
+# (after 8PSK short ones), at 900 (after QPSK short ones) and in the last row, at 1,171 and
+# 2,046. Frames 17, 19, 28 and 31 lie at it and are taken, 18, 20, 29 and 30 lie one unit over
+# it and are refused. Frame 17's last segment holds 1,081 data symbols, the first count of the
+# tolerance of 1,170, and frame 29's 1,171, the first count of the last row. The steps of
+# frames 18, 19, 29 and 31 lie below the last step, the others above it. The held SOFs of
+# frames 14, 22, 24 and 26 are sent as they are and are refused for one reason each: the last
+# step's count saturated in frame 13 (see below), the last step comes from a late segment
+# (frame 21), their own segment is late (frame 23), or their own count saturates (frame 25).
+# Frame 27 is found and gives frame 28 its last step.
 FRAMES = (
     (plframe.SIXTEEN_APSK, True, True, False, APSK, FOUND),
     (plframe.SIXTEEN_APSK, True, True, True, APSK, FOUND),
@@ -92,19 +95,24 @@ FRAMES = (
     (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD),
     (plframe.SIXTEEN_APSK, True, True, True, APSK, FOUND),
     (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD),
+    (plframe.QPSK, True, True, True, 0, FOUND),
+    (plframe.QPSK, True, True, True, 0, HELD_AT_STEP_BOUND),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD_OVER_STEP_BOUND),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD_OVER_STEP_BOUND),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD_AT_STEP_BOUND),
 )
 
-STEPS_BELOW = (18, 19)
+STEPS_BELOW = (18, 19, 29, 31)
 
 # refusal of every held SOF, by frame
 HELD_REFUSALS = {14: "last step", 15: "gain", 16: None, 17: None, 18: "step", 19: None, 20: "step",
-                 22: "last step", 24: "late", 26: "saturated"}
+                 22: "last step", 24: "late", 26: "saturated", 28: None, 29: "step", 30: "step", 31: None}
 
 # Frames 0 and 10 end with data symbols added after their last segment, so that the segments
 # that end at the headers of frames 1 and 11 hold 1,439 and 1,441 data symbols. With the 1,440
 # of the 8PSK normal frame 3, whose last segment ends at the header of frame 4, they test the
 # bound of a header step. The frame synchronizer never gives such frames.
-HEADER_SEGMENTS = {0: 1439, 10: 1441, 17: 1081}
+HEADER_SEGMENTS = {0: 1439, 10: 1441, 17: 1081, 29: 1171, 30: 2046}
 
 # The first pilot block of frame 13 and the second of frame 25 are flagged as data, which gives
 # segments with pilots whose count saturates without a missed SOF. The frame synchronizer never
@@ -274,8 +282,8 @@ def shape_held_sofs(flags, cl_i, cl_q, cfg_modulation, cfg_apply, starts, receiv
 
             # The gain falls as the level rises. A level step of 1e-6 moves it by far less than
             # one, so the fine scan below the first coarse level at or under the target meets it.
-            target = model.previous_gain + (model.previous_gain >> 1) + int(kind == HELD_OVER_GAIN_BOUND)
-            coarse = next((level for level in np.arange(0.4, 0.95, 1e-3) if gain(level) <= target), None)
+            target = 2 * model.previous_gain + int(kind == HELD_OVER_GAIN_BOUND)
+            coarse = next((level for level in np.arange(0.3, 0.95, 1e-3) if gain(level) <= target), None)
             levels = np.arange(coarse - 1e-3, coarse + 1e-6, 1e-6) if coarse is not None else []
             if not any(gain(level) == target for level in levels):
                 raise SystemExit(f"FAIL: no level of the held SOF of frame {number} gives a gain of {target}")
@@ -359,7 +367,7 @@ def held_estimate(finishing, previous, frame_number, strobe):
     gain = min(pilot_phase.divide(pilot_phase.GAIN_DIVIDEND_HEADER, magnitude), pilot_phase.GAIN_MAX)
     result = pilot_phase.estimate(*finishing, *previous)
     change = pilot_phase.wrap(result["phase_step"], pilot_phase.PHASE_ACC_BITS) - previous_step
-    gain_margin = gain - previous_gain - (previous_gain >> 1)
+    gain_margin = gain - 2 * previous_gain
     tolerance = pilot_phase.step_tolerance(count)
     reasons = tuple(reason for reason, refused in (
         ("gain", gain_margin > 0), ("last step", not previous_step_valid), ("late", late),

@@ -34,21 +34,22 @@ variant step_header_spacing $estimator "$mark" "step_header <= header \&\& count
 variant step_header_short $estimator "$mark" "step_header <= header \&\& count < PILOT_SPACING_DATA - 11'd1;"
 variant step_header_any_count $estimator "$mark" "step_header <= header;"
 
-# the gain test of a held SOF, and what a refused estimate leaves behind
-refusal="refused <= held && {1'b0, gain} > {1'b0, previous_gain} + {2'b0, previous_gain\[13:1\]};"
+# the gain test of a held SOF at twice the last gain, and what a refused estimate leaves behind
+refusal="refused <= held && {1'b0, gain} > {previous_gain, 1'b0};"
 variant refusal_never $estimator "$refusal" "refused <= 1'b0;"
 variant refusal_every_held $estimator "$refusal" "refused <= held;"
-variant refusal_at_bound $estimator "$refusal" \
-  "refused <= held \&\& {1'b0, gain} >= {1'b0, previous_gain} + {2'b0, previous_gain[13:1]};"
-variant refusal_twice $estimator "$refusal" "refused <= held \&\& {1'b0, gain} > {previous_gain, 1'b0};"
+variant refusal_at_bound $estimator "$refusal" "refused <= held \&\& {1'b0, gain} >= {previous_gain, 1'b0};"
+variant refusal_one_over $estimator "$refusal" "refused <= held \&\& {1'b0, gain} > {previous_gain, 1'b0} + 15'd1;"
+variant refusal_one_and_half $estimator "$refusal" \
+  "refused <= held \&\& {1'b0, gain} > {1'b0, previous_gain} + {2'b0, previous_gain[13:1]};"
 variant held_own_gain $estimator "result_gain <= held ? previous_gain : gain;" "result_gain <= gain;"
 variant refused_previous $estimator "if (!refused) begin" "if (1'b1) begin"
 variant refused_result $estimator "assign result_valid = ready || (finish && !refused);" \
   "assign result_valid = ready || finish;"
 
 # The phase step test of a held SOF: off, without one of its conditions, at the tolerance, on a
-# raw change, one unit off in a tolerance or in a row's bound, and the last step never loaded
-# or valid after a late or saturated segment.
+# raw change, one unit off in a tolerance or in a row's bound, a tolerance back at 30 degrees,
+# and the last step never loaded or valid after a late or saturated segment.
 check="if (held && (!previous_step_valid || result_late || count == 11'h7FF"
 variant step_check_never $estimator "$check" "if (1'b0 \&\& (!previous_step_valid || result_late || count == 11'h7FF"
 variant step_check_last_step $estimator "(!previous_step_valid || result_late" "(result_late"
@@ -59,11 +60,17 @@ variant step_check_at_tolerance $estimator "step_change_magnitude > step_toleran
 variant step_change_raw $estimator \
   "assign step_change_magnitude = step_change\[26\] ? 27'(-step_change) : 27'(step_change);" \
   "assign step_change_magnitude = 27'(step_change);"
-variant step_tolerance_1170 $estimator "step_tolerance = 27'd4657;" "step_tolerance = 27'd4656;"
-variant step_tolerance_1080 $estimator "step_tolerance = 27'd5034;" "step_tolerance = 27'd5035;"
+variant step_tolerance_900 $estimator "step_tolerance = 27'd18020;" "step_tolerance = 27'd18019;"
+variant step_tolerance_1080 $estimator "step_tolerance = 27'd15101;" "step_tolerance = 27'd15102;"
+variant step_tolerance_1170 $estimator "step_tolerance = 27'd13969;" "step_tolerance = 27'd13968;"
+variant step_tolerance_last $estimator "step_tolerance = 27'd11405;" "step_tolerance = 27'd11406;"
+variant step_tolerance_1080_thirty $estimator "step_tolerance = 27'd15101;" "step_tolerance = 27'd5034;"
+variant step_tolerance_last_thirty $estimator "step_tolerance = 27'd11405;" "step_tolerance = 27'd3802;"
+variant step_row_900_below $estimator "(count <= 11'd900)" "(count <= 11'd899)"
 variant step_row_1080_below $estimator "(count <= 11'd1080)" "(count <= 11'd1079)"
 variant step_row_1080_above $estimator "(count <= 11'd1080)" "(count <= 11'd1081)"
 variant step_row_1170_below $estimator "(count <= 11'd1170)" "(count <= 11'd1169)"
+variant step_row_1170_above $estimator "(count <= 11'd1170)" "(count <= 11'd1171)"
 variant last_step_frozen $estimator "previous_step <= result_phase_step;" "previous_step <= previous_step;"
 valid="previous_step_valid <= pilots && !result_late && count != 11'h7FF;"
 variant last_step_valid_late $estimator "$valid" "previous_step_valid <= pilots \&\& count != 11'h7FF;"
@@ -161,8 +168,8 @@ if [ "$failures" -ne 0 ]; then
 fi
 
 # Every slot's outputs, with header segments next to the pilot spacing, and held SOFs taken and
-# refused at the gain bound and at the step tolerance, and refused for a last step that is not
-# valid or for a late or saturated segment of their own.
+# refused at twice the last field's gain and at the quarter-turn step tolerance of four rows, and
+# refused for a last step that is not valid or for a late or saturated segment of their own.
 "$build/obj/tb_pilot_phase" +vectors="$build/vectors"
 
 # the same frames with the carrier offset's sign turned, for negative phase steps
@@ -207,10 +214,10 @@ done
 
 # Every variant must be caught: a strobe without pilots, after a missed SOF, after a saturated
 # count or after a refused SOF, a header mark taken from the opening field or at the wrong count,
-# a held SOF's gain test off or at twice the gain, its phase step test off, partial or one off,
-# the last step stale or valid when it should not be, a held SOF's own gain or a refused one's
-# results kept, a held field not summed, the segment after a refused SOF not rejoined or not
-# late, and a held SOF read the wrong way.
+# a held SOF's gain test off, one off or at 1.5 times the gain, its phase step test off, partial,
+# one off or at 30 degrees, the last step stale or valid when it should not be, a held SOF's own
+# gain or a refused one's results kept, a held field not summed, the segment after a refused SOF
+# not rejoined or not late, and a held SOF read the wrong way.
 for name in $variants; do
   wait_turn
   "$build/$name/tb_pilot_phase" +vectors="$build/vectors" > "$build/$name.run.log" 2>&1 & pids="$pids $!"
