@@ -46,11 +46,13 @@ foreach {gate port} {u_cclk_gate.u_cell cclk u_sclk_gate.u_cell sclk u_dclk_gate
     lappend fixed_cells [$inst getBBox]
 }
 
-# The cells fill about 60 % of the room that macros and halos leave in the compact outline,
-# so the target density of 0.72 leaves each unit some slack to spread and room for the clock
-# trees and repair buffers. Timing drives the placement because core paths use most of the
-# 6.7 ns period, and routability because the strips close Metal1 to Metal4 along both long edges.
-global_placement -timing_driven -routability_driven -density 0.72
+# The cells fill about 63 % of the room that macros and halos leave in the compact outline,
+# so the target density of 0.70 leaves each unit some slack to spread and room for the clock
+# trees and repair buffers. At 0.72 the first global route of release 4.7's netlist left five
+# single gcell edges one track over, with the tightest gcells at 107 %. Timing drives the
+# placement because core paths use most of the 6.7 ns period, and routability because the
+# strips close Metal1 to Metal4 along both long edges.
+global_placement -timing_driven -routability_driven -density 0.70
 
 # a buffer at every signal port, buffer trees for the scan enable and resets, fan-out at
 # most 8, slew and load limits
