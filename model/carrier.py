@@ -208,10 +208,11 @@ class CarrierLoop:
                 self.step_pending = 1
             self.pilot_frequency = 0
             self.armed = int(consistent)
-        elif step_strobe and step_header and not self.bridged and \
+        elif step_strobe and step_header and not self.bridged and self.stepped and \
                 abs(abs(step - self.last_step) - ALIAS_PERIOD) <= ARMING_TOLERANCE:
             # a header step inside the range one alias period from the last step between pilot
-            # fields: that step aliased at the range's edge, and the header step is the residual
+            # fields since lock: that step aliased at the range's edge, and the header step is the
+            # residual (before a step since lock, both can be aliases far out)
             self.step_correction = self.pilot_frequency + (step << STEP_CORRECTION_SHIFT)
             self.step_pending = 1
             self.pilot_frequency = 0

@@ -145,10 +145,12 @@ def estimate(total_i, total_q, header, count, pilots, tag, mode, late, held, pre
     gain = min(divide(dividend, magnitude), GAIN_MAX)
     # Random pi/2-BPSK bits in the place of the pattern sum to a real multiple of the carrier
     # phasor, so their phase is the carrier's or opposite it. A held SOF is taken when its sum
-    # reaches half the last field's amplitude, so that noise does not decide its phase, and its
-    # phase lies within a quarter turn of the phase that the last step carries on to it. Its
-    # phase then counts, and the last field's gain stands for its own.
+    # reaches half the last field's amplitude and its phase lies within a quarter turn of the
+    # phase that the last step carries on to it, or within 45 degrees while the sum is below two
+    # thirds of that amplitude, where noise has more say in its phase. Its phase then counts,
+    # and the last field's gain stands for its own.
     rejected = held and gain > 2 * previous_gain
+    weak_sum = gain > previous_gain + (previous_gain >> 1)
     if held:
         gain = previous_gain
     gain_step = signed_step(gain - previous_gain, count + 1)
@@ -158,8 +160,8 @@ def estimate(total_i, total_q, header, count, pilots, tag, mode, late, held, pre
         phase_step = 0
     if held:
         difference = wrap(phase_step, PHASE_ACC_BITS) - previous_step
-        rejected = rejected or not previous_step_valid or late or count >= COUNT_MAX or \
-            abs(difference) > step_tolerance(count)
+        limit = step_tolerance(count) >> 1 if weak_sum else step_tolerance(count)
+        rejected = rejected or not previous_step_valid or late or count >= COUNT_MAX or abs(difference) > limit
     return {
         "phase": phase,
         "gain": gain,

@@ -64,10 +64,12 @@ module carrier_loop_filter (
   // period (in 16APSK short frames the header span's alias period is only 10,400 longer), or by a fine estimate (four times it, in the steps' units) that agrees with that
   // last step while the step lies within 17,050 of zero. The step into the header
   // of the frame that locks comes before the frame counts as locked; a step inside the range
-  // is kept (lock step) and taken once the check has passed. A header step inside the range that
-  // lies one alias period from the last step between pilot fields (within an eighth of it) shows
-  // that step aliased at the edge of the range: the header step moves into the integrator with
-  // the term in phase 2 and arms the term. A header step beyond the range clears the term. If that header step differs from the last step between pilot fields by one
+  // is kept (lock step) and taken once the check has passed. Once a step between pilot fields
+  // has come since lock (stepped), a header step inside the range that lies one alias period
+  // from the last such step (within an eighth of it) shows that step aliased at the edge of the
+  // range: the header step moves into the integrator with the term in phase 2 and arms the term.
+  // Before that, the last step and the lock step can both be aliases far out, whose difference
+  // falls in that window at some offsets. A header step beyond the range clears the term. If that header step differs from the last step between pilot fields by one
   // alias period (45,466, within a quarter of it), it is the residual itself: it moves into the
   // integrator with the term in phase 2, and the term stays armed. Otherwise it may be an alias
   // of its own. Two spans fix the residual only up to their joint aliases, so once a fine
@@ -215,7 +217,7 @@ module carrier_loop_filter (
           end
           pilot_frequency <= '0;
           armed <= consistent;
-        end else if (step_strobe && step_header && !bridged_now && edge_alias) begin
+        end else if (step_strobe && step_header && !bridged_now && edge_alias && stepped) begin
           step_correction <= 33'(pilot_frequency) + (33'(step) <<< 6);
           step_pending <= 1'b1;
           pilot_frequency <= '0;

@@ -9,11 +9,11 @@
 // runs, or while the last result still waits for the interpolator, is ignored.
 // Random pi/2-BPSK bits in the place of the SOF pattern sum to a real multiple of the carrier
 // phasor, at its phase or opposite it. A held SOF is taken only when its gain is at most twice
-// the last field's, so that its sum reaches half the last field's amplitude and noise does not
-// decide its phase, and when its phase step lies within a quarter turn over the segment of the
-// last step that went to the carrier loop. It then stands as a header whose gain is the last
-// field's. Otherwise it leaves no result, step or previous field behind, and the field sums are
-// told (rejected).
+// the last field's, so that its sum reaches half the last field's amplitude, and when its phase
+// step lies within a quarter turn over the segment of the last step that went to the carrier
+// loop, or within 45 degrees while its sum is below two thirds of that amplitude. It then stands
+// as a header whose gain is the last field's. Otherwise it leaves no result, step or previous
+// field behind, and the field sums are told (rejected).
 module pilot_phase_estimator (
   input  logic               clk,
   input  logic               rst_n,
@@ -74,11 +74,13 @@ module pilot_phase_estimator (
   logic        pilots;
   logic        held;
   logic        refused;
+  logic        weak_sum;
   logic signed [25:0] previous_step;
   logic               previous_step_valid;
   logic signed [26:0] step_change;
   logic [26:0]        step_change_magnitude;
   logic [26:0]        step_tolerance;
+  logic [26:0]        step_limit;
 
   logic signed [23:0] x;
   logic signed [23:0] y;
@@ -252,6 +254,10 @@ module pilot_phase_estimator (
     end
   end
 
+  // A sum below two thirds of the last field's amplitude leaves noise more say in its phase,
+  // so the bound halves to 45 degrees there.
+  assign step_limit = weak_sum ? step_tolerance >> 1 : step_tolerance;
+
   assign step_change = 27'($signed(result_phase_step)) - 27'(previous_step);
   assign step_change_magnitude = step_change[26] ? 27'(-step_change) : 27'(step_change);
 
@@ -301,6 +307,7 @@ module pilot_phase_estimator (
       previous_header <= 1'b0;
       negative <= 1'b0;
       refused <= 1'b0;
+      weak_sum <= 1'b0;
       previous_step <= '0;
       previous_step_valid <= 1'b0;
     end else if (busy) begin
@@ -308,10 +315,11 @@ module pilot_phase_estimator (
         GAIN_STORE: begin
           result_gain <= held ? previous_gain : gain;
           refused <= held && {1'b0, gain} > {previous_gain, 1'b0};
+          weak_sum <= {1'b0, gain} > {1'b0, previous_gain} + {2'b0, previous_gain[13:1]};
         end
         STEP_CHECK: begin
           if (held && (!previous_step_valid || result_late || count == 11'h7FF
-                       || step_change_magnitude > step_tolerance)) begin
+                       || step_change_magnitude > step_limit)) begin
             refused <= 1'b1;
           end
         end

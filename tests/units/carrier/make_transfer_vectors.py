@@ -152,30 +152,45 @@ AGREEMENT_EDGES = (ALIAS_TOLERANCE, -ALIAS_TOLERANCE, ALIAS_TOLERANCE + 1, -ALIA
 FOLLOW_STEP = 500
 
 # Header steps inside the limit one alias period from the last step: (flags, armed before, last
-# step, header step, other step after it or None, moved, armed after). Each case clears the term.
-# Where armed before, a step and a header step of 1000 arm it ahead of the last step, which it
-# then takes. A header step 39,783 to 51,149 from the last step moves into the integrator
-# with the term and arms it, whether armed before or not. At 39,782 and 51,150 it is taken as a
-# quarter step if armed and ignored if not. Both edges and the distances just outside come for
-# header steps of either sign. MISSED_SOF puts the header step in a bridged frame, where it is
-# ignored, and a known SOF follows before the next step. NO_PILOTS and UNLOCKED are held from
-# eight slots ahead of the last step to the relock, so the header step is kept as a lock step and
-# taken in the first locked slot. There it moves, unless the other step after it has become the
-# last step, and it then only arms the term. The refused cases of AGREEMENT lie in the same range
-# beyond the limit, where a header step must meet the window and the estimate instead.
+# step, header step, other step after it or None, flags of a clear before the header step or
+# None, moved, armed after). Each case clears the term. Where armed before, a step and a header
+# step of 1000 arm it ahead of the last step, which it then takes. Once a step between pilot
+# fields has come since lock, a header step 39,783 to 51,149 from the last step moves into the
+# integrator with the term and arms it, whether armed before or not. At 39,782 and 51,150 it is
+# taken as a quarter step if armed and ignored if not. Both edges and the distances just outside
+# come for header steps of either sign. MISSED_SOF puts the header step in a bridged frame, where
+# it is ignored, and a known SOF follows before the next step. NO_PILOTS and UNLOCKED are held
+# from eight slots ahead of the last step to the relock, so the header step is kept as a lock step
+# and taken in the first locked slot. No step has come since lock there, so it never moves. It
+# arms the term only within 5,683 of the last step, which the other step after it can become.
+# With a clear, its flags are held for eight slots after the last step, and the header step comes
+# once the loop is locked with pilots again, before any step since. It then moves nothing, whether
+# the last step came unlocked, with pilots off or with pilots before the clear, and only an armed
+# term takes it, as a quarter step. Armed before there means that a header step equal to the last
+# step has armed the term after the relock. The same header step after the same last step with
+# pilots moves. The refused cases of AGREEMENT lie in the same range beyond the limit, where a
+# header step must meet the window and the estimate instead.
 EDGE_ALIASES = (
-    (PILOTS, 0, 30000, -9783, None, 1, 1),
-    (PILOTS, 1, -30000, 9783, None, 1, 1),
-    (PILOTS, 1, 30000, -21149, None, 1, 1),
-    (PILOTS, 0, -30000, 21149, None, 1, 1),
-    (PILOTS, 1, 30000, -9782, None, 0, 1),
-    (PILOTS, 0, -30000, 9782, None, 0, 0),
-    (PILOTS, 0, 30000, -21150, None, 0, 0),
-    (PILOTS, 1, -30000, 21150, None, 0, 1),
-    (PILOTS, 1, 25000, -20466, None, 1, 1),
-    (MISSED_SOF, 1, 30000, -15466, None, 0, 1),
-    (NO_PILOTS, 0, 25000, -20466, -18000, 0, 1),
-    (UNLOCKED, 0, -25000, 20466, None, 1, 1),
+    (PILOTS, 0, 30000, -9783, None, None, 1, 1),
+    (PILOTS, 1, -30000, 9783, None, None, 1, 1),
+    (PILOTS, 1, 30000, -21149, None, None, 1, 1),
+    (PILOTS, 0, -30000, 21149, None, None, 1, 1),
+    (PILOTS, 1, 30000, -9782, None, None, 0, 1),
+    (PILOTS, 0, -30000, 9782, None, None, 0, 0),
+    (PILOTS, 0, 30000, -21150, None, None, 0, 0),
+    (PILOTS, 1, -30000, 21150, None, None, 0, 1),
+    (PILOTS, 1, 25000, -20466, None, None, 1, 1),
+    (MISSED_SOF, 1, 30000, -15466, None, None, 0, 1),
+    (NO_PILOTS, 0, 25000, -20466, -18000, None, 0, 1),
+    (UNLOCKED, 0, -25000, 20466, None, None, 0, 0),
+    (UNLOCKED, 0, 30000, -15466, None, UNLOCKED, 0, 0),
+    (NO_PILOTS, 0, -30000, 15466, None, NO_PILOTS, 0, 0),
+    (UNLOCKED, 1, -19000, 22000, None, UNLOCKED, 0, 1),
+    (NO_PILOTS, 1, 19000, -22000, None, NO_PILOTS, 0, 1),
+    (PILOTS, 0, 30000, -15466, None, None, 1, 1),
+    (PILOTS, 0, -30000, 15466, None, None, 1, 1),
+    (PILOTS, 0, 30000, -15466, None, UNLOCKED, 0, 0),
+    (PILOTS, 0, -30000, 15466, None, NO_PILOTS, 0, 0),
 )
 EDGE_DISTANCES = (ALIAS_PERIOD - ARMING_TOLERANCE, ALIAS_PERIOD + ARMING_TOLERANCE,
                   ALIAS_PERIOD - ARMING_TOLERANCE - 1, ALIAS_PERIOD + ARMING_TOLERANCE + 1)
@@ -376,23 +391,28 @@ def schedule():
         strobe(FOLLOW_STEP, 0)
         clear()
 
-    for flags, armed, last, step, after, _, _ in EDGE_ALIASES:
+    for flags, armed, last, step, after, relock, _, _ in EDGE_ALIASES:
         clear()
-        if armed:
+        if armed and relock is None:
             strobe(1000, 0)
             strobe(1000, 1)
         held = flags in (NO_PILOTS, UNLOCKED)
+        kept = held and relock is None
         if held:
             add(8, flags=flags)
         strobe(last, 0, flags=flags if held else PILOTS)
+        if relock is not None:
+            clear(relock)
+            if armed:
+                strobe(last, 1)
         if flags == MISSED_SOF:
             add(1, flags=MISSED_SOF)
             add(3)
         header_slot = len(slots)
-        strobe(step, 1, flags=flags if held else PILOTS)
+        strobe(step, 1, flags=flags if kept else PILOTS)
         if after is not None:
             strobe(after, 0, flags=flags)
-        if held:
+        if kept:
             add(6)
         if flags == MISSED_SOF:
             add(1, flags=KNOWN_SOF)
@@ -617,17 +637,19 @@ def main():
     # A header step inside the limit must move 64 times itself and the term exactly where the
     # table has a move, over the slots up to the next step, which must be taken exactly where it
     # leaves the term armed.
-    print("flags       armed       last    header  distance      term  integral step  follow")
-    edge_cases = {'armed before': 0, 'unarmed before': 0, 'bridged': 0, 'kept': 0, 'moved at lock': 0}
+    print("flags       armed       last    header  distance  relock          term  integral step  follow")
+    edge_cases = {'armed before': 0, 'unarmed before': 0, 'bridged': 0, 'kept': 0, 'lock step unmoved': 0,
+                  'before a step since lock': 0, 'armed before a step since lock': 0, 'after a relock': 0}
     edge_distances = {(distance, sign): 0 for distance in EDGE_DISTANCES for sign in (1, -1)}
     for (header_slot, follow_slot, end), case in zip(marks['edge aliases'], EDGE_ALIASES):
-        flags, armed, last, step, after, moved, armed_after = case
+        flags, armed, last, step, after, relock, moved, armed_after = case
         integral, term = states[header_slot][:2]
         integral_step = states[follow_slot][0] - integral
         follow = states[end][1] - states[follow_slot][1]
         distance = abs(step - last)
-        print(f"{FLAG_NAMES[flags]:10}  {armed:5d}  {last:9d}  {step:8d}  {distance:8d}  {term:8d}  "
-              f"{integral_step:13d}  {follow:6d}")
+        cleared = "-" if relock is None else FLAG_NAMES[relock]
+        print(f"{FLAG_NAMES[flags]:10}  {armed:5d}  {last:9d}  {step:8d}  {distance:8d}  {cleared:10}  "
+              f"{term:8d}  {integral_step:13d}  {follow:6d}")
         total = integral + term + 64 * step
         designed = min(max(total, INTEGRAL_MIN), INTEGRAL_MAX) - integral if moved else 0
         if integral_step != designed:
@@ -638,19 +660,26 @@ def main():
             print(f"FAIL: the model {'ignores' if armed_after else 'takes'} the step after header step "
                   f"{step} after last step {last}")
             failures += 1
-        if (distance, 1 if step > 0 else -1) in edge_distances and flags == PILOTS:
+        window = EDGE_DISTANCES[0] <= distance <= EDGE_DISTANCES[1]
+        held = flags in (NO_PILOTS, UNLOCKED)
+        if (distance, 1 if step > 0 else -1) in edge_distances and flags == PILOTS and relock is None:
             edge_distances[distance, 1 if step > 0 else -1] += 1
-        if flags == PILOTS and moved:
+        if flags == PILOTS and relock is None and moved:
             edge_cases['armed before' if armed else 'unarmed before'] += 1
         edge_cases['bridged'] += flags == MISSED_SOF and not moved
-        edge_cases['kept'] += flags in (NO_PILOTS, UNLOCKED) and not moved and after is not None
-        edge_cases['moved at lock'] += flags in (NO_PILOTS, UNLOCKED) and moved
+        edge_cases['kept'] += held and relock is None and not moved and after is not None
+        edge_cases['lock step unmoved'] += held and relock is None and window and after is None and not moved
+        if relock is not None and window and not moved:
+            edge_cases['before a step since lock'] += held and not armed and not armed_after
+            edge_cases['armed before a step since lock'] += held and armed and armed_after
+            edge_cases['after a relock'] += flags == PILOTS
     print("edge aliases: " + ", ".join(f"{count} {name}" for name, count in edge_cases.items()))
     print("edge alias distances: " + ", ".join(f"{count} at {distance} for {signs[sign]} steps"
                                                for (distance, sign), count in edge_distances.items()))
     if min(edge_cases.values()) == 0 or min(edge_distances.values()) == 0:
         print("FAIL: the header steps inside the limit miss a move armed before or not, a bridged frame, a "
-              "lock step kept or moved at lock, or an edge distance for steps of either sign")
+              "lock step kept, one that does not move at lock, one before a step since lock armed before "
+              "or not, one after a relock, or an edge distance for steps of either sign")
         failures += 1
 
     # The detector's update must reach the integrator exactly while the term is unarmed.

@@ -59,10 +59,10 @@ class PilotSteps:
     inside the limit, one in eight of them just inside. These arm the term again only within
     ARMING_TOLERANCE of the last step between pilot fields, which most of them miss. One in
     sixteen of them lies one alias period from the last step instead, within ARMING_TOLERANCE
-    of it or just outside, where such a step moves into the integrator or not. Any other that
-    would lie there takes the opposite sign, so that only these move. While unlocked or without
-    pilots, such a header step is kept as a lock step, and the burst at the relock drops it
-    with a strobe in the first locked slot.
+    of it or just outside, where such a step moves into the integrator or not, and never before a
+    step between pilot fields since lock. Any other that would lie there takes the opposite sign,
+    so that only these move. While unlocked or without pilots, such a header step is kept as a
+    lock step, and the burst at the relock drops it with a strobe in the first locked slot.
 
     A header step beyond the limit one alias period from the last step adds 64 times itself,
     3.4e-4 cycle a symbol or more, and the term to the integrator. It is sent only where that
@@ -343,7 +343,7 @@ def main():
                         'after unlock': 0, 'after pilots off': 0}
     agreement_edge_counts = dict.fromkeys(AGREEMENT_EDGES, 0)
     edge_alias_counts = {'positive': 0, 'negative': 0, 'armed before': 0, 'unarmed before': 0, 'with term': 0,
-                         'taken after': 0}
+                         'taken after': 0, 'unstepped': 0}
     edge_distance_counts = dict.fromkeys(EDGE_DISTANCES, 0)
     armed_by_correction = 0
     armed_by_edge_alias = 0
@@ -397,7 +397,7 @@ def main():
                                pp_step=pp_step, pp_step_strobe=pp_step_strobe, pp_step_header=pp_step_header)
         aliased = step_header and abs(step) >= ALIAS_LIMIT and not bridged
         inside = step_header and abs(step) < ALIAS_LIMIT and not bridged
-        edge_alias = inside and EDGE_LOW <= distance <= EDGE_HIGH
+        edge_alias = inside and carrier.stepped and EDGE_LOW <= distance <= EDGE_HIGH
         near = step_header and distance <= ARMING_TOLERANCE
         taken = step_strobe and active and not aliased and not edge_alias and (armed or near) and not bridged
         pilot_counts['strobes'] += pp_step_strobe
@@ -450,9 +450,12 @@ def main():
             armed_by_correction = aliased and consistent
         armed_by_correction = armed_by_correction and active
 
-        # header steps inside the limit one alias period from the last step
-        if step_strobe and active and inside and distance in edge_distance_counts:
+        # header steps inside the limit one alias period from the last step, which move only once a
+        # step has come since lock
+        if step_strobe and active and inside and carrier.stepped and distance in edge_distance_counts:
             edge_distance_counts[distance] += 1
+        edge_alias_counts['unstepped'] += (step_strobe and active and inside and not carrier.stepped
+                                           and EDGE_LOW <= distance <= EDGE_HIGH)
         if step_strobe and active and edge_alias:
             edge_alias_counts['positive'] += step > 0
             edge_alias_counts['negative'] += step < 0
@@ -589,12 +592,15 @@ def main():
               f"{edge_alias_counts['negative']} negative header steps inside the limit moving into the "
               f"integrator, {edge_alias_counts['armed before']} of them armed before and "
               f"{edge_alias_counts['unarmed before']} unarmed, {edge_alias_counts['with term']} with a "
-              f"nonzero term, {edge_alias_counts['taken after']} steps taken after one")
+              f"nonzero term, {edge_alias_counts['taken after']} steps taken after one, "
+              f"{edge_alias_counts['unstepped']} one period from the last step before a step since lock "
+              f"that do not move")
         print("pilot term edge alias distances: " + ", ".join(
             f"{count} at {distance}" for distance, count in edge_distance_counts.items()))
         if min(edge_alias_counts.values()) == 0 or min(edge_distance_counts.values()) == 0:
             print("FAIL: the pilot steps miss a header step inside the limit moving into the integrator of "
-                  "either sign, armed before or not, with a term or followed by a step, or an edge distance")
+                  "either sign, armed before or not, with a term or followed by a step, one before a step "
+                  "since lock, or an edge distance")
             sys.exit(1)
 
     # The loop takes no step from a bridged header and ignores the pilot steps of the missed

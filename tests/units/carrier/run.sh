@@ -96,18 +96,20 @@ variant correction_narrow 'logic signed \[34:0\] transfer_sum;' 'logic signed [3
 
 # Moves by a header step inside the limit one alias period from the last step: none at all, each
 # edge of the window one off either way, the term left out, a move that does not arm, one in a
-# bridged frame and the step shifted by 5. The correction by a header step beyond the limit holds
-# the same lines, so the edits of both are limited to their own branch.
+# bridged frame, the step shifted by 5, and one before a step since lock. The correction by a
+# header step beyond the limit holds the same lines, so the edits of both are limited to their
+# own branch.
 variant edge_never 'assign edge_alias = ' "assign edge_alias = 1'b0 \&\& "
 variant edge_low_inside 'step_distance >= EDGE_LOW' 'step_distance > EDGE_LOW'
 variant edge_low_outside 'step_distance >= EDGE_LOW' "step_distance >= EDGE_LOW - 27'sd1"
 variant edge_high_inside 'step_distance <= EDGE_HIGH' 'step_distance < EDGE_HIGH'
 variant edge_high_outside 'step_distance <= EDGE_HIGH' "step_distance <= EDGE_HIGH + 27'sd1"
 variant edge_no_term "33'(pilot_frequency) + (33'(step) <<< 6)" "(33'(step) <<< 6)" \
-  '/edge_alias) begin/,/step_correction/'
-variant edge_not_arming "armed <= 1'b1;" 'armed <= armed;' '/edge_alias) begin/,/armed <= 1/'
+  '/edge_alias && stepped) begin/,/step_correction/'
+variant edge_not_arming "armed <= 1'b1;" 'armed <= armed;' '/edge_alias && stepped) begin/,/armed <= 1/'
 variant edge_bridged '!bridged_now && edge_alias' 'edge_alias'
-variant edge_shift "(33'(step) <<< 6)" "(33'(step) <<< 5)" '/edge_alias) begin/,/step_correction/'
+variant edge_shift "(33'(step) <<< 6)" "(33'(step) <<< 5)" '/edge_alias && stepped) begin/,/step_correction/'
+variant edge_unstepped 'edge_alias && stepped) begin' 'edge_alias) begin'
 
 # Agreement with the last fine estimate: none asked for, an estimate flag never set or never
 # cleared, the limit one off, and the estimate taken once rather than four times. The limit is
@@ -240,11 +242,12 @@ python3 "$here/make_vectors.py" --output "$build/slowest_gains" --frames 3 --off
 # Frames after an unlock, the last one among them, correct before their first estimate, most of them
 # after a disagreeing one was cleared. A few header steps inside the limit lie one alias period from
 # the last other step, at 39783 or 51149 from it or one beyond, or nearer the period, and move into
-# the integrator with the term or not. Other header steps inside the limit keep out of that range.
+# the integrator with the term or not, and never before a step since lock. Other header steps
+# inside the limit keep out of that range.
 # The fine estimates seldom lie near the last step, so their arming and votes are left to the
 # directed run.
 python3 "$here/make_vectors.py" --output "$build/pilot_steps" --frames 24 --unlocked 0 4 10 16 22 --missed 2 \
-  --pilotless 7 13 19 --offset 2e-4 --fields 2 --pilot-steps 32768 --seed 83 > "$build/pilot_steps.log" \
+  --pilotless 7 13 19 --offset 2e-4 --fields 2 --pilot-steps 32768 --seed 109 > "$build/pilot_steps.log" \
   || { tail -3 "$build/pilot_steps.log"; exit 1; }
 grep '^pilot' "$build/pilot_steps.log"
 "$build/obj/tb_carrier" +vectors="$build/pilot_steps"
@@ -260,8 +263,11 @@ grep '^pilot' "$build/pilot_steps.log"
 # then meet a fine estimate whose four times lies 11366 or 11367 from them either way, and a
 # disagreeing one cleared by an unlock or pilots off. Header steps inside the limit at 39783 and
 # 51149 from the last step and one beyond, of both signs and armed before or not, move into the
-# integrator with the term and arm it, or not, and are ignored in a bridged frame. One kept while
-# unlocked moves in the first locked slot, and one kept with pilots off only arms the term there,
+# integrator with the term and arm it, or not, and are ignored in a bridged frame. Before a step
+# since lock none moves: one kept while unlocked and taken in the first locked slot, one sent after
+# a relock whose last step came unlocked or with pilots off, and one after an unlock or pilots off
+# that followed a step. Only an armed term takes it, as a quarter step. The same header step after
+# a step since lock moves. One kept with pilots off only arms the term in the first locked slot,
 # because another step has come since. Pilot fields of turning symbols then show that
 # the integrator takes the detector's update only while the term is unarmed. Header steps sent while
 # unlocked or with pilots off are kept as lock steps inside the limit (22732) and not at it, and
@@ -323,7 +329,8 @@ caught() {
 # never beyond the range of a 33-bit sum. A header step that arms far from the last step, a lock
 # step used in place of a strobe or kept once locked, and an integrator that takes the detector's
 # update while armed or only then are caught here as well. So is every broken move by a header step
-# inside the limit but the one in a bridged frame, where the random steps never give such a step.
+# inside the limit but the one in a bridged frame, where the random steps never give such a step,
+# and a move before a step since lock among them.
 for name in pilot_limit pilot_unlocked pilot_hold pilot_bridged pilot_pilots_off transfer_limit transfer_never \
   pilot_unarmed header_not_arming alias_limit alias_bound alias_keep alias_any_step armed_hold \
   correction_never correction_repeated window_low window_high window_one_sided correction_shift \
@@ -331,7 +338,7 @@ for name in pilot_limit pilot_unlocked pilot_hold pilot_bridged pilot_pilots_off
   agreement_ignored estimated_never_set estimated_never_cleared agreement_limit agreement_unscaled \
   header_agreement_ignored lock_step_over_strobe lock_step_locked integral_ungated integral_gate_inverted \
   edge_never edge_low_inside edge_low_outside edge_high_inside edge_high_outside edge_no_term edge_not_arming \
-  edge_shift; do
+  edge_shift edge_unstepped; do
   caught $name pilot_steps
 done
 

@@ -33,8 +33,11 @@ SHADOW_CHANGE = 10
 
 # SOF of a frame as the frame synchronizer flags it: found, missed, or held. A held SOF is sent
 # as it is, at the level whose gain lies exactly at twice the last field's gain or one above it,
-# or turned so that its phase step lies exactly at the step tolerance from the last step or one
-# unit over it.
+# or turned so that its phase step lies exactly at its bound from the last step or one unit over
+# it. The bound is the step tolerance, or half of it for a weak SOF, whose gain lies above 1.5
+# times the last field's (previous + previous >> 1). A weak SOF at the half bound is sent at
+# WEAK_LEVEL, and one at the weak gain bound at the level whose gain lies exactly at it or one
+# above it, turned to the full tolerance.
 FOUND = 0
 MISSED = 1
 HELD = 2
@@ -42,6 +45,17 @@ HELD_AT_GAIN_BOUND = 3
 HELD_OVER_GAIN_BOUND = 4
 HELD_AT_STEP_BOUND = 5
 HELD_OVER_STEP_BOUND = 6
+HELD_WEAK_AT_STEP_BOUND = 7
+HELD_WEAK_OVER_STEP_BOUND = 8
+HELD_AT_WEAK_GAIN = 9
+HELD_OVER_WEAK_GAIN = 10
+
+STEP_SHAPED = (HELD_AT_STEP_BOUND, HELD_OVER_STEP_BOUND, HELD_WEAK_AT_STEP_BOUND, HELD_WEAK_OVER_STEP_BOUND,
+               HELD_AT_WEAK_GAIN, HELD_OVER_WEAK_GAIN)
+TURNED_AND_TAKEN = (HELD_AT_STEP_BOUND, HELD_WEAK_AT_STEP_BOUND, HELD_AT_WEAK_GAIN)
+
+# sum of a weak held SOF against the last field's amplitude, between a half and two thirds
+WEAK_LEVEL = 0.58
 
 # (modulation, short, pilots, valid, FRAME_CONFIG modulation, SOF) of each frame in the run. A
 # missed SOF is bridged as the frame synchronizer does it without pilots: the header keeps SOF,
@@ -67,6 +81,16 @@ HELD_OVER_STEP_BOUND = 6
 # step's count saturated in frame 13 (see below), the last step comes from a late segment
 # (frame 21), their own segment is late (frame 23), or their own count saturates (frame 25).
 # Frame 27 is found and gives frame 28 its last step.
+#
+# Frames 31 to 42 are cut after a pilot block and a last segment of 360, 361, 720 or 721 data
+# symbols (see CUT_FRAMES), so that the held SOFs of frames 32 to 43 meet the rows of 360 and 720
+# and the first count of the row after each. Frames 32 to 37 are refused: 32 and 33 one over the
+# tolerance of 42,908, 35 and 36 one over that of 22,339 at 361 and 720 data symbols, 34 with a
+# gain one over 1.5 times the last and its step change at the full tolerance, and the weak 37 one
+# over the half tolerance of 9,010 at 721. Frames 38 to 43 are taken: 38 and 42 at 22,339, 39 and
+# 41 at 42,908, the weak 40 at the half tolerance of 11,169, and 43 with a gain of exactly 1.5
+# times the last at the full tolerance. The steps of frames 33, 36, 37 and 40 to 43 lie below the
+# last step.
 FRAMES = (
     (plframe.SIXTEEN_APSK, True, True, False, APSK, FOUND),
     (plframe.SIXTEEN_APSK, True, True, True, APSK, FOUND),
@@ -100,13 +124,27 @@ FRAMES = (
     (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD_OVER_STEP_BOUND),
     (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD_OVER_STEP_BOUND),
     (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD_AT_STEP_BOUND),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD_OVER_STEP_BOUND),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD_OVER_STEP_BOUND),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD_OVER_WEAK_GAIN),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD_OVER_STEP_BOUND),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD_OVER_STEP_BOUND),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD_WEAK_OVER_STEP_BOUND),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD_AT_STEP_BOUND),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD_AT_STEP_BOUND),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD_WEAK_AT_STEP_BOUND),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD_AT_STEP_BOUND),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD_AT_STEP_BOUND),
+    (plframe.SIXTEEN_APSK, True, True, True, APSK, HELD_AT_WEAK_GAIN),
 )
 
-STEPS_BELOW = (18, 19, 29, 31)
+STEPS_BELOW = (18, 19, 29, 31, 33, 36, 37, 40, 41, 42, 43)
 
 # refusal of every held SOF, by frame
 HELD_REFUSALS = {14: "last step", 15: "gain", 16: None, 17: None, 18: "step", 19: None, 20: "step",
-                 22: "last step", 24: "late", 26: "saturated", 28: None, 29: "step", 30: "step", 31: None}
+                 22: "last step", 24: "late", 26: "saturated", 28: None, 29: "step", 30: "step", 31: None,
+                 32: "step", 33: "step", 34: "step", 35: "step", 36: "step", 37: "step", 38: None, 39: None,
+                 40: None, 41: None, 42: None, 43: None}
 
 # Frames 0 and 10 end with data symbols added after their last segment, so that the segments
 # that end at the headers of frames 1 and 11 hold 1,439 and 1,441 data symbols. With the 1,440
@@ -125,6 +163,15 @@ UNFLAGGED_BLOCKS = {13: 0, 25: 1}
 # ends at a pilot field with 1,800 data symbols, and at a held SOF with 1,770. The frame
 # synchronizer never gives such frames.
 CUT_FRAMES = {21: 1440 + 36 + 200, 23: 600}
+
+# Frames 31 to 43 end after the given number of pilot blocks and data symbols. A refused SOF
+# leaves the segment up to its frame's first pilot block late, so the frames of refused SOFs keep
+# two blocks to give the next SOF a valid last step. A taken SOF at its bound turns the step from
+# it to the first pilot block, and a refused SOF after it would be bridged with that step, so the
+# taken ones come last and keep one block, and frame 31 keeps two.
+CUT_FRAMES.update({number: blocks * (1440 + 36) + segment for number, (blocks, segment) in {
+    31: (2, 360), 32: (2, 360), 33: (2, 360), 34: (2, 361), 35: (2, 720), 36: (2, 721), 37: (2, 720),
+    38: (1, 360), 39: (1, 720), 40: (1, 360), 41: (1, 720), 42: (1, 360), 43: (1, 0)}.items()})
 
 # The data of the 16APSK frame without pilots arrive 30 degrees off its header, where only the
 # wrong-lock check brings the tracker back. Its first 2,048 data symbols are left out of the
@@ -258,6 +305,18 @@ def held_outcome(model, flags, cl_i, cl_q, span):
     return gain, change
 
 
+def level_for_gain(gain, target, levels=None):
+    """Level of a held SOF at which `gain(level)` is `target`, or None."""
+    # The gain falls as the level rises. A level step of 1e-6 moves it by far less than one, so
+    # the fine scan below the first coarse level at or under the target meets it.
+    if levels is None:
+        coarse = next((level for level in np.arange(0.3, 0.95, 1e-3) if gain(level) <= target), None)
+        if coarse is None:
+            return None
+        levels = np.arange(coarse - 1e-3, coarse + 1e-6, 1e-6)
+    return next((level for level in levels if gain(level) == target), None)
+
+
 def shape_held_sofs(flags, cl_i, cl_q, cfg_modulation, cfg_apply, starts, received):
     """Set the level or the turn of each held SOF for its bound, from a model run up to the SOF."""
     model = PilotPhase()
@@ -280,46 +339,72 @@ def shape_held_sofs(flags, cl_i, cl_q, cfg_modulation, cfg_apply, starts, receiv
                 trial_i[span], trial_q[span] = received(span, level)
                 return held_outcome(model, flags, trial_i, trial_q, span)[0]
 
-            # The gain falls as the level rises. A level step of 1e-6 moves it by far less than
-            # one, so the fine scan below the first coarse level at or under the target meets it.
             target = 2 * model.previous_gain + int(kind == HELD_OVER_GAIN_BOUND)
-            coarse = next((level for level in np.arange(0.3, 0.95, 1e-3) if gain(level) <= target), None)
-            levels = np.arange(coarse - 1e-3, coarse + 1e-6, 1e-6) if coarse is not None else []
-            if not any(gain(level) == target for level in levels):
+            level = level_for_gain(gain, target)
+            if level is None:
                 raise SystemExit(f"FAIL: no level of the held SOF of frame {number} gives a gain of {target}")
-            cl_i[span], cl_q[span] = trial_i[span], trial_q[span]
-        elif kind in (HELD_AT_STEP_BOUND, HELD_OVER_STEP_BOUND):
+            cl_i[span], cl_q[span] = received(span, level)
+        elif kind in STEP_SHAPED:
             # The CORDIC's phase moves in steps of two units, and the step by 1,024 / span for
             # each unit, so not every step is met at spans under 2,048 slots. The last pilot
-            # field is turned by a few units until the last step lets the SOF meet its target.
+            # field is turned by up to 24 units until the last step lets the SOF meet its target.
             ends = np.flatnonzero(flags[:start] & FLAG_FIELD_LAST)
             pilot_span = slice(ends[-1] + 1 - plframe.PILOT_BLOCK_SYMBOLS, ends[-1] + 1)
             advance(model, slot, pilot_span.start, cl_i, cl_q)
             slot = start
             unit = 2 * np.pi / 65536
-            for pilot_turn in unit * np.array(sorted(range(-8, 9), key=abs)):
+            weak = kind in (HELD_WEAK_AT_STEP_BOUND, HELD_WEAK_OVER_STEP_BOUND)
+            for pilot_turn in unit * np.array(sorted(range(-24, 25), key=abs)):
                 trial_i, trial_q = cl_i.copy(), cl_q.copy()
                 trial_i[pilot_span], trial_q[pilot_span] = received(pilot_span, turn=pilot_turn)
                 trial = copy.deepcopy(model)
                 advance(trial, pilot_span.start, start, trial_i, trial_q)
 
-                def change(turn):
-                    trial_i[span], trial_q[span] = received(span, turn=turn)
-                    return held_outcome(trial, flags, trial_i, trial_q, span)[1]
+                def outcome(level, turn):
+                    trial_i[span], trial_q[span] = received(span, level, turn)
+                    return held_outcome(trial, flags, trial_i, trial_q, span)
+
+                # a gain target only at the weak bound, where the level is set first
+                level = WEAK_LEVEL if weak else 1.0
+                gain_target = None
+                if kind in (HELD_AT_WEAK_GAIN, HELD_OVER_WEAK_GAIN):
+                    gain_target = trial.previous_gain + (trial.previous_gain >> 1) \
+                        + int(kind == HELD_OVER_WEAK_GAIN)
+                    level = level_for_gain(lambda level: outcome(level, 0.0)[0], gain_target)
+                    if level is None:
+                        raise SystemExit(f"FAIL: no level of the held SOF of frame {number} gives a gain "
+                                         f"of {gain_target}")
 
                 tolerance = pilot_phase.step_tolerance(trial.data_count)
-                target = tolerance if kind == HELD_AT_STEP_BOUND else tolerance + 1
+                if weak:
+                    tolerance >>= 1
+                target = tolerance + int(kind in (HELD_OVER_STEP_BOUND, HELD_WEAK_OVER_STEP_BOUND))
                 if number in STEPS_BELOW:
                     target = -target
                 span_slots = pilot_phase.phase_span(trial.data_count, trial.previous_header, True)
-                estimate = (target - change(0.0)) * span_slots / 1024 * unit
-                if any(change(turn) == target for turn in estimate + unit / 8 * np.arange(-64, 65)):
+                estimate = (target - outcome(level, 0.0)[1]) * span_slots / 1024 * unit
+                shaped = None
+                for turn in estimate + unit / 8 * np.arange(-64, 65):
+                    held_gain, change = outcome(level, turn)
+                    if change != target:
+                        continue
+                    if gain_target is None or held_gain == gain_target:
+                        shaped = level, turn
+                        break
+
+                    # the turn moves the gain by a unit now and then, so the level is set again
+                    turned = level_for_gain(lambda level: outcome(level, turn)[0], gain_target,
+                                            np.arange(level - 2e-4, level + 2e-4, 1e-6))
+                    if turned is not None and outcome(turned, turn)[1] == target:
+                        shaped = turned, turn
+                        break
+                if shaped is not None:
                     break
             else:
                 raise SystemExit(f"FAIL: no turn of the held SOF of frame {number} gives a step change of {target}")
             model = trial
             cl_i[pilot_span], cl_q[pilot_span] = trial_i[pilot_span], trial_q[pilot_span]
-            cl_i[span], cl_q[span] = trial_i[span], trial_q[span]
+            cl_i[span], cl_q[span] = received(span, *shaped)
 
 
 def around_sofs(flags, numbers):
@@ -359,20 +444,45 @@ def flat_frames(flags):
 
 
 def held_estimate(finishing, previous, frame_number, strobe):
-    """Frame, count, gain less the bound, phase step change and its tolerance, the reasons to
-    refuse and the strobe of a held SOF's estimate."""
+    """Frame, count, gain, last gain, phase step change, step tolerance, the reasons to refuse and
+    the strobe of a held SOF's estimate."""
     total_i, total_q, _, count, _, _, _, late, _ = finishing
     _, previous_gain, _, previous_step, previous_step_valid = previous
     _, magnitude = pilot_phase.vector(total_i, total_q)
     gain = min(pilot_phase.divide(pilot_phase.GAIN_DIVIDEND_HEADER, magnitude), pilot_phase.GAIN_MAX)
     result = pilot_phase.estimate(*finishing, *previous)
     change = pilot_phase.wrap(result["phase_step"], pilot_phase.PHASE_ACC_BITS) - previous_step
-    gain_margin = gain - 2 * previous_gain
     tolerance = pilot_phase.step_tolerance(count)
     reasons = tuple(reason for reason, refused in (
-        ("gain", gain_margin > 0), ("last step", not previous_step_valid), ("late", late),
-        ("saturated", count >= pilot_phase.COUNT_MAX), ("step", abs(change) > tolerance)) if refused)
-    return int(frame_number), count, gain_margin, change, tolerance, reasons, strobe
+        ("gain", gain > 2 * previous_gain), ("last step", not previous_step_valid), ("late", late),
+        ("saturated", count >= pilot_phase.COUNT_MAX),
+        ("step", abs(change) > step_limit(gain, previous_gain, tolerance))) if refused)
+    return int(frame_number), count, gain, previous_gain, change, tolerance, reasons, strobe
+
+
+def weak_sum(gain, previous_gain):
+    """A held SOF's sum lies below two thirds of the last field's amplitude."""
+    return gain > previous_gain + (previous_gain >> 1)
+
+
+def step_limit(gain, previous_gain, tolerance):
+    """Bound of a held SOF's step change, 45 degrees for a weak sum and a quarter turn else."""
+    return tolerance >> 1 if weak_sum(gain, previous_gain) else tolerance
+
+
+def on_bound(kind, gain, previous_gain, change, tolerance):
+    """The held SOF lies where its kind puts it."""
+    weak = weak_sum(gain, previous_gain)
+    step_margin = abs(change) - step_limit(gain, previous_gain, tolerance)
+    weak_margin = gain - previous_gain - (previous_gain >> 1)
+    return {HELD_AT_GAIN_BOUND: gain == 2 * previous_gain,
+            HELD_OVER_GAIN_BOUND: gain == 2 * previous_gain + 1,
+            HELD_AT_STEP_BOUND: not weak and step_margin == 0,
+            HELD_OVER_STEP_BOUND: not weak and step_margin == 1,
+            HELD_WEAK_AT_STEP_BOUND: weak and gain <= 2 * previous_gain and step_margin == 0,
+            HELD_WEAK_OVER_STEP_BOUND: weak and gain <= 2 * previous_gain and step_margin == 1,
+            HELD_AT_WEAK_GAIN: weak_margin == 0 and abs(change) == tolerance,
+            HELD_OVER_WEAK_GAIN: weak_margin == 1 and abs(change) == tolerance}.get(kind, True)
 
 
 def counting_first_steps():
@@ -402,7 +512,7 @@ def main():
     bridged = bridged_symbols(flags)
     # the held SOFs taken at the step tolerance turn the phase around them on purpose
     turned_around = around_sofs(flags, [number for number, settings in enumerate(FRAMES)
-                                        if settings[5] == HELD_AT_STEP_BOUND])
+                                        if settings[5] in TURNED_AND_TAKEN])
     flat = flat_frames(flags)
     flat_phases = {}
     first_steps = counting_first_steps()
@@ -547,23 +657,19 @@ def main():
         print("FAIL: the segments of 1,439 to 1,441 data symbols ending at a header are not marked as designed")
         sys.exit(1)
 
-    # every held SOF by its frame, its distance from the gain bound and the step tolerance, and
-    # the one reason for its refusal
+    # every held SOF by its frame, its distance from the two gain bounds and from its step bound,
+    # and the one reason for its refusal
     print("held SOF estimates:")
-    for frame_number, count, gain_margin, change, tolerance, reasons, strobe in held_estimates:
-        print(f"  frame {frame_number}: {count} data symbols, gain {gain_margin:+d} from the bound, step change "
-              f"{change:+d} against {tolerance}, {'taken' if strobe else 'refused: ' + ', '.join(reasons)}")
+    for frame_number, count, gain, previous_gain, change, tolerance, reasons, strobe in held_estimates:
+        print(f"  frame {frame_number}: {count} data symbols, gain {gain - 2 * previous_gain:+d} from twice the last"
+              f" and {gain - previous_gain - (previous_gain >> 1):+d} from 1.5 times, step change {change:+d}"
+              f" against {step_limit(gain, previous_gain, tolerance)},"
+              f" {'taken' if strobe else 'refused: ' + ', '.join(reasons)}")
     seen = {frame_number: (reasons, strobe) for frame_number, *_, reasons, strobe in held_estimates}
     designed = {frame_number: ((refusal,) if refusal else (), int(not refusal))
                 for frame_number, refusal in HELD_REFUSALS.items()}
-    off_bound = []
-    for frame_number, _, gain_margin, change, tolerance, _, _ in held_estimates:
-        kind = FRAMES[frame_number][5]
-        step_margin = abs(change) - tolerance
-        margin = {HELD_AT_GAIN_BOUND: gain_margin, HELD_OVER_GAIN_BOUND: gain_margin - 1,
-                  HELD_AT_STEP_BOUND: step_margin, HELD_OVER_STEP_BOUND: step_margin - 1}.get(kind, 0)
-        if margin:
-            off_bound.append(frame_number)
+    off_bound = [frame_number for frame_number, _, gain, previous_gain, change, tolerance, _, _ in held_estimates
+                 if not on_bound(FRAMES[frame_number][5], gain, previous_gain, change, tolerance)]
     if seen != designed or off_bound:
         print("FAIL: the held SOFs are not taken and refused as designed, or do not lie at their bounds")
         sys.exit(1)

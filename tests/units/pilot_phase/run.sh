@@ -47,25 +47,31 @@ variant refused_previous $estimator "if (!refused) begin" "if (1'b1) begin"
 variant refused_result $estimator "assign result_valid = ready || (finish && !refused);" \
   "assign result_valid = ready || finish;"
 
-# The phase step test of a held SOF: off, without one of its conditions, at the tolerance, on a
-# raw change, one unit off in a tolerance or in a row's bound, a tolerance back at 30 degrees,
-# and the last step never loaded or valid after a late or saturated segment.
+# The phase step test of a held SOF: off, without one of its conditions, at the bound, on a raw
+# change, one unit off in a tolerance or in a row's bound, a tolerance back at 30 degrees, and the
+# last step never loaded or valid after a late or saturated segment.
 check="if (held && (!previous_step_valid || result_late || count == 11'h7FF"
 variant step_check_never $estimator "$check" "if (1'b0 \&\& (!previous_step_valid || result_late || count == 11'h7FF"
 variant step_check_last_step $estimator "(!previous_step_valid || result_late" "(result_late"
 variant step_check_late $estimator "previous_step_valid || result_late ||" "previous_step_valid ||"
 variant step_check_saturated $estimator "result_late || count == 11'h7FF\$" "result_late"
-variant step_check_at_tolerance $estimator "step_change_magnitude > step_tolerance" \
-  "step_change_magnitude >= step_tolerance"
+variant step_check_at_tolerance $estimator "step_change_magnitude > step_limit" \
+  "step_change_magnitude >= step_limit"
 variant step_change_raw $estimator \
   "assign step_change_magnitude = step_change\[26\] ? 27'(-step_change) : 27'(step_change);" \
   "assign step_change_magnitude = 27'(step_change);"
+variant step_tolerance_360 $estimator "step_tolerance = 27'd42908;" "step_tolerance = 27'd42907;"
+variant step_tolerance_720 $estimator "step_tolerance = 27'd22339;" "step_tolerance = 27'd22340;"
 variant step_tolerance_900 $estimator "step_tolerance = 27'd18020;" "step_tolerance = 27'd18019;"
 variant step_tolerance_1080 $estimator "step_tolerance = 27'd15101;" "step_tolerance = 27'd15102;"
 variant step_tolerance_1170 $estimator "step_tolerance = 27'd13969;" "step_tolerance = 27'd13968;"
 variant step_tolerance_last $estimator "step_tolerance = 27'd11405;" "step_tolerance = 27'd11406;"
 variant step_tolerance_1080_thirty $estimator "step_tolerance = 27'd15101;" "step_tolerance = 27'd5034;"
 variant step_tolerance_last_thirty $estimator "step_tolerance = 27'd11405;" "step_tolerance = 27'd3802;"
+variant step_row_360_below $estimator "(count <= 11'd360)" "(count <= 11'd359)"
+variant step_row_360_above $estimator "(count <= 11'd360)" "(count <= 11'd361)"
+variant step_row_720_below $estimator "(count <= 11'd720)" "(count <= 11'd719)"
+variant step_row_720_above $estimator "(count <= 11'd720)" "(count <= 11'd721)"
 variant step_row_900_below $estimator "(count <= 11'd900)" "(count <= 11'd899)"
 variant step_row_1080_below $estimator "(count <= 11'd1080)" "(count <= 11'd1079)"
 variant step_row_1080_above $estimator "(count <= 11'd1080)" "(count <= 11'd1081)"
@@ -75,6 +81,20 @@ variant last_step_frozen $estimator "previous_step <= result_phase_step;" "previ
 valid="previous_step_valid <= pilots && !result_late && count != 11'h7FF;"
 variant last_step_valid_late $estimator "$valid" "previous_step_valid <= pilots \&\& count != 11'h7FF;"
 variant last_step_valid_saturated $estimator "$valid" "previous_step_valid <= pilots \&\& !result_late;"
+
+# the 45-degree bound of a weak held SOF, whose gain lies above 1.5 times the last: never or always
+# taken, halved twice, and the gain test at the bound, one over it or at 1.25 times
+limit="assign step_limit = weak_sum ? step_tolerance >> 1 : step_tolerance;"
+variant weak_never $estimator "$limit" "assign step_limit = step_tolerance;"
+variant weak_always $estimator "$limit" "assign step_limit = step_tolerance >> 1;"
+variant weak_quartered $estimator "$limit" "assign step_limit = weak_sum ? step_tolerance >> 2 : step_tolerance;"
+weak_test="weak_sum <= {1'b0, gain} > {1'b0, previous_gain} + {2'b0, previous_gain\[13:1\]};"
+variant weak_at_bound $estimator "$weak_test" \
+  "weak_sum <= {1'b0, gain} >= {1'b0, previous_gain} + {2'b0, previous_gain[13:1]};"
+variant weak_one_over $estimator "$weak_test" \
+  "weak_sum <= {1'b0, gain} > {1'b0, previous_gain} + {2'b0, previous_gain[13:1]} + 15'd1;"
+variant weak_one_and_quarter $estimator "$weak_test" \
+  "weak_sum <= {1'b0, gain} > {1'b0, previous_gain} + {3'b0, previous_gain[13:2]};"
 
 # the sums of a held field, and the segment that runs on over a refused one
 field=pilot_phase_field.sv
@@ -168,8 +188,10 @@ if [ "$failures" -ne 0 ]; then
 fi
 
 # Every slot's outputs, with header segments next to the pilot spacing, and held SOFs taken and
-# refused at twice the last field's gain and at the quarter-turn step tolerance of four rows, and
-# refused for a last step that is not valid or for a late or saturated segment of their own.
+# refused at twice the last field's gain, at the quarter-turn step tolerance of every row, at the
+# 45-degree bound below two thirds of the last field's amplitude and on both sides of that
+# amplitude, and refused for a last step that is not valid or for a late or saturated segment of
+# their own.
 "$build/obj/tb_pilot_phase" +vectors="$build/vectors"
 
 # the same frames with the carrier offset's sign turned, for negative phase steps
@@ -215,9 +237,10 @@ done
 # Every variant must be caught: a strobe without pilots, after a missed SOF, after a saturated
 # count or after a refused SOF, a header mark taken from the opening field or at the wrong count,
 # a held SOF's gain test off, one off or at 1.5 times the gain, its phase step test off, partial,
-# one off or at 30 degrees, the last step stale or valid when it should not be, a held SOF's own
-# gain or a refused one's results kept, a held field not summed, the segment after a refused SOF
-# not rejoined or not late, and a held SOF read the wrong way.
+# one off or at 30 degrees, the last step stale or valid when it should not be, the 45-degree
+# bound never or always applied, halved twice or applied at the wrong gain, a held SOF's own gain
+# or a refused one's results kept, a held field not summed, the segment after a refused SOF not
+# rejoined or not late, and a held SOF read the wrong way.
 for name in $variants; do
   wait_turn
   "$build/$name/tb_pilot_phase" +vectors="$build/vectors" > "$build/$name.run.log" 2>&1 & pids="$pids $!"
