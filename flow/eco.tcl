@@ -37,9 +37,12 @@ foreach inst [$block getInsts] {
 
 # Setup and hold repair with the margins of the clock tree and global route stages:
 # 0.1 ns of hold in the functional mode, then 0.05 ns in shift mode, whose constraints
-# stay for the rest of the session.
+# stay for the rest of the session. Setup is repaired to 0.1 ns, because the routes left
+# release 4.7's first layout at +0.02 ns here (+0.33 ns at sign-off, against its 0.3 ns),
+# on a path from the derotator into the pilot phase estimator that carries an earlier
+# stage's hold buffers at its start.
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 report_worst_slack -max
 report_worst_slack -min
