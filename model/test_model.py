@@ -970,11 +970,29 @@ FAINT_SOF_SEEDS = (3, 4)
 FAINT_SOF_FRAMES = 16
 FAINT_SOFS = (5, 8, 11, 14)
 FAINT_NOISE = 1.0
+# QPSK 3/5 normal frames with pilots at 2.23 dB and a verify count of 0 (seed 615 of
+# scripts/normal_frame_points.py, the samples of the first 4 of its 24 frames): the frame that
+# locks has no header step before it, and the first frame presented must be right. Release 4.6
+# turned it, because the header step into it lay one alias period from a last pilot step that
+# had aliased at the edge of the unwrap range.
+VERIFY0_SEED = 615
+VERIFY0_KEPT = 4
+# QPSK 1/2 short frames with pilots at 1.00 dB from reset (seeds of scripts/half_rate_runs.py
+# with the samples of the first frames given): every frame presented must be right. On both,
+# release 4.6 refused a true held SOF by its amplitude or phase step bound and turned frames next
+# to it (frames 7 and 8, and frame 17), which the tracker carried on the last step's slope.
+HALF_RATE_RUNS = ((1052, 10), (1064, 19))
+HALF_RATE_FRAMES = 24
 # 40 short frames with pilots at 30 dB with the SOF of every other frame lost from frame 4 on
 # (scripts/lost_sof_frames.py --every-other 40), where a gain test alone took random bits for
 # an SOF on these two seeds
 EVERY_OTHER_SEEDS = (1001, 1045)
 EVERY_OTHER_FRAMES = 40
+# The same at 1.00 dB in QPSK 1/2 short frames (scripts/lost_sof_frames.py --every-other 40 --low):
+# a random SOF's sum at just over half the last field's amplitude and 67 degrees off the last
+# step was taken under a quarter-turn bound, and two frames were turned; below two thirds of the
+# amplitude the bound is 45 degrees.
+LOW_LOST_SEEDS = (2011,)
 
 
 def frames_right(stream, symbols, output_slots, es_n0_db):
@@ -1073,6 +1091,7 @@ def faint_sof_run(seed):
 def check_acquisition(report):
     sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "scripts"))
     import carrier_acquisition
+    import half_rate_runs
     import lost_sof_frames
     import normal_frame_points
 
@@ -1092,6 +1111,20 @@ def check_acquisition(report):
                                            "%d estimates, %d wrong frames" % (right["estimates"], right["frames"])))
         report.check("pull-in at %+.0e, estimates" % offset, estimates if estimates is not None else "never",
                      "<= %d" % PULL_IN_LIMIT, estimates is not None and estimates <= PULL_IN_LIMIT)
+    point = normal_frame_points.POINTS[1]
+    result = normal_frame_points.run((point[1], point[2], 24, VERIFY0_SEED, False, VERIFY0_KEPT))
+    bad = len(result["bad"]) + result["missing"]
+    print("  normal frames %s at %.2f dB, seed %d, verify count %d: %d frames, first %s, bad %s" % (
+        point[0], point[2], VERIFY0_SEED, result["drawn"]["verify"], result["frames"], result["first"],
+        result["bad"] or "-"))
+    report.check("normal frames %s seed %d, bad frames" % (point[0], VERIFY0_SEED), bad, "0",
+                 result["frames"] > 0 and bad == 0)
+    for seed, kept in HALF_RATE_RUNS:
+        result = half_rate_runs.run((seed, HALF_RATE_FRAMES, kept))
+        bad = len(result["bad"]) + len(result["missing"])
+        print("  QPSK 1/2 short frames at 1.00 dB, seed %d: %d frames, %d held SOFs, %d refused, bad %s" % (
+            seed, result["frames"], result["held"], result["refused"], result["bad"] or "-"))
+        report.check("QPSK 1/2 short seed %d, bad frames" % seed, bad, "0", result["frames"] > 0 and bad == 0)
     for seed in QPSK_NORMAL_SEEDS:
         checked, bad = qpsk_normal_run(seed)
         print("  QPSK 1/2 normal frames at 1.00 dB, seed %d: %d frames, bad %s" % (seed, len(checked), bad or "-"))
@@ -1137,6 +1170,12 @@ def check_acquisition(report):
             "; ".join("frame %d: %d errors, EVM %.2f" % item for item in result["wrong"]) or "-"))
         report.check("lost SOFs seed %d, wrong frames" % seed, len(result["wrong"]), "0",
                      result["frames"] > 0 and not result["wrong"])
+    for seed in LOW_LOST_SEEDS:
+        result = lost_sof_frames.low_run((seed, 1.0, generator.QPSK, EVERY_OTHER_FRAMES))
+        print("  lost SOFs at 1.00 dB, seed %d: %d frames, %d held SOFs, %d refused, never presented %s, bad %s" % (
+            seed, result["frames"], result["held"], result["refused"], result["missing"] or "-", result["bad"] or "-"))
+        report.check("lost SOFs at 1.00 dB seed %d, bad frames" % seed, len(result["bad"]), "0",
+                     result["frames"] > 0 and not result["bad"])
 
 
 def main():

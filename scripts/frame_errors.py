@@ -108,7 +108,7 @@ class Recorder:
 
 def output_frames(symbols, output_slots, stream, es_n0_db):
     """Every complete output frame as a dict: stream frame, first output slot, SER, limit, worst
-    block turn in degrees and whether it keeps the noise's error rate.
+    block turn in degrees, match to the frame sent and whether it keeps the noise's error rate.
 
     The first frame is matched to the stream by its data, the others by their distance in slots
     from it, since the core forms one symbol a slot and the output carries no gaps inside lock.
@@ -136,8 +136,10 @@ def output_frames(symbols, output_slots, stream, es_n0_db):
                                                  * np.conj(sent[first:first + BLOCK_SYMBOLS])))))
                  for first in range(0, len(received) - BLOCK_SYMBOLS + 1, BLOCK_SYMBOLS)]
         turn = max(turns)
+        # the mean of the data against the frame sent, near 0 for a frame of other symbols
+        match = float(abs(np.mean(received * np.conj(sent))) / np.mean(np.abs(sent) ** 2))
         frames.append({"number": number, "slot": slot, "ser": wrong, "limit": limit, "turn": turn,
-                       "right": wrong <= limit and turn < SLIP_ANGLE[fmt.modulation]})
+                       "match": match, "right": wrong <= limit and turn < SLIP_ANGLE[fmt.modulation]})
     return frames
 
 

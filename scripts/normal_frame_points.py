@@ -24,6 +24,7 @@ from maloja_sync import FRAME_CONFIG, SCRAMBLING, SOF_THRESHOLD, SYNC_CONFIG
 # ETSI EN 302 307-1, table 13: QPSK code rate, MODCOD and Es/N0 (dB) for normal FECFRAMEs
 POINTS = (("2/3", 6, 3.10), ("3/5", 5, 2.23), ("1/2", 4, 1.00))
 SCRAMBLING_CODE = 0
+FALSE_LOCK_MATCH = 0.3
 
 
 # the single case: 2/3 at 3.10 dB, +95 in FREQUENCY's units, 1.023 of the level, 28 ppm slow
@@ -45,7 +46,10 @@ def settings(seed):
 
 
 def run(job):
-    modcod, es_n0_db, frames, seed, short = job
+    """With a sixth item, only the samples of that many frames of the run's stream go in, which
+    gives the same run up to there in less time."""
+    modcod, es_n0_db, frames, seed, short = job[:5]
+    frames_kept = job[5] if len(job) > 5 else None
     drawn = settings(seed)
     fmt = FrameFormat(QPSK, short, True, modcod=modcod)
     stream = Stream(fmt, frames, scrambling=SCRAMBLING_CODE, lead=120, seed=seed)
@@ -53,6 +57,8 @@ def run(job):
                       phase=drawn["phase"], timing_offset=drawn["timing"],
                       clock_offset_ppm=drawn["ppm"], level=UNIT_LEVEL * drawn["level"], seed=seed + 1000)
     samples, _ = channel.run(stream.symbols)
+    if frames_kept is not None and frames_kept < frames:
+        samples = samples[:int(stream.frame_starts[frames_kept] * len(samples) / len(stream.symbols))]
     writes = [(FRAME_CONFIG, fmt.frame_config()), (SCRAMBLING, SCRAMBLING_CODE),
               (SYNC_CONFIG, 0x300 | drawn["verify"])]
     if drawn["level"] > 1.05:
@@ -63,7 +69,10 @@ def run(job):
     numbers = [frame["number"] for frame in checked]
     missing = 0 if not numbers else (numbers[-1] - numbers[0] + 1) - len(set(numbers))
     bad = [frame["number"] for frame in checked if not frame["right"]]
-    return {"drawn": drawn, "frames": len(checked), "bad": bad, "missing": missing,
+    # A false lock presents frames of other symbols, whose data match the frames sent by about
+    # 1/sqrt(N), where a frame of the right symbols matches by its amplitude, turned or not.
+    false_lock = bool(checked) and checked[0]["match"] < FALSE_LOCK_MATCH
+    return {"drawn": drawn, "frames": len(checked), "bad": bad, "missing": missing, "false_lock": false_lock,
             "first": numbers[0] if numbers else None,
             "worst_turn": max((frame["turn"] for frame in checked), default=None),
             "worst_ratio": max((frame["ser"] / frame["limit"] for frame in checked), default=None)}
@@ -96,18 +105,23 @@ def main():
     print("%-5s %6s %5s %9s %6s %5s %4s %7s %6s %6s %8s %s" % (
         "rate", "Es/N0", "seed", "offset", "level", "ppm", "ver", "frames", "first", "miss", "worst", "bad frames"))
     failed = 0
+    false_locks = {}
     for job, result in zip(jobs, results):
         modcod, es_n0_db, _, seed, _ = job
         rate = [point[0] for point in POINTS if point[1] == modcod][0]
         drawn = result["drawn"]
         fails = bool(result["bad"]) or result["missing"] > 0 or result["frames"] == 0
         failed += fails
+        runs, locks = false_locks.get((rate, drawn["verify"]), (0, 0))
+        false_locks[(rate, drawn["verify"])] = (runs + 1, locks + result["false_lock"])
         print("%-5s %6.2f %5d %9.2e %6.3f %5.1f %4d %7d %6s %6d %8s %s%s" % (
             rate, es_n0_db, seed, drawn["offset"], drawn["level"], drawn["ppm"], drawn["verify"],
             result["frames"], result["first"], result["missing"],
             "%.1f" % result["worst_turn"] if result["worst_turn"] is not None else "-",
             ",".join(str(number) for number in result["bad"]) or "-",
-            "  FAIL" if fails else ""))
+            "  FAIL, false lock" if result["false_lock"] else "  FAIL" if fails else ""))
+    for (rate, verify), (runs, locks) in sorted(false_locks.items()):
+        print("%s at a verify count of %d: %d false locks in %d runs" % (rate, verify, locks, runs))
     print("%d of %d runs failed" % (failed, len(jobs)))
     return 1 if failed else 0
 
