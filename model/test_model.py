@@ -4,6 +4,8 @@
 import argparse
 import contextlib
 import math
+import multiprocessing
+import os
 import pathlib
 import sys
 import time
@@ -993,6 +995,7 @@ EVERY_OTHER_FRAMES = 40
 # step was taken under a quarter-turn bound, and two frames were turned; below two thirds of the
 # amplitude the bound is 45 degrees.
 LOW_LOST_SEEDS = (2011,)
+ACQUISITION_PROCESSES = 6
 
 
 def frames_right(stream, symbols, output_slots, es_n0_db):
@@ -1088,95 +1091,135 @@ def faint_sof_run(seed):
     return bad, held_frames, outcomes, sof_slots
 
 
-def check_acquisition(report):
-    sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "scripts"))
+def lost_sof_run(job):
+    """A lost-SOF run, with whether each held SOF was taken."""
+    import lost_sof_frames
+    original = pilot_phase.estimate
+    held = []
+
+    def recorded(*arguments):
+        result = original(*arguments)
+        if "rejected" in result and arguments[8]:
+            held.append(not result["rejected"])
+        return result
+
+    pilot_phase.estimate = recorded
+    try:
+        result = lost_sof_frames.run(job)
+    finally:
+        pilot_phase.estimate = original
+    return result, held
+
+
+def acquisition_run(job):
+    """One run of the acquisition check, by its kind."""
     import carrier_acquisition
     import half_rate_runs
     import lost_sof_frames
     import normal_frame_points
-
-    for seed in NORMAL_SEEDS:
+    kind, arguments = job
+    if kind == "normal":
         point = normal_frame_points.POINTS[0]
-        result = normal_frame_points.run((point[1], point[2], NORMAL_FRAMES, seed, False))
-        bad = len(result["bad"]) + result["missing"]
-        print("  normal frames %s at %.2f dB, seed %d: %d frames, first %s, bad %s" % (
-            point[0], point[2], seed, result["frames"], result["first"], result["bad"] or "-"))
-        report.check("normal frames seed %d, bad frames" % seed, bad, "0", result["frames"] > 0 and bad == 0)
-    for offset in PULL_IN_OFFSETS:
-        result = carrier_acquisition.run((generator.QPSK, True, offset, 20.0, PULL_IN_FRAMES,
-                                          maloja_sync.RESET_VALUES[maloja_sync.CARRIER_GAIN], 60))
-        right = result["right_from"]
-        estimates = None if right is None else right["estimates"]
-        print("  pull-in at %+.0e: %s" % (offset, "never right" if right is None else
-                                           "%d estimates, %d wrong frames" % (right["estimates"], right["frames"])))
-        report.check("pull-in at %+.0e, estimates" % offset, estimates if estimates is not None else "never",
-                     "<= %d" % PULL_IN_LIMIT, estimates is not None and estimates <= PULL_IN_LIMIT)
-    point = normal_frame_points.POINTS[1]
-    result = normal_frame_points.run((point[1], point[2], 24, VERIFY0_SEED, False, VERIFY0_KEPT))
-    bad = len(result["bad"]) + result["missing"]
-    print("  normal frames %s at %.2f dB, seed %d, verify count %d: %d frames, first %s, bad %s" % (
-        point[0], point[2], VERIFY0_SEED, result["drawn"]["verify"], result["frames"], result["first"],
-        result["bad"] or "-"))
-    report.check("normal frames %s seed %d, bad frames" % (point[0], VERIFY0_SEED), bad, "0",
-                 result["frames"] > 0 and bad == 0)
-    for seed, kept in HALF_RATE_RUNS:
-        result = half_rate_runs.run((seed, HALF_RATE_FRAMES, kept))
-        bad = len(result["bad"]) + len(result["missing"])
-        print("  QPSK 1/2 short frames at 1.00 dB, seed %d: %d frames, %d held SOFs, %d refused, bad %s" % (
-            seed, result["frames"], result["held"], result["refused"], result["bad"] or "-"))
-        report.check("QPSK 1/2 short seed %d, bad frames" % seed, bad, "0", result["frames"] > 0 and bad == 0)
-    for seed in QPSK_NORMAL_SEEDS:
-        checked, bad = qpsk_normal_run(seed)
-        print("  QPSK 1/2 normal frames at 1.00 dB, seed %d: %d frames, bad %s" % (seed, len(checked), bad or "-"))
-        report.check("QPSK 1/2 normal seed %d, bad frames" % seed, len(bad), "0", len(checked) > 0 and not bad)
-    for seed in PSK8_NORMAL_SEEDS:
-        offset, wrong, estimates = psk8_normal_run(seed)
-        print("  8PSK normal frames at %+.0e, seed %d: %s" % (
-            offset, seed, "never right" if wrong is None else "%d estimates, %d wrong frames" % (estimates, wrong)))
-        report.check("8PSK normal pull-in at %+.0e, estimates" % offset, "never" if estimates is None else estimates,
-                     "<= %d" % PULL_IN_LIMIT, estimates is not None and estimates <= PULL_IN_LIMIT)
-    for seed in FAINT_SOF_SEEDS:
-        bad, held_frames, outcomes, _ = faint_sof_run(seed)
-        faint_held = [number for number in held_frames if number in FAINT_SOFS]
-        taken = dict(zip(held_frames, outcomes))
-        print("  faint SOFs %s, seed %d: held %s, taken %s, bad %s" % (
-            FAINT_SOFS, seed, held_frames or "-",
-            [number for number in held_frames if taken.get(number)] or "-", bad or "-"))
-        report.check("faint SOFs seed %d, held and taken" % seed, len([n for n in faint_held if taken.get(n)]),
-                     ">= 1", len([n for n in faint_held if taken.get(n)]) >= 1)
-        report.check("faint SOFs seed %d, bad frames" % seed, len(bad), "0", not bad)
-    original = pilot_phase.estimate
-    lost_runs = [(seed, 30.0) for seed in LOST_SOF_SEEDS] + [(seed, 30.0, EVERY_OTHER_FRAMES) for seed in EVERY_OTHER_SEEDS]
-    for job in lost_runs:
-        seed = job[0]
-        held = []
+        return normal_frame_points.run((point[1], point[2], NORMAL_FRAMES, arguments, False))
+    if kind == "pull-in":
+        return carrier_acquisition.run((generator.QPSK, True, arguments, 20.0, PULL_IN_FRAMES,
+                                        maloja_sync.RESET_VALUES[maloja_sync.CARRIER_GAIN], 60))
+    if kind == "verify0":
+        point = normal_frame_points.POINTS[1]
+        return normal_frame_points.run((point[1], point[2], 24, VERIFY0_SEED, False, VERIFY0_KEPT))
+    if kind == "half-rate":
+        return half_rate_runs.run((arguments[0], HALF_RATE_FRAMES, arguments[1]))
+    if kind == "qpsk-normal":
+        return qpsk_normal_run(arguments)
+    if kind == "psk8-normal":
+        return psk8_normal_run(arguments)
+    if kind == "faint":
+        return faint_sof_run(arguments)
+    if kind == "lost":
+        return lost_sof_run(arguments)
+    return lost_sof_frames.low_run((arguments, 1.0, generator.QPSK, EVERY_OTHER_FRAMES))
 
-        def recorded(*arguments):
-            result = original(*arguments)
-            if "rejected" in result and arguments[8]:
-                held.append(not result["rejected"])
-            return result
 
-        pilot_phase.estimate = recorded
-        try:
-            result = lost_sof_frames.run(job)
-        finally:
-            pilot_phase.estimate = original
-        # a held SOF of random bits that is taken must still leave every frame right
-        print("  lost SOFs, seed %d: %d held, %d of them taken" % (seed, len(held), sum(held)))
-        drawn = result["drawn"]
-        print("  lost SOFs %s, seed %d: %d frames, wrong %s" % (
-            ",".join(str(number) for number in drawn["lost"]), seed, result["frames"],
-            "; ".join("frame %d: %d errors, EVM %.2f" % item for item in result["wrong"]) or "-"))
-        report.check("lost SOFs seed %d, wrong frames" % seed, len(result["wrong"]), "0",
-                     result["frames"] > 0 and not result["wrong"])
-    for seed in LOW_LOST_SEEDS:
-        result = lost_sof_frames.low_run((seed, 1.0, generator.QPSK, EVERY_OTHER_FRAMES))
-        print("  lost SOFs at 1.00 dB, seed %d: %d frames, %d held SOFs, %d refused, never presented %s, bad %s" % (
-            seed, result["frames"], result["held"], result["refused"], result["missing"] or "-", result["bad"] or "-"))
-        report.check("lost SOFs at 1.00 dB seed %d, bad frames" % seed, len(result["bad"]), "0",
-                     result["frames"] > 0 and not result["bad"])
+def check_acquisition(report):
+    sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "scripts"))
+    import normal_frame_points
 
+    # the runs are independent, so they share the cores, and their checks follow in order
+    jobs = ([("normal", seed) for seed in NORMAL_SEEDS] + [("pull-in", offset) for offset in PULL_IN_OFFSETS]
+            + [("verify0", None)] + [("half-rate", run) for run in HALF_RATE_RUNS]
+            + [("qpsk-normal", seed) for seed in QPSK_NORMAL_SEEDS] + [("psk8-normal", seed) for seed in PSK8_NORMAL_SEEDS]
+            + [("faint", seed) for seed in FAINT_SOF_SEEDS]
+            + [("lost", (seed, 30.0)) for seed in LOST_SOF_SEEDS]
+            + [("lost", (seed, 30.0, EVERY_OTHER_FRAMES)) for seed in EVERY_OTHER_SEEDS]
+            + [("low-lost", seed) for seed in LOW_LOST_SEEDS])
+    with multiprocessing.Pool(min(ACQUISITION_PROCESSES, os.cpu_count() or 1)) as pool:
+        results = pool.map(acquisition_run, jobs, chunksize=1)
+
+    for (kind, arguments), result in zip(jobs, results):
+        if kind == "normal":
+            point = normal_frame_points.POINTS[0]
+            bad = len(result["bad"]) + result["missing"]
+            print("  normal frames %s at %.2f dB, seed %d: %d frames, first %s, bad %s" % (
+                point[0], point[2], arguments, result["frames"], result["first"], result["bad"] or "-"))
+            report.check("normal frames seed %d, bad frames" % arguments, bad, "0", result["frames"] > 0 and bad == 0)
+        elif kind == "pull-in":
+            right = result["right_from"]
+            estimates = None if right is None else right["estimates"]
+            print("  pull-in at %+.0e: %s" % (arguments, "never right" if right is None else
+                                               "%d estimates, %d wrong frames" % (right["estimates"], right["frames"])))
+            report.check("pull-in at %+.0e, estimates" % arguments, estimates if estimates is not None else "never",
+                         "<= %d" % PULL_IN_LIMIT, estimates is not None and estimates <= PULL_IN_LIMIT)
+        elif kind == "verify0":
+            point = normal_frame_points.POINTS[1]
+            bad = len(result["bad"]) + result["missing"]
+            print("  normal frames %s at %.2f dB, seed %d, verify count %d: %d frames, first %s, bad %s" % (
+                point[0], point[2], VERIFY0_SEED, result["drawn"]["verify"], result["frames"], result["first"],
+                result["bad"] or "-"))
+            report.check("normal frames %s seed %d, bad frames" % (point[0], VERIFY0_SEED), bad, "0",
+                         result["frames"] > 0 and bad == 0)
+        elif kind == "half-rate":
+            seed = arguments[0]
+            bad = len(result["bad"]) + len(result["missing"])
+            print("  QPSK 1/2 short frames at 1.00 dB, seed %d: %d frames, %d held SOFs, %d refused, bad %s" % (
+                seed, result["frames"], result["held"], result["refused"], result["bad"] or "-"))
+            report.check("QPSK 1/2 short seed %d, bad frames" % seed, bad, "0", result["frames"] > 0 and bad == 0)
+        elif kind == "qpsk-normal":
+            checked, bad = result
+            print("  QPSK 1/2 normal frames at 1.00 dB, seed %d: %d frames, bad %s" % (arguments, len(checked), bad or "-"))
+            report.check("QPSK 1/2 normal seed %d, bad frames" % arguments, len(bad), "0", len(checked) > 0 and not bad)
+        elif kind == "psk8-normal":
+            offset, wrong, estimates = result
+            print("  8PSK normal frames at %+.0e, seed %d: %s" % (
+                offset, arguments, "never right" if wrong is None else "%d estimates, %d wrong frames" % (estimates, wrong)))
+            report.check("8PSK normal pull-in at %+.0e, estimates" % offset, "never" if estimates is None else estimates,
+                         "<= %d" % PULL_IN_LIMIT, estimates is not None and estimates <= PULL_IN_LIMIT)
+        elif kind == "faint":
+            bad, held_frames, outcomes, _ = result
+            faint_held = [number for number in held_frames if number in FAINT_SOFS]
+            taken = dict(zip(held_frames, outcomes))
+            print("  faint SOFs %s, seed %d: held %s, taken %s, bad %s" % (
+                FAINT_SOFS, arguments, held_frames or "-",
+                [number for number in held_frames if taken.get(number)] or "-", bad or "-"))
+            report.check("faint SOFs seed %d, held and taken" % arguments, len([n for n in faint_held if taken.get(n)]),
+                         ">= 1", len([n for n in faint_held if taken.get(n)]) >= 1)
+            report.check("faint SOFs seed %d, bad frames" % arguments, len(bad), "0", not bad)
+        elif kind == "lost":
+            seed = arguments[0]
+            result, held = result
+            # a held SOF of random bits that is taken must still leave every frame right
+            print("  lost SOFs, seed %d: %d held, %d of them taken" % (seed, len(held), sum(held)))
+            drawn = result["drawn"]
+            print("  lost SOFs %s, seed %d: %d frames, wrong %s" % (
+                ",".join(str(number) for number in drawn["lost"]), seed, result["frames"],
+                "; ".join("frame %d: %d errors, EVM %.2f" % item for item in result["wrong"]) or "-"))
+            report.check("lost SOFs seed %d, wrong frames" % seed, len(result["wrong"]), "0",
+                         result["frames"] > 0 and not result["wrong"])
+        else:
+            print("  lost SOFs at 1.00 dB, seed %d: %d frames, %d held SOFs, %d refused, never presented %s, bad %s" % (
+                arguments, result["frames"], result["held"], result["refused"], result["missing"] or "-",
+                result["bad"] or "-"))
+            report.check("lost SOFs at 1.00 dB seed %d, bad frames" % arguments, len(result["bad"]), "0",
+                         result["frames"] > 0 and not result["bad"])
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
