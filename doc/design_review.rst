@@ -53,6 +53,12 @@ model runs and RTL variants in a copy of the project. A sixteenth independent re
 amplitude alone, in the model and the RTL against release 4.5, the requirements and the plan),
 gave AB1 to AB8 from the reviewer's model runs and a reading of the RTL in a copy of the project.
 The form that was built changed on AB1, AB3 and AB8, and the review did not see those changes.
+A seventeenth independent review, of release 4.7's first form (a header step inside the unwrap
+range one alias period from the last pilot step moved into the integrator, every bridged SOF
+held in frames with pilots, and a held SOF taken at half the last field's amplitude within a
+quarter turn, in the model and the RTL against release 4.6, the requirements and the plan), gave
+AC1 to AC10 from the reviewer's model runs and a reading of the RTL in a copy of the project.
+The form that was built changed on AC1 to AC3, and the review did not see those changes.
 Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the
 check that covers it. Bench runs are named by their plusargs.
 
@@ -1702,3 +1708,78 @@ check that covers it. Bench runs are named by their plusargs.
        end the lock at the reset miss limit. The layout meets timing (run record of release
        4.6).
      - carrier unit test (``alias_bridged``), sign-off
+   * - AC1
+     - A held SOF of random bits was taken 67 degrees off the last step with a sum at 0.52 of the
+       last field's amplitude, and turned frames 33 and 34 by 56 and 72 degrees (QPSK 1/2 short
+       frames with pilots at 1.00 dB, the SOF of every other frame lost, seed 2011). Release 4.6
+       refused it by both of its bounds. It was 1 of 42 such runs at 1 dB, and runs at QPSK 2.5
+       and 4 dB, 8PSK 5.5 and 7 dB and 16APSK 9 dB gave the same bad frames as release 4.6.
+     - medium
+     - Mended. Below two thirds of the last field's amplitude the phase bound is 45 degrees, half
+       the quarter turn, since noise has more say in a small sum's phase. Seed 2011 then has no
+       bad frame.
+     - model test ``acquisition`` (``scripts/lost_sof_frames.py --every-other 40 --low``),
+       pilot phase unit test
+   * - AC2
+     - The model test's new check of QPSK 1/2 short frames at 1.00 dB named no run that release
+       4.6 failed and could not pass as written.
+     - medium
+     - Mended. It runs seeds 1052 and 1064 of ``scripts/half_rate_runs.py``, on which release
+       4.6 refused a true held SOF and turned frames next to it.
+     - model test ``acquisition``
+   * - AC3
+     - Where the last pilot step and the lock frame's header step are both aliases from far out,
+       their difference falls in the window of the edge move at some offsets (QPSK normal frames
+       from 2.32e-3 to 2.37e-3 and from 3.66e-3 to 3.73e-3 cycle a symbol, QPSK short frames from
+       5.03e-3 to 5.08e-3, by reasoning). At +2.35e-3 (QPSK 1/2 normal frames, 20 dB, seed 60) the
+       move put a wrong alias into the integrator at lock, and the frames were right from the
+       sixteenth presented instead of the fourteenth.
+     - low
+     - Mended in part. The edge move now needs a step between pilot fields since lock, and that
+       run is right from the fourteenth frame again. With such a step both steps can still alias
+       at the larger offsets, where neither release was right within the runs (3.7e-3 in normal
+       frames, 5.05e-3 in short frames). No stated acquisition figure lies there.
+     - carrier unit test (``edge_unstepped``)
+   * - AC4
+     - The documents and this review did not describe the first form.
+     - medium
+     - Mended with the release.
+     - none
+   * - AC5
+     - The pilot phase unit test met no held SOF at the phase bound of the 360 and 720 rows.
+     - low
+     - Mended. Held SOFs at and one over both rows come in the test, with variants.
+     - pilot phase unit test
+   * - AC6
+     - With the signal replaced by noise for three and a half frames (QPSK 1/2 short frames at
+       6 dB, 24 runs at verify counts of 2 and 0), 11 of 48 held SOFs were taken, and the frames
+       presented, the return to search and the relock were the same as release 4.6's.
+     - none
+     - None, since the miss count is unchanged.
+     - none
+   * - AC7
+     - A dummy PLFRAME still gave exactly three wrong frames in every run of the first form.
+     - none
+     - Holds on the built form (interface, Frame synchronization).
+     - ``scripts/dummy_frame_effect.py``
+   * - AC8
+     - By reading, the RTL does what the model does: the window's bounds, the branch order, the
+       gain compare and the tolerance table.
+     - none
+     - The unit tests and the bench compare them slot by slot.
+     - unit tests, bench
+   * - AC9
+     - On the first form seed 615 of the normal-frame runs was right, and QPSK with pilots at 0.5
+       and 1.0 dB, 8PSK at 5.5 dB, 16APSK at 7 dB and 8PSK normal frames at 5.5 dB had no bad
+       frame on the seeds run.
+     - none
+     - Checked again on the built form (interface, Operating range).
+     - ``scripts/operating_range.py``, ``scripts/normal_frame_points.py``
+   * - AC10
+     - After a loss of lock and a relock at low Es/N0 the frame criteria's numbering of frames by
+       their distance in slots from the first frame presented can match later frames to the
+       wrong frame sent, which then read turned by about 175 degrees in both releases.
+     - low
+     - Open. The comparisons between releases stand, but absolute counts of bad frames after a
+       relock are not exact.
+     - none

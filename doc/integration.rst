@@ -1,15 +1,19 @@
 Integration notes
 =================
 
-Maloja-SYNC goes into the chip as one hard block, ``maloja_sync``. This is release 4.5, release 4.4
-with a frame synchronizer that marks a frame locked only from the end of its passed header check
-and never takes the header of a frame bridged over a missed SOF as known, a pilot phase estimator
-with a new output for the phase step into a header (``pp_step_header``), and a carrier loop filter
-whose pilot frequency term is armed by a step into a header. A header step beyond the pilot
-spacing's unwrap range moves into the integrator when it fits one alias period from the last pilot
-step and agrees with the last fine estimate since lock (the release notes, section Release 4.5).
-The RTL changed only in the frame synchronizer, the pilot phase estimator, the carrier loop filter
-and the wiring between them at the top level. The block was synthesized, placed and routed again
+Maloja-SYNC goes into the chip as one hard block, ``maloja_sync``. This is release 4.7, release 4.6
+with a carrier loop filter that takes a header step at the edge of the pilot phase estimator's
+unwrap range as the residual, a frame synchronizer that holds every bridged SOF in frames with
+pilots, and a pilot phase estimator that takes a held SOF at half the last field's amplitude
+within a quarter turn of the last step, or within 45 degrees below two thirds of that amplitude
+(the release notes, section Release 4.7). Its ports, registers and reset values are those of
+release 4.6, and the layout was built again from the RTL with a placement target density of 0.70
+and a post-route setup repair to 0.1 ns, so only the timing models change. Release 4.6 held
+faint SOFs and armed the pilot frequency term by agreeing steps, and release 4.5 marked a frame
+locked only from the end of its passed header check, never took a bridged header as known, added
+a pilot phase estimator output for the phase step into a header (``pp_step_header``) and armed
+the pilot frequency term by a step into a header. Release 4.7's RTL changed only in the frame
+synchronizer, the pilot phase estimator and the carrier loop filter. The block was synthesized, placed and routed again
 from the RTL by the whole flow on release 4.2's die of 1,657.44 by 1,054.62 um (1,747,970 um2),
 with its pins and spare cells. Release 4.4 lowered the symbol timing loop's gains, added the pilot
 frequency term to the carrier loop and had verify confirm an SOF from the lock state's bound.
@@ -72,7 +76,12 @@ flow's reports, the hand-off models, the clock tree report and the timed simulat
 kit's newer views (see the specification, section 150 MHz speed grade). Sign-off's worst setup
 slack of run 60 is +0.565 ns at the slow corner, where the flow's own routed report of the same
 build gives +0.237 ns, and its worst hold slack is +0.115 ns at the fast corner against the
-flow's +0.102 ns in the functional mode (+0.101 ns in shift mode).
+flow's +0.102 ns in the functional mode (+0.101 ns in shift mode). Release 4.7's build of run
+69 (``make signoff`` in a fresh clone of commit d7b9cb8) gives the reset slack table, the port
+timing tables and the last row of the ir table below, with sign-off's worst setup slack at
++0.497 ns (the flow's +0.285 ns) and hold at +0.111 ns. Its clock tree report gives 0.285 ns of
+CCLK skew at the slow corner and a latest clock pin at 2.058 ns (DCLK). The other figures were
+not measured again on release 4.6's or 4.7's layout.
 
 Clocks
 ------
@@ -246,7 +255,7 @@ the next symbol is one that the port presents, DCLK runs, ``sym_ready`` is 1 and
 waiting. It counts from the ``pclk`` edge that completes the write of 0 to ``CLOCK_STOP[1]``.
 
 The recovery and removal slack of each reset tree, from the sign-off timer's per-endpoint
-slacks of run 60, is below.
+slacks of run 69 (release 4.7), is below.
 
 .. reset slack table
 
@@ -263,35 +272,35 @@ slacks of run 60, is below.
      - shift recovery, slow (ns)
      - shift removal, fast (ns)
    * - CCLK synchronizer to the CCLK tree
-     - 5,121
-     - 1.171
-     - 0.233
-     - 23.345
-     - 0.393
+     - 5,226
+     - 1.480
+     - 0.376
+     - 23.974
+     - 0.436
    * - SCLK synchronizer to the SCLK tree
      - 128
-     - 5.468
-     - 0.320
-     - 24.773
-     - 0.374
+     - 5.927
+     - 0.305
+     - 25.367
+     - 0.279
    * - DCLK synchronizer to the DCLK tree
      - 124
-     - 3.791
-     - 0.337
-     - 23.576
-     - 0.699
+     - 3.848
+     - 0.508
+     - 23.713
+     - 0.821
    * - PCLK synchronizer to the PCLK tree
      - 320
-     - 16.783
-     - 0.346
-     - 26.188
-     - 0.213
+     - 16.667
+     - 0.407
+     - 25.581
+     - 0.455
    * - ``rst_n`` into the four synchronizers
      - 8
-     - 3.263
+     - 3.357
      - not timed
-     - 26.875
-     - 0.230
+     - 27.074
+     - 0.189
 
 .. end of reset slack table
 
@@ -372,7 +381,7 @@ time that does not depend on the source's duty cycle, and no run was made with a
 
 The reset slack table is rewritten from a sign-off run's output folder (or from ``signoff run
 signoff/maloja_sync.toml --only slack --out DIR``) by ``python3 scripts/reset_slack.py DIR
---update doc/integration.rst``, and this one was written from ``build/signoff/full``, run 60.
+--update doc/integration.rst``, and this one was written from ``build/signoff/full``, run 69.
 The other figures come from ``make clock-stop-gates CLOCK_STOP_NETLIST=build/flow/final.v``,
 ``make reset-sim RESET_NETLIST=build/flow/final.v``, ``make timed-sim`` and the port timing
 tables below. ``make signoff`` runs all but the timed simulation on the routed netlist and
@@ -410,7 +419,7 @@ The block has eight scan chains, each within one clock domain, shifted at 40 ns.
 Port timing
 -----------
 
-The tables below are read from the hand-off timing models of run 60's build, at a 0.1 ns edge on
+The tables below are read from the hand-off timing models of run 69's build (release 4.7), at a 0.1 ns edge on
 the data and clock pins and the 20 fF load of the constraints. Setup, hold and clock-to-output
 count from the block's clock pin and include its clock insertion, which the third table gives.
 The last column is what the chip has left of each budget when its own clock tree is balanced to
@@ -423,22 +432,22 @@ PCLK domain's reset synchronizer, so it has a clock-to-output arc from ``pclk`` 
 rows of ``apb_prdata``. The shift-mode models leave ``scan_en`` and ``scan_mode`` free (see
 `Hand-off views`_), so the arcs of the other ports there are the worse of the shift and the
 capture cycle at the tester clock. ``scan_mode`` changes only between tests, so its hold matters
-only at that change. The sample port leaves the chip 3.914 ns of its setup budget at the slow
-corner (3.906 ns in release 4.4).
+only at that change. The sample port leaves the chip 3.957 ns of its setup budget at the slow
+corner (3.914 ns in release 4.5).
 
 Sign-off holds ``scan_en`` constant in both modes, so only the shift-mode models time its
 change. In release 1.0 the fast model asked for 0.743 ns of hold on ``scan_en``, and the row
 missed by 0.112 ns, because the port net drove two scan flops and two small buffers a few
 microns from the pin. Release 1.1 put one delay cell between the pin and every branch by an
 ECO, and from release 2.0 the clock tree stage of the flow inserts it (see the specification,
-section Changes after release). In release 4.5 the fast model asks for 0.471 ns, and the row
-has 0.232 ns to spare against the 0.1 ns that the specification asks for (0.288 ns in release
-4.4). ``scan_mode`` has the same cause and gets the same cell, since its row missed by 0.018 ns
+section Changes after release). In release 4.7 the fast model asks for 0.430 ns, and the row
+has 0.361 ns to spare against the 0.1 ns that the specification asks for (0.232 ns in release
+4.5). ``scan_mode`` has the same cause and gets the same cell, since its row missed by 0.018 ns
 on the first layout of release 2.0. That cell's 15 loads would be over the kit's fanout limit of
 8, and neither mode times the net, so the clock tree stage drives them through two buffered
 clusters of 8 and 7 loads and fails on any test port net behind a delay cell with more than 8
-(design review, finding S5). The fast model now asks for 0.331 ns of hold on ``scan_mode``,
-and the row has 0.443 ns to spare (0.433 ns in release 4.4). Every row of the
+(design review, finding S5). The fast model now asks for 0.306 ns of hold on ``scan_mode``,
+and the row has 0.445 ns to spare (0.443 ns in release 4.5). Every row of the
 tables passes, and ``make port-timing`` fails on any row that misses its budget.
 
 .. port timing tables
@@ -460,83 +469,83 @@ tables passes, and ``make port-timing`` fails on any row that misses its budget.
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - setup
-     - -0.790
-     - -0.498
-     - -0.347
+     - -0.771
+     - -0.484
+     - -0.342
      - input 4.4 of 10
-     - 3.914 (slow)
+     - 3.957 (slow)
    * - ``smp_i``, ``smp_q``, ``smp_valid``
      - ``sclk``
      - hold
-     - 1.398
-     - 0.876
-     - 0.598
+     - 1.354
+     - 0.840
+     - 0.574
      - input min 0
-     - 0.176 (fast)
+     - 0.177 (fast)
    * - ``sym_ready``
      - ``dclk``
      - setup
-     - -0.339
-     - -0.235
-     - -0.190
+     - -0.137
+     - -0.102
+     - -0.101
      - input 3.6 of 8
-     - 2.392 (slow)
+     - 2.185 (slow)
    * - ``sym_ready``
      - ``dclk``
      - hold
-     - 1.429
-     - 0.898
-     - 0.601
+     - 1.294
+     - 0.817
+     - 0.559
      - input min 0
-     - 0.142 (fast)
+     - 0.204 (fast)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output
-     - 3.284
-     - 2.059
-     - 1.378
+     - 3.220
+     - 2.026
+     - 1.357
      - output 3.6 of 8
-     - 2.730 (slow)
+     - 2.847 (slow)
    * - ``sym_i``, ``sym_pilot``, ``sym_q``, ``sym_sof``, ``sym_valid``
      - ``dclk``
      - clock to output, min
-     - 3.067
-     - 1.923
-     - 1.290
+     - 2.822
+     - 1.771
+     - 1.188
      - output min 0
-     - 0.339 (fast)
+     - 0.228 (fast)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - setup
-     - 1.975
-     - 1.174
-     - 0.700
+     - 1.743
+     - 1.009
+     - 0.585
      - input 10 of 20
-     - 5.306 (slow)
+     - 5.610 (slow)
    * - ``apb_paddr``, ``apb_penable``, ``apb_psel``, ``apb_pwdata``, ``apb_pwrite``
      - ``pclk``
      - hold
-     - 1.247
-     - 0.805
-     - 0.576
+     - 1.227
+     - 0.768
+     - 0.554
      - input min 0
-     - 0.247 (fast)
+     - 0.237 (fast)
    * - ``apb_prdata``, ``apb_pready``
      - ``pclk``
      - clock to output
-     - 3.388
-     - 2.122
-     - 1.414
+     - 4.409
+     - 2.746
+     - 1.807
      - output 10 of 20
-     - 8.044 (slow)
+     - 6.961 (slow)
    * - ``apb_prdata``, ``apb_pready``
      - ``pclk``
      - clock to output, min
-     - 2.871
-     - 1.804
-     - 1.213
+     - 2.993
+     - 1.883
+     - 1.274
      - output min 0
-     - 0.243 (fast)
+     - 0.336 (fast)
 
 .. list-table:: Shift mode
    :header-rows: 1
@@ -552,83 +561,83 @@ tables passes, and ``make port-timing`` fails on any row that misses its budget.
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - -0.249
-     - -0.243
-     - -0.225
+     - -0.409
+     - -0.321
+     - -0.272
      - input 10 of 40
-     - 26.913 (slow)
+     - 27.128 (slow)
    * - ``scan_in``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.211
-     - 0.777
-     - 0.540
+     - 1.169
+     - 0.751
+     - 0.546
      - input min 0
-     - 0.170 (fast)
+     - 0.156 (fast)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 5.690
-     - 3.401
-     - 2.107
+     - 4.900
+     - 3.090
+     - 1.969
      - input 10 of 40
-     - 20.974 (slow)
+     - 21.819 (slow)
    * - ``scan_en``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.030
-     - 0.681
-     - 0.471
+     - 1.011
+     - 0.631
+     - 0.430
      - input min 0
-     - 0.232 (fast)
+     - 0.361 (fast)
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 4.646
-     - 2.739
-     - 1.680
+     - 4.532
+     - 2.692
+     - 1.622
      - input 10 of 40
-     - 22.047 (slow)
+     - 22.156 (slow)
    * - ``scan_mode``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 0.650
-     - 0.445
-     - 0.331
+     - 0.590
+     - 0.403
+     - 0.306
      - input min 0
-     - 0.443 (fast)
+     - 0.445 (fast)
    * - ``rst_n``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - setup
-     - 3.636
-     - 2.218
-     - 1.410
+     - 3.197
+     - 1.929
+     - 1.201
      - input 10 of 40
-     - 23.028 (slow)
+     - 23.520 (slow)
    * - ``rst_n``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - hold
-     - 1.354
-     - 0.840
-     - 0.571
+     - 1.275
+     - 0.811
+     - 0.556
      - input min 0
-     - 0.151 (fast)
+     - 0.152 (fast)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output
-     - 3.541
-     - 2.202
-     - 1.426
+     - 3.958
+     - 2.424
+     - 1.566
      - output 10 of 40
-     - 27.017 (slow)
+     - 26.748 (slow)
    * - ``scan_out``
      - ``cclk``, ``dclk``, ``pclk``, ``sclk``
      - clock to output, min
-     - 2.707
-     - 1.701
-     - 1.125
+     - 2.639
+     - 1.667
+     - 1.119
      - output min 0
-     - 0.146 (fast)
+     - 0.180 (fast)
 
 .. list-table:: Clock insertion, earliest to latest register
    :header-rows: 1
@@ -638,21 +647,21 @@ tables passes, and ``make port-timing`` fails on any row that misses its budget.
      - typ (ns)
      - fast (ns)
    * - ``cclk``
-     - 1.757 to 2.136
-     - 1.125 to 1.378
-     - 0.753 to 0.929
+     - 1.735 to 2.081
+     - 1.109 to 1.325
+     - 0.751 to 0.890
    * - ``sclk``
-     - 1.920 to 2.143
-     - 1.211 to 1.361
-     - 0.824 to 0.930
+     - 1.893 to 2.081
+     - 1.188 to 1.316
+     - 0.801 to 0.899
    * - ``dclk``
-     - 1.854 to 2.107
-     - 1.170 to 1.334
-     - 0.793 to 0.901
+     - 1.907 to 2.112
+     - 1.202 to 1.340
+     - 0.813 to 0.910
    * - ``pclk``
-     - 2.032 to 2.119
-     - 1.281 to 1.346
-     - 0.873 to 0.920
+     - 1.969 to 2.048
+     - 1.240 to 1.300
+     - 0.841 to 0.889
 
 .. end of port timing tables
 
@@ -700,8 +709,8 @@ points, in two rows at y = 260.7 and 760.7 um), which we take as an estimate of 
 grid. Every run uses the sustained workload at the typical corner. Release 4.0's two rows below
 are the ir check of run 37 and the 500 um configuration on the same build, which read the same
 power table. The last five rows are the ir checks of run 40 (release 4.1), run 44 (release 4.2),
-run 49 (release 4.3), run 55 (release 4.4) and run 60 (release 4.5). The 500 um configuration
-was run on none of these layouts, so its latest estimate is release 4.0's.
+run 49 (release 4.3), run 55 (release 4.4), run 60 (release 4.5) and run 69 (release 4.7). The
+500 um configuration was run on none of these layouts, so its latest estimate is release 4.0's.
 
 .. list-table::
    :header-rows: 1
@@ -796,6 +805,11 @@ was run on none of these layouts, so its latest estimate is release 4.0's.
      - 34.6 mW
      - 0.078% (0.93 mV)
      - 0.096% (1.15 mV)
+   * - 250 um
+     - run 69, release 4.7
+     - 34.9 mW
+     - 0.095% (1.14 mV)
+     - 0.068% (0.81 mV)
 
 On release 3.0's and earlier layouts the worst points moved to the middle between the two feed rows
 at the wider pitch. In run 9 the worst VSS point stayed at the west edge of the core, 65 um from

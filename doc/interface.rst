@@ -296,18 +296,25 @@ misses fewer true SOFs (5.2% against 16.4% at the whole threshold in QPSK at 4 d
 false header phase when the symbols in its place pass the bound (design review N6 gives the
 reviewer's figures).
 
-In frames with pilots a bridged SOF whose metric reaches half the threshold (160 at the reset
-value) is held. The pilot phase estimator takes its phase only when the SOF's sum reaches two
-thirds of the amplitude of the last field and its phase lies within 30 degrees of the phase that
-the last phase step carries on to it, and then uses the header as a known one, with the last
-field's gain. At DVB-S2's QPSK 1/2 and 8PSK 3/5 points a true SOF falls below the lock bound now
-and then, and the segment before it is then interpolated from its phase instead of being left to
-the decision-directed tracker. Random bits in the place of a lost SOF seldom pass both tests.
+In frames with pilots every bridged SOF is held. The pilot phase estimator takes its phase only
+when the SOF's sum reaches half the amplitude of the last field and its phase lies within a
+quarter turn of the phase that the last phase step carries on to it, or within 45 degrees while
+the sum is below two thirds of that amplitude, and then uses the header as a known one, with the
+last field's gain. At DVB-S2's QPSK 1/2 and 8PSK 3/5 points a true SOF
+falls below the lock bound now and then, and the segment before it is then interpolated from its
+phase instead of being left to the decision-directed tracker. Random pi/2-BPSK bits in the place
+of a lost SOF sum to a real multiple of the carrier phasor, so their phase is the carrier's or
+opposite it. The phase bound refuses the opposite ones, and those that pass carry the right
+phase, up to the noise, which has more say in a small sum and so meets the narrower bound.
 Lost SOFs with random bits in their place, one to five in a row at 30 dB in QPSK, 8PSK and 16APSK
 short frames with pilots, left every frame right in 24 runs of ``python3
 scripts/lost_sof_frames.py --runs 24``, and so did the SOF of every other frame from frame 4 on,
-lost in 48 runs of 40 frames (``--every-other 40 --runs 48``). Any other bridged SOF, and every bridged SOF
-without pilots, is carried across with the last phase step and the tracker.
+lost in 48 runs of 40 frames (``--every-other 40 --runs 48``). A held SOF that the estimator
+refuses, and every bridged SOF without pilots, is carried across with the last phase step and the
+tracker. At 1.00 dB in QPSK 1/2 short frames with every other SOF lost, 9 of 18 runs presented
+bad frames, the same frames as on release 4.6 (``--every-other 40 --low --runs 18``). Those
+runs were not analysed further, and after a relock the frame criteria can number frames wrongly
+(design review AC10).
 
 The reference model gives these figures at the nominal input level (sample radius 64 for unit
 symbol energy), SOF_THRESHOLD at its reset value and random data. At every verify count,
@@ -320,12 +327,14 @@ already at 1.2 times the nominal level (+1.6 dB), where data passes SOF and chec
 to 40 windows in a million. The figures therefore rest on the front end's level control, whose
 range `Samples`_ gives. Near QPSK's lowest DVB-S2 point (-2.35 dB) no threshold makes a verify
 count of 0 safe, since the data reaches the SOF threshold in about one slot of a hundred there.
-That needs a verify count of at least 1, which gave no false lock in 1.27 million search slots. QPSK
-1/2's point needs one too. In QPSK normal frames with pilots at 1.00 dB, 2 of the 7 runs at a
-verify count of 0 locked falsely before the true lock and presented frames of wrong symbols,
-while the 9 runs at a verify count of 1 had none, and of the 17 at 2.23 and 3.10 dB at a count of 0
-none locked falsely
-(``python3 scripts/normal_frame_points.py --runs 16 --frames 24``).
+That needs a verify count of at least 1, which gave no false lock in 1.27 million search slots.
+QPSK's points up to 2/3 (3.10 dB) need one too. In QPSK normal frames with pilots at 1.00 dB, 2
+of the 7 runs at a verify count of 0 locked falsely before the true lock and presented frames of
+wrong symbols, while the 9 runs at a verify count of 1 had none (``python3
+scripts/normal_frame_points.py --runs 16 --frames 24``). At 2.23 dB 1 of 41 runs at a count of 0
+locked falsely and at 3.10 dB 1 of 34, and none of the 53 runs at a count of 1 did (the same
+runs and ``--points 2/3,3/5 --runs 48 --first-seed 3000 --frames 6``). The frames that a false
+lock presented matched none that was sent.
 The run record of the false-lock analysis has the tables. They were measured with verify
 confirming at the whole threshold. Confirming from three quarters of it passes QPSK data 6 to 14
 times as often at each confirmation, so near -2.35 dB a verify count of 1 lets through about
@@ -355,7 +364,11 @@ right only once the carrier loop has pulled in, and the frames presented before 
 wrong although STATUS reports lock. With pilots the residual is first measured by the phase
 step from the last pilot field of a frame to the next SOF, which in most formats unwraps further
 out than the steps between pilot fields. Where that step lies beyond what the pilot spacing can
-unwrap and fits the steps between pilot fields, it moves into the loop at once. Otherwise the
+unwrap and fits the steps between pilot fields, it moves into the loop at once. Once a step
+between pilot fields has come since lock, so does a header step inside that range that lies one
+alias period from the last such step, because that step has aliased at the edge of the range, as
+after a lock at a verify count of 0, where no header step comes before the locking frame.
+Otherwise the
 fine frequency estimator does the pull-in. At the reset FREQ_AVERAGE of 16 it gives one estimate
 every 17 pilot fields (about 28,000 symbols in QPSK short frames, 95,000 in 8PSK short frames
 and 72,000 in 16APSK short frames), and three estimates in a row that show the steps aliased by
@@ -432,20 +445,22 @@ presented, and at 1e-3 the frames were right after 9 wrong frames (73,710 symbol
 the end of a run of 56 (these were not run again). A carrier without pilots must therefore be
 brought within 1e-3 cycle per symbol by the front end.
 
-The figures come from the reference model of release 4.6 (``python3
+The figures come from the reference model of release 4.7, which gave the same figures as
+release 4.6's at every offset (``python3
 scripts/carrier_acquisition.py --pilots on --offsets
 3e-4,-3e-4,4e-4,5e-4,-5e-4,7e-4,1e-3,-1e-3,1.65e-3,2e-3,2.7e-3,3e-3,4e-3``, the same with
 ``--modulation 8psk`` and ``--modulation 16apsk`` and the offsets
 4e-4,4.5e-4,5e-4,-5e-4,7e-4,-7e-4,1e-3,-1e-3, with -4e-4 and -4.5e-4 in 8PSK and
 3e-4,-3e-4,3.5e-4,-4e-4 in 16APSK, and ``--pilots off``), with short frames at 20 dB
 Es/N0, the reset register values, Wiener phase noise of 0.001 rad a symbol and a sample clock 40
-ppm off, one seed a point, as listed in the run record of release 4.6. After the first right
+ppm off, one seed a point, as listed in the run records of releases 4.6 and 4.7. After the first right
 frame every frame up to the end of the run was right. The offsets between 1.5e-3 and 3e-3 do not
 come in order, because a header step that is an alias of its own moves the loop before the
 first fine estimate at some of them. Offsets from 5e-3 to 2e-2 cycle per symbol were not run on
-release 4.6's model. In QPSK normal frames with pilots at 20 dB, 2 to 4 wrong frames were
+release 4.6's or 4.7's model. In QPSK normal frames with pilots at 20 dB, 2 to 4 wrong frames were
 presented at 8e-4, 9e-4, -8e-4 and 1e-3 on release 4.5's model (seed 60, design review AA2),
-which was not run again.
+which was not run again, and at +2.35e-3 the frames were right from the fourteenth presented on
+release 4.7's model, as on release 4.6's (design review AC3).
 
 Rated symbol rate
 -----------------
@@ -517,7 +532,7 @@ points are the ideal Es/N0 of each MODCOD in ETSI EN 302 307-1, table 13.
    * - QPSK
      - on
      - 0.5 dB
-     - 0 dB (0 and 6, 0 and 3 of 16)
+     - 0 dB (0 and 5, 0 and 2 of 16)
      - 1/4 (-2.35 dB), 1/3 (-1.24 dB), 2/5 (-0.30 dB)
    * - QPSK
      - off
@@ -548,18 +563,26 @@ points are the ideal Es/N0 of each MODCOD in ETSI EN 302 307-1, table 13.
 With pilots, QPSK 1/2 and 3/5, every 8PSK point and every 16APSK point are served. A true SOF
 falls below the lock state's bound in a few percent of frames at QPSK 1/2 and 8PSK 3/5, and its
 frame is bridged. Its SOF is held, and the pilot phase estimator takes its phase when its
-amplitude and phase step show the pattern (Frame synchronization), so the segment before it is
-interpolated and not left to the decision-directed tracker, which slipped now and then at these
-Es/N0 (design review Z1). In QPSK normal frames with pilots at DVB-S2's 2/3 (3.10 dB),
-3/5 (2.23 dB) and 1/2 (1.00 dB) points, with carrier offsets within 2e-4 cycle a symbol, levels
-of 0.95 to 1.1, sample clocks within 50 ppm and a verify count of 0 or 1, 44 of 48 runs of 24
-frames had no bad frame, and the 24 runs at a verify count of 1 had none. The four others ran at
-a verify count of 0: two false locks at 1.00 dB (Frame synchronization), one run at 1.00 dB in
-which two frames were never presented, and one at 2.23 dB whose first frame presented was
-turned. With a verify count of 0 the frame that locks has no header step from a frame before
-it, so the pilot frequency term waits for the next header, and in that run the detector walked
-the frequency word to the edge of the unwrap range in the meantime (``python3
-scripts/normal_frame_points.py --runs 16 --frames 24``).
+amplitude and phase show the pattern (Frame synchronization), so the segment before it is
+interpolated and not left to the decision-directed tracker, which slips now and then at these
+Es/N0 (design review Z1). In 640 runs of 24 QPSK 1/2 short frames at 1.00 dB from reset, each
+with its own sign of a 2e-4 carrier offset and of a 40 ppm sample clock error, scrambling code,
+carrier and timing phase and up to 2,500 symbols ahead of frame 0 (``python3
+scripts/half_rate_runs.py --runs 640``), the pilot phase estimator took 881 of 884 held SOFs,
+and no frame was presented turned. Two of these runs did not lock within 24 frames, and in two
+others three true SOFs in a row fell below the lock bound, so the reset miss limit of 3 sent the
+frame synchronizer back to search and five frames were never presented. A held SOF that the
+estimator takes still counts as a miss (design review AB8).
+
+In QPSK normal frames with pilots at DVB-S2's 2/3 (3.10 dB), 3/5 (2.23 dB) and 1/2 (1.00 dB)
+points, with carrier offsets within 2e-4 cycle a symbol, levels of 0.95 to 1.1, sample clocks
+within 50 ppm and a verify count of 0 or 1, 45 of 48 runs of 24 frames had no bad frame, and the
+24 runs at a verify count of 1 had none (``python3 scripts/normal_frame_points.py --runs 16
+--frames 24``). The three others ran at a verify count of 0: two false locks at 1.00 dB (Frame
+synchronization) and one run at 1.00 dB in which two frames were never presented. A frame that
+locks at a verify count of 0 has no header step before it, so the detector can walk the
+frequency word to the edge of the unwrap range by the next header, and the header step then
+moves the residual into the loop (Carrier acquisition).
 
 Below 0.5 dB the frames that fail come from two places. Some runs lock late or not at all within
 24 frames: at -2.35 dB only 12 and 2 frames were presented in all on the two seed sets, and 6
@@ -672,8 +695,11 @@ scripts/operating_range.py --configs NAME --es-n0 POINTS`` on both seed sets (``
 100`` and ``300``) at QPSK with pilots -2.35, -1.24, -0.30, 0, 0.5, 1 and 1.5 dB, without pilots
 2, 2.5 and 3 dB, 8PSK with pilots 5 to 6.5 dB in steps of 0.5 dB, without pilots 9 and 9.5 dB,
 and 16APSK with pilots 7, 8 and 9 dB, without pilots 11.5 and 12 dB, on release 4.6's model. The points
-above those were not run again for release 4.6. 8PSK normal frames with pilots at 5.5 and 6 dB
-had no bad frame in 12 runs of 12 frames each (``--normal --runs 12 --frames 12``). Other
+above those were not run again for release 4.6. Release 4.7's model ran QPSK with pilots at 0,
+0.5 and 1 dB, 8PSK with pilots at 5 dB and 16APSK with pilots at 7 dB on both seed sets, and the
+table gives its figures there. Its change acts only in frames with pilots, so the points without
+pilots were not run again. 8PSK normal frames with pilots at 5.5 and 6 dB had no bad frame in 12
+runs of 12 frames each on release 4.6's model (``--normal --runs 12 --frames 12``). Other
 CARRIER_GAIN values were not run.
 
 Overflow

@@ -1,6 +1,189 @@
 Release notes
 =============
 
+Release 4.7
+-----------
+
+Release 4.7 mends two causes of frames of wrong data in lock at DVB-S2 points with pilots that
+release 4.6 served. A frame that locks at a verify count of 0 has no header step before it, so
+the pilot frequency term stayed unarmed while the detector walked the carrier loop's word to the
+edge of the pilot phase estimator's unwrap range, where the steps between pilot fields alias. The
+carrier loop now takes a header step inside that range that lies one alias period from the last
+such step, once a step between pilot fields has come since lock, as the residual itself. And at
+QPSK 1/2 a true SOF below the lock bound was left to the decision-directed tracker when its
+metric fell below half the threshold or the pilot phase estimator refused it. Every bridged SOF
+in frames with pilots is now held, and the estimator takes it when its sum reaches half the last
+field's amplitude and its phase lies within a quarter turn of the last step, or within 45
+degrees while the sum is below two thirds of that amplitude. The change is in the RTL, so the
+layout was built again from it with release 4.6's floorplan, pins and spares, a placement target
+density of 0.70 and a post-route setup repair to 0.1 ns. The die, the 147 pins, the eight SRAMs,
+the registers and their reset values are unchanged, so the chip takes release 4.7 in place of
+4.6 with new timing models. Its views are those of run 69, ``make signoff`` in a fresh clone of
+commit ``d7b9cb8`` with an empty build folder, which ended ``SIGNOFF OPEN`` with the mutant check
+open and every own check passing; its record check passed against release 4.6's figures. Run 70,
+the sign-off command's run with ``--record`` on that build, wrote release 4.7's figures and ended
+``SIGNOFF OPEN``, and its release run (run 71) ended ``SIGNOFF FAIL`` on the mutant check alone.
+Release 4.7 is not signed off: the mutant score and coverage are below their bars, QPSK's three
+lowest DVB-S2 points are not served, and 2 of 640 QPSK 1/2 runs lose lock (known limitations
+below).
+
+Functional changes
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - item
+     - release 4.6
+     - release 4.7
+   * - header step inside 22,733 that lies 39,783 to 51,149 from the last step between pilot
+       fields
+     - neither arms the pilot frequency term nor moves the integrator
+     - moves into the integrator with the term and arms the term, once a step between pilot
+       fields has come since lock
+   * - SOF in lock below three quarters of the threshold, with pilots
+     - held only from half the threshold
+     - held
+   * - held SOF taken
+     - sum at two thirds of the last field's amplitude, phase within 30 degrees of the last step
+     - sum at half of it, phase within a quarter turn, or within 45 degrees below two thirds
+
+The reference model's figures:
+
+- QPSK 1/2 short frames with pilots at 1.00 dB from reset, 640 runs of 24 frames with a drawn
+  offset sign, clock error sign, scrambling code, phases and lead (``scripts/half_rate_runs.py
+  --runs 640``): the pilot phase estimator took 881 of 884 held SOFs and no frame was presented
+  turned. Release 4.6 refused 101 of 801 and turned frames next to a refused true SOF in 4 runs.
+  In both releases 2 runs did not lock within 24 frames and 2 lost lock after three true SOFs in
+  a row below the lock bound.
+- QPSK normal frames at 3.10, 2.23 and 1.00 dB: 45 of 48 runs without a bad frame (release 4.6:
+  44), seed 615 among them. The three others ran at a verify count of 0, two false locks at 1.00
+  dB and one run with two frames never presented.
+- At a verify count of 0, 1 of 41 runs locked falsely at 2.23 dB and 1 of 34 at 3.10 dB, and
+  none of the 53 runs at a count of 1 did.
+- With pilots every frame keeps the noise's error rate from 0.5 dB in QPSK, 5 dB in 8PSK and 7
+  dB in 16APSK on both seed sets, as in release 4.6 (at 0 dB in QPSK 0 and 5 bad frames, against
+  0 and 6).
+- Carrier acquisition: every figure of the interface's table for QPSK, 8PSK and 16APSK short
+  frames with pilots and without is the same as release 4.6's. QPSK 1/2 normal frames at 20 dB
+  from +2.35e-3 are right from the fourteenth frame presented, as on release 4.6 (the first form
+  of the mend took sixteen), and 8PSK normal frames pull in from 5e-4 either way in 3 estimates.
+- Lost SOFs with random bits in their place at 30 dB: every frame right in 24 runs, and in 48
+  runs with every other SOF lost. At 1.00 dB with every other SOF lost, 9 of 18 runs presented
+  bad frames, the same frames as release 4.6.
+- A dummy PLFRAME still gives exactly three wrong frames.
+
+The model test's ``acquisition`` check holds a run for each defect, seed 615 of the normal-frame
+runs and seeds 1052 and 1064 of the QPSK 1/2 short-frame runs, and each fails on release 4.6's
+model. Its run of seed 2011 with lost SOFs at 1.00 dB fails on the first form of the mend. The
+unit tests take the new rules with variants of the RTL that must fail (carrier 82, frame
+synchronizer 14, pilot phase 54), and each of the three holds a directed case that fails on
+release 4.6's RTL. The seventeenth review (design review AC1 to AC10) covered the first form,
+whose held SOF bound was a quarter turn at any amplitude and whose header step moved the
+integrator at lock, and its findings added the 45-degree bound and the need for a step since lock
+before the layout was built.
+
+Layout
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 4.6 (run 65)
+     - release 4.7 (runs 69 and 70)
+   * - setup slack, CCLK, slow corner
+     - +0.583 ns
+     - +0.497 ns
+   * - hold slack, both modes
+     - +0.111 ns
+     - +0.111 ns
+   * - recovery, slow corner / removal, fast, func and shift (runs 64 and 69)
+     - +1.185 / +0.227 / +0.213 ns
+     - +1.480 / +0.305 / +0.189 ns
+   * - power, sign-off check / SRAMs counted (goal 41.4 mW)
+     - 35.12 / 40.64 mW
+     - 34.91 / 40.43 mW
+   * - synthesized / routed cells, spares
+     - 39,046 / 46,518 cells, 1,012
+     - 39,177 / 46,283 cells, 1,012
+   * - cell area, utilization routed
+     - 762,117 um2, 74.9%
+     - 763,331 um2, 75.0%
+   * - static drop, worst rail
+     - 0.083%
+     - 0.095%
+   * - coverage, lines / branches; mutants, all / control
+     - 96.73 / 96.27%; 25 / 17
+     - 96.40 / 96.09%; 25 / 17
+   * - clock skew, slow / fast (CCLK, SRAM pins included; runs 64 and 69)
+     - 0.25 / 0.14 ns
+     - 0.29 / 0.13 ns
+   * - ``scan_en`` hold left / sample port setup left (runs 64 and 69)
+     - 0.233 / 3.854 ns
+     - 0.361 / 3.957 ns
+
+``make timed-sim`` was not run on release 4.7's layout.
+
+Views
+~~~~~
+
+The checksums are those of ``build/handoff/check.txt`` of run 69, ``make signoff`` in a fresh
+clone. The GDS holds the time of its merge in its headers, so its checksum changes with every
+build.
+
+.. code-block:: text
+
+   clock to sym_valid, func models: slow 2.910 ns, typ 1.804 ns, fast 1.200 ns
+   clock to scan_out[0], shift models: slow 2.844 ns, typ 1.767 ns, fast 1.187 ns
+   handoff: PASS views
+   handoff: PASS func
+   handoff: PASS shift
+   handoff: PASS model_func
+   handoff: PASS model_shift
+   3ba8b8d726d16be91c2b487762e5f33a0fb391d009d253bf5d6791e5a8a51e8a  maloja_sync.gds
+   50493af255b730927eb0a16a5afc42f1bb7015cefbc201b53ab1247686b0deab  maloja_sync.lef
+   17ea5d7e31f3c4e1164e873355e5221d4ebd8467ba4922b84673d7eae73d210d  maloja_sync.v
+   9d5ecdf89695e322005f7c4f5ac3694c0bc4b52e369a99526d0d6d07fb033bdf  maloja_sync_slow.spef
+   5f88d6621de8834bf5e854ed98f786d9f4704c286706603bffa7cdb8509d6c04  maloja_sync_fast.spef
+   584f7750de819f7e58af944a579b63e8199090dc70d399c073d47a1fe78bd635  maloja_sync_slow.lib
+   8a7c29c9b5269a900c3313d738294e786d0e32f75a2e4a0bd3c655aa83fc92bb  maloja_sync_typ.lib
+   1a9873fef3aafde23f4d1b817b511d5bb0ef15c4aeb858eed212d87796bb1dea  maloja_sync_fast.lib
+   1f0c319296f68b84d4d3a5539589f13d275bc2b5a7f04c2e8e190d6d483c9787  maloja_sync_shift_slow.lib
+   51798b7b04908067e55a98a9ddd777904bfc2cad3ee4208348f082a2d7cff383  maloja_sync_shift_typ.lib
+   a2daef4009570bc2e503b717cf2328e9f421e2b8c5858bb63680336c6026304d  maloja_sync_shift_fast.lib
+   7f8b562712a4d3b58b4dc026bc9f352fbb1c3a1757aebb01bb7a2a57297ef376  maloja_sync_func.sdc
+   70c8cd4ebfa114cc5f56d852e4131df53157d4a50c9a4fceb16a5638668625bf  maloja_sync_shift.sdc
+
+Known limitations of release 4.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- QPSK 1/4 to 2/5 (-2.35 to -0.30 dB) are not served. At 0 dB 2 runs of 16 had bad frames on one
+  seed set, and below about -1 dB the frame synchronizer seldom locks within 24 frames
+  (interface, Operating range).
+- At QPSK 1/2's point 2 of 640 runs at the reset register values lost lock when three true SOFs
+  in a row fell below the lock bound, although the pilot phase estimator took each as held, and
+  five frames were never presented in each. A taken held SOF still counts as a miss (design
+  review AB8), and a larger miss limit was not run. Two more runs did not lock within 24 frames.
+- A verify count of 0 locks falsely now and then at QPSK's points up to 2/3 (3.10 dB), so a
+  verify count of at least 1 is needed there (interface, Frame synchronization).
+- The mutant score is 25 of 30, below the bar of 85%, and control is 17 of 20. The survivors in
+  the pilot frequency term's votes and edge move and in the pilot phase divider are caught by
+  the unit tests, since no locked bench case reaches them. Coverage is 96.40% of lines and
+  96.09% of branches, below release 4.0's.
+- At 1.00 dB with the SOF of every other frame lost, half the runs present bad frames, as in
+  release 4.6, and after a relock the frame criteria can number frames wrongly (design review
+  AC10).
+- Where the last pilot step and a header step both alias from far out, their difference can
+  still fall in the edge move's window after a step since lock (QPSK normal frames near 3.7e-3
+  and short frames near 5.05e-3 cycle a symbol, design review AC3), and a header step that
+  aliases itself can move the loop wrongly before the first fine estimate in QPSK normal frames
+  from 6.7e-4 to 9.9e-4 (AA2, AA3). Neither range holds a stated acquisition figure.
+- 16APSK short frames pull in from 5e-4 to 1e-3 cycle a symbol after 2 to 4 fine estimates,
+  about 8.5 frames each, and the votes were not measured at low Es/N0 beyond 8PSK normal frames
+  at 5.5 and 6 dB (design review AB3).
+
 Release 4.6
 -----------
 

@@ -168,7 +168,13 @@ that agrees with a step well inside the range arms the term as well, which is ho
 normal frames. A header step beyond the range clears the term. Such a header step is the
 residual itself when it differs from the last step between pilot fields by one alias period of
 the pilot spacing and, once a fine estimate has come since lock, agrees with four times that
-estimate, and it then moves into the loop's integrator and the term stays armed. While the term
+estimate, and it then moves into the loop's integrator and the term stays armed. Once a step
+between pilot fields has come since lock, a header step inside the range that lies one alias
+period from the last such step shows that this step aliased at the edge of the range, where the
+shorter header span still unwraps right, so it moves into the integrator as the residual in the
+same way. This happens after a lock at a verify count of 0, whose locking frame has no header
+step before it. Before such a step, the last step and the lock frame's header step can both be
+aliases from far out, whose difference falls in that window at some offsets. While the term
 is not armed, three fine estimates in a row that each lie one alias period from the last step,
 the same way, move that step plus the period into the integrator as the residual. Otherwise the
 fine estimates pull the loop in at a sixteenth each, as they did before the term existed. While
@@ -201,14 +207,18 @@ missed, and its header is bridged. It keeps its framing and its SOF, HEADER and 
 the frame reaches the port as usual.
 
 A bridged SOF carries no KNOWN, and the carrier loop takes nothing from it, since the symbols in
-its place may be anything: random bits in the place of a lost SOF reach half the threshold often
+its place may be anything: random bits in the place of a lost SOF reach the lock bound often
 enough to give the loops a false header phase and gain. A true SOF falls below the bound in a
-few percent of frames at DVB-S2's QPSK 1/2 and 8PSK 3/5 points, though. A bridged SOF whose
-metric reaches half the threshold is therefore held: its symbols go to the pilot phase
-estimator with their known symbols, and it takes the SOF's phase, with the last field's gain,
-only when the SOF's sum reaches half the amplitude of the last field. Random bits seldom do,
-while a true SOF at these points keeps its amplitude. A held SOF that is taken is a known header
-for the pilot phase estimator from there on. The pilot phase estimator cannot interpolate across
+few percent of frames at DVB-S2's QPSK 1/2 and 8PSK 3/5 points, though. In frames with pilots
+every bridged SOF is therefore held: its symbols go to the pilot phase estimator with their
+known symbols, and it takes the SOF's phase, with the last field's gain, only when the SOF's sum
+reaches half the amplitude of the last field and its phase lies within a quarter turn of the
+phase that the last step carries on to it, or within 45 degrees while the sum is below two
+thirds of that amplitude. Random pi/2-BPSK bits in the place of the pattern sum to a real
+multiple of the carrier phasor, so their phase is the carrier's or opposite it. The phase bound
+refuses the opposite ones and the others carry the right phase. The amplitude floor and the
+narrower bound for a small sum keep noise from deciding the phase. A held SOF that is taken is a known
+header for the pilot phase estimator from there on. The pilot phase estimator cannot interpolate across
 any other bridged header, because the field that
 closes the stretch can lie further ahead than its buffer reaches (up to 2,970 symbols in 8PSK
 normal frames with pilots). From the last field before the missed SOF to the next field that was found, it
@@ -1043,6 +1053,18 @@ that show the steps aliased by one period move the residual into the integrator.
 sixteenth review (AB rows of the design review) covered the change. The model test's
 ``acquisition`` check holds a run for each of the three defects, and each fails on release
 4.5's model. Release 4.6 is built again by the whole flow in the same way.
+
+Release 4.7 changes the RTL so that no frame is presented turned at the served points for the
+two causes that release 4.6 left: a header step at the edge of the unwrap range after a lock at
+a verify count of 0, and a true SOF below the lock bound left to the tracker at QPSK 1/2. Once a
+step between pilot fields has come since lock, a header step inside the range that lies one
+alias period from the last such step moves into the integrator. Every bridged SOF in frames with
+pilots is held, and the pilot phase estimator takes it at half the last field's amplitude within
+a quarter turn, or within 45 degrees below two thirds of that amplitude. The seventeenth review
+(AC rows of the design review) covered a first form, and its findings added the 45-degree bound
+and the step since lock. The model test's ``acquisition`` check holds runs that fail on release
+4.6's model for each cause. Release 4.7 is built again by the whole flow with a placement target
+density of 0.70 and a post-route setup repair to 0.1 ns.
 
 The first ECO fixed the hold of ``scan_en`` at the block's port. Sign-off holds ``scan_en``
 constant in both modes, so no layout stage timed or repaired its change. The port timing tables

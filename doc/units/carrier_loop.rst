@@ -249,6 +249,10 @@ phase 1 the term loads as follows:
   56,832, both included, and either ``estimated`` is clear or ``|4 * correction - step|`` is
   11,366 or less, ``step_correction`` becomes ``pilot + (step << 6)``, formed in 33 bits, and
   ``step_pending`` and ``armed`` set. Otherwise ``armed`` clears.
+* Otherwise, with a header step inside 22,733 either way, ``bridged_now`` clear, ``stepped``
+  set, and ``|step - last_step|`` between 39,783 and 51,149, both included,
+  ``step_correction`` becomes ``pilot + (step << 6)``, ``step_pending`` and ``armed`` set, and
+  the term clears. This holds whether ``armed`` was set before or not.
 * Otherwise, with a step, ``bridged_now`` clear, and either ``armed`` set or a header step that
   lies within 5,683 of ``last_step``, ``armed`` sets and the term becomes
   ``clamp(pilot + (step << 4), -2^20, 2^20)``, formed in 31 bits. The shift by 4 takes the
@@ -260,9 +264,10 @@ phase 1 the term loads as follows:
 
 In the same phase every strobed step with ``pp_step_header`` clear loads ``last_step``, locked
 or not, with pilots or without, and in a bridged frame too, and sets ``stepped`` when locked
-with pilots. In slot phase 2 every ``fe_strobe`` sets ``estimated``. While ``armed`` is set,
-the loop filter's integrator takes no detector update (the ``e >> ki`` part), since the term
-then holds the frequency and the detector only adds noise.
+with pilots. The loads above read ``stepped`` as it was before the slot, so a step does not
+count in the slot that sets it. In slot phase 2 every ``fe_strobe`` sets ``estimated``. While
+``armed`` is set, the loop filter's integrator takes no detector update (the ``e >> ki`` part),
+since the term then holds the frequency and the detector only adds noise.
 
 The middles of neighbouring pilot fields lie 1,476 symbols apart, so a step between them is
 right only while the residual stays below 1 / (2 x 1,476) cycle per symbol, which is 22,733 in
@@ -309,6 +314,19 @@ therefore follow the steps from the lock frame on. Before this rule the term wai
 frame for the next header step, and at 1 dB in QPSK normal frames the detector's noise walked
 the integrator by some 2,000 units a frame in the meantime, far enough to take the residual
 beyond the range before the next header.
+
+At a verify count of 0 the frame that locks has no header step before it, so there is no lock
+step, and the term stays unarmed while the detector's noise walks the integrator. By the next
+header the residual can sit at the edge of the unwrap range, where the steps between pilot fields
+alias and the header step, whose span is shorter, does not. A header step inside 22,733 that lies
+one alias period (45,466) from the last step between pilot fields, within an eighth of a period
+(5,683), is therefore taken as the residual. That is a distance of 39,783 to 51,149. The step
+moves into the integrator with the term, as a correction does (below), and the term is armed,
+whether it was armed before or not. The move waits for a step between pilot fields since lock
+(``stepped``), because before it ``last_step`` and the lock step can both be aliases far out
+whose difference falls in that window. Without the wait, QPSK normal frames from 2.32e-3 to
+2.37e-3 cycle per symbol had a wrong alias moved into the integrator there, which slowed pull-in
+by two frames.
 
 A header step beyond the range tells us more than that the steps alias. A step between pilot
 fields reads the residual less a whole number of alias periods of the pilot spacing, and one
@@ -408,10 +426,10 @@ estimate that small shows that the term holds no alias. Once moved, the offset s
 integrator through a relock, where the term clears. The estimate's own sixteenth enters at the
 next loop filter update as before.
 
-A header step of 22,733 or more has already cleared the term in phase 1 of its slot, so a
-transfer in the same slot moves 0. With a correction the term still reaches the integrator
-through ``step_correction``. Without one the term is lost, in the RTL and the reference model
-alike.
+A header step of 22,733 or more, like one that moves into the integrator from inside 22,733,
+has already cleared the term in phase 1 of its slot, so a transfer in the same slot moves 0.
+With a correction or such a move the term still reaches the integrator through
+``step_correction``. Without either the term is lost, in the RTL and the reference model alike.
 
 Frames without pilots give no step and clear the term, ``armed``, ``estimated``, ``stepped``
 and the vote count, so a stream without pilots runs with the term at zero and the integrator
@@ -476,32 +494,40 @@ with its own settings:
      - a proportional shift of 19, and a word held over the bridged header
    * - ``pilot_steps``, 24 frames, 200,340 slots
      - kp 2, ki 5, 2 fields, 2e-4 cycle a symbol, 20 dB, frames 0, 4, 10, 16 and 22 unlocked,
-       SOF of frame 2 missed, frames 7, 13 and 19 without pilots, phase step strobes, seed 40
+       SOF of frame 2 missed, frames 7, 13 and 19 without pilots, phase step strobes, seed 109
      - the pilot frequency term at both of its bounds, armed by header steps near the last
        step, cleared by header steps beyond the alias limit, cleared and disarmed while
        unlocked and with pilots off, frozen in the bridged frame, moved into the integrator or
        kept at fine estimates on both sides of the transfer limit, the integrator's detector
        updates held while the term is armed, header step corrections at and just outside the
-       window's edges, and header steps taken or refused by the last fine estimate at and just
-       beyond the agreement limit
-   * - ``transfer``, 3,152 slots
+       window's edges, header steps taken or refused by the last fine estimate at and just
+       beyond the agreement limit, and header steps inside the limit that move into the
+       integrator at 39,783 and 51,149 from the last step, or not one beyond or before a step
+       since lock
+   * - ``transfer``, 3,769 slots
      - kp 2, ki 5, 2 fields, a constant symbol, phase steps and fine estimates driven
        directly (``+direct``)
      - 36 directed strobes that arm, clear and disarm the term around the alias limit and the
        arming bound of 5,683, fine estimates on both sides of each transfer bound, 44 header
-       steps that correct the integrator or only clear the term, three pilot fields with and
-       without an armed term for the detector gate, 11 lock steps, 11 fine estimates at the
-       arming bounds and 23 vote cases at every window edge, for the closeness bound, a row
-       broken by an armed term, an unlock or a move, and each direction
+       steps that correct the integrator or only clear the term, 20 header steps inside the
+       limit one period from the last step that move into the integrator or not, three pilot
+       fields with and without an armed term for the detector gate, 11 lock steps, 11 fine
+       estimates at the arming bounds and 23 vote cases at every window edge, for the closeness
+       bound, a row broken by an armed term, an unlock or a move, and each direction
 
 In ``pilot_steps`` the generator also drives ``pp_step``, ``pp_step_strobe`` and
 ``pp_step_header``: strobes at random slots and in bursts around every change of LOCKED or
 PILOTS_ON, header steps beyond the limit, one period from the last step or at the agreement
-edges of the last fine estimate, and half of the others within 5,683 of the last step. The
-generator counts what the run holds, prints the counts on ten lines, and fails unless every
-count that the run is meant to reach is above zero (``tests/units/carrier/run.sh`` gives the
-list). The random run reaches the fine-estimate rules only in passing (3 votes and no move at
-seed 40), so those are left to the directed run.
+edges of the last fine estimate, and half of the others within 5,683 of the last step. About
+one in sixteen of the header steps inside the limit lies one period from the last step, at
+39,783 or 51,149 from it, one beyond, or nearer the period, and every other one keeps out of
+that range. The generator counts what the run holds, prints the counts on eleven lines, and
+fails unless every count that the run is meant to reach is above zero
+(``tests/units/carrier/run.sh`` gives the list). At seed 109 four header steps inside the limit
+move into the integrator, two of them with the term unarmed before, and three more lie one
+period from the last step before a step since lock and do not move. The random run reaches the
+fine-estimate rules only in passing (one vote and no move at seed 109), so those are left to the
+directed run.
 
 The ``transfer`` run comes from ``tests/units/carrier/make_transfer_vectors.py``. Every case is
 a row of a table in that script with the outcome it was designed for, and the generator fails
@@ -509,9 +535,13 @@ unless the model gives that outcome, so the table states the rule that each case
 tables hold the arming strobes (header steps at 22,732, 22,733 and 45,465 of either sign, and
 5,683 and 5,684 from the last step), the transfer estimates of -2,801 to 2,801, the
 corrections at both edges of the window and into both bounds of the integrator, the agreement
-cases at 11,366 and 11,367, the detector gate, the lock steps (kept, beyond the limit, dropped
-at an SOF, taken at lock, replaced by a strobe in the first locked slot), the fine-estimate
-arming at 11,366 and 17,050 and before a step since lock, and the votes.
+cases at 11,366 and 11,367, the moves by a header step inside the limit (at 39,782, 39,783,
+51,149 and 51,150 from the last step for header steps of either sign, armed before or not, in a
+bridged frame, kept while unlocked or with pilots off and taken at the relock, and sent after a
+relock before any step since lock, where only an armed term takes them), the detector gate, the
+lock steps (kept, beyond the limit, dropped at an SOF, taken at lock, replaced by a strobe in
+the first locked slot), the fine-estimate arming at 11,366 and 17,050 and before a step since
+lock, and the votes.
 
 From kp 12 on, the proportional shift ``kp + 4`` needs the fifth bit of the shifter. The
 large offsets of ``slow_gains`` and ``slowest_gains`` keep the proportional term at a unit
@@ -531,19 +561,17 @@ shift ``kp + 5``        22,016            7,116
 
 After the seven runs the script checks that the testbench fails where it must. It flips the
 lowest bit of the frequency word in the middle expected slot of ``pull_in``, which must give a
-mismatching slot. It then builds 72 copies of ``rtl/carrier_loop_filter.sv`` with one line
-changed each, and runs ``transfer`` against every one and ``pilot_steps`` against those that its
-random steps reach. The copies cover the term's bound, clears and bridged frames, the transfer,
-the arming and its bound of 5,683, the alias clear, the corrections and their window, the
+mismatching slot. It then builds 82 copies of ``rtl/carrier_loop_filter.sv`` with one line
+changed each, and runs ``transfer`` against every one and ``pilot_steps`` against the 44 that
+its random steps reach. The copies cover the term's bound, clears and bridged frames, the
+transfer, the arming and its bound of 5,683, the alias clear, the corrections and their window,
+the moves by a header step inside the limit (never, each edge one off either way, without the
+term, not arming, in a bridged frame, the step shifted by 5, and before a step since lock), the
 agreement with the last fine estimate, the detector gate, the lock step, the fine-estimate
-arming and its ``stepped`` condition, and the votes (window edges, closeness, count, reset,
-sign and move). The comments in ``tests/units/carrier/run.sh`` give each one's change. Two
-changes asked of the votes have no copy, because they do not change the design: leaving the
-term out of a move (the term is always 0 while unarmed, and votes count only then) and dropping
-the direction test (two opposite votes lie at least 68,200 apart, which the closeness test
-already refuses). The script fails if it cannot make a copy, because the line it edits has
-changed, and it fails if any of these runs passes or reports no mismatching slot. It ends with
-``115 passed, 0 failed``.
-
-The last two columns give the mismatching slots, of 200,340 in ``pilot_steps`` and of 1,597 in
-``transfer``. The script closes with ``75 passed, 0 failed``.
+arming and its ``stepped`` condition, and the votes (window edges, closeness, count, reset, sign
+and move). The comments in ``tests/units/carrier/run.sh`` give each one's change. Two changes
+asked of the votes have no copy, because they do not change the design: leaving the term out of a move (the term is always
+0 while unarmed, and votes count only then) and dropping the direction test (two opposite votes
+lie at least 68,200 apart, which the closeness test already refuses). The script fails if it
+cannot make a copy, because the line it edits has changed, and it fails if any of these runs
+passes or reports no mismatching slot. It ends with ``134 passed, 0 failed``.

@@ -99,7 +99,7 @@ The signs ``s_1`` to ``s_25`` are:
 
 A clean SOF gives a metric of about 400 to 450, depending on the angle of the frequency offset, because the cheap magnitude reads up to 12% high. Random data in the window gives a sum that is nearly Gaussian on each rail with an RMS of about 57 for QPSK, and somewhat more for 16APSK, whose outer ring is larger. The reset value of SOF_THRESHOLD is 320. With it, random QPSK data passes in about one window of 200,000, and a real SOF passes in nearly every frame at an Es/N0 of 12 dB and in five frames of six at 3 dB. In release 3.0 the verify state rejected a false start within one frame, and a verify count of 0 locked at it. From release 3.1 the header check below rejects it 64 slots after the start. Note that the threshold is absolute and the metric grows with the square of the level, so it relies on the front end's level control. At twice the nominal radius the products saturate, and random QPSK data passes a threshold of 320 in about three windows of a hundred.
 
-A window is a hit when ``metric >= threshold``, as an unsigned 16-bit compare. In verify and in lock the unit uses a second, lower bound for the expected SOF. That window is kept when ``metric >= threshold - (threshold >> 2)``, three quarters of the threshold (240 at the reset value). Both compares are loaded in the same phase. In verify and in lock no other slot is looked at, so the lower bound cannot move the framing. In lock an SOF that reaches only the lower bound still gives the loops a known header at low Es/N0. A third bound, half the threshold (``metric >= threshold - (threshold >> 1)``, register ``faint``, loaded in the same phase), marks an expected SOF in lock below the lower bound whose symbols are handed on as held (section Flags). In verify a confirmation at the whole threshold failed often enough at low Es/N0 that the unit seldom locked, and every SOF confirmed there must still pass the header check below. Search keeps the whole threshold. Half the threshold is too low for this bound, because the random symbols of a lost SOF in the model test's lock_loss case then pass as an SOF.
+A window is a hit when ``metric >= threshold``, as an unsigned 16-bit compare. In verify and in lock the unit uses a second, lower bound for the expected SOF. That window is kept when ``metric >= threshold - (threshold >> 2)``, three quarters of the threshold (240 at the reset value). Both compares are loaded in the same phase. In verify and in lock no other slot is looked at, so the lower bound cannot move the framing. In lock an SOF that reaches only the lower bound still gives the loops a known header at low Es/N0. An expected SOF in lock below the lower bound is bridged, and in a frame with pilots its symbols are handed on as held whatever its metric (section Flags). In verify a confirmation at the whole threshold failed often enough at low Es/N0 that the unit seldom locked, and every SOF confirmed there must still pass the header check below. Search keeps the whole threshold. Half the threshold is too low for the lower bound, because the random symbols of a lost SOF in the model test's lock_loss case then pass as an SOF.
 
 Header check
 ------------
@@ -148,7 +148,7 @@ The state machine decides once a slot, on the window whose metric was completed 
      - frame starts, miss count cleared
    * - lock
      - expected SOF below three quarters of the threshold
-     - miss count plus one; search if that reaches the miss limit (0 acts as 1), else the frame starts where it was expected (a bridged SOF), and its SOF is held if the metric reaches half the threshold
+     - miss count plus one; search if that reaches the miss limit (0 acts as 1), else the frame starts where it was expected (a bridged SOF), and in a frame with pilots its SOF is held
    * - any
      - ``restart_search``
      - search at once, and a hold-off of 29 slots
@@ -195,7 +195,7 @@ Flags of ``maloja_pkg``, set on the symbol in the output register. A symbol that
    * - KNOWN
      - header symbols 0 to 25 of a frame whose SOF was found, and every pilot symbol
    * - HELD
-     - header symbols 0 to 25 of a bridged frame whose SOF metric reached half the threshold
+     - header symbols 0 to 25 of a bridged frame with pilots
    * - PILOT
      - pilot symbols
    * - FIELD_LAST
@@ -209,9 +209,9 @@ Flags of ``maloja_pkg``, set on the symbol in the output register. A symbol that
    * - REF
      - for known or held SOF symbols the quadrant ``q`` with the symbol equal to ``exp(j (pi/4 + q pi/2))``, that is ``(k mod 2) + 2 b_k``; 0 for pilots and every other symbol
 
-A frame whose expected SOF is missed in lock, but within the miss limit, keeps its framing, VALID, SOF and HEADER, so the output is the same as for a found SOF. The unit tells such a frame by its miss count, which is nonzero from the first header symbol to the last symbol of exactly the frames that started on a bridged miss. The SOF symbols of such a frame never carry KNOWN, with or without pilots, so ``known_sof`` is ``sof_field && missed == 0``, and the carrier loop takes nothing from that header. When the frame started on a metric of half the threshold or more, register ``held`` is set for the frame and its SOF symbols carry HELD, REF and, on symbol 25, FIELD_LAST (``held_sof`` is ``sof_field && held``). Below half the threshold they carry none of these.
+A frame whose expected SOF is missed in lock, but within the miss limit, keeps its framing, VALID, SOF and HEADER, so the output is the same as for a found SOF. The unit tells such a frame by its miss count, which is nonzero from the first header symbol to the last symbol of exactly the frames that started on a bridged miss. The SOF symbols of such a frame never carry KNOWN, with or without pilots, so ``known_sof`` is ``sof_field && missed == 0``, and the carrier loop takes nothing from that header. When the frame has pilots, register ``held`` is set for the frame and its SOF symbols carry HELD, REF and, on symbol 25, FIELD_LAST (``held_sof`` is ``sof_field && held``). Without pilots they carry none of these.
 
-The symbols in the place of a missed SOF may be anything. Where the SOF is lost with the framing intact, which a DVB-S2 carrier never gives, a header phase and gain taken from the random symbols in its place would turn the segments on both sides of the header, so the unit never marks them KNOWN. A true SOF below the lock bound is bridged the same way, though, and at DVB-S2's QPSK 1/2 and 8PSK 3/5 points a few percent of true SOFs fall there. Left without a header, the segment before such an SOF was carried by the decision-directed tracker, which slipped now and then. The unit therefore hands a faint SOF on as held, and the pilot phase estimator takes its phase only when its sum shows the pattern's amplitude (pilot phase estimator document, section Held SOF), which random bits seldom give. An SOF below half the threshold, or one that the estimator refuses, is carried across with the step of the last segment and the tracker (section Missed SOF there). A dummy PLFRAME moves the framing, so the frames bridged after it are wrong with or without the flags.
+The symbols in the place of a missed SOF may be anything. Where the SOF is lost with the framing intact, which a DVB-S2 carrier never gives, a header phase and gain taken from the random symbols in its place would turn the segments on both sides of the header, so the unit never marks them KNOWN. A true SOF below the lock bound is bridged the same way, though, and at DVB-S2's QPSK 1/2 and 8PSK 3/5 points a few percent of true SOFs fall there. Left without a header, the segment before such an SOF would be carried by the decision-directed tracker, which slips now and then at low Es/N0. In a frame with pilots the unit therefore hands every bridged SOF on as held, whatever its metric. Random pi/2-BPSK bits in the place of the pattern sum to a real multiple of the carrier phasor, so their phase is the carrier's or opposite it, and the pilot phase estimator refuses a held SOF whose sum falls below half the last field's amplitude or whose phase lies more than a quarter turn from the phase that the last step carries on to it (pilot phase estimator document, section Held SOF). An SOF that the estimator refuses, or a bridged SOF without pilots, is carried across with the step of the last segment and the tracker (section Missed SOF there). A dummy PLFRAME moves the framing, so the frames bridged after it are wrong with or without the flags.
 
 A frame whose expected SOF is the one that loses lock is not marked at all, so the output never sees part of it. ``restart_search`` stops the marking at once, in the middle of a frame if need be.
 
@@ -296,11 +296,11 @@ Unit test
      - the lock bound in verify, one unit short (back to search) and between the bound and the threshold (confirmed, then lock), and in lock, exactly met (kept) and one unit short (bridged)
    * - random symbols, then six 16APSK short frames with pilots, three SOFs faded
      - code 4321, verify 0, miss limit 3, thresholds chosen from the SOF metrics and written in mid-frame
-     - SOFs bridged in lock in frames with pilots, one exactly at half the threshold (held), one just below it (not held) and one just below the lock bound (held), none of them known
+     - SOFs bridged in lock in frames with pilots, one a unit below half the threshold, one below a quarter of it and one a unit below the lock bound, all three held and none of them known, and an SOF exactly at the lock bound (kept)
 
 Before the simulation the generator also holds the model to the transmitted frames. The SOF flag must fall on every frame start, and a frame started at a false SOF must lose its marking, by its header check or a restart, before header symbol 65. A header counts as bridged when the unit stays in lock over an SOF metric below the lock bound. Its 26 SOF symbols must carry neither KNOWN nor, on the last of them, FIELD_LAST, with pilots or without, while the SOF symbols of every other header must carry both. No header symbol after the SOF may carry either. A frame started in lock must carry LOCKED from its SOF, and any other frame only from header symbol 64 on, once its header check has passed and locked the unit. The REF of every known symbol must give the transmitted symbol, and at most one in 200 of the descrambled symbols of unit radius or more may lie more than 0.6 rad from the transmitted ones turned by the carrier. The inner 16APSK ring is left out of that count because noise alone turns many of its symbols by 0.6 rad. In the last two parts every SOF must give the flags and the state it was built for. Extra arguments (``--seed``) go to the vector generator.
 
-The check also guards the stimulus itself. The generator fails when fewer than 100,000 symbols are compared, when no header check fails in the run, when the run lacks a bridged header with pilots or one without, or when it lacks a lock at a passed header check at a verify count of 0 or at one of 1. It also fails when the run does not fit the testbench, and when the SOF metrics measured at a seed do not fit the thresholds that the last two parts need. The script fails if a vector set or a simulator build fails. At the default seed the run gives:
+The check also guards the stimulus itself. The generator fails when fewer than 100,000 symbols are compared, when no header check fails in the run, when the run lacks a bridged header with pilots or one without, or a held header below half the threshold, or when it lacks a lock at a passed header check at a verify count of 0 or at one of 1. It also fails when the run does not fit the testbench, and when the SOF metrics measured at a seed do not fit the thresholds that the last two parts need. The script fails if a vector set or a simulator build fails. At the default seed the run gives:
 
 .. list-table::
    :header-rows: 1
@@ -313,8 +313,10 @@ The check also guards the stimulus itself. The generator fails when fewer than 1
      - 42
    * - bridged headers with pilots and without, none with a known SOF
      - 6 and 2
-   * - of these at the hold bound or above, and held
-     - 2 and 2 with pilots, 2 and 0 without
+   * - of these below half the threshold, with pilots and without
+     - 5 and 0
+   * - held headers, every bridged one with pilots
+     - 6
    * - locks at a passed header check, at a verify count of 0 and of 1
      - 4 and 4
    * - RTL against the model
@@ -322,7 +324,7 @@ The check also guards the stimulus itself. The generator fails when fewer than 1
 
 The lock-bound part measures the SOF metric of each of its frames with the model before it sets the thresholds. At the default seed the seven SOFs (frames 0 to 6) give 426, 213, 411, 271, 347, 414 and 386. Frames 0 to 3 are decided with a threshold of 285, whose bound is 214. Frame 0 starts verify. Frame 1, at 213, lies one below the bound, so verify goes back to search, and frame 2 starts verify again. Frame 3, at 271, lies between the bound and the threshold, so verify confirms it, and lock is reached at the end of its header check. Frame 4 is decided with 462 (bound 347) and kept, frame 5 with 553 (bound 415) and bridged, and frame 6 with 285 again. A threshold written in the middle of a frame is taken at the next frame start and decides the SOF that ends the frame after. The part draws its symbols and noise from a generator of its own, so the parts before it are the same as without it.
 
-The last part is measured the same way, and its thresholds are set from its SOF metrics so that one SOF lies exactly at half the threshold, one just below half and one just below the lock bound (at the default seed the metrics are 371, 134, 129, 381, 263 and 405, and the thresholds 267, 259 and 351). The first two of these are bridged, the one at half the threshold held and the other not, and the one below the lock bound is held. The others are kept.
+The last part is measured the same way, and its thresholds are set from its SOF metrics. At the default seed the six SOFs give 371, 134, 36, 381, 263 and 405, and the thresholds are 269, 507 and 351. With 269, ``threshold - (threshold >> 1)`` is 135, so frame 1, at 134, lies one below half the threshold. With 507 the lock bound is 381, which frame 3 meets exactly (kept), and frame 2, at 36, lies below a quarter of the threshold (126). With 351 the lock bound is 264, and frame 4, at 263, lies one below it. Frames 1, 2 and 4 are bridged and held, and the others are kept.
 
-The script then checks that the testbench fails where it must. A second vector set with the lowest bit of ``fs_i`` flipped in slot 40,000 must fail, and so must 14 copies of ``rtl/frame_sync.sv`` with one line changed each: every bridged header known, lock marked from the frame's start or only at the next start, verify confirming at the whole threshold, HELD never or on every bridged SOF, HELD without pilots, the hold bound one unit above or below, at the lock bound or at a quarter of the threshold, HELD kept into the next frame, and a held SOF without FIELD_LAST or without its reference bits. The script fails if it cannot make a copy, because the line it edits has changed, and it fails if any of these runs passes or reports no mismatching slot. It ends with ``16 passed, 0 failed``.
+The script then checks that the testbench fails where it must. A second vector set with the lowest bit of ``fs_i`` flipped in slot 40,000 must fail, and so must 14 copies of ``rtl/frame_sync.sv`` with one change each: every bridged header known, lock marked from the frame's start or only at the next start, verify confirming at the whole threshold, HELD never, HELD without pilots, HELD only from a metric bound (half the threshold, one unit above or below it, the lock bound or a quarter of the threshold, each as a register loaded beside ``kept``, so that these copies change four lines), HELD kept into the next frame, and a held SOF without FIELD_LAST or without its reference bits. The script fails if it cannot make a copy, because the line it edits has changed, and it fails if any of these runs passes or reports no mismatching slot. It ends with ``16 passed, 0 failed``.
 

@@ -208,10 +208,10 @@ The three fraction bits carried through the CORDIC keep its truncation errors we
 Held SOF
 --------
 
-In lock, the frame synchronizer bridges an SOF below three quarters of SOF_THRESHOLD as a miss, and in frames with pilots, when its metric reaches half the threshold, it flags the SOF symbols HELD, with REF and FIELD_LAST as for a known SOF but without KNOWN (frame synchronizer document, section Flags). A true SOF lands there in a few percent of frames at DVB-S2's QPSK 1/2 and 8PSK 3/5 points, while random bits in the place of a lost SOF land there too. We tell them apart by the amplitude and the phase of the field's sum:
+In lock, the frame synchronizer bridges an SOF below three quarters of SOF_THRESHOLD as a miss, and in frames with pilots it flags the SOF symbols HELD, whatever their metric, with REF and FIELD_LAST as for a known SOF but without KNOWN (frame synchronizer document, section Flags). A true SOF lands there in a few percent of frames at DVB-S2's QPSK 1/2 and 8PSK 3/5 points, and so do the random bits in the place of a lost SOF. Each random pi/2-BPSK symbol there is the known symbol times plus or minus one, turned by the carrier, so the field's sum against the known symbols is a real multiple of the carrier phasor, and its phase is the carrier's or opposite it. A phase test a quarter turn wide refuses the opposite ones, and the others carry the right phase. An amplitude floor keeps the noise from deciding the phase of a small sum, and the phase test narrows to 45 degrees for a sum close to that floor. A held field is handled as follows:
 
 * The writer sums HELD symbols as it sums KNOWN ones, closes the field at its FIELD_LAST and starts an estimate with the field marked held. It also keeps the data count that the field closed (the rejoin count).
-* The estimator refuses a held field whose gain comes out above 1.5 times the gain of the last field it took, that is whose sum falls below two thirds of the amplitude that the last field showed. It also refuses one whose phase step differs from the last step that went to the carrier loop by more than 30 degrees over the segment (the tolerance in the table below, by the segment's data count), one whose segment is late or saturated, and one that follows no such step. Random bits whose correlator metric reaches half the threshold follow the pattern in part, so the amplitude test alone took some of them (design review AB1); their phase is random, and the step test then passes about one in six of those. At 1 dB the noise moves a true SOF's sum by about an eighth of its amplitude rms (26 symbols at an Es/N0 of 1.26), well inside the amplitude test.
+* The estimator refuses a held field whose gain comes out above twice the gain of the last field it took, that is whose sum falls below half the amplitude that the last field showed. It also refuses one whose phase step differs from the last step that went to the carrier loop by more than its bound, one whose segment is late or saturated, and one that follows no such step. The bound is a quarter turn over the segment (the tolerance in the table below, by the segment's data count). It is 45 degrees (the tolerance shifted right by one) when the gain lies above g_prev + (g_prev >> 1), that is when the sum falls below two thirds of the last field's amplitude. At 1 dB the noise moves a true SOF's sum by about an eighth of its amplitude rms (26 symbols at an Es/N0 of 1.26), well inside the amplitude test. Near the half-amplitude floor, though, the noise has more say in the phase of a sum of random bits, and with a quarter turn alone a held SOF of random bits whose sum came to 0.52 of the last field's amplitude was taken 67 degrees off and turned two frames.
 * A field that is taken stands as a header whose gain is the last field's gain, so a faded SOF does not scale the segments around it, and its phase is used as any header's. Its descriptor and step go out as usual.
 * A refused field leaves no descriptor, no step and no previous field behind, and the estimator tells the writer in the slot in which its schedule finishes. The writer then puts the rejoin count back as the segment's data count and marks the segment late, so the segment runs on across the header as over a missed SOF. The schedule ends 36 slots after the FIELD_LAST, inside the header, where no data symbol is counted.
 * The writer stores the SOF symbol of a held header as that of a missed one (bits 29 and 30). The reader takes such a word as a missed SOF only when no descriptor stands at the head. For a held field that was taken, its descriptor is the head by then, so the header is read as a known one, and for a refused one the head is empty.
@@ -221,34 +221,41 @@ In lock, the frame synchronizer bridges an SOF below three quarters of SOF_THRES
 
    * - data count of the segment
      - step tolerance (2^-26 cycle a symbol)
+     - bound below two thirds of the amplitude
      - format whose last segment it is
    * - up to 360
-     - 14,303
+     - 42,908
+     - 21,454
      - 16APSK normal
    * - 361 to 720
-     - 7,447
+     - 22,339
+     - 11,169
      - QPSK normal
    * - 721 to 900
-     - 6,003
+     - 18,020
+     - 9,010
      - QPSK short
    * - 901 to 1,080
-     - 5,034
+     - 15,101
+     - 7,550
      - 8PSK short
    * - 1,081 to 1,170
-     - 4,657
+     - 13,969
+     - 6,984
      - 16APSK short
    * - 1,171 and more
-     - 3,802
+     - 11,405
+     - 5,702
      - 8PSK normal
 
-Each tolerance is 2^26 / (12 (N + 31)) at that format's count N, 30 degrees over the span from the last pilot field's middle to the SOF's. The frame synchronizer holds SOFs only in frames with pilots. Without pilots the tracker runs through every frame's data anyway, and no step gives a phase to check a held SOF against.
+Each tolerance is 2^26 / (4 (N + 31)) at that format's count N, rounded down, a quarter turn over the span from the last pilot field's middle to the SOF's. The frame synchronizer holds SOFs only in frames with pilots. Without pilots the tracker runs through every frame's data anyway, and no step gives a phase to check a held SOF against.
 
 The held field's estimate is ready as early as a known SOF's, so even the 1,465 symbols of an 8PSK normal frame's last segment leave the buffer after it. In the faded_sofs case, whose SOF of frame 2 is faded to 0.76 at 20 dB, the held SOF is taken, and the last segment of frame 1 comes out with a mean phase of 0.04 degrees, where the tracker of release 4.5 gave -0.37 degrees (model test). At 20 dB the tracker seldom slips, so the held SOF matters at low Es/N0 (interface specification, Operating range).
 
 Missed SOF
 ----------
 
-When the frame synchronizer bridges a missed SOF in lock, the frame keeps its SOF, HEADER and VALID flags, but its SOF symbols carry no KNOWN, with pilots or without (frame synchronizer document, section Flags). Below half the threshold they carry no FIELD_LAST or REF either, so the header gives no estimate, and a held SOF that the estimator refuses gives none in the end (section Held SOF). The segment that it would have closed then runs on to the next field that was found. When the frame before had pilots, that segment starts at its last pilot block, and the closing estimate cannot exist when the early symbols of the segment leave the buffer. The same holds after the last pilot field before a loss of lock, where no field follows at all. We therefore extrapolate the phase across the whole stretch, from the last field before the missed SOF (or the loss of lock) to the first field after it, hold the gain, and let the tracker follow the data on top of the extrapolated phase:
+When the frame synchronizer bridges a missed SOF in lock, the frame keeps its SOF, HEADER and VALID flags, but its SOF symbols carry no KNOWN, with pilots or without (frame synchronizer document, section Flags). Without pilots they carry no FIELD_LAST or REF either, so the header gives no estimate, and in a frame with pilots a held SOF that the estimator refuses gives none in the end (section Held SOF). The segment that it would have closed then runs on to the next field that was found. When the frame before had pilots, that segment starts at its last pilot block, and the closing estimate cannot exist when the early symbols of the segment leave the buffer. The same holds after the last pilot field before a loss of lock, where no field follows at all. We therefore extrapolate the phase across the whole stretch, from the last field before the missed SOF (or the loss of lock) to the first field after it, hold the gain, and let the tracker follow the data on top of the extrapolated phase:
 
 * The writer stores the SOF symbol of a missed header (SOF without KNOWN) with both bit 29 and bit 30 set. PILOT never comes with SOF, so the reader takes PILOT as bit 30 without bit 29.
 * From that symbol until its next FIELD_LAST the writer marks the segment as late, and the late bit travels with the field's descriptor.
@@ -511,7 +518,7 @@ The unit test in ``tests/units/pilot_phase`` (``run.sh``) builds a stream of fra
      - on
      - found
 
-Frames 14 to 26 hold the held SOFs, each level or turn set from a model run up to that SOF so that it lands exactly on its bound, and the generator checks each held estimate's outcome and its single reason:
+Frames 14 to 43 hold the held SOFs, each level or turn set from a model run up to that SOF so that it lands exactly on its bound, and the generator checks each held estimate's outcome and its single reason:
 
 .. list-table::
    :header-rows: 1
@@ -523,16 +530,34 @@ Frames 14 to 26 hold the held SOFs, each level or turn set from a model run up t
      - after frame 13's saturated count
      - refused, last step invalid
    * - 15
-     - gain one step over 1.5 times the last
+     - gain one step over twice the last
      - refused, gain
    * - 16
-     - gain exactly 1.5 times the last
+     - gain exactly twice the last, step change within 45 degrees
      - taken
-   * - 17, 19
-     - step change at the tolerance of 4,657 (1,170 data symbols) and -5,034 (1,080)
+   * - 17, 19, 28, 31
+     - step change at the tolerance, 13,969 (1,170 data symbols), -15,101 (1,080), 18,020 (900) and -11,405 (2,046)
      - taken
-   * - 18, 20
-     - step change one over the tolerance, -4,658 (1,081) and 5,035 (1,080)
+   * - 18, 20, 29, 30
+     - step change one over the tolerance, -13,970 (1,081), 15,102 (1,080), -18,021 (900) and 11,406 (1,171)
+     - refused, step
+   * - 38, 39, 41, 42
+     - step change at the tolerance, 22,339 (720), 42,908 (360), -42,908 (360) and -22,339 (720)
+     - taken
+   * - 32, 33, 35, 36
+     - step change one over the tolerance, 42,909 (360), -42,909 (360), 22,340 (361) and -22,340 (720)
+     - refused, step
+   * - 40
+     - gain between 1.5 and twice the last, step change at the 45-degree bound, -11,169 (720)
+     - taken
+   * - 37
+     - gain between 1.5 and twice the last, step change one over the 45-degree bound, -9,011 (721)
+     - refused, step
+   * - 43
+     - gain exactly g_prev + (g_prev >> 1), step change at the tolerance, -42,908 (360)
+     - taken
+   * - 34
+     - gain one over g_prev + (g_prev >> 1), step change at the tolerance, 42,908 (360)
      - refused, step
    * - 22
      - after a late segment
@@ -544,15 +569,15 @@ Frames 14 to 26 hold the held SOFs, each level or turn set from a model run up t
      - its own count saturated
      - refused, saturated
 
-Frames 21, 23 and 25 are cut short or carry a pilot block flagged as data, which the frame synchronizer never gives, to reach those cases. Frames 0 and 10 carry extra data symbols so that header segments of 1,439, 1,440 and 1,441 data symbols meet the bound of ``step_header``. The rows of the step tolerance at 360, 720 and 900 data symbols are not met at their bound, and a refused estimate that loads the last step cannot be told from the design, because the next held SOF after a refused one is always late.
+Frames 21, 23 and 25 are cut short or carry a pilot block flagged as data, which the frame synchronizer never gives, to reach those cases. Frame 27, a QPSK short frame whose SOF is found, gives frame 28 its last step. Frames 0 and 10 carry extra data symbols so that header segments of 1,439, 1,440 and 1,441 data symbols meet the bound of ``step_header``. Frames 17, 29 and 30 carry extra data symbols too, so that the held SOFs after them close segments of 1,081 and 1,171 data symbols, the first count of a row, and of 2,046, one below the count's limit. Frames 32 to 43 are 16APSK short frames with pilots, and frames 31 to 43 are cut after their first or second pilot block, so that the held SOFs of frames 32 to 43 close segments of 360 and 720 data symbols, the last count of a row, and of 361 and 721, the first count of the next. A refused SOF leaves its segment late up to the first pilot block of its frame, so frames 32 to 37, whose SOFs are refused, keep two blocks to give the next SOF a valid last step. Frames 38 to 43, whose SOFs are taken, come last and keep one block, because the step from a turned SOF to that block would carry the turn into the bridge of a refused SOF after it. Frame 31 keeps two blocks for the same reason. The generator also checks that every held SOF at the tolerance has a gain of at most g_prev + (g_prev >> 1), and that the two at the 45-degree bound, sent at 0.58 of the level, have a gain above that and at most twice g_prev. A refused estimate that loads the last step cannot be told from the design, because the estimate after a refused one always closes a late segment and loads the last step anew.
 
 Frame 4 follows a frame with pilots, the modulation changes at the missed SOF of frame 5, and the pilots go off at the missed SOF of frame 8. The data of frame 6 are sent turned by 30 degrees against its header, so its tracker starts in a wrong lock. Every missed SOF carries random symbols and no KNOWN, FIELD_LAST or REF. Frames 3 and 12 carry pilots, so that the unit meets late segments with pilots. The segment before frame 3's header also reaches the data count's limit of 2,047, while that of frame 12 starts at the last pilot block of frame 11, four slots before its end, and holds 1,800 data symbols. The first pilot block of frame 13 carries neither KNOWN, PILOT nor FIELD_LAST, which gives a segment with pilots whose count saturates without a missed SOF. The frame synchronizer never gives such a segment, and its phase step is wrong, so frame 13 is left out of the phase checks below.
 
-The symbols carry a carrier offset of 2e-5 cycles a symbol with Wiener phase noise (7e-4 rad a symbol), an amplitude of 0.78 with a 5% ripple, and noise. The apply strobe comes five slots before each SOF, and the landed modulation already moves on to the next frame's value ten slots after the SOF, before the header closes, so only a correct applied copy gives the right mode. The RTL runs with the kit's SRAM model, and the testbench compares ``pp_i``, ``pp_q``, ``pp_valid``, ``pp_sof``, ``pp_pilot``, ``pp_step``, ``pp_step_strobe`` and ``pp_step_header`` with the slot model in every slot, 120,098 slots in all, of which 113,634 carry a valid output and 52 a phase step strobe. A missing port connection is a build error. A second run repeats the frames with the carrier offset at -2e-5 cycles a symbol. The offset gives most segments a phase step of its own sign, and each run fails unless the first data symbol after a pilot block and after a header both see a step of that sign (50 and 7 of them in each run). A run at +2e-5 alone never tries the negative increments.
+The symbols carry a carrier offset of 2e-5 cycles a symbol with Wiener phase noise (7e-4 rad a symbol), an amplitude of 0.78 with a 5% ripple, and noise. The apply strobe comes five slots before each SOF, and the landed modulation already moves on to the next frame's value ten slots after the SOF, before the header closes, so only a correct applied copy gives the right mode. The RTL runs with the kit's SRAM model, and the testbench compares ``pp_i``, ``pp_q``, ``pp_valid``, ``pp_sof``, ``pp_pilot``, ``pp_step``, ``pp_step_strobe`` and ``pp_step_header`` with the slot model in every slot, 261,386 slots in all, of which 254,653 carry a valid output and 126 a phase step strobe. A missing port connection is a build error. A second run repeats the frames with the carrier offset at -2e-5 cycles a symbol. The offset gives most segments a phase step of its own sign, and each run fails unless the first data symbol after a pilot block and after a header both see a step of that sign (122 and 16 of them at +2e-5, 122 and 14 at -2e-5). A run at +2e-5 alone never tries the negative increments.
 
-The generator also sorts every estimate by the conditions of the phase step strobe and fails unless each of four kinds occurs: strobed with pilots, without pilots, late with pilots, and with pilots and a saturated count. With the default seed it finds 52, 1, 1 and 1 of them, 60 estimates in all. The one without pilots closes the lead-in symbols, and the other headers after frames without pilots close segments whose count saturates. It also fails unless the strobed steps include segments that end at a header and segments that end at a pilot block (5 and 47 in each run).
+The generator also sorts every estimate by the conditions of the phase step strobe and fails unless each of four kinds occurs: strobed with pilots, without pilots, late with pilots, and with pilots and a saturated count. With the default seed it finds 126, 1, 9 and 2 of them, 165 estimates in all. The one without pilots closes the lead-in symbols. The other 27 are of none of these kinds: 13 refused held SOFs, four estimates without pilots whose count saturates, and ten late ones with pilots whose count saturates as well. It also fails unless the strobed steps include segments that end at a header and segments that end at a pilot block (15 and 111 in each run).
 
-The generator also checks the model itself. Over the frames with pilots, the correction applied to each valid symbol is compared with the channel's own phase and amplitude, and it fails above 0.03 rad rms or a 2% radius error (measured 0.014 rad and 0.14% at the default seed 5). The symbols bridged across the missed SOFs of frames 3 and 12 are checked apart, and they fail above 0.06 rad rms (measured 0.0092 rad, and 0.0074 to 0.0099 rad over seeds 1 to 6). Over the data symbols of every frame without pilots the phase alone is checked, and it fails above 0.05 rad rms in any frame (measured 0.008 to 0.010 rad). In every frame without pilots whose header was found (frames 4, 6 and 9), the interpolated phase of the data symbols (before the tracker) must also stay at the header's phase. In frame 6, from its 2,049th data symbol on, the correction less the 30-degree turn must have a mean within 5 degrees and an rms of at most 0.05 rad (measured +0.23 degrees).
+The generator also checks the model itself. Over the frames with pilots, the correction applied to each valid symbol is compared with the channel's own phase and amplitude, and it fails above 0.03 rad rms or a 2% radius error (measured 0.013 rad and 0.08% at the default seed 5). The symbols of frames with pilots from the last field before a missed or refused SOF to the first field after it are checked apart, and they fail above 0.06 rad rms (measured 0.024 rad, and 0.023 to 0.026 rad over seeds 1 to 6). Over the data symbols of every frame without pilots the phase alone is checked, and it fails above 0.05 rad rms in any frame (measured 0.008 to 0.010 rad). In every frame without pilots whose header was found (frames 4, 6 and 9), the interpolated phase of the data symbols (before the tracker) must also stay at the header's phase. In frame 6, from its 2,049th data symbol on, the correction less the 30-degree turn must have a mean within 5 degrees and an rms of at most 0.05 rad (measured +0.25 degrees).
 
 We ran the generator with each of the rules below taken out of a copy of the model, at seeds 1 to 6:
 
@@ -564,17 +589,15 @@ We ran the generator with each of the rules below taken out of a copy of the mod
    * - the pop of a header of a frame without pilots clears the phase step
      - fails, frames 4, 6 and 9 sloped
    * - a missed SOF loads the bridged frame's mode
-     - fails, 0.39 to 0.40 rad in frame 5
+     - fails, 0.39 to 0.41 rad in frame 5
    * - the 16APSK wrong-lock check
      - fails, frame 6 stays 30.2 to 30.4 degrees off
    * - the tracker across a bridged SOF in frames with pilots
-     - passes, 0.008 to 0.032 rad across the missed SOFs
+     - passes, 0.013 to 0.017 rad across the missed and refused SOFs
 
 The bridge check therefore does not show that the tracker across a bridged SOF is needed.
 
-After the two runs the script checks that the testbench fails where it must. It flips one bit of one expected output in four places, and each run must fail. It then builds 35 copies of the unit with one line changed each, and each must fail on the vectors: the step strobe's conditions and ``step_header``'s bound of 1,440 (at 1,439 and 1,441, and dropped), the gain test (never, always, at the bound, at twice the gain, the held field's own gain), a refused estimate that still gives a result or moves the previous field, the field sums (held symbols not summed, a rejection not told, the data count not rejoined), the step check (never, at the tolerance, without its magnitude, the last step's validity, late and saturated conditions, the tolerance of rows 1,080 and 1,170 one off and their boundaries one off, the last step never loaded), and the interpolator reading every held SOF as missed or as known. The comments in ``tests/units/pilot_phase/run.sh`` give each change. The script ends with ``42 passed, 0 failed``.
-
-The script closes with ``11 passed, 0 failed``.
+After the two runs the script checks that the testbench fails where it must. It flips one bit of one expected output in four places, and each run must fail. It then builds 54 copies of the unit with one line changed each, and each must fail on the vectors: the step strobe's conditions and ``step_header``'s bound of 1,440 (at 1,439 and 1,441, and dropped), the gain test (never, always, at the bound, one over it, at 1.5 times the gain, the held field's own gain), a refused estimate that still gives a result or moves the previous field, the field sums (held symbols not summed, a rejection not told, the data count not rejoined), the step check (never, at the bound, without its magnitude, the last step's validity, late and saturated conditions, the tolerance of every row one off, the tolerance of rows 1,080 and the last row at 30 degrees, 5,034 and 3,802, the boundary of row 900 one below, those of rows 360, 720, 1,080 and 1,170 one below and one above, the last step never loaded), the 45-degree bound (never, always, a quarter of the tolerance, and its gain test at the bound, one over it and at 1.25 times the gain), and the interpolator reading every held SOF as missed or as known. The comments in ``tests/units/pilot_phase/run.sh`` give each change. The script ends with ``61 passed, 0 failed``.
 
 The same testbench also passes in four-state simulation, so no output is unknown after reset.
 
