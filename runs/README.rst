@@ -74,6 +74,11 @@ run  commit   stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC 
 64   fb7bf6a  GDS, sign-off FAIL  +0.326    0         +0.099     3 (last)   0 / 0  762,117 um2, 74.9 %
 65   99bd0e5  record, OPEN        +0.326    0         +0.099     3 (last)   0 / 0  762,117 um2, 74.9 %
 66   be53115  release, FAIL       +0.326    0         +0.099     3 (last)   0 / 0  762,117 um2, 74.9 %
+67   713541a  global route, stop  n/a       n/a       n/a        5 (first)  - / -  not kept
+68   c2a3ca0  GDS, sign-off stop  +0.016    0         +0.09      3 (first)  0 / -  not kept
+69   d7b9cb8  GDS, sign-off OPEN  +0.285    0         +0.088     2 (first)  0 / 0  763,331 um2, 75.0 %
+70   c3977ce  record, OPEN        +0.285    0         +0.088     2 (first)  0 / 0  763,331 um2, 75.0 %
+71   44d1788  release, FAIL       +0.285    0         +0.088     2 (first)  0 / 0  763,331 um2, 75.0 %
 ===  =======  ==================  ========  ========  =========  =========  =====  ===================
 
 In run 4 the first global route left one Metal2 edge in the timing loop's phase
@@ -261,3 +266,13 @@ Run 64 is ``make signoff`` in a fresh clone of commit ``fb7bf6a``, run 65 the si
 run with ``--record`` on run 64's build, from commit ``99bd0e5``, which changes only the pending
 list, and run 66 the release run on the same build. The overflow of runs 63 to 66 is the last
 global route's, three tracks over its adjusted capacity with real tracks left.
+
+Runs 67 to 71 build release 4.7 from its RTL with the whole flow (``release47.rst``). Run 67 was
+``make signoff`` in a fresh clone of commit ``713541a``, the first form, stopped by its first
+global route, five tracks over, and run 68 ``make signoff`` in a fresh clone of commit
+``c2a3ca0`` with a placement target density of 0.70, stopped in the sign-off command when a
+review changed the RTL. Run 69 is ``make signoff`` in a fresh clone of commit ``d7b9cb8``, which
+repairs setup after routing to 0.1 ns, run 70 the sign-off command's run with ``--record`` on run 69's build, from commit
+``c3977ce``, which changes only the model test, its scripts and the pending list, and run 71 the
+release run on the same build, which failed on the mutant bar alone. The overflow of runs 67 to 71 is the first
+global route's, with real tracks left on every edge in runs 68 to 71.

@@ -7,24 +7,19 @@ to 50 Mbaud, and hands the FEC decoder one corrected symbol at a time. It is one
 IHP SG13G2 with eight SRAM macros, closed at a 150 MHz core clock at the slow corner (1.08 V,
 125 C), with four asynchronous clock domains, full scan and clock gating.
 
-The block is released as 4.5: release 4.0's compact derivative, with the same outline, pins,
+The block is released as 4.7: release 4.0's compact derivative, with the same outline, pins,
 memories, clocks and registers on a die of 1,657.44 x 1,054.62 um (1,747,970 um2), laid out
-again from its RTL. Release 4.1 mended four defects at the ports: the APB port holds an access
-while the register file is in reset, spectral inversion saturates a -128 sample, a FIFO flush
-goes on while one side's clock gate is closed, each fine frequency estimate enters the carrier
-loop at a sixteenth, and the pilot phase interpolation is anchored at the fields' middles.
-Release 4.2 serves low Es/N0 at the reset register values: the carrier loop's proportional path
-takes a sixteenth of its former gain, and in lock an SOF counts from three quarters of the
-threshold. Release 4.3 mends a flush that a side stopped again right after a restart held back.
-Release 4.4 lowers the symbol timing loop's gains, adds a pilot frequency term, fed by the phase
-steps that the pilot phase estimator measures between pilot fields, to the carrier loop's
-frequency word, and lets verify confirm an SOF from the lock state's bound. Release 4.5 mends
-carrier acquisition and frames around a lost SOF: a frame counts as locked for the loops only
-once its header check has passed, the pilot frequency term waits for a step into a header to
-show the residual inside the unwrap range and takes such a step into the integrator when it is
-the residual itself, and a bridged SOF is never a known field. With pilots every frame keeps the
-noise's error rate from 1.5 dB in QPSK, 6 dB in 8PSK and 7 dB in 16APSK, and pull-in needs no
-fine estimate up to 5e-4 cycle a symbol. The release notes give each change.
+again from its RTL. At the reset register values every frame keeps the symbol error rate that the
+noise gives with pilots from 0.5 dB Es/N0 in QPSK, 5 dB in 8PSK and 7 dB in 16APSK on the
+operating range's two seed sets, which serves every DVB-S2 point with pilots from QPSK 1/2 up,
+and without pilots from 2.5, 9.5 and 12 dB. With pilots, carrier offsets up to 5e-4 cycle a
+symbol in QPSK frames are right from the first frame presented, and up to 4e-4 in 8PSK and
+16APSK short frames, and larger ones are pulled in by the fine frequency estimates (3 estimates
+at 1e-3 in QPSK and 8PSK short frames, 4 in 16APSK). Release 4.7
+mends two causes of turned frames at served points: the header step at the edge of the pilot
+phase estimator's unwrap range after a lock at a verify count of 0, and true SOFs below the lock
+bound that were left to the decision-directed tracker at QPSK 1/2. The release notes give each
+release's changes.
 
 ![Routed layout](runs/layout.png)
 
@@ -37,28 +32,55 @@ and views in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
-Release 4.6 is tagged `v4.6`. Its views are those of run 64, `make signoff` in a fresh clone of
-commit `fb7bf6a` with an empty build folder, which ended `SIGNOFF FAIL` on the record check (the
-record still held release 4.5's figures), with the mutant check open on its pending row, 28
-checks passed and every own check passing (scan shift, four-state reset, clock-stop gate phases,
-clock tree, port timing tables, SRAM power count). Run 65 is the sign-off command's run with
-`--record` on the same build, which wrote release 4.6's figures and ended `SIGNOFF OPEN`. The
-sign-off command's release run on that build (run 66, `--release`)
-ended `SIGNOFF FAIL` on the mutant check alone, with 30 checks passed, the record among them,
-since that bar allows nothing open. The commits
-after `fb7bf6a` change only the floorplan check's tolerance, documents, the pending list and the
-run record.
+Release 4.7 is tagged `v4.7`. Its views are those of run 69, `make signoff` in a fresh clone of
+commit `d7b9cb8` with an empty build folder, which ended `SIGNOFF OPEN` with the mutant check
+open on its pending row, 30 checks passed and every own check passing (scan shift, four-state
+reset, clock-stop gate phases, clock tree, port timing tables, SRAM power count). Run 70 is the
+sign-off command's run with `--record` on the same build, which wrote release 4.7's figures.
+The sign-off command's release run on that build (run 71, `--release`) ended `SIGNOFF FAIL`
+on the mutant check alone, with 30 checks passed, the record among them, since that bar allows
+nothing open. The commits after `d7b9cb8` change only the model test, its scripts, documents, the
+pending list, the layout picture and the run record.
 
-The layout is a new run from the RTL, with release 4.5's floorplan, pins and spares. Release 4.6
-is **not signed off**. The mutant score is 25 of 30, below its bar of 85%: survivor 18 changes
-the pilot frequency term only at a row of fine estimates one alias period below the last pilot
+The layout is a new run from the RTL, with release 4.6's floorplan, pins and spares, a placement
+target density of 0.70 (0.72 before) and a post-route setup repair to 0.1 ns. Release 4.7 is
+**not signed off**. The mutant score is 25 of 30, below its bar of 85%: survivor 18 changes the
+pilot frequency term only at a row of fine estimates one alias period below the last pilot
 step, which no locked bench case gives. Coverage is below release 4.0's, QPSK's three lowest
-DVB-S2 points stay unserved, one QPSK normal-frame run at a verify count of 0 turns a frame that
-release 4.5 did not, and release 3.1's three missed targets carry over. All of them stand in
-[signoff/pending](signoff/pending) with their figures and causes (see Open items). The figures
-below are those of run 65 and the project's own checks on run 64's build, with release 4.5's
-(runs 60 and 61) beside them.
+DVB-S2 points stay unserved, 2 of 640 QPSK 1/2 runs lose lock after three true SOFs in a row
+below the lock bound, and release 3.1's three missed targets carry over. All of them stand in
+[signoff/pending](signoff/pending) with their figures and causes (see Open items). The table
+gives each target with the specification's value and the result of run 69's build.
 
+| target | specification | release 4.7 | run |
+|---|---|---|---|
+| die area | at most 1,750,000 um2 | 1,747,970 um2 (1,657.44 x 1,054.62 um); die, 147 pins and 8 macros equal to release 4.0's | run 69, sign-off goals |
+| utilization, cells, spares and SRAMs over the core | 67.8% at the floorplan | 75.0% routed | run 69 build, `make routed-report` |
+| spare cells | 1 to 2% of the logic cells, every region within reach | 759 logic and 253 tie cells in 23 groups, 13,730 um2; 1.6% of the 46,283 routed cells | run 69 build, routed report |
+| core clock, setup at the slow corner | 6.667 ns; slack at least +0.3 ns | +0.497 ns | run 69, sign-off |
+| setup of SCLK, DCLK, PCLK and of scan shift | met | met at every clock; flow's routed report SCLK +3.90, DCLK +1.83, PCLK +5.58 ns | run 69, sign-off; `make final-report` |
+| hold, every mode and corner | at least 0 | +0.111 ns | run 69, sign-off |
+| recovery (slow) and removal (fast) on every reset pin, both modes | at least 0 | recovery +1.480 ns; removal +0.305 ns (func), +0.189 ns (shift) | run 69, sign-off |
+| hand-off port timing, every row | within its budget; `scan_en` hold at least 0.1 ns | every row passes; `scan_en` hold 0.361 ns left to the chip (fast); 3.957 ns of the sample port's setup left to the chip | run 69, port timing tables |
+| clock insertion delay per domain, flops and SRAM pins | at most 2.7 ns | 2.04 ns slow (mean, DCLK), latest pin 2.058 ns | run 69, clock tree report |
+| clock skew per domain, flops and SRAM pins | at most 0.6 ns | 0.285 ns slow (CCLK, whose SRAM pins arrive first at 1.724 ns), 0.125 ns fast | run 69, clock tree report |
+| symbol rate | 3.0 CCLK cycles a symbol at most | 3.000 | run 69, bench `test=workload` |
+| restart after a CCLK stop | 32 CCLK cycles at most | 14 | run 69, bench `test=clock_stop` |
+| gated clock phases in the clock-stop run | at least 45% of the period | 50% at every gate on the RTL and the routed netlist without delays; `make timed-sim` not run on this layout | run 69, clock-stop gate check |
+| power on the 50 Mbaud workload, typical corner | at most 41.4 mW, by the check and with the SRAMs counted | 34.91 mW by the check; 40.43 mW with the SRAMs counted | run 69, sign-off and SRAM power count |
+| static IR drop per rail | at most 3% | 0.095% (worst rail) | run 69, sign-off |
+| DRC and LVS | no violation | 0 markers, LVS clean | run 69, sign-off |
+| routing | no overflow, no violation, signals on Metal1 to Metal5 | first global route two tracks over its adjusted capacity with real tracks left, which the stage accepts; 0 router violations; no signal above Metal5 | run 69 build and sign-off |
+| equivalence | the final netlist against the synthesized netlist and the RTL | passes (the spares included) | run 69, sign-off; `make equivalence` in CI |
+| V2's failing cases | fail on release 3.0's frame synchronizer, pass on 4.7 | all seven pass; the three faults that plant release 3.0's frame synchronizer are caught | run 69, sign-off bench and faults |
+| decisions after a relock | at most 1 + compared / 1000 wrong (the bench's bound) | every run passes | run 69, sign-off bench |
+| operating range at the reset register values | every frame at the error rate that the noise gives, at each modulation's DVB-S2 points with pilots (from -2.35, 5.5 and 8.97 dB) | met in 8PSK and 16APSK (from 5 and 7 dB, the lowest tried); missed in QPSK (served from 0.5 dB, and QPSK 1/2 lost lock in 2 of 640 drawn runs) | reference model, `scripts/operating_range.py` (16 runs of 24 frames a point, two seed sets), `scripts/half_rate_runs.py` |
+| carrier acquisition with pilots | no slower than release 4.2's 5 fine estimates at 5e-4 cycle a symbol, and no stated figure slower | none up to 5e-4 either way in QPSK, 3 at 7e-4 and 1e-3; every figure of the interface's table as on release 4.6 | reference model, `scripts/carrier_acquisition.py` |
+| coverage | not below release 4.0's (97.6% lines, 97.0% branches) | 96.40% lines, 96.09% branches, open in the pending list | run 69, sign-off |
+| mutants | at least 85% (the bar); not below release 4.0's | 83.3% (25 of 30), open in the pending list; control 85% (17 of 20) | run 69, sign-off |
+| scan | every chain shifts, chains within one domain | 5,806 flops in 8 chains, shift passes on the routed netlist; spares out of the chains | run 69, scan shift simulation |
+| four-state reset | no control output unknown after reset | passes on the RTL and the routed netlist | run 69 |
+| size | about 30,000 cells (bar 60,000) | 39,177 synthesized, 46,283 routed cells | run 69, sign-off and `make routed-report` |
 
 Timing figures are sign-off's, which reads the flow platform's Liberty views; the port tables,
 the clock tree report and the timed simulation read the kit's newer views, as the
@@ -114,6 +136,7 @@ missing or changed (the bench, its port check and those limits), and in a checko
 
 | release | tag, commit | views | to rebuild |
 |---|---|---|---|
+| 4.6, QPSK 1/2 and 8PSK 3/5 with pilots served again | `v4.6`, `ba7391c` | run 64 (commit `fb7bf6a`) | `make signoff`; its layout has the same die, pins and macros as 4.7's, placed at a target density of 0.72 |
 | 4.5, carrier acquisition and lost SOFs | `v4.5`, `20bf15b` | run 60 (commit `d971fdd`) | `make signoff`; its layout has the same die, pins and macros as 4.6's |
 | 4.4, QPSK with pilots at low Es/N0 | `v4.4`, `aad9b8e` | run 56 (commit `1763f16`) | `make signoff`; its layout has the same die, pins and macros as 4.5's |
 | 4.3, the flush generation | `v4.3`, `3fdf63b` | run 51 (commit `68e5459`) | `make signoff`; its layout has the same die, pins and macros as 4.4's |
@@ -133,18 +156,22 @@ values every frame keeps the error rate that the noise gives, with pilots, from 
 5 dB in 8PSK and 7 dB in 16APSK (the last two the lowest tried), so QPSK's DVB-S2 points 1/4 to
 2/5 (-2.35 to -0.30 dB) are not served. Below about -1 dB the frame synchronizer seldom locks
 within 24 frames. The interface's operating range section gives the tables (reference model,
-`scripts/operating_range.py`, `scripts/normal_frame_points.py` and `scripts/sof_bound.py`). At
-QPSK 1/2's point a verify count of 0 locked falsely in 2 of 7 normal-frame runs, so a verify
-count of at least 1 is needed there, and at 2.23 dB one run at a verify count of 0 presented its
-first frame turned, because the frame that locks at that count has no header step from a frame
-before it. The design review leaves these findings open: after a loss of lock at low Es/N0 the
+`scripts/operating_range.py`, `scripts/normal_frame_points.py`, `scripts/half_rate_runs.py` and
+`scripts/sof_bound.py`). In 640 runs of QPSK 1/2 short frames at 1.00 dB from reset, 2 lost lock
+when three true SOFs in a row fell below the lock bound, since a held SOF that the pilot phase
+estimator takes still counts as a miss at the reset miss limit of 3, and 2 did not lock within
+24 frames. A verify count of 0 locks falsely now and then at QPSK's points up to 2/3 (1 of 41
+normal-frame runs at 2.23 dB, 1 of 34 at 3.10 dB, 2 of 7 at 1.00 dB), so a verify count of at
+least 1 is needed there. The design review leaves these findings open: after a loss of lock at low Es/N0 the
 word can start near the edge of the pilot phase estimator's unwrap range (W13, Y5), data that
 passes the lock bound in a lost SOF's place ends the pilot frequency term's freeze (Y3),
 confirming in verify from the lock bound raises the false-lock rate at a verify count of 1 about
 six times (Y7), wrong header-step corrections before the first fine estimate in QPSK normal
 frames from 6.7e-4 to 9.9e-4 cycle a symbol and in 16APSK normal frames near 2e-3 (AA2, AA3), a
-last pilot step taken from a bridged frame (AA7), and the rate of a wrong move by the fine
-estimates' votes at low Es/N0, which no run bounds (AB3).
+last pilot step taken from a bridged frame (AA7), the rate of a wrong move by the fine
+estimates' votes at low Es/N0, which no run bounds (AB3), an edge move between two aliased steps
+after a step since lock at offsets near 3.7e-3 in QPSK normal frames and 5.05e-3 in short frames
+(AC3), and the frame criteria's numbering of frames after a relock (AC10).
 
 The sign-off command's mutant check stood with a 'tool:' row in the pending list for release
 4.2, since its proof that the output FIFO's lost reset of `read_binary_seen_q` changes no output
@@ -152,7 +179,8 @@ sat near its CPU bound and gave different verdicts on the same inputs, which dec
 and 26 of 30. Release 4.3's RTL changed the draw. Mutant 0 survived in runs 48, 49, 51 and 52
 and in CI, and the score was 26 of 30 all the same, so the verdict no longer rests on that proof
 and the row was taken off. Mutant 0 survived again in runs 55 and 56, as one of release 4.4's
-five survivors, in run 60, as one of release 4.5's, and in run 64, as one of release 4.6's. The specification's verification section reasons from the RTL that the register
+five survivors, in run 60, as one of release 4.5's, in run 64, as one of release 4.6's, and in
+run 69, as one of release 4.7's. The specification's verification section reasons from the RTL that the register
 is rewritten at the first write clock edge before anything reads it, and no check proves it.
 
 The design review's seventh review left two faults open. The frequency loop's pull-in from a
